@@ -1,0 +1,595 @@
+.. ============================================================================
+.. interface.rst  Host-visible formats, registers and ordering rules
+.. ============================================================================
+
+==========================================
+Query Operator Tile Prototype: Interface
+==========================================
+
+1 Overview
+==========
+
+The host sees the prototype through two things: the 64 MB SDRAM, which holds the
+job queues, argument blocks, columns, results and status words, and a register
+space. Both are reached over the host link (raw Ethernet, section 8). The UART
+console reaches the registers alone (section 9).
+
+All multi-byte values in memory, in registers and in host link frames are
+little-endian. Memory addresses are byte addresses below 2^26. A "burst" is 32
+bytes at a 32-byte aligned address. A "word" in memory is 32 bits.
+
+2 Jobs
+======
+
+2.1 Queues
+----------
+
+The tile polls five ring queues in SDRAM, one per operator kind. Each queue is a
+ring of 2^n descriptor slots of 32 bytes. The queue number decides which opcode
+it accepts.
+
+.. table:: Queues and opcodes
+
+   ======  ===================  ======
+   Queue   Kind                 Opcode
+   ======  ===================  ======
+   0       selection            1
+   1       multiply-add         2
+   2       aggregation          3
+   3       regular expression   4
+   4       pipeline             5
+   ======  ===================  ======
+
+The queue registers (section 7.3) hold the ring base, its size, the head slot
+index and the expected sequence number. A slot is posted when its sequence word
+equals the queue's expected sequence number. The tile never writes a queue slot.
+
+2.2 Descriptor
+--------------
+
+A descriptor fills one slot. The host writes it with a single 32-byte aligned
+memory write, which the tile sees whole. A host that writes the slot in pieces
+must write the sequence word last, in a later request.
+
+.. table:: Descriptor
+
+   ======  =======  ===========================================================
+   Word    Bits     Field
+   ======  =======  ===========================================================
+   0       31:0     sequence number, equal to the queue's expected number
+   1       7:0      opcode (table above)
+   1       31:16    job tag, copied into the status word and matched by the trace trigger
+   2       31:0     argument block address (32-byte aligned)
+   3       31:0     status word address (32-byte aligned)
+   4-7              reserved, written 0
+   ======  =======  ===========================================================
+
+2.3 Polling and dispatch
+------------------------
+
+The dispatcher starts a poll round every POLL_INTERVAL enabled tile cycles. A
+round reads the head slot of each enabled queue that has no fetched job waiting,
+in queue order 0 to 4. When the slot's sequence word equals the expected number,
+the job is fetched, HEAD advances by one modulo the ring size and SEQ by one
+modulo 2^32. Otherwise the slot is left alone and polled again in the next
+round.
+
+Fetched jobs wait in fetch order, at most one per queue. Only the oldest waiting
+job may be placed. While it cannot be placed, no later job is placed, so every
+engine, channel and pipe that is freed is held for it. A job that cannot be
+placed even with the whole tile idle ends with NO_PLACEMENT.
+
+Setting HOLD in TILE_CONTROL stops polling and placement. Poll reads already
+issued when HOLD is set are discarded: their slots are neither fetched nor
+advanced. Clearing HOLD restarts the poll timer, so that the first round starts
+in the enabled cycle after the one in which HOLD is seen cleared, with queue 0.
+Jobs posted while HOLD is set are therefore fetched and placed in a fixed order
+and on fixed cycles relative to the release.
+
+After a tile reset every queue is disabled and every queue register reads 0.
+The dispatcher polls a queue only after the host has written its base, size,
+head and expected sequence number and then set ENABLE.
+
+2.4 Argument block
+------------------
+
+The argument block describes a job as a pipeline of one to four stages. Jobs on
+queues 0 to 3 have exactly one stage of the queue's kind. The block is a header
+burst followed by one burst per stage.
+
+.. table:: Argument block header (burst 0)
+
+   ======  =======  ===========================================================
+   Word    Bits     Field
+   ======  =======  ===========================================================
+   0       2:0      stage count, 1 to 4
+   1       31:0     output column address, used when the last stage is not aggregation
+   2       31:0     result block address, used when the last stage is aggregation
+   3       31:0     row count R of every input column that is not a string column
+   4-7     31:0     address of column 0 to 3
+   ======  =======  ===========================================================
+
+.. table:: Stage burst (burst 1 + stage number)
+
+   ======  =======  ===========================================================
+   Word    Bits     Field
+   ======  =======  ===========================================================
+   0       3:0      engine kind: 1 selection, 2 multiply-add, 3 aggregation, 4 regular expression
+   0       11:8     source of port 0
+   0       15:12    source of port 1
+   1-7              engine configuration (section 3)
+   ======  =======  ===========================================================
+
+A source code is 0 for none, 1 to 4 for column 0 to 3, and 8 to 11 for the output
+of stage 0 to 3. A stage may only take the output of an earlier stage. Port 0 of
+every stage must be connected. The output of every stage except the last must be
+taken by exactly one later stage. Aggregation may only be the last stage. A
+regular-expression stage takes a column, never a stage output, on port 0 and
+nothing on port 1.
+
+Columns are dense arrays of 32-bit values, R values long and 32-byte aligned.
+A string column is a byte area holding NUL-terminated strings back to back; its
+length in bytes is given in the regular-expression stage. The output column
+receives the valid rows of the last stage's output, packed, so it holds exactly
+rows-out values.
+
+2.5 Status word
+---------------
+
+When a job ends, the tile writes its status word as one burst. The status word
+is written only after every result write of the job has been issued to memory,
+and memory performs the tile's writes in order, so a host that sees the done bit
+also sees every result.
+
+.. table:: Status word
+
+   ======  =======  ===========================================================
+   Word    Bits     Field
+   ======  =======  ===========================================================
+   0       0        done, always 1
+   0       15:8     error code (table below), 0 on success
+   1       31:0     sequence number of the descriptor
+   2       31:0     rows in
+   3       31:0     rows out
+   4       31:0     tile cycles, enabled cycles from placement to the status write
+   5       15:0     job tag
+   6-7              0
+   ======  =======  ===========================================================
+
+Rows in is R, or for a job whose first stage is a regular expression, the number
+of strings in its string column. Rows out is the number of rows written to the
+output column, or the count of an aggregation. Both are 0 when the error code is
+not 0. Tile cycles depends only on the job and the tile's state when it is
+placed, never on refresh or host traffic.
+
+2.6 Error codes
+---------------
+
+The table below lists every error code. Codes 1 to 4 and 7 are found while the
+arguments are loaded, before any unit runs. Codes 5, 6 and 8 are found while the
+job runs. The job is then drained: its channels stop reading, outstanding reads
+return and are discarded, a started write burst is completed, and its pipes,
+crossbar stages and engines are emptied before the status word is written and
+its units are freed. Result and output writes issued before the error stay in
+memory.
+
+.. table:: Error codes
+
+   ====  ==================  ===================================================
+   Code  Name                Raised when
+   ====  ==================  ===================================================
+   0     OK                  the job completed
+   1     BAD_OPCODE          the opcode is not the queue's, or is not 1 to 5
+   2     BAD_ARGUMENT        a field of the argument block breaks a rule of 2.4 or 3, or an address is not 32-byte aligned
+   3     ADDRESS_RANGE       an argument block, column, output, result or pattern area reaches beyond 2^26
+   4     PATTERN_TOO_LARGE   the pattern block holds more than 32 positions
+   5     GROUP_RANGE         a valid group id is not below the group count
+   6     OVERFLOW            a grouped sum leaves the signed 48-bit range
+   7     NO_PLACEMENT        the job cannot be placed on an idle tile
+   8     STREAM_MISMATCH     two streams joined at an engine end on different words
+   ====  ==================  ===================================================
+
+A descriptor whose status address is not 32-byte aligned or reaches beyond 2^26
+is dropped without a status write and counted in STATUS_LOST.
+
+3 Engines
+=========
+
+3.1 Streams
+-----------
+
+Every stream word holds two 32-bit rows (slot 0 is the lower row), a valid bit
+per slot and a last flag on the final word. A column of R rows becomes ceil(R/2)
+words, with slot 1 of the last word invalid when R is odd, and one word with both
+slots invalid when R is 0. Selection, multiply-add and aggregation consume and
+emit one word per input word, so streams joined at an engine stay aligned by row.
+An invalid slot is skipped by every later engine. Its data is unspecified.
+
+3.2 Selection
+-------------
+
+Each slot is tested by two predicates, combined by AND or OR. A predicate
+compares port 0 (A) or port 1 (B) with its constants.
+
+.. table:: Selection configuration
+
+   ======  =======  ===========================================================
+   Word    Bits     Field
+   ======  =======  ===========================================================
+   1       3:0      predicate 1 operator
+   1       4        predicate 1 operand, 0 A, 1 B
+   1       11:8     predicate 2 operator
+   1       12       predicate 2 operand
+   1       16       combine, 0 AND, 1 OR
+   1       17       1 signed comparison, 0 unsigned
+   1       21:20    output: 0 A, 1 B, 2 row index
+   2, 3             predicate 1 constants K1 and H1
+   4, 5             predicate 2 constants K2 and H2
+   ======  =======  ===========================================================
+
+.. table:: Predicate operators
+
+   ========  ========  ============================
+   Operator  Name      True when
+   ========  ========  ============================
+   0         TRUE      always
+   1         LT        v < K
+   2         LE        v <= K
+   3         GT        v > K
+   4         GE        v >= K
+   5         EQ        v = K
+   6         NE        v != K
+   7         RANGE     K <= v <= H
+   ========  ========  ============================
+
+Operators 8 to 15, an operand B or output B without a port 1 source, and output
+code 3 are BAD_ARGUMENT. The output slot is valid when the A slot is valid, the
+B slot is valid (when port 1 is connected) and the combined predicate is true.
+The B valid bits thus act as an incoming mask. The row index output is
+2 x word number + slot, counted from 0 at the first word of the stream.
+
+3.3 Multiply-add
+----------------
+
+For every slot the engine computes r = (a x X + b x Y + c) >> s with a, b, c, X
+and Y signed 32-bit values, the products and sum in a 66-bit signed
+intermediate, an arithmetic right shift (rounding toward minus infinity) and
+saturation to the signed 32-bit range. Y is port 1, or 0 when port 1 is not
+connected. The output slot is valid when both input slots are valid.
+
+.. table:: Multiply-add configuration
+
+   ======  =======  ===========================================================
+   Word    Bits     Field
+   ======  =======  ===========================================================
+   1       31:0     a
+   2       31:0     b
+   3       31:0     c, sign-extended
+   4       5:0      s, 0 to 63 (bits 31:6 must be 0)
+   ======  =======  ===========================================================
+
+With a = b = X = Y = -2^31 and c = s = 0 the sum is 2^63 and the result
+saturates to 2^31 - 1.
+
+3.4 Aggregation
+---------------
+
+Aggregation computes the count, sum and average of the valid values on port 0,
+over all rows or per group. With a group count of 0 the job is ungrouped and the
+sum is held in 64 bits, which no column of fewer than 2^32 rows can overflow.
+With a group count G of 1 to 512, port 1 carries the group id of each row and
+must be connected. A row counts when both its value and group slots are valid.
+A valid group id of G or more ends the job with GROUP_RANGE. Each group's sum is
+held in 48 bits, and a sum that leaves the signed 48-bit range after any addition
+ends the job with OVERFLOW. The average is the sum divided by the count,
+truncated toward zero, and 0 for a count of 0.
+
+.. table:: Aggregation configuration
+
+   ======  =======  ===========================================================
+   Word    Bits     Field
+   ======  =======  ===========================================================
+   1       9:0      group count G, 0 to 512 (bits 31:10 must be 0)
+   2-7              reserved, 0 (minimum and maximum in a later release)
+   ======  =======  ===========================================================
+
+The ungrouped result block is one burst: count in word 0, 0 in word 1, the sum in
+words 2 and 3 (low word first), the average in word 4, and 0 in words 5 to 7.
+The grouped result block holds 16 bytes per group, group g at offset 16 x g:
+count, sum bits 31:0, sum bits 47:32 sign-extended to 32 bits, and the average.
+Exactly 16 x G bytes are written.
+
+3.5 Regular expression
+----------------------
+
+The matcher scans a string column, one string at a time, and emits one 32-bit
+result per string in string order, two per stream word. Bit 31 of a result is the
+match flag and bits 23:0 are the end position, the smallest e such that some
+substring ending before byte e of the string matches (0 when there is no match).
+When the clear option is set, the slot of a string that does not match is made
+invalid, so that a following aggregation counts matches.
+
+.. table:: Regular-expression configuration
+
+   ======  =======  ===========================================================
+   Word    Bits     Field
+   ======  =======  ===========================================================
+   1       31:0     pattern block address (32-byte aligned)
+   2       31:0     string area length in bytes
+   3       0        clear the valid bit of strings that do not match
+   ======  =======  ===========================================================
+
+Bytes after the last NUL of the string area are ignored. The number of strings is
+the number of NUL bytes in the area.
+
+The pattern language is a subset of the usual syntax: literal bytes, ``.``
+(any byte), bracket classes with ranges and negation, the escapes ``\d \w \s \D
+\W \S`` and escaped punctuation, grouping with ``( )``, alternation ``|``, the
+repeats ``* + ?``, ``^`` as the first character and ``$`` as the last. Every
+occurrence of a literal, class or ``.`` is one position; a pattern may hold at
+most 32. The compiler in the Python model turns a pattern into the pattern
+block below, and rejects any other syntax with an error naming the offending
+character.
+
+.. table:: Pattern block (37 bursts, 1,184 bytes)
+
+   ===========  =======  ======================================================
+   Word         Bits     Field
+   ===========  =======  ======================================================
+   0            7:0      position count P, 0 to 32 (more gives PATTERN_TOO_LARGE)
+   0            8        anchored at start (``^``)
+   0            9        anchored at end (``$``)
+   0            10       nullable, the empty string matches the pattern
+   1            31:0     first set, positions that can start a match
+   2            31:0     final set, positions that can end a match
+   3-7                   0
+   8-39         31:0     follow set of position 0 to 31
+   40-295       31:0     byte class table, the positions that accept byte 0 to 255
+   ===========  =======  ======================================================
+
+For each string the matcher keeps a set D of live positions, empty at the start.
+For byte k (from 0) of the string it computes
+D = (union of follow sets of D, plus the first set unless anchored at start and
+k > 0) AND class table[byte]. A match ends at e = k + 1 when D meets the final
+set. A nullable pattern also matches at e = 0. With the end anchor only a match
+at e = string length counts. The matcher takes one byte per enabled cycle.
+
+4 Memory layout rules
+=====================
+
+The tile reads and writes SDRAM only at the addresses its jobs name, plus the
+queue slots and status words. The host may place anything anywhere, but should
+keep columns of one job in different 4 MB regions only if it wants them spread
+over banks; the memory controller hashes row bits into the bank bits, so any
+placement works, and large power-of-two strides do not fall into one bank.
+
+5 Ordering where requests meet
+==============================
+
+The table below gives the outcome wherever two requests can meet on one address
+or resource.
+
+.. table:: Outcomes of concurrent requests
+
+   ===============================================  =========================================================================
+   Case                                             Outcome
+   ===============================================  =========================================================================
+   Host write and tile read of one address           The tile sees the new data if the host write was acknowledged before the descriptor that names the address was written. Otherwise the order is free. Host link writes are performed in sequence order.
+   Host write of a queue slot and a poll of it       The poll sees the old or the new slot whole when the slot is written in one aligned 32-byte write.
+   Status word and the job's results                 Results are performed first. A host that reads the done bit reads every result.
+   Two queues competing for one engine or pipe       The job fetched first is placed first. Jobs fetched in one round are fetched in queue order 0 to 4.
+   A waiting job and a freed unit                    The unit is held for the oldest waiting job.
+   Register access while the tile is stalled         A tile register access completes in the next enabled tile cycle. Reads and writes of shell registers never wait for the tile.
+   Trace readout during capture                      Entries below TRACE_COUNT are final and can be read while capture goes on.
+   Writes to a queue's registers while it is enabled The write is ignored.
+   Host write while a job writes the same address    The order is free.
+   Tile reset while jobs run                          Running jobs end without a status write. Writes the tile issued before the reset are performed. Queues are disabled.
+   ===============================================  =========================================================================
+
+6 Trace
+=======
+
+The trace buffer holds 6,144 entries of 72 bits. Capture starts at the first
+dispatch after the trace is armed that matches the trigger (any job, a named
+queue, or a named job tag). Every entry is stamped with the number of enabled
+tile cycles since that dispatch, so the host link's timing cannot move an entry.
+At most one entry is written per enabled cycle. Events that cannot be written
+at once wait in a 16-entry queue. When that queue is full an event is dropped,
+and the next entry written is an overflow mark carrying the number of dropped
+events. Capture stops when the buffer is full or the host writes STOP.
+
+.. table:: Trace entry
+
+   =======  ===================================================================
+   Bits     Field
+   =======  ===================================================================
+   71:68    event: 1 dispatch, 2 job end, 3 crossbar handshakes, 4 memory reply, 15 overflow mark
+   67:40    enabled tile cycles since the trigger, modulo 2^28
+   39:0     payload (table below)
+   =======  ===================================================================
+
+.. table:: Trace payloads
+
+   ============  ==============================================================
+   Event         Payload
+   ============  ==============================================================
+   dispatch      [2:0] queue, [18:3] job tag, [38:19] engine of stage 0 to 3, 5 bits each (selection 0-3, multiply-add 4-9, aggregation 10-13, regular expression 14-21, 31 for no stage)
+   job end       [2:0] queue, [18:3] job tag, [26:19] error code
+   handshakes    [15:0] sources that passed a word (channels 0-7, pipes 8-15), [31:16] sources holding a word that was not taken; written only when this 32-bit pattern differs from the one last written
+   memory reply  [20:0] burst address, [24:21] requester (channels 0-7, 8 dispatcher), [25] write
+   overflow      [15:0] dropped events, saturating
+   ============  ==============================================================
+
+The memory reply class records the first beat of every read return. With the
+traced-job option only replies to the traced job's channels and to the
+dispatcher's argument and status accesses of that job are recorded, so idle
+polls do not fill the buffer.
+
+7 Registers
+===========
+
+Registers are 32 bits wide at word-aligned addresses. No register has a read
+side effect, so a read may be repeated. Bits not listed read 0 and are ignored on
+write.
+
+7.1 Shell registers
+-------------------
+
+Shell registers are in mem_clk and never wait for the tile.
+
+.. table:: Shell registers
+
+   =======  ================  ====  ============================================
+   Address  Name              Type  Content
+   =======  ================  ====  ============================================
+   0x0000   ID                RO    0x53420001
+   0x0004   SHELL_STATUS      RO    [0] SDRAM ready, [1] link up, [2] tile in reset, [3] tile reset sequence running
+   0x0008   TILE_RESET        WO    write 1 to bit 0 to start the tile reset sequence
+   0x000C   SESSION           RO    current host link session number
+   0x0010   SCRATCH           RW    free for the host
+   0x0014   RX_FRAMES         RO    frames accepted (good FCS, our EtherType and address)
+   0x0018   RX_DROPPED        RO    frames dropped (bad FCS, buffer full, link loss mid-frame)
+   0x001C   TX_FRAMES         RO    frames sent
+   0x0020   TILE_BURSTS       RO    bursts performed for the tile
+   0x0024   HOST_BURSTS       RO    bursts performed for the host link
+   0x0028   REFRESHES         RO    SDRAM refreshes performed
+   0x0040   FLASH_CONTROL     RW    [0] flash chip select asserted
+   0x0044   FLASH_DATA        RW    write: start a one-byte transfer of [7:0]; read: [7:0] last byte received, [8] busy
+   0x0100   TRACE_INDEX       RW    entry to read, 0 to 6,143
+   0x0104   TRACE_DATA0       RO    entry bits 31:0
+   0x0108   TRACE_DATA1       RO    entry bits 63:32
+   0x010C   TRACE_DATA2       RO    entry bits 71:64
+   =======  ================  ====  ============================================
+
+7.2 Tile registers
+------------------
+
+Tile registers are in tile_clk and are read and written in enabled tile cycles.
+A tile reset returns them to the values shown.
+
+.. table:: Tile registers
+
+   =======  ================  ====  =====  ======================================
+   Address  Name              Type  Reset  Content
+   =======  ================  ====  =====  ======================================
+   0x1000   TILE_CONTROL      RW    1      [0] HOLD
+   0x1004   TILE_STATUS       RO    0      [3:0] selection busy, [9:4] multiply-add busy, [13:10] aggregation busy, [21:14] regular expression busy
+   0x1008   POLL_INTERVAL     RW    256    enabled cycles between poll rounds, 16 to 65,535 (smaller values read back as 16)
+   0x100C   CYCLE_COUNT       RO    0      enabled tile cycles since the tile reset, bits 31:0
+   0x1010   JOBS_DONE         RO    0      status words written with code 0
+   0x1014   JOBS_FAILED       RO    0      status words written with a code other than 0
+   0x1018   STATUS_LOST       RO    0      descriptors dropped for a bad status address
+   0x101C   UNITS_BUSY        RO    0      [7:0] channels busy, [15:8] pipes busy
+   0x1020   TRACE_CONTROL     RW    0      [0] armed, [1] stop (write 1), [4] dispatch events, [5] handshake events, [6] memory reply events, [7] traced job only, [8] trigger on queue, [11:9] queue, [12] trigger on job tag, [31:16] job tag
+   0x1024   TRACE_STATUS      RO    0      [0] armed, [1] capturing, [2] stopped, [3] overflow seen, [28:16] TRACE_COUNT
+   =======  ================  ====  =====  ======================================
+
+Writing 1 to TRACE_CONTROL bit 0 clears TRACE_COUNT and arms the trace. The
+armed bit clears when capture starts.
+
+7.3 Queue registers
+-------------------
+
+Queue q (0 to 4) has five registers at 0x1100 + 0x20 x q. All reset to 0.
+
+.. table:: Queue registers
+
+   ======  ============  ====  ===================================================
+   Offset  Name          Type  Content
+   ======  ============  ====  ===================================================
+   0x00    QUEUE_BASE    RW    ring base byte address, bits 4:0 read 0
+   0x04    QUEUE_SIZE    RW    [3:0] n, the ring has 2^n slots, 0 to 12
+   0x08    QUEUE_HEAD    RW    slot the dispatcher polls next
+   0x0C    QUEUE_SEQ     RW    sequence number expected in that slot
+   0x10    QUEUE_ENABLE  RW    [0] enable polling
+   ======  ============  ====  ===================================================
+
+Writes to BASE, SIZE, HEAD and SEQ are ignored while ENABLE is 1.
+
+8 Host link
+===========
+
+8.1 Frames
+----------
+
+The host link uses Ethernet II frames with EtherType 0x88B5 (IEEE local
+experimental). The board's MAC address is 02:53:42:00:00:01. Frames to any other
+destination, with another EtherType or with a bad FCS are dropped. Each frame
+carries one request or one response after a 16-byte header.
+
+.. table:: Request and response header
+
+   ======  =====  =============================================================
+   Offset  Size   Field
+   ======  =====  =============================================================
+   0       1      version, 1
+   1       1      opcode; a response has bit 7 set
+   2       2      session number
+   4       4      sequence number
+   8       4      address: byte address for memory, register address, or first trace entry
+   12      2      length: bytes of memory data, bytes of register data, or trace entries
+   14      1      status in a response: 0 done, 1 bad request, 2 wrong session
+   15      1      0
+   16      4      acknowledgement in a response: every request before this number has been performed
+   ======  =====  =============================================================
+
+A request's data starts at offset 16; a response's data starts at offset 20.
+
+.. table:: Requests
+
+   ======  ============  ==========================================================
+   Opcode  Name          Meaning
+   ======  ============  ==========================================================
+   1       CONNECT       open a session; the sequence number is the session's first
+   2       WRITE_MEMORY  write length bytes (a multiple of 32, 32 to 1,472) at a 32-byte aligned address
+   3       READ_MEMORY   read length bytes (a multiple of 32, 32 to 1,472)
+   4       WRITE_REGS    write length/4 registers (1 to 64) from address up
+   5       READ_REGS     read length/4 registers (1 to 64)
+   6       READ_TRACE    read length trace entries (1 to 92), 16 bytes each, bits 71:0 in the low bytes
+   ======  ============  ==========================================================
+
+8.2 Rules
+---------
+
+The board keeps a session number and an expected sequence number. A CONNECT
+request with any session number makes it current and sets the expected sequence
+number to the request's number plus one, and is answered with a CONNECT
+response. A request of another session is answered with status 2 and not
+performed.
+
+Within the session, the board performs requests strictly in sequence order.
+With d = sequence - expected, taken modulo 2^32 as a signed number:
+
+* d = 0: the request is performed and the expected number advances.
+* -32 <= d < 0: a retransmission. A write is not performed again and is
+  answered with an acknowledgement. A read is performed again and answered with
+  the data current when it is performed.
+* any other d: the request is dropped without an answer.
+
+The host keeps at most 32 requests unacknowledged, which keeps the link at line
+rate. Acknowledgements are cumulative. A memory write is acknowledged once every
+burst of it has been performed at the SDRAM. A register write is performed only
+after every earlier memory write has been performed. Every read is answered with
+its data. A request of a bad form (length or alignment) is answered with status 1
+and counts as performed.
+
+When the link drops, the tile and memory keep running, frames in flight are
+lost, and nothing in the host link holds up the memory or the tile. The host
+reconnects with a new session number, without reloading the image.
+
+9 UART console
+==============
+
+The console runs at 115,200 baud, 8 data bits, no parity, one stop bit. It takes
+lines ending in carriage return and answers with a line ending in carriage return
+and line feed. Numbers are hexadecimal.
+
+.. table:: Console commands
+
+   =====================  ==============================================
+   Command                Answer
+   =====================  ==============================================
+   ``r AAAA``             ``AAAA DDDDDDDD``, the register's value
+   ``w AAAA DDDDDDDD``    ``ok``
+   anything else          ``?``
+   =====================  ==============================================

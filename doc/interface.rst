@@ -192,6 +192,21 @@ memory.
 A descriptor whose status address is not 32-byte aligned or reaches beyond 2^26
 is dropped without a status write and counted in STATUS_LOST.
 
+When a job breaks several rules, the first check in this order gives the code:
+the opcode; the argument block address (alignment, then range); the stage count
+(0, more than 4, or not 1 on queues 0 to 3 is BAD_ARGUMENT) and the range of the
+stage bursts; every field rule; every area's alignment and range; the pattern
+blocks (PATTERN_TOO_LARGE); placement. An area is out of range when its address
+plus its size exceeds 2^26. The output area counts as 4 x R bytes, or 4 x the
+string area length when the job starts with a matcher. Only the areas a job uses
+are checked, and only the fields marked "must be 0" must be 0.
+
+After a run-time error no aggregation result is written, and the output column
+holds an unspecified prefix of the rows sent before the error. Within one word a
+STREAM_MISMATCH wins over a row error. Within one row the group check comes
+before the overflow check, and a valid group slot is checked even when its value
+slot is invalid.
+
 3 Engines
 =========
 
@@ -276,7 +291,8 @@ saturates to 2^31 - 1.
 
 Aggregation computes the count, sum and average of the valid values on port 0,
 over all rows or per group. With a group count of 0 the job is ungrouped and the
-sum is held in 64 bits, which no column of fewer than 2^32 rows can overflow.
+sum is held in 64 bits, which no column of fewer than 2^32 rows can overflow. An
+ungrouped job with port 1 connected uses its valid bits as a row mask.
 With a group count G of 1 to 512, port 1 carries the group id of each row and
 must be connected. A row counts when both its value and group slots are valid.
 A valid group id of G or more ends the job with GROUP_RANGE. Each group's sum is
@@ -351,8 +367,13 @@ For each string the matcher keeps a set D of live positions, empty at the start.
 For byte k (from 0) of the string it computes
 D = (union of follow sets of D, plus the first set unless anchored at start and
 k > 0) AND class table[byte]. A match ends at e = k + 1 when D meets the final
-set. A nullable pattern also matches at e = 0. With the end anchor only a match
-at e = string length counts. The matcher takes one byte per enabled cycle.
+set. A nullable pattern matches the empty string everywhere, so it matches at
+e = 0, or with the end anchor at e = string length. With the end anchor only a
+match at e = string length counts. The end position is kept modulo 2^24. The
+matcher takes one byte per enabled cycle.
+
+The compiler rejects ``^`` or ``$`` next to a top-level ``|``, because the anchor
+bits apply to the whole pattern, and rejects a text pattern that is not ASCII.
 
 4 Memory layout rules
 =====================
@@ -498,13 +519,14 @@ Queue q (0 to 4) has five registers at 0x1100 + 0x20 x q. All reset to 0.
    Offset  Name          Type  Content
    ======  ============  ====  ===================================================
    0x00    QUEUE_BASE    RW    ring base byte address, bits 4:0 read 0
-   0x04    QUEUE_SIZE    RW    [3:0] n, the ring has 2^n slots, 0 to 12
+   0x04    QUEUE_SIZE    RW    [3:0] n, the ring has 2^n slots, 0 to 12 (larger values read back as 12)
    0x08    QUEUE_HEAD    RW    slot the dispatcher polls next
    0x0C    QUEUE_SEQ     RW    sequence number expected in that slot
    0x10    QUEUE_ENABLE  RW    [0] enable polling
    ======  ============  ====  ===================================================
 
-Writes to BASE, SIZE, HEAD and SEQ are ignored while ENABLE is 1.
+Writes to BASE, SIZE, HEAD and SEQ are ignored while ENABLE is 1. HEAD is used
+modulo the ring size and wraps when it advances.
 
 8 Host link
 ===========
@@ -570,8 +592,9 @@ The host keeps at most 32 requests unacknowledged, which keeps the link at line
 rate. Acknowledgements are cumulative. A memory write is acknowledged once every
 burst of it has been performed at the SDRAM. A register write is performed only
 after every earlier memory write has been performed. Every read is answered with
-its data. A request of a bad form (length or alignment) is answered with status 1
-and counts as performed.
+its data. A request of a bad form (version, length, alignment, or a trace entry past
+6,143) is answered with status 1, without data, and counts as performed. A
+response echoes the request's address and length.
 
 When the link drops, the tile and memory keep running, frames in flight are
 lost, and nothing in the host link holds up the memory or the tile. The host

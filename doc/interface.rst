@@ -87,8 +87,10 @@ Jobs posted while HOLD is set are therefore fetched and placed in a fixed order
 and on fixed cycles relative to the release.
 
 After a tile reset every queue is disabled and every queue register reads 0.
-The dispatcher polls a queue only after the host has written its base, size,
-head and expected sequence number and then set ENABLE.
+A write of 1 to ENABLE takes effect only when BASE, SIZE, HEAD and SEQ have each
+been written since the reset; otherwise it is ignored and ENABLE reads 0. So a
+queue is never polled from its reset values, and a job that ran before the reset
+is not run again.
 
 2.4 Argument block
 ------------------
@@ -525,7 +527,8 @@ Queue q (0 to 4) has five registers at 0x1100 + 0x20 x q. All reset to 0.
    0x10    QUEUE_ENABLE  RW    [0] enable polling
    ======  ============  ====  ===================================================
 
-Writes to BASE, SIZE, HEAD and SEQ are ignored while ENABLE is 1. HEAD is used
+Writes to BASE, SIZE, HEAD and SEQ are ignored while ENABLE is 1. A write of 1
+to ENABLE is ignored until each of the four has been written since the tile reset. HEAD is used
 modulo the ring size and wraps when it advances.
 
 8 Host link

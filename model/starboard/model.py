@@ -588,6 +588,7 @@ class Queue:
     head: int = 0
     sequence: int = 0
     enable: bool = False
+    written: int = 0b1111
 
 
 class Tile:
@@ -607,7 +608,7 @@ class Tile:
         self.hold = hold
 
     def reset(self):
-        self.queues = [Queue() for _ in range(reg.QUEUES)]
+        self.queues = [Queue(written=0) for _ in range(reg.QUEUES)]
         self.hold = True
         self.poll_interval = 256
         self.jobs_done = 0
@@ -629,10 +630,15 @@ class Tile:
             number, offset = divmod(address - reg.QUEUE_REGISTERS, reg.QUEUE_STRIDE)
             queue = self.queues[number]
             if offset == reg.QUEUE_ENABLE:
-                queue.enable = bool(value & 1)
-            elif queue.enable:
-                pass
-            elif offset == reg.QUEUE_BASE:
+                # Enable only takes once base, size, head and sequence have been
+                # written since the tile reset, so a reset never replays old slots.
+                queue.enable = bool(value & 1) and queue.written == 0b1111
+                return
+            if queue.enable:
+                return
+            queue.written |= {reg.QUEUE_BASE: 1, reg.QUEUE_SIZE: 2,
+                              reg.QUEUE_HEAD: 4, reg.QUEUE_SEQ: 8}.get(offset, 0)
+            if offset == reg.QUEUE_BASE:
                 queue.base = value & ~31 & WORD_MASK
             elif offset == reg.QUEUE_SIZE:
                 queue.size = min(value & 0xF, 12)

@@ -1,0 +1,435 @@
+// =============================================================================
+// sb_aggregate_engine.v    Count, sum and average, ungrouped or grouped
+// =============================================================================
+
+module sb_aggregate_engine (
+    input  wire         clock,
+    input  wire         reset,
+
+    input  wire         start,
+    // Only the group count of word 1 is decoded
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [223:0] configuration,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire         port1_connected,
+    // The interface names this port; Verilator only renames it internally
+    /* verilator lint_off SYMRSVDWORD */
+    input  wire         abort,
+    /* verilator lint_on SYMRSVDWORD */
+    output reg          busy,
+    output reg          done,
+    output reg  [7:0]   error,
+
+    input  wire         in0_valid,
+    output wire         in0_ready,
+    input  wire [63:0]  in0_data,
+    input  wire [1:0]   in0_slot_valid,
+    input  wire         in0_last,
+
+    input  wire         in1_valid,
+    output wire         in1_ready,
+    input  wire [63:0]  in1_data,
+    input  wire [1:0]   in1_slot_valid,
+    input  wire         in1_last,
+
+    output wire         result_valid,
+    input  wire         result_ready,
+    output reg  [63:0]  result_data,
+    output wire         result_last
+);
+
+    localparam [7:0] GROUP_RANGE     = 8'd5,
+                     OVERFLOW        = 8'd6,
+                     STREAM_MISMATCH = 8'd8;
+
+    localparam [2:0] STATE_IDLE     = 3'd0,
+                     STATE_CLEAR    = 3'd1,
+                     STATE_RUN      = 3'd2,
+                     STATE_READ     = 3'd3,
+                     STATE_LOAD     = 3'd4,
+                     STATE_ABSOLUTE = 3'd5,
+                     STATE_DIVIDE   = 3'd6,
+                     STATE_EMIT     = 3'd7;
+
+    // Table entry: count 31:0, sum 79:32, bits 143:80 held for minimum and maximum
+    localparam ENTRY_WIDTH = 144;
+
+    reg  [2:0] state;
+    reg        input_done;
+    reg        mismatch_pending;
+
+    wire [9:0] group_count = configuration[9:0];
+    wire       grouped     = group_count != 10'd0;
+
+    // -------------------------------------------------------------------------
+    // Input join
+    // -------------------------------------------------------------------------
+    reg  [1:0]  pending;
+    wire        accept = (state == STATE_RUN) && !input_done &&
+                         (!grouped || pending != 2'b11);
+    wire        take;
+    wire        mismatch;
+    wire [63:0] group_data;
+    wire [1:0]  group_slot_valid;
+
+    sb_engine_join input_join (
+        .port1_connected (port1_connected),
+        .abort           (abort),
+        .accept          (accept),
+        .in0_valid       (in0_valid),
+        .in0_ready       (in0_ready),
+        .in0_last        (in0_last),
+        .in1_valid       (in1_valid),
+        .in1_ready       (in1_ready),
+        .in1_data        (in1_data),
+        .in1_slot_valid  (in1_slot_valid),
+        .in1_last        (in1_last),
+        .take            (take),
+        .mismatch        (mismatch),
+        .b_data          (group_data),
+        .b_slot_valid    (group_slot_valid)
+    );
+
+    wire take_word = take && !mismatch;
+
+    // -------------------------------------------------------------------------
+    // Ungrouped accumulation
+    // -------------------------------------------------------------------------
+    reg               pair_valid;
+    reg        [63:0] pair_values;
+    reg        [1:0]  pair_mask;
+    reg               partial_valid;
+    reg signed [32:0] partial_sum;
+    reg        [1:0]  partial_count;
+    reg signed [63:0] total_sum;
+    reg        [31:0] total_count;
+
+    wire signed [32:0] value0 = pair_mask[0] ? {pair_values[31], pair_values[31:0]}  : 33'sd0;
+    wire signed [32:0] value1 = pair_mask[1] ? {pair_values[63], pair_values[63:32]} : 33'sd0;
+
+    always @(posedge clock or posedge reset) begin
+        if (reset) begin
+            pair_valid    <= 1'b0;
+            pair_values   <= 64'd0;
+            pair_mask     <= 2'b00;
+            partial_valid <= 1'b0;
+            partial_sum   <= 33'sd0;
+            partial_count <= 2'd0;
+            total_sum     <= 64'sd0;
+            total_count   <= 32'd0;
+        end else if (abort || start) begin
+            pair_valid    <= 1'b0;
+            partial_valid <= 1'b0;
+            total_sum     <= 64'sd0;
+            total_count   <= 32'd0;
+        end else begin
+            pair_valid    <= take_word && !grouped;
+            pair_values   <= in0_data;
+            pair_mask     <= in0_slot_valid & group_slot_valid;
+            partial_valid <= pair_valid;
+            partial_sum   <= value0 + value1;
+            partial_count <= {1'b0, pair_mask[0]} + {1'b0, pair_mask[1]};
+            if (partial_valid) begin
+                total_sum   <= total_sum + {{31{partial_sum[32]}}, partial_sum};
+                total_count <= total_count + {30'd0, partial_count};
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Grouped rows, one per cycle
+    // -------------------------------------------------------------------------
+    reg  [63:0] held_values;
+    reg  [17:0] held_groups;
+    reg  [1:0]  held_counts;
+    reg  [1:0]  held_out_of_range;
+
+    wire        issue       = (state == STATE_RUN) && grouped && (pending != 2'b00);
+    wire        issue_slot  = !pending[0];
+    wire [8:0]  issue_group = issue_slot ? held_groups[17:9]  : held_groups[8:0];
+    wire [31:0] issue_value = issue_slot ? held_values[63:32] : held_values[31:0];
+    wire        issue_range = held_out_of_range[issue_slot];
+    wire        issue_row   = issue && held_counts[issue_slot] && !issue_range;
+    wire        range_error = issue && issue_range;
+
+    function out_of_range;
+        input [31:0] group;
+        input [9:0]  limit;
+        out_of_range = (group[31:10] != 22'd0) || (group[9:0] >= limit);
+    endfunction
+
+    always @(posedge clock or posedge reset) begin
+        if (reset) begin
+            pending           <= 2'b00;
+            held_values       <= 64'd0;
+            held_groups       <= 18'd0;
+            held_counts       <= 2'b00;
+            held_out_of_range <= 2'b00;
+        end else if (abort || start) begin
+            pending <= 2'b00;
+        end else if (take_word && grouped) begin
+            pending           <= group_slot_valid;
+            held_values       <= in0_data;
+            held_groups       <= {group_data[40:32], group_data[8:0]};
+            held_counts       <= in0_slot_valid & group_slot_valid;
+            held_out_of_range <= {out_of_range(group_data[63:32], group_count),
+                                  out_of_range(group_data[31:0],  group_count)};
+        end else if (issue) begin
+            pending[issue_slot] <= 1'b0;
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Group table read-modify-write
+    // -------------------------------------------------------------------------
+    // A row reads its entry in the issue cycle, adds in the next and writes in
+    // the one after. The two rows ahead of it have not been written when it
+    // reads, so their results are forwarded instead of the table word.
+    reg         add_valid;
+    reg  [8:0]  add_group;
+    reg  [31:0] add_value;
+    reg         add_from_write;
+    reg         add_from_written;
+    reg         write_valid;
+    reg  [8:0]  write_group;
+    reg  [31:0] write_count;
+    reg  [47:0] write_sum;
+    reg  [31:0] written_count;
+    reg  [47:0] written_sum;
+
+    reg  [9:0]  clear_index;
+    reg  [9:0]  group_index;
+
+    // Bits 143:80 come back as written, zero, until minimum and maximum use them
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [ENTRY_WIDTH-1:0] table_read_data;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    wire [31:0] base_count = add_from_write   ? write_count   :
+                             add_from_written ? written_count : table_read_data[31:0];
+    wire [47:0] base_sum   = add_from_write   ? write_sum     :
+                             add_from_written ? written_sum   : table_read_data[79:32];
+    wire [48:0] new_sum    = {base_sum[47], base_sum} + {{17{add_value[31]}}, add_value};
+    wire        overflow   = add_valid && (new_sum[48] != new_sum[47]);
+
+    always @(posedge clock or posedge reset) begin
+        if (reset) begin
+            add_valid        <= 1'b0;
+            add_group        <= 9'd0;
+            add_value        <= 32'd0;
+            add_from_write   <= 1'b0;
+            add_from_written <= 1'b0;
+            write_valid      <= 1'b0;
+            write_group      <= 9'd0;
+            write_count      <= 32'd0;
+            write_sum        <= 48'd0;
+            written_count    <= 32'd0;
+            written_sum      <= 48'd0;
+        end else if (abort || start) begin
+            add_valid   <= 1'b0;
+            write_valid <= 1'b0;
+        end else begin
+            add_valid        <= issue_row;
+            add_group        <= issue_group;
+            add_value        <= issue_value;
+            add_from_write   <= add_valid   && (add_group   == issue_group);
+            add_from_written <= write_valid && (write_group == issue_group);
+            write_valid      <= add_valid;
+            write_group      <= add_group;
+            write_count      <= base_count + 1'b1;
+            write_sum        <= new_sum[47:0];
+            written_count    <= write_count;
+            written_sum      <= write_sum;
+        end
+    end
+
+    wire       clearing     = state == STATE_CLEAR;
+    wire       table_write  = clearing || write_valid;
+    wire [8:0] write_address = clearing ? clear_index[8:0] : write_group;
+    wire [ENTRY_WIDTH-1:0] table_write_data =
+        clearing ? {ENTRY_WIDTH{1'b0}} : {64'd0, write_sum, write_count};
+    wire       table_read   = issue_row || (state == STATE_READ);
+    wire [8:0] read_address = (state == STATE_READ) ? group_index[8:0] : issue_group;
+
+    sb_sram_1r1w #(.WIDTH(ENTRY_WIDTH), .DEPTH(512)) group_table (
+        .clock         (clock),
+        .write_enable  (table_write),
+        .write_address (write_address),
+        .write_data    (table_write_data),
+        .read_enable   (table_read),
+        .read_address  (read_address),
+        .read_data     (table_read_data)
+    );
+
+    // -------------------------------------------------------------------------
+    // Average, restoring division of the magnitude
+    // -------------------------------------------------------------------------
+    reg  [31:0] result_count;
+    reg  [63:0] result_sum;
+    reg  [31:0] remainder;
+    reg  [31:0] quotient;
+    reg         negative;
+    reg  [4:0]  divide_step;
+    reg  [1:0]  word_index;
+
+    wire [63:0] magnitude  = result_sum[63] ? -result_sum : result_sum;
+    wire [32:0] trial      = {remainder, quotient[31]} - {1'b0, result_count};
+    wire        trial_fits = !trial[32];
+    wire [31:0] average    = (result_count == 32'd0) ? 32'd0 :
+                             negative ? -quotient : quotient;
+
+    // -------------------------------------------------------------------------
+    // Result stream
+    // -------------------------------------------------------------------------
+    wire last_group = group_index == group_count - 1'b1;
+    wire last_word  = grouped ? (word_index == 2'd1) : (word_index == 2'd3);
+
+    assign result_valid = (state == STATE_EMIT) && !abort;
+    assign result_last  = last_word && (!grouped || last_group);
+
+    always @(*) begin
+        if (grouped) begin
+            case (word_index[0])
+                1'b0:    result_data = {result_sum[31:0], result_count};
+                default: result_data = {average, {16{result_sum[47]}}, result_sum[47:32]};
+            endcase
+        end else begin
+            case (word_index)
+                2'd0:    result_data = {32'd0, result_count};
+                2'd1:    result_data = result_sum;
+                2'd2:    result_data = {32'd0, average};
+                default: result_data = 64'd0;
+            endcase
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Job control
+    // -------------------------------------------------------------------------
+    wire rows_in_flight = pair_valid || partial_valid || (pending != 2'b00) ||
+                          add_valid || write_valid;
+
+    always @(posedge clock or posedge reset) begin
+        if (reset) begin
+            state            <= STATE_IDLE;
+            busy             <= 1'b0;
+            done             <= 1'b0;
+            error            <= 8'd0;
+            input_done       <= 1'b0;
+            mismatch_pending <= 1'b0;
+            clear_index      <= 10'd0;
+            group_index      <= 10'd0;
+            word_index       <= 2'd0;
+            result_count     <= 32'd0;
+            result_sum       <= 64'd0;
+            remainder        <= 32'd0;
+            quotient         <= 32'd0;
+            negative         <= 1'b0;
+            divide_step      <= 5'd0;
+        end else begin
+            done <= 1'b0;
+
+            if (abort) begin
+                state      <= STATE_IDLE;
+                busy       <= 1'b0;
+                input_done <= 1'b0;
+            end else if (start) begin
+                state            <= grouped ? STATE_CLEAR : STATE_RUN;
+                busy             <= 1'b1;
+                error            <= 8'd0;
+                input_done       <= 1'b0;
+                mismatch_pending <= 1'b0;
+                clear_index      <= 10'd0;
+                group_index      <= 10'd0;
+                word_index       <= 2'd0;
+            end else begin
+                case (state)
+                    STATE_CLEAR: begin
+                        clear_index <= clear_index + 1'b1;
+                        if (clear_index == group_count - 1'b1)
+                            state <= STATE_RUN;
+                    end
+
+                    STATE_RUN: begin
+                        if (take) begin
+                            if (in0_last || mismatch)
+                                input_done <= 1'b1;
+                            if (mismatch)
+                                mismatch_pending <= 1'b1;
+                        end
+
+                        // Errors of older rows win over newer ones
+                        if (overflow) begin
+                            state <= STATE_IDLE;
+                            busy  <= 1'b0;
+                            done  <= 1'b1;
+                            error <= OVERFLOW;
+                        end else if (range_error) begin
+                            state <= STATE_IDLE;
+                            busy  <= 1'b0;
+                            done  <= 1'b1;
+                            error <= GROUP_RANGE;
+                        end else if (input_done && !rows_in_flight) begin
+                            if (mismatch_pending) begin
+                                state <= STATE_IDLE;
+                                busy  <= 1'b0;
+                                done  <= 1'b1;
+                                error <= STREAM_MISMATCH;
+                            end else if (grouped) begin
+                                state <= STATE_READ;
+                            end else begin
+                                result_count <= total_count;
+                                result_sum   <= total_sum;
+                                state        <= STATE_ABSOLUTE;
+                            end
+                        end
+                    end
+
+                    STATE_READ:
+                        state <= STATE_LOAD;
+
+                    STATE_LOAD: begin
+                        result_count <= table_read_data[31:0];
+                        result_sum   <= {{16{table_read_data[79]}}, table_read_data[79:32]};
+                        state        <= STATE_ABSOLUTE;
+                    end
+
+                    STATE_ABSOLUTE: begin
+                        negative    <= result_sum[63];
+                        remainder   <= magnitude[63:32];
+                        quotient    <= magnitude[31:0];
+                        divide_step <= 5'd0;
+                        state       <= STATE_DIVIDE;
+                    end
+
+                    STATE_DIVIDE: begin
+                        remainder   <= trial_fits ? trial[31:0] : {remainder[30:0], quotient[31]};
+                        quotient    <= {quotient[30:0], trial_fits};
+                        divide_step <= divide_step + 1'b1;
+                        if (divide_step == 5'd31) begin
+                            word_index <= 2'd0;
+                            state      <= STATE_EMIT;
+                        end
+                    end
+
+                    STATE_EMIT: begin
+                        if (result_ready) begin
+                            word_index <= word_index + 1'b1;
+                            if (result_last) begin
+                                state <= STATE_IDLE;
+                                busy  <= 1'b0;
+                                done  <= 1'b1;
+                            end else if (last_word) begin
+                                group_index <= group_index + 1'b1;
+                                state       <= STATE_READ;
+                            end
+                        end
+                    end
+
+                    default: ;
+                endcase
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,162 @@
+.. ============================================================================
+.. sdram_timing.rst  SDRAM interface timing budget
+.. ============================================================================
+
+=============================
+SDRAM Interface Timing Budget
+=============================
+
+1 Interface
+===========
+
+The SDRAM runs from mem_clk at 100 MHz (T = 10 ns). Commands, addresses and
+masks leave through output registers in the I/O cells. Write data leaves
+through DDR output cells with both halves equal, which act as output registers
+and let nextpnr place the capture register of the same pin in the I/O cell as
+well. The output enable of DQ is a fabric register. The SDRAM clock leaves
+through a DDR output with D0 = 0 and D1 = 1, so it rises at the falling edge of
+mem_clk, half a cycle after the command registers. Read data is captured on
+the rising edge of mem_clk in the input register of each DQ pin, so the path
+from the capture register onward is timed by nextpnr within mem_clk.
+
+In this document E is the rising edge of mem_clk at which a command enters its
+I/O register, and S is the SDRAM clock edge that samples it.
+
+2 Figures
+=========
+
+The SDRAM figures below are assumed for the board part (a 32-bit SDR SDRAM of
+64 MB, CL = 3 at 100 MHz). The SDRAM model (tb/models/sdram_model.v) checks the
+same figures.
+
+.. table:: SDRAM figures, all assumed
+
+   ==============================  ========  ===========================
+   Figure                          Value     Controller setting
+   ==============================  ========  ===========================
+   CAS latency                     3         CAS_LATENCY 3
+   tRCD, ACTIVE to READ or WRITE   18 ns     2 cycles
+   tRP, PRECHARGE to ACTIVE        18 ns     2 cycles
+   tRAS, ACTIVE to PRECHARGE       42 ns     5 cycles
+   tRC, ACTIVE to ACTIVE           60 ns     6 cycles
+   tRRD, ACTIVE to ACTIVE          2 cycles  2 cycles
+   tWR, last write data to PRE     2 cycles  2 cycles
+   tMRD, LOAD MODE to command      2 cycles  2 cycles
+   tRFC, REFRESH to command        70 ns     7 cycles
+   tREFI, average refresh period   7.81 us   780 cycles
+   Postponed refreshes             8         8
+   Power-up wait                   100 us    10,000 cycles
+   tIS, input setup                1.5 ns
+   tIH, input hold                 0.8 ns
+   tAC, clock to data out (CL 3)   5.4 ns
+   tOH, data out hold              2.7 ns
+   tLZ, clock to data driven       1.0 ns
+   tHZ, clock to data released     5.4 ns
+   ==============================  ========  ===========================
+
+The FPGA figures come from the Trellis timing database for speed grade 8
+(minimum and maximum of its three corners), except where marked assumed.
+
+.. table:: FPGA and board figures
+
+   =======================================  ==============  ======================
+   Figure                                   Value           Source
+   =======================================  ==============  ======================
+   DDR output cell, clock to output         0.74 ns         Trellis
+   Output register, clock to output         1.02 ns         Trellis
+   Input register setup, hold               0.32, 0.26 ns   Trellis
+   LVCMOS33 output buffer                   1.82 to 2.19    Trellis
+   LVCMOS33 output enable to pad            2.11 to 2.54    Trellis
+   LVCMOS33 input buffer                    0.92 to 0.97    Trellis
+   Fabric enable register to pad T input    1.4 to 3.7 ns   nextpnr trial, assumed
+   Clock skew between left-edge I/O cells   0.3 ns          assumed
+   Board trace, each signal and direction   0.5 ns          assumed
+   =======================================  ==============  ======================
+
+3 Budget
+========
+
+3.1 Clock
+---------
+
+The SDRAM clock reaches the part 5 ns after E plus the DDR output, the output
+buffer and the trace, so S lies between E + 8.06 ns and E + 8.44 ns.
+
+3.2 Commands, addresses and masks
+---------------------------------
+
+A command reaches the part between E + 3.34 ns and E + 3.71 ns and holds until
+the same delay after the next edge.
+
+3.3 Write data
+--------------
+
+Write data takes the same path as the clock apart from the half cycle, so it
+reaches the part between E + 3.06 ns and E + 3.44 ns. The output enable is
+slower, so the controller raises it one cycle before the first beat of a burst.
+It is then at the pad by E - 3.3 ns at the latest.
+
+3.4 Read capture
+----------------
+
+The part drives beat i of a read issued at E from S + (CL - 1 + i) T + tAC to
+S + (CL + i) T + tOH, and the data reaches the input register 1.42 to 1.47 ns
+later. For beat 0 the valid window at the register is E + 35.31 ns to
+E + 42.18 ns. Only the rising edge at E + 40 ns, CL + 1 cycles after the
+command, falls inside it: the edge before comes 5.3 ns before the window and
+the edge after comes 7.8 ns after it. The controller therefore takes read beat
+i at E + (CL + 1 + i) T (CAPTURE_DELAY = 1).
+
+3.5 Margins
+-----------
+
+The margins below are the slack left after the part's or the register's own
+setup and hold time and the assumed clock skew.
+
+.. table:: Margins at 100 MHz
+
+   ====================  ===========  ==========  ==========
+   Path                  Requirement  Setup      Hold
+   ====================  ===========  ==========  ==========
+   Commands at the part  tIS, tIH     2.55 ns     3.80 ns
+   Write data            tIS, tIH     2.82 ns     3.52 ns
+   Read capture          0.32, 0.26   4.07 ns     1.62 ns
+   ====================  ===========  ==========  ==========
+
+The smallest margin, 1.62 ns of read hold, assumes the board traces. Every
+nanosecond more of clock or data trace adds to the read hold margin and takes
+the same from the read setup margin.
+
+3.6 Bus turnaround
+------------------
+
+After a read the part releases DQ by S + (CL + 7) T + tHZ, which is at most
+E + 113.84 ns for a read at E. A write may follow a read 13 cycles later (the
+controller's READ_TO_WRITE). Its early output enable then drives DQ no sooner
+than E + 124.0 ns, a gap of 10.2 ns. With 12 cycles the gap would be 0.2 ns,
+which the assumed figures cannot guarantee. After a write the FPGA releases DQ
+22 ns before the part starts to drive the data of the next read.
+
+4 Verification
+==============
+
+The controller testbench drives the part through transport delays of 4.5 ns for
+the clock and commands and 1.0 ns for read data, and the model drives the
+complement of each word between tOH and tAC, so a capture outside the window
+reads wrong data. The results of the capture sweeps are listed below.
+
+.. table:: Capture sweeps (tb_sdram, Icarus)
+
+   =============  =================  ==============  ========
+   Capture edge   Clock and command  Data back       Result
+   =============  =================  ==============  ========
+   CL + 1         4.5 ns             1.0 ns          pass
+   CL             4.5 ns             1.0 ns          fail
+   CL + 2         4.5 ns             1.0 ns          fail
+   CL + 1         2.0 ns             0.5 ns          pass
+   CL + 1         8.0 ns             1.5 ns          pass
+   =============  =================  ==============  ========
+
+The delays from the I/O registers to the pads on the routed design are not yet
+checked against this budget. The fabric output enable is the one path whose
+delay depends on placement.

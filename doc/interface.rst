@@ -87,6 +87,10 @@ Jobs posted while HOLD is set are therefore fetched and placed in a fixed order
 and on fixed cycles relative to the release.
 
 After a tile reset every queue is disabled and every queue register reads 0.
+Jobs of one queue can end out of order, so the host sets HEAD to its next free
+slot and SEQ to a number it has not used before, and posts again, in order, only
+the jobs that have no status word. A slot may be written again only after the
+job in it has its status word.
 A write of 1 to ENABLE takes effect only when BASE, SIZE, HEAD and SEQ have each
 been written since the reset; otherwise it is ignored and ENABLE reads 0. So a
 queue is never polled from its reset values, and a job that ran before the reset
@@ -577,10 +581,12 @@ A request's data starts at offset 16; a response's data starts at offset 20.
 ---------
 
 The board keeps a session number and an expected sequence number. A CONNECT
-request with any session number makes it current and sets the expected sequence
-number to the request's number plus one, and is answered with a CONNECT
-response. A request of another session is answered with status 2 and not
-performed.
+request with a session number other than the current one makes it current, sets
+the expected sequence number to the request's number plus one, and is answered
+with a CONNECT response. A CONNECT of the current session is a retransmission:
+it is answered with the current acknowledgement and changes nothing. A request
+of another session is answered with status 2 and not performed. The
+acknowledgement field of a status 2 response carries no meaning for the host.
 
 Within the session, the board performs requests strictly in sequence order.
 With d = sequence - expected, taken modulo 2^32 as a signed number:
@@ -601,7 +607,10 @@ response echoes the request's address and length.
 
 When the link drops, the tile and memory keep running, frames in flight are
 lost, and nothing in the host link holds up the memory or the tile. The host
-reconnects with a new session number, without reloading the image.
+reconnects with a new session number, without reloading the image. Requests of
+the old session that were never acknowledged are not resent in the new one,
+because a write among them may already have been performed; the host reads back
+what it needs to know.
 
 9 UART console
 ==============

@@ -262,7 +262,9 @@ are not reset.
 ---------------------
 
 The engine takes one request at a time from the receive FIFO in sequence order
-(interface.rst 8.2). A memory write becomes bursts on the host burst port. Its
+(interface.rst 8.2), and finishes it, including write_done of the last burst of
+a memory write, before it takes the next frame. The acknowledgement it sends is
+therefore always the expected number. A memory write becomes bursts on the host burst port. Its
 acknowledgement is sent once write_done has been seen for its last burst. A
 register write waits for every earlier memory write. Reads become response
 frames directly. Responses go through a transmit FIFO to eth_tx_clk. Nothing in
@@ -405,7 +407,13 @@ stage bursts, and the pattern blocks of matchers), check, place, configure the
 crossbar and channels, start, run, write the aggregation results, write the
 status word, free the units. It handles one job at a time through these steps,
 except run, in which any number of jobs can be. The status word is requested
-only after every result write of the job has been issued. On a run-time error
+only after every result write of the job has been granted by the tile memory
+arbiter. Poll data is taken whatever the dispatcher is doing. Among its own
+steps the dispatcher gives priority to a drain, then a status write, then a
+placement, and a placement that fails returns it to idle. The arbiter grants
+from the requests presented at the start of a cycle, so a unit can be granted in
+the cycle in which it is aborted; the drain wait counts from the abort and covers
+this. On a run-time error
 the dispatcher drains the job: it aborts the job's channels, engines and pipes,
 waits for L + 8 enabled cycles so every outstanding read has returned, clears the
 job's crossbar links and credits, then writes the error status and frees the

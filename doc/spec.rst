@@ -105,6 +105,8 @@ one period of the faster clock, checked on nextpnr's routed net report.
    receive frames                                rx, mem          sb_async_fifo of bytes plus a frame-length FIFO (6.1)
    transmit frames                               mem, tx          sb_async_fifo with a frame-length FIFO
    link state, UART receive, reset pin           any, mem         sb_sync two-flop synchronizer
+   tile reset state for SHELL_STATUS             tile, mem        sb_sync two-flop synchronizer
+   bridge FIFO reset status                      tile, mem        sb_sync two-flop synchronizer
    ============================================  ===============  ==========================================================
 
 A Gray-coded pointer is only safe when it steps by one. No pointer in the design

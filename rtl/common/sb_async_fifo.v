@@ -106,7 +106,16 @@ module sb_async_fifo #(
     // Read side pointers
     // -------------------------------------------------------------------------
     wire [DEPTH_LOG2:0] write_pointer_gray_synced;
-    wire [DEPTH_LOG2:0] write_pointer_seen = to_binary(write_pointer_gray_synced);
+
+    // The decode is registered to keep it off the fetch and RAM enable path at
+    // 125 MHz. The read side then sees a write one cycle later, never earlier.
+    reg  [DEPTH_LOG2:0] write_pointer_seen;
+
+    always @(posedge read_clock or posedge read_reset)
+        if (read_reset)
+            write_pointer_seen <= {(DEPTH_LOG2+1){1'b0}};
+        else
+            write_pointer_seen <= to_binary(write_pointer_gray_synced);
     reg  [DEPTH_LOG2:0] fetch_pointer;
     reg  [DEPTH_LOG2:0] fetch_pointer_gray;
     wire                fetch;

@@ -231,6 +231,7 @@ module tb_bridge;
     );
 
     integer errors = 0;
+    integer timeout_cycles = 0;
 
     // =========================================================================
     // Host port
@@ -676,6 +677,17 @@ module tb_bridge;
 
         if (MODE == 0) begin
             wait (tile_requests == TILE_REQUESTS);
+            // The last reads return after L enabled cycles, however long the
+            // tile is stalled, so wait for them rather than for a fixed time.
+            timeout_cycles = 0;
+            while (beats_checked < 4 * tile_reads && timeout_cycles < 100000) begin
+                #(TILE_PERIOD);
+                timeout_cycles = timeout_cycles + 1;
+            end
+            if (beats_checked < 4 * tile_reads) begin
+                $display("ERROR last reads never returned");
+                errors = errors + 1;
+            end
             #(200 * TILE_PERIOD);
             $display("tile script done at %0t ps after %0d stalled tile cycles", $time, stalled_cycles);
         end

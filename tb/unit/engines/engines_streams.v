@@ -97,7 +97,7 @@ module engines_stream_sink #(
                     want = expected[received];
                     // Data of an invalid slot is unspecified
                     mask = {{32{want[65]}}, {32{want[64]}}};
-                    if (want[66:64] != {last, slot_valid} || ((want[63:0] ^ data) & mask) != 64'd0) begin
+                    if (want[66:64] !== {last, slot_valid} || ((want[63:0] ^ data) & mask) !== 64'd0) begin
                         $display("%0t sink: word %0d got %h want %h", $time, received,
                                  {last, slot_valid, data}, want);
                         errors <= errors + 1;

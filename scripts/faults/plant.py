@@ -1,0 +1,1116 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# plant.py                 Planted faults: draw, follow and run
+# ==============================================================================
+"""Plant one-line faults in copies of the tree and require the checks to fail.
+
+The fault table (tests/faults/faults.csv) is committed before any run. Each row
+names a file, the original text of one line, an operator from the fixed list
+below, the operator's site on that line, the mutated line and the check that
+must fail. Rows are only ever added by a draw. A row whose line has moved is
+found again by its text; a row whose text is gone stops the run until it is
+moved with the relocate command. An equivalent fault stays in the table with
+its reason and is not run, and another row is drawn. A row leaves the table only
+when its mutant no longer builds or the logic of its line has been deleted.
+
+commands:
+  run              copy the tree per row, plant the fault, run its check
+  draw             append rows drawn at random from the given files
+  relocate         point a row at the current text of its line
+  mark-equivalent  keep a row but stop running it, with the reason
+  equivalence      Yosys equivalence check of a Verilog row
+  operators        list the operators and the files that can be drawn
+  stamp            hash of the tree, table and tools, for make
+
+examples:
+  plant.py run
+  plant.py run --only F1 F4
+  plant.py draw --seed 7 --count 2 rtl/tile/engines/sb_select_engine.v
+  plant.py relocate F3 --line 212
+  plant.py mark-equivalent F2 --reason "reset value of a register never read"
+
+A row is a pass when its check exits non-zero for a reason other than a crash.
+A check that exits 0 is MISSED. A line that cannot be found or changed is not
+applied. A time-out, a missing tool or file, a Python traceback, a missing make
+target, a signal, a mutant that does not build, or a check that fails on the
+unchanged tree is an error. Every outcome other than caught fails the run.
+"""
+
+import argparse
+import concurrent.futures
+import csv
+import hashlib
+import io
+import json
+import os
+import random
+import re
+import shutil
+import signal
+import subprocess
+import sys
+import tempfile
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+TABLE = "tests/faults/faults.csv"
+WORK = "build/faults"
+IODB = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
+PACKAGE = "CABGA554"
+FIELDS = ["id", "file", "line", "original", "operator", "site", "mutated", "check",
+          "seed", "status", "note"]
+TABLE_BANNER = [
+    "# ==============================================================================",
+    "# faults.csv               Planted faults and the checks that must catch them",
+    "# ==============================================================================",
+]
+
+# ------------------------------------------------------------------------------
+# Files that can be drawn and their checks
+# ------------------------------------------------------------------------------
+
+ENGINE_TEST = "make build/engines/sim/%s.pass"
+FLOW_TEST = "make -k fpga-flow-test"
+
+CHECKS = {
+    "rtl/tile/engines/sb_select_engine.v":       ENGINE_TEST % "select",
+    "rtl/tile/engines/sb_multiply_add_engine.v": ENGINE_TEST % "multiply_add",
+    "rtl/tile/engines/sb_aggregate_engine.v":    ENGINE_TEST % "aggregate",
+    "rtl/tile/engines/sb_regex_engine.v":        ENGINE_TEST % "regex",
+    "rtl/tile/engines/sb_engine_join.v":
+        "make -k build/engines/sim/select.pass build/engines/sim/multiply_add.pass "
+        "build/engines/sim/aggregate.pass",
+    "fpga/starboard.lpf":                        FLOW_TEST,
+    "scripts/flow/synth.tcl":                    FLOW_TEST,
+    "scripts/flow/gate_convert.py":              FLOW_TEST,
+}
+
+# Constraint and flow files, of which the table must hold at least one row
+SETTINGS_FILES = ("fpga/starboard.lpf", "scripts/flow/synth.tcl", "scripts/flow/gate_convert.py")
+
+# Library directories for the build step of a Verilog mutant
+VERILOG_LIBRARIES = ("rtl/asic", "rtl/common")
+
+# Output that shows a check crashed rather than failed
+CRASH_MARKERS = [
+    ("command not found",        re.compile(r"command not found|not found in PATH")),
+    ("missing file",             re.compile(r"No such file or directory|can't open|cannot open")),
+    ("missing make target",      re.compile(r"No rule to make target")),
+    ("Python traceback",         re.compile(r"Traceback \(most recent call last\)")),
+    ("killed by a signal",       re.compile(r"Segmentation fault|core dumped|\bKilled\b|Aborted")),
+    ("no permission to execute", re.compile(r"Permission denied|cannot execute")),
+]
+
+
+# ------------------------------------------------------------------------------
+# Verilog text
+# ------------------------------------------------------------------------------
+
+def verilog_code_masks(lines):
+    """Each line with comments and strings blanked, so columns still match."""
+    masked = []
+    in_block = False
+    for line in lines:
+        out = []
+        index = 0
+        in_string = False
+        while index < len(line):
+            char = line[index]
+            pair = line[index:index + 2]
+            if in_block:
+                if pair == "*/":
+                    in_block = False
+                    out.append("  ")
+                    index += 2
+                    continue
+                out.append(" ")
+            elif in_string:
+                if char == "\\":
+                    out.append("  ")
+                    index += 2
+                    continue
+                if char == '"':
+                    in_string = False
+                out.append(" ")
+            elif pair == "//":
+                out.append(" " * (len(line) - index))
+                break
+            elif pair == "/*":
+                in_block = True
+                out.append("  ")
+                index += 2
+                continue
+            elif char == '"':
+                in_string = True
+                out.append(" ")
+            else:
+                out.append(char)
+            index += 1
+        masked.append("".join(out)[:len(line)].ljust(len(line)))
+    return masked
+
+
+def paren_depths(code):
+    depth = 0
+    depths = []
+    for char in code:
+        if char == ")":
+            depth -= 1
+        depths.append(depth)
+        if char == "(":
+            depth += 1
+    return depths
+
+
+def if_conditions(code):
+    """Spans (open, close) of the parentheses of every if condition on the line."""
+    spans = []
+    for match in re.finditer(r"\bif\s*\(", code):
+        start = match.end() - 1
+        depth = 0
+        for index in range(start, len(code)):
+            if code[index] == "(":
+                depth += 1
+            elif code[index] == ")":
+                depth -= 1
+                if depth == 0:
+                    spans.append((start, index))
+                    break
+    return spans
+
+
+DECLARATION = re.compile(r"^\s*(input|output|inout|wire|reg|integer|genvar|localparam|parameter"
+                         r"|function)\b")
+SIZED = re.compile(r"(\d+)\s*'\s*([sS]?)([dDhHbBoO])\s*([0-9a-fA-F_]+)\b")
+DECIMAL = re.compile(r"(?<![\w.'$`])(\d+)(?![\w.'])")
+BASES = {"d": 10, "h": 16, "b": 2, "o": 8}
+
+
+def declaration_ranges(code):
+    """Bracket spans of a declaration ahead of its initializer."""
+    if not DECLARATION.match(code):
+        return []
+    limit = code.find("=")
+    if limit < 0:
+        limit = len(code)
+    return [(match.start(), match.end()) for match in re.finditer(r"\[[^\]]*\]", code[:limit])]
+
+
+def format_constant(value, base, digits, upper):
+    if base == 10:
+        text = str(value)
+    else:
+        text = {16: "%x", 8: "%o"}.get(base, None)
+        text = text % value if text else bin(value)[2:]
+        text = text.zfill(digits)
+    return text.upper() if upper else text
+
+
+def sites_verilog(operator, line, code):
+    """(start, end, replacement) of every place the operator applies."""
+    sites = []
+    if operator == "eq-ne":
+        for match in re.finditer(r"(?<![=!<>])(==|!=)(?!=)", code):
+            sites.append((match.start(), match.end(), "!=" if match.group() == "==" else "=="))
+
+    elif operator == "and-or":
+        for match in re.finditer(r"&&|\|\|", code):
+            sites.append((match.start(), match.end(), "||" if match.group() == "&&" else "&&"))
+        for open_index, close_index in if_conditions(code):
+            for index in range(open_index + 1, close_index):
+                char = code[index]
+                if char not in "&|":
+                    continue
+                before, after = code[index - 1], code[index + 1]
+                if before in "&|~^" or after in "&|=":
+                    continue
+                sites.append((index, index + 1, "|" if char == "&" else "&"))
+
+    elif operator == "invert-if":
+        for open_index, close_index in if_conditions(code):
+            condition = line[open_index:close_index + 1]
+            sites.append((open_index, close_index + 1, "(!%s)" % condition))
+
+    elif operator == "constant-plus-one":
+        excluded = declaration_ranges(code)
+        sized_spans = []
+        for match in SIZED.finditer(code):
+            sized_spans.append((match.start(), match.end()))
+            if any(start <= match.start() < end for start, end in excluded):
+                continue
+            size = int(match.group(1))
+            base = BASES[match.group(3).lower()]
+            digits = match.group(4).replace("_", "")
+            try:
+                value = int(digits, base)
+            except ValueError:
+                continue
+            if value + 1 >= 1 << size:
+                continue
+            upper = digits != digits.lower()
+            replacement = "%s'%s%s%s" % (match.group(1), match.group(2), match.group(3),
+                                         format_constant(value + 1, base, len(digits), upper))
+            sites.append((match.start(), match.end(), replacement))
+        for match in DECIMAL.finditer(code):
+            position = match.start()
+            if any(start <= position < end for start, end in excluded + sized_spans):
+                continue
+            if code[:position].rstrip().endswith("#") or "`" in code[:position]:
+                continue
+            sites.append((match.start(), match.end(), str(int(match.group()) + 1)))
+
+    elif operator == "relational":
+        depths = paren_depths(code)
+        for match in re.finditer(r"<<<?|>>>?|<=|>=|->|=>|<|>", code):
+            token = match.group()
+            if token not in ("<", ">", "<=", ">="):
+                continue
+            if token == "<=" and depths[match.start()] <= 0:
+                continue
+            swapped = {"<": "<=", "<=": "<", ">": ">=", ">=": ">"}[token]
+            sites.append((match.start(), match.end(), swapped))
+
+    return sorted(sites)
+
+
+# ------------------------------------------------------------------------------
+# Constraint and flow text
+# ------------------------------------------------------------------------------
+
+_PIN_BANKS = None
+
+
+def pin_banks():
+    global _PIN_BANKS
+    if _PIN_BANKS is None:
+        with open(IODB) as handle:
+            iodb = json.load(handle)
+        metadata = {(item["row"], item["col"], item["pio"]): item["bank"]
+                    for item in iodb["pio_metadata"]}
+        _PIN_BANKS = {pin: metadata[(where["row"], where["col"], where["pio"])]
+                      for pin, where in iodb["packages"][PACKAGE].items()}
+    return _PIN_BANKS
+
+
+def used_pins(lines):
+    return {match.group(1) for line in lines
+            for match in [re.search(r'\bSITE\s+"(\w+)"', line.split("#", 1)[0])] if match}
+
+
+def sites_lpf(operator, line, all_lines):
+    code = line.split("#", 1)[0]
+    sites = []
+    if operator == "io-type":
+        for match in re.finditer(r"\bIO_TYPE=(\w+)", code):
+            standard = match.group(1)
+            other = "LVCMOS33" if standard != "LVCMOS33" else "LVCMOS25"
+            sites.append((match.start(1), match.end(1), other))
+
+    elif operator == "locate-pin":
+        match = re.match(r'\s*LOCATE\s+COMP\s+"[^"]+"\s+SITE\s+"(\w+)"', code)
+        if match:
+            banks = pin_banks()
+            pin = match.group(1)
+            if pin in banks:
+                taken = used_pins(all_lines)
+                choices = sorted(other for other, bank in banks.items()
+                                 if bank == banks[pin] and other not in taken)
+                if choices:
+                    sites.append((match.start(1), match.end(1), choices))
+
+    elif operator == "frequency":
+        match = re.match(r'\s*FREQUENCY\s+(?:PORT|NET)\s+"[^"]+"\s+([0-9.]+)\s+MHz', code)
+        if match:
+            sites.append((match.start(1), match.end(1), half_of(match.group(1))))
+    return sites
+
+
+def half_of(text):
+    value = ("%.6f" % (float(text) / 2)).rstrip("0")
+    if "." not in text:
+        return value.rstrip(".")
+    return value + "0" if value.endswith(".") else value
+
+
+# Options of a Yosys command that take an argument
+OPTIONS_WITH_ARGUMENT = {"-top", "-run", "-json", "-edif", "-blif", "-l", "-o", "-set", "-i",
+                         "-p", "-s", "-seq"}
+
+
+def sites_tcl(operator, line):
+    stripped = line.strip()
+    if not stripped or stripped.startswith("#") or stripped.endswith(("{", "\\")):
+        return []
+    is_yosys = re.match(r"\s*yosys\s", line) is not None
+    is_setting = re.match(r"set\s", line) is not None
+    sites = []
+    if operator == "drop-setting" and (is_yosys or is_setting):
+        sites.append((0, len(line), ""))
+    elif operator == "alter-setting" and is_yosys:
+        tokens = [(match.start(), match.end(), match.group())
+                  for match in re.finditer(r"\S+", line)]
+        for index, (start, end, token) in enumerate(tokens):
+            if not re.match(r"-[a-z]", token):
+                continue
+            last = end
+            if token in OPTIONS_WITH_ARGUMENT and index + 1 < len(tokens):
+                last = tokens[index + 1][1]
+            sites.append((start - 1, last, ""))
+    return sites
+
+
+def sites_python(operator, line):
+    # Entries of a constant table: one "key": value, per line
+    if operator == "drop-setting" and re.match(r'\s+"[^"]*":\s*\S.*,\s*$', line):
+        return [(0, len(line), "")]
+    return []
+
+
+# ------------------------------------------------------------------------------
+# Operators
+# ------------------------------------------------------------------------------
+
+OPERATORS = {
+    ".v":   ["eq-ne", "and-or", "invert-if", "constant-plus-one", "relational"],
+    ".lpf": ["io-type", "locate-pin", "frequency"],
+    ".tcl": ["drop-setting", "alter-setting"],
+    ".py":  ["drop-setting"],
+}
+
+OPERATOR_TEXT = {
+    "eq-ne":             "swap == and !=",
+    "and-or":            "swap && and ||, or & and | in an if condition",
+    "invert-if":         "invert an if condition",
+    "constant-plus-one": "replace a sized or decimal constant n by n+1",
+    "relational":        "swap < and <=, or > and >=, never a non-blocking assignment",
+    "io-type":           "change an IO_TYPE (LVCMOS33 and LVCMOS25 swap)",
+    "locate-pin":        "move a LOCATE to a free pin of the same bank",
+    "frequency":         "halve a FREQUENCY value",
+    "drop-setting":      "drop a setting line (a Yosys command, a set, a table entry)",
+    "alter-setting":     "remove one option of a Yosys command",
+}
+
+
+def kind_of(path):
+    return os.path.splitext(path)[1]
+
+
+def operator_sites(path, lines, number, operator, masks=None):
+    """Sites of the operator on line number (1-based) of the file's lines."""
+    line = lines[number - 1]
+    kind = kind_of(path)
+    if kind == ".v":
+        masks = masks or verilog_code_masks(lines)
+        return sites_verilog(operator, line, masks[number - 1])
+    if kind == ".lpf":
+        return sites_lpf(operator, line, lines)
+    if kind == ".tcl":
+        return sites_tcl(operator, line)
+    if kind == ".py":
+        return sites_python(operator, line)
+    return []
+
+
+def apply_site(line, site, choice=None):
+    start, end, replacement = site
+    if isinstance(replacement, list):
+        replacement = choice
+    return line[:start] + replacement + line[end:]
+
+
+def normalize(text):
+    return " ".join(text.split())
+
+
+# ------------------------------------------------------------------------------
+# Table
+# ------------------------------------------------------------------------------
+
+def table_path(args):
+    return os.path.join(ROOT, args.table)
+
+
+def read_table(path):
+    if not os.path.isfile(path):
+        raise SystemExit("plant: no fault table %s" % path)
+    with open(path, newline="") as handle:
+        body = [line for line in handle if not line.startswith("#")]
+    rows = list(csv.DictReader(body))
+    if rows and list(rows[0].keys()) != FIELDS:
+        raise SystemExit("plant: %s has columns %s, expected %s"
+                         % (path, ",".join(rows[0].keys()), ",".join(FIELDS)))
+    seen = set()
+    for row in rows:
+        if None in row or any(row[field] is None for field in FIELDS):
+            raise SystemExit("plant: row %s of %s has the wrong number of fields"
+                             % (row.get("id"), path))
+        if row["id"] in seen:
+            raise SystemExit("plant: row %s appears twice in %s" % (row["id"], path))
+        seen.add(row["id"])
+        if row["status"] not in ("active", "equivalent"):
+            raise SystemExit("plant: row %s has status %r, expected active or equivalent"
+                             % (row["id"], row["status"]))
+        if row["status"] == "equivalent" and not row["note"].strip():
+            raise SystemExit("plant: row %s is marked equivalent without a reason" % row["id"])
+    return rows
+
+
+def format_rows(rows):
+    buffer = io.StringIO()
+    writer = csv.DictWriter(buffer, fieldnames=FIELDS, lineterminator="\n")
+    for row in rows:
+        writer.writerow(row)
+    return buffer.getvalue()
+
+
+def append_rows(path, rows):
+    if not os.path.exists(path):
+        os.makedirs(os.path.dirname(path), exist_ok=True)
+        with open(path, "w", newline="") as handle:
+            handle.write("\n".join(TABLE_BANNER) + "\n" + ",".join(FIELDS) + "\n")
+    with open(path, "a", newline="") as handle:
+        handle.write(format_rows(rows))
+
+
+def replace_row(path, row):
+    """Rewrite one row in place; every other line of the file stays as it is."""
+    with open(path, newline="") as handle:
+        lines = handle.readlines()
+    for index, line in enumerate(lines):
+        if line.startswith("#") or line.startswith("id,"):
+            continue
+        parsed = next(csv.reader([line]))
+        if parsed and parsed[0] == row["id"]:
+            lines[index] = format_rows([row])
+            break
+    else:
+        raise SystemExit("plant: row %s not found in %s" % (row["id"], path))
+    with open(path, "w", newline="") as handle:
+        handle.writelines(lines)
+
+
+def find_row(rows, ident):
+    for row in rows:
+        if row["id"] == ident:
+            return row
+    raise SystemExit("plant: no row %s" % ident)
+
+
+def row_consistent(row, root):
+    """The stored mutated line must be the operator applied to the stored original."""
+    path = os.path.join(root, row["file"])
+    lines = read_lines(path)
+    number = int(row["line"])
+    context = list(lines)
+    if 1 <= number <= len(context):
+        context[number - 1] = row["original"]
+    else:
+        context.append(row["original"])
+        number = len(context)
+    sites = operator_sites(row["file"], context, number, row["operator"])
+    site_index = int(row["site"])
+    if site_index >= len(sites):
+        return False
+    site = sites[site_index]
+    if isinstance(site[2], list):
+        start, end = site[0], site[1]
+        banks = pin_banks()
+        original_pin = row["original"][start:end]
+        tail = row["original"][end:]
+        head = row["original"][:start]
+        if not (row["mutated"].startswith(head) and row["mutated"].endswith(tail)):
+            return False
+        pin = row["mutated"][len(head):len(row["mutated"]) - len(tail)]
+        return pin in banks and pin != original_pin and banks[pin] == banks[original_pin]
+    return apply_site(row["original"], site) == row["mutated"]
+
+
+# ------------------------------------------------------------------------------
+# Tree copies
+# ------------------------------------------------------------------------------
+
+def read_lines(path):
+    with open(path, newline="") as handle:
+        return handle.read().split("\n")
+
+
+def write_lines(path, lines):
+    with open(path, "w", newline="") as handle:
+        handle.write("\n".join(lines))
+
+
+def tree_files(root):
+    result = subprocess.run(["git", "-C", root, "ls-files", "-z", "--cached", "--others",
+                             "--exclude-standard"], capture_output=True, text=True)
+    if result.returncode != 0:
+        raise SystemExit("plant: git ls-files failed in %s: %s" % (root, result.stderr.strip()))
+    files = []
+    for name in sorted(set(result.stdout.split("\0"))):
+        if not name or name == "build" or name.startswith("build/"):
+            continue
+        if os.path.lexists(os.path.join(root, name)):
+            files.append(name)
+    return files
+
+
+def copy_tree(root, files, destination):
+    if os.path.lexists(destination):
+        shutil.rmtree(destination)
+    for name in files:
+        target = os.path.join(destination, name)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        shutil.copy2(os.path.join(root, name), target, follow_symlinks=False)
+
+
+def locate_line(row, lines):
+    """Current 1-based line number of the row's original text, and a note."""
+    wanted = normalize(row["original"])
+    matches = [index + 1 for index, line in enumerate(lines) if normalize(line) == wanted]
+    recorded = int(row["line"])
+    if not matches:
+        return None, ("row %s: the text of %s:%d is gone (%r); find the line it became and run "
+                      "plant.py relocate %s --line <number>"
+                      % (row["id"], row["file"], recorded, row["original"].strip(), row["id"]))
+    best = min(matches, key=lambda number: (abs(number - recorded), number))
+    note = ""
+    if len(matches) > 1:
+        note = ("row %s: the text appears on lines %s of %s, line %d is used"
+                % (row["id"], ",".join(map(str, matches)), row["file"], best))
+    elif best != recorded:
+        note = "row %s: line %d has moved to %d" % (row["id"], recorded, best)
+    return best, note
+
+
+def mutated_for(row, current):
+    if row["mutated"] == "":
+        return ""
+    if current == row["original"]:
+        return row["mutated"]
+    indent = current[:len(current) - len(current.lstrip())]
+    return indent + row["mutated"].strip()
+
+
+# ------------------------------------------------------------------------------
+# Build step of a mutant
+# ------------------------------------------------------------------------------
+
+def build_command(path, root):
+    kind = kind_of(path)
+    if kind == ".v":
+        command = ["iverilog", "-g2012", "-t", "null", "-y", os.path.dirname(path) or "."]
+        for library in VERILOG_LIBRARIES:
+            if os.path.isdir(os.path.join(root, library)):
+                command += ["-y", library]
+        return command + [path]
+    if kind == ".py":
+        return [sys.executable, "-c", "import ast, sys; ast.parse(open(sys.argv[1]).read())", path]
+    if kind == ".tcl":
+        return ["tclsh"]
+    return None
+
+
+def builds(path, root):
+    command = build_command(path, root)
+    if command is None:
+        return True, ""
+    if command == ["tclsh"]:
+        script = "exit [expr {[info complete [read [open {%s}]]] ? 0 : 1}]" % path
+        result = subprocess.run(["tclsh"], input=script, cwd=root, capture_output=True, text=True)
+    else:
+        result = subprocess.run(command, cwd=root, capture_output=True, text=True)
+    return result.returncode == 0, (result.stdout + result.stderr).strip()
+
+
+# ------------------------------------------------------------------------------
+# Check execution
+# ------------------------------------------------------------------------------
+
+def check_environment():
+    environment = dict(os.environ)
+    for name in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES"):
+        environment.pop(name, None)
+    environment["TMPDIR"] = "/tmp"
+    return environment
+
+
+def run_check(command, directory, log_path, timeout):
+    """Exit status (None on time-out), output and seconds of one check."""
+    started = time.monotonic()
+    with open(log_path, "w") as log:
+        log.write("$ cd %s && %s\n" % (directory, command))
+        log.flush()
+        process = subprocess.Popen(command, shell=True, cwd=directory, stdout=log,
+                                   stderr=subprocess.STDOUT, env=check_environment(),
+                                   start_new_session=True)
+        try:
+            status = process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            status = None
+    with open(log_path, errors="replace") as log:
+        output = log.read()
+    return status, output, time.monotonic() - started
+
+
+def anonymous(output, directory):
+    """Output with the copy's own path taken out, so two copies compare."""
+    for path in (os.path.realpath(directory), directory):
+        output = output.replace(path, "<copy>")
+    return output
+
+
+def crash_reason(status, output, directory, baseline):
+    if status is not None and (status < 0 or status in (126, 127) or status >= 128):
+        return "exit status %d" % status
+    known = set(anonymous(baseline["output"], baseline["directory"]).splitlines())
+    lines = anonymous(output, directory).splitlines()
+    for index, line in enumerate(lines):
+        if line in known:
+            continue
+        for reason, pattern in CRASH_MARKERS:
+            if not pattern.search(line):
+                continue
+            # A traceback is named by its exception line
+            if reason == "Python traceback":
+                line = next((later for later in lines[index + 1:]
+                             if re.match(r"[A-Za-z_.]+(Error|Exception|Exit)\b", later)), line)
+            return "%s: %s" % (reason, line.strip()[:160])
+    return None
+
+
+def failed_targets(output):
+    return [match.group(1) for match in
+            re.finditer(r"^make(?:\[\d+\])?: \*\*\* \[[^\]]*?:\d+: ([^\]]+)\] Error", output,
+                        re.MULTILINE)]
+
+
+def run_baseline(command, index, files, work, timeout):
+    directory = os.path.join(work, "baseline%d" % index)
+    copy_tree(ROOT, files, directory)
+    status, output, seconds = run_check(command, directory, directory + ".log", timeout)
+    return {"command": command, "directory": directory, "status": status, "output": output,
+            "seconds": seconds}
+
+
+def run_row(row, files, work, timeout, baseline):
+    ident = row["id"]
+    result = {"id": ident, "file": row["file"], "line": row["line"], "operator": row["operator"],
+              "notes": [], "seconds": 0.0}
+    directory = os.path.join(work, ident)
+    copy_tree(ROOT, files, directory)
+    path = os.path.join(directory, row["file"])
+
+    # Find the line
+    if not os.path.isfile(path):
+        result.update(outcome="not applied", reason="%s is not in the tree" % row["file"])
+        return result
+    lines = read_lines(path)
+    number, note = locate_line(row, lines)
+    if number is None:
+        result.update(outcome="not applied", reason=note)
+        return result
+    if note:
+        result["notes"].append(note)
+    result["line"] = str(number)
+
+    # Plant and verify one changed line
+    before = list(lines)
+    lines[number - 1] = mutated_for(row, before[number - 1])
+    write_lines(path, lines)
+    after = read_lines(path)
+    changed = [index for index in range(max(len(before), len(after)))
+               if index >= len(before) or index >= len(after) or before[index] != after[index]]
+    if len(after) != len(before) or changed != [number - 1]:
+        result.update(outcome="not applied",
+                      reason="%d lines differ after planting, expected exactly one" % len(changed))
+        return result
+
+    # Build
+    ok, message = builds(row["file"], directory)
+    if not ok:
+        last = message.splitlines()[-1][:160] if message else "no message"
+        result.update(outcome="error", reason="the mutant does not build, so the row must leave "
+                      "the table (%s)" % last)
+        return result
+
+    # Check
+    if baseline is None or baseline["status"] != 0:
+        result.update(outcome="error", reason="the check fails on the unchanged tree (%s.log)"
+                      % os.path.relpath(baseline["directory"], ROOT) if baseline else
+                      "the check has no baseline run")
+        return result
+    log_path = directory + ".log"
+    status, output, seconds = run_check(row["check"], directory, log_path, timeout)
+    result["seconds"] = seconds
+    result["log"] = log_path
+    if status is None:
+        result.update(outcome="error", reason="time-out after %d s" % timeout)
+        return result
+    crash = crash_reason(status, output, directory, baseline)
+    if status == 0:
+        result.update(outcome="MISSED", reason="the check passed with the fault planted")
+    elif crash:
+        result.update(outcome="error", reason="the check crashed (%s)" % crash)
+    else:
+        targets = failed_targets(output)
+        result.update(outcome="caught", reason="exit status %d" % status +
+                      (", failed %s" % " ".join(targets) if targets else ""))
+    return result
+
+
+def command_run(args):
+    rows = read_table(table_path(args))
+    if args.only:
+        unknown = set(args.only) - {row["id"] for row in rows}
+        if unknown:
+            raise SystemExit("plant: no rows %s" % ", ".join(sorted(unknown)))
+        rows = [row for row in rows if row["id"] in args.only]
+    active = [row for row in rows if row["status"] == "active"]
+    problems = []
+
+    # Table rules
+    if not args.only:
+        if len(active) < 3:
+            problems.append("the table has %d active rows, at least 3 are required" % len(active))
+        if not any(row["file"] in SETTINGS_FILES for row in active):
+            problems.append("the table has no active row in a constraint or flow file")
+    for row in active:
+        try:
+            consistent = row_consistent(row, ROOT)
+        except (OSError, ValueError, KeyError) as error:
+            consistent = False
+            problems.append("row %s cannot be checked: %s" % (row["id"], error))
+        if not consistent:
+            problems.append("row %s: its mutated line is not operator %s at site %s of its "
+                            "original line" % (row["id"], row["operator"], row["site"]))
+
+    work = os.path.join(ROOT, args.work)
+    os.makedirs(work, exist_ok=True)
+    files = tree_files(ROOT)
+
+    # Each check once on the unchanged tree
+    commands = sorted({row["check"] for row in active})
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = [pool.submit(run_baseline, command, index, files, work, args.timeout)
+                   for index, command in enumerate(commands)]
+        baselines = {future.result()["command"]: future.result() for future in futures}
+    for command, baseline in sorted(baselines.items()):
+        state = ("pass" if baseline["status"] == 0 else "time-out" if baseline["status"] is None
+                 else "FAIL (exit %d)" % baseline["status"])
+        print("baseline %-72s %s in %.0f s" % (command, state, baseline["seconds"]))
+
+    # Rows
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = {row["id"]: pool.submit(run_row, row, files, work, args.timeout,
+                                          baselines.get(row["check"]))
+                   for row in active}
+        passed = failed = 0
+        summary = []
+        for row in rows:
+            if row["status"] != "active":
+                print("fault %s %s:%s %s: equivalent, not run" % (row["id"], row["file"],
+                                                                 row["line"], row["operator"]))
+                continue
+            result = futures[row["id"]].result()
+            for note in result["notes"]:
+                print("  " + note)
+            print("fault %s %s:%s %s: %s" % (result["id"], result["file"], result["line"],
+                                            result["operator"], result["outcome"]))
+            print("  " + result["reason"])
+            if result["outcome"] == "caught":
+                passed += 1
+            else:
+                failed += 1
+            summary.append(dict(result, check=row["check"]))
+
+    with open(os.path.join(work, "summary.json"), "w") as handle:
+        json.dump({"baselines": [{key: value for key, value in baseline.items() if key != "output"}
+                                 for baseline in baselines.values()],
+                   "rows": summary, "problems": problems}, handle, indent=1)
+    for problem in problems:
+        print("table: " + problem)
+    print("%d passed, %d failed" % (passed, failed))
+    return 0 if failed == 0 and not problems and passed > 0 else 1
+
+
+# ------------------------------------------------------------------------------
+# Draw
+# ------------------------------------------------------------------------------
+
+def candidate_sites(path, lines, taken):
+    """Every (line, operator, site index) whose line text is unique in the file."""
+    counts = {}
+    for line in lines:
+        counts[normalize(line)] = counts.get(normalize(line), 0) + 1
+    masks = verilog_code_masks(lines) if kind_of(path) == ".v" else None
+    by_line = {}
+    for number in range(1, len(lines) + 1):
+        if not lines[number - 1].strip() or counts[normalize(lines[number - 1])] > 1:
+            continue
+        for operator in OPERATORS.get(kind_of(path), []):
+            sites = operator_sites(path, lines, number, operator, masks)
+            for index in range(len(sites)):
+                if (normalize(lines[number - 1]), operator, index) in taken:
+                    continue
+                by_line.setdefault(number, {}).setdefault(operator, []).append(sites[index])
+    return by_line
+
+
+def command_draw(args):
+    path = table_path(args)
+    rows = read_table(path) if os.path.exists(path) else []
+    numbers = [int(row["id"][1:]) for row in rows if re.match(r"F\d+$", row["id"])]
+    next_number = max(numbers, default=0) + 1
+    for name in args.files:
+        if name not in CHECKS:
+            raise SystemExit("plant: %s has no check; drawable files are:\n  %s"
+                             % (name, "\n  ".join(sorted(CHECKS))))
+        if not os.path.isfile(os.path.join(ROOT, name)):
+            raise SystemExit("plant: %s does not exist" % name)
+
+    random_source = random.Random(args.seed)
+    drawn = []
+    for _ in range(args.count):
+        for attempt in range(100):
+            name = random_source.choice(args.files)
+            lines = read_lines(os.path.join(ROOT, name))
+            taken = {(normalize(row["original"]), row["operator"], int(row["site"]))
+                     for row in rows + drawn if row["file"] == name}
+            candidates = candidate_sites(name, lines, taken)
+            if not candidates:
+                continue
+            number = random_source.choice(sorted(candidates))
+            operator = random_source.choice(sorted(candidates[number]))
+            sites = operator_sites(name, lines, number, operator)
+            site = random_source.choice(candidates[number][operator])
+            choice = random_source.choice(site[2]) if isinstance(site[2], list) else None
+            mutated = apply_site(lines[number - 1], site, choice)
+
+            # Keep only mutants that build
+            with tempfile.TemporaryDirectory() as scratch:
+                if kind_of(name) == ".v":
+                    for library in (os.path.dirname(name),) + VERILOG_LIBRARIES:
+                        if os.path.isdir(os.path.join(ROOT, library)):
+                            shutil.copytree(os.path.join(ROOT, library),
+                                            os.path.join(scratch, library), dirs_exist_ok=True)
+                copy = list(lines)
+                copy[number - 1] = mutated
+                target = os.path.join(scratch, name)
+                os.makedirs(os.path.dirname(target), exist_ok=True)
+                write_lines(target, copy)
+                ok, message = builds(name, scratch)
+            if not ok:
+                print("draw: %s:%d %s does not build, drawing again" % (name, number, operator),
+                      file=sys.stderr)
+                continue
+            drawn.append({"id": "F%d" % next_number, "file": name, "line": str(number),
+                          "original": lines[number - 1], "operator": operator,
+                          "site": str(sites.index(site)), "mutated": mutated,
+                          "check": CHECKS[name], "seed": str(args.seed), "status": "active",
+                          "note": ""})
+            next_number += 1
+            break
+        else:
+            raise SystemExit("plant: no buildable fault found in %s" % " ".join(args.files))
+
+    append_rows(path, drawn)
+    for row in drawn:
+        print("%s %s:%s %s\n  - %s\n  + %s" % (row["id"], row["file"], row["line"],
+                                               row["operator"], row["original"].strip(),
+                                               row["mutated"].strip()))
+    return 0
+
+
+# ------------------------------------------------------------------------------
+# Relocate, mark equivalent
+# ------------------------------------------------------------------------------
+
+def command_relocate(args):
+    path = table_path(args)
+    row = find_row(read_table(path), args.id)
+    lines = read_lines(os.path.join(ROOT, row["file"]))
+    if not 1 <= args.line <= len(lines):
+        raise SystemExit("plant: %s has %d lines" % (row["file"], len(lines)))
+    sites = operator_sites(row["file"], lines, args.line, row["operator"])
+    site_index = int(row["site"]) if args.site is None else args.site
+    if site_index >= len(sites):
+        raise SystemExit("plant: operator %s has %d sites on %s:%d, not site %d"
+                         % (row["operator"], len(sites), row["file"], args.line, site_index))
+    site = sites[site_index]
+    choice = None
+    if isinstance(site[2], list):
+        match = re.search(r'SITE\s+"(\w+)"', row["mutated"])
+        choice = match.group(1) if match and match.group(1) in site[2] else site[2][0]
+    row.update(line=str(args.line), original=lines[args.line - 1], site=str(site_index),
+               mutated=apply_site(lines[args.line - 1], site, choice))
+    replace_row(path, row)
+    print("%s %s:%s %s\n  - %s\n  + %s" % (row["id"], row["file"], row["line"], row["operator"],
+                                           row["original"].strip(), row["mutated"].strip()))
+    return 0
+
+
+def command_mark_equivalent(args):
+    path = table_path(args)
+    row = find_row(read_table(path), args.id)
+    row.update(status="equivalent", note=args.reason)
+    replace_row(path, row)
+    print("%s marked equivalent: %s" % (row["id"], args.reason))
+    return 0
+
+
+# ------------------------------------------------------------------------------
+# Equivalence of a Verilog row
+# ------------------------------------------------------------------------------
+
+def command_equivalence(args):
+    row = find_row(read_table(table_path(args)), args.id)
+    if kind_of(row["file"]) != ".v":
+        raise SystemExit("plant: equivalence works on Verilog rows only")
+    source = os.path.join(ROOT, row["file"])
+    lines = read_lines(source)
+    number, note = locate_line(row, lines)
+    if number is None:
+        raise SystemExit(note)
+    module = None
+    for index in range(number - 1, -1, -1):
+        match = re.match(r"\s*module\s+(\w+)", lines[index])
+        if match:
+            module = match.group(1)
+            break
+    if module is None:
+        raise SystemExit("plant: no module around %s:%d" % (row["file"], number))
+
+    libraries = [os.path.join(ROOT, library, name) for library in
+                 (os.path.dirname(row["file"]),) + VERILOG_LIBRARIES
+                 for name in sorted(os.listdir(os.path.join(ROOT, library)))
+                 if name.endswith(".v") and os.path.join(library, name) != row["file"]]
+    with tempfile.TemporaryDirectory() as scratch:
+        mutant = list(lines)
+        mutant[number - 1] = mutated_for(row, lines[number - 1])
+        mutant_path = os.path.join(scratch, os.path.basename(row["file"]))
+        write_lines(mutant_path, mutant)
+        prepare = "hierarchy -top %s; proc; flatten; opt_clean; memory -nomap; memory_map; opt" \
+                  % module
+        script = "\n".join([
+            "read_verilog %s %s" % (" ".join(libraries), source),
+            prepare, "rename %s gold" % module, "design -stash gold",
+            "read_verilog %s %s" % (" ".join(libraries), mutant_path),
+            prepare, "rename %s gate" % module, "design -stash gate",
+            "design -copy-from gold -as gold gold",
+            "design -copy-from gate -as gate gate",
+            "async2sync",
+            "equiv_make gold gate equiv",
+            "hierarchy -top equiv",
+            "equiv_simple -seq %d" % args.depth,
+            "equiv_induct -seq %d" % args.depth,
+            "equiv_status -assert",
+        ])
+        script_path = os.path.join(scratch, "equivalence.ys")
+        with open(script_path, "w") as handle:
+            handle.write(script + "\n")
+        log_path = os.path.join(ROOT, args.work, "%s.equivalence.log" % row["id"])
+        os.makedirs(os.path.dirname(log_path), exist_ok=True)
+        result = subprocess.run(["yosys", "-q", "-l", log_path, "-s", script_path], cwd=scratch,
+                                capture_output=True, text=True, env=check_environment())
+    with open(log_path, errors="replace") as handle:
+        text = handle.read()
+    status = text[text.rfind("Executing EQUIV_STATUS"):].splitlines()
+    print("\n".join(line for line in status[1:6] if line.strip()) if len(status) > 1
+          else text.strip().splitlines()[-1])
+    print("%s: %s (log %s)" % (row["id"], "equivalent" if result.returncode == 0
+                                else "not proved equivalent", os.path.relpath(log_path, ROOT)))
+    return 0 if result.returncode == 0 else 1
+
+
+# ------------------------------------------------------------------------------
+# Stamp and listing
+# ------------------------------------------------------------------------------
+
+def command_stamp(args):
+    digest = hashlib.sha256()
+    for name in tree_files(ROOT):
+        digest.update(name.encode() + b"\0")
+        path = os.path.join(ROOT, name)
+        if os.path.isfile(path):
+            with open(path, "rb") as handle:
+                digest.update(handle.read())
+    for command in (["iverilog", "-V"], ["yosys", "-V"], ["nextpnr-ecp5", "--version"],
+                    ["verilator", "--version"], ["ecppack", "--help"]):
+        try:
+            result = subprocess.run(command, capture_output=True, text=True)
+            digest.update((result.stdout + result.stderr).splitlines()[0].encode()
+                          if (result.stdout + result.stderr) else b"")
+        except FileNotFoundError:
+            digest.update(("missing " + command[0]).encode())
+    digest.update(sys.version.encode())
+    value = digest.hexdigest() + "\n"
+    os.makedirs(os.path.dirname(os.path.abspath(args.stamp)), exist_ok=True)
+    if not os.path.exists(args.stamp) or open(args.stamp).read() != value:
+        with open(args.stamp, "w") as handle:
+            handle.write(value)
+    return 0
+
+
+def command_operators(args):
+    for kind, operators in sorted(OPERATORS.items()):
+        for operator in operators:
+            print("%-5s %-18s %s" % (kind, operator, OPERATOR_TEXT[operator]))
+    print()
+    for name, check in sorted(CHECKS.items()):
+        print("%-44s %s" % (name, check))
+    return 0
+
+
+# ------------------------------------------------------------------------------
+# Command line
+# ------------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__,
+                                     formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--table", default=TABLE, help="fault table, from the repository root")
+    parser.add_argument("--work", default=WORK, help="copies and logs, from the repository root")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    run = commands.add_parser("run", help="plant every active row and run its check")
+    run.add_argument("--only", nargs="+", metavar="ID", help="run these rows alone")
+    run.add_argument("--jobs", type=int, default=2, help="checks run side by side (2)")
+    run.add_argument("--timeout", type=int, default=300, help="seconds per check (300)")
+    run.set_defaults(handler=command_run)
+
+    draw = commands.add_parser("draw", help="append rows drawn from the given files")
+    draw.add_argument("--seed", type=int, required=True)
+    draw.add_argument("--count", type=int, default=1)
+    draw.add_argument("files", nargs="+", help="paths from the repository root")
+    draw.set_defaults(handler=command_draw)
+
+    relocate = commands.add_parser("relocate", help="point a row at a line's current text")
+    relocate.add_argument("id")
+    relocate.add_argument("--line", type=int, required=True)
+    relocate.add_argument("--site", type=int, help="site on the new line, if it moved")
+    relocate.set_defaults(handler=command_relocate)
+
+    equivalent = commands.add_parser("mark-equivalent", help="keep a row but stop running it")
+    equivalent.add_argument("id")
+    equivalent.add_argument("--reason", required=True)
+    equivalent.set_defaults(handler=command_mark_equivalent)
+
+    equivalence = commands.add_parser("equivalence", help="Yosys equivalence of a Verilog row")
+    equivalence.add_argument("id")
+    equivalence.add_argument("--depth", type=int, default=8, help="sequential depth (8)")
+    equivalence.set_defaults(handler=command_equivalence)
+
+    stamp = commands.add_parser("stamp", help="write the input hash when it changes")
+    stamp.add_argument("stamp")
+    stamp.set_defaults(handler=command_stamp)
+
+    operators = commands.add_parser("operators", help="list operators and drawable files")
+    operators.set_defaults(handler=command_operators)
+
+    args = parser.parse_args()
+    return args.handler(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())

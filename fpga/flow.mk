@@ -1,0 +1,305 @@
+# ==============================================================================
+# flow.mk                  FPGA flow targets for the top-level Makefile
+# ==============================================================================
+#
+# Every stage depends on a content stamp (scripts/content_stamp.sh), so a fresh
+# checkout with unchanged files redoes nothing and any change of content redoes
+# the stage. Outputs go to build/flow/.
+
+FLOW_DIR     := build/flow
+FLOW         := scripts/flow
+FLOW_STAMP   := scripts/content_stamp.sh
+FLOW_YOSYS   := TMPDIR=/tmp yosys -q
+FLOW_DEVICE  := --85k --package CABGA554 --speed 8
+
+FLOW_SYNTH_INPUTS := $(FLOW)/synth.tcl $(FLOW)/gate_convert.py $(FLOW)/tile_scope.py \
+                     $(sort $(wildcard fpga/asic_map/*.v))
+FLOW_CHECK_INPUTS := $(FLOW)/check_netlist.py $(FLOW)/check_pins.py $(FLOW)/check_crossings.py \
+                     $(FLOW)/timing_report.py $(FLOW)/seed_summary.py $(FLOW)/placement_png.py
+
+.PHONY: fpga-force fpga-lint fpga-pinplan fpga-pins fpga-synth fpga-full fpga-ooc \
+        fpga-flow-test
+
+# ------------------------------------------------------------------------------
+# Full design settings
+# ------------------------------------------------------------------------------
+
+FPGA_TOP           ?= starboard_top
+FPGA_SOURCES       ?= $(sort $(wildcard fpga/*.v fpga/io/*.v rtl/common/*.v rtl/shell/*.v \
+                        rtl/shell/*/*.v rtl/tile/*.v rtl/tile/*/*.v))
+FPGA_TILE_SOURCES  ?= rtl/tile/
+FPGA_SHELL_SOURCES ?= rtl/shell/ fpga/
+FPGA_LPF           := fpga/starboard.lpf
+FPGA_CROSSINGS     := fpga/crossings.list
+FPGA_SEED          := 1
+FPGA_OTHER_SEEDS   := 2 3 4
+FPGA_JOBS          ?= 4
+
+FULL_DIR   := $(FLOW_DIR)/full
+FULL_JSON  := $(FULL_DIR)/$(FPGA_TOP).json
+FULL_SEEDS := $(FPGA_SEED) $(FPGA_OTHER_SEEDS)
+
+fpga-force:
+
+# Settings file, rewritten only when its text changes
+$(FLOW_DIR)/%.settings: fpga-force
+	@mkdir -p $(dir $@)
+	@printf '%s\n' "$(FLOW_SETTINGS_$*)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FLOW_SETTINGS_full = $(FPGA_TOP) $(FPGA_SOURCES) $(FPGA_TILE_SOURCES) $(FPGA_SHELL_SOURCES) \
+                     $(FULL_SEEDS) $(shell yosys -V) $(shell nextpnr-ecp5 --version 2>&1)
+
+# Place-and-route inputs, and the checks that read its results
+$(FULL_DIR)/pnr.stamp: $(FULL_DIR)/synth.stamp fpga-force
+	@$(FLOW_STAMP) $@ $(FULL_DIR)/synth.stamp $(FPGA_LPF)
+
+$(FULL_DIR)/checks.stamp: $(FULL_DIR)/synth.stamp fpga-force
+	@$(FLOW_STAMP) $@ $(FULL_DIR)/synth.stamp $(FLOW_CHECK_INPUTS) $(FPGA_LPF) $(FPGA_CROSSINGS)
+
+# ------------------------------------------------------------------------------
+# Lint
+# ------------------------------------------------------------------------------
+
+fpga-lint:
+	verilator --lint-only -Wall rtl/asic/sb_clock_gate.v --top-module sb_clock_gate
+	verilator --lint-only -Wall rtl/asic/sb_sram_1r1w.v --top-module sb_sram_1r1w
+	verilator --lint-only -Wall rtl/asic/sb_sram_2c.v --top-module sb_sram_2c
+	verilator --lint-only -Wall fpga/asic_map/sb_sram_1r1w.v --top-module sb_sram_1r1w
+	verilator --lint-only -Wall fpga/asic_map/sb_sram_2c.v --top-module sb_sram_2c
+	verilator --lint-only -Wall --timing --timescale 1ps/1ps fpga/sb_clock_reset.v \
+	    rtl/common/sb_reset_sync.v rtl/common/sb_sync.v tb/models/ehxplll_model.v \
+	    --top-module sb_clock_reset
+	# The waivers are for the primitive models, which the wrappers need to elaborate.
+	for unit in sb_oddr sb_iddr sb_output_register sb_input_register; do \
+	    verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-PROCASSINIT --timescale 1ps/1ps \
+	        fpga/io/$$unit.v \
+	        -v tb/models/ecp5_ddr_model.v -v tb/models/ofs1p3dx_model.v \
+	        -v tb/models/ifs1p3dx_model.v --top-module $$unit || exit 1; \
+	done
+
+# ------------------------------------------------------------------------------
+# Pin plan
+# ------------------------------------------------------------------------------
+
+FLOW_IODB := /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
+
+# Rewrites the committed LPF and pin table.
+fpga-pinplan:
+	python3 $(FLOW)/pinplan.py --iodb $(FLOW_IODB) --lpf $(FPGA_LPF) --table doc/pinout.rst
+
+$(FLOW_DIR)/pins/pins.stamp: fpga-force
+	@$(FLOW_STAMP) $@ $(FLOW)/pinplan.py $(FLOW_IODB) $(FPGA_LPF) doc/pinout.rst
+
+$(FLOW_DIR)/pins/fresh.ok: $(FLOW_DIR)/pins/pins.stamp
+	python3 $(FLOW)/pinplan.py --iodb $(FLOW_IODB) --lpf $(FLOW_DIR)/pins/starboard.lpf \
+	    --table $(FLOW_DIR)/pins/pinout.rst
+	cmp $(FLOW_DIR)/pins/starboard.lpf $(FPGA_LPF) || \
+	    { echo "$(FPGA_LPF) is stale, run make fpga-pinplan"; exit 1; }
+	cmp $(FLOW_DIR)/pins/pinout.rst doc/pinout.rst || \
+	    { echo "doc/pinout.rst is stale, run make fpga-pinplan"; exit 1; }
+	touch $@
+
+fpga-pins: $(FLOW_DIR)/pins/fresh.ok $(FULL_DIR)/pins.ok
+
+# ------------------------------------------------------------------------------
+# Synthesis of the full design
+# ------------------------------------------------------------------------------
+
+$(FULL_DIR)/synth.stamp: $(FLOW_DIR)/full.settings fpga-force
+	@$(FLOW_STAMP) $@ $(FLOW_DIR)/full.settings $(FPGA_SOURCES) $(FLOW_SYNTH_INPUTS)
+
+$(FULL_JSON): $(FULL_DIR)/synth.stamp
+	SYNTH_TOP=$(FPGA_TOP) SYNTH_SOURCES="$(FPGA_SOURCES)" SYNTH_JSON=$@ \
+	    SYNTH_TILE_INSTANCE=u_tile SYNTH_TILE_CLOCK=tile_clk \
+	    $(FLOW_YOSYS) -l $(FULL_DIR)/synth.log -c $(FLOW)/synth.tcl
+
+$(FULL_DIR)/netlist.ok: $(FULL_JSON) $(FULL_DIR)/checks.stamp
+	python3 $(FLOW)/check_netlist.py --netlist $< --scope $(FULL_DIR)/$(FPGA_TOP).scope.json \
+	    --tile-instance u_tile --tile-clock tile_clk \
+	    $(addprefix --tile-source ,$(FPGA_TILE_SOURCES)) \
+	    $(addprefix --outside-source ,$(FPGA_SHELL_SOURCES)) > $(FULL_DIR)/netlist_check.txt || \
+	    { cat $(FULL_DIR)/netlist_check.txt; exit 1; }
+	cat $(FULL_DIR)/netlist_check.txt
+	touch $@
+
+$(FULL_DIR)/pins.ok: $(FULL_JSON) $(FULL_DIR)/checks.stamp
+	python3 $(FLOW)/check_pins.py --lpf $(FPGA_LPF) --netlist $(FULL_JSON) --iodb $(FLOW_IODB)
+	touch $@
+
+fpga-synth: $(FULL_DIR)/netlist.ok $(FULL_DIR)/pins.ok
+
+# ------------------------------------------------------------------------------
+# Place and route on four seeds, timing, crossings, picture, bitstream
+# ------------------------------------------------------------------------------
+
+.PRECIOUS: $(FULL_DIR)/seed%/report.json $(FULL_DIR)/seed%/checked
+
+# nextpnr stops with an error when a clock fails, so its exit status is kept
+# and the seed is judged by timing_report.py.
+$(FULL_DIR)/seed%/report.json: $(FULL_JSON) $(FULL_DIR)/pnr.stamp
+	@mkdir -p $(dir $@)
+	rm -f $@ $(dir $@)routed.config
+	nextpnr-ecp5 $(FLOW_DEVICE) --json $(FULL_JSON) --lpf $(FPGA_LPF) --placer static \
+	    --seed $* --report $@ --detailed-timing-report --write $(dir $@)routed.json \
+	    --textcfg $(dir $@)routed.config -l $(dir $@)pnr.log > /dev/null 2>&1; \
+	    echo $$? > $(dir $@)nextpnr.status
+	test -f $@ || echo '{}' > $@
+
+$(FULL_DIR)/seed%/checked: $(FULL_DIR)/seed%/report.json $(FULL_DIR)/checks.stamp
+	python3 $(FLOW)/timing_report.py --report $< --log $(dir $@)pnr.log --label seed$* \
+	    --summary $(dir $@)timing.json > $(dir $@)timing.txt; echo $$? > $(dir $@)timing.status
+	python3 $(FLOW)/check_crossings.py --report $< --list $(FPGA_CROSSINGS) \
+	    > $(dir $@)crossings.txt; echo $$? > $(dir $@)crossings.status
+	touch $@
+
+$(FULL_DIR)/placement.png: $(FULL_DIR)/seed$(FPGA_SEED)/checked
+	python3 $(FLOW)/placement_png.py --routed $(FULL_DIR)/seed$(FPGA_SEED)/routed.json \
+	    --png $@ --legend $(FULL_DIR)/placement.txt
+
+$(FULL_DIR)/$(FPGA_TOP).bit: $(FULL_DIR)/seed$(FPGA_SEED)/checked
+	ecppack --compress --input $(FULL_DIR)/seed$(FPGA_SEED)/routed.config --bit $@
+
+fpga-full: $(FULL_DIR)/netlist.ok $(FULL_DIR)/pins.ok
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j$(FPGA_JOBS) \
+	    $(foreach seed,$(FULL_SEEDS),$(FULL_DIR)/seed$(seed)/checked)
+	python3 $(FLOW)/seed_summary.py --committed $(FPGA_SEED) \
+	    --runs $(foreach seed,$(FULL_SEEDS),$(FULL_DIR)/seed$(seed)) \
+	    --summary $(FULL_DIR)/summary.txt
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(FULL_DIR)/placement.png \
+	    $(FULL_DIR)/$(FPGA_TOP).bit
+
+# ------------------------------------------------------------------------------
+# Out-of-context unit, make fpga-ooc UNIT=<module> FREQ=<MHz> FILES="<sources>"
+# ------------------------------------------------------------------------------
+
+fpga-ooc:
+	@test -n "$(UNIT)" -a -n "$(FREQ)" -a -n "$(FILES)" || \
+	    { echo "usage: make fpga-ooc UNIT=<module> FREQ=<MHz> FILES=\"<sources>\""; exit 1; }
+	$(FLOW)/ooc.sh $(UNIT) $(FREQ) $(FLOW_DIR)/ooc/$(UNIT) $(FILES)
+
+# ------------------------------------------------------------------------------
+# Flow tests for CI
+# ------------------------------------------------------------------------------
+
+TEST_DIR   := $(FLOW_DIR)/test
+TEST_CASES := tests/cases/flow
+TEST_ASIC  := rtl/asic/sb_clock_gate.v rtl/asic/sb_sram_1r1w.v rtl/asic/sb_sram_2c.v
+GATE_RTL   := $(TEST_CASES)/flow_gate_top.v $(TEST_CASES)/flow_gate_tile.v
+BOARD_RTL  := $(TEST_CASES)/flow_board_top.v $(TEST_CASES)/flow_board_tile.v \
+              $(TEST_CASES)/flow_gate_tile.v fpga/sb_clock_reset.v fpga/io/sb_oddr.v \
+              fpga/io/sb_iddr.v fpga/io/sb_output_register.v fpga/io/sb_input_register.v \
+              rtl/common/sb_reset_sync.v rtl/common/sb_sync.v
+FLOW_TEST_INPUTS := $(FLOW_SYNTH_INPUTS) $(sort $(wildcard $(TEST_CASES)/*)) $(TEST_ASIC) \
+                    $(BOARD_RTL) $(wildcard $(FLOW)/*.py $(FLOW)/*.sh) $(FPGA_LPF) \
+                    tb/models/dp16kd_model.v tb/models/ehxplll_model.v $(FLOW_STAMP) fpga/flow.mk
+
+$(TEST_DIR)/test.stamp: fpga-force
+	@$(FLOW_STAMP) $@ $(FLOW_TEST_INPUTS)
+
+# Gated-clock conversion: synthesized netlist against RTL
+$(TEST_DIR)/gate.ok: $(TEST_DIR)/test.stamp
+	@mkdir -p $(TEST_DIR)/gate
+	SYNTH_TOP=flow_gate_top SYNTH_SOURCES="$(GATE_RTL)" SYNTH_JSON=$(TEST_DIR)/gate/gate.json \
+	    SYNTH_VERILOG=$(TEST_DIR)/gate/gate.v SYNTH_TILE_INSTANCE=u_tile SYNTH_TILE_CLOCK=clock \
+	    $(FLOW_YOSYS) -l $(TEST_DIR)/gate/synth.log -c $(FLOW)/synth.tcl
+	python3 $(FLOW)/check_netlist.py --netlist $(TEST_DIR)/gate/gate.json \
+	    --scope $(TEST_DIR)/gate/gate.scope.json --tile-clock clock \
+	    --tile-source $(TEST_CASES)/flow_gate_tile.v
+	$(FLOW)/netlist_sim.sh $(TEST_DIR)/gate/sim $(TEST_CASES)/flow_gate_tb.v \
+	    $(TEST_DIR)/gate/gate.v $(GATE_RTL) $(TEST_ASIC)
+	touch $@
+
+# Checks that must reject bad input, each for the reason given
+$(TEST_DIR)/negative.ok: $(TEST_DIR)/test.stamp $(TEST_DIR)/gate.ok $(TEST_DIR)/board.ok
+	@mkdir -p $(TEST_DIR)/negative
+	! SYNTH_TOP=flow_bad_gate_top SYNTH_SOURCES=$(TEST_CASES)/flow_bad_gate_top.v \
+	    SYNTH_JSON=$(TEST_DIR)/negative/gate.json \
+	    $(FLOW_YOSYS) -l $(TEST_DIR)/negative/gate.log -c $(FLOW)/synth.tcl 2> /dev/null
+	grep -q "used as data" $(TEST_DIR)/negative/gate.log
+	grep -q "falling-edge register" $(TEST_DIR)/negative/gate.log
+	! SYNTH_TOP=flow_bad_clock_top SYNTH_SOURCES=$(TEST_CASES)/flow_bad_clock_top.v \
+	    SYNTH_JSON=$(TEST_DIR)/negative/clock.json SYNTH_TILE_INSTANCE=u_tile \
+	    SYNTH_TILE_CLOCK=clock \
+	    $(FLOW_YOSYS) -l $(TEST_DIR)/negative/clock_synth.log -c $(FLOW)/synth.tcl 2> /dev/null
+	grep -q "not on clock" $(TEST_DIR)/negative/clock_synth.log
+	SYNTH_TOP=flow_bad_clock_top SYNTH_SOURCES=$(TEST_CASES)/flow_bad_clock_top.v \
+	    SYNTH_JSON=$(TEST_DIR)/negative/clock.json \
+	    $(FLOW_YOSYS) -l $(TEST_DIR)/negative/clock_map.log -c $(FLOW)/synth.tcl
+	! python3 $(FLOW)/check_netlist.py --netlist $(TEST_DIR)/negative/clock.json \
+	    --scope $(TEST_DIR)/negative/clock.scope.json --tile-clock clock \
+	    --tile-source $(TEST_CASES)/flow_bad_clock_top.v > $(TEST_DIR)/negative/clock_check.txt
+	grep -q "on u_tile.half_clock" $(TEST_DIR)/negative/clock_check.txt
+	sed 's/"u_tile.u_buffer"/"u_tile.u_missing"/' $(TEST_DIR)/gate/gate.scope.json \
+	    > $(TEST_DIR)/negative/missing.scope.json
+	! python3 $(FLOW)/check_netlist.py --netlist $(TEST_DIR)/gate/gate.json \
+	    --scope $(TEST_DIR)/negative/missing.scope.json --tile-clock clock \
+	    > $(TEST_DIR)/negative/ebr_check.txt
+	grep -q "u_tile.u_missing has no EBR" $(TEST_DIR)/negative/ebr_check.txt
+	sed '/LOCATE COMP "uart_tx"/s/SITE "[A-Z0-9]*"/SITE "W2"/' $(FPGA_LPF) \
+	    > $(TEST_DIR)/negative/shared_pin.lpf
+	! python3 $(FLOW)/check_pins.py --lpf $(TEST_DIR)/negative/shared_pin.lpf \
+	    --netlist $(TEST_DIR)/board/board.json > $(TEST_DIR)/negative/pins.txt
+	grep -q "pin W2 used by" $(TEST_DIR)/negative/pins.txt
+	sed 's/IO_TYPE=LVCMOS25/IO_TYPE=LVCMOS33/' $(FPGA_LPF) > $(TEST_DIR)/negative/bank.lpf
+	! python3 $(FLOW)/check_pins.py --lpf $(TEST_DIR)/negative/bank.lpf \
+	    --netlist $(TEST_DIR)/board/board.json > $(TEST_DIR)/negative/bank.txt
+	grep -q "which the board supplies at 2.5 V" $(TEST_DIR)/negative/bank.txt
+	sed 's/Routing complete/Routing finished/' $(TEST_DIR)/board/pnr.log \
+	    > $(TEST_DIR)/negative/no_summary.log
+	! python3 $(FLOW)/timing_report.py --report $(TEST_DIR)/board/report.json \
+	    --log $(TEST_DIR)/negative/no_summary.log > $(TEST_DIR)/negative/timing.txt
+	grep -q "no post-route timing summary" $(TEST_DIR)/negative/timing.txt
+	cp $(TEST_DIR)/board/pnr.log $(TEST_DIR)/negative/hold.log
+	echo "Info: 1 Hold/min time violations (showing 10 worst paths):" >> $(TEST_DIR)/negative/hold.log
+	! python3 $(FLOW)/timing_report.py --report $(TEST_DIR)/board/report.json \
+	    --log $(TEST_DIR)/negative/hold.log > $(TEST_DIR)/negative/hold.txt
+	grep -q "1 hold violations" $(TEST_DIR)/negative/hold.txt
+	printf 'sink *.no_such_synchronizer*\n' > $(TEST_DIR)/negative/crossings.list
+	! python3 $(FLOW)/check_crossings.py --report $(TEST_DIR)/board/report.json \
+	    --list $(TEST_DIR)/negative/crossings.list > $(TEST_DIR)/negative/crossings.txt
+	grep -q "matches no crossing" $(TEST_DIR)/negative/crossings.txt
+	touch $@
+
+# PLLs and reset release in Icarus and Verilator
+$(TEST_DIR)/clock_reset.ok: $(TEST_DIR)/test.stamp
+	@mkdir -p $(TEST_DIR)/clock_reset
+	iverilog -g2005 -o $(TEST_DIR)/clock_reset/tb.vvp $(TEST_CASES)/clock_reset_tb.v \
+	    fpga/sb_clock_reset.v rtl/common/sb_reset_sync.v rtl/common/sb_sync.v \
+	    tb/models/ehxplll_model.v
+	vvp -n $(TEST_DIR)/clock_reset/tb.vvp | tee $(TEST_DIR)/clock_reset/icarus.log
+	grep -q "clock_reset_tb: PASS" $(TEST_DIR)/clock_reset/icarus.log
+	verilator --binary --timing --top-module clock_reset_tb -Mdir $(TEST_DIR)/clock_reset/obj \
+	    -o clock_reset_tb $(TEST_CASES)/clock_reset_tb.v fpga/sb_clock_reset.v \
+	    rtl/common/sb_reset_sync.v rtl/common/sb_sync.v tb/models/ehxplll_model.v > /dev/null
+	$(TEST_DIR)/clock_reset/obj/clock_reset_tb | tee $(TEST_DIR)/clock_reset/verilator.log
+	grep -q "clock_reset_tb: PASS" $(TEST_DIR)/clock_reset/verilator.log
+	touch $@
+
+# Board-level design through the whole flow on the real pin plan
+$(TEST_DIR)/board.ok: $(TEST_DIR)/test.stamp
+	@mkdir -p $(TEST_DIR)/board
+	SYNTH_TOP=flow_board_top SYNTH_SOURCES="$(BOARD_RTL)" SYNTH_JSON=$(TEST_DIR)/board/board.json \
+	    SYNTH_TILE_INSTANCE=u_tile SYNTH_TILE_CLOCK=tile_clk \
+	    $(FLOW_YOSYS) -l $(TEST_DIR)/board/synth.log -c $(FLOW)/synth.tcl
+	python3 $(FLOW)/check_netlist.py --netlist $(TEST_DIR)/board/board.json \
+	    --scope $(TEST_DIR)/board/board.scope.json --tile-clock tile_clk \
+	    --tile-source $(TEST_CASES)/flow_board_tile.v --tile-source $(TEST_CASES)/flow_gate_tile.v \
+	    --outside-source $(TEST_CASES)/flow_board_top.v --outside-source fpga/
+	python3 $(FLOW)/check_pins.py --lpf $(FPGA_LPF) --netlist $(TEST_DIR)/board/board.json
+	nextpnr-ecp5 $(FLOW_DEVICE) --json $(TEST_DIR)/board/board.json --lpf $(FPGA_LPF) \
+	    --placer static --seed $(FPGA_SEED) --report $(TEST_DIR)/board/report.json \
+	    --detailed-timing-report --write $(TEST_DIR)/board/routed.json \
+	    --textcfg $(TEST_DIR)/board/routed.config -l $(TEST_DIR)/board/pnr.log > /dev/null 2>&1
+	python3 $(FLOW)/timing_report.py --report $(TEST_DIR)/board/report.json \
+	    --log $(TEST_DIR)/board/pnr.log --label seed$(FPGA_SEED)
+	python3 $(FLOW)/check_crossings.py --report $(TEST_DIR)/board/report.json \
+	    --list $(TEST_CASES)/flow_crossings.list
+	python3 $(FLOW)/placement_png.py --routed $(TEST_DIR)/board/routed.json \
+	    --png $(TEST_DIR)/board/placement.png --legend $(TEST_DIR)/board/placement.txt
+	ecppack --compress --input $(TEST_DIR)/board/routed.config --bit $(TEST_DIR)/board/board.bit
+	touch $@
+
+fpga-flow-test: $(FLOW_DIR)/pins/fresh.ok $(TEST_DIR)/gate.ok $(TEST_DIR)/clock_reset.ok \
+                $(TEST_DIR)/board.ok $(TEST_DIR)/negative.ok
+	@echo "fpga-flow-test: pass"

@@ -1,0 +1,37 @@
+// =============================================================================
+// flow_gate_top.v          Wrapper placing the test tile at u_tile
+// =============================================================================
+
+module flow_gate_top (
+    input  wire        clock,
+    input  wire        reset,
+    input  wire        clear,
+    input  wire        scan_mode,
+    input  wire        stall_enable,
+    input  wire [1:0]  unit_enable,
+    input  wire [7:0]  data_in,
+    input  wire        write_enable,
+    input  wire [8:0]  write_address,
+    input  wire        read_enable,
+    input  wire [8:0]  read_address,
+    output wire [35:0] read_data,
+    output wire [31:0] observe
+);
+
+    flow_gate_tile u_tile (
+        .clock         (clock),
+        .reset         (reset),
+        .clear         (clear),
+        .scan_mode     (scan_mode),
+        .stall_enable  (stall_enable),
+        .unit_enable   (unit_enable),
+        .data_in       (data_in),
+        .write_enable  (write_enable),
+        .write_address (write_address),
+        .read_enable   (read_enable),
+        .read_address  (read_address),
+        .read_data     (read_data),
+        .observe       (observe)
+    );
+
+endmodule

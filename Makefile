@@ -7,7 +7,7 @@ SHELL := /bin/bash
 
 PYTHON ?= python3
 
-.PHONY: help test lint model-tests model full ooc
+.PHONY: help test model-tests top-lint full ooc
 
 help:
 	@echo "make test     CI: lint, model tests, unit and top-level testbenches, synthesis and pack"
@@ -21,6 +21,37 @@ help:
 
 model-tests:
 	$(PYTHON) -m pytest -q tests/model
+
+# -----------------------------------------------------------------------------
+# Lint of the whole design
+# -----------------------------------------------------------------------------
+
+TOP_LINT_SOURCES := fpga/starboard_top.v fpga/sb_clock_reset.v $(sort $(wildcard fpga/io/*.v \
+                    rtl/common/*.v rtl/shell/*.v rtl/shell/*/*.v rtl/tile/*.v rtl/tile/*/*.v \
+                    rtl/asic/*.v)) tb/models/ehxplll_model.v tb/models/ecp5_ddr_model.v \
+                    tb/models/ofs1p3dx_model.v tb/models/ifs1p3dx_model.v tb/models/usrmclk_model.v
+
+top-lint:
+	verilator --lint-only -Wall --timing --timescale 1ps/1ps -Irtl/tile/fabric fpga/lint_top.vlt \
+	    $(TOP_LINT_SOURCES) --top-module starboard_top
+
+# -----------------------------------------------------------------------------
+# CI
+# -----------------------------------------------------------------------------
+
+TEST_STAGES := model-tests top-lint fpga-lint engines-test fabric-test mem-test net-test control-test \
+               fpga-flow-test fpga-pack top faults
+
+test: $(TEST_STAGES)
+	@echo "$(words $(TEST_STAGES)) passed, 0 failed"
+
+# -----------------------------------------------------------------------------
+# Full-size runs, outside CI
+# -----------------------------------------------------------------------------
+
+full: fpga-full top-full top-icarus top-netlist top-coverage mem-full
+
+ooc: engines-ooc fabric-ooc mem-ooc net-ooc control-ooc
 
 -include fpga/flow.mk
 -include tb/unit/mem/mem.mk

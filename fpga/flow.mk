@@ -17,7 +17,7 @@ FLOW_SYNTH_INPUTS := $(FLOW)/synth.tcl $(FLOW)/gate_convert.py $(FLOW)/tile_scop
 FLOW_CHECK_INPUTS := $(FLOW)/check_netlist.py $(FLOW)/check_pins.py $(FLOW)/check_crossings.py \
                      $(FLOW)/timing_report.py $(FLOW)/seed_summary.py $(FLOW)/placement_png.py
 
-.PHONY: fpga-force fpga-lint fpga-pinplan fpga-pins fpga-synth fpga-full fpga-ooc \
+.PHONY: fpga-force fpga-lint fpga-pinplan fpga-pins fpga-synth fpga-pack fpga-full fpga-ooc \
         fpga-flow-test
 
 # ------------------------------------------------------------------------------
@@ -128,6 +128,19 @@ $(FULL_DIR)/pins.ok: $(FULL_JSON) $(FULL_DIR)/checks.stamp
 	touch $@
 
 fpga-synth: $(FULL_DIR)/netlist.ok $(FULL_DIR)/pins.ok
+
+# Packing for the device, the CI stage short of placement
+$(FULL_DIR)/pack.ok: $(FULL_JSON) $(FULL_DIR)/pins.ok
+	nextpnr-ecp5 $(FLOW_DEVICE) --json $(FULL_JSON) --lpf $(FPGA_LPF) --pack-only \
+	    -l $(FULL_DIR)/pack.log > /dev/null 2>&1 || { tail -20 $(FULL_DIR)/pack.log; exit 1; }
+	grep -A32 'Device utilisation' $(FULL_DIR)/pack.log | grep -E 'TRELLIS_(COMB|FF|RAMW)|DP16KD|MULT18X18D|TRELLIS_IO' \
+	    > $(FULL_DIR)/pack_utilisation.txt
+	test $$(wc -l < $(FULL_DIR)/pack_utilisation.txt) -eq 6 || \
+	    { echo "pack: utilisation section missing from $(FULL_DIR)/pack.log"; exit 1; }
+	cat $(FULL_DIR)/pack_utilisation.txt
+	touch $@
+
+fpga-pack: fpga-synth $(FULL_DIR)/pack.ok
 
 # ------------------------------------------------------------------------------
 # Place and route on four seeds, timing, crossings, picture, bitstream

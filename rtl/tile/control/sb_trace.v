@@ -1,0 +1,265 @@
+// =============================================================================
+// sb_trace.v               Trace capture into the 6,144-entry buffer
+// =============================================================================
+
+module sb_trace (
+    input  wire          clock,
+    input  wire          reset,
+
+    // Registers. Arm and stop come as pulses, so control bits 3:0 are unused.
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [31:0]   control,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire          arm,
+    input  wire          stop,
+    output wire [31:0]   status,
+
+    // Dispatcher events
+    input  wire          event_valid,
+    input  wire [3:0]    event_code,
+    input  wire [39:0]   event_payload,
+    input  wire [3:0]    event_job,
+    input  wire [7:0]    event_channels,
+    input  wire          memory_job_valid,
+    input  wire [2:0]    memory_job,
+
+    // Crossbar and memory
+    input  wire [15:0]   handshake_moved,
+    input  wire [15:0]   handshake_stalled,
+    input  wire          reply_valid,
+    input  wire [20:0]   reply_address,
+    input  wire [3:0]    reply_requester,
+    input  wire          reply_write,
+
+    // Read port
+    input  wire          read_clock,
+    input  wire [12:0]   read_address,
+    output wire [71:0]   read_data
+);
+
+    localparam [3:0]  EVENT_DISPATCH  = 4'd1,
+                      EVENT_JOB_END   = 4'd2,
+                      EVENT_HANDSHAKE = 4'd3,
+                      EVENT_MEMORY    = 4'd4,
+                      EVENT_OVERFLOW  = 4'd15;
+    localparam [12:0] ENTRIES = 13'd6144;
+
+    // -------------------------------------------------------------------------
+    // Settings
+    // -------------------------------------------------------------------------
+    wire        record_dispatch  = control[4];
+    wire        record_handshake = control[5];
+    wire        record_memory    = control[6];
+    wire        traced_only      = control[7];
+    wire        match_queue      = control[8];
+    wire [2:0]  trigger_queue    = control[11:9];
+    wire        match_tag        = control[12];
+    wire [15:0] trigger_tag      = control[31:16];
+
+    // -------------------------------------------------------------------------
+    // Capture state
+    // -------------------------------------------------------------------------
+    reg         armed;
+    reg         capturing;
+    reg         stopped;
+    reg         overflow_seen;
+    reg  [12:0] count;
+    reg  [27:0] stamp;
+    reg  [2:0]  traced_job;
+    reg         traced_valid;
+    reg         traced_ending;
+    reg  [7:0]  traced_channels;
+    reg  [31:0] last_pattern;
+    reg  [15:0] dropped;
+
+    assign status = {3'd0, count, 12'd0, overflow_seen, stopped, capturing, armed};
+
+    wire trigger = armed && !arm && !stop && event_valid && event_code == EVENT_DISPATCH
+                   && (!match_queue || event_payload[2:0] == trigger_queue)
+                   && (!match_tag || event_payload[18:3] == trigger_tag);
+    wire active  = (capturing && !arm && !stop) || trigger;
+    wire [27:0] current_stamp = trigger ? 28'd0 : stamp;
+
+    // -------------------------------------------------------------------------
+    // Events of this cycle, the pending overflow mark first
+    // -------------------------------------------------------------------------
+    wire [31:0] pattern = {handshake_stalled, handshake_moved};
+    wire        reply_traced = (reply_requester < 4'd8)
+                               ? traced_channels[reply_requester[2:0]]
+                               : (traced_valid && memory_job_valid && memory_job == traced_job);
+
+    wire [3:0]  item_valid;
+    wire [43:0] item0 = {EVENT_OVERFLOW, 24'd0, dropped};
+    wire [43:0] item1 = {event_code, event_payload};
+    wire [43:0] item2 = {EVENT_HANDSHAKE, 8'd0, pattern};
+    wire [43:0] item3 = {EVENT_MEMORY, 14'd0, reply_write, reply_requester, reply_address};
+
+    assign item_valid[0] = active && (dropped != 16'd0);
+    assign item_valid[1] = active && record_dispatch && event_valid;
+    assign item_valid[2] = active && record_handshake && (pattern != last_pattern);
+    assign item_valid[3] = active && record_memory && reply_valid && (!traced_only || reply_traced);
+
+    // Queue position of every item among this cycle's items
+    wire [2:0]  position1 = {2'd0, item_valid[0]};
+    wire [2:0]  position2 = position1 + {2'd0, item_valid[1]};
+    wire [2:0]  position3 = position2 + {2'd0, item_valid[2]};
+    wire [2:0]  offered   = position3 + {2'd0, item_valid[3]};
+
+    // -------------------------------------------------------------------------
+    // Event queue, 16 entries in four banks of four
+    // -------------------------------------------------------------------------
+    // Items of one cycle land in consecutive entries, so each bank takes at
+    // most one of them and needs one input multiplexer, not one per entry.
+    reg  [1151:0] queue_entries;
+    reg  [3:0]  write_pointer;
+    reg  [3:0]  read_pointer;
+    reg  [4:0]  queue_count;
+
+    wire [4:0]  free_entries = 5'd16 - queue_count;
+    wire [2:0]  accepted = ({2'd0, offered} > free_entries) ? free_entries[2:0] : offered;
+    wire        mark_taken = item_valid[0] && (accepted != 3'd0);
+
+    reg  [2:0]  dropped_now;
+    always @(*) begin
+        dropped_now = 3'd0;
+        if (item_valid[1] && position1 >= accepted) dropped_now = dropped_now + 3'd1;
+        if (item_valid[2] && position2 >= accepted) dropped_now = dropped_now + 3'd1;
+        if (item_valid[3] && position3 >= accepted) dropped_now = dropped_now + 3'd1;
+    end
+
+    reg  [175:0] bank_item;
+    integer     bank, slot;
+    always @(*) begin
+        for (bank = 0; bank < 4; bank = bank + 1) begin
+            bank_item[44*bank +: 44] = 44'd0;
+            for (slot = 0; slot < 4; slot = slot + 1)
+                if (((write_pointer[1:0] + slot[1:0]) == bank[1:0]) && slot < accepted) begin
+                    case (slot)
+                        0: bank_item[44*bank +: 44] = item_valid[0] ? item0 : item_valid[1] ? item1 :
+                                                      item_valid[2] ? item2 : item3;
+                        1: bank_item[44*bank +: 44] = (item_valid[1] && position1 == 3'd1) ? item1 :
+                                                      (item_valid[2] && position2 == 3'd1) ? item2 : item3;
+                        2: bank_item[44*bank +: 44] = (item_valid[2] && position2 == 3'd2) ? item2 : item3;
+                        default: bank_item[44*bank +: 44] = item3;
+                    endcase
+                end
+        end
+    end
+
+    wire        write_entry = (queue_count != 5'd0) && capturing && !arm && !stop;
+    wire [71:0] head_entry  = queue_entries[72*read_pointer +: 72];
+
+    // -------------------------------------------------------------------------
+    // Control, stamps and queue pointers
+    // -------------------------------------------------------------------------
+    integer     entry;
+    reg  [16:0] dropped_sum;
+
+    always @(*) begin
+        dropped_sum = {1'b0, mark_taken ? 16'd0 : dropped} + {14'd0, dropped_now};
+    end
+
+    always @(posedge clock or posedge reset) begin
+        if (reset) begin
+            armed           <= 1'b0;
+            capturing       <= 1'b0;
+            stopped         <= 1'b0;
+            overflow_seen   <= 1'b0;
+            count           <= 13'd0;
+            stamp           <= 28'd0;
+            traced_job      <= 3'd0;
+            traced_valid    <= 1'b0;
+            traced_ending   <= 1'b0;
+            traced_channels <= 8'd0;
+            last_pattern    <= 32'd0;
+            dropped         <= 16'd0;
+            write_pointer   <= 4'd0;
+            read_pointer    <= 4'd0;
+            queue_count     <= 5'd0;
+            queue_entries   <= 1152'd0;
+        end else if (arm) begin
+            armed           <= 1'b1;
+            capturing       <= 1'b0;
+            stopped         <= 1'b0;
+            overflow_seen   <= 1'b0;
+            count           <= 13'd0;
+            traced_valid    <= 1'b0;
+            traced_ending   <= 1'b0;
+            traced_channels <= 8'd0;
+            last_pattern    <= 32'd0;
+            dropped         <= 16'd0;
+            write_pointer   <= 4'd0;
+            read_pointer    <= 4'd0;
+            queue_count     <= 5'd0;
+        end else if (stop) begin
+            armed           <= 1'b0;
+            capturing       <= 1'b0;
+            stopped         <= 1'b1;
+            traced_valid    <= 1'b0;
+            traced_channels <= 8'd0;
+            dropped         <= 16'd0;
+            queue_count     <= 5'd0;
+            read_pointer    <= write_pointer;
+        end else begin
+            stamp <= current_stamp + 28'd1;
+
+            // Trigger and the traced job
+            if (trigger) begin
+                armed           <= 1'b0;
+                capturing       <= 1'b1;
+                traced_job      <= event_job[2:0];
+                traced_valid    <= !event_job[3];
+                traced_ending   <= 1'b0;
+                traced_channels <= event_channels;
+            end else if (event_valid && event_code == EVENT_JOB_END && traced_valid
+                         && event_job == {1'b0, traced_job}) begin
+                traced_channels <= 8'd0;
+                traced_ending   <= 1'b1;
+            end else if (traced_ending && !(memory_job_valid && memory_job == traced_job)) begin
+                traced_valid  <= 1'b0;
+                traced_ending <= 1'b0;
+            end
+
+            // Queue input
+            for (entry = 0; entry < 16; entry = entry + 1)
+                if ((entry[3:0] - write_pointer) < {1'b0, accepted})
+                    queue_entries[72*entry +: 72] <= {bank_item[44*(entry % 4) + 40 +: 4], current_stamp,
+                                                      bank_item[44*(entry % 4) +: 40]};
+            write_pointer <= write_pointer + {1'b0, accepted};
+            queue_count   <= queue_count + {2'd0, accepted} - {4'd0, write_entry};
+            if (item_valid[2] && position2 < accepted)
+                last_pattern <= pattern;
+            dropped <= dropped_sum[16] ? 16'hffff : dropped_sum[15:0];
+            if (dropped_now != 3'd0)
+                overflow_seen <= 1'b1;
+
+            // Buffer write
+            if (write_entry) begin
+                read_pointer <= read_pointer + 4'd1;
+                count        <= count + 13'd1;
+                if (count + 13'd1 == ENTRIES) begin
+                    capturing   <= 1'b0;
+                    stopped     <= 1'b1;
+                    queue_count <= 5'd0;
+                    read_pointer <= write_pointer + {1'b0, accepted};
+                    dropped     <= 16'd0;
+                end
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Buffer
+    // -------------------------------------------------------------------------
+    sb_sram_2c #(.WIDTH(72), .DEPTH(6144)) u_buffer (
+        .write_clock   (clock),
+        .write_enable  (write_entry),
+        .write_address (count),
+        .write_data    (head_entry),
+        .read_clock    (read_clock),
+        .read_enable   (1'b1),
+        .read_address  (read_address),
+        .read_data     (read_data)
+    );
+
+endmodule

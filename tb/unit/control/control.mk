@@ -1,0 +1,126 @@
+# ==============================================================================
+# control.mk               Dispatcher, tile registers, trace and tile top
+# ==============================================================================
+#
+# Run from the repository root. Every stage depends on a content stamp
+# (scripts/content_stamp.sh), so a fresh checkout with unchanged files redoes
+# nothing. Outputs go to build/control/.
+
+CONTROL_DIR   := build/control
+CONTROL_TB    := tb/unit/control
+CONTROL_STAMP := scripts/content_stamp.sh
+
+CONTROL_RTL   := $(sort $(wildcard rtl/tile/control/*.v))
+CONTROL_TILE  := rtl/tile/sb_tile.v $(CONTROL_RTL) \
+                 $(sort $(wildcard rtl/tile/fabric/*.v rtl/tile/fabric/*.vh rtl/tile/engines/*.v)) \
+                 rtl/asic/sb_sram_1r1w.v rtl/asic/sb_sram_2c.v rtl/asic/sb_clock_gate.v
+CONTROL_BENCH := $(sort $(wildcard $(CONTROL_TB)/*.py model/starboard/*.py))
+CONTROL_LINT  := verilator --lint-only -Wall -Irtl/tile/fabric
+
+# run a cocotb bench: $(call control_bench,name)
+control_bench = python3 $(CONTROL_TB)/run.py $(1) --build $(CONTROL_DIR)/$(1) \
+                    > $(CONTROL_DIR)/$(1).log 2>&1 || \
+                { grep -E "FAIL|Error|assert" $(CONTROL_DIR)/$(1).log | head -20; \
+                  tail -3 $(CONTROL_DIR)/$(1).log; echo "$(CONTROL_DIR)/$(1).log: failed"; exit 1; }
+
+.PHONY: control-force control-lint control-icarus control-placer control-trace control-tile \
+        control-no-matchers control-test control-ooc
+
+control-force:
+
+# ------------------------------------------------------------------------------
+# Lint of every control unit and of the tile with and without matchers
+# ------------------------------------------------------------------------------
+
+$(CONTROL_DIR)/lint.stamp: control-force
+	@$(CONTROL_STAMP) $@ $(CONTROL_TILE)
+
+$(CONTROL_DIR)/lint.pass: $(CONTROL_DIR)/lint.stamp
+	$(CONTROL_LINT) rtl/tile/control/sb_dispatcher.v rtl/tile/control/sb_dispatch_placer.v \
+	    rtl/asic/sb_sram_1r1w.v --top-module sb_dispatcher
+	$(CONTROL_LINT) rtl/tile/control/sb_trace.v rtl/asic/sb_sram_2c.v --top-module sb_trace
+	$(CONTROL_LINT) rtl/tile/control/sb_tile_registers.v --top-module sb_tile_registers
+	$(CONTROL_LINT) $(filter %.v,$(CONTROL_TILE)) --top-module sb_tile
+	$(CONTROL_LINT) -GREGEX_ENGINES=0 $(filter %.v,$(CONTROL_TILE)) --top-module sb_tile
+	touch $@
+
+control-lint: $(CONTROL_DIR)/lint.pass
+
+# Four-state run: no unknown tile output after reset
+$(CONTROL_DIR)/icarus.pass: $(CONTROL_DIR)/lint.stamp $(CONTROL_TB)/tb_tile_reset.v
+	iverilog -g2012 -DSIMULATION -Irtl/tile/fabric -s tb_tile_reset -o $(CONTROL_DIR)/tile_reset.vvp \
+	    $(CONTROL_TB)/tb_tile_reset.v $(filter %.v,$(CONTROL_TILE))
+	vvp -n $(CONTROL_DIR)/tile_reset.vvp > $(CONTROL_DIR)/tile_reset.log
+	grep -q "^PASS tb_tile_reset" $(CONTROL_DIR)/tile_reset.log && ! grep -q "ERROR" $(CONTROL_DIR)/tile_reset.log || \
+	    { cat $(CONTROL_DIR)/tile_reset.log; exit 1; }
+	touch $@
+
+control-icarus: $(CONTROL_DIR)/icarus.pass
+
+# ------------------------------------------------------------------------------
+# Placer against model/starboard/placement.py
+# ------------------------------------------------------------------------------
+
+$(CONTROL_DIR)/placer.stamp: control-force
+	@$(CONTROL_STAMP) $@ rtl/tile/control/sb_dispatch_placer.v rtl/tile/fabric/sb_crossbar_table.vh \
+	    $(CONTROL_BENCH)
+
+$(CONTROL_DIR)/placer.pass: $(CONTROL_DIR)/placer.stamp
+	@mkdir -p $(CONTROL_DIR)
+	$(call control_bench,placer)
+	touch $@
+
+control-placer: $(CONTROL_DIR)/placer.pass
+
+# ------------------------------------------------------------------------------
+# Trace unit against a cycle reference
+# ------------------------------------------------------------------------------
+
+$(CONTROL_DIR)/trace.stamp: control-force
+	@$(CONTROL_STAMP) $@ rtl/tile/control/sb_trace.v rtl/asic/sb_sram_2c.v $(CONTROL_BENCH)
+
+$(CONTROL_DIR)/trace.pass: $(CONTROL_DIR)/trace.stamp
+	@mkdir -p $(CONTROL_DIR)
+	$(call control_bench,trace)
+	touch $@
+
+control-trace: $(CONTROL_DIR)/trace.pass
+
+# ------------------------------------------------------------------------------
+# Tile with its real units, behavioural memory of latency 16 and random stalls
+# ------------------------------------------------------------------------------
+
+$(CONTROL_DIR)/tile.stamp: control-force
+	@$(CONTROL_STAMP) $@ $(CONTROL_TILE) $(CONTROL_BENCH)
+
+$(CONTROL_DIR)/tile.pass: $(CONTROL_DIR)/tile.stamp
+	@mkdir -p $(CONTROL_DIR)
+	$(call control_bench,tile)
+	touch $@
+
+$(CONTROL_DIR)/no_matchers.pass: $(CONTROL_DIR)/tile.stamp
+	@mkdir -p $(CONTROL_DIR)
+	$(call control_bench,no_matchers)
+	touch $@
+
+control-tile: $(CONTROL_DIR)/tile.pass
+
+control-no-matchers: $(CONTROL_DIR)/no_matchers.pass
+
+control-test: control-lint control-icarus control-placer control-trace control-tile control-no-matchers
+
+# ------------------------------------------------------------------------------
+# Out-of-context timing at 50 MHz with a third of margin (outside CI)
+# ------------------------------------------------------------------------------
+
+CONTROL_OOC_SOURCES := $(CONTROL_RTL) $(sort $(wildcard rtl/tile/fabric/*.v))
+
+$(CONTROL_DIR)/ooc.stamp: control-force
+	@$(CONTROL_STAMP) $@ $(CONTROL_OOC_SOURCES) rtl/tile/fabric/sb_crossbar_table.vh \
+	    scripts/flow/ooc.sh scripts/flow/synth.tcl
+
+$(CONTROL_DIR)/ooc/%/report.txt: $(CONTROL_DIR)/ooc.stamp
+	scripts/flow/ooc.sh $* 50 $(CONTROL_DIR)/ooc/$* $(CONTROL_OOC_SOURCES)
+
+control-ooc:
+	$(MAKE) -j 2 $(CONTROL_DIR)/ooc/sb_dispatcher/report.txt $(CONTROL_DIR)/ooc/sb_trace/report.txt

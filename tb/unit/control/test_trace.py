@@ -1,0 +1,192 @@
+# =============================================================================
+# test_trace.py            Trace capture against a cycle reference
+# =============================================================================
+
+import os
+import random
+
+import cocotb
+from cocotb.clock import Clock
+from cocotb.triggers import FallingEdge
+
+ENTRIES = 6144
+QUEUE = 16
+DISPATCH, JOB_END, HANDSHAKE, MEMORY, OVERFLOW = 1, 2, 3, 4, 15
+
+
+class TraceReference:
+    """The trace unit, one enabled cycle at a time."""
+
+    def __init__(self):
+        self.armed = self.capturing = self.stopped = self.overflow_seen = False
+        self.count = 0
+        self.stamp = 0
+        self.traced_job = 0
+        self.traced_valid = self.traced_ending = False
+        self.traced_channels = 0
+        self.last_pattern = 0
+        self.dropped = 0
+        self.queue = []
+        self.buffer = {}
+
+    def status(self):
+        return (self.count << 16 | self.overflow_seen << 3 | self.stopped << 2
+                | self.capturing << 1 | self.armed)
+
+    def step(self, control, arm, stop, event, memory_job, pattern, reply):
+        if arm:
+            self.armed, self.capturing, self.stopped, self.overflow_seen = True, False, False, False
+            self.count = 0
+            self.traced_valid = self.traced_ending = False
+            self.traced_channels = 0
+            self.last_pattern = 0
+            self.dropped = 0
+            self.queue = []
+            return
+        if stop:
+            self.armed, self.capturing, self.stopped = False, False, True
+            self.traced_valid = False
+            self.traced_channels = 0
+            self.dropped = 0
+            self.queue = []
+            return
+
+        valid, code, payload, job, channels = event
+        trigger = (self.armed and valid and code == DISPATCH
+                   and (not control >> 8 & 1 or payload & 7 == control >> 9 & 7)
+                   and (not control >> 12 & 1 or payload >> 3 & 0xFFFF == control >> 16))
+        active = self.capturing or trigger
+        stamp = 0 if trigger else self.stamp
+        self.stamp = (stamp + 1) & 0xFFFFFFF
+
+        reply_valid, address, requester, write = reply
+        memory_valid, memory_slot = memory_job
+        if requester < 8:
+            traced = bool(self.traced_channels >> requester & 1)
+        else:
+            traced = self.traced_valid and memory_valid and memory_slot == self.traced_job
+        items = []
+        if active and self.dropped:
+            items.append(("mark", OVERFLOW << 40 | self.dropped))
+        if active and control >> 4 & 1 and valid:
+            items.append(("event", code << 40 | payload))
+        if active and control >> 5 & 1 and pattern != self.last_pattern:
+            items.append(("handshake", HANDSHAKE << 40 | pattern))
+        if active and control >> 6 & 1 and reply_valid and (not control >> 7 & 1 or traced):
+            items.append(("memory", MEMORY << 40 | write << 25 | requester << 21 | address))
+
+        # Trigger and the traced job
+        if trigger:
+            self.armed, self.capturing = False, True
+            self.traced_job = job & 7
+            self.traced_valid = not job >> 3 & 1
+            self.traced_ending = False
+            self.traced_channels = channels
+        elif valid and code == JOB_END and self.traced_valid and job == self.traced_job:
+            self.traced_channels = 0
+            self.traced_ending = True
+        elif self.traced_ending and not (memory_valid and memory_slot == self.traced_job):
+            self.traced_valid = self.traced_ending = False
+
+        # Queue input, before this cycle's buffer write frees an entry
+        head = self.queue[0] if self.queue else None
+        accepted = min(len(items), QUEUE - len(self.queue))
+        mark_taken = bool(self.dropped) and accepted > 0
+        dropped_now = sum(1 for kind, _ in items[accepted:] if kind != "mark")
+        for kind, item in items[:accepted]:
+            self.queue.append(item >> 40 << 68 | stamp << 40 | item & ((1 << 40) - 1))
+            if kind == "handshake":
+                self.last_pattern = pattern
+        self.dropped = min(0xFFFF, (0 if mark_taken else self.dropped) + dropped_now)
+        if dropped_now:
+            self.overflow_seen = True
+
+        # Buffer write
+        if head is not None and self.capturing_before:
+            self.buffer[self.count] = head
+            self.queue.pop(0)
+            self.count += 1
+            if self.count == ENTRIES:
+                self.capturing, self.stopped = False, True
+                self.queue = []
+                self.dropped = 0
+
+
+async def read_entry(dut, index):
+    await FallingEdge(dut.read_clock)
+    dut.read_address.value = index
+    await FallingEdge(dut.read_clock)
+    await FallingEdge(dut.read_clock)
+    return int(dut.read_data.value)
+
+
+@cocotb.test()
+async def random_events_against_the_reference(dut):
+    rng = random.Random(int(os.environ.get("CONTROL_SEED", "3")))
+    cocotb.start_soon(Clock(dut.clock, 20, unit="ns").start())
+    cocotb.start_soon(Clock(dut.read_clock, 13, unit="ns").start())
+    for name in ("control", "arm", "stop", "event_valid", "event_code", "event_payload", "event_job",
+                 "event_channels", "memory_job_valid", "memory_job", "handshake_moved",
+                 "handshake_stalled", "reply_valid", "reply_address", "reply_requester",
+                 "reply_write", "read_address"):
+        getattr(dut, name).value = 0
+    dut.reset.value = 1
+    for _ in range(3):
+        await FallingEdge(dut.clock)
+    dut.reset.value = 0
+    reference = TraceReference()
+    checked = marks = 0
+
+    # Phases: settings, then a few thousand cycles of random traffic
+    phases = [
+        (1 << 4 | 1 << 5 | 1 << 6, 0.9, 0.7, 4000),                    # everything, heavy
+        (1 << 4 | 1 << 6 | 1 << 7 | 1 << 8 | 2 << 9, 0.1, 0.5, 3000),  # traced job of queue 2
+        (1 << 4 | 1 << 5 | 1 << 12 | 0x1234 << 16, 0.3, 0.2, 3000),    # tag trigger, light
+        (1 << 5, 0.95, 0.0, 7000),                                      # handshakes fill the buffer
+    ]
+    for control, handshake_rate, reply_rate, cycles in phases:
+        dut.control.value = control
+        for cycle in range(cycles):
+            arm = cycle == 5
+            stop = cycle == cycles - 40 and control != 1 << 5
+            if rng.random() < 0.03:
+                code = DISPATCH if rng.random() < 0.5 else JOB_END
+                queue = rng.choice([2, 2, 1, 4])
+                tag = rng.choice([0x1234, 0x1234, 7, 99])
+                payload = rng.getrandbits(20) << 19 | tag << 3 | queue
+                event = (1, code, payload, rng.choice([0, 1, 2, 8]), rng.getrandbits(8))
+            else:
+                event = (0, 0, 0, 8, 0)
+            memory_job = (rng.random() < 0.3, rng.randrange(3))
+            pattern = rng.getrandbits(32) if rng.random() < handshake_rate else reference.last_pattern
+            if rng.random() < reply_rate:
+                reply = (1, rng.getrandbits(21), rng.choice(range(9)), rng.getrandbits(1))
+            else:
+                reply = (0, 0, 0, 0)
+
+            dut.arm.value = int(arm)
+            dut.stop.value = int(stop)
+            dut.event_valid.value, dut.event_code.value, dut.event_payload.value, \
+                dut.event_job.value, dut.event_channels.value = event
+            dut.memory_job_valid.value = int(memory_job[0])
+            dut.memory_job.value = memory_job[1]
+            dut.handshake_moved.value = pattern & 0xFFFF
+            dut.handshake_stalled.value = pattern >> 16
+            dut.reply_valid.value, dut.reply_address.value, dut.reply_requester.value, \
+                dut.reply_write.value = reply
+            reference.capturing_before = reference.capturing
+            reference.step(control, arm, stop, event, memory_job, pattern, reply)
+            await FallingEdge(dut.clock)
+            assert int(dut.status.value) == reference.status(), \
+                "cycle %d: status %x, reference %x" % (cycle, int(dut.status.value), reference.status())
+
+        for index in sorted(reference.buffer)[:reference.count]:
+            got = await read_entry(dut, index)
+            want = reference.buffer[index]
+            assert got == want, "entry %d: %018x, reference %018x" % (index, got, want)
+            checked += 1
+            marks += want >> 68 == OVERFLOW
+        dut._log.info("settings %08x: %d entries, overflow %d", control, reference.count,
+                      reference.overflow_seen)
+    assert marks > 0, "no overflow mark was exercised"
+    dut._log.info("%d entries equal to the reference, %d of them overflow marks", checked, marks)

@@ -428,6 +428,30 @@ The trace unit takes events from the dispatcher, the crossbar and the tile
 memory arbiter, queues them in a 16-entry FIFO and writes one entry per enabled
 cycle into a 6,144 x 72 sb_sram_2c (24 EBR). Its read port is in mem_clk.
 
+7.9 SRAM wrappers
+-----------------
+
+The tile's memories are sb_sram_1r1w and sb_sram_2c. Read data is registered
+and holds until the next read. A read of the address written in the same cycle
+(for sb_sram_2c, at a coinciding edge) returns undefined data on the FPGA,
+because the wrappers carry no collision bypass. The behavioural models return
+the old word, report each such read as SRAM COLLISION and count it in
+collision_count. No user may take the data of such a read. The instances and
+the reason each is safe are listed below.
+
+.. table:: SRAM instances
+
+   ==============================  =====  ===============================================================
+   Instance                        Count  Why a collided read is never used
+   ==============================  =====  ===============================================================
+   channel buffer 512 x 72         8      a read needs a stored word and a write a free one; read mode keeps at most 508 stored
+   pipe 512 x 72                   8      eight credits keep the occupancy at most 512; at 512 no word waits to be written
+   group table 512 x 144           4      a row that reads the group being written takes the forwarded value instead
+   matcher class table 256 x 32    8      written only by pattern load into an idle matcher, read only while a job runs
+   dispatcher store 128 x 64       1      regions are written and read in different states, a pattern beat one cycle apart
+   trace buffer 6,144 x 72         1      the host reads only entries below TRACE_COUNT, written in earlier cycles
+   ==============================  =====  ===============================================================
+
 8 Sizes and margins
 ===================
 

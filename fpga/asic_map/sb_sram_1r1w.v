@@ -16,13 +16,12 @@ module sb_sram_1r1w #(
 );
 
     // Synthesis stops with an error if this cannot be placed in DP16KD.
-    (* syn_ramstyle = "block_ram" *)
+    // A read of the address written in the same cycle returns undefined data,
+    // as DP16KD gives it, so the user must not take that data. Keeping the old
+    // word would cost a bypass of 155 FF and 82 LUT4 for 512 x 72.
+    (* syn_ramstyle = "block_ram", no_rw_check *)
     reg [WIDTH-1:0] memory [0:DEPTH-1];
 
-    // A read of the address written in the same cycle returns the old word.
-    // DP16KD leaves that case undefined between its ports, so memory_libmap
-    // delays the write by one cycle and bypasses it, at 155 FF and 82 LUT4
-    // for 512 x 72.
     always @(posedge clock) begin
         if (write_enable)
             memory[write_address] <= write_data;

@@ -17,7 +17,9 @@ module sb_sram_2c #(
 );
 
     // Synthesis stops with an error if this cannot be placed in DP16KD.
-    (* syn_ramstyle = "block_ram" *)
+    // Ports on different clocks get no collision bypass. no_rw_check keeps it
+    // that way when both clocks are one net.
+    (* syn_ramstyle = "block_ram", no_rw_check *)
     reg [WIDTH-1:0] memory [0:DEPTH-1];
 
     always @(posedge write_clock)

@@ -25,4 +25,23 @@ module sb_sram_1r1w #(
             read_data <= memory[read_address];
     end
 
+`ifndef SYNTHESIS
+    // -------------------------------------------------------------------------
+    // Collision report
+    // -------------------------------------------------------------------------
+
+    // The FPGA block RAM returns undefined data for a read of the address
+    // written in the same cycle. Every such read is reported and counted, so
+    // that each user can show that it never takes the data.
+    integer collision_count;
+
+    initial collision_count = 0;
+
+    always @(posedge clock)
+        if (write_enable && read_enable && write_address == read_address) begin
+            collision_count <= collision_count + 1;
+            $display("SRAM COLLISION %m address %0d at %0t", read_address, $realtime);
+        end
+`endif
+
 endmodule

@@ -28,4 +28,50 @@ module sb_sram_2c #(
         if (read_enable)
             read_data <= memory[read_address];
 
+`ifndef SYNTHESIS
+    // -------------------------------------------------------------------------
+    // Collision report
+    // -------------------------------------------------------------------------
+
+    // Only edges of the two clocks in one time step are caught, which covers
+    // one clock net on both ports and clocks in phase from one PLL. Each side
+    // looks for the other side's access, because their order in a time step
+    // is free. The records are blocking for the same reason.
+    integer                 collision_count;
+    realtime                write_time;
+    realtime                read_time;
+    reg [$clog2(DEPTH)-1:0] last_write_address;
+    reg [$clog2(DEPTH)-1:0] last_read_address;
+
+    initial begin
+        collision_count    = 0;
+        write_time         = -1.0;
+        read_time          = -1.0;
+        last_write_address = {$clog2(DEPTH){1'b0}};
+        last_read_address  = {$clog2(DEPTH){1'b0}};
+    end
+
+    /* verilator lint_off BLKSEQ */
+    always @(posedge write_clock)
+        if (write_enable) begin
+            if (read_time == $realtime && last_read_address == write_address) begin
+                collision_count = collision_count + 1;
+                $display("SRAM COLLISION %m address %0d at %0t", write_address, $realtime);
+            end
+            write_time         = $realtime;
+            last_write_address = write_address;
+        end
+
+    always @(posedge read_clock)
+        if (read_enable) begin
+            if (write_time == $realtime && last_write_address == read_address) begin
+                collision_count = collision_count + 1;
+                $display("SRAM COLLISION %m address %0d at %0t", read_address, $realtime);
+            end
+            read_time         = $realtime;
+            last_read_address = read_address;
+        end
+    /* verilator lint_on BLKSEQ */
+`endif
+
 endmodule

@@ -5,7 +5,9 @@
 `timescale 1ns / 1ps
 
 // The same testbench runs on the RTL and on the synthesized netlist, and the
-// two traces are compared line by line.
+// two traces are compared line by line. A read of the address written at the
+// same edge is undefined in the FPGA mapping, so its data is left out of both
+// traces until the next read.
 module flow_gate_tb;
 
     reg         clock = 1'b0;
@@ -25,6 +27,9 @@ module flow_gate_tb;
     integer trace;
     integer cycle;
     integer seed;
+    integer collisions;
+    integer unknown_reads;
+    reg     read_undefined;
 
     flow_gate_top dut (
         .clock         (clock),
@@ -73,6 +78,9 @@ module flow_gate_tb;
         read_enable  = 1'b1;
         @(negedge clock);
 
+        collisions     = 0;
+        unknown_reads  = 0;
+        read_undefined = 1'b0;
         for (cycle = 0; cycle < 4000; cycle = cycle + 1) begin
             reset         = ($random(seed) % 97) == 0;
             clear         = ($random(seed) % 31) == 0;
@@ -86,10 +94,29 @@ module flow_gate_tb;
             read_address  = $random(seed) & 9'h107;
             @(posedge clock);
             #1;
-            $fdisplay(trace, "%0d %h %h", cycle, read_data, observe);
+
+            // SRAM read at this edge
+            if ((stall_enable || scan_mode) && unit_enable[0] && read_enable) begin
+                read_undefined = write_enable && write_address == read_address;
+                if (read_undefined) begin
+                    collisions = collisions + 1;
+                    if (^read_data === 1'bx)
+                        unknown_reads = unknown_reads + 1;
+                end
+            end
+
+            if (read_undefined)
+                $fdisplay(trace, "%0d undefined %h", cycle, observe);
+            else
+                $fdisplay(trace, "%0d %h %h", cycle, read_data, observe);
             @(negedge clock);
         end
 
+        // The count of unknown reads differs between the RTL and the netlist,
+        // so it goes to the log and not to the trace.
+        $fdisplay(trace, "collisions %0d", collisions);
+        $display("flow_gate_tb: %0d collisions, %0d of them read unknown data",
+                 collisions, unknown_reads);
         $fclose(trace);
         $finish;
     end

@@ -1,0 +1,170 @@
+#!/usr/bin/env python3
+# =============================================================================
+# run_top.py  Build and run the top-level testbench
+# =============================================================================
+
+import argparse
+import json
+import os
+import pathlib
+import subprocess
+import sys
+import time
+
+import cocotb_tools.runner as runner_module
+from cocotb_tools.runner import get_results, get_runner
+
+HERE = pathlib.Path(__file__).resolve().parent
+ROOT = HERE.parents[1]
+
+RTL_FOLDERS = ("fpga", "fpga/io", "rtl/common", "rtl/shell", "rtl/shell/bridge", "rtl/shell/net",
+               "rtl/shell/sdram", "rtl/tile", "rtl/tile/control", "rtl/tile/engines",
+               "rtl/tile/fabric", "rtl/asic")
+PRIMITIVE_MODELS = ("ehxplll_model.v", "ecp5_ddr_model.v", "ifs1p3dx_model.v",
+                    "ofs1p3dx_model.v", "usrmclk_model.v")
+NETLIST_MODELS = ("ehxplll_model.v", "ecp5_ddr_model.v", "usrmclk_model.v")
+BOARD_MODELS = ("sdram_model.v", "rgmii_phy_model.v")
+
+TEST_SETS = {
+    "ci": ["q6", "engines", "errors", "tile_reset_mid_traffic", "reset_no_rerun",
+           "link_drop_reconnect", "lost_response", "trace_determinism",
+           "board_reset_mid_traffic"],
+    "full": ["q6", "engines", "errors", "tile_reset_mid_traffic", "reset_no_rerun",
+             "link_drop_reconnect", "lost_response", "trace_determinism",
+             "board_reset_mid_traffic", "link_rules", "console_and_flash", "starvation",
+             "drift"],
+    "smoke": ["q6"],
+}
+
+# SDRAM power-up wait of the controller, in mem_clk cycles, and of the model
+SHORT_POWER_UP_CYCLES = 2000
+SHORT_POWER_UP_US = 20
+FULL_POWER_UP_US = 100
+
+
+class Verilator(runner_module.Verilator):
+    """cocotb's Verilator runner without --public-flat-rw; top.vlt names what is public."""
+
+    def _build_command(self):
+        commands = super()._build_command()
+        commands[0] = [argument for argument in commands[0] if argument != "--public-flat-rw"]
+        return commands
+
+
+def rtl_sources():
+    return sorted(path for folder in RTL_FOLDERS for path in (ROOT / folder).glob("*.v"))
+
+
+def models(names):
+    return [ROOT / "tb/models" / name for name in names]
+
+
+def netlist_sources(netlist):
+    cells = pathlib.Path(subprocess.run(["yosys-config", "--datdir"], capture_output=True,
+                                        text=True, check=True).stdout.strip()) / "ecp5"
+    return [netlist, cells / "common_sim.vh", cells / "ccu2c_sim.vh",
+            ROOT / "tb/models/dp16kd_model.v", HERE / "mult18x18d_model.v"] \
+        + models(NETLIST_MODELS), [cells]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", required=True, help="build folder")
+    parser.add_argument("--simulator", default="verilator", choices=("verilator", "icarus"))
+    parser.add_argument("--set", default="ci", choices=sorted(TEST_SETS))
+    parser.add_argument("--size", default="small", choices=("small", "full"))
+    parser.add_argument("--tests", nargs="*", help="tests to run in place of the set")
+    parser.add_argument("--coverage", action="store_true", help="line coverage build")
+    parser.add_argument("--netlist", help="synthesized netlist in place of the RTL")
+    parser.add_argument("--module", default="test_top", help="test module")
+    parser.add_argument("--waves", action="store_true")
+    parser.add_argument("--public", nargs="*", default=[],
+                        help="modules whose signals the tests may also reach")
+    parser.add_argument("--summary", help="JSON file for the run's figures")
+    arguments = parser.parse_args()
+
+    build = pathlib.Path(arguments.build).resolve()
+    sys.path[:0] = [str(HERE), str(ROOT / "model")]
+    os.environ["PYTHONPATH"] = os.pathsep.join(
+        [str(HERE), str(ROOT / "model"), os.environ.get("PYTHONPATH", "")])
+
+    defines = {"SIMULATION": 1}
+    parameters = {"SDRAM_POWER_UP_CYCLES": SHORT_POWER_UP_CYCLES,
+                  "POWER_UP_TIME": SHORT_POWER_UP_US * 1000000}
+    power_up_us = SHORT_POWER_UP_US
+    includes = [ROOT / "rtl/tile/fabric"]
+    if arguments.netlist:
+        design, cell_folders = netlist_sources(pathlib.Path(arguments.netlist).resolve())
+        includes += cell_folders
+        defines["NETLIST"] = 1
+        parameters = {"POWER_UP_TIME": FULL_POWER_UP_US * 1000000}
+        power_up_us = FULL_POWER_UP_US
+    else:
+        design = rtl_sources() + models(PRIMITIVE_MODELS)
+    sources = design + models(BOARD_MODELS) + [HERE / "tb_top.v"]
+    if arguments.simulator == "verilator":
+        sources.append(HERE / "top.vlt")
+        if arguments.public:
+            build.mkdir(parents=True, exist_ok=True)
+            extra = build / "public.vlt"
+            extra.write_text("`verilator_config\n" + "".join(
+                f'public_flat_rw -module "{name}" -var "*"\n' for name in arguments.public))
+            sources.append(extra)
+
+    # Two compile jobs by default, because the machine is shared
+    jobs = int(os.environ.get("TOP_BUILD_JOBS", "2"))
+    runner_module.MAX_PARALLEL_BUILD_JOBS = jobs
+    build_args = []
+    if arguments.simulator == "verilator":
+        build_args = ["--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
+                      "--x-assign", "fast", "--x-initial", "fast", "-j", str(jobs)]
+        if arguments.coverage:
+            build_args += ["--coverage-line"]
+
+    else:
+        build_args = ["-g2012"]
+
+    figures = {"simulator": arguments.simulator, "set": arguments.set, "size": arguments.size}
+    runner = Verilator() if arguments.simulator == "verilator" else get_runner("icarus")
+    started = time.monotonic()
+    runner.build(
+        sources=sources,
+        includes=includes,
+        defines=defines,
+        parameters=parameters,
+        hdl_toplevel="tb_top",
+        build_dir=build,
+        build_args=build_args,
+        timescale=("1ps", "1ps"),
+        waves=arguments.waves,
+    )
+    figures["build_seconds"] = round(time.monotonic() - started, 1)
+
+    tests = arguments.tests or TEST_SETS[arguments.set]
+    started = time.monotonic()
+    results = runner.test(
+        hdl_toplevel="tb_top",
+        hdl_toplevel_lang="verilog",
+        test_module=arguments.module,
+        test_filter="^" + arguments.module + "\\.(" + "|".join(tests) + ")($|/)",
+        build_dir=build,
+        test_dir=build,
+        extra_env={"TOP_SIZE": arguments.size, "TOP_POWER_UP_US": str(power_up_us)},
+        waves=arguments.waves,
+    )
+    figures["test_seconds"] = round(time.monotonic() - started, 1)
+
+    # A missing results file raises, so a crash is never a pass
+    count, failures = get_results(results)
+    figures["tests"] = count
+    figures["failures"] = failures
+    print("top: %d tests, %d failed, build %.0f s, tests %.0f s"
+          % (count, failures, figures["build_seconds"], figures["test_seconds"]))
+    if arguments.summary:
+        pathlib.Path(arguments.summary).write_text(json.dumps(figures, indent=1) + "\n")
+    if count < len(tests) or failures:
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,689 @@
+# =============================================================================
+# test_top.py  Top-level tests of the prototype against the model
+# =============================================================================
+
+import dataclasses
+
+import cocotb
+from cocotb.triggers import FallingEdge, First, Timer
+
+import top_jobs
+from starboard import hostlink, registers as reg, trace
+from starboard.jobs import Opcode
+from top_bench import SIZE, Ring, Space, bench_for, now_ns
+
+SMALL = SIZE == "small"
+REGION = 4 << 20
+
+# TRACE_CONTROL bits
+ARM = 1 << 0
+DISPATCH_EVENTS = 1 << 4
+HANDSHAKE_EVENTS = 1 << 5
+REPLY_EVENTS = 1 << 6
+TRACED_JOB_ONLY = 1 << 7
+TRIGGER_ON_QUEUE = 1 << 8
+
+
+def region(number):
+    """Memory of one test, 4 MB from number x 4 MB."""
+    return Space(number * REGION, REGION)
+
+
+def rows(small, full):
+    return small if SMALL else full
+
+
+# =============================================================================
+# 1 Q6 pipeline
+# =============================================================================
+
+async def run_q6(bench, space):
+    await bench.tile_reset()
+    plan = top_jobs.q6(space, rows(301, 3001))
+    ring = Ring(top_jobs.PIPELINE_QUEUE, space.take(32 * 16), 4, head=3, sequence=0x7FFFFFFE)
+    await bench.enable_ring(ring)
+    await bench.load(plan)
+    await bench.post(ring, plan)
+    assert plan.outcome.status.error == 0 and plan.outcome.status.rows_out > 0
+    await bench.hold(False)
+    await bench.check(plan)
+    bench.check_board()
+
+
+@cocotb.test(timeout_time=4, timeout_unit="ms")
+async def q6(dut):
+    bench = await bench_for(dut)
+    await run_q6(bench, region(1))
+
+
+# =============================================================================
+# 2 One job per engine kind
+# =============================================================================
+
+@cocotb.test(timeout_time=4, timeout_unit="ms")
+async def engines(dut):
+    bench = await bench_for(dut)
+    space = region(2)
+    await bench.tile_reset()
+
+    plans = [
+        top_jobs.selection(space, rows(257, 4001)),
+        top_jobs.multiply_add_corner(space, rows(64, 1000)),
+        top_jobs.grouped(space, rows(300, 5000), 37),
+        top_jobs.regex_column(space, rows(61, 1001)),
+        top_jobs.regex_join(space, rows(60, 1000)),
+        top_jobs.regex_count(space, rows(40, 800)),
+    ]
+    rings = {queue: Ring(queue, space.take(32 * 8), 3, sequence=10 * queue) for queue in range(5)}
+    for ring in rings.values():
+        await bench.enable_ring(ring)
+    for plan in plans:
+        await bench.load(plan)
+        await bench.post(rings[plan.queue], plan)
+        assert plan.outcome.status.error == 0, f"{plan.name} is not a valid job"
+    await bench.hold(False)
+
+    for plan in plans:
+        await bench.check(plan)
+    bench.check_board()
+
+
+# =============================================================================
+# 3 Argument and run-time errors, then the same units again
+# =============================================================================
+
+@cocotb.test(timeout_time=4, timeout_unit="ms")
+async def errors(dut):
+    bench = await bench_for(dut)
+    space = region(3)
+    await bench.tile_reset()
+
+    bad_opcode = top_jobs.selection(space, 40, name="bad_opcode")
+    bad_opcode.opcode = Opcode.MULTIPLY_ADD
+    argument_plans = [bad_opcode, top_jobs.bad_operator(space, 40),
+                      top_jobs.out_of_range(space, 40)]
+    total = rows(1200, 20000)
+    group_range = top_jobs.select_then_group(space, total, 16, bad_row=total * 7 // 12)
+    after = top_jobs.select_then_group(space, total, 16)
+
+    selections = Ring(0, space.take(32 * 8), 3, sequence=5)
+    pipelines = Ring(top_jobs.PIPELINE_QUEUE, space.take(32 * 8), 3, sequence=9)
+    await bench.enable_ring(selections)
+    await bench.enable_ring(pipelines)
+    for plan in argument_plans:
+        await bench.load(plan)
+        await bench.post(selections, plan)
+    await bench.load(group_range)
+    await bench.post(pipelines, group_range)
+    expected_codes = [1, 2, 3]
+    assert [p.outcome.status.error for p in argument_plans] == expected_codes
+    assert group_range.outcome.status.error == 5
+
+    await bench.write_register(reg.TRACE_CONTROL, ARM | DISPATCH_EVENTS | TRIGGER_ON_QUEUE
+                               | top_jobs.PIPELINE_QUEUE << 9)
+    await bench.hold(False)
+    for plan in argument_plans + [group_range]:
+        await bench.check(plan)
+
+    await bench.load(after)
+    await bench.post(pipelines, after)
+    await bench.check(after)
+
+    done, failed = await bench.read_registers(reg.JOBS_DONE, 2)
+    assert (done, failed) == (1, 4), f"JOBS_DONE {done}, JOBS_FAILED {failed}"
+
+    _, _, records = await bench.read_all_trace()
+    assert isinstance(records[0], trace.Dispatch) and records[0].queue == top_jobs.PIPELINE_QUEUE, \
+        f"capture triggered by {records[0]}, not by the first pipeline dispatch"
+    engines = [r.engines for r in records
+               if isinstance(r, trace.Dispatch) and r.queue == top_jobs.PIPELINE_QUEUE]
+    assert len(engines) == 2, f"pipeline dispatches in the trace: {engines}"
+    assert engines[0] == engines[1], f"job after the error ran on {engines[1]}, not {engines[0]}"
+    bench.check_board()
+
+
+# =============================================================================
+# 4 Tile reset in mid-traffic
+# =============================================================================
+
+@cocotb.test(timeout_time=8, timeout_unit="ms")
+async def tile_reset_mid_traffic(dut):
+    bench = await bench_for(dut)
+    space = region(4)
+    ring = Ring(0, space.take(32 * 16), 4, sequence=77)
+
+    # One long job is loaded once and posted again with a new status word for
+    # every reset. Its output is never compared, so it is not cleared.
+    long_job = top_jobs.pass_through(space, rows(6000, 30000), name="interrupted")
+    long_job.clears = []
+    await bench.load(long_job)
+
+    for delay_us in ([2, 7, 13] if SMALL else [1, 3, 11, 29, 47]):
+        await bench.tile_reset()
+        await bench.enable_ring(ring)
+        long_job = dataclasses.replace(long_job, status=space.take(32),
+                                       name=f"interrupted_{delay_us}")
+        await bench.write_memory(long_job.status, bytes(32))
+        await bench.post(ring, long_job)
+        await bench.hold(False)
+
+        while not await bench.read_register(reg.UNITS_BUSY):
+            await Timer(1, "us")
+        await Timer(delay_us, "us")
+        assert await bench.read_register(reg.UNITS_BUSY), "the long job ended before the reset"
+        await bench.tile_reset()
+
+        queue = await bench.read_registers(reg.queue_register(0, reg.QUEUE_BASE), 5)
+        assert queue == [0] * 5, f"queue registers after the reset read {queue}"
+        status = await bench.read_memory(long_job.status, 32)
+        assert status == bytes(32), "the interrupted job wrote a status word"
+        bench.check_board()
+
+        follow = top_jobs.selection(space, rows(200, 2000), seed=delay_us,
+                                    name=f"after_reset_{delay_us}")
+        await bench.enable_ring(ring)
+        await bench.load(follow)
+        await bench.post(ring, follow)
+        await bench.hold(False)
+        await bench.check(follow)
+    bench.check_board()
+
+
+# =============================================================================
+# 5 No job runs again after a tile reset
+# =============================================================================
+
+@cocotb.test(timeout_time=4, timeout_unit="ms")
+async def reset_no_rerun(dut):
+    bench = await bench_for(dut)
+    space = region(5)
+    await bench.tile_reset()
+
+    # The ring sits at address 0 with sequence 0, so polling from the reset
+    # values of the queue registers would fetch job 0 again.
+    ring = Ring(0, 0, 2, head=0, sequence=0)
+    first = [top_jobs.selection(space, 100, seed=50 + k, name=f"before_reset_{k}")
+             for k in range(2)]
+    await bench.enable_ring(ring)
+    for plan in first:
+        await bench.load(plan)
+        await bench.post(ring, plan)
+    await bench.hold(False)
+    for plan in first:
+        await bench.check(plan)
+        await bench.write_memory(plan.status, bytes(32))
+
+    # Every consequence is collected before the test fails, to tell a
+    # register that reads wrong from a job that really runs again.
+    await bench.tile_reset()
+    await bench.write_register(reg.queue_register(0, reg.QUEUE_ENABLE), 1)
+    faults = []
+    if await bench.read_register(reg.queue_register(0, reg.QUEUE_ENABLE)):
+        faults.append("ENABLE took without the queue registers rewritten")
+    await bench.hold(False)
+
+    bursts = await bench.read_register(reg.TILE_BURSTS)
+    await Timer(64 * 20 * 20, "ns")
+    later = await bench.read_register(reg.TILE_BURSTS)
+    if later != bursts:
+        faults.append(f"{later - bursts} tile bursts with every queue disabled")
+    for plan in first:
+        if await bench.read_memory(plan.status, 32) != bytes(32):
+            faults.append(f"{plan.name} ran again after the tile reset")
+    done, failed = await bench.read_registers(reg.JOBS_DONE, 2)
+    if (done, failed) != (0, 0):
+        faults.append(f"JOBS_DONE {done} and JOBS_FAILED {failed} after the reset")
+    assert not faults, "; ".join(faults)
+
+    second = top_jobs.selection(space, 100, seed=52, name="after_rewrite")
+    await bench.enable_ring(ring)
+    await bench.load(second)
+    await bench.post(ring, second)
+    await bench.check(second)
+    for plan in first:
+        status = await bench.read_memory(plan.status, 32)
+        assert status == bytes(32), f"{plan.name} ran again after the rewrite"
+    bench.check_board()
+
+
+# =============================================================================
+# 6 Link drop in mid-frame while a job runs
+# =============================================================================
+
+@cocotb.test(timeout_time=6, timeout_unit="ms")
+async def link_drop_reconnect(dut):
+    bench = await bench_for(dut)
+    space = region(6)
+    await bench.tile_reset()
+
+    victim = space.take(hostlink.MAX_MEMORY_BYTES)
+    await bench.write_memory(victim, bytes([0x5A]) * hostlink.MAX_MEMORY_BYTES)
+    dropped_before = await bench.read_register(reg.RX_DROPPED)
+
+    job = top_jobs.pass_through(space, rows(4000, 20000), name="through_link_drop")
+    ring = Ring(0, space.take(32 * 8), 3, sequence=3)
+    await bench.enable_ring(ring)
+    await bench.load(job)
+    await bench.post(ring, job)
+    await bench.hold(False)
+    while not await bench.read_register(reg.UNITS_BUSY):
+        await Timer(1, "us")
+
+    # A write frame the host never sees answered: its sequence number is the
+    # client's next one, which the client will reuse in the new session.
+    client = bench.client
+    message = hostlink.Message(hostlink.WRITE_MEMORY, client.session, client.next_sequence,
+                               victim, hostlink.MAX_MEMORY_BYTES,
+                               bytes([0x11]) * hostlink.MAX_MEMORY_BYTES)
+    frame = hostlink.encode_frame(hostlink.BOARD_ADDRESS, hostlink.HOST_ADDRESS,
+                                  hostlink.encode_message(message))
+    start = int(dut.phy.queue_tail.value)
+    await bench.transport.send_frame(frame)
+    while int(dut.phy.queue_head.value) < start + 8 + 700:
+        await Timer(100, "ns")
+    dut.link_stop_ns.value = 4000
+    dut.link_down_cycles.value = 2000
+    dut.link_drop_toggle.value = 1 - int(dut.link_drop_toggle.value)
+    await Timer(1, "us")
+    assert not int(dut.phy.link_up.value)
+    drop_time = now_ns()
+    while not int(dut.phy.link_up.value):
+        await Timer(1, "us")
+    dut._log.info("link down for %.1f us", (now_ns() - drop_time) / 1000)
+
+    session = await bench.connect()
+    assert await bench.read_register(reg.SESSION) == session
+    await bench.check(job)
+    area = await bench.read_memory(victim, hostlink.MAX_MEMORY_BYTES)
+    assert area == bytes([0x5A]) * hostlink.MAX_MEMORY_BYTES, "the cut frame was performed"
+    dropped = await bench.read_register(reg.RX_DROPPED)
+    assert dropped > dropped_before, "RX_DROPPED did not count the cut frame"
+    bench.check_board()
+
+
+# =============================================================================
+# 7 Lost responses
+# =============================================================================
+
+def response_of(opcode):
+    return lambda message: message.opcode == opcode
+
+
+@cocotb.test(timeout_time=4, timeout_unit="ms")
+async def lost_response(dut):
+    bench = await bench_for(dut)
+    space = region(7)
+    transport = bench.transport
+    client = bench.client
+    await bench.tile_reset()
+
+    # read response lost, the read is performed again
+    area = space.take(64)
+    data = bytes(range(64))
+    await bench.write_memory(area, data)
+    retransmissions = client.retransmissions
+    transport.drop_rules.append(response_of(hostlink.READ_MEMORY))
+    assert await bench.read_memory(area, 64) == data
+    assert len(transport.dropped) == 1 and client.retransmissions > retransmissions
+
+    # memory write acknowledgement lost, the write is performed once
+    bursts = await bench.read_register(reg.HOST_BURSTS)
+    transport.drop_rules.append(response_of(hostlink.WRITE_MEMORY))
+    await bench.write_memory(area, bytes([0xC3]) * 32)
+    later = await bench.read_register(reg.HOST_BURSTS)
+    assert len(transport.dropped) == 2
+    assert later - bursts == 1, f"{later - bursts} host bursts for one retransmitted write"
+    assert await bench.read_memory(area, 64) == bytes([0xC3]) * 32 + data[32:]
+
+    # register write acknowledgement lost: a second TILE_RESET would restart
+    # CYCLE_COUNT at the retransmission
+    transport.drop_rules.append(response_of(hostlink.WRITE_REGS))
+    await bench.write_register(reg.TILE_RESET, 1)
+    assert len(transport.dropped) == 3
+    while (await bench.read_register(reg.SHELL_STATUS)) & 0b1100:
+        pass
+    reset_time = transport.dropped[-1][0]
+    cycles = await bench.read_register(reg.CYCLE_COUNT)
+    elapsed_us = (now_ns() - reset_time) / 1000
+    dut._log.info("CYCLE_COUNT %d, %.1f us after the lost acknowledgement", cycles, elapsed_us)
+    assert elapsed_us > 0.9 * bench.client.timeout * 1e6
+    assert cycles > 0.7 * 50 * elapsed_us, "TILE_RESET was performed again"
+
+    transport.drop_rules.append(response_of(hostlink.WRITE_REGS))
+    await bench.write_register(reg.SCRATCH, 0x600DF00D)
+    assert await bench.read_register(reg.SCRATCH) == 0x600DF00D
+    assert len(transport.dropped) == 4
+
+    await run_q6(bench, space)
+    bench.check_board()
+
+
+# =============================================================================
+# 8 Identical traces with different refresh phase and host traffic
+# =============================================================================
+
+def trace_plans(space):
+    return [
+        top_jobs.selection(space, rows(80, 400), name="trace_selection"),
+        top_jobs.multiply_add(space, rows(60, 300)),
+        top_jobs.grouped(space, rows(70, 300), 16),
+        top_jobs.regex_column(space, rows(30, 200)),
+        top_jobs.q6(space, rows(90, 600)),
+    ]
+
+
+async def traced_run(bench, plans, rings, delay_ns, traffic_area):
+    await bench.tile_reset()
+    for plan in plans:
+        await bench.load(plan)
+    for queue, ring in rings.items():
+        ring.head, ring.sequence = 0, 500 + queue
+        await bench.enable_ring(ring)
+    for plan in plans:
+        await bench.post(rings[plan.queue], plan, tag=0x100 + plan.queue)
+    await bench.write_register(reg.TRACE_CONTROL, ARM | DISPATCH_EVENTS | HANDSHAKE_EVENTS
+                               | REPLY_EVENTS | TRACED_JOB_ONLY)
+    if delay_ns:
+        await Timer(delay_ns, "ns")
+    await bench.hold(False)
+    if traffic_area is not None:
+        await bench.write_memory(traffic_area, bytes(range(256)) * 16)
+        await bench.read_memory(traffic_area, 2048)
+
+    cycles = []
+    for plan in plans:
+        status = await bench.check(plan)
+        cycles.append(status.tile_cycles)
+    status, entries, records = await bench.read_all_trace()
+    assert entries, f"no trace entries, TRACE_STATUS {status:#x}"
+    assert isinstance(records[0], trace.Dispatch) and records[0].cycle == 0
+
+    # the register window reads the same entries as READ_TRACE
+    for index in (0, len(entries) // 2, len(entries) - 1):
+        await bench.write_register(reg.TRACE_INDEX, index)
+        low, middle, high = await bench.read_registers(reg.TRACE_DATA0, 3)
+        assert high << 64 | middle << 32 | low == entries[index], f"trace entry {index} by register"
+    return cycles, entries, status
+
+
+@cocotb.test(timeout_time=8, timeout_unit="ms")
+async def trace_determinism(dut):
+    bench = await bench_for(dut)
+    space = region(8)
+    plans = trace_plans(space)
+    rings = {queue: Ring(queue, space.take(32 * 8), 3) for queue in range(5)}
+    traffic = space.take(4096)
+
+    first = await traced_run(bench, plans, rings, 0, None)
+    await Timer(3300, "ns")
+    second = await traced_run(bench, plans, rings, 64 * 20 * 5 // 8, traffic)
+
+    cycles_first, entries_first, status_first = first
+    cycles_second, entries_second, status_second = second
+    dut._log.info("trace of %d and %d entries, TRACE_STATUS %#x and %#x", len(entries_first),
+                  len(entries_second), status_first, status_second)
+    assert cycles_first == cycles_second, f"tile cycles {cycles_first} and {cycles_second}"
+    for index, (one, two) in enumerate(zip(entries_first, entries_second)):
+        assert one == two, (f"trace entry {index} differs: {trace.decode(one)} and "
+                            f"{trace.decode(two)}")
+    assert len(entries_first) == len(entries_second)
+    bench.check_board()
+
+
+# =============================================================================
+# Reset pin in mid-traffic
+# =============================================================================
+
+@cocotb.test(timeout_time=6, timeout_unit="ms")
+async def board_reset_mid_traffic(dut):
+    bench = await bench_for(dut)
+    space = region(11)
+    await bench.tile_reset()
+    ring = Ring(0, space.take(32 * 8), 3, sequence=40)
+    await bench.enable_ring(ring)
+    long_job = top_jobs.pass_through(space, rows(6000, 20000), name="cut_by_reset_pin")
+    long_job.clears = []
+    await bench.load(long_job)
+    await bench.post(ring, long_job)
+    await bench.hold(False)
+    while not await bench.read_register(reg.UNITS_BUSY):
+        await Timer(1, "us")
+
+    # a host write on the line when the pin goes low
+    victim = space.take(hostlink.MAX_MEMORY_BYTES)
+    client = bench.client
+    message = hostlink.Message(hostlink.WRITE_MEMORY, client.session, client.next_sequence,
+                               victim, hostlink.MAX_MEMORY_BYTES,
+                               bytes([0x22]) * hostlink.MAX_MEMORY_BYTES)
+    start = int(dut.phy.queue_tail.value)
+    await bench.transport.send_frame(hostlink.encode_frame(
+        hostlink.BOARD_ADDRESS, hostlink.HOST_ADDRESS, hostlink.encode_message(message)))
+    while int(dut.phy.queue_head.value) < start + 8 + 500:
+        await Timer(100, "ns")
+    await bench.board_reset()
+
+    assert await bench.read_register(reg.TILE_CONTROL) == reg.HOLD
+    queue = await bench.read_registers(reg.queue_register(0, reg.QUEUE_BASE), 5)
+    assert queue == [0] * 5, f"queue registers after the reset pin read {queue}"
+    assert await bench.read_memory(long_job.status, 32) == bytes(32)
+
+    await bench.write_register(reg.POLL_INTERVAL, 64)
+    await bench.enable_ring(ring)
+    follow = top_jobs.selection(space, rows(300, 3000), seed=11, name="after_reset_pin")
+    await bench.load(follow)
+    await bench.post(ring, follow)
+    await bench.hold(False)
+    await bench.check(follow)
+    bench.check_board()
+
+
+# =============================================================================
+# Host link rules
+# =============================================================================
+
+async def answer(bench, message, **frame_options):
+    """Send one raw request and return the decoded response, or None."""
+    frame = hostlink.encode_frame(frame_options.get("destination", hostlink.BOARD_ADDRESS),
+                                  hostlink.HOST_ADDRESS, hostlink.encode_message(message),
+                                  frame_options.get("ethertype", hostlink.ETHERTYPE))
+    await bench.transport.send_frame(frame, frame_options.get("bad_fcs", False))
+    response = await bench.transport.receive_frame(30e-6)
+    if response is None:
+        return None
+    return hostlink.decode_message(hostlink.decode_frame(response)[3])
+
+
+@cocotb.test(timeout_time=4, timeout_unit="ms")
+async def link_rules(dut):
+    bench = await bench_for(dut)
+    client = bench.client
+    await bench.write_register(reg.SCRATCH, 0x1234)
+    frames, dropped = await bench.read_registers(reg.RX_FRAMES, 2)
+
+    # dropped before the link engine: bad FCS, other station, other EtherType
+    def scratch_write(value, **fields):
+        message = hostlink.Message(hostlink.WRITE_REGS, client.session, client.next_sequence,
+                                   reg.SCRATCH, 4, value.to_bytes(4, "little"))
+        for name, field in fields.items():
+            setattr(message, name, field)
+        return message
+
+    assert await answer(bench, scratch_write(1), bad_fcs=True) is None
+    assert await answer(bench, scratch_write(2), destination=bytes.fromhex("025342000009")) is None
+    assert await answer(bench, scratch_write(3), ethertype=0x0800) is None
+    later_frames, later_dropped = await bench.read_registers(reg.RX_FRAMES, 2)
+    assert later_frames == frames + 1, f"RX_FRAMES {frames} then {later_frames}"
+    assert later_dropped > dropped, "RX_DROPPED did not count the bad FCS"
+
+    # refused by the link engine; every deviation is collected before failing
+    faults = []
+    wrong_session = await answer(bench, scratch_write(4, session=client.session ^ 0x55))
+    if wrong_session is None or wrong_session.status != hostlink.WRONG_SESSION:
+        faults.append(f"wrong session answered {wrong_session}")
+    if await answer(bench, scratch_write(5, sequence=client.next_sequence + 100)) is not None:
+        faults.append("a request past the window was answered")
+    if await answer(bench, scratch_write(6, sequence=client.next_sequence - 40)) is not None:
+        faults.append("a request 40 behind was answered")
+    bad_version = await answer(bench, scratch_write(7, version=2))
+    if bad_version is None:
+        faults.append("a request of version 2 was dropped, not answered with status 1")
+    else:
+        if bad_version.status != hostlink.BAD_REQUEST or \
+                bad_version.acknowledgement != (client.next_sequence + 1) & 0xFFFFFFFF:
+            faults.append(f"version 2 answered {bad_version}")
+        client.next_sequence = (client.next_sequence + 1) & 0xFFFFFFFF
+    bad_length = hostlink.Message(hostlink.READ_MEMORY, client.session, client.next_sequence,
+                                  0, 33)
+    response = await answer(bench, bad_length)
+    if response is None or response.status != hostlink.BAD_REQUEST:
+        faults.append(f"a read of 33 bytes answered {response}")
+    if response is not None:
+        client.next_sequence = (client.next_sequence + 1) & 0xFFFFFFFF
+    scratch = await bench.read_register(reg.SCRATCH)
+    if scratch != 0x1234:
+        faults.append(f"SCRATCH reads {scratch:#x} after refused writes")
+
+    # a retransmitted write is acknowledged and not performed again
+    await bench.write_register(reg.SCRATCH, 0x5678)
+    await bench.write_register(reg.SCRATCH, 0x9ABC)
+    repeat = await answer(bench, scratch_write(0x5678, sequence=client.next_sequence - 2))
+    assert repeat.status == hostlink.DONE and repeat.acknowledgement == client.next_sequence
+    assert await bench.read_register(reg.SCRATCH) == 0x9ABC
+    assert not faults, "; ".join(faults)
+    bench.check_board()
+
+
+# =============================================================================
+# UART console and flash master
+# =============================================================================
+
+BIT_NS = 8681
+
+
+async def uart_send(dut, text):
+    for byte in text.encode():
+        for bit in [0] + [byte >> k & 1 for k in range(8)] + [1]:
+            dut.uart_rx_line.value = bit
+            await Timer(BIT_NS, "ns")
+
+
+async def uart_line(dut):
+    """Bytes from uart_tx up to and including the line feed."""
+    line = bytearray()
+    while not line.endswith(b"\n"):
+        edge = await First(FallingEdge(dut.uart_tx), Timer(2, "ms"))
+        assert isinstance(edge, FallingEdge), f"console silent after {bytes(line)!r}"
+        await Timer(BIT_NS // 2, "ns")
+        assert int(dut.uart_tx.value) == 0, "start bit too short"
+        value = 0
+        for k in range(8):
+            await Timer(BIT_NS, "ns")
+            value |= int(dut.uart_tx.value) << k
+        await Timer(BIT_NS, "ns")
+        assert int(dut.uart_tx.value) == 1, "no stop bit"
+        line.append(value)
+    return line.decode()
+
+
+async def console(dut, command):
+    reader = cocotb.start_soon(uart_line(dut))
+    await uart_send(dut, command + "\r")
+    return (await reader).strip().lower()
+
+
+@cocotb.test(timeout_time=20, timeout_unit="ms")
+async def console_and_flash(dut):
+    bench = await bench_for(dut)
+    await bench.tile_reset()
+
+    assert await console(dut, "r 0000") == f"0000 {reg.ID_VALUE:08x}"
+    assert await console(dut, "w 0010 cafef00d") == "ok"
+    assert await bench.read_register(reg.SCRATCH) == 0xCAFEF00D
+    assert await console(dut, "r 1008") == "1008 00000040"
+    assert await console(dut, "w 1008 00000080") == "ok"
+    assert await bench.read_register(reg.POLL_INTERVAL) == 0x80
+    assert await console(dut, "x 12") == "?"
+
+    await bench.write_register(reg.FLASH_CONTROL, 1)
+    assert int(dut.flash_cs_n.value) == 0
+    for value in (0x5A, 0xC3, 0x01):
+        await bench.write_register(reg.FLASH_DATA, value)
+        while (data := await bench.read_register(reg.FLASH_DATA)) & 0x100:
+            pass
+        assert data & 0xFF == value, f"flash loopback read {data & 0xFF:#x} for {value:#x}"
+    await bench.write_register(reg.FLASH_CONTROL, 0)
+    assert int(dut.flash_cs_n.value) == 1
+    bench.check_board()
+
+
+# =============================================================================
+# 9 A pipeline job behind a stream of matcher jobs
+# =============================================================================
+
+@cocotb.test(timeout_time=20, timeout_unit="ms")
+async def starvation(dut):
+    bench = await bench_for(dut)
+    space = region(9)
+    poll_interval = 64
+    await bench.tile_reset(poll_interval)
+
+    # Every matcher job holds a read and a write channel, so four of them
+    # take all eight channels and the pipeline job needs four.
+    stream = [top_jobs.regex_column(space, 4, seed=300 + k, length=rows(600, 2000),
+                                    name=f"stream_{k}") for k in range(16)]
+    matchers = Ring(3, space.take(32 * 16), 4, sequence=1)
+    pipelines = Ring(top_jobs.PIPELINE_QUEUE, space.take(32 * 16), 4, sequence=1)
+    pipeline = top_jobs.q6(space, rows(200, 1000))
+    await bench.enable_ring(matchers)
+    await bench.enable_ring(pipelines)
+    for plan in stream:
+        await bench.load(plan)
+        await bench.post(matchers, plan)
+    await bench.load(pipeline)
+    await bench.write_register(reg.TRACE_CONTROL, ARM | DISPATCH_EVENTS)
+    await bench.hold(False)
+
+    while True:
+        busy = await bench.read_register(reg.TILE_STATUS)
+        running = bin(busy >> 14 & 0xFF).count("1")
+        if running >= 4:
+            break
+        await Timer(1, "us")
+    done = await bench.read_register(reg.JOBS_DONE)
+    started = done + running
+    await bench.post(pipelines, pipeline)
+
+    statuses = [await bench.check(plan) for plan in stream]
+    await bench.check(pipeline)
+    longest = max(status.tile_cycles for status in statuses)
+
+    _, _, records = await bench.read_all_trace()
+    dispatches = [r for r in records if isinstance(r, trace.Dispatch)]
+    position = next(k for k, r in enumerate(dispatches) if r.queue == top_jobs.PIPELINE_QUEUE)
+    before = dispatches[:position]
+    wait = dispatches[position].cycle - before[-1].cycle
+    dut._log.info("pipeline job placed after %d matcher jobs (%d started when it was posted), "
+                  "%d cycles after the last of them; longest matcher job %d cycles",
+                  len(before), started, wait, longest)
+    assert len(before) <= started + 2, "matcher jobs overtook the waiting pipeline job"
+    assert wait <= longest + 2 * poll_interval, "the pipeline job waited past its bound"
+    bench.check_board()
+
+
+# =============================================================================
+# 10 Q6 with the receive clock off frequency and drifting
+# =============================================================================
+
+@cocotb.parametrize(ppm=[100, -100])
+@cocotb.test(timeout_time=6, timeout_unit="ms")
+async def drift(dut, ppm):
+    bench = await bench_for(dut)
+    dut.rx_ppm_offset.value = ppm
+    dut.rx_drift_ppm.value = 100
+    dut.rx_drift_cycles.value = 5000
+    await Timer(2, "us")
+    try:
+        await run_q6(bench, region(10))
+    finally:
+        dut.rx_ppm_offset.value = 0
+        dut.rx_drift_ppm.value = 0

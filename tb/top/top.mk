@@ -1,0 +1,117 @@
+# ==============================================================================
+# top.mk                   Top-level testbench of the prototype
+# ==============================================================================
+#
+# Included from the top-level Makefile and run from the repository root. Each
+# run depends on a content stamp of its inputs, tool versions and options, so a
+# fresh checkout with unchanged content redoes nothing.
+
+TOP_DIR     := build/top
+TOP_TB      := tb/top
+TOP_RUN     := python3 $(TOP_TB)/run_top.py
+TOP_STAMP   := scripts/content_stamp.sh
+TOP_NETLIST := build/flow/full/starboard_top.json
+
+TOP_RTL   := $(sort $(wildcard fpga/*.v fpga/io/*.v rtl/common/*.v rtl/shell/*.v rtl/shell/*/*.v \
+               rtl/tile/*.v rtl/tile/*/*.v rtl/tile/*/*.vh rtl/asic/*.v))
+TOP_BENCH := $(sort $(wildcard $(TOP_TB)/*.v $(TOP_TB)/*.vlt $(TOP_TB)/*.py tb/models/*.v \
+               model/starboard/*.py)) $(TOP_STAMP)
+
+.PHONY: top top-full top-icarus top-netlist top-coverage top-clean top-force
+
+top: $(TOP_DIR)/ci.pass
+
+top-full: $(TOP_DIR)/full.pass
+
+top-icarus: $(TOP_DIR)/icarus.pass
+
+top-netlist: $(TOP_DIR)/netlist.pass
+
+top-coverage: $(TOP_DIR)/coverage.pass
+
+top-clean:
+	rm -rf $(TOP_DIR)
+
+top-force:
+
+# ------------------------------------------------------------------------------
+# Settings and content stamps
+# ------------------------------------------------------------------------------
+
+TOP_SETTINGS_ci       = --set ci --size small
+TOP_SETTINGS_full     = --set full --size full
+TOP_SETTINGS_icarus   = --simulator icarus --set smoke --size small
+TOP_SETTINGS_netlist  = --simulator icarus --set smoke --size small
+TOP_SETTINGS_coverage = --set full --size small --coverage
+
+TOP_TOOLS = $(shell verilator --version) $(shell iverilog -V 2>&1 | head -1) \
+            $(shell python3 -c 'import cocotb; print(cocotb.__version__)')
+
+# Settings file, rewritten only when its text changes
+$(TOP_DIR)/%.settings: top-force
+	@mkdir -p $(TOP_DIR)
+	@printf '%s\n' "$(TOP_SETTINGS_$*) $(TOP_TOOLS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_DIR)/%.stamp: $(TOP_DIR)/%.settings top-force
+	@$(TOP_STAMP) $@ $< $(TOP_RTL) $(TOP_BENCH)
+
+$(TOP_DIR)/netlist.stamp: $(TOP_DIR)/netlist.settings $(TOP_NETLIST) top-force
+	@$(TOP_STAMP) $@ $< $(TOP_NETLIST) $(TOP_BENCH)
+
+# ------------------------------------------------------------------------------
+# Runs
+# ------------------------------------------------------------------------------
+# A run writes its log and a JSON summary with the build and test times. The
+# pass file is written only when every test of the set passed.
+
+define top_run
+	@mkdir -p $(TOP_DIR)
+	$(TOP_RUN) --build $(TOP_DIR)/$(1) $(TOP_SETTINGS_$(1)) $(2) \
+	    --summary $(TOP_DIR)/$(1).json > $(TOP_DIR)/$(1).log 2>&1 || \
+	    { grep -E "failed|Error|error" $(TOP_DIR)/$(1).log | tail -40; \
+	      echo "top: $(1) failed, log in $(TOP_DIR)/$(1).log"; exit 1; }
+	@cat $(TOP_DIR)/$(1).json
+	touch $@
+endef
+
+$(TOP_DIR)/ci.pass: $(TOP_DIR)/ci.stamp
+	$(call top_run,ci)
+
+$(TOP_DIR)/full.pass: $(TOP_DIR)/full.stamp
+	$(call top_run,full)
+
+$(TOP_DIR)/icarus.pass: $(TOP_DIR)/icarus.stamp
+	$(call top_run,icarus)
+
+$(TOP_DIR)/netlist/starboard_top.v: $(TOP_DIR)/netlist.stamp
+	@mkdir -p $(dir $@)
+	TMPDIR=/tmp yosys -q -p "read_json $(TOP_NETLIST); hierarchy -top starboard_top; \
+	    write_verilog -noattr $@.raw"
+	python3 $(TOP_TB)/netlist_pads.py --mode tie $@.raw $@
+	rm $@.raw
+
+$(TOP_DIR)/netlist.pass: $(TOP_DIR)/netlist/starboard_top.v
+	$(call top_run,netlist,--netlist $<)
+
+# ------------------------------------------------------------------------------
+# Line coverage of rtl/
+# ------------------------------------------------------------------------------
+
+# The figure is written even when a test fails, and the target then fails too.
+$(TOP_DIR)/coverage.pass: $(TOP_DIR)/coverage.stamp
+	@mkdir -p $(TOP_DIR)
+	rm -f $(TOP_DIR)/coverage/coverage.dat
+	$(TOP_RUN) --build $(TOP_DIR)/coverage $(TOP_SETTINGS_coverage) \
+	    --summary $(TOP_DIR)/coverage.json > $(TOP_DIR)/coverage.log 2>&1; \
+	    echo $$? > $(TOP_DIR)/coverage.status
+	verilator_coverage --write-info $(TOP_DIR)/coverage/coverage.info \
+	    $(TOP_DIR)/coverage/coverage.dat
+	python3 $(TOP_TB)/line_coverage.py --info $(TOP_DIR)/coverage/coverage.info \
+	    --root $(CURDIR) --under rtl/ --minimum 90 > $(TOP_DIR)/coverage.txt; \
+	    echo $$? > $(TOP_DIR)/coverage.figure
+	cat $(TOP_DIR)/coverage.txt
+	@test "$$(cat $(TOP_DIR)/coverage.status)" = 0 || \
+	    { echo "top: tests failed in the coverage run, log in $(TOP_DIR)/coverage.log"; exit 1; }
+	@test "$$(cat $(TOP_DIR)/coverage.figure)" = 0
+	touch $@

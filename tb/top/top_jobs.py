@@ -1,0 +1,247 @@
+# =============================================================================
+# top_jobs.py  Job plans for the top-level tests
+# =============================================================================
+
+import random
+
+from starboard import regex
+from starboard.jobs import (COMBINE_AND, COMBINE_OR, GE, LT, NE, OPERAND_A, OPERAND_B,
+                            OUTPUT_A, OUTPUT_B, OUTPUT_ROW_INDEX, RANGE, TRUE, Column, Kind,
+                            Opcode, Stage, StringColumn, aggregate_config, build_argument_block,
+                            column_source, multiply_add_config, regex_config, select_config,
+                            stage_source)
+
+from top_bench import Plan
+
+INT32_MIN = -(1 << 31)
+INT32_MAX = (1 << 31) - 1
+STATUS_BYTES = 32
+RESULT_BYTES = 32
+
+# queue of each single-stage kind, and of pipelines
+QUEUE = {Kind.SELECTION: 0, Kind.MULTIPLY_ADD: 1, Kind.AGGREGATION: 2,
+         Kind.REGULAR_EXPRESSION: 3}
+PIPELINE_QUEUE = 4
+
+
+def _plan(space, name, queue, opcode, stages, rows, columns, output_rows=0, groups=None,
+          patterns=()):
+    """Argument block, columns and output areas of one job in fresh memory."""
+    loads = []
+    for column in columns:
+        column.address = space.take(len(column.to_bytes()) + 32)
+        loads.append((column.address, column.to_bytes()))
+    for pattern_address, block in patterns:
+        loads.append((pattern_address, block))
+
+    clears = []
+    output = result = 0
+    if groups is None:
+        output = space.take(4 * output_rows + 32)
+        clears.append((output, 4 * output_rows + 32 + (-4 * output_rows) % 32))
+    else:
+        size = 16 * groups if groups else RESULT_BYTES
+        result = space.take(size + 32)
+        clears.append((result, size + 32 + (-size) % 32))
+
+    argument = space.take(32 * (1 + len(stages)))
+    block = build_argument_block(stages, row_count=rows, columns=columns,
+                                 output_address=output, result_address=result)
+    loads.append((argument, block))
+    status = space.take(STATUS_BYTES)
+    return Plan(name, queue, opcode, argument, status, loads, clears)
+
+
+# =============================================================================
+# Pipelines
+# =============================================================================
+
+def q6(space, rows, seed=6):
+    """Filter on date and discount, filter on quantity, multiply-add, sum.
+
+    The multiply-add engine forms a linear combination of its ports, so the
+    revenue term is a x discount + b x price + c rather than their product.
+    """
+    generator = random.Random(seed)
+    low_date, high_date = 8766, 9130
+    dates = [generator.choice([low_date - 1, low_date, high_date, high_date + 1,
+                               generator.randint(8000, 9800)]) for _ in range(rows)]
+    discounts = [generator.randint(3, 9) for _ in range(rows)]
+    quantities = [generator.choice([23, 24, 25, generator.randint(1, 50)]) for _ in range(rows)]
+    prices = [generator.choice([INT32_MAX, INT32_MIN, -1, 0,
+                                generator.randint(-10_000_000, 10_000_000)]) for _ in range(rows)]
+
+    columns = [Column(0, dates), Column(0, discounts), Column(0, quantities), Column(0, prices)]
+    stages = [
+        Stage(Kind.SELECTION, (column_source(0), column_source(1)),
+              select_config(RANGE, OPERAND_A, low_date, high_date,
+                            RANGE, OPERAND_B, 5, 7, combine=COMBINE_AND, output=OUTPUT_B)),
+        Stage(Kind.SELECTION, (stage_source(0), column_source(2)),
+              select_config(LT, OPERAND_B, 24, output=OUTPUT_A)),
+        Stage(Kind.MULTIPLY_ADD, (stage_source(1), column_source(3)),
+              multiply_add_config(1000, 3, -7, 2)),
+        Stage(Kind.AGGREGATION, (stage_source(2),), aggregate_config(0)),
+    ]
+    return _plan(space, "q6", PIPELINE_QUEUE, Opcode.PIPELINE, stages, rows, columns, groups=0)
+
+
+def select_then_group(space, rows, groups, bad_row=None, seed=5):
+    """Selection feeding a grouped aggregation; bad_row gets an id past the groups."""
+    generator = random.Random(seed)
+    values = [generator.randint(-(1 << 28), 1 << 28) for _ in range(rows)]
+    ids = [generator.randrange(groups) for _ in range(rows)]
+    if bad_row is not None:
+        ids[bad_row] = 700
+    columns = [Column(0, values), Column(0, ids)]
+    stages = [
+        Stage(Kind.SELECTION, (column_source(0),), select_config(NE, OPERAND_A, 0)),
+        Stage(Kind.AGGREGATION, (stage_source(0), column_source(1)), aggregate_config(groups)),
+    ]
+    name = "group_range" if bad_row is not None else "grouped_after_error"
+    return _plan(space, name, PIPELINE_QUEUE, Opcode.PIPELINE, stages, rows, columns,
+                 groups=groups)
+
+
+# three strings end in "\0IT\0GB\0" and similar words, and empty strings
+FRUIT = ["kiwi", "", "IT", "GB", "fig", "a", "", "bc", "plum", "x", "yz", "", "",
+         "apple", "IT", "GB", "ok", "k", "", "1", "22", "333", "fig fig", "kiwi7"]
+
+
+def _strings(count, seed):
+    generator = random.Random(seed)
+    strings = list(FRUIT)
+    while len(strings) < count:
+        length = generator.choice([0, 1, 2, 2, 3, 5, 9])
+        strings.append("".join(generator.choice("abgikfIT ") for _ in range(length)))
+    return strings[:count]
+
+
+def regex_column(space, count, pattern=r"(ki|f)[a-z]*|I.", seed=7, length=None,
+                 name="regex"):
+    """One result per string into an output column; long strings make a long job."""
+    if length is None:
+        strings = _strings(count, seed)
+    else:
+        generator = random.Random(seed)
+        strings = ["".join(generator.choice("abfgikIT") for _ in range(length))
+                   for _ in range(count)]
+    column = StringColumn(0, strings)
+    pattern_address = space.take(regex.BLOCK_BYTES)
+    stages = [Stage(Kind.REGULAR_EXPRESSION, (column_source(0),),
+                    regex_config(pattern_address, column.length))]
+    return _plan(space, name, QUEUE[Kind.REGULAR_EXPRESSION], Opcode.REGULAR_EXPRESSION,
+                 stages, 0, [column], output_rows=count,
+                 patterns=[(pattern_address, regex.compile(pattern))])
+
+
+def regex_join(space, count, pattern=r"^(kiwi|fig|IT)", seed=8):
+    """Matching strings, by clearing the others, joined with an id column."""
+    strings = _strings(count, seed)
+    column = StringColumn(0, strings)
+    ids = Column(0, [1000 + 7 * k for k in range(count)])
+    pattern_address = space.take(regex.BLOCK_BYTES)
+    stages = [
+        Stage(Kind.REGULAR_EXPRESSION, (column_source(0),),
+              regex_config(pattern_address, column.length, clear_non_matching=True)),
+        Stage(Kind.SELECTION, (stage_source(0), column_source(1)),
+              select_config(TRUE, output=OUTPUT_B)),
+    ]
+    return _plan(space, "regex_join", PIPELINE_QUEUE, Opcode.PIPELINE, stages, count,
+                 [column, ids], output_rows=count,
+                 patterns=[(pattern_address, regex.compile(pattern))])
+
+
+def regex_count(space, count, pattern=r"f.*g|ki", seed=9):
+    """Matcher feeding an ungrouped count of the matching strings."""
+    column = StringColumn(0, _strings(count, seed))
+    pattern_address = space.take(regex.BLOCK_BYTES)
+    stages = [
+        Stage(Kind.REGULAR_EXPRESSION, (column_source(0),),
+              regex_config(pattern_address, column.length, clear_non_matching=True)),
+        Stage(Kind.AGGREGATION, (stage_source(0),), aggregate_config(0)),
+    ]
+    return _plan(space, "regex_count", PIPELINE_QUEUE, Opcode.PIPELINE, stages, count, [column],
+                 groups=0, patterns=[(pattern_address, regex.compile(pattern))])
+
+
+# =============================================================================
+# Single engines
+# =============================================================================
+
+def selection(space, rows, seed=1, name="selection"):
+    """Row indexes where A >= K1 or B != K2, unsigned."""
+    generator = random.Random(seed)
+    a = [generator.choice([0, 1, 99, 100, 101, 0xFFFFFFFF, generator.getrandbits(32)])
+         for _ in range(rows)]
+    b = [generator.choice([7, 7, 7, generator.getrandbits(32)]) for _ in range(rows)]
+    stages = [Stage(Kind.SELECTION, (column_source(0), column_source(1)),
+                    select_config(GE, OPERAND_A, 100, 0, NE, OPERAND_B, 7, 0,
+                                  combine=COMBINE_OR, signed=False, output=OUTPUT_ROW_INDEX))]
+    return _plan(space, name, QUEUE[Kind.SELECTION], Opcode.SELECTION, stages, rows,
+                 [Column(0, a), Column(0, b)], output_rows=rows)
+
+
+def pass_through(space, rows, seed=2, name="pass_through"):
+    """Every row of A kept: a long job whose output equals its input."""
+    generator = random.Random(seed)
+    a = [generator.getrandbits(32) for _ in range(rows)]
+    stages = [Stage(Kind.SELECTION, (column_source(0),), select_config(output=OUTPUT_A))]
+    return _plan(space, name, QUEUE[Kind.SELECTION], Opcode.SELECTION, stages, rows,
+                 [Column(0, a)], output_rows=rows)
+
+
+def multiply_add_corner(space, rows, seed=3):
+    """a = b = X = Y = -2^31 saturates to 2^31 - 1; other rows around it."""
+    generator = random.Random(seed)
+    x = [INT32_MIN if k % 3 else generator.choice([INT32_MAX, -1, 1, 0, INT32_MIN + 1])
+         for k in range(rows)]
+    y = [INT32_MIN if k % 5 else generator.choice([INT32_MAX, -1, 2, INT32_MIN])
+         for k in range(rows)]
+    stages = [Stage(Kind.MULTIPLY_ADD, (column_source(0), column_source(1)),
+                    multiply_add_config(INT32_MIN, INT32_MIN, 0, 0))]
+    return _plan(space, "multiply_add_corner", QUEUE[Kind.MULTIPLY_ADD], Opcode.MULTIPLY_ADD,
+                 stages, rows, [Column(0, x), Column(0, y)], output_rows=rows)
+
+
+def multiply_add(space, rows, seed=4):
+    generator = random.Random(seed)
+    x = [generator.randint(-50_000, 50_000) for _ in range(rows)]
+    y = [generator.randint(-50_000, 50_000) for _ in range(rows)]
+    stages = [Stage(Kind.MULTIPLY_ADD, (column_source(0), column_source(1)),
+                    multiply_add_config(-3, 70_000, 12345, 3))]
+    return _plan(space, "multiply_add", QUEUE[Kind.MULTIPLY_ADD], Opcode.MULTIPLY_ADD,
+                 stages, rows, [Column(0, x), Column(0, y)], output_rows=rows)
+
+
+def grouped(space, rows, groups, seed=10):
+    generator = random.Random(seed)
+    values = [generator.randint(-(1 << 30), 1 << 30) for _ in range(rows)]
+    ids = [generator.randrange(groups) for _ in range(rows)]
+    stages = [Stage(Kind.AGGREGATION, (column_source(0), column_source(1)),
+                    aggregate_config(groups))]
+    return _plan(space, "grouped", QUEUE[Kind.AGGREGATION], Opcode.AGGREGATION, stages, rows,
+                 [Column(0, values), Column(0, ids)], groups=groups)
+
+
+# =============================================================================
+# Argument errors
+# =============================================================================
+
+def bad_operator(space, rows):
+    plan = selection(space, rows, name="bad_argument")
+    argument, block = plan.loads[-1]
+    block = bytearray(block)
+    block[36] = 9
+    plan.loads[-1] = (argument, bytes(block))
+    return plan
+
+
+def out_of_range(space, rows):
+    """A column that reaches beyond 2^26."""
+    plan = selection(space, rows, name="address_range")
+    argument, block = plan.loads[-1]
+    block = bytearray(block)
+    block[16:20] = ((1 << 26) - 64).to_bytes(4, "little")
+    plan.loads[-1] = (argument, bytes(block))
+    return plan
+

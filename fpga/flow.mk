@@ -15,7 +15,8 @@ FLOW_DEVICE  := --85k --package CABGA554 --speed 8
 FLOW_SYNTH_INPUTS := $(FLOW)/synth.tcl $(FLOW)/gate_convert.py $(FLOW)/tile_scope.py \
                      $(sort $(wildcard fpga/asic_map/*.v))
 FLOW_CHECK_INPUTS := $(FLOW)/check_netlist.py $(FLOW)/check_pins.py $(FLOW)/check_crossings.py \
-                     $(FLOW)/timing_report.py $(FLOW)/seed_summary.py $(FLOW)/placement_png.py
+                     $(FLOW)/timing_report.py $(FLOW)/seed_summary.py $(FLOW)/placement_png.py \
+                     $(FLOW)/check_enable_fanout.py
 
 .PHONY: fpga-force fpga-lint fpga-pinplan fpga-pins fpga-synth fpga-pack fpga-full fpga-ooc \
         fpga-flow-test
@@ -127,7 +128,13 @@ $(FULL_DIR)/pins.ok: $(FULL_JSON) $(FULL_DIR)/checks.stamp
 	python3 $(FLOW)/check_pins.py --lpf $(FPGA_LPF) --netlist $(FULL_JSON) --iodb $(FLOW_IODB)
 	touch $@
 
-fpga-synth: $(FULL_DIR)/netlist.ok $(FULL_DIR)/pins.ok
+$(FULL_DIR)/enable.ok: $(FULL_JSON) $(FULL_DIR)/checks.stamp
+	python3 $(FLOW)/check_enable_fanout.py --netlist $< --log $(FULL_DIR)/synth.log \
+	    > $(FULL_DIR)/enable_check.txt || { cat $(FULL_DIR)/enable_check.txt; exit 1; }
+	cat $(FULL_DIR)/enable_check.txt
+	touch $@
+
+fpga-synth: $(FULL_DIR)/netlist.ok $(FULL_DIR)/pins.ok $(FULL_DIR)/enable.ok
 
 # Packing for the device, the CI stage short of placement
 $(FULL_DIR)/pack.ok: $(FULL_JSON) $(FULL_DIR)/pins.ok
@@ -173,7 +180,7 @@ $(FULL_DIR)/placement.png: $(FULL_DIR)/seed$(FPGA_SEED)/checked
 $(FULL_DIR)/$(FPGA_TOP).bit: $(FULL_DIR)/seed$(FPGA_SEED)/checked
 	ecppack --compress --input $(FULL_DIR)/seed$(FPGA_SEED)/routed.config --bit $@
 
-fpga-full: $(FULL_DIR)/netlist.ok $(FULL_DIR)/pins.ok
+fpga-full: $(FULL_DIR)/netlist.ok $(FULL_DIR)/pins.ok $(FULL_DIR)/enable.ok
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j$(FPGA_JOBS) \
 	    $(foreach seed,$(FULL_SEEDS),$(FULL_DIR)/seed$(seed)/checked)
 	python3 $(FLOW)/seed_summary.py --committed $(FPGA_SEED) \
@@ -195,14 +202,15 @@ fpga-ooc:
 # Flow tests for CI
 # ------------------------------------------------------------------------------
 
-TEST_DIR   := $(FLOW_DIR)/test
-TEST_CASES := tests/cases/flow
-TEST_ASIC  := rtl/asic/sb_clock_gate.v rtl/asic/sb_sram_1r1w.v rtl/asic/sb_sram_2c.v
-GATE_RTL   := $(TEST_CASES)/flow_gate_top.v $(TEST_CASES)/flow_gate_tile.v
-BOARD_RTL  := $(TEST_CASES)/flow_board_top.v $(TEST_CASES)/flow_board_tile.v \
-              $(TEST_CASES)/flow_gate_tile.v fpga/sb_clock_reset.v fpga/io/sb_oddr.v \
-              fpga/io/sb_iddr.v fpga/io/sb_output_register.v fpga/io/sb_input_register.v \
-              rtl/common/sb_reset_sync.v rtl/common/sb_sync.v
+TEST_DIR      := $(FLOW_DIR)/test
+TEST_CASES    := tests/cases/flow
+TEST_ASIC     := rtl/asic/sb_clock_gate.v rtl/asic/sb_sram_1r1w.v rtl/asic/sb_sram_2c.v
+GATE_RTL      := $(TEST_CASES)/flow_gate_top.v $(TEST_CASES)/flow_gate_tile.v
+REPLICATE_RTL := $(TEST_CASES)/flow_replicate_top.v $(TEST_CASES)/flow_replicate_tile.v
+BOARD_RTL     := $(TEST_CASES)/flow_board_top.v $(TEST_CASES)/flow_board_tile.v \
+                 $(TEST_CASES)/flow_gate_tile.v fpga/sb_clock_reset.v fpga/io/sb_oddr.v \
+                 fpga/io/sb_iddr.v fpga/io/sb_output_register.v fpga/io/sb_input_register.v \
+                 rtl/common/sb_reset_sync.v rtl/common/sb_sync.v
 FLOW_TEST_INPUTS := $(FLOW_SYNTH_INPUTS) $(sort $(wildcard $(TEST_CASES)/*)) $(TEST_ASIC) \
                     $(BOARD_RTL) $(wildcard $(FLOW)/*.py $(FLOW)/*.sh) $(FPGA_LPF) \
                     tb/models/dp16kd_model.v tb/models/ehxplll_model.v $(FLOW_STAMP) fpga/flow.mk
@@ -223,8 +231,27 @@ $(TEST_DIR)/gate.ok: $(TEST_DIR)/test.stamp
 	    $(TEST_DIR)/gate/gate.v $(GATE_RTL) $(TEST_ASIC)
 	touch $@
 
+# Enable replication at 16 bits: leaf copies, their fanout, netlist against RTL
+$(TEST_DIR)/replicate.ok: $(TEST_DIR)/test.stamp
+	@mkdir -p $(TEST_DIR)/replicate
+	SYNTH_TOP=flow_replicate_top SYNTH_SOURCES="$(REPLICATE_RTL)" SYNTH_ENABLE_FANOUT=16 \
+	    SYNTH_JSON=$(TEST_DIR)/replicate/replicate.json SYNTH_VERILOG=$(TEST_DIR)/replicate/replicate.v \
+	    SYNTH_TILE_INSTANCE=u_tile SYNTH_TILE_CLOCK=clock \
+	    $(FLOW_YOSYS) -l $(TEST_DIR)/replicate/synth.log -c $(FLOW)/synth.tcl
+	grep -q "u_logic_gate: enable is not driven by a flip-flop" $(TEST_DIR)/replicate/synth.log
+	grep -q "at 16 bits: 9 groups, 6 copies" $(TEST_DIR)/replicate/synth.log
+	python3 $(FLOW)/check_netlist.py --netlist $(TEST_DIR)/replicate/replicate.json \
+	    --scope $(TEST_DIR)/replicate/replicate.scope.json --tile-clock clock \
+	    --tile-source $(TEST_CASES)/flow_replicate_tile.v
+	python3 $(FLOW)/check_enable_fanout.py --netlist $(TEST_DIR)/replicate/replicate.json \
+	    --log $(TEST_DIR)/replicate/synth.log
+	$(FLOW)/netlist_sim.sh $(TEST_DIR)/replicate/sim $(TEST_CASES)/flow_replicate_tb.v \
+	    $(TEST_DIR)/replicate/replicate.v $(REPLICATE_RTL) $(TEST_ASIC)
+	touch $@
+
 # Checks that must reject bad input, each for the reason given
-$(TEST_DIR)/negative.ok: $(TEST_DIR)/test.stamp $(TEST_DIR)/gate.ok $(TEST_DIR)/board.ok
+$(TEST_DIR)/negative.ok: $(TEST_DIR)/test.stamp $(TEST_DIR)/gate.ok $(TEST_DIR)/board.ok \
+                         $(TEST_DIR)/replicate.ok
 	@mkdir -p $(TEST_DIR)/negative
 	! SYNTH_TOP=flow_bad_gate_top SYNTH_SOURCES=$(TEST_CASES)/flow_bad_gate_top.v \
 	    SYNTH_JSON=$(TEST_DIR)/negative/gate.json \
@@ -272,6 +299,20 @@ $(TEST_DIR)/negative.ok: $(TEST_DIR)/test.stamp $(TEST_DIR)/gate.ok $(TEST_DIR)/
 	! python3 $(FLOW)/check_crossings.py --report $(TEST_DIR)/board/report.json \
 	    --list $(TEST_DIR)/negative/crossings.list > $(TEST_DIR)/negative/crossings.txt
 	grep -q "matches no crossing" $(TEST_DIR)/negative/crossings.txt
+	sed 's/: 9 groups,/: 10 groups,/' $(TEST_DIR)/replicate/synth.log > $(TEST_DIR)/negative/merged.log
+	! python3 $(FLOW)/check_enable_fanout.py --netlist $(TEST_DIR)/replicate/replicate.json \
+	    --log $(TEST_DIR)/negative/merged.log > $(TEST_DIR)/negative/merged.txt
+	grep -q "10 enable groups in the log, 9 leaf registers" $(TEST_DIR)/negative/merged.txt
+	sed 's/at 16 bits:/at 1 bits:/' $(TEST_DIR)/replicate/synth.log > $(TEST_DIR)/negative/fanout.log
+	sed 's/"sb_enable_widest": "[0-9]* *"/"sb_enable_widest": "0"/' \
+	    $(TEST_DIR)/replicate/replicate.json > $(TEST_DIR)/negative/fanout.json
+	! python3 $(FLOW)/check_enable_fanout.py --netlist $(TEST_DIR)/negative/fanout.json \
+	    --log $(TEST_DIR)/negative/fanout.log > $(TEST_DIR)/negative/fanout.txt
+	grep -q "drives 24 loads, above 1 + 0" $(TEST_DIR)/negative/fanout.txt
+	! SYNTH_TOP=flow_replicate_top SYNTH_SOURCES="$(REPLICATE_RTL)" SYNTH_ENABLE_FANOUT=-1 \
+	    SYNTH_JSON=$(TEST_DIR)/negative/replicate.json \
+	    $(FLOW_YOSYS) -l $(TEST_DIR)/negative/option.log -c $(FLOW)/synth.tcl 2> /dev/null
+	grep -q "usage: sb_convert_gates" $(TEST_DIR)/negative/option.log
 	touch $@
 
 # PLLs and reset release in Icarus and Verilator
@@ -314,5 +355,5 @@ $(TEST_DIR)/board.ok: $(TEST_DIR)/test.stamp
 	touch $@
 
 fpga-flow-test: $(FLOW_DIR)/pins/fresh.ok $(TEST_DIR)/gate.ok $(TEST_DIR)/clock_reset.ok \
-                $(TEST_DIR)/board.ok $(TEST_DIR)/negative.ok
+                $(TEST_DIR)/board.ok $(TEST_DIR)/replicate.ok $(TEST_DIR)/negative.ok
 	@echo "fpga-flow-test: pass"

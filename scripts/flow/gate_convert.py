@@ -27,6 +27,12 @@ ENABLED_TYPE = {
 MEMORY_TYPES = ("$memrd", "$memwr", "$memrd_v2", "$memwr_v2")
 CLOCK_PORT = "\\CLK"
 
+# Per-bit ports and values of a register, sliced when one bit is copied
+BIT_PORTS = ("\\D", "\\Q", "\\AD", "\\SET", "\\CLR")
+BIT_VALUES = ("\\ARST_VALUE", "\\SRST_VALUE")
+COPY_ATTRIBUTE = "\\sb_enable_copy"
+WIDEST_ATTRIBUTE = "\\sb_enable_widest"
+
 
 def ident(name):
     return ys.IdString(name)
@@ -44,6 +50,11 @@ def port_bits(cell, port):
 
 def param_int(cell, name):
     return cell.getParam(ident(name)).as_int()
+
+
+def hierarchy_key(cell):
+    # Flattened names come as $flatten\a.\b.$x or \a.b.y, and both sort under a.b.
+    return cell.name.str().replace("$flatten", "").replace("\\", "")
 
 
 # ------------------------------------------------------------------------------
@@ -96,7 +107,7 @@ class ConvertGates(ys.Pass):
 
     def help(self):
         ys.log("\n")
-        ys.log("    sb_convert_gates\n")
+        ys.log("    sb_convert_gates [-max-fanout <bits>]\n")
         ys.log("\n")
         ys.log("Every flip-flop and synchronous memory port clocked by the gated_clock of an\n")
         ys.log("sb_clock_gate cell is moved onto the gate's clock input, and the gate's\n")
@@ -104,11 +115,25 @@ class ConvertGates(ys.Pass):
         ys.log("enables. The gate cells are then removed. Run after proc and flatten.\n")
         ys.log("Any other use of a gated clock stops the pass before the design is changed.\n")
         ys.log("\n")
+        ys.log("    -max-fanout <bits>\n")
+        ys.log("        When a gate's enable comes straight from a flip-flop, its loads are\n")
+        ys.log("        split in cell name order into groups of at most <bits> register bits\n")
+        ys.log("        (a memory port counts once per enable bit), and a register wider\n")
+        ys.log("        than <bits> forms a group of its own. Every group gets a one-bit copy\n")
+        ys.log("        of that flip-flop, except that a one-bit original serves the first\n")
+        ys.log("        group itself. Every leaf register is marked keep and carries the\n")
+        ys.log("        attributes sb_enable_copy (the gate) and sb_enable_widest (the widest\n")
+        ys.log("        load of its group). A gate enabled by logic is logged and left with\n")
+        ys.log("        its one enable.\n")
+        ys.log("\n")
 
     def execute(self, args, design):
         ys.log_header(design, "Executing SB_CONVERT_GATES pass.\n")
-        if len(args) > 1:
-            ys.log_error("sb_convert_gates takes no options\n")
+        max_fanout = 0
+        if len(args) == 3 and args[1] == "-max-fanout" and args[2].isdigit() and int(args[2]) > 0:
+            max_fanout = int(args[2])
+        elif len(args) > 1:
+            ys.log_error("usage: sb_convert_gates [-max-fanout <bits>], bits a positive integer\n")
         problems = []
         plans = []
         try:
@@ -123,8 +148,13 @@ class ConvertGates(ys.Pass):
         if problems:
             ys.log_error("sb_convert_gates found %d problem(s), design left unchanged:\n  %s\n"
                          % (len(problems), "\n  ".join(problems)))
+        totals = {"groups": 0, "copies": 0, "largest": 0, "widest": 0}
         for plan in plans:
-            self.apply(plan)
+            self.apply(plan, max_fanout, totals)
+        if max_fanout:
+            ys.log("Enable replication at %d bits: %d groups, %d copies, largest group %d, "
+                   "widest load %d\n" % (max_fanout, totals["groups"], totals["copies"],
+                                          totals["largest"], totals["widest"]))
 
     # --------------------------------------------------------------------------
     # Checks, no changes
@@ -233,10 +263,12 @@ class ConvertGates(ys.Pass):
     # Changes
     # --------------------------------------------------------------------------
 
-    def apply(self, plan):
+    def apply(self, plan, max_fanout, totals):
         module = plan["module"]
         nets = plan["nets"]
         parents = plan["parents"]
+        gates = sorted(plan["gates"].values(), key=lambda gate: gate.name.str())
+        copies = self.plan_copies(plan, gates, max_fanout, totals) if max_fanout else None
         enable_of = {}
 
         def root_clock(gate):
@@ -244,23 +276,26 @@ class ConvertGates(ys.Pass):
                 gate = parents[gate.name.str()]
             return gate.connections()[ident("\\clock")]
 
-        def gate_enable(gate):
+        def gate_enable(gate, group=0):
             key = gate.name.str()
-            if key in enable_of:
-                return enable_of[key]
+            leaf = copies["leaf"].get((key, group)) if copies else None
+            suffix = "$copy%d" % group if leaf is not None else ""
+            if key + suffix in enable_of:
+                return enable_of[key + suffix]
             connections = gate.connections()
-            local = module.Or(ident("$sb_gate_enable$" + key[1:]),
-                              connections[ident("\\enable")],
+            local = module.Or(ident("$sb_gate_enable$" + key[1:] + suffix),
+                              connections[ident("\\enable")] if leaf is None else leaf,
                               connections[ident("\\test_enable")])
             if key in parents:
-                local = module.And(ident("$sb_gate_chain$" + key[1:]),
+                local = module.And(ident("$sb_gate_chain$" + key[1:] + suffix),
                                    local, gate_enable(parents[key]))
-            enable_of[key] = local
+            enable_of[key + suffix] = local
             return local
 
         counts = {}
         for cell, gate in plan["loads"]:
-            enable = gate_enable(gate)
+            group = copies["group"].get(cell.name.str(), 0) if copies else 0
+            enable = gate_enable(gate, group)
             cell_type = cell.type.str()
             if cell_type in ENABLED_TYPE:
                 self.convert_register(module, cell, enable)
@@ -280,12 +315,116 @@ class ConvertGates(ys.Pass):
             cell.setPort(ident(CLOCK_PORT), root_clock(gate))
             counts[gate.name.str()] = counts.get(gate.name.str(), 0) + 1
 
+        # Copies are made only now, so that a leaf register behind another gate
+        # is copied together with its new clock enable.
+        if copies:
+            for register, offset, wire, gate, widest in copies["new"]:
+                copy = module.addCell(ident("$sb_enable_copy$" + wire.name.str()[1:]), register)
+                self.slice_bit(copy, offset)
+                copy.setPort(ident("\\Q"), ys.SigSpec(wire))
+                self.mark_leaf(copy, gate, widest)
+
         ys.log("Module %s:\n" % module.name.str())
-        for output, gate in sorted(plan["gates"].items(), key=lambda item: item[1].name.str()):
+        for gate in gates:
             key = gate.name.str()
             parent = parents[key].name.str() if key in parents else "-"
-            ys.log("  %-48s loads %5d  parent %s\n" % (key, counts.get(key, 0), parent))
+            groups = copies["groups"].get(key, "-") if copies else "-"
+            ys.log("  %-48s loads %5d  groups %3s  parent %s\n"
+                   % (key, counts.get(key, 0), groups, parent))
             module.remove(gate)
+
+    # --------------------------------------------------------------------------
+    # Enable replication
+    # --------------------------------------------------------------------------
+
+    def plan_copies(self, plan, gates, max_fanout, totals):
+        module = plan["module"]
+        nets = plan["nets"]
+        registers = {}
+        for cell in module.cells_.values():
+            if cell.type.str() in ENABLED_TYPE:
+                for offset, bit in enumerate(port_bits(cell, "\\Q")):
+                    registers[nets.canon(bit)] = (cell, offset)
+
+        loads_of = {}
+        for cell, gate in plan["loads"]:
+            loads_of.setdefault(gate.name.str(), []).append(cell)
+
+        copies = {"group": {}, "groups": {}, "leaf": {}, "new": []}
+        used = set()
+        for gate in gates:
+            key = gate.name.str()
+            driver = registers.get(nets.canon(port_bits(gate, "\\enable")[0]))
+            if driver is None:
+                ys.log("  %s: enable is not driven by a flip-flop, not replicated\n" % key)
+                continue
+            register, offset = driver
+            own = param_int(register, "\\WIDTH") == 1 and register.name.str() not in used
+
+            # Groups in name order
+            groups = [[]]
+            weight = 0
+            order = sorted(loads_of.get(key, []),
+                           key=lambda cell: (hierarchy_key(cell), cell.name.str()))
+            for cell in order:
+                size = self.load_weight(cell, nets)
+                if groups[-1] and weight + size > max_fanout:
+                    groups.append([])
+                    weight = 0
+                groups[-1].append(cell)
+                weight += size
+                totals["widest"] = max(totals["widest"], size)
+                totals["largest"] = max(totals["largest"], weight)
+
+            # One single-bit leaf register per group. A single-bit original
+            # serves the first group of the first gate that it drives.
+            copies["groups"][key] = len(groups)
+            totals["groups"] += len(groups)
+            for index, group in enumerate(groups):
+                for cell in group:
+                    copies["group"][cell.name.str()] = index
+                widest = max([self.load_weight(cell, nets) for cell in group] + [0])
+                if index == 0 and own:
+                    self.mark_leaf(register, key, widest)
+                    continue
+                wire = module.addWire(ident(self.copy_name(module, register, offset)), 1)
+                copies["leaf"][(key, index)] = ys.SigSpec(wire)
+                copies["new"].append((register, offset, wire, key, widest))
+                totals["copies"] += 1
+            used.add(register.name.str())
+        return copies
+
+    def load_weight(self, cell, nets):
+        cell_type = cell.type.str()
+        if cell_type in ENABLED_TYPE:
+            return param_int(cell, "\\WIDTH")
+        if cell_type in ("$memwr", "$memwr_v2"):
+            return len(set(nets.canon(bit) for bit in port_bits(cell, "\\EN")))
+        return 1 if param_int(cell, "\\CLK_ENABLE") == 1 else 0
+
+    def copy_name(self, module, register, offset):
+        base = register.getPort(ident("\\Q")).bits()[offset]
+        stem = base.wire.name.str()
+        if base.wire.width > 1:
+            stem += "_%d" % base.offset
+        index = 1
+        while module.wire(ident("%s_copy%d" % (stem, index))) is not None:
+            index += 1
+        return "%s_copy%d" % (stem, index)
+
+    def slice_bit(self, register, offset):
+        for port in BIT_PORTS:
+            if register.hasPort(ident(port)):
+                register.setPort(ident(port), register.getPort(ident(port)).extract(offset, 1))
+        for name in BIT_VALUES:
+            if register.hasParam(ident(name)):
+                register.setParam(ident(name), register.getParam(ident(name)).extract(offset, 1))
+        register.setParam(ident("\\WIDTH"), ys.Const(1, 32))
+
+    def mark_leaf(self, register, gate, widest):
+        register.set_bool_attribute(ident("\\keep"))
+        register.set_string_attribute(ident(COPY_ATTRIBUTE), gate[1:])
+        register.set_string_attribute(ident(WIDEST_ATTRIBUTE), str(widest))
 
     def gate_bits(self, module, nets, cell, signal, enable):
         # One AND per distinct enable bit. A separate AND per data bit would make

@@ -6,6 +6,7 @@
 # SYNTH_TOP, SYNTH_SOURCES, SYNTH_JSON and optionally SYNTH_VERILOG. The tile
 # clock check runs when SYNTH_TILE_INSTANCE and SYNTH_TILE_CLOCK are set.
 # SYNTH_OUT_OF_CONTEXT=1 leaves the ports without I/O buffers.
+# SYNTH_ENABLE_FANOUT replaces the enable replication limit, and 0 turns it off.
 
 set flow_dir  [file dirname [file normalize [info script]]]
 set repo_dir  [file dirname [file dirname $flow_dir]]
@@ -43,9 +44,27 @@ foreach source $::env(SYNTH_SOURCES) {
 yosys synth_ecp5 -top $top -run begin:coarse
 yosys sb_write_scope $out_root.scope.json
 yosys proc
+
+# opt_merge honours keep only on a cell, so the flops of registers declared
+# keep are marked too. Without this the enable tree folds into one flop.
+yosys setattr -set keep 1 w:* a:keep %i %ci1 {t:$*ff*} %i
+
 yosys flatten
 yosys opt -nodffe -nosdff
-yosys sb_convert_gates
+
+# Every leaf of the enable tree is copied once per 512 flop bits of its unit.
+# Channels and selection engines keep a single leaf, the other engines get two
+# or three, and the crossbar and the dispatcher, about 8,000 bits each, get 16
+# and 9.
+set enable_fanout 512
+if {[info exists ::env(SYNTH_ENABLE_FANOUT)]} {
+    set enable_fanout $::env(SYNTH_ENABLE_FANOUT)
+}
+if {$enable_fanout != 0} {
+    yosys sb_convert_gates -max-fanout $enable_fanout
+} else {
+    yosys sb_convert_gates
+}
 yosys select -assert-none t:sb_clock_gate
 
 if {[info exists ::env(SYNTH_TILE_CLOCK)]} {

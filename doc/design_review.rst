@@ -9,59 +9,70 @@ Query Operator Tile: Design Review
 1 Findings
 ==========
 
-The plan was reviewed twice by working concrete cases through it. Each finding
-below gives the failing case, its severity, the fix now in the specification and
-the test or run that covers it. The last column says whether that test exists
-and passes in the commit that carries this table.
+The plan was reviewed twice by working concrete cases through it (R1 to R17),
+and the Murphi models added three more (R18 to R20). Each finding below gives
+the failing case, its severity, the fix now in the specification and the test or
+run that covers it. The last column gives the state of that test in the commit
+that carries this table: pass, or open with the reason in known_issues.rst.
 
 .. table:: Review findings
 
-   ===  ========  ===============================================================  ================================================================  ===============================================  ===========
-   ID   Severity  Failing case                                                     Fix                                                               Covered by                                       State
-   ===  ========  ===============================================================  ================================================================  ===============================================  ===========
-   R1   high      A full crossbar of 36 ports over 16 sources at 67 bits costs      Sparse crossbar, 4 sources per port, at most 8 outputs per pipe  tests/model/test_placement.py (every shape      see 2
-                  about 20,000 LUT4; the design reaches 80 to 90% of the device.    or write channel (spec 7.5).                                     places); crossbar utilization in runs/
-   R2   high      Pipes carved from channels: a 7-lane pipeline behind a stream    Eight pipes apart from the channels; freed units are held for    testbench case starvation                        see 2
-                  of regex jobs never finds 7 free lanes.                           the oldest waiting job (interface 2.3).
-   R3   high      The dispatch stamp moved by 512 cycles with one extra host       Capture starts at the triggering dispatch, stamps count from it; testbench case trace_determinism                see 2
+   ===  ========  ===============================================================  ================================================================  =================================================  =============
+   ID   Severity  Failing case                                                     Fix                                                               Covered by                                         State
+   ===  ========  ===============================================================  ================================================================  =================================================  =============
+   R1   high      A full crossbar of 36 ports over 16 sources at 67 bits costs     Sparse crossbar, 4 sources per port, at most 8 outputs per pipe   tests/model/test_placement.py (every shape         pass; size K2
+                  about 20,000 LUT4; the design reaches 80 to 90% of the device.   or write channel (spec 7.5).                                      places); crossbar utilization in runs/
+   R2   high      Pipes carved from channels: a 7-lane pipeline behind a stream    Eight pipes apart from the channels; freed units are held for     testbench case starvation                          pass
+                  of regex jobs never finds 7 free lanes.                          the oldest waiting job (interface 2.3).
+   R3   high      The dispatch stamp moved by 512 cycles with one extra host       Capture starts at the triggering dispatch, stamps count from it;  testbench case trace_determinism                   pass
                   frame, and idle polls filled the buffer in 1.6 ms.               hold bit; traced-job filter on memory replies.
-   R4   high      Tile reset with a half-sent write burst and two reads            Reset sequence: hold enable, pad the burst, drain reads and      tb/unit/mem bridge reset test; testbench case    see 2
-                  outstanding shifted later writes by two beats and fed stale       writes, clear FIFOs whole, then reset (spec 5.6).                tile_reset_mid_traffic
+   R4   high      Tile reset with a half-sent write burst and two reads            Reset sequence: hold enable, pad the burst, drain reads and       tb/unit/mem bridge reset test; testbench case      pass
+                  outstanding shifted later writes by two beats and fed stale      writes, clear FIFOs whole, then reset (spec 5.6).                 tile_reset_mid_traffic
                   beats to the first poll.
-   R5   high      Link drop mid-frame reset the committed pointer alone, so        Committed state never reset alone; the partial frame is dropped  tb/unit/net link drop test; testbench case      see 2
-                  garbage was parsed as frames.                                     by reloading the write pointer (spec 6.1).                       link_drop_reconnect
-   R6   high      A grouped sum hit a bad group while 300 words sat in a FIFO;     Abort by draining before the status write and the freeing of     testbench case error_then_reuse                  see 2
-                  the next job on the units consumed stale rows.                    units (interface 2.6, spec 7.7).
-   R7   high      "\0IT\0GB\0" ends three strings in one word; results placed by   One result per string, two per word in string order; clear       tests/model regex cases; engine unit test;       see 2
-                  input word paired "kiwi" with the id of "fig".                    option for counting matches (interface 3.5).                     testbench case regex_join
-   R8   medium    A tile reset after jobs 0 to 9 reran job 0 over reused memory.   Queues come out of reset disabled until rewritten (interface    testbench case reset_no_rerun; Murphi            see 2
-                                                                                    2.3).                                                            dispatcher model
-   R9   medium    Four columns 4 MB apart in one bank, and host bursts one at a    Row bits hashed into bank bits; whole-frame host service past    tb/unit/mem rate test                            see 2
-                  time, gave 63.5% efficiency against 67% needed.                   the watermark (spec 5.1, 5.3).
-   R10  medium    At-most-once reads need every response kept, about 47 KB.        Reads are re-executed; no register has a read side effect        Murphi host link model; testbench case           see 2
-                                                                                    (interface 8.2).                                                 lost_response
-   R11  medium    Minimum and maximum on both aggregation paths cost about 21%     Later release uses the one-value path with the sum adder as     utilization of one aggregation unit before      see 2
-                  of a unit against the limit of a tenth.                           comparator.                                                      and after that release
-   R12  medium    a = x = b = y = -2^31 wraps a 64-bit intermediate to -2^31.      66-bit intermediate (interface 3.3).                             tests/model multiply-add corner; engine unit    see 2
+   R5   high      Link drop mid-frame reset the committed pointer alone, so        Committed state never reset alone; the partial frame is dropped   tb/unit/net link drop test; testbench case         pass
+                  garbage was parsed as frames.                                    by reloading the write pointer (spec 6.1).                        link_drop_reconnect
+   R6   high      A grouped sum hit a bad group while 300 words sat in a FIFO;     Abort by draining before the status write and the freeing of      testbench case error_then_reuse                    pass
+                  the next job on the units consumed stale rows.                   units (interface 2.6, spec 7.7).
+   R7   high      "\0IT\0GB\0" ends three strings in one word; results placed by   One result per string, two per word in string order; clear        tests/model regex cases; engine unit test;         pass
+                  input word paired "kiwi" with the id of "fig".                   option for counting matches (interface 3.5).                      testbench case regex_join
+   R8   medium    A tile reset after jobs 0 to 9 reran job 0 over reused memory.   Queues come out of reset disabled until rewritten (interface      testbench case reset_no_rerun; Murphi              pass
+                                                                                   2.3).                                                             dispatcher model
+   R9   medium    Four columns 4 MB apart in one bank, and host bursts one at a    Row bits hashed into bank bits; whole-frame host service past     tb/unit/mem rate test                              pass
+                  time, gave 63.5% efficiency against 67% needed.                  the watermark (spec 5.1, 5.3).
+   R10  medium    At-most-once reads need every response kept, about 47 KB.        Reads are re-executed; no register has a read side effect         Murphi host link model; testbench case             pass
+                                                                                   (interface 8.2).                                                  lost_response
+   R11  medium    Minimum and maximum on both aggregation paths cost about 21%     Later release uses the one-value path with the sum adder as       utilization of one aggregation unit before         open, P1
+                  of a unit against the limit of a tenth.                          comparator.                                                       and after that release
+   R12  medium    a = x = b = y = -2^31 wraps a 64-bit intermediate to -2^31.      66-bit intermediate (interface 3.3).                              tests/model multiply-add corner; engine unit       pass
                                                                                                                                                      test; testbench case mad_corner
-   R13  high      The receive FIFO's committed pointer jumps by a whole frame,     Frames cross as a frame-length FIFO with Gray pointers that      tb/unit/net link drop test; crossing list       see 2
+   R13  high      The receive FIFO's committed pointer jumps by a whole frame,     Frames cross as a frame-length FIFO with Gray pointers that       tb/unit/net link drop test; crossing list          pass
                   so its Gray code changes several bits at once and the mem side   step by one; the byte pointer never crosses as a jump (spec
-                  can read uncommitted words.                                       6.1, 4).
-   R14  high      Reads requested in two adjacent cycles overlap on the return     At most one request in any four enabled cycles; write beats in   bridge assertion in every simulation; arbiter   see 2
-                  channel, and six writes ahead of a read hang the tile while      the request cycle and the next three (spec 5.4).                 unit test
+                  can read uncommitted words.                                      6.1, 4).
+   R14  high      Reads requested in two adjacent cycles overlap on the return     At most one request in any four enabled cycles; write beats in    bridge assertion in every simulation; arbiter      pass
+                  channel, and six writes ahead of a read hang the tile while      the request cycle and the next three (spec 5.4).                  unit test
                   their beats are stalled.
-   R15  high      Read data captured on a PLL phase clock crosses to mem_clk on    Capture in input registers on mem_clk, timed by nextpnr (spec   sdram_timing.rst budget; nextpnr mem_clk       see 2
-                  an untimed path; a 3 ns net misses a 2.5 ns gap.                  2).                                                              report
-   R16  high      Tile reset cleared the request FIFO while a write was accepted   The sequence waits for write_done of every accepted write as     tb/unit/mem bridge reset test (write accepted   see 2
-                  but not yet performed; its beats and the status word were lost.  well as every read (spec 5.6 step 2).                            but not performed)
-   R17  medium    Releasing HOLD at different points of the poll interval started  The release restarts the poll timer and the round at queue 0;    testbench case hold_release_sweep               see 2
-                  two released jobs in different orders.                            polls issued before the release are discarded (interface 2.3).
-   ===  ========  ===============================================================  ================================================================  ===============================================  ===========
+   R15  high      Read data captured on a PLL phase clock crosses to mem_clk on    Capture in input registers on mem_clk, timed by nextpnr (spec     sdram_timing.rst budget; nextpnr mem_clk open, W2
+                  an untimed path; a 3 ns net misses a 2.5 ns gap.                 2).                                                               report
+   R16  high      Tile reset cleared the request FIFO while a write was accepted   The sequence waits for write_done of every accepted write as      tb/unit/mem bridge reset test (write accepted      pass
+                  but not yet performed; its beats and the status word were lost.  well as every read (spec 5.6 step 2).                             but not performed)
+   R17  medium    Releasing HOLD at different points of the poll interval started  The release restarts the poll timer and the round at queue 0;     testbench case hold_release_sweep                  pass
+                  two released jobs in different orders.                           polls issued before the release are discarded (interface 2.3).
+   R18  medium    A status 2 answer carries the acknowledgement of another         The host ignores the acknowledgement of status 2 and of other     Murphi host link model                             pass
+                  session; with a lost CONNECT the host counted a CONNECT the      sessions (interface 8.2).
+                  board never performed as acknowledged.
+   R19  medium    A retransmitted CONNECT reopened the session, rolled the         A CONNECT of the current session is a retransmission and changes  Murphi host link model; tb/unit/net rules test     pass
+                  expected number back and performed a register write twice.       nothing (interface 8.2).
+   R20  medium    After a tile reset the host re-enabled a queue at its oldest     The host re-posts only jobs without a status word, at a new       Murphi dispatcher model                            pass
+                  job without status; a later job that had ended on the other      sequence number (interface 2.3).
+                  engine ran again.
+   ===  ========  ===============================================================  ================================================================  =================================================  =============
 
 A count in the plan's pin table was also wrong: the SDRAM uses 57 pins, not 58.
 
-2 State of the tests
-====================
+2 Where the tests run
+=====================
 
-The state of each covering test is kept in known_issues.rst and the README, which
-name the commit the figures come from.
+The top-level cases named above are in tb/top/test_top.py and run in CI
+(make top). The unit cases run under make mem-test, net-test, engines-test,
+fabric-test and control-test, the model cases under make model-tests, and the
+Murphi models under make model. The rate run of R9 is make mem-rate, outside CI.

@@ -30,15 +30,15 @@ it accepts.
 
 .. table:: Queues and opcodes
 
-   ======  ===================  ======
-   Queue   Kind                 Opcode
-   ======  ===================  ======
-   0       selection            1
-   1       multiply-add         2
-   2       aggregation          3
-   3       regular expression   4
-   4       pipeline             5
-   ======  ===================  ======
+   =====  ==================  ======
+   Queue  Kind                Opcode
+   =====  ==================  ======
+   0      selection           1
+   1      multiply-add        2
+   2      aggregation         3
+   3      regular expression  4
+   4      pipeline            5
+   =====  ==================  ======
 
 The queue registers (section 7.3) hold the ring base, its size, the head slot
 index and the expected sequence number. A slot is posted when its sequence word
@@ -53,16 +53,16 @@ must write the sequence word last, in a later request.
 
 .. table:: Descriptor
 
-   ======  =======  ===========================================================
-   Word    Bits     Field
-   ======  =======  ===========================================================
-   0       31:0     sequence number, equal to the queue's expected number
-   1       7:0      opcode (table above)
-   1       31:16    job tag, copied into the status word and matched by the trace trigger
-   2       31:0     argument block address (32-byte aligned)
-   3       31:0     status word address (32-byte aligned)
-   4-7              reserved, written 0
-   ======  =======  ===========================================================
+   ====  =====  =====================================================================
+   Word  Bits   Field
+   ====  =====  =====================================================================
+   0     31:0   sequence number, equal to the queue's expected number
+   1     7:0    opcode (table above)
+   1     31:16  job tag, copied into the status word and matched by the trace trigger
+   2     31:0   argument block address (32-byte aligned)
+   3     31:0   status word address (32-byte aligned)
+   4-7          reserved, written 0
+   ====  =====  =====================================================================
 
 2.3 Polling and dispatch
 ------------------------
@@ -105,26 +105,26 @@ burst followed by one burst per stage.
 
 .. table:: Argument block header (burst 0)
 
-   ======  =======  ===========================================================
-   Word    Bits     Field
-   ======  =======  ===========================================================
-   0       2:0      stage count, 1 to 4
-   1       31:0     output column address, used when the last stage is not aggregation
-   2       31:0     result block address, used when the last stage is aggregation
-   3       31:0     row count R of every input column that is not a string column
-   4-7     31:0     address of column 0 to 3
-   ======  =======  ===========================================================
+   ====  ====  ==================================================================
+   Word  Bits  Field
+   ====  ====  ==================================================================
+   0     2:0   stage count, 1 to 4
+   1     31:0  output column address, used when the last stage is not aggregation
+   2     31:0  result block address, used when the last stage is aggregation
+   3     31:0  row count R of every input column that is not a string column
+   4-7   31:0  address of column 0 to 3
+   ====  ====  ==================================================================
 
 .. table:: Stage burst (burst 1 + stage number)
 
-   ======  =======  ===========================================================
-   Word    Bits     Field
-   ======  =======  ===========================================================
-   0       3:0      engine kind: 1 selection, 2 multiply-add, 3 aggregation, 4 regular expression
-   0       11:8     source of port 0
-   0       15:12    source of port 1
-   1-7              engine configuration (section 3)
-   ======  =======  ===========================================================
+   ====  =====  =============================================================================
+   Word  Bits   Field
+   ====  =====  =============================================================================
+   0     3:0    engine kind: 1 selection, 2 multiply-add, 3 aggregation, 4 regular expression
+   0     11:8   source of port 0
+   0     15:12  source of port 1
+   1-7          engine configuration (section 3)
+   ====  =====  =============================================================================
 
 A source code is 0 for none, 1 to 4 for column 0 to 3, and 8 to 11 for the output
 of stage 0 to 3. A stage may only take the output of an earlier stage. Port 0 of
@@ -149,18 +149,18 @@ also sees every result.
 
 .. table:: Status word
 
-   ======  =======  ===========================================================
-   Word    Bits     Field
-   ======  =======  ===========================================================
-   0       0        done, always 1
-   0       15:8     error code (table below), 0 on success
-   1       31:0     sequence number of the descriptor
-   2       31:0     rows in
-   3       31:0     rows out
-   4       31:0     tile cycles, enabled cycles from placement to the status write
-   5       15:0     job tag
-   6-7              0
-   ======  =======  ===========================================================
+   ====  ====  ==============================================================
+   Word  Bits  Field
+   ====  ====  ==============================================================
+   0     0     done, always 1
+   0     15:8  error code (table below), 0 on success
+   1     31:0  sequence number of the descriptor
+   2     31:0  rows in
+   3     31:0  rows out
+   4     31:0  tile cycles, enabled cycles from placement to the status write
+   5     15:0  job tag
+   6-7         0
+   ====  ====  ==============================================================
 
 Rows in is R, or for a job whose first stage is a regular expression, the number
 of strings in its string column. Rows out is the number of rows written to the
@@ -181,19 +181,19 @@ memory.
 
 .. table:: Error codes
 
-   ====  ==================  ===================================================
-   Code  Name                Raised when
-   ====  ==================  ===================================================
-   0     OK                  the job completed
-   1     BAD_OPCODE          the opcode is not the queue's, or is not 1 to 5
-   2     BAD_ARGUMENT        a field of the argument block breaks a rule of 2.4 or 3, or an address is not 32-byte aligned
-   3     ADDRESS_RANGE       an argument block, column, output, result or pattern area reaches beyond 2^26
-   4     PATTERN_TOO_LARGE   the pattern block holds more than 32 positions
-   5     GROUP_RANGE         a valid group id is not below the group count
-   6     OVERFLOW            a grouped sum leaves the signed 48-bit range
-   7     NO_PLACEMENT        the job cannot be placed on an idle tile
-   8     STREAM_MISMATCH     two streams joined at an engine end on different words
-   ====  ==================  ===================================================
+   ====  =================  =============================================================================================
+   Code  Name               Raised when
+   ====  =================  =============================================================================================
+   0     OK                 the job completed
+   1     BAD_OPCODE         the opcode is not the queue's, or is not 1 to 5
+   2     BAD_ARGUMENT       a field of the argument block breaks a rule of 2.4 or 3, or an address is not 32-byte aligned
+   3     ADDRESS_RANGE      an argument block, column, output, result or pattern area reaches beyond 2^26
+   4     PATTERN_TOO_LARGE  the pattern block holds more than 32 positions
+   5     GROUP_RANGE        a valid group id is not below the group count
+   6     OVERFLOW           a grouped sum leaves the signed 48-bit range
+   7     NO_PLACEMENT       the job cannot be placed on an idle tile
+   8     STREAM_MISMATCH    two streams joined at an engine end on different words
+   ====  =================  =============================================================================================
 
 A descriptor whose status address is not 32-byte aligned or reaches beyond 2^26
 is dropped without a status write and counted in STATUS_LOST.
@@ -234,34 +234,34 @@ compares port 0 (A) or port 1 (B) with its constants.
 
 .. table:: Selection configuration
 
-   ======  =======  ===========================================================
-   Word    Bits     Field
-   ======  =======  ===========================================================
-   1       3:0      predicate 1 operator
-   1       4        predicate 1 operand, 0 A, 1 B
-   1       11:8     predicate 2 operator
-   1       12       predicate 2 operand
-   1       16       combine, 0 AND, 1 OR
-   1       17       1 signed comparison, 0 unsigned
-   1       21:20    output: 0 A, 1 B, 2 row index
-   2, 3             predicate 1 constants K1 and H1
-   4, 5             predicate 2 constants K2 and H2
-   ======  =======  ===========================================================
+   ====  =====  ===============================
+   Word  Bits   Field
+   ====  =====  ===============================
+   1     3:0    predicate 1 operator
+   1     4      predicate 1 operand, 0 A, 1 B
+   1     11:8   predicate 2 operator
+   1     12     predicate 2 operand
+   1     16     combine, 0 AND, 1 OR
+   1     17     1 signed comparison, 0 unsigned
+   1     21:20  output: 0 A, 1 B, 2 row index
+   2, 3         predicate 1 constants K1 and H1
+   4, 5         predicate 2 constants K2 and H2
+   ====  =====  ===============================
 
 .. table:: Predicate operators
 
-   ========  ========  ============================
-   Operator  Name      True when
-   ========  ========  ============================
-   0         TRUE      always
-   1         LT        v < K
-   2         LE        v <= K
-   3         GT        v > K
-   4         GE        v >= K
-   5         EQ        v = K
-   6         NE        v != K
-   7         RANGE     K <= v <= H
-   ========  ========  ============================
+   ========  =====  ===========
+   Operator  Name   True when
+   ========  =====  ===========
+   0         TRUE   always
+   1         LT     v < K
+   2         LE     v <= K
+   3         GT     v > K
+   4         GE     v >= K
+   5         EQ     v = K
+   6         NE     v != K
+   7         RANGE  K <= v <= H
+   ========  =====  ===========
 
 Operators 8 to 15, an operand B or output B without a port 1 source, and output
 code 3 are BAD_ARGUMENT. The output slot is valid when the A slot is valid, the
@@ -280,14 +280,14 @@ connected. The output slot is valid when both input slots are valid.
 
 .. table:: Multiply-add configuration
 
-   ======  =======  ===========================================================
-   Word    Bits     Field
-   ======  =======  ===========================================================
-   1       31:0     a
-   2       31:0     b
-   3       31:0     c, sign-extended
-   4       5:0      s, 0 to 63 (bits 31:6 must be 0)
-   ======  =======  ===========================================================
+   ====  ====  ================================
+   Word  Bits  Field
+   ====  ====  ================================
+   1     31:0  a
+   2     31:0  b
+   3     31:0  c, sign-extended
+   4     5:0   s, 0 to 63 (bits 31:6 must be 0)
+   ====  ====  ================================
 
 With a = b = X = Y = -2^31 and c = s = 0 the sum is 2^63 and the result
 saturates to 2^31 - 1.
@@ -308,12 +308,12 @@ truncated toward zero, and 0 for a count of 0.
 
 .. table:: Aggregation configuration
 
-   ======  =======  ===========================================================
-   Word    Bits     Field
-   ======  =======  ===========================================================
-   1       9:0      group count G, 0 to 512 (bits 31:10 must be 0)
-   2-7              reserved, 0 (minimum and maximum in a later release)
-   ======  =======  ===========================================================
+   ====  ====  ====================================================
+   Word  Bits  Field
+   ====  ====  ====================================================
+   1     9:0   group count G, 0 to 512 (bits 31:10 must be 0)
+   2-7         reserved, 0 (minimum and maximum in a later release)
+   ====  ====  ====================================================
 
 The ungrouped result block is one burst: count in word 0, 0 in word 1, the sum in
 words 2 and 3 (low word first), the average in word 4, and 0 in words 5 to 7.
@@ -333,13 +333,13 @@ invalid, so that a following aggregation counts matches.
 
 .. table:: Regular-expression configuration
 
-   ======  =======  ===========================================================
-   Word    Bits     Field
-   ======  =======  ===========================================================
-   1       31:0     pattern block address (32-byte aligned)
-   2       31:0     string area length in bytes
-   3       0        clear the valid bit of strings that do not match
-   ======  =======  ===========================================================
+   ====  ====  ================================================
+   Word  Bits  Field
+   ====  ====  ================================================
+   1     31:0  pattern block address (32-byte aligned)
+   2     31:0  string area length in bytes
+   3     0     clear the valid bit of strings that do not match
+   ====  ====  ================================================
 
 Bytes after the last NUL of the string area are ignored. The number of strings is
 the number of NUL bytes in the area.
@@ -355,19 +355,19 @@ character.
 
 .. table:: Pattern block (37 bursts, 1,184 bytes)
 
-   ===========  =======  ======================================================
-   Word         Bits     Field
-   ===========  =======  ======================================================
-   0            7:0      position count P, 0 to 32 (more gives PATTERN_TOO_LARGE)
-   0            8        anchored at start (``^``)
-   0            9        anchored at end (``$``)
-   0            10       nullable, the empty string matches the pattern
-   1            31:0     first set, positions that can start a match
-   2            31:0     final set, positions that can end a match
-   3-7                   0
-   8-39         31:0     follow set of position 0 to 31
-   40-295       31:0     byte class table, the positions that accept byte 0 to 255
-   ===========  =======  ======================================================
+   ======  ====  =========================================================
+   Word    Bits  Field
+   ======  ====  =========================================================
+   0       7:0   position count P, 0 to 32 (more gives PATTERN_TOO_LARGE)
+   0       8     anchored at start (``^``)
+   0       9     anchored at end (``$``)
+   0       10    nullable, the empty string matches the pattern
+   1       31:0  first set, positions that can start a match
+   2       31:0  final set, positions that can end a match
+   3-7           0
+   8-39    31:0  follow set of position 0 to 31
+   40-295  31:0  byte class table, the positions that accept byte 0 to 255
+   ======  ====  =========================================================
 
 For each string the matcher keeps a set D of live positions, empty at the start.
 For byte k (from 0) of the string it computes
@@ -398,20 +398,20 @@ or resource.
 
 .. table:: Outcomes of concurrent requests
 
-   ===============================================  =========================================================================
-   Case                                             Outcome
-   ===============================================  =========================================================================
-   Host write and tile read of one address           The tile sees the new data if the host write was acknowledged before the descriptor that names the address was written. Otherwise the order is free. Host link writes are performed in sequence order.
-   Host write of a queue slot and a poll of it       The poll sees the old or the new slot whole when the slot is written in one aligned 32-byte write.
-   Status word and the job's results                 Results are performed first. A host that reads the done bit reads every result.
-   Two queues competing for one engine or pipe       The job fetched first is placed first. Jobs fetched in one round are fetched in queue order 0 to 4.
-   A waiting job and a freed unit                    The unit is held for the oldest waiting job.
-   Register access while the tile is stalled         A tile register access completes in the next enabled tile cycle. Reads and writes of shell registers never wait for the tile.
-   Trace readout during capture                      Entries below TRACE_COUNT are final and can be read while capture goes on.
-   Writes to a queue's registers while it is enabled The write is ignored.
-   Host write while a job writes the same address    The order is free.
-   Tile reset while jobs run                          Running jobs end without a status write. Writes the tile issued before the reset are performed. Queues are disabled.
-   ===============================================  =========================================================================
+   ==============================================  ======================================================================================================================================================================================================
+   Case                                            Outcome
+   ==============================================  ======================================================================================================================================================================================================
+   Host write and tile read of one address         The tile sees the new data if the host write was acknowledged before the descriptor that names the address was written. Otherwise the order is free. Host link writes are performed in sequence order.
+   Host write of a queue slot and a poll of it     The poll sees the old or the new slot whole when the slot is written in one aligned 32-byte write.
+   Status word and the job's results               Results are performed first. A host that reads the done bit reads every result.
+   Two queues competing for one engine or pipe     The job fetched first is placed first. Jobs fetched in one round are fetched in queue order 0 to 4.
+   A waiting job and a freed unit                  The unit is held for the oldest waiting job.
+   Register access while the tile is stalled       A tile register access completes in the next enabled tile cycle. Reads and writes of shell registers never wait for the tile.
+   Trace readout during capture                    Entries below TRACE_COUNT are final and can be read while capture goes on.
+   Writes to a queue's registers while enabled     The write is ignored.
+   Host write while a job writes the same address  The order is free.
+   Tile reset while jobs run                       Running jobs end without a status write. Writes the tile issued before the reset are performed. Queues are disabled.
+   ==============================================  ======================================================================================================================================================================================================
 
 6 Trace
 =======
@@ -427,25 +427,25 @@ events. Capture stops when the buffer is full or the host writes STOP.
 
 .. table:: Trace entry
 
-   =======  ===================================================================
-   Bits     Field
-   =======  ===================================================================
-   71:68    event: 1 dispatch, 2 job end, 3 crossbar handshakes, 4 memory reply, 15 overflow mark
-   67:40    enabled tile cycles since the trigger, modulo 2^28
-   39:0     payload (table below)
-   =======  ===================================================================
+   =====  =====================================================================================
+   Bits   Field
+   =====  =====================================================================================
+   71:68  event: 1 dispatch, 2 job end, 3 crossbar handshakes, 4 memory reply, 15 overflow mark
+   67:40  enabled tile cycles since the trigger, modulo 2^28
+   39:0   payload (table below)
+   =====  =====================================================================================
 
 .. table:: Trace payloads
 
-   ============  ==============================================================
+   ============  ========================================================================================================================================================================================
    Event         Payload
-   ============  ==============================================================
+   ============  ========================================================================================================================================================================================
    dispatch      [2:0] queue, [18:3] job tag, [38:19] engine of stage 0 to 3, 5 bits each (selection 0-3, multiply-add 4-9, aggregation 10-13, regular expression 14-21, 31 for no stage)
    job end       [2:0] queue, [18:3] job tag, [26:19] error code
    handshakes    [15:0] sources that passed a word (channels 0-7, pipes 8-15), [31:16] sources holding a word that was not taken; written only when this 32-bit pattern differs from the one last written
    memory reply  [20:0] burst address, [24:21] requester (channels 0-7, 8 dispatcher), [25] write
    overflow      [15:0] dropped events, saturating
-   ============  ==============================================================
+   ============  ========================================================================================================================================================================================
 
 The memory reply class records the first beat of every read return. With the
 traced-job option only replies to the traced job's channels and to the
@@ -466,27 +466,27 @@ Shell registers are in mem_clk and never wait for the tile.
 
 .. table:: Shell registers
 
-   =======  ================  ====  ============================================
-   Address  Name              Type  Content
-   =======  ================  ====  ============================================
-   0x0000   ID                RO    0x53420001
-   0x0004   SHELL_STATUS      RO    [0] SDRAM ready, [1] link up, [2] tile in reset, [3] tile reset sequence running
-   0x0008   TILE_RESET        WO    write 1 to bit 0 to start the tile reset sequence
-   0x000C   SESSION           RO    current host link session number
-   0x0010   SCRATCH           RW    free for the host
-   0x0014   RX_FRAMES         RO    frames accepted (good FCS, our EtherType and address)
-   0x0018   RX_DROPPED        RO    frames dropped (bad FCS, buffer full, link loss mid-frame)
-   0x001C   TX_FRAMES         RO    frames sent
-   0x0020   TILE_BURSTS       RO    bursts performed for the tile
-   0x0024   HOST_BURSTS       RO    bursts performed for the host link
-   0x0028   REFRESHES         RO    SDRAM refreshes performed
-   0x0040   FLASH_CONTROL     RW    [0] flash chip select asserted
-   0x0044   FLASH_DATA        RW    write: start a one-byte transfer of [7:0]; read: [7:0] last byte received, [8] busy
-   0x0100   TRACE_INDEX       RW    entry to read, 0 to 6,143
-   0x0104   TRACE_DATA0       RO    entry bits 31:0
-   0x0108   TRACE_DATA1       RO    entry bits 63:32
-   0x010C   TRACE_DATA2       RO    entry bits 71:64
-   =======  ================  ====  ============================================
+   =======  =============  ====  ===================================================================================
+   Address  Name           Type  Content
+   =======  =============  ====  ===================================================================================
+   0x0000   ID             RO    0x53420001
+   0x0004   SHELL_STATUS   RO    [0] SDRAM ready, [1] link up, [2] tile in reset, [3] tile reset sequence running
+   0x0008   TILE_RESET     WO    write 1 to bit 0 to start the tile reset sequence
+   0x000C   SESSION        RO    current host link session number
+   0x0010   SCRATCH        RW    free for the host
+   0x0014   RX_FRAMES      RO    frames accepted (good FCS, our EtherType and address)
+   0x0018   RX_DROPPED     RO    frames dropped (bad FCS, buffer full, link loss mid-frame)
+   0x001C   TX_FRAMES      RO    frames sent
+   0x0020   TILE_BURSTS    RO    bursts performed for the tile
+   0x0024   HOST_BURSTS    RO    bursts performed for the host link
+   0x0028   REFRESHES      RO    SDRAM refreshes performed
+   0x0040   FLASH_CONTROL  RW    [0] flash chip select asserted
+   0x0044   FLASH_DATA     RW    write: start a one-byte transfer of [7:0]; read: [7:0] last byte received, [8] busy
+   0x0100   TRACE_INDEX    RW    entry to read, 0 to 6,143
+   0x0104   TRACE_DATA0    RO    entry bits 31:0
+   0x0108   TRACE_DATA1    RO    entry bits 63:32
+   0x010C   TRACE_DATA2    RO    entry bits 71:64
+   =======  =============  ====  ===================================================================================
 
 7.2 Tile registers
 ------------------
@@ -496,20 +496,20 @@ A tile reset returns them to the values shown.
 
 .. table:: Tile registers
 
-   =======  ================  ====  =====  ======================================
-   Address  Name              Type  Reset  Content
-   =======  ================  ====  =====  ======================================
-   0x1000   TILE_CONTROL      RW    1      [0] HOLD
-   0x1004   TILE_STATUS       RO    0      [3:0] selection busy, [9:4] multiply-add busy, [13:10] aggregation busy, [21:14] regular expression busy
-   0x1008   POLL_INTERVAL     RW    256    enabled cycles between poll rounds, 16 to 65,535 (smaller values read back as 16)
-   0x100C   CYCLE_COUNT       RO    0      enabled tile cycles since the tile reset, bits 31:0
-   0x1010   JOBS_DONE         RO    0      status words written with code 0
-   0x1014   JOBS_FAILED       RO    0      status words written with a code other than 0
-   0x1018   STATUS_LOST       RO    0      descriptors dropped for a bad status address
-   0x101C   UNITS_BUSY        RO    0      [7:0] channels busy, [15:8] pipes busy
-   0x1020   TRACE_CONTROL     RW    0      [0] armed, [1] stop (write 1), [4] dispatch events, [5] handshake events, [6] memory reply events, [7] traced job only, [8] trigger on queue, [11:9] queue, [12] trigger on job tag, [31:16] job tag
-   0x1024   TRACE_STATUS      RO    0      [0] armed, [1] capturing, [2] stopped, [3] overflow seen, [28:16] TRACE_COUNT
-   =======  ================  ====  =====  ======================================
+   =======  =============  ====  =====  ====================================================================================================================================================================================================
+   Address  Name           Type  Reset  Content
+   =======  =============  ====  =====  ====================================================================================================================================================================================================
+   0x1000   TILE_CONTROL   RW    1      [0] HOLD
+   0x1004   TILE_STATUS    RO    0      [3:0] selection busy, [9:4] multiply-add busy, [13:10] aggregation busy, [21:14] regular expression busy
+   0x1008   POLL_INTERVAL  RW    256    enabled cycles between poll rounds, 16 to 65,535 (smaller values read back as 16)
+   0x100C   CYCLE_COUNT    RO    0      enabled tile cycles since the tile reset, bits 31:0
+   0x1010   JOBS_DONE      RO    0      status words written with code 0
+   0x1014   JOBS_FAILED    RO    0      status words written with a code other than 0
+   0x1018   STATUS_LOST    RO    0      descriptors dropped for a bad status address
+   0x101C   UNITS_BUSY     RO    0      [7:0] channels busy, [15:8] pipes busy
+   0x1020   TRACE_CONTROL  RW    0      [0] armed, [1] stop (write 1), [4] dispatch events, [5] handshake events, [6] memory reply events, [7] traced job only, [8] trigger on queue, [11:9] queue, [12] trigger on job tag, [31:16] job tag
+   0x1024   TRACE_STATUS   RO    0      [0] armed, [1] capturing, [2] stopped, [3] overflow seen, [28:16] TRACE_COUNT
+   =======  =============  ====  =====  ====================================================================================================================================================================================================
 
 Writing 1 to TRACE_CONTROL bit 0 clears TRACE_COUNT and arms the trace. The
 armed bit clears when capture starts.
@@ -521,15 +521,15 @@ Queue q (0 to 4) has five registers at 0x1100 + 0x20 x q. All reset to 0.
 
 .. table:: Queue registers
 
-   ======  ============  ====  ===================================================
+   ======  ============  ====  ========================================================================
    Offset  Name          Type  Content
-   ======  ============  ====  ===================================================
+   ======  ============  ====  ========================================================================
    0x00    QUEUE_BASE    RW    ring base byte address, bits 4:0 read 0
    0x04    QUEUE_SIZE    RW    [3:0] n, the ring has 2^n slots, 0 to 12 (larger values read back as 12)
    0x08    QUEUE_HEAD    RW    slot the dispatcher polls next
    0x0C    QUEUE_SEQ     RW    sequence number expected in that slot
    0x10    QUEUE_ENABLE  RW    [0] enable polling
-   ======  ============  ====  ===================================================
+   ======  ============  ====  ========================================================================
 
 Writes to BASE, SIZE, HEAD and SEQ are ignored while ENABLE is 1. A write of 1
 to ENABLE is ignored until each of the four has been written since the tile reset. HEAD is used
@@ -548,34 +548,34 @@ carries one request or one response after a 16-byte header.
 
 .. table:: Request and response header
 
-   ======  =====  =============================================================
-   Offset  Size   Field
-   ======  =====  =============================================================
-   0       1      version, 1
-   1       1      opcode; a response has bit 7 set
-   2       2      session number
-   4       4      sequence number
-   8       4      address: byte address for memory, register address, or first trace entry
-   12      2      length: bytes of memory data, bytes of register data, or trace entries
-   14      1      status in a response: 0 done, 1 bad request, 2 wrong session
-   15      1      0
-   16      4      acknowledgement in a response: every request before this number has been performed
-   ======  =====  =============================================================
+   ======  ====  ==================================================================================
+   Offset  Size  Field
+   ======  ====  ==================================================================================
+   0       1     version, 1
+   1       1     opcode; a response has bit 7 set
+   2       2     session number
+   4       4     sequence number
+   8       4     address: byte address for memory, register address, or first trace entry
+   12      2     length: bytes of memory data, bytes of register data, or trace entries
+   14      1     status in a response: 0 done, 1 bad request, 2 wrong session
+   15      1     0
+   16      4     acknowledgement in a response: every request before this number has been performed
+   ======  ====  ==================================================================================
 
 A request's data starts at offset 16; a response's data starts at offset 20.
 
 .. table:: Requests
 
-   ======  ============  ==========================================================
+   ======  ============  ===============================================================================
    Opcode  Name          Meaning
-   ======  ============  ==========================================================
+   ======  ============  ===============================================================================
    1       CONNECT       open a session; the sequence number is the session's first
    2       WRITE_MEMORY  write length bytes (a multiple of 32, 32 to 1,472) at a 32-byte aligned address
    3       READ_MEMORY   read length bytes (a multiple of 32, 32 to 1,472)
    4       WRITE_REGS    write length/4 registers (1 to 64) from address up
    5       READ_REGS     read length/4 registers (1 to 64)
    6       READ_TRACE    read length trace entries (1 to 92), 16 bytes each, bits 71:0 in the low bytes
-   ======  ============  ==========================================================
+   ======  ============  ===============================================================================
 
 8.2 Rules
 ---------
@@ -621,10 +621,10 @@ and line feed. Numbers are hexadecimal.
 
 .. table:: Console commands
 
-   =====================  ==============================================
-   Command                Answer
-   =====================  ==============================================
-   ``r AAAA``             ``AAAA DDDDDDDD``, the register's value
-   ``w AAAA DDDDDDDD``    ``ok``
-   anything else          ``?``
-   =====================  ==============================================
+   ===================  =======================================
+   Command              Answer
+   ===================  =======================================
+   ``r AAAA``           ``AAAA DDDDDDDD``, the register's value
+   ``w AAAA DDDDDDDD``  ``ok``
+   anything else        ``?``
+   ===================  =======================================

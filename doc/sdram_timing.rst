@@ -31,47 +31,47 @@ same figures.
 
 .. table:: SDRAM figures, all assumed
 
-   ==============================  ========  ===========================
-   Figure                          Value     Controller setting
-   ==============================  ========  ===========================
-   CAS latency                     3         CAS_LATENCY 3
-   tRCD, ACTIVE to READ or WRITE   18 ns     2 cycles
-   tRP, PRECHARGE to ACTIVE        18 ns     2 cycles
-   tRAS, ACTIVE to PRECHARGE       42 ns     5 cycles
-   tRC, ACTIVE to ACTIVE           60 ns     6 cycles
-   tRRD, ACTIVE to ACTIVE          2 cycles  2 cycles
-   tWR, last write data to PRE     2 cycles  2 cycles
-   tMRD, LOAD MODE to command      2 cycles  2 cycles
-   tRFC, REFRESH to command        70 ns     7 cycles
-   tREFI, average refresh period   7.81 us   780 cycles
-   Postponed refreshes             8         8
-   Power-up wait                   100 us    10,000 cycles
-   tIS, input setup                1.5 ns
-   tIH, input hold                 0.8 ns
-   tAC, clock to data out (CL 3)   5.4 ns
-   tOH, data out hold              2.7 ns
-   tLZ, clock to data driven       1.0 ns
-   tHZ, clock to data released     5.4 ns
-   ==============================  ========  ===========================
+   =============================  ========  ==================
+   Figure                         Value     Controller setting
+   =============================  ========  ==================
+   CAS latency                    3         CAS_LATENCY 3
+   tRCD, ACTIVE to READ or WRITE  18 ns     2 cycles
+   tRP, PRECHARGE to ACTIVE       18 ns     2 cycles
+   tRAS, ACTIVE to PRECHARGE      42 ns     5 cycles
+   tRC, ACTIVE to ACTIVE          60 ns     6 cycles
+   tRRD, ACTIVE to ACTIVE         2 cycles  2 cycles
+   tWR, last write data to PRE    2 cycles  2 cycles
+   tMRD, LOAD MODE to command     2 cycles  2 cycles
+   tRFC, REFRESH to command       70 ns     7 cycles
+   tREFI, average refresh period  7.81 us   780 cycles
+   Postponed refreshes            8         8
+   Power-up wait                  100 us    10,000 cycles
+   tIS, input setup               1.5 ns
+   tIH, input hold                0.8 ns
+   tAC, clock to data out (CL 3)  5.4 ns
+   tOH, data out hold             2.7 ns
+   tLZ, clock to data driven      1.0 ns
+   tHZ, clock to data released    5.4 ns
+   =============================  ========  ==================
 
 The FPGA figures come from the Trellis timing database for speed grade 8
 (minimum and maximum of its three corners), except where marked assumed.
 
 .. table:: FPGA and board figures
 
-   =======================================  ==============  ======================
-   Figure                                   Value           Source
-   =======================================  ==============  ======================
-   DDR output cell, clock to output         0.74 ns         Trellis
-   Output register, clock to output         1.02 ns         Trellis
-   Input register setup, hold               0.32, 0.26 ns   Trellis
-   LVCMOS33 output buffer                   1.82 to 2.19    Trellis
-   LVCMOS33 output enable to pad            2.11 to 2.54    Trellis
-   LVCMOS33 input buffer                    0.92 to 0.97    Trellis
-   Fabric enable register to pad T input    1.4 to 3.7 ns   nextpnr trial, assumed
-   Clock skew between left-edge I/O cells   0.3 ns          assumed
-   Board trace, each signal and direction   0.5 ns          assumed
-   =======================================  ==============  ======================
+   ======================================  =============  ======================
+   Figure                                  Value          Source
+   ======================================  =============  ======================
+   DDR output cell, clock to output        0.74 ns        Trellis
+   Output register, clock to output        1.02 ns        Trellis
+   Input register setup, hold              0.32, 0.26 ns  Trellis
+   LVCMOS33 output buffer                  1.82 to 2.19   Trellis
+   LVCMOS33 output enable to pad           2.11 to 2.54   Trellis
+   LVCMOS33 input buffer                   0.92 to 0.97   Trellis
+   Fabric enable register to pad T input   1.4 to 3.7 ns  nextpnr trial, assumed
+   Clock skew between left-edge I/O cells  0.3 ns         assumed
+   Board trace, each signal and direction  0.5 ns         assumed
+   ======================================  =============  ======================
 
 3 Budget
 ========
@@ -115,13 +115,13 @@ setup and hold time and the assumed clock skew.
 
 .. table:: Margins at 100 MHz
 
-   ====================  ===========  ==========  ==========
-   Path                  Requirement  Setup      Hold
-   ====================  ===========  ==========  ==========
-   Commands at the part  tIS, tIH     2.55 ns     3.80 ns
-   Write data            tIS, tIH     2.82 ns     3.52 ns
-   Read capture          0.32, 0.26   4.07 ns     1.62 ns
-   ====================  ===========  ==========  ==========
+   ====================  ===========  =======  =======
+   Path                  Requirement  Setup    Hold
+   ====================  ===========  =======  =======
+   Commands at the part  tIS, tIH     2.55 ns  3.80 ns
+   Write data            tIS, tIH     2.82 ns  3.52 ns
+   Read capture          0.32, 0.26   4.07 ns  1.62 ns
+   ====================  ===========  =======  =======
 
 The smallest margin, 1.62 ns of read hold, assumes the board traces. Every
 nanosecond more of clock or data trace adds to the read hold margin and takes
@@ -147,15 +147,15 @@ reads wrong data. The results of the capture sweeps are listed below.
 
 .. table:: Capture sweeps (tb_sdram, Icarus)
 
-   =============  =================  ==============  ========
-   Capture edge   Clock and command  Data back       Result
-   =============  =================  ==============  ========
-   CL + 1         4.5 ns             1.0 ns          pass
-   CL             4.5 ns             1.0 ns          fail
-   CL + 2         4.5 ns             1.0 ns          fail
-   CL + 1         2.0 ns             0.5 ns          pass
-   CL + 1         8.0 ns             1.5 ns          pass
-   =============  =================  ==============  ========
+   ============  =================  =========  ======
+   Capture edge  Clock and command  Data back  Result
+   ============  =================  =========  ======
+   CL + 1        4.5 ns             1.0 ns     pass
+   CL            4.5 ns             1.0 ns     fail
+   CL + 2        4.5 ns             1.0 ns     fail
+   CL + 1        2.0 ns             0.5 ns     pass
+   CL + 1        8.0 ns             1.5 ns     pass
+   ============  =================  =========  ======
 
 The delays from the I/O registers to the pads on the routed design are not yet
 checked against this budget. The fabric output enable is the one path whose

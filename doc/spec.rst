@@ -21,20 +21,20 @@ not targets; measured figures are reported against them in runs/.
 
 .. table:: Units
 
-   ==============================================  =====  ======  ===  ======  =====
-   Unit                                            Count  LUT4    EBR  MULT18  Clock
-   ==============================================  =====  ======  ===  ======  =====
-   Column stream channels                          8      8,000   32   0       tile
-   Selection units                                 4      6,000   0    0       tile
-   Multiply-add units                              6      8,400   0    96      tile
-   Aggregation units                               4      4,800   16   0       tile
-   Regular-expression matchers                     8      13,600  24   0       tile
-   Stream crossbar and FIFOs                       1      3,000   16   0       tile
-   Job queues, dispatcher, registers               1      2,000   6    0       tile
-   Shell: SDRAM, speed bridge, MAC, host link      1      6,000   12   0       mem, eth
-   Trace capture                                   1      1,200   24   0       tile, mem
-   Total                                                  53,000  130  96
-   ==============================================  =====  ======  ===  ======  =====
+   ==========================================  =====  ======  ===  ======  =========
+   Unit                                        Count  LUT4    EBR  MULT18  Clock
+   ==========================================  =====  ======  ===  ======  =========
+   Column stream channels                      8      8,000   32   0       tile
+   Selection units                             4      6,000   0    0       tile
+   Multiply-add units                          6      8,400   0    96      tile
+   Aggregation units                           4      4,800   16   0       tile
+   Regular-expression matchers                 8      13,600  24   0       tile
+   Stream crossbar and FIFOs                   1      3,000   16   0       tile
+   Job queues, dispatcher, registers           1      2,000   6    0       tile
+   Shell: SDRAM, speed bridge, MAC, host link  1      6,000   12   0       mem, eth
+   Trace capture                               1      1,200   24   0       tile, mem
+   Total                                              53,000  130  96
+   ==========================================  =====  ======  ===  ======  =========
 
 2 Clocks
 ========
@@ -43,15 +43,15 @@ A 25 MHz oscillator on pin W2 feeds two PLLs. The clocks are listed below.
 
 .. table:: Clocks
 
-   ============  =========  ==================  ================================================
-   Clock         Frequency  Source              Logic
-   ============  =========  ==================  ================================================
-   tile_clk      50 MHz     PLL_SYS             tile, trace write side, tile side of the bridge
-   mem_clk       100 MHz    PLL_SYS             SDRAM controller and I/O, arbiter, host link engine, registers, trace read side
-   eth_tx_clk    125 MHz    PLL_ETH             MAC transmit
-   eth_tx_clk90  125 MHz    PLL_ETH, 90 deg     RGMII TXC only
-   eth_rx_clk    125 MHz    PHY RXC pin         MAC receive; stops when the link drops
-   ============  =========  ==================  ================================================
+   ============  =========  ===============  ===============================================================================
+   Clock         Frequency  Source           Logic
+   ============  =========  ===============  ===============================================================================
+   tile_clk      50 MHz     PLL_SYS          tile, trace write side, tile side of the bridge
+   mem_clk       100 MHz    PLL_SYS          SDRAM controller and I/O, arbiter, host link engine, registers, trace read side
+   eth_tx_clk    125 MHz    PLL_ETH          MAC transmit
+   eth_tx_clk90  125 MHz    PLL_ETH, 90 deg  RGMII TXC only
+   eth_rx_clk    125 MHz    PHY RXC pin      MAC receive; stops when the link drops
+   ============  =========  ===============  ===============================================================================
 
 SDRAM read data is captured in input registers on the rising edge of mem_clk,
 not on a separate phase, so the path from the capture register onward is timed
@@ -67,14 +67,14 @@ synchronously to its clock. The table gives what each reset does.
 
 .. table:: Resets
 
-   ====================  ===========================  ===================================================================
-   Reset                 Source                       Effect
-   ====================  ===========================  ===================================================================
-   power-on              PLL lock, reset pin          every domain, in the order mem, eth, tile; SDRAM initialization runs
-   tile                  TILE_RESET register          tile domain only, by the sequence of 5.6; SDRAM content and the shell are kept
-   eth receive           loss of RXC or of link       receive domain only; the partial frame is dropped (6.1)
-   eth transmit          power-on only                transmit domain; a frame in flight at link loss is sent out and lost
-   ====================  ===========================  ===================================================================
+   ============  ======================  ==============================================================================
+   Reset         Source                  Effect
+   ============  ======================  ==============================================================================
+   power-on      PLL lock, reset pin     every domain, in the order mem, eth, tile; SDRAM initialization runs
+   tile          TILE_RESET register     tile domain only, by the sequence of 5.6; SDRAM content and the shell are kept
+   eth receive   loss of RXC or of link  receive domain only; the partial frame is dropped (6.1)
+   eth transmit  power-on only           transmit domain; a frame in flight at link loss is sent out and lost
+   ============  ======================  ==============================================================================
 
 No port accepts a transfer while the logic behind it is in reset. The bridge
 accepts no tile request during the tile reset, and the host link engine accepts
@@ -94,20 +94,20 @@ one period of the faster clock, checked on nextpnr's routed net report.
 
 .. table:: Clock crossings
 
-   ============================================  ===============  ==========================================================
-   Crossing                                      From, to         Method
-   ============================================  ===============  ==========================================================
-   tile requests and write data                  tile, mem        sb_async_fifo
-   read returns                                  mem, tile        sb_async_fifo
-   register access                               mem, tile, mem   sb_handshake_cdc (toggle request, held data, toggle ack)
-   trace readout                                 tile, mem        sb_sram_2c; TRACE_COUNT through the register handshake
-   tile reset request and done                   mem, tile, mem   sb_handshake_cdc
-   receive frames                                rx, mem          sb_async_fifo of bytes plus a frame-length FIFO (6.1)
-   transmit frames                               mem, tx          sb_async_fifo with a frame-length FIFO
-   link state, UART receive, reset pin           any, mem         sb_sync two-flop synchronizer
-   tile reset state for SHELL_STATUS             tile, mem        sb_sync two-flop synchronizer
-   bridge FIFO reset status                      tile, mem        sb_sync two-flop synchronizer
-   ============================================  ===============  ==========================================================
+   ===================================  ==============  ========================================================
+   Crossing                             From, to        Method
+   ===================================  ==============  ========================================================
+   tile requests and write data         tile, mem       sb_async_fifo
+   read returns                         mem, tile       sb_async_fifo
+   register access                      mem, tile, mem  sb_handshake_cdc (toggle request, held data, toggle ack)
+   trace readout                        tile, mem       sb_sram_2c; TRACE_COUNT through the register handshake
+   tile reset request and done          mem, tile, mem  sb_handshake_cdc
+   receive frames                       rx, mem         sb_async_fifo of bytes plus a frame-length FIFO (6.1)
+   transmit frames                      mem, tx         sb_async_fifo with a frame-length FIFO
+   link state, UART receive, reset pin  any, mem        sb_sync two-flop synchronizer
+   tile reset state for SHELL_STATUS    tile, mem       sb_sync two-flop synchronizer
+   bridge FIFO reset status             tile, mem       sb_sync two-flop synchronizer
+   ===================================  ==============  ========================================================
 
 A Gray-coded pointer is only safe when it steps by one. No pointer in the design
 jumps by more than one between samples of the other side.
@@ -124,13 +124,13 @@ sdram_timing.rst. A burst address b[20:0] is the byte address divided by 32.
 
 .. table:: Burst address mapping
 
-   ========  =======================================================================
-   Field     Bits
-   ========  =======================================================================
-   column    b[5:0], times 8
-   row       b[20:8]
-   bank      b[7:6] xor b[9:8] xor b[11:10] xor b[13:12] xor b[15:14] xor b[17:16] xor b[19:18] xor {0, b[20]}
-   ========  =======================================================================
+   ======  =================================================================================================
+   Field   Bits
+   ======  =================================================================================================
+   column  b[5:0], times 8
+   row     b[20:8]
+   bank    b[7:6] xor b[9:8] xor b[11:10] xor b[13:12] xor b[15:14] xor b[17:16] xor b[19:18] xor {0, b[20]}
+   ======  =================================================================================================
 
 Sequential bursts change bank every 2 KB, and four columns placed 4 MB apart
 land in four different banks.
@@ -144,19 +144,19 @@ issue order.
 
 .. table:: Burst port (mem_clk)
 
-   =====================  =========  ===================================================
-   Signal                 Direction  Meaning
-   =====================  =========  ===================================================
-   req_valid, req_ready   in, out    request handshake
-   req_write              in         1 write, 0 read
-   req_address[20:0]      in         burst address
-   wdata_ready            out        controller takes one write beat
-   wdata[31:0]            in         write beat
-   wmask[3:0]             in         byte enables, 1 writes the byte
-   rdata_valid            out        read beat, 8 per read, in request order
-   rdata[31:0]            out        read data
-   write_done             out        one pulse per write burst performed
-   =====================  =========  ===================================================
+   ====================  =========  =======================================
+   Signal                Direction  Meaning
+   ====================  =========  =======================================
+   req_valid, req_ready  in, out    request handshake
+   req_write             in         1 write, 0 read
+   req_address[20:0]     in         burst address
+   wdata_ready           out        controller takes one write beat
+   wdata[31:0]           in         write beat
+   wmask[3:0]            in         byte enables, 1 writes the byte
+   rdata_valid           out        read beat, 8 per read, in request order
+   rdata[31:0]           out        read data
+   write_done            out        one pulse per write burst performed
+   ====================  =========  =======================================
 
 A requester presents a write request only when it can give its 8 beats on
 consecutive wdata_ready cycles. A write burst is performed when its data is in
@@ -179,17 +179,17 @@ cycles, the cycles in which the stall enable is high.
 
 .. table:: Tile memory port (tile_clk, enabled cycles)
 
-   =======================  =========  ==============================================================
-   Signal                   Direction  Meaning
-   =======================  =========  ==============================================================
-   mem_req_valid            out        a request in this cycle; it is always accepted
-   mem_req_write            out        1 write, 0 read
-   mem_req_address[20:0]    out        burst address
-   mem_wdata[63:0]          out        write beat: beat 0 with the request, beats 1 to 3 in the next three enabled cycles
-   mem_wmask[7:0]           out        byte enables of the beat
-   mem_rvalid               in         read beat
-   mem_rdata[63:0]          in         read data: a read requested in enabled cycle t returns in t+16 to t+19
-   =======================  =========  ==============================================================
+   =====================  =========  ==================================================================================
+   Signal                 Direction  Meaning
+   =====================  =========  ==================================================================================
+   mem_req_valid          out        a request in this cycle; it is always accepted
+   mem_req_write          out        1 write, 0 read
+   mem_req_address[20:0]  out        burst address
+   mem_wdata[63:0]        out        write beat: beat 0 with the request, beats 1 to 3 in the next three enabled cycles
+   mem_wmask[7:0]         out        byte enables of the beat
+   mem_rvalid             in         read beat
+   mem_rdata[63:0]        in         read data: a read requested in enabled cycle t returns in t+16 to t+19
+   =====================  =========  ==================================================================================
 
 The tile obeys two rules, which the bridge asserts in simulation:
 
@@ -287,22 +287,22 @@ register ends up on another clock.
 
 .. table:: Tile top ports (sb_tile)
 
-   ==================================  =========  ================================================
-   Signal                              Direction  Meaning
-   ==================================  =========  ================================================
-   clock                               in         tile_clk
-   reset                               in         tile reset, asynchronous assert
-   enable_early                        in         stall enable, three cycles ahead of use
-   mem_*                               both       tile memory port (5.4)
-   reg_request_toggle                  in         register request, synchronized to tile_clk by the shell
-   reg_write, reg_address[9:0]         in         held while a request is open; address is the word offset from 0x1000
-   reg_write_data[31:0]                in         held write data
-   reg_ack_toggle                      out        flips when the access is done, in an enabled cycle
-   reg_read_data[31:0]                 out        held read data
-   trace_read_clock                    in         mem_clk
-   trace_read_address[12:0]            in         trace entry index
-   trace_read_data[71:0]               out        entry, one read_clock cycle after the address
-   ==================================  =========  ================================================
+   ===========================  =========  ====================================================================
+   Signal                       Direction  Meaning
+   ===========================  =========  ====================================================================
+   clock                        in         tile_clk
+   reset                        in         tile reset, asynchronous assert
+   enable_early                 in         stall enable, three cycles ahead of use
+   mem_*                        both       tile memory port (5.4)
+   reg_request_toggle           in         register request, synchronized to tile_clk by the shell
+   reg_write, reg_address[9:0]  in         held while a request is open; address is the word offset from 0x1000
+   reg_write_data[31:0]         in         held write data
+   reg_ack_toggle               out        flips when the access is done, in an enabled cycle
+   reg_read_data[31:0]          out        held read data
+   trace_read_clock             in         mem_clk
+   trace_read_address[12:0]     in         trace entry index
+   trace_read_data[71:0]        out        entry, one read_clock cycle after the address
+   ===========================  =========  ====================================================================
 
 7.2 Engine interface
 --------------------
@@ -311,22 +311,22 @@ Every engine has the ports below. All of them are in the engine's gated clock.
 
 .. table:: Engine ports
 
-   ===========================================  =========  =========================================================
-   Signal                                       Direction  Meaning
-   ===========================================  =========  =========================================================
-   start                                        in         one cycle; configuration is valid from this cycle until done
-   configuration[223:0]                         in         stage words 1 to 7, word 1 in bits 31:0
-   port1_connected                              in         port 1 has a source
-   abort                                        in         drain: take and drop every input word, send nothing, go idle
-   busy                                         out        between start and done
-   done                                         out        one cycle at the end of the job
-   error[7:0]                                   out        valid with done; a run-time error code or 0
-   in0_valid, in0_ready                         in, out    port 0 handshake
-   in0_data[63:0], in0_slot_valid[1:0], in0_last in         port 0 word
-   in1_*                                        both       port 1, not on the matcher
-   out_valid, out_ready                         out, in    output handshake, not on aggregation
-   out_data[63:0], out_slot_valid[1:0], out_last out        output word
-   ===========================================  =========  =========================================================
+   =================================================  =========  ============================================================
+   Signal                                             Direction  Meaning
+   =================================================  =========  ============================================================
+   start                                              in         one cycle; configuration is valid from this cycle until done
+   configuration[223:0]                               in         stage words 1 to 7, word 1 in bits 31:0
+   port1_connected                                    in         port 1 has a source
+   abort                                              in         drain: take and drop every input word, send nothing, go idle
+   busy                                               out        between start and done
+   done                                               out        one cycle at the end of the job
+   error[7:0]                                         out        valid with done; a run-time error code or 0
+   in0_valid, in0_ready                               in, out    port 0 handshake
+   in0_data[63:0], in0_slot_valid[1:0], in0_last in              port 0 word
+   in1_*                                              both       port 1, not on the matcher
+   out_valid, out_ready                               out, in    output handshake, not on aggregation
+   out_data[63:0], out_slot_valid[1:0], out_last out             output word
+   =================================================  =========  ============================================================
 
 An engine raises done when its last output word has been taken, or for
 aggregation when its last result word has been taken. A run-time error raises
@@ -441,16 +441,16 @@ the reason each is safe are listed below.
 
 .. table:: SRAM instances
 
-   ==============================  =====  ===============================================================
-   Instance                        Count  Why a collided read is never used
-   ==============================  =====  ===============================================================
-   channel buffer 512 x 72         8      a read needs a stored word and a write a free one; read mode keeps at most 508 stored
-   pipe 512 x 72                   8      eight credits keep the occupancy at most 512; at 512 no word waits to be written
-   group table 512 x 144           4      a row that reads the group being written takes the forwarded value instead
-   matcher class table 256 x 32    8      written only by pattern load into an idle matcher, read only while a job runs
-   dispatcher store 128 x 64       1      regions are written and read in different states, a pattern beat one cycle apart
-   trace buffer 6,144 x 72         1      the host reads only entries below TRACE_COUNT, written in earlier cycles
-   ==============================  =====  ===============================================================
+   ============================  =====  =====================================================================================
+   Instance                      Count  Why a collided read is never used
+   ============================  =====  =====================================================================================
+   channel buffer 512 x 72       8      a read needs a stored word and a write a free one; read mode keeps at most 508 stored
+   pipe 512 x 72                 8      eight credits keep the occupancy at most 512; at 512 no word waits to be written
+   group table 512 x 144         4      a row that reads the group being written takes the forwarded value instead
+   matcher class table 256 x 32  8      written only by pattern load into an idle matcher, read only while a job runs
+   dispatcher store 128 x 64     1      regions are written and read in different states, a pattern beat one cycle apart
+   trace buffer 6,144 x 72       1      the host reads only entries below TRACE_COUNT, written in earlier cycles
+   ============================  =====  =====================================================================================
 
 8 Sizes and margins
 ===================
@@ -494,11 +494,11 @@ IDDR and ODDR cells with TXC from the 90-degree clock.
 
 .. table:: Banks
 
-   =====  =====  =====================================================  ====
-   Bank   VCCIO  Signals                                                Pins
-   =====  =====  =====================================================  ====
-   6, 7   3.3 V  SDRAM (57), UART, reset, four LEDs (7), oscillator     65
-   2      2.5 V  RGMII, MDC, MDIO, PHY reset, PHY interrupt             16
-   8      3.3 V  configuration flash (clock through USRMCLK)            5
-   Total                                                                86
-   =====  =====  =====================================================  ====
+   =====  =====  ==================================================  ====
+   Bank   VCCIO  Signals                                             Pins
+   =====  =====  ==================================================  ====
+   6, 7   3.3 V  SDRAM (57), UART, reset, four LEDs (7), oscillator  65
+   2      2.5 V  RGMII, MDC, MDIO, PHY reset, PHY interrupt          16
+   8      3.3 V  configuration flash (clock through USRMCLK)         5
+   Total                                                             86
+   =====  =====  ==================================================  ====

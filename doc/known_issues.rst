@@ -29,7 +29,8 @@ K2 Crossbar and FIFOs
 ---------------------
 
 The crossbar with its eight pipes takes 14,797 LUT4 out of context against the
-specification's estimate of 3,000 and the plan's expectation of about 6,000.
+specification's estimate of 3,000 and the 6,000 expected when the sparse
+table was chosen (design review R1).
 About three quarters of it are the 67-bit multiplexers that the connection
 table needs: 36 ports of four sources and 16 destinations of up to eight
 feeders. The estimate is not a target, but the size drives K1.

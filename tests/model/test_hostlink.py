@@ -519,3 +519,30 @@ def test_client_gives_up_on_a_dead_link():
     host = client(transport, retries=3)
     with pytest.raises(hostlink.LinkError):
         host.connect()
+
+
+def test_retransmitted_connect_changes_nothing():
+    # Murphi host link model, duplicate CONNECT: reopening the session would
+    # roll the expected number back and perform a register write twice.
+    target, _, registers = board()
+    connect = frame(request(CONNECT, 7, 100, 0, 0, b""))
+    assert Response(target.handle(connect)).acknowledgement == 101
+    write = frame(request(WRITE_REGS, 7, 101, 0x0010, 4, (5).to_bytes(4, "little")))
+    assert Response(target.handle(write)).acknowledgement == 102
+    again = Response(target.handle(connect))
+    assert again.acknowledgement == 102
+    assert target.expected == 102
+
+
+def test_status_two_acknowledgement_is_not_taken():
+    # Murphi host link model, status 2: its acknowledgement belongs to another
+    # session, so the client must not count anything as performed from it.
+    target, _, _ = board()
+    transport = LossyTransport(target, 0)
+    host = client(transport)
+    host.connect()
+    host.write_memory(0x200, bytes([3]) * 32)
+    other = frame(request(CONNECT, (host.session + 1) & 0xFFFF, 5000, 0, 0, b""))
+    target.handle(other)
+    with pytest.raises(hostlink.SessionError):
+        host.write_memory(0x200, bytes([4]) * 32)

@@ -15,6 +15,9 @@ from top_bench import SIZE, Ring, Space, bench_for, now_ns
 SMALL = SIZE == "small"
 REGION = 4 << 20
 
+# simulated time limits grow with the full sizes
+SCALE = 1 if SMALL else 10
+
 # TRACE_CONTROL bits
 ARM = 1 << 0
 DISPATCH_EVENTS = 1 << 4
@@ -50,7 +53,7 @@ async def run_q6(bench, space):
     bench.check_board()
 
 
-@cocotb.test(timeout_time=4, timeout_unit="ms")
+@cocotb.test(timeout_time=4 * SCALE, timeout_unit="ms")
 async def q6(dut):
     bench = await bench_for(dut)
     await run_q6(bench, region(1))
@@ -60,7 +63,7 @@ async def q6(dut):
 # 2 One job per engine kind
 # =============================================================================
 
-@cocotb.test(timeout_time=4, timeout_unit="ms")
+@cocotb.test(timeout_time=4 * SCALE, timeout_unit="ms")
 async def engines(dut):
     bench = await bench_for(dut)
     space = region(2)
@@ -92,7 +95,7 @@ async def engines(dut):
 # 3 Argument and run-time errors, then the same units again
 # =============================================================================
 
-@cocotb.test(timeout_time=4, timeout_unit="ms")
+@cocotb.test(timeout_time=4 * SCALE, timeout_unit="ms")
 async def errors(dut):
     bench = await bench_for(dut)
     space = region(3)
@@ -146,7 +149,7 @@ async def errors(dut):
 # 4 Tile reset in mid-traffic
 # =============================================================================
 
-@cocotb.test(timeout_time=8, timeout_unit="ms")
+@cocotb.test(timeout_time=8 * SCALE, timeout_unit="ms")
 async def tile_reset_mid_traffic(dut):
     bench = await bench_for(dut)
     space = region(4)
@@ -193,7 +196,7 @@ async def tile_reset_mid_traffic(dut):
 # 5 No job runs again after a tile reset
 # =============================================================================
 
-@cocotb.test(timeout_time=4, timeout_unit="ms")
+@cocotb.test(timeout_time=4 * SCALE, timeout_unit="ms")
 async def reset_no_rerun(dut):
     bench = await bench_for(dut)
     space = region(5)
@@ -250,7 +253,7 @@ async def reset_no_rerun(dut):
 # 6 Link drop in mid-frame while a job runs
 # =============================================================================
 
-@cocotb.test(timeout_time=6, timeout_unit="ms")
+@cocotb.test(timeout_time=6 * SCALE, timeout_unit="ms")
 async def link_drop_reconnect(dut):
     bench = await bench_for(dut)
     space = region(6)
@@ -309,7 +312,7 @@ def response_of(opcode):
     return lambda message: message.opcode == opcode
 
 
-@cocotb.test(timeout_time=4, timeout_unit="ms")
+@cocotb.test(timeout_time=4 * SCALE, timeout_unit="ms")
 async def lost_response(dut):
     bench = await bench_for(dut)
     space = region(7)
@@ -406,7 +409,7 @@ async def traced_run(bench, plans, rings, delay_ns, traffic_area):
     return cycles, entries, status
 
 
-@cocotb.test(timeout_time=8, timeout_unit="ms")
+@cocotb.test(timeout_time=8 * SCALE, timeout_unit="ms")
 async def trace_determinism(dut):
     bench = await bench_for(dut)
     space = region(8)
@@ -434,7 +437,7 @@ async def trace_determinism(dut):
 # Reset pin in mid-traffic
 # =============================================================================
 
-@cocotb.test(timeout_time=6, timeout_unit="ms")
+@cocotb.test(timeout_time=6 * SCALE, timeout_unit="ms")
 async def board_reset_mid_traffic(dut):
     bench = await bench_for(dut)
     space = region(11)
@@ -493,7 +496,7 @@ async def answer(bench, message, **frame_options):
     return hostlink.decode_message(hostlink.decode_frame(response)[3])
 
 
-@cocotb.test(timeout_time=4, timeout_unit="ms")
+@cocotb.test(timeout_time=4 * SCALE, timeout_unit="ms")
 async def link_rules(dut):
     bench = await bench_for(dut)
     client = bench.client
@@ -591,7 +594,7 @@ async def console(dut, command):
     return (await reader).strip().lower()
 
 
-@cocotb.test(timeout_time=20, timeout_unit="ms")
+@cocotb.test(timeout_time=20 * SCALE, timeout_unit="ms")
 async def console_and_flash(dut):
     bench = await bench_for(dut)
     await bench.tile_reset()
@@ -620,7 +623,7 @@ async def console_and_flash(dut):
 # 9 A pipeline job behind a stream of matcher jobs
 # =============================================================================
 
-@cocotb.test(timeout_time=20, timeout_unit="ms")
+@cocotb.test(timeout_time=20 * SCALE, timeout_unit="ms")
 async def starvation(dut):
     bench = await bench_for(dut)
     space = region(9)
@@ -675,7 +678,7 @@ async def starvation(dut):
 # =============================================================================
 
 @cocotb.parametrize(ppm=[100, -100])
-@cocotb.test(timeout_time=6, timeout_unit="ms")
+@cocotb.test(timeout_time=6 * SCALE, timeout_unit="ms")
 async def drift(dut, ppm):
     bench = await bench_for(dut)
     dut.rx_ppm_offset.value = ppm

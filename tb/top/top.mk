@@ -18,6 +18,7 @@ TOP_BENCH := $(sort $(wildcard $(TOP_TB)/*.v $(TOP_TB)/*.vlt $(TOP_TB)/*.py tb/m
                model/starboard/*.py)) $(TOP_STAMP)
 
 .PHONY: top top-full top-icarus top-netlist top-coverage top-clean top-force
+.PRECIOUS: $(TOP_DIR)/%.settings $(TOP_DIR)/%.stamp
 
 top: $(TOP_DIR)/ci.pass
 
@@ -88,7 +89,7 @@ $(TOP_DIR)/netlist/starboard_top.v: $(TOP_DIR)/netlist.stamp
 	@mkdir -p $(dir $@)
 	TMPDIR=/tmp yosys -q -p "read_json $(TOP_NETLIST); hierarchy -top starboard_top; \
 	    write_verilog -noattr $@.raw"
-	python3 $(TOP_TB)/netlist_pads.py --mode tie $@.raw $@
+	python3 $(TOP_TB)/netlist_pads.py $@.raw $@
 	rm $@.raw
 
 $(TOP_DIR)/netlist.pass: $(TOP_DIR)/netlist/starboard_top.v

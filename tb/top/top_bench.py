@@ -310,7 +310,7 @@ class Bench:
         plan.outcome = run_job(self.expected, plan.descriptor, ring.queue)
         return plan
 
-    async def wait_done(self, plan, timeout_us=500):
+    async def wait_done(self, plan, timeout_us=500 if SIZE == "small" else 5000):
         start = now_ns()
         while now_ns() - start < timeout_us * 1000:
             data = await self.read_memory(plan.status, STATUS_BYTES)

@@ -406,9 +406,7 @@ module sb_host_link #(
                     beats_to_receive  <= length[10:2];
                     state             <= S_TX_WAIT;
 
-                    if (!version_ok) begin
-                        state <= S_DISCARD;
-                    end else if (opcode == OP_CONNECT) begin
+                    if (opcode == OP_CONNECT) begin
                         if (!(same_session && is_repeat)) begin
                             session  <= request_session;
                             expected <= request_sequence + 1'b1;
@@ -417,6 +415,11 @@ module sb_host_link #(
                         response_status <= STATUS_WRONG_SESSION;
                     end else if (!is_next && !is_repeat) begin
                         state <= S_DISCARD;
+                    end else if (!version_ok) begin
+                        // another version is a bad form: answered, and counted as performed
+                        response_status <= STATUS_BAD_REQUEST;
+                        if (is_next)
+                            expected <= expected + 1'b1;
                     end else begin
                         case (opcode)
                             OP_WRITE_MEMORY: begin

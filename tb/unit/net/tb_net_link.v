@@ -518,9 +518,9 @@ module tb_net_link;
             request(OP_READ_TRACE, 16'h1234, 32'd113, 32'd6100, 16'd45, 0);
             expect_response(OP_READ_TRACE, 113, 1, 114);
 
-            // a version other than 1 and a bad FCS get no answer
-            send_request(OP_READ_REGS, 16'h1234, 32'd114, 32'h0000, 16'd4, 0, 1'b0, 8'd2);
-            expect_silence(20000);
+            // a version other than 1 is a bad form; a bad FCS gets no answer
+            send_request(OP_READ_REGS, 16'h1234, 32'd113, 32'h0000, 16'd4, 0, 1'b0, 8'd2);
+            expect_response(OP_READ_REGS, 113, 1, 114);
             fill_host_data(32, 32'h88);
             send_request(OP_WRITE_MEMORY, 16'h1234, 32'd114, 32'h2000, 16'd32, 32, 1'b1, 8'd1);
             expect_silence(20000);

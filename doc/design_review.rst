@@ -31,10 +31,10 @@ that carries this table: pass, or open with the reason in known_issues.rst.
                   beats to the first poll.
    R5   high      Link drop mid-frame reset the committed pointer alone, so        Committed state never reset alone; the partial frame is dropped   tb/unit/net link drop test; testbench case         pass
                   garbage was parsed as frames.                                    by reloading the write pointer (spec 6.1).                        link_drop_reconnect
-   R6   high      A grouped sum hit a bad group while 300 words sat in a FIFO;     Abort by draining before the status write and the freeing of      testbench case error_then_reuse                    pass
+   R6   high      A grouped sum hit a bad group while 300 words sat in a FIFO;     Abort by draining before the status write and the freeing of      testbench case errors pass
                   the next job on the units consumed stale rows.                   units (interface 2.6, spec 7.7).
    R7   high      "\0IT\0GB\0" ends three strings in one word; results placed by   One result per string, two per word in string order; clear        tests/model regex cases; engine unit test;         pass
-                  input word paired "kiwi" with the id of "fig".                   option for counting matches (interface 3.5).                      testbench case regex_join
+                  input word paired "kiwi" with the id of "fig".                   option for counting matches (interface 3.5).                      testbench case engines
    R8   medium    A tile reset after jobs 0 to 9 reran job 0 over reused memory.   Queues come out of reset disabled until rewritten (interface      testbench case reset_no_rerun; Murphi              pass
                                                                                    2.3).                                                             dispatcher model
    R9   medium    Four columns 4 MB apart in one bank, and host bursts one at a    Row bits hashed into bank bits; whole-frame host service past     tb/unit/mem rate test                              pass
@@ -44,7 +44,7 @@ that carries this table: pass, or open with the reason in known_issues.rst.
    R11  medium    Minimum and maximum on both aggregation paths cost about 21%     Later release uses the one-value path with the sum adder as       utilization of one aggregation unit before         open, P1
                   of a unit against the limit of a tenth.                          comparator.                                                       and after that release
    R12  medium    a = x = b = y = -2^31 wraps a 64-bit intermediate to -2^31.      66-bit intermediate (interface 3.3).                              tests/model multiply-add corner; engine unit       pass
-                                                                                                                                                     test; testbench case mad_corner
+                                                                                                                                                     test; testbench case engines
    R13  high      The receive FIFO's committed pointer jumps by a whole frame,     Frames cross as a frame-length FIFO with Gray pointers that       tb/unit/net link drop test; crossing list          pass
                   so its Gray code changes several bits at once and the mem side   step by one; the byte pointer never crosses as a jump (spec
                   can read uncommitted words.                                      6.1, 4).
@@ -55,7 +55,7 @@ that carries this table: pass, or open with the reason in known_issues.rst.
                   an untimed path; a 3 ns net misses a 2.5 ns gap.                 2).                                                               report
    R16  high      Tile reset cleared the request FIFO while a write was accepted   The sequence waits for write_done of every accepted write as      tb/unit/mem bridge reset test (write accepted      pass
                   but not yet performed; its beats and the status word were lost.  well as every read (spec 5.6 step 2).                             but not performed)
-   R17  medium    Releasing HOLD at different points of the poll interval started  The release restarts the poll timer and the round at queue 0;     testbench case hold_release_sweep                  pass
+   R17  medium    Releasing HOLD at different points of the poll interval started  The release restarts the poll timer and the round at queue 0;     testbench case trace_determinism                   pass
                   two released jobs in different orders.                           polls issued before the release are discarded (interface 2.3).
    R18  medium    A status 2 answer carries the acknowledgement of another         The host ignores the acknowledgement of status 2 and of other     Murphi host link model                             pass
                   session; with a lost CONNECT the host counted a CONNECT the      sessions (interface 8.2).

@@ -411,6 +411,7 @@ or resource.
    Writes to a queue's registers while enabled     The write is ignored.
    Host write while a job writes the same address  The order is free.
    Tile reset while jobs run                       Running jobs end without a status write. Writes the tile issued before the reset are performed. Queues are disabled.
+   Tile register access during a tile reset        A read returns 0 and a write is dropped. SHELL_STATUS bits 3:2 show when the reset is over.
    ==============================================  ======================================================================================================================================================================================================
 
 6 Trace

@@ -51,18 +51,34 @@ redoes itself when its inputs' content changes.
 
 ## Status
 
-Figures come from commit STATUS_COMMIT unless a run record says otherwise.
+The figures below come from commit b8962d6 and the runs named beside them. The
+CI figure is from `bash .ci/run` in a fresh clone of the commit that carried the
+top-level testbench (d0c3358), which passed in 11 minutes 35 seconds.
+
+Met:
+
+| Item | Figure |
+|---|---|
+| Specification, interface, review table (R1 to R20) | doc/ |
+| Python model, regex compiler, host library | 338 tests pass (`make model-tests`) |
+| Murphi models | both proved, 39 s and 62 s, five seeded faults caught (`make model`, runs/model) |
+| RTL, every unit at full count and width | whole design lints clean (`make top-lint`) |
+| Unit testbenches | pass (`make engines-test fabric-test mem-test net-test control-test`) |
+| Top-level testbench against the model, CI set | 9 of 9 pass, 3 min 18 s from clean (`make top`) |
+| Top-level testbench, full set | 14 cases; 13 passed in `make top-full`, and link_rules, which found the host link dropping a request of another version, passes since that fix |
+| Line coverage of rtl/ | 94.7% (3,602 of 3,805 lines, `make top-coverage`, before the link fix) |
+| Four-state run (Icarus) | Q6 case passes with no unknown board output or status word (`make top-icarus`) |
+| Smoke test on the synthesized netlist | Q6 case passes in Icarus on a netlist synthesized before the SRAM and enable-tree changes, 810 tile cycles as in RTL (`make top-netlist`, 86 min) |
+| Memory bandwidth | 272 MB/s carried (152.5 tile + 119.5 host, 68% of raw) at 150 MB/s tile demand with host frames at line rate, 346.9 MB/s (86.7%) at full demand (`make mem-rate`, 20 ms each) |
+| Every unit alone, a third above its clock | met by every unit (runs/2026-12-21-ooc.rst) |
+| Synthesis and packing of the whole design | 71,454 of 83,640 logic cells (85%), 39,115 flops, 90 EBR, 96 MULT18 |
+| Planted faults | 5 active rows caught, 3 shown equivalent (`make faults`) |
+
+Open (doc/known_issues.rst):
 
 | Item | State |
 |---|---|
-| Specification, interface, review table | written |
-| Python model, regex compiler, host library | 336 tests pass (`make model-tests`) |
-| Murphi models | both proved, five seeded faults caught (`make model`, runs/model) |
-| RTL, every unit at full count and width | built; whole design lints clean |
-| Unit testbenches | pass (`make engines-test fabric-test mem-test net-test control-test`) |
-| Top-level testbench against the model | STATUS_TOP |
-| Synthesis and packing of the whole design | STATUS_SYNTH |
-| Full-size place and route at 50/100/125 MHz | STATUS_PNR |
-| Planted faults | STATUS_FAULTS |
-
-Open items, with reasons, are in doc/known_issues.rst.
+| tile_clk 50, mem_clk 100, rgmii_rxc 125 MHz on the full design | not met; three placements at 93, 87 and 85% of the logic did not finish routing, best placer estimate for tile_clk 36.3 MHz (runs/2026-12-21-full-size.rst) |
+| Routed hold, crossing bounds, I/O delays and bitstream of the full design | not produced, since no full-size run finished routing |
+| Crossbar and dispatcher size | 14,797 and about 8,300 LUT4 against estimates of 3,000 and 2,000 |
+| Minimum and maximum aggregates | a later release |

@@ -29,8 +29,9 @@ All runs used nextpnr-ecp5 0.11.1 with --85k --package CABGA554 --speed 8
    2        wide LUTs (PFUMX, L6MUX)                       73,423, 87%  42,341  90   96      router1 332k arcs left after 45 min;
                                                                                              router2 87,742 overused wires at its
                                                                                              third pass after an hour, stopped
-   3        no SRAM collision bypass, enable tree kept     71,454, 85%  39,115  90   96      router2 80,776 overused wires at its
-            and its leaves replicated to 512 loads                                           third pass; see 3
+   3        no SRAM collision bypass, enable tree kept     71,454, 85%  39,115  90   96      router2 74,938 to 77,762 overused wires
+            and its leaves replicated to 512 loads                                           at its fifth and sixth passes, after
+                                                                                             about 65 min, no longer falling
    =======  =============================================  ===========  ======  ===  ======  =========================================
 
 The two extra multipliers of attempt 1 were in the dispatcher's RTL of that
@@ -77,8 +78,10 @@ on seed 1, so it was not the main limit.
 3 State at the end of the session
 =================================
 
-Attempt 3 seeds 1 and 3 were still in router2 when the session's runs ended.
-Their last state is in the attempts table. The placement picture below is
+Attempt 3 seeds 1, 2 and 3 were still in router2 when the session's runs
+ended, at passes 5, 5 and 6 with 77,762, 74,938 and 77,442 overused wires. The
+overuse had stopped falling between the fifth and sixth passes, so more time
+alone would not have routed them. The placement picture below is
 attempt 3, seed 1 (runs/images/2026-12-21-full-size-seed1.png), drawn from the
 placed netlist by scripts/flow/placement_png.py, one colour per instance by
 cell name. Cell names follow Yosys's net naming, so logic of an engine fed by a

@@ -51,9 +51,9 @@ redoes itself when its inputs' content changes.
 
 ## Status
 
-The figures below come from commit b8962d6 and the runs named beside them. The
-CI figure is from `bash .ci/run` in a fresh clone of the commit that carried the
-top-level testbench (d0c3358), which passed in 11 minutes 35 seconds.
+The figures below come from commit b8962d6 and the runs named beside them.
+`bash .ci/run` in a fresh clone of commit 76fe4e9 passed all 12 stages in
+12 minutes 54 seconds.
 
 Met:
 

@@ -40,7 +40,7 @@ module sb_multiply_add_engine (
 );
 
     localparam [7:0] STREAM_MISMATCH = 8'd8;
-    localparam       DEPTH           = 6;
+    localparam       DEPTH           = 7;
 
     // -------------------------------------------------------------------------
     // Input join
@@ -103,15 +103,19 @@ module sb_multiply_add_engine (
     // -------------------------------------------------------------------------
     // Datapath, every stage moves on advance
     // -------------------------------------------------------------------------
-    reg signed [31:0] x0, x1, y0, y1;
-    reg signed [63:0] product_ax0, product_by0, product_ax1, product_by1;
-    reg signed [64:0] pair_sum0, pair_sum1;
-    reg signed [65:0] total0, total1;
-    reg        [31:0] shifted0, shifted1;
-    reg               fits0, fits1;
-    reg               negative0, negative1;
-    reg [2*DEPTH-3:0] slot_valid_line;
-    reg [DEPTH-2:0]   last_line;
+    reg  signed [31:0]  x0, x1, y0, y1;
+    wire        [255:0] products;
+    wire signed [63:0]  product_ax0 = products[63:0];
+    wire signed [63:0]  product_by0 = products[127:64];
+    wire signed [63:0]  product_ax1 = products[191:128];
+    wire signed [63:0]  product_by1 = products[255:192];
+    reg  signed [64:0]  pair_sum0, pair_sum1;
+    reg  signed [65:0]  total0, total1;
+    reg         [31:0]  shifted0, shifted1;
+    reg                 fits0, fits1;
+    reg                 negative0, negative1;
+    reg [2*DEPTH-3:0]   slot_valid_line;
+    reg [DEPTH-2:0]     last_line;
 
     // Only the low 32 bits are formed, largest step first, so that every stage
     // is just as wide as the bits the later stages still need
@@ -150,10 +154,6 @@ module sb_multiply_add_engine (
             x1              <= 32'sd0;
             y0              <= 32'sd0;
             y1              <= 32'sd0;
-            product_ax0     <= 64'sd0;
-            product_by0     <= 64'sd0;
-            product_ax1     <= 64'sd0;
-            product_by1     <= 64'sd0;
             pair_sum0       <= 65'sd0;
             pair_sum1       <= 65'sd0;
             total0          <= 66'sd0;
@@ -175,12 +175,6 @@ module sb_multiply_add_engine (
             x1 <= in0_data[63:32];
             y0 <= b_data[31:0];
             y1 <= b_data[63:32];
-
-            // products
-            product_ax0 <= coefficient_a * x0;
-            product_by0 <= coefficient_b * y0;
-            product_ax1 <= coefficient_a * x1;
-            product_by1 <= coefficient_b * y1;
 
             // sums
             pair_sum0 <= product_ax0 + product_by0;
@@ -207,6 +201,53 @@ module sb_multiply_add_engine (
     end
 
     assign out_valid = output_full && !abort;
+
+    // -------------------------------------------------------------------------
+    // Products, two stages
+    // -------------------------------------------------------------------------
+    // Each operand is split into a signed high half and a zero-extended low
+    // half, so that every partial product fits one 18 x 18 signed multiplier.
+    // The partial products are registered at the multiplier outputs and added
+    // in the next stage, because the four multipliers of a product are placed
+    // far apart.
+    wire [127:0] coefficients = {coefficient_b, coefficient_a, coefficient_b, coefficient_a};
+    wire [127:0] operands     = {y1, x1, y0, x0};
+
+    genvar p;
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : g_product
+            wire signed [15:0] coefficient_high = coefficients[32*p+16 +: 16];
+            wire signed [16:0] coefficient_low  = {1'b0, coefficients[32*p +: 16]};
+            wire signed [15:0] operand_high     = operands[32*p+16 +: 16];
+            wire signed [16:0] operand_low      = {1'b0, operands[32*p +: 16]};
+            reg  signed [31:0] high_high, high_low, low_high;
+            reg         [31:0] low_low;
+            reg         [63:0] product;
+            wire        [32:0] middle = {high_low[31], high_low} + {low_high[31], low_high};
+
+            always @(posedge clock or posedge reset) begin
+                if (reset) begin
+                    high_high <= 32'sd0;
+                    high_low  <= 32'sd0;
+                    low_high  <= 32'sd0;
+                    low_low   <= 32'd0;
+                    product   <= 64'd0;
+                end else if (advance) begin
+                    // partial products
+                    high_high <= coefficient_high * operand_high;
+                    high_low  <= coefficient_high * operand_low;
+                    low_high  <= coefficient_low  * operand_high;
+                    low_low   <= coefficient_low  * operand_low;
+
+                    // product
+                    product <= {{high_high, low_low[31:16]} + {{15{middle[32]}}, middle},
+                                low_low[15:0]};
+                end
+            end
+
+            assign products[64*p +: 64] = product;
+        end
+    endgenerate
 
     // -------------------------------------------------------------------------
     // Job control

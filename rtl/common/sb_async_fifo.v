@@ -75,8 +75,17 @@ module sb_async_fifo #(
     reg  [DEPTH_LOG2:0] write_pointer;
     reg  [DEPTH_LOG2:0] write_pointer_gray;
     wire [DEPTH_LOG2:0] read_pointer_gray_synced;
-    wire [DEPTH_LOG2:0] read_pointer_seen = to_binary(read_pointer_gray_synced);
-    wire                write_accept      = write_valid && write_ready;
+    wire                write_accept = write_valid && write_ready;
+
+    // Registered like the read side's decode, so the level and full flag start
+    // from a flop. The write side sees a read one cycle later, never earlier.
+    reg  [DEPTH_LOG2:0] read_pointer_seen;
+
+    always @(posedge write_clock or posedge write_reset)
+        if (write_reset)
+            read_pointer_seen <= {(DEPTH_LOG2+1){1'b0}};
+        else
+            read_pointer_seen <= to_binary(read_pointer_gray_synced);
 
     // The full flag is registered from the read pointer already seen, so it
     // can stay set one cycle longer than needed but never clears early.

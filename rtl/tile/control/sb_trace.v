@@ -45,6 +45,59 @@ module sb_trace (
     localparam [12:0] ENTRIES = 13'd6144;
 
     // -------------------------------------------------------------------------
+    // Inputs, registered here
+    // -------------------------------------------------------------------------
+    // Events come from every part of the tile, so they are taken one cycle
+    // late. Arm, stop and the settings act at once, so a status read after a
+    // register write sees it. An event in the cycle before arm or stop is
+    // therefore dropped, and one in the cycle of arm can trigger.
+    reg          event_valid_q;
+    reg  [3:0]   event_code_q;
+    reg  [39:0]  event_payload_q;
+    reg  [3:0]   event_job_q;
+    reg  [7:0]   event_channels_q;
+    reg          memory_job_valid_q;
+    reg  [2:0]   memory_job_q;
+    reg  [15:0]  handshake_moved_q;
+    reg  [15:0]  handshake_stalled_q;
+    reg          reply_valid_q;
+    reg  [20:0]  reply_address_q;
+    reg  [3:0]   reply_requester_q;
+    reg          reply_write_q;
+
+    always @(posedge clock or posedge reset) begin
+        if (reset) begin
+            event_valid_q        <= 1'd0;
+            event_code_q         <= 4'd0;
+            event_payload_q      <= 40'd0;
+            event_job_q          <= 4'd0;
+            event_channels_q     <= 8'd0;
+            memory_job_valid_q   <= 1'd0;
+            memory_job_q         <= 3'd0;
+            handshake_moved_q    <= 16'd0;
+            handshake_stalled_q  <= 16'd0;
+            reply_valid_q        <= 1'd0;
+            reply_address_q      <= 21'd0;
+            reply_requester_q    <= 4'd0;
+            reply_write_q        <= 1'd0;
+        end else begin
+            event_valid_q        <= event_valid;
+            event_code_q         <= event_code;
+            event_payload_q      <= event_payload;
+            event_job_q          <= event_job;
+            event_channels_q     <= event_channels;
+            memory_job_valid_q   <= memory_job_valid;
+            memory_job_q         <= memory_job;
+            handshake_moved_q    <= handshake_moved;
+            handshake_stalled_q  <= handshake_stalled;
+            reply_valid_q        <= reply_valid;
+            reply_address_q      <= reply_address;
+            reply_requester_q    <= reply_requester;
+            reply_write_q        <= reply_write;
+        end
+    end
+
+    // -------------------------------------------------------------------------
     // Settings
     // -------------------------------------------------------------------------
     wire        record_dispatch  = control[4];
@@ -74,30 +127,30 @@ module sb_trace (
 
     assign status = {3'd0, count, 12'd0, overflow_seen, stopped, capturing, armed};
 
-    wire trigger = armed && !arm && !stop && event_valid && event_code == EVENT_DISPATCH
-                   && (!match_queue || event_payload[2:0] == trigger_queue)
-                   && (!match_tag || event_payload[18:3] == trigger_tag);
+    wire trigger = armed && !arm && !stop && event_valid_q && event_code_q == EVENT_DISPATCH
+                   && (!match_queue || event_payload_q[2:0] == trigger_queue)
+                   && (!match_tag || event_payload_q[18:3] == trigger_tag);
     wire active  = (capturing && !arm && !stop) || trigger;
     wire [27:0] current_stamp = trigger ? 28'd0 : stamp;
 
     // -------------------------------------------------------------------------
     // Events of this cycle, the pending overflow mark first
     // -------------------------------------------------------------------------
-    wire [31:0] pattern = {handshake_stalled, handshake_moved};
-    wire        reply_traced = (reply_requester < 4'd8)
-                               ? traced_channels[reply_requester[2:0]]
-                               : (traced_valid && memory_job_valid && memory_job == traced_job);
+    wire [31:0] pattern = {handshake_stalled_q, handshake_moved_q};
+    wire        reply_traced = (reply_requester_q < 4'd8)
+                               ? traced_channels[reply_requester_q[2:0]]
+                               : (traced_valid && memory_job_valid_q && memory_job_q == traced_job);
 
     wire [3:0]  item_valid;
     wire [43:0] item0 = {EVENT_OVERFLOW, 24'd0, dropped};
-    wire [43:0] item1 = {event_code, event_payload};
+    wire [43:0] item1 = {event_code_q, event_payload_q};
     wire [43:0] item2 = {EVENT_HANDSHAKE, 8'd0, pattern};
-    wire [43:0] item3 = {EVENT_MEMORY, 14'd0, reply_write, reply_requester, reply_address};
+    wire [43:0] item3 = {EVENT_MEMORY, 14'd0, reply_write_q, reply_requester_q, reply_address_q};
 
     assign item_valid[0] = active && (dropped != 16'd0);
-    assign item_valid[1] = active && record_dispatch && event_valid;
+    assign item_valid[1] = active && record_dispatch && event_valid_q;
     assign item_valid[2] = active && record_handshake && (pattern != last_pattern);
-    assign item_valid[3] = active && record_memory && reply_valid && (!traced_only || reply_traced);
+    assign item_valid[3] = active && record_memory && reply_valid_q && (!traced_only || reply_traced);
 
     // Queue position of every item among this cycle's items
     wire [2:0]  position1 = {2'd0, item_valid[0]};
@@ -207,15 +260,15 @@ module sb_trace (
             if (trigger) begin
                 armed           <= 1'b0;
                 capturing       <= 1'b1;
-                traced_job      <= event_job[2:0];
-                traced_valid    <= !event_job[3];
+                traced_job      <= event_job_q[2:0];
+                traced_valid    <= !event_job_q[3];
                 traced_ending   <= 1'b0;
-                traced_channels <= event_channels;
-            end else if (event_valid && event_code == EVENT_JOB_END && traced_valid
-                         && event_job == {1'b0, traced_job}) begin
+                traced_channels <= event_channels_q;
+            end else if (event_valid_q && event_code_q == EVENT_JOB_END && traced_valid
+                         && event_job_q == {1'b0, traced_job}) begin
                 traced_channels <= 8'd0;
                 traced_ending   <= 1'b1;
-            end else if (traced_ending && !(memory_job_valid && memory_job == traced_job)) begin
+            end else if (traced_ending && !(memory_job_valid_q && memory_job_q == traced_job)) begin
                 traced_valid  <= 1'b0;
                 traced_ending <= 1'b0;
             end

@@ -137,6 +137,10 @@ async def random_events_against_the_reference(dut):
     reference = TraceReference()
     checked = marks = 0
 
+    # The trace registers its event inputs, so the reference takes each
+    # cycle's events one cycle later
+    previous = ((0, 0, 0, 0, 0), (False, 0), 0, (0, 0, 0, 0))
+
     # Phases: settings, then a few thousand cycles of random traffic
     phases = [
         (1 << 4 | 1 << 5 | 1 << 6, 0.9, 0.7, 4000),                    # everything, heavy
@@ -175,7 +179,8 @@ async def random_events_against_the_reference(dut):
             dut.reply_valid.value, dut.reply_address.value, dut.reply_requester.value, \
                 dut.reply_write.value = reply
             reference.capturing_before = reference.capturing
-            reference.step(control, arm, stop, event, memory_job, pattern, reply)
+            reference.step(control, arm, stop, *previous)
+            previous = (event, memory_job, pattern, reply)
             await FallingEdge(dut.clock)
             assert int(dut.status.value) == reference.status(), \
                 "cycle %d: status %x, reference %x" % (cycle, int(dut.status.value), reference.status())

@@ -502,3 +502,37 @@ IDDR and ODDR cells with TXC from the 90-degree clock.
    8      3.3 V  configuration flash (clock through USRMCLK)         5
    Total                                                             86
    =====  =====  ==================================================  ====
+
+10 Floorplan
+============
+
+The device has three multiplier rows (tile rows 10, 34 and 58, 52 multipliers
+each) and four block RAM rows (22, 46, 70 and 82, 52 blocks each), with
+columns 4 to 120 between the I/O ring. Only the multipliers and block RAMs are
+placed by hand, from fpga/starboard.floorplan, and the placer pulls every
+unit's logic toward them. The SDRAM pins run down the left edge (rows 11 to
+89) and the RGMII pins down the upper right edge (rows 11 to 44).
+
+.. table:: Hard block sites
+
+   ===================================  =========  ===  ===========  ======
+   Unit                                 Primitive  Row  Columns      Blocks
+   ===================================  =========  ===  ===========  ======
+   Multiply-add engines 0 and 1         MULT18     10   40 to 110    32
+   Multiply-add engines 2 and 3         MULT18     34   40 to 110    32
+   Multiply-add engines 4 and 5         MULT18     58   40 to 110    32
+   Speed bridge return FIFO             EBR        22   4 to 10      2
+   MAC receive and transmit buffers     EBR        22   96 to 120    10
+   Column stream channels               EBR        46   4 to 37      16
+   Pipes                                EBR        46   40 to 75     16
+   Dispatcher store                     EBR        46   78 to 84     2
+   Matchers, one per 14 columns         EBR        70   4 to 111     8
+   Trace buffer                         EBR        82   4 to 55      24
+   Aggregation tables, 3 each           EBR        82   60 to 115    12
+   ===================================  =========  ===  ===========  ======
+
+Each multiply-add engine takes 16 consecutive multiplier sites, 36 columns of
+a row, because the four multipliers of one 32 x 32 product must sit together.
+Two engines share a row and the left third of every row is left to the shell,
+the channels and the selection engines. Without these sites the placer spread
+one engine's multipliers over up to 111 columns and two rows.

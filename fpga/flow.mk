@@ -16,7 +16,7 @@ FLOW_SYNTH_INPUTS := $(FLOW)/synth.tcl $(FLOW)/gate_convert.py $(FLOW)/tile_scop
                      $(sort $(wildcard fpga/asic_map/*.v))
 FLOW_CHECK_INPUTS := $(FLOW)/check_netlist.py $(FLOW)/check_pins.py $(FLOW)/check_crossings.py \
                      $(FLOW)/timing_report.py $(FLOW)/seed_summary.py $(FLOW)/placement_png.py \
-                     $(FLOW)/check_enable_fanout.py
+                     $(FLOW)/check_enable_fanout.py $(FLOW)/floorplan.py
 
 .PHONY: fpga-force fpga-lint fpga-pinplan fpga-pins fpga-synth fpga-pack fpga-full fpga-ooc \
         fpga-flow-test
@@ -31,6 +31,7 @@ FPGA_SOURCES       ?= $(sort $(wildcard fpga/*.v fpga/io/*.v rtl/common/*.v rtl/
 FPGA_TILE_SOURCES  ?= rtl/tile/
 FPGA_SHELL_SOURCES ?= rtl/shell/ fpga/
 FPGA_LPF           := fpga/starboard.lpf
+FPGA_FLOORPLAN     := fpga/starboard.floorplan
 FPGA_CROSSINGS     := fpga/crossings.list
 FPGA_SEED          := 1
 FPGA_OTHER_SEEDS   := 2 3 4
@@ -53,10 +54,11 @@ FLOW_SETTINGS_full = $(FPGA_TOP) $(FPGA_SOURCES) $(FPGA_TILE_SOURCES) $(FPGA_SHE
 
 # Place-and-route inputs, and the checks that read its results
 $(FULL_DIR)/pnr.stamp: $(FULL_DIR)/synth.stamp fpga-force
-	@$(FLOW_STAMP) $@ $(FULL_DIR)/synth.stamp $(FPGA_LPF)
+	@$(FLOW_STAMP) $@ $(FULL_DIR)/synth.stamp $(FPGA_LPF) $(FPGA_FLOORPLAN) $(FLOW)/floorplan.py
 
 $(FULL_DIR)/checks.stamp: $(FULL_DIR)/synth.stamp fpga-force
-	@$(FLOW_STAMP) $@ $(FULL_DIR)/synth.stamp $(FLOW_CHECK_INPUTS) $(FPGA_LPF) $(FPGA_CROSSINGS)
+	@$(FLOW_STAMP) $@ $(FULL_DIR)/synth.stamp $(FLOW_CHECK_INPUTS) $(FPGA_LPF) $(FPGA_CROSSINGS) \
+	    $(FPGA_FLOORPLAN)
 
 # ------------------------------------------------------------------------------
 # Lint
@@ -134,7 +136,19 @@ $(FULL_DIR)/enable.ok: $(FULL_JSON) $(FULL_DIR)/checks.stamp
 	cat $(FULL_DIR)/enable_check.txt
 	touch $@
 
-fpga-synth: $(FULL_DIR)/netlist.ok $(FULL_DIR)/pins.ok $(FULL_DIR)/enable.ok
+# Every multiplier and block RAM has its floorplan line; a table without the
+# trace line must be refused
+$(FULL_DIR)/floorplan.ok: $(FULL_JSON) $(FULL_DIR)/checks.stamp
+	python3 $(FLOW)/floorplan.py --netlist $< --floorplan $(FPGA_FLOORPLAN) \
+	    > $(FULL_DIR)/floorplan_check.txt || { cat $(FULL_DIR)/floorplan_check.txt; exit 1; }
+	grep -v 'u_trace' $(FPGA_FLOORPLAN) > $(FULL_DIR)/floorplan_no_trace.txt
+	! python3 $(FLOW)/floorplan.py --netlist $< --floorplan $(FULL_DIR)/floorplan_no_trace.txt \
+	    2> $(FULL_DIR)/floorplan_negative.txt
+	grep -q 'u_tile.u_trace.* matches no line' $(FULL_DIR)/floorplan_negative.txt
+	cat $(FULL_DIR)/floorplan_check.txt
+	touch $@
+
+fpga-synth: $(FULL_DIR)/netlist.ok $(FULL_DIR)/pins.ok $(FULL_DIR)/enable.ok $(FULL_DIR)/floorplan.ok
 
 # Packing for the device, the CI stage short of placement
 $(FULL_DIR)/pack.ok: $(FULL_JSON) $(FULL_DIR)/pins.ok
@@ -160,7 +174,8 @@ fpga-pack: fpga-synth $(FULL_DIR)/pack.ok
 $(FULL_DIR)/seed%/report.json: $(FULL_JSON) $(FULL_DIR)/pnr.stamp
 	@mkdir -p $(dir $@)
 	rm -f $@ $(dir $@)routed.config
-	nextpnr-ecp5 $(FLOW_DEVICE) --json $(FULL_JSON) --lpf $(FPGA_LPF) --placer static \
+	SB_FLOORPLAN=$(FPGA_FLOORPLAN) nextpnr-ecp5 $(FLOW_DEVICE) --json $(FULL_JSON) --lpf $(FPGA_LPF) \
+	    --pre-place $(FLOW)/floorplan.py --placer static \
 	    --seed $* --report $@ --detailed-timing-report --write $(dir $@)routed.json \
 	    --textcfg $(dir $@)routed.config -l $(dir $@)pnr.log > /dev/null 2>&1; \
 	    echo $$? > $(dir $@)nextpnr.status
@@ -180,7 +195,7 @@ $(FULL_DIR)/placement.png: $(FULL_DIR)/seed$(FPGA_SEED)/checked
 $(FULL_DIR)/$(FPGA_TOP).bit: $(FULL_DIR)/seed$(FPGA_SEED)/checked
 	ecppack --compress --input $(FULL_DIR)/seed$(FPGA_SEED)/routed.config --bit $@
 
-fpga-full: $(FULL_DIR)/netlist.ok $(FULL_DIR)/pins.ok $(FULL_DIR)/enable.ok
+fpga-full: $(FULL_DIR)/netlist.ok $(FULL_DIR)/pins.ok $(FULL_DIR)/enable.ok $(FULL_DIR)/floorplan.ok
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j$(FPGA_JOBS) \
 	    $(foreach seed,$(FULL_SEEDS),$(FULL_DIR)/seed$(seed)/checked)
 	python3 $(FLOW)/seed_summary.py --committed $(FPGA_SEED) \
@@ -211,7 +226,7 @@ BOARD_RTL     := $(TEST_CASES)/flow_board_top.v $(TEST_CASES)/flow_board_tile.v 
                  $(TEST_CASES)/flow_gate_tile.v fpga/sb_clock_reset.v fpga/io/sb_oddr.v \
                  fpga/io/sb_iddr.v fpga/io/sb_output_register.v fpga/io/sb_input_register.v \
                  rtl/common/sb_reset_sync.v rtl/common/sb_sync.v
-FLOW_TEST_INPUTS := $(FLOW_SYNTH_INPUTS) $(sort $(wildcard $(TEST_CASES)/*)) $(TEST_ASIC) \
+FLOW_TEST_INPUTS := $(FLOW_SYNTH_INPUTS) $(sort $(wildcard $(TEST_CASES)/*.*) $(wildcard $(TEST_CASES)/*/*)) $(TEST_ASIC) \
                     $(BOARD_RTL) $(wildcard $(FLOW)/*.py $(FLOW)/*.sh) $(FPGA_LPF) \
                     tb/models/dp16kd_model.v tb/models/ehxplll_model.v $(FLOW_STAMP) fpga/flow.mk
 
@@ -354,6 +369,14 @@ $(TEST_DIR)/board.ok: $(TEST_DIR)/test.stamp
 	ecppack --compress --input $(TEST_DIR)/board/routed.config --bit $(TEST_DIR)/board/board.bit
 	touch $@
 
+# Placed-design timing estimate: its cell model against nextpnr's routed
+# figures, and its refusal of bad netlists
+$(TEST_DIR)/placed_timing.ok: $(TEST_DIR)/test.stamp
+	$(TEST_CASES)/placed_timing/run.sh $(TEST_DIR)/placed_timing 1 > $(TEST_DIR)/placed_timing.txt 2>&1 || \
+	    { tail -20 $(TEST_DIR)/placed_timing.txt; exit 1; }
+	touch $@
+
 fpga-flow-test: $(FLOW_DIR)/pins/fresh.ok $(TEST_DIR)/gate.ok $(TEST_DIR)/clock_reset.ok \
-                $(TEST_DIR)/board.ok $(TEST_DIR)/replicate.ok $(TEST_DIR)/negative.ok
+                $(TEST_DIR)/board.ok $(TEST_DIR)/replicate.ok $(TEST_DIR)/negative.ok \
+                $(TEST_DIR)/placed_timing.ok
 	@echo "fpga-flow-test: pass"

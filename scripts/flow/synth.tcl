@@ -7,6 +7,7 @@
 # clock check runs when SYNTH_TILE_INSTANCE and SYNTH_TILE_CLOCK are set.
 # SYNTH_OUT_OF_CONTEXT=1 leaves the ports without I/O buffers.
 # SYNTH_ENABLE_FANOUT replaces the enable replication limit, and 0 turns it off.
+# SYNTH_PARAMETERS sets parameters of the top module.
 
 set flow_dir  [file dirname [file normalize [info script]]]
 set repo_dir  [file dirname [file dirname $flow_dir]]
@@ -41,6 +42,13 @@ foreach source $::env(SYNTH_SOURCES) {
 # Elaborate, flatten, convert clock gates
 # ------------------------------------------------------------------------------
 
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    set parameters {}
+    foreach {name value} $::env(SYNTH_PARAMETERS) {
+        lappend parameters -chparam $name $value
+    }
+    yosys hierarchy -top $top {*}$parameters
+}
 yosys synth_ecp5 -top $top -run begin:coarse
 yosys sb_write_scope $out_root.scope.json
 yosys proc

@@ -512,7 +512,10 @@ module sb_speed_bridge #(
     // -------------------------------------------------------------------------
     wire head_is_marker = request_head[22];
     wire head_is_write  = request_head[21];
-    wire slot_free      = !req_valid || req_ready;
+    // The register is refilled only once it is empty, so the arbiter's grant
+    // never reaches the request FIFO in the same cycle. One request in two
+    // cycles is four times the rate a burst of eight beats can use.
+    wire slot_free      = !req_valid;
     // Whether a whole burst of beats is here beyond those already promised
     // is registered. Taking at most one write in two cycles keeps the
     // registered answer true, because only a taken write lowers it.

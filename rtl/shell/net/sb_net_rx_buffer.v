@@ -31,7 +31,7 @@ module sb_net_rx_buffer #(
     input  wire                  frame_pop,
     input  wire                  word_read,
     output wire [31:0]           word_read_data,
-    output wire                  host_frame_pending,
+    output reg                   host_frame_pending,
     output reg  [31:0]           rx_frames,
     output reg  [31:0]           rx_dropped
 );
@@ -186,6 +186,20 @@ module sb_net_rx_buffer #(
         if (length_take)
             queue_memory[queue_write[QUEUE_LOG2-1:0]] <= length_data;
 
+    // The watermark count takes each length a cycle later, which keeps the
+    // length FIFO's output off the adder. The watermark flag is registered too.
+    reg        length_added;
+    reg  [8:0] added_words;
+
+    always @(posedge clock or posedge reset)
+        if (reset) begin
+            length_added <= 1'b0;
+            added_words  <= 9'd0;
+        end else begin
+            length_added <= length_take;
+            added_words  <= length_words;
+        end
+
     always @(posedge clock or posedge reset) begin
         if (reset) begin
             queue_write       <= {(QUEUE_LOG2+1){1'b0}};
@@ -196,10 +210,11 @@ module sb_net_rx_buffer #(
             rx_frames         <= 32'd0;
         end else begin
             if (length_take) begin
-                queue_write     <= queue_write + 1'b1;
-                committed_words <= committed_words + {{(DEPTH_LOG2-8){1'b0}}, length_words};
-                rx_frames       <= rx_frames + 1'b1;
+                queue_write <= queue_write + 1'b1;
+                rx_frames   <= rx_frames + 1'b1;
             end
+            if (length_added)
+                committed_words <= committed_words + {{(DEPTH_LOG2-8){1'b0}}, added_words};
             if (frame_pop && frame_valid)
                 queue_read <= queue_read + 1'b1;
             if (word_read) begin
@@ -211,7 +226,11 @@ module sb_net_rx_buffer #(
 
     wire [DEPTH_LOG2:0] unread_words = committed_words - read_pointer;
 
-    assign host_frame_pending = unread_words > WATERMARK_WORDS;
+    always @(posedge clock or posedge reset)
+        if (reset)
+            host_frame_pending <= 1'b0;
+        else
+            host_frame_pending <= unread_words > WATERMARK_WORDS;
 
     // -------------------------------------------------------------------------
     // Drop count

@@ -37,9 +37,19 @@ FPGA_SEED          := 1
 FPGA_OTHER_SEEDS   := 2 3 4
 FPGA_JOBS          ?= 4
 
-FULL_DIR   := $(FLOW_DIR)/full
-FULL_JSON  := $(FULL_DIR)/$(FPGA_TOP).json
-FULL_SEEDS := $(FPGA_SEED) $(FPGA_OTHER_SEEDS)
+# Design variant: full, or no_matchers for the tile without its eight
+# matchers, which keep their crossbar ports in the connection table
+FPGA_VARIANT                ?= full
+FPGA_PARAMETERS_full        :=
+FPGA_PARAMETERS_no_matchers := REGEX_ENGINES 0
+FPGA_PARAMETERS             := $(FPGA_PARAMETERS_$(FPGA_VARIANT))
+FPGA_FLOORPLAN_FILTER_full        := cat
+FPGA_FLOORPLAN_FILTER_no_matchers := grep -v 'u_tile..matchers'
+
+FULL_DIR       := $(FLOW_DIR)/$(FPGA_VARIANT)
+FULL_JSON      := $(FULL_DIR)/$(FPGA_TOP).json
+FULL_SEEDS     := $(FPGA_SEED) $(FPGA_OTHER_SEEDS)
+FULL_FLOORPLAN := $(FULL_DIR)/floorplan.txt
 
 fpga-force:
 
@@ -49,8 +59,8 @@ $(FLOW_DIR)/%.settings: fpga-force
 	@printf '%s\n' "$(FLOW_SETTINGS_$*)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-FLOW_SETTINGS_full = $(FPGA_TOP) $(FPGA_SOURCES) $(FPGA_TILE_SOURCES) $(FPGA_SHELL_SOURCES) \
-                     $(FULL_SEEDS) $(shell yosys -V) $(shell nextpnr-ecp5 --version 2>&1)
+FLOW_SETTINGS_$(FPGA_VARIANT) = $(FPGA_TOP) $(FPGA_SOURCES) $(FPGA_TILE_SOURCES) $(FPGA_SHELL_SOURCES) \
+                     $(FULL_SEEDS) $(FPGA_PARAMETERS) $(shell yosys -V) $(shell nextpnr-ecp5 --version 2>&1)
 
 # Place-and-route inputs, and the checks that read its results
 $(FULL_DIR)/pnr.stamp: $(FULL_DIR)/synth.stamp fpga-force
@@ -109,11 +119,12 @@ fpga-pins: $(FLOW_DIR)/pins/fresh.ok $(FULL_DIR)/pins.ok
 # Synthesis of the full design
 # ------------------------------------------------------------------------------
 
-$(FULL_DIR)/synth.stamp: $(FLOW_DIR)/full.settings fpga-force
-	@$(FLOW_STAMP) $@ $(FLOW_DIR)/full.settings $(FPGA_SOURCES) $(FLOW_SYNTH_INPUTS)
+$(FULL_DIR)/synth.stamp: $(FLOW_DIR)/$(FPGA_VARIANT).settings fpga-force
+	@$(FLOW_STAMP) $@ $(FLOW_DIR)/$(FPGA_VARIANT).settings $(FPGA_SOURCES) $(FLOW_SYNTH_INPUTS)
 
 $(FULL_JSON): $(FULL_DIR)/synth.stamp
 	SYNTH_TOP=$(FPGA_TOP) SYNTH_SOURCES="$(FPGA_SOURCES)" SYNTH_JSON=$@ \
+	    SYNTH_PARAMETERS="$(FPGA_PARAMETERS)" \
 	    SYNTH_TILE_INSTANCE=u_tile SYNTH_TILE_CLOCK=tile_clk \
 	    $(FLOW_YOSYS) -l $(FULL_DIR)/synth.log -c $(FLOW)/synth.tcl
 
@@ -138,10 +149,13 @@ $(FULL_DIR)/enable.ok: $(FULL_JSON) $(FULL_DIR)/checks.stamp
 
 # Every multiplier and block RAM has its floorplan line; a table without the
 # trace line must be refused
-$(FULL_DIR)/floorplan.ok: $(FULL_JSON) $(FULL_DIR)/checks.stamp
-	python3 $(FLOW)/floorplan.py --netlist $< --floorplan $(FPGA_FLOORPLAN) \
+$(FULL_FLOORPLAN): $(FULL_DIR)/checks.stamp
+	$(FPGA_FLOORPLAN_FILTER_$(FPGA_VARIANT)) $(FPGA_FLOORPLAN) > $@
+
+$(FULL_DIR)/floorplan.ok: $(FULL_JSON) $(FULL_FLOORPLAN) $(FULL_DIR)/checks.stamp
+	python3 $(FLOW)/floorplan.py --netlist $< --floorplan $(FULL_FLOORPLAN) \
 	    > $(FULL_DIR)/floorplan_check.txt || { cat $(FULL_DIR)/floorplan_check.txt; exit 1; }
-	grep -v 'u_trace' $(FPGA_FLOORPLAN) > $(FULL_DIR)/floorplan_no_trace.txt
+	grep -v 'u_trace' $(FULL_FLOORPLAN) > $(FULL_DIR)/floorplan_no_trace.txt
 	! python3 $(FLOW)/floorplan.py --netlist $< --floorplan $(FULL_DIR)/floorplan_no_trace.txt \
 	    2> $(FULL_DIR)/floorplan_negative.txt
 	grep -q 'u_tile.u_trace.* matches no line' $(FULL_DIR)/floorplan_negative.txt
@@ -171,10 +185,10 @@ fpga-pack: fpga-synth $(FULL_DIR)/pack.ok
 
 # nextpnr stops with an error when a clock fails, so its exit status is kept
 # and the seed is judged by timing_report.py.
-$(FULL_DIR)/seed%/report.json: $(FULL_JSON) $(FULL_DIR)/pnr.stamp
+$(FULL_DIR)/seed%/report.json: $(FULL_JSON) $(FULL_DIR)/pnr.stamp $(FULL_DIR)/floorplan.ok
 	@mkdir -p $(dir $@)
 	rm -f $@ $(dir $@)routed.config
-	SB_FLOORPLAN=$(FPGA_FLOORPLAN) nextpnr-ecp5 $(FLOW_DEVICE) --json $(FULL_JSON) --lpf $(FPGA_LPF) \
+	SB_FLOORPLAN=$(FULL_FLOORPLAN) nextpnr-ecp5 $(FLOW_DEVICE) --json $(FULL_JSON) --lpf $(FPGA_LPF) \
 	    --pre-place $(FLOW)/floorplan.py --placer static \
 	    --seed $* --report $@ --detailed-timing-report --write $(dir $@)routed.json \
 	    --textcfg $(dir $@)routed.config -l $(dir $@)pnr.log > /dev/null 2>&1; \

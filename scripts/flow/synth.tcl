@@ -42,7 +42,7 @@ foreach source $::env(SYNTH_SOURCES) {
 # Elaborate, flatten, convert clock gates
 # ------------------------------------------------------------------------------
 
-if {[info exists ::env(SYNTH_PARAMETERS)]} {
+if {[info exists ::env(SYNTH_PARAMETERS)] && $::env(SYNTH_PARAMETERS) ne ""} {
     set parameters {}
     foreach {name value} $::env(SYNTH_PARAMETERS) {
         lappend parameters -chparam $name $value

@@ -117,19 +117,55 @@ module sb_register_bus #(
     reg [12:0] trace_index;
     reg [31:0] read_data_shell;
 
+    // State and counters come from across the shell, so they are registered
+    // here and a read returns them one cycle old.
+    reg        sdram_ready_seen;
+    reg        link_up_seen;
+    reg [15:0] session_seen;
+    reg [31:0] rx_frames_seen;
+    reg [31:0] rx_dropped_seen;
+    reg [31:0] tx_frames_seen;
+    reg [31:0] tile_bursts_seen;
+    reg [31:0] host_bursts_seen;
+    reg [31:0] refreshes_seen;
+
+    always @(posedge clock or posedge reset) begin
+        if (reset) begin
+            sdram_ready_seen <= 1'b0;
+            link_up_seen     <= 1'b0;
+            session_seen     <= 16'd0;
+            rx_frames_seen   <= 32'd0;
+            rx_dropped_seen  <= 32'd0;
+            tx_frames_seen   <= 32'd0;
+            tile_bursts_seen <= 32'd0;
+            host_bursts_seen <= 32'd0;
+            refreshes_seen   <= 32'd0;
+        end else begin
+            sdram_ready_seen <= sdram_ready;
+            link_up_seen     <= link_up;
+            session_seen     <= session;
+            rx_frames_seen   <= rx_frames;
+            rx_dropped_seen  <= rx_dropped;
+            tx_frames_seen   <= tx_frames;
+            tile_bursts_seen <= tile_bursts;
+            host_bursts_seen <= host_bursts;
+            refreshes_seen   <= refreshes;
+        end
+    end
+
     always @(*) begin
         case (access_address)
             ADDRESS_ID:            read_data_shell = ID_VALUE;
             ADDRESS_SHELL_STATUS:  read_data_shell = {28'd0, tile_reset_running, tile_in_reset,
-                                                      link_up, sdram_ready};
-            ADDRESS_SESSION:       read_data_shell = {16'd0, session};
+                                                      link_up_seen, sdram_ready_seen};
+            ADDRESS_SESSION:       read_data_shell = {16'd0, session_seen};
             ADDRESS_SCRATCH:       read_data_shell = scratch;
-            ADDRESS_RX_FRAMES:     read_data_shell = rx_frames;
-            ADDRESS_RX_DROPPED:    read_data_shell = rx_dropped;
-            ADDRESS_TX_FRAMES:     read_data_shell = tx_frames;
-            ADDRESS_TILE_BURSTS:   read_data_shell = tile_bursts;
-            ADDRESS_HOST_BURSTS:   read_data_shell = host_bursts;
-            ADDRESS_REFRESHES:     read_data_shell = refreshes;
+            ADDRESS_RX_FRAMES:     read_data_shell = rx_frames_seen;
+            ADDRESS_RX_DROPPED:    read_data_shell = rx_dropped_seen;
+            ADDRESS_TX_FRAMES:     read_data_shell = tx_frames_seen;
+            ADDRESS_TILE_BURSTS:   read_data_shell = tile_bursts_seen;
+            ADDRESS_HOST_BURSTS:   read_data_shell = host_bursts_seen;
+            ADDRESS_REFRESHES:     read_data_shell = refreshes_seen;
             ADDRESS_FLASH_CONTROL: read_data_shell = {31'd0, flash_select};
             ADDRESS_FLASH_DATA:    read_data_shell = {23'd0, flash_busy, flash_read_data};
             ADDRESS_TRACE_INDEX:   read_data_shell = {19'd0, trace_index};

@@ -125,6 +125,10 @@ module sb_shell #(
     wire        host_req_ready;
     wire        host_req_write;
     wire [20:0] host_req_address;
+    wire        link_req_valid;
+    wire        link_req_ready;
+    wire        link_req_write;
+    wire [20:0] link_req_address;
     wire        host_wdata_ready;
     wire [31:0] host_wdata;
     wire [3:0]  host_wmask;
@@ -147,6 +151,19 @@ module sb_shell #(
     wire [31:0] sdram_rdata;
     wire        sdram_write_done;
     wire        sdram_write_done_port;
+
+    // The host link sits by the PHY and the arbiter by the SDRAM, so its
+    // requests cross the device through a register slice.
+    sb_request_slice #(.WIDTH(22)) u_host_request_slice (
+        .clock     (mem_clk),
+        .reset     (mem_reset),
+        .in_valid  (link_req_valid),
+        .in_ready  (link_req_ready),
+        .in_data   ({link_req_write, link_req_address}),
+        .out_valid (host_req_valid),
+        .out_ready (host_req_ready),
+        .out_data  ({host_req_write, host_req_address})
+    );
 
     sb_memory_arbiter u_arbiter (
         .clock              (mem_clk),
@@ -306,10 +323,10 @@ module sb_shell #(
         .phy_mdio           (phy_mdio),
         .phy_reset_n        (phy_reset_n),
         .phy_int_n          (phy_int_n),
-        .host_req_valid     (host_req_valid),
-        .host_req_ready     (host_req_ready),
-        .host_req_write     (host_req_write),
-        .host_req_address   (host_req_address),
+        .host_req_valid     (link_req_valid),
+        .host_req_ready     (link_req_ready),
+        .host_req_write     (link_req_write),
+        .host_req_address   (link_req_address),
         .host_wdata_ready   (host_wdata_ready),
         .host_wdata         (host_wdata),
         .host_wmask         (host_wmask),

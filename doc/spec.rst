@@ -521,11 +521,13 @@ unit's logic toward them. The SDRAM pins run down the left edge (rows 11 to
    Multiply-add engines 0 and 1         MULT18     10   40 to 110    32
    Multiply-add engines 2 and 3         MULT18     34   40 to 110    32
    Multiply-add engines 4 and 5         MULT18     58   40 to 110    32
-   Speed bridge return FIFO             EBR        22   4 to 10      2
+   Speed bridge return FIFO             EBR        22   4 to 6       2
+   Column stream channels 0 to 3        EBR        22   8 to 24      8
+   Pipes 0 to 3                         EBR        22   40 to 55     8
    MAC receive and transmit buffers     EBR        22   96 to 120    10
-   Column stream channels               EBR        46   4 to 37      16
-   Pipes                                EBR        46   40 to 75     16
-   Dispatcher store                     EBR        46   78 to 84     2
+   Column stream channels 4 to 7        EBR        46   4 to 19      8
+   Dispatcher store                     EBR        46   58 to 60     2
+   Pipes 4 to 7                         EBR        46   87 to 102    8
    Matchers, one per 14 columns         EBR        70   4 to 111     8
    Trace buffer                         EBR        82   4 to 55      24
    Aggregation tables, 3 each           EBR        82   60 to 115    12
@@ -535,4 +537,6 @@ Each multiply-add engine takes 16 consecutive multiplier sites, 36 columns of
 a row, because the four multipliers of one 32 x 32 product must sit together.
 Two engines share a row and the left third of every row is left to the shell,
 the channels and the selection engines. Without these sites the placer spread
-one engine's multipliers over up to 111 columns and two rows.
+one engine's multipliers over up to 111 columns and two rows. The channels and
+pipes are split over two block RAM rows, because with all sixteen crossbar
+sources in one row the router's overuse gathered in the band around it.

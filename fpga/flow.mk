@@ -36,6 +36,7 @@ FPGA_CROSSINGS     := fpga/crossings.list
 FPGA_SEED          := 1
 FPGA_OTHER_SEEDS   := 2 3 4
 FPGA_JOBS          ?= 4
+FPGA_PNR_TIMEOUT   ?= 4h
 
 # Design variant: full, or no_matchers for the tile without its eight
 # matchers, which keep their crossbar ports in the connection table
@@ -184,12 +185,13 @@ fpga-pack: fpga-synth $(FULL_DIR)/pack.ok
 .PRECIOUS: $(FULL_DIR)/seed%/report.json $(FULL_DIR)/seed%/checked
 
 # nextpnr stops with an error when a clock fails, so its exit status is kept
-# and the seed is judged by timing_report.py. router2 is used because router1
+# and the seed is judged by timing_report.py, which fails a seed that ran out
+# of FPGA_PNR_TIMEOUT and left no routed summary. router2 is used because router1
 # left about 250,000 of 265,000 arcs unrouted after 13 minutes on this design.
 $(FULL_DIR)/seed%/report.json: $(FULL_JSON) $(FULL_DIR)/pnr.stamp $(FULL_DIR)/floorplan.ok
 	@mkdir -p $(dir $@)
 	rm -f $@ $(dir $@)routed.config
-	SB_FLOORPLAN=$(FULL_FLOORPLAN) nextpnr-ecp5 $(FLOW_DEVICE) --json $(FULL_JSON) --lpf $(FPGA_LPF) \
+	SB_FLOORPLAN=$(FULL_FLOORPLAN) timeout $(FPGA_PNR_TIMEOUT) nextpnr-ecp5 $(FLOW_DEVICE) --json $(FULL_JSON) --lpf $(FPGA_LPF) \
 	    --pre-place $(FLOW)/floorplan.py --placer static --router router2 \
 	    --seed $* --report $@ --detailed-timing-report --write $(dir $@)routed.json \
 	    --textcfg $(dir $@)routed.config -l $(dir $@)pnr.log > /dev/null 2>&1; \

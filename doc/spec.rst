@@ -518,9 +518,8 @@ unit's logic toward them. The SDRAM pins run down the left edge (rows 11 to
    ===================================  =========  ===  ===========  ======
    Unit                                 Primitive  Row  Columns      Blocks
    ===================================  =========  ===  ===========  ======
-   Multiply-add engines 0 and 1         MULT18     10   40 to 110    32
-   Multiply-add engines 2 and 3         MULT18     34   40 to 110    32
-   Multiply-add engines 4 and 5         MULT18     58   40 to 110    32
+   Multiply-add engines 0 to 2          MULT18     10   4 to 110     48
+   Multiply-add engines 3 to 5          MULT18     58   4 to 110     48
    Speed bridge return FIFO             EBR        22   4 to 6       2
    Column stream channels 0 to 3        EBR        22   8 to 24      8
    Pipes 0 to 3                         EBR        22   40 to 55     8
@@ -535,8 +534,9 @@ unit's logic toward them. The SDRAM pins run down the left edge (rows 11 to
 
 Each multiply-add engine takes 16 consecutive multiplier sites, 36 columns of
 a row, because the four multipliers of one 32 x 32 product must sit together.
-Two engines share a row and the left third of every row is left to the shell,
-the channels and the selection engines. Without these sites the placer spread
-one engine's multipliers over up to 111 columns and two rows. The channels and
-pipes are split over two block RAM rows, because with all sixteen crossbar
-sources in one row the router's overuse gathered in the band around it.
+Without these sites the placer spread one engine's multipliers over up to 111
+columns and two rows. The engines use the outer multiplier rows, and the
+channels and pipes are split over two block RAM rows, because router2's overuse
+gathered in the band of the device around the crossbar's sources. With the
+engines on the middle row as well and all sources in one row, that band held
+72% of the congestion.

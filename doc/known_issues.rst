@@ -13,17 +13,21 @@ last checked against.
 1 Targets not met
 =================
 
-K1 Clocks of the full design
-----------------------------
+K1 Routing and clocks of the full design
+----------------------------------------
 
-tile_clk 50 MHz, mem_clk 100 MHz and rgmii_rxc 125 MHz are not met on the
-full design. Three attempts with different changes (no wide LUTs; wide LUTs;
-no SRAM collision bypass with a kept and replicated enable tree) placed at 93%,
-87% and 85% of the logic, and none finished routing in the session. The best
-placer estimates are 36.3 MHz for tile_clk (attempt 3, seed 2), 81.8 MHz for
-mem_clk (attempt 1) and 112.7 MHz for rgmii_rxc (attempt 3, seed 3). Congestion
-from the crossbar's links limits routing; the failing paths are not yet
-identified by a routed report. See runs/2026-12-21-full-size.rst.
+The full-size design does not route, so tile_clk 50 MHz, mem_clk 100 MHz and
+the Ethernet clocks at 125 MHz are not shown met. Seven placements of the whole
+design (93% to 84% of the logic) each with a different change, from the
+synthesis options to the floorplan and the timing fixes, stayed at 61,000 to
+78,000 overused wires after four to six router2 passes. The variant without the matchers
+(make fpga-full FPGA_VARIANT=no_matchers, 67% of the logic) came down to
+16,121 to 17,285 wires on its four seeds and levelled off. The overuse gathers
+in the band where the crossbar's sixteen sources and its port multiplexers
+sit. On the placed whole design, scripts/flow/placed_timing.py estimates
+tile_clk 63.2, mem_clk 95.1, rgmii_rxc 123.2 and eth_tx 145.9 MHz, and
+nextpnr's placer 47.5, 78.3, 133.1 and 108.3 MHz. See
+runs/2026-12-21-full-size.rst and runs/2026-12-21-full-size-floorplan.rst.
 
 K2 Crossbar and FIFOs
 ---------------------
@@ -106,8 +110,22 @@ W12. The pipe, channel and dispatcher SRAM instances are shown free of
 collided reads by reasoning and by simulation counts, not by a proof. A
 collision message in a simulation log does not fail CI.
 
-W13. No floorplan constraint is applied; the placer decides where every unit
-goes.
+W13. The floorplan binds only multipliers and block RAMs (fpga/starboard.floorplan).
+The placer places all other logic, and nextpnr's static placer cannot hold
+cells to regions (a region constraint stalls its legalizer), so no unit's logic
+is kept to an area.
+
+W14. The register slice on the host link's requests (sb_request_slice) has no
+unit testbench of its own. It carries every host memory request of the
+top-level testbench, which passes.
+
+W15. scripts/flow/placed_timing.py fits its net delays on an uncongested
+design. On a congested device the routed delays will be longer, so its
+estimates are upper bounds on Fmax, not predictions.
+
+W16. The tile reset (about 39,500 loads) is routed on general routing, not a
+global network. It was the most congested single net at router2's first pass,
+with about 1% of the overuse.
 
 4 Parts not built
 =================

@@ -97,3 +97,6 @@ pipeline stages on the long crossbar links (the 16-entry LUT RAM of each port
 buffer already covers a longer credit loop at no cost), a register stage for the
 engine configuration words, and a placement floorplan that keeps each engine
 beside its crossbar ports. router2 should be run with several threads.
+
+Attempts 4 and later, with the floorplan and the fixes that followed from
+estimated paths, are recorded in runs/2026-12-21-full-size-floorplan.rst.

@@ -44,6 +44,7 @@ Outside CI:
 
     make model     # Murphi models of the host link and dispatcher (rumur)
     make full      # four seeds, timing, crossings, picture, bitstream, rate runs, coverage
+    make fpga-full FPGA_VARIANT=no_matchers   # the same place and route without the matchers
     make ooc       # every unit alone, out of context, a third above its clock
 
 Outputs go to `build/`, which may be a link to a folder elsewhere. Every stage
@@ -51,9 +52,9 @@ redoes itself when its inputs' content changes.
 
 ## Status
 
-The figures below come from commit b8962d6 and the runs named beside them.
-`bash .ci/run` in a fresh clone of commit 76fe4e9 passed all 12 stages in
-12 minutes 54 seconds.
+The figures below come from commit f671f0e unless a row names another, and from the runs named beside them.
+`bash .ci/run` in a fresh clone of commit f671f0e passed all 12 stages in
+11 minutes 48 seconds, on a machine busy with place-and-route runs.
 
 Met:
 
@@ -64,21 +65,23 @@ Met:
 | Murphi models | both proved, 39 s and 62 s, five seeded faults caught (`make model`, runs/model) |
 | RTL, every unit at full count and width | whole design lints clean (`make top-lint`) |
 | Unit testbenches | pass (`make engines-test fabric-test mem-test net-test control-test`) |
-| Top-level testbench against the model, CI set | 9 of 9 pass, 3 min 18 s from clean (`make top`) |
-| Top-level testbench, full set | 14 cases; 13 passed in `make top-full`, and link_rules, which found the host link dropping a request of another version, passes since that fix |
-| Line coverage of rtl/ | 94.7% (3,602 of 3,805 lines, `make top-coverage`, before the link fix) |
-| Four-state run (Icarus) | Q6 case passes with no unknown board output or status word (`make top-icarus`) |
-| Smoke test on the synthesized netlist | Q6 case passes in Icarus on a netlist synthesized before the SRAM and enable-tree changes, 810 tile cycles as in RTL (`make top-netlist`, 86 min) |
-| Memory bandwidth | 272 MB/s carried (152.5 tile + 119.5 host, 68% of raw) at 150 MB/s tile demand with host frames at line rate, 346.9 MB/s (86.7%) at full demand (`make mem-rate`, 20 ms each) |
-| Every unit alone, a third above its clock | met by every unit (runs/2026-12-21-ooc.rst) |
-| Synthesis and packing of the whole design | 71,454 of 83,640 logic cells (85%), 39,115 flops, 90 EBR, 96 MULT18 |
+| Top-level testbench against the model, CI set | 9 of 9 pass (`make top`, commit 7662989) |
+| Top-level testbench, full set | 14 of 14 pass in 5 min 12 s of tests (`make top-full`, commit c74be2b) |
+| Line coverage of rtl/ | 94.8% (3,698 of 3,900 lines, 14 cases, `make top-coverage`, commit 7662989) |
+| Four-state run (Icarus) | Q6 case passes with no unknown board output or status word (`make top-icarus`, commit 7662989) |
+| Smoke test on the synthesized netlist | Q6 case passes in Icarus on a netlist synthesized before the SRAM and enable-tree changes, 810 tile cycles as in RTL (`make top-netlist`, 86 min, not rerun since) |
+| Memory bandwidth | 272.1 MB/s carried (152.5 tile + 119.5 host, 68% of raw) at 150 MB/s tile demand with host frames at line rate, 346.8 MB/s (86.7%) at full demand (`make mem-rate`, 20 ms each, commit c74be2b) |
+| Every unit alone, a third above its clock | met by every unit (runs/2026-12-21-ooc.rst); the multiply-add engine now reaches 155.5 MHz |
+| Synthesis and packing of the whole design | 70,880 of 83,640 logic cells (84%), 42,635 flops, 90 EBR, 96 MULT18 (commit f671f0e, CI) |
+| Floorplan | every multiplier and block RAM bound to a row and column range (fpga/starboard.floorplan, doc/spec.rst section 10) |
 | Planted faults | 5 active rows caught, 3 shown equivalent (`make faults`) |
 
 Open (doc/known_issues.rst):
 
 | Item | State |
 |---|---|
-| tile_clk 50, mem_clk 100, rgmii_rxc 125 MHz on the full design | not met; three placements at 93, 87 and 85% of the logic did not finish routing, best placer estimate for tile_clk 36.3 MHz (runs/2026-12-21-full-size.rst) |
-| Routed hold, crossing bounds, I/O delays and bitstream of the full design | not produced, since no full-size run finished routing |
+| Routing of the full-size design | not finished. With the eight matchers (84% of the logic) router2's overuse levels off at 61,000 to 78,000 wires; without them (67%, `make fpga-full FPGA_VARIANT=no_matchers`, commit f671f0e) at 16,121 to 17,285 on four seeds. The overuse sits where the crossbar's sources and port multiplexers gather (runs/2026-12-21-full-size-floorplan.rst) |
+| tile_clk 50, mem_clk 100, rgmii_rxc and eth_tx 125 MHz | not shown met, since nothing routed. Placed estimates (scripts/flow/placed_timing.py) of the whole design, attempt 6 at 71c0f2d: tile_clk 63.2, mem_clk 95.1, rgmii_rxc 123.2, eth_tx 145.9 MHz; nextpnr's placer gives 47.5, 78.3, 133.1 and 108.3 MHz |
+| Routed hold, crossing bounds, I/O delays and bitstream | not produced |
 | Crossbar and dispatcher size | 14,797 and about 8,300 LUT4 against estimates of 3,000 and 2,000 |
 | Minimum and maximum aggregates | a later release |

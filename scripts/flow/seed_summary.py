@@ -41,7 +41,8 @@ def main():
                 clock = min(margins, key=lambda item: item[0])[1]
                 worst = "%s %.1f/%.1f MHz" % (clock["clock"][:16], clock["fmax_mhz"],
                                              clock["target_mhz"])
-            hold = str(summary["hold_violations"])
+            if summary["hold_violations"] is not None:
+                hold = str(summary["hold_violations"])
         except (OSError, ValueError, KeyError):
             pass
         ok = nextpnr == 0 and timing == 0 and crossings == 0

@@ -78,15 +78,17 @@ def main():
             failures.append("clock %s reaches %.2f MHz of %.2f MHz"
                             % (clock, item["achieved"], constraint))
 
-    # Hold checks appear in the log only when they fail
+    # Hold checks appear in the log only when they fail, so a run without a
+    # post-route summary has no hold figure at all rather than zero.
+    routed = "Info: Routing complete." in log
     hold_counts = [int(count) for count in HOLD_COUNT.findall(log)]
-    hold_violations = max(hold_counts) if hold_counts else 0
+    hold_violations = (max(hold_counts) if hold_counts else 0) if routed else None
     hold_paths = ["%s %s" % match for match in HOLD_PATH.findall(log)]
     if hold_violations or hold_paths:
-        failures.append("%d hold violations" % max(hold_violations, len(hold_paths)))
+        failures.append("%d hold violations" % max(hold_violations or 0, len(hold_paths)))
 
-    utilization = {kind: report.get("utilization", {}).get(kind, {}).get("used", 0)
-                   for kind in UTILIZATION}
+    utilization = {kind: report["utilization"].get(kind, {}).get("used", 0)
+                   for kind in UTILIZATION} if "utilization" in report else None
 
     print("%-36s %9s %9s %10s %5s" % ("Clock " + args.label, "Target", "Fmax", "Slack ns",
                                       "Pass"))
@@ -95,8 +97,14 @@ def main():
         print("%-36s %9.2f %9.2f %10s %5s" % (clock["clock"], clock["target_mhz"],
                                               clock["fmax_mhz"], slack,
                                               "yes" if clock["pass"] else "NO"))
-    print("hold violations: %d" % hold_violations)
-    print("utilization: " + ", ".join("%s %d" % item for item in utilization.items()))
+    if hold_violations is None:
+        print("hold violations: not measured, no routed summary")
+    else:
+        print("hold violations: %d" % hold_violations)
+    if utilization is None:
+        print("utilization: not in the report")
+    else:
+        print("utilization: " + ", ".join("%s %d" % item for item in utilization.items()))
 
     if args.summary:
         with open(args.summary, "w") as handle:

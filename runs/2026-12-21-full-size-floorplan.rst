@@ -127,8 +127,9 @@ reset (39,524 loads, 3,165 of 374,752), so high-fanout nets are not the cause.
 
 Without a routed report, scripts/flow/placed_timing.py gave the worst paths of
 each placed design. It reproduces nextpnr's routed Fmax when given routed net
-delays, and its distance model was within 5% of the routed Fmax of a small
-uncongested design, so on a congested device its figures are upper bounds.
+delays, and with its distance model it came within 0.3% to 10% of the routed
+Fmax of a small uncongested design, so on a congested device its figures are
+upper bounds.
 
 .. table:: Estimated worst paths and their fixes
 
@@ -182,7 +183,7 @@ No run routed, so the routed checks of a release (Fmax and hold on four seeds,
 crossing bounds on routed nets, I/O delays against their budgets) and the
 bitstream were not produced. The make fpga-full runs were stopped by hand,
 the one at 71c0f2d after nine passes and the one at f671f0e after seven or eight
-passes, within the four-hour limit that the flow now sets per seed. The
+passes, before the four-hour limit that the flow now sets per seed. The
 estimates of section 4 were not checked against a routed netlist of this size.
 Attempt 7 was stopped after its fourth pass.
 
@@ -191,8 +192,9 @@ Attempt 7 was stopped after its fourth pass.
 
 The crossbar's sources and port multiplexers must stop gathering in one band.
 Two changes follow from the figures above. Regional copies of each source's
-stage register would draw each port multiplexer toward its own engine, and the
-port buffers' 16 entries already cover the longer credit loop. A connection
+stage register would draw each port multiplexer toward its own engine. Each
+port buffer's LUT RAM holds 16 entries of which 8 are used, so the longer
+credit loop costs no logic. A connection
 table searched for locality as well as for placing every job shape would put
 a source's readers in fewer regions. The whole design also needs fewer logic
 cells than its 84%, where the crossbar (14,797 LUT4) and the dispatcher (about

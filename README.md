@@ -52,9 +52,10 @@ redoes itself when its inputs' content changes.
 
 ## Status
 
-The figures below come from commit f671f0e unless a row names another, and from the runs named beside them.
-`bash .ci/run` in a fresh clone of commit f671f0e passed all 12 stages in
-11 minutes 48 seconds, on a machine busy with place-and-route runs.
+The figures below come from commit f671f0e unless a row names another, and
+from the runs named beside them.
+`bash .ci/run` in a fresh clone of commit e3c19cf passed all 12 stages in
+11 minutes 50 seconds.
 
 Met:
 

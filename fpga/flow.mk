@@ -28,6 +28,8 @@ FLOW_CHECK_INPUTS := $(FLOW)/check_netlist.py $(FLOW)/check_pins.py $(FLOW)/chec
 FPGA_TOP           ?= starboard_top
 FPGA_SOURCES       ?= $(sort $(wildcard fpga/*.v fpga/io/*.v rtl/common/*.v rtl/shell/*.v \
                         rtl/shell/*/*.v rtl/tile/*.v rtl/tile/*/*.v))
+# Included files, which the synthesis stamp reads but Yosys is not given
+FPGA_INCLUDES      := $(sort $(wildcard rtl/*/*.vh rtl/*/*/*.vh fpga/*.vh))
 FPGA_TILE_SOURCES  ?= rtl/tile/
 FPGA_SHELL_SOURCES ?= rtl/shell/ fpga/
 FPGA_LPF           := fpga/starboard.lpf
@@ -121,7 +123,8 @@ fpga-pins: $(FLOW_DIR)/pins/fresh.ok $(FULL_DIR)/pins.ok
 # ------------------------------------------------------------------------------
 
 $(FULL_DIR)/synth.stamp: $(FLOW_DIR)/$(FPGA_VARIANT).settings fpga-force
-	@$(FLOW_STAMP) $@ $(FLOW_DIR)/$(FPGA_VARIANT).settings $(FPGA_SOURCES) $(FLOW_SYNTH_INPUTS)
+	@$(FLOW_STAMP) $@ $(FLOW_DIR)/$(FPGA_VARIANT).settings $(FPGA_SOURCES) $(FPGA_INCLUDES) \
+	    $(FLOW_SYNTH_INPUTS)
 
 $(FULL_JSON): $(FULL_DIR)/synth.stamp
 	SYNTH_TOP=$(FPGA_TOP) SYNTH_SOURCES="$(FPGA_SOURCES)" SYNTH_JSON=$@ \

@@ -24,7 +24,8 @@ module sb_request_slice #(
     reg             spare_valid;
     reg [WIDTH-1:0] spare_data;
 
-    assign in_ready  = !spare_valid;
+    // Held low in reset, so that a request offered then is refused, not lost.
+    assign in_ready  = !spare_valid && !reset;
     assign out_valid = head_valid;
     assign out_data  = head_data;
 

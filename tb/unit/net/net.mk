@@ -11,8 +11,8 @@ NET_TB     := tb/unit/net
 NET_STAMP  := scripts/content_stamp.sh
 NET_VVP    := vvp -n
 
-.PHONY: net-force net-lint net-mac net-link net-link-rate net-console net-test \
-        net-ooc net-mutants net-all
+.PHONY: net-force net-lint net-mac net-link net-link-rate net-console net-request-slice \
+        net-test net-ooc net-mutants net-all
 
 net-force:
 
@@ -37,6 +37,7 @@ NET_MAC_SIM  := $(NET_MAC_RTL) $(NET_IO_RTL) rtl/asic/sb_sram_2c.v $(NET_MODELS)
 NET_LINK_SIM := $(NET_FULL_RTL) rtl/asic/sb_sram_2c.v $(NET_MODELS) \
                 $(NET_TB)/net_memory_stub.v $(NET_TB)/tb_net_link.v
 NET_CONSOLE_SIM := $(NET_CONSOLE_RTL) tb/models/usrmclk_model.v $(NET_TB)/tb_uart_console.v
+NET_SLICE_SIM := rtl/common/sb_request_slice.v $(NET_TB)/tb_request_slice.v
 
 # ------------------------------------------------------------------------------
 # Lint
@@ -108,11 +109,37 @@ $(NET_DIR)/console.pass: $(NET_DIR)/console.stamp
 	$(call net_run,$(NET_DIR)/tb_uart_console_baud.vvp,,$(NET_DIR)/console_baud)
 	touch $@
 
+# Slice runs, as width:seed
+NET_SLICE_WIDTHS := 22 7 64
+NET_SLICE_RUNS   := 22:1 22:2 22:3 7:4 7:5 64:6
+
+$(NET_DIR)/request_slice.stamp: net-force
+	@$(NET_STAMP) $@ $(NET_TB)/net.mk $(NET_SLICE_SIM)
+
+$(NET_DIR)/request_slice.pass: $(NET_DIR)/request_slice.stamp
+	for width in $(NET_SLICE_WIDTHS); do \
+	    iverilog -g2012 -P tb_request_slice.WIDTH=$$width -o $(NET_DIR)/tb_request_slice_w$$width.vvp \
+	        -s tb_request_slice $(NET_SLICE_SIM) || exit 1; \
+	done
+	@failed=0; \
+	for run in $(NET_SLICE_RUNS); do \
+	    width=$${run%%:*}; seed=$${run#*:}; log=$(NET_DIR)/request_slice_w$${width}_s$$seed.log; \
+	    $(NET_VVP) $(NET_DIR)/tb_request_slice_w$$width.vvp +seed=$$seed > $$log 2>&1; \
+	    if grep -q '^PASS tb_request_slice' $$log && ! grep -q 'ERROR' $$log; then \
+	        grep -E '^(PASS|tb_)' $$log; \
+	    else \
+	        tail -12 $$log; echo "net: $$log failed"; failed=1; \
+	    fi; \
+	done; \
+	[ $$failed = 0 ]
+	touch $@
+
 net-mac: $(NET_DIR)/mac.pass
 net-link: $(NET_DIR)/link.pass
 net-link-rate: $(NET_DIR)/link_rate.pass
 net-console: $(NET_DIR)/console.pass
-net-test: net-lint net-mac net-link net-link-rate net-console
+net-request-slice: $(NET_DIR)/request_slice.pass
+net-test: net-lint net-mac net-link net-link-rate net-console net-request-slice
 
 # ------------------------------------------------------------------------------
 # Out-of-context timing, each clock a third above its target

@@ -113,11 +113,8 @@ collision message in a simulation log does not fail CI.
 W13. The floorplan binds only multipliers and block RAMs (fpga/starboard.floorplan).
 The placer places all other logic, and nextpnr's static placer cannot hold
 cells to regions (a region constraint stalls its legalizer), so no unit's logic
-is kept to an area.
-
-W14. The register slice on the host link's requests (sb_request_slice) has no
-unit testbench of its own. It carries every host memory request of the
-top-level testbench, which passes.
+is kept to an area. The two halves of the tile (spec section 10) are kept
+apart only by the connection table and the hard block sites.
 
 W15. scripts/flow/placed_timing.py fits its net delays on an uncongested
 design. On a congested device the routed delays will be longer, so its

@@ -373,6 +373,10 @@ the eight write-channel inputs. It is sparse: every engine port reaches two
 channels and two pipes, and every engine output feeds two pipes and three write
 channels. A full switch at 67 bits would cost about 20,000 LUT4. The connection
 table is in crossbar_table.rst, generated from model/starboard/placement.py.
+It was searched (scripts/crossbar_search.py --halves) for tables on which every
+chain shape places, every pair of the mix shapes runs together, and the fewest
+connections join an engine to a channel or pipe of the other half of the
+floorplan (section 10): 6 of its 234 connections do.
 
 Each pipe is a 512 x 72 FIFO (sb_sram_1r1w, 2 EBR). A source has exactly one
 consumer. Every link is pipelined through two registered stages with credit
@@ -513,30 +517,44 @@ placed by hand, from fpga/starboard.floorplan, and the placer pulls every
 unit's logic toward them. The SDRAM pins run down the left edge (rows 11 to
 89) and the RGMII pins down the upper right edge (rows 11 to 44).
 
+The tile is laid out in two halves. The upper half holds selection engines 0
+and 1, multiply-add engines 0 to 2, aggregation engines 0 and 1, matchers 0 to
+3, channels 0 to 3 and pipes 0 to 3; the lower half holds the rest. The
+connection table (section 7.5) keeps all but a few connections within a half,
+so the crossbar's port multiplexers, which the placer draws toward the middle
+of their sources, gather in two bands of the device instead of one. The
+dispatcher, the trace buffer and the speed bridge, which reach both halves,
+take the middle block RAM row.
+
 .. table:: Hard block sites
 
    ===================================  =========  ===  ===========  ======
    Unit                                 Primitive  Row  Columns      Blocks
    ===================================  =========  ===  ===========  ======
    Multiply-add engines 0 to 2          MULT18     10   4 to 110     48
-   Multiply-add engines 3 to 5          MULT18     58   4 to 110     48
-   Speed bridge return FIFO             EBR        22   4 to 6       2
    Column stream channels 0 to 3        EBR        22   8 to 24      8
    Pipes 0 to 3                         EBR        22   40 to 55     8
+   Aggregation tables 0 and 1, 3 each   EBR        22   60 to 85     6
    MAC receive and transmit buffers     EBR        22   96 to 120    10
-   Column stream channels 4 to 7        EBR        46   4 to 19      8
-   Dispatcher store                     EBR        46   58 to 60     2
-   Pipes 4 to 7                         EBR        46   87 to 102    8
-   Matchers, one per 14 columns         EBR        70   4 to 111     8
-   Trace buffer                         EBR        82   4 to 55      24
-   Aggregation tables, 3 each           EBR        82   60 to 115    12
+   Speed bridge return FIFO             EBR        46   4 to 6       2
+   Matchers 0 to 3                      EBR        46   8 to 51      4
+   Dispatcher store                     EBR        46   56 to 60     2
+   Trace buffer                         EBR        46   62 to 120    24
+   Multiply-add engines 3 to 5          MULT18     58   4 to 110     48
+   Column stream channels 4 to 7        EBR        70   8 to 24      8
+   Pipes 4 to 7                         EBR        70   40 to 55     8
+   Aggregation tables 2 and 3, 3 each   EBR        70   60 to 85     6
+   Matchers 4 to 7                      EBR        70   88 to 120    4
    ===================================  =========  ===  ===========  ======
 
 Each multiply-add engine takes 16 consecutive multiplier sites, 36 columns of
 a row, because the four multipliers of one 32 x 32 product must sit together.
 Without these sites the placer spread one engine's multipliers over up to 111
-columns and two rows. The engines use the outer multiplier rows, and the
-channels and pipes are split over two block RAM rows, because router2's overuse
-gathered in the band of the device around the crossbar's sources. With the
-engines on the middle row as well and all sources in one row, that band held
-72% of the congestion.
+columns and two rows. The engines use the outer multiplier rows because
+router2's overuse gathered in the band of the device around the crossbar's
+sources: with the engines on the middle row as well and all sources in one
+row, that band held 72% of the congestion. With a connection table that mixed
+every port's sources over the whole tile, the port multiplexers still gathered
+between the two source rows, in rows 24 to 40 of the middle of the device.
+There scripts/flow/wire_demand.py put the wire demand of the placed design
+without matchers at about two and a half times the device's mean.

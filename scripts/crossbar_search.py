@@ -5,12 +5,22 @@
 """Hill-climb a sparse crossbar table until every chain shape places.
 
 Prints PORT_SOURCES and OUTPUT_DESTINATIONS in the form pasted into
-model/starboard/placement.py.  The committed table came from --seed 4 --steps 3000.
+model/starboard/placement.py.
+
+With --halves the tile is split into two halves of the device floorplan (spec
+section 10). The lower-numbered half of each engine kind, channels 0 to 3 and
+pipes 0 to 3 sit in the upper half of the device, the rest in the lower half.
+The search starts from a table whose every connection stays within its half
+and, once every shape places, keeps a change only if it does not add a
+connection between the halves. It also keeps a feeder other than a matcher on
+every pipe and write channel, so that a build without matchers has them all.
+Without --halves it takes the first table on which every shape places.
 """
 
 import argparse
 import itertools
 import random
+import sys
 
 KINDS = ("sel", "mad", "agg", "rex")
 COUNT = {"sel": 4, "mad": 6, "agg": 4, "rex": 8}
@@ -20,9 +30,11 @@ ports = [(t, i, p) for (t, i) in engines for p in range(PORTS[t])]
 outputs = [e for e in engines if e[0] != "agg"]
 
 
-def place(stages, table):
+def place(stages, table, busy=(frozenset(), frozenset(), frozenset())):
+    """Units used by the shape placed beside the busy units, or False."""
     port_channels, port_pipes, output_pipes, output_channels = table
-    used_engines, used_channels, used_pipes, chosen = set(), set(), set(), []
+    used_engines, used_channels, used_pipes = set(busy[0]), set(busy[1]), set(busy[2])
+    chosen = []
     for number, (kind, sources) in enumerate(stages):
         final = number == len(stages) - 1
         for index in range(COUNT[kind]):
@@ -62,7 +74,7 @@ def place(stages, table):
                 break
         else:
             return False
-    return True
+    return used_engines, used_channels, used_pipes
 
 
 def shapes():
@@ -120,6 +132,66 @@ def random_table(rng):
     return port_channels, port_pipes, output_pipes, output_channels
 
 
+HALF_ENGINES = {"sel": 2, "mad": 3, "agg": 2, "rex": 4}
+
+
+def engine_half(kind, index):
+    return 0 if index < HALF_ENGINES[kind] else 1
+
+
+def source_half(number):
+    return 0 if number < 4 else 1
+
+
+def local_table(rng):
+    """Every port, pipe and write channel connection within its half."""
+    port_channels, port_pipes, output_pipes, output_channels = {}, {}, {}, {}
+    for (t, i, p) in ports:
+        pool = [n for n in range(8) if source_half(n) == engine_half(t, i)]
+        port_channels[(t, i, p)] = tuple(sorted(rng.sample(pool, 2)))
+        port_pipes[(t, i, p)] = tuple(sorted(rng.sample(pool, 2)))
+    for o in outputs:
+        pool = [n for n in range(8) if source_half(n) == engine_half(*o)]
+        output_pipes[o] = tuple(sorted(rng.sample(pool, 2)))
+        output_channels[o] = tuple(sorted(rng.sample(pool, 3)))
+    return port_channels, port_pipes, output_pipes, output_channels
+
+
+def crossings(table):
+    """Connections between an engine and a channel or pipe of the other half."""
+    port_channels, port_pipes, output_pipes, output_channels = table
+    count = 0
+    for (t, i, p) in ports:
+        count += sum(source_half(n) != engine_half(t, i)
+                     for n in port_channels[(t, i, p)] + port_pipes[(t, i, p)])
+    for o in outputs:
+        count += sum(source_half(n) != engine_half(*o) for n in output_pipes[o] + output_channels[o])
+    return count
+
+
+def mix_shapes():
+    """The concurrent-mix shapes of gen_crossbar_table.py, in this file's form."""
+    import gen_crossbar_table
+    result = []
+    for _, _, shape in gen_crossbar_table.mix_shapes():
+        result.append([(kind, [None if source is None else
+                               ("col", source[1]) if source[0] == "column" else source
+                               for source in sources])
+                       for kind, sources in shape])
+    return result
+
+
+def missing_mixes(table, mixes):
+    """Pairs of mix shapes that cannot run together on an idle tile."""
+    missing = 0
+    for first in mixes:
+        busy = place(first, table)
+        for other in mixes:
+            if not place(other, table, busy):
+                missing += 1
+    return missing
+
+
 def fan_in_ok(table):
     _, _, output_pipes, output_channels = table
     for x in range(8):
@@ -130,23 +202,46 @@ def fan_in_ok(table):
     return True
 
 
+def fed_without_matchers(table):
+    """Every pipe and write channel has a feeder other than a matcher."""
+    _, _, output_pipes, output_channels = table
+    for x in range(8):
+        for destinations in (output_pipes, output_channels):
+            if not any(x in v for o, v in destinations.items() if o[0] != "rex"):
+                return False
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=4)
     parser.add_argument("--steps", type=int, default=3000)
+    parser.add_argument("--halves", action="store_true",
+                        help="keep connections within the two halves of the floorplan")
+    parser.add_argument("--progress", action="store_true", help="print the cost every 500 steps")
     arguments = parser.parse_args()
 
     rng = random.Random(arguments.seed)
-    table = random_table(rng)
+    table = local_table(rng) if arguments.halves else random_table(rng)
     all_shapes = shapes()
+    mixes = mix_shapes()
 
+    # A failing shape outweighs everything else, and a pair of mix shapes
+    # that cannot run together outweighs 20 crossings.
     def failures():
-        if not fan_in_ok(table):
-            return 10 ** 9
-        return sum(1 for s in all_shapes if not place(s, table))
+        if not arguments.halves:
+            if not fan_in_ok(table):
+                return 10 ** 9
+            return sum(1 for s in all_shapes if not place(s, table))
+        if not fan_in_ok(table) or not fed_without_matchers(table):
+            return 10 ** 9 + crossings(table)
+        failed = sum(1 for s in all_shapes if not place(s, table))
+        if failed:
+            return failed * 100000 + 81 * 20 + crossings(table)
+        return missing_mixes(table, mixes) * 20 + crossings(table)
 
     current = failures()
-    for _ in range(arguments.steps):
+    for step in range(arguments.steps):
         which = rng.randrange(4)
         entries = table[which]
         key = rng.choice(list(entries))
@@ -164,8 +259,14 @@ def main():
             entries[key] = old
         if current == 0:
             break
-    if current:
-        raise SystemExit("no table found: %d shapes fail" % current)
+        if arguments.progress and step % 500 == 0:
+            print("# step %d cost %d" % (step, current), file=sys.stderr, flush=True)
+    failed = current // 100000 if arguments.halves else current
+    if failed:
+        raise SystemExit("no table found: %d shapes fail" % failed)
+    if arguments.halves:
+        print("# %d connections between the halves, %d pairs of mix shapes that cannot run together"
+              % (crossings(table), missing_mixes(table, mixes)))
 
     port_channels, port_pipes, output_pipes, output_channels = table
     print("PORT_SOURCES = {")

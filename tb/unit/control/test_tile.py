@@ -421,8 +421,8 @@ async def no_placement_ignores_busy_units(dut):
     bench, host = await start(dut)
     rng = random.Random(37)
     running = [("sel", [("column", 0), None])]
-    blocked = [("sel", [("column", 2), ("column", 2)]), ("mad", [("column", 1), None]),
-               ("sel", [("stage", 0), ("stage", 1)]), ("agg", [("stage", 2), ("column", 1)])]
+    blocked = [("mad", [("column", 3), ("column", 0)]), ("mad", [("column", 0), ("column", 2)]),
+               ("agg", [("stage", 0), ("stage", 1)])]
     assert placement.place(blocked) is None
     assert placement.place(blocked, *placement.place(running).units()) is not None
     rows = 2000

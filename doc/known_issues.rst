@@ -16,18 +16,16 @@ last checked against.
 K1 Routing and clocks of the full design
 ----------------------------------------
 
-The full-size design does not route, so tile_clk 50 MHz, mem_clk 100 MHz and
-the Ethernet clocks at 125 MHz are not shown met. Seven placements of the whole
-design (93% to 84% of the logic) each with a different change, from the
-synthesis options to the floorplan and the timing fixes, stayed at 61,000 to
-78,000 overused wires after four to six router2 passes. The variant without the matchers
-(make fpga-full FPGA_VARIANT=no_matchers, 67% of the logic) came down to
-16,121 to 17,285 wires on its four seeds and levelled off. The overuse gathers
-in the band where the crossbar's sixteen sources and its port multiplexers
-sit. On the placed whole design, scripts/flow/placed_timing.py estimates
-tile_clk 63.2, mem_clk 95.1, rgmii_rxc 123.2 and eth_tx 145.9 MHz, and
-nextpnr's placer 47.5, 78.3, 133.1 and 108.3 MHz. See
-runs/2026-12-21-full-size.rst and runs/2026-12-21-full-size-floorplan.rst.
+The design without the matchers routes (dc70399, make fpga-full
+FPGA_VARIANT=no_matchers, seed 2), once its crossbar table and floorplan
+were split into two halves. rgmii_rxc (135.14 MHz) and eth_tx_clk (155.93 MHz)
+meet 125 MHz. tile_clk reaches 46.58 of 50 MHz, on the trace's event inputs,
+and mem_clk 96.95 of 100 MHz, on the speed bridge's write pledge, the trace
+read into the register bus and the SDRAM controller (W1). Seeds 1, 3 and 4 did
+not finish routing: router2 came down to 5 to 22 overused wires and then
+wandered between about 20 and 600 for over 350 passes. The whole design with
+the matchers (84% of the logic) levels off at 39,975 overused wires, against
+61,000 to 78,000 before the split. See runs/2026-12-21-full-size-halves.rst.
 
 K2 Crossbar and FIFOs
 ---------------------
@@ -53,11 +51,11 @@ be smaller.
 T1 The routed checks of a release
 ---------------------------------
 
-Routed Fmax and hold on four seeds, the crossing bounds on routed nets, the
-routed SDRAM and RGMII I/O delays against their budgets, and the bitstream of
-the full design have not been produced, because no full-size run has finished
-routing (K1). The flow (make fpga-full) runs all of them and has been seen to
-work end to end on a small board-level test design.
+Routed Fmax, hold and the crossing bounds exist for one seed of the design
+without the matchers (K1). The committed seed (1) did not finish routing, so
+make fpga-full made no bitstream or picture, and the routed SDRAM and RGMII
+I/O delays have not been compared with their budgets. Nothing of the whole
+design with the matchers has routed.
 
 T2 Netlist smoke test and four-state run at full size
 -----------------------------------------------------
@@ -78,10 +76,6 @@ two synchronizer delays before it is sampled.
 W3. The SDRAM DQ output enable stays in a fabric register, because synthesis
 puts an inverter before the tristate input, so READ_TO_WRITE is 13 cycles
 instead of 12.
-
-W4. A single ungrouped sum job blocks the Q6 shape from placing. The sparse
-table only promises to place every shape on an idle tile; crossbar_table.rst
-lists the mixes that place.
 
 W5. The Murphi models check that the end can be reached, not fairness, and do
 not check the size of the drain margin (L + 8); a one-cycle drain also passes.

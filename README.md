@@ -53,7 +53,7 @@ redoes itself when its inputs' content changes.
 ## Status
 
 The figures below come from commit f671f0e unless a row names another, and
-from the runs named beside them.
+from the runs named beside them. The full-size rows come from commit dc70399.
 `bash .ci/run` in a fresh clone of commit e3c19cf passed all 12 stages in
 11 minutes 50 seconds.
 
@@ -73,16 +73,19 @@ Met:
 | Smoke test on the synthesized netlist | Q6 case passes in Icarus on a netlist synthesized before the SRAM and enable-tree changes, 810 tile cycles as in RTL (`make top-netlist`, 86 min, not rerun since) |
 | Memory bandwidth | 272.1 MB/s carried (152.5 tile + 119.5 host, 68% of raw) at 150 MB/s tile demand with host frames at line rate, 346.8 MB/s (86.7%) at full demand (`make mem-rate`, 20 ms each, commit c74be2b) |
 | Every unit alone, a third above its clock | met by every unit (runs/2026-12-21-ooc.rst); the multiply-add engine now reaches 155.5 MHz |
-| Synthesis and packing of the whole design | 70,880 of 83,640 logic cells (84%), 42,635 flops, 90 EBR, 96 MULT18 (commit f671f0e, CI) |
+| Synthesis and packing of the whole design | 70,975 of 83,640 logic cells (84%), 42,650 flops, 90 EBR, 96 MULT18 (commit dc70399) |
 | Floorplan | every multiplier and block RAM bound to a row and column range (fpga/starboard.floorplan, doc/spec.rst section 10) |
 | Planted faults | 5 active rows caught, 3 shown equivalent (`make faults`) |
+| Full-size place and route without the matchers | routed at commit dc70399, seed 2 (56,968 logic cells, 68%): rgmii_rxc 135.14 and eth_tx_clk 155.93 MHz meet 125 MHz, no hold violation, all 99 crossing endpoints within their bounds (runs/2026-12-21-full-size-halves.rst) |
+| Crossbar table in two halves | 6 of 234 connections cross; every shape places, every pair of mix shapes runs together, two Q6 jobs place at once (doc/crossbar_table.rst) |
 
 Open (doc/known_issues.rst):
 
 | Item | State |
 |---|---|
-| Routing of the full-size design | not finished. With the eight matchers (84% of the logic) router2's overuse levels off at 61,000 to 78,000 wires; without them (67%, `make fpga-full FPGA_VARIANT=no_matchers`, commit f671f0e) at 16,121 to 17,285 on four seeds. The overuse sits where the crossbar's sources and port multiplexers gather (runs/2026-12-21-full-size-floorplan.rst) |
-| tile_clk 50, mem_clk 100, rgmii_rxc and eth_tx 125 MHz | not shown met, since nothing routed. Placed estimates (scripts/flow/placed_timing.py) of the whole design, attempt 6 at 71c0f2d: tile_clk 63.2, mem_clk 95.1, rgmii_rxc 123.2, eth_tx 145.9 MHz; nextpnr's placer gives 47.5, 78.3, 133.1 and 108.3 MHz |
-| Routed hold, crossing bounds, I/O delays and bitstream | not produced |
+| Routing of the whole design with the matchers | not finished: router2 levels off at 39,975 overused wires (84% of the logic, commit dc70399, runs/2026-12-21-full-size-halves.rst) |
+| tile_clk 50 and mem_clk 100 MHz | missed on the one routed seed without matchers: 46.58 and 96.95 MHz (commit dc70399, seed 2). Fixes for the three failing paths are in the next commit |
+| Routing of the committed seed | seeds 1, 3 and 4 without matchers came down to 5 to 22 overused wires and did not finish, so make fpga-full made no bitstream or picture of its own |
+| Routed I/O delays against their budgets | not compared |
 | Crossbar and dispatcher size | 14,797 and about 8,300 LUT4 against estimates of 3,000 and 2,000 |
 | Minimum and maximum aggregates | a later release |

@@ -426,11 +426,11 @@ at once wait in a 16-entry queue. When that queue is full an event is dropped,
 and the next entry written is an overflow mark carrying the number of dropped
 events. Capture stops when the buffer is full or the host writes STOP.
 
-Events are registered where they enter the trace, one enabled cycle after they
-occur, while arm and stop act in the cycle they are written. An event in the
-cycle before an arm or a stop is therefore not recorded, and a dispatch in the
-cycle of the arm can start capture. Stamps count from the triggering dispatch,
-so the extra cycle does not change them.
+Events pass two registers on their way into the trace and are taken two
+enabled cycles after they occur, while arm and stop act in the cycle they are
+written. An event in the two cycles before a stop is therefore not recorded,
+and a dispatch in the cycle before the arm can start capture. Stamps count
+from the triggering dispatch, so the extra cycles do not change them.
 
 .. table:: Trace entry
 

@@ -198,6 +198,16 @@ module sb_register_bus #(
     );
 
     // -------------------------------------------------------------------------
+    // Trace buffer read data
+    // -------------------------------------------------------------------------
+    // The trace buffer sits with the tile, far from this bus, so its data is
+    // registered once before the read multiplexer.
+    reg [71:0] trace_read_held;
+
+    always @(posedge clock)
+        trace_read_held <= trace_read_data;
+
+    // -------------------------------------------------------------------------
     // Access sequence
     // -------------------------------------------------------------------------
     always @(posedge clock or posedge reset) begin
@@ -279,15 +289,15 @@ module sb_register_bus #(
                     end
                 end
 
-                // address, SRAM read, capture
+                // address, SRAM read, register, capture
                 B_TRACE: begin
                     trace_wait <= trace_wait + 1'b1;
-                    if (trace_wait == 2'd2) begin
-                        trace_data <= trace_read_data;
+                    if (trace_wait == 2'd3) begin
+                        trace_data <= trace_read_held;
                         case (access_address[3:2])
-                            2'd1:    read_data <= trace_read_data[31:0];
-                            2'd2:    read_data <= trace_read_data[63:32];
-                            default: read_data <= {24'd0, trace_read_data[71:64]};
+                            2'd1:    read_data <= trace_read_held[31:0];
+                            2'd2:    read_data <= trace_read_held[63:32];
+                            default: read_data <= {24'd0, trace_read_held[71:64]};
                         endcase
                         state <= B_ACK;
                     end

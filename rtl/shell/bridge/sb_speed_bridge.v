@@ -517,12 +517,15 @@ module sb_speed_bridge #(
     // cycles is four times the rate a burst of eight beats can use.
     wire slot_free      = !req_valid;
     // Whether a whole burst of beats is here beyond those already promised
-    // is registered. Taking at most one write in two cycles keeps the
-    // registered answer true, because only a taken write lowers it.
+    // is registered, and a taken write is counted a cycle later, so that the
+    // take never reaches the count's adder. Taking at most one write in three
+    // cycles keeps the registered answer true, because only a counted write
+    // lowers it.
     reg  burst_data_here;
     reg  took_write;
+    reg  took_write_before;
     wire take_request   = request_valid && !head_is_marker && slot_free &&
-                          (!head_is_write || (burst_data_here && !took_write)) &&
+                          (!head_is_write || (burst_data_here && !took_write && !took_write_before)) &&
                           (mem_state == MEM_IDLE || mem_state == MEM_HOLD);
     wire take_marker    = request_valid && head_is_marker && slot_free && mem_state == MEM_HOLD;
 
@@ -546,22 +549,23 @@ module sb_speed_bridge #(
 
     always @(posedge mem_clock or posedge mem_reset) begin
         if (mem_reset) begin
-            req_valid       <= 1'b0;
-            req_write       <= 1'b0;
-            req_address     <= 21'd0;
-            beats_pledged   <= {(DATA_DEPTH_LOG2+1){1'b0}};
-            burst_data_here <= 1'b0;
-            took_write      <= 1'b0;
-            write_half      <= 1'b0;
-            read_half       <= 1'b0;
-            read_low        <= 32'd0;
-            read_beat_count <= 3'd0;
-            outstanding     <= 8'd0;
-            mem_state       <= MEM_IDLE;
-            reset_requested <= 1'b0;
-            mem_phase       <= PHASE_IDLE;
-            fifo_clear      <= 1'b0;
-            tile_reset_done <= 1'b0;
+            req_valid         <= 1'b0;
+            req_write         <= 1'b0;
+            req_address       <= 21'd0;
+            beats_pledged     <= {(DATA_DEPTH_LOG2+1){1'b0}};
+            burst_data_here   <= 1'b0;
+            took_write        <= 1'b0;
+            took_write_before <= 1'b0;
+            write_half        <= 1'b0;
+            read_half         <= 1'b0;
+            read_low          <= 32'd0;
+            read_beat_count   <= 3'd0;
+            outstanding       <= 8'd0;
+            mem_state         <= MEM_IDLE;
+            reset_requested   <= 1'b0;
+            mem_phase         <= PHASE_IDLE;
+            fifo_clear        <= 1'b0;
+            tile_reset_done   <= 1'b0;
         end else begin
             // request register
             if (take_request) begin
@@ -572,10 +576,11 @@ module sb_speed_bridge #(
                 req_valid <= 1'b0;
             end
 
-            beats_pledged <= beats_pledged + {{(DATA_DEPTH_LOG2-2){1'b0}}, take_request && head_is_write, 2'b00} -
+            beats_pledged <= beats_pledged + {{(DATA_DEPTH_LOG2-2){1'b0}}, took_write, 2'b00} -
                              {{DATA_DEPTH_LOG2{1'b0}}, data_pop};
-            burst_data_here <= data_read_level >= beats_pledged + 4;
-            took_write      <= take_request && head_is_write;
+            burst_data_here   <= data_read_level >= beats_pledged + 4;
+            took_write        <= take_request && head_is_write;
+            took_write_before <= took_write;
 
             if (wdata_ready)
                 write_half <= !write_half;

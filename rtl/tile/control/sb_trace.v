@@ -47,10 +47,26 @@ module sb_trace (
     // -------------------------------------------------------------------------
     // Inputs, registered here
     // -------------------------------------------------------------------------
-    // Events come from every part of the tile, so they are taken one cycle
-    // late. Arm, stop and the settings act at once, so a status read after a
-    // register write sees it. An event in the cycle before arm or stop is
-    // therefore dropped, and one in the cycle of arm can trigger.
+    // Events come from every part of the tile, so they pass two registers,
+    // one that the placer keeps by the source and one by the trace, and are
+    // taken two cycles late. Arm, stop and the settings act at once, so a
+    // status read after a register write sees it. An event in the two cycles
+    // before a stop is therefore dropped, and a dispatch in the cycle before
+    // an arm can trigger.
+    reg          event_valid_p;
+    reg  [3:0]   event_code_p;
+    reg  [39:0]  event_payload_p;
+    reg  [3:0]   event_job_p;
+    reg  [7:0]   event_channels_p;
+    reg          memory_job_valid_p;
+    reg  [2:0]   memory_job_p;
+    reg  [15:0]  handshake_moved_p;
+    reg  [15:0]  handshake_stalled_p;
+    reg          reply_valid_p;
+    reg  [20:0]  reply_address_p;
+    reg  [3:0]   reply_requester_p;
+    reg          reply_write_p;
+
     reg          event_valid_q;
     reg  [3:0]   event_code_q;
     reg  [39:0]  event_payload_q;
@@ -67,33 +83,59 @@ module sb_trace (
 
     always @(posedge clock or posedge reset) begin
         if (reset) begin
+            event_valid_p        <= 1'd0;
             event_valid_q        <= 1'd0;
+            event_code_p         <= 4'd0;
             event_code_q         <= 4'd0;
+            event_payload_p      <= 40'd0;
             event_payload_q      <= 40'd0;
+            event_job_p          <= 4'd0;
             event_job_q          <= 4'd0;
+            event_channels_p     <= 8'd0;
             event_channels_q     <= 8'd0;
+            memory_job_valid_p   <= 1'd0;
             memory_job_valid_q   <= 1'd0;
+            memory_job_p         <= 3'd0;
             memory_job_q         <= 3'd0;
+            handshake_moved_p    <= 16'd0;
             handshake_moved_q    <= 16'd0;
+            handshake_stalled_p  <= 16'd0;
             handshake_stalled_q  <= 16'd0;
+            reply_valid_p        <= 1'd0;
             reply_valid_q        <= 1'd0;
+            reply_address_p      <= 21'd0;
             reply_address_q      <= 21'd0;
+            reply_requester_p    <= 4'd0;
             reply_requester_q    <= 4'd0;
+            reply_write_p        <= 1'd0;
             reply_write_q        <= 1'd0;
         end else begin
-            event_valid_q        <= event_valid;
-            event_code_q         <= event_code;
-            event_payload_q      <= event_payload;
-            event_job_q          <= event_job;
-            event_channels_q     <= event_channels;
-            memory_job_valid_q   <= memory_job_valid;
-            memory_job_q         <= memory_job;
-            handshake_moved_q    <= handshake_moved;
-            handshake_stalled_q  <= handshake_stalled;
-            reply_valid_q        <= reply_valid;
-            reply_address_q      <= reply_address;
-            reply_requester_q    <= reply_requester;
-            reply_write_q        <= reply_write;
+            event_valid_p        <= event_valid;
+            event_code_p         <= event_code;
+            event_payload_p      <= event_payload;
+            event_job_p          <= event_job;
+            event_channels_p     <= event_channels;
+            memory_job_valid_p   <= memory_job_valid;
+            memory_job_p         <= memory_job;
+            handshake_moved_p    <= handshake_moved;
+            handshake_stalled_p  <= handshake_stalled;
+            reply_valid_p        <= reply_valid;
+            reply_address_p      <= reply_address;
+            reply_requester_p    <= reply_requester;
+            reply_write_p        <= reply_write;
+            event_valid_q        <= event_valid_p;
+            event_code_q         <= event_code_p;
+            event_payload_q      <= event_payload_p;
+            event_job_q          <= event_job_p;
+            event_channels_q     <= event_channels_p;
+            memory_job_valid_q   <= memory_job_valid_p;
+            memory_job_q         <= memory_job_p;
+            handshake_moved_q    <= handshake_moved_p;
+            handshake_stalled_q  <= handshake_stalled_p;
+            reply_valid_q        <= reply_valid_p;
+            reply_address_q      <= reply_address_p;
+            reply_requester_q    <= reply_requester_p;
+            reply_write_q        <= reply_write_p;
         end
     end
 

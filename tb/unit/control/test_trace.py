@@ -137,9 +137,10 @@ async def random_events_against_the_reference(dut):
     reference = TraceReference()
     checked = marks = 0
 
-    # The trace registers its event inputs, so the reference takes each
-    # cycle's events one cycle later
-    previous = ((0, 0, 0, 0, 0), (False, 0), 0, (0, 0, 0, 0))
+    # The trace registers its event inputs twice, so the reference takes each
+    # cycle's events two cycles later
+    idle = ((0, 0, 0, 0, 0), (False, 0), 0, (0, 0, 0, 0))
+    delayed = [idle, idle]
 
     # Phases: settings, then a few thousand cycles of random traffic
     phases = [
@@ -179,8 +180,8 @@ async def random_events_against_the_reference(dut):
             dut.reply_valid.value, dut.reply_address.value, dut.reply_requester.value, \
                 dut.reply_write.value = reply
             reference.capturing_before = reference.capturing
-            reference.step(control, arm, stop, *previous)
-            previous = (event, memory_job, pattern, reply)
+            reference.step(control, arm, stop, *delayed[0])
+            delayed = [delayed[1], (event, memory_job, pattern, reply)]
             await FallingEdge(dut.clock)
             assert int(dut.status.value) == reference.status(), \
                 "cycle %d: status %x, reference %x" % (cycle, int(dut.status.value), reference.status())

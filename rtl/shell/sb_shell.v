@@ -69,6 +69,41 @@ module sb_shell #(
 );
 
     // -------------------------------------------------------------------------
+    // Local resets
+    // -------------------------------------------------------------------------
+    // The mem_clk units span the device from the SDRAM pins to the PHY pins,
+    // so each group takes its own copy of mem_reset through a synchronizer
+    // that the placer keeps beside it. All copies leave reset in one cycle.
+    wire sdram_reset;
+    wire bridge_reset;
+    wire net_reset;
+    wire bus_reset;
+
+    sb_reset_sync u_sdram_reset (
+        .clock     (mem_clk),
+        .reset_in  (mem_reset),
+        .reset_out (sdram_reset)
+    );
+
+    sb_reset_sync u_bridge_reset (
+        .clock     (mem_clk),
+        .reset_in  (mem_reset),
+        .reset_out (bridge_reset)
+    );
+
+    sb_reset_sync u_net_reset (
+        .clock     (mem_clk),
+        .reset_in  (mem_reset),
+        .reset_out (net_reset)
+    );
+
+    sb_reset_sync u_bus_reset (
+        .clock     (mem_clk),
+        .reset_in  (mem_reset),
+        .reset_out (bus_reset)
+    );
+
+    // -------------------------------------------------------------------------
     // Speed bridge
     // -------------------------------------------------------------------------
 
@@ -101,7 +136,7 @@ module sb_shell #(
         .tile_enable        (tile_enable),
         .tile_reset         (tile_reset),
         .mem_clock          (mem_clk),
-        .mem_reset          (mem_reset),
+        .mem_reset          (bridge_reset),
         .req_valid          (bridge_req_valid),
         .req_ready          (bridge_req_ready),
         .req_write          (bridge_req_write),
@@ -156,7 +191,7 @@ module sb_shell #(
     // requests cross the device through a register slice.
     sb_request_slice #(.WIDTH(22)) u_host_request_slice (
         .clock     (mem_clk),
-        .reset     (mem_reset),
+        .reset     (sdram_reset),
         .in_valid  (link_req_valid),
         .in_ready  (link_req_ready),
         .in_data   ({link_req_write, link_req_address}),
@@ -167,7 +202,7 @@ module sb_shell #(
 
     sb_memory_arbiter u_arbiter (
         .clock              (mem_clk),
-        .reset              (mem_reset),
+        .reset              (sdram_reset),
         .bridge_req_valid   (bridge_req_valid),
         .bridge_req_ready   (bridge_req_ready),
         .bridge_req_write   (bridge_req_write),
@@ -217,7 +252,7 @@ module sb_shell #(
         .POWER_UP_CYCLES (POWER_UP_CYCLES)
     ) u_sdram_controller (
         .clock           (mem_clk),
-        .reset           (mem_reset),
+        .reset           (sdram_reset),
         .req_valid       (sdram_req_valid),
         .req_ready       (sdram_req_ready),
         .req_write       (sdram_req_write),
@@ -273,8 +308,8 @@ module sb_shell #(
     reg [31:0] host_bursts;
     reg [31:0] refreshes;
 
-    always @(posedge mem_clk or posedge mem_reset) begin
-        if (mem_reset) begin
+    always @(posedge mem_clk or posedge bus_reset) begin
+        if (bus_reset) begin
             tile_bursts <= 32'd0;
             host_bursts <= 32'd0;
             refreshes   <= 32'd0;
@@ -309,7 +344,7 @@ module sb_shell #(
         .PHY_RESET_LOG2 (PHY_RESET_LOG2)
     ) u_net (
         .clock              (mem_clk),
-        .reset              (mem_reset),
+        .reset              (net_reset),
         .tx_clock           (eth_tx_clk),
         .tx_clock90         (eth_tx_clk90),
         .tx_reset           (eth_tx_reset),
@@ -357,7 +392,7 @@ module sb_shell #(
 
     sb_sync #(.WIDTH(1)) u_tile_reset_sync (
         .clock    (mem_clk),
-        .reset    (mem_reset),
+        .reset    (bus_reset),
         .data_in  (tile_reset),
         .data_out (tile_in_reset)
     );
@@ -374,7 +409,7 @@ module sb_shell #(
 
     sb_uart_console u_console (
         .clock          (mem_clk),
-        .reset          (mem_reset),
+        .reset          (bus_reset),
         .uart_rx        (uart_rx),
         .uart_tx        (uart_tx),
         .bus_request    (console_request),
@@ -393,7 +428,7 @@ module sb_shell #(
 
     sb_flash_master u_flash (
         .clock        (mem_clk),
-        .reset        (mem_reset),
+        .reset        (bus_reset),
         .select       (flash_select),
         .start        (flash_start),
         .write_data   (flash_write_data),
@@ -408,7 +443,7 @@ module sb_shell #(
 
     sb_register_bus u_register_bus (
         .clock                   (mem_clk),
-        .reset                   (mem_reset),
+        .reset                   (bus_reset),
         .link_request            (link_bus_request),
         .link_write              (link_bus_write),
         .link_trace              (link_bus_trace),

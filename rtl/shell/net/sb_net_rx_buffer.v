@@ -82,14 +82,21 @@ module sb_net_rx_buffer #(
     );
 
     // Room is judged two cycles late with four words in hand, which covers
-    // the one word that can arrive every four cycles.
+    // the one word that can arrive every four cycles. The synchronized
+    // pointer is registered once more before its decode, so the decode does
+    // not start at a synchronizer flop placed by the other clock's logic. An
+    // older read pointer only understates the room.
+    reg  [DEPTH_LOG2:0] read_pointer_gray_held;
+
     always @(posedge rx_clock or posedge rx_power_reset) begin
         if (rx_power_reset) begin
-            read_pointer_seen <= {(DEPTH_LOG2+1){1'b0}};
-            has_room          <= 1'b0;
+            read_pointer_gray_held <= {(DEPTH_LOG2+1){1'b0}};
+            read_pointer_seen      <= {(DEPTH_LOG2+1){1'b0}};
+            has_room               <= 1'b0;
         end else begin
-            read_pointer_seen <= to_binary(read_pointer_gray_synced);
-            has_room          <= level < DEPTH - 4;
+            read_pointer_gray_held <= read_pointer_gray_synced;
+            read_pointer_seen      <= to_binary(read_pointer_gray_held);
+            has_room               <= level < DEPTH - 4;
         end
     end
 

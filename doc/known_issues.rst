@@ -16,16 +16,17 @@ last checked against.
 K1 Routing and clocks of the full design
 ----------------------------------------
 
-The design without the matchers routes (dc70399, make fpga-full
-FPGA_VARIANT=no_matchers, seed 2), once its crossbar table and floorplan
-were split into two halves. rgmii_rxc (135.14 MHz) and eth_tx_clk (155.93 MHz)
-meet 125 MHz. tile_clk reaches 46.58 of 50 MHz, on the trace's event inputs,
-and mem_clk 96.95 of 100 MHz, on the speed bridge's write pledge, the trace
-read into the register bus and the SDRAM controller (W1). Seeds 1, 3 and 4 did
-not finish routing: router2 came down to 5 to 22 overused wires and then
-wandered between about 20 and 600 for over 350 passes. The whole design with
-the matchers (84% of the logic) levels off at 39,975 overused wires, against
-61,000 to 78,000 before the split. See runs/2026-12-21-full-size-halves.rst.
+The design without the matchers routes on all four seeds (7d4e462, make
+fpga-full FPGA_VARIANT=no_matchers), since its crossbar table and floorplan
+were split into two halves, but no seed meets all four clocks. eth_tx_clk
+meets 125 MHz on every seed (141.06 to 161.08 MHz) and rgmii_rxc on three
+(116.78 to 135.34 MHz). tile_clk reaches 48.45 to 52.03 MHz of 50, failing
+on three seeds in the trace's queue logic. mem_clk reaches 85.80 to 98.98 MHz
+of 100 on the mem_reset tree, the SDRAM controller's command decision (W1) and
+the bridge's read return. The whole design with the matchers (84% of the
+logic) does not route: router2 levels off at 39,975 overused wires (dc70399),
+against 61,000 to 78,000 before the split. See
+runs/2026-12-21-full-size-halves.rst.
 
 K2 Crossbar and FIFOs
 ---------------------
@@ -51,9 +52,10 @@ be smaller.
 T1 The routed checks of a release
 ---------------------------------
 
-Routed Fmax, hold and the crossing bounds exist for one seed of the design
-without the matchers (K1). The committed seed (1) did not finish routing, so
-make fpga-full made no bitstream or picture, and the routed SDRAM and RGMII
+Routed Fmax, hold and the crossing bounds exist for all four seeds of the
+design without the matchers (K1), and a bitstream was written from the
+committed seed by hand, because make fpga-full stops before it when timing
+fails. The bitstream has not been loaded on a board. The routed SDRAM and RGMII
 I/O delays have not been compared with their budgets. Nothing of the whole
 design with the matchers has routed.
 
@@ -67,7 +69,8 @@ the README only where a run is recorded.
 =======================
 
 W1. The SDRAM controller meets its out-of-context bar with under 1% margin
-(134.26 MHz against 133.33 MHz).
+(134.26 MHz against 133.33 MHz). In the routed full-size design its command
+decision misses mem_clk by 0.10 to 1.42 ns (7d4e462, four seeds).
 
 W2. The crossing check bounds synchronizer first stages only. The held-data
 bus of sb_handshake_cdc is not listed in fpga/crossings.list; it is stable for

@@ -9,30 +9,39 @@ Full-Size Runs with the Tile in Two Halves, 2026-12-21
 1 Result
 ========
 
-The design without the matchers routed at full size for the first time
-(dc70399, make fpga-full FPGA_VARIANT=no_matchers, seed 2). Router2 ended
-with no overused wire after 201 passes and 1,009 s. Both Ethernet clocks meet
-their targets and both memory-side clocks miss, tile_clk by 1.47 ns and
-mem_clk by 0.32 ns. nextpnr reported no hold violation, and every one of the
-99 listed crossing endpoints is within its bound (check_crossings.py).
+The design without the matchers now routes at full size. With the crossbar
+table and floorplan split into two halves (dc70399) one seed of four routed.
+With the timing fixes of section 4 (7d4e462) all four seeds routed, each after
+116 to 415 router2 passes and 11 to 23 minutes of routing. Every seed meets
+eth_tx_clk, three meet rgmii_rxc and one meets tile_clk, but none meets all
+four clocks, so make fpga-full still reports a failed release. nextpnr
+reported no hold violation on any seed, and all 99 listed crossing endpoints
+are within their bounds on every seed (check_crossings.py).
 
-.. table:: Routed Fmax, dc70399 without matchers, seed 2
+.. table:: Routed Fmax (MHz) by seed, without matchers
 
-   ==========  ==========  ========  ========  ===
-   Clock       Target MHz  Fmax MHz  Slack ns  Met
-   ==========  ==========  ========  ========  ===
-   tile_clk    50          46.58     -1.469    no
-   mem_clk     100         96.95     -0.315    no
-   rgmii_rxc   125         135.14    0.600     yes
-   eth_tx_clk  125         155.93    1.587     yes
-   ==========  ==========  ========  ========  ===
+   =======  =============  ===========  ===========  =============  ==============  ========================
+   Commit   Seed           tile_clk 50  mem_clk 100  rgmii_rxc 125  eth_tx_clk 125  Router2 passes
+   =======  =============  ===========  ===========  =============  ==============  ========================
+   dc70399  2              46.58        96.95        135.14         155.93          201
+   dc70399  1, 3, 4        not routed                                               stopped after 367 to 393
+   7d4e462  1 (committed)  48.45        96.62        127.31         161.08          315
+   7d4e462  2              52.03        85.80        130.91         144.63          116
+   7d4e462  3              49.34        98.98        135.34         148.17          415
+   7d4e462  4              49.46        95.28        116.78         141.06          139
+   =======  =============  ===========  ===========  =============  ==============  ========================
 
-The other three seeds did not finish. Their overuse fell as fast as seed 2's,
-to 5, 17 and 22 wires, and then rose and fell between about 20 and 600 wires
-for 370 to 390 passes until they were stopped. The whole design with its
-matchers (70,975 logic cells, 84%) levelled off at 39,975 overused wires
-after seven passes, against 61,871 to 78,000 in every earlier attempt, so it
-still does not route.
+At dc70399 seeds 1, 3 and 4 came down to 5, 17 and 22 overused wires and then
+wandered between about 20 and 600 for over 350 passes until they were
+stopped. The whole design with its matchers (70,975 logic cells, 84%)
+levelled off at 39,975 overused wires after seven passes at dc70399, against
+61,871 to 78,000 in every earlier attempt, so it still does not route.
+
+make fpga-full stops at its seed summary when timing fails, before the picture
+and bitstream. For 7d4e462 both were made by hand from seed 1's routed netlist
+with the flow's own commands (scripts/flow/placement_png.py, and ecppack
+--compress, which wrote a 1,444,149-byte bitstream). The bitstream has not
+been loaded on a board.
 
 All runs used nextpnr-ecp5 0.11.1 with --85k --package CABGA554 --speed 8,
 fpga/starboard.lpf, the floorplan of their commit, the static placer and
@@ -61,7 +70,7 @@ the same nextpnr options.
    ========================================  ========================  ===========================
    Figure                                    f671f0e                   dc70399
    ========================================  ========================  ===========================
-   placer wirelength after annealing         500,708                   456,886
+   placer wirelength after annealing         500,708                   457,015
    mean demand per tile                      56.9                      52.7
    demand at the busiest tenth of the tiles  115.8 and over            94.3 and over
    busiest 8 x 8 band                        165                       128
@@ -105,9 +114,10 @@ the specification's LUT figures.
 4 Routed worst paths
 ====================
 
-nextpnr's critical paths were read with scripts/flow/placed_timing.py given
-the routed net delays (an SDF written from the routed netlist), which gives the
-same Fmax as nextpnr for every clock and lists every failing endpoint.
+The routed paths of dc70399, seed 2, were read with scripts/flow/placed_timing.py
+given the routed net delays (an SDF written from the routed netlist), which
+gives the same Fmax as nextpnr for every clock and lists every failing
+endpoint.
 
 All 35 failing tile_clk endpoints start at one flop of the trace's registered
 event inputs. The placer kept that flop beside its source in the crossbar, 117
@@ -134,7 +144,31 @@ W1).
    trace buffer read data into the register bus  registered once, one more mem_clk cycle per trace read
    ============================================  ======================================================
 
-The SDRAM controller's path is left as it is (W1).
+The SDRAM controller's path was left as it was (W1).
+
+The routed paths of 7d4e462, read the same way, are the ones below. tile_clk
+now fails by 0.2 to 0.6 ns on three seeds, mostly from the trace's event input
+flops to its buffer write data. The trace's 24 block RAMs span 58
+columns of the middle row, so its queue logic is spread and one input flop can
+still sit over 50 tiles from the logic it feeds. On seed 1 three crossbar links
+into write channels 1 and 2 also fail, by up to 0.39 ns.
+
+.. table:: Routed failing paths of 7d4e462 and the fixes made for cb7e871
+
+   =========  ============================================  ==================  ===========================================
+   Clock      Path                                          Worst slack         Fix
+   =========  ============================================  ==================  ===========================================
+   mem_clk    mem_reset from its synchronizer to the SDRAM  -1.655 ns (seed 2)  a synchronizer of mem_reset for each group
+              PHY registers at the far edge (8.4 ns net)                        of mem_clk units, placed beside it
+   mem_clk    SDRAM controller command decision (W1)        -1.42 ns (seed 2),  none
+                                                            -0.10 to -0.50 ns
+   mem_clk    speed bridge read-data valid into the host    -0.35 ns (seed 1)   none
+              link's data check
+   rgmii_rxc  receive buffer's Gray decode from the         -0.563 ns (seed 4)  the synchronized pointer is registered once
+              synchronizer flop                                                 more before the decode
+   tile_clk   trace event input flop to the buffer write    -0.22 to -0.64 ns   none
+              data
+   =========  ============================================  ==================  ===========================================
 
 5 Placement
 ===========
@@ -145,11 +179,16 @@ in the middle, and the shell (yellow) on the right.
 
 .. image:: images/2026-12-21-full-size-halves-no-matchers-seed2.png
 
+Seed 1 of 7d4e462 is drawn below in the same way.
+
+.. image:: images/2026-12-21-full-size-halves-no-matchers-7d4e462-seed1.png
+
 6 What failed or was not checked
 ================================
 
-tile_clk and mem_clk miss their targets on the one routed seed. Seeds 1, 3 and
-4 did not finish routing, so the committed seed (1) has no routed result, and
-make fpga-full made no picture or bitstream of its own. The routed I/O delays
-of the SDRAM and RGMII interfaces were not compared with their budgets. The
-whole design with the matchers did not route.
+No seed meets all four clocks, so the release rule of make fpga-full (the
+committed seed and one other) is not met and its picture and bitstream were
+made by hand. mem_clk misses on every seed and tile_clk on three of four. The
+routed I/O delays of the SDRAM and RGMII interfaces were not compared with
+their budgets. The bitstream has not been loaded on a board. The whole design
+with the matchers did not route.

@@ -53,7 +53,8 @@ redoes itself when its inputs' content changes.
 ## Status
 
 The figures below come from commit f671f0e unless a row names another, and
-from the runs named beside them. The full-size rows come from commit dc70399.
+from the runs named beside them. The full-size rows come from commits dc70399
+and 7d4e462.
 `bash .ci/run` in a fresh clone of commit e3c19cf passed all 12 stages in
 11 minutes 50 seconds.
 
@@ -76,7 +77,7 @@ Met:
 | Synthesis and packing of the whole design | 70,975 of 83,640 logic cells (84%), 42,650 flops, 90 EBR, 96 MULT18 (commit dc70399) |
 | Floorplan | every multiplier and block RAM bound to a row and column range (fpga/starboard.floorplan, doc/spec.rst section 10) |
 | Planted faults | 5 active rows caught, 3 shown equivalent (`make faults`) |
-| Full-size place and route without the matchers | routed at commit dc70399, seed 2 (56,968 logic cells, 68%): rgmii_rxc 135.14 and eth_tx_clk 155.93 MHz meet 125 MHz, no hold violation, all 99 crossing endpoints within their bounds (runs/2026-12-21-full-size-halves.rst) |
+| Full-size place and route without the matchers | routes on all four seeds at commit 7d4e462 (56,806 logic cells, 68%): eth_tx_clk 141.06 to 161.08 MHz meets 125 MHz on every seed, no hold violation, all 99 crossing endpoints within their bounds (runs/2026-12-21-full-size-halves.rst) |
 | Crossbar table in two halves | 6 of 234 connections cross; every shape places, every pair of mix shapes runs together, two Q6 jobs place at once (doc/crossbar_table.rst) |
 
 Open (doc/known_issues.rst):
@@ -84,8 +85,8 @@ Open (doc/known_issues.rst):
 | Item | State |
 |---|---|
 | Routing of the whole design with the matchers | not finished: router2 levels off at 39,975 overused wires (84% of the logic, commit dc70399, runs/2026-12-21-full-size-halves.rst) |
-| tile_clk 50 and mem_clk 100 MHz | missed on the one routed seed without matchers: 46.58 and 96.95 MHz (commit dc70399, seed 2). Fixes for the three failing paths are in the next commit |
-| Routing of the committed seed | seeds 1, 3 and 4 without matchers came down to 5 to 22 overused wires and did not finish, so make fpga-full made no bitstream or picture of its own |
+| tile_clk 50 and mem_clk 100 MHz | not met on any routed seed together: tile_clk 48.45 to 52.03 MHz (met on seed 2 only), mem_clk 85.80 to 98.98 MHz (commit 7d4e462, four seeds); rgmii_rxc misses on seed 4 (116.78 MHz). The release rule of make fpga-full fails |
+| Bitstream | written by hand from the committed seed of 7d4e462 (make fpga-full stops before it when timing fails); never loaded on a board |
 | Routed I/O delays against their budgets | not compared |
 | Crossbar and dispatcher size | 14,797 and about 8,300 LUT4 against estimates of 3,000 and 2,000 |
 | Minimum and maximum aggregates | a later release |

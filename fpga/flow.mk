@@ -215,14 +215,21 @@ $(FULL_DIR)/placement.png: $(FULL_DIR)/seed$(FPGA_SEED)/checked
 $(FULL_DIR)/$(FPGA_TOP).bit: $(FULL_DIR)/seed$(FPGA_SEED)/checked
 	ecppack --compress --input $(FULL_DIR)/seed$(FPGA_SEED)/routed.config --bit $@
 
+# The picture and bitstream of the committed seed are made whenever it routed,
+# also when timing fails, and the summary's verdict is the target's status.
 fpga-full: $(FULL_DIR)/netlist.ok $(FULL_DIR)/pins.ok $(FULL_DIR)/enable.ok $(FULL_DIR)/floorplan.ok
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j$(FPGA_JOBS) \
 	    $(foreach seed,$(FULL_SEEDS),$(FULL_DIR)/seed$(seed)/checked)
 	python3 $(FLOW)/seed_summary.py --committed $(FPGA_SEED) \
 	    --runs $(foreach seed,$(FULL_SEEDS),$(FULL_DIR)/seed$(seed)) \
-	    --summary $(FULL_DIR)/summary.txt
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(FULL_DIR)/placement.png \
-	    $(FULL_DIR)/$(FPGA_TOP).bit
+	    --summary $(FULL_DIR)/summary.txt; echo $$? > $(FULL_DIR)/summary.status
+	if grep -q 'Info: Routing complete.' $(FULL_DIR)/seed$(FPGA_SEED)/pnr.log; then \
+	    $(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(FULL_DIR)/placement.png \
+	        $(FULL_DIR)/$(FPGA_TOP).bit; \
+	else \
+	    echo "seed $(FPGA_SEED) did not route: no picture or bitstream"; \
+	fi
+	test "$$(cat $(FULL_DIR)/summary.status)" = 0
 
 # ------------------------------------------------------------------------------
 # Out-of-context unit, make fpga-ooc UNIT=<module> FREQ=<MHz> FILES="<sources>"

@@ -55,8 +55,8 @@ redoes itself when its inputs' content changes.
 The figures below come from commit f671f0e unless a row names another, and
 from the runs named beside them. The full-size rows come from commits dc70399
 and 7d4e462.
-`bash .ci/run` in a fresh clone of commit e3c19cf passed all 12 stages in
-11 minutes 50 seconds.
+`bash .ci/run` in a fresh clone of commit cb7e871 passed all 12 stages in
+11 minutes 37 seconds.
 
 Met:
 
@@ -66,9 +66,9 @@ Met:
 | Python model, regex compiler, host library | 338 tests pass (`make model-tests`) |
 | Murphi models | both proved, 39 s and 62 s, five seeded faults caught (`make model`, runs/model) |
 | RTL, every unit at full count and width | whole design lints clean (`make top-lint`) |
-| Unit testbenches | pass (`make engines-test fabric-test mem-test net-test control-test`) |
-| Top-level testbench against the model, CI set | 9 of 9 pass (`make top`, commit 7662989) |
-| Top-level testbench, full set | 14 of 14 pass in 5 min 12 s of tests (`make top-full`, commit c74be2b) |
+| Unit testbenches | pass, including the request slice's (`make engines-test fabric-test mem-test net-test control-test`, commit cb7e871, in CI) |
+| Top-level testbench against the model, CI set | 9 of 9 pass (`make top`, commit cb7e871, in CI) |
+| Top-level testbench, full set | 14 of 14 pass in 4 min 29 s of tests (`make top-full`, commit cb7e871) |
 | Line coverage of rtl/ | 94.8% (3,698 of 3,900 lines, 14 cases, `make top-coverage`, commit 7662989) |
 | Four-state run (Icarus) | Q6 case passes with no unknown board output or status word (`make top-icarus`, commit 7662989) |
 | Smoke test on the synthesized netlist | Q6 case passes in Icarus on a netlist synthesized before the SRAM and enable-tree changes, 810 tile cycles as in RTL (`make top-netlist`, 86 min, not rerun since) |

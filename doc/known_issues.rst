@@ -16,9 +16,12 @@ last checked against.
 K1 Routing and clocks of the full design
 ----------------------------------------
 
-The design without the matchers routes on all four seeds (7d4e462, make
+The design without the matchers routes on all four seeds at 7d4e462 (make
 fpga-full FPGA_VARIANT=no_matchers), since its crossbar table and floorplan
-were split into two halves, but no seed meets all four clocks. eth_tx_clk
+were split into two halves, but no seed meets all four clocks. At cb7e871,
+four reset synchronizers and eleven flops later, no seed finished routing:
+router2 came down to 9 to 23 overused wires and climbed again, so routing
+succeeds only at the margin. eth_tx_clk
 meets 125 MHz on every seed (141.06 to 161.08 MHz) and rgmii_rxc on three
 (116.78 to 135.34 MHz). tile_clk reaches 48.45 to 52.03 MHz of 50, failing
 on three seeds in the trace's queue logic. mem_clk reaches 85.80 to 98.98 MHz

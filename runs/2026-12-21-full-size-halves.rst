@@ -12,7 +12,8 @@ Full-Size Runs with the Tile in Two Halves, 2026-12-21
 The design without the matchers now routes at full size. With the crossbar
 table and floorplan split into two halves (dc70399) one seed of four routed.
 With the timing fixes of section 4 (7d4e462) all four seeds routed, each after
-116 to 415 router2 passes and 11 to 23 minutes of routing. Every seed meets
+116 to 415 router2 passes and 11 to 23 minutes of routing. With the next fixes
+(cb7e871) none did. Every seed meets
 eth_tx_clk, three meet rgmii_rxc and one meets tile_clk, but none meets all
 four clocks, so make fpga-full still reports a failed release. nextpnr
 reported no hold violation on any seed, and all 99 listed crossing endpoints
@@ -29,13 +30,25 @@ are within their bounds on every seed (check_crossings.py).
    7d4e462  2              52.03        85.80        130.91         144.63          116
    7d4e462  3              49.34        98.98        135.34         148.17          415
    7d4e462  4              49.46        95.28        116.78         141.06          139
+   cb7e871  1 to 4         not routed                                               stopped after 535 to 860
    =======  =============  ===========  ===========  =============  ==============  ========================
 
 At dc70399 seeds 1, 3 and 4 came down to 5, 17 and 22 overused wires and then
 wandered between about 20 and 600 for over 350 passes until they were
-stopped. The whole design with its matchers (70,975 logic cells, 84%)
+stopped. At cb7e871, whose only changes from 7d4e462 are four reset
+synchronizers and eleven flops in the shell (section 4), no seed finished:
+the four came down to 23, 9, 20 and 20 overused wires and then climbed again,
+to between 103 and 5,703 after 535 to 860 passes, when they were stopped. The
+design is therefore routable by router2 only at the margin, and whether a seed
+finishes turns on small changes. The whole design with its matchers (70,975 logic cells, 84%)
 levelled off at 39,975 overused wires after seven passes at dc70399, against
 61,871 to 78,000 in every earlier attempt, so it still does not route.
+Placed at 7d4e462 (seed 1, not routed), its wire demand averages 70.0 per tile
+against 52.7 without the matchers, and peaks at 160 in an 8 x 8 band of the
+lower half's hub (rows 72 to 79), where that half's channels, pipes,
+aggregation tables and matchers meet. The crossbar's port multiplexers and
+destinations make 58% of the demand in the busiest tenth of the tiles, and the
+dispatcher 11%.
 
 make fpga-full stops at its seed summary when timing fails, before the picture
 and bitstream. For 7d4e462 both were made by hand from seed 1's routed netlist
@@ -188,7 +201,10 @@ Seed 1 of 7d4e462 is drawn below in the same way.
 
 No seed meets all four clocks, so the release rule of make fpga-full (the
 committed seed and one other) is not met and its picture and bitstream were
-made by hand. mem_clk misses on every seed and tile_clk on three of four. The
+made by hand (the flow now makes them whenever the committed seed routes). No
+seed of cb7e871 routed, so its fixes for the mem_reset tree and the receive
+buffer were not measured, and the committed design has no routed result of its
+own. mem_clk misses on every seed and tile_clk on three of four. The
 routed I/O delays of the SDRAM and RGMII interfaces were not compared with
 their budgets. The bitstream has not been loaded on a board. The whole design
 with the matchers did not route.

@@ -19,9 +19,10 @@ K1 Routing and clocks of the full design
 The design without the matchers routes on all four seeds at 7d4e462 (make
 fpga-full FPGA_VARIANT=no_matchers), since its crossbar table and floorplan
 were split into two halves, but no seed meets all four clocks. At cb7e871,
-four reset synchronizers and eleven flops later, no seed finished routing:
-router2 came down to 9 to 23 overused wires and climbed again, so routing
-succeeds only at the margin. eth_tx_clk
+four reset synchronizers and eleven flops later, the committed seed and four
+others did not finish routing (router2 came down to 9 to 23 overused wires and
+climbed again) and seeds 6 and 8 routed, so routing succeeds only at the
+margin. eth_tx_clk
 meets 125 MHz on every seed (141.06 to 161.08 MHz) and rgmii_rxc on three
 (116.78 to 135.34 MHz). tile_clk reaches 48.45 to 52.03 MHz of 50, failing
 on three seeds in the trace's queue logic. mem_clk reaches 85.80 to 98.98 MHz
@@ -123,6 +124,12 @@ estimates are upper bounds on Fmax, not predictions.
 W16. The tile reset (about 39,500 loads) is routed on general routing, not a
 global network. It was the most congested single net at router2's first pass,
 with about 1% of the overuse.
+
+W17. The four mem_reset synchronizers of the shell (sb_shell, one per group of
+mem_clk units) are merged by synthesis into one, so mem_reset is still a
+single tree across the device, and it is the worst mem_clk path of one routed
+seed (-1.699 ns, cb7e871 seed 6). Keeping the synchronizer flops would stop
+the merge; that change is not made yet.
 
 4 Parts not built
 =================

@@ -13,11 +13,12 @@ The design without the matchers now routes at full size. With the crossbar
 table and floorplan split into two halves (dc70399) one seed of four routed.
 With the timing fixes of section 4 (7d4e462) all four seeds routed, each after
 116 to 415 router2 passes and 11 to 23 minutes of routing. With the next fixes
-(cb7e871) none did. Every seed meets
-eth_tx_clk, three meet rgmii_rxc and one meets tile_clk, but none meets all
-four clocks, so make fpga-full still reports a failed release. nextpnr
-reported no hold violation on any seed, and all 99 listed crossing endpoints
-are within their bounds on every seed (check_crossings.py).
+(cb7e871) none of the four did, and two of four further seeds (6 and 8) did.
+Every routed seed meets eth_tx_clk and all but two meet rgmii_rxc, one meets
+tile_clk, and none meets mem_clk, so make fpga-full still reports a failed
+release. nextpnr reported no hold violation on any seed, and every listed
+crossing endpoint (99, and 127 at cb7e871) is within its bound on every seed
+(check_crossings.py).
 
 .. table:: Routed Fmax (MHz) by seed, without matchers
 
@@ -31,6 +32,9 @@ are within their bounds on every seed (check_crossings.py).
    7d4e462  3              49.34        98.98        135.34         148.17          415
    7d4e462  4              49.46        95.28        116.78         141.06          139
    cb7e871  1 to 4         not routed                                               stopped after 535 to 860
+   cb7e871  6              48.94        85.48        129.30         160.31          354
+   cb7e871  8              47.02        96.25        124.63         140.88          305
+   cb7e871  5, 7           not routed                                               stopped after 290 to 457
    =======  =============  ===========  ===========  =============  ==============  ========================
 
 At dc70399 seeds 1, 3 and 4 came down to 5, 17 and 22 overused wires and then
@@ -38,10 +42,23 @@ wandered between about 20 and 600 for over 350 passes until they were
 stopped. At cb7e871, whose only changes from 7d4e462 are four reset
 synchronizers and eleven flops in the shell (section 4), no seed finished:
 the four came down to 23, 9, 20 and 20 overused wires and then climbed again,
-to between 103 and 5,703 after 535 to 860 passes, when they were stopped. The
-design is therefore routable by router2 only at the margin, and whether a seed
-finishes turns on small changes. The whole design with its matchers (70,975 logic cells, 84%)
-levelled off at 39,975 overused wires after seven passes at dc70399, against
+to between 103 and 5,703 after 535 to 860 passes, when they were stopped. Seed 4 of
+cb7e871 was placed and routed again with --router2-tmg-ripup, which came
+down to 9 overused wires and then wandered between about 20 and 55 for 600
+passes, and with --router2-alt-weights, which was still at 1,911 after 110
+passes. Both were stopped. Seeds 5 to 8 of cb7e871 were then run side by side with the
+flow's own options, and seeds 6 and 8 routed. The design is therefore routable
+by router2 only at the margin, and whether a seed finishes turns on small
+changes.
+
+The mem_reset fix of cb7e871 did not take effect: synthesis merged the four
+new synchronizers into one, and seed 6's worst mem_clk path is again that
+reset, 8.7 ns from the merged synchronizer to the SDRAM PHY registers
+(-1.699 ns). A keep attribute on the wire between them did not stop the merge,
+because the attribute reaches only flops that drive a kept wire directly. The
+synchronizer flops themselves must be kept; that change is not made yet.
+
+The whole design with its matchers (70,975 logic cells, 84%) levelled off at 39,975 overused wires after seven passes at dc70399, against
 61,871 to 78,000 in every earlier attempt, so it still does not route.
 Placed at 7d4e462 (seed 1, not routed), its wire demand averages 70.0 per tile
 against 52.7 without the matchers, and peaks at 160 in an 8 x 8 band of the
@@ -50,8 +67,8 @@ aggregation tables and matchers meet. The crossbar's port multiplexers and
 destinations make 58% of the demand in the busiest tenth of the tiles, and the
 dispatcher 11%.
 
-make fpga-full stops at its seed summary when timing fails, before the picture
-and bitstream. For 7d4e462 both were made by hand from seed 1's routed netlist
+make fpga-full stopped at its seed summary when timing failed, before the
+picture and bitstream (it now makes both whenever the committed seed routes). For 7d4e462 both were made by hand from seed 1's routed netlist
 with the flow's own commands (scripts/flow/placement_png.py, and ecppack
 --compress, which wrote a 1,444,149-byte bitstream). The bitstream has not
 been loaded on a board.
@@ -192,19 +209,19 @@ in the middle, and the shell (yellow) on the right.
 
 .. image:: images/2026-12-21-full-size-halves-no-matchers-seed2.png
 
-Seed 1 of 7d4e462 is drawn below in the same way.
+Seed 1 of 7d4e462 and seed 6 of cb7e871 are drawn below in the same way.
 
 .. image:: images/2026-12-21-full-size-halves-no-matchers-7d4e462-seed1.png
+
+.. image:: images/2026-12-21-full-size-halves-no-matchers-cb7e871-seed6.png
 
 6 What failed or was not checked
 ================================
 
 No seed meets all four clocks, so the release rule of make fpga-full (the
 committed seed and one other) is not met and its picture and bitstream were
-made by hand (the flow now makes them whenever the committed seed routes). No
-seed of cb7e871 routed, so its fixes for the mem_reset tree and the receive
-buffer were not measured, and the committed design has no routed result of its
-own. mem_clk misses on every seed and tile_clk on three of four. The
+made by hand (the flow now makes them whenever the committed seed routes). The committed seed of cb7e871 did not route, and its mem_reset fix was undone by
+synthesis. mem_clk misses on every seed and tile_clk on three of four. The
 routed I/O delays of the SDRAM and RGMII interfaces were not compared with
 their budgets. The bitstream has not been loaded on a board. The whole design
 with the matchers did not route.

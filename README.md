@@ -53,10 +53,10 @@ redoes itself when its inputs' content changes.
 ## Status
 
 The figures below come from commit f671f0e unless a row names another, and
-from the runs named beside them. The full-size rows come from commits dc70399
-and 7d4e462.
-`bash .ci/run` in a fresh clone of commit cb7e871 passed all 12 stages in
-11 minutes 37 seconds.
+from the runs named beside them. The full-size rows come from commits dc70399,
+7d4e462 and cb7e871.
+`bash .ci/run` in a fresh clone of commit 2bd0462 passed all 12 stages in
+11 minutes 55 seconds.
 
 Met:
 
@@ -77,7 +77,7 @@ Met:
 | Synthesis and packing of the whole design | 70,975 of 83,640 logic cells (84%), 42,650 flops, 90 EBR, 96 MULT18 (commit dc70399) |
 | Floorplan | every multiplier and block RAM bound to a row and column range (fpga/starboard.floorplan, doc/spec.rst section 10) |
 | Planted faults | 5 active rows caught, 3 shown equivalent (`make faults`) |
-| Full-size place and route without the matchers | routes on all four seeds at commit 7d4e462 (56,806 logic cells, 68%): eth_tx_clk 141.06 to 161.08 MHz meets 125 MHz on every seed, no hold violation, all 99 crossing endpoints within their bounds (runs/2026-12-21-full-size-halves.rst). At commit cb7e871 no seed finished routing |
+| Full-size place and route without the matchers | routes on all four seeds at commit 7d4e462 (56,806 logic cells, 68%): eth_tx_clk 141.06 to 161.08 MHz meets 125 MHz on every seed, no hold violation, all 99 crossing endpoints within their bounds (runs/2026-12-21-full-size-halves.rst) |
 | Crossbar table in two halves | 6 of 234 connections cross; every shape places, every pair of mix shapes runs together, two Q6 jobs place at once (doc/crossbar_table.rst) |
 
 Open (doc/known_issues.rst):
@@ -86,7 +86,7 @@ Open (doc/known_issues.rst):
 |---|---|
 | Routing of the whole design with the matchers | not finished: router2 levels off at 39,975 overused wires (84% of the logic, commit dc70399, runs/2026-12-21-full-size-halves.rst) |
 | tile_clk 50 and mem_clk 100 MHz | not met on any routed seed together: tile_clk 48.45 to 52.03 MHz (met on seed 2 only), mem_clk 85.80 to 98.98 MHz (commit 7d4e462, four seeds); rgmii_rxc misses on seed 4 (116.78 MHz). The release rule of make fpga-full fails |
-| Routing of the committed design | no seed of commit cb7e871 finished: router2 came down to 9 to 23 overused wires and climbed again, so routing succeeds only at the margin |
+| Routing of the committed design | at commit cb7e871 the committed seed (1) and seeds 2 to 5 and 7 did not finish: router2 came down to 9 to 23 overused wires and climbed again. Seeds 6 and 8 routed (tile_clk 48.94 and 47.02, mem_clk 85.48 and 96.25, rgmii_rxc 129.30 and 124.63, eth_tx_clk 160.31 and 140.88 MHz). Routing succeeds only at the margin |
 | Bitstream | written by hand from the committed seed of 7d4e462 (make fpga-full then stopped before it when timing failed; it now makes it whenever the committed seed routes); never loaded on a board |
 | Routed I/O delays against their budgets | not compared |
 | Crossbar and dispatcher size | 17,064 and 8,704 logic cells in the routed design against estimates of 3,000 and 2,000 LUT4 (commit dc70399) |

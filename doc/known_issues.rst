@@ -126,10 +126,11 @@ global network. It was the most congested single net at router2's first pass,
 with about 1% of the overuse.
 
 W17. The four mem_reset synchronizers of the shell (sb_shell, one per group of
-mem_clk units) are merged by synthesis into one, so mem_reset is still a
-single tree across the device, and it is the worst mem_clk path of one routed
-seed (-1.699 ns, cb7e871 seed 6). Keeping the synchronizer flops would stop
-the merge; that change is not made yet.
+mem_clk units) were merged by synthesis into one at cb7e871, so mem_reset was
+still a single tree across the device and the worst mem_clk path of one routed
+seed (-1.699 ns, cb7e871 seed 6). The flops of every synchronizer (sb_sync) are
+now kept. A synthesis of two reset synchronizers of one signal gives four flops
+with the keep and two without it. The routed effect is not yet measured.
 
 4 Parts not built
 =================

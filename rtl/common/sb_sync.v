@@ -16,8 +16,10 @@ module sb_sync #(
 
     localparam REST_WIDTH = WIDTH * (STAGES - 1);
 
-    (* async_reg = "true" *) reg [WIDTH-1:0]      sync_stage0;
-    (* async_reg = "true" *) reg [REST_WIDTH-1:0] sync_stage_rest;
+    // Kept, so that synthesis never merges two synchronizers of one signal and
+    // each copy can be placed beside its own loads.
+    (* async_reg = "true", keep *) reg [WIDTH-1:0]      sync_stage0;
+    (* async_reg = "true", keep *) reg [REST_WIDTH-1:0] sync_stage_rest;
 
     wire [REST_WIDTH-1:0] shifted;
 

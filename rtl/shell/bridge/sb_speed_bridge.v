@@ -541,10 +541,25 @@ module sb_speed_bridge #(
     // -------------------------------------------------------------------------
     // Read beats, paired into tile words
     // -------------------------------------------------------------------------
-    assign return_push      = rdata_valid && read_half;
-    assign return_push_data = {rdata, read_low};
+    // Beats are registered on entry. The controller sits by the SDRAM pins and
+    // its read return also runs to the host link at the far edge, so without
+    // the register the beat count closed a path across the device twice.
+    reg        beat_valid;
+    reg [31:0] beat_data;
 
-    wire read_finished = rdata_valid && read_beat_count == 3'd7;
+    always @(posedge mem_clock or posedge mem_reset)
+        if (mem_reset) begin
+            beat_valid <= 1'b0;
+            beat_data  <= 32'd0;
+        end else begin
+            beat_valid <= rdata_valid;
+            beat_data  <= rdata;
+        end
+
+    assign return_push      = beat_valid && read_half;
+    assign return_push_data = {beat_data, read_low};
+
+    wire read_finished = beat_valid && read_beat_count == 3'd7;
     wire accepted      = req_valid && req_ready;
 
     always @(posedge mem_clock or posedge mem_reset) begin
@@ -585,9 +600,9 @@ module sb_speed_bridge #(
             if (wdata_ready)
                 write_half <= !write_half;
 
-            if (rdata_valid) begin
+            if (beat_valid) begin
                 read_half       <= !read_half;
-                read_low        <= rdata;
+                read_low        <= beat_data;
                 read_beat_count <= read_beat_count + 3'd1;
             end
 
@@ -611,7 +626,7 @@ module sb_speed_bridge #(
                         mem_state <= MEM_DRAIN;
 
                 MEM_DRAIN:
-                    if (!req_valid && outstanding == 8'd0 && !rdata_valid && !write_done) begin
+                    if (!req_valid && outstanding == 8'd0 && !beat_valid && !write_done) begin
                         mem_state  <= MEM_CLEAR;
                         fifo_clear <= 1'b1;
                     end

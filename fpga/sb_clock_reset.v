@@ -80,7 +80,7 @@ module sb_clock_reset (
     // PLL_ETH, VCO 625 MHz
     // -------------------------------------------------------------------------
 
-    // CLKOS leads by 1.25 VCO periods (CPHASE 4 + 1, FPHASE 2 eighths), which
+    // CLKOS lags CLKOP by 1.25 VCO periods (CPHASE 4 + 1, FPHASE 2 eighths), which
     // is 2.0 ns or 90 degrees at 125 MHz.
     (* FREQUENCY_PIN_CLKI = "25" *)
     (* FREQUENCY_PIN_CLKOP = "125" *)

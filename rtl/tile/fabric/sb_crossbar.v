@@ -94,8 +94,8 @@ module sb_crossbar (
     wire [143:0] port_term;
     wire [143:0] port_credit_term;
     wire [127:0] taker_term;
-    wire [127:0] taker_credit_term;
-    wire [127:0] taker_flush_term;
+    wire [127:0] taker_credit;
+    wire [127:0] taker_flush;
     wire [35:0]  port_credit;
     wire [7:0]   pipe_credit;
     wire [7:0]   channel_credit;
@@ -119,10 +119,10 @@ module sb_crossbar (
                 end else begin : channel_unused
                     assign taker_term[64 + 8*k + c] = 1'b0;
                 end
-                assign taker_credit_term[8*k + c]      = taker_term[8*k + c] && pipe_credit[k];
-                assign taker_credit_term[64 + 8*k + c] = taker_term[64 + 8*k + c] && channel_credit[k];
-                assign taker_flush_term[8*k + c]       = taker_term[8*k + c] && flush_pipes[k];
-                assign taker_flush_term[64 + 8*k + c]  = taker_term[64 + 8*k + c] && flush_write_channels[k];
+                assign taker_credit[8*k + c]      = pipe_credit[k];
+                assign taker_credit[64 + 8*k + c] = channel_credit[k];
+                assign taker_flush[8*k + c]       = flush_pipes[k];
+                assign taker_flush[64 + 8*k + c]  = flush_write_channels[k];
             end
         end
     endgenerate
@@ -211,18 +211,31 @@ module sb_crossbar (
     wire [17:0]     output_stage_valid;
     wire [18*W-1:0] output_stage_word;
 
+    // The taker of each output is registered from the select codes, so that
+    // the decode stays off the path into the stage register's enable, which
+    // fans out to 67 flops. A link is therefore connected one cycle after its
+    // code is written. The dispatcher starts a job's units only in a later
+    // step, and it changes a code only when the link is idle or flushed.
     generate
         for (o = 0; o < 18; o = o + 1) begin : output_link
             wire [127:0] takers = OUTPUT_TAKER_MASK[128*o +: 128];
+            reg  [127:0] taker_select;
+
+            always @(posedge clock or posedge reset)
+                if (reset)
+                    taker_select <= 128'd0;
+                else
+                    taker_select <= taker_term & takers;
+
             sb_link_source #(.WIDTH(W)) link (
                 .clock         (clock),
                 .reset         (reset),
-                .flush         (|(taker_flush_term & takers)),
-                .connected     (|(taker_term & takers)),
+                .flush         (|(taker_flush & taker_select)),
+                .connected     (|taker_select),
                 .in_valid      (engine_valid[o]),
                 .in_ready      (engine_ready[o]),
                 .in_word       ({engine_last[o], engine_slot_valid[2*o +: 2], engine_data[64*o +: 64]}),
-                .credit_return (|(taker_credit_term & takers)),
+                .credit_return (|(taker_credit & taker_select)),
                 .stage_valid   (output_stage_valid[o]),
                 .stage_word    (output_stage_word[W*o +: W])
             );

@@ -157,6 +157,52 @@ reads wrong data. The results of the capture sweeps are listed below.
    CL + 1        8.0 ns             1.5 ns     pass
    ============  =================  =========  ======
 
-The delays from the I/O registers to the pads on the routed design are not yet
-checked against this budget. The fabric output enable is the one path whose
-delay depends on placement.
+The fabric output enable is the one path whose delay depends on placement.
+Section 5 compares it and the other routed I/O figures with this budget.
+
+5 Routed check
+==============
+
+scripts/flow/io_timing.py reads a routed netlist and the SDF that nextpnr writes
+from it, and checks every SDRAM pin against the figures of section 2. It was run
+on the four routed seeds of the design without matchers at commit 7d4e462
+(seeds 1 to 4). The worst figure of each path class is listed below. The data
+input is the delay from the clock of a fabric register to the data input of its
+I/O cell, and its limit is one period less the I/O register setup (0.113 ns)
+and the assumed clock skew.
+
+.. table:: Routed check at 7d4e462
+
+   ======  ================  ==========  ==========  ================  ======
+   Seed    Registers in I/O  Clock skew  Data input  Enable to T       Result
+   ======  ================  ==========  ==========  ================  ======
+   1       57 of 57 pins     0.000 ns    5.32 ns     5.79 to 9.85 ns   fail
+   2       57 of 57 pins     0.000 ns    4.99 ns     5.69 to 10.08 ns  fail
+   3       57 of 57 pins     0.000 ns    4.86 ns     5.52 to 9.36 ns   fail
+   4       57 of 57 pins     0.000 ns    5.01 ns     5.58 to 8.57 ns   fail
+   Budget  all               0.3 ns      9.59 ns     1.4 to 3.7 ns
+   ======  ================  ==========  ==========  ================  ======
+
+Every command, address, mask and data register and the clock output sit in
+their I/O cells on all four seeds, so the command, write data and read capture
+margins of section 3.5 stand as derived. The clock skew of zero is nextpnr's
+model of the global network, which has no delay in it, and not a measured
+figure. The skew therefore stays assumed.
+
+The output enable fails its assumed range on every seed. One LUT, the inverter
+between dq_oe_register and the pads, drives the T inputs of all 32 DQ pads,
+which span rows 11 to 89 of the left edge, and those nets alone take 4.1 to
+8.2 ns. With the routed range of 5.52 to 10.08 ns the figures that depend on
+the enable become the following.
+
+* The enable raised one cycle before the first write beat is at the pad by
+  E + 2.62 ns, not E - 3.3 ns. It still reaches the part 3.44 ns before the
+  setup point of the first beat (S - tIS).
+* After a read, the early enable drives DQ no sooner than E + 128.1 ns, so the
+  gap to the part's release grows from 10.2 to 14.3 ns.
+* After a write, the FPGA releases DQ 15.6 ns (not 22 ns) before the part
+  drives the next read.
+
+No margin of the interface is negative with the routed figures. The check
+still fails, because the enable path lies outside the range that this budget
+assumes.

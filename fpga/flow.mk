@@ -19,7 +19,7 @@ FLOW_CHECK_INPUTS := $(FLOW)/check_netlist.py $(FLOW)/check_pins.py $(FLOW)/chec
                      $(FLOW)/check_enable_fanout.py $(FLOW)/floorplan.py
 
 .PHONY: fpga-force fpga-lint fpga-pinplan fpga-pins fpga-synth fpga-pack fpga-full fpga-ooc \
-        fpga-flow-test
+        fpga-flow-test fpga-io-timing
 
 # ------------------------------------------------------------------------------
 # Full design settings
@@ -208,6 +208,33 @@ $(FULL_DIR)/seed%/checked: $(FULL_DIR)/seed%/report.json $(FULL_DIR)/checks.stam
 	    > $(dir $@)crossings.txt; echo $$? > $(dir $@)crossings.status
 	touch $@
 
+# I/O delays of each routed seed against the SDRAM and RGMII budgets. The SDF
+# is written from the routed netlist without placing or routing it again.
+FLOW_TRELLIS_CELLS := $(dir $(FLOW_IODB))../timing/speed_8/cells.json
+FLOW_IO_BUDGETS    := doc/sdram_timing.rst doc/rgmii_timing.rst
+
+.PRECIOUS: $(FULL_DIR)/seed%/io_timing.txt
+
+$(FULL_DIR)/io_timing.stamp: fpga-force
+	@$(FLOW_STAMP) $@ $(FLOW)/io_timing.py $(FLOW)/placed_timing.py $(FLOW_IO_BUDGETS) $(FPGA_LPF) \
+	    $(FLOW_TRELLIS_CELLS)
+
+$(FULL_DIR)/seed%/io_timing.txt: $(FULL_DIR)/seed%/checked $(FULL_DIR)/io_timing.stamp
+	rm -f $(dir $@)routed.sdf $(dir $@)io_timing.status
+	nextpnr-ecp5 $(FLOW_DEVICE) --json $(dir $@)routed.json --no-pack --no-place --no-route \
+	    --sdf $(dir $@)routed.sdf -l $(dir $@)sdf.log > /dev/null 2>&1 || rm -f $(dir $@)routed.sdf
+	python3 $(FLOW)/io_timing.py --routed $(dir $@)routed.json --sdf $(dir $@)routed.sdf \
+	    --lpf $(FPGA_LPF) --sdram-budget doc/sdram_timing.rst --rgmii-budget doc/rgmii_timing.rst \
+	    --label seed$* > $@ 2>&1; echo $$? > $(dir $@)io_timing.status
+	tail -1 $@
+
+fpga-io-timing:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j$(FPGA_JOBS) \
+	    $(foreach seed,$(FULL_SEEDS),$(FULL_DIR)/seed$(seed)/io_timing.txt)
+	for seed in $(FULL_SEEDS); do \
+	    test "$$(cat $(FULL_DIR)/seed$$seed/io_timing.status)" = 0 || failed=1; \
+	done; test -z "$$failed"
+
 $(FULL_DIR)/placement.png: $(FULL_DIR)/seed$(FPGA_SEED)/checked
 	python3 $(FLOW)/placement_png.py --routed $(FULL_DIR)/seed$(FPGA_SEED)/routed.json \
 	    --png $@ --legend $(FULL_DIR)/placement.txt
@@ -223,6 +250,7 @@ fpga-full: $(FULL_DIR)/netlist.ok $(FULL_DIR)/pins.ok $(FULL_DIR)/enable.ok $(FU
 	python3 $(FLOW)/seed_summary.py --committed $(FPGA_SEED) \
 	    --runs $(foreach seed,$(FULL_SEEDS),$(FULL_DIR)/seed$(seed)) \
 	    --summary $(FULL_DIR)/summary.txt; echo $$? > $(FULL_DIR)/summary.status
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) fpga-io-timing; echo $$? > $(FULL_DIR)/io_timing.status
 	if grep -q 'Info: Routing complete.' $(FULL_DIR)/seed$(FPGA_SEED)/pnr.log; then \
 	    $(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(FULL_DIR)/placement.png \
 	        $(FULL_DIR)/$(FPGA_TOP).bit; \
@@ -230,6 +258,7 @@ fpga-full: $(FULL_DIR)/netlist.ok $(FULL_DIR)/pins.ok $(FULL_DIR)/enable.ok $(FU
 	    echo "seed $(FPGA_SEED) did not route: no picture or bitstream"; \
 	fi
 	test "$$(cat $(FULL_DIR)/summary.status)" = 0
+	test "$$(cat $(FULL_DIR)/io_timing.status)" = 0
 
 # ------------------------------------------------------------------------------
 # Out-of-context unit, make fpga-ooc UNIT=<module> FREQ=<MHz> FILES="<sources>"
@@ -403,7 +432,17 @@ $(TEST_DIR)/placed_timing.ok: $(TEST_DIR)/test.stamp
 	    { tail -20 $(TEST_DIR)/placed_timing.txt; exit 1; }
 	touch $@
 
+# I/O timing check on synthetic routed pins, and its refusal of bad ones
+$(TEST_DIR)/io_timing.stamp: fpga-force
+	@$(FLOW_STAMP) $@ $(FLOW)/io_timing.py $(FLOW)/placed_timing.py $(FLOW_IO_BUDGETS) $(FPGA_LPF) \
+	    $(FLOW_TRELLIS_CELLS) $(TEST_CASES)/io_timing/run.sh $(TEST_CASES)/io_timing/make_case.py
+
+$(TEST_DIR)/io_timing.ok: $(TEST_DIR)/io_timing.stamp
+	$(TEST_CASES)/io_timing/run.sh $(TEST_DIR)/io_timing > $(TEST_DIR)/io_timing.txt 2>&1 || \
+	    { tail -20 $(TEST_DIR)/io_timing.txt; exit 1; }
+	touch $@
+
 fpga-flow-test: $(FLOW_DIR)/pins/fresh.ok $(TEST_DIR)/gate.ok $(TEST_DIR)/clock_reset.ok \
                 $(TEST_DIR)/board.ok $(TEST_DIR)/replicate.ok $(TEST_DIR)/negative.ok \
-                $(TEST_DIR)/placed_timing.ok
+                $(TEST_DIR)/placed_timing.ok $(TEST_DIR)/io_timing.ok
 	@echo "fpga-flow-test: pass"

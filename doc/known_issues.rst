@@ -72,9 +72,11 @@ the README only where a run is recorded.
 3 Weaknesses and limits
 =======================
 
-W1. The SDRAM controller meets its out-of-context bar with under 1% margin
-(134.26 MHz against 133.33 MHz). In the routed full-size design its command
-decision misses mem_clk by 0.10 to 1.42 ns (7d4e462, four seeds).
+W1. The SDRAM controller's command decision missed mem_clk by 0.10 to 1.42 ns
+in the routed full-size design at 7d4e462 (four seeds). The decision is now
+split over two cycles, and out of context the controller reaches 172.86 to
+183.32 MHz (seeds default, 1 and 2) against 134.44 to 142.53 MHz before. Its
+routed full-size figure is not yet measured.
 
 W2. The crossing check bounds synchronizer first stages only. The held-data
 bus of sb_handshake_cdc is not listed in fpga/crossings.list; it is stable for

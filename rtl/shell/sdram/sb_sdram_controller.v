@@ -51,8 +51,8 @@ module sb_sdram_controller #(
 
     localparam QUEUE_DEPTH      = 4;
     localparam BURST            = 8;
-    localparam READ_DATA_DELAY  = 2 + CAS_LATENCY + CAPTURE_DELAY;
-    localparam WRITE_DONE_DELAY = 10;
+    localparam READ_DATA_DELAY  = 1 + CAS_LATENCY + CAPTURE_DELAY;
+    localparam WRITE_DONE_DELAY = 9;
 
     // command encoding {cs_n, ras_n, cas_n, we_n}
     localparam COMMAND_NOP       = 4'b0111;
@@ -66,15 +66,19 @@ module sb_sdram_controller #(
     // BL8, sequential, CL, burst write
     localparam [12:0] MODE_VALUE = {6'b000000, CAS_LATENCY[2:0], 1'b0, 3'b011};
 
+    integer mask_bank;
     integer entry;
     integer older;
-    integer bank_number;
-    integer mask_bank;
+    integer soon_bank;
+    integer want_entry;
+    integer term_slot;
+    integer pick_entry;
     integer ready_bank;
+    integer rcd_bank;
     integer slot;
-    integer flag_slot;
-    integer timer_bank;
     integer open_bank;
+    integer before_bank;
+    integer timer_bank;
 
     // =========================================================================
     // Request queue
@@ -90,28 +94,36 @@ module sb_sdram_controller #(
     reg  [2:0]  queue_count;
     reg         running;
 
-    // Bank state of every entry, registered one cycle behind the banks.
-    // A command to a bank blocks that bank for at least the next cycle, so
-    // the lag never lets a command use a stale flag.
+    // Bank state and bank order of every entry, registered one cycle behind
+    // the banks and the queue
     reg         entry_hit    [0:QUEUE_DEPTH-1];
     reg         entry_closed [0:QUEUE_DEPTH-1];
     reg         entry_other  [0:QUEUE_DEPTH-1];
+    reg         entry_first  [0:QUEUE_DEPTH-1];
+
+    // ACTIVE or PRECHARGE wanted by an entry two cycles ahead
+    reg         candidate_act [0:QUEUE_DEPTH-1];
+    reg         candidate_pre [0:QUEUE_DEPTH-1];
 
     wire [1:0] request_bank = req_address[7:6] ^ req_address[9:8] ^ req_address[11:10] ^
                               req_address[13:12] ^ req_address[15:14] ^ req_address[17:16] ^
                               req_address[19:18] ^ {1'b0, req_address[20]};
 
-    assign req_ready = running && queue_count != QUEUE_DEPTH;
+    // The entry of a READ or WRITE leaves the queue in the cycle after the
+    // command, and a request can take its place in that cycle.
+    wire   pop;
+    assign req_ready = running && (queue_count != QUEUE_DEPTH || pop);
     wire   push      = req_valid && req_ready;
 
     // =========================================================================
     // Bank and bus state
     // =========================================================================
-    reg         bank_open     [0:3];
-    reg  [12:0] bank_row      [0:3];
-    reg  [3:0]  bank_rcd_wait [0:3];
-    reg  [3:0]  bank_pre_wait [0:3];
-    reg  [3:0]  bank_act_wait [0:3];
+    reg         bank_open          [0:3];
+    reg  [12:0] bank_row           [0:3];
+    reg  [3:0]  bank_rcd_wait      [0:3];
+    reg  [3:0]  bank_pre_wait      [0:3];
+    reg  [3:0]  bank_act_wait      [0:3];
+    reg         bank_masked_before [0:3];
     reg  [3:0]  rrd_wait;
     reg  [3:0]  read_wait;
     reg  [3:0]  write_wait;
@@ -136,32 +148,13 @@ module sb_sdram_controller #(
 
     reg  [2:0]  init_state;
     reg  [14:0] init_timer;
+    reg         init_due;
 
     assign initialized = init_state == INIT_DONE;
 
     // =========================================================================
-    // Decision
+    // Last command, registered
     // =========================================================================
-    reg         head_hit;
-    reg         leader      [0:QUEUE_DEPTH-1];
-    reg         prepare_found;
-    reg  [1:0]  prepare_index;
-    reg         prepare_is_act;
-    reg         all_pre_ready;
-    reg         all_act_ready;
-    reg         any_open;
-    reg         bank_masked [0:3];
-
-    // head timers ready in this cycle, worked out one cycle ahead
-    reg         head_ready;
-
-    // bank chosen for the next ACTIVE or PRECHARGE
-    reg         prepare_valid;
-    reg         prepare_act;
-    reg  [1:0]  prepare_bank;
-    reg  [12:0] prepare_row;
-
-    // last decision, registered
     reg         last_act;
     reg         last_pre;
     reg         last_all;
@@ -169,137 +162,151 @@ module sb_sdram_controller #(
     reg         last_write;
     reg         last_refresh;
     reg         last_mode;
+    reg         last_port;
     reg  [1:0]  last_bank;
+    reg  [12:0] last_row;
+    reg  [5:0]  last_column_address;
 
-    reg  [3:0]  next_command;
-    reg  [1:0]  next_bank;
-    reg  [12:0] next_address;
-    reg         issue_column;
-    reg         issue_act;
-    reg         issue_pre;
-    reg         issue_pre_all;
-    reg         issue_refresh;
+    assign pop = last_column;
 
-    always @(*) begin
-        head_hit = entry_valid[0] && entry_hit[0];
+    // A bank touched by the last command, or every bank after PRECHARGE
+    // ALL, REFRESH or LOAD MODE
+    reg         bank_masked [0:3];
 
-        // first queued request of each bank
+    always @(*)
+        for (mask_bank = 0; mask_bank < 4; mask_bank = mask_bank + 1)
+            bank_masked[mask_bank] = last_all || ((last_act || last_pre || last_column) &&
+                                                  last_bank == mask_bank[1:0]);
+
+    // =========================================================================
+    // Entry terms
+    // =========================================================================
+    // Worked out for the queue as it stands after this cycle's pop. An entry
+    // pushed in this cycle has no terms yet and learns them in the next.
+    reg         term_hit             [0:QUEUE_DEPTH-1];
+    reg         term_closed          [0:QUEUE_DEPTH-1];
+    reg         term_other           [0:QUEUE_DEPTH-1];
+    reg         term_first           [0:QUEUE_DEPTH-1];
+    reg         term_first_after_pop [0:QUEUE_DEPTH-1];
+
+    always @(*)
         for (entry = 0; entry < QUEUE_DEPTH; entry = entry + 1) begin
-            leader[entry] = entry_valid[entry];
+            term_closed[entry] = entry_valid[entry] && !bank_open[entry_bank[entry]];
+            term_hit[entry]    = entry_valid[entry] && bank_open[entry_bank[entry]] &&
+                                 bank_row[entry_bank[entry]] == entry_row[entry];
+            term_other[entry]  = entry_valid[entry] && bank_open[entry_bank[entry]] &&
+                                 bank_row[entry_bank[entry]] != entry_row[entry];
+
+            // first queued request of its bank, with and without entry 0
+            term_first[entry]           = entry_valid[entry];
+            term_first_after_pop[entry] = entry_valid[entry];
             for (older = 0; older < entry; older = older + 1)
-                if (entry_valid[older] && entry_bank[older] == entry_bank[entry])
-                    leader[entry] = 1'b0;
+                if (entry_valid[older] && entry_bank[older] == entry_bank[entry]) begin
+                    term_first[entry] = 1'b0;
+                    if (older != 0)
+                        term_first_after_pop[entry] = 1'b0;
+                end
         end
 
-        // oldest bank that can be prepared now
-        prepare_found  = 1'b0;
-        prepare_index  = 2'd0;
-        prepare_is_act = 1'b0;
-        for (entry = QUEUE_DEPTH - 1; entry >= 0; entry = entry - 1) begin
-            if (leader[entry] && entry_closed[entry] && !bank_masked[entry_bank[entry]] &&
-                bank_act_wait[entry_bank[entry]] == 4'd0 && rrd_wait == 4'd0 && !last_act) begin
-                prepare_found  = 1'b1;
-                prepare_index  = entry[1:0];
-                prepare_is_act = 1'b1;
-            end else if (leader[entry] && entry_other[entry] && !bank_masked[entry_bank[entry]] &&
-                         bank_pre_wait[entry_bank[entry]] == 4'd0) begin
-                prepare_found  = 1'b1;
-                prepare_index  = entry[1:0];
-                prepare_is_act = 1'b0;
-            end
-        end
-
-        all_pre_ready = !last_all && !last_column && !last_act;
-        all_act_ready = !last_all && !last_pre && !last_act;
-        any_open      = 1'b0;
-        for (bank_number = 0; bank_number < 4; bank_number = bank_number + 1) begin
-            if (bank_pre_wait[bank_number] != 4'd0) all_pre_ready = 1'b0;
-            if (bank_act_wait[bank_number] != 4'd0) all_act_ready = 1'b0;
-            if (bank_open[bank_number])             any_open      = 1'b1;
-        end
-
-        next_command  = COMMAND_NOP;
-        next_bank     = 2'd0;
-        next_address  = 13'd0;
-        issue_column  = 1'b0;
-        issue_act     = 1'b0;
-        issue_pre     = 1'b0;
-        issue_pre_all = 1'b0;
-        issue_refresh = 1'b0;
-
-        if (!initialized) begin
-            if (init_timer == 15'd0) begin
-                case (init_state)
-                    INIT_PRECHARGE: begin
-                        next_command  = COMMAND_PRECHARGE;
-                        next_address  = 13'h0400;
-                    end
-                    INIT_REFRESH1, INIT_REFRESH2:
-                        next_command  = COMMAND_REFRESH;
-                    INIT_MODE: begin
-                        next_command  = COMMAND_MODE;
-                        next_address  = MODE_VALUE;
-                    end
-                    default: ;
-                endcase
-            end
-        end else if (refresh_mode) begin
-            if (any_open && all_pre_ready) begin
-                next_command  = COMMAND_PRECHARGE;
-                next_address  = 13'h0400;
-                issue_pre_all = 1'b1;
-            end else if (!any_open && all_act_ready) begin
-                next_command  = COMMAND_REFRESH;
-                issue_refresh = 1'b1;
-            end
-        end else if (head_hit && head_ready && !bank_masked[entry_bank[0]] && !last_column) begin
-            next_command  = entry_write[0] ? COMMAND_WRITE : COMMAND_READ;
-            next_bank     = entry_bank[0];
-            next_address  = {4'b0000, entry_column[0], 3'b000};
-            issue_column  = 1'b1;
-        end else if (prepare_valid && !bank_masked[prepare_bank] && !(prepare_act && last_act)) begin
-            next_bank = prepare_bank;
-            if (prepare_act) begin
-                next_command = COMMAND_ACTIVE;
-                next_address = prepare_row;
-                issue_act    = 1'b1;
-            end else begin
-                next_command = COMMAND_PRECHARGE;
-                issue_pre    = 1'b1;
-            end
-        end
-    end
-
-    // The timers load from the registered decision, so their values for the
-    // next cycle are known now. The head of the next cycle is entry 1 when
-    // this cycle pops. A head pushed in this cycle has no hit flag yet, so
-    // its stale answer is never used.
-    reg rcd_ready_next [0:3];
-    reg read_ready_next;
-    reg write_ready_next;
+    // =========================================================================
+    // Candidates
+    // =========================================================================
+    // A candidate found now is issued two cycles later at the earliest. Its
+    // bank timers must therefore reach zero within two cycles, and the bank
+    // must not be the one the last command touched. The commands of the next
+    // two cycles are masked at the issue.
+    reg         act_soon      [0:3];
+    reg         pre_soon      [0:3];
+    reg         act_after_pre [0:3];
+    reg         want_act      [0:QUEUE_DEPTH-1];
+    reg         want_pre      [0:QUEUE_DEPTH-1];
 
     always @(*) begin
-        for (ready_bank = 0; ready_bank < 4; ready_bank = ready_bank + 1)
-            rcd_ready_next[ready_bank] = (last_act && last_bank == ready_bank[1:0]) ?
-                                          RCD_CYCLES <= 2 : bank_rcd_wait[ready_bank] <= 4'd1;
-        read_ready_next  = !last_column && read_wait <= 4'd1;
-        write_ready_next = !last_column && write_wait <= 4'd1;
+        for (soon_bank = 0; soon_bank < 4; soon_bank = soon_bank + 1) begin
+            act_soon[soon_bank]      = !bank_masked[soon_bank] && bank_act_wait[soon_bank] <= 4'd2;
+            pre_soon[soon_bank]      = !bank_masked[soon_bank] && bank_pre_wait[soon_bank] <= 4'd2;
+
+            // The first request of a bank precharged by the last command
+            // still shows as a miss. Its ACTIVE may come three cycles after
+            // the PRECHARGE, which tRP allows up to three cycles.
+            act_after_pre[soon_bank] = RP_CYCLES <= 3 && last_pre && last_bank == soon_bank[1:0] &&
+                                       bank_act_wait[soon_bank] <= 4'd2;
+        end
+
+        for (want_entry = 0; want_entry < QUEUE_DEPTH; want_entry = want_entry + 1) begin
+            want_act[want_entry] =
+                entry_first[want_entry] &&
+                (entry_closed[want_entry] && act_soon[entry_bank[want_entry]] ||
+                 entry_other[want_entry] && act_after_pre[entry_bank[want_entry]]);
+            want_pre[want_entry] = entry_first[want_entry] && entry_other[want_entry] &&
+                                   pre_soon[entry_bank[want_entry]];
+        end
     end
 
-    always @(posedge clock or posedge reset)
-        if (reset)
-            head_ready <= 1'b0;
-        else if (issue_column)
-            head_ready <= rcd_ready_next[entry_bank[1]] &&
-                          (entry_write[1] ? write_ready_next : read_ready_next);
-        else
-            head_ready <= rcd_ready_next[entry_bank[0]] &&
-                          (entry_write[0] ? write_ready_next : read_ready_next);
+    always @(posedge clock or posedge reset) begin
+        if (reset) begin
+            for (term_slot = 0; term_slot < QUEUE_DEPTH; term_slot = term_slot + 1) begin
+                entry_hit[term_slot]     <= 1'b0;
+                entry_closed[term_slot]  <= 1'b0;
+                entry_other[term_slot]   <= 1'b0;
+                entry_first[term_slot]   <= 1'b0;
+                candidate_act[term_slot] <= 1'b0;
+                candidate_pre[term_slot] <= 1'b0;
+            end
+        end else begin
+            for (term_slot = 0; term_slot < QUEUE_DEPTH; term_slot = term_slot + 1) begin
+                if (!pop) begin
+                    entry_hit[term_slot]     <= term_hit[term_slot];
+                    entry_closed[term_slot]  <= term_closed[term_slot];
+                    entry_other[term_slot]   <= term_other[term_slot];
+                    entry_first[term_slot]   <= term_first[term_slot];
+                    candidate_act[term_slot] <= want_act[term_slot];
+                    candidate_pre[term_slot] <= want_pre[term_slot];
+                end else if (term_slot < QUEUE_DEPTH - 1) begin
+                    entry_hit[term_slot]     <= term_hit[term_slot + 1];
+                    entry_closed[term_slot]  <= term_closed[term_slot + 1];
+                    entry_other[term_slot]   <= term_other[term_slot + 1];
+                    entry_first[term_slot]   <= term_first_after_pop[term_slot + 1];
+                    candidate_act[term_slot] <= want_act[term_slot + 1];
+                    candidate_pre[term_slot] <= want_pre[term_slot + 1];
+                end else begin
+                    entry_hit[term_slot]     <= 1'b0;
+                    entry_closed[term_slot]  <= 1'b0;
+                    entry_other[term_slot]   <= 1'b0;
+                    entry_first[term_slot]   <= 1'b0;
+                    candidate_act[term_slot] <= 1'b0;
+                    candidate_pre[term_slot] <= 1'b0;
+                end
+            end
+        end
+    end
 
-    // The bank to prepare is chosen one cycle ahead and issued if the command
-    // in between did not touch its bank. Its timers cannot change in that
-    // cycle otherwise, because a bank touched two cycles back was masked
-    // when the choice was made.
+    // =========================================================================
+    // Pick
+    // =========================================================================
+    // The oldest candidate becomes the ACTIVE or PRECHARGE offered to the
+    // decision in the next cycle.
+    reg         pick_found;
+    reg  [1:0]  pick_index;
+    reg         pick_act;
+
+    reg         prepare_valid;
+    reg         prepare_act;
+    reg  [1:0]  prepare_bank;
+    reg  [12:0] prepare_row;
+
+    always @(*) begin
+        pick_found = 1'b0;
+        pick_index = 2'd0;
+        pick_act   = 1'b0;
+        for (pick_entry = QUEUE_DEPTH - 1; pick_entry >= 0; pick_entry = pick_entry - 1)
+            if (candidate_act[pick_entry] || candidate_pre[pick_entry]) begin
+                pick_found = 1'b1;
+                pick_index = pick_entry[1:0];
+                pick_act   = candidate_act[pick_entry];
+            end
+    end
+
     always @(posedge clock or posedge reset) begin
         if (reset) begin
             prepare_valid <= 1'b0;
@@ -307,30 +314,86 @@ module sb_sdram_controller #(
             prepare_bank  <= 2'd0;
             prepare_row   <= 13'd0;
         end else begin
-            prepare_valid <= prepare_found;
-            prepare_act   <= prepare_is_act;
-            prepare_bank  <= entry_bank[prepare_index];
-            prepare_row   <= entry_row[prepare_index];
+            prepare_valid <= pick_found;
+            prepare_act   <= pick_act;
+            prepare_bank  <= entry_bank[pick_index];
+            prepare_row   <= entry_row[pick_index];
         end
     end
 
     // =========================================================================
+    // Decision
+    // =========================================================================
+    // Its inputs are registers or short gates of them, because its result
+    // drives the bank state and the start of the write data in this cycle.
+    reg         head_ready;
+    reg         act_spaced;
+    reg         all_pre_ready;
+    reg         all_act_ready;
+    reg         any_open;
+
+    reg         command_slot;
+    reg         prepare_clear;
+    reg         issue_column;
+    reg         issue_act;
+    reg         issue_pre;
+    reg         issue_pre_all;
+    reg         issue_refresh;
+    reg         issue_mode;
+
+    always @(*) begin
+        all_pre_ready = !last_all && !last_column && !last_act;
+        all_act_ready = !last_all && !last_pre && !last_act;
+        any_open      = 1'b0;
+        for (ready_bank = 0; ready_bank < 4; ready_bank = ready_bank + 1) begin
+            if (bank_pre_wait[ready_bank] != 4'd0) all_pre_ready = 1'b0;
+            if (bank_act_wait[ready_bank] != 4'd0) all_act_ready = 1'b0;
+            if (bank_open[ready_bank])             any_open      = 1'b1;
+        end
+
+        command_slot  = initialized && !refresh_mode;
+        prepare_clear = prepare_valid && !bank_masked[prepare_bank] &&
+                        !bank_masked_before[prepare_bank];
+
+        issue_column  = command_slot && entry_hit[0] && head_ready && !last_column &&
+                        !bank_masked[entry_bank[0]];
+        issue_act     = command_slot && prepare_clear && prepare_act && act_spaced && !issue_column;
+        issue_pre     = command_slot && prepare_clear && !prepare_act && !issue_column;
+
+        issue_pre_all = !initialized ? init_due && init_state == INIT_PRECHARGE :
+                        refresh_mode && any_open && all_pre_ready;
+        issue_refresh = !initialized ? init_due && (init_state == INIT_REFRESH1 ||
+                                                    init_state == INIT_REFRESH2) :
+                        refresh_mode && !any_open && all_act_ready;
+        issue_mode    = !initialized && init_due && init_state == INIT_MODE;
+    end
+
+    // The timers load from the registered decision, so their values for the
+    // next cycle are known now. The head of the next cycle is entry 0 unless
+    // a READ or WRITE left, and then no READ or WRITE can follow at once.
+    reg rcd_ready_next [0:3];
+    reg read_ready_next;
+    reg write_ready_next;
+
+    always @(*) begin
+        for (rcd_bank = 0; rcd_bank < 4; rcd_bank = rcd_bank + 1)
+            rcd_ready_next[rcd_bank] = (last_act && last_bank == rcd_bank[1:0]) ?
+                                       RCD_CYCLES <= 2 : bank_rcd_wait[rcd_bank] <= 4'd1;
+        read_ready_next  = !last_column && read_wait <= 4'd1;
+        write_ready_next = !last_column && write_wait <= 4'd1;
+    end
+
+    always @(posedge clock or posedge reset)
+        if (reset)
+            head_ready <= 1'b0;
+        else
+            head_ready <= rcd_ready_next[entry_bank[0]] &&
+                          (entry_write[0] ? write_ready_next : read_ready_next);
+
+    // =========================================================================
     // Queue update
     // =========================================================================
-    wire [2:0] count_after_pop = queue_count - {2'b00, issue_column};
-
-    reg flag_hit    [0:QUEUE_DEPTH-1];
-    reg flag_closed [0:QUEUE_DEPTH-1];
-    reg flag_other  [0:QUEUE_DEPTH-1];
-
-    always @(*)
-        for (flag_slot = 0; flag_slot < QUEUE_DEPTH; flag_slot = flag_slot + 1) begin
-            flag_closed[flag_slot] = !bank_open[entry_bank[flag_slot]];
-            flag_hit[flag_slot]    = bank_open[entry_bank[flag_slot]] &&
-                                     bank_row[entry_bank[flag_slot]] == entry_row[flag_slot];
-            flag_other[flag_slot]  = bank_open[entry_bank[flag_slot]] &&
-                                     bank_row[entry_bank[flag_slot]] != entry_row[flag_slot];
-        end
+    wire [2:0] count_after_pop = queue_count - {2'b00, pop};
 
     always @(posedge clock or posedge reset) begin
         if (reset) begin
@@ -343,18 +406,10 @@ module sb_sdram_controller #(
                 entry_bank[slot]   <= 2'd0;
                 entry_row[slot]    <= 13'd0;
                 entry_column[slot] <= 6'd0;
-                entry_hit[slot]    <= 1'b0;
-                entry_closed[slot] <= 1'b0;
-                entry_other[slot]  <= 1'b0;
             end
         end else begin
             running <= 1'b1;
-            for (slot = 0; slot < QUEUE_DEPTH; slot = slot + 1) begin
-                entry_hit[slot]    <= flag_hit[slot];
-                entry_closed[slot] <= flag_closed[slot];
-                entry_other[slot]  <= flag_other[slot];
-            end
-            if (issue_column) begin
+            if (pop) begin
                 for (slot = 0; slot < QUEUE_DEPTH - 1; slot = slot + 1) begin
                     entry_valid[slot]  <= entry_valid[slot + 1];
                     entry_write[slot]  <= entry_write[slot + 1];
@@ -362,14 +417,10 @@ module sb_sdram_controller #(
                     entry_bank[slot]   <= entry_bank[slot + 1];
                     entry_row[slot]    <= entry_row[slot + 1];
                     entry_column[slot] <= entry_column[slot + 1];
-                    entry_hit[slot]    <= flag_hit[slot + 1];
-                    entry_closed[slot] <= flag_closed[slot + 1];
-                    entry_other[slot]  <= flag_other[slot + 1];
                 end
                 entry_valid[QUEUE_DEPTH - 1] <= 1'b0;
             end
 
-            // a new entry learns its bank state in the next cycle
             if (push) begin
                 entry_valid[count_after_pop[1:0]]  <= 1'b1;
                 entry_write[count_after_pop[1:0]]  <= req_write;
@@ -377,9 +428,6 @@ module sb_sdram_controller #(
                 entry_bank[count_after_pop[1:0]]   <= request_bank;
                 entry_row[count_after_pop[1:0]]    <= req_address[20:8];
                 entry_column[count_after_pop[1:0]] <= req_address[5:0];
-                entry_hit[count_after_pop[1:0]]    <= 1'b0;
-                entry_closed[count_after_pop[1:0]] <= 1'b0;
-                entry_other[count_after_pop[1:0]]  <= 1'b0;
             end
             queue_count <= count_after_pop + {2'b00, push};
         end
@@ -399,10 +447,9 @@ module sb_sdram_controller #(
         at_least = value > minimum ? value : minimum;
     endfunction
 
-    // Bank open state follows the decision at once. The timers follow the
-    // registered decision one cycle later, so every figure is loaded as its
-    // spacing minus two, and the cycle in between is covered by the mask
-    // below, which blocks whatever the last command constrains.
+    // Bank open state follows the decision at once. The row is written while
+    // an ACTIVE to the closed bank is offered, so that the wide write does not
+    // wait for the decision. A closed bank's row is never read.
     always @(posedge clock or posedge reset) begin
         if (reset) begin
             for (open_bank = 0; open_bank < 4; open_bank = open_bank + 1) begin
@@ -410,12 +457,12 @@ module sb_sdram_controller #(
                 bank_row[open_bank]  <= 13'd0;
             end
         end else begin
-            if (issue_act) begin
-                bank_open[next_bank] <= 1'b1;
-                bank_row[next_bank]  <= next_address;
-            end
+            if (prepare_valid && prepare_act && !bank_open[prepare_bank])
+                bank_row[prepare_bank] <= prepare_row;
+            if (issue_act)
+                bank_open[prepare_bank] <= 1'b1;
             if (issue_pre)
-                bank_open[next_bank] <= 1'b0;
+                bank_open[prepare_bank] <= 1'b0;
             if (issue_pre_all)
                 for (open_bank = 0; open_bank < 4; open_bank = open_bank + 1)
                     bank_open[open_bank] <= 1'b0;
@@ -424,32 +471,51 @@ module sb_sdram_controller #(
 
     always @(posedge clock or posedge reset) begin
         if (reset) begin
-            last_act     <= 1'b0;
-            last_pre     <= 1'b0;
-            last_all     <= 1'b0;
-            last_column  <= 1'b0;
-            last_write   <= 1'b0;
-            last_refresh <= 1'b0;
-            last_mode    <= 1'b0;
-            last_bank    <= 2'd0;
+            last_act            <= 1'b0;
+            last_pre            <= 1'b0;
+            last_all            <= 1'b0;
+            last_column         <= 1'b0;
+            last_write          <= 1'b0;
+            last_refresh        <= 1'b0;
+            last_mode           <= 1'b0;
+            last_port           <= 1'b0;
+            last_bank           <= 2'd0;
+            last_row            <= 13'd0;
+            last_column_address <= 6'd0;
+            act_spaced          <= 1'b1;
+            rrd_wait            <= 4'd0;
+            for (before_bank = 0; before_bank < 4; before_bank = before_bank + 1)
+                bank_masked_before[before_bank] <= 1'b0;
         end else begin
-            last_act     <= issue_act;
-            last_pre     <= issue_pre;
-            last_all     <= next_command == COMMAND_PRECHARGE && next_address[10] ||
-                            next_command == COMMAND_REFRESH || next_command == COMMAND_MODE;
-            last_column  <= issue_column;
-            last_write   <= entry_write[0];
-            last_refresh <= next_command == COMMAND_REFRESH;
-            last_mode    <= next_command == COMMAND_MODE;
-            last_bank    <= next_bank;
+            last_act            <= issue_act;
+            last_pre            <= issue_pre;
+            last_all            <= issue_pre_all || issue_refresh || issue_mode;
+            last_column         <= issue_column;
+            last_write          <= entry_write[0];
+            last_refresh        <= issue_refresh;
+            last_mode           <= issue_mode;
+            last_port           <= entry_port[0];
+            last_bank           <= issue_column ? entry_bank[0] : prepare_bank;
+            last_row            <= prepare_row;
+            last_column_address <= entry_column[0];
+            for (before_bank = 0; before_bank < 4; before_bank = before_bank + 1)
+                bank_masked_before[before_bank] <= bank_masked[before_bank];
+
+            // tRRD counts from the decision itself, because an ACTIVE may
+            // follow another one two cycles later
+            if (issue_act) begin
+                rrd_wait   <= RRD_CYCLES - 1;
+                act_spaced <= RRD_CYCLES <= 1;
+            end else begin
+                rrd_wait   <= count_down(rrd_wait);
+                act_spaced <= rrd_wait <= 4'd1;
+            end
         end
     end
 
-    always @(*)
-        for (mask_bank = 0; mask_bank < 4; mask_bank = mask_bank + 1)
-            bank_masked[mask_bank] = last_all ||
-                                       ((last_act || last_pre || last_column) && last_bank == mask_bank[1:0]);
-
+    // The bank timers follow the registered decision one cycle later, so
+    // every figure is loaded as its spacing minus two, and the cycle in
+    // between is covered by the bank mask.
     always @(posedge clock or posedge reset) begin
         if (reset) begin
             for (timer_bank = 0; timer_bank < 4; timer_bank = timer_bank + 1) begin
@@ -457,7 +523,6 @@ module sb_sdram_controller #(
                 bank_pre_wait[timer_bank] <= 4'd0;
                 bank_act_wait[timer_bank] <= 4'd0;
             end
-            rrd_wait   <= 4'd0;
             read_wait  <= 4'd0;
             write_wait <= 4'd0;
         end else begin
@@ -466,7 +531,6 @@ module sb_sdram_controller #(
                 bank_pre_wait[timer_bank] <= count_down(bank_pre_wait[timer_bank]);
                 bank_act_wait[timer_bank] <= count_down(bank_act_wait[timer_bank]);
             end
-            rrd_wait   <= count_down(rrd_wait);
             read_wait  <= count_down(read_wait);
             write_wait <= count_down(write_wait);
 
@@ -474,12 +538,11 @@ module sb_sdram_controller #(
                 bank_rcd_wait[last_bank] <= RCD_CYCLES - 2;
                 bank_pre_wait[last_bank] <= RAS_CYCLES - 2;
                 bank_act_wait[last_bank] <= RC_CYCLES - 2;
-                rrd_wait                 <= RRD_CYCLES - 2;
             end
 
-            // the bank's flags still show it open for one more cycle
             if (last_pre) begin
-                bank_act_wait[last_bank] <= at_least(count_down(bank_act_wait[last_bank]), RP_CYCLES - 2);
+                bank_act_wait[last_bank] <= at_least(count_down(bank_act_wait[last_bank]),
+                                                     RP_CYCLES - 2);
                 bank_pre_wait[last_bank] <= at_least(count_down(bank_pre_wait[last_bank]), 4'd1);
             end
 
@@ -531,20 +594,27 @@ module sb_sdram_controller #(
     // =========================================================================
     // Initialization sequence
     // =========================================================================
+    // init_due mirrors init_timer == 0 so that the decision sees one flop.
     always @(posedge clock or posedge reset) begin
         if (reset) begin
             init_state <= INIT_WAIT;
             init_timer <= POWER_UP_CYCLES;
+            init_due   <= POWER_UP_CYCLES == 0;
         end else if (!initialized) begin
-            if (init_timer != 15'd0) begin
+            if (!init_due) begin
                 init_timer <= init_timer - 15'd1;
+                init_due   <= init_timer == 15'd1;
             end else begin
                 case (init_state)
                     INIT_WAIT:      begin init_state <= INIT_PRECHARGE; end
-                    INIT_PRECHARGE: begin init_state <= INIT_REFRESH1; init_timer <= RP_CYCLES - 1;  end
-                    INIT_REFRESH1:  begin init_state <= INIT_REFRESH2; init_timer <= RFC_CYCLES - 1; end
-                    INIT_REFRESH2:  begin init_state <= INIT_MODE;     init_timer <= RFC_CYCLES - 1; end
-                    INIT_MODE:      begin init_state <= INIT_DONE;     init_timer <= MRD_CYCLES - 1; end
+                    INIT_PRECHARGE: begin init_state <= INIT_REFRESH1; init_timer <= RP_CYCLES - 1;
+                                          init_due <= RP_CYCLES <= 1; end
+                    INIT_REFRESH1:  begin init_state <= INIT_REFRESH2; init_timer <= RFC_CYCLES - 1;
+                                          init_due <= RFC_CYCLES <= 1; end
+                    INIT_REFRESH2:  begin init_state <= INIT_MODE;     init_timer <= RFC_CYCLES - 1;
+                                          init_due <= RFC_CYCLES <= 1; end
+                    INIT_MODE:      begin init_state <= INIT_DONE;     init_timer <= MRD_CYCLES - 1;
+                                          init_due <= MRD_CYCLES <= 1; end
                     default:        ;
                 endcase
             end
@@ -554,19 +624,13 @@ module sb_sdram_controller #(
     // =========================================================================
     // Command and write data stages
     // =========================================================================
-    // Commands wait one cycle in a stage so that the write data, pulled from
-    // the requester in the cycle after the decision, meets its command at
-    // the PHY registers.
-    reg  [3:0]  decided_command;
-    reg  [1:0]  decided_bank;
-    reg  [12:0] decided_address;
+    // The command is built from the registered decision in the cycle after
+    // it, so that the write data, pulled from the requester in that cycle,
+    // meets its command at the PHY registers.
     reg  [3:0]  write_beats_left;
 
     always @(posedge clock or posedge reset) begin
         if (reset) begin
-            decided_command  <= COMMAND_NOP;
-            decided_bank     <= 2'd0;
-            decided_address  <= 13'd0;
             wdata_ready      <= 1'b0;
             wdata_port       <= 1'b0;
             write_beats_left <= 4'd0;
@@ -577,10 +641,6 @@ module sb_sdram_controller #(
             phy_dqm          <= 4'd0;
             phy_dq_oe        <= 1'b0;
         end else begin
-            decided_command <= next_command;
-            decided_bank    <= next_bank;
-            decided_address <= next_address;
-
             if (issue_column && entry_write[0]) begin
                 write_beats_left <= BURST;
                 wdata_ready      <= 1'b1;
@@ -590,9 +650,36 @@ module sb_sdram_controller #(
                 wdata_ready      <= write_beats_left != 4'd1;
             end
 
-            phy_command <= decided_command;
-            phy_bank    <= decided_bank;
-            phy_address <= decided_address;
+            if (last_column) begin
+                phy_command <= last_write ? COMMAND_WRITE : COMMAND_READ;
+                phy_bank    <= last_bank;
+                phy_address <= {4'b0000, last_column_address, 3'b000};
+            end else if (last_act) begin
+                phy_command <= COMMAND_ACTIVE;
+                phy_bank    <= last_bank;
+                phy_address <= last_row;
+            end else if (last_pre) begin
+                phy_command <= COMMAND_PRECHARGE;
+                phy_bank    <= last_bank;
+                phy_address <= 13'd0;
+            end else if (last_refresh) begin
+                phy_command <= COMMAND_REFRESH;
+                phy_bank    <= 2'd0;
+                phy_address <= 13'd0;
+            end else if (last_mode) begin
+                phy_command <= COMMAND_MODE;
+                phy_bank    <= 2'd0;
+                phy_address <= MODE_VALUE;
+            end else if (last_all) begin
+                phy_command <= COMMAND_PRECHARGE;
+                phy_bank    <= 2'd0;
+                phy_address <= 13'h0400;
+            end else begin
+                phy_command <= COMMAND_NOP;
+                phy_bank    <= 2'd0;
+                phy_address <= 13'd0;
+            end
+
             phy_dq_oe   <= wdata_ready || (issue_column && entry_write[0]);
             phy_dq_out  <= wdata;
             phy_dqm     <= wdata_ready ? ~wmask : 4'd0;
@@ -618,16 +705,16 @@ module sb_sdram_controller #(
             write_done_pipe <= {WRITE_DONE_DELAY{1'b0}};
             write_port_pipe <= {WRITE_DONE_DELAY{1'b0}};
         end else begin
-            if (issue_column && !entry_write[0]) begin
+            if (last_column && !last_write) begin
                 read_beats_left <= BURST;
-                read_issue_port <= entry_port[0];
+                read_issue_port <= last_port;
             end else if (read_beats_left != 4'd0) begin
                 read_beats_left <= read_beats_left - 4'd1;
             end
             read_beat_pipe  <= {read_beat_pipe[READ_DATA_DELAY-2:0], read_beats_left != 4'd0};
             read_port_pipe  <= {read_port_pipe[READ_DATA_DELAY-2:0], read_issue_port};
-            write_done_pipe <= {write_done_pipe[WRITE_DONE_DELAY-2:0], issue_column && entry_write[0]};
-            write_port_pipe <= {write_port_pipe[WRITE_DONE_DELAY-2:0], entry_port[0]};
+            write_done_pipe <= {write_done_pipe[WRITE_DONE_DELAY-2:0], last_column && last_write};
+            write_port_pipe <= {write_port_pipe[WRITE_DONE_DELAY-2:0], last_port};
         end
     end
 

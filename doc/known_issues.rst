@@ -82,9 +82,13 @@ W2. The crossing check bounds synchronizer first stages only. The held-data
 bus of sb_handshake_cdc is not listed in fpga/crossings.list; it is stable for
 two synchronizer delays before it is sampled.
 
-W3. The SDRAM DQ output enable stays in a fabric register, because synthesis
-puts an inverter before the tristate input, so READ_TO_WRITE is 13 cycles
-instead of 12.
+W3. The SDRAM DQ output enable is held inverted in a tristate register in the
+I/O cell of each pin. The controller still raises it one cycle before the first
+write beat, so READ_TO_WRITE stays at 13 cycles (with 12 the FPGA could drive
+DQ up to 0.46 ns before the part releases it). The routed I/O check of this
+structure has not been run. One inverter LUT still feeds all 32 tristate
+registers. At 7d4e462 the earlier register and inverter took up to 10.08 ns to
+the pads, and the check now allows 9.545 ns into the tristate registers.
 
 W5. The Murphi models check that the end can be reached, not fairness, and do
 not check the size of the drain margin (L + 8); a one-cycle drain also passes.

@@ -13,11 +13,15 @@ The SDRAM runs from mem_clk at 100 MHz (T = 10 ns). Commands, addresses and
 masks leave through output registers in the I/O cells. Write data leaves
 through DDR output cells with both halves equal, which act as output registers
 and let nextpnr place the capture register of the same pin in the I/O cell as
-well. The output enable of DQ is a fabric register. The SDRAM clock leaves
-through a DDR output with D0 = 0 and D1 = 1, so it rises at the falling edge of
-mem_clk, half a cycle after the command registers. Read data is captured on
-the rising edge of mem_clk in the input register of each DQ pin, so the path
-from the capture register onward is timed by nextpnr within mem_clk.
+well. The output enable of each DQ pin comes from a tristate register in the
+same I/O cell. It holds the inverted enable (1 releases the pin), so it drives
+the pad's T input with no inverter in between. The tristate registers clear to
+0 at configuration, so DQ is driven low until the first edge of mem_clk. This
+causes no contention, because the SDRAM drives DQ only after a READ. The SDRAM
+clock leaves through a DDR output with D0 = 0 and D1 = 1, so it rises at the
+falling edge of mem_clk, half a cycle after the command registers. Read data is
+captured on the rising edge of mem_clk in the input register of each DQ pin, so
+the path from the capture register onward is timed by nextpnr within mem_clk.
 
 In this document E is the rising edge of mem_clk at which a command enters its
 I/O register, and S is the SDRAM clock edge that samples it.
@@ -64,11 +68,11 @@ The FPGA figures come from the Trellis timing database for speed grade 8
    ======================================  =============  ======================
    DDR output cell, clock to output        0.74 ns        Trellis
    Output register, clock to output        1.02 ns        Trellis
+   Tristate register, clock to output      0.76 ns        Trellis
    Input register setup, hold              0.32, 0.26 ns  Trellis
    LVCMOS33 output buffer                  1.82 to 2.19   Trellis
    LVCMOS33 output enable to pad           2.11 to 2.54   Trellis
    LVCMOS33 input buffer                   0.92 to 0.97   Trellis
-   Fabric enable register to pad T input   1.4 to 3.7 ns  nextpnr trial, assumed
    Clock skew between left-edge I/O cells  0.3 ns         assumed
    Board trace, each signal and direction  0.5 ns         assumed
    ======================================  =============  ======================
@@ -92,9 +96,14 @@ the same delay after the next edge.
 --------------
 
 Write data takes the same path as the clock apart from the half cycle, so it
-reaches the part between E + 3.06 ns and E + 3.44 ns. The output enable is
-slower, so the controller raises it one cycle before the first beat of a burst.
-It is then at the pad by E - 3.3 ns at the latest.
+reaches the part between E + 3.06 ns and E + 3.44 ns. The output enable leaves
+its tristate register 0.76 ns after the clock edge and takes 2.11 to 2.54 ns
+more to the pad. The controller raises the enable one cycle before the first
+beat of a burst, so the pad starts to drive DQ between E - 7.13 ns and
+E - 6.69 ns. The tristate register no longer needs the early cycle. An enable
+raised with the first beat would reach the part by E + 3.81 ns, which is
+2.75 ns before the setup point of that beat (S - tIS). The early cycle still
+sets the read-to-write spacing of section 3.6.
 
 3.4 Read capture
 ----------------
@@ -132,10 +141,18 @@ the same from the read setup margin.
 
 After a read the part releases DQ by S + (CL + 7) T + tHZ, which is at most
 E + 113.84 ns for a read at E. A write may follow a read 13 cycles later (the
-controller's READ_TO_WRITE). Its early output enable then drives DQ no sooner
-than E + 124.0 ns, a gap of 10.2 ns. With 12 cycles the gap would be 0.2 ns,
-which the assumed figures cannot guarantee. After a write the FPGA releases DQ
-22 ns before the part starts to drive the data of the next read.
+controller's READ_TO_WRITE). Its enable enters the tristate registers one cycle
+before the write, at E + 120 ns, and drives DQ at the part no sooner than
+E + 123.37 ns (0.76 ns, 2.11 ns and the 0.5 ns trace). The gap is 9.54 ns, or
+9.24 ns after the assumed clock skew. With 12 cycles the FPGA would drive DQ
+from E + 113.37 ns, up to 0.46 ns (0.76 ns with the skew) before the part
+releases it. Thirteen cycles is therefore the shortest spacing while the
+enable is raised one cycle early.
+
+After a write the enable falls at the edge that enters the next READ, so the
+FPGA releases DQ at the part by E + 3.81 ns for that READ at E. The part starts
+to drive the read data at S + (CL - 1) T + tLZ, no sooner than E + 29.06 ns,
+which leaves 24.9 ns after the assumed clock skew.
 
 4 Verification
 ==============
@@ -157,21 +174,50 @@ reads wrong data. The results of the capture sweeps are listed below.
    CL + 1        8.0 ns             1.5 ns     pass
    ============  =================  =========  ======
 
-The fabric output enable is the one path whose delay depends on placement.
-Section 5 compares it and the other routed I/O figures with this budget.
+Section 5 compares the routed I/O figures with this budget.
 
 5 Routed check
 ==============
 
 scripts/flow/io_timing.py reads a routed netlist and the SDF that nextpnr writes
-from it, and checks every SDRAM pin against the figures of section 2. It was run
-on the four routed seeds of the design without matchers at commit 7d4e462
-(seeds 1 to 4). The worst figure of each path class is listed below. The data
-input is the delay from the clock of a fabric register to the data input of its
-I/O cell, and its limit is one period less the I/O register setup (0.113 ns)
-and the assumed clock skew.
+from it, and checks every SDRAM pin against the figures of section 2. Every
+command, address, mask, data, capture and tristate register must sit in the
+I/O cell of its pin. The data input is the delay from the clock of a fabric
+register to a data input of an I/O cell (TXDATA0 and TXDATA1, and TSDATA0 of
+the tristate register). Its limit is one period less the setup of that I/O
+register and the assumed clock skew, which gives the limits below.
 
-.. table:: Routed check at 7d4e462
+.. table:: Data input limits at 100 MHz
+
+   ==================  ===========  ========
+   I/O register        Setup        Limit
+   ==================  ===========  ========
+   Output, DDR output  0.113 ns     9.587 ns
+   Tristate            0.155 ns     9.545 ns
+   ==================  ===========  ========
+
+The tristate registers are fed by one fabric LUT, the inverter between the
+controller's phy_dq_oe register and the 32 DQ pins. nextpnr times this path
+within mem_clk. Note that the earlier enable path, a fabric register and the
+same kind of inverter driving all 32 pads, took up to 10.08 ns at 7d4e462
+(section 5.1), when it ended at the pads and nextpnr did not time it.
+
+The check has not yet been run on a routed design with the tristate registers.
+sb_sdram_phy was synthesized alone with scripts/flow/synth.tcl and routed by
+nextpnr-ecp5, which placed all 88 of its flip-flops (24 command, address and
+mask registers, 32 tristate and 32 capture registers) in the 57 I/O cells and
+left no TRELLIS_FF in the fabric.
+
+5.1 Earlier structure at 7d4e462
+--------------------------------
+
+In the earlier structure the enable was one fabric register and an inverter
+that drove the T inputs of all 32 DQ pads, and the budget assumed 1.4 to 3.7 ns
+for that path. The check was run on the four routed seeds of the design without
+matchers at commit 7d4e462 (seeds 1 to 4). The worst figure of each path class
+is listed below.
+
+.. table:: Routed check at 7d4e462, earlier structure
 
    ======  ================  ==========  ==========  ================  ======
    Seed    Registers in I/O  Clock skew  Data input  Enable to T       Result
@@ -183,26 +229,14 @@ and the assumed clock skew.
    Budget  all               0.3 ns      9.59 ns     1.4 to 3.7 ns
    ======  ================  ==========  ==========  ================  ======
 
-Every command, address, mask and data register and the clock output sit in
+Every command, address, mask and data register and the clock output sat in
 their I/O cells on all four seeds, so the command, write data and read capture
 margins of section 3.5 stand as derived. The clock skew of zero is nextpnr's
 model of the global network, which has no delay in it, and not a measured
 figure. The skew therefore stays assumed.
 
-The output enable fails its assumed range on every seed. One LUT, the inverter
-between dq_oe_register and the pads, drives the T inputs of all 32 DQ pads,
-which span rows 11 to 89 of the left edge, and those nets alone take 4.1 to
-8.2 ns. With the routed range of 5.52 to 10.08 ns the figures that depend on
-the enable become the following.
-
-* The enable raised one cycle before the first write beat is at the pad by
-  E + 2.62 ns, not E - 3.3 ns. It still reaches the part 3.44 ns before the
-  setup point of the first beat (S - tIS).
-* After a read, the early enable drives DQ no sooner than E + 128.1 ns, so the
-  gap to the part's release grows from 10.2 to 14.3 ns.
-* After a write, the FPGA releases DQ 15.6 ns (not 22 ns) before the part
-  drives the next read.
-
-No margin of the interface is negative with the routed figures. The check
-still fails, because the enable path lies outside the range that this budget
-assumes.
+The enable failed its assumed range on every seed. The nets from the inverter
+to the pads, which span rows 11 to 89 of the left edge, took 4.1 to 8.2 ns
+alone. No margin of the interface was negative with the routed figures, but
+the path lay outside the assumed range. The tristate registers of section 1
+replace this path.

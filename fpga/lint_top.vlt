@@ -6,9 +6,6 @@
 // Status outputs of the async FIFOs that the MAC does not need are left open
 lint_off -rule PINCONNECTEMPTY -file "*rtl/shell/net/*"
 
-// The I/O register starts at its idle level in the bitstream
-lint_off -rule PROCASSINIT -file "*rtl/shell/sdram/sb_sdram_phy.v"
-
 // The shell reports the tile reset state through SHELL_STATUS, not these
 lint_off -rule UNUSEDSIGNAL -file "*rtl/shell/sb_shell.v" -match "*tile_reset_done*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/shell/sb_shell.v" -match "*tile_enable*"

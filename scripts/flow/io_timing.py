@@ -13,7 +13,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from placed_timing import SDF_INTERCONNECT, InputError, find_database, read_lpf, split_pin, top_module  # noqa: E402
 
-# Port: interface, clock, output cell, input cell, output enable source
+# Port: interface, clock, output cell, input cell, output enable cell
 PINS = {
     "sdram_clk":    ("sdram", "mem_clk", "ddr", None, None),
     "sdram_cke":    ("sdram", "mem_clk", "register", None, None),
@@ -24,7 +24,7 @@ PINS = {
     "sdram_ba":     ("sdram", "mem_clk", "register", None, None),
     "sdram_a":      ("sdram", "mem_clk", "register", None, None),
     "sdram_dqm":    ("sdram", "mem_clk", "register", None, None),
-    "sdram_dq":     ("sdram", "mem_clk", "ddr", "register", "fabric"),
+    "sdram_dq":     ("sdram", "mem_clk", "ddr", "register", "register"),
     "rgmii_txc":    ("rgmii transmit", "eth_tx_clk90", "ddr", None, None),
     "rgmii_tx_ctl": ("rgmii transmit", "eth_tx_clk", "ddr", None, None),
     "rgmii_txd":    ("rgmii transmit", "eth_tx_clk", "ddr", None, None),
@@ -39,7 +39,6 @@ SKEW_FIGURES = {
     "rgmii transmit": ("rgmii", "Clock skew between bank 2 I/O cells"),
     "rgmii receive":  ("rgmii", "Clock skew between bank 2 I/O cells"),
 }
-ENABLE_FIGURE = ("sdram", "Fabric enable register to pad T input")
 RECEIVE_FIGURE = ("rgmii", "Receive clock over data delay at the IDDR")
 
 SPEED_GRADE = "8"
@@ -220,7 +219,7 @@ def classify(netlist, pin):
         pin.input = "ddr"
     elif "INFF" in wired and parameters.get("FF.INREGMODE") == "FF":
         pin.input = "register"
-    if "IOLTO" in wired and "TSDATA0" in wired:
+    if "IOLTO" in wired and "TSDATA0" in wired and parameters.get("TSREG.OUTREGMODE") == "FF":
         pin.enable = "register"
 
 
@@ -453,12 +452,12 @@ def check(args):
         return figure_range(figures, path, label, upper_only)
 
     skew_limits = {interface: figure(key, upper_only=True) for interface, key in SKEW_FIGURES.items()}
-    enable_limits = figure(ENABLE_FIGURE)
     receive_limits = figure(RECEIVE_FIGURE)
     frequencies = read_lpf(args.lpf) if os.path.exists(args.lpf) else None
     if not frequencies:
         raise InputError("no FREQUENCY constraints in %s" % args.lpf)
     register_setup = trellis_setup("OREG", "TXDATA0")
+    tristate_setup = trellis_setup("TSREG", "TSDATA0")
 
     netlist = Netlist(args.routed)
     pins, io_of_bit = find_pins(netlist)
@@ -471,19 +470,19 @@ def check(args):
             wanted.add(pin.logic_cell)
             buffer, source = clock_chain(netlist, pin.logic_cell)
             wanted.update((buffer, source[0]))
-            for port in ("TXDATA0", "TXDATA1"):
+            for port in ("TXDATA0", "TXDATA1", "TSDATA0"):
                 if netlist.bit(pin.logic_cell, port) is not None:
                     fan_in_cone(netlist, pin.logic_cell, port, wanted)
-        if pin.want_enable == "fabric" and netlist.bit(pin.io_cell, "T") is not None:
-            fan_in_cone(netlist, pin.io_cell, "T", wanted)
     arcs, iopaths = read_sdf(args.sdf, wanted)
     timer = Timer(netlist, arcs, iopaths)
 
     # Per pin
     for pin in pins:
-        if (pin.output, pin.input) != (pin.want_output, pin.want_input):
-            pin.problems.append("cells %s/%s, budget assumes %s/%s in the I/O cell"
-                                % (pin.output, pin.input, pin.want_output, pin.want_input))
+        found = (pin.output, pin.input, pin.enable)
+        wanted_cells = (pin.want_output, pin.want_input, pin.want_enable)
+        if found != wanted_cells:
+            pin.problems.append("cells %s, budget assumes %s in the I/O cell"
+                                % (cells_text(found), cells_text(wanted_cells)))
         if pin.logic_cell is None:
             continue
         buffer, source = clock_chain(netlist, pin.logic_cell)
@@ -499,13 +498,10 @@ def check(args):
             if timed:
                 pin.data_delay = (min(low for low, _ in timed), max(high for _, high in timed))
 
-        if pin.want_enable == "fabric":
-            if pin.enable == "register" or netlist.bit(pin.io_cell, "T") is None:
-                pin.problems.append("output enable not from a fabric register")
-            else:
-                pin.enable_delay = timer.arrival(pin.io_cell, "T")
-                if pin.enable_delay is None:
-                    pin.problems.append("output enable is a constant")
+        if pin.enable == "register":
+            pin.enable_delay = timer.arrival(pin.logic_cell, "TSDATA0")
+            if pin.enable_delay is None:
+                pin.problems.append("output enable is a constant")
 
         if pin.input == "ddr" and source[0] == receive_pad:
             data = timer.arc((pin.io_cell, "O"), (pin.logic_cell, "PADDI"))
@@ -542,15 +538,19 @@ def check(args):
                   "%.2f ns" % min(limits.values()),
                   all(pin.data_delay[1] <= limits[pin.name] for pin in driven))
 
-    enabled = [pin for pin in pins if pin.want_enable == "fabric"]
-    delays = [pin.enable_delay for pin in enabled if pin.enable_delay is not None]
-    if len(delays) != len(enabled) or not enabled:
-        judge("sdram enable register to T input", "missing", "%.1f to %.1f ns" % enable_limits, False)
-    else:
-        low, high = min(low for low, _ in delays), max(high for _, high in delays)
-        judge("sdram enable register to T input", "%.3f to %.3f ns" % (low, high),
-              "%.1f to %.1f ns" % enable_limits,
-              enable_limits[0] <= low and high <= enable_limits[1])
+        enabled = [pin for pin in group if pin.want_enable == "register"]
+        if enabled:
+            limits = {pin.name: 1000.0 / lookup_frequency(frequencies, pin.clock) - tristate_setup
+                      - skew_limits[interface][1] for pin in enabled}
+            timed = [pin for pin in enabled if pin.enable_delay is not None]
+            if len(timed) != len(enabled):
+                judge("%s fabric to I/O enable input" % interface, "missing",
+                      "%.2f ns" % min(limits.values()), False)
+            else:
+                judge("%s fabric to I/O enable input" % interface,
+                      "%.3f ns" % max(pin.enable_delay[1] for pin in timed),
+                      "%.2f ns" % min(limits.values()),
+                      all(pin.enable_delay[1] <= limits[pin.name] for pin in timed))
 
     receiving = [pin for pin in pins if pin.want_input == "ddr"]
     skews = [pin.receive_skew for pin in receiving if pin.receive_skew is not None]
@@ -576,15 +576,15 @@ def lookup_frequency(frequencies, clock):
 def report(args, pins, results):
     label = args.label or os.path.basename(os.path.dirname(os.path.abspath(args.routed)))
     out = ["io_timing %s: %s with %s" % (label, args.routed, args.sdf), ""]
-    out.append("%-14s %-5s %-13s %-13s %-14s %-13s %-13s %-13s %s" % (
-        "Pin", "Site", "Clock", "Clock ns", "I/O cells", "Data in ns", "T in ns", "RX skew ns", "Problems"))
+    out.append("%-14s %-5s %-13s %-13s %-22s %-13s %-13s %-13s %s" % (
+        "Pin", "Site", "Clock", "Clock ns", "I/O cells", "Data in ns", "Enable in ns", "RX skew ns", "Problems"))
     for pin in sorted(pins, key=lambda pin: (pin.interface, natural_key(pin.name))):
-        cells = "%s/%s" % (pin.output or "-", pin.input or "-")
-        out.append("%-14s %-5s %-13s %-13s %-14s %-13s %-13s %-13s %s" % (
+        cells = cells_text((pin.output, pin.input, pin.enable))
+        out.append("%-14s %-5s %-13s %-13s %-22s %-13s %-13s %-13s %s" % (
             pin.name, pin.site, pin.clock_name or "-",
             "-" if pin.clock_delay is None else span_text(pin.clock_delay), cells,
             "-" if pin.output is None else span_text(pin.data_delay),
-            "-" if pin.want_enable is None else span_text(pin.enable_delay),
+            "-" if pin.enable is None else span_text(pin.enable_delay),
             "-" if pin.receive_skew is None else span_text(pin.receive_skew),
             "; ".join(pin.problems)))
     out.append("")
@@ -597,6 +597,10 @@ def report(args, pins, results):
     out.append("io_timing %s: %s" % (label, "pass" if not failed else "FAIL, %d of %d path classes outside the budget"
                                      % (failed, len(judged))))
     print("\n".join(out))
+
+
+def cells_text(cells):
+    return "/".join(cell or "-" for cell in cells)
 
 
 def natural_key(name):

@@ -62,13 +62,9 @@ module sb_sdram_phy (
     // -------------------------------------------------------------------------
     // nextpnr puts an input and an output flip-flop of one pin in its I/O
     // cell only when the output side is a DDR cell, so each write data bit
-    // leaves through a DDR output with both halves equal. The output enable
-    // stays in a fabric register, because the pad's tristate input is
-    // active low and synthesis puts an inverter behind the register. The
-    // controller raises it one cycle before the first beat to cover the
-    // slower path.
+    // leaves through a DDR output with both halves equal.
     wire [31:0] dq_out_register;
-    reg         dq_oe_register = 1'b0;
+    wire [31:0] dq_release_register;
     wire [31:0] dq_in_register;
 
     genvar bit_index;
@@ -83,8 +79,18 @@ module sb_sdram_phy (
         end
     endgenerate
 
-    always @(posedge clock)
-        dq_oe_register <= dq_oe;
+    // Each pin has its own register holding the inverted enable (1 for
+    // released), so it drives T with no inverter and is placed in the I/O
+    // cell. The registers clear to 0 at configuration, so DQ is driven low
+    // until the first mem_clk edge. The SDRAM drives DQ only after a READ, so
+    // the two never contend.
+    sb_output_register #(.WIDTH(32)) u_dq_release (
+        .clock  (clock),
+        .reset  (1'b0),
+        .enable (1'b1),
+        .d      ({32{!dq_oe}}),
+        .q      (dq_release_register)
+    );
 
     sb_input_register #(.WIDTH(32)) u_dq_in (
         .clock  (clock),
@@ -96,7 +102,7 @@ module sb_sdram_phy (
 
     generate
         for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin : g_dq
-            assign sdram_dq[bit_index] = dq_oe_register ? dq_out_register[bit_index] : 1'bz;
+            assign sdram_dq[bit_index] = dq_release_register[bit_index] ? 1'bz : dq_out_register[bit_index];
         end
     endgenerate
 

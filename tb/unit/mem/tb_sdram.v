@@ -162,7 +162,7 @@ module tb_sdram;
         .sdram_a     (sdram_a),
         .sdram_dqm   (sdram_dqm),
         .sdram_dq    (sdram_dq),
-        .fpga_dq_oe  (u_phy.dq_oe_register),
+        .fpga_dq_oe  (!u_phy.dq_release_register[0]),
         .fpga_dq_out (u_phy.dq_out_register),
         .error_count (sdram_errors)
     );

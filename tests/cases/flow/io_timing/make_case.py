@@ -13,8 +13,8 @@ WIDTHS = {
     "rgmii_txc": 1, "rgmii_tx_ctl": 1, "rgmii_txd": 4,
     "rgmii_rxc": 1, "rgmii_rx_ctl": 1, "rgmii_rxd": 4,
 }
-VARIANTS = ("good", "slow_enable", "fabric_register", "skew", "receive_skew", "wrong_clock",
-            "missing_arc", "bad_line", "unrouted")
+VARIANTS = ("good", "slow_enable", "fabric_enable", "fabric_register", "skew", "receive_skew",
+            "wrong_clock", "missing_arc", "bad_line", "unrouted")
 
 
 class Case:
@@ -97,12 +97,12 @@ def build():
     case.paths[("$gbuf$rgmii_rxc", "CLKI", "CLKO")] = 0.0
     clock_nets["rgmii_rxc"] = case.netnames["$glbnet$rgmii_rxc"]["bits"][0]
 
-    # Output enable of DQ, a fabric register and an inverter
-    oe_q = case.flop("dq_oe_register", clock_nets["mem_clk"])
-    oe_t = case.net("dq_oe_register_LUT4_D_Z")
-    case.cell("dq_oe_register_LUT4_D", "TRELLIS_COMB", {"A": oe_q}, {"F": oe_t})
-    case.wire(("dq_oe_register", "Q"), ("dq_oe_register_LUT4_D", "A"), 0.6)
-    case.paths[("dq_oe_register_LUT4_D", "A", "F")] = 0.17
+    # Output enable of DQ, the controller's register and an inverter
+    oe_q = case.flop("phy_dq_oe", clock_nets["mem_clk"])
+    release = case.net("u_dq_release.d_LUT4_Z_F")
+    case.cell("u_dq_release.d_LUT4_Z", "TRELLIS_COMB", {"A": oe_q}, {"F": release})
+    case.wire(("phy_dq_oe", "Q"), ("u_dq_release.d_LUT4_Z", "A"), 0.6)
+    case.paths[("u_dq_release.d_LUT4_Z", "A", "F")] = 0.17
 
     for port, width in WIDTHS.items():
         if port == "rgmii_rxc":
@@ -140,12 +140,16 @@ def build():
                     {"MODE": "IREG_OREG", "OUTREG.OUTREGMODE": "FF"}
                 if port == "sdram_dq":
                     pad_out = case.net(pad_name + "_o")
+                    to_tristate = case.net(logic + "_iolto")
                     inputs["PADDI"] = pad_out
+                    inputs["TSDATA0"] = release
                     outputs["INFF"] = case.net(logic + "_inff")
+                    outputs["IOLTO"] = to_tristate
                     parameters["FF.INREGMODE"] = "FF"
-                    pad(port, index, IOLDO=to_pad, O=pad_out, T=oe_t)
+                    parameters["TSREG.OUTREGMODE"] = "FF"
+                    pad(port, index, IOLDO=to_pad, IOLTO=to_tristate, O=pad_out)
                     case.wire((pad_name, "O"), (logic, "PADDI"), 0.05)
-                    case.wire(("dq_oe_register_LUT4_D", "F"), (pad_name, "T"), 1.2 + 0.02 * index)
+                    case.wire(("u_dq_release.d_LUT4_Z", "F"), (logic, "TSDATA0"), 3.0 + 0.03 * index)
                 else:
                     pad(port, index, IOLDO=to_pad)
                 case.cell(logic, "IOLOGIC", inputs, outputs, parameters, place)
@@ -157,7 +161,21 @@ def build():
 
 def mutate(case, variant):
     if variant == "slow_enable":
-        case.arcs[(("dq_oe_register_LUT4_D", "F"), ("sdram_dq_TRELLIS_IO_B_7", "T"))] = 4.0
+        case.arcs[(("u_dq_release.d_LUT4_Z", "F"), ("sdram_dq_TRELLIS_IO_B_7$IOL", "TSDATA0"))] = 9.5
+    elif variant == "fabric_enable":
+        # The inverter drives T of every pad, as with the enable register in a slice
+        for index in range(WIDTHS["sdram_dq"]):
+            logic = case.cells["sdram_dq_TRELLIS_IO_B_%d$IOL" % index]
+            pad = case.cells["sdram_dq_TRELLIS_IO_B_%d" % index]
+            release = logic["connections"].pop("TSDATA0")
+            del logic["port_directions"]["TSDATA0"], logic["parameters"]["TSREG.OUTREGMODE"]
+            del logic["connections"]["IOLTO"], logic["port_directions"]["IOLTO"]
+            del pad["connections"]["IOLTO"], pad["port_directions"]["IOLTO"]
+            pad["connections"]["T"] = release
+            pad["port_directions"]["T"] = "input"
+            delay = case.arcs.pop((("u_dq_release.d_LUT4_Z", "F"), ("sdram_dq_TRELLIS_IO_B_%d$IOL" % index,
+                                                                      "TSDATA0")))
+            case.arcs[(("u_dq_release.d_LUT4_Z", "F"), ("sdram_dq_TRELLIS_IO_B_%d" % index, "T"))] = delay
     elif variant == "fabric_register":
         logic = case.cells.pop("sdram_a_TRELLIS_IO_B_3$IOL")
         pad = case.cells["sdram_a_TRELLIS_IO_B_3"]
@@ -214,7 +232,7 @@ def write(case, directory, variant):
         lines += ["      )", "    )", "    )"]
     lines.append(")")
     if variant == "bad_line":
-        lines = [line.replace("(INTERCONNECT dq_oe_register/Q", "(INTERCONNECT dq_oe_register/Q ?")
+        lines = [line.replace("(INTERCONNECT phy_dq_oe/Q", "(INTERCONNECT phy_dq_oe/Q ?")
                  for line in lines]
     with open(os.path.join(directory, "routed.sdf"), "w") as handle:
         handle.write("\n".join(lines) + "\n")

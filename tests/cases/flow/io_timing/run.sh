@@ -44,8 +44,9 @@ expect() {
     echo "$name: $(grep -- "$reason" "$out/$name.txt" | head -1)"
 }
 
-expect slow_enable     slow_enable     "sdram enable register to T input .* FAIL"
-expect fabric_register fabric_register "sdram_a\[3\] .* cells None/None"
+expect slow_enable     slow_enable     "sdram fabric to I/O enable input .* FAIL"
+expect fabric_enable   fabric_enable   "sdram_dq\[0\] .* cells ddr/register/-, budget assumes ddr/register/register"
+expect fabric_register fabric_register "sdram_a\[3\] .* cells -/-/-, budget assumes register/-/-"
 expect skew            skew            "sdram clock skew .* FAIL"
 expect receive_skew    receive_skew    "rgmii receive clock over data .* FAIL"
 expect wrong_clock     wrong_clock     "clocked by eth_tx_clk90, budget assumes eth_tx_clk"
@@ -53,7 +54,7 @@ expect missing_arc     missing_arc     "the SDF has no arc sdram_we_n_launch_0/Q
 expect bad_line        bad_line        "unreadable INTERCONNECT line"
 expect unrouted        unrouted        "is not routed"
 
-grep -v "Fabric enable register to pad T input" "$root/doc/sdram_timing.rst" > "$out/no_row.rst"
-expect no_row          good            "has no row 'Fabric enable register to pad T input'" "$out/no_row.rst"
+grep -v "Clock skew between left-edge I/O cells" "$root/doc/sdram_timing.rst" > "$out/no_row.rst"
+expect no_row          good            "has no row 'Clock skew between left-edge I/O cells'" "$out/no_row.rst"
 
 echo "io_timing run.sh: pass"

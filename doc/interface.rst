@@ -432,6 +432,13 @@ written. An event in the two cycles before a stop is therefore not recorded,
 and a dispatch in the cycle before the arm can start capture. Stamps count
 from the triggering dispatch, so the extra cycles do not change them.
 
+An entry is written into the buffer one enabled cycle after it leaves the
+queue, and TRACE_COUNT counts only written entries. A full buffer therefore
+shows in TRACE_STATUS, as stopped with a count of 6,144, one enabled cycle
+after the last entry leaves the queue. An arm or a stop written by the host
+shows at once, with TRACE_COUNT at 0 after an arm and at its final value after
+a stop.
+
 .. table:: Trace entry
 
    =====  =====================================================================================

@@ -430,7 +430,12 @@ units.
 
 The trace unit takes events from the dispatcher, the crossbar and the tile
 memory arbiter, queues them in a 16-entry FIFO and writes one entry per enabled
-cycle into a 6,144 x 72 sb_sram_2c (24 EBR). Its read port is in mem_clk.
+cycle into a buffer of 6,144 x 72 bits. The buffer is four 6,144 x 18
+sb_sram_2c (six EBR each), and each has its own copy of the write address, data
+and enable registers, placed by its block RAMs. The data and address copies are
+loaded straight from the queue's head register and entry count, so the long
+nets along the buffer row start at registers. An entry is therefore written
+one enabled cycle after it leaves the queue. The read port is in mem_clk.
 
 7.9 SRAM wrappers
 -----------------
@@ -453,7 +458,7 @@ the reason each is safe are listed below.
    group table 512 x 144         4      a row that reads the group being written takes the forwarded value instead
    matcher class table 256 x 32  8      written only by pattern load into an idle matcher, read only while a job runs
    dispatcher store 128 x 64     1      regions are written and read in different states, a pattern beat one cycle apart
-   trace buffer 6,144 x 72       1      the host reads only entries below TRACE_COUNT, written in earlier cycles
+   trace buffer 6,144 x 18       4      the host reads only entries below TRACE_COUNT, written in earlier cycles
    ============================  =====  =====================================================================================
 
 8 Sizes and margins

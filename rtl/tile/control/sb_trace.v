@@ -42,7 +42,7 @@ module sb_trace (
                       EVENT_HANDSHAKE = 4'd3,
                       EVENT_MEMORY    = 4'd4,
                       EVENT_OVERFLOW  = 4'd15;
-    localparam [12:0] ENTRIES = 13'd6144;
+    localparam [12:0] LAST_ENTRY = 13'd6143;
 
     // -------------------------------------------------------------------------
     // Inputs, registered here
@@ -157,8 +157,10 @@ module sb_trace (
     reg         armed;
     reg         capturing;
     reg         stopped;
+    reg         finishing;
     reg         overflow_seen;
     reg  [12:0] count;
+    reg  [12:0] stored_count;
     reg  [27:0] stamp;
     reg  [2:0]  traced_job;
     reg         traced_valid;
@@ -166,18 +168,28 @@ module sb_trace (
     reg  [7:0]  traced_channels;
     reg  [31:0] last_pattern;
     reg  [15:0] dropped;
+    reg         dropped_pending;
 
-    assign status = {3'd0, count, 12'd0, overflow_seen, stopped, capturing, armed};
+    // An entry reaches the buffer a cycle after it leaves the queue. The
+    // status counts only entries already there, and shows a stop at a full
+    // buffer once its last entry is in.
+    assign status = {3'd0, stored_count, 12'd0, overflow_seen, stopped && !finishing,
+                     capturing || finishing, armed};
 
-    wire trigger = armed && !arm && !stop && event_valid_q && event_code_q == EVENT_DISPATCH
+    // Arm and stop take priority over everything below, so they stay out of
+    // the trigger and the queue logic.
+    wire trigger = armed && event_valid_q && event_code_q == EVENT_DISPATCH
                    && (!match_queue || event_payload_q[2:0] == trigger_queue)
                    && (!match_tag || event_payload_q[18:3] == trigger_tag);
-    wire active  = (capturing && !arm && !stop) || trigger;
+    wire active  = capturing || trigger;
     wire [27:0] current_stamp = trigger ? 28'd0 : stamp;
 
     // -------------------------------------------------------------------------
     // Events of this cycle, the pending overflow mark first
     // -------------------------------------------------------------------------
+    // Items are offered without the trigger, which only gates the queue
+    // write. A pending mark implies capture is on, because arm, stop and a
+    // full buffer all clear the dropped count.
     wire [31:0] pattern = {handshake_stalled_q, handshake_moved_q};
     wire        reply_traced = (reply_requester_q < 4'd8)
                                ? traced_channels[reply_requester_q[2:0]]
@@ -189,69 +201,101 @@ module sb_trace (
     wire [43:0] item2 = {EVENT_HANDSHAKE, 8'd0, pattern};
     wire [43:0] item3 = {EVENT_MEMORY, 14'd0, reply_write_q, reply_requester_q, reply_address_q};
 
-    assign item_valid[0] = active && (dropped != 16'd0);
-    assign item_valid[1] = active && record_dispatch && event_valid_q;
-    assign item_valid[2] = active && record_handshake && (pattern != last_pattern);
-    assign item_valid[3] = active && record_memory && reply_valid_q && (!traced_only || reply_traced);
+    assign item_valid[0] = dropped_pending;
+    assign item_valid[1] = record_dispatch && event_valid_q;
+    assign item_valid[2] = record_handshake && (pattern != last_pattern);
+    assign item_valid[3] = record_memory && reply_valid_q && (!traced_only || reply_traced);
 
-    // Queue position of every item among this cycle's items
-    wire [2:0]  position1 = {2'd0, item_valid[0]};
-    wire [2:0]  position2 = position1 + {2'd0, item_valid[1]};
-    wire [2:0]  position3 = position2 + {2'd0, item_valid[2]};
-    wire [2:0]  offered   = position3 + {2'd0, item_valid[3]};
+    // Slot of every item, and which slots are offered
+    wire [1:0]  slot1 = {1'b0, item_valid[0]};
+    wire [1:0]  slot2 = slot1 + {1'b0, item_valid[1]};
+    wire [1:0]  slot3 = slot2 + {1'b0, item_valid[2]};
+
+    reg  [3:0]  offered_above;
+    always @(*) begin
+        case (item_valid)
+            4'b0000:                             offered_above = 4'b0000;
+            4'b0001, 4'b0010, 4'b0100, 4'b1000:  offered_above = 4'b0001;
+            4'b0111, 4'b1011, 4'b1101, 4'b1110:  offered_above = 4'b0111;
+            4'b1111:                             offered_above = 4'b1111;
+            default:                             offered_above = 4'b0011;
+        endcase
+    end
 
     // -------------------------------------------------------------------------
     // Event queue, 16 entries in four banks of four
     // -------------------------------------------------------------------------
-    // Items of one cycle land in consecutive entries, so each bank takes at
-    // most one of them and needs one input multiplexer, not one per entry.
+    // The fill level is kept as a thermometer (bit i set while more than i
+    // entries wait), so the free slots need no decoding. Items of one cycle
+    // land in consecutive entries, so each bank takes at most one of them
+    // and needs one input multiplexer, not one per entry.
     reg  [1151:0] queue_entries;
+    reg  [15:0] filled;
     reg  [3:0]  write_pointer;
     reg  [3:0]  read_pointer;
-    reg  [4:0]  queue_count;
+    wire [3:0]  follow_pointer = read_pointer + 4'd1;
+    wire        queue_ready    = filled[0];
+    wire [3:0]  slot_full      = {filled[12], filled[13], filled[14], filled[15]};
 
-    wire [4:0]  free_entries = 5'd16 - queue_count;
-    wire [2:0]  accepted = ({2'd0, offered} > free_entries) ? free_entries[2:0] : offered;
-    wire        mark_taken = item_valid[0] && (accepted != 3'd0);
+    wire        mark_taken = active && item_valid[0] && !slot_full[0];
+    wire        pattern_taken = active && item_valid[2] && !slot_full[slot2];
+    wire [2:0]  rejected = {item_valid[3] && slot_full[slot3],
+                            item_valid[2] && slot_full[slot2],
+                            item_valid[1] && slot_full[slot1]} & {3{active}};
+    wire [1:0]  dropped_now = {1'b0, rejected[0]} + {1'b0, rejected[1]} + {1'b0, rejected[2]};
+    wire [3:0]  slot_taken = offered_above & ~slot_full & {4{active}};
+    wire [2:0]  accepted = {2'd0, slot_taken[0]} + {2'd0, slot_taken[1]}
+                           + {2'd0, slot_taken[2]} + {2'd0, slot_taken[3]};
 
-    reg  [2:0]  dropped_now;
+    reg  [15:0] entry_write;
+    integer     entry, slot;
     always @(*) begin
-        dropped_now = 3'd0;
-        if (item_valid[1] && position1 >= accepted) dropped_now = dropped_now + 3'd1;
-        if (item_valid[2] && position2 >= accepted) dropped_now = dropped_now + 3'd1;
-        if (item_valid[3] && position3 >= accepted) dropped_now = dropped_now + 3'd1;
-    end
-
-    reg  [175:0] bank_item;
-    integer     bank, slot;
-    always @(*) begin
-        for (bank = 0; bank < 4; bank = bank + 1) begin
-            bank_item[44*bank +: 44] = 44'd0;
+        for (entry = 0; entry < 16; entry = entry + 1) begin
+            entry_write[entry] = 1'b0;
             for (slot = 0; slot < 4; slot = slot + 1)
-                if (((write_pointer[1:0] + slot[1:0]) == bank[1:0]) && slot < accepted) begin
-                    case (slot)
-                        0: bank_item[44*bank +: 44] = item_valid[0] ? item0 : item_valid[1] ? item1 :
-                                                      item_valid[2] ? item2 : item3;
-                        1: bank_item[44*bank +: 44] = (item_valid[1] && position1 == 3'd1) ? item1 :
-                                                      (item_valid[2] && position2 == 3'd1) ? item2 : item3;
-                        2: bank_item[44*bank +: 44] = (item_valid[2] && position2 == 3'd2) ? item2 : item3;
-                        default: bank_item[44*bank +: 44] = item3;
-                    endcase
-                end
+                if (write_pointer == entry[3:0] - slot[3:0] && slot_taken[slot])
+                    entry_write[entry] = 1'b1;
         end
     end
 
-    wire        write_entry = (queue_count != 5'd0) && capturing && !arm && !stop;
-    wire [71:0] head_entry  = queue_entries[72*read_pointer +: 72];
+    // Fill level after this cycle's items and the entry leaving
+    wire [19:0] filled_below = {filled, 4'b1111};
+    reg  [15:0] filled_in;
+    integer     level;
+    always @(*) begin
+        for (level = 0; level < 16; level = level + 1)
+            filled_in[level] = filled[level]
+                               | (slot_taken[0] && filled_below[level + 3])
+                               | (slot_taken[1] && filled_below[level + 2])
+                               | (slot_taken[2] && filled_below[level + 1])
+                               | (slot_taken[3] && filled_below[level]);
+    end
+
+    reg  [175:0] bank_item;
+    integer      bank;
+    always @(*) begin
+        for (bank = 0; bank < 4; bank = bank + 1)
+            bank_item[44*bank +: 44] =
+                  ((item_valid[0] && write_pointer[1:0] == bank[1:0]) ? item0 : 44'd0)
+                | ((item_valid[1] && write_pointer[1:0] + slot1 == bank[1:0]) ? item1 : 44'd0)
+                | ((item_valid[2] && write_pointer[1:0] + slot2 == bank[1:0]) ? item2 : 44'd0)
+                | ((item_valid[3] && write_pointer[1:0] + slot3 == bank[1:0]) ? item3 : 44'd0);
+    end
+
+    // The entry at the read pointer is kept in a head register of its own,
+    // so the buffer write stage is loaded from a register and can sit far away.
+    reg  [71:0] head;
+    wire [43:0] first_item = item_valid[0] ? item0 : item_valid[1] ? item1 :
+                             item_valid[2] ? item2 : item3;
+    wire        write_entry = queue_ready && capturing && !arm && !stop;
 
     // -------------------------------------------------------------------------
     // Control, stamps and queue pointers
     // -------------------------------------------------------------------------
-    integer     entry;
     reg  [16:0] dropped_sum;
 
     always @(*) begin
-        dropped_sum = {1'b0, mark_taken ? 16'd0 : dropped} + {14'd0, dropped_now};
+        dropped_sum = {1'b0, mark_taken ? 16'd0 : dropped} + {15'd0, dropped_now};
     end
 
     always @(posedge clock or posedge reset) begin
@@ -259,8 +303,10 @@ module sb_trace (
             armed           <= 1'b0;
             capturing       <= 1'b0;
             stopped         <= 1'b0;
+            finishing       <= 1'b0;
             overflow_seen   <= 1'b0;
             count           <= 13'd0;
+            stored_count    <= 13'd0;
             stamp           <= 28'd0;
             traced_job      <= 3'd0;
             traced_valid    <= 1'b0;
@@ -268,35 +314,44 @@ module sb_trace (
             traced_channels <= 8'd0;
             last_pattern    <= 32'd0;
             dropped         <= 16'd0;
+            dropped_pending <= 1'b0;
+            filled          <= 16'd0;
             write_pointer   <= 4'd0;
             read_pointer    <= 4'd0;
-            queue_count     <= 5'd0;
-            queue_entries   <= 1152'd0;
         end else if (arm) begin
             armed           <= 1'b1;
             capturing       <= 1'b0;
             stopped         <= 1'b0;
+            finishing       <= 1'b0;
             overflow_seen   <= 1'b0;
             count           <= 13'd0;
+            stored_count    <= 13'd0;
             traced_valid    <= 1'b0;
             traced_ending   <= 1'b0;
             traced_channels <= 8'd0;
             last_pattern    <= 32'd0;
             dropped         <= 16'd0;
+            dropped_pending <= 1'b0;
+            filled          <= 16'd0;
             write_pointer   <= 4'd0;
             read_pointer    <= 4'd0;
-            queue_count     <= 5'd0;
         end else if (stop) begin
             armed           <= 1'b0;
             capturing       <= 1'b0;
             stopped         <= 1'b1;
+            finishing       <= 1'b0;
+            stored_count    <= count;
             traced_valid    <= 1'b0;
             traced_channels <= 8'd0;
             dropped         <= 16'd0;
-            queue_count     <= 5'd0;
-            read_pointer    <= write_pointer;
+            dropped_pending <= 1'b0;
+            filled          <= 16'd0;
+            write_pointer   <= 4'd0;
+            read_pointer    <= 4'd0;
         end else begin
-            stamp <= current_stamp + 28'd1;
+            stamp        <= trigger ? 28'd1 : stamp + 28'd1;
+            stored_count <= count;
+            finishing    <= 1'b0;
 
             // Trigger and the traced job
             if (trigger) begin
@@ -316,45 +371,84 @@ module sb_trace (
             end
 
             // Queue input
-            for (entry = 0; entry < 16; entry = entry + 1)
-                if ((entry[3:0] - write_pointer) < {1'b0, accepted})
-                    queue_entries[72*entry +: 72] <= {bank_item[44*(entry % 4) + 40 +: 4], current_stamp,
-                                                      bank_item[44*(entry % 4) +: 40]};
+            filled        <= write_entry ? {1'b0, filled_in[15:1]} : filled_in;
             write_pointer <= write_pointer + {1'b0, accepted};
-            queue_count   <= queue_count + {2'd0, accepted} - {4'd0, write_entry};
-            if (item_valid[2] && position2 < accepted)
+            if (pattern_taken)
                 last_pattern <= pattern;
-            dropped <= dropped_sum[16] ? 16'hffff : dropped_sum[15:0];
-            if (dropped_now != 3'd0)
+            dropped         <= dropped_sum[16] ? 16'hffff : dropped_sum[15:0];
+            dropped_pending <= (dropped_pending && !mark_taken) || (rejected != 3'd0);
+            if (rejected != 3'd0)
                 overflow_seen <= 1'b1;
 
-            // Buffer write
+            // Queue output
             if (write_entry) begin
-                read_pointer <= read_pointer + 4'd1;
+                read_pointer <= follow_pointer;
                 count        <= count + 13'd1;
-                if (count + 13'd1 == ENTRIES) begin
-                    capturing   <= 1'b0;
-                    stopped     <= 1'b1;
-                    queue_count <= 5'd0;
-                    read_pointer <= write_pointer + {1'b0, accepted};
-                    dropped     <= 16'd0;
+                if (count == LAST_ENTRY) begin
+                    capturing       <= 1'b0;
+                    stopped         <= 1'b1;
+                    finishing       <= 1'b1;
+                    filled          <= 16'd0;
+                    write_pointer   <= 4'd0;
+                    read_pointer    <= 4'd0;
+                    dropped         <= 16'd0;
+                    dropped_pending <= 1'b0;
                 end
             end
         end
     end
 
+    // Entries and head. Neither needs a reset or a clear, because an entry
+    // counts only while it is below the fill level.
+    integer     stored_entry;
+    always @(posedge clock) begin
+        for (stored_entry = 0; stored_entry < 16; stored_entry = stored_entry + 1)
+            if (entry_write[stored_entry])
+                queue_entries[72*stored_entry +: 72] <= {bank_item[44*(stored_entry % 4) + 40 +: 4],
+                                                         current_stamp,
+                                                         bank_item[44*(stored_entry % 4) +: 40]};
+
+        if (write_entry && filled[1])
+            head <= queue_entries[72*follow_pointer +: 72];
+        else if (write_entry || !queue_ready)
+            head <= {first_item[43:40], current_stamp, first_item[39:0]};
+    end
+
     // -------------------------------------------------------------------------
-    // Buffer
+    // Buffer in four groups of six block RAMs
     // -------------------------------------------------------------------------
-    sb_sram_2c #(.WIDTH(72), .DEPTH(6144)) u_buffer (
-        .write_clock   (clock),
-        .write_enable  (write_entry),
-        .write_address (count),
-        .write_data    (head_entry),
-        .read_clock    (read_clock),
-        .read_enable   (1'b1),
-        .read_address  (read_address),
-        .read_data     (read_data)
-    );
+    // Each group has its own kept copy of the write stage, which the placer
+    // puts by that group, so the nets along the buffer row run from register
+    // to register.
+    genvar group;
+    generate
+        for (group = 0; group < 4; group = group + 1) begin : buffer_group
+            (* keep *) reg        write_enable;
+            (* keep *) reg [12:0] write_address;
+            (* keep *) reg [17:0] write_data;
+
+            always @(posedge clock or posedge reset)
+                if (reset)
+                    write_enable <= 1'b0;
+                else
+                    write_enable <= write_entry;
+
+            always @(posedge clock) begin
+                write_address <= count;
+                write_data    <= head[18*group +: 18];
+            end
+
+            sb_sram_2c #(.WIDTH(18), .DEPTH(6144)) u_buffer (
+                .write_clock   (clock),
+                .write_enable  (write_enable),
+                .write_address (write_address),
+                .write_data    (write_data),
+                .read_clock    (read_clock),
+                .read_enable   (1'b1),
+                .read_address  (read_address),
+                .read_data     (read_data[18*group +: 18])
+            );
+        end
+    endgenerate
 
 endmodule

@@ -20,6 +20,8 @@ class TraceReference:
     def __init__(self):
         self.armed = self.capturing = self.stopped = self.overflow_seen = False
         self.count = 0
+        self.stored_count = 0
+        self.finishing = False
         self.stamp = 0
         self.traced_job = 0
         self.traced_valid = self.traced_ending = False
@@ -30,10 +32,15 @@ class TraceReference:
         self.buffer = {}
 
     def status(self):
-        return (self.count << 16 | self.overflow_seen << 3 | self.stopped << 2
-                | self.capturing << 1 | self.armed)
+        return (self.stored_count << 16 | self.overflow_seen << 3
+                | (self.stopped and not self.finishing) << 2
+                | (self.capturing or self.finishing) << 1 | self.armed)
 
     def step(self, control, arm, stop, event, memory_job, pattern, reply):
+        # An entry reaches the buffer a cycle after it leaves the queue, and
+        # the status shows only entries already there
+        self.stored_count = 0 if arm else self.count
+        self.finishing = False
         if arm:
             self.armed, self.capturing, self.stopped, self.overflow_seen = True, False, False, False
             self.count = 0
@@ -108,6 +115,7 @@ class TraceReference:
             self.count += 1
             if self.count == ENTRIES:
                 self.capturing, self.stopped = False, True
+                self.finishing = True
                 self.queue = []
                 self.dropped = 0
 

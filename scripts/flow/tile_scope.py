@@ -25,6 +25,10 @@ def public(name):
     return name[1:] if name.startswith("\\") else name
 
 
+def plain(name):
+    return name.replace("\\", "")
+
+
 def bit_key(bit):
     if bit.wire is None:
         return ("const", str(bit.data))
@@ -142,9 +146,11 @@ class CheckTileClock(ys.Pass):
         for cell in module.cells_.values():
             if cell.type.str() == "$scopeinfo" and \
                     cell.get_string_attribute(ys.IdString("\\module")).endswith("sb_sram_2c"):
-                path = public(cell.name.str())
+                path = plain(cell.name.str())
+                if path.startswith("$flatten"):
+                    path = path[len("$flatten"):]
                 two_clock.add(path + ".memory")
-                two_clock_cells += ["\\" + path + ".", "$flatten\\" + path.replace(".", ".\\") + "."]
+                two_clock_cells += [path + ".", "$flatten" + path + "."]
         two_clock_cells = tuple(two_clock_cells)
 
         counts = {}
@@ -163,13 +169,15 @@ class CheckTileClock(ys.Pass):
             if cell_type in REGISTER_TYPES:
                 category = "register"
                 # The read register of a two-clock SRAM belongs to its read port.
-                if two_clock_cells and name.startswith(two_clock_cells):
+                # Names are compared without escapes, because a generate scope
+                # joins the instance name to its own without one.
+                if two_clock_cells and plain(name).startswith(two_clock_cells):
                     category = "sb_sram_2c read port"
             elif cell_type in ("$memwr", "$memrd", "$memwr_v2", "$memrd_v2"):
                 if cell.getParam(ys.IdString("\\CLK_ENABLE")).as_int() != 1:
                     continue
                 category = "memory port"
-                memory = public(cell.getParam(ys.IdString("\\MEMID")).decode_string())
+                memory = plain(cell.getParam(ys.IdString("\\MEMID")).decode_string())
                 if cell_type in ("$memrd", "$memrd_v2") and memory in two_clock:
                     category = "sb_sram_2c read port"
             elif cell_type in ("$mem", "$mem_v2"):

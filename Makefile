@@ -29,7 +29,8 @@ model-tests:
 TOP_LINT_SOURCES := fpga/starboard_top.v fpga/sb_clock_reset.v $(sort $(wildcard fpga/io/*.v \
                     rtl/common/*.v rtl/shell/*.v rtl/shell/*/*.v rtl/tile/*.v rtl/tile/*/*.v \
                     rtl/asic/*.v)) tb/models/ehxplll_model.v tb/models/ecp5_ddr_model.v \
-                    tb/models/ofs1p3dx_model.v tb/models/ifs1p3dx_model.v tb/models/usrmclk_model.v
+                    tb/models/ofs1p3dx_model.v tb/models/ifs1p3dx_model.v tb/models/usrmclk_model.v \
+                    tb/models/dcca_model.v
 
 top-lint:
 	verilator --lint-only -Wall --timing --timescale 1ps/1ps -Irtl/tile/fabric fpga/lint_top.vlt \

@@ -127,10 +127,6 @@ W15. scripts/flow/placed_timing.py fits its net delays on an uncongested
 design. On a congested device the routed delays will be longer, so its
 estimates are upper bounds on Fmax, not predictions.
 
-W16. The tile reset (about 39,500 loads) is routed on general routing, not a
-global network. It was the most congested single net at router2's first pass,
-with about 1% of the overuse.
-
 W17. The four mem_reset synchronizers of the shell (sb_shell, one per group of
 mem_clk units) were merged by synthesis into one at cb7e871, so mem_reset was
 still a single tree across the device and the worst mem_clk path of one routed

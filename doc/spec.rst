@@ -83,7 +83,9 @@ as a whole, from one side, with both pointer sets cleared together.
 
 Tile flops use an asynchronous reset, released synchronously by the shell while
 the stall enable is low. The tile's own registered enable tree is reset too, so
-no enable reaches a unit until the bridge raises it again.
+no enable reaches a unit until the bridge raises it again. On the device the
+tile reset is carried from its register to the tile on a global network
+(sb_global_buffer, a DCCA), because it reaches about 26,000 slices.
 
 4 Clock crossings
 =================

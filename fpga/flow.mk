@@ -87,11 +87,11 @@ fpga-lint:
 	    rtl/common/sb_reset_sync.v rtl/common/sb_sync.v tb/models/ehxplll_model.v \
 	    --top-module sb_clock_reset
 	# The waivers are for the primitive models, which the wrappers need to elaborate.
-	for unit in sb_oddr sb_iddr sb_output_register sb_input_register; do \
+	for unit in sb_oddr sb_iddr sb_output_register sb_input_register sb_global_buffer; do \
 	    verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-PROCASSINIT --timescale 1ps/1ps \
 	        fpga/io/$$unit.v \
 	        -v tb/models/ecp5_ddr_model.v -v tb/models/ofs1p3dx_model.v \
-	        -v tb/models/ifs1p3dx_model.v --top-module $$unit || exit 1; \
+	        -v tb/models/ifs1p3dx_model.v -v tb/models/dcca_model.v --top-module $$unit || exit 1; \
 	done
 
 # ------------------------------------------------------------------------------

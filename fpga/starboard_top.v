@@ -157,11 +157,20 @@ module starboard_top #(
     // Tile
     // -------------------------------------------------------------------------
 
+    // The tile reset reaches every tile flip-flop, about 26,000 slices, so it
+    // is carried on a global network instead of general routing.
+    wire tile_reset_global;
+
+    sb_global_buffer u_tile_reset_buffer (
+        .in  (tile_reset),
+        .out (tile_reset_global)
+    );
+
     sb_tile #(
         .REGEX_ENGINES (REGEX_ENGINES)
     ) u_tile (
         .clock              (tile_clk),
-        .reset              (tile_reset),
+        .reset              (tile_reset_global),
         .enable_early       (enable_early),
         .mem_req_valid      (mem_req_valid),
         .mem_req_write      (mem_req_write),

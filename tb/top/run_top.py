@@ -21,8 +21,8 @@ RTL_FOLDERS = ("fpga", "fpga/io", "rtl/common", "rtl/shell", "rtl/shell/bridge",
                "rtl/shell/sdram", "rtl/tile", "rtl/tile/control", "rtl/tile/engines",
                "rtl/tile/fabric", "rtl/asic")
 PRIMITIVE_MODELS = ("ehxplll_model.v", "ecp5_ddr_model.v", "ifs1p3dx_model.v",
-                    "ofs1p3dx_model.v", "usrmclk_model.v")
-NETLIST_MODELS = ("ehxplll_model.v", "ecp5_ddr_model.v", "usrmclk_model.v")
+                    "ofs1p3dx_model.v", "usrmclk_model.v", "dcca_model.v")
+NETLIST_MODELS = ("ehxplll_model.v", "ecp5_ddr_model.v", "usrmclk_model.v", "dcca_model.v")
 BOARD_MODELS = ("sdram_model.v", "rgmii_phy_model.v")
 
 TEST_SETS = {

@@ -44,14 +44,14 @@ module sb_net_rx_buffer #(
         to_gray = binary ^ (binary >> 1);
     endfunction
 
+    // Each bit is the parity of the Gray bits above it, written as its own
+    // reduction so that synthesis builds a tree and not a ripple chain, which
+    // was twelve LUTs deep in the routed design.
     function [DEPTH_LOG2:0] to_binary;
         input [DEPTH_LOG2:0] gray;
         integer i;
-        begin
-            to_binary[DEPTH_LOG2] = gray[DEPTH_LOG2];
-            for (i = DEPTH_LOG2 - 1; i >= 0; i = i - 1)
-                to_binary[i] = to_binary[i + 1] ^ gray[i];
-        end
+        for (i = 0; i <= DEPTH_LOG2; i = i + 1)
+            to_binary[i] = ^(gray >> i);
     endfunction
 
     // =========================================================================

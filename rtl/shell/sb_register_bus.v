@@ -86,8 +86,7 @@ module sb_register_bus #(
                      B_TRACE     = 3'd2,
                      B_TILE      = 3'd3,
                      B_TILE_WAIT = 3'd4,
-                     B_ACK       = 3'd5,
-                     B_DECODE    = 3'd6;
+                     B_ACK       = 3'd5;
 
     // -------------------------------------------------------------------------
     // Arbitration, one access per grant, round robin
@@ -102,12 +101,11 @@ module sb_register_bus #(
     reg  [1:0]  trace_wait;
 
     wire pick_console = console_request && (!link_request || last_owner == 1'b0);
+    wire tile_space   = access_address[15:12] == 4'h1;
+    wire trace_space  = access_address == ADDRESS_TRACE_DATA0 ||
+                        access_address == ADDRESS_TRACE_DATA1 ||
+                        access_address == ADDRESS_TRACE_DATA2;
     wire tile_blocked = tile_in_reset || tile_reset_running;
-
-    // Address decode and shell read value, registered in B_DECODE
-    reg         tile_space;
-    reg         trace_space;
-    reg  [31:0] shell_value;
 
     assign link_ack    = state == B_ACK && owner == 1'b0;
     assign console_ack = state == B_ACK && owner == 1'b1;
@@ -120,7 +118,7 @@ module sb_register_bus #(
     reg [31:0] read_data_shell;
 
     // State and counters come from across the shell, so they are registered
-    // here and a read returns them two cycles old.
+    // here and a read returns them one cycle old.
     reg        sdram_ready_seen;
     reg        link_up_seen;
     reg [15:0] session_seen;
@@ -221,9 +219,6 @@ module sb_register_bus #(
             access_trace        <= 1'b0;
             access_address      <= 16'd0;
             access_data         <= 32'd0;
-            tile_space          <= 1'b0;
-            trace_space         <= 1'b0;
-            shell_value         <= 32'd0;
             trace_wait          <= 2'd0;
             read_data           <= 32'd0;
             trace_data          <= 72'd0;
@@ -261,21 +256,11 @@ module sb_register_bus #(
                             access_address <= link_address;
                             access_data    <= link_write_data;
                         end
-                        state <= B_DECODE;
+                        state <= B_SHELL;
                     end
                 end
 
-                // The decode and the shell read multiplexer take a cycle of
-                // their own, to keep them off the path into read_data.
-                B_DECODE: begin
-                    tile_space  <= access_address[15:12] == 4'h1;
-                    trace_space <= access_address == ADDRESS_TRACE_DATA0 ||
-                                   access_address == ADDRESS_TRACE_DATA1 ||
-                                   access_address == ADDRESS_TRACE_DATA2;
-                    shell_value <= read_data_shell;
-                    state       <= B_SHELL;
-                end
-
+                // decode
                 B_SHELL: begin
                     trace_wait <= 2'd0;
                     if (access_trace) begin
@@ -286,7 +271,7 @@ module sb_register_bus #(
                     end else if (trace_space && !access_write) begin
                         state <= B_TRACE;
                     end else begin
-                        read_data <= shell_value;
+                        read_data <= read_data_shell;
                         if (access_write) begin
                             case (access_address)
                                 ADDRESS_TILE_RESET:    tile_reset_request <= access_data[0];

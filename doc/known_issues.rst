@@ -16,28 +16,31 @@ last checked against.
 K1 Routing and clocks of the full design
 ----------------------------------------
 
-The design without the matchers routes on all four seeds at 7d4e462 (make
-fpga-full FPGA_VARIANT=no_matchers), since its crossbar table and floorplan
-were split into two halves, but no seed meets all four clocks. At cb7e871,
-four reset synchronizers and eleven flops later, the committed seed and four
-others did not finish routing (router2 came down to 9 to 23 overused wires and
-climbed again) and seeds 6 and 8 routed, so routing succeeds only at the
-margin. eth_tx_clk
-meets 125 MHz on every seed (141.06 to 161.08 MHz) and rgmii_rxc on three
-(116.78 to 135.34 MHz). tile_clk reaches 48.45 to 52.03 MHz of 50, failing
-on three seeds in the trace's queue logic. mem_clk reaches 85.80 to 98.98 MHz
-of 100 on the mem_reset tree, the SDRAM controller's command decision (W1) and
-the bridge's read return. The whole design with the matchers (84% of the
-logic) does not route: router2 levels off at 39,975 overused wires (dc70399),
-against 61,000 to 78,000 before the split. See
-runs/2026-12-21-full-size-halves.rst.
+Without the matchers (make fpga-full FPGA_VARIANT=no_matchers) all four seeds
+of 900fc53 route, and seeds 2, 3 and 4 meet every clock with no hold
+violation. The committed seed 1 misses mem_clk at 97.37 MHz (-0.270 ns) on the
+register bus path from the tile acknowledge synchronizer through the shell
+read multiplexer into read_data, so the release rule (the committed seed and
+one other) is not met. A cycle of its own for that decode (86d4af6) left three
+of four seeds unrouted and was reverted, because routing of this design
+succeeds only at the margin and turns on small changes.
+
+The whole design with the matchers (71,256 logic cells, 85%) does not route.
+Three attempts have missed it: the crossbar table and floorplan in two halves
+(dc70399, 39,975 overused wires at router2's best pass), nine floorplan
+variants (best 38,714) and the global tile reset with the timing fixes of
+900fc53 (37,354 to 38,618 on four seeds). The busiest area is the lower half's
+crossbar destination multiplexers, and the design without matchers routes at
+a mean wire demand of 52.7 per tile against about 70 with them. Fewer logic
+cells in the crossbar and dispatcher (K2, K3) is the lever left. See
+runs/2026-12-22-full-size-closure.rst.
 
 K2 Crossbar and FIFOs
 ---------------------
 
-The crossbar with its eight pipes takes 14,797 LUT4 out of context against the
-specification's estimate of 3,000 and the 6,000 expected when the sparse
-table was chosen (design review R1).
+The crossbar with its eight pipes takes 16,582 logic cells in the routed
+design (86d4af6, seed 3) against the specification's estimate of 3,000 and
+the 6,000 expected when the sparse table was chosen (design review R1).
 About three quarters of it are the 67-bit multiplexers that the connection
 table needs: 36 ports of four sources and 16 destinations of up to eight
 feeders. The estimate is not a target, but the size drives K1.
@@ -45,8 +48,9 @@ feeders. The estimate is not a target, but the size drives K1.
 K3 Job queues, dispatcher and registers
 ---------------------------------------
 
-These take about 8,300 LUT4 (dispatcher 6,810 out of context) against an
-estimate of 2,000. The state machine's multiplexers, six range adders, the
+The dispatcher takes 8,417 logic cells in the routed design (86d4af6, seed 3)
+and the tile registers and memory arbiter 2,047, against an estimate of 2,000
+for both. The state machine's multiplexers, six range adders, the
 per-slot service logic and the placer dominate. A microcoded dispatcher would
 be smaller.
 
@@ -56,18 +60,20 @@ be smaller.
 T1 The routed checks of a release
 ---------------------------------
 
-Routed Fmax, hold and the crossing bounds exist for all four seeds of the
-design without the matchers (K1), and a bitstream was written from the
-committed seed by hand, because make fpga-full stops before it when timing
-fails. The bitstream has not been loaded on a board. The routed SDRAM and RGMII
-I/O delays have not been compared with their budgets. Nothing of the whole
-design with the matchers has routed.
+Routed Fmax, hold, the crossing bounds and the routed I/O check exist for all
+four seeds of the design without the matchers at 900fc53, and make fpga-full
+packed a bitstream from the committed seed. The bitstream has not been loaded
+on a board. The release rule fails on the committed seed (K1), and nothing of
+the whole design with the matchers has routed.
 
 T2 Netlist smoke test and four-state run at full size
 -----------------------------------------------------
 
-make top-netlist and make top-icarus exist. Their full-size results are given in
-the README only where a run is recorded.
+make top-netlist passed at e0eb4ba (Q6 case on the synthesized whole design in
+Icarus, 815 tile cycles as in RTL) and make top-icarus at c7543f9. The netlist
+run takes about 94 minutes, so it is not repeated for every commit. The
+netlist of e0eb4ba has the tile reset on general routing, not yet on the
+global buffer.
 
 3 Weaknesses and limits
 =======================
@@ -75,8 +81,9 @@ the README only where a run is recorded.
 W1. The SDRAM controller's command decision missed mem_clk by 0.10 to 1.42 ns
 in the routed full-size design at 7d4e462 (four seeds). The decision is now
 split over two cycles, and out of context the controller reaches 172.86 to
-183.32 MHz (seeds default, 1 and 2) against 134.44 to 142.53 MHz before. Its
-routed full-size figure is not yet measured.
+183.32 MHz (seeds default, 1 and 2) against 134.44 to 142.53 MHz before. At
+900fc53 mem_clk is met on three of four routed seeds, and the fourth fails on
+the register bus, not the controller.
 
 W2. The crossing check bounds synchronizer first stages only. The held-data
 bus of sb_handshake_cdc is not listed in fpga/crossings.list; it is stable for
@@ -85,10 +92,9 @@ two synchronizer delays before it is sampled.
 W3. The SDRAM DQ output enable is held inverted in a tristate register in the
 I/O cell of each pin. The controller still raises it one cycle before the first
 write beat, so READ_TO_WRITE stays at 13 cycles (with 12 the FPGA could drive
-DQ up to 0.46 ns before the part releases it). The routed I/O check of this
-structure has not been run. One inverter LUT still feeds all 32 tristate
-registers. At 7d4e462 the earlier register and inverter took up to 10.08 ns to
-the pads, and the check now allows 9.545 ns into the tristate registers.
+DQ up to 0.46 ns before the part releases it). One inverter LUT still feeds all
+32 tristate registers. At 900fc53 that input takes 8.42 to 9.24 ns against the
+9.54 ns the check allows, so seed 2 leaves only 0.30 ns.
 
 W5. The Murphi models check that the end can be reached, not fairness, and do
 not check the size of the drain margin (L + 8); a one-cycle drain also passes.
@@ -132,7 +138,13 @@ mem_clk units) were merged by synthesis into one at cb7e871, so mem_reset was
 still a single tree across the device and the worst mem_clk path of one routed
 seed (-1.699 ns, cb7e871 seed 6). The flops of every synchronizer (sb_sync) are
 now kept. A synthesis of two reset synchronizers of one signal gives four flops
-with the keep and two without it. The routed effect is not yet measured.
+with the keep and two without it, and at 900fc53 mem_reset is not the worst
+mem_clk path of any seed.
+
+W18. The comparison that put the tile reset on a global network rests on one
+netlist (e0eb4ba) and four seeds with and without the buffer (three routed
+against one). nextpnr models the global network without delay, so the reset's
+release skew across the tile is not measured.
 
 4 Parts not built
 =================

@@ -25,6 +25,7 @@ regular-expression compiler and the host link client.
 | doc/crossbar_table.rst | crossbar connection table and the job mixes that place (generated) |
 | doc/pinout.rst | pin and bank plan (generated) |
 | doc/sdram_timing.rst | SDRAM interface timing budget |
+| doc/rgmii_timing.rst | RGMII, flash and UART timing budgets |
 | runs/ | records of the runs that decided something |
 
 ## Building and testing
@@ -52,11 +53,11 @@ redoes itself when its inputs' content changes.
 
 ## Status
 
-The figures below come from commit f671f0e unless a row names another, and
-from the runs named beside them. The full-size rows come from commits dc70399,
-7d4e462 and cb7e871.
-`bash .ci/run` in a fresh clone of commit 2bd0462 passed all 12 stages in
-11 minutes 55 seconds.
+The figures below come from commit 900fc53, whose RTL the committed design
+still has (73d0863 reverted the only later RTL change), unless a row names
+another commit, and from the runs named beside them.
+`bash .ci/run` in a fresh clone of commit 73d0863 passed all 12 stages in
+13 minutes 11 seconds.
 
 Met:
 
@@ -66,28 +67,29 @@ Met:
 | Python model, regex compiler, host library | 338 tests pass (`make model-tests`) |
 | Murphi models | both proved, 39 s and 62 s, five seeded faults caught (`make model`, runs/model) |
 | RTL, every unit at full count and width | whole design lints clean (`make top-lint`) |
-| Unit testbenches | pass, including the request slice's (`make engines-test fabric-test mem-test net-test control-test`, commit cb7e871, in CI) |
-| Top-level testbench against the model, CI set | 9 of 9 pass (`make top`, commit cb7e871, in CI) |
-| Top-level testbench, full set | 14 of 14 pass in 4 min 29 s of tests (`make top-full`, commit cb7e871) |
-| Line coverage of rtl/ | 94.8% (3,698 of 3,900 lines, 14 cases, `make top-coverage`, commit 7662989) |
-| Four-state run (Icarus) | Q6 case passes with no unknown board output or status word (`make top-icarus`, commit 7662989) |
-| Smoke test on the synthesized netlist | Q6 case passes in Icarus on a netlist synthesized before the SRAM and enable-tree changes, 810 tile cycles as in RTL (`make top-netlist`, 86 min, not rerun since) |
-| Memory bandwidth | 272.1 MB/s carried (152.5 tile + 119.5 host, 68% of raw) at 150 MB/s tile demand with host frames at line rate, 346.8 MB/s (86.7%) at full demand (`make mem-rate`, 20 ms each, commit c74be2b) |
-| Every unit alone, a third above its clock | met by every unit (runs/2026-12-21-ooc.rst); the multiply-add engine now reaches 155.5 MHz |
-| Synthesis and packing of the whole design | 70,975 of 83,640 logic cells (84%), 42,650 flops, 90 EBR, 96 MULT18 (commit dc70399) |
+| Unit testbenches | pass (`make engines-test fabric-test mem-test net-test control-test`, in CI) |
+| Top-level testbench against the model, CI set | 9 of 9 pass (`make top`, in CI) |
+| Top-level testbench, full set | 14 of 14 pass in 4 min 10 s of tests (`make top-full`, commit c7543f9) |
+| Line coverage of rtl/ | 94.8% (3,794 of 4,004 lines, 14 cases, `make top-coverage`, commit c7543f9) |
+| Four-state run (Icarus) | Q6 case passes with no unknown board output or status word (`make top-icarus`, commit c7543f9) |
+| Smoke test on the synthesized netlist | Q6 case passes in Icarus on the synthesized whole design, 815 tile cycles as in RTL (`make top-netlist`, 94 min, commit e0eb4ba) |
+| Memory bandwidth | 272.1 MB/s carried (152.5 tile + 119.5 host, 68% of raw) at 150 MB/s tile demand with host frames at line rate, 347.3 MB/s (86.8%) at full demand (`make mem-rate`, 20 ms each, commit b1edc61) |
+| Every unit alone, a third above its clock | met by every unit (runs/2026-12-21-ooc.rst); since then the SDRAM controller reaches 172.86 to 183.32 MHz, the trace 104.83 and 109.77 MHz and the MAC's receive clock 202.72 and 206.74 MHz |
+| Full-size place and route without the matchers | routes on all four seeds (57,299 logic cells, 69%); seeds 2, 3 and 4 meet every clock with no hold violation: tile_clk 55.57 to 62.25 MHz, mem_clk 102.39 to 107.62 MHz, rgmii_rxc 153.33 to 165.34 MHz, eth_tx_clk 141.78 to 165.62 MHz (`make fpga-full FPGA_VARIANT=no_matchers`, runs/2026-12-22-full-size-closure.rst) |
+| Clock crossings | all 99 listed crossing endpoints within their bounds on every routed seed |
+| Routed I/O delays against their budgets | every SDRAM and RGMII pin passes on all four seeds, every I/O register in its I/O cell (doc/sdram_timing.rst, doc/rgmii_timing.rst) |
+| Bitstream | packed by make fpga-full from the committed seed (1,436,964 bytes), never loaded on a board |
+| Synthesis and packing of the whole design | 71,256 of 83,640 logic cells (85%), 43,246 flops, 90 EBR, 96 MULT18 |
 | Floorplan | every multiplier and block RAM bound to a row and column range (fpga/starboard.floorplan, doc/spec.rst section 10) |
 | Planted faults | 5 active rows caught, 3 shown equivalent (`make faults`) |
-| Full-size place and route without the matchers | routes on all four seeds at commit 7d4e462 (56,806 logic cells, 68%): eth_tx_clk 141.06 to 161.08 MHz meets 125 MHz on every seed, no hold violation, all 99 crossing endpoints within their bounds (runs/2026-12-21-full-size-halves.rst) |
 | Crossbar table in two halves | 6 of 234 connections cross; every shape places, every pair of mix shapes runs together, two Q6 jobs place at once (doc/crossbar_table.rst) |
 
 Open (doc/known_issues.rst):
 
 | Item | State |
 |---|---|
-| Routing of the whole design with the matchers | not finished: router2 levels off at 39,975 overused wires (84% of the logic, commit dc70399, runs/2026-12-21-full-size-halves.rst) |
-| tile_clk 50 and mem_clk 100 MHz | not met on any routed seed together: tile_clk 48.45 to 52.03 MHz (met on seed 2 only), mem_clk 85.80 to 98.98 MHz (commit 7d4e462, four seeds); rgmii_rxc misses on seed 4 (116.78 MHz). The release rule of make fpga-full fails |
-| Routing of the committed design | at commit cb7e871 the committed seed (1) and seeds 2 to 5 and 7 did not finish: router2 came down to 9 to 23 overused wires and climbed again. Seeds 6 and 8 routed (tile_clk 48.94 and 47.02, mem_clk 85.48 and 96.25, rgmii_rxc 129.30 and 124.63, eth_tx_clk 160.31 and 140.88 MHz). Routing succeeds only at the margin |
-| Bitstream | written by hand from the committed seed of 7d4e462 (make fpga-full then stopped before it when timing failed; it now makes it whenever the committed seed routes); never loaded on a board |
-| Routed I/O delays against their budgets | not compared |
-| Crossbar and dispatcher size | 17,064 and 8,704 logic cells in the routed design against estimates of 3,000 and 2,000 LUT4 (commit dc70399) |
+| Release rule of make fpga-full | not met: the committed seed (1) misses mem_clk at 97.37 MHz on the register bus read path; the three other seeds meet every clock |
+| Routing margin | routing succeeds only at the margin: one state and 34 flops in the register bus (86d4af6, reverted) left three of four seeds unrouted |
+| Routing of the whole design with the matchers | not finished, missed by three attempts: the crossbar table in two halves (39,975 overused wires), nine floorplan variants (best 38,714) and the global tile reset with the timing fixes (best 37,354, four seeds). The lower half's crossbar destination multiplexers are the busiest area; fewer logic cells in the crossbar and dispatcher is the lever left |
+| Crossbar and dispatcher size | 16,582 and 8,417 logic cells in the routed design against estimates of 3,000 and 2,000 LUT4 (commit 86d4af6, seed 3) |
 | Minimum and maximum aggregates | a later release |

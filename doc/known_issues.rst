@@ -16,14 +16,18 @@ last checked against.
 K1 Routing and clocks of the full design
 ----------------------------------------
 
-Without the matchers (make fpga-full FPGA_VARIANT=no_matchers) all four seeds
-of 900fc53 route, and seeds 2, 3 and 4 meet every clock with no hold
-violation. The committed seed 1 misses mem_clk at 97.37 MHz (-0.270 ns) on the
-register bus path from the tile acknowledge synchronizer through the shell
-read multiplexer into read_data, so the release rule (the committed seed and
-one other) is not met. A cycle of its own for that decode (86d4af6) left three
-of four seeds unrouted and was reverted, because routing of this design
-succeeds only at the margin and turns on small changes.
+Without the matchers (make fpga-full FPGA_VARIANT=no_matchers) all eight seeds
+tried of the committed RTL route (seeds 1 to 4 at 900fc53, 5 to 8 at 73d0863),
+and six of them meet every clock with no hold violation. The committed seed 1
+misses mem_clk at 97.37 MHz (-0.270 ns) and seed 5 at 97.90 MHz, both on the
+register bus path into read_data, from the tile acknowledge synchronizer or
+the access address through the shell read multiplexer. The release rule (the
+committed seed and one other) is therefore not met. A cycle of its own for
+that decode (86d4af6) routed only three of eight seeds, and those missed
+mem_clk on the UART console's command logic or tile_clk, so it was reverted.
+Routing of this design succeeds only at the margin and turns on small changes,
+and mem_clk on every seed needs the console and register bus paths shortened
+together.
 
 The whole design with the matchers (71,256 logic cells, 85%) does not route.
 Three attempts have missed it: the crossbar table and floorplan in two halves
@@ -60,10 +64,10 @@ be smaller.
 T1 The routed checks of a release
 ---------------------------------
 
-Routed Fmax, hold, the crossing bounds and the routed I/O check exist for all
-four seeds of the design without the matchers at 900fc53, and make fpga-full
-packed a bitstream from the committed seed. The bitstream has not been loaded
-on a board. The release rule fails on the committed seed (K1), and nothing of
+Routed Fmax, hold, the crossing bounds and the routed I/O check exist for
+eight seeds of the design without the matchers (900fc53, 73d0863), and make
+fpga-full packed a bitstream from the committed seed. The bitstream has not
+been loaded on a board. The release rule fails on the committed seed (K1), and nothing of
 the whole design with the matchers has routed.
 
 T2 Netlist smoke test and four-state run at full size
@@ -82,8 +86,8 @@ W1. The SDRAM controller's command decision missed mem_clk by 0.10 to 1.42 ns
 in the routed full-size design at 7d4e462 (four seeds). The decision is now
 split over two cycles, and out of context the controller reaches 172.86 to
 183.32 MHz (seeds default, 1 and 2) against 134.44 to 142.53 MHz before. At
-900fc53 mem_clk is met on three of four routed seeds, and the fourth fails on
-the register bus, not the controller.
+900fc53 and 73d0863 mem_clk is met on six of eight routed seeds, and the other
+two fail on the register bus, not the controller.
 
 W2. The crossing check bounds synchronizer first stages only. The held-data
 bus of sb_handshake_cdc is not listed in fpga/crossings.list; it is stable for

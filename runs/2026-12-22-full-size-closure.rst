@@ -9,30 +9,37 @@ Full-Size Timing Closure Without the Matchers, 2026-12-22
 1 Result
 ========
 
-The design without the matchers now routes on every seed and meets all four
-clocks on three of them. At 900fc53 (make fpga-full FPGA_VARIANT=no_matchers)
-all four seeds routed after 95 to 138 router2 passes, and seeds 2, 3 and 4 met
-every clock with no hold violation. The committed seed 1 missed mem_clk by
-0.270 ns on the register bus, so the release rule (the committed seed and one
-other) is still not met. A fix of that path (86d4af6) left three of four seeds
-unrouted and was reverted (section 5), so the committed RTL is that of 900fc53.
-Every listed crossing endpoint (99) is within its bound and every SDRAM and
-RGMII pin passes the routed I/O check on all four seeds. The whole design with
-the matchers still does not route (section 7).
+The design without the matchers now routes on every seed tried and meets all
+four clocks on six of eight. At 900fc53 (make fpga-full
+FPGA_VARIANT=no_matchers) all four seeds routed after 95 to 138 router2 passes,
+and seeds 2, 3 and 4 met every clock with no hold violation. The committed
+seed 1 missed mem_clk by 0.270 ns on the register bus, so the release rule
+(the committed seed and one other) is still not met. A fix of that path
+(86d4af6) routed on three of eight seeds and was reverted (section 5), so the
+committed RTL is that of 900fc53. The same RTL at 73d0863 was run again on
+seeds 5 to 8: all four routed, and seeds 6, 7 and 8 met every clock while seed
+5 missed mem_clk on the register bus as well. Every listed crossing endpoint
+(99) is within its bound and every SDRAM and RGMII pin passes the routed I/O
+check on all eight seeds. The whole design with the matchers still does not
+route (section 7).
 
-.. table:: Routed Fmax (MHz) by seed at 900fc53, without matchers
+.. table:: Routed Fmax (MHz) by seed, without matchers (73d0863 has the RTL of 900fc53)
 
-   =============  ===========  ===========  =============  ==============  ====  =======
-   Seed           tile_clk 50  mem_clk 100  rgmii_rxc 125  eth_tx_clk 125  Hold  Passes
-   =============  ===========  ===========  =============  ==============  ====  =======
-   1 (committed)  62.25        97.37        153.94         159.87          0     138
-   2              58.73        104.89       160.54         160.31          0     95
-   3              55.57        107.62       153.33         165.62          0     106
-   4              61.97        102.39       165.34         141.78          0     131
-   =============  ===========  ===========  =============  ==============  ====  =======
+   =======  =============  ===========  ===========  =============  ==============  ====  ======
+   Commit   Seed           tile_clk 50  mem_clk 100  rgmii_rxc 125  eth_tx_clk 125  Hold  Passes
+   =======  =============  ===========  ===========  =============  ==============  ====  ======
+   900fc53  1 (committed)  62.25        97.37        153.94         159.87          0     138
+   900fc53  2              58.73        104.89       160.54         160.31          0     95
+   900fc53  3              55.57        107.62       153.33         165.62          0     106
+   900fc53  4              61.97        102.39       165.34         141.78          0     131
+   73d0863  5              64.05        97.90        161.58         140.94          0     93
+   73d0863  6              55.33        107.67       170.71         149.32          0     141
+   73d0863  7              63.66        107.39       162.26         158.91          0     129
+   73d0863  8              59.99        105.93       162.55         133.26          0     106
+   =======  =============  ===========  ===========  =============  ==============  ====  ======
 
-The table below compares the committed seed and the range over the routed
-seeds with the last recorded run.
+The table below compares the four seeds of 900fc53 with those of the last
+recorded run.
 
 .. table:: Before and after, without matchers
 
@@ -130,12 +137,12 @@ reset, seed 3, last 150 passes).
 4 Routed I/O check
 ==================
 
-scripts/flow/io_timing.py compared every SDRAM and RGMII pin of the four
-routed seeds of 900fc53 with the budgets (sdram_timing.rst, rgmii_timing.rst),
-and all four passed. Every register sits in its I/O cell, the 32 DQ output
+scripts/flow/io_timing.py compared every SDRAM and RGMII pin of the eight
+routed seeds with the budgets (sdram_timing.rst, rgmii_timing.rst), and all
+eight passed. Every register sits in its I/O cell, the 32 DQ output
 enables included. The worst fabric-to-I/O figures are below.
 
-.. table:: Worst routed fabric-to-I/O delay (ns) at 900fc53
+.. table:: Worst routed fabric-to-I/O delay (ns), seeds 1 to 4 at 900fc53 and 5 to 8 at 73d0863
 
    =====  =============  ============  =================  ======
    Seed   SDRAM data in  DQ enable in  RGMII transmit in  Result
@@ -144,6 +151,10 @@ enables included. The worst fabric-to-I/O figures are below.
    2      7.643          9.243         1.587              pass
    3      7.442          8.851         1.734              pass
    4      7.508          8.422         1.906              pass
+   5      7.061          8.601         1.955              pass
+   6      6.941          8.356         1.970              pass
+   7      7.609          8.708         1.931              pass
+   8      7.381          9.083         2.085              pass
    limit  9.59           9.54          7.59
    =====  =============  ============  =================  ======
 
@@ -170,9 +181,13 @@ multiplexer into read_data, with a 4.42 ns detour over four tiles by the MAC.
 passed, but the full-size routing did not: seed 3 routed after 390 passes with
 tile_clk at 48.88 MHz, seeds 1 and 2 came down to 79 and 282 overused wires and
 climbed past 3,900, and seed 4 wandered between 5 and 21 after 450 passes.
-All three were stopped. Since one state and 34 flops turned four routed seeds
-into one, the change was reverted (73d0863) and the path is left as a known
-issue. Routing of this design remains sensitive to small changes.
+Seeds 5 to 8 of the same netlist, run side by side, gave two more routed seeds
+(7 and 8, after 149 and 405 passes), and both missed mem_clk (98.08 and 99.53
+MHz) on the UART console's command logic, the next path of the shell near
+10 ns. Since one state and 34 flops turned eight routed seeds into three, the
+change was reverted (73d0863) and the path is left as a known issue. Routing
+of this design remains sensitive to small changes, and mem_clk closure on
+every seed needs the console and register bus paths shortened together.
 
 6 Utilization
 =============
@@ -257,9 +272,10 @@ tile registers (orange) on the right, and the trace (blue) at the lower right.
 ================================
 
 The committed seed of 900fc53 misses mem_clk, so make fpga-full reports a
-failed release, although three other seeds meet every clock. Its picture and
-bitstream were made by the flow (a 1,436,964-byte bitstream, never loaded on a
-board). The whole design with the matchers did not route. The comparison of
-the global tile reset rests on one netlist and four seeds each. The clock
-figures of the I/O check are nextpnr's, whose global network has no delay. The
-per-unit counts come from a run of 86d4af6, not of the committed RTL.
+failed release, although five other seeds of the same RTL meet every clock.
+Its picture and bitstream were made by the flow (a 1,436,964-byte bitstream,
+never loaded on a board). The whole design with the matchers did not route.
+The comparison of the global tile reset rests on one netlist and four seeds
+each. The clock figures of the I/O check are nextpnr's, whose global network
+has no delay. The per-unit counts come from a run of 86d4af6, not of the
+committed RTL.

@@ -75,9 +75,9 @@ Met:
 | Smoke test on the synthesized netlist | Q6 case passes in Icarus on the synthesized whole design, 815 tile cycles as in RTL (`make top-netlist`, 94 min, commit e0eb4ba) |
 | Memory bandwidth | 272.1 MB/s carried (152.5 tile + 119.5 host, 68% of raw) at 150 MB/s tile demand with host frames at line rate, 347.3 MB/s (86.8%) at full demand (`make mem-rate`, 20 ms each, commit b1edc61) |
 | Every unit alone, a third above its clock | met by every unit (runs/2026-12-21-ooc.rst); since then the SDRAM controller reaches 172.86 to 183.32 MHz, the trace 104.83 and 109.77 MHz and the MAC's receive clock 202.72 and 206.74 MHz |
-| Full-size place and route without the matchers | routes on all four seeds (57,299 logic cells, 69%); seeds 2, 3 and 4 meet every clock with no hold violation: tile_clk 55.57 to 62.25 MHz, mem_clk 102.39 to 107.62 MHz, rgmii_rxc 153.33 to 165.34 MHz, eth_tx_clk 141.78 to 165.62 MHz (`make fpga-full FPGA_VARIANT=no_matchers`, runs/2026-12-22-full-size-closure.rst) |
-| Clock crossings | all 99 listed crossing endpoints within their bounds on every routed seed |
-| Routed I/O delays against their budgets | every SDRAM and RGMII pin passes on all four seeds, every I/O register in its I/O cell (doc/sdram_timing.rst, doc/rgmii_timing.rst) |
+| Full-size place and route without the matchers | routes on all eight seeds tried (57,299 logic cells, 69%; seeds 1 to 4, and 5 to 8 at 73d0863 with the same RTL), with no hold violation; seeds 2, 3, 4, 6, 7 and 8 meet every clock: tile_clk 55.33 to 63.66 MHz, mem_clk 102.39 to 107.67 MHz, rgmii_rxc 153.33 to 170.71 MHz, eth_tx_clk 133.26 to 165.62 MHz (`make fpga-full FPGA_VARIANT=no_matchers`, runs/2026-12-22-full-size-closure.rst) |
+| Clock crossings | all 99 listed crossing endpoints within their bounds on all eight routed seeds |
+| Routed I/O delays against their budgets | every SDRAM and RGMII pin passes on all eight seeds, every I/O register in its I/O cell (doc/sdram_timing.rst, doc/rgmii_timing.rst) |
 | Bitstream | packed by make fpga-full from the committed seed (1,436,964 bytes), never loaded on a board |
 | Synthesis and packing of the whole design | 71,256 of 83,640 logic cells (85%), 43,246 flops, 90 EBR, 96 MULT18 |
 | Floorplan | every multiplier and block RAM bound to a row and column range (fpga/starboard.floorplan, doc/spec.rst section 10) |
@@ -88,8 +88,8 @@ Open (doc/known_issues.rst):
 
 | Item | State |
 |---|---|
-| Release rule of make fpga-full | not met: the committed seed (1) misses mem_clk at 97.37 MHz on the register bus read path; the three other seeds meet every clock |
-| Routing margin | routing succeeds only at the margin: one state and 34 flops in the register bus (86d4af6, reverted) left three of four seeds unrouted |
+| Release rule of make fpga-full | not met: the committed seed (1) misses mem_clk at 97.37 MHz and seed 5 at 97.90 MHz, both on the register bus read path; the other six seeds meet every clock |
+| Routing margin | routing succeeds only at the margin: one state and 34 flops in the register bus (86d4af6, reverted) routed three of eight seeds, and those three missed tile_clk or mem_clk (the UART console's command logic) |
 | Routing of the whole design with the matchers | not finished, missed by three attempts: the crossbar table in two halves (39,975 overused wires), nine floorplan variants (best 38,714) and the global tile reset with the timing fixes (best 37,354, four seeds). The lower half's crossbar destination multiplexers are the busiest area; fewer logic cells in the crossbar and dispatcher is the lever left |
 | Crossbar and dispatcher size | 16,582 and 8,417 logic cells in the routed design against estimates of 3,000 and 2,000 LUT4 (commit 86d4af6, seed 3) |
 | Minimum and maximum aggregates | a later release |

@@ -96,9 +96,11 @@ two synchronizer delays before it is sampled.
 W3. The SDRAM DQ output enable is held inverted in a tristate register in the
 I/O cell of each pin. The controller still raises it one cycle before the first
 write beat, so READ_TO_WRITE stays at 13 cycles (with 12 the FPGA could drive
-DQ up to 0.46 ns before the part releases it). One inverter LUT still feeds all
-32 tristate registers. At 900fc53 that input takes 8.42 to 9.24 ns against the
-9.54 ns the check allows, so seed 2 leaves only 0.30 ns.
+DQ up to 0.46 ns before the part releases it). At 900fc53 one inverter LUT fed
+all 32 tristate registers, and that input took 8.42 to 9.24 ns against the
+9.54 ns the check allows, so seed 2 left only 0.30 ns. The release is now held
+in four kept registers, one per byte lane, with no LUT before the tristate
+registers. No routed run of this structure has been made yet.
 
 W5. The Murphi models check that the end can be reached, not fairness, and do
 not check the size of the drain margin (L + 8); a one-cycle drain also passes.

@@ -196,9 +196,12 @@ register and the assumed clock skew, which gives the limits below.
    Tristate            0.155 ns     9.545 ns
    ==================  ===========  ========
 
-The tristate registers are fed by one fabric LUT, the inverter between the
-controller's phy_dq_oe register and the 32 DQ pins. nextpnr times this path
-within mem_clk. Note that the earlier enable path, a fabric register and the
+The tristate registers are fed straight from four release registers in the
+controller, one per byte lane, which synthesis keeps apart. Each drives the
+eight tristate registers of its lane, so no net reaches both SDRAM banks and no
+LUT sits on the path. nextpnr times this path within mem_clk. Before the copies
+were made, one inverter LUT after a single enable register drove all 32
+tristate registers over both banks, and one routed seed left only 0.30 ns. Note that the earlier enable path, a fabric register and the
 same kind of inverter driving all 32 pads, took up to 10.08 ns at 7d4e462
 (section 5.1), when it ended at the pads and nextpnr did not time it.
 

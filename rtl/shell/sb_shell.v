@@ -245,7 +245,7 @@ module sb_shell #(
     wire [12:0] phy_address;
     wire [31:0] phy_dq_out;
     wire [3:0]  phy_dqm;
-    wire        phy_dq_oe;
+    wire [3:0]  phy_dq_release;
     wire [31:0] phy_dq_in;
 
     sb_sdram_controller #(
@@ -272,7 +272,7 @@ module sb_shell #(
         .phy_address     (phy_address),
         .phy_dq_out      (phy_dq_out),
         .phy_dqm         (phy_dqm),
-        .phy_dq_oe       (phy_dq_oe),
+        .phy_dq_release  (phy_dq_release),
         .phy_dq_in       (phy_dq_in),
         .initialized     (sdram_ready)
     );
@@ -284,7 +284,7 @@ module sb_shell #(
         .address     (phy_address),
         .dq_out      (phy_dq_out),
         .dqm         (phy_dqm),
-        .dq_oe       (phy_dq_oe),
+        .dq_release  (phy_dq_release),
         .dq_in       (phy_dq_in),
         .sdram_clk   (sdram_clk),
         .sdram_cke   (sdram_cke),

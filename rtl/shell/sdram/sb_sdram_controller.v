@@ -43,7 +43,7 @@ module sb_sdram_controller #(
     output reg  [12:0] phy_address,
     output reg  [31:0] phy_dq_out,
     output reg  [3:0]  phy_dqm,
-    output reg         phy_dq_oe,
+    output wire [3:0]  phy_dq_release,
     input  wire [31:0] phy_dq_in,
 
     output wire        initialized
@@ -629,6 +629,11 @@ module sb_sdram_controller #(
     // meets its command at the PHY registers.
     reg  [3:0]  write_beats_left;
 
+    // One DQ release register per byte lane, kept apart in synthesis, so that
+    // no single net reaches the enable registers of both SDRAM banks
+    (* keep *) reg [3:0] dq_release;
+    assign phy_dq_release = dq_release;
+
     always @(posedge clock or posedge reset) begin
         if (reset) begin
             wdata_ready      <= 1'b0;
@@ -639,7 +644,7 @@ module sb_sdram_controller #(
             phy_address      <= 13'd0;
             phy_dq_out       <= 32'd0;
             phy_dqm          <= 4'd0;
-            phy_dq_oe        <= 1'b0;
+            dq_release       <= 4'b1111;
         end else begin
             if (issue_column && entry_write[0]) begin
                 write_beats_left <= BURST;
@@ -680,7 +685,7 @@ module sb_sdram_controller #(
                 phy_address <= 13'd0;
             end
 
-            phy_dq_oe   <= wdata_ready || (issue_column && entry_write[0]);
+            dq_release  <= {4{!(wdata_ready || (issue_column && entry_write[0]))}};
             phy_dq_out  <= wdata;
             phy_dqm     <= wdata_ready ? ~wmask : 4'd0;
         end

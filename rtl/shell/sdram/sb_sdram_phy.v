@@ -10,7 +10,7 @@ module sb_sdram_phy (
     input  wire [12:0] address,
     input  wire [31:0] dq_out,
     input  wire [3:0]  dqm,
-    input  wire        dq_oe,
+    input  wire [3:0]  dq_release,
     output wire [31:0] dq_in,
 
     output wire        sdram_clk,
@@ -79,16 +79,16 @@ module sb_sdram_phy (
         end
     endgenerate
 
-    // Each pin has its own register holding the inverted enable (1 for
-    // released), so it drives T with no inverter and is placed in the I/O
-    // cell. The registers clear to 0 at configuration, so DQ is driven low
+    // Each pin has its own register holding the release (1 for high
+    // impedance), loaded from its byte lane's copy in the controller, so it
+    // drives T with no inverter and is placed in the I/O cell. The registers clear to 0 at configuration, so DQ is driven low
     // until the first mem_clk edge. The SDRAM drives DQ only after a READ, so
     // the two never contend.
     sb_output_register #(.WIDTH(32)) u_dq_release (
         .clock  (clock),
         .reset  (1'b0),
         .enable (1'b1),
-        .d      ({32{!dq_oe}}),
+        .d      ({{8{dq_release[3]}}, {8{dq_release[2]}}, {8{dq_release[1]}}, {8{dq_release[0]}}}),
         .q      (dq_release_register)
     );
 

@@ -34,7 +34,7 @@ module ooc_memory_core (
     output wire [12:0] phy_address,
     output wire [31:0] phy_dq_out,
     output wire [3:0]  phy_dqm,
-    output wire        phy_dq_oe,
+    output wire [3:0]  phy_dq_release,
     input  wire [31:0] phy_dq_in,
     output wire        initialized
 );
@@ -73,7 +73,7 @@ module ooc_memory_core (
         .rdata_valid (rdata_valid), .rdata_port (rdata_port), .rdata (rdata),
         .write_done (write_done), .write_done_port (write_done_port),
         .phy_command (phy_command), .phy_bank (phy_bank), .phy_address (phy_address),
-        .phy_dq_out (phy_dq_out), .phy_dqm (phy_dqm), .phy_dq_oe (phy_dq_oe),
+        .phy_dq_out (phy_dq_out), .phy_dqm (phy_dqm), .phy_dq_release (phy_dq_release),
         .phy_dq_in (phy_dq_in), .initialized (initialized)
     );
 

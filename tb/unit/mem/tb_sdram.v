@@ -89,7 +89,7 @@ module tb_sdram;
     wire [12:0] phy_address;
     wire [31:0] phy_dq_out, phy_dq_in;
     wire [3:0]  phy_dqm;
-    wire        phy_dq_oe;
+    wire [3:0]  phy_dq_release;
     wire        initialized;
 
     sb_sdram_controller #(.CAPTURE_DELAY(CAPTURE_DELAY)) u_controller (
@@ -114,7 +114,7 @@ module tb_sdram;
         .phy_address     (phy_address),
         .phy_dq_out      (phy_dq_out),
         .phy_dqm         (phy_dqm),
-        .phy_dq_oe       (phy_dq_oe),
+        .phy_dq_release  (phy_dq_release),
         .phy_dq_in       (phy_dq_in),
         .initialized     (initialized)
     );
@@ -133,7 +133,7 @@ module tb_sdram;
         .address     (phy_address),
         .dq_out      (phy_dq_out),
         .dqm         (phy_dqm),
-        .dq_oe       (phy_dq_oe),
+        .dq_release  (phy_dq_release),
         .dq_in       (phy_dq_in),
         .sdram_clk   (sdram_clk),
         .sdram_cke   (sdram_cke),

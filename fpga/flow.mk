@@ -239,6 +239,10 @@ $(FULL_DIR)/placement.png: $(FULL_DIR)/seed$(FPGA_SEED)/checked
 	python3 $(FLOW)/placement_png.py --routed $(FULL_DIR)/seed$(FPGA_SEED)/routed.json \
 	    --png $@ --legend $(FULL_DIR)/placement.txt
 
+$(FULL_DIR)/utilization.txt: $(FULL_DIR)/seed$(FPGA_SEED)/checked
+	python3 $(FLOW)/unit_utilization.py $(FULL_DIR)/seed$(FPGA_SEED)/routed.json \
+	    --label "$(FPGA_VARIANT) seed $(FPGA_SEED)" > $@
+
 $(FULL_DIR)/$(FPGA_TOP).bit: $(FULL_DIR)/seed$(FPGA_SEED)/checked
 	ecppack --compress --input $(FULL_DIR)/seed$(FPGA_SEED)/routed.config --bit $@
 
@@ -253,7 +257,7 @@ fpga-full: $(FULL_DIR)/netlist.ok $(FULL_DIR)/pins.ok $(FULL_DIR)/enable.ok $(FU
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) fpga-io-timing; echo $$? > $(FULL_DIR)/io_timing.status
 	if grep -q 'Info: Routing complete.' $(FULL_DIR)/seed$(FPGA_SEED)/pnr.log; then \
 	    $(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(FULL_DIR)/placement.png \
-	        $(FULL_DIR)/$(FPGA_TOP).bit; \
+	        $(FULL_DIR)/utilization.txt $(FULL_DIR)/$(FPGA_TOP).bit; \
 	else \
 	    echo "seed $(FPGA_SEED) did not route: no picture or bitstream"; \
 	fi

@@ -1,5 +1,5 @@
 -- =============================================================================
--- dispatcher.m  Job queues, dispatch and status order per cycle
+-- dispatcher.m  Job queues, start and end sequencers per cycle
 -- =============================================================================
 
 -- -----------------------------------------------------------------------------
@@ -7,32 +7,45 @@
 -- -----------------------------------------------------------------------------
 
 const
-  QUEUES       : 2;     -- queue 0 takes one engine per job, queue 1 takes two
-  RING         : 2;     -- slots in each queue ring
-  ENGINES      : 2;     -- engines of one kind, each with its own channel
-  LATENCY      : 2;     -- enabled cycles from a read request to its data
-  DRAIN_WAIT   : 3;     -- enabled cycles from an abort to the error status
-  PORT_DEPTH   : 3;     -- accesses accepted by the bridge and not yet finished
-  SINGLE_JOBS  : 3;
-  PAIR_JOBS    : 1;
-  JOBS         : SINGLE_JOBS + PAIR_JOBS;
-  SEQ_LIMIT    : 6;     -- enough for every job to be posted and posted again
-  RESETS       : 1;
+  QUEUES        : 2;     -- queue 0 takes one engine per job, queue 1 takes two
+  RING          : 2;     -- slots in each queue ring
+  ENGINES       : 2;     -- engines, each with its own channel
+  JOB_SLOTS     : 2;     -- one per job that can run at once
+  LATENCY       : 2;     -- enabled cycles from a read request to its data
+  DRAIN_WAIT    : 3;     -- enabled cycles from an abort to the error status
+  END_DELAY     : 2;     -- enabled cycles from an end flag to the pending set
+  PORT_DEPTH    : 3;     -- accesses accepted by the bridge and not yet finished
+  SINGLE_JOBS   : 3;
+  PAIR_JOBS     : 1;
+  JOBS          : SINGLE_JOBS + PAIR_JOBS;
+  AGGREGATE_JOB : 1;     -- single job whose result the END sequencer writes
+  SEQ_LIMIT     : 6;     -- enough for every job to be posted and posted again
+  RESETS        : 1;
+
+-- Left out: argument checks and their errors, the placement search and the
+-- configuration bus (a job is placed and started in one cycle), crossbar links
+-- and their flush, the four-cycle request rule, POLL_INTERVAL, trace capture,
+-- more than two job slots and a second tile reset. To keep the run well inside
+-- five minutes, a cycle passes without a grant only while the dispatcher does
+-- not request.
 
 type
   queue_t     : 0..QUEUES-1;
   slot_t      : 0..RING-1;
   engine_t    : 0..ENGINES-1;
+  job_slot_t  : 0..JOB_SLOTS-1;
   requester_t : 0..ENGINES;        -- ENGINES is the dispatcher's own requester
+  grant_t     : 0..ENGINES+1;      -- ENGINES+1 is a cycle without a grant
   job_t       : 0..JOBS-1;
   seq_t       : 0..SEQ_LIMIT-1;
+  stage_t     : 0..END_DELAY-1;
 
   descriptor_t : record
     seq : seq_t;
     job : job_t;
   end;
 
-  access_kind_t : enum { POLL_READ, COLUMN_READ, RESULT_WRITE, STATUS_WRITE };
+  access_kind_t : enum { POLL_READ, ARGUMENT_READ, COLUMN_READ, RESULT_WRITE, STATUS_WRITE };
 
   access_t : record
     kind      : access_kind_t;
@@ -47,9 +60,13 @@ type
     discard   : boolean;           -- poll read issued before HOLD was set
   end;
 
-  unit_state_t     : enum { IDLE, READ_REQUEST, READ_WAIT, WRITE_REQUEST, FINISHED, FAILED, ABORTED };
-  dispatch_state_t : enum { READY, DRAIN, STATUS };
-  run_t            : enum { NOT_RUN, RUNNING, ENDED };
+  unit_state_t  : enum { IDLE, READ_REQUEST, READ_WAIT, STREAM_WAIT, WRITE_REQUEST, DONE, ABORTED };
+  start_state_t : enum { START_IDLE, LOAD, LOAD_WAIT, PLACE };
+  end_state_t   : enum { END_IDLE, RESULTS, STATUS, DRAIN };
+  end_t         : enum { NO_END, JOB_FINISHED, JOB_FAILED };
+  run_t         : enum { NOT_RUN, RUNNING, ENDED };
+
+  engine_flags_t : array [engine_t] of boolean;
 
 -- -----------------------------------------------------------------------------
 -- State
@@ -69,18 +86,34 @@ var
   queue_enable      : array [queue_t] of boolean;
   hold              : boolean;
 
-  -- dispatcher
+  -- fetched jobs
   waiting           : array [0..QUEUES-1] of job_t;
   waiting_count     : 0..QUEUES;
   poll_pending      : array [queue_t] of boolean;
-  dispatch_state    : dispatch_state_t;
-  dispatch_job      : job_t;
-  dispatch_failed   : boolean;
+
+  -- dispatcher requester, a presented request until its grant
+  request           : access_kind_t;
+  request_queue     : queue_t;
+  request_discard   : boolean;
+
+  -- START sequencer
+  start_state       : start_state_t;
+
+  -- job slots and their end flags
+  slot_job          : array [job_slot_t] of job_t;
+  end_delay         : array [job_slot_t] of array [stage_t] of end_t;
+
+  -- END sequencer
+  end_state         : end_state_t;
+  end_slot          : job_slot_t;
+  end_failed        : boolean;
   drain_timer       : 0..DRAIN_WAIT;
 
   -- engines with their channels
   unit_state        : array [engine_t] of unit_state_t;
-  unit_job          : array [engine_t] of job_t;
+  unit_slot         : array [engine_t] of job_slot_t;
+  unit_finished     : engine_flags_t;
+  unit_error        : engine_flags_t;
 
   -- host
   host_posted       : array [queue_t] of 0..SINGLE_JOBS;
@@ -92,8 +125,8 @@ var
   -- observers
   run               : array [job_t] of run_t;
   status_written    : array [job_t] of boolean;
-  results_issued    : array [job_t] of 0..ENGINES;
-  results_performed : array [job_t] of 0..ENGINES;
+  results_issued    : array [job_t] of 0..1;
+  results_performed : array [job_t] of 0..1;
   ahead             : array [job_t] of 0..QUEUES-1;
 
 -- -----------------------------------------------------------------------------
@@ -151,12 +184,76 @@ begin
 end;
 
 -- -----------------------------------------------------------------------------
+-- Units of a job
+-- -----------------------------------------------------------------------------
+
+-- A pair job is a pipeline of two stages. Stage 0 reads a column into a pipe.
+-- Stage 1 reads its own column, joins it with the pipe and writes the result
+-- through its channel. Placement gives stage 0 the lower engine.
+
+function unit_job(engine : engine_t) : job_t;
+begin
+  return slot_job[unit_slot[engine]];
+end;
+
+function same_job(engine : engine_t; other : engine_t) : boolean;
+begin
+  return !isundefined(unit_slot[other]) & unit_slot[other] = unit_slot[engine];
+end;
+
+function final_unit(engine : engine_t) : boolean;
+begin
+  return !exists other : engine_t do other > engine & same_job(engine, other) end;
+end;
+
+function stage_input_ready(engine : engine_t) : boolean;
+begin
+  return forall other : engine_t do
+           other >= engine | !same_job(engine, other)
+           | (unit_state[other] = DONE & !unit_error[other]) end;
+end;
+
+function job_aggregates(job : job_t) : boolean;
+begin
+  return job = AGGREGATE_JOB;
+end;
+
+-- Failed wins over finished, so a job with an error in any unit is drained.
+function slot_end(slot : job_slot_t) : end_t;
+var
+  finished : boolean;
+  failed   : boolean;
+begin
+  finished := false;
+  failed   := false;
+  for engine : engine_t do
+    if !isundefined(unit_slot[engine]) then
+      if unit_slot[engine] = slot then
+        failed   := failed | unit_error[engine];
+        finished := finished | (final_unit(engine) & unit_finished[engine]);
+      end;
+    end;
+  end;
+  if failed then
+    return JOB_FAILED;
+  elsif finished then
+    return JOB_FINISHED;
+  end;
+  return NO_END;
+end;
+
+function pending(slot : job_slot_t) : end_t;
+begin
+  return end_delay[slot][END_DELAY-1];
+end;
+
+-- -----------------------------------------------------------------------------
 -- Bridge and SDRAM
 -- -----------------------------------------------------------------------------
 
 function is_read(access : access_t) : boolean;
 begin
-  return access.kind = POLL_READ | access.kind = COLUMN_READ;
+  return access.kind = POLL_READ | access.kind = ARGUMENT_READ | access.kind = COLUMN_READ;
 end;
 
 procedure remove_access(index : 0..PORT_DEPTH-1);
@@ -177,7 +274,7 @@ begin
   undefine port[port_count];
   port[port_count].kind      := kind;
   port[port_count].performed := false;
-  if kind = POLL_READ | kind = COLUMN_READ then
+  if kind = POLL_READ | kind = ARGUMENT_READ | kind = COLUMN_READ then
     port[port_count].due := LATENCY;
   end;
   port_count := port_count + 1;
@@ -193,7 +290,7 @@ begin
       assert !status_written[job] "status word written twice";
       assert results_performed[job] = results_issued[job] "status word performed before a result write of its job";
       if !access.failed then
-        assert results_issued[job] = job_engines(job) "job reported done without all its results";
+        assert results_issued[job] = 1 "job reported done without all its results";
       end;
       status_written[job] := true;
       run[job] := ENDED;
@@ -223,7 +320,7 @@ begin
           access.data := ring[access.queue][access.slot];
         end;
         access.performed := true;
-      case COLUMN_READ:
+      case ARGUMENT_READ, COLUMN_READ:
         access.performed := true;
       else
         perform_write(access);
@@ -236,16 +333,24 @@ end;
 -- Tile cycle
 -- -----------------------------------------------------------------------------
 
+function dispatcher_requesting() : boolean;
+begin
+  return !isundefined(request) | end_state = RESULTS | end_state = STATUS | start_state = LOAD
+       | exists queue : queue_t do poll_pending[queue] end;
+end;
+
 function requesting(requester : requester_t) : boolean;
 begin
   if requester < ENGINES then
     return unit_state[requester] = READ_REQUEST | unit_state[requester] = WRITE_REQUEST;
   end;
-  return dispatch_state = STATUS | exists queue : queue_t do poll_pending[queue] end;
+  return dispatcher_requesting();
 end;
 
 -- The bridge raises the enable only when every read due in the cycle has its
--- data and the port can take one more request.
+-- data and the port can take one more request. Reads stay in the port until
+-- their data is due, so a port no deeper than LATENCY can fill with reads and
+-- stop the tile for good.
 function cycle_enabled() : boolean;
 begin
   return port_count < PORT_DEPTH
@@ -271,18 +376,24 @@ begin
   end;
 end;
 
-procedure column_data(access : access_t; fail : boolean);
+procedure column_data(access : access_t; fail : boolean; var finishing : engine_flags_t);
 begin
   alias engine : access.engine do
-    if isundefined(unit_job[engine]) then
+    if isundefined(unit_slot[engine]) then
       error "column read returned to an idle unit";
     end;
-    assert unit_job[engine] = access.job "column read returned to a unit running another job";
+    assert unit_job(engine) = access.job "column read returned to a unit running another job";
     if unit_state[engine] = READ_WAIT then
       if fail then
-        unit_state[engine] := FAILED;
-      else
+        unit_state[engine] := DONE;
+        unit_error[engine] := true;
+      elsif job_aggregates(access.job) | !final_unit(engine) then
+        unit_state[engine] := DONE;
+        finishing[engine]  := true;
+      elsif stage_input_ready(engine) then
         unit_state[engine] := WRITE_REQUEST;
+      else
+        unit_state[engine] := STREAM_WAIT;
       end;
     else
       assert unit_state[engine] = ABORTED "column data for a unit that is not waiting";
@@ -295,6 +406,8 @@ procedure place(job : job_t);
 var
   needed   : 0..ENGINES;
   position : 0..QUEUES-1;
+  slot     : job_slot_t;
+  found    : boolean;
 begin
   assert run[job] = NOT_RUN "job started again";
   assert ahead[job] = 0 "job placed ahead of an older fetched job";
@@ -302,15 +415,29 @@ begin
   results_issued[job]    := 0;
   results_performed[job] := 0;
 
+  -- lowest free job slot
+  found := false;
+  for candidate : job_slot_t do
+    if !found & isundefined(slot_job[candidate]) then
+      slot  := candidate;
+      found := true;
+    end;
+  end;
+  assert found "no free job slot";
+  slot_job[slot] := job;
+
+  -- every unit started in one cycle
   needed := job_engines(job);
   for engine : engine_t do
     if needed > 0 & unit_state[engine] = IDLE then
+      assert !unit_finished[engine] & !unit_error[engine] "unit started while it holds an end flag";
       unit_state[engine] := READ_REQUEST;
-      unit_job[engine]   := job;
+      unit_slot[engine]  := slot;
       needed := needed - 1;
     end;
   end;
 
+  -- fetch order of the jobs left
   for i : 0..QUEUES-1 do
     if i < waiting_count then
       if waiting[i] = job then
@@ -330,119 +457,209 @@ begin
   undefine ahead[job];
 end;
 
--- A unit is done with its job once its channel has issued the last result
--- write, which can be well after the engine itself has finished.
-function unit_done(engine : engine_t) : boolean;
+procedure start_step();
 begin
-  return unit_state[engine] = FINISHED;
-end;
-
-procedure dispatch_step();
-var
-  chosen : job_t;
-  found  : boolean;
-begin
-  switch dispatch_state
-    case READY:
-      found := false;
-      for engine : engine_t do
-        if !found & unit_state[engine] = FAILED then
-          chosen := unit_job[engine];
-          found  := true;
-        end;
-      end;
-      if found then
-        for engine : engine_t do
-          if !isundefined(unit_job[engine]) then
-            if unit_job[engine] = chosen then
-              unit_state[engine] := ABORTED;
-            end;
-          end;
-        end;
-        dispatch_state  := DRAIN;
-        dispatch_job    := chosen;
-        dispatch_failed := true;
-        drain_timer     := DRAIN_WAIT;
-        return;
-      end;
-
-      for engine : engine_t do
-        if !found & unit_done(engine) then
-          chosen := unit_job[engine];
-          found  := forall other : engine_t do
-                      isundefined(unit_job[other]) | unit_job[other] != chosen
-                      | unit_done(other) end;
-        end;
-      end;
-      if found then
-        dispatch_state  := STATUS;
-        dispatch_job    := chosen;
-        dispatch_failed := false;
-        return;
-      end;
-
+  switch start_state
+    case START_IDLE:
       if !hold & waiting_count > 0 then
+        start_state := LOAD;
+      end;
+
+    case PLACE:
+      if !hold then
         if free_engines() >= job_engines(waiting[0]) then
           place(waiting[0]);
+          start_state := START_IDLE;
         elsif waiting_count > 1 & free_engines() > 0 then
           cover "later job kept waiting behind a held engine" true;
         end;
       end;
 
-    case DRAIN:
-      drain_timer := drain_timer - 1;
-      if drain_timer = 0 then
-        dispatch_state := STATUS;
-        undefine drain_timer;
-      end;
-
-    case STATUS:
+    else
   end;
 end;
 
-procedure free_units(job : job_t);
+procedure take(slot : job_slot_t);
 begin
-  for engine : engine_t do
-    if !isundefined(unit_job[engine]) then
-      if unit_job[engine] = job then
-        assert !exists i : 0..PORT_DEPTH-1 do
-                 i < port_count & port[i].kind = COLUMN_READ & port[i].engine = engine end
-               "unit freed with a column read outstanding";
-        unit_state[engine] := IDLE;
-        undefine unit_job[engine];
+  if isundefined(slot_job[slot]) then
+    error "ending served for a free job slot";
+  end;
+  assert !exists lower : job_slot_t do lower < slot & pending(lower) != NO_END end
+         "job served ahead of a pending job in a lower slot";
+  cover "lower slot served while a higher one is pending"
+    exists higher : job_slot_t do higher > slot & pending(higher) != NO_END end;
+
+  -- The abort withdraws a channel's request. A channel that held it until its
+  -- grant could issue a read after the drain wait, to a unit already freed.
+  end_slot := slot;
+  if pending(slot) = JOB_FAILED then
+    for engine : engine_t do
+      if !isundefined(unit_slot[engine]) then
+        if unit_slot[engine] = slot then
+          unit_state[engine] := ABORTED;
+        end;
       end;
+    end;
+    end_state   := DRAIN;
+    end_failed  := true;
+    drain_timer := DRAIN_WAIT;
+  else
+    end_failed := false;
+    if job_aggregates(slot_job[slot]) then
+      end_state := RESULTS;
+    else
+      end_state := STATUS;
     end;
   end;
 end;
 
+procedure free_job(slot : job_slot_t);
+begin
+  for engine : engine_t do
+    if !isundefined(unit_slot[engine]) then
+      if unit_slot[engine] = slot then
+        assert !exists i : 0..PORT_DEPTH-1 do
+                 i < port_count & port[i].kind = COLUMN_READ & port[i].engine = engine end
+               "unit freed with a column read outstanding";
+        unit_state[engine]    := IDLE;
+        unit_finished[engine] := false;
+        unit_error[engine]    := false;
+        undefine unit_slot[engine];
+      end;
+    end;
+  end;
+  undefine slot_job[slot];
+
+  -- The delay still carries the ending just served. It is cleared with the
+  -- slot, or the slot would be served again, or its next job ended at once.
+  for stage : stage_t do
+    end_delay[slot][stage] := NO_END;
+  end;
+end;
+
+function column_data_due() : boolean;
+begin
+  return port_count > 0 & port[0].kind = COLUMN_READ & port[0].due = 1;
+end;
+
+function round_can_start() : boolean;
+begin
+  return !hold & !(exists queue : queue_t do poll_pending[queue] end)
+       & (isundefined(request) | request != POLL_READ);
+end;
+
 -- Requests are taken from the state at the start of the cycle, so a unit
--- aborted in this cycle can still be granted the request it presented.
-ruleset grant : requester_t; fail : boolean; round : boolean do
+-- aborted in this cycle can still be granted the request it presented. A
+-- cycle may pass without a grant while only channels request, which stands
+-- for the arbiter's spacing and round robin. The error and poll round choices
+-- are only made where they change something.
+ruleset grant : grant_t; fail : boolean; round : boolean do
   rule "tile cycle"
     cycle_enabled()
-    & (requesting(grant) | (grant = ENGINES & !exists other : requester_t do requesting(other) end))
+    & (grant > ENGINES | requesting(grant))
+    & (grant <= ENGINES | !requesting(ENGINES))
+    & (!fail | column_data_due()) & (!round | round_can_start())
   ==>
   var
-    granted        : boolean;
-    granted_state  : unit_state_t;
-    granted_status : boolean;
-    granted_poll   : boolean;
-    poll_queue     : queue_t;
+    granted       : boolean;
+    granted_state : unit_state_t;
+    presenting    : boolean;
+    presented     : access_kind_t;
+    poll_queue    : queue_t;
+    found         : boolean;
+    chosen        : job_slot_t;
+    ends          : array [job_slot_t] of end_t;
+    finishing     : engine_flags_t;
   begin
     -- requests presented in this cycle
-    granted := requesting(grant);
+    granted := grant <= ENGINES;
     if grant < ENGINES then
       granted_state := unit_state[grant];
-    else
-      granted_status := dispatch_state = STATUS;
-      granted_poll   := false;
-      if !granted_status then
-        for queue : queue_t do
-          if !granted_poll & poll_pending[queue] then
-            granted_poll := true;
-            poll_queue   := queue;
+    end;
+    presenting := dispatcher_requesting();
+    if !isundefined(request) then
+      presented := request;
+      if request = POLL_READ then
+        poll_queue := request_queue;
+      end;
+    elsif end_state = RESULTS then
+      presented := RESULT_WRITE;
+    elsif end_state = STATUS then
+      presented := STATUS_WRITE;
+    elsif start_state = LOAD then
+      presented := ARGUMENT_READ;
+    elsif presenting then
+      presented := POLL_READ;
+      found := false;
+      for queue : queue_t do
+        if !found & poll_pending[queue] then
+          poll_queue := queue;
+          found      := true;
+        end;
+      end;
+      poll_pending[poll_queue] := false;
+    end;
+    if end_state = STATUS & !isundefined(request) then
+      cover "status request held behind a poll read" request = POLL_READ;
+      cover "status request held behind an argument read" request = ARGUMENT_READ;
+    end;
+    if presenting & isundefined(request) then
+      cover "END request presented ahead of an argument read"
+        (presented = RESULT_WRITE | presented = STATUS_WRITE) & start_state = LOAD;
+    end;
+    for engine : engine_t do
+      finishing[engine] := false;
+    end;
+
+    -- end flags of this cycle
+    for slot : job_slot_t do
+      ends[slot] := slot_end(slot);
+    end;
+    cover "jobs end in the same cycle"
+      forall slot : job_slot_t do ends[slot] != NO_END & end_delay[slot][0] = NO_END end;
+    cover "two jobs finish in the same cycle"
+      forall slot : job_slot_t do ends[slot] = JOB_FINISHED & end_delay[slot][0] = NO_END end;
+    cover "jobs end in adjacent cycles"
+      exists slot : job_slot_t do exists other : job_slot_t do
+        ends[slot] != NO_END & end_delay[slot][0] = NO_END
+        & end_delay[other][0] != NO_END & end_delay[other][1] = NO_END end end;
+
+    -- END sequencer
+    switch end_state
+      case END_IDLE:
+        found := false;
+        for slot : job_slot_t do
+          if !found & pending(slot) != NO_END then
+            chosen := slot;
+            found  := true;
           end;
         end;
+        if found then
+          take(chosen);
+        end;
+
+      case DRAIN:
+        drain_timer := drain_timer - 1;
+        if drain_timer = 0 then
+          end_state := STATUS;
+          undefine drain_timer;
+        end;
+
+      else
+    end;
+
+    -- end flag delay
+    for slot : job_slot_t do
+      for step := 1 to END_DELAY - 1 do
+        end_delay[slot][END_DELAY - step] := end_delay[slot][END_DELAY - step - 1];
+      end;
+      end_delay[slot][0] := ends[slot];
+    end;
+
+    -- stage inputs
+    for engine : engine_t do
+      if unit_state[engine] = STREAM_WAIT & stage_input_ready(engine) then
+        unit_state[engine] := WRITE_REQUEST;
       end;
     end;
 
@@ -453,18 +670,22 @@ ruleset grant : requester_t; fail : boolean; round : boolean do
       end;
     end;
     if port_count > 0 & is_read(port[0]) & port[0].due = 0 then
-      if port[0].kind = POLL_READ then
-        fetch(port[0]);
-      else
-        column_data(port[0], fail);
+      switch port[0].kind
+        case POLL_READ:
+          fetch(port[0]);
+        case ARGUMENT_READ:
+          assert start_state = LOAD_WAIT "argument data with no load waiting";
+          start_state := PLACE;
+        else
+          column_data(port[0], fail, finishing);
       end;
       remove_access(0);
     end;
     assert !exists i : 0..PORT_DEPTH-1 do i < port_count & is_read(port[i]) & port[i].due = 0 end
            "read data due behind another access";
 
-    -- dispatcher
-    dispatch_step();
+    -- START sequencer
+    start_step();
 
     -- tile memory arbiter
     if granted & grant < ENGINES then
@@ -472,39 +693,60 @@ ruleset grant : requester_t; fail : boolean; round : boolean do
       if granted_state = READ_REQUEST then
         issue(COLUMN_READ);
         port[port_count - 1].engine := grant;
-        port[port_count - 1].job    := unit_job[grant];
+        port[port_count - 1].job    := unit_job(grant);
         if unit_state[grant] = READ_REQUEST then
           unit_state[grant] := READ_WAIT;
         end;
       else
         issue(RESULT_WRITE);
-        port[port_count - 1].job := unit_job[grant];
-        results_issued[unit_job[grant]] := results_issued[unit_job[grant]] + 1;
-        if unit_state[grant] = WRITE_REQUEST then
-          unit_state[grant] := FINISHED;
-        end;
+        port[port_count - 1].job := unit_job(grant);
+        results_issued[unit_job(grant)] := results_issued[unit_job(grant)] + 1;
+        unit_state[grant] := DONE;
+        finishing[grant]  := true;
       end;
-    elsif granted & granted_status then
-      cover "status write queued behind a result write of its job"
-        exists i : 0..PORT_DEPTH-1 do
-          i < port_count & port[i].kind = RESULT_WRITE & port[i].job = dispatch_job end;
-      issue(STATUS_WRITE);
-      port[port_count - 1].job    := dispatch_job;
-      port[port_count - 1].failed := dispatch_failed;
-      free_units(dispatch_job);
-      dispatch_state := READY;
-      undefine dispatch_job;
-      undefine dispatch_failed;
-    elsif granted & granted_poll then
-      issue(POLL_READ);
-      port[port_count - 1].queue   := poll_queue;
-      port[port_count - 1].slot    := queue_head[poll_queue];
-      port[port_count - 1].discard := false;
-      poll_pending[poll_queue] := false;
+    elsif granted then
+      issue(presented);
+      switch presented
+        case POLL_READ:
+          port[port_count - 1].queue   := poll_queue;
+          port[port_count - 1].slot    := queue_head[poll_queue];
+          port[port_count - 1].discard := !isundefined(request) & request_discard;
+        case ARGUMENT_READ:
+          start_state := LOAD_WAIT;
+        case RESULT_WRITE:
+          port[port_count - 1].job := slot_job[end_slot];
+          results_issued[slot_job[end_slot]] := results_issued[slot_job[end_slot]] + 1;
+          end_state := STATUS;
+        case STATUS_WRITE:
+          cover "status write queued behind a result write of its job"
+            exists i : 0..PORT_DEPTH-1 do
+              i < port_count & port[i].kind = RESULT_WRITE & port[i].job = slot_job[end_slot] end;
+          port[port_count - 1].job    := slot_job[end_slot];
+          port[port_count - 1].failed := end_failed;
+          free_job(end_slot);
+          end_state := END_IDLE;
+          undefine end_slot;
+          undefine end_failed;
+      end;
+      undefine request;
+      undefine request_queue;
+      undefine request_discard;
+    end;
+    if presenting & grant != ENGINES & isundefined(request) then
+      request := presented;
+      if presented = POLL_READ then
+        request_queue   := poll_queue;
+        request_discard := false;
+      end;
+    end;
+
+    -- held end flags
+    for engine : engine_t do
+      unit_finished[engine] := unit_finished[engine] | finishing[engine];
     end;
 
     -- poll round
-    if round & !hold & !exists queue : queue_t do poll_pending[queue] end then
+    if round then
       for queue : queue_t do
         poll_pending[queue] := queue_enable[queue] & !queue_waiting(queue);
       end;
@@ -540,6 +782,8 @@ ruleset queue : queue_t do
   end;
 end;
 
+-- A poll read already presented stays presented until its grant and is then
+-- discarded like one already issued.
 rule "host sets HOLD"
   !hold
 ==>
@@ -551,6 +795,11 @@ begin
   for i : 0..PORT_DEPTH-1 do
     if i < port_count & port[i].kind = POLL_READ then
       port[i].discard := true;
+    end;
+  end;
+  if !isundefined(request) then
+    if request = POLL_READ then
+      request_discard := true;
     end;
   end;
 end;
@@ -589,14 +838,28 @@ begin
   undefine waiting;
   undefine ahead;
   waiting_count := 0;
-  dispatch_state := READY;
-  undefine dispatch_job;
-  undefine dispatch_failed;
-  undefine drain_timer;
-  for engine : engine_t do
-    unit_state[engine] := IDLE;
+  undefine request;
+  undefine request_queue;
+  undefine request_discard;
+
+  start_state := START_IDLE;
+  undefine slot_job;
+  for slot : job_slot_t do
+    for stage : stage_t do
+      end_delay[slot][stage] := NO_END;
+    end;
   end;
-  undefine unit_job;
+  end_state := END_IDLE;
+  undefine end_slot;
+  undefine end_failed;
+  undefine drain_timer;
+
+  for engine : engine_t do
+    unit_state[engine]    := IDLE;
+    unit_finished[engine] := false;
+    unit_error[engine]    := false;
+  end;
+  undefine unit_slot;
 
   for job : job_t do
     if run[job] = RUNNING then
@@ -656,15 +919,28 @@ begin
   undefine waiting;
   undefine ahead;
   waiting_count := 0;
-  dispatch_state := READY;
-  undefine dispatch_job;
-  undefine dispatch_failed;
+  undefine request;
+  undefine request_queue;
+  undefine request_discard;
+
+  start_state := START_IDLE;
+  undefine slot_job;
+  for slot : job_slot_t do
+    for stage : stage_t do
+      end_delay[slot][stage] := NO_END;
+    end;
+  end;
+  end_state := END_IDLE;
+  undefine end_slot;
+  undefine end_failed;
   undefine drain_timer;
 
   for engine : engine_t do
-    unit_state[engine] := IDLE;
+    unit_state[engine]    := IDLE;
+    unit_finished[engine] := false;
+    unit_error[engine]    := false;
   end;
-  undefine unit_job;
+  undefine unit_slot;
 
   undefine host_ring;
   resets := 0;
@@ -677,12 +953,33 @@ begin
   undefine results_performed;
 end;
 
+function job_ended(slot : job_slot_t) : boolean;
+begin
+  return exists engine : engine_t do
+           !isundefined(unit_slot[engine]) & unit_slot[engine] = slot & unit_state[engine] = DONE
+           & (unit_error[engine] | final_unit(engine)) end;
+end;
+
+-- An ending must stay visible somewhere between the unit and the END
+-- sequencer until it is served.
+invariant "job ending lost"
+  forall slot : job_slot_t do
+    job_ended(slot)
+    -> (slot_end(slot) != NO_END
+        | (exists stage : stage_t do end_delay[slot][stage] != NO_END end)
+        | (end_state != END_IDLE & end_slot = slot))
+  end;
+
 cover "job ended by a run-time error"
-  dispatch_state = DRAIN;
+  end_state = DRAIN;
+
+cover "pipeline stage waits for its stage input"
+  exists engine : engine_t do unit_state[engine] = STREAM_WAIT end;
 
 cover "two jobs running at once"
-  unit_state[0] != IDLE & unit_state[1] != IDLE & !isundefined(unit_job[0]) & !isundefined(unit_job[1])
-  & unit_job[0] != unit_job[1];
+  !isundefined(slot_job[0]) & !isundefined(slot_job[1]);
 
-liveness "every job ends"
-  forall job : job_t do run[job] = ENDED end;
+liveness "every job ends and frees its units"
+  (forall job : job_t do run[job] = ENDED end)
+  & (forall engine : engine_t do unit_state[engine] = IDLE end)
+  & (forall slot : job_slot_t do isundefined(slot_job[slot]) end);

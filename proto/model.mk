@@ -19,7 +19,8 @@ MODEL_CFLAGS      := -O2 -mcx16
 # Seeded faults: one edited line each, and the check that must catch it
 # ------------------------------------------------------------------------------
 
-MODEL_FAULTS := host_link_replay host_link_commit dispatcher_status dispatcher_overtake dispatcher_drain
+MODEL_FAULTS := host_link_replay host_link_commit dispatcher_status dispatcher_overtake \
+                dispatcher_drain dispatcher_pulse dispatcher_turn
 
 host_link_replay_model    := host_link
 host_link_replay_edit     := s/^      replay(frame);$$/      perform(frame);/
@@ -30,7 +31,7 @@ host_link_commit_edit     := s/^  rx_write := rx_commit;$$/  rx_write := 0; rx_c
 host_link_commit_error    := half frame that was never written|partial frame
 
 dispatcher_status_model   := dispatcher
-dispatcher_status_edit    := s/^  return unit_state\[engine\] = FINISHED;$$/  return unit_state[engine] = FINISHED | unit_state[engine] = WRITE_REQUEST;/
+dispatcher_status_edit    := s/^        finished := finished | (final_unit(engine) & unit_finished\[engine\]);$$/        finished := finished | (final_unit(engine) \& (unit_finished[engine] | unit_state[engine] = WRITE_REQUEST));/
 dispatcher_status_error   := without all its results|before a result write
 
 dispatcher_overtake_model := dispatcher
@@ -38,8 +39,20 @@ dispatcher_overtake_edit  := s/^          cover "later job kept waiting behind a
 dispatcher_overtake_error := placed ahead of an older fetched job
 
 dispatcher_drain_model    := dispatcher
-dispatcher_drain_edit     := s/^        dispatch_state  := DRAIN;$$/        dispatch_state  := STATUS;/
+dispatcher_drain_edit     := s/^    end_state   := DRAIN;$$/    end_state   := STATUS;/
 dispatcher_drain_error    := freed with a column read outstanding|returned to a unit running another job|returned to an idle unit
+
+# The end flag of a unit lasts one cycle instead of holding until the free.
+dispatcher_pulse_model    := dispatcher
+dispatcher_pulse_edit     := s/^      unit_finished\[engine\] := unit_finished\[engine\] | finishing\[engine\];$$/      unit_finished[engine] := finishing[engine];/
+dispatcher_pulse_error    := job ending lost
+
+# Pending slots are served by a turn instead of the lowest slot first. The
+# model counts no cycles, so the turn takes its phase from the free choice of
+# the poll round start.
+dispatcher_turn_model     := dispatcher
+dispatcher_turn_edit      := s/^          if !found & pending(slot) != NO_END then$$/          if !found \& pending(slot) != NO_END \& slot = (round ? 1 : 0) then/
+dispatcher_turn_error     := served ahead of a pending job in a lower slot
 
 MODEL_PASS   := $(MODEL_NAMES:%=$(MODEL_BUILD)/%.pass)
 MODEL_CAUGHT := $(MODEL_FAULTS:%=$(MODEL_BUILD)/%.caught)

@@ -9,179 +9,293 @@ Dispatcher Model: Run Record
 1 Model
 =======
 
-proto/dispatcher.m models the job queues, the dispatcher and the tile memory
-port one enabled tile cycle per rule firing. Queue 0 takes jobs that need one
-engine and queue 1 takes jobs that need both engines, standing for a pipeline
-job. Each queue is a ring of two slots in SDRAM with its HEAD, SEQ and ENABLE
-registers. Two engines of one kind each have their own channel, which issues one
-column read and then one result write for its job.
+proto/dispatcher.m models the job queues, the rebuilt dispatcher and the tile
+memory port one enabled tile cycle per rule firing. Queue 0 takes jobs that
+need one engine and queue 1 takes a pipeline job that needs both. Each queue is
+a ring of two slots in SDRAM with its HEAD, SEQ and ENABLE registers.
 
-Every access goes through one in-order port. The SDRAM side performs the oldest
-access at any time, independent of tile cycles. Read data is due LATENCY
-enabled cycles after the request, and a tile cycle only runs when every read due
-in it has been performed and the port can take one more request, which is the
-stall of the speed bridge. The arbiter grants one of the requests presented at
-the start of the cycle, chosen freely. Poll rounds start in any cycle. The host
-posts jobs, sets and clears HOLD at any time, starts one tile reset, and
-enables each queue again after it.
+A single job reads one column through its engine's channel and then either
+writes its result through that channel or, for job 1, leaves an aggregation
+result that the dispatcher writes. The pipeline job runs stage 0 on the lower
+engine, which reads a column into a pipe, and stage 1 on the other, which
+reads its own column, joins it with the pipe and writes the result. A
+run-time error can be raised whenever column data reaches an engine.
 
-The dispatcher takes one job at a time through drain, status write and
-placement, in that priority. Only the oldest fetched job is placed, and engines
-freed meanwhile are held for it. Poll data is taken in the cycle it arrives,
-whatever the dispatcher is doing. A run-time error is raised when column data
-reaches an engine, and the job is then drained for DRAIN_WAIT cycles before its
-error status is requested. The status word is requested only when every unit of
-the job has had its last result write granted.
+Every engine and channel holds its finished flag and its error flag from its
+end until the dispatcher frees it. The end flag of each job slot (failed when
+any unit of the job holds an error, otherwise finished when the final unit
+holds finished) passes through END_DELAY registers. The last register is the
+pending set. The END sequencer, when idle, takes the lowest pending slot and
+serves it: result write if the job aggregates, then the status write, then the
+free of units and slot at the status grant. A failed job is aborted, waits
+DRAIN_WAIT cycles and then writes its error status. The START sequencer takes
+the oldest fetched job, reads its arguments, and places and starts it when
+enough engines are free, in the lowest free job slot.
+
+Both sequencers and the poll share the dispatcher's requester. A request stays
+presented until it is granted. When the requester is free, the END sequencer
+goes first, then the argument read, then the poll. Every access goes through
+one in-order port, and the SDRAM side performs the oldest access at any time,
+independent of tile cycles. Read data is due LATENCY enabled cycles after the
+request, and a tile cycle only runs when every read due in it has been
+performed and the port can take one more request. The arbiter grants one of
+the requests presented at the start of the cycle. A cycle may pass without a
+grant while only channels request. The host posts jobs, sets and clears HOLD at
+any time, starts one tile reset, and enables each queue again after it.
 
 The sizes are listed below.
 
 .. table:: Model sizes
 
-   ===========  =====  ==================================================
-   Constant     Value  Stands for
-   ===========  =====  ==================================================
-   QUEUES       2      five queues
-   RING         2      rings of 2^n slots
-   ENGINES      2      the engines of one kind
-   LATENCY      2      L = 16 enabled cycles
-   DRAIN_WAIT   3      L + 8 enabled cycles
-   PORT_DEPTH   3      the bridge request FIFO of 8
-   SINGLE_JOBS  3      jobs posted on queue 0
-   PAIR_JOBS    1      jobs posted on queue 1
-   RESETS       1      tile resets
-   ===========  =====  ==================================================
+   =============  =====  ==================================================
+   Constant       Value  Stands for
+   =============  =====  ==================================================
+   QUEUES         2      five queues
+   RING           2      rings of 2^n slots
+   ENGINES        2      engines with their channels
+   JOB_SLOTS      2      the 8 job slots
+   LATENCY        2      L = 16 enabled cycles
+   DRAIN_WAIT     3      L + 8 enabled cycles
+   END_DELAY      2      the fixed end flag delay D
+   PORT_DEPTH     3      the bridge request FIFO of 8
+   SINGLE_JOBS    3      jobs posted on queue 0
+   PAIR_JOBS      1      jobs posted on queue 1
+   RESETS         1      tile resets
+   =============  =====  ==================================================
 
 The checks are listed below.
 
 .. table:: Checks
 
-   =============================================================  =========
-   Check                                                          Kind
-   =============================================================  =========
-   job started again (it has a status word or is running)         assertion
-   job placed ahead of an older fetched job                       assertion
-   status word written twice                                      assertion
-   status word performed before a result write of its job         assertion
-   result write performed after the status word of its job        assertion
-   job reported done without all its results                      assertion
-   column read returned to an idle unit or to another job's unit  assertion
-   unit freed with a column read outstanding                      assertion
-   read data due behind another access                            assertion
-   every job ends (every state can reach the end of all jobs)     liveness
-   =============================================================  =========
+   ===============================================================  =========
+   Check                                                            Kind
+   ===============================================================  =========
+   job started again (it has a status word or is running)           assertion
+   job placed ahead of an older fetched job                         assertion
+   status word written twice                                        assertion
+   status word performed before a result write of its job           assertion
+   result write performed after the status word of its job          assertion
+   job reported done without all its results                        assertion
+   column read returned to an idle unit or to another job's unit    assertion
+   unit freed with a column read outstanding                        assertion
+   read data due behind another access                              assertion
+   job ending lost (an ended job is neither flagged, delayed,       invariant
+   pending nor being served)
+   job served ahead of a pending job in a lower slot                assertion
+   unit started while it holds an end flag                          assertion
+   ending served for a free job slot                                assertion
+   every job ends and frees its units and slot                      liveness
+   ===============================================================  =========
 
-Ten cover statements make the run fail if a scenario is never reached. All were
-hit in the final run, among them a status write queued behind a result write of
-its job (61,776 times), a request granted in the cycle its unit was aborted
-(17,792 times) and a later job kept waiting behind a held engine (5,806 times).
+Eighteen cover statements make the run fail if a scenario is never reached.
+All were hit in the final run, among them jobs ending in the same cycle
+(10,464 times), two jobs finishing in the same cycle (4,668), jobs ending in
+adjacent cycles (34,796), a lower slot served while a higher one is pending
+(10,240), a status request held behind a presented poll read (6,027) and a
+request granted in the cycle its unit was aborted (12,534).
 
 2 Runs
 ======
 
 Every run used rumur v2025.02.02-1 with deadlock detection off and the verifier
-built with cc -O2 -mcx16. The runs that decided something are listed below.
-Run 1 used a copy of the final model with the queue re-enable rule edited back
-(its outputs are in build/model_check/history) and ran on one thread. The
-others ran on two.
+built with cc -O2 -mcx16. Run 1 ran on one thread and the others on two. Runs 1
+to 6 checked the first dispatcher, which served one job at a time and saw unit
+ends at once. Runs 7 onwards check the rebuilt dispatcher. The runs that
+decided something are listed below.
 
 .. table:: Runs
 
-   ===  ==============================================================  =========  =====  =================
-   Run  Rules and sizes                                                 States     Time   Result
-   ===  ==============================================================  =========  =====  =================
-   1    host sets HEAD and SEQ to the oldest job without a status word  137,169    4 s    job started again
-   2    jobs without a status word posted again, first model shape      4,620,587  250 s  No error found
-   3    LATENCY 1, DRAIN_WAIT 2                                         1,236,494  55 s   No error found
-   4    observer flag dropped, result counters undefined outside a run  263,173    12 s   No error found
-   5    LATENCY 2, DRAIN_WAIT 3 (final)                                 1,017,551  60 s   No error found
-   6    run 5 with DRAIN_WAIT 1                                         777,184    54 s   No error found
-   ===  ==============================================================  =========  =====  =================
+   ===  ===============================================================  =========  =====  ===============================
+   Run  Rules and sizes                                                  States     Time   Result
+   ===  ===============================================================  =========  =====  ===============================
+   1    host sets HEAD and SEQ to the oldest job without a status word   137,169    4 s    job started again
+   2    jobs without a status word posted again, first model shape       4,620,587  250 s  No error found
+   3    LATENCY 1, DRAIN_WAIT 2                                          1,236,494  55 s   No error found
+   4    observer flag dropped, result counters undefined outside a run   263,173    12 s   No error found
+   5    LATENCY 2, DRAIN_WAIT 3                                          1,017,551  60 s   No error found
+   6    run 5 with DRAIN_WAIT 1                                          777,184    54 s   No error found
+   7    two sequencers, delay line kept when a slot is freed             44,474     1 s    ending served for a free job
+                                                                                           slot
+   8    delay line cleared with the slot                                 2,042,270  74 s   two covers not hit
+   9    run 8 with a fixed requester hold                                2,433,002  212 s  No error found
+   10   error and round choices only where they change the state         939,229    15 s   cover not hit
+   11   run 10 with a cycle without a grant at any time                  3,223,050  267 s  No error found
+   12   run 11 with PORT_DEPTH 2                                         2,539,324  153 s  liveness violated
+   13   run 11 with LATENCY 1, DRAIN_WAIT 2                              835,735    64 s   No error found
+   14   run 11, no grant only while the dispatcher does not request      1,904,935  137 s  No error found
+        (final)
+   15   run 14 with END_DELAY 1, adjacent-cycle cover left out           1,544,750  92 s   No error found
+   16   run 14 with END_DELAY 3                                          2,326,808  147 s  No error found
+   ===  ===============================================================  =========  =====  ===============================
 
-Run 2 passed but used most of the time limit, mostly in the liveness proof.
-Before cutting, the safety part alone was run on three smaller shapes: a port of
-two accesses gave 142,274 states, two jobs on queue 0 gave 1,069,864 and a
-latency of 1 gave 1,236,494. The port depth and the third job were kept,
-because a status write queued behind two result writes and a ring slot written
-again both need them. Run 4 removed state that only observers held, after
-which the latency of 2 fitted again (run 5).
+Run 8 was a modelling error. A poll presented in a cycle in which a channel
+was granted was dropped instead of held, so no status request was ever seen
+behind a poll. Run 10 let a request wait only while another one was granted,
+so the channel read of a pipeline stage was always granted before its job was
+aborted, three cycles after the error. Run 11 allowed a cycle without a grant
+at any time and passed, but close to the time limit, mostly in the liveness
+proof (about 180 s). Run 14 keeps such cycles only while channels alone
+request, which still reaches every cover.
 
-Run 6 shows the limit of the drain check. Read data is taken at the start of a
-cycle, before the status request of that cycle is granted, so even a one-cycle
-drain frees no unit with a read outstanding in the model. The model confirms
-the drain order, and the seeded fault below confirms that skipping the drain is
-caught, but it does not size the L + 8 margin.
+Run 12 was built with --pack-state off. In it the port filled with two reads
+that were not yet due, the bridge stopped every cycle and no job could end.
+Reads stay in the port until their data is due, so the port must be deeper than
+LATENCY. Run 13 passed, but the drain fault below was then not caught. With a
+one-cycle latency every read issued before the abort returns before the status
+request can be granted, and the run failed only on the cover of a drain.
+LATENCY 2 was kept.
 
-3 Counterexample: tile reset after out-of-order completion
-==========================================================
+The probes below each used a copy of the final model with one change, made to
+see a check fail or to show a case that the rules leave open.
 
-Jobs 0 and 1 of queue 0 ran at once on the two engines. Job 0 had its result
-write granted, but the dispatcher first drained job 1, which had hit a run-time
-error, and wrote its error status. The tile was reset before job 0's status was
-requested. After the reset job 1 had a status word and job 0 had none::
+.. table:: Probes
 
-   Rule "tile reset" fired.
-   run[0]:NOT_RUN
-   run[1]:ENDED
-   status_written[1]:true
+   ==========================================================  =======  ==========================================
+   Change                                                      States   Result
+   ==========================================================  =======  ==========================================
+   finished flag not cleared when a unit is freed              68,452   unit started while it holds an end flag
+   JOB_SLOTS 1                                                 3,596    no free job slot
+   argument read grant leaves the START sequencer presenting   1,092    argument data with no load waiting
+   assertion that no status request waits behind a poll read   103,812  assertion failed (section 3.3)
+   aborted channel holds its read request until granted        20,778   unit freed with a column read outstanding
+   LATENCY 1, DRAIN_WAIT 2 and the drain fault                 741,200  cover "job ended by a run-time error" not
+                                                                        hit
+   ==========================================================  =======  ==========================================
 
-The host re-enabled the queue at the oldest job without a status word, slot 0
-with SEQ 0. The tile fetched job 0, which is correct, and then found job 1
-still in slot 1 with the next sequence number, fetched it and ran it again::
+3 Counterexamples
+=================
+
+3.1 Tile reset after out-of-order completion
+--------------------------------------------
+
+Jobs 0 and 1 of queue 0 ran at once on the two engines. Job 1 hit a run-time
+error and its error status was written before job 0's status was requested.
+The tile was then reset, so job 1 had a status word and job 0 had none. The
+host re-enabled the queue at the oldest job without a status word, slot 0 with
+SEQ 0. The tile fetched job 0, then found job 1 still in slot 1 with the next
+sequence number and ran it again::
 
    queue_head[0]:0
    queue_seq[0]:2
    waiting[0]:1
    Assertion failed: dispatcher_oldest.m:299.3-47: job started again
 
-Jobs of one queue end out of order whenever two engines serve it, so the host
-cannot rewind HEAD and SEQ. The host now sets HEAD to its next free slot and SEQ
-to a sequence number never used before, and posts again, in order, exactly the
-jobs that have no status word. Stale descriptors left in the ring hold older
-sequence numbers and never match (cover "stale descriptor in the ring not
-fetched", 517,188 times).
+The host now sets HEAD to its next free slot and SEQ to a sequence number never
+used before, and posts again, in order, exactly the jobs that have no status
+word (cover "stale descriptor in the ring not fetched", 202,474 times).
+
+3.2 End flag left in the delay after the free
+---------------------------------------------
+
+The rules fix a delay of D cycles from the end flag to the pending set but say
+nothing of the flags still in the delay when a slot is freed. Job 0 had its
+result write granted, the END sequencer took slot 0 D + 1 cycles later, and its
+status write was granted and freed the slot. In the next cycle the last delay
+register still held the finished flag of the freed slot, and the idle END
+sequencer took it again::
+
+   Rule "tile cycle", grant: 2, fail: false, round: false fired.
+   ending served for a free job slot
+
+With a job placed in the slot within D cycles of the free, the same flag would
+end that job before it had run. The free now clears every delay register of
+the slot in the cycle of the status grant.
+
+3.3 Status request held behind a poll read
+------------------------------------------
+
+The rules say that the delay from a job's end to its status request is fixed
+when the END sequencer is idle at the flag, but also that a presented request
+is held until granted. Job 0 finished in slot 0 while job 1 in slot 1 had its
+channel read presented. A poll round started, the poll was presented in the
+cycle in which the END sequencer took slot 0, and the arbiter granted the
+channel. The poll stayed presented, so the status request had to wait for the
+poll's grant::
+
+   request:POLL_READ
+   end_state:STATUS
+   end_slot:0
+   Assertion failed: p2.m:594.7-81: probe: status request held behind a poll read
+
+The same happens behind an argument read of the START sequencer (cover, 1,574
+times). The delay then depends on the poll phase and on the START sequencer,
+which the rules exclude. This is left open in the model, which only covers the
+case. It needs a rule, for example that the requester presents no new poll or
+argument read while any slot has an end flag in its delay, with D at least the
+longest grant wait of the arbiter, or a requester of its own for the END
+sequencer.
+
+3.4 Aborted channel holding its request
+---------------------------------------
+
+The drain wait counts from the abort. In the probe an aborted channel kept its
+read request presented until granted, as every other requester does. Stage 0
+of the pipeline job failed while stage 1's read was still waiting for a grant.
+The read was granted three cycles after the abort, in the cycle in which the
+wait ended, and the unit was freed with it outstanding::
+
+   unit_state[1]:ABORT_REQUEST
+   drain_timer:1
+   port[0].kind:COLUMN_READ
+   Assertion failed: p3.m:515.9-517.58: unit freed with a column read outstanding
+
+In the model an abort withdraws a channel's request after the cycle of the
+abort, and a request granted in that cycle returns within the wait.
 
 4 Seeded faults
 ===============
 
-make model builds three copies of the model with one line changed and expects
-each to fail at the named check. All three were caught. The state counts are
+make model builds five copies of the model with one line changed and expects
+each to fail at the named check. All five were caught. The state counts are
 from one run and change from run to run, because the two threads reach the
 first error in a different order.
 
 .. table:: Seeded faults
 
-   ===================  =====================================  ======  =============================
-   Fault                Change                                 States  Caught by
-   ===================  =====================================  ======  =============================
-   dispatcher_status    a unit counts as done when its engine  650     job reported done without all
-                        finishes, before its channel issues            its results
-                        the result write
-   dispatcher_overtake  a later job takes a free engine held   7,735   job placed ahead of an older
-                        for the oldest                                 fetched job
-   dispatcher_drain     an error goes straight to the status   7,571   unit freed with a column read
-                        write                                          outstanding
-   ===================  =====================================  ======  =============================
+   ===================  ==========================================  =======  ===============================
+   Fault                Change                                      States   Caught by
+   ===================  ==========================================  =======  ===============================
+   dispatcher_status    the final unit counts as finished while     27,139   job reported done without all
+                        its channel still requests the result                its results
+                        write
+   dispatcher_overtake  a later job takes a free engine held for    1,769    job placed ahead of an older
+                        the oldest                                           fetched job
+   dispatcher_drain     an error goes straight to the status write  8,955    unit freed with a column read
+                                                                             outstanding
+   dispatcher_pulse     the finished flag lasts one cycle instead   81,617   job ending lost
+                        of holding until the free
+   dispatcher_turn      a pending slot is served only in its turn,  172,558  job served ahead of a pending
+                        not lowest first                                     job in a lower slot
+   ===================  ==========================================  =======  ===============================
+
+The pulse fault reproduces the lost ending of a one-cycle done pulse. Job 1 in
+slot 0 failed and was being drained when job 2 in slot 1 finished. Its one-cycle
+flag passed through the delay while the END sequencer was busy, and no trace of
+the ending was left. The model counts no cycles, so the turn of the last fault
+takes its phase from the free choice of the poll round start.
 
 5 Not checked
 =============
 
-The model leaves out argument loading and its errors (codes 1 to 4 and 7), the
-crossbar and pipes, engines of other kinds, more than one result write per
-unit, the aggregation result written by the dispatcher, the four-cycle request
-rule, POLL_INTERVAL, the round-robin order of the arbiter, trace capture, ring
+The model leaves out argument checks and their errors (codes 1 to 4 and 7), the
+placement search and the configuration bus (a job is placed and started in one
+cycle after its argument read), crossbar links and their flush, the four-cycle
+request rule and the round-robin order of the arbiter, POLL_INTERVAL, trace
+capture, more than two job slots, more than one result write per unit, ring
 sizes other than two, sequence wrap at 2^32, a second tile reset, and register
-writes while a queue is enabled. The order of argument writes before the
-descriptor belongs to the host link and is not modelled here. The liveness
-property shows that every job can still end from every state. It does not show
-that a job ends under every schedule, so the hold rule is checked as the safety
-property above rather than as freedom from starvation.
+writes while a queue is enabled. A cycle without a grant is allowed only while
+the dispatcher does not request, so a dispatcher request never waits for the
+arbiter's spacing. The model does not count cycles, so it cannot show that the
+delay from an end to its status request is fixed. It only shows the case of
+section 3.3, in which it is not. The liveness property shows that every job can
+still end from every state, not that it ends under every schedule.
 
-6 Directed testbench case
-=========================
+6 Directed testbench cases
+==========================
 
-The counterexample becomes the testbench case below.
+Each counterexample becomes a testbench case, listed below.
 
-.. table:: Directed case
+.. table:: Directed cases
 
    ==========================  ================================================================
    Case                        Steps and expected outcome
@@ -192,4 +306,20 @@ The counterexample becomes the testbench case below.
                                before A's. Re-enable the queue by the host rule. B is not run
                                again and its status word is unchanged. A runs once and writes
                                one status word.
+   end_flag_after_free         Run job A alone in slot 0. Post job B so that it is placed in
+                               slot 0 within D cycles of A's status grant. A gets one status
+                               word, the END sequencer stays idle for the D cycles after the
+                               grant, and B ends only when its own units finish.
+   end_during_drain            Run job A in slot 0 and job B in slot 1. A fails, and B's final
+                               unit finishes while A is drained. After A's error status B is
+                               served, its status word is written and its units run a later
+                               job.
+   status_behind_poll          Let job A finish while another job's channel request is granted
+                               in the cycle a poll read is presented. Record the cycles from
+                               A's end to its status request for two poll phases. The rule of
+                               section 3.3 decides the expected result.
+   abort_with_request_waiting  Fail stage 0 of a pipeline while stage 1's channel read waits
+                               for a grant. The channel drops the request after the abort, no
+                               read data reaches it after the free, and the next job on it
+                               reads its own column.
    ==========================  ================================================================

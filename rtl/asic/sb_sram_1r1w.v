@@ -42,6 +42,15 @@ module sb_sram_1r1w #(
             collision_count <= collision_count + 1;
             $display("SRAM COLLISION %m address %0d at %0t", read_address, $realtime);
         end
+
+    // The count is repeated at the end of the run for the testbench log
+    // checks. It needs SIMULATION, because some netlist checks compile this
+    // model as Verilog-2005, which has no final block.
+`ifdef SIMULATION
+    final
+        if (collision_count != 0)
+            $display("SRAM COLLISION COUNT %m %0d", collision_count);
+`endif
 `endif
 
 endmodule

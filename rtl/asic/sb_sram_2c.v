@@ -72,6 +72,15 @@ module sb_sram_2c #(
             last_read_address = read_address;
         end
     /* verilator lint_on BLKSEQ */
+
+    // The count is repeated at the end of the run for the testbench log
+    // checks. It needs SIMULATION, because some netlist checks compile this
+    // model as Verilog-2005, which has no final block.
+`ifdef SIMULATION
+    final
+        if (collision_count != 0)
+            $display("SRAM COLLISION COUNT %m %0d", collision_count);
+`endif
 `endif
 
 endmodule

@@ -7,12 +7,15 @@ import argparse
 import json
 import os
 import pathlib
+import re
 import subprocess
 import sys
 import time
 
 import cocotb_tools.runner as runner_module
 from cocotb_tools.runner import get_results, get_runner
+
+import simulation_log
 
 HERE = pathlib.Path(__file__).resolve().parent
 ROOT = HERE.parents[1]
@@ -28,13 +31,16 @@ BOARD_MODELS = ("sdram_model.v", "rgmii_phy_model.v")
 TEST_SETS = {
     "ci": ["q6", "engines", "errors", "tile_reset_mid_traffic", "reset_no_rerun",
            "link_drop_reconnect", "lost_response", "trace_determinism",
-           "board_reset_mid_traffic"],
+           "board_reset_mid_traffic", "join_stage", "jobs_ending_together", "trace_poll_phase"],
     "full": ["q6", "engines", "errors", "tile_reset_mid_traffic", "reset_no_rerun",
              "link_drop_reconnect", "lost_response", "trace_determinism",
              "board_reset_mid_traffic", "link_rules", "console_and_flash", "starvation",
-             "drift"],
+             "drift", "join_stage", "jobs_ending_together", "trace_poll_phase"],
     "smoke": ["q6"],
 }
+
+# Line of the final block in tb_top.v
+END_LINE = "END tb_top"
 
 # SDRAM power-up wait of the controller, in mem_clk cycles, and of the model
 SHORT_POWER_UP_CYCLES = 2000
@@ -81,6 +87,9 @@ def main():
     parser.add_argument("--public", nargs="*", default=[],
                         help="modules whose signals the tests may also reach")
     parser.add_argument("--summary", help="JSON file for the run's figures")
+    parser.add_argument("--plant", help="testbench module of a planted fault (Verilog file)")
+    parser.add_argument("--expect-failure", metavar="REGEX",
+                        help="pass only when every test passes and the log fails on REGEX alone")
     arguments = parser.parse_args()
 
     build = pathlib.Path(arguments.build).resolve()
@@ -102,6 +111,10 @@ def main():
     else:
         design = rtl_sources() + models(PRIMITIVE_MODELS)
     sources = design + models(BOARD_MODELS) + [HERE / "tb_top.v"]
+    if arguments.plant:
+        plant = pathlib.Path(arguments.plant).resolve()
+        sources.append(plant)
+        defines["TOP_PLANT"] = plant.stem
     if arguments.simulator == "verilator":
         sources.append(HERE / "top.vlt")
         if arguments.public:
@@ -141,28 +154,52 @@ def main():
     figures["build_seconds"] = round(time.monotonic() - started, 1)
 
     tests = arguments.tests or TEST_SETS[arguments.set]
+    log = build / "simulation.log"
+    log.unlink(missing_ok=True)
     started = time.monotonic()
-    results = runner.test(
-        hdl_toplevel="tb_top",
-        hdl_toplevel_lang="verilog",
-        test_module=arguments.module,
-        test_filter="^" + arguments.module + "\\.(" + "|".join(tests) + ")($|/)",
-        build_dir=build,
-        test_dir=build,
-        extra_env={"TOP_SIZE": arguments.size, "TOP_POWER_UP_US": str(power_up_us)},
-        waves=arguments.waves,
-    )
+    try:
+        results = runner.test(
+            hdl_toplevel="tb_top",
+            hdl_toplevel_lang="verilog",
+            test_module=arguments.module,
+            test_filter="^" + arguments.module + "\\.(" + "|".join(tests) + ")($|/)",
+            build_dir=build,
+            test_dir=build,
+            extra_env={"TOP_SIZE": arguments.size, "TOP_POWER_UP_US": str(power_up_us)},
+            waves=arguments.waves,
+            log_file=log,
+        )
+    finally:
+        if log.exists():
+            sys.stdout.write(log.read_text(errors="replace"))
+            sys.stdout.flush()
     figures["test_seconds"] = round(time.monotonic() - started, 1)
 
     # A missing results file raises, so a crash is never a pass
     count, failures = get_results(results)
     figures["tests"] = count
     figures["failures"] = failures
-    print("top: %d tests, %d failed, build %.0f s, tests %.0f s"
-          % (count, failures, figures["build_seconds"], figures["test_seconds"]))
+    tests_passed = count >= len(tests) and not failures
+
+    # The RTL checks and SRAM models report in the log, which must reach the END line
+    failure_lines, missing = simulation_log.check(log, required=[END_LINE])
+    figures["log_failures"] = len(failure_lines)
+    simulation_log.report(log, failure_lines, missing)
+    print("top: %d tests, %d failed, %d failure lines in the log, build %.0f s, tests %.0f s"
+          % (count, failures, len(failure_lines), figures["build_seconds"],
+             figures["test_seconds"]))
     if arguments.summary:
         pathlib.Path(arguments.summary).write_text(json.dumps(figures, indent=1) + "\n")
-    if count < len(tests) or failures:
+
+    if arguments.expect_failure:
+        planted = re.compile(arguments.expect_failure)
+        others = [line for line in failure_lines if not planted.search(line)]
+        caught = len(failure_lines) - len(others)
+        print("top: %d lines of the planted fault, %d other failure lines" % (caught, len(others)))
+        if not tests_passed or missing or others or not caught:
+            sys.exit(1)
+        return
+    if not tests_passed or missing or failure_lines:
         sys.exit(1)
 
 

@@ -261,4 +261,17 @@ module tb_top #(
             unknown_controls = unknown_controls + 1;
         end
 
+    // -------------------------------------------------------------------------
+    // Planted fault and end of run
+    // -------------------------------------------------------------------------
+    // A fault is planted only by a testbench define that names a module of
+    // tests/cases/top_plants. The runner requires the END line, which shows
+    // that the log reaches the final blocks of the SRAM models.
+`ifdef TOP_PLANT
+    `TOP_PLANT plant ();
+`endif
+
+    final
+        $display("END tb_top at %0t ps", $time);
+
 endmodule

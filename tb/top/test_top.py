@@ -2,7 +2,9 @@
 # test_top.py  Top-level tests of the prototype against the model
 # =============================================================================
 
+import collections
 import dataclasses
+import random
 
 import cocotb
 from cocotb.triggers import FallingEdge, First, Timer
@@ -25,6 +27,11 @@ HANDSHAKE_EVENTS = 1 << 5
 REPLY_EVENTS = 1 << 6
 TRACED_JOB_ONLY = 1 << 7
 TRIGGER_ON_QUEUE = 1 << 8
+TRIGGER_ON_TAG = 1 << 12
+
+# busy bits of TILE_STATUS and UNITS_BUSY
+ENGINES_BUSY = (1 << 22) - 1
+CHANNELS_AND_PIPES_BUSY = (1 << 16) - 1
 
 
 def region(number):
@@ -690,3 +697,260 @@ async def drift(dut, ppm):
     finally:
         dut.rx_ppm_offset.value = 0
         dut.rx_drift_ppm.value = 0
+
+
+# =============================================================================
+# 11 Stage outputs on port 1, and a stage that joins two of them
+# =============================================================================
+
+@cocotb.test(timeout_time=4 * SCALE, timeout_unit="ms")
+async def join_stage(dut):
+    bench = await bench_for(dut)
+    space = region(13)
+    await bench.tile_reset()
+
+    # Every job is legal and places on an idle tile, and each runs alone.
+    plans = [
+        top_jobs.join_stage(space, rows(301, 3001)),
+        top_jobs.multiply_add_on_port1(space, rows(120, 2000)),
+        top_jobs.selection_on_port1(space, rows(121, 2001)),
+        top_jobs.grouped_on_port1(space, rows(200, 4000)),
+    ]
+    ring = Ring(top_jobs.PIPELINE_QUEUE, space.take(32 * 8), 3, sequence=0x2100)
+    await bench.enable_ring(ring)
+    faults = []
+    for plan in plans:
+        await bench.load(plan)
+        await bench.post(ring, plan)
+        if plan.outcome.status.error:
+            faults.append(f"{plan.name}: the model ends it with error {plan.outcome.status.error}")
+        await bench.hold(False)
+        try:
+            await bench.check(plan)
+        except AssertionError as failure:
+            faults.append(str(failure))
+    assert not faults, "; ".join(faults)
+    bench.check_board()
+
+
+# =============================================================================
+# 12 Jobs that end in the same cycle and in adjacent cycles
+# =============================================================================
+
+def stream_ends(records):
+    """First and last cycle in which each source passed a word, from the handshakes.
+
+    An entry holds until the next one, so a source last passed a word in the
+    cycle before the first entry that clears its bit. None when words were
+    dropped or the last entry still shows a word passing.
+    """
+    if any(isinstance(record, trace.Overflow) for record in records):
+        return None
+    entries = [record for record in records if isinstance(record, trace.Handshakes)]
+    if not entries or entries[-1].passed:
+        return None
+    first, last = {}, {}
+    for current, following in zip(entries, entries[1:]):
+        for source in range(16):
+            if current.passed >> source & 1:
+                first.setdefault(source, current.cycle)
+                last[source] = following.cycle - 1
+    return first, last
+
+
+def matcher_gap(records, channels_per_queue, lengths):
+    """Cycles from the end of the queue 3 matcher to the end of the queue 4 matcher.
+
+    The jobs start reading in dispatch order, which gives each its channels.
+    A matcher ends a fixed time after its last word plus one cycle per byte of
+    that word. Returns the gap, or None and the reason.
+    """
+    ends = stream_ends(records)
+    if ends is None:
+        return None, "handshake entries were dropped or do not end"
+    dispatches = sorted((r for r in records if isinstance(r, trace.Dispatch)),
+                        key=lambda r: r.cycle)
+    queues = [r.queue for r in dispatches]
+    if sorted(queues) != sorted(channels_per_queue):
+        return None, f"dispatches of queues {queues}"
+    first, last = ends
+    channels = sorted((source for source in first if source < 8), key=lambda s: first[s])
+    if len(channels) != sum(channels_per_queue.values()):
+        return None, (f"channels {channels} passed words for jobs dispatched at "
+                      f"{[(r.queue, r.cycle) for r in dispatches]}, so a channel served two "
+                      "of them or a job read nothing")
+    owner = {}
+    for queue in queues:
+        for _ in range(channels_per_queue[queue]):
+            owner[queue] = channels.pop(0)
+    finish = {queue: last[owner[queue]] + (lengths[queue] - 1) % 8 + 1 for queue in lengths}
+    return finish[4] - finish[3], None
+
+
+async def wait_idle(bench, what):
+    for _ in range(20):
+        engines = await bench.read_register(reg.TILE_STATUS) & ENGINES_BUSY
+        units = await bench.read_register(reg.UNITS_BUSY) & CHANNELS_AND_PIPES_BUSY
+        if not engines and not units:
+            return
+        await Timer(1, "us")
+    raise AssertionError(f"units still busy after {what}: engines {engines:#x}, "
+                         f"channels and pipes {units:#x}")
+
+
+@cocotb.test(timeout_time=8 * SCALE, timeout_unit="ms")
+async def jobs_ending_together(dut):
+    bench = await bench_for(dut)
+    space = region(14)
+    await bench.tile_reset()
+    generator = random.Random(22)
+
+    # A grouped sum that fails on one of its last rows in every second round,
+    # and two matchers, released together. A matcher takes one byte per
+    # cycle, so the second one is shortened by the measured distance between
+    # their ends in the first round, then by one byte more or less. The sum
+    # outlasts the placement of both matchers, so that no channel serves two
+    # jobs in one round.
+    length = 2 * rows(600, 1500)
+    groups = 8
+    values = top_jobs.shared_column(space, [generator.randint(-3, 3) for _ in range(length)])
+    ids = top_jobs.shared_column(space, [generator.randrange(groups) for _ in range(length)])
+    bad_ids = top_jobs.shared_column(space, ids.values[:length - 7] + [groups + 300]
+                                     + ids.values[length - 6:])
+    for column in (values, ids, bad_ids):
+        data = column.to_bytes()
+        await bench.write_memory(column.address, data + bytes(-len(data) % 32))
+    area = rows(1000, 6000)
+
+    rings = {queue: Ring(queue, space.take(32 * 16), 4, sequence=300 + queue)
+             for queue in (2, 3, top_jobs.PIPELINE_QUEUE)}
+    for ring in rings.values():
+        await bench.enable_ring(ring)
+
+    offsets = [None, 0, 1, -1, 2, -2, 3, -3][:rows(6, 8)]
+    distance = 0
+    gaps = []
+    posted = failing_jobs = 0
+    for number, offset in enumerate(offsets):
+        failing = number % 2 == 1
+        shorter = 0 if offset is None else distance + offset
+        lengths = {3: area, 4: area - shorter}
+        plans = [
+            top_jobs.ending_grouped(space, length, values, bad_ids if failing else ids, groups,
+                                    f"grouped_{number}"),
+            top_jobs.ending_regex(space, lengths[3], 3, f"matcher_{number}"),
+            top_jobs.ending_regex(space, lengths[4], top_jobs.PIPELINE_QUEUE,
+                                  f"pipeline_matcher_{number}"),
+        ]
+        await bench.hold(True)
+        for plan in plans:
+            await bench.load(plan)
+            await bench.post(rings[plan.queue], plan)
+        codes = [plan.outcome.status.error for plan in plans]
+        assert codes == [5 if failing else 0, 0, 0], f"model codes {codes}"
+        await bench.write_register(reg.TRACE_CONTROL, ARM | DISPATCH_EVENTS | HANDSHAKE_EVENTS)
+        await bench.hold(False)
+        posted += len(plans)
+        failing_jobs += failing
+
+        for plan in plans:
+            await bench.check(plan)
+        await wait_idle(bench, f"round {number}")
+
+        _, _, records = await bench.read_all_trace()
+        gap, reason = matcher_gap(records, {2: 2, 3: 1, 4: 1}, lengths)
+        assert gap is not None, f"round {number}: {reason}"
+        dut._log.info("round %d: matcher on queue 4 shortened by %d bytes ends %d cycles after "
+                      "the one on queue 3", number, shorter, gap)
+        if offset is None:
+            distance = gap
+        else:
+            gaps.append(gap)
+
+    done, failed = await bench.read_registers(reg.JOBS_DONE, 2)
+    assert (done, failed) == (posted - failing_jobs, failing_jobs), \
+        f"JOBS_DONE {done} and JOBS_FAILED {failed} after {posted} jobs"
+
+    # A job on the units of the earlier ones places as on an idle tile.
+    final = top_jobs.q6(space, rows(120, 1200))
+    await bench.load(final)
+    await bench.write_register(reg.TRACE_CONTROL, ARM | DISPATCH_EVENTS)
+    await bench.post(rings[top_jobs.PIPELINE_QUEUE], final)
+    await bench.check(final)
+    _, _, records = await bench.read_all_trace()
+    dispatches = [r for r in records if isinstance(r, trace.Dispatch)]
+    engines = tuple(final.outcome.placement.engines)
+    wanted = engines + (None,) * (4 - len(engines))
+    assert dispatches and dispatches[0].engines == wanted, \
+        f"the last job ran on {dispatches[0].engines if dispatches else None}, not {wanted}"
+    assert 0 in gaps and (1 in gaps or -1 in gaps), \
+        f"matcher ends never met or were never one cycle apart: {gaps}"
+    bench.check_board()
+
+
+# =============================================================================
+# 13 One job traced at different poll phases
+# =============================================================================
+
+@cocotb.test(timeout_time=6 * SCALE, timeout_unit="ms")
+async def trace_poll_phase(dut):
+    bench = await bench_for(dut)
+    space = region(15)
+
+    # The interval is 3 modulo 8 and longer than the traced job at either
+    # size, so no poll falls while it runs.
+    poll_interval = 1003
+    await bench.tile_reset(poll_interval)
+    ring = Ring(0, space.take(32 * 16), 4, sequence=900)
+    await bench.enable_ring(ring)
+    job = top_jobs.selection(space, 80, seed=31, name="phase_job")
+    other = top_jobs.selection(space, 40, seed=32, name="phase_shift")
+    tag = 0x2A5
+    control = (ARM | DISPATCH_EVENTS | HANDSHAKE_EVENTS | REPLY_EVENTS | TRACED_JOB_ONLY
+               | TRIGGER_ON_TAG | tag << 16)
+
+    async def finish(name):
+        status = await bench.check(job)
+        trace_status, entries, records = await bench.read_all_trace()
+        assert entries and isinstance(records[0], trace.Dispatch) and records[0].cycle == 0, \
+            f"{name}: capture did not start at the dispatch, TRACE_STATUS {trace_status:#x}"
+        return name, status.tile_cycles, entries
+
+    # fetched by the round at the release
+    await bench.load(job)
+    await bench.post(ring, job, tag=tag)
+    await bench.write_register(reg.TRACE_CONTROL, control)
+    await bench.hold(False)
+    runs = [await finish("first round")]
+
+    # fetched one interval later, behind another job on the same queue
+    await bench.hold(True)
+    await bench.load(other)
+    await bench.post(ring, other, tag=0x111)
+    await bench.load(job)
+    await bench.post(ring, job, tag=tag)
+    await bench.write_register(reg.TRACE_CONTROL, control)
+    await bench.hold(False)
+    shift = await bench.check(other)
+    assert shift.tile_cycles < poll_interval // 2, "the first job still runs at the next round"
+    runs.append(await finish("second round"))
+
+    # posted part way through an interval while polling runs, fetched by the
+    # next round
+    await bench.load(job)
+    await bench.write_register(reg.TRACE_CONTROL, control)
+    await Timer(poll_interval * 20 * 3 // 7, "ns")
+    await bench.post(ring, job, tag=tag)
+    runs.append(await finish("later round"))
+
+    reference, cycles, entries = runs[0]
+    for name, other_cycles, other_entries in runs[1:]:
+        assert other_cycles == cycles, f"tile cycles {cycles} in the {reference}, " \
+                                       f"{other_cycles} in the {name}"
+        for index, (one, two) in enumerate(zip(entries, other_entries)):
+            assert one == two, (f"trace entry {index} of the {name} differs: {trace.decode(one)} "
+                                f"against {trace.decode(two)}")
+        assert len(other_entries) == len(entries), \
+            f"{len(entries)} trace entries in the {reference}, {len(other_entries)} in the {name}"
+    dut._log.info("%d trace entries and %d tile cycles in every run", len(entries), cycles)
+    bench.check_board()

@@ -17,10 +17,10 @@ TOP_RTL   := $(sort $(wildcard fpga/*.v fpga/io/*.v rtl/common/*.v rtl/shell/*.v
 TOP_BENCH := $(sort $(wildcard $(TOP_TB)/*.v $(TOP_TB)/*.vlt $(TOP_TB)/*.py tb/models/*.v \
                model/starboard/*.py)) $(TOP_STAMP)
 
-.PHONY: top top-full top-icarus top-netlist top-coverage top-clean top-force
+.PHONY: top top-full top-icarus top-netlist top-coverage top-plants top-clean top-force
 .PRECIOUS: $(TOP_DIR)/%.settings $(TOP_DIR)/%.stamp
 
-top: $(TOP_DIR)/ci.pass
+top: $(TOP_DIR)/ci.pass $(TOP_DIR)/plants.pass
 
 top-full: $(TOP_DIR)/full.pass
 
@@ -29,6 +29,8 @@ top-icarus: $(TOP_DIR)/icarus.pass
 top-netlist: $(TOP_DIR)/netlist.pass
 
 top-coverage: $(TOP_DIR)/coverage.pass
+
+top-plants: $(TOP_DIR)/plants.pass
 
 top-clean:
 	rm -rf $(TOP_DIR)
@@ -44,6 +46,7 @@ TOP_SETTINGS_full     = --set full --size full
 TOP_SETTINGS_icarus   = --simulator icarus --set smoke --size small
 TOP_SETTINGS_netlist  = --simulator icarus --set smoke --size small
 TOP_SETTINGS_coverage = --set full --size small --coverage
+TOP_SETTINGS_plants   = --simulator icarus --tests q6 --size small
 
 TOP_TOOLS = $(shell verilator --version) $(shell iverilog -V 2>&1 | head -1) \
             $(shell python3 -c 'import cocotb; print(cocotb.__version__)')
@@ -60,6 +63,9 @@ $(TOP_DIR)/%.stamp: $(TOP_DIR)/%.settings top-force
 $(TOP_DIR)/netlist.stamp: $(TOP_DIR)/netlist.settings $(TOP_NETLIST) top-force
 	@$(TOP_STAMP) $@ $< $(TOP_NETLIST) $(TOP_BENCH)
 
+$(TOP_DIR)/plants.stamp: $(TOP_DIR)/plants.settings top-force
+	@$(TOP_STAMP) $@ $< $(TOP_RTL) $(TOP_BENCH) $(TOP_PLANTS)
+
 # ------------------------------------------------------------------------------
 # Runs
 # ------------------------------------------------------------------------------
@@ -70,7 +76,7 @@ define top_run
 	@mkdir -p $(TOP_DIR)
 	$(TOP_RUN) --build $(TOP_DIR)/$(1) $(TOP_SETTINGS_$(1)) $(2) \
 	    --summary $(TOP_DIR)/$(1).json > $(TOP_DIR)/$(1).log 2>&1 || \
-	    { grep -E "failed|Error|error" $(TOP_DIR)/$(1).log | tail -40; \
+	    { grep -E "failed|Error|error|ERROR|COLLISION|no line starting" $(TOP_DIR)/$(1).log | tail -40; \
 	      echo "top: $(1) failed, log in $(TOP_DIR)/$(1).log"; exit 1; }
 	@cat $(TOP_DIR)/$(1).json
 	touch $@
@@ -94,6 +100,34 @@ $(TOP_DIR)/netlist/starboard_top.v: $(TOP_DIR)/netlist.stamp
 
 $(TOP_DIR)/netlist.pass: $(TOP_DIR)/netlist/starboard_top.v
 	$(call top_run,netlist,--netlist $<)
+
+# ------------------------------------------------------------------------------
+# Planted faults
+# ------------------------------------------------------------------------------
+# Each plant is a testbench module that breaks one RTL rule while Q6 runs in
+# Icarus. The run must fail on the log check alone, with every test passing
+# and every failure line matching the fault's pattern below.
+
+TOP_PLANT_DIR    := tests/cases/top_plants
+TOP_PLANT_NAMES  := credit_overflow sram_collision
+TOP_PLANTS       := $(foreach name,$(TOP_PLANT_NAMES),$(TOP_PLANT_DIR)/plant_$(name).v)
+
+TOP_FAULT_credit_overflow := ERROR: tb_top.dut.u_tile.u_crossbar.source_link.15..link credit overflow
+TOP_FAULT_sram_collision  := SRAM COLLISION( COUNT)? tb_top.dut.u_tile.aggregation.3..u_engine.group_table
+
+$(TOP_DIR)/plant_%.pass: $(TOP_DIR)/plants.stamp
+	@test -n '$(TOP_FAULT_$*)' || { echo "top: no fault pattern for plant $*"; exit 1; }
+	$(TOP_RUN) --build $(TOP_DIR)/plant_$* $(TOP_SETTINGS_plants) \
+	    --plant $(TOP_PLANT_DIR)/plant_$*.v --expect-failure '$(TOP_FAULT_$*)' \
+	    --summary $(TOP_DIR)/plant_$*.json > $(TOP_DIR)/plant_$*.log 2>&1 || \
+	    { grep -E "^top:|failed|ERROR|COLLISION" $(TOP_DIR)/plant_$*.log | tail -20; \
+	      echo "top: plant $* was not caught by the log check alone, log in $(TOP_DIR)/plant_$*.log"; \
+	      exit 1; }
+	@grep -E "^top:" $(TOP_DIR)/plant_$*.log
+	touch $@
+
+$(TOP_DIR)/plants.pass: $(foreach name,$(TOP_PLANT_NAMES),$(TOP_DIR)/plant_$(name).pass)
+	touch $@
 
 # ------------------------------------------------------------------------------
 # Line coverage of rtl/

@@ -5,13 +5,13 @@
 import random
 
 from starboard import regex
-from starboard.jobs import (COMBINE_AND, COMBINE_OR, GE, LT, NE, OPERAND_A, OPERAND_B,
+from starboard.jobs import (COMBINE_AND, COMBINE_OR, GE, GT, LT, NE, OPERAND_A, OPERAND_B,
                             OUTPUT_A, OUTPUT_B, OUTPUT_ROW_INDEX, RANGE, TRUE, Column, Kind,
                             Opcode, Stage, StringColumn, aggregate_config, build_argument_block,
                             column_source, multiply_add_config, regex_config, select_config,
                             stage_source)
 
-from top_bench import Plan
+from top_bench import Plan, align_up
 
 INT32_MIN = -(1 << 31)
 INT32_MAX = (1 << 31) - 1
@@ -245,3 +245,117 @@ def out_of_range(space, rows):
     plan.loads[-1] = (argument, bytes(block))
     return plan
 
+
+# =============================================================================
+# Stage outputs on port 1
+# =============================================================================
+
+def join_stage(space, rows, seed=21):
+    """Sum of a multiply-add output masked by a selection output (two stage inputs)."""
+    generator = random.Random(seed)
+    keys = [generator.randint(-100, 100) for _ in range(rows)]
+    prices = [generator.choice([INT32_MAX, INT32_MIN, generator.randint(-70_000, 70_000)])
+              for _ in range(rows)]
+    taxes = [generator.randint(-9_000, 9_000) for _ in range(rows)]
+    columns = [Column(0, keys), Column(0, prices), Column(0, taxes)]
+    stages = [
+        Stage(Kind.SELECTION, (column_source(0),), select_config(RANGE, OPERAND_A, -40, 55)),
+        Stage(Kind.MULTIPLY_ADD, (column_source(1), column_source(2)),
+              multiply_add_config(3, -5, 11, 1)),
+        Stage(Kind.AGGREGATION, (stage_source(1), stage_source(0)), aggregate_config(0)),
+    ]
+    return _plan(space, "join_stage", PIPELINE_QUEUE, Opcode.PIPELINE, stages, rows, columns,
+                 groups=0)
+
+
+def multiply_add_on_port1(space, rows, seed=22):
+    """Column on port 0 and a selection output on port 1, with a != b."""
+    generator = random.Random(seed)
+    flags = [generator.randrange(4) for _ in range(rows)]
+    amounts = [generator.randint(-1 << 20, 1 << 20) for _ in range(rows)]
+    scales = [generator.randint(-3000, 3000) for _ in range(rows)]
+    columns = [Column(0, flags), Column(0, amounts), Column(0, scales)]
+    stages = [
+        Stage(Kind.SELECTION, (column_source(0), column_source(2)),
+              select_config(NE, OPERAND_A, 2, output=OUTPUT_B)),
+        Stage(Kind.MULTIPLY_ADD, (column_source(1), stage_source(0)),
+              multiply_add_config(7, -1000, 5, 2)),
+    ]
+    return _plan(space, "multiply_add_on_port1", PIPELINE_QUEUE, Opcode.PIPELINE, stages, rows,
+                 columns, output_rows=rows)
+
+
+def selection_on_port1(space, rows, seed=23):
+    """Column on port 0, a multiply-add output on port 1, predicates on both."""
+    generator = random.Random(seed)
+    x = [generator.randint(-500, 500) for _ in range(rows)]
+    y = [generator.randint(-500, 500) for _ in range(rows)]
+    ids = [10_000 + k for k in range(rows)]
+    columns = [Column(0, x), Column(0, y), Column(0, ids)]
+    stages = [
+        Stage(Kind.MULTIPLY_ADD, (column_source(0), column_source(1)),
+              multiply_add_config(2, 3, -1, 0)),
+        Stage(Kind.SELECTION, (column_source(2), stage_source(0)),
+              select_config(GT, OPERAND_B, 0, 0, LT, OPERAND_A, 10_000 + 3 * rows // 4, 0,
+                            combine=COMBINE_AND, output=OUTPUT_A)),
+    ]
+    return _plan(space, "selection_on_port1", PIPELINE_QUEUE, Opcode.PIPELINE, stages, rows,
+                 columns, output_rows=rows)
+
+
+def grouped_on_port1(space, rows, groups=29, seed=24):
+    """Values on port 0 and group ids from a selection on port 1."""
+    generator = random.Random(seed)
+    values = [generator.randint(-(1 << 24), 1 << 24) for _ in range(rows)]
+    ids = [generator.randrange(groups) for _ in range(rows)]
+    columns = [Column(0, values), Column(0, ids)]
+    stages = [
+        Stage(Kind.SELECTION, (column_source(1),), select_config(NE, OPERAND_A, 5)),
+        Stage(Kind.AGGREGATION, (column_source(0), stage_source(0)), aggregate_config(groups)),
+    ]
+    return _plan(space, "grouped_on_port1", PIPELINE_QUEUE, Opcode.PIPELINE, stages, rows,
+                 columns, groups=groups)
+
+
+# =============================================================================
+# Jobs that end together
+# =============================================================================
+
+def ending_regex(space, length, queue, name, pattern=r"(ki|f)[a-z]*g", seed=40):
+    """Matcher job on a string area of exactly length bytes, one byte per cycle."""
+    generator = random.Random(seed)
+    strings = []
+    remaining = length
+    while remaining > 12:
+        text = "".join(generator.choice("abfgikIT ") for _ in range(generator.randint(0, 9)))
+        strings.append(text)
+        remaining -= len(text) + 1
+    strings.append("k" * (remaining - 1))
+    column = StringColumn(0, strings)
+    pattern_address = space.take(regex.BLOCK_BYTES)
+    stages = [Stage(Kind.REGULAR_EXPRESSION, (column_source(0),),
+                    regex_config(pattern_address, column.length))]
+    opcode = (Opcode.REGULAR_EXPRESSION if queue == QUEUE[Kind.REGULAR_EXPRESSION]
+              else Opcode.PIPELINE)
+    return _plan(space, name, queue, opcode, stages, 0, [column], output_rows=len(strings),
+                 patterns=[(pattern_address, regex.compile(pattern))])
+
+
+def ending_grouped(space, rows, values, ids, groups, name):
+    """Grouped sum of loaded columns; an id past the groups ends it with GROUP_RANGE."""
+    stages = [Stage(Kind.AGGREGATION, (column_source(0), column_source(1)),
+                    aggregate_config(groups))]
+    result = space.take(16 * groups + 32)
+    argument = space.take(64)
+    block = build_argument_block(stages, row_count=rows, columns=[values, ids],
+                                 result_address=result)
+    return Plan(name, QUEUE[Kind.AGGREGATION], Opcode.AGGREGATION, argument,
+                space.take(STATUS_BYTES), [(argument, block)],
+                [(result, align_up(16 * groups + 32))])
+
+
+def shared_column(space, values):
+    """A column loaded once and read by several jobs."""
+    column = Column(0, values)
+    column.address = space.take(len(column.to_bytes()) + 32)
+    return column

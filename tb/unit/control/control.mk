@@ -20,7 +20,7 @@ CONTROL_LINT  := verilator --lint-only -Wall -Irtl/tile/fabric
 # run a cocotb bench: $(call control_bench,name)
 control_bench = python3 $(CONTROL_TB)/run.py $(1) --build $(CONTROL_DIR)/$(1) \
                     > $(CONTROL_DIR)/$(1).log 2>&1 || \
-                { grep -E "FAIL|Error|assert" $(CONTROL_DIR)/$(1).log | head -20; \
+                { grep -E "FAIL|Error|assert|ERROR|COLLISION" $(CONTROL_DIR)/$(1).log | head -20; \
                   tail -3 $(CONTROL_DIR)/$(1).log; echo "$(CONTROL_DIR)/$(1).log: failed"; exit 1; }
 
 .PHONY: control-force control-lint control-icarus control-placer control-trace control-tile \
@@ -51,8 +51,8 @@ $(CONTROL_DIR)/icarus.pass: $(CONTROL_DIR)/lint.stamp $(CONTROL_TB)/tb_tile_rese
 	iverilog -g2012 -DSIMULATION -Irtl/tile/fabric -s tb_tile_reset -o $(CONTROL_DIR)/tile_reset.vvp \
 	    $(CONTROL_TB)/tb_tile_reset.v $(filter %.v,$(CONTROL_TILE))
 	vvp -n $(CONTROL_DIR)/tile_reset.vvp > $(CONTROL_DIR)/tile_reset.log
-	grep -q "^PASS tb_tile_reset" $(CONTROL_DIR)/tile_reset.log && ! grep -q "ERROR" $(CONTROL_DIR)/tile_reset.log || \
-	    { cat $(CONTROL_DIR)/tile_reset.log; exit 1; }
+	python3 tb/top/simulation_log.py $(CONTROL_DIR)/tile_reset.log --require "PASS tb_tile_reset" || \
+	    { tail -30 $(CONTROL_DIR)/tile_reset.log; exit 1; }
 	touch $@
 
 control-icarus: $(CONTROL_DIR)/icarus.pass

@@ -14,6 +14,9 @@ from cocotb_tools.runner import get_results, get_runner
 HERE = pathlib.Path(__file__).resolve().parent
 ROOT = HERE.parents[2]
 
+sys.path.insert(0, str(ROOT / "tb/top"))
+import simulation_log  # noqa: E402
+
 TILE_SOURCES = sorted(
     str(path.relative_to(ROOT))
     for folder in ("rtl/tile", "rtl/tile/control", "rtl/tile/fabric", "rtl/tile/engines", "rtl/asic")
@@ -95,14 +98,13 @@ def main():
     )
     # A missing results file raises, so a crash is never a pass
     tests, failures = get_results(results)
-    # The arbiter reports broken port rules on its own, as ERROR lines
-    checks = [line for line in (build / "simulation.log").read_text().splitlines()
-              if line.startswith("ERROR")]
-    print("%s: %d tests, %d failed, %d simulation check errors" % (
+
+    # The RTL checks and the SRAM models report in the log
+    checks, missing = simulation_log.check(build / "simulation.log")
+    print("%s: %d tests, %d failed, %d failure lines in the log" % (
         arguments.bench, tests, failures, len(checks)))
-    for line in checks[:10]:
-        print(line)
-    if tests == 0 or failures or checks:
+    simulation_log.report(build / "simulation.log", checks, missing)
+    if tests == 0 or failures or checks or missing:
         sys.exit(1)
 
 

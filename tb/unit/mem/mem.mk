@@ -4,8 +4,8 @@
 #
 # Every stage depends on a content stamp (scripts/content_stamp.sh), so a fresh
 # checkout with unchanged files redoes nothing and any change of content redoes
-# the stage. A stage passes only when its log holds its PASS line. Outputs go to
-# build/mem/.
+# the stage. A stage passes only when its log holds its PASS line and no ERROR
+# or SRAM COLLISION line. Outputs go to build/mem/.
 
 MEM_DIR   := build/mem
 MEM_TB    := tb/unit/mem
@@ -26,8 +26,8 @@ MEM_IVERILOG  := iverilog -g2012
 MEM_VERILATOR := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
                  -Wno-MULTIDRIVEN -Wno-ZERODLY
 
-# pass test: $(call mem_check,log,pass line)
-mem_check = grep -q "^$(2)" $(1) || { tail -30 $(1); echo "$(1): no '$(2)' line"; exit 1; }
+# pass test: $(call mem_check,log,pass line[,options of the log check])
+mem_check = python3 tb/top/simulation_log.py $(1) --require "$(2)" $(3) || { tail -30 $(1); exit 1; }
 
 .PHONY: mem-force mem-lint mem-cdc mem-model-checks mem-sdram mem-sdram-verilator \
         mem-bridge mem-determinism mem-reset mem-rate mem-ooc mem-capture mem-test mem-full
@@ -85,7 +85,7 @@ $(MEM_DIR)/model_checks.pass: $(MEM_DIR)/model_checks.stamp
 	$(MEM_IVERILOG) -o $(MEM_DIR)/tb_model_checks.vvp $(MEM_TB)/tb_sdram_model_checks.v \
 	    tb/models/sdram_model.v
 	vvp -n $(MEM_DIR)/tb_model_checks.vvp > $(MEM_DIR)/model_checks.log
-	@$(call mem_check,$(MEM_DIR)/model_checks.log,PASS tb_sdram_model_checks)
+	@$(call mem_check,$(MEM_DIR)/model_checks.log,PASS tb_sdram_model_checks,--allow "^SDRAM ERROR")
 	touch $@
 
 mem-model-checks: $(MEM_DIR)/model_checks.pass
@@ -212,11 +212,15 @@ $(MEM_DIR)/capture.pass: $(MEM_DIR)/sdram.stamp
 	        -Ptb_sdram.CLOCK_OUT_DELAY=$$2 -Ptb_sdram.DATA_BACK_DELAY=$$3 \
 	        -Ptb_sdram.DENSE_TIME=20000000 -Ptb_sdram.SPARSE_TIME=5000000 \
 	        -Ptb_sdram.FRAME_TIME=10000000 $(MEM_SDRAM_SIM) || exit 1; \
-	    result=$$(vvp -n $(MEM_DIR)/tb_capture.vvp | grep -o -E '^(PASS|FAIL)' | head -1); \
+	    log=$(MEM_DIR)/capture_$$1_$$2_$$3.log; \
+	    vvp -n $(MEM_DIR)/tb_capture.vvp > $$log; \
+	    result=$$(grep -o -E '^(PASS|FAIL)' $$log | head -1); \
 	    echo "capture $$1, clock out $$2 ps, data back $$3 ps: $$result"; \
 	    test "$$result" = "$$4" || { echo "expected $$4"; exit 1; }; \
+	    if [ "$$4" = PASS ]; then python3 tb/top/simulation_log.py $$log || exit 1; fi; \
 	done | tee $(MEM_DIR)/capture.log
 	@test $$(grep -c "^capture" $(MEM_DIR)/capture.log) -eq 5 || { echo "sweep incomplete"; exit 1; }
+	@! grep -q -E "^expected|failure lines" $(MEM_DIR)/capture.log || { echo "sweep failed"; exit 1; }
 	touch $@
 
 mem-capture: $(MEM_DIR)/capture.pass

@@ -63,10 +63,12 @@ net-lint: $(NET_DIR)/lint.pass
 # Simulations (Icarus)
 # ------------------------------------------------------------------------------
 
-# A run passes only on its PASS line, so a crash or time-out fails.
+# A run passes only on its PASS line, so a crash or time-out fails, and only
+# without ERROR or SRAM COLLISION lines.
 define net_run
 	$(NET_VVP) $(1) $(2) > $(3).log 2>&1; \
-	if grep -q '^PASS' $(3).log && ! grep -q '^FAIL' $(3).log; then \
+	if grep -q '^PASS' $(3).log && ! grep -q '^FAIL' $(3).log && \
+	    python3 tb/top/simulation_log.py $(3).log; then \
 	    grep -E '^(PASS|line rate|tb_)' $(3).log; \
 	else \
 	    tail -30 $(3).log; echo "net: $(3) failed"; exit 1; \
@@ -125,7 +127,7 @@ $(NET_DIR)/request_slice.pass: $(NET_DIR)/request_slice.stamp
 	for run in $(NET_SLICE_RUNS); do \
 	    width=$${run%%:*}; seed=$${run#*:}; log=$(NET_DIR)/request_slice_w$${width}_s$$seed.log; \
 	    $(NET_VVP) $(NET_DIR)/tb_request_slice_w$$width.vvp +seed=$$seed > $$log 2>&1; \
-	    if grep -q '^PASS tb_request_slice' $$log && ! grep -q 'ERROR' $$log; then \
+	    if python3 tb/top/simulation_log.py $$log --require 'PASS tb_request_slice'; then \
 	        grep -E '^(PASS|tb_)' $$log; \
 	    else \
 	        tail -12 $$log; echo "net: $$log failed"; failed=1; \

@@ -14,14 +14,14 @@ module sb_register_bus #(
     input  wire        link_trace,
     input  wire [15:0] link_address,
     input  wire [31:0] link_write_data,
-    output wire        link_ack,
+    output reg         link_ack,
 
     // master 1, UART console
     input  wire        console_request,
     input  wire        console_write,
     input  wire [15:0] console_address,
     input  wire [31:0] console_write_data,
-    output wire        console_ack,
+    output reg         console_ack,
 
     // read data for the acknowledged master
     output reg  [31:0] read_data,
@@ -82,11 +82,33 @@ module sb_register_bus #(
                       ADDRESS_TRACE_DATA2   = 16'h010C;
 
     localparam [2:0] B_IDLE      = 3'd0,
-                     B_SHELL     = 3'd1,
-                     B_TRACE     = 3'd2,
-                     B_TILE      = 3'd3,
-                     B_TILE_WAIT = 3'd4,
-                     B_ACK       = 3'd5;
+                     B_DECODE    = 3'd1,
+                     B_ROUTE     = 3'd2,
+                     B_TRACE     = 3'd3,
+                     B_TILE      = 3'd4,
+                     B_TILE_WAIT = 3'd5,
+                     B_TILE_READ = 3'd6,
+                     B_ACK       = 3'd7;
+
+    // Read sources, one select bit each
+    localparam SOURCE_ID            = 0,
+               SOURCE_SHELL_STATUS  = 1,
+               SOURCE_SESSION       = 2,
+               SOURCE_SCRATCH       = 3,
+               SOURCE_RX_FRAMES     = 4,
+               SOURCE_RX_DROPPED    = 5,
+               SOURCE_TX_FRAMES     = 6,
+               SOURCE_TILE_BURSTS   = 7,
+               SOURCE_HOST_BURSTS   = 8,
+               SOURCE_REFRESHES     = 9,
+               SOURCE_FLASH_CONTROL = 10,
+               SOURCE_FLASH_DATA    = 11,
+               SOURCE_TRACE_INDEX   = 12,
+               SOURCE_TRACE_DATA0   = 13,
+               SOURCE_TRACE_DATA1   = 14,
+               SOURCE_TRACE_DATA2   = 15,
+               SOURCE_TILE          = 16,
+               SOURCES              = 17;
 
     // -------------------------------------------------------------------------
     // Arbitration, one access per grant, round robin
@@ -101,26 +123,19 @@ module sb_register_bus #(
     reg  [1:0]  trace_wait;
 
     wire pick_console = console_request && (!link_request || last_owner == 1'b0);
-    wire tile_space   = access_address[15:12] == 4'h1;
-    wire trace_space  = access_address == ADDRESS_TRACE_DATA0 ||
-                        access_address == ADDRESS_TRACE_DATA1 ||
-                        access_address == ADDRESS_TRACE_DATA2;
-    wire tile_blocked = tile_in_reset || tile_reset_running;
-
-    assign link_ack    = state == B_ACK && owner == 1'b0;
-    assign console_ack = state == B_ACK && owner == 1'b1;
 
     // -------------------------------------------------------------------------
     // Shell registers
     // -------------------------------------------------------------------------
     reg [31:0] scratch;
     reg [12:0] trace_index;
-    reg [31:0] read_data_shell;
 
     // State and counters come from across the shell, so they are registered
     // here and a read returns them one cycle old.
     reg        sdram_ready_seen;
     reg        link_up_seen;
+    reg        tile_in_reset_seen;
+    reg        tile_reset_running_seen;
     reg [15:0] session_seen;
     reg [31:0] rx_frames_seen;
     reg [31:0] rx_dropped_seen;
@@ -131,47 +146,35 @@ module sb_register_bus #(
 
     always @(posedge clock or posedge reset) begin
         if (reset) begin
-            sdram_ready_seen <= 1'b0;
-            link_up_seen     <= 1'b0;
-            session_seen     <= 16'd0;
-            rx_frames_seen   <= 32'd0;
-            rx_dropped_seen  <= 32'd0;
-            tx_frames_seen   <= 32'd0;
-            tile_bursts_seen <= 32'd0;
-            host_bursts_seen <= 32'd0;
-            refreshes_seen   <= 32'd0;
+            sdram_ready_seen        <= 1'b0;
+            link_up_seen            <= 1'b0;
+            tile_in_reset_seen      <= 1'b0;
+            tile_reset_running_seen <= 1'b0;
+            session_seen            <= 16'd0;
+            rx_frames_seen          <= 32'd0;
+            rx_dropped_seen         <= 32'd0;
+            tx_frames_seen          <= 32'd0;
+            tile_bursts_seen        <= 32'd0;
+            host_bursts_seen        <= 32'd0;
+            refreshes_seen          <= 32'd0;
         end else begin
-            sdram_ready_seen <= sdram_ready;
-            link_up_seen     <= link_up;
-            session_seen     <= session;
-            rx_frames_seen   <= rx_frames;
-            rx_dropped_seen  <= rx_dropped;
-            tx_frames_seen   <= tx_frames;
-            tile_bursts_seen <= tile_bursts;
-            host_bursts_seen <= host_bursts;
-            refreshes_seen   <= refreshes;
+            sdram_ready_seen        <= sdram_ready;
+            link_up_seen            <= link_up;
+            tile_in_reset_seen      <= tile_in_reset;
+            tile_reset_running_seen <= tile_reset_running;
+            session_seen            <= session;
+            rx_frames_seen          <= rx_frames;
+            rx_dropped_seen         <= rx_dropped;
+            tx_frames_seen          <= tx_frames;
+            tile_bursts_seen        <= tile_bursts;
+            host_bursts_seen        <= host_bursts;
+            refreshes_seen          <= refreshes;
         end
     end
 
-    always @(*) begin
-        case (access_address)
-            ADDRESS_ID:            read_data_shell = ID_VALUE;
-            ADDRESS_SHELL_STATUS:  read_data_shell = {28'd0, tile_reset_running, tile_in_reset,
-                                                      link_up_seen, sdram_ready_seen};
-            ADDRESS_SESSION:       read_data_shell = {16'd0, session_seen};
-            ADDRESS_SCRATCH:       read_data_shell = scratch;
-            ADDRESS_RX_FRAMES:     read_data_shell = rx_frames_seen;
-            ADDRESS_RX_DROPPED:    read_data_shell = rx_dropped_seen;
-            ADDRESS_TX_FRAMES:     read_data_shell = tx_frames_seen;
-            ADDRESS_TILE_BURSTS:   read_data_shell = tile_bursts_seen;
-            ADDRESS_HOST_BURSTS:   read_data_shell = host_bursts_seen;
-            ADDRESS_REFRESHES:     read_data_shell = refreshes_seen;
-            ADDRESS_FLASH_CONTROL: read_data_shell = {31'd0, flash_select};
-            ADDRESS_FLASH_DATA:    read_data_shell = {23'd0, flash_busy, flash_read_data};
-            ADDRESS_TRACE_INDEX:   read_data_shell = {19'd0, trace_index};
-            default:               read_data_shell = 32'd0;
-        endcase
-    end
+    // The tile reset sequence is seen a cycle late. Its request comes from
+    // this bus, at least four cycles before the next tile access can start.
+    wire tile_blocked = tile_in_reset || tile_reset_running_seen;
 
     // -------------------------------------------------------------------------
     // Tile handshake
@@ -208,8 +211,51 @@ module sb_register_bus #(
         trace_read_held <= trace_read_data;
 
     // -------------------------------------------------------------------------
+    // Read multiplexer
+    // -------------------------------------------------------------------------
+    // The sources are selected by registered one-hot bits and read_data loads
+    // on a registered strobe, so the address decode and the tile acknowledge
+    // each end in a register of their own.
+    reg  [SOURCES-1:0] source;
+    reg                select_tile_reset;
+    reg                tile_space;
+    reg                trace_space;
+    reg                read_load;
+
+    wire [32*SOURCES-1:0] source_values = {
+        tile_reg_read_data,
+        {24'd0, trace_read_held[71:64]},
+        trace_read_held[63:32],
+        trace_read_held[31:0],
+        {19'd0, trace_index},
+        {23'd0, flash_busy, flash_read_data},
+        {31'd0, flash_select},
+        refreshes_seen,
+        host_bursts_seen,
+        tile_bursts_seen,
+        tx_frames_seen,
+        rx_dropped_seen,
+        rx_frames_seen,
+        scratch,
+        {16'd0, session_seen},
+        {28'd0, tile_reset_running_seen, tile_in_reset_seen, link_up_seen, sdram_ready_seen},
+        ID_VALUE
+    };
+
+    reg [31:0] read_value;
+    integer    i;
+
+    always @(*) begin
+        read_value = 32'd0;
+        for (i = 0; i < SOURCES; i = i + 1)
+            read_value = read_value | ({32{source[i]}} & source_values[32 * i +: 32]);
+    end
+
+    // -------------------------------------------------------------------------
     // Access sequence
     // -------------------------------------------------------------------------
+    wire register_access = !access_trace;
+
     always @(posedge clock or posedge reset) begin
         if (reset) begin
             state               <= B_IDLE;
@@ -220,6 +266,13 @@ module sb_register_bus #(
             access_address      <= 16'd0;
             access_data         <= 32'd0;
             trace_wait          <= 2'd0;
+            source              <= {SOURCES{1'b0}};
+            select_tile_reset   <= 1'b0;
+            tile_space          <= 1'b0;
+            trace_space         <= 1'b0;
+            read_load           <= 1'b0;
+            link_ack            <= 1'b0;
+            console_ack         <= 1'b0;
             read_data           <= 32'd0;
             trace_data          <= 72'd0;
             scratch             <= 32'd0;
@@ -236,12 +289,35 @@ module sb_register_bus #(
         end else begin
             tile_reset_request <= 1'b0;
             flash_start        <= 1'b0;
+            read_load          <= 1'b0;
+            link_ack           <= 1'b0;
+            console_ack        <= 1'b0;
             if (tile_in_reset)
                 request_toggle <= 1'b0;
+
+            if (read_load)
+                read_data <= read_value;
+
+            // shell register writes
+            if (state == B_ROUTE && access_write) begin
+                if (select_tile_reset)
+                    tile_reset_request <= access_data[0];
+                if (source[SOURCE_SCRATCH])
+                    scratch <= access_data;
+                if (source[SOURCE_FLASH_CONTROL])
+                    flash_select <= access_data[0];
+                if (source[SOURCE_TRACE_INDEX])
+                    trace_index <= access_data[12:0];
+                if (source[SOURCE_FLASH_DATA]) begin
+                    flash_write_data <= access_data[7:0];
+                    flash_start      <= !flash_busy;
+                end
+            end
 
             case (state)
                 B_IDLE: begin
                     trace_read_address <= trace_index;
+                    source             <= {SOURCES{1'b0}};
                     if (link_request || console_request) begin
                         owner      <= pick_console;
                         last_owner <= pick_console;
@@ -256,57 +332,72 @@ module sb_register_bus #(
                             access_address <= link_address;
                             access_data    <= link_write_data;
                         end
-                        state <= B_SHELL;
+                        state <= B_DECODE;
                     end
                 end
 
-                // decode
-                B_SHELL: begin
+                // Only shell addresses select a source here, so the value
+                // loaded at the end of B_ROUTE is 0 for every other access.
+                B_DECODE: begin
+                    source[SOURCE_ID]            <= register_access && access_address == ADDRESS_ID;
+                    source[SOURCE_SHELL_STATUS]  <= register_access && access_address == ADDRESS_SHELL_STATUS;
+                    source[SOURCE_SESSION]       <= register_access && access_address == ADDRESS_SESSION;
+                    source[SOURCE_SCRATCH]       <= register_access && access_address == ADDRESS_SCRATCH;
+                    source[SOURCE_RX_FRAMES]     <= register_access && access_address == ADDRESS_RX_FRAMES;
+                    source[SOURCE_RX_DROPPED]    <= register_access && access_address == ADDRESS_RX_DROPPED;
+                    source[SOURCE_TX_FRAMES]     <= register_access && access_address == ADDRESS_TX_FRAMES;
+                    source[SOURCE_TILE_BURSTS]   <= register_access && access_address == ADDRESS_TILE_BURSTS;
+                    source[SOURCE_HOST_BURSTS]   <= register_access && access_address == ADDRESS_HOST_BURSTS;
+                    source[SOURCE_REFRESHES]     <= register_access && access_address == ADDRESS_REFRESHES;
+                    source[SOURCE_FLASH_CONTROL] <= register_access && access_address == ADDRESS_FLASH_CONTROL;
+                    source[SOURCE_FLASH_DATA]    <= register_access && access_address == ADDRESS_FLASH_DATA;
+                    source[SOURCE_TRACE_INDEX]   <= register_access && access_address == ADDRESS_TRACE_INDEX;
+                    select_tile_reset <= register_access && access_address == ADDRESS_TILE_RESET;
+                    tile_space        <= register_access && access_address[15:12] == 4'h1;
+                    trace_space       <= register_access && !access_write &&
+                                         (access_address == ADDRESS_TRACE_DATA0 ||
+                                          access_address == ADDRESS_TRACE_DATA1 ||
+                                          access_address == ADDRESS_TRACE_DATA2);
+                    read_load <= 1'b1;
+                    state     <= B_ROUTE;
+                end
+
+                B_ROUTE: begin
                     trace_wait <= 2'd0;
-                    if (access_trace) begin
-                        trace_read_address <= access_address[12:0];
-                        state              <= B_TRACE;
+                    if (access_trace || trace_space) begin
+                        source[SOURCE_TRACE_DATA0] <= access_address[3:2] == 2'd1;
+                        source[SOURCE_TRACE_DATA1] <= access_address[3:2] == 2'd2;
+                        source[SOURCE_TRACE_DATA2] <= access_address[3:2] != 2'd1 &&
+                                                      access_address[3:2] != 2'd2;
+                        if (access_trace)
+                            trace_read_address <= access_address[12:0];
+                        state <= B_TRACE;
                     end else if (tile_space) begin
                         state <= B_TILE;
-                    end else if (trace_space && !access_write) begin
-                        state <= B_TRACE;
                     end else begin
-                        read_data <= read_data_shell;
-                        if (access_write) begin
-                            case (access_address)
-                                ADDRESS_TILE_RESET:    tile_reset_request <= access_data[0];
-                                ADDRESS_SCRATCH:       scratch            <= access_data;
-                                ADDRESS_FLASH_CONTROL: flash_select       <= access_data[0];
-                                ADDRESS_TRACE_INDEX:   trace_index        <= access_data[12:0];
-                                ADDRESS_FLASH_DATA: begin
-                                    flash_write_data <= access_data[7:0];
-                                    flash_start      <= !flash_busy;
-                                end
-                                default: ;
-                            endcase
-                        end
-                        state <= B_ACK;
+                        link_ack    <= !owner;
+                        console_ack <= owner;
+                        state       <= B_ACK;
                     end
                 end
 
                 // address, SRAM read, register, capture
                 B_TRACE: begin
                     trace_wait <= trace_wait + 1'b1;
+                    read_load  <= trace_wait == 2'd2;
                     if (trace_wait == 2'd3) begin
-                        trace_data <= trace_read_held;
-                        case (access_address[3:2])
-                            2'd1:    read_data <= trace_read_held[31:0];
-                            2'd2:    read_data <= trace_read_held[63:32];
-                            default: read_data <= {24'd0, trace_read_held[71:64]};
-                        endcase
-                        state <= B_ACK;
+                        trace_data  <= trace_read_held;
+                        link_ack    <= !owner;
+                        console_ack <= owner;
+                        state       <= B_ACK;
                     end
                 end
 
                 B_TILE: begin
-                    read_data <= 32'd0;
                     if (tile_blocked) begin
-                        state <= B_ACK;
+                        link_ack    <= !owner;
+                        console_ack <= owner;
+                        state       <= B_ACK;
                     end else if (ack_toggle_synced == request_toggle) begin
                         tile_reg_write      <= access_write;
                         tile_reg_address    <= access_address[11:2];
@@ -316,14 +407,24 @@ module sb_register_bus #(
                     end
                 end
 
+                // The tile holds its read data until the next request, so it
+                // is taken one cycle after the acknowledge.
                 B_TILE_WAIT: begin
                     if (tile_blocked) begin
-                        read_data <= 32'd0;
-                        state     <= B_ACK;
+                        link_ack    <= !owner;
+                        console_ack <= owner;
+                        state       <= B_ACK;
                     end else if (ack_toggle_synced == request_toggle) begin
-                        read_data <= tile_reg_read_data;
-                        state     <= B_ACK;
+                        source[SOURCE_TILE] <= 1'b1;
+                        read_load           <= 1'b1;
+                        state               <= B_TILE_READ;
                     end
+                end
+
+                B_TILE_READ: begin
+                    link_ack    <= !owner;
+                    console_ack <= owner;
+                    state       <= B_ACK;
                 end
 
                 default: begin

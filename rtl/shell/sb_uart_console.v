@@ -102,6 +102,44 @@ module sb_uart_console #(
     end
 
     // =========================================================================
+    // Received character classes
+    // =========================================================================
+    // The classes are registered before the parser sees the character, so
+    // the parser decides on flags alone. Line feeds are ignored so that CR LF
+    // line ends work.
+    wire is_digit = rx_data >= "0" && rx_data <= "9";
+    wire is_upper = rx_data >= "A" && rx_data <= "F";
+    wire is_lower = rx_data >= "a" && rx_data <= "f";
+
+    reg       received_valid;
+    reg       received_return;
+    reg       received_space;
+    reg       received_hex;
+    reg [3:0] received_nibble;
+    reg       received_read;
+    reg       received_write;
+
+    always @(posedge clock or posedge reset) begin
+        if (reset) begin
+            received_valid  <= 1'b0;
+            received_return <= 1'b0;
+            received_space  <= 1'b0;
+            received_hex    <= 1'b0;
+            received_nibble <= 4'd0;
+            received_read   <= 1'b0;
+            received_write  <= 1'b0;
+        end else begin
+            received_valid  <= rx_valid && rx_data != 8'h0A;
+            received_return <= rx_data == 8'h0D;
+            received_space  <= rx_data == " ";
+            received_hex    <= is_digit || is_upper || is_lower;
+            received_nibble <= is_digit ? rx_data[3:0] : rx_data[3:0] + 4'd9;
+            received_read   <= rx_data == "r" || rx_data == "R";
+            received_write  <= rx_data == "w" || rx_data == "W";
+        end
+    end
+
+    // =========================================================================
     // Command parser
     // =========================================================================
     localparam [2:0] P_COMMAND = 3'd0,
@@ -118,18 +156,9 @@ module sb_uart_console #(
     reg         command_write;
     reg  [3:0]  digit_count;
     reg  [1:0]  answer_kind;
-    reg  [3:0]  answer_index;
     reg  [31:0] answer_data;
     reg         answer_start;
-    wire        answer_done;
-
-    wire       is_digit   = rx_data >= "0" && rx_data <= "9";
-    wire       is_upper   = rx_data >= "A" && rx_data <= "F";
-    wire       is_lower   = rx_data >= "a" && rx_data <= "f";
-    wire       is_hex     = is_digit || is_upper || is_lower;
-    wire [3:0] nibble     = is_digit ? rx_data[3:0] : rx_data[3:0] + 4'd9;
-    wire       is_return  = rx_data == 8'h0D;
-    wire       is_space   = rx_data == " ";
+    reg         answer_done;
 
     always @(posedge clock or posedge reset) begin
         if (reset) begin
@@ -146,10 +175,9 @@ module sb_uart_console #(
         end else begin
             answer_start <= 1'b0;
 
-            // Line feeds are ignored so that CR LF line ends work. Bytes that
-            // arrive during an access or an answer are dropped.
-            if (rx_valid && rx_data != 8'h0A && parse_state < P_ACCESS) begin
-                if (is_return) begin
+            // Bytes that arrive during an access or an answer are dropped.
+            if (received_valid && parse_state < P_ACCESS) begin
+                if (received_return) begin
                     if ((parse_state == P_ADDRESS && !command_write && digit_count != 4'd0) ||
                         (parse_state == P_DATA && digit_count != 4'd0)) begin
                         parse_state <= P_ACCESS;
@@ -164,22 +192,19 @@ module sb_uart_console #(
                             digit_count    <= 4'd0;
                             bus_address    <= 16'd0;
                             bus_write_data <= 32'd0;
-                            command_write  <= rx_data == "w" || rx_data == "W";
-                            if (rx_data == "r" || rx_data == "R" || rx_data == "w" || rx_data == "W")
-                                parse_state <= P_SPACE;
-                            else
-                                parse_state <= P_ERROR;
+                            command_write  <= received_write;
+                            parse_state    <= (received_read || received_write) ? P_SPACE : P_ERROR;
                         end
 
                         P_SPACE: begin
-                            parse_state <= is_space ? P_ADDRESS : P_ERROR;
+                            parse_state <= received_space ? P_ADDRESS : P_ERROR;
                         end
 
                         P_ADDRESS: begin
-                            if (is_hex && digit_count != 4'd4) begin
-                                bus_address <= {bus_address[11:0], nibble};
+                            if (received_hex && digit_count != 4'd4) begin
+                                bus_address <= {bus_address[11:0], received_nibble};
                                 digit_count <= digit_count + 1'b1;
-                            end else if (is_space && command_write && digit_count != 4'd0) begin
+                            end else if (received_space && command_write && digit_count != 4'd0) begin
                                 digit_count <= 4'd0;
                                 parse_state <= P_DATA;
                             end else begin
@@ -188,8 +213,8 @@ module sb_uart_console #(
                         end
 
                         P_DATA: begin
-                            if (is_hex && digit_count != 4'd8) begin
-                                bus_write_data <= {bus_write_data[27:0], nibble};
+                            if (received_hex && digit_count != 4'd8) begin
+                                bus_write_data <= {bus_write_data[27:0], received_nibble};
                                 digit_count    <= digit_count + 1'b1;
                             end else begin
                                 parse_state <= P_ERROR;
@@ -226,93 +251,113 @@ module sb_uart_console #(
     // =========================================================================
     // Answer text
     // =========================================================================
+    // A character is chosen by the count of characters left in the answer.
+    // Address and data digits are shifted out of one register, so the next
+    // digit is always on top, and every character is registered before the
+    // transmitter takes it.
     function [7:0] hex_character;
         input [3:0] value;
         hex_character = (value < 4'd10) ? ("0" + {4'd0, value}) : ("A" - 8'd10 + {4'd0, value});
     endfunction
 
-    reg  [7:0] answer_character;
-    wire [3:0] answer_length = (answer_kind == ANSWER_READ) ? 4'd15 :
-                               (answer_kind == ANSWER_OK)   ? 4'd4  : 4'd3;
+    reg        answering;
+    reg [3:0]  answer_remaining;
+    reg [47:0] answer_digits;
+    reg [7:0]  answer_character;
+    reg        answer_is_digit;
+    reg        answer_ready;
+    reg [7:0]  next_text;
+    reg        next_is_digit;
+    wire       answer_take;
+    wire       transmitter_free;
 
     always @(*) begin
-        answer_character = 8'h0A;
-        case (answer_kind)
-            ANSWER_READ: begin
-                case (answer_index)
-                    4'd0:  answer_character = hex_character(bus_address[15:12]);
-                    4'd1:  answer_character = hex_character(bus_address[11:8]);
-                    4'd2:  answer_character = hex_character(bus_address[7:4]);
-                    4'd3:  answer_character = hex_character(bus_address[3:0]);
-                    4'd4:  answer_character = " ";
-                    4'd13: answer_character = 8'h0D;
-                    4'd14: answer_character = 8'h0A;
-                    default: answer_character = hex_character(answer_data[4 * (12 - answer_index) +: 4]);
-                endcase
+        next_text     = 8'h0A;
+        next_is_digit = 1'b0;
+        if (answer_remaining == 4'd2) begin
+            next_text = 8'h0D;
+        end else if (answer_remaining != 4'd1) begin
+            case (answer_kind)
+                ANSWER_READ: begin
+                    next_text     = " ";
+                    next_is_digit = answer_remaining != 4'd11;
+                end
+                ANSWER_OK: next_text = (answer_remaining == 4'd4) ? "o" : "k";
+                default:   next_text = "?";
+            endcase
+        end
+    end
+
+    always @(posedge clock or posedge reset) begin
+        if (reset) begin
+            answering        <= 1'b0;
+            answer_remaining <= 4'd0;
+            answer_digits    <= 48'd0;
+            answer_character <= 8'd0;
+            answer_is_digit  <= 1'b0;
+            answer_ready     <= 1'b0;
+            answer_done      <= 1'b0;
+        end else begin
+            answer_done <= 1'b0;
+            if (answer_start) begin
+                answering        <= 1'b1;
+                answer_remaining <= (answer_kind == ANSWER_READ) ? 4'd15 :
+                                    (answer_kind == ANSWER_OK)   ? 4'd4  : 4'd3;
+                answer_digits    <= {bus_address, answer_data};
+                answer_ready     <= 1'b0;
+            end else if (answer_take) begin
+                answer_ready     <= 1'b0;
+                answer_remaining <= answer_remaining - 1'b1;
+                if (answer_is_digit)
+                    answer_digits <= {answer_digits[43:0], 4'd0};
+            end else if (answering && !answer_ready) begin
+                if (answer_remaining != 4'd0) begin
+                    answer_character <= next_is_digit ? hex_character(answer_digits[47:44]) : next_text;
+                    answer_is_digit  <= next_is_digit;
+                    answer_ready     <= 1'b1;
+                end else if (transmitter_free) begin
+                    answering   <= 1'b0;
+                    answer_done <= 1'b1;
+                end
             end
-            ANSWER_OK: begin
-                case (answer_index)
-                    4'd0:    answer_character = "o";
-                    4'd1:    answer_character = "k";
-                    4'd2:    answer_character = 8'h0D;
-                    default: answer_character = 8'h0A;
-                endcase
-            end
-            default: begin
-                case (answer_index)
-                    4'd0:    answer_character = "?";
-                    4'd1:    answer_character = 8'h0D;
-                    default: answer_character = 8'h0A;
-                endcase
-            end
-        endcase
+        end
     end
 
     // =========================================================================
     // Transmitter
     // =========================================================================
-    reg                   tx_busy;
-    reg                   answering;
-    reg [COUNT_WIDTH-1:0] tx_count;
-    reg [3:0]             tx_bit;
+    // Bits go out on a free-running bit clock, so an answer starts up to one
+    // bit time after its first character is ready.
+    reg [COUNT_WIDTH-1:0] baud_count;
+    reg                   baud_tick;
     reg [8:0]             tx_shift;
+    reg [3:0]             tx_bits;
 
-    assign answer_done = answering && !tx_busy && answer_index == answer_length;
+    assign transmitter_free = baud_tick && tx_bits == 4'd0;
+    assign answer_take      = transmitter_free && answer_ready;
 
     always @(posedge clock or posedge reset) begin
         if (reset) begin
-            uart_tx      <= 1'b1;
-            tx_busy      <= 1'b0;
-            answering    <= 1'b0;
-            answer_index <= 4'd0;
-            tx_count     <= {COUNT_WIDTH{1'b0}};
-            tx_bit       <= 4'd0;
-            tx_shift     <= 9'h1FF;
+            uart_tx    <= 1'b1;
+            baud_count <= {COUNT_WIDTH{1'b0}};
+            baud_tick  <= 1'b0;
+            tx_shift   <= 9'h1FF;
+            tx_bits    <= 4'd0;
         end else begin
-            if (answer_start) begin
-                answering    <= 1'b1;
-                answer_index <= 4'd0;
-            end else if (answer_done) begin
-                answering <= 1'b0;
-            end
+            baud_tick  <= baud_count == {COUNT_WIDTH{1'b0}};
+            baud_count <= (baud_count == {COUNT_WIDTH{1'b0}}) ? FULL_BIT - 1'b1 : baud_count - 1'b1;
 
-            if (tx_busy) begin
-                tx_count <= tx_count + 1'b1;
-                if (tx_count == FULL_BIT - 1'b1) begin
-                    tx_count <= {COUNT_WIDTH{1'b0}};
+            // start bit, eight data bits, stop bit
+            if (baud_tick) begin
+                if (tx_bits != 4'd0) begin
                     uart_tx  <= tx_shift[0];
                     tx_shift <= {1'b1, tx_shift[8:1]};
-                    tx_bit   <= tx_bit + 1'b1;
-                    if (tx_bit == 4'd9)
-                        tx_busy <= 1'b0;
+                    tx_bits  <= tx_bits - 1'b1;
+                end else if (answer_ready) begin
+                    uart_tx  <= 1'b0;
+                    tx_shift <= {1'b1, answer_character};
+                    tx_bits  <= 4'd9;
                 end
-            end else if (answering && !answer_start && answer_index != answer_length) begin
-                uart_tx      <= 1'b0;
-                tx_shift     <= {1'b1, answer_character};
-                tx_busy      <= 1'b1;
-                tx_count     <= {COUNT_WIDTH{1'b0}};
-                tx_bit       <= 4'd0;
-                answer_index <= answer_index + 1'b1;
             end
         end
     end

@@ -1,285 +1,540 @@
 #!/usr/bin/env python3
 # =============================================================================
-# crossbar_search.py  Search for a sparse crossbar connection table
+# crossbar_search.py  Search for the crossbar connection table
 # =============================================================================
-"""Hill-climb a sparse crossbar table until every chain shape places.
-
-Prints PORT_SOURCES and OUTPUT_DESTINATIONS in the form pasted into
-model/starboard/placement.py.
-
-With --halves the tile is split into two halves of the device floorplan (spec
-section 10). The lower-numbered half of each engine kind, channels 0 to 3 and
-pipes 0 to 3 sit in the upper half of the device, the rest in the lower half.
-The search starts from a table whose every connection stays within its half
-and, once every shape places, keeps a change only if it does not add a
-connection between the halves. It also keeps a feeder other than a matcher on
-every pipe and write channel, so that a build without matchers has them all.
-Without --halves it takes the first table on which every shape places.
-"""
 
 import argparse
-import itertools
+import math
+import os
 import random
 import sys
+import time
 
-KINDS = ("sel", "mad", "agg", "rex")
-COUNT = {"sel": 4, "mad": 6, "agg": 4, "rex": 8}
-PORTS = {"sel": 2, "mad": 2, "agg": 2, "rex": 1}
-engines = [(t, i) for t in KINDS for i in range(COUNT[t])]
-ports = [(t, i, p) for (t, i) in engines for p in range(PORTS[t])]
-outputs = [e for e in engines if e[0] != "agg"]
+REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(REPO, "model"))
+sys.path.insert(0, os.path.join(REPO, "scripts"))
+
+from starboard import placement  # noqa: E402
+
+import gen_crossbar_table  # noqa: E402
+
+KINDS = placement.ENGINE_TYPES
+ENGINES = placement.ENGINES
+ENGINE_NUMBER = {engine: number for number, engine in enumerate(ENGINES)}
+KIND_ENGINES = {kind: [ENGINE_NUMBER[(kind, i)] for i in range(placement.ENGINE_COUNT[kind])]
+                for kind in KINDS}
+WITH_OUTPUT = [n for n, (kind, _) in enumerate(ENGINES) if kind != "agg"]
+HALF = [placement.engine_half(engine) for engine in ENGINES]
+NONE = -1
+COLUMN = -1
+UNUSED = -2
 
 
-def place(stages, table, busy=(frozenset(), frozenset(), frozenset())):
-    """Units used by the shape placed beside the busy units, or False."""
-    port_channels, port_pipes, output_pipes, output_channels = table
-    used_engines, used_channels, used_pipes = set(busy[0]), set(busy[1]), set(busy[2])
-    chosen = []
+# -----------------------------------------------------------------------------
+# Job graphs in search form
+# -----------------------------------------------------------------------------
+
+def compile_shape(shape):
+    """Stages as (kind, port 0, port 1, last) after the operand exchange.
+
+    Ports hold COLUMN, UNUSED or the number of the producing stage.
+    """
+    stages, _ = placement.normalize(shape)
+    compiled = []
     for number, (kind, sources) in enumerate(stages):
-        final = number == len(stages) - 1
-        for index in range(COUNT[kind]):
-            if (kind, index) in used_engines:
-                continue
-            trial_channels, trial_pipes, feasible = set(), set(), True
-            for port, source in enumerate(sources):
-                if source is None:
-                    continue
-                if source[0] == "col":
-                    free = [c for c in port_channels[(kind, index, port)]
-                            if c not in used_channels and c not in trial_channels]
-                    if not free:
-                        feasible = False
-                        break
-                    trial_channels.add(free[0])
-                else:
-                    producer = chosen[source[1]]
-                    free = [p for p in port_pipes[(kind, index, port)]
-                            if p in output_pipes[producer] and p not in used_pipes and p not in trial_pipes]
-                    if not free:
-                        feasible = False
-                        break
-                    trial_pipes.add(free[0])
-            if feasible and final and kind != "agg":
-                free = [c for c in output_channels[(kind, index)]
-                        if c not in used_channels and c not in trial_channels]
-                if not free:
-                    feasible = False
-                else:
-                    trial_channels.add(free[0])
-            if feasible:
-                used_engines.add((kind, index))
-                used_channels |= trial_channels
-                used_pipes |= trial_pipes
-                chosen.append((kind, index))
-                break
+        codes = [UNUSED if s is None else COLUMN if s[0] == "column" else s[1] for s in sources]
+        compiled.append((kind, codes[0], codes[1], number == len(stages) - 1))
+    return tuple(compiled)
+
+
+def search_graphs():
+    """The legal job graphs that decide placement on an idle tile.
+
+    A column on port 1 takes a channel and an unused port 1 takes nothing, so
+    a graph places whenever the same graph with a column on every unused
+    port 1 does. Graphs that differ only in the order of their stages place
+    alike on an idle tile, so each tree is kept once.
+    """
+    trees = {}
+    for shape in placement.job_graphs():
+        stages = [(kind, first, UNUSED if kind == "rex" else COLUMN if second == UNUSED else second,
+                   last)
+                  for kind, first, second, last in compile_shape(shape)]
+
+        def tree(number):
+            kind, first, second, _ = stages[number]
+            return (kind,) + tuple(source if source < 0 else tree(source) for source in (first, second))
+
+        trees.setdefault(tree(len(stages) - 1), tuple(stages))
+    return list(trees.values())
+
+
+# -----------------------------------------------------------------------------
+# Table
+# -----------------------------------------------------------------------------
+
+class Table:
+    """Connection table by engine number, NONE where a connection is absent."""
+
+    def __init__(self):
+        size = len(ENGINES)
+        self.port0_channel = [NONE] * size
+        self.port0_pipe = [NONE] * size
+        self.port1_channel = [NONE] * size
+        self.port1_pipe = [NONE] * size
+        self.pipe_a = [NONE] * size
+        self.pipe_b = [NONE] * size
+        self.write = [NONE] * size
+        self.fed = [0] * size
+
+    def fields(self):
+        return (self.port0_channel, self.port0_pipe, self.port1_channel, self.port1_pipe,
+                self.pipe_a, self.pipe_b, self.write)
+
+    def copy(self):
+        other = Table()
+        for mine, theirs in zip(self.fields(), other.fields()):
+            theirs[:] = mine
+        other.fed[:] = self.fed
+        return other
+
+    def refresh(self, engine):
+        if self.pipe_a[engine] == NONE:
+            self.fed[engine] = 0
         else:
-            return False
-    return used_engines, used_channels, used_pipes
+            self.fed[engine] = 1 << self.pipe_a[engine] | 1 << self.pipe_b[engine]
 
+    def crossings(self):
+        count = 0
+        for field in self.fields():
+            for engine, unit in enumerate(field):
+                if unit != NONE and unit // 4 != HALF[engine]:
+                    count += 1
+        return count
 
-def shapes():
-    result = []
+    def connections(self):
+        return sum(unit != NONE for field in self.fields() for unit in field)
 
-    def first(kind):
-        if kind == "rex":
-            return [[("col", 0)]]
-        return [[("col", 0), None], [("col", 0), ("col", 1)]]
+    def join_ports(self):
+        return sum(unit != NONE for unit in self.port1_pipe)
 
-    def later(kind, previous):
-        if kind == "rex":
-            return [[("stage", previous)]]
-        return [[("stage", previous), None], [("stage", previous), ("col", 9)], [("col", 9), ("stage", previous)]]
+    def broken_rules(self):
+        """Structure rules that the table breaks, counted.
 
-    for length in range(1, 5):
-        for kinds in itertools.product(KINDS, repeat=length):
-            if "agg" in kinds[:-1] or any(kinds.count(t) > COUNT[t] for t in KINDS):
-                continue
-            options = [first(kinds[0])] + [later(kinds[k], k - 1) for k in range(1, length)]
-            for combination in itertools.product(*options):
-                stages = list(zip(kinds, combination))
-                columns = sum(1 for (_, s) in stages for x in s if x and x[0] == "col")
-                if columns + (0 if kinds[-1] == "agg" else 1) <= 8:
-                    result.append(stages)
-    return result
+        Each kind but the matchers has a port 1 pipe in each half, every pipe
+        and write channel has a feeder other than a matcher, and every pipe
+        is read by some port.
+        """
+        broken = 0
+        for kind in ("sel", "mad", "agg"):
+            for half in (0, 1):
+                if not any(self.port1_pipe[e] != NONE for e in KIND_ENGINES[kind] if HALF[e] == half):
+                    broken += 1
+        for number in range(8):
+            if not any(self.fed[e] >> number & 1 for e in WITH_OUTPUT if ENGINES[e][0] != "rex"):
+                broken += 1
+            if number not in self.port0_pipe and number not in self.port1_pipe:
+                broken += 1
+            if not any(self.write[e] == number for e in WITH_OUTPUT if ENGINES[e][0] != "rex"):
+                broken += 1
+        return broken
 
-
-def random_table(rng):
-    port_channels, port_pipes, output_pipes, output_channels = {}, {}, {}, {}
-    for t in KINDS:
-        for p in range(PORTS[t]):
-            pipe_order = list(range(8))
-            rng.shuffle(pipe_order)
-            channel_order = list(range(8))
-            rng.shuffle(channel_order)
-            for i in range(COUNT[t]):
-                k = (2 * i) % 8
-                port_pipes[(t, i, p)] = tuple(sorted((pipe_order[k], pipe_order[k + 1])))
-                port_channels[(t, i, p)] = tuple(sorted((channel_order[k], channel_order[k + 1])))
-    deal = list(range(8)) * 5
-    while True:
-        rng.shuffle(deal)
-        if all(deal[2 * n] != deal[2 * n + 1] for n in range(len(outputs))):
-            break
-    for n, o in enumerate(outputs):
-        output_pipes[o] = tuple(sorted((deal[2 * n], deal[2 * n + 1])))
-    deal = list(range(8)) * 7
-    while True:
-        rng.shuffle(deal)
-        if all(len(set(deal[3 * n:3 * n + 3])) == 3 for n in range(len(outputs))):
-            break
-    for n, o in enumerate(outputs):
-        output_channels[o] = tuple(sorted(deal[3 * n:3 * n + 3]))
-    return port_channels, port_pipes, output_pipes, output_channels
-
-
-HALF_ENGINES = {"sel": 2, "mad": 3, "agg": 2, "rex": 4}
-
-
-def engine_half(kind, index):
-    return 0 if index < HALF_ENGINES[kind] else 1
-
-
-def source_half(number):
-    return 0 if number < 4 else 1
+    def to_placement(self):
+        """PORT_SOURCES and OUTPUT_DESTINATIONS in the form of placement.py."""
+        ports, outputs = {}, {}
+        for number, (kind, index) in enumerate(ENGINES):
+            pipes = () if self.port0_pipe[number] == NONE else (self.port0_pipe[number],)
+            ports[(kind, index, 0)] = ((self.port0_channel[number],), pipes)
+            if kind != "rex":
+                pipes = () if self.port1_pipe[number] == NONE else (self.port1_pipe[number],)
+                ports[(kind, index, 1)] = ((self.port1_channel[number],), pipes)
+            if kind != "agg":
+                channels = () if self.write[number] == NONE else (self.write[number],)
+                outputs[(kind, index)] = ((self.pipe_a[number], self.pipe_b[number]), channels)
+        return ports, outputs
 
 
 def local_table(rng):
-    """Every port, pipe and write channel connection within its half."""
-    port_channels, port_pipes, output_pipes, output_channels = {}, {}, {}, {}
-    for (t, i, p) in ports:
-        pool = [n for n in range(8) if source_half(n) == engine_half(t, i)]
-        port_channels[(t, i, p)] = tuple(sorted(rng.sample(pool, 2)))
-        port_pipes[(t, i, p)] = tuple(sorted(rng.sample(pool, 2)))
-    for o in outputs:
-        pool = [n for n in range(8) if source_half(n) == engine_half(*o)]
-        output_pipes[o] = tuple(sorted(rng.sample(pool, 2)))
-        output_channels[o] = tuple(sorted(rng.sample(pool, 3)))
-    return port_channels, port_pipes, output_pipes, output_channels
+    """A table whose every link stays within its half, with the fewest join ports.
+
+    The outputs other than matchers are dealt over the pipes and write
+    channels of their half first, so that each has a feeder without matchers.
+    """
+    table = Table()
+    deals = {}
+    for engine, (kind, _) in enumerate(ENGINES):
+        pool = [4 * HALF[engine] + k for k in range(4)]
+        first, second = rng.sample(pool, 2)
+        table.port0_channel[engine] = first
+        if kind != "rex":
+            table.port1_channel[engine] = second
+            table.port0_pipe[engine] = rng.choice(pool)
+        if kind != "agg":
+            pipes, channels = deals.setdefault(HALF[engine], (rng.sample(pool, 4), rng.sample(pool, 4)))
+            if kind != "rex" and pipes:
+                table.pipe_a[engine] = pipes.pop()
+                table.write[engine] = channels.pop()
+            else:
+                table.pipe_a[engine] = rng.choice(pool)
+                table.write[engine] = rng.choice(pool)
+            table.pipe_b[engine] = rng.choice([p for p in pool if p != table.pipe_a[engine]])
+            table.refresh(engine)
+    for kind in ("sel", "mad", "agg"):
+        for half in (0, 1):
+            engine = [e for e in KIND_ENGINES[kind] if HALF[e] == half][0]
+            table.port1_pipe[engine] = rng.choice([p for p in range(4 * half, 4 * half + 4)
+                                                   if p != table.port0_pipe[engine]])
+    return table
 
 
-def crossings(table):
-    """Connections between an engine and a channel or pipe of the other half."""
-    port_channels, port_pipes, output_pipes, output_channels = table
+# -----------------------------------------------------------------------------
+# Placement on the table
+# -----------------------------------------------------------------------------
+
+def first_fit(table, stages, engines=0, channels=0, pipes=0, chosen=None):
+    """Engines, channels and pipes after the placement rule, or None.
+
+    The same depth-first, lowest-index-first search as placement.search, on
+    bit masks. The engine of each stage is left in chosen.
+    """
+    if chosen is None:
+        chosen = [0] * len(stages)
+    port0_channel, port0_pipe = table.port0_channel, table.port0_pipe
+    port1_channel, port1_pipe = table.port1_channel, table.port1_pipe
+    write, fed = table.write, table.fed
+
+    def visit(number, engines, channels, pipes):
+        if number == len(stages):
+            return engines, channels, pipes
+        kind, first, second, last = stages[number]
+        for engine in KIND_ENGINES[kind]:
+            if engines >> engine & 1:
+                continue
+            taken_channels, taken_pipes = channels, pipes
+            if first == COLUMN:
+                unit = port0_channel[engine]
+                if taken_channels >> unit & 1:
+                    continue
+                taken_channels |= 1 << unit
+            else:
+                unit = port0_pipe[engine]
+                if unit == NONE or taken_pipes >> unit & 1 or not fed[chosen[first]] >> unit & 1:
+                    continue
+                taken_pipes |= 1 << unit
+            if second == COLUMN:
+                unit = port1_channel[engine]
+                if taken_channels >> unit & 1:
+                    continue
+                taken_channels |= 1 << unit
+            elif second >= 0:
+                unit = port1_pipe[engine]
+                if unit == NONE or taken_pipes >> unit & 1 or not fed[chosen[second]] >> unit & 1:
+                    continue
+                taken_pipes |= 1 << unit
+            if last and kind != "agg":
+                unit = write[engine]
+                if unit == NONE or taken_channels >> unit & 1:
+                    continue
+                taken_channels |= 1 << unit
+            chosen[number] = engine
+            found = visit(number + 1, engines | 1 << engine, taken_channels, taken_pipes)
+            if found:
+                return found
+        return None
+
+    return visit(0, engines, channels, pipes)
+
+
+def fits(table, stages, chosen):
+    """Whether the job still places on the given engines."""
+    channels = pipes = 0
+    for (kind, first, second, last), engine in zip(stages, chosen):
+        if first == COLUMN:
+            unit = table.port0_channel[engine]
+            if channels >> unit & 1:
+                return False
+            channels |= 1 << unit
+        else:
+            unit = table.port0_pipe[engine]
+            if unit == NONE or pipes >> unit & 1 or not table.fed[chosen[first]] >> unit & 1:
+                return False
+            pipes |= 1 << unit
+        if second == COLUMN:
+            unit = table.port1_channel[engine]
+            if channels >> unit & 1:
+                return False
+            channels |= 1 << unit
+        elif second >= 0:
+            unit = table.port1_pipe[engine]
+            if unit == NONE or pipes >> unit & 1 or not table.fed[chosen[second]] >> unit & 1:
+                return False
+            pipes |= 1 << unit
+        if last and kind != "agg":
+            unit = table.write[engine]
+            if unit == NONE or channels >> unit & 1:
+                return False
+            channels |= 1 << unit
+    return True
+
+
+def placements(table, graphs, witnesses, limit):
+    """Engines that place each graph (None where it fails), or None past limit failures.
+
+    A graph whose engines from the last table still fit is not searched again.
+    """
+    found = []
+    failed = 0
+    for stages, chosen in zip(graphs, witnesses):
+        if chosen is not None and fits(table, stages, chosen):
+            found.append(chosen)
+            continue
+        chosen = [0] * len(stages)
+        if first_fit(table, stages, chosen=chosen) is None:
+            failed += 1
+            if failed > limit:
+                return None
+            chosen = None
+        found.append(chosen)
+    return found
+
+
+def copies(table, stages, busy=(0, 0, 0), limit=16):
     count = 0
-    for (t, i, p) in ports:
-        count += sum(source_half(n) != engine_half(t, i)
-                     for n in port_channels[(t, i, p)] + port_pipes[(t, i, p)])
-    for o in outputs:
-        count += sum(source_half(n) != engine_half(*o) for n in output_pipes[o] + output_channels[o])
+    while count < limit:
+        found = first_fit(table, stages, *busy)
+        if found is None:
+            break
+        busy = found
+        count += 1
     return count
 
 
-def mix_shapes():
-    """The concurrent-mix shapes of gen_crossbar_table.py, in this file's form."""
-    import gen_crossbar_table
-    result = []
-    for _, _, shape in gen_crossbar_table.mix_shapes():
-        result.append([(kind, [None if source is None else
-                               ("col", source[1]) if source[0] == "column" else source
-                               for source in sources])
-                       for kind, sources in shape])
-    return result
+def mix_tables(table, mixes):
+    alone = [copies(table, stages) for stages in mixes]
+    beside = []
+    for stages in mixes:
+        first = first_fit(table, stages)
+        beside.append([0 if first is None else copies(table, other, first) for other in mixes])
+    return alone, beside
 
 
-def missing_mixes(table, mixes):
-    """Pairs of mix shapes that cannot run together on an idle tile."""
-    missing = 0
-    for first in mixes:
-        busy = place(first, table)
-        for other in mixes:
-            if not place(other, table, busy):
-                missing += 1
-    return missing
+# -----------------------------------------------------------------------------
+# Cost
+# -----------------------------------------------------------------------------
+
+PAIR_WEIGHT = 40
 
 
-def fan_in_ok(table):
-    _, _, output_pipes, output_channels = table
-    for x in range(8):
-        if sum(x in v for v in output_pipes.values()) > 8:
-            return False
-        if sum(x in v for v in output_channels.values()) > 8:
-            return False
+def mix_cost(table, mixes):
+    """Pairs of mix shapes that cannot run together, then copies short of many."""
+    alone, beside = mix_tables(table, mixes)
+    missing = sum(count == 0 for row in beside for count in row)
+    return PAIR_WEIGHT * missing - sum(sum(row) for row in beside) - sum(alone)
+
+
+def failing(table, graphs):
+    return [stages for stages in graphs if first_fit(table, stages) is None]
+
+
+def score(table, graphs, mixes, witnesses, limit):
+    """Ranking of a table and the engines that place each graph, or None past limit failures.
+
+    Tables rank by broken structure rules, failing graphs, port 1 pipes beyond
+    the six required, links between the halves, then the mixes. The mix cost
+    is left 0 when mixes is None.
+    """
+    found = placements(table, graphs, witnesses, limit)
+    if found is None:
+        return None, None
+    failed = sum(chosen is None for chosen in found)
+    rank = (table.broken_rules(), failed, max(0, table.join_ports() - 6), table.crossings(),
+            0 if mixes is None else mix_cost(table, mixes))
+    return rank, found
+
+
+# The annealing temperature acts on this weighted sum of the ranking.
+WEIGHTS = (10 ** 6, 100, 60, 10, 1)
+
+
+# -----------------------------------------------------------------------------
+# Moves
+# -----------------------------------------------------------------------------
+
+def swap(table, rng):
+    """Exchange one link between two engines of one kind and half."""
+    trial = table.copy()
+    engine = rng.randrange(len(ENGINES))
+    kind = ENGINES[engine][0]
+    partners = [e for e in KIND_ENGINES[kind] if HALF[e] == HALF[engine] and e != engine]
+    other = rng.choice(partners)
+    fields = [field for field in trial.fields() if field[engine] != NONE or field[other] != NONE]
+    field = rng.choice(fields)
+    field[engine], field[other] = field[other], field[engine]
+    trial.refresh(engine)
+    trial.refresh(other)
+    return trial if allowed(trial, engine) and allowed(trial, other) else None
+
+
+def allowed(table, engine):
+    kind = ENGINES[engine][0]
+    if kind != "rex" and table.port0_channel[engine] == table.port1_channel[engine]:
+        return False
+    if table.port1_pipe[engine] != NONE and table.port1_pipe[engine] == table.port0_pipe[engine]:
+        return False
+    if kind != "agg" and table.pipe_a[engine] == table.pipe_b[engine]:
+        return False
     return True
 
 
-def fed_without_matchers(table):
-    """Every pipe and write channel has a feeder other than a matcher."""
-    _, _, output_pipes, output_channels = table
-    for x in range(8):
-        for destinations in (output_pipes, output_channels):
-            if not any(x in v for o, v in destinations.items() if o[0] != "rex"):
-                return False
-    return True
+def move(table, rng, local, kinds=KINDS):
+    """Change one link of a copy of the table; None when the change is not allowed.
 
+    The engine changed is one of the given kinds.
+    """
+    if rng.random() < 0.2:
+        return swap(table, rng)
+    trial = table.copy()
+    engine = rng.choice(KIND_ENGINES[rng.choice(kinds)])
+    kind = ENGINES[engine][0]
+
+    def unit():
+        if rng.random() < local:
+            return 4 * HALF[engine] + rng.randrange(4)
+        return rng.randrange(8)
+
+    choice = rng.randrange(7)
+    if choice == 0:
+        trial.port0_channel[engine] = unit()
+    elif kind == "rex" and choice in (1, 2, 3):
+        return None
+    elif choice == 1:
+        trial.port0_pipe[engine] = unit()
+    elif choice == 2:
+        trial.port1_channel[engine] = unit()
+    elif choice == 3:
+        if trial.port1_pipe[engine] == NONE or rng.random() < 0.2:
+            trial.port1_pipe[engine] = unit() if trial.port1_pipe[engine] == NONE else NONE
+        else:
+            trial.port1_pipe[engine] = unit()
+    elif kind == "agg":
+        return None
+    elif choice == 4:
+        trial.pipe_a[engine] = unit()
+    elif choice == 5:
+        trial.pipe_b[engine] = unit()
+    else:
+        trial.write[engine] = unit()
+    trial.refresh(engine)
+    return trial if allowed(trial, engine) else None
+
+
+# Phases of a run: length in units of --steps, starting temperature, weights
+# of the failing graphs and of the mix cost, and how many leading entries of
+# the ranking must not grow past the best so far. The settle phase lets a few
+# graphs fail on the way to fewer links between the halves.
+PHASES = {
+    "place": (3, 40.0, 100, 0, 0),
+    "settle": (8, 10.0, 30, 0, 0),
+    "mixes": (3, 2.0, 100, 1.0, 4),
+}
+
+
+def anneal(graphs, mixes, rng, table, steps, join_ports, phase, progress):
+    """Anneal a table through one phase; return the best one found and its ranking.
+
+    The place phase works toward every graph placing and the settle phase
+    toward fewer links between the halves. The mixes phase keeps every graph
+    placed and the links as they are, and improves only the mixes.
+    """
+    length, start, fail_weight, mix_weight, frozen = PHASES[phase]
+    steps *= length
+    weights = (WEIGHTS[0], fail_weight) + WEIGHTS[2:4] + (mix_weight,)
+    if not mix_weight:
+        mixes = None
+    rank, witnesses = score(table, graphs, mixes, [None] * len(graphs), len(graphs))
+    best, best_rank = table, rank
+    for step in range(steps):
+        temperature = start * (1 - step / steps) + 0.2
+        failed = [stages for stages, chosen in zip(graphs, witnesses) if chosen is None]
+        if failed and rng.random() < 0.5:
+            trial = move(table, rng, 0.85, [kind for kind, _, _, _ in rng.choice(failed)])
+        else:
+            trial = move(table, rng, 0.85)
+        if trial is None or trial.join_ports() > join_ports:
+            continue
+        limit = best_rank[1] if frozen > 1 else rank[1] + 3
+        trial_rank, trial_witnesses = score(trial, graphs, mixes, witnesses, limit)
+        if trial_rank is None or trial_rank[:frozen] > best_rank[:frozen]:
+            continue
+        change = sum(w * (t - c) for w, t, c in zip(weights, trial_rank, rank))
+        if change <= 0 or rng.random() < math.exp(-change / temperature):
+            table, rank, witnesses = trial, trial_rank, trial_witnesses
+            if rank < best_rank:
+                best, best_rank = table, rank
+        if progress and step % 1000 == 0:
+            print("# %s step %d %s best %s" % (phase, step, rank, best_rank), file=sys.stderr,
+                  flush=True)
+    return best, best_rank
+
+
+# -----------------------------------------------------------------------------
+# Main
+# -----------------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--seed", type=int, default=4)
-    parser.add_argument("--steps", type=int, default=3000)
-    parser.add_argument("--halves", action="store_true",
-                        help="keep connections within the two halves of the floorplan")
-    parser.add_argument("--progress", action="store_true", help="print the cost every 500 steps")
+    parser = argparse.ArgumentParser(description="Search for the crossbar connection table.")
+    parser.add_argument("--seed", type=int, default=14)
+    parser.add_argument("--runs", type=int, default=1, help="independent runs from seed, seed + 1, ...")
+    parser.add_argument("--steps", type=int, default=5000, help="steps of a phase of length 1")
+    parser.add_argument("--join-ports", type=int, default=6,
+                        help="most port 1 pipes allowed, one more after each run that fails a graph")
+    parser.add_argument("--progress", action="store_true")
     arguments = parser.parse_args()
 
-    rng = random.Random(arguments.seed)
-    table = local_table(rng) if arguments.halves else random_table(rng)
-    all_shapes = shapes()
-    mixes = mix_shapes()
+    started = time.time()
+    graphs = search_graphs()
+    mixes = [compile_shape(shape) for _, _, shape in gen_crossbar_table.mix_shapes()]
+    print("# %d legal job graphs, %d trees searched" % (len(placement.job_graphs()), len(graphs)))
 
-    # A failing shape outweighs everything else, and a pair of mix shapes
-    # that cannot run together outweighs 20 crossings.
-    def failures():
-        if not arguments.halves:
-            if not fan_in_ok(table):
-                return 10 ** 9
-            return sum(1 for s in all_shapes if not place(s, table))
-        if not fan_in_ok(table) or not fed_without_matchers(table):
-            return 10 ** 9 + crossings(table)
-        failed = sum(1 for s in all_shapes if not place(s, table))
-        if failed:
-            return failed * 100000 + 81 * 20 + crossings(table)
-        return missing_mixes(table, mixes) * 20 + crossings(table)
+    best, best_rank = None, None
+    join_ports = arguments.join_ports
+    for run in range(arguments.runs):
+        rng = random.Random(arguments.seed + run)
+        table = local_table(rng)
+        for phase in PHASES:
+            if phase == "mixes" and rank[1]:
+                join_ports += 1
+                break
+            table, rank = anneal(graphs, mixes, rng, table, arguments.steps, join_ports, phase,
+                                 arguments.progress)
+        print("# seed %d: rules broken, graphs failing, extra port 1 pipes, crossings, mix cost %s"
+              % (arguments.seed + run, rank), flush=True)
+        if best is None or rank < best_rank:
+            best, best_rank = table, rank
 
-    current = failures()
-    for step in range(arguments.steps):
-        which = rng.randrange(4)
-        entries = table[which]
-        key = rng.choice(list(entries))
-        old = entries[key]
-        values = list(old)
-        position = rng.randrange(len(values))
-        values[position] = rng.randrange(8)
-        if len(set(values)) < len(values):
-            continue
-        entries[key] = tuple(sorted(values))
-        trial = failures()
-        if trial <= current:
-            current = trial
-        else:
-            entries[key] = old
-        if current == 0:
-            break
-        if arguments.progress and step % 500 == 0:
-            print("# step %d cost %d" % (step, current), file=sys.stderr, flush=True)
-    failed = current // 100000 if arguments.halves else current
-    if failed:
-        raise SystemExit("no table found: %d shapes fail" % failed)
-    if arguments.halves:
-        print("# %d connections between the halves, %d pairs of mix shapes that cannot run together"
-              % (crossings(table), missing_mixes(table, mixes)))
+    failed = failing(best, graphs)
+    print("# %d connections, %d between the halves, %d port 1 pipes, %d trees fail, %.0f s"
+          % (best.connections(), best.crossings(), best.join_ports(), len(failed),
+             time.time() - started))
+    for stages in failed:
+        print("# fails: %s" % (stages,))
 
-    port_channels, port_pipes, output_pipes, output_channels = table
+    ports, outputs = best.to_placement()
     print("PORT_SOURCES = {")
-    for port in ports:
-        print('    ("%s", %d, %d): (%s, %s),' % (port + (port_channels[port], port_pipes[port])))
+    for port in placement.PORTS:
+        print('    ("%s", %d, %d): (%s, %s),' % (port + tuple(_tuple(x) for x in ports[port])))
     print("}")
     print()
-    print("# engine output -> (pipes it can feed, channels it can write)")
     print("OUTPUT_DESTINATIONS = {")
-    for out in outputs:
-        print('    ("%s", %d): (%s, %s),' % (out + (output_pipes[out], output_channels[out])))
+    for output in placement.OUTPUTS:
+        print('    ("%s", %d): (%s, %s),' % (output + tuple(_tuple(x) for x in outputs[output])))
     print("}")
+    return 1 if failed else 0
+
+
+def _tuple(values):
+    return "(%s,)" % values[0] if len(values) == 1 else "(%s)" % ", ".join(str(v) for v in values)
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

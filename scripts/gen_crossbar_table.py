@@ -4,39 +4,32 @@
 # =============================================================================
 
 import argparse
-import importlib.util
+import collections
 import os
 import sys
 
 REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-DEFAULT_PLACEMENT = os.path.join(REPO, "model", "starboard", "placement.py")
+sys.path.insert(0, os.path.join(REPO, "model"))
 
+from starboard import placement  # noqa: E402
+
+NONE_CODE = 0xF
 ENGINE_NAMES = {"sel": "selection", "mad": "multiply-add", "agg": "aggregation",
-                "rex": "regular expression"}
-PORT_CODES = 4
-FEEDER_CODES = 8
-WORD_BITS = 67
+                "rex": "matcher"}
+KIND_PORTS = ("sel", "mad", "agg")
 
 
-def load_placement(path):
-    spec = importlib.util.spec_from_file_location("placement", path)
-    module = importlib.util.module_from_spec(spec)
-    spec.loader.exec_module(module)
-    return module
+def engine_name(engine):
+    return "%s%d" % engine
 
 
-def port_name(port):
-    kind, index, number = port
-    return "%s%d.p%d" % (kind, index, number)
+def half_name(half):
+    return ("upper", "lower")[half]
 
 
-def output_name(output):
-    kind, index = output
-    return "%s%d" % (kind, index)
-
-
-def source_name(source):
-    return "channel %d" % source if source < 8 else "pipe %d" % (source - 8)
+def single(values):
+    """The one entry of a connection list, or None."""
+    return values[0] if values else None
 
 
 # -----------------------------------------------------------------------------
@@ -47,143 +40,108 @@ class TableError(Exception):
     pass
 
 
-def check_table(placement):
-    expected_ports = 36
-    expected_outputs = 18
-    if len(placement.PORTS) != expected_ports:
-        raise TableError("%d engine ports, expected %d" % (len(placement.PORTS), expected_ports))
-    if len(placement.OUTPUTS) != expected_outputs:
-        raise TableError("%d engine outputs, expected %d" % (len(placement.OUTPUTS), expected_outputs))
+def check_table():
+    """Check the connection rules; return the job graphs with their placements."""
+    if len(placement.PORTS) != 36 or len(placement.OUTPUTS) != 18:
+        raise TableError("%d ports and %d outputs, expected 36 and 18"
+                         % (len(placement.PORTS), len(placement.OUTPUTS)))
 
     for port in placement.PORTS:
-        sources = placement.port_source_list(port)
+        kind, index, number = port
         channels, pipes = placement.PORT_SOURCES[port]
-        if len(channels) != 2 or len(pipes) != 2:
-            raise TableError("port %s does not list two channels and two pipes" % port_name(port))
-        if len(set(sources)) != PORT_CODES:
-            raise TableError("port %s repeats a source" % port_name(port))
-        for source in sources:
-            if not 0 <= source < 16:
-                raise TableError("port %s names source %d" % (port_name(port), source))
+        if len(channels) != 1:
+            raise TableError("%s.p%d reads %d channels, expected one" % (kind + str(index), number,
+                                                                          len(channels)))
+        if number == 0 and len(pipes) != (0 if kind == "rex" else 1):
+            raise TableError("%s%d.p0 reads %d pipes" % (kind, index, len(pipes)))
+        if number == 1 and len(pipes) > 1:
+            raise TableError("%s%d.p1 reads %d pipes" % (kind, index, len(pipes)))
+        if not all(0 <= unit < 8 for unit in channels + pipes):
+            raise TableError("%s%d.p%d names a unit beyond 7" % port)
+    for kind in KIND_PORTS:
+        for index in range(placement.ENGINE_COUNT[kind]):
+            if placement.PORT_SOURCES[(kind, index, 0)][0] == placement.PORT_SOURCES[(kind, index, 1)][0]:
+                raise TableError("%s%d reads one channel on both ports" % (kind, index))
+        for half in (0, 1):
+            if not any(placement.PORT_SOURCES[(kind, index, 1)][1]
+                       for index in range(placement.ENGINE_COUNT[kind])
+                       if placement.engine_half((kind, index)) == half):
+                raise TableError("no %s engine of the %s half has a port 1 pipe"
+                                 % (ENGINE_NAMES[kind], half_name(half)))
 
     for output in placement.OUTPUTS:
         pipes, channels = placement.OUTPUT_DESTINATIONS[output]
-        if len(pipes) != 2 or len(channels) != 3:
-            raise TableError("output %s does not list two pipes and three channels" % output_name(output))
-        for number in tuple(pipes) + tuple(channels):
-            if not 0 <= number < 8:
-                raise TableError("output %s names destination %d" % (output_name(output), number))
+        if len(set(pipes)) != 2 or len(pipes) != 2 or len(channels) > 1:
+            raise TableError("%s does not feed two pipes and at most one write channel"
+                             % engine_name(output))
+        if not all(0 <= unit < 8 for unit in pipes + channels):
+            raise TableError("%s names a unit beyond 7" % engine_name(output))
 
     for number in range(8):
         for label, feeders in (("pipe", placement.pipe_feeders(number)),
                                ("write channel", placement.channel_feeders(number))):
-            if not 1 <= len(feeders) <= FEEDER_CODES:
-                raise TableError("%s %d has %d feeders, allowed 1 to %d"
-                                 % (label, number, len(feeders), FEEDER_CODES))
+            if not any(kind != "rex" for kind, _ in feeders):
+                raise TableError("%s %d has no feeder other than a matcher" % (label, number))
 
-    shapes = placement.chain_shapes()
-    unplaced = [shape for shape in shapes if placement.place(shape) is None]
-    if unplaced:
-        raise TableError("%d of %d chain shapes do not place on an idle tile, first %s"
-                         % (len(unplaced), len(shapes), unplaced[0]))
-    return len(shapes)
+    graphs = placement.job_graphs()
+    placed = []
+    for graph in graphs:
+        result, steps = placement.search(graph)
+        if result is None:
+            raise TableError("%d legal job graphs, a graph does not place on an idle tile: %s"
+                             % (len(graphs), graph))
+        placed.append((graph, result, steps))
+    return placed
 
 
 # -----------------------------------------------------------------------------
 # Verilog include
 # -----------------------------------------------------------------------------
 
-def hex_constant(width, value):
-    return "%d'h%0*x" % (width, (width + 3) // 4, value)
+def table_vectors():
+    """The seven include vectors, one entry per engine or output."""
+    def entry(values):
+        value = single(values)
+        return NONE_CODE if value is None else value
+
+    vectors = collections.OrderedDict()
+    vectors["PORT0_CHANNEL"] = [entry(placement.PORT_SOURCES[e + (0,)][0]) for e in placement.ENGINES]
+    vectors["PORT0_PIPE"] = [entry(placement.PORT_SOURCES[e + (0,)][1]) for e in placement.ENGINES]
+    vectors["PORT1_CHANNEL"] = [entry(placement.PORT_SOURCES[e + (1,)][0]) if e[0] != "rex"
+                                else NONE_CODE for e in placement.ENGINES]
+    vectors["PORT1_PIPE"] = [entry(placement.PORT_SOURCES[e + (1,)][1]) if e[0] != "rex"
+                             else NONE_CODE for e in placement.ENGINES]
+    vectors["OUTPUT_PIPE_A"] = [placement.OUTPUT_DESTINATIONS[o][0][0] for o in placement.OUTPUTS]
+    vectors["OUTPUT_PIPE_B"] = [placement.OUTPUT_DESTINATIONS[o][0][1] for o in placement.OUTPUTS]
+    vectors["OUTPUT_CHANNEL"] = [entry(placement.OUTPUT_DESTINATIONS[o][1]) for o in placement.OUTPUTS]
+    return vectors
 
 
-def verilog_table(placement):
-    ports = placement.PORTS
-    outputs = placement.OUTPUTS
-    output_number = {output: number for number, output in enumerate(outputs)}
+VECTOR_NOTES = {
+    "PORT0_CHANNEL": "engine e",
+    "PORT0_PIPE": "engine e, f for matchers",
+    "PORT1_CHANNEL": "engine e, f for matchers",
+    "PORT1_PIPE": "engine e, f where none",
+    "OUTPUT_PIPE_A": "output o",
+    "OUTPUT_PIPE_B": "output o",
+    "OUTPUT_CHANNEL": "output o, f where none",
+}
 
-    port_words = []
-    for port in ports:
-        word = 0
-        for code, source in enumerate(placement.port_source_list(port)):
-            word |= source << (4 * code)
-        port_words.append(word)
 
-    def feeder_words(feeders_of):
-        words, counts = [], []
-        for number in range(8):
-            feeders = [output_number[output] for output in feeders_of(number)]
-            word = 0
-            for code, output in enumerate(feeders):
-                word |= output << (5 * code)
-            words.append(word)
-            counts.append(len(feeders))
-        return words, counts
-
-    pipe_words, pipe_counts = feeder_words(placement.pipe_feeders)
-    channel_words, channel_counts = feeder_words(placement.channel_feeders)
-
-    reader_masks = [0] * 16
-    for number, port in enumerate(ports):
-        for code, source in enumerate(placement.port_source_list(port)):
-            reader_masks[source] |= 1 << (PORT_CODES * number + code)
-
-    taker_masks = [0] * len(outputs)
-    for number in range(8):
-        for code, output in enumerate(placement.pipe_feeders(number)):
-            taker_masks[output_number[output]] |= 1 << (FEEDER_CODES * number + code)
-        for code, output in enumerate(placement.channel_feeders(number)):
-            taker_masks[output_number[output]] |= 1 << (64 + FEEDER_CODES * number + code)
-
+def verilog_table():
     lines = [
         "// " + "=" * 77,
         "// sb_crossbar_table.vh  Crossbar connection table (generated)",
         "// " + "=" * 77,
         "// Generated by scripts/gen_crossbar_table.py from model/starboard/placement.py.",
-        "// Do not edit. Regenerate with: python3 scripts/gen_crossbar_table.py",
         "",
-        "// Port p, select code c (1 to 4): source in bits [16*p + 4*(c-1) +: 4]",
-        "localparam [36*16-1:0] PORT_SOURCE_TABLE = {",
     ]
-    for number in reversed(range(len(ports))):
-        separator = "," if number else ""
-        lines.append("    %s%s  // %2d %s" % (hex_constant(16, port_words[number]), separator,
-                                             number, port_name(ports[number])))
-    lines.append("};")
-
-    def emit_feeders(title, name, words, counts):
-        lines.append("")
-        lines.append("// %s k, select code c (1 to count): output in bits [40*k + 5*(c-1) +: 5]" % title)
-        lines.append("localparam [8*40-1:0] %s_FEEDER_TABLE = {" % name)
-        for number in reversed(range(8)):
-            separator = "," if number else ""
-            lines.append("    %s%s  // %d" % (hex_constant(40, words[number]), separator, number))
-        lines.append("};")
-        value = 0
-        for number, count in enumerate(counts):
-            value |= count << (4 * number)
-        lines.append("localparam [8*4-1:0] %s_FEEDER_COUNT = %s;" % (name, hex_constant(32, value)))
-
-    emit_feeders("Pipe", "PIPE", pipe_words, pipe_counts)
-    emit_feeders("Write channel", "CHANNEL", channel_words, channel_counts)
-
-    lines.append("")
-    lines.append("// Source s: select terms that read it, term 4*p + c-1 for port p and code c")
-    lines.append("localparam [16*144-1:0] SOURCE_READER_MASK = {")
-    for number in reversed(range(16)):
-        separator = "," if number else ""
-        lines.append("    %s%s  // %2d" % (hex_constant(144, reader_masks[number]), separator, number))
-    lines.append("};")
-
-    lines.append("")
-    lines.append("// Output o: select terms that take it, term 8*k + c-1 for pipe k and")
-    lines.append("// 64 + 8*w + c-1 for write channel w")
-    lines.append("localparam [18*128-1:0] OUTPUT_TAKER_MASK = {")
-    for number in reversed(range(len(outputs))):
-        separator = "," if number else ""
-        lines.append("    %s%s  // %2d %s" % (hex_constant(128, taker_masks[number]), separator,
-                                             number, output_name(outputs[number])))
-    lines.append("};")
+    for name, values in table_vectors().items():
+        word = 0
+        for number, value in enumerate(values):
+            word |= value << (4 * number)
+        lines.append("localparam [%d*4-1:0] %-14s = %d'h%0*x;  // %s"
+                     % (len(values), name, 4 * len(values), len(values), word, VECTOR_NOTES[name]))
     return "\n".join(lines) + "\n"
 
 
@@ -208,10 +166,13 @@ def mix_shapes():
                                                           ("sel", [column(2), stage(0)]),
                                                           ("mad", [stage(1), column(3)]),
                                                           ("agg", [stage(2), None])]),
+        ("J", "sum of a multiply-add masked by a selection", [("sel", [column(0), None]),
+                                                               ("mad", [column(1), column(2)]),
+                                                               ("agg", [stage(1), stage(0)])]),
     ]
 
 
-def place_copies(placement, shape, busy, limit=32):
+def place_copies(shape, busy, limit=32):
     engines, channels, pipes = set(busy[0]), set(busy[1]), set(busy[2])
     count = 0
     while count < limit:
@@ -223,23 +184,16 @@ def place_copies(placement, shape, busy, limit=32):
         channels |= used_channels
         pipes |= used_pipes
         count += 1
-    return count, (engines, channels, pipes)
+    return count
 
 
-def mix_tables(placement):
+def mix_tables():
     shapes = mix_shapes()
-    alone = []
-    for label, _, shape in shapes:
-        count, units = place_copies(placement, shape, (set(), set(), set()))
-        alone.append((count, units))
+    alone = [place_copies(shape, (set(), set(), set())) for _, _, shape in shapes]
     beside = []
-    for label, _, shape in shapes:
+    for _, _, shape in shapes:
         first = placement.place(shape)
-        row = []
-        for other_label, _, other in shapes:
-            count, _ = place_copies(placement, other, first.units())
-            row.append(count)
-        beside.append(row)
+        beside.append([place_copies(other, first.units()) for _, _, other in shapes])
     return shapes, alone, beside
 
 
@@ -261,10 +215,21 @@ def rst_table(caption, header, rows):
     return out
 
 
-def document(placement, shape_count):
-    ports = placement.PORTS
-    outputs = placement.OUTPUTS
-    output_number = {output: number for number, output in enumerate(outputs)}
+def dash(value):
+    return "-" if value is None else value
+
+
+def shape_text(shape):
+    def source(item):
+        if item is None:
+            return "-"
+        return "column" if item[0] == "column" else "s%d" % item[1]
+
+    return ", ".join("%s(%s)" % (kind, " ".join(source(item) for item in sources))
+                     for kind, sources in shape)
+
+
+def document(placed):
     out = [
         ".. " + "=" * 76,
         ".. crossbar_table.rst  Crossbar connection table (generated)",
@@ -279,73 +244,158 @@ def document(placement, shape_count):
         "1 Connections",
         "=============",
         "",
-        "Every engine input port reads one of four sources, two channels and two",
-        "pipes, chosen by its select code. Sources 0 to 7 are the read channels and",
-        "sources 8 to 15 are pipes 0 to 7. Code 0 leaves the port without a source.",
-        "The ports are numbered in engine order, two per selection, multiply-add and",
-        "aggregation engine and one per matcher.",
+        "Port 0 of every engine is its stream port and reads one channel or one",
+        "pipe. Port 1 of the selection, multiply-add and aggregation engines is the",
+        "column port and reads one channel, and on the engines listed with a port 1",
+        "pipe it can read that pipe instead. The matchers read their channel alone.",
+        "Engines are numbered selection 0 to 3, multiply-add 4 to 9, aggregation 10",
+        "to 13 and matcher 14 to 21. The half is the floorplan half that holds the",
+        "engine. The table below gives the sources of every engine.",
         "",
     ]
     rows = []
-    for number, port in enumerate(ports):
-        sources = placement.port_source_list(port)
-        rows.append([number, port_name(port)] + [source_name(source) for source in sources])
-    out += rst_table("Port sources", ["Port", "Engine port", "Code 1", "Code 2", "Code 3", "Code 4"], rows)
+    for number, engine in enumerate(placement.ENGINES):
+        port0 = placement.PORT_SOURCES[engine + (0,)]
+        port1 = placement.PORT_SOURCES.get(engine + (1,), ((), ()))
+        rows.append([number, engine_name(engine), half_name(placement.engine_half(engine)),
+                     single(port0[0]), dash(single(port0[1])),
+                     dash(single(port1[0])), dash(single(port1[1]))])
+    out += rst_table("Engine sources", ["Engine", "Name", "Half", "Port 0 channel", "Port 0 pipe",
+                                        "Port 1 channel", "Port 1 pipe"], rows)
 
     out += [
-        "Every engine output except aggregation feeds two pipes and three write",
-        "channels. The outputs are numbered selection 0 to 3, multiply-add 4 to 9 and",
-        "matcher 10 to 17.",
+        "Every engine output except aggregation feeds two pipes and one write",
+        "channel, as the table below gives. Outputs are numbered selection 0 to 3,",
+        "multiply-add 4 to 9 and matcher 10 to 17.",
         "",
     ]
     rows = []
-    for number, output in enumerate(outputs):
+    for number, output in enumerate(placement.OUTPUTS):
         pipes, channels = placement.OUTPUT_DESTINATIONS[output]
-        rows.append([number, output_name(output), ", ".join(str(k) for k in pipes),
-                     ", ".join(str(k) for k in channels)])
-    out += rst_table("Output destinations", ["Output", "Engine", "Pipes", "Write channels"], rows)
+        rows.append([number, engine_name(output), half_name(placement.engine_half(output)),
+                     pipes[0], pipes[1], dash(single(channels))])
+    out += rst_table("Output destinations", ["Output", "Name", "Half", "Pipe A", "Pipe B",
+                                             "Write channel"], rows)
 
     out += [
-        "A pipe input or write-channel input selects one of its feeders. Code k takes",
-        "the k-th feeder in increasing output number, and code 0 selects none.",
+        "A pipe or write-channel input takes one of its feeders. Every input has a",
+        "feeder other than a matcher, so a build without matchers reaches all of",
+        "them. The feeders of each input are listed below in output order.",
         "",
     ]
     rows = []
     for number in range(8):
         for label, feeders in (("pipe %d" % number, placement.pipe_feeders(number)),
                                ("write channel %d" % number, placement.channel_feeders(number))):
-            codes = ", ".join("%d %s" % (code + 1, output_name(output))
-                              for code, output in enumerate(feeders))
-            rows.append([label, len(feeders), codes])
-    out += rst_table("Feeder select codes", ["Input", "Feeders", "Codes"], rows)
+            rows.append([label, half_name(placement.unit_half(number)), len(feeders),
+                         " ".join(engine_name(output) for output in feeders)])
+    out += rst_table("Feeders", ["Input", "Half", "Count", "Feeders"], rows)
 
-    shapes, alone, beside = mix_tables(placement)
+    links = placement.connections()
+    crossing = [link for link in links
+                if placement.engine_half(link[0]) != placement.unit_half(link[2])]
+    joins = sum(1 for port in placement.PORTS if port[2] == 1 and placement.PORT_SOURCES[port][1])
     out += [
+        "The table holds %d connections, and %d of them join an engine to a channel or"
+        % (len(links), len(crossing)),
+        "pipe of the other half. Port 1 pipes are wired on %d engines. The links" % joins,
+        "between the halves are listed below.",
+        "",
+    ]
+    rows = [[engine_name(engine), half_name(placement.engine_half(engine)), "%s %d" % (unit, number),
+             half_name(placement.unit_half(number))] for engine, unit, number in crossing]
+    out += rst_table("Links between the halves", ["Engine", "Half", "Unit", "Unit half"], rows)
+
+    out += placement_section(placed)
+    out += mix_section()
+    return "\n".join(out).rstrip() + "\n"
+
+
+def placement_section(placed):
+    graphs = [graph for graph, _, _ in placed]
+    out = [
         "2 Placement",
         "===========",
         "",
-        "All %s chain shapes of one to four stages place on an idle tile." % format(shape_count, ","),
-        "The shapes below are used for the mixes. Each is placed by the",
-        "dispatcher's rule, and copies are placed one after another on the units",
-        "left free.",
+        "A job graph is a legal argument block with columns counted alike: one to",
+        "four stages, port 0 always connected, every output but the last taken by",
+        "exactly one later stage, aggregation last only, and a matcher reading one",
+        "column. The table below counts the graphs that pass the model's argument",
+        "checks. Every one of them places on an idle tile.",
         "",
     ]
     rows = []
-    for (label, description, shape), (count, units) in zip(shapes, alone):
-        engines, channels, pipes = placement.place(shape).units()
+    for length in range(1, 5):
+        subset = [(graph, result) for graph, result, _ in placed if len(graph) == length]
+        joined = sum(1 for graph, _ in subset
+                     if any(all(s is not None and s[0] == "stage" for s in sources)
+                            for _, sources in graph))
+        exchanged = sum(1 for _, result in subset if result.exchanged)
+        rows.append([length, len(subset), joined, exchanged, len(subset)])
+    rows.append(["all", len(graphs), sum(row[2] for row in rows), sum(row[3] for row in rows),
+                 len(graphs)])
+    out += rst_table("Legal job graphs", ["Stages", "Graphs", "With a join",
+                                          "With an exchanged stage", "Placed on an idle tile"],
+                     rows)
+
+    idle_graph, _, idle_steps = max(placed, key=lambda item: item[2])
+    bound_steps, bound_graph = 0, None
+    for graph in graphs:
+        steps = placement.search(graph, exhaust=True)[1]
+        if steps > bound_steps:
+            bound_steps, bound_graph = steps, graph
+    out += [
+        "A search step checks one candidate engine. The most steps that a legal",
+        "graph takes to place on an idle tile, and the most that a search which",
+        "finds no placement can take on any busy tile, are given below with the",
+        "graph that takes them, where sN is the output of stage N. A search on a",
+        "busy tile never checks an engine that the search on an idle tile,",
+        "continued past every placement, does not.",
+        "",
+    ]
+    rows = [["placed, idle tile", idle_steps, shape_text(idle_graph)],
+            ["not placed, any tile", bound_steps, shape_text(bound_graph)]]
+    out += rst_table("Search steps", ["Case", "Steps", "Graph"], rows)
+    return out
+
+
+def mix_section():
+    shapes, alone, beside = mix_tables()
+    names = [label for label, _, _ in shapes]
+    out = [
+        "3 Concurrent mixes",
+        "==================",
+        "",
+        "The shapes below are used for the mixes. Copies are placed one after",
+        "another on the units left free, each by the placement rule.",
+        "",
+    ]
+    rows = []
+    for (label, description, shape), count in zip(shapes, alone):
+        _, channels, pipes = placement.place(shape).units()
         rows.append([label, description, len(channels), len(pipes), count])
-    out += rst_table("Mix shapes", ["Shape", "Job", "Channels", "Pipes", "Copies on an idle tile"], rows)
+    out += rst_table("Mix shapes", ["Shape", "Job", "Channels", "Pipes", "Copies on an idle tile"],
+                     rows)
 
     out += [
         "The next table gives how many copies of the column shape place beside one",
-        "copy of the row shape, so every pair with a count of at least one runs",
-        "concurrently.",
+        "job of the row shape. A pair with a count of 0 does not run concurrently.",
         "",
     ]
-    header = ["First"] + [label for label, _, _ in shapes]
-    rows = [[label] + row for (label, _, _), row in zip(shapes, beside)]
-    out += rst_table("Copies placed beside one job", header, rows)
-    return "\n".join(out).rstrip() + "\n"
+    rows = [[label] + row for label, row in zip(names, beside)]
+    out += rst_table("Copies placed beside one job", ["First"] + names, rows)
+
+    q6 = names.index("Q6")
+    out += [
+        "The filter, multiply and sum of the Q6 shape beside each other mix shape is",
+        "taken from the same table and listed below.",
+        "",
+    ]
+    rows = [[label, beside[number][q6], beside[q6][number]]
+            for number, label in enumerate(names)]
+    out += rst_table("Q6 beside each mix shape", ["Shape", "Q6 copies beside one job",
+                                                  "Copies beside one Q6 job"], rows)
+    return out
 
 
 # -----------------------------------------------------------------------------
@@ -354,25 +404,24 @@ def document(placement, shape_count):
 
 def main():
     parser = argparse.ArgumentParser(description="Generate the crossbar table include and document.")
-    parser.add_argument("--placement", default=DEFAULT_PLACEMENT, help="placement module to read")
-    parser.add_argument("--include", default=os.path.join(REPO, "rtl", "tile", "fabric", "sb_crossbar_table.vh"))
+    parser.add_argument("--include", default=os.path.join(REPO, "rtl", "tile", "fabric",
+                                                          "sb_crossbar_table.vh"))
     parser.add_argument("--document", default=os.path.join(REPO, "doc", "crossbar_table.rst"))
     arguments = parser.parse_args()
 
-    placement = load_placement(arguments.placement)
     try:
-        shape_count = check_table(placement)
+        placed = check_table()
     except TableError as error:
         print("gen_crossbar_table: %s" % error, file=sys.stderr)
         return 1
 
-    for path, text in ((arguments.include, verilog_table(placement)),
-                       (arguments.document, document(placement, shape_count))):
+    for path, text in ((arguments.include, verilog_table()),
+                       (arguments.document, document(placed))):
         os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
         with open(path, "w") as handle:
             handle.write(text)
-    print("gen_crossbar_table: %d shapes place, wrote %s and %s"
-          % (shape_count, arguments.include, arguments.document))
+    print("gen_crossbar_table: %d job graphs place, wrote %s and %s"
+          % (len(placed), arguments.include, arguments.document))
     return 0
 
 

@@ -5,6 +5,7 @@
 import pytest
 
 from reference import *
+from starboard import placement
 
 LIMIT = ADDRESS_LIMIT
 FILTER = selection_config(GT, constant1=0)
@@ -226,12 +227,24 @@ def test_group_range_and_overflow():
     assert code(stages, rows=rows, columns=[[INT32_MAX] * rows, [1] * rows]) == OVERFLOW
 
 
-NOT_PLACEABLE = [select(), select(column(1)), select(stage_output(0), stage_output(1),
-                                                      selection_config())]
+SELECTION_JOIN = [select(), select(column(1)), select(stage_output(0), stage_output(1),
+                                                       selection_config())]
 
 
-def test_no_placement():
-    assert code(NOT_PLACEABLE, queue=4) == NO_PLACEMENT
+@pytest.fixture
+def selection_join_unplaceable(monkeypatch):
+    """Connection table without port 1 pipes on the selection engines."""
+    for index in range(4):
+        port = ("sel", index, 1)
+        monkeypatch.setitem(placement.PORT_SOURCES, port, (placement.PORT_SOURCES[port][0], ()))
+
+
+def test_selection_join_places():
+    assert code(SELECTION_JOIN, queue=4) == OK
+
+
+def test_no_placement(selection_join_unplaceable):
+    assert code(SELECTION_JOIN, queue=4) == NO_PLACEMENT
 
 
 def mismatch_job(strings, rows, ids_on_port=0):
@@ -301,7 +314,7 @@ def test_field_rules_before_areas():
                 header_words=header_words) == BAD_ARGUMENT
 
 
-def test_areas_before_pattern_and_pattern_before_placement():
+def test_areas_before_pattern_and_pattern_before_placement(selection_join_unplaceable):
     assert regex_job(COLUMN_ADDRESSES[0], 16, output=LIMIT - 32,
                      block=oversized_block()) == ADDRESS_RANGE
     memory = Memory()

@@ -1,19 +1,18 @@
 // =============================================================================
-// sb_crossbar.v  Sparse stream crossbar with eight pipes
+// sb_crossbar.v  Stream crossbar on port roles, with eight pipes
 // =============================================================================
 
 module sb_crossbar (
     input  wire             clock,
     input  wire             reset,
 
-    input  wire             config_write,
-    input  wire [5:0]       config_index,
-    input  wire [3:0]       config_value,
+    input  wire             route_write,
+    input  wire [4:0]       config_unit,
+    input  wire [6:0]       config_data,
 
     input  wire [15:0]      flush_sources,
-    input  wire [35:0]      flush_ports,
+    input  wire [21:0]      flush_engines,
     input  wire [7:0]       flush_pipes,
-    input  wire [7:0]       flush_write_channels,
 
     input  wire [7:0]       channel_valid,
     output wire [7:0]       channel_ready,
@@ -34,10 +33,10 @@ module sb_crossbar (
     output wire [35:0]      port_last,
 
     output wire [7:0]       write_valid,
-    input  wire [7:0]       write_ready,
     output wire [8*64-1:0]  write_data,
     output wire [8*2-1:0]   write_slot_valid,
     output wire [7:0]       write_last,
+    input  wire [7:0]       write_almost_full,
 
     output wire [15:0]      handshake_moved,
     output wire [15:0]      handshake_stalled
@@ -45,85 +44,68 @@ module sb_crossbar (
 
     `include "sb_crossbar_table.vh"
 
-    localparam W = 67;
+    localparam W       = 67;
+    localparam ENGINES = 22;
+    localparam NONE    = 4'hf;
 
-    genvar p, s, o, k, c;
+    // A word sent in cycle t is taken at the earliest in t + 1, and the credit
+    // it frees is usable in t + 2. Two credits therefore let a source send in
+    // every cycle, and a port never holds more than its two registers.
+    localparam [1:0] CREDITS = 2'd2;
+
+    genvar e, s, k;
 
     // -------------------------------------------------------------------------
-    // Configuration registers
+    // Routes
     // -------------------------------------------------------------------------
 
-    wire [36*3-1:0] port_code;
-    wire [8*4-1:0]  pipe_code;
-    wire [8*4-1:0]  channel_code;
+    // Select bits per engine, one-hot within a port or output. Which bits and
+    // sources are used depends on the connection table.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [ENGINES-1:0] port0_channel;
+    wire [ENGINES-1:0] port0_pipe;
+    wire [ENGINES-1:0] port1_channel;
+    wire [ENGINES-1:0] port1_pipe;
+    wire [ENGINES-1:0] output_pipe_a;
+    wire [ENGINES-1:0] output_pipe_b;
+    wire [ENGINES-1:0] output_channel;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     generate
-        for (p = 0; p < 36; p = p + 1) begin : port_select
-            reg [2:0] code;
+        for (e = 0; e < ENGINES; e = e + 1) begin : route
+            localparam HAS_OUTPUT = e < 10 || e >= 14;
+            localparam OUTPUT     = e < 10 ? e : e - 4;
+
+            // Only the choices that the table gives are kept as flops.
+            wire [6:0] usable;
+            assign usable[0] = PORT0_CHANNEL[4*e +: 4] != NONE;
+            assign usable[1] = PORT0_PIPE[4*e +: 4] != NONE;
+            assign usable[2] = e < 14 && PORT1_CHANNEL[4*e +: 4] != NONE;
+            assign usable[3] = e < 14 && PORT1_PIPE[4*e +: 4] != NONE;
+            assign usable[4] = HAS_OUTPUT && OUTPUT_PIPE_A[4*OUTPUT +: 4] != NONE;
+            assign usable[5] = HAS_OUTPUT && OUTPUT_PIPE_B[4*OUTPUT +: 4] != NONE;
+            assign usable[6] = HAS_OUTPUT && OUTPUT_CHANNEL[4*OUTPUT +: 4] != NONE;
+
+            wire [6:0] decoded = {config_data[6:4],
+                                  config_data[3:2] == 2'd2, config_data[3:2] == 2'd1,
+                                  config_data[1:0] == 2'd2, config_data[1:0] == 2'd1};
+
+            reg [6:0] select;
             always @(posedge clock or posedge reset)
                 if (reset)
-                    code <= 3'd0;
-                else if (config_write && config_index == p)
-                    code <= config_value[2:0];
-            assign port_code[3*p +: 3] = code;
-        end
-        for (k = 0; k < 8; k = k + 1) begin : input_select
-            reg [3:0] pipe;
-            reg [3:0] channel;
-            always @(posedge clock or posedge reset)
-                if (reset) begin
-                    pipe    <= 4'd0;
-                    channel <= 4'd0;
-                end else if (config_write) begin
-                    if (config_index == 36 + k)
-                        pipe <= config_value;
-                    if (config_index == 44 + k)
-                        channel <= config_value;
-                end
-            assign pipe_code[4*k +: 4]    = pipe;
-            assign channel_code[4*k +: 4] = channel;
-        end
-    endgenerate
+                    select <= 7'd0;
+                else if (flush_engines[e])
+                    select <= 7'd0;
+                else if (route_write && config_unit == e)
+                    select <= decoded & usable;
 
-    // -------------------------------------------------------------------------
-    // Select terms
-    // -------------------------------------------------------------------------
-
-    // Port term 4*p + c is set when port p uses select code c + 1. Taker term
-    // 8*k + c (pipes) or 64 + 8*k + c (write channels) is set likewise.
-    wire [143:0] port_term;
-    wire [143:0] port_credit_term;
-    wire [127:0] taker_term;
-    wire [127:0] taker_credit;
-    wire [127:0] taker_flush;
-    wire [35:0]  port_credit;
-    wire [7:0]   pipe_credit;
-    wire [7:0]   channel_credit;
-
-    generate
-        for (p = 0; p < 36; p = p + 1) begin : port_terms
-            for (c = 0; c < 4; c = c + 1) begin : code
-                assign port_term[4*p + c]        = port_code[3*p +: 3] == c + 1;
-                assign port_credit_term[4*p + c] = port_term[4*p + c] && port_credit[p];
-            end
-        end
-        for (k = 0; k < 8; k = k + 1) begin : taker_terms
-            for (c = 0; c < 8; c = c + 1) begin : code
-                if (c < PIPE_FEEDER_COUNT[4*k +: 4]) begin : pipe_feeder
-                    assign taker_term[8*k + c] = pipe_code[4*k +: 4] == c + 1;
-                end else begin : pipe_unused
-                    assign taker_term[8*k + c] = 1'b0;
-                end
-                if (c < CHANNEL_FEEDER_COUNT[4*k +: 4]) begin : channel_feeder
-                    assign taker_term[64 + 8*k + c] = channel_code[4*k +: 4] == c + 1;
-                end else begin : channel_unused
-                    assign taker_term[64 + 8*k + c] = 1'b0;
-                end
-                assign taker_credit[8*k + c]      = pipe_credit[k];
-                assign taker_credit[64 + 8*k + c] = channel_credit[k];
-                assign taker_flush[8*k + c]       = flush_pipes[k];
-                assign taker_flush[64 + 8*k + c]  = flush_write_channels[k];
-            end
+            assign port0_channel[e]  = select[0];
+            assign port0_pipe[e]     = select[1];
+            assign port1_channel[e]  = select[2];
+            assign port1_pipe[e]     = select[3];
+            assign output_pipe_a[e]  = select[4];
+            assign output_pipe_b[e]  = select[5];
+            assign output_channel[e] = select[6];
         end
     endgenerate
 
@@ -132,12 +114,16 @@ module sb_crossbar (
     // -------------------------------------------------------------------------
 
     wire [15:0]     source_valid;
-    wire [15:0]     source_ready;
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [16*W-1:0] source_word;
-    wire [15:0]     source_stage_valid;
-    wire [16*W-1:0] source_stage_word;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [15:0]     source_connected;
+    wire [15:0]     source_credit;
+    wire [15:0]     source_ready;
+    wire [15:0]     source_send;
     wire [7:0]      pipe_head_valid;
     wire [8*W-1:0]  pipe_head_word;
+    wire [35:0]     port_credit;
 
     assign source_valid  = {pipe_head_valid, channel_valid};
     assign channel_ready = source_ready[7:0];
@@ -146,61 +132,169 @@ module sb_crossbar (
         for (s = 0; s < 8; s = s + 1) begin : channel_pack
             assign source_word[W*s +: W] = {channel_last[s], channel_slot_valid[2*s +: 2], channel_data[64*s +: 64]};
         end
-        for (s = 0; s < 16; s = s + 1) begin : source_link
-            wire [143:0] readers = SOURCE_READER_MASK[144*s +: 144];
-            sb_link_source #(.WIDTH(W)) link (
-                .clock         (clock),
-                .reset         (reset),
-                .flush         (flush_sources[s]),
-                .connected     (|(port_term & readers)),
-                .in_valid      (source_valid[s]),
-                .in_ready      (source_ready[s]),
-                .in_word       (source_word[W*s +: W]),
-                .credit_return (|(port_credit_term & readers)),
-                .stage_valid   (source_stage_valid[s]),
-                .stage_word    (source_stage_word[W*s +: W])
-            );
-        end
     endgenerate
 
     assign source_word[8*W +: 8*W] = pipe_head_word;
-    assign handshake_moved         = source_valid & source_ready;
-    assign handshake_stalled       = source_valid & ~source_ready;
+
+    // Readers of each source, one port at most when routes are legal. The
+    // full masks are read only by the simulation checks.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [16*36-1:0] source_readers;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    generate
+        for (s = 0; s < 16; s = s + 1) begin : source_reads
+            localparam [3:0] CHANNEL = s;
+            localparam [3:0] PIPE    = s - 8;
+
+            wire [35:0] readers;
+            for (e = 0; e < ENGINES; e = e + 1) begin : engine
+                localparam PORT0 = e < 14 ? 2*e : e + 14;
+
+                if (s < 8 && PORT0_CHANNEL[4*e +: 4] == CHANNEL) begin : port0_channel_read
+                    assign readers[PORT0] = port0_channel[e];
+                end else if (s >= 8 && PORT0_PIPE[4*e +: 4] == PIPE) begin : port0_pipe_read
+                    assign readers[PORT0] = port0_pipe[e];
+                end else begin : port0_other
+                    assign readers[PORT0] = 1'b0;
+                end
+
+                if (e < 14 && s < 8 && PORT1_CHANNEL[4*e +: 4] == CHANNEL) begin : port1_channel_read
+                    assign readers[2*e + 1] = port1_channel[e];
+                end else if (e < 14 && s >= 8 && PORT1_PIPE[4*e +: 4] == PIPE) begin : port1_pipe_read
+                    assign readers[2*e + 1] = port1_pipe[e];
+                end else if (e < 14) begin : port1_other
+                    assign readers[2*e + 1] = 1'b0;
+                end
+            end
+
+            assign source_readers[36*s +: 36] = readers;
+            assign source_connected[s]        = |readers;
+            assign source_credit[s]           = |(readers & port_credit);
+        end
+    endgenerate
+
+    // Credits. A source that no port reads, or that is flushed, goes back to
+    // two credits, so a credit lost with a cleared route cannot stay lost.
+    generate
+        for (s = 0; s < 16; s = s + 1) begin : source_credits
+            reg [1:0] credits;
+
+            assign source_ready[s] = source_connected[s] && !flush_sources[s] &&
+                                     (credits != 2'd0 || source_credit[s]);
+            assign source_send[s]  = source_valid[s] && source_ready[s];
+
+            always @(posedge clock or posedge reset)
+                if (reset)
+                    credits <= CREDITS;
+                else if (flush_sources[s] || !source_connected[s])
+                    credits <= CREDITS;
+                else
+                    credits <= credits - {1'b0, source_send[s]} + {1'b0, source_credit[s]};
+
+`ifdef SIMULATION
+            always @(posedge clock)
+                if (!flush_sources[s] && source_connected[s]) begin
+                    if (source_credit[s] && !source_send[s] && credits == CREDITS)
+                        $display("ERROR: %m credit overflow on source %0d at %0t", s, $time);
+                    if (source_send[s] && !source_credit[s] && credits == 2'd0)
+                        $display("ERROR: %m credit underflow on source %0d at %0t", s, $time);
+                end
+`endif
+        end
+    endgenerate
+
+    assign handshake_moved   = source_send;
+    assign handshake_stalled = source_valid & ~source_send;
 
     // -------------------------------------------------------------------------
     // Engine input ports
     // -------------------------------------------------------------------------
 
-    // Valids are gated by the select term and words go through a plain
-    // multiplexer. The stage register behind it loads only on a valid word, so a
-    // source that a port does not use never changes the port's state.
+    // A port with two choices has a 2:1 multiplexer, a port with one choice is
+    // wired straight to its source.
     generate
-        for (p = 0; p < 36; p = p + 1) begin : engine_port
-            wire [3:0]     candidate_valid;
-            wire [4*W-1:0] candidate_word;
-            for (c = 0; c < 4; c = c + 1) begin : candidate
-                localparam [3:0] SOURCE = PORT_SOURCE_TABLE[16*p + 4*c +: 4];
-                assign candidate_valid[c]       = port_term[4*p + c] && source_stage_valid[SOURCE];
-                assign candidate_word[W*c +: W] = source_stage_word[W*SOURCE +: W];
+        for (e = 0; e < ENGINES; e = e + 1) begin : engine_ports
+            localparam [3:0] CHANNEL0 = PORT0_CHANNEL[4*e +: 4];
+            localparam [3:0] PIPE0    = PORT0_PIPE[4*e +: 4];
+            localparam       PORT0    = e < 14 ? 2*e : e + 14;
+
+            localparam       CHANNEL_SOURCE0 = CHANNEL0 & 4'h7;
+            localparam       PIPE_SOURCE0    = 8 + (PIPE0 & 4'h7);
+
+            wire         valid0;
+            wire [W-1:0] word0;
+            if (CHANNEL0 != NONE && PIPE0 != NONE) begin : port0_mux
+                assign valid0 = (port0_channel[e] && source_send[CHANNEL_SOURCE0]) ||
+                                (port0_pipe[e] && source_send[PIPE_SOURCE0]);
+                assign word0  = port0_pipe[e] ? source_word[W*PIPE_SOURCE0 +: W] : source_word[W*CHANNEL_SOURCE0 +: W];
+            end else if (CHANNEL0 != NONE) begin : port0_channel_only
+                assign valid0 = port0_channel[e] && source_send[CHANNEL_SOURCE0];
+                assign word0  = source_word[W*CHANNEL_SOURCE0 +: W];
+            end else if (PIPE0 != NONE) begin : port0_pipe_only
+                assign valid0 = port0_pipe[e] && source_send[PIPE_SOURCE0];
+                assign word0  = source_word[W*PIPE_SOURCE0 +: W];
+            end else begin : port0_none
+                assign valid0 = 1'b0;
+                assign word0  = {W{1'b0}};
             end
-            wire [1:0]   index    = port_code[3*p +: 2] - 2'd1;
-            wire [W-1:0] low      = index[0] ? candidate_word[W +: W] : candidate_word[0 +: W];
-            wire [W-1:0] high     = index[0] ? candidate_word[3*W +: W] : candidate_word[2*W +: W];
-            wire [W-1:0] out_word;
-            sb_link_buffer #(.WIDTH(W)) buffer (
+
+            wire [W-1:0] out0;
+            sb_crossbar_port #(.WIDTH(W)) port0 (
                 .clock         (clock),
                 .reset         (reset),
-                .flush         (flush_ports[p]),
-                .in_valid      (|candidate_valid),
-                .in_word       (index[1] ? high : low),
-                .out_valid     (port_valid[p]),
-                .out_ready     (port_ready[p]),
-                .out_word      (out_word),
-                .credit_return (port_credit[p])
+                .flush         (flush_engines[e]),
+                .in_valid      (valid0),
+                .in_word       (word0),
+                .out_valid     (port_valid[PORT0]),
+                .out_ready     (port_ready[PORT0]),
+                .out_word      (out0),
+                .credit_return (port_credit[PORT0])
             );
-            assign port_data[64*p +: 64]     = out_word[63:0];
-            assign port_slot_valid[2*p +: 2] = out_word[65:64];
-            assign port_last[p]              = out_word[66];
+            assign port_data[64*PORT0 +: 64]     = out0[63:0];
+            assign port_slot_valid[2*PORT0 +: 2] = out0[65:64];
+            assign port_last[PORT0]              = out0[66];
+
+            if (e < 14) begin : second_port
+                localparam [3:0] CHANNEL1 = PORT1_CHANNEL[4*e +: 4];
+                localparam [3:0] PIPE1    = PORT1_PIPE[4*e +: 4];
+
+                localparam       CHANNEL_SOURCE1 = CHANNEL1 & 4'h7;
+                localparam       PIPE_SOURCE1    = 8 + (PIPE1 & 4'h7);
+
+                wire         valid1;
+                wire [W-1:0] word1;
+                if (CHANNEL1 != NONE && PIPE1 != NONE) begin : port1_mux
+                    assign valid1 = (port1_channel[e] && source_send[CHANNEL_SOURCE1]) ||
+                                    (port1_pipe[e] && source_send[PIPE_SOURCE1]);
+                    assign word1  = port1_pipe[e] ? source_word[W*PIPE_SOURCE1 +: W] : source_word[W*CHANNEL_SOURCE1 +: W];
+                end else if (CHANNEL1 != NONE) begin : port1_channel_only
+                    assign valid1 = port1_channel[e] && source_send[CHANNEL_SOURCE1];
+                    assign word1  = source_word[W*CHANNEL_SOURCE1 +: W];
+                end else if (PIPE1 != NONE) begin : port1_pipe_only
+                    assign valid1 = port1_pipe[e] && source_send[PIPE_SOURCE1];
+                    assign word1  = source_word[W*PIPE_SOURCE1 +: W];
+                end else begin : port1_none
+                    assign valid1 = 1'b0;
+                    assign word1  = {W{1'b0}};
+                end
+
+                wire [W-1:0] out1;
+                sb_crossbar_port #(.WIDTH(W)) port1 (
+                    .clock         (clock),
+                    .reset         (reset),
+                    .flush         (flush_engines[e]),
+                    .in_valid      (valid1),
+                    .in_word       (word1),
+                    .out_valid     (port_valid[2*e + 1]),
+                    .out_ready     (port_ready[2*e + 1]),
+                    .out_word      (out1),
+                    .credit_return (port_credit[2*e + 1])
+                );
+                assign port_data[64*(2*e + 1) +: 64]     = out1[63:0];
+                assign port_slot_valid[2*(2*e + 1) +: 2] = out1[65:64];
+                assign port_last[2*e + 1]                = out1[66];
+            end
         end
     endgenerate
 
@@ -208,37 +302,22 @@ module sb_crossbar (
     // Engine outputs
     // -------------------------------------------------------------------------
 
-    wire [17:0]     output_stage_valid;
-    wire [18*W-1:0] output_stage_word;
+    wire [7:0] pipe_almost_full;
 
-    // The taker of each output is registered from the select codes, so that
-    // the decode stays off the path into the stage register's enable, which
-    // fans out to 67 flops. A link is therefore connected one cycle after its
-    // code is written. The dispatcher starts a job's units only in a later
-    // step, and it changes a code only when the link is idle or flushed.
+    // Output o belongs to engine o (selection, multiply-add) or o + 4 (matchers).
+    wire [17:0] feeds_pipe_a  = {output_pipe_a[21:14], output_pipe_a[9:0]};
+    wire [17:0] feeds_pipe_b  = {output_pipe_b[21:14], output_pipe_b[9:0]};
+    wire [17:0] feeds_channel = {output_channel[21:14], output_channel[9:0]};
+
     generate
-        for (o = 0; o < 18; o = o + 1) begin : output_link
-            wire [127:0] takers = OUTPUT_TAKER_MASK[128*o +: 128];
-            reg  [127:0] taker_select;
+        for (s = 0; s < 18; s = s + 1) begin : output_ready
+            localparam [3:0] PIPE_A  = OUTPUT_PIPE_A[4*s +: 4];
+            localparam [3:0] PIPE_B  = OUTPUT_PIPE_B[4*s +: 4];
+            localparam [3:0] CHANNEL = OUTPUT_CHANNEL[4*s +: 4];
 
-            always @(posedge clock or posedge reset)
-                if (reset)
-                    taker_select <= 128'd0;
-                else
-                    taker_select <= taker_term & takers;
-
-            sb_link_source #(.WIDTH(W)) link (
-                .clock         (clock),
-                .reset         (reset),
-                .flush         (|(taker_flush & taker_select)),
-                .connected     (|taker_select),
-                .in_valid      (engine_valid[o]),
-                .in_ready      (engine_ready[o]),
-                .in_word       ({engine_last[o], engine_slot_valid[2*o +: 2], engine_data[64*o +: 64]}),
-                .credit_return (|(taker_credit & taker_select)),
-                .stage_valid   (output_stage_valid[o]),
-                .stage_word    (output_stage_word[W*o +: W])
-            );
+            assign engine_ready[s] = (PIPE_A != NONE && feeds_pipe_a[s] && !pipe_almost_full[PIPE_A[2:0]]) ||
+                                     (PIPE_B != NONE && feeds_pipe_b[s] && !pipe_almost_full[PIPE_B[2:0]]) ||
+                                     (CHANNEL != NONE && feeds_channel[s] && !write_almost_full[CHANNEL[2:0]]);
         end
     endgenerate
 
@@ -246,62 +325,59 @@ module sb_crossbar (
     // Pipes and write channels
     // -------------------------------------------------------------------------
 
-    generate
-        for (k = 0; k < 8; k = k + 1) begin : destination
-            wire [7:0]     pipe_candidate_valid;
-            wire [8*W-1:0] pipe_candidate_word;
-            wire [7:0]     channel_candidate_valid;
-            wire [8*W-1:0] channel_candidate_word;
-            for (c = 0; c < 8; c = c + 1) begin : candidate
-                localparam [4:0] PIPE_FEEDER    = PIPE_FEEDER_TABLE[40*k + 5*c +: 5];
-                localparam [4:0] CHANNEL_FEEDER = CHANNEL_FEEDER_TABLE[40*k + 5*c +: 5];
-                assign pipe_candidate_valid[c]          = taker_term[8*k + c] && output_stage_valid[PIPE_FEEDER];
-                assign pipe_candidate_word[W*c +: W]    = {W{taker_term[8*k + c]}} & output_stage_word[W*PIPE_FEEDER +: W];
-                assign channel_candidate_valid[c]       = taker_term[64 + 8*k + c] && output_stage_valid[CHANNEL_FEEDER];
-                assign channel_candidate_word[W*c +: W] = {W{taker_term[64 + 8*k + c]}} & output_stage_word[W*CHANNEL_FEEDER +: W];
-            end
+    // Feeders of each destination, from the one-hot output selects
+    wire [8*18-1:0] pipe_feeders;
+    wire [8*18-1:0] channel_feeders;
 
-            // Up to eight feeders, so an AND-OR of one-hot terms maps to fewer
-            // LUTs here than a tree.
+    generate
+        for (k = 0; k < 8; k = k + 1) begin : destination_feeders
+            localparam [3:0] DESTINATION = k;
+
+            for (s = 0; s < 18; s = s + 1) begin : feeder
+                assign pipe_feeders[18*k + s] =
+                    (OUTPUT_PIPE_A[4*s +: 4] == DESTINATION && feeds_pipe_a[s]) ||
+                    (OUTPUT_PIPE_B[4*s +: 4] == DESTINATION && feeds_pipe_b[s]);
+                assign channel_feeders[18*k + s] = OUTPUT_CHANNEL[4*s +: 4] == DESTINATION && feeds_channel[s];
+            end
+        end
+    endgenerate
+
+    generate
+        for (k = 0; k < 8; k = k + 1) begin : destinations
+            wire [17:0] pipe_select    = pipe_feeders[18*k +: 18];
+            wire [17:0] channel_select = channel_feeders[18*k +: 18];
+
+            // AND-OR of the selected engine output words
             reg [W-1:0] pipe_word;
             reg [W-1:0] channel_word;
-            integer i;
+            integer     i;
             always @(*) begin
                 pipe_word    = {W{1'b0}};
                 channel_word = {W{1'b0}};
-                for (i = 0; i < 8; i = i + 1) begin
-                    pipe_word    = pipe_word | pipe_candidate_word[W*i +: W];
-                    channel_word = channel_word | channel_candidate_word[W*i +: W];
+                for (i = 0; i < 18; i = i + 1) begin
+                    pipe_word    = pipe_word | ({W{pipe_select[i]}} &
+                                   {engine_last[i], engine_slot_valid[2*i +: 2], engine_data[64*i +: 64]});
+                    channel_word = channel_word | ({W{channel_select[i]}} &
+                                   {engine_last[i], engine_slot_valid[2*i +: 2], engine_data[64*i +: 64]});
                 end
             end
 
             sb_pipe #(.WIDTH(W)) pipe (
-                .clock         (clock),
-                .reset         (reset),
-                .flush         (flush_pipes[k]),
-                .in_valid      (|pipe_candidate_valid),
-                .in_word       (pipe_word),
-                .credit_return (pipe_credit[k]),
-                .head_valid    (pipe_head_valid[k]),
-                .head_word     (pipe_head_word[W*k +: W]),
-                .head_take     (source_ready[8 + k] && pipe_head_valid[k])
+                .clock       (clock),
+                .reset       (reset),
+                .flush       (flush_pipes[k]),
+                .in_valid    (|(pipe_select & engine_valid) && !pipe_almost_full[k]),
+                .in_word     (pipe_word),
+                .almost_full (pipe_almost_full[k]),
+                .head_valid  (pipe_head_valid[k]),
+                .head_word   (pipe_head_word[W*k +: W]),
+                .head_take   (source_send[8 + k])
             );
 
-            wire [W-1:0] out_word;
-            sb_link_buffer #(.WIDTH(W)) buffer (
-                .clock         (clock),
-                .reset         (reset),
-                .flush         (flush_write_channels[k]),
-                .in_valid      (|channel_candidate_valid),
-                .in_word       (channel_word),
-                .out_valid     (write_valid[k]),
-                .out_ready     (write_ready[k]),
-                .out_word      (out_word),
-                .credit_return (channel_credit[k])
-            );
-            assign write_data[64*k +: 64]     = out_word[63:0];
-            assign write_slot_valid[2*k +: 2] = out_word[65:64];
-            assign write_last[k]              = out_word[66];
+            assign write_valid[k]             = |(channel_select & engine_valid) && !write_almost_full[k];
+            assign write_data[64*k +: 64]     = channel_word[63:0];
+            assign write_slot_valid[2*k +: 2] = channel_word[65:64];
+            assign write_last[k]              = channel_word[66];
         end
     endgenerate
 
@@ -310,21 +386,22 @@ module sb_crossbar (
     // -------------------------------------------------------------------------
 
 `ifdef SIMULATION
-    reg [15:0] source_shared;
-    integer    check_source, check_term, readers_selected;
-    always @(*) begin
-        for (check_source = 0; check_source < 16; check_source = check_source + 1) begin
-            readers_selected = 0;
-            for (check_term = 0; check_term < 144; check_term = check_term + 1)
-                if (port_term[check_term] && SOURCE_READER_MASK[144*check_source + check_term])
-                    readers_selected = readers_selected + 1;
-            source_shared[check_source] = readers_selected > 1;
+    integer check;
+
+    // A mask with more than one bit set is a shared source or destination.
+    always @(posedge clock) begin
+        for (check = 0; check < 16; check = check + 1)
+            if (source_send[check] && (source_readers[36*check +: 36] & (source_readers[36*check +: 36] - 36'd1)) != 36'd0)
+                $display("ERROR: %m source %0d read by two ports sent a word at %0t", check, $time);
+        for (check = 0; check < 8; check = check + 1) begin
+            if (|(pipe_feeders[18*check +: 18] & engine_valid & engine_ready) &&
+                (pipe_feeders[18*check +: 18] & (pipe_feeders[18*check +: 18] - 18'd1)) != 18'd0)
+                $display("ERROR: %m pipe %0d fed by two outputs took a word at %0t", check, $time);
+            if (|(channel_feeders[18*check +: 18] & engine_valid & engine_ready) &&
+                (channel_feeders[18*check +: 18] & (channel_feeders[18*check +: 18] - 18'd1)) != 18'd0)
+                $display("ERROR: %m write channel %0d fed by two outputs took a word at %0t", check, $time);
         end
     end
-
-    always @(posedge clock)
-        if (|(handshake_moved & source_shared))
-            $display("ERROR: %m a source read by two ports sent a word at %0t", $time);
 `endif
 
 endmodule

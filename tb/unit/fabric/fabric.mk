@@ -5,7 +5,7 @@
 # Run from the repository root. Every stage depends on a content stamp
 # (scripts/content_stamp.sh), so a fresh checkout with unchanged files redoes
 # nothing. A simulation passes only when its log holds its PASS line and no
-# ERROR line. Outputs go to build/fabric/.
+# ERROR or SRAM COLLISION line. Outputs go to build/fabric/.
 
 FABRIC_DIR   := build/fabric
 FABRIC_TB    := tb/unit/fabric
@@ -13,21 +13,19 @@ FABRIC_RTL   := rtl/tile/fabric
 FABRIC_STAMP := scripts/content_stamp.sh
 
 FABRIC_CROSSBAR_RTL := $(FABRIC_RTL)/sb_crossbar.v $(FABRIC_RTL)/sb_crossbar_table.vh \
-                       $(FABRIC_RTL)/sb_link_source.v $(FABRIC_RTL)/sb_link_buffer.v \
-                       $(FABRIC_RTL)/sb_pipe.v
+                       $(FABRIC_RTL)/sb_crossbar_port.v $(FABRIC_RTL)/sb_pipe.v
 FABRIC_CHANNEL_RTL  := $(FABRIC_RTL)/sb_column_channel.v
 FABRIC_ARBITER_RTL  := $(FABRIC_RTL)/sb_tile_memory_arbiter.v
 FABRIC_SRAM         := rtl/asic/sb_sram_1r1w.v
 FABRIC_PLACEMENT    := model/starboard/placement.py
 
 FABRIC_IVERILOG  := iverilog -g2012 -DSIMULATION -I$(FABRIC_RTL)
-FABRIC_VERILATOR := verilator --binary --timing -j 2 -DSIMULATION -Wno-fatal -Wno-lint -Wno-style \
+FABRIC_VERILATOR := verilator --binary --timing -j 2 --unroll-count 1 -DSIMULATION -Wno-fatal -Wno-lint -Wno-style \
                     -I$(FABRIC_RTL)
 FABRIC_SEEDS     := 1 2
 
 # pass test: $(call fabric_check,log,pass line)
-fabric_check = grep -q "^$(2)" $(1) && ! grep -q "ERROR" $(1) || \
-               { grep -m 20 "ERROR" $(1); tail -5 $(1); echo "$(1): failed"; exit 1; }
+fabric_check = python3 tb/top/simulation_log.py $(1) --require "$(2)" || { tail -5 $(1); exit 1; }
 
 .PHONY: fabric-force fabric-table fabric-table-check fabric-lint fabric-arbiter fabric-channel \
         fabric-crossbar fabric-test fabric-ooc fabric-full
@@ -123,26 +121,24 @@ fabric-channel: $(FABRIC_DIR)/channel.pass
 # Verilator runs the full length and checks that every connection carried a
 # word. Icarus runs a short length as a second simulator.
 
-FABRIC_CROSSBAR_SIM := $(FABRIC_TB)/tb_crossbar.v $(filter %.v,$(FABRIC_CROSSBAR_RTL)) $(FABRIC_SRAM)
-FABRIC_LINKS        := $(FABRIC_DIR)/sim/crossbar_links.hex
+FABRIC_CROSSBAR_SIM := $(FABRIC_TB)/tb_crossbar.v $(FABRIC_TB)/crossbar_memory_port.v \
+                       $(filter %.v,$(FABRIC_CROSSBAR_RTL)) $(FABRIC_CHANNEL_RTL) $(FABRIC_SRAM)
 
 $(FABRIC_DIR)/crossbar.stamp: fabric-force
-	@$(FABRIC_STAMP) $@ $(FABRIC_CROSSBAR_SIM) $(FABRIC_RTL)/sb_crossbar_table.vh \
-	    $(FABRIC_TB)/crossbar_links.py $(FABRIC_PLACEMENT)
+	@$(FABRIC_STAMP) $@ $(FABRIC_CROSSBAR_SIM) $(FABRIC_RTL)/sb_crossbar_table.vh
 
 $(FABRIC_DIR)/crossbar.pass: $(FABRIC_DIR)/crossbar.stamp
 	@mkdir -p $(FABRIC_DIR)/sim
-	python3 $(FABRIC_TB)/crossbar_links.py $(FABRIC_PLACEMENT) $(FABRIC_LINKS)
 	$(FABRIC_VERILATOR) --top-module tb_crossbar -Mdir $(FABRIC_DIR)/obj_crossbar -o tb_crossbar \
 	    $(FABRIC_CROSSBAR_SIM) > $(FABRIC_DIR)/sim/crossbar_build.log
 	for seed in $(FABRIC_SEEDS); do \
-	    $(FABRIC_DIR)/obj_crossbar/tb_crossbar +links=$(FABRIC_LINKS) +seed=$$seed \
+	    $(FABRIC_DIR)/obj_crossbar/tb_crossbar +seed=$$seed \
 	        > $(FABRIC_DIR)/sim/crossbar_$$seed.log; \
 	    $(call fabric_check,$(FABRIC_DIR)/sim/crossbar_$$seed.log,PASS tb_crossbar); \
 	    grep -E "rounds," $(FABRIC_DIR)/sim/crossbar_$$seed.log; \
 	done
 	$(FABRIC_IVERILOG) -s tb_crossbar -o $(FABRIC_DIR)/sim/crossbar.vvp $(FABRIC_CROSSBAR_SIM)
-	vvp -n $(FABRIC_DIR)/sim/crossbar.vvp +links=$(FABRIC_LINKS) +seed=3 +rounds=12 +coverage=0 \
+	vvp -n $(FABRIC_DIR)/sim/crossbar.vvp +seed=3 +rounds=12 +coverage=0 \
 	    > $(FABRIC_DIR)/sim/crossbar_icarus.log
 	@$(call fabric_check,$(FABRIC_DIR)/sim/crossbar_icarus.log,PASS tb_crossbar)
 	touch $@

@@ -6,18 +6,21 @@ module sb_aggregate_engine (
     input  wire         clock,
     input  wire         reset,
 
-    input  wire         start,
-    // Only the group count of word 1 is decoded
+    input  wire         config_write,
+    input  wire [2:0]   config_index,
+    // Reserved fields of the control word and of word 1 are not decoded
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [223:0] configuration,
+    input  wire [31:0]  config_data,
     /* verilator lint_on UNUSEDSIGNAL */
-    input  wire         port1_connected,
+
+    input  wire         start,
     // The interface names this port; Verilator only renames it internally
     /* verilator lint_off SYMRSVDWORD */
     input  wire         abort,
     /* verilator lint_on SYMRSVDWORD */
+    input  wire         free,
     output reg          busy,
-    output reg          done,
+    output reg          finished,
     output reg  [7:0]   error,
 
     input  wire         in0_valid,
@@ -58,8 +61,31 @@ module sb_aggregate_engine (
     reg        input_done;
     reg        mismatch_pending;
 
-    wire [9:0] group_count = configuration[9:0];
-    wire       grouped     = group_count != 10'd0;
+    // -------------------------------------------------------------------------
+    // Configuration words
+    // -------------------------------------------------------------------------
+    reg        port1_connected;
+    reg        exchanged;
+    reg  [9:0] group_count;
+
+    always @(posedge clock or posedge reset) begin
+        if (reset) begin
+            port1_connected <= 1'b0;
+            exchanged       <= 1'b0;
+            group_count     <= 10'd0;
+        end else if (config_write) begin
+            case (config_index)
+                3'd0: begin
+                    port1_connected <= config_data[0];
+                    exchanged       <= config_data[1];
+                end
+                3'd1: group_count <= config_data[9:0];
+                default: ;
+            endcase
+        end
+    end
+
+    wire grouped = group_count != 10'd0;
 
     // -------------------------------------------------------------------------
     // Input join
@@ -69,8 +95,8 @@ module sb_aggregate_engine (
                          (!grouped || pending != 2'b11);
     wire        take;
     wire        mismatch;
-    wire [63:0] group_data;
-    wire [1:0]  group_slot_valid;
+    wire [63:0] join_data;
+    wire [1:0]  join_slot_valid;
 
     sb_engine_join input_join (
         .port1_connected (port1_connected),
@@ -86,11 +112,21 @@ module sb_aggregate_engine (
         .in1_last        (in1_last),
         .take            (take),
         .mismatch        (mismatch),
-        .b_data          (group_data),
-        .b_slot_valid    (group_slot_valid)
+        .b_data          (join_data),
+        .b_slot_valid    (join_slot_valid)
     );
 
     wire take_word = take && !mismatch;
+
+    // -------------------------------------------------------------------------
+    // Operand exchange
+    // -------------------------------------------------------------------------
+    wire [63:0] value_data       = exchanged ? in1_data       : in0_data;
+    wire [63:0] group_data       = exchanged ? in0_data       : join_data;
+    wire [1:0]  group_slot_valid = exchanged ? in0_slot_valid : join_slot_valid;
+
+    // The row mask needs no exchange, because it is the AND of both ports
+    wire [1:0]  row_valid        = in0_slot_valid & join_slot_valid;
 
     // -------------------------------------------------------------------------
     // Ungrouped accumulation
@@ -117,15 +153,15 @@ module sb_aggregate_engine (
             partial_count <= 2'd0;
             total_sum     <= 64'sd0;
             total_count   <= 32'd0;
-        end else if (abort || start) begin
+        end else if (abort || free || start) begin
             pair_valid    <= 1'b0;
             partial_valid <= 1'b0;
             total_sum     <= 64'sd0;
             total_count   <= 32'd0;
         end else begin
             pair_valid    <= take_word && !grouped;
-            pair_values   <= in0_data;
-            pair_mask     <= in0_slot_valid & group_slot_valid;
+            pair_values   <= value_data;
+            pair_mask     <= row_valid;
             partial_valid <= pair_valid;
             partial_sum   <= value0 + value1;
             partial_count <= {1'b0, pair_mask[0]} + {1'b0, pair_mask[1]};
@@ -165,13 +201,13 @@ module sb_aggregate_engine (
             held_groups       <= 18'd0;
             held_counts       <= 2'b00;
             held_out_of_range <= 2'b00;
-        end else if (abort || start) begin
+        end else if (abort || free || start) begin
             pending <= 2'b00;
         end else if (take_word && grouped) begin
             pending           <= group_slot_valid;
-            held_values       <= in0_data;
+            held_values       <= value_data;
             held_groups       <= {group_data[40:32], group_data[8:0]};
-            held_counts       <= in0_slot_valid & group_slot_valid;
+            held_counts       <= row_valid;
             held_out_of_range <= {out_of_range(group_data[63:32], group_count),
                                   out_of_range(group_data[31:0],  group_count)};
         end else if (issue) begin
@@ -205,12 +241,13 @@ module sb_aggregate_engine (
     wire [ENTRY_WIDTH-1:0] table_read_data;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    wire [31:0] base_count = add_from_write   ? write_count   :
-                             add_from_written ? written_count : table_read_data[31:0];
-    wire [47:0] base_sum   = add_from_write   ? write_sum     :
-                             add_from_written ? written_sum   : table_read_data[79:32];
-    wire [48:0] new_sum    = {base_sum[47], base_sum} + {{17{add_value[31]}}, add_value};
-    wire        overflow   = add_valid && (new_sum[48] != new_sum[47]);
+    wire [31:0] base_count      = add_from_write   ? write_count   :
+                                  add_from_written ? written_count : table_read_data[31:0];
+    wire [47:0] base_sum        = add_from_write   ? write_sum     :
+                                  add_from_written ? written_sum   : table_read_data[79:32];
+    wire [48:0] new_sum         = {base_sum[47], base_sum} + {{17{add_value[31]}}, add_value};
+    wire        overflow        = add_valid && (new_sum[48] != new_sum[47]);
+    wire        forward_written = write_valid && (write_group == issue_group);
 
     always @(posedge clock or posedge reset) begin
         if (reset) begin
@@ -225,7 +262,7 @@ module sb_aggregate_engine (
             write_sum        <= 48'd0;
             written_count    <= 32'd0;
             written_sum      <= 48'd0;
-        end else if (abort || start) begin
+        end else if (abort || free || start) begin
             add_valid   <= 1'b0;
             write_valid <= 1'b0;
         end else begin
@@ -233,7 +270,7 @@ module sb_aggregate_engine (
             add_group        <= issue_group;
             add_value        <= issue_value;
             add_from_write   <= add_valid   && (add_group   == issue_group);
-            add_from_written <= write_valid && (write_group == issue_group);
+            add_from_written <= forward_written;
             write_valid      <= add_valid;
             write_group      <= add_group;
             write_count      <= base_count + 1'b1;
@@ -248,7 +285,10 @@ module sb_aggregate_engine (
     wire [8:0] write_address = clearing ? clear_index[8:0] : write_group;
     wire [ENTRY_WIDTH-1:0] table_write_data =
         clearing ? {ENTRY_WIDTH{1'b0}} : {64'd0, write_sum, write_count};
-    wire       table_read   = issue_row || (state == STATE_READ);
+    // A row whose entry is written in its issue cycle takes the forwarded sum,
+    // so its read is dropped. The block RAM returns undefined data for a read
+    // of the address being written.
+    wire       table_read   = (issue_row && !forward_written) || (state == STATE_READ);
     wire [8:0] read_address = (state == STATE_READ) ? group_index[8:0] : issue_group;
 
     sb_sram_1r1w #(.WIDTH(ENTRY_WIDTH), .DEPTH(512)) group_table (
@@ -313,7 +353,7 @@ module sb_aggregate_engine (
         if (reset) begin
             state            <= STATE_IDLE;
             busy             <= 1'b0;
-            done             <= 1'b0;
+            finished         <= 1'b0;
             error            <= 8'd0;
             input_done       <= 1'b0;
             mismatch_pending <= 1'b0;
@@ -326,109 +366,106 @@ module sb_aggregate_engine (
             quotient         <= 32'd0;
             negative         <= 1'b0;
             divide_step      <= 5'd0;
-        end else begin
-            done <= 1'b0;
-
-            if (abort) begin
-                state      <= STATE_IDLE;
-                busy       <= 1'b0;
-                input_done <= 1'b0;
-            end else if (start) begin
-                state            <= grouped ? STATE_CLEAR : STATE_RUN;
-                busy             <= 1'b1;
-                error            <= 8'd0;
-                input_done       <= 1'b0;
-                mismatch_pending <= 1'b0;
-                clear_index      <= 10'd0;
-                group_index      <= 10'd0;
-                word_index       <= 2'd0;
-            end else begin
-                case (state)
-                    STATE_CLEAR: begin
-                        clear_index <= clear_index + 1'b1;
-                        if (clear_index == group_count - 1'b1)
-                            state <= STATE_RUN;
-                    end
-
-                    STATE_RUN: begin
-                        if (take) begin
-                            if (in0_last || mismatch)
-                                input_done <= 1'b1;
-                            if (mismatch)
-                                mismatch_pending <= 1'b1;
-                        end
-
-                        // Errors of older rows win over newer ones
-                        if (overflow) begin
-                            state <= STATE_IDLE;
-                            busy  <= 1'b0;
-                            done  <= 1'b1;
-                            error <= OVERFLOW;
-                        end else if (range_error) begin
-                            state <= STATE_IDLE;
-                            busy  <= 1'b0;
-                            done  <= 1'b1;
-                            error <= GROUP_RANGE;
-                        end else if (input_done && !rows_in_flight) begin
-                            if (mismatch_pending) begin
-                                state <= STATE_IDLE;
-                                busy  <= 1'b0;
-                                done  <= 1'b1;
-                                error <= STREAM_MISMATCH;
-                            end else if (grouped) begin
-                                state <= STATE_READ;
-                            end else begin
-                                result_count <= total_count;
-                                result_sum   <= total_sum;
-                                state        <= STATE_ABSOLUTE;
-                            end
-                        end
-                    end
-
-                    STATE_READ:
-                        state <= STATE_LOAD;
-
-                    STATE_LOAD: begin
-                        result_count <= table_read_data[31:0];
-                        result_sum   <= {{16{table_read_data[79]}}, table_read_data[79:32]};
-                        state        <= STATE_ABSOLUTE;
-                    end
-
-                    STATE_ABSOLUTE: begin
-                        negative    <= result_sum[63];
-                        remainder   <= magnitude[63:32];
-                        quotient    <= magnitude[31:0];
-                        divide_step <= 5'd0;
-                        state       <= STATE_DIVIDE;
-                    end
-
-                    STATE_DIVIDE: begin
-                        remainder   <= trial_fits ? trial[31:0] : {remainder[30:0], quotient[31]};
-                        quotient    <= {quotient[30:0], trial_fits};
-                        divide_step <= divide_step + 1'b1;
-                        if (divide_step == 5'd31) begin
-                            word_index <= 2'd0;
-                            state      <= STATE_EMIT;
-                        end
-                    end
-
-                    STATE_EMIT: begin
-                        if (result_ready) begin
-                            word_index <= word_index + 1'b1;
-                            if (result_last) begin
-                                state <= STATE_IDLE;
-                                busy  <= 1'b0;
-                                done  <= 1'b1;
-                            end else if (last_word) begin
-                                group_index <= group_index + 1'b1;
-                                state       <= STATE_READ;
-                            end
-                        end
-                    end
-
-                    default: ;
-                endcase
+        end else if (abort || free) begin
+            state      <= STATE_IDLE;
+            input_done <= 1'b0;
+            if (free) begin
+                busy     <= 1'b0;
+                finished <= 1'b0;
+                error    <= 8'd0;
             end
+        end else if (start) begin
+            state            <= grouped ? STATE_CLEAR : STATE_RUN;
+            busy             <= 1'b1;
+            finished         <= 1'b0;
+            error            <= 8'd0;
+            input_done       <= 1'b0;
+            mismatch_pending <= 1'b0;
+            clear_index      <= 10'd0;
+            group_index      <= 10'd0;
+            word_index       <= 2'd0;
+        end else begin
+            case (state)
+                STATE_CLEAR: begin
+                    clear_index <= clear_index + 1'b1;
+                    if (clear_index == group_count - 1'b1)
+                        state <= STATE_RUN;
+                end
+
+                STATE_RUN: begin
+                    if (take) begin
+                        if (in0_last || mismatch)
+                            input_done <= 1'b1;
+                        if (mismatch)
+                            mismatch_pending <= 1'b1;
+                    end
+
+                    // Errors of older rows win over newer ones
+                    if (overflow) begin
+                        state    <= STATE_IDLE;
+                        finished <= 1'b1;
+                        error    <= OVERFLOW;
+                    end else if (range_error) begin
+                        state    <= STATE_IDLE;
+                        finished <= 1'b1;
+                        error    <= GROUP_RANGE;
+                    end else if (input_done && !rows_in_flight) begin
+                        if (mismatch_pending) begin
+                            state    <= STATE_IDLE;
+                            finished <= 1'b1;
+                            error    <= STREAM_MISMATCH;
+                        end else if (grouped) begin
+                            state <= STATE_READ;
+                        end else begin
+                            result_count <= total_count;
+                            result_sum   <= total_sum;
+                            state        <= STATE_ABSOLUTE;
+                        end
+                    end
+                end
+
+                STATE_READ:
+                    state <= STATE_LOAD;
+
+                STATE_LOAD: begin
+                    result_count <= table_read_data[31:0];
+                    result_sum   <= {{16{table_read_data[79]}}, table_read_data[79:32]};
+                    state        <= STATE_ABSOLUTE;
+                end
+
+                STATE_ABSOLUTE: begin
+                    negative    <= result_sum[63];
+                    remainder   <= magnitude[63:32];
+                    quotient    <= magnitude[31:0];
+                    divide_step <= 5'd0;
+                    state       <= STATE_DIVIDE;
+                end
+
+                STATE_DIVIDE: begin
+                    remainder   <= trial_fits ? trial[31:0] : {remainder[30:0], quotient[31]};
+                    quotient    <= {quotient[30:0], trial_fits};
+                    divide_step <= divide_step + 1'b1;
+                    if (divide_step == 5'd31) begin
+                        word_index <= 2'd0;
+                        state      <= STATE_EMIT;
+                    end
+                end
+
+                STATE_EMIT: begin
+                    if (result_ready) begin
+                        word_index <= word_index + 1'b1;
+                        if (result_last) begin
+                            state    <= STATE_IDLE;
+                            finished <= 1'b1;
+                        end else if (last_word) begin
+                            group_index <= group_index + 1'b1;
+                            state       <= STATE_READ;
+                        end
+                    end
+                end
+
+                default: ;
+            endcase
         end
     end
 

@@ -6,18 +6,21 @@ module sb_multiply_add_engine (
     input  wire         clock,
     input  wire         reset,
 
-    input  wire         start,
-    // Words 5 to 7 and the upper bits of word 4 are not decoded
+    input  wire         config_write,
+    input  wire [2:0]   config_index,
+    // Reserved fields of the control word and of word 4 are not decoded
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [223:0] configuration,
+    input  wire [31:0]  config_data,
     /* verilator lint_on UNUSEDSIGNAL */
-    input  wire         port1_connected,
+
+    input  wire         start,
     // The interface names this port; Verilator only renames it internally
     /* verilator lint_off SYMRSVDWORD */
     input  wire         abort,
     /* verilator lint_on SYMRSVDWORD */
+    input  wire         free,
     output reg          busy,
-    output reg          done,
+    output reg          finished,
     output reg  [7:0]   error,
 
     input  wire         in0_valid,
@@ -43,13 +46,49 @@ module sb_multiply_add_engine (
     localparam       DEPTH           = 7;
 
     // -------------------------------------------------------------------------
+    // Configuration words
+    // -------------------------------------------------------------------------
+    reg               port1_connected;
+    reg signed [31:0] coefficient_a;
+    reg signed [31:0] coefficient_b;
+    reg signed [31:0] constant_c;
+    reg        [5:0]  shift;
+    // Bit j marks bit 31 + j of the sum as one that stays above bit 31 after
+    // the shift. The result saturates when a marked bit differs from the sign.
+    reg        [33:0] high_mask;
+
+    always @(posedge clock or posedge reset) begin
+        if (reset) begin
+            port1_connected <= 1'b0;
+            coefficient_a   <= 32'sd0;
+            coefficient_b   <= 32'sd0;
+            constant_c      <= 32'sd0;
+            shift           <= 6'd0;
+            high_mask       <= {34{1'b1}};
+        end else if (config_write) begin
+            case (config_index)
+                3'd0: port1_connected <= config_data[0];
+                3'd1: coefficient_a   <= config_data;
+                3'd2: coefficient_b   <= config_data;
+                3'd3: constant_c      <= config_data;
+                3'd4: begin
+                    shift     <= config_data[5:0];
+                    high_mask <= {34{1'b1}} << config_data[5:0];
+                end
+                default: ;
+            endcase
+        end
+    end
+
+    // -------------------------------------------------------------------------
     // Input join
     // -------------------------------------------------------------------------
     reg  [DEPTH-1:0] stage_valid;
+    reg              running;
     reg              input_done;
     wire             output_full = stage_valid[DEPTH-1];
     wire             advance     = !output_full || out_ready;
-    wire             accept      = busy && !input_done && advance;
+    wire             accept      = running && !input_done && advance;
     wire             take;
     wire             mismatch;
     wire [63:0]      b_data;
@@ -72,33 +111,6 @@ module sb_multiply_add_engine (
         .b_data          (b_data),
         .b_slot_valid    (b_slot_valid)
     );
-
-    // -------------------------------------------------------------------------
-    // Coefficients, held from start
-    // -------------------------------------------------------------------------
-    reg signed [31:0] coefficient_a;
-    reg signed [31:0] coefficient_b;
-    reg signed [31:0] constant_c;
-    reg        [5:0]  shift;
-    // Bit j marks bit 31 + j of the sum as one that stays above bit 31 after
-    // the shift. The result saturates when a marked bit differs from the sign.
-    reg        [33:0] high_mask;
-
-    always @(posedge clock or posedge reset) begin
-        if (reset) begin
-            coefficient_a <= 32'sd0;
-            coefficient_b <= 32'sd0;
-            constant_c    <= 32'sd0;
-            shift         <= 6'd0;
-            high_mask     <= 34'd0;
-        end else if (start) begin
-            coefficient_a <= configuration[31:0];
-            coefficient_b <= configuration[63:32];
-            constant_c    <= configuration[95:64];
-            shift         <= configuration[101:96];
-            high_mask     <= {34{1'b1}} << configuration[101:96];
-        end
-    end
 
     // -------------------------------------------------------------------------
     // Datapath, every stage moves on advance
@@ -200,7 +212,9 @@ module sb_multiply_add_engine (
         end
     end
 
-    assign out_valid = output_full && !abort;
+    // The crossbar path starts at the flop, so a word already offered when
+    // abort rises can still move in that cycle
+    assign out_valid = output_full;
 
     // -------------------------------------------------------------------------
     // Products, two stages
@@ -255,37 +269,41 @@ module sb_multiply_add_engine (
     always @(posedge clock or posedge reset) begin
         if (reset) begin
             busy        <= 1'b0;
-            done        <= 1'b0;
+            finished    <= 1'b0;
             error       <= 8'd0;
+            running     <= 1'b0;
             input_done  <= 1'b0;
             stage_valid <= {DEPTH{1'b0}};
-        end else begin
-            done <= 1'b0;
-
-            if (abort) begin
-                busy        <= 1'b0;
-                input_done  <= 1'b0;
-                stage_valid <= {DEPTH{1'b0}};
-            end else if (start) begin
-                busy        <= 1'b1;
-                error       <= 8'd0;
-                input_done  <= 1'b0;
-                stage_valid <= {DEPTH{1'b0}};
-            end else if (take && mismatch) begin
-                busy        <= 1'b0;
-                done        <= 1'b1;
-                error       <= STREAM_MISMATCH;
-                stage_valid <= {DEPTH{1'b0}};
-            end else if (output_full && out_ready && out_last) begin
-                busy        <= 1'b0;
-                done        <= 1'b1;
-                stage_valid <= {DEPTH{1'b0}};
-            end else begin
-                if (advance)
-                    stage_valid <= {stage_valid[DEPTH-2:0], take};
-                if (take && in0_last)
-                    input_done <= 1'b1;
+        end else if (abort || free) begin
+            running     <= 1'b0;
+            input_done  <= 1'b0;
+            stage_valid <= {DEPTH{1'b0}};
+            if (free) begin
+                busy     <= 1'b0;
+                finished <= 1'b0;
+                error    <= 8'd0;
             end
+        end else if (start) begin
+            busy        <= 1'b1;
+            finished    <= 1'b0;
+            error       <= 8'd0;
+            running     <= 1'b1;
+            input_done  <= 1'b0;
+            stage_valid <= {DEPTH{1'b0}};
+        end else if (take && mismatch) begin
+            running     <= 1'b0;
+            finished    <= 1'b1;
+            error       <= STREAM_MISMATCH;
+            stage_valid <= {DEPTH{1'b0}};
+        end else if (output_full && out_ready && out_last) begin
+            running     <= 1'b0;
+            finished    <= 1'b1;
+            stage_valid <= {DEPTH{1'b0}};
+        end else begin
+            if (advance)
+                stage_valid <= {stage_valid[DEPTH-2:0], take};
+            if (take && in0_last)
+                input_done <= 1'b1;
         end
     end
 

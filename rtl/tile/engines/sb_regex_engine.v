@@ -6,17 +6,18 @@ module sb_regex_engine (
     input  wire         clock,
     input  wire         reset,
 
+    input  wire         config_write,
+    input  wire [2:0]   config_index,
+    input  wire [31:0]  config_data,
+
     input  wire         start,
-    // The pattern block address of word 1 is used by the loader, not here
-    /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [223:0] configuration,
-    /* verilator lint_on UNUSEDSIGNAL */
     // The interface names this port; Verilator only renames it internally
     /* verilator lint_off SYMRSVDWORD */
     input  wire         abort,
     /* verilator lint_on SYMRSVDWORD */
+    input  wire         free,
     output reg          busy,
-    output reg          done,
+    output reg          finished,
     output reg  [7:0]   error,
 
     input  wire         pattern_write,
@@ -37,8 +38,26 @@ module sb_regex_engine (
     output reg          out_last
 );
 
-    wire [31:0] area_length  = configuration[63:32];
-    wire        clear_misses = configuration[64];
+    // -------------------------------------------------------------------------
+    // Configuration words
+    // -------------------------------------------------------------------------
+    // The control word and the pattern block address of word 1 are used by the
+    // dispatcher and the loader, not here.
+    reg  [31:0] area_length;
+    reg         clear_misses;
+
+    always @(posedge clock or posedge reset) begin
+        if (reset) begin
+            area_length  <= 32'd0;
+            clear_misses <= 1'b0;
+        end else if (config_write) begin
+            case (config_index)
+                3'd2: area_length  <= config_data;
+                3'd3: clear_misses <= config_data[0];
+                default: ;
+            endcase
+        end
+    end
 
     // -------------------------------------------------------------------------
     // Pattern block
@@ -82,6 +101,7 @@ module sb_regex_engine (
     // -------------------------------------------------------------------------
     // Byte issue
     // -------------------------------------------------------------------------
+    reg         running;
     reg         input_done;
     reg         word_valid;
     reg  [63:0] word_bytes;
@@ -94,7 +114,7 @@ module sb_regex_engine (
     wire        byte_used     = word_valid && (remaining != 32'd0) &&
                                 word_slot_valid[byte_index[2]];
     wire        word_finished = (byte_index == 3'd7) || (remaining[31:1] == 31'd0);
-    wire        accept        = busy && !input_done && advance &&
+    wire        accept        = running && !input_done && advance &&
                                 (!word_valid || word_finished);
     wire        take          = accept && in0_valid && !abort;
 
@@ -108,7 +128,7 @@ module sb_regex_engine (
             word_slot_valid <= 2'b00;
             byte_index      <= 3'd0;
             remaining       <= 32'd0;
-        end else if (abort) begin
+        end else if (abort || free) begin
             input_done <= 1'b0;
             word_valid <= 1'b0;
         end else if (start) begin
@@ -190,7 +210,7 @@ module sb_regex_engine (
             match_end       <= 24'd0;
             final_hit       <= 1'b0;
             string_count    <= 32'd0;
-        end else if (abort) begin
+        end else if (abort || free) begin
             step_valid <= 1'b0;
         end else if (start || (advance && result_now)) begin
             if (start) begin
@@ -237,11 +257,14 @@ module sb_regex_engine (
                              !clear_misses || pair_results[31]};
     wire        output_free = !output_full || out_ready;
     wire        push_pair   = advance && result_now && (pair_count == 2'd2);
-    wire        flush       = busy && input_done && !word_valid && !step_valid &&
+    wire        flush       = running && input_done && !word_valid && !step_valid &&
                               !final_sent && output_free;
 
-    assign advance   = !(result_now && (pair_count == 2'd2) && !output_free);
-    assign out_valid = output_full && !abort;
+    assign advance = !(result_now && (pair_count == 2'd2) && !output_free);
+
+    // The crossbar path starts at the flop, so a word already offered when
+    // abort rises can still move in that cycle
+    assign out_valid = output_full;
 
     always @(posedge clock or posedge reset) begin
         if (reset) begin
@@ -252,7 +275,7 @@ module sb_regex_engine (
             out_data       <= 64'd0;
             out_slot_valid <= 2'b00;
             out_last       <= 1'b0;
-        end else if (abort || start) begin
+        end else if (abort || free || start) begin
             pair_count  <= 2'd0;
             output_full <= 1'b0;
             final_sent  <= 1'b0;
@@ -290,20 +313,25 @@ module sb_regex_engine (
     // -------------------------------------------------------------------------
     always @(posedge clock or posedge reset) begin
         if (reset) begin
-            busy  <= 1'b0;
-            done  <= 1'b0;
-            error <= 8'd0;
-        end else begin
-            done <= 1'b0;
-            if (abort) begin
-                busy <= 1'b0;
-            end else if (start) begin
-                busy  <= 1'b1;
-                error <= 8'd0;
-            end else if (output_full && out_ready && out_last) begin
-                busy <= 1'b0;
-                done <= 1'b1;
+            busy     <= 1'b0;
+            finished <= 1'b0;
+            error    <= 8'd0;
+            running  <= 1'b0;
+        end else if (abort || free) begin
+            running <= 1'b0;
+            if (free) begin
+                busy     <= 1'b0;
+                finished <= 1'b0;
+                error    <= 8'd0;
             end
+        end else if (start) begin
+            busy     <= 1'b1;
+            finished <= 1'b0;
+            error    <= 8'd0;
+            running  <= 1'b1;
+        end else if (output_full && out_ready && out_last) begin
+            running  <= 1'b0;
+            finished <= 1'b1;
         end
     end
 

@@ -6,18 +6,21 @@ module sb_select_engine (
     input  wire         clock,
     input  wire         reset,
 
-    input  wire         start,
-    // Reserved stage words and fields are not decoded
+    input  wire         config_write,
+    input  wire [2:0]   config_index,
+    // Reserved fields of the control word and of word 1 are not decoded
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [223:0] configuration,
+    input  wire [31:0]  config_data,
     /* verilator lint_on UNUSEDSIGNAL */
-    input  wire         port1_connected,
+
+    input  wire         start,
     // The interface names this port; Verilator only renames it internally
     /* verilator lint_off SYMRSVDWORD */
     input  wire         abort,
     /* verilator lint_on SYMRSVDWORD */
+    input  wire         free,
     output reg          busy,
-    output reg          done,
+    output reg          finished,
     output reg  [7:0]   error,
 
     input  wire         in0_valid,
@@ -51,27 +54,64 @@ module sb_select_engine (
                      OPERATOR_RANGE = 4'd7;
 
     // -------------------------------------------------------------------------
-    // Configuration
+    // Configuration words
     // -------------------------------------------------------------------------
-    wire [3:0]  operator1       = configuration[3:0];
-    wire        operand1_is_b   = configuration[4];
-    wire [3:0]  operator2       = configuration[11:8];
-    wire        operand2_is_b   = configuration[12];
-    wire        combine_or      = configuration[16];
-    wire        signed_compare  = configuration[17];
-    wire [1:0]  output_select   = configuration[21:20];
-    wire [31:0] low1            = configuration[63:32];
-    wire [31:0] high1           = configuration[95:64];
-    wire [31:0] low2            = configuration[127:96];
-    wire [31:0] high2           = configuration[159:128];
+    reg         port1_connected;
+    reg  [3:0]  operator1;
+    reg         operand1_is_b;
+    reg  [3:0]  operator2;
+    reg         operand2_is_b;
+    reg         combine_or;
+    reg         signed_compare;
+    reg  [1:0]  output_select;
+    reg  [31:0] low1;
+    reg  [31:0] high1;
+    reg  [31:0] low2;
+    reg  [31:0] high2;
+
+    always @(posedge clock or posedge reset) begin
+        if (reset) begin
+            port1_connected <= 1'b0;
+            operator1       <= 4'd0;
+            operand1_is_b   <= 1'b0;
+            operator2       <= 4'd0;
+            operand2_is_b   <= 1'b0;
+            combine_or      <= 1'b0;
+            signed_compare  <= 1'b0;
+            output_select   <= 2'd0;
+            low1            <= 32'd0;
+            high1           <= 32'd0;
+            low2            <= 32'd0;
+            high2           <= 32'd0;
+        end else if (config_write) begin
+            case (config_index)
+                3'd0: port1_connected <= config_data[0];
+                3'd1: begin
+                    operator1      <= config_data[3:0];
+                    operand1_is_b  <= config_data[4];
+                    operator2      <= config_data[11:8];
+                    operand2_is_b  <= config_data[12];
+                    combine_or     <= config_data[16];
+                    signed_compare <= config_data[17];
+                    output_select  <= config_data[21:20];
+                end
+                3'd2: low1  <= config_data;
+                3'd3: high1 <= config_data;
+                3'd4: low2  <= config_data;
+                3'd5: high2 <= config_data;
+                default: ;
+            endcase
+        end
+    end
 
     // -------------------------------------------------------------------------
     // Input join
     // -------------------------------------------------------------------------
+    reg         running;
     reg         input_done;
     reg         output_full;
     wire        advance = !output_full || out_ready;
-    wire        accept  = busy && !input_done && advance;
+    wire        accept  = running && !input_done && advance;
     wire        take;
     wire        mismatch;
     wire [63:0] b_data;
@@ -195,7 +235,9 @@ module sb_select_engine (
         end
     end
 
-    assign out_valid = output_full && !abort;
+    // The crossbar path starts at the flop, so a word already offered when
+    // abort rises can still move in that cycle
+    assign out_valid = output_full;
 
     // -------------------------------------------------------------------------
     // Job control
@@ -203,47 +245,51 @@ module sb_select_engine (
     always @(posedge clock or posedge reset) begin
         if (reset) begin
             busy        <= 1'b0;
-            done        <= 1'b0;
+            finished    <= 1'b0;
             error       <= 8'd0;
+            running     <= 1'b0;
             input_done  <= 1'b0;
             stage_valid <= 1'b0;
             output_full <= 1'b0;
             word_count  <= 31'd0;
+        end else if (abort || free) begin
+            running     <= 1'b0;
+            input_done  <= 1'b0;
+            stage_valid <= 1'b0;
+            output_full <= 1'b0;
+            if (free) begin
+                busy     <= 1'b0;
+                finished <= 1'b0;
+                error    <= 8'd0;
+            end
+        end else if (start) begin
+            busy        <= 1'b1;
+            finished    <= 1'b0;
+            error       <= 8'd0;
+            running     <= 1'b1;
+            input_done  <= 1'b0;
+            stage_valid <= 1'b0;
+            output_full <= 1'b0;
+            word_count  <= 31'd0;
+        end else if (take && mismatch) begin
+            running     <= 1'b0;
+            finished    <= 1'b1;
+            error       <= STREAM_MISMATCH;
+            stage_valid <= 1'b0;
+            output_full <= 1'b0;
+        end else if (output_full && out_ready && out_last) begin
+            running     <= 1'b0;
+            finished    <= 1'b1;
+            output_full <= 1'b0;
         end else begin
-            done <= 1'b0;
-
-            if (abort) begin
-                busy        <= 1'b0;
-                input_done  <= 1'b0;
-                stage_valid <= 1'b0;
-                output_full <= 1'b0;
-            end else if (start) begin
-                busy        <= 1'b1;
-                error       <= 8'd0;
-                input_done  <= 1'b0;
-                stage_valid <= 1'b0;
-                output_full <= 1'b0;
-                word_count  <= 31'd0;
-            end else if (take && mismatch) begin
-                busy        <= 1'b0;
-                done        <= 1'b1;
-                error       <= STREAM_MISMATCH;
-                stage_valid <= 1'b0;
-                output_full <= 1'b0;
-            end else if (output_full && out_ready && out_last) begin
-                busy        <= 1'b0;
-                done        <= 1'b1;
-                output_full <= 1'b0;
-            end else begin
-                if (advance) begin
-                    stage_valid <= take;
-                    output_full <= stage_valid;
-                end
-                if (take) begin
-                    word_count <= word_count + 1'b1;
-                    if (in0_last)
-                        input_done <= 1'b1;
-                end
+            if (advance) begin
+                stage_valid <= take;
+                output_full <= stage_valid;
+            end
+            if (take) begin
+                word_count <= word_count + 1'b1;
+                if (in0_last)
+                    input_done <= 1'b1;
             end
         end
     end

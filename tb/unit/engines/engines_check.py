@@ -20,7 +20,7 @@ def check_simulation(bench, log_path):
     if len(passes) != 1:
         problems.append(f"{len(passes)} PASS lines for {bench}, expected 1")
     for line in lines:
-        if re.search(r"\b(FAIL|ERROR|Error|error|WARNING)\b", line):
+        if re.search(r"\b(FAIL|ERROR|Error|error|WARNING)\b|SRAM COLLISION", line):
             problems.append(f"failure line: {line.strip()}")
     if not any("$finish called" in line for line in lines):
         problems.append("the simulation did not reach $finish")
@@ -28,8 +28,10 @@ def check_simulation(bench, log_path):
         problems.append("the simulator did not exit with status 0")
 
     if problems:
-        for problem in problems:
+        for problem in problems[:20]:
             print(f"{bench}: {problem}", file=sys.stderr)
+        if len(problems) > 20:
+            print(f"{bench}: {len(problems) - 20} more problems", file=sys.stderr)
         return 1
     print(passes[0])
     return 0

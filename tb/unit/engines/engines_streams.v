@@ -117,3 +117,113 @@ module engines_stream_sink #(
     end
 
 endmodule
+
+// -----------------------------------------------------------------------------
+// Configuration bus: words in random order, noise while idle
+// -----------------------------------------------------------------------------
+module engines_configuration_bus #(
+    parameter SEED = 9
+) (
+    input  wire        clock,
+    output reg         config_write,
+    output reg  [2:0]  config_index,
+    output reg  [31:0] config_data
+);
+
+    integer    seed = SEED;
+    integer    writes = 0, kept = 0;
+    reg [31:0] held  [0:7];
+    reg        known [0:7];
+    integer    i;
+
+    initial begin
+        config_write = 1'b0;
+        config_index = 3'd0;
+        config_data  = 32'd0;
+        for (i = 0; i < 8; i = i + 1)
+            known[i] = 1'b0;
+    end
+
+    task quiet;
+        begin
+            config_write <= 1'b0;
+            config_index <= $random(seed);
+            config_data  <= $random(seed);
+        end
+    endtask
+
+    // A word equal to the one already held is sometimes left out, because the
+    // engine keeps every word until it is written again. The last write may be
+    // left standing for the caller to end in its start cycle.
+    task send;
+        input [31:0]  control;
+        input [223:0] stage_words;
+        integer k, pick;
+        reg [2:0]  order [0:7];
+        reg [2:0]  swap;
+        reg [31:0] value;
+        begin
+            for (k = 0; k < 8; k = k + 1)
+                order[k] = k;
+            for (k = 7; k > 0; k = k - 1) begin
+                pick = {$random(seed)} % (k + 1);
+                swap = order[k]; order[k] = order[pick]; order[pick] = swap;
+            end
+            for (k = 0; k < 8; k = k + 1) begin
+                value = (order[k] == 3'd0) ? control : stage_words[32 * (order[k] - 1) +: 32];
+                if (known[order[k]] && held[order[k]] == value && ($random(seed) & 1)) begin
+                    kept = kept + 1;
+                end else begin
+                    @(posedge clock);
+                    config_write <= 1'b1;
+                    config_index <= order[k];
+                    config_data  <= value;
+                    held[order[k]]  = value;
+                    known[order[k]] = 1'b1;
+                    writes = writes + 1;
+                    if ({$random(seed)} % 4 == 0) begin
+                        @(posedge clock);
+                        quiet;
+                    end
+                end
+            end
+            for (k = {$random(seed)} % 3; k > 0; k = k - 1) begin
+                @(posedge clock);
+                quiet;
+            end
+        end
+    endtask
+
+endmodule
+
+// -----------------------------------------------------------------------------
+// Registered outputs: the engine's inputs are driven 1 ns after the clock
+// edge, so an output with a path from an input changes between edges
+// -----------------------------------------------------------------------------
+module engines_register_check #(
+    parameter WIDTH = 68
+) (
+    input  wire             clock,
+    input  wire             armed,
+    input  wire [WIDTH-1:0] outputs,
+    output reg  [31:0]      errors
+);
+
+    time edge_time;
+
+    initial begin
+        errors    = 32'd0;
+        edge_time = 0;
+    end
+
+    always @(posedge clock)
+        edge_time = $time;
+
+    always @(outputs)
+        if (armed && $time != edge_time) begin
+            if (errors < 5)
+                $display("%0t register check: output changed between clock edges", $time);
+            errors = errors + 1;
+        end
+
+endmodule

@@ -16,11 +16,16 @@ module tb_aggregate_engine;
     // -------------------------------------------------------------------------
     reg          reset = 1'b1;
     reg          start = 1'b0;
+    reg          abort = 1'b0;
+    reg          free  = 1'b0;
     reg  [223:0] configuration = 224'd0;
     reg          port1_connected = 1'b0;
-    reg          abort = 1'b0;
-    wire         busy, done;
+    reg          exchanged = 1'b0;
+    wire         busy, finished;
     wire [7:0]   error;
+    wire         config_write;
+    wire [2:0]   config_index;
+    wire [31:0]  config_data;
 
     reg          streams_on = 1'b0;
     reg  [31:0]  count0 = 0, count1 = 0, expected_count = 0;
@@ -48,28 +53,41 @@ module tb_aggregate_engine;
         .slot_valid (2'b11), .last (result_last), .received (received),
         .errors (sink_errors));
 
+    engines_configuration_bus #(.SEED(SEED * 11 + 4)) bus (
+        .clock (clock), .config_write (config_write), .config_index (config_index),
+        .config_data (config_data));
+
+    // Inputs reach the engine 1 ns after the edge
+    wire [67:0] in0_late, in1_late;
+    wire [39:0] control_late;
+    assign #1 in0_late     = {in0_valid, in0_last, in0_slot_valid, in0_data};
+    assign #1 in1_late     = {in1_valid, in1_last, in1_slot_valid, in1_data};
+    assign #1 control_late = {config_write, config_index, config_data, start, abort, free, result_ready};
+
     sb_aggregate_engine dut (
         .clock           (clock),
         .reset           (reset),
-        .start           (start),
-        .configuration   (configuration),
-        .port1_connected (port1_connected),
-        .abort           (abort),
+        .config_write    (control_late[39]),
+        .config_index    (control_late[38:36]),
+        .config_data     (control_late[35:4]),
+        .start           (control_late[3]),
+        .abort           (control_late[2]),
+        .free            (control_late[1]),
         .busy            (busy),
-        .done            (done),
+        .finished        (finished),
         .error           (error),
-        .in0_valid       (in0_valid),
+        .in0_valid       (in0_late[67]),
         .in0_ready       (in0_ready),
-        .in0_data        (in0_data),
-        .in0_slot_valid  (in0_slot_valid),
-        .in0_last        (in0_last),
-        .in1_valid       (in1_valid),
+        .in0_data        (in0_late[63:0]),
+        .in0_slot_valid  (in0_late[65:64]),
+        .in0_last        (in0_late[66]),
+        .in1_valid       (in1_late[67]),
         .in1_ready       (in1_ready),
-        .in1_data        (in1_data),
-        .in1_slot_valid  (in1_slot_valid),
-        .in1_last        (in1_last),
+        .in1_data        (in1_late[63:0]),
+        .in1_slot_valid  (in1_late[65:64]),
+        .in1_last        (in1_late[66]),
         .result_valid    (result_valid),
-        .result_ready    (result_ready),
+        .result_ready    (control_late[0]),
         .result_data     (result_data),
         .result_last     (result_last)
     );
@@ -141,6 +159,7 @@ module tb_aggregate_engine;
     integer seed = SEED;
     integer failures = 0;
     integer checks = 0;
+    integer exchanged_jobs = 0;
 
     task random_value;
         output [31:0] value;
@@ -170,10 +189,63 @@ module tb_aggregate_engine;
     endtask
 
     // -------------------------------------------------------------------------
+    // End of a job: held flags, drain and free
+    // -------------------------------------------------------------------------
+    task release_engine;
+        begin
+            free <= 1'b1;
+            // Abort may fall with the free pulse or after it
+            if ($random(seed) & 1)
+                abort <= 1'b0;
+            @(posedge clock);
+            free  <= 1'b0;
+            abort <= 1'b0;
+            @(negedge clock);
+            check(!busy && !finished && error == 8'd0, "not idle after free");
+        end
+    endtask
+
+    task hold_end;
+        input [7:0] held_error;
+        integer t;
+        begin
+            for (t = {$random(seed)} % 8; t > 0; t = t - 1) begin
+                @(posedge clock);
+                check(busy && finished && error == held_error, "end flags not held before free");
+                check(!result_valid, "result after finished");
+            end
+        end
+    endtask
+
+    // The dispatcher holds abort for L + 8 cycles; shorter and longer drains
+    // are tried as well
+    task drain_and_free;
+        input       held;
+        input [7:0] held_error;
+        integer t, length;
+        begin
+            length = ({$random(seed)} % 3 == 0) ? 24 : 1 + {$random(seed)} % 30;
+            abort <= 1'b1;
+            for (t = 0; t < length; t = t + 1) begin
+                @(posedge clock);
+                check(!result_valid, "result during abort");
+                check(in0_ready && (!port1_connected || in1_ready), "input not drained during abort");
+                check(busy, "busy low before free");
+                if (held)
+                    check(finished && error == held_error, "end flags not held during abort");
+            end
+            release_engine;
+        end
+    endtask
+
+    // -------------------------------------------------------------------------
     // One job
     // -------------------------------------------------------------------------
     // mode: 0 normal, 1 stream mismatch, 2 abort midway, 3 a group id out of range
     // fill: 0 random, 1 to 4 the signed 48-bit edges, 5 alternating hot groups
+    // With exchanged set the values go to port 1 and the group ids or mask to
+    // port 0, with control bit 1 set. The expected result is that of the job
+    // as written.
     reg  [9:0]  groups;
     integer     stall_cycles, first_take, last_take, cycle;
 
@@ -181,7 +253,9 @@ module tb_aggregate_engine;
         input integer words;
         input integer mode;
         input integer fill;
-        integer w, slot, limit, done_seen, abort_at, abort_length, t, old_errors, g, hot, bad_word;
+        integer w, slot, limit, done_seen, abort_at, t, old_errors, g, hot, bad_word, larger;
+        reg [66:0] swap;
+        reg [31:0] control;
         reg [31:0] value [0:1];
         reg [31:0] group [0:1];
         reg [1:0]  value_valid, group_valid;
@@ -189,11 +263,13 @@ module tb_aggregate_engine;
             configuration = {$random(seed), $random(seed), $random(seed), $random(seed),
                              $random(seed), $random(seed), $random(seed)};
             configuration[31:0] = {22'd0, groups};
+            control = {$random(seed)} & ~32'd3 | {30'd0, exchanged, port1_connected};
 
             count0 = words;
             count1 = words;
             if (mode == 1) begin
                 port1_connected = 1'b1;
+                control[0] = 1'b1;
                 if ($random(seed) & 1) count0 = words + 1 + {$random(seed)} % 3;
                 else                   count1 = words + 1 + {$random(seed)} % 3;
             end
@@ -220,6 +296,12 @@ module tb_aggregate_engine;
                 end
                 value_valid = ({$random(seed)} % 3 != 0 || fill != 0) ? 2'b11 : $random(seed);
                 group_valid = ({$random(seed)} % 3 != 0 || fill != 0) ? 2'b11 : $random(seed);
+                // An invalid group slot may hold any id and is never checked
+                if (groups != 10'd0 && fill == 0)
+                    for (slot = 0; slot < 2; slot = slot + 1)
+                        if (!group_valid[slot] && ($random(seed) & 1))
+                            group[slot] = $random(seed);
+                // A valid group slot is checked even when its value slot is not
                 if (w == bad_word) begin
                     slot = $random(seed) & 1;
                     case ({$random(seed)} % 3)
@@ -228,6 +310,8 @@ module tb_aggregate_engine;
                         default: group[slot] = 32'h0000_0400 + ($random(seed) & 32'h1ff);
                     endcase
                     group_valid[slot] = 1'b1;
+                    if (fill == 0)
+                        value_valid[slot] = $random(seed);
                 end
                 // The signed 48-bit edges: 65,536 extreme rows, then one step
                 if (fill >= 1 && fill <= 4 && w == words - 1) begin
@@ -262,18 +346,30 @@ module tb_aggregate_engine;
             if (golden_error != 8'd0)
                 expected_count = 0;
 
+            if (exchanged) begin
+                exchanged_jobs = exchanged_jobs + 1;
+                larger = count0 > count1 ? count0 : count1;
+                for (w = 0; w < larger; w = w + 1) begin
+                    swap = source0.words[w];
+                    source0.words[w] = source1.words[w];
+                    source1.words[w] = swap;
+                end
+                t = count0; count0 = count1; count1 = t;
+            end
+
             duty0    = (fill != 0 || {$random(seed)} % 4 == 0) ? 100 : 10 + {$random(seed)} % 91;
             duty1    = (fill != 0 || {$random(seed)} % 4 == 0) ? 100 : 10 + {$random(seed)} % 91;
             duty_out = (fill != 0 || {$random(seed)} % 4 == 0) ? 100 : 10 + {$random(seed)} % 91;
 
+            bus.send(control, configuration);
             old_errors = sink_errors;
             @(posedge clock);
+            bus.quiet;
             start      <= 1'b1;
             streams_on <= 1'b1;
             @(posedge clock);
             start <= 1'b0;
             abort_at     = (mode == 2) ? {$random(seed)} % (words * 2 + groups * 8 + 8) : -1;
-            abort_length = 1 + {$random(seed)} % 4;
             limit        = 1000 + groups * 80 + words * 40;
             done_seen    = 0;
             stall_cycles = 0;
@@ -288,42 +384,34 @@ module tb_aggregate_engine;
                 end
                 if (first_take >= 0 && taken0 < count0 && in0_valid && !in0_ready)
                     stall_cycles = stall_cycles + 1;
-                check(busy || done, "busy low before done");
-                if (done) done_seen = 1;
+                check(busy || finished, "busy low before finished");
+                if (finished) done_seen = 1;
                 cycle = cycle + 1;
             end
 
             if (mode == 2) begin
-                abort <= 1'b1;
-                for (t = 0; t < abort_length; t = t + 1) begin
-                    @(posedge clock);
-                    check(!result_valid, "result during abort");
-                    check(in0_ready && (!port1_connected || in1_ready), "input not drained during abort");
-                end
-                abort <= 1'b0;
-                @(posedge clock);
-                @(negedge clock);
-                check(!busy && !done, "not idle after abort");
+                drain_and_free(done_seen, error);
             end else begin
-                check(done_seen, "no done");
+                check(done_seen, "no finished");
                 @(negedge clock);
-                check(!busy, "busy after done");
+                check(busy, "busy low before free");
                 check(error == golden_error, "error code");
                 if (error != golden_error)
                     $display("     error %0d, expected %0d", error, golden_error);
                 if (golden_error != 8'd0) begin
-                    abort <= 1'b1;
-                    repeat (4) @(posedge clock);
-                    abort <= 1'b0;
+                    hold_end(golden_error);
+                    drain_and_free(1'b1, golden_error);
                 end else begin
                     check(received == expected_count, "result word count");
-                    check(taken0 == words && (!port1_connected || taken1 == words), "input word count");
+                    check(taken0 == count0 && (!port1_connected || taken1 == count1), "input word count");
                     if (duty0 == 100 && duty1 == 100 && groups == 10'd0)
                         check(stall_cycles == 0 && last_take - first_take == words - 1,
                               "ungrouped not one word per cycle");
                     if (duty0 == 100 && duty1 == 100 && groups != 10'd0)
                         check(last_take - first_take <= 2 * words - 2,
                               "grouped not one row per cycle");
+                    hold_end(8'd0);
+                    release_engine;
                 end
             end
 
@@ -331,7 +419,7 @@ module tb_aggregate_engine;
             streams_on <= 1'b0;
             @(posedge clock);
             @(negedge clock);
-            check(!busy && !in0_ready && !result_valid, "not idle between jobs");
+            check(!busy && !finished && !in0_ready && !result_valid, "not idle between jobs");
             check(sink_errors == old_errors, "sink reported errors");
         end
     endtask
@@ -345,7 +433,8 @@ module tb_aggregate_engine;
         repeat (3) @(posedge clock);
         reset <= 1'b0;
         repeat (2) @(posedge clock);
-        check((^{busy, done, error, in0_ready, in1_ready, result_valid}) !== 1'bx, "unknown control output after reset");
+        check((^{busy, finished, error, in0_ready, in1_ready, result_valid}) !== 1'bx,
+              "unknown control output after reset");
 
         // signed 48-bit edges: 2^47 - 1, 2^47, -2^47, -2^47 - 1
         port1_connected = 1'b1;
@@ -369,6 +458,20 @@ module tb_aggregate_engine;
         groups = 10'd0;   port1_connected = 1'b0; run_job(100, 0, 0);
         groups = 10'd0;   port1_connected = 1'b1; run_job(1, 0, 0);
 
+        // Exchanged: ungrouped masked, grouped, a 48-bit overflow, a group out
+        // of range and a stream mismatch
+        exchanged = 1'b1;
+        port1_connected = 1'b1;
+        groups = 10'd0;   run_job(100, 0, 0);
+        groups = 10'd0;   run_job(1, 0, 0);
+        groups = 10'd7;   run_job(150, 0, 0);
+        groups = 10'd512; run_job(300, 0, 5);
+        groups = 10'd2;   run_job(32769, 0, 2);
+        check(golden_error == 8'd6, "golden of 2^47 exchanged");
+        groups = 10'd3;   run_job(50, 3, 5);
+        groups = 10'd5;   run_job(40, 1, 0);
+        groups = 10'd0;   run_job(40, 1, 0);
+
         for (job = 0; job < JOBS; job = job + 1) begin
             case ({$random(seed)} % 16)
                 0, 1, 2, 3, 4:
@@ -379,13 +482,17 @@ module tb_aggregate_engine;
                 default: groups = 1 + {$random(seed)} % 64;
             endcase
             port1_connected = (groups != 10'd0) || ($random(seed) & 1);
+            exchanged = port1_connected && {$random(seed)} % 3 == 0;
             mode = {$random(seed)} % 10;
             if (mode == 3 && groups == 10'd0) mode = 0;
+            if (mode == 1) exchanged = {$random(seed)} % 3 == 0;
             run_job(1 + {$random(seed)} % 80, mode < 4 ? mode : 0, 0);
         end
 
+        $display("configuration words written %0d, left standing %0d, exchanged jobs %0d",
+                 bus.writes, bus.kept, exchanged_jobs);
         if (failures == 0 && sink_errors == 0)
-            $display("PASS tb_aggregate_engine: %0d jobs, %0d checks", JOBS + 10, checks);
+            $display("PASS tb_aggregate_engine: %0d jobs, %0d checks", JOBS + 18, checks);
         else
             $display("FAIL tb_aggregate_engine: %0d failures, %0d sink errors", failures, sink_errors);
         $finish;

@@ -16,11 +16,16 @@ module tb_multiply_add_engine;
     // -------------------------------------------------------------------------
     reg          reset = 1'b1;
     reg          start = 1'b0;
+    reg          abort = 1'b0;
+    reg          free  = 1'b0;
     reg  [223:0] configuration = 224'd0;
     reg          port1_connected = 1'b0;
-    reg          abort = 1'b0;
-    wire         busy, done;
+    reg          exchanged = 1'b0;
+    wire         busy, finished;
     wire [7:0]   error;
+    wire         config_write;
+    wire [2:0]   config_index;
+    wire [31:0]  config_data;
 
     reg          streams_on = 1'b0;
     reg  [31:0]  count0 = 0, count1 = 0, expected_count = 0;
@@ -30,7 +35,7 @@ module tb_multiply_add_engine;
     wire [63:0]  in0_data, in1_data, out_data;
     wire [1:0]   in0_slot_valid, in1_slot_valid, out_slot_valid;
     wire         out_valid, out_ready, out_last;
-    wire [31:0]  taken0, taken1, received, sink_errors;
+    wire [31:0]  taken0, taken1, received, sink_errors, register_errors;
 
     engines_stream_source #(.SEED(SEED * 3 + 1)) source0 (
         .clock (clock), .enable (streams_on), .word_count (count0), .duty (duty0),
@@ -48,32 +53,49 @@ module tb_multiply_add_engine;
         .slot_valid (out_slot_valid), .last (out_last), .received (received),
         .errors (sink_errors));
 
+    engines_configuration_bus #(.SEED(SEED * 11 + 4)) bus (
+        .clock (clock), .config_write (config_write), .config_index (config_index),
+        .config_data (config_data));
+
+    // Inputs reach the engine 1 ns after the edge
+    wire [67:0] in0_late, in1_late;
+    wire [39:0] control_late;
+    assign #1 in0_late     = {in0_valid, in0_last, in0_slot_valid, in0_data};
+    assign #1 in1_late     = {in1_valid, in1_last, in1_slot_valid, in1_data};
+    assign #1 control_late = {config_write, config_index, config_data, start, abort, free, out_ready};
+
     sb_multiply_add_engine dut (
         .clock           (clock),
         .reset           (reset),
-        .start           (start),
-        .configuration   (configuration),
-        .port1_connected (port1_connected),
-        .abort           (abort),
+        .config_write    (control_late[39]),
+        .config_index    (control_late[38:36]),
+        .config_data     (control_late[35:4]),
+        .start           (control_late[3]),
+        .abort           (control_late[2]),
+        .free            (control_late[1]),
         .busy            (busy),
-        .done            (done),
+        .finished        (finished),
         .error           (error),
-        .in0_valid       (in0_valid),
+        .in0_valid       (in0_late[67]),
         .in0_ready       (in0_ready),
-        .in0_data        (in0_data),
-        .in0_slot_valid  (in0_slot_valid),
-        .in0_last        (in0_last),
-        .in1_valid       (in1_valid),
+        .in0_data        (in0_late[63:0]),
+        .in0_slot_valid  (in0_late[65:64]),
+        .in0_last        (in0_late[66]),
+        .in1_valid       (in1_late[67]),
         .in1_ready       (in1_ready),
-        .in1_data        (in1_data),
-        .in1_slot_valid  (in1_slot_valid),
-        .in1_last        (in1_last),
+        .in1_data        (in1_late[63:0]),
+        .in1_slot_valid  (in1_late[65:64]),
+        .in1_last        (in1_late[66]),
         .out_valid       (out_valid),
-        .out_ready       (out_ready),
+        .out_ready       (control_late[0]),
         .out_data        (out_data),
         .out_slot_valid  (out_slot_valid),
         .out_last        (out_last)
     );
+
+    engines_register_check #(.WIDTH(68)) output_registers (
+        .clock (clock), .armed (!reset), .outputs ({out_valid, out_last, out_slot_valid, out_data}),
+        .errors (register_errors));
 
     // -------------------------------------------------------------------------
     // Golden model, in 128-bit arithmetic
@@ -100,6 +122,7 @@ module tb_multiply_add_engine;
     integer seed = SEED;
     integer failures = 0;
     integer checks = 0;
+    integer exchanged_jobs = 0;
 
     task random_value;
         output [31:0] value;
@@ -148,8 +171,64 @@ module tb_multiply_add_engine;
     endtask
 
     // -------------------------------------------------------------------------
+    // End of a job: held flags, drain and free
+    // -------------------------------------------------------------------------
+    task release_engine;
+        begin
+            free <= 1'b1;
+            // Abort may fall with the free pulse or after it
+            if ($random(seed) & 1)
+                abort <= 1'b0;
+            @(posedge clock);
+            free  <= 1'b0;
+            abort <= 1'b0;
+            @(negedge clock);
+            check(!busy && !finished && error == 8'd0, "not idle after free");
+        end
+    endtask
+
+    task hold_end;
+        input [7:0] held_error;
+        integer t;
+        begin
+            for (t = {$random(seed)} % 8; t > 0; t = t - 1) begin
+                @(posedge clock);
+                check(busy && finished && error == held_error, "end flags not held before free");
+                check(!out_valid, "output after finished");
+            end
+        end
+    endtask
+
+    // The dispatcher holds abort for L + 8 cycles; shorter and longer drains
+    // are tried as well
+    task drain_and_free;
+        input       held;
+        input [7:0] held_error;
+        integer t, length;
+        begin
+            length = ({$random(seed)} % 3 == 0) ? 24 : 1 + {$random(seed)} % 30;
+            abort <= 1'b1;
+            for (t = 0; t < length; t = t + 1) begin
+                @(posedge clock);
+                // One word may still leave in the first cycle, because
+                // out_valid comes from a register
+                if (t > 0)
+                    check(!out_valid, "output during abort");
+                check(in0_ready && (!port1_connected || in1_ready), "input not drained during abort");
+                check(busy, "busy low before free");
+                if (held)
+                    check(finished && error == held_error, "end flags not held during abort");
+            end
+            release_engine;
+        end
+    endtask
+
+    // -------------------------------------------------------------------------
     // One job: mode 0 normal, 1 stream mismatch, 2 abort midway
     // -------------------------------------------------------------------------
+    // With exchanged set the job is sent as the dispatcher sends a stage whose
+    // port 1 takes a stage output: words 1 and 2 swapped and the streams on
+    // the other ports. The expected output is that of the job as written.
     reg  [31:0] coefficient_a, coefficient_b, constant_c;
     reg  [5:0]  shift;
     reg  [31:0] fixed_x, fixed_y;
@@ -159,7 +238,9 @@ module tb_multiply_add_engine;
         input integer words;
         input integer mode;
         input integer directed;
-        integer w, slot, limit, done_seen, abort_at, abort_length, t, old_errors;
+        integer w, slot, limit, done_seen, abort_at, t, old_errors, larger;
+        reg [66:0] swap;
+        reg [31:0] control;
         reg [31:0] x [0:1];
         reg [31:0] y [0:1];
         reg [1:0]  x_valid, y_valid;
@@ -178,11 +259,13 @@ module tb_multiply_add_engine;
             configuration[63:32]  = coefficient_b;
             configuration[95:64]  = constant_c;
             configuration[127:96] = {26'd0, shift};
+            control = {$random(seed)} & ~32'd1 | {31'd0, port1_connected};
 
             count0 = words;
             count1 = words;
             if (mode == 1) begin
                 port1_connected = 1'b1;
+                control[0] = 1'b1;
                 if ($random(seed) & 1) count0 = words + 1 + {$random(seed)} % 3;
                 else                   count1 = words + 1 + {$random(seed)} % 3;
             end
@@ -209,18 +292,31 @@ module tb_multiply_add_engine;
             end
             expected_count = (mode == 1) ? words - 1 : words;
 
+            if (exchanged && port1_connected) begin
+                exchanged_jobs = exchanged_jobs + 1;
+                larger = count0 > count1 ? count0 : count1;
+                for (w = 0; w < larger; w = w + 1) begin
+                    swap = source0.words[w];
+                    source0.words[w] = source1.words[w];
+                    source1.words[w] = swap;
+                end
+                t = count0; count0 = count1; count1 = t;
+                configuration[63:0] = {coefficient_a, coefficient_b};
+            end
+
             duty0    = (directed || {$random(seed)} % 4 == 0) ? 100 : 10 + {$random(seed)} % 91;
             duty1    = (directed || {$random(seed)} % 4 == 0) ? 100 : 10 + {$random(seed)} % 91;
             duty_out = (directed || {$random(seed)} % 4 == 0) ? 100 : 10 + {$random(seed)} % 91;
 
+            bus.send(control, configuration);
             old_errors = sink_errors;
             @(posedge clock);
+            bus.quiet;
             start      <= 1'b1;
             streams_on <= 1'b1;
             @(posedge clock);
             start <= 1'b0;
             abort_at     = (mode == 2) ? {$random(seed)} % (words + 8) : -1;
-            abort_length = 1 + {$random(seed)} % 4;
             limit        = 200 + words * 40;
             done_seen    = 0;
             stall_cycles = 0;
@@ -235,31 +331,22 @@ module tb_multiply_add_engine;
                 end
                 if (first_take >= 0 && taken0 < count0 && in0_valid && !in0_ready)
                     stall_cycles = stall_cycles + 1;
-                check(busy || done, "busy low before done");
-                if (done) done_seen = 1;
+                check(busy || finished, "busy low before finished");
+                if (finished) done_seen = 1;
                 cycle = cycle + 1;
             end
 
             if (mode == 2) begin
-                abort <= 1'b1;
-                for (t = 0; t < abort_length; t = t + 1) begin
-                    @(posedge clock);
-                    check(!out_valid, "output during abort");
-                    check(in0_ready && (!port1_connected || in1_ready), "input not drained during abort");
-                end
-                abort <= 1'b0;
-                @(posedge clock);
-                @(negedge clock);
-                check(!busy && !done, "not idle after abort");
+                // abort whatever is in flight
+                drain_and_free(done_seen, error);
             end else begin
-                check(done_seen, "no done");
+                check(done_seen, "no finished");
                 @(negedge clock);
-                check(!busy, "busy after done");
+                check(busy, "busy low before free");
                 if (mode == 1) begin
                     check(error == 8'd8, "no STREAM_MISMATCH");
-                    abort <= 1'b1;
-                    repeat (4) @(posedge clock);
-                    abort <= 1'b0;
+                    hold_end(8'd8);
+                    drain_and_free(1'b1, 8'd8);
                 end else begin
                     check(error == 8'd0, "error on a good job");
                     check(received == words, "output word count");
@@ -267,6 +354,8 @@ module tb_multiply_add_engine;
                     if (duty0 == 100 && duty1 == 100 && duty_out == 100)
                         check(stall_cycles == 0 && last_take - first_take == words - 1,
                               "not one word per cycle");
+                    hold_end(8'd0);
+                    release_engine;
                 end
             end
 
@@ -274,7 +363,7 @@ module tb_multiply_add_engine;
             streams_on <= 1'b0;
             @(posedge clock);
             @(negedge clock);
-            check(!busy && !in0_ready && !out_valid, "not idle between jobs");
+            check(!busy && !finished && !in0_ready && !out_valid, "not idle between jobs");
             check(sink_errors == old_errors, "sink reported errors");
         end
     endtask
@@ -295,6 +384,9 @@ module tb_multiply_add_engine;
             fixed_x       = x_value;
             fixed_y       = y_value;
             port1_connected = 1'b1;
+            exchanged       = 1'b0;
+            run_job(8, 0, 1);
+            exchanged       = 1'b1;
             run_job(8, 0, 1);
         end
     endtask
@@ -303,7 +395,8 @@ module tb_multiply_add_engine;
         repeat (3) @(posedge clock);
         reset <= 1'b0;
         repeat (2) @(posedge clock);
-        check((^{busy, done, error, in0_ready, in1_ready, out_valid}) !== 1'bx, "unknown control output after reset");
+        check((^{busy, finished, error, in0_ready, in1_ready, out_valid}) !== 1'bx,
+              "unknown control output after reset");
 
         // a*x + b*y = 2^63 needs the 66-bit intermediate
         directed_job(32'h8000_0000, 32'h8000_0000, 32'd0, 32'h8000_0000, 32'h8000_0000, 6'd0);
@@ -331,13 +424,18 @@ module tb_multiply_add_engine;
         directed_job(32'h8000_0000, 32'h0000_0001, 32'hffff_ffff, 32'h7fff_ffff, 32'h8000_0000, 6'd31);
         directed_job(32'h8000_0000, 32'h8000_0000, 32'd0, 32'h8000_0000, 32'h8000_0000, 6'd32);
 
-        for (job = 0; job < JOBS; job = job + 1)
+        for (job = 0; job < JOBS; job = job + 1) begin
+            exchanged = {$random(seed)} % 4 == 0;
             run_job(1 + {$random(seed)} % 60, ({$random(seed)} % 8 == 0) ? 1 + (job & 1) : 0, 0);
+        end
 
-        if (failures == 0 && sink_errors == 0)
-            $display("PASS tb_multiply_add_engine: %0d jobs, %0d checks", JOBS + 74, checks);
+        $display("configuration words written %0d, left standing %0d, exchanged jobs %0d",
+                 bus.writes, bus.kept, exchanged_jobs);
+        if (failures == 0 && sink_errors == 0 && register_errors == 0)
+            $display("PASS tb_multiply_add_engine: %0d jobs, %0d checks", JOBS + 148, checks);
         else
-            $display("FAIL tb_multiply_add_engine: %0d failures, %0d sink errors", failures, sink_errors);
+            $display("FAIL tb_multiply_add_engine: %0d failures, %0d sink errors, %0d register errors",
+                     failures, sink_errors, register_errors);
         $finish;
     end
 

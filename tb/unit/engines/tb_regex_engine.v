@@ -16,10 +16,14 @@ module tb_regex_engine;
     // -------------------------------------------------------------------------
     reg          reset = 1'b1;
     reg          start = 1'b0;
-    reg  [223:0] configuration = 224'd0;
     reg          abort = 1'b0;
-    wire         busy, done;
+    reg          free  = 1'b0;
+    reg  [223:0] configuration = 224'd0;
+    wire         busy, finished;
     wire [7:0]   error;
+    wire         config_write;
+    wire [2:0]   config_index;
+    wire [31:0]  config_data;
     reg          pattern_write = 1'b0;
     reg  [8:0]   pattern_address = 9'd0;
     reg  [31:0]  pattern_data = 32'd0;
@@ -33,7 +37,7 @@ module tb_regex_engine;
     wire [63:0]  in0_data, out_data;
     wire [1:0]   in0_slot_valid, out_slot_valid;
     wire         out_valid, out_ready, out_last;
-    wire [31:0]  taken0, received, sink_errors;
+    wire [31:0]  taken0, received, sink_errors, register_errors;
 
     engines_stream_source #(.SEED(SEED * 3 + 1)) source0 (
         .clock (clock), .enable (streams_on), .word_count (count0), .duty (duty0),
@@ -46,30 +50,49 @@ module tb_regex_engine;
         .slot_valid (out_slot_valid), .last (out_last), .received (received),
         .errors (sink_errors));
 
+    engines_configuration_bus #(.SEED(SEED * 11 + 4)) bus (
+        .clock (clock), .config_write (config_write), .config_index (config_index),
+        .config_data (config_data));
+
+    // Inputs reach the engine 1 ns after the edge
+    wire [67:0] in0_late;
+    wire [39:0] control_late;
+    wire [41:0] pattern_late;
+    assign #1 in0_late     = {in0_valid, in0_last, in0_slot_valid, in0_data};
+    assign #1 control_late = {config_write, config_index, config_data, start, abort, free, out_ready};
+    assign #1 pattern_late = {pattern_write, pattern_address, pattern_data};
+
     sb_regex_engine dut (
         .clock           (clock),
         .reset           (reset),
-        .start           (start),
-        .configuration   (configuration),
-        .abort           (abort),
+        .config_write    (control_late[39]),
+        .config_index    (control_late[38:36]),
+        .config_data     (control_late[35:4]),
+        .start           (control_late[3]),
+        .abort           (control_late[2]),
+        .free            (control_late[1]),
         .busy            (busy),
-        .done            (done),
+        .finished        (finished),
         .error           (error),
-        .pattern_write   (pattern_write),
-        .pattern_address (pattern_address),
-        .pattern_data    (pattern_data),
+        .pattern_write   (pattern_late[41]),
+        .pattern_address (pattern_late[40:32]),
+        .pattern_data    (pattern_late[31:0]),
         .string_count    (string_count),
-        .in0_valid       (in0_valid),
+        .in0_valid       (in0_late[67]),
         .in0_ready       (in0_ready),
-        .in0_data        (in0_data),
-        .in0_slot_valid  (in0_slot_valid),
-        .in0_last        (in0_last),
+        .in0_data        (in0_late[63:0]),
+        .in0_slot_valid  (in0_late[65:64]),
+        .in0_last        (in0_late[66]),
         .out_valid       (out_valid),
-        .out_ready       (out_ready),
+        .out_ready       (control_late[0]),
         .out_data        (out_data),
         .out_slot_valid  (out_slot_valid),
         .out_last        (out_last)
     );
+
+    engines_register_check #(.WIDTH(68)) output_registers (
+        .clock (clock), .armed (!reset), .outputs ({out_valid, out_last, out_slot_valid, out_data}),
+        .errors (register_errors));
 
     // -------------------------------------------------------------------------
     // Pattern block and string area
@@ -267,13 +290,66 @@ module tb_regex_engine;
     endtask
 
     // -------------------------------------------------------------------------
+    // End of a job: held flags, drain and free
+    // -------------------------------------------------------------------------
+    task release_engine;
+        begin
+            free <= 1'b1;
+            // Abort may fall with the free pulse or after it
+            if ($random(seed) & 1)
+                abort <= 1'b0;
+            @(posedge clock);
+            free  <= 1'b0;
+            abort <= 1'b0;
+            @(negedge clock);
+            check(!busy && !finished && error == 8'd0, "not idle after free");
+        end
+    endtask
+
+    task hold_end;
+        input [7:0] held_error;
+        integer t;
+        begin
+            for (t = {$random(seed)} % 8; t > 0; t = t - 1) begin
+                @(posedge clock);
+                check(busy && finished && error == held_error, "end flags not held before free");
+                check(!out_valid, "output after finished");
+            end
+        end
+    endtask
+
+    // The dispatcher holds abort for L + 8 cycles; shorter and longer drains
+    // are tried as well
+    task drain_and_free;
+        input       held;
+        input [7:0] held_error;
+        integer t, length;
+        begin
+            length = ({$random(seed)} % 3 == 0) ? 24 : 1 + {$random(seed)} % 30;
+            abort <= 1'b1;
+            for (t = 0; t < length; t = t + 1) begin
+                @(posedge clock);
+                // One word may still leave in the first cycle, because
+                // out_valid comes from a register
+                if (t > 0)
+                    check(!out_valid, "output during abort");
+                check(in0_ready, "input not drained during abort");
+                check(busy, "busy low before free");
+                if (held)
+                    check(finished && error == held_error, "end flags not held during abort");
+            end
+            release_engine;
+        end
+    endtask
+
+    // -------------------------------------------------------------------------
     // One job: mode 0 normal, 2 abort midway
     // -------------------------------------------------------------------------
     integer cycle;
 
     task run_job;
         input integer mode;
-        integer w, k, limit, done_seen, abort_at, abort_length, t, old_errors, words, pair;
+        integer w, k, limit, done_seen, abort_at, t, old_errors, words, pair;
         reg        clear_misses;
         reg [63:0] bytes;
         reg [1:0]  keep;
@@ -311,52 +387,46 @@ module tb_regex_engine;
             duty0    = ({$random(seed)} % 3 == 0) ? 100 : 10 + {$random(seed)} % 91;
             duty_out = ({$random(seed)} % 3 == 0) ? 100 : 5 + {$random(seed)} % 96;
 
+            bus.send({$random(seed)} & ~32'd1, configuration);
             old_errors = sink_errors;
             @(posedge clock);
+            bus.quiet;
             start      <= 1'b1;
             streams_on <= 1'b1;
             @(posedge clock);
             start <= 1'b0;
             abort_at     = (mode == 2) ? {$random(seed)} % (area_length + 8) : -1;
-            abort_length = 1 + {$random(seed)} % 4;
             limit        = 400 + words * 200;
             done_seen    = 0;
             cycle        = 0;
             while (!done_seen && cycle < limit && !(mode == 2 && cycle == abort_at)) begin
                 @(posedge clock);
-                check(busy || done, "busy low before done");
-                if (done) done_seen = 1;
+                check(busy || finished, "busy low before finished");
+                if (finished) done_seen = 1;
                 cycle = cycle + 1;
             end
 
             if (mode == 2) begin
-                abort <= 1'b1;
-                for (t = 0; t < abort_length; t = t + 1) begin
-                    @(posedge clock);
-                    check(!out_valid, "output during abort");
-                    check(in0_ready, "input not drained during abort");
-                end
-                abort <= 1'b0;
-                @(posedge clock);
-                @(negedge clock);
-                check(!busy && !done, "not idle after abort");
+                drain_and_free(done_seen, error);
             end else begin
-                check(done_seen, "no done");
+                check(done_seen, "no finished");
                 @(negedge clock);
-                check(!busy, "busy after done");
+                check(busy, "busy low before free");
                 check(error == 8'd0, "error on a good job");
                 check(received == expected_count, "output word count");
                 check(taken0 == words, "input word count");
                 check(string_count == strings, "string count");
                 if (duty0 == 100 && duty_out == 100)
                     check(cycle <= 8 * words + 8, "not one byte per cycle");
+                hold_end(8'd0);
+                release_engine;
             end
 
             @(posedge clock);
             streams_on <= 1'b0;
             @(posedge clock);
             @(negedge clock);
-            check(!busy && !in0_ready && !out_valid, "not idle between jobs");
+            check(!busy && !finished && !in0_ready && !out_valid, "not idle between jobs");
             check(sink_errors == old_errors, "sink reported errors");
         end
     endtask
@@ -391,7 +461,8 @@ module tb_regex_engine;
         repeat (3) @(posedge clock);
         reset <= 1'b0;
         repeat (2) @(posedge clock);
-        check((^{busy, done, error, in0_ready, out_valid, string_count}) !== 1'bx, "unknown control output after reset");
+        check((^{busy, finished, error, in0_ready, out_valid, string_count}) !== 1'bx,
+              "unknown control output after reset");
 
         // IT, three strings ending in one word
         clear_pattern;
@@ -454,10 +525,12 @@ module tb_regex_engine;
             run_job({$random(seed)} % 8 == 0 ? 2 : 0);
         end
 
-        if (failures == 0 && sink_errors == 0)
+        $display("configuration words written %0d, left standing %0d", bus.writes, bus.kept);
+        if (failures == 0 && sink_errors == 0 && register_errors == 0)
             $display("PASS tb_regex_engine: %0d jobs, %0d checks", JOBS + 7, checks);
         else
-            $display("FAIL tb_regex_engine: %0d failures, %0d sink errors", failures, sink_errors);
+            $display("FAIL tb_regex_engine: %0d failures, %0d sink errors, %0d register errors",
+                     failures, sink_errors, register_errors);
         $finish;
     end
 

@@ -16,11 +16,16 @@ module tb_select_engine;
     // -------------------------------------------------------------------------
     reg          reset = 1'b1;
     reg          start = 1'b0;
+    reg          abort = 1'b0;
+    reg          free  = 1'b0;
     reg  [223:0] configuration = 224'd0;
     reg          port1_connected = 1'b0;
-    reg          abort = 1'b0;
-    wire         busy, done;
+    reg          exchanged = 1'b0;
+    wire         busy, finished;
     wire [7:0]   error;
+    wire         config_write;
+    wire [2:0]   config_index;
+    wire [31:0]  config_data;
 
     reg          streams_on = 1'b0;
     reg  [31:0]  count0 = 0, count1 = 0, expected_count = 0;
@@ -30,7 +35,7 @@ module tb_select_engine;
     wire [63:0]  in0_data, in1_data, out_data;
     wire [1:0]   in0_slot_valid, in1_slot_valid, out_slot_valid;
     wire         out_valid, out_ready, out_last;
-    wire [31:0]  taken0, taken1, received, sink_errors;
+    wire [31:0]  taken0, taken1, received, sink_errors, register_errors;
 
     engines_stream_source #(.SEED(SEED * 3 + 1)) source0 (
         .clock (clock), .enable (streams_on), .word_count (count0), .duty (duty0),
@@ -48,32 +53,49 @@ module tb_select_engine;
         .slot_valid (out_slot_valid), .last (out_last), .received (received),
         .errors (sink_errors));
 
+    engines_configuration_bus #(.SEED(SEED * 11 + 4)) bus (
+        .clock (clock), .config_write (config_write), .config_index (config_index),
+        .config_data (config_data));
+
+    // Inputs reach the engine 1 ns after the edge
+    wire [67:0] in0_late, in1_late;
+    wire [39:0] control_late;
+    assign #1 in0_late     = {in0_valid, in0_last, in0_slot_valid, in0_data};
+    assign #1 in1_late     = {in1_valid, in1_last, in1_slot_valid, in1_data};
+    assign #1 control_late = {config_write, config_index, config_data, start, abort, free, out_ready};
+
     sb_select_engine dut (
         .clock           (clock),
         .reset           (reset),
-        .start           (start),
-        .configuration   (configuration),
-        .port1_connected (port1_connected),
-        .abort           (abort),
+        .config_write    (control_late[39]),
+        .config_index    (control_late[38:36]),
+        .config_data     (control_late[35:4]),
+        .start           (control_late[3]),
+        .abort           (control_late[2]),
+        .free            (control_late[1]),
         .busy            (busy),
-        .done            (done),
+        .finished        (finished),
         .error           (error),
-        .in0_valid       (in0_valid),
+        .in0_valid       (in0_late[67]),
         .in0_ready       (in0_ready),
-        .in0_data        (in0_data),
-        .in0_slot_valid  (in0_slot_valid),
-        .in0_last        (in0_last),
-        .in1_valid       (in1_valid),
+        .in0_data        (in0_late[63:0]),
+        .in0_slot_valid  (in0_late[65:64]),
+        .in0_last        (in0_late[66]),
+        .in1_valid       (in1_late[67]),
         .in1_ready       (in1_ready),
-        .in1_data        (in1_data),
-        .in1_slot_valid  (in1_slot_valid),
-        .in1_last        (in1_last),
+        .in1_data        (in1_late[63:0]),
+        .in1_slot_valid  (in1_late[65:64]),
+        .in1_last        (in1_late[66]),
         .out_valid       (out_valid),
-        .out_ready       (out_ready),
+        .out_ready       (control_late[0]),
         .out_data        (out_data),
         .out_slot_valid  (out_slot_valid),
         .out_last        (out_last)
     );
+
+    engines_register_check #(.WIDTH(68)) output_registers (
+        .clock (clock), .armed (!reset), .outputs ({out_valid, out_last, out_slot_valid, out_data}),
+        .errors (register_errors));
 
     // -------------------------------------------------------------------------
     // Golden model
@@ -114,6 +136,7 @@ module tb_select_engine;
     integer seed = SEED;
     integer failures = 0;
     integer checks = 0;
+    integer exchanged_jobs = 0;
     reg [31:0] constants [0:3];
 
     task random_value;
@@ -150,8 +173,65 @@ module tb_select_engine;
     endtask
 
     // -------------------------------------------------------------------------
+    // End of a job: held flags, drain and free
+    // -------------------------------------------------------------------------
+    task release_engine;
+        begin
+            free <= 1'b1;
+            // Abort may fall with the free pulse or after it
+            if ($random(seed) & 1)
+                abort <= 1'b0;
+            @(posedge clock);
+            free  <= 1'b0;
+            abort <= 1'b0;
+            @(negedge clock);
+            check(!busy && !finished && error == 8'd0, "not idle after free");
+        end
+    endtask
+
+    task hold_end;
+        input [7:0] held_error;
+        integer t;
+        begin
+            for (t = {$random(seed)} % 8; t > 0; t = t - 1) begin
+                @(posedge clock);
+                check(busy && finished && error == held_error, "end flags not held before free");
+                check(!out_valid, "output after finished");
+            end
+        end
+    endtask
+
+    // The dispatcher holds abort for L + 8 cycles; shorter and longer drains
+    // are tried as well
+    task drain_and_free;
+        input       held;
+        input [7:0] held_error;
+        integer t, length;
+        begin
+            length = ({$random(seed)} % 3 == 0) ? 24 : 1 + {$random(seed)} % 30;
+            abort <= 1'b1;
+            for (t = 0; t < length; t = t + 1) begin
+                @(posedge clock);
+                // One word may still leave in the first cycle, because
+                // out_valid comes from a register
+                if (t > 0)
+                    check(!out_valid, "output during abort");
+                check(in0_ready && (!port1_connected || in1_ready), "input not drained during abort");
+                check(busy, "busy low before free");
+                if (held)
+                    check(finished && error == held_error, "end flags not held during abort");
+            end
+            release_engine;
+        end
+    endtask
+
+    // -------------------------------------------------------------------------
     // One job: mode 0 normal, 1 stream mismatch, 2 abort midway
     // -------------------------------------------------------------------------
+    // With exchanged set the job is sent as the dispatcher sends a stage whose
+    // port 1 takes a stage output: operand bits inverted, output A and B
+    // swapped, the streams on the other ports. The expected output is that of
+    // the job as written.
     reg  [3:0]  operator [1:2];
     reg         operand_b [1:2];
     reg         combine_or, signed_mode;
@@ -162,10 +242,12 @@ module tb_select_engine;
         input integer words;
         input integer mode;
         input integer directed;
-        integer w, slot, limit, done_seen, mismatch_word, abort_at, abort_length, t, old_errors;
+        integer w, slot, limit, done_seen, mismatch_word, abort_at, t, old_errors, larger;
         reg [31:0] a, b, value, row, row_index;
         reg [1:0]  a_valid, b_valid, keep;
         reg [63:0] expected_data;
+        reg [66:0] swap;
+        reg [31:0] control;
         reg        result1, result2;
         begin
             // configuration
@@ -198,6 +280,10 @@ module tb_select_engine;
             // Unused fields carry noise, which the engine must ignore
             configuration[223:160] = {$random(seed), $random(seed)};
             configuration[31:22]   = $random(seed);
+            configuration[19:18]   = $random(seed);
+            configuration[15:13]   = $random(seed);
+            configuration[7:5]     = $random(seed);
+            control = {$random(seed)} & ~32'd1 | {31'd0, port1_connected};
 
             // streams and expected output
             count0 = words;
@@ -205,6 +291,7 @@ module tb_select_engine;
             mismatch_word = -1;
             if (mode == 1) begin
                 port1_connected = 1'b1;
+                control[0] = 1'b1;
                 if ($random(seed) & 1) count0 = words + 1 + {$random(seed)} % 3;
                 else                   count1 = words + 1 + {$random(seed)} % 3;
                 mismatch_word = words - 1;
@@ -242,20 +329,36 @@ module tb_select_engine;
             end
             expected_count = (mode == 1) ? words - 1 : words;
 
+            if (exchanged && port1_connected) begin
+                exchanged_jobs = exchanged_jobs + 1;
+                larger = count0 > count1 ? count0 : count1;
+                for (w = 0; w < larger; w = w + 1) begin
+                    swap = source0.words[w];
+                    source0.words[w] = source1.words[w];
+                    source1.words[w] = swap;
+                end
+                t = count0; count0 = count1; count1 = t;
+                configuration[4]  = !configuration[4];
+                configuration[12] = !configuration[12];
+                if (output_select != 2'd2)
+                    configuration[21:20] = {1'b0, !output_select[0]};
+            end
+
             // rates
             duty0    = (directed || {$random(seed)} % 4 == 0) ? 100 : 10 + {$random(seed)} % 91;
             duty1    = (directed || {$random(seed)} % 4 == 0) ? 100 : 10 + {$random(seed)} % 91;
             duty_out = (directed || {$random(seed)} % 4 == 0) ? 100 : 10 + {$random(seed)} % 91;
 
             // run
+            bus.send(control, configuration);
             old_errors = sink_errors;
             @(posedge clock);
+            bus.quiet;
             start      <= 1'b1;
             streams_on <= 1'b1;
             @(posedge clock);
             start <= 1'b0;
             abort_at     = (mode == 2) ? {$random(seed)} % (words + 4) : -1;
-            abort_length = 1 + {$random(seed)} % 4;
             limit        = 200 + words * 40;
             done_seen    = 0;
             stall_cycles = 0;
@@ -270,33 +373,22 @@ module tb_select_engine;
                 end
                 if (first_take >= 0 && taken0 < count0 && in0_valid && !in0_ready)
                     stall_cycles = stall_cycles + 1;
-                check(busy || done, "busy low before done");
-                if (done) done_seen = 1;
+                check(busy || finished, "busy low before finished");
+                if (finished) done_seen = 1;
                 cycle = cycle + 1;
             end
 
             if (mode == 2) begin
                 // abort whatever is in flight
-                abort <= 1'b1;
-                for (t = 0; t < abort_length; t = t + 1) begin
-                    @(posedge clock);
-                    check(!out_valid, "output during abort");
-                    check(in0_ready && (!port1_connected || in1_ready), "input not drained during abort");
-                end
-                abort <= 1'b0;
-                @(posedge clock);
-                @(negedge clock);
-                check(!busy && !done, "not idle after abort");
+                drain_and_free(done_seen, error);
             end else begin
-                check(done_seen, "no done");
+                check(done_seen, "no finished");
                 @(negedge clock);
-                check(!busy, "busy after done");
+                check(busy, "busy low before free");
                 if (mode == 1) begin
                     check(error == 8'd8, "no STREAM_MISMATCH");
-                    // drain as the dispatcher would
-                    abort <= 1'b1;
-                    repeat (4) @(posedge clock);
-                    abort <= 1'b0;
+                    hold_end(8'd8);
+                    drain_and_free(1'b1, 8'd8);
                 end else begin
                     check(error == 8'd0, "error on a good job");
                     check(received == words, "output word count");
@@ -304,6 +396,8 @@ module tb_select_engine;
                     if (duty0 == 100 && duty1 == 100 && duty_out == 100)
                         check(stall_cycles == 0 && last_take - first_take == words - 1,
                               "not one word per cycle");
+                    hold_end(8'd0);
+                    release_engine;
                 end
             end
 
@@ -311,7 +405,7 @@ module tb_select_engine;
             streams_on <= 1'b0;
             @(posedge clock);
             @(negedge clock);
-            check(!busy && !in0_ready && !out_valid, "not idle between jobs");
+            check(!busy && !finished && !in0_ready && !out_valid, "not idle between jobs");
             check(sink_errors == old_errors, "sink reported errors");
         end
     endtask
@@ -325,7 +419,8 @@ module tb_select_engine;
         repeat (3) @(posedge clock);
         reset <= 1'b0;
         repeat (2) @(posedge clock);
-        check((^{busy, done, error, in0_ready, in1_ready, out_valid}) !== 1'bx, "unknown control output after reset");
+        check((^{busy, finished, error, in0_ready, in1_ready, out_valid}) !== 1'bx,
+              "unknown control output after reset");
 
         // RANGE at the extremes, signed and unsigned
         port1_connected = 1'b1;
@@ -351,13 +446,31 @@ module tb_select_engine;
         run_job(1, 0, 2);
         run_job(64, 0, 1);
 
-        for (job = 0; job < JOBS; job = job + 1)
-            run_job(1 + {$random(seed)} % 60, ({$random(seed)} % 8 == 0) ? 1 + (job & 1) : 0, 0);
+        // Exchanged operands: each output code and operand on both predicates
+        exchanged = 1'b1;
+        port1_connected = 1'b1;
+        combine_or = 1'b0; signed_mode = 1'b1;
+        constants[0] = 32'd0; constants[1] = 32'd100; constants[2] = 32'hffff_fff0; constants[3] = 32'd5;
+        operator[1] = 4'd7; operator[2] = 4'd3;
+        for (job = 0; job < 12; job = job + 1) begin
+            output_select = job % 3;
+            operand_b[1]  = job[0];
+            operand_b[2]  = job[1];
+            run_job(30, 0, 1);
+        end
 
-        if (failures == 0 && sink_errors == 0)
-            $display("PASS tb_select_engine: %0d jobs, %0d checks", JOBS + 8, checks);
+        for (job = 0; job < JOBS; job = job + 1) begin
+            exchanged = {$random(seed)} % 4 == 0;
+            run_job(1 + {$random(seed)} % 60, ({$random(seed)} % 8 == 0) ? 1 + (job & 1) : 0, 0);
+        end
+
+        $display("configuration words written %0d, left standing %0d, exchanged jobs %0d",
+                 bus.writes, bus.kept, exchanged_jobs);
+        if (failures == 0 && sink_errors == 0 && register_errors == 0)
+            $display("PASS tb_select_engine: %0d jobs, %0d checks", JOBS + 20, checks);
         else
-            $display("FAIL tb_select_engine: %0d failures, %0d sink errors", failures, sink_errors);
+            $display("FAIL tb_select_engine: %0d failures, %0d sink errors, %0d register errors",
+                     failures, sink_errors, register_errors);
         $finish;
     end
 

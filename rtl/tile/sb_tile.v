@@ -26,6 +26,7 @@ module sb_tile #(
 
     input  wire         trace_read_clock,
     input  wire [12:0]  trace_read_address,
+    input  wire         trace_read_enable,
     output wire [71:0]  trace_read_data
 );
 
@@ -89,17 +90,6 @@ module sb_tile #(
     // -------------------------------------------------------------------------
     // Interconnect
     // -------------------------------------------------------------------------
-    // Channel control
-    wire [7:0]    channel_start;
-    wire [15:0]   channel_mode;
-    wire [167:0]  channel_address;
-    wire [191:0]  channel_word_count;
-    wire [255:0]  channel_row_count;
-    wire [7:0]    channel_abort;
-    wire [7:0]    channel_busy;
-    wire [7:0]    channel_done;
-    wire [255:0]  channel_rows_written;
-
     // Requesters: channels 0-7, dispatcher 8
     wire [8:0]    request_valid;
     wire [8:0]    request_write;
@@ -117,16 +107,24 @@ module sb_tile #(
     wire [15:0]   source_slot_valid;
     wire [7:0]    source_last;
 
-    // Write channel streams out of the crossbar
+    // Crossbar into the write channels
     wire [7:0]    sink_valid;
-    wire [7:0]    sink_ready;
     wire [511:0]  sink_data;
     wire [15:0]   sink_slot_valid;
     wire [7:0]    sink_last;
+    wire [7:0]    sink_almost_full;
+
+    // Unit status
+    wire [7:0]    channel_finished;
+    wire [255:0]  channel_rows_written;
+    wire [21:0]   engine_finished;
+    wire [175:0]  engine_error;
 
     // Matcher parts of these buses are left unread in a tile built without
-    // matchers
+    // matchers, and the busy flags are reported from the dispatcher's tables
     /* verilator lint_off UNUSEDSIGNAL */
+    wire [7:0]    channel_busy;
+    wire [21:0]   engine_busy;
 
     // Engine output streams (selection 0-3, multiply-add 4-9, matchers 10-17)
     wire [17:0]   output_valid;
@@ -142,26 +140,6 @@ module sb_tile #(
     wire [71:0]   port_slot_valid;
     wire [35:0]   port_last;
 
-    // Crossbar control and trace
-    wire          config_write;
-    wire [5:0]    config_index;
-    wire [3:0]    config_value;
-    wire [15:0]   flush_sources;
-    wire [35:0]   flush_ports;
-    wire [7:0]    flush_pipes;
-    wire [7:0]    flush_write_channels;
-    wire [15:0]   handshake_moved;
-    wire [15:0]   handshake_stalled;
-
-    // Engine control
-    wire [21:0]   engine_start;
-    wire [4927:0] engine_configuration;
-    wire [21:0]   engine_port1_connected;
-    wire [21:0]   engine_abort;
-    wire [21:0]   engine_busy;
-    wire [21:0]   engine_done;
-    wire [175:0]  engine_error;
-
     // Aggregation results and matcher patterns
     wire [3:0]    result_valid;
     wire [3:0]    result_ready;
@@ -173,6 +151,10 @@ module sb_tile #(
     wire [255:0]  string_count;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // Crossbar trace
+    wire [15:0]   handshake_moved;
+    wire [15:0]   handshake_stalled;
+
     // Memory reply events
     wire          reply_valid;
     wire [20:0]   reply_address;
@@ -180,41 +162,120 @@ module sb_tile #(
     wire          reply_write;
 
     // -------------------------------------------------------------------------
+    // Configuration bus and unit control lines
+    // -------------------------------------------------------------------------
+    wire          dispatch_config_write;
+    wire          dispatch_route_write;
+    wire [4:0]    dispatch_config_unit;
+    wire [2:0]    dispatch_config_index;
+    wire [31:0]   dispatch_config_data;
+    wire [29:0]   dispatch_start;
+    wire [29:0]   dispatch_abort;
+    wire [29:0]   dispatch_free;
+    wire [15:0]   flush_sources;
+    wire [21:0]   flush_engines;
+    wire [7:0]    flush_pipes;
+
+    // The bus reaches every unit of the tile, so it is decoded into one write
+    // strobe per unit and registered once more, with a copy of the word and
+    // index for each half of the floorplan. The unit lines pass the same
+    // register, so a start never overtakes the last word of its job.
+    reg  [29:0]   configuration_write;
+    reg           configuration_route;
+    reg  [4:0]    configuration_unit;
+    reg  [6:0]    configuration_route_data;
+    (* keep *) reg [2:0]  configuration_index_upper;
+    (* keep *) reg [31:0] configuration_data_upper;
+    (* keep *) reg [2:0]  configuration_index_lower;
+    (* keep *) reg [31:0] configuration_data_lower;
+    reg  [29:0]   unit_start;
+    reg  [29:0]   unit_abort;
+    reg  [29:0]   unit_free;
+
+    always @(posedge unit_clock[DISPATCHER_GATE] or posedge reset) begin
+        if (reset) begin
+            configuration_write       <= 30'd0;
+            configuration_route       <= 1'b0;
+            configuration_unit        <= 5'd0;
+            configuration_route_data  <= 7'd0;
+            configuration_index_upper <= 3'd0;
+            configuration_data_upper  <= 32'd0;
+            configuration_index_lower <= 3'd0;
+            configuration_data_lower  <= 32'd0;
+            unit_start                <= 30'd0;
+            unit_abort                <= 30'd0;
+            unit_free                 <= 30'd0;
+        end else begin
+            configuration_write       <= dispatch_config_write ? 30'd1 << dispatch_config_unit : 30'd0;
+            configuration_route       <= dispatch_route_write;
+            configuration_unit        <= dispatch_config_unit;
+            configuration_route_data  <= dispatch_config_data[6:0];
+            configuration_index_upper <= dispatch_config_index;
+            configuration_data_upper  <= dispatch_config_data;
+            configuration_index_lower <= dispatch_config_index;
+            configuration_data_lower  <= dispatch_config_data;
+            unit_start                <= dispatch_start;
+            unit_abort                <= dispatch_abort;
+            unit_free                 <= dispatch_free;
+        end
+    end
+
+    // Upper half: the lower-numbered half of each engine kind and channels 0-3
+    function upper_half;
+        input integer unit;
+        begin
+            upper_half = (unit < 2) || (unit >= 4 && unit < 7) || (unit >= 10 && unit < 12)
+                         || (unit >= 14 && unit < 18) || (unit >= 22 && unit < 26);
+        end
+    endfunction
+
+    wire [2:0]    unit_index [0:29];
+    wire [31:0]   unit_data  [0:29];
+    genvar copy;
+    generate
+        for (copy = 0; copy < 30; copy = copy + 1) begin : configuration_copies
+            assign unit_index[copy] = upper_half(copy) ? configuration_index_upper : configuration_index_lower;
+            assign unit_data[copy]  = upper_half(copy) ? configuration_data_upper  : configuration_data_lower;
+        end
+    endgenerate
+
+    // -------------------------------------------------------------------------
     // Column stream channels
     // -------------------------------------------------------------------------
     genvar channel;
     generate
         for (channel = 0; channel < 8; channel = channel + 1) begin : channels
+            localparam U = 22 + channel;
             sb_column_channel u_channel (
-                .clock         (unit_clock[CHANNEL_GATE + channel]),
-                .reset         (reset),
-                .start         (channel_start[channel]),
-                .mode          (channel_mode[2*channel +: 2]),
-                .address       (channel_address[21*channel +: 21]),
-                .word_count    (channel_word_count[24*channel +: 24]),
-                .row_count     (channel_row_count[32*channel +: 32]),
-                .abort         (channel_abort[channel]),
-                .busy          (channel_busy[channel]),
-                .done          (channel_done[channel]),
-                .rows_written  (channel_rows_written[32*channel +: 32]),
-                .mreq_valid    (request_valid[channel]),
-                .mreq_write    (request_write[channel]),
-                .mreq_address  (request_address[21*channel +: 21]),
-                .mreq_grant    (request_grant[channel]),
-                .mwdata        (request_wdata[64*channel +: 64]),
-                .mwmask        (request_wmask[8*channel +: 8]),
-                .mrdata_valid  (request_rvalid[channel]),
-                .mrdata           (request_rdata),
-                .read_valid       (source_valid[channel]),
-                .read_ready       (source_ready[channel]),
-                .read_data        (source_data[64*channel +: 64]),
-                .read_slot_valid  (source_slot_valid[2*channel +: 2]),
-                .read_last        (source_last[channel]),
-                .write_valid      (sink_valid[channel]),
-                .write_ready      (sink_ready[channel]),
-                .write_data       (sink_data[64*channel +: 64]),
-                .write_slot_valid (sink_slot_valid[2*channel +: 2]),
-                .write_last       (sink_last[channel])
+                .clock             (unit_clock[CHANNEL_GATE + channel]),
+                .reset             (reset),
+                .config_write      (configuration_write[U]),
+                .config_index      (unit_index[U]),
+                .config_data       (unit_data[U]),
+                .start             (unit_start[U]),
+                .abort             (unit_abort[U]),
+                .free              (unit_free[U]),
+                .busy              (channel_busy[channel]),
+                .finished          (channel_finished[channel]),
+                .rows_written      (channel_rows_written[32*channel +: 32]),
+                .mreq_valid        (request_valid[channel]),
+                .mreq_write        (request_write[channel]),
+                .mreq_address      (request_address[21*channel +: 21]),
+                .mreq_grant        (request_grant[channel]),
+                .mwdata            (request_wdata[64*channel +: 64]),
+                .mwmask            (request_wmask[8*channel +: 8]),
+                .mrdata_valid      (request_rvalid[channel]),
+                .mrdata            (request_rdata),
+                .read_valid        (source_valid[channel]),
+                .read_ready        (source_ready[channel]),
+                .read_data         (source_data[64*channel +: 64]),
+                .read_slot_valid   (source_slot_valid[2*channel +: 2]),
+                .read_last         (source_last[channel]),
+                .write_valid       (sink_valid[channel]),
+                .write_data        (sink_data[64*channel +: 64]),
+                .write_slot_valid  (sink_slot_valid[2*channel +: 2]),
+                .write_last        (sink_last[channel]),
+                .write_almost_full (sink_almost_full[channel])
             );
         end
     endgenerate
@@ -223,37 +284,36 @@ module sb_tile #(
     // Crossbar and pipes
     // -------------------------------------------------------------------------
     sb_crossbar u_crossbar (
-        .clock                (unit_clock[CROSSBAR_GATE]),
-        .reset                (reset),
-        .config_write         (config_write),
-        .config_index         (config_index),
-        .config_value         (config_value),
-        .flush_sources        (flush_sources),
-        .flush_ports          (flush_ports),
-        .flush_pipes          (flush_pipes),
-        .flush_write_channels (flush_write_channels),
-        .channel_valid        (source_valid),
-        .channel_ready        (source_ready),
-        .channel_data         (source_data),
-        .channel_slot_valid   (source_slot_valid),
-        .channel_last         (source_last),
-        .engine_valid         (output_valid),
-        .engine_ready         (output_ready),
-        .engine_data          (output_data),
-        .engine_slot_valid    (output_slot_valid),
-        .engine_last          (output_last),
-        .port_valid           (port_valid),
-        .port_ready           (port_ready),
-        .port_data            (port_data),
-        .port_slot_valid      (port_slot_valid),
-        .port_last            (port_last),
-        .write_valid          (sink_valid),
-        .write_ready          (sink_ready),
-        .write_data           (sink_data),
-        .write_slot_valid     (sink_slot_valid),
-        .write_last           (sink_last),
-        .handshake_moved      (handshake_moved),
-        .handshake_stalled    (handshake_stalled)
+        .clock              (unit_clock[CROSSBAR_GATE]),
+        .reset              (reset),
+        .route_write        (configuration_route),
+        .config_unit        (configuration_unit),
+        .config_data        (configuration_route_data),
+        .flush_sources      (flush_sources),
+        .flush_engines      (flush_engines),
+        .flush_pipes        (flush_pipes),
+        .channel_valid      (source_valid),
+        .channel_ready      (source_ready),
+        .channel_data       (source_data),
+        .channel_slot_valid (source_slot_valid),
+        .channel_last       (source_last),
+        .engine_valid       (output_valid),
+        .engine_ready       (output_ready),
+        .engine_data        (output_data),
+        .engine_slot_valid  (output_slot_valid),
+        .engine_last        (output_last),
+        .port_valid         (port_valid),
+        .port_ready         (port_ready),
+        .port_data          (port_data),
+        .port_slot_valid    (port_slot_valid),
+        .port_last          (port_last),
+        .write_valid        (sink_valid),
+        .write_data         (sink_data),
+        .write_slot_valid   (sink_slot_valid),
+        .write_last         (sink_last),
+        .write_almost_full  (sink_almost_full),
+        .handshake_moved    (handshake_moved),
+        .handshake_stalled  (handshake_stalled)
     );
 
     // -------------------------------------------------------------------------
@@ -264,57 +324,61 @@ module sb_tile #(
         for (engine = 0; engine < 10; engine = engine + 1) begin : streaming_engines
             if (engine < 4) begin : selection
                 sb_select_engine u_engine (
-                    .clock           (unit_clock[ENGINE_GATE + engine]),
-                    .reset           (reset),
-                    .start           (engine_start[engine]),
-                    .configuration   (engine_configuration[224*engine +: 224]),
-                    .port1_connected (engine_port1_connected[engine]),
-                    .abort           (engine_abort[engine]),
-                    .busy            (engine_busy[engine]),
-                    .done            (engine_done[engine]),
-                    .error           (engine_error[8*engine +: 8]),
-                    .in0_valid       (port_valid[2*engine]),
-                    .in0_ready       (port_ready[2*engine]),
-                    .in0_data        (port_data[128*engine +: 64]),
-                    .in0_slot_valid  (port_slot_valid[4*engine +: 2]),
-                    .in0_last        (port_last[2*engine]),
-                    .in1_valid       (port_valid[2*engine + 1]),
-                    .in1_ready       (port_ready[2*engine + 1]),
-                    .in1_data        (port_data[128*engine + 64 +: 64]),
-                    .in1_slot_valid  (port_slot_valid[4*engine + 2 +: 2]),
-                    .in1_last        (port_last[2*engine + 1]),
-                    .out_valid       (output_valid[engine]),
-                    .out_ready       (output_ready[engine]),
-                    .out_data        (output_data[64*engine +: 64]),
-                    .out_slot_valid  (output_slot_valid[2*engine +: 2]),
-                    .out_last        (output_last[engine])
+                    .clock          (unit_clock[ENGINE_GATE + engine]),
+                    .reset          (reset),
+                    .config_write   (configuration_write[engine]),
+                    .config_index   (unit_index[engine]),
+                    .config_data    (unit_data[engine]),
+                    .start          (unit_start[engine]),
+                    .abort          (unit_abort[engine]),
+                    .free           (unit_free[engine]),
+                    .busy           (engine_busy[engine]),
+                    .finished       (engine_finished[engine]),
+                    .error          (engine_error[8*engine +: 8]),
+                    .in0_valid      (port_valid[2*engine]),
+                    .in0_ready      (port_ready[2*engine]),
+                    .in0_data       (port_data[128*engine +: 64]),
+                    .in0_slot_valid (port_slot_valid[4*engine +: 2]),
+                    .in0_last       (port_last[2*engine]),
+                    .in1_valid      (port_valid[2*engine + 1]),
+                    .in1_ready      (port_ready[2*engine + 1]),
+                    .in1_data       (port_data[128*engine + 64 +: 64]),
+                    .in1_slot_valid (port_slot_valid[4*engine + 2 +: 2]),
+                    .in1_last       (port_last[2*engine + 1]),
+                    .out_valid      (output_valid[engine]),
+                    .out_ready      (output_ready[engine]),
+                    .out_data       (output_data[64*engine +: 64]),
+                    .out_slot_valid (output_slot_valid[2*engine +: 2]),
+                    .out_last       (output_last[engine])
                 );
             end else begin : multiply_add
                 sb_multiply_add_engine u_engine (
-                    .clock           (unit_clock[ENGINE_GATE + engine]),
-                    .reset           (reset),
-                    .start           (engine_start[engine]),
-                    .configuration   (engine_configuration[224*engine +: 224]),
-                    .port1_connected (engine_port1_connected[engine]),
-                    .abort           (engine_abort[engine]),
-                    .busy            (engine_busy[engine]),
-                    .done            (engine_done[engine]),
-                    .error           (engine_error[8*engine +: 8]),
-                    .in0_valid       (port_valid[2*engine]),
-                    .in0_ready       (port_ready[2*engine]),
-                    .in0_data        (port_data[128*engine +: 64]),
-                    .in0_slot_valid  (port_slot_valid[4*engine +: 2]),
-                    .in0_last        (port_last[2*engine]),
-                    .in1_valid       (port_valid[2*engine + 1]),
-                    .in1_ready       (port_ready[2*engine + 1]),
-                    .in1_data        (port_data[128*engine + 64 +: 64]),
-                    .in1_slot_valid  (port_slot_valid[4*engine + 2 +: 2]),
-                    .in1_last        (port_last[2*engine + 1]),
-                    .out_valid       (output_valid[engine]),
-                    .out_ready       (output_ready[engine]),
-                    .out_data        (output_data[64*engine +: 64]),
-                    .out_slot_valid  (output_slot_valid[2*engine +: 2]),
-                    .out_last        (output_last[engine])
+                    .clock          (unit_clock[ENGINE_GATE + engine]),
+                    .reset          (reset),
+                    .config_write   (configuration_write[engine]),
+                    .config_index   (unit_index[engine]),
+                    .config_data    (unit_data[engine]),
+                    .start          (unit_start[engine]),
+                    .abort          (unit_abort[engine]),
+                    .free           (unit_free[engine]),
+                    .busy           (engine_busy[engine]),
+                    .finished       (engine_finished[engine]),
+                    .error          (engine_error[8*engine +: 8]),
+                    .in0_valid      (port_valid[2*engine]),
+                    .in0_ready      (port_ready[2*engine]),
+                    .in0_data       (port_data[128*engine +: 64]),
+                    .in0_slot_valid (port_slot_valid[4*engine +: 2]),
+                    .in0_last       (port_last[2*engine]),
+                    .in1_valid      (port_valid[2*engine + 1]),
+                    .in1_ready      (port_ready[2*engine + 1]),
+                    .in1_data       (port_data[128*engine + 64 +: 64]),
+                    .in1_slot_valid (port_slot_valid[4*engine + 2 +: 2]),
+                    .in1_last       (port_last[2*engine + 1]),
+                    .out_valid      (output_valid[engine]),
+                    .out_ready      (output_ready[engine]),
+                    .out_data       (output_data[64*engine +: 64]),
+                    .out_slot_valid (output_slot_valid[2*engine +: 2]),
+                    .out_last       (output_last[engine])
                 );
             end
         end
@@ -328,29 +392,31 @@ module sb_tile #(
         for (sum = 0; sum < 4; sum = sum + 1) begin : aggregation
             localparam E = 10 + sum;
             sb_aggregate_engine u_engine (
-                .clock           (unit_clock[ENGINE_GATE + E]),
-                .reset           (reset),
-                .start           (engine_start[E]),
-                .configuration   (engine_configuration[224*E +: 224]),
-                .port1_connected (engine_port1_connected[E]),
-                .abort           (engine_abort[E]),
-                .busy            (engine_busy[E]),
-                .done            (engine_done[E]),
-                .error           (engine_error[8*E +: 8]),
-                .in0_valid       (port_valid[2*E]),
-                .in0_ready       (port_ready[2*E]),
-                .in0_data        (port_data[128*E +: 64]),
-                .in0_slot_valid  (port_slot_valid[4*E +: 2]),
-                .in0_last        (port_last[2*E]),
-                .in1_valid       (port_valid[2*E + 1]),
-                .in1_ready       (port_ready[2*E + 1]),
-                .in1_data        (port_data[128*E + 64 +: 64]),
-                .in1_slot_valid  (port_slot_valid[4*E + 2 +: 2]),
-                .in1_last        (port_last[2*E + 1]),
-                .result_valid    (result_valid[sum]),
-                .result_ready    (result_ready[sum]),
-                .result_data     (result_data[64*sum +: 64]),
-                .result_last     (result_last[sum])
+                .clock          (unit_clock[ENGINE_GATE + E]),
+                .reset          (reset),
+                .config_write   (configuration_write[E]),
+                .config_index   (unit_index[E]),
+                .config_data    (unit_data[E]),
+                .start          (unit_start[E]),
+                .abort          (unit_abort[E]),
+                .free           (unit_free[E]),
+                .busy           (engine_busy[E]),
+                .finished       (engine_finished[E]),
+                .error          (engine_error[8*E +: 8]),
+                .in0_valid      (port_valid[2*E]),
+                .in0_ready      (port_ready[2*E]),
+                .in0_data       (port_data[128*E +: 64]),
+                .in0_slot_valid (port_slot_valid[4*E +: 2]),
+                .in0_last       (port_last[2*E]),
+                .in1_valid      (port_valid[2*E + 1]),
+                .in1_ready      (port_ready[2*E + 1]),
+                .in1_data       (port_data[128*E + 64 +: 64]),
+                .in1_slot_valid (port_slot_valid[4*E + 2 +: 2]),
+                .in1_last       (port_last[2*E + 1]),
+                .result_valid   (result_valid[sum]),
+                .result_ready   (result_ready[sum]),
+                .result_data    (result_data[64*sum +: 64]),
+                .result_last    (result_last[sum])
             );
         end
     endgenerate
@@ -368,11 +434,14 @@ module sb_tile #(
                 sb_regex_engine u_engine (
                     .clock           (unit_clock[ENGINE_GATE + E]),
                     .reset           (reset),
-                    .start           (engine_start[E]),
-                    .configuration   (engine_configuration[224*E +: 224]),
-                    .abort           (engine_abort[E]),
+                    .config_write    (configuration_write[E]),
+                    .config_index    (unit_index[E]),
+                    .config_data     (unit_data[E]),
+                    .start           (unit_start[E]),
+                    .abort           (unit_abort[E]),
+                    .free            (unit_free[E]),
                     .busy            (engine_busy[E]),
-                    .done            (engine_done[E]),
+                    .finished        (engine_finished[E]),
                     .error           (engine_error[8*E +: 8]),
                     .pattern_write   (pattern_write[matcher]),
                     .pattern_address (pattern_address),
@@ -391,15 +460,15 @@ module sb_tile #(
                 );
             end else begin : absent
                 // The dispatcher never places a stage here
-                assign engine_busy[E]               = 1'b0;
-                assign engine_done[E]               = 1'b0;
-                assign engine_error[8*E +: 8]       = 8'd0;
+                assign engine_busy[E]                 = 1'b0;
+                assign engine_finished[E]             = 1'b0;
+                assign engine_error[8*E +: 8]         = 8'd0;
                 assign string_count[32*matcher +: 32] = 32'd0;
-                assign port_ready[P]                = 1'b0;
-                assign output_valid[O]              = 1'b0;
-                assign output_data[64*O +: 64]      = 64'd0;
-                assign output_slot_valid[2*O +: 2]  = 2'd0;
-                assign output_last[O]               = 1'b0;
+                assign port_ready[P]                  = 1'b0;
+                assign output_valid[O]                = 1'b0;
+                assign output_data[64*O +: 64]        = 64'd0;
+                assign output_slot_valid[2*O +: 2]    = 2'd0;
+                assign output_last[O]                 = 1'b0;
             end
         end
     endgenerate
@@ -439,12 +508,16 @@ module sb_tile #(
     wire          hold;
     wire [15:0]   poll_interval;
     wire [4:0]    queue_enable;
-    wire [104:0]  queue_base;
-    wire [19:0]   queue_size;
-    wire [59:0]   queue_head;
-    wire [159:0]  queue_sequence;
+    wire [2:0]    queue_select;
+    wire [20:0]   queue_base;
+    wire [3:0]    queue_size;
+    wire [11:0]   queue_head;
+    wire [31:0]   queue_sequence;
     wire [31:0]   cycle_count;
-    wire [4:0]    queue_advance;
+    wire          queue_advance;
+    wire [2:0]    advance_queue;
+    wire [11:0]   advance_head;
+    wire [31:0]   advance_sequence;
     wire          status_ok;
     wire          status_failed;
     wire          status_lost;
@@ -475,12 +548,16 @@ module sb_tile #(
         .hold               (hold),
         .poll_interval      (poll_interval),
         .queue_enable       (queue_enable),
+        .queue_select       (queue_select),
         .queue_base         (queue_base),
         .queue_size         (queue_size),
         .queue_head         (queue_head),
         .queue_sequence     (queue_sequence),
         .cycle_count        (cycle_count),
         .queue_advance      (queue_advance),
+        .advance_queue      (advance_queue),
+        .advance_head       (advance_head),
+        .advance_sequence   (advance_sequence),
         .status_ok          (status_ok),
         .status_failed      (status_failed),
         .status_lost        (status_lost),
@@ -494,69 +571,65 @@ module sb_tile #(
     );
 
     sb_dispatcher #(.REGEX_ENGINES(REGEX_ENGINES)) u_dispatcher (
-        .clock                  (unit_clock[DISPATCHER_GATE]),
-        .reset                  (reset),
-        .hold                   (hold),
-        .poll_interval          (poll_interval),
-        .queue_enable           (queue_enable),
-        .queue_base             (queue_base),
-        .queue_size             (queue_size),
-        .queue_head             (queue_head),
-        .queue_sequence         (queue_sequence),
-        .cycle_count            (cycle_count),
-        .queue_advance          (queue_advance),
-        .status_ok              (status_ok),
-        .status_failed          (status_failed),
-        .status_lost            (status_lost),
-        .engine_allocated       (engine_allocated),
-        .channel_allocated      (channel_allocated),
-        .pipe_allocated         (pipe_allocated),
-        .mreq_valid             (request_valid[8]),
-        .mreq_write             (request_write[8]),
-        .mreq_address           (request_address[168 +: 21]),
-        .mreq_grant             (request_grant[8]),
-        .mwdata                 (request_wdata[512 +: 64]),
-        .mwmask                 (request_wmask[64 +: 8]),
-        .mrdata_valid           (request_rvalid[8]),
-        .mrdata                 (request_rdata),
-        .config_write           (config_write),
-        .config_index           (config_index),
-        .config_value           (config_value),
-        .flush_sources          (flush_sources),
-        .flush_ports            (flush_ports),
-        .flush_pipes            (flush_pipes),
-        .flush_write_channels   (flush_write_channels),
-        .channel_start          (channel_start),
-        .channel_mode           (channel_mode),
-        .channel_address        (channel_address),
-        .channel_word_count     (channel_word_count),
-        .channel_row_count      (channel_row_count),
-        .channel_abort          (channel_abort),
-        .channel_busy           (channel_busy),
-        .channel_done           (channel_done),
-        .channel_rows_written   (channel_rows_written),
-        .engine_start           (engine_start),
-        .engine_configuration   (engine_configuration),
-        .engine_port1_connected (engine_port1_connected),
-        .engine_abort           (engine_abort),
-        .engine_busy            (engine_busy),
-        .engine_done            (engine_done),
-        .engine_error           (engine_error),
-        .result_valid           (result_valid),
-        .result_ready           (result_ready),
-        .result_data            (result_data),
-        .result_last            (result_last),
-        .pattern_write          (pattern_write),
-        .pattern_address        (pattern_address),
-        .pattern_data           (pattern_data),
-        .string_count           (string_count),
-        .trace_event_valid      (trace_event_valid),
-        .trace_event_code       (trace_event_code),
-        .trace_event_payload    (trace_event_payload),
-        .trace_event_job        (trace_event_job),
-        .trace_event_channels   (trace_event_channels),
-        .memory_job_valid       (memory_job_valid),
-        .memory_job             (memory_job)
+        .clock                (unit_clock[DISPATCHER_GATE]),
+        .reset                (reset),
+        .hold                 (hold),
+        .poll_interval        (poll_interval),
+        .queue_enable         (queue_enable),
+        .queue_select         (queue_select),
+        .queue_base           (queue_base),
+        .queue_size           (queue_size),
+        .queue_head           (queue_head),
+        .queue_sequence       (queue_sequence),
+        .cycle_count          (cycle_count),
+        .queue_advance        (queue_advance),
+        .advance_queue        (advance_queue),
+        .advance_head         (advance_head),
+        .advance_sequence     (advance_sequence),
+        .status_ok            (status_ok),
+        .status_failed        (status_failed),
+        .status_lost          (status_lost),
+        .engine_allocated     (engine_allocated),
+        .channel_allocated    (channel_allocated),
+        .pipe_allocated       (pipe_allocated),
+        .mreq_valid           (request_valid[8]),
+        .mreq_write           (request_write[8]),
+        .mreq_address         (request_address[168 +: 21]),
+        .mreq_grant           (request_grant[8]),
+        .mwdata               (request_wdata[512 +: 64]),
+        .mwmask               (request_wmask[64 +: 8]),
+        .mrdata_valid         (request_rvalid[8]),
+        .mrdata               (request_rdata),
+        .config_write         (dispatch_config_write),
+        .route_write          (dispatch_route_write),
+        .config_unit          (dispatch_config_unit),
+        .config_index         (dispatch_config_index),
+        .config_data          (dispatch_config_data),
+        .unit_start           (dispatch_start),
+        .unit_abort           (dispatch_abort),
+        .unit_free            (dispatch_free),
+        .flush_sources        (flush_sources),
+        .flush_engines        (flush_engines),
+        .flush_pipes          (flush_pipes),
+        .engine_finished      (engine_finished),
+        .engine_error         (engine_error),
+        .channel_finished     (channel_finished),
+        .channel_rows_written (channel_rows_written),
+        .result_valid         (result_valid),
+        .result_ready         (result_ready),
+        .result_data          (result_data),
+        .result_last          (result_last),
+        .pattern_write        (pattern_write),
+        .pattern_address      (pattern_address),
+        .pattern_data         (pattern_data),
+        .string_count         (string_count),
+        .trace_event_valid    (trace_event_valid),
+        .trace_event_code     (trace_event_code),
+        .trace_event_payload  (trace_event_payload),
+        .trace_event_job      (trace_event_job),
+        .trace_event_channels (trace_event_channels),
+        .memory_job_valid     (memory_job_valid),
+        .memory_job           (memory_job)
     );
 
     sb_trace u_trace (
@@ -581,6 +654,7 @@ module sb_tile #(
         .reply_write       (reply_write),
         .read_clock        (trace_read_clock),
         .read_address      (trace_read_address),
+        .read_enable       (trace_read_enable),
         .read_data         (trace_read_data)
     );
 

@@ -1,5 +1,5 @@
 // =============================================================================
-// sb_dispatch_placer.v     Stage placement on free engines and sources
+// sb_dispatch_placer.v     Depth-first stage placement, one engine a cycle
 // =============================================================================
 
 module sb_dispatch_placer #(
@@ -9,418 +9,250 @@ module sb_dispatch_placer #(
     input  wire         reset,
 
     input  wire         start,
-    input  wire [2:0]   stage_count,
-    input  wire [15:0]  stage_kinds,
-    input  wire [31:0]  stage_sources,
+    input  wire         idle_tile,
+    input  wire [1:0]   last_stage,
+    input  wire [7:0]   stage_kinds,
+    input  wire [3:0]   port0_stage,
+    input  wire [7:0]   port0_index,
+    input  wire [7:0]   port1_mode,
+    input  wire [7:0]   port1_index,
     input  wire [21:0]  busy_engines,
     input  wire [7:0]   busy_channels,
     input  wire [7:0]   busy_pipes,
 
     output reg          done,
     output reg          success,
-    output reg  [31:0]  stage_engines,
-    output reg  [31:0]  port_codes,
-    output reg  [31:0]  port_units,
-    output reg  [31:0]  pipe_codes,
-    output reg  [2:0]   write_channel,
-    output reg  [3:0]   write_code,
-    output reg          write_used,
-    output reg  [21:0]  used_engines,
-    output reg  [7:0]   used_channels,
-    output reg  [7:0]   used_pipes
+    output reg  [19:0]  stage_engines,
+    output reg  [3:0]   output_pipe_b,
+    output reg  [21:0]  job_engines,
+    output reg  [7:0]   job_channels,
+    output reg  [7:0]   job_pipes
 );
 
-    // The table also carries masks that only the crossbar reads
-    /* verilator lint_off UNUSEDPARAM */
     `include "sb_crossbar_table.vh"
-    /* verilator lint_on UNUSEDPARAM */
+
+    localparam [1:0] KIND_SELECT    = 2'd0,
+                     KIND_AGGREGATE = 2'd2;
+
+    localparam [1:0] PORT_COLUMN = 2'd1,
+                     PORT_STAGE  = 2'd2;
+
+    localparam [4:0] LAST_REGEX = 5'd13 + REGEX_ENGINES[4:0];
 
     // -------------------------------------------------------------------------
-    // Destinations of every output and its select code at each
+    // Table lookups
     // -------------------------------------------------------------------------
-    // Feeders are numbered from 1 in increasing output order at every pipe and
-    // write channel. The write channels of an output are tried in increasing
-    // channel number, which is also their order in the connection table.
-
-    function [13:0] pipes_of;
-        input [4:0] output_index;
-        reg   [3:0] pipe, code;
-        reg   [1:0] found;
+    function [3:0] entry;
+        input [87:0] table_bits;
+        input [4:0]  index;
         begin
-            pipes_of = 14'd0;
-            found = 2'd0;
-            for (pipe = 4'd0; pipe < 4'd8; pipe = pipe + 4'd1)
-                for (code = 4'd0; code < 4'd8; code = code + 4'd1)
-                    if (code < PIPE_FEEDER_COUNT[4*pipe +: 4]
-                            && PIPE_FEEDER_TABLE[40*pipe + 5*code +: 5] == output_index
-                            && found < 2'd2) begin
-                        pipes_of[3*found +: 3]     = pipe[2:0];
-                        pipes_of[6 + 4*found +: 4] = code + 4'd1;
-                        found = found + 2'd1;
-                    end
+            entry = (index < 5'd22) ? table_bits[4*index +: 4] : 4'hf;
         end
     endfunction
 
-    function [20:0] channels_of;
-        input [4:0] output_index;
-        reg   [3:0] channel, code;
-        reg   [1:0] found;
+    function [4:0] output_of;
+        input [4:0] engine;
         begin
-            channels_of = 21'd0;
-            found = 2'd0;
-            for (channel = 4'd0; channel < 4'd8; channel = channel + 4'd1)
-                for (code = 4'd0; code < 4'd8; code = code + 4'd1)
-                    if (code < CHANNEL_FEEDER_COUNT[4*channel +: 4]
-                            && CHANNEL_FEEDER_TABLE[40*channel + 5*code +: 5] == output_index
-                            && found < 2'd3) begin
-                        channels_of[3*found +: 3]     = channel[2:0];
-                        channels_of[9 + 4*found +: 4] = code + 4'd1;
-                        found = found + 2'd1;
-                    end
+            output_of = (engine >= 5'd14) ? engine - 5'd4 : engine;
         end
     endfunction
 
-    // Entries are padded to 16 and 32 bits so that a lookup is a plain
-    // multiplexer and not an offset multiplication
-    function [511:0] all_pipes;
-        input [4:0] first;
-        reg   [4:0] index;
+    function [3:0] output_entry;
+        input [71:0] table_bits;
+        input [4:0]  engine;
+        reg   [4:0]  index;
         begin
-            all_pipes = 512'd0;
-            for (index = 5'd0; index < 5'd18; index = index + 5'd1)
-                all_pipes[16*index +: 14] = pipes_of(first + index);
+            index = output_of(engine);
+            output_entry = (engine < 5'd10 || (engine >= 5'd14 && engine < 5'd22))
+                           ? table_bits[4*index +: 4] : 4'hf;
         end
     endfunction
 
-    function [1023:0] all_channels;
-        input [4:0] first;
-        reg   [4:0] index;
+    function [4:0] engine_of;
+        input [19:0] engines;
+        input [1:0]  stage;
         begin
-            all_channels = 1024'd0;
-            for (index = 5'd0; index < 5'd18; index = index + 5'd1)
-                all_channels[32*index +: 21] = channels_of(first + index);
+            case (stage)
+                2'd0:    engine_of = engines[4:0];
+                2'd1:    engine_of = engines[9:5];
+                2'd2:    engine_of = engines[14:10];
+                default: engine_of = engines[19:15];
+            endcase
         end
     endfunction
 
-    localparam [511:0]  OUTPUT_PIPES    = all_pipes(5'd0);
-    localparam [1023:0] OUTPUT_CHANNELS = all_channels(5'd0);
+    function [7:0] one_hot;
+        input [3:0] unit;
+        begin
+            one_hot = unit[3] ? 8'd0 : (8'd1 << unit[2:0]);
+        end
+    endfunction
 
     // -------------------------------------------------------------------------
     // Search state
     // -------------------------------------------------------------------------
-    reg        searching;
-    reg        evaluate;
-    reg [1:0]  stage;
-    reg [3:0]  candidate;
+    localparam [1:0] IDLE  = 2'd0,
+                     ENTER = 2'd1,
+                     CHECK = 2'd2;
 
-    // -------------------------------------------------------------------------
-    // Candidate engine
-    // -------------------------------------------------------------------------
-    wire [3:0] kind    = stage_kinds[4*stage +: 4];
-    wire [3:0] source0 = stage_sources[8*stage +: 4];
-    wire [3:0] source1 = stage_sources[8*stage + 4 +: 4];
-    wire       final_stage = ({1'b0, stage} == stage_count - 3'd1);
+    reg  [1:0]  phase;
+    reg  [1:0]  stage;
+    reg  [4:0]  candidate;
+    reg         backtrack;
+    reg  [3:0]  feed0_a, feed0_b, feed1_a, feed1_b;
 
-    reg  [4:0] kind_base;
-    reg  [3:0] kind_engines;
+    wire [1:0]  kind       = stage_kinds[2*stage +: 2];
+    wire        stage0     = port0_stage[stage];
+    wire [1:0]  mode1      = port1_mode[2*stage +: 2];
+    wire        last       = (stage == last_stage);
+    wire        need_write = last && kind != KIND_AGGREGATE;
 
+    reg  [4:0]  first_engine, last_engine;
     always @(*) begin
         case (kind)
-            4'd1:    begin kind_base = 5'd0;  kind_engines = 4'd4; end
-            4'd2:    begin kind_base = 5'd4;  kind_engines = 4'd6; end
-            4'd3:    begin kind_base = 5'd10; kind_engines = 4'd4; end
-            4'd4:    begin kind_base = 5'd14; kind_engines = REGEX_ENGINES[3:0]; end
-            default: begin kind_base = 5'd0;  kind_engines = 4'd0; end
+            KIND_SELECT:    begin first_engine = 5'd0;  last_engine = 5'd3;  end
+            2'd1:           begin first_engine = 5'd4;  last_engine = 5'd9;  end
+            KIND_AGGREGATE: begin first_engine = 5'd10; last_engine = 5'd13; end
+            default:        begin first_engine = 5'd14; last_engine = LAST_REGEX; end
         endcase
     end
 
-    wire [4:0] lookup_engine = kind_base + {1'b0, candidate};
-    wire       is_regex   = (kind == 4'd4);
-    wire       is_sum     = (kind == 4'd3);
-    wire [5:0] port0      = is_regex ? {1'b0, lookup_engine} + 6'd14 : {lookup_engine, 1'b0};
-    wire [5:0] port1      = {lookup_engine, 1'b1};
-    // Port and output numbers of a candidate beyond its kind's count are
-    // never used, because feasible is then 0.
-    // Bit 3 of a source number only tells a pipe from a channel, which the
-    // select-code position already gives
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [15:0] sources_of_port0 = PORT_SOURCE_TABLE[16*port0 +: 16];
-    wire [15:0] sources_of_port1 = PORT_SOURCE_TABLE[16*port1 +: 16];
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire [4:0]  output_index     = is_regex ? lookup_engine - 5'd4 : lookup_engine;
-    wire [20:0] write_entry      = OUTPUT_CHANNELS[32*output_index +: 21];
+    // Sources the current stage's producers feed
+    wire [7:0]  feeds0 = one_hot(feed0_a) | one_hot(feed0_b);
+    wire [7:0]  feeds1 = one_hot(feed1_a) | one_hot(feed1_b);
+
+    wire [21:0] used_engines  = (idle_tile ? 22'd0 : busy_engines)  | job_engines;
+    wire [7:0]  used_channels = (idle_tile ? 8'd0  : busy_channels) | job_channels;
+    wire [7:0]  used_pipes    = (idle_tile ? 8'd0  : busy_pipes)    | job_pipes;
 
     // -------------------------------------------------------------------------
-    // Producer of a stage input
+    // Candidate engine: its units and whether they are free
     // -------------------------------------------------------------------------
-    wire [4:0] producer0 = stage_engines[8*source0[1:0] +: 5];
-    wire [4:0] producer1 = stage_engines[8*source1[1:0] +: 5];
-    wire [4:0] producer_output0 = (producer0 >= 5'd14) ? producer0 - 5'd4 : producer0;
-    wire [4:0] producer_output1 = (producer1 >= 5'd14) ? producer1 - 5'd4 : producer1;
-    wire [13:0] feed_entry0 = OUTPUT_PIPES[16*producer_output0 +: 14];
-    wire [13:0] feed_entry1 = OUTPUT_PIPES[16*producer_output1 +: 14];
+    wire [3:0]  channel0 = entry(PORT0_CHANNEL, candidate);
+    wire [3:0]  pipe0    = entry(PORT0_PIPE, candidate);
+    wire [3:0]  channel1 = entry(PORT1_CHANNEL, candidate);
+    wire [3:0]  pipe1    = entry(PORT1_PIPE, candidate);
+    wire [3:0]  write    = output_entry(OUTPUT_CHANNEL, candidate);
 
-    // -------------------------------------------------------------------------
-    // Lookup cycle: the candidate's sources and whether each is free
-    // -------------------------------------------------------------------------
-    // The used sets change only when a stage is committed, so whether a unit
-    // is free is looked up with the tables and registered. The next cycle
-    // only settles the choices between the ports and the write channel.
-    wire [2:0] table_a0 = sources_of_port0[2:0];
-    wire [2:0] table_b0 = sources_of_port0[6:4];
-    wire [2:0] table_p0 = sources_of_port0[10:8];
-    wire [2:0] table_q0 = sources_of_port0[14:12];
-    wire [2:0] table_a1 = sources_of_port1[2:0];
-    wire [2:0] table_b1 = sources_of_port1[6:4];
-    wire [2:0] table_p1 = sources_of_port1[10:8];
-    wire [2:0] table_q1 = sources_of_port1[14:12];
+    // The candidate fits when it is free and every unit its ports and its
+    // output need is free and fed as required
+    wire        port0_fits = stage0 ? (!pipe0[3] && !used_pipes[pipe0[2:0]] && feeds0[pipe0[2:0]])
+                                    : (!channel0[3] && !used_channels[channel0[2:0]]);
+    wire        port1_fits = (mode1 == PORT_COLUMN)
+                                 ? (!channel1[3] && !used_channels[channel1[2:0]] && (stage0 || channel1 != channel0))
+                           : (mode1 == PORT_STAGE)
+                                 ? (!pipe1[3] && !used_pipes[pipe1[2:0]] && feeds1[pipe1[2:0]]
+                                    && (!stage0 || pipe1 != pipe0))
+                           : 1'b1;
+    wire        write_fits = !need_write
+                             || (!write[3] && !used_channels[write[2:0]] && (stage0 || write != channel0)
+                                 && (mode1 != PORT_COLUMN || write != channel1));
+    wire        fits       = candidate < 5'd22 && !used_engines[candidate]
+                             && port0_fits && port1_fits && write_fits;
 
-    function fed;
-        input [2:0]  pipe;
-        input [5:0]  feeds;
-        begin
-            fed = (feeds[2:0] == pipe) || (feeds[5:3] == pipe);
-        end
-    endfunction
+    wire [21:0] taken_engines  = 22'd1 << candidate;
+    wire [7:0]  taken_channels = (stage0 ? 8'd0 : one_hot(channel0))
+                                 | ((mode1 == PORT_COLUMN) ? one_hot(channel1) : 8'd0)
+                                 | (need_write ? one_hot(write) : 8'd0);
+    wire [7:0]  taken_pipes    = (stage0 ? one_hot(pipe0) : 8'd0)
+                                 | ((mode1 == PORT_STAGE) ? one_hot(pipe1) : 8'd0);
 
-    reg  [4:0]  engine;
-    reg  [11:0] units0, units1;
-    reg  [3:0]  free0, free1;
-    reg  [20:0] lookup_write;
-    reg  [2:0]  free_write;
-    reg  [10:0] lookup_feeds0, lookup_feeds1;
-    reg         lookup_exists;
-    reg         engine_free;
-
-    always @(posedge clock or posedge reset) begin
-        if (reset) begin
-            engine        <= 5'd0;
-            units0        <= 12'd0;
-            units1        <= 12'd0;
-            free0         <= 4'd0;
-            free1         <= 4'd0;
-            lookup_write  <= 21'd0;
-            free_write    <= 3'd0;
-            lookup_feeds0 <= 11'd0;
-            lookup_feeds1 <= 11'd0;
-            lookup_exists <= 1'b0;
-            engine_free   <= 1'b0;
-        end else begin
-            engine        <= lookup_engine;
-            units0        <= {table_q0, table_p0, table_b0, table_a0};
-            units1        <= {table_q1, table_p1, table_b1, table_a1};
-            free0         <= {!used_pipes[table_q0] && fed(table_q0, feed_entry0[5:0]),
-                              !used_pipes[table_p0] && fed(table_p0, feed_entry0[5:0]),
-                              !used_channels[table_b0], !used_channels[table_a0]};
-            free1         <= {!used_pipes[table_q1] && fed(table_q1, feed_entry1[5:0]),
-                              !used_pipes[table_p1] && fed(table_p1, feed_entry1[5:0]),
-                              !used_channels[table_b1], !used_channels[table_a1]};
-            lookup_write  <= write_entry;
-            free_write    <= {!used_channels[write_entry[8:6]], !used_channels[write_entry[5:3]],
-                              !used_channels[write_entry[2:0]]};
-            lookup_feeds0 <= {feed_entry0[13:6], feed_entry0[2:0]};
-            lookup_feeds1 <= {feed_entry1[13:6], feed_entry1[2:0]};
-            lookup_exists <= ({1'b0, candidate} < {1'b0, kind_engines});
-            engine_free   <= !used_engines[lookup_engine];
-        end
-    end
-
-    wire [8:0]  write_channels = lookup_write[8:0];
-    wire [11:0] write_codes    = lookup_write[20:9];
-    wire [7:0]  feed_codes0    = lookup_feeds0[10:3];
-    wire [7:0]  feed_codes1    = lookup_feeds1[10:3];
-
-    // -------------------------------------------------------------------------
-    // Check cycle: source choice per port, then the write channel
-    // -------------------------------------------------------------------------
-    // Port 0 is chosen first and its pick is excluded from port 1, as the
-    // trial lists of the reference rule do.
-
-    reg        found0, found1, found_write;
-    reg [2:0]  code0, code1;
-    reg [2:0]  unit0, unit1;
-    reg [3:0]  pipe_code0, pipe_code1;
-    reg        channel0, channel1;
-    reg [7:0]  trial_channels, trial_pipes;
-    reg [2:0]  write_pick;
-    reg [3:0]  write_pick_code;
-    reg [2:0]  option;
-    integer    slot;
-
-    always @(*) begin
-        found0 = 1'b1;
-        found1 = 1'b1;
-        found_write = 1'b1;
-        code0 = 3'd0;
-        code1 = 3'd0;
-        unit0 = 3'd0;
-        unit1 = 3'd0;
-        channel0 = 1'b0;
-        channel1 = 1'b0;
-        trial_channels = 8'd0;
-        trial_pipes = 8'd0;
-        write_pick = 3'd0;
-        write_pick_code = 4'd0;
-        option = 3'd0;
-        slot = 0;
-
-        // Port 0
-        if (source0 >= 4'd1 && source0 <= 4'd4) begin
-            channel0 = 1'b1;
-            if (free0[0]) begin
-                code0 = 3'd1;
-                unit0 = units0[2:0];
-            end else if (free0[1]) begin
-                code0 = 3'd2;
-                unit0 = units0[5:3];
-            end else
-                found0 = 1'b0;
-        end else if (source0 >= 4'd8) begin
-            if (free0[2]) begin
-                code0 = 3'd3;
-                unit0 = units0[8:6];
-            end else if (free0[3]) begin
-                code0 = 3'd4;
-                unit0 = units0[11:9];
-            end else
-                found0 = 1'b0;
-        end else
-            found0 = 1'b0;
-
-        // Port 1, never on a unit that port 0 took
-        if (source1 >= 4'd1 && source1 <= 4'd4) begin
-            channel1 = 1'b1;
-            if (free1[0] && !(channel0 && unit0 == units1[2:0])) begin
-                code1 = 3'd1;
-                unit1 = units1[2:0];
-            end else if (free1[1] && !(channel0 && unit0 == units1[5:3])) begin
-                code1 = 3'd2;
-                unit1 = units1[5:3];
-            end else
-                found1 = 1'b0;
-        end else if (source1 >= 4'd8) begin
-            if (free1[2] && !(!channel0 && unit0 == units1[8:6])) begin
-                code1 = 3'd3;
-                unit1 = units1[8:6];
-            end else if (free1[3] && !(!channel0 && unit0 == units1[11:9])) begin
-                code1 = 3'd4;
-                unit1 = units1[11:9];
-            end else
-                found1 = 1'b0;
-        end
-
-        if (code0 != 3'd0) begin
-            if (channel0)
-                trial_channels[unit0] = 1'b1;
-            else
-                trial_pipes[unit0] = 1'b1;
-        end
-        if (code1 != 3'd0) begin
-            if (channel1)
-                trial_channels[unit1] = 1'b1;
-            else
-                trial_pipes[unit1] = 1'b1;
-        end
-        pipe_code0 = 4'd0;
-        pipe_code1 = 4'd0;
-        if (code0 >= 3'd3)
-            pipe_code0 = (lookup_feeds0[2:0] == unit0) ? feed_codes0[3:0] : feed_codes0[7:4];
-        if (code1 >= 3'd3)
-            pipe_code1 = (lookup_feeds1[2:0] == unit1) ? feed_codes1[3:0] : feed_codes1[7:4];
-
-        // Write channel of a final stage other than aggregation
-        if (final_stage && !is_sum) begin
-            found_write = 1'b0;
-            for (slot = 2; slot >= 0; slot = slot - 1) begin
-                option = write_channels[3*slot +: 3];
-                if (free_write[slot]
-                        && !(channel0 && code0 != 3'd0 && unit0 == option)
-                        && !(channel1 && code1 != 3'd0 && unit1 == option)) begin
-                    found_write = 1'b1;
-                    write_pick = option;
-                    write_pick_code = write_codes[4*slot +: 4];
-                end
-            end
-        end
-    end
-
-    wire candidate_exists = lookup_exists;
-    integer field;
-    wire feasible = candidate_exists && engine_free && found0 && found1 && found_write;
-    wire last_stage_placed = feasible && final_stage;
+    // Producers of the stage inputs, looked up when the stage is entered
+    wire [1:0]  source0  = port0_index[2*stage +: 2];
+    wire [1:0]  source1  = port1_index[2*stage +: 2];
+    wire [4:0]  producer0 = engine_of(stage_engines, source0);
+    wire [4:0]  producer1 = engine_of(stage_engines, source1);
 
     // -------------------------------------------------------------------------
     // Search
     // -------------------------------------------------------------------------
+    // Stages are assigned in order and the first feasible assignment in
+    // lexicographic order of engines is taken. A backtrack returns to the
+    // previous stage's engine, gives back its units and tries the next one.
+    integer field;
+
     always @(posedge clock or posedge reset) begin
         if (reset) begin
-            searching      <= 1'b0;
-            evaluate       <= 1'b0;
-            stage          <= 2'd0;
-            candidate      <= 4'd0;
-            done           <= 1'b0;
-            success        <= 1'b0;
-            stage_engines  <= {32{1'b1}};
-            port_codes     <= 32'd0;
-            port_units     <= 32'd0;
-            pipe_codes     <= 32'd0;
-            write_channel  <= 3'd0;
-            write_code     <= 4'd0;
-            write_used     <= 1'b0;
-            used_engines   <= 22'd0;
-            used_channels  <= 8'd0;
-            used_pipes     <= 8'd0;
+            phase         <= IDLE;
+            stage         <= 2'd0;
+            candidate     <= 5'd0;
+            backtrack     <= 1'b0;
+            feed0_a       <= 4'hf;
+            feed0_b       <= 4'hf;
+            feed1_a       <= 4'hf;
+            feed1_b       <= 4'hf;
+            done          <= 1'b0;
+            success       <= 1'b0;
+            stage_engines <= 20'd0;
+            output_pipe_b <= 4'd0;
+            job_engines   <= 22'd0;
+            job_channels  <= 8'd0;
+            job_pipes     <= 8'd0;
         end else begin
             done <= 1'b0;
-            if (start) begin
-                searching     <= 1'b1;
-                evaluate      <= 1'b0;
-                stage         <= 2'd0;
-                candidate     <= 4'd0;
-                success       <= 1'b0;
-                stage_engines <= {32{1'b1}};
-                port_codes    <= 32'd0;
-                port_units    <= 32'd0;
-                pipe_codes    <= 32'd0;
-                write_used    <= 1'b0;
-                used_engines  <= busy_engines;
-                used_channels <= busy_channels;
-                used_pipes    <= busy_pipes;
-            end else if (searching && !evaluate) begin
-                evaluate <= 1'b1;
-            end else if (searching) begin
-                evaluate <= 1'b0;
-                if (feasible) begin
-                    for (field = 0; field < 4; field = field + 1)
-                        if (stage == field[1:0]) begin
-                            stage_engines[8*field +: 8] <= {3'b111, engine};
-                            port_codes[8*field +: 8]    <= {1'b0, code1, 1'b0, code0};
-                            port_units[8*field +: 8]    <= {1'b0, unit1, 1'b0, unit0};
-                            pipe_codes[8*field +: 8]    <= {pipe_code1, pipe_code0};
+            case (phase)
+                IDLE: begin
+                    if (start) begin
+                        phase        <= ENTER;
+                        stage        <= 2'd0;
+                        backtrack    <= 1'b0;
+                        success      <= 1'b0;
+                        job_engines  <= 22'd0;
+                        job_channels <= 8'd0;
+                        job_pipes    <= 8'd0;
+                    end
+                end
+
+                ENTER: begin
+                    feed0_a <= output_entry(OUTPUT_PIPE_A, producer0);
+                    feed0_b <= output_entry(OUTPUT_PIPE_B, producer0);
+                    feed1_a <= output_entry(OUTPUT_PIPE_A, producer1);
+                    feed1_b <= output_entry(OUTPUT_PIPE_B, producer1);
+                    if (backtrack) begin
+                        job_engines  <= job_engines & ~taken_engines;
+                        job_channels <= job_channels & ~taken_channels;
+                        job_pipes    <= job_pipes & ~taken_pipes;
+                        candidate    <= candidate + 5'd1;
+                    end else
+                        candidate <= first_engine;
+                    backtrack <= 1'b0;
+                    phase     <= CHECK;
+                end
+
+                default: begin
+                    if (candidate > last_engine) begin
+                        if (stage == 2'd0) begin
+                            phase <= IDLE;
+                            done  <= 1'b1;
+                        end else begin
+                            stage     <= stage - 2'd1;
+                            candidate <= engine_of(stage_engines, stage - 2'd1);
+                            backtrack <= 1'b1;
+                            phase     <= ENTER;
                         end
-                    used_engines <= used_engines | (22'd1 << engine);
-                    used_channels                   <= used_channels | trial_channels
-                                                       | (last_stage_placed && !is_sum ? (8'd1 << write_pick) : 8'd0);
-                    used_pipes                      <= used_pipes | trial_pipes;
-                    if (last_stage_placed && !is_sum) begin
-                        write_channel <= write_pick;
-                        write_code    <= write_pick_code;
-                        write_used    <= 1'b1;
-                    end
-                    candidate <= 4'd0;
-                    stage     <= stage + 2'd1;
-                    if (last_stage_placed) begin
-                        searching <= 1'b0;
-                        done      <= 1'b1;
-                        success   <= 1'b1;
-                    end
-                end else if (!candidate_exists) begin
-                    searching <= 1'b0;
-                    done      <= 1'b1;
-                    success   <= 1'b0;
-                end else
-                    candidate <= candidate + 4'd1;
-            end
+                    end else if (fits) begin
+                        for (field = 0; field < 4; field = field + 1)
+                            if (stage == field[1:0])
+                                stage_engines[5*field +: 5] <= candidate;
+                        if (stage0)
+                            output_pipe_b[source0] <= (pipe0 != feed0_a);
+                        if (mode1 == PORT_STAGE)
+                            output_pipe_b[source1] <= (pipe1 != feed1_a);
+                        job_engines  <= job_engines | taken_engines;
+                        job_channels <= job_channels | taken_channels;
+                        job_pipes    <= job_pipes | taken_pipes;
+                        if (last) begin
+                            phase   <= IDLE;
+                            done    <= 1'b1;
+                            success <= 1'b1;
+                        end else begin
+                            stage <= stage + 2'd1;
+                            phase <= ENTER;
+                        end
+                    end else
+                        candidate <= candidate + 5'd1;
+                end
+            endcase
         end
     end
 

@@ -1,5 +1,5 @@
 // =============================================================================
-// sb_dispatcher.v          Job polling, placement, start and completion
+// sb_dispatcher.v          Job polling with START and END sequencers
 // =============================================================================
 
 module sb_dispatcher #(
@@ -13,12 +13,16 @@ module sb_dispatcher #(
     input  wire           hold,
     input  wire [15:0]    poll_interval,
     input  wire [4:0]     queue_enable,
-    input  wire [104:0]   queue_base,
-    input  wire [19:0]    queue_size,
-    input  wire [59:0]    queue_head,
-    input  wire [159:0]   queue_sequence,
+    output wire [2:0]     queue_select,
+    input  wire [20:0]    queue_base,
+    input  wire [3:0]     queue_size,
+    input  wire [11:0]    queue_head,
+    input  wire [31:0]    queue_sequence,
     input  wire [31:0]    cycle_count,
-    output reg  [4:0]     queue_advance,
+    output reg            queue_advance,
+    output reg  [2:0]     advance_queue,
+    output reg  [11:0]    advance_head,
+    output reg  [31:0]    advance_sequence,
     output reg            status_ok,
     output reg            status_failed,
     output reg            status_lost,
@@ -36,39 +40,33 @@ module sb_dispatcher #(
     input  wire           mrdata_valid,
     input  wire [63:0]    mrdata,
 
-    // Crossbar
+    // Configuration bus
     output reg            config_write,
-    output reg  [5:0]     config_index,
-    output reg  [3:0]     config_value,
+    output reg            route_write,
+    output reg  [4:0]     config_unit,
+    output reg  [2:0]     config_index,
+    output reg  [31:0]    config_data,
+
+    // Unit control: engines 0-21, channels 22-29
+    output reg  [29:0]    unit_start,
+    output reg  [29:0]    unit_abort,
+    output reg  [29:0]    unit_free,
     output reg  [15:0]    flush_sources,
-    output reg  [35:0]    flush_ports,
+    output reg  [21:0]    flush_engines,
     output reg  [7:0]     flush_pipes,
-    output reg  [7:0]     flush_write_channels,
 
-    // Column stream channels
-    output reg  [7:0]     channel_start,
-    output reg  [15:0]    channel_mode,
-    output reg  [167:0]   channel_address,
-    output reg  [191:0]   channel_word_count,
-    output reg  [255:0]   channel_row_count,
-    output reg  [7:0]     channel_abort,
-    // Completion is taken from done alone
+    // Unit status
+    // A job ends at its final unit, so only the aggregation engines' flags
+    // are read
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [7:0]     channel_busy,
+    input  wire [21:0]    engine_finished,
     /* verilator lint_on UNUSEDSIGNAL */
-    input  wire [7:0]     channel_done,
-    input  wire [255:0]   channel_rows_written,
-
-    // Engines
-    output reg  [21:0]    engine_start,
-    output reg  [4927:0]  engine_configuration,
-    output reg  [21:0]    engine_port1_connected,
-    output reg  [21:0]    engine_abort,
+    // Matchers have no run-time error, so engines 14-21 are not read
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [21:0]    engine_busy,
-    /* verilator lint_on UNUSEDSIGNAL */
-    input  wire [21:0]    engine_done,
     input  wire [175:0]   engine_error,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [7:0]     channel_finished,
+    input  wire [255:0]   channel_rows_written,
 
     // Aggregation results
     input  wire [3:0]     result_valid,
@@ -92,6 +90,11 @@ module sb_dispatcher #(
     output wire [2:0]     memory_job
 );
 
+    // Pipe entries of the table are read by the placer alone
+    /* verilator lint_off UNUSEDPARAM */
+    `include "sb_crossbar_table.vh"
+    /* verilator lint_on UNUSEDPARAM */
+
     // -------------------------------------------------------------------------
     // Codes and sizes
     // -------------------------------------------------------------------------
@@ -99,84 +102,39 @@ module sb_dispatcher #(
                      BAD_ARGUMENT      = 8'd2,
                      ADDRESS_RANGE     = 8'd3,
                      PATTERN_TOO_LARGE = 8'd4,
-                     NO_PLACEMENT      = 8'd7;
+                     NO_PLACEMENT      = 8'd7,
+                     STREAM_MISMATCH   = 8'd8;
 
-    localparam [3:0] KIND_SELECT       = 4'd1,
-                     KIND_MULTIPLY_ADD = 4'd2,
-                     KIND_AGGREGATE    = 4'd3,
-                     KIND_REGEX        = 4'd4;
+    // Kinds as kept: the interface code minus one
+    localparam [1:0] KIND_SELECT       = 2'd0,
+                     KIND_MULTIPLY_ADD = 2'd1,
+                     KIND_AGGREGATE    = 2'd2,
+                     KIND_REGEX        = 2'd3;
+
+    localparam [1:0] PORT_NONE   = 2'd0,
+                     PORT_COLUMN = 2'd1,
+                     PORT_STAGE  = 2'd2;
 
     localparam [3:0] EVENT_DISPATCH = 4'd1,
                      EVENT_JOB_END  = 4'd2;
 
-    localparam [5:0]  DRAIN_CYCLES   = MEMORY_LATENCY + 8;
+    // The drain wait counts from the cycle in which the abort reaches the
+    // units, one register stage after this unit's output
+    localparam [5:0]  DRAIN_CYCLES   = MEMORY_LATENCY[5:0] + 6'd9;
     localparam [5:0]  PATTERN_BURSTS = 6'd37;
+    localparam [8:0]  PATTERN_WORDS  = 9'd296;
     localparam [34:0] MEMORY_BYTES   = 35'h4000000;
 
-    // Store words: argument block, the burst being written, fetched
-    // descriptors, the pattern burst being loaded, running-job records
-    localparam [6:0] ARGUMENT_WORDS   = 7'd0;
-    localparam [6:0] WRITE_WORDS      = 7'd24;
-    localparam [6:0] DESCRIPTOR_WORDS = 7'd32;
-    localparam [6:0] PATTERN_WORDS    = 7'd48;
-    localparam [6:0] RECORD_WORDS     = 7'd64;
-    localparam [2:0] RECORD_LENGTH    = 3'd5;
-
-    // -------------------------------------------------------------------------
-    // Sequencer states
-    // -------------------------------------------------------------------------
-    localparam [4:0] IDLE           = 5'd0,
-                     POLL           = 5'd1,
-                     FETCHED        = 5'd2,
-                     DESCRIPTOR     = 5'd3,
-                     HEADER         = 5'd4,
-                     HEADER_CHECK   = 5'd5,
-                     STAGES         = 5'd6,
-                     CHECK          = 5'd7,
-                     CHECK_FINAL    = 5'd8,
-                     PATTERN_CHECK  = 5'd9,
-                     PLACE          = 5'd10,
-                     COMMIT         = 5'd11,
-                     PATTERN_LOAD   = 5'd12,
-                     CONFIGURE      = 5'd13,
-                     CROSSBAR       = 5'd14,
-                     START          = 5'd15,
-                     SETUP_ERROR    = 5'd16,
-                     RECORD         = 5'd17,
-                     DRAIN_START    = 5'd18,
-                     FLUSH          = 5'd19,
-                     RESULTS        = 5'd20,
-                     STATUS_PREPARE = 5'd21,
-                     STATUS_WRITE   = 5'd22,
-                     FREE           = 5'd23,
-                     DECIDE         = 5'd24;
-
-    localparam [1:0] SETUP_NONE   = 2'd0,
-                     SETUP_ACTIVE = 2'd1,
-                     SETUP_READY  = 2'd2;
-
-    localparam [1:0] SERVE_DRAIN   = 2'd0,
-                     SERVE_FLUSH   = 2'd1,
-                     SERVE_RESULTS = 2'd2,
-                     SERVE_STATUS  = 2'd3;
-
-    reg  [4:0]   state;
-    reg  [1:0]   setup_phase;
-    reg          placement_retry;
-    reg          placing;
-    reg          idle_placed;
+    // Store A: pattern blocks at 0x000 and 0x100, argument block at 0x0C0,
+    // descriptors at 0x0E0. Store B: slot records (slot 8 for setup errors)
+    // and the write buffer.
+    localparam [3:0] ARGUMENT_AREA   = 4'b0110;
+    localparam [4:0] DESCRIPTOR_AREA = 5'b01110;
+    localparam [3:0] BUFFER_AREA     = 4'b1110;
 
     // -------------------------------------------------------------------------
     // Helpers
     // -------------------------------------------------------------------------
-    function beyond_memory;
-        input [31:0] address;
-        input [34:0] size;
-        begin
-            beyond_memory = ({3'b000, address} + size) > MEMORY_BYTES;
-        end
-    endfunction
-
     function [2:0] lowest_of_five;
         input [4:0] mask;
         integer q;
@@ -199,25 +157,42 @@ module sb_dispatcher #(
         end
     endfunction
 
-    function [5:0] port_number;
-        input [4:0] engine;
-        input       port;
+    // Channels of a placed engine, which the placement has found present
+    function [2:0] channel_of;
+        input [87:0] table_bits;
+        input [4:0]  engine;
         begin
-            port_number = (engine >= 5'd14) ? {1'b0, engine} + 6'd14 : {engine, port};
+            channel_of = (engine < 5'd22) ? table_bits[4*engine +: 3] : 3'd0;
         end
     endfunction
 
-    function [35:0] engine_ports;
-        input [21:0] engines;
-        integer e;
+    function [2:0] write_channel_of;
+        input [4:0] engine;
+        reg   [4:0] output_index;
         begin
-            engine_ports = 36'd0;
-            for (e = 0; e < 14; e = e + 1) begin
-                engine_ports[2*e]     = engines[e];
-                engine_ports[2*e + 1] = engines[e];
-            end
-            for (e = 14; e < 22; e = e + 1)
-                engine_ports[e + 14] = engines[e];
+            output_index = (engine >= 5'd14) ? engine - 5'd4 : engine;
+            write_channel_of = (output_index < 5'd18) ? OUTPUT_CHANNEL[4*output_index +: 3] : 3'd0;
+        end
+    endfunction
+
+    function [8:0] stage_entry;
+        input [1:0] stage;
+        input [1:0] pair;
+        begin
+            stage_entry = {ARGUMENT_AREA, {1'b0, stage} + 3'd1, pair};
+        end
+    endfunction
+
+    function [4:0] engine_of;
+        input [19:0] engines;
+        input [1:0]  stage;
+        begin
+            case (stage)
+                2'd0:    engine_of = engines[4:0];
+                2'd1:    engine_of = engines[9:5];
+                2'd2:    engine_of = engines[14:10];
+                default: engine_of = engines[19:15];
+            endcase
         end
     endfunction
 
@@ -228,22 +203,13 @@ module sb_dispatcher #(
         end
     endfunction
 
-    function source_legal;
-        input [3:0] source;
-        input [1:0] stage;
-        begin
-            source_legal = (source <= 4'd4)
-                || (source >= 4'd8 && source <= 4'd11 && source[1:0] < stage);
-        end
-    endfunction
-
     // -------------------------------------------------------------------------
     // Poll timer
     // -------------------------------------------------------------------------
     reg  [15:0]  poll_count;
     reg          hold_previous;
     reg          round_pending;
-    wire         round_taken;
+    wire         round_start;
 
     always @(posedge clock or posedge reset) begin
         if (reset) begin
@@ -259,7 +225,7 @@ module sb_dispatcher #(
                 poll_count    <= 16'd0;
                 round_pending <= 1'b1;
             end else begin
-                if (round_taken)
+                if (round_start)
                     round_pending <= 1'b0;
                 if (poll_count + 16'd1 >= poll_interval) begin
                     poll_count    <= 16'd0;
@@ -271,1570 +237,1665 @@ module sb_dispatcher #(
     end
 
     // -------------------------------------------------------------------------
-    // Working registers
+    // Stores
     // -------------------------------------------------------------------------
-    // Fetched jobs: a flag per queue, the descriptor in the store, oldest first
+    reg          store_a_write;
+    reg  [8:0]   store_a_write_address;
+    reg          store_a_read;
+    reg  [8:0]   store_a_read_address;
+    wire [63:0]  store_a_data;
+
+    sb_sram_1r1w #(.WIDTH(64), .DEPTH(512)) u_store_a (
+        .clock         (clock),
+        .write_enable  (store_a_write),
+        .write_address (store_a_write_address),
+        .write_data    (mrdata),
+        .read_enable   (store_a_read),
+        .read_address  (store_a_read_address),
+        .read_data     (store_a_data)
+    );
+
+    reg          store_b_write;
+    reg  [5:0]   store_b_write_address;
+    reg  [63:0]  store_b_write_data;
+    reg          store_b_read;
+    reg  [5:0]   store_b_read_address;
+    wire [63:0]  store_b_data;
+
+    sb_sram_1r1w #(.WIDTH(64), .DEPTH(64)) u_store_b (
+        .clock         (clock),
+        .write_enable  (store_b_write),
+        .write_address (store_b_write_address),
+        .write_data    (store_b_write_data),
+        .read_enable   (store_b_read),
+        .read_address  (store_b_read_address),
+        .read_data     (store_b_data)
+    );
+
+    wire [31:0]  a_low  = store_a_data[31:0];
+    wire [31:0]  a_high = store_a_data[63:32];
+
+    // -------------------------------------------------------------------------
+    // Fetched jobs, oldest first, at most one per queue
+    // -------------------------------------------------------------------------
     reg  [4:0]   waiting;
     reg  [14:0]  fetch_order;
     reg  [2:0]   fetch_count;
     wire [2:0]   oldest_queue = fetch_order[2:0];
+    reg          fetch_push;
+    reg  [2:0]   fetch_push_queue;
+    wire         fetch_pop;
 
-    // Job in setup
-    reg  [2:0]   setup_queue;
-    reg  [31:0]  setup_sequence;
-    reg  [15:0]  setup_tag;
-    reg  [7:0]   setup_opcode;
-    reg  [31:0]  setup_argument;
-    reg  [20:0]  setup_status;
-    reg  [7:0]   setup_error;
-    reg  [2:0]   stage_count;
-    reg  [31:0]  output_address;
-    reg  [31:0]  result_address;
-    reg  [31:0]  row_count;
-    reg  [127:0] column_address;
-    reg  [15:0]  stage_kinds;
-    reg  [31:0]  stage_sources;
-    reg  [7:0]   stage_taken;
-    reg  [127:0] stage_bound;
-    reg  [9:0]   last_groups;
-    reg          bad_argument;
-    reg          address_range;
-    reg  [31:0]  placed_cycle;
-
-    // Sequencer steps
-    reg  [2:0]   job_slot;
-    reg  [1:0]   serve;
-    reg  [1:0]   step_stage;
-    reg  [1:0]   step_beat;
-    reg          step_done;
-    reg  [1:0]   process_stage;
-    reg  [1:0]   process_beat;
-    reg          process_valid;
-    reg  [1:0]   check_stage;
-    reg  [1:0]   check_beat;
-    reg          check_valid;
-    reg  [63:0]  check_data;
-    reg  [2:0]   record_step;
-    reg  [2:0]   record_word;
-    reg          record_valid;
-    reg  [1:0]   pattern_step;
-    reg  [3:0]   pattern_emit;
-    reg  [2:0]   pattern_word;
-    reg          emit_valid;
-    reg          emit_high;
-    reg  [8:0]   pattern_next;
-    reg  [2:0]   pattern_engine;
-    reg  [4:0]   crossbar_step;
-    reg  [51:0]  clear_mask;
-    reg  [10:0]  result_words;
-    reg  [1:0]   result_position;
-    reg  [31:0]  result_rows;
-    reg          result_writing;
-    reg          result_final;
-    reg          status_from_slot;
-    reg  [7:0]   status_error;
-    reg  [1:0]   status_step;
-    reg  [31:0]  status_cycles;
-    reg  [31:0]  status_rows_in;
-    reg  [31:0]  status_rows_out;
-
-    // Choice of work, registered in IDLE and acted on in DECIDE
-    reg          decide_service;
-    reg  [2:0]   decide_slot;
-    reg  [1:0]   decide_serve;
-    reg          decide_setup;
-    reg          decide_round;
-
-    // Record of the serviced job, read from the store
-    reg  [31:0]  record_sequence;
-    reg  [31:0]  record_placed;
-    reg  [31:0]  record_rows_in;
-    reg  [20:0]  record_status;
-    reg  [2:0]   record_queue;
-    reg  [2:0]   record_regex_engine;
-    reg          record_regex_first;
-    reg  [2:0]   record_write_channel;
-    reg          record_sum;
-    reg  [15:0]  record_tag;
-    reg  [20:0]  record_result;
-    reg  [9:0]   record_groups;
-    reg  [1:0]   record_sum_engine;
-    reg  [7:0]   record_pipes;
-    reg  [31:0]  record_rows_out;
-    reg  [21:0]  record_engines;
-    reg  [7:0]   record_channels;
-
-    // -------------------------------------------------------------------------
-    // Stage fields of the job in setup
-    // -------------------------------------------------------------------------
-    wire [3:0]   regex_stages;
-    genvar       stage_index;
-    generate
-        for (stage_index = 0; stage_index < 4; stage_index = stage_index + 1) begin : regex_stage
-            assign regex_stages[stage_index] = (stage_index < stage_count)
-                && (stage_kinds[4*stage_index +: 4] == KIND_REGEX);
-        end
-    endgenerate
-
-    wire [1:0]   last_stage     = stage_count[1:0] - 2'd1;
-    wire [3:0]   last_kind      = stage_kinds[4*last_stage +: 4];
-    wire         first_is_regex = (stage_kinds[3:0] == KIND_REGEX);
-    wire [1:0]   first_regex    = regex_stages[0] ? 2'd0 : regex_stages[1] ? 2'd1 :
-                                  regex_stages[2] ? 2'd2 : 2'd3;
-
-    function [2:0] next_regex_stage;
-        input [3:0] stages;
-        input [2:0] after;
-        integer s;
-        begin
-            next_regex_stage = 3'd4;
-            for (s = 3; s >= 0; s = s - 1)
-                if (stages[s] && s >= after)
-                    next_regex_stage = s[2:0];
-        end
-    endfunction
-
-    wire [2:0]   later_regex = next_regex_stage(regex_stages, {1'b0, step_stage} + 3'd1);
-
-    // -------------------------------------------------------------------------
-    // Placement
-    // -------------------------------------------------------------------------
-    reg          place_start;
-    wire         place_done;
-    wire         place_success;
-    wire [31:0]  placed_engines;
-    wire [31:0]  placed_port_codes;
-    wire [31:0]  placed_port_units;
-    wire [31:0]  placed_pipe_codes;
-    wire [2:0]   placed_write_channel;
-    wire [3:0]   placed_write_code;
-    wire         placed_write_used;
-    wire [21:0]  placed_used_engines;
-    wire [7:0]   placed_used_channels;
-    wire [7:0]   placed_used_pipes;
-
-    // The first search of a job assumes an idle tile. A greedy search can fail
-    // there and still succeed beside busy units, and NO_PLACEMENT must depend
-    // on the job alone.
-    wire [21:0]  search_engines  = idle_placed ? engine_allocated  : 22'd0;
-    wire [7:0]   search_channels = idle_placed ? channel_allocated : 8'd0;
-    wire [7:0]   search_pipes    = idle_placed ? pipe_allocated    : 8'd0;
-
-    sb_dispatch_placer #(.REGEX_ENGINES(REGEX_ENGINES)) u_placer (
-        .clock          (clock),
-        .reset          (reset),
-        .start          (place_start),
-        .stage_count    (stage_count),
-        .stage_kinds    (stage_kinds),
-        .stage_sources  (stage_sources),
-        .busy_engines   (search_engines),
-        .busy_channels  (search_channels),
-        .busy_pipes     (search_pipes),
-        .done           (place_done),
-        .success        (place_success),
-        .stage_engines  (placed_engines),
-        .port_codes     (placed_port_codes),
-        .port_units     (placed_port_units),
-        .pipe_codes     (placed_pipe_codes),
-        .write_channel  (placed_write_channel),
-        .write_code     (placed_write_code),
-        .write_used     (placed_write_used),
-        .used_engines   (placed_used_engines),
-        .used_channels  (placed_used_channels),
-        .used_pipes     (placed_used_pipes)
-    );
-
-    // The placer's used sets include the units that other jobs hold
-    wire [21:0]  job_engines  = placed_used_engines & ~engine_allocated;
-    wire [7:0]   job_channels = placed_used_channels & ~channel_allocated;
-    wire [7:0]   job_pipes    = placed_used_pipes & ~pipe_allocated;
-
-    // -------------------------------------------------------------------------
-    // Running jobs, one slot each
-    // -------------------------------------------------------------------------
-    // Only what is checked every cycle is kept in flops; the rest of a job's
-    // record lives in the store and is read when the job is serviced.
-    reg  [7:0]   slot_active;
-    reg  [7:0]   slot_draining;
-    reg  [47:0]  slot_drain_timer;
-    reg  [175:0] slot_engines;
-    reg  [63:0]  slot_channels;
-    reg  [7:0]   slot_sums;
-    reg  [15:0]  slot_sum_engine;
-
-    reg  [21:0]  engine_done_seen;
-    reg  [175:0] engine_error_seen;
-    reg  [7:0]   channel_done_seen;
-
-    wire [21:0]  engine_failed;
-    genvar       engine_index;
-    generate
-        for (engine_index = 0; engine_index < 22; engine_index = engine_index + 1) begin : failed
-            assign engine_failed[engine_index] = |engine_error_seen[8*engine_index +: 8];
-        end
-    endgenerate
-
-    wire [7:0]   slot_error;
-    wire [7:0]   slot_finished;
-    wire [7:0]   slot_results;
-    wire [7:0]   slot_drained;
-    wire [7:0]   slot_needs_service;
-    reg  [21:0]  abort_engines;
-    reg  [7:0]   abort_channels;
-    genvar       slot_index;
-    generate
-        for (slot_index = 0; slot_index < 8; slot_index = slot_index + 1) begin : service
-            wire [21:0] engines  = slot_engines[22*slot_index +: 22];
-            wire [7:0]  channels = slot_channels[8*slot_index +: 8];
-            wire        running  = slot_active[slot_index] && !slot_draining[slot_index];
-            assign slot_error[slot_index]    = running && |(engines & engine_failed);
-            assign slot_finished[slot_index] = running
-                && &(~engines | engine_done_seen) && &(~channels | channel_done_seen);
-            assign slot_results[slot_index]  = running && slot_sums[slot_index]
-                && result_valid[slot_sum_engine[2*slot_index +: 2]];
-            assign slot_drained[slot_index]  = slot_active[slot_index] && slot_draining[slot_index]
-                && (slot_drain_timer[6*slot_index +: 6] == 6'd0);
-            assign slot_needs_service[slot_index] = slot_error[slot_index]
-                || slot_finished[slot_index] || slot_results[slot_index] || slot_drained[slot_index];
-        end
-    endgenerate
-
-    // Units of draining jobs are held in abort until the job is freed
-    integer abort_slot;
-    always @(*) begin
-        abort_engines  = 22'd0;
-        abort_channels = 8'd0;
-        for (abort_slot = 0; abort_slot < 8; abort_slot = abort_slot + 1)
-            if (slot_draining[abort_slot]) begin
-                abort_engines  = abort_engines | slot_engines[22*abort_slot +: 22];
-                abort_channels = abort_channels | slot_channels[8*abort_slot +: 8];
+    integer f;
+    always @(posedge clock or posedge reset) begin
+        if (reset) begin
+            waiting     <= 5'd0;
+            fetch_order <= 15'd0;
+            fetch_count <= 3'd0;
+        end else begin
+            waiting <= (waiting & ~(fetch_pop ? 5'd1 << oldest_queue : 5'd0))
+                       | (fetch_push ? 5'd1 << fetch_push_queue : 5'd0);
+            if (fetch_pop) begin
+                fetch_order <= {3'd0, fetch_order[14:3]};
+                for (f = 0; f < 5; f = f + 1)
+                    if (fetch_push && fetch_count - 3'd1 == f[2:0])
+                        fetch_order[3*f +: 3] <= fetch_push_queue;
+            end else if (fetch_push) begin
+                for (f = 0; f < 5; f = f + 1)
+                    if (fetch_count == f[2:0])
+                        fetch_order[3*f +: 3] <= fetch_push_queue;
             end
+            fetch_count <= fetch_count + {2'd0, fetch_push} - {2'd0, fetch_pop};
+        end
     end
 
-    wire [2:0]   next_service_slot = lowest_of_eight(slot_needs_service);
-    wire [2:0]   free_slot         = lowest_of_eight(~slot_active);
-
     // -------------------------------------------------------------------------
-    // Store
+    // Memory requester shared by the END sequencer, the START sequencer and polls
     // -------------------------------------------------------------------------
-    reg          store_write;
-    reg  [6:0]   store_write_address;
-    reg  [63:0]  store_write_data;
-    reg          store_read;
-    reg  [6:0]   store_read_address;
-    wire [63:0]  store_data;
+    localparam [1:0] OWNER_POLL  = 2'd0,
+                     OWNER_START = 2'd1,
+                     OWNER_END   = 2'd2;
 
-    sb_sram_1r1w #(.WIDTH(64), .DEPTH(128)) u_store (
-        .clock         (clock),
-        .write_enable  (store_write),
-        .write_address (store_write_address),
-        .write_data    (store_write_data),
-        .read_enable   (store_read),
-        .read_address  (store_read_address),
-        .read_data     (store_data)
-    );
-
-    wire [31:0]  word_low  = store_data[31:0];
-    wire [31:0]  word_high = store_data[63:32];
-
-    // -------------------------------------------------------------------------
-    // Memory requester state
-    // -------------------------------------------------------------------------
-    reg          read_poll;
-    reg          read_spaced;
-    reg  [20:0]  request_address;
-    reg  [5:0]   read_total;
-    reg  [5:0]   read_issued;
-    reg  [5:0]   read_returned;
-    reg  [1:0]   return_beat;
-    reg  [3:0]   read_spacing;
-    reg  [4:0]   poll_issue;
-    reg  [4:0]   poll_return;
-    reg          poll_discard;
-    reg  [31:0]  poll_first_beat;
-    reg          write_requested;
+    reg  [1:0]   request_owner;
     reg          write_sending;
     reg  [1:0]   write_beat;
-    reg  [31:0]  write_mask;
-    reg          read_start;
-    reg  [20:0]  read_start_base;
-    reg  [5:0]   read_start_total;
-    reg          read_start_spaced;
+    reg  [3:0]   write_words;
+    reg  [1:0]   return_beat;
+    reg  [7:0]   owner_queue;
+    reg  [2:0]   owner_write;
+    reg  [2:0]   owner_read;
+    wire         return_start = owner_queue[owner_read];
 
-    // Ring slot of one queue
-    reg  [20:0]  poll_base;
-    reg  [11:0]  poll_head;
-    reg  [3:0]   poll_size;
-    wire [2:0]   poll_queue   = lowest_of_five(poll_issue);
-    wire [2:0]   return_queue = lowest_of_five(poll_return);
+    // Client requests
+    wire         end_wants;
+    wire [20:0]  end_address;
+    wire         start_wants;
+    wire [20:0]  start_address;
+    wire         poll_wants;
+    wire [20:0]  poll_address;
 
-    always @(*) begin
-        case (poll_queue)
-            3'd0:    begin poll_base = queue_base[20:0];   poll_head = queue_head[11:0];  poll_size = queue_size[3:0];   end
-            3'd1:    begin poll_base = queue_base[41:21];  poll_head = queue_head[23:12]; poll_size = queue_size[7:4];   end
-            3'd2:    begin poll_base = queue_base[62:42];  poll_head = queue_head[35:24]; poll_size = queue_size[11:8];  end
-            3'd3:    begin poll_base = queue_base[83:63];  poll_head = queue_head[47:36]; poll_size = queue_size[15:12]; end
-            default: begin poll_base = queue_base[104:84]; poll_head = queue_head[59:48]; poll_size = queue_size[19:16]; end
-        endcase
-    end
+    wire         idle_port   = !mreq_valid && !write_sending;
+    wire         present_end   = idle_port && end_wants;
+    wire         present_start = idle_port && !end_wants && start_wants;
+    wire         present_poll  = idle_port && !end_wants && !start_wants && poll_wants;
+    wire         granted     = mreq_valid && mreq_grant;
+    wire         end_granted = granted && request_owner == OWNER_END;
+    wire         write_done  = write_sending && write_beat == 2'd3;
 
-    wire [11:0]  poll_slot    = poll_head & ~(12'hfff << poll_size);
-    wire [20:0]  poll_address = poll_base + {9'd0, poll_slot};
-    wire [31:0]  poll_expected = queue_sequence[32*return_queue +: 32];
-    wire [20:0]  next_read_address = read_poll ? poll_address : request_address + {15'd0, read_issued};
-    wire         reads_left   = read_poll ? (poll_issue != 5'd0 && !hold) : (read_issued != read_total);
-    wire         reads_done   = !reads_left && !mreq_valid && (read_returned == read_issued);
-    wire         stream_done  = reads_done && !mrdata_valid && read_issued != 6'd0;
-    wire         write_done   = !write_requested && !write_sending;
+    assign mwdata = store_b_data;
+    assign mwmask = write_sending ? {8{write_words[write_beat]}} : 8'd0;
 
-    // Beat k of a write is read from the store in grant + k and given in
-    // grant + 1 + k, so the store's read register holds the beat on mwdata
-    wire         send_read    = (mreq_valid && mreq_grant && mreq_write)
-                                || (write_sending && write_beat != 2'd3);
-    wire [1:0]   send_beat    = write_sending ? write_beat + 2'd1 : 2'd0;
-    assign mwdata = write_sending ? store_data : 64'd0;
-    assign mwmask = write_sending ? write_mask[8*write_beat +: 8] : 8'd0;
-
-    // -------------------------------------------------------------------------
-    // Stage checks on one argument beat
-    // -------------------------------------------------------------------------
-    // The store word is registered first, because the read port of the
-    // store is slow and the range checks hold two carry chains
-    wire [31:0]  check_low     = check_data[31:0];
-    wire [31:0]  check_high    = check_data[63:32];
-    wire [3:0]   check_kind    = (check_beat == 2'd0) ? check_low[3:0]   : stage_kinds[4*check_stage +: 4];
-    wire [3:0]   check_source0 = (check_beat == 2'd0) ? check_low[11:8]  : stage_sources[8*check_stage +: 4];
-    wire [3:0]   check_source1 = (check_beat == 2'd0) ? check_low[15:12] : stage_sources[8*check_stage + 4 +: 4];
-    wire         check_final   = (check_stage == last_stage);
-    wire [1:0]   column_index0 = check_source0[1:0] - 2'd1;
-    wire [1:0]   column_index1 = check_source1[1:0] - 2'd1;
-    wire [31:0]  column0       = column_address[32*column_index0 +: 32];
-    wire [31:0]  column1       = column_address[32*column_index1 +: 32];
-    wire [34:0]  column_bytes  = {1'b0, row_count, 2'b00};
-
-    reg          beat_bad;
-    reg          beat_range;
-    always @(*) begin
-        beat_bad   = 1'b0;
-        beat_range = 1'b0;
-        case (check_beat)
-            2'd0: begin
-                if (check_kind == 4'd0 || check_kind > KIND_REGEX)
-                    beat_bad = 1'b1;
-                if (setup_queue != 3'd4 && check_kind != {1'b0, setup_queue} + 4'd1)
-                    beat_bad = 1'b1;
-                if (!source_legal(check_source0, check_stage)
-                        || !source_legal(check_source1, check_stage)
-                        || check_source0 == 4'd0)
-                    beat_bad = 1'b1;
-                if (check_source1 >= 4'd8 && check_source1 == check_source0)
-                    beat_bad = 1'b1;
-                case (check_kind)
-                    KIND_SELECT: begin
-                        if (check_high[3] || check_high[11] || check_high[21:20] == 2'd3)
-                            beat_bad = 1'b1;
-                        if (check_source1 == 4'd0
-                                && (check_high[4] || check_high[12] || check_high[21:20] == 2'd1))
-                            beat_bad = 1'b1;
-                    end
-                    KIND_AGGREGATE: begin
-                        if (!check_final || check_high[31:10] != 22'd0 || check_high[9:0] > 10'd512)
-                            beat_bad = 1'b1;
-                        if (check_high[9:0] != 10'd0 && check_source1 == 4'd0)
-                            beat_bad = 1'b1;
-                    end
-                    KIND_REGEX: begin
-                        if (!is_column(check_source0) || check_source1 != 4'd0
-                                || check_high[4:0] != 5'd0)
-                            beat_bad = 1'b1;
-                        if (beyond_memory(check_high, 35'd1184))
-                            beat_range = 1'b1;
-                    end
-                    default: ;
-                endcase
-                if (check_kind != KIND_REGEX) begin
-                    if (is_column(check_source0)) begin
-                        if (column0[4:0] != 5'd0)
-                            beat_bad = 1'b1;
-                        if (beyond_memory(column0, column_bytes))
-                            beat_range = 1'b1;
-                    end
-                    if (is_column(check_source1)) begin
-                        if (column1[4:0] != 5'd0)
-                            beat_bad = 1'b1;
-                        if (beyond_memory(column1, column_bytes))
-                            beat_range = 1'b1;
-                    end
-                end
-            end
-            2'd1: begin
-                if (check_kind == KIND_REGEX && is_column(check_source0)) begin
-                    if (column0[4:0] != 5'd0)
-                        beat_bad = 1'b1;
-                    if (beyond_memory(column0, {3'b000, check_low}))
-                        beat_range = 1'b1;
-                end
-            end
-            2'd2: begin
-                if (check_kind == KIND_MULTIPLY_ADD && check_low[31:6] != 26'd0)
-                    beat_bad = 1'b1;
-            end
-            default: ;
-        endcase
-    end
-
-    wire [31:0]  source_bound = stage_bound[32*check_source0[1:0] +: 32];
-    wire [31:0]  next_bound   = (check_kind == KIND_REGEX) ? check_low :
-                                is_column(check_source0)   ? row_count : source_bound;
-
-    // Output or result area of the job
-    wire [32:0]  output_rows  = {1'b0, stage_bound[32*last_stage +: 32]};
-    wire [34:0]  result_bytes = (last_groups == 10'd0) ? 35'd32 : {21'd0, last_groups, 4'd0};
-    wire         final_bad    = (last_kind == KIND_AGGREGATE) ? (result_address[4:0] != 5'd0)
-                                                              : (output_address[4:0] != 5'd0);
-    wire         final_range  = (last_kind == KIND_AGGREGATE)
-                                ? beyond_memory(result_address, result_bytes)
-                                : beyond_memory(output_address, {output_rows, 2'b00});
-    reg          taken_bad;
-    integer      taken_stage;
-    always @(*) begin
-        taken_bad = 1'b0;
-        for (taken_stage = 0; taken_stage < 3; taken_stage = taken_stage + 1)
-            if (taken_stage < last_stage && stage_taken[2*taken_stage +: 2] != 2'd1)
-                taken_bad = 1'b1;
-    end
-
-    wire [7:0]   descriptor_error =
-        (setup_opcode != {5'd0, setup_queue} + 8'd1) ? BAD_OPCODE :
-        (setup_argument[4:0] != 5'd0)                 ? BAD_ARGUMENT :
-        (setup_argument[31:26] != 6'd0)               ? ADDRESS_RANGE : 8'd0;
-    wire [7:0]   header_error =
-        (stage_count == 3'd0 || stage_count > 3'd4
-         || (setup_queue != 3'd4 && stage_count != 3'd1))                  ? BAD_ARGUMENT :
-        beyond_memory(setup_argument, {27'd0, stage_count + 3'd1, 5'd0}) ? ADDRESS_RANGE : 8'd0;
-
-    // -------------------------------------------------------------------------
-    // Placed stages
-    // -------------------------------------------------------------------------
-    wire [4:0]   process_engine     = placed_engines[8*process_stage +: 5];
-    wire [2:0]   step_matcher       = placed_engines[8*step_stage +: 3] - 3'd6;
-
-    // Crossbar and channel step: two per stage port, then the write channel
-    wire [2:0]   crossbar_port_slot = crossbar_step[3:1];
-    wire [1:0]   crossbar_stage     = crossbar_port_slot[2:1];
-    wire [2:0]   crossbar_code      = placed_port_codes[4*crossbar_port_slot +: 3];
-    wire [2:0]   crossbar_unit      = placed_port_units[4*crossbar_port_slot +: 3];
-    wire [3:0]   crossbar_pipe_code = placed_pipe_codes[4*crossbar_port_slot +: 4];
-    wire [4:0]   crossbar_engine    = placed_engines[8*crossbar_stage +: 5];
-    wire [3:0]   crossbar_kind      = stage_kinds[4*crossbar_stage +: 4];
-    wire [1:0]   crossbar_column    = stage_sources[4*crossbar_port_slot +: 2] - 2'd1;
-    wire [20:0]  crossbar_burst     = column_address[32*crossbar_column + 5 +: 21];
-    wire [31:0]  crossbar_length    = stage_bound[32*crossbar_stage +: 32];
-    wire [23:0]  column_words = (row_count == 32'd0) ? 24'd1
-                                : row_count[24:1] + {23'd0, row_count[0]};
-    wire [23:0]  string_words = (crossbar_length == 32'd0) ? 24'd1
-                                : crossbar_length[26:3] + {23'd0, |crossbar_length[2:0]};
-
-    // One channel is set up per step, from one shared set of values
-    reg  [7:0]   channel_load;
-    reg  [1:0]   load_mode;
-    reg  [20:0]  load_address;
-    reg  [23:0]  load_words;
-    reg  [31:0]  load_rows;
-    always @(*) begin
-        channel_load = 8'd0;
-        load_mode    = 2'd2;
-        load_address = output_address[25:5];
-        load_words   = 24'd0;
-        load_rows    = 32'd0;
-        if (state == CROSSBAR) begin
-            if (!crossbar_step[4]) begin
-                if (!crossbar_step[0] && crossbar_code != 3'd0 && crossbar_code <= 3'd2) begin
-                    channel_load = 8'd1 << crossbar_unit;
-                    load_address = crossbar_burst;
-                    if (crossbar_kind == KIND_REGEX) begin
-                        load_mode  = 2'd1;
-                        load_words = string_words;
-                        load_rows  = crossbar_length;
-                    end else begin
-                        load_mode  = 2'd0;
-                        load_words = column_words;
-                        load_rows  = row_count;
-                    end
-                end
-            end else if (placed_write_used)
-                channel_load = 8'd1 << placed_write_channel;
-        end
-    end
-
-    // -------------------------------------------------------------------------
-    // Serviced job
-    // -------------------------------------------------------------------------
-    wire [10:0]  expected_words = (record_groups == 10'd0) ? 11'd4 : {record_groups, 1'b0};
-    wire [63:0]  sum_word       = result_data[64*record_sum_engine +: 64];
-    wire [31:0]  slot_cycles    = cycle_count - record_placed;
-    wire [31:0]  written_rows   = channel_rows_written[32*record_write_channel +: 32];
-    wire [31:0]  matched_rows   = string_count[32*record_regex_engine +: 32];
-
-    reg  [63:0]  status_beat;
-    always @(*) begin
-        case (status_step)
-            2'd0: status_beat = {status_from_slot ? record_sequence : setup_sequence,
-                                 16'd0, status_error, 8'd1};
-            2'd1: status_beat = (status_error != 8'd0 || !status_from_slot) ? 64'd0 :
-                                {status_rows_out, status_rows_in};
-            2'd2: status_beat = status_from_slot ? {16'd0, record_tag, status_cycles}
-                                                 : {16'd0, setup_tag, 32'd0};
-            default: status_beat = 64'd0;
-        endcase
-    end
-
-    // Lowest failing engine of the job gives its error code
-    reg  [7:0]   drained_error;
-    integer      search_engine;
-    always @(*) begin
-        drained_error = 8'd0;
-        for (search_engine = 21; search_engine >= 0; search_engine = search_engine - 1)
-            if (record_engines[search_engine] && engine_failed[search_engine])
-                drained_error = engine_error_seen[8*search_engine +: 8];
-    end
-
-    reg  [5:0]   clear_index;
-    integer      search_bit;
-    always @(*) begin
-        clear_index = 6'd0;
-        for (search_bit = 51; search_bit >= 0; search_bit = search_bit - 1)
-            if (clear_mask[search_bit])
-                clear_index = search_bit[5:0];
-    end
-
-    // -------------------------------------------------------------------------
-    // Trace ownership of dispatcher accesses
-    // -------------------------------------------------------------------------
-    assign memory_job_valid = (state == PATTERN_LOAD) || (state == RESULTS)
-                              || ((state == STATUS_PREPARE || state == STATUS_WRITE) && status_from_slot);
-    assign memory_job = job_slot;
-
-    // -------------------------------------------------------------------------
-    // Choice of work
-    // -------------------------------------------------------------------------
-    wire service_ready = |slot_needs_service;
-    wire setup_ready   = (setup_phase == SETUP_NONE && fetch_count != 3'd0)
-                         || (setup_phase == SETUP_READY && placement_retry);
-    assign round_taken = (state == DECIDE) && !decide_service && !decide_setup && decide_round && !hold;
-
-    wire [20:0]  argument_burst = setup_argument[25:5];
-
-    // -------------------------------------------------------------------------
-    // Store and read stream control of each state
-    // -------------------------------------------------------------------------
-    always @(*) begin
-        read_start          = 1'b0;
-        read_start_base     = 21'd0;
-        read_start_total    = 6'd1;
-        read_start_spaced   = 1'b0;
-        store_read          = 1'b0;
-        store_read_address  = 7'd0;
-        store_write         = 1'b0;
-        store_write_address = 7'd0;
-        store_write_data    = mrdata;
-        place_start         = 1'b0;
-
-        case (state)
-            POLL: begin
-                store_write         = mrdata_valid && !return_beat[1];
-                store_write_address = DESCRIPTOR_WORDS + {3'd0, return_queue, return_beat[0]};
-            end
-            FETCHED: begin
-                store_read         = (step_beat != 2'd2);
-                store_read_address = DESCRIPTOR_WORDS + {3'd0, setup_queue, step_beat[0]};
-            end
-            DESCRIPTOR: begin
-                read_start      = (descriptor_error == 8'd0);
-                read_start_base = argument_burst;
-            end
-            HEADER: begin
-                store_write         = mrdata_valid;
-                store_write_address = ARGUMENT_WORDS + {5'd0, return_beat};
-            end
-            HEADER_CHECK: begin
-                read_start       = (header_error == 8'd0);
-                read_start_base  = argument_burst + 21'd1;
-                read_start_total = {3'd0, stage_count};
-            end
-            STAGES: begin
-                store_write         = mrdata_valid;
-                store_write_address = ARGUMENT_WORDS + {2'd0, read_returned[2:0], return_beat} + 7'd4;
-            end
-            CHECK, CONFIGURE: begin
-                store_read         = (step_stage <= last_stage) && !step_done;
-                store_read_address = ARGUMENT_WORDS + {3'd0, step_stage, step_beat} + 7'd4;
-            end
-            PATTERN_CHECK, PATTERN_LOAD: begin
-                store_read         = (pattern_step == 2'd0);
-                store_read_address = ARGUMENT_WORDS + {3'd0, step_stage, 2'd0} + 7'd4;
-                if (state == PATTERN_LOAD && pattern_step == 2'd2) begin
-                    store_write         = mrdata_valid;
-                    store_write_address = PATTERN_WORDS + {5'd0, return_beat};
-                    store_read          = (pattern_emit != 4'd0);
-                    store_read_address  = PATTERN_WORDS + {5'd0, pattern_word[2:1]};
-                end
-                if (pattern_step == 2'd1) begin
-                    read_start        = 1'b1;
-                    read_start_base   = word_high[25:5];
-                    read_start_total  = (state == PATTERN_LOAD) ? PATTERN_BURSTS : 6'd1;
-                    read_start_spaced = (state == PATTERN_LOAD);
-                end
-            end
-            PLACE: place_start = !placing;
-            COMMIT: begin
-                store_write         = 1'b1;
-                store_write_address = RECORD_WORDS + {1'b0, free_slot, record_step};
-                case (record_step)
-                    3'd0: store_write_data = {placed_cycle, setup_sequence};
-                    3'd1: store_write_data = {last_kind == KIND_AGGREGATE, placed_write_channel,
-                                              first_is_regex, placed_engines[2:0] - 3'd6,
-                                              setup_queue, setup_status, row_count};
-                    3'd2: store_write_data = {7'd0, job_pipes, placed_engines[8*last_stage +: 2] - 2'd2,
-                                              last_groups, result_address[25:5], setup_tag};
-                    3'd3: store_write_data = 64'd0;
-                    default: store_write_data = {34'd0, job_channels, job_engines};
-                endcase
-            end
-            RECORD: begin
-                store_read         = (record_step < RECORD_LENGTH);
-                store_read_address = RECORD_WORDS + {1'b0, job_slot, record_step};
-            end
-            RESULTS: begin
-                if (result_writing) begin
-                    store_write         = write_done && result_final;
-                    store_write_address = RECORD_WORDS + {1'b0, job_slot, 3'd3};
-                    store_write_data    = {32'd0, result_rows};
-                end else begin
-                    store_write         = result_valid[record_sum_engine] && result_ready[record_sum_engine];
-                    store_write_address = WRITE_WORDS + {5'd0, result_position};
-                    store_write_data    = sum_word;
-                end
-            end
-            STATUS_PREPARE: begin
-                store_write         = 1'b1;
-                store_write_address = WRITE_WORDS + {5'd0, status_step};
-                store_write_data    = status_beat;
-            end
-            default: ;
-        endcase
-        if (send_read) begin
-            store_read         = 1'b1;
-            store_read_address = WRITE_WORDS + {5'd0, send_beat};
-        end
-    end
-
-    // -------------------------------------------------------------------------
-    // Memory requester: one read stream or one write at a time
-    // -------------------------------------------------------------------------
     always @(posedge clock or posedge reset) begin
         if (reset) begin
             mreq_valid    <= 1'b0;
             mreq_write    <= 1'b0;
             mreq_address  <= 21'd0;
+            request_owner <= OWNER_POLL;
             write_sending <= 1'b0;
             write_beat    <= 2'd0;
-            read_issued   <= 6'd0;
-            read_returned <= 6'd0;
             return_beat   <= 2'd0;
-            read_spacing  <= 4'd0;
-            poll_issue    <= 5'd0;
-            poll_return   <= 5'd0;
+            owner_queue   <= 8'd0;
+            owner_write   <= 3'd0;
+            owner_read    <= 3'd0;
         end else begin
-            if (read_spacing != 4'd0)
-                read_spacing <= read_spacing - 4'd1;
-
-            // HOLD ends the round; its unissued polls must not go out after release
-            if (read_poll && hold)
-                poll_issue <= 5'd0;
-
-            // Requests
-            if (mreq_valid) begin
-                if (mreq_grant) begin
-                    mreq_valid <= 1'b0;
-                    if (mreq_write) begin
-                        write_sending <= 1'b1;
-                        write_beat    <= 2'd0;
-                    end else begin
-                        read_issued <= read_issued + 6'd1;
-                        if (read_poll)
-                            poll_issue <= poll_issue & ~(5'd1 << poll_queue);
-                        // Pattern bursts are spaced so that their eight words
-                        // reach the matcher before the next burst returns
-                        if (read_spaced)
-                            read_spacing <= 4'd7;
-                    end
+            if (granted) begin
+                mreq_valid <= 1'b0;
+                if (mreq_write) begin
+                    write_sending <= 1'b1;
+                    write_beat    <= 2'd0;
+                end else begin
+                    owner_queue[owner_write] <= (request_owner == OWNER_START);
+                    owner_write              <= owner_write + 3'd1;
                 end
-            end else if (write_requested && !write_sending) begin
-                mreq_valid   <= 1'b1;
-                mreq_write   <= 1'b1;
-                mreq_address <= request_address;
-            end else if (reads_left && read_spacing == 4'd0) begin
-                mreq_valid   <= 1'b1;
-                mreq_write   <= 1'b0;
-                mreq_address <= next_read_address;
+            end else if (present_end || present_start || present_poll) begin
+                mreq_valid    <= 1'b1;
+                mreq_write    <= present_end;
+                request_owner <= present_end ? OWNER_END : present_start ? OWNER_START : OWNER_POLL;
+                mreq_address  <= present_end ? end_address : present_start ? start_address : poll_address;
             end
 
-            // Write beats in grant + 1 to grant + 4
             if (write_sending) begin
+                write_beat <= write_beat + 2'd1;
                 if (write_beat == 2'd3)
                     write_sending <= 1'b0;
-                else
-                    write_beat <= write_beat + 2'd1;
             end
 
-            // Read returns
             if (mrdata_valid) begin
                 return_beat <= return_beat + 2'd1;
-                if (return_beat == 2'd3) begin
-                    read_returned <= read_returned + 6'd1;
-                    if (read_poll)
-                        poll_return <= poll_return & ~(5'd1 << return_queue);
-                end
-            end
-
-            // New read stream
-            if (round_taken) begin
-                poll_issue    <= queue_enable & ~waiting;
-                poll_return   <= queue_enable & ~waiting;
-                read_issued   <= 6'd0;
-                read_returned <= 6'd0;
-                return_beat   <= 2'd0;
-            end else if (read_start) begin
-                read_issued   <= 6'd0;
-                read_returned <= 6'd0;
-                return_beat   <= 2'd0;
-                read_spacing  <= 4'd0;
+                if (return_beat == 2'd3)
+                    owner_read <= owner_read + 3'd1;
             end
         end
     end
 
-    // Units of the job just committed, for its start pulse
-    reg  [21:0]  job_engines_started;
-    reg  [7:0]   job_channels_started;
+    // -------------------------------------------------------------------------
+    // Poll rounds
+    // -------------------------------------------------------------------------
+    reg  [4:0]   poll_issue;
+    reg  [4:0]   poll_return;
+    reg          poll_discard;
+    reg          poll_match;
+    wire         poll_blocked;
 
-    always @(posedge clock or posedge reset) begin
-        if (reset) begin
-            job_engines_started  <= 22'd0;
-            job_channels_started <= 8'd0;
-        end else if (state == COMMIT && record_step == RECORD_LENGTH - 3'd1) begin
-            job_engines_started  <= job_engines;
-            job_channels_started <= job_channels;
-        end
+    wire [2:0]   poll_queue   = lowest_of_five(poll_issue);
+    wire [2:0]   return_queue = lowest_of_five(poll_return);
+
+    // The ring fields of one queue are read at a time: the queue of a poll
+    // reply in its first two beats, otherwise the queue polled next
+    wire         poll_beat    = mrdata_valid && !return_start;
+    wire         reply_fields = poll_beat && !return_beat[1];
+    assign queue_select = reply_fields ? return_queue : poll_queue;
+
+    wire [11:0]  ring_mask    = ~(12'hfff << queue_size);
+    assign poll_address = queue_base + {9'd0, queue_head & ring_mask};
+    assign poll_wants   = (poll_issue != 5'd0) && !hold && !poll_blocked && !reply_fields;
+    assign round_start  = round_pending && !hold && poll_issue == 5'd0 && poll_return == 5'd0;
+
+    wire         poll_fetched = poll_beat && return_beat == 2'd1 && poll_match && !poll_discard
+                                && !hold && queue_enable[return_queue];
+    wire         status_bad   = (mrdata[36:32] != 5'd0) || (mrdata[63:58] != 6'd0);
+    wire [4:0]   returned     = (poll_beat && return_beat == 2'd3) ? 5'd1 << return_queue : 5'd0;
+
+    always @(*) begin
+        fetch_push       = poll_fetched && !status_bad;
+        fetch_push_queue = return_queue;
     end
 
-    // -------------------------------------------------------------------------
-    // Sequencer
-    // -------------------------------------------------------------------------
-    integer j, e, c;
-
     always @(posedge clock or posedge reset) begin
         if (reset) begin
-            read_poll         <= 1'b0;
-            read_spaced       <= 1'b0;
-            request_address   <= 21'd0;
-            read_total        <= 6'd0;
-            poll_discard      <= 1'b0;
-            poll_first_beat   <= 32'd0;
-            write_requested   <= 1'b0;
-            write_mask        <= 32'd0;
-
-            state             <= IDLE;
-            setup_phase       <= SETUP_NONE;
-            placement_retry   <= 1'b0;
-            placing           <= 1'b0;
-            idle_placed       <= 1'b0;
-            queue_advance     <= 5'd0;
-            status_ok         <= 1'b0;
-            status_failed     <= 1'b0;
-            status_lost       <= 1'b0;
-            engine_allocated  <= 22'd0;
-            channel_allocated <= 8'd0;
-            pipe_allocated    <= 8'd0;
-
-            waiting           <= 5'd0;
-            fetch_order       <= 15'd0;
-            fetch_count       <= 3'd0;
-
-            setup_queue       <= 3'd0;
-            setup_sequence    <= 32'd0;
-            setup_tag         <= 16'd0;
-            setup_opcode      <= 8'd0;
-            setup_argument    <= 32'd0;
-            setup_status      <= 21'd0;
-            setup_error       <= 8'd0;
-            stage_count       <= 3'd0;
-            output_address    <= 32'd0;
-            result_address    <= 32'd0;
-            row_count         <= 32'd0;
-            column_address    <= 128'd0;
-            stage_kinds       <= 16'd0;
-            stage_sources     <= 32'd0;
-            stage_taken       <= 8'd0;
-            stage_bound       <= 128'd0;
-            last_groups       <= 10'd0;
-            bad_argument      <= 1'b0;
-            address_range     <= 1'b0;
-            placed_cycle      <= 32'd0;
-
-            slot_active       <= 8'd0;
-            slot_draining     <= 8'd0;
-            slot_drain_timer  <= 48'd0;
-            slot_engines      <= 176'd0;
-            slot_channels     <= 64'd0;
-            slot_sums         <= 8'd0;
-            slot_sum_engine   <= 16'd0;
-            engine_done_seen  <= 22'd0;
-            engine_error_seen <= 176'd0;
-            channel_done_seen <= 8'd0;
-
-            job_slot          <= 3'd0;
-            serve             <= SERVE_DRAIN;
-            step_stage        <= 2'd0;
-            step_beat         <= 2'd0;
-            step_done         <= 1'b0;
-            process_stage     <= 2'd0;
-            process_beat      <= 2'd0;
-            process_valid     <= 1'b0;
-            check_stage       <= 2'd0;
-            check_beat        <= 2'd0;
-            check_valid       <= 1'b0;
-            check_data        <= 64'd0;
-            record_step       <= 3'd0;
-            record_word       <= 3'd0;
-            record_valid      <= 1'b0;
-            pattern_step      <= 2'd0;
-            pattern_emit      <= 4'd0;
-            pattern_word      <= 3'd0;
-            emit_valid        <= 1'b0;
-            emit_high         <= 1'b0;
-            pattern_next      <= 9'd0;
-            pattern_engine    <= 3'd0;
-            crossbar_step     <= 5'd0;
-            clear_mask        <= 52'd0;
-            result_words      <= 11'd0;
-            result_position   <= 2'd0;
-            result_rows       <= 32'd0;
-            result_writing    <= 1'b0;
-            result_final      <= 1'b0;
-            status_from_slot  <= 1'b0;
-            status_error      <= 8'd0;
-            status_step       <= 2'd0;
-            status_cycles     <= 32'd0;
-            status_rows_in    <= 32'd0;
-            status_rows_out   <= 32'd0;
-            decide_service    <= 1'b0;
-            decide_slot       <= 3'd0;
-            decide_serve      <= SERVE_DRAIN;
-            decide_setup      <= 1'b0;
-            decide_round      <= 1'b0;
-
-            record_sequence      <= 32'd0;
-            record_placed        <= 32'd0;
-            record_rows_in       <= 32'd0;
-            record_status        <= 21'd0;
-            record_queue         <= 3'd0;
-            record_regex_engine  <= 3'd0;
-            record_regex_first   <= 1'b0;
-            record_write_channel <= 3'd0;
-            record_sum           <= 1'b0;
-            record_tag           <= 16'd0;
-            record_result        <= 21'd0;
-            record_groups        <= 10'd0;
-            record_sum_engine    <= 2'd0;
-            record_pipes         <= 8'd0;
-            record_rows_out      <= 32'd0;
-            record_engines       <= 22'd0;
-            record_channels      <= 8'd0;
-
-            config_write           <= 1'b0;
-            config_index           <= 6'd0;
-            config_value           <= 4'd0;
-            flush_sources          <= 16'd0;
-            flush_ports            <= 36'd0;
-            flush_pipes            <= 8'd0;
-            flush_write_channels   <= 8'd0;
-            channel_start          <= 8'd0;
-            channel_mode           <= 16'd0;
-            channel_address        <= 168'd0;
-            channel_word_count     <= 192'd0;
-            channel_row_count      <= 256'd0;
-            channel_abort          <= 8'd0;
-            engine_start           <= 22'd0;
-            engine_configuration   <= 4928'd0;
-            engine_port1_connected <= 22'd0;
-            engine_abort           <= 22'd0;
-            result_ready           <= 4'd0;
-            pattern_write          <= 8'd0;
-            pattern_address        <= 9'd0;
-            pattern_data           <= 32'd0;
-            trace_event_valid      <= 1'b0;
-            trace_event_code       <= 4'd0;
-            trace_event_payload    <= 40'd0;
-            trace_event_job        <= 4'd8;
-            trace_event_channels   <= 8'd0;
+            poll_issue       <= 5'd0;
+            poll_return      <= 5'd0;
+            poll_discard     <= 1'b0;
+            poll_match       <= 1'b0;
+            queue_advance    <= 1'b0;
+            advance_queue    <= 3'd0;
+            advance_head     <= 12'd0;
+            advance_sequence <= 32'd0;
+            status_lost      <= 1'b0;
         end else begin
-            // Pulses
-            queue_advance        <= 5'd0;
-            status_ok            <= 1'b0;
-            status_failed        <= 1'b0;
-            status_lost          <= 1'b0;
-            config_write         <= 1'b0;
-            flush_sources        <= 16'd0;
-            flush_ports          <= 36'd0;
-            flush_pipes          <= 8'd0;
-            flush_write_channels <= 8'd0;
-            channel_start        <= 8'd0;
-            engine_start         <= 22'd0;
-            pattern_write        <= 8'd0;
-            trace_event_valid    <= 1'b0;
-            engine_abort         <= abort_engines;
-            channel_abort        <= abort_channels;
+            queue_advance <= 1'b0;
+            status_lost   <= 1'b0;
 
-            // ---------------------------------------------------------------
-            // Unit completion and errors
-            // ---------------------------------------------------------------
-            engine_done_seen  <= engine_done_seen | engine_done;
-            channel_done_seen <= channel_done_seen | channel_done;
-            for (e = 0; e < 22; e = e + 1)
-                if (engine_done[e] && engine_error[8*e +: 8] != 8'd0)
-                    engine_error_seen[8*e +: 8] <= engine_error[8*e +: 8];
-            for (j = 0; j < 8; j = j + 1)
-                if (slot_draining[j] && slot_drain_timer[6*j +: 6] != 6'd0)
-                    slot_drain_timer[6*j +: 6] <= slot_drain_timer[6*j +: 6] - 6'd1;
-
-            // ---------------------------------------------------------------
-            // Read streams and writes
-            // ---------------------------------------------------------------
-            if (read_start) begin
-                read_poll       <= 1'b0;
-                read_spaced     <= read_start_spaced;
-                request_address <= read_start_base;
-                read_total      <= read_start_total;
-            end
-            if (write_requested && mreq_valid && mreq_grant)
-                write_requested <= 1'b0;
-
-            // ---------------------------------------------------------------
-            // Pattern words, two per returned beat
-            // ---------------------------------------------------------------
-            // A beat is read back one cycle after it is written at the earliest,
-            // because a read in the write cycle returns the old word
-            emit_valid <= (pattern_emit != 4'd0);
-            emit_high  <= pattern_word[0];
-            if (pattern_emit != 4'd0) begin
-                pattern_word <= pattern_word + 3'd1;
-                pattern_emit <= pattern_emit - 4'd1;
-            end
-            if (emit_valid) begin
-                pattern_write   <= 8'd1 << pattern_engine;
-                pattern_address <= pattern_next;
-                pattern_data    <= emit_high ? word_high : word_low;
-                pattern_next    <= pattern_next + 9'd1;
-            end
-            if (state == PATTERN_LOAD && mrdata_valid && return_beat == 2'd0) begin
-                pattern_emit <= 4'd8;
-                pattern_word <= 3'd0;
+            // HOLD ends the round: unissued polls are dropped and the
+            // replies of issued ones are discarded
+            if (hold) begin
+                poll_discard <= 1'b1;
+                poll_issue   <= 5'd0;
+                poll_return  <= poll_return & ~poll_issue & ~returned;
+            end else if (round_start) begin
+                poll_issue   <= queue_enable & ~waiting;
+                poll_return  <= queue_enable & ~waiting;
+                poll_discard <= 1'b0;
+            end else begin
+                if (present_poll)
+                    poll_issue <= poll_issue & ~(5'd1 << poll_queue);
+                poll_return <= poll_return & ~returned;
             end
 
-            case (state)
-
-            // ---------------------------------------------------------------
-            // Choice of work: running jobs, then the oldest job, then a round
-            // ---------------------------------------------------------------
-            IDLE: begin
-                decide_service <= service_ready;
-                decide_slot    <= next_service_slot;
-                decide_serve   <= slot_drained[next_service_slot] ? SERVE_FLUSH :
-                                  slot_error[next_service_slot]   ? SERVE_DRAIN :
-                                  slot_results[next_service_slot] ? SERVE_RESULTS : SERVE_STATUS;
-                decide_setup   <= setup_ready;
-                decide_round   <= round_pending;
-                if (service_ready || setup_ready || round_pending)
-                    state <= DECIDE;
+            if (poll_beat && return_beat == 2'd0)
+                poll_match <= (mrdata[31:0] == queue_sequence);
+            if (poll_fetched) begin
+                queue_advance    <= 1'b1;
+                advance_queue    <= return_queue;
+                advance_head     <= (queue_head + 12'd1) & ring_mask;
+                advance_sequence <= queue_sequence + 32'd1;
+                status_lost      <= status_bad;
             end
+        end
+    end
 
-            DECIDE: begin
-                state <= IDLE;
-                if (decide_service) begin
-                    job_slot     <= decide_slot;
-                    record_step  <= 3'd0;
-                    record_valid <= 1'b0;
-                    serve        <= decide_serve;
-                    state        <= RECORD;
-                end else if (decide_setup && !hold) begin
-                    if (setup_phase == SETUP_NONE) begin
-                        setup_phase <= SETUP_ACTIVE;
-                        setup_queue <= oldest_queue;
-                        step_beat   <= 2'd0;
-                        state       <= FETCHED;
-                    end else begin
-                        placement_retry <= 1'b0;
-                        state           <= PLACE;
+    // -------------------------------------------------------------------------
+    // START sequencer state
+    // -------------------------------------------------------------------------
+    localparam [3:0] S_IDLE       = 4'd0,
+                     S_DESCRIPTOR = 4'd1,
+                     S_HEADER     = 4'd2,
+                     S_COUNT      = 4'd3,
+                     S_STAGES     = 4'd4,
+                     S_CHECK      = 4'd5,
+                     S_FINAL      = 4'd6,
+                     S_PATTERN    = 4'd7,
+                     S_PLACE      = 4'd8,
+                     S_WAIT       = 4'd9,
+                     S_COMMIT     = 4'd10,
+                     S_CONFIGURE  = 4'd11,
+                     S_COPY       = 4'd12,
+                     S_START      = 4'd13,
+                     S_FAIL       = 4'd14;
+
+    reg  [3:0]   start_state;
+    reg  [2:0]   step;
+    wire         record_write_ok;
+    wire         setup_now;
+    reg  [2:0]   job_queue;
+    reg  [15:0]  job_tag;
+    reg  [20:0]  argument_burst;
+    reg  [2:0]   stage_count;
+    reg  [31:0]  row_count;
+    reg  [9:0]   group_count;
+    reg  [7:0]   setup_error;
+    reg          bad_argument;
+    reg          address_range;
+
+    // Stage fields: kind, port 0 and port 1 source codes as the host wrote them
+    reg  [7:0]   stage_kind;
+    reg  [15:0]  stage_source0;
+    reg  [15:0]  stage_source1;
+    reg  [3:0]   bound_length;
+    reg  [7:0]   bound_stage;
+    reg  [5:0]   stage_taken;
+    reg  [1:0]   check_stage;
+
+    wire [1:0]   last_stage  = stage_count[1:0] - 2'd1;
+    wire [1:0]   final_kind  = stage_kind[2*last_stage +: 2];
+
+    // Operand exchange: port 0 always takes the stage output when one port does
+    reg  [3:0]   exchanged;
+    reg  [3:0]   port0_stage;
+    reg  [7:0]   port0_index;
+    reg  [7:0]   port1_mode;
+    reg  [7:0]   port1_index;
+    reg  [15:0]  port0_code;
+    reg  [15:0]  port1_code;
+    reg  [3:0]   regex_stage;
+    integer      n;
+    always @(*) begin
+        for (n = 0; n < 4; n = n + 1) begin
+            exchanged[n]   = is_column(stage_source0[4*n +: 4]) && stage_source1[4*n + 3];
+            port0_code[4*n +: 4] = exchanged[n] ? stage_source1[4*n +: 4] : stage_source0[4*n +: 4];
+            port1_code[4*n +: 4] = exchanged[n] ? stage_source0[4*n +: 4] : stage_source1[4*n +: 4];
+            port0_stage[n]       = port0_code[4*n + 3];
+            port0_index[2*n +: 2] = port0_code[4*n +: 2] - (port0_code[4*n + 3] ? 2'd0 : 2'd1);
+            port1_mode[2*n +: 2] = port1_code[4*n + 3] ? PORT_STAGE :
+                                   (port1_code[4*n +: 4] != 4'd0) ? PORT_COLUMN : PORT_NONE;
+            port1_index[2*n +: 2] = port1_code[4*n +: 2] - (port1_code[4*n + 3] ? 2'd0 : 2'd1);
+            regex_stage[n] = ({1'b0, n[1:0]} < stage_count) && stage_kind[2*n +: 2] == KIND_REGEX;
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // START read streams: header, stage bursts, pattern blocks
+    // -------------------------------------------------------------------------
+    reg  [20:0]  stream_base;
+    reg  [5:0]   stream_next;
+    reg  [5:0]   stream_end;
+    reg  [5:0]   stream_return;
+    reg          stream_pattern;
+    reg          pattern_block;
+
+    assign start_wants   = stream_next != stream_end;
+    assign start_address = stream_base + {15'd0, stream_next};
+    wire   stream_done   = stream_return == stream_end && !start_wants;
+    wire   start_beat    = mrdata_valid && return_start;
+
+    // -------------------------------------------------------------------------
+    // Range adder: one area against the top of memory per cycle
+    // -------------------------------------------------------------------------
+    // Every address comes from a store word. A size is a length, the row
+    // count or a small constant, and all but a string area length are a
+    // multiple of four.
+    localparam [1:0] SIZE_LENGTH = 2'd0,
+                     SIZE_ROWS   = 2'd1,
+                     SIZE_SMALL  = 2'd2;
+
+    reg  [31:0]  area_address;
+    reg  [33:0]  area_size;
+    reg          area_valid;
+    // The operand selects are kept as nets of their own, so that synthesis
+    // does not repeat the step decode in every operand bit
+    (* keep *) reg load_address;
+    (* keep *) reg address_high;
+    (* keep *) reg load_size;
+    reg  [1:0]   size_base;
+    reg          size_scaled;
+    reg  [13:0]  size_small;
+    wire [34:0]  area_end    = {3'd0, area_address} + {1'b0, area_size};
+    wire         area_beyond = area_end > MEMORY_BYTES;
+
+    // -------------------------------------------------------------------------
+    // Placement
+    // -------------------------------------------------------------------------
+    reg          place_start;
+    reg          idle_search;
+    reg          idle_checked;
+    reg          unit_freed;
+    wire         place_done;
+    wire         place_success;
+    wire [19:0]  stage_engine;
+    wire [3:0]   output_pipe_b;
+    wire [21:0]  job_engines;
+    wire [7:0]   job_channels;
+    wire [7:0]   job_pipes;
+
+    sb_dispatch_placer #(.REGEX_ENGINES(REGEX_ENGINES)) u_placer (
+        .clock         (clock),
+        .reset         (reset),
+        .start         (place_start),
+        .idle_tile     (idle_search),
+        .last_stage    (last_stage),
+        .stage_kinds   (stage_kind),
+        .port0_stage   (port0_stage),
+        .port0_index   (port0_index),
+        .port1_mode    (port1_mode),
+        .port1_index   (port1_index),
+        .busy_engines  (engine_allocated),
+        .busy_channels (channel_allocated),
+        .busy_pipes    (pipe_allocated),
+        .done          (place_done),
+        .success       (place_success),
+        .stage_engines (stage_engine),
+        .output_pipe_b (output_pipe_b),
+        .job_engines   (job_engines),
+        .job_channels  (job_channels),
+        .job_pipes     (job_pipes)
+    );
+
+    // -------------------------------------------------------------------------
+    // Slots
+    // -------------------------------------------------------------------------
+    reg  [7:0]   slot_active;
+    reg  [7:0]   slot_running;
+    reg  [111:0] slot_engines;
+    reg  [31:0]  slot_final;
+    reg          setup_pending;
+    reg  [2:0]   job_slot;
+    wire [2:0]   free_slot = lowest_of_eight(~slot_active);
+
+    // Final unit of the job: its aggregation engine or its write channel
+    wire [4:0]   final_engine   = engine_of(stage_engine, last_stage);
+    wire [2:0]   final_write    = write_channel_of(final_engine);
+    wire [3:0]   final_unit     = (final_kind == KIND_AGGREGATE) ? {2'b10, final_engine[1:0] - 2'd2}
+                                                                 : {1'b0, final_write};
+    wire [4:0]   first_engine   = stage_engine[4:0];
+    wire [2:0]   first_matcher  = first_engine[2:0] - 3'd6;
+
+    // -------------------------------------------------------------------------
+    // Configuration sequence of one stage
+    // -------------------------------------------------------------------------
+    // Parts: the engine (route, control word, stage words), the channel of
+    // port 0, the channel of port 1, the write channel. A part that the stage
+    // does not have takes one idle cycle.
+    localparam [3:0] ITEM_ROUTE   = 4'd0,
+                     ITEM_CONTROL = 4'd1,
+                     ITEM_WORD    = 4'd2,
+                     ITEM_MODE    = 4'd3,
+                     ITEM_ADDRESS = 4'd4,
+                     ITEM_COUNT   = 4'd5,
+                     ITEM_ROWS    = 4'd6,
+                     ITEM_NONE    = 4'd7;
+
+    reg  [1:0]   part;
+    reg  [2:0]   word;
+
+    wire [4:0]   engine_now  = engine_of(stage_engine, check_stage);
+    wire [1:0]   kind_now    = stage_kind[2*check_stage +: 2];
+    wire         exchanged_now = exchanged[check_stage];
+    wire         stage0_now  = port0_stage[check_stage];
+    wire [1:0]   code0_now   = port0_code[4*check_stage +: 2];
+    wire [1:0]   code1_now   = port1_code[4*check_stage +: 2];
+    wire [1:0]   mode1_now   = port1_mode[2*check_stage +: 2];
+    wire [2:0]   channel0    = channel_of(PORT0_CHANNEL, engine_now);
+    wire [2:0]   channel1    = channel_of(PORT1_CHANNEL, engine_now);
+    wire [2:0]   write_now   = write_channel_of(engine_now);
+    wire         final_now   = (check_stage == last_stage);
+    wire [2:0]   words_now   = (kind_now == KIND_SELECT)       ? 3'd5 :
+                               (kind_now == KIND_MULTIPLY_ADD) ? 3'd4 :
+                               (kind_now == KIND_AGGREGATE)    ? 3'd1 : 3'd3;
+
+    reg          part_present;
+    reg  [3:0]   item;
+    reg  [4:0]   item_unit;
+    reg  [2:0]   item_index;
+    reg  [1:0]   column_now;
+    always @(*) begin
+        part_present = 1'b1;
+        item         = ITEM_NONE;
+        item_unit    = engine_now;
+        item_index   = word;
+        column_now   = (part == 2'd2) ? code1_now - 2'd1 : code0_now - 2'd1;
+        case (part)
+            2'd0: begin
+                item = (word == 3'd0) ? ITEM_ROUTE : (word == 3'd1) ? ITEM_CONTROL : ITEM_WORD;
+                item_index = word - 3'd1;
+            end
+            2'd1: begin
+                part_present = !stage0_now;
+                item_unit    = 5'd22 + {2'd0, channel0};
+            end
+            2'd2: begin
+                part_present = mode1_now == PORT_COLUMN;
+                item_unit    = 5'd22 + {2'd0, channel1};
+            end
+            default: begin
+                part_present = final_now && kind_now != KIND_AGGREGATE;
+                item_unit    = 5'd22 + {2'd0, write_now};
+            end
+        endcase
+        if (part != 2'd0)
+            item = (word == 3'd0) ? ITEM_MODE : (word == 3'd1) ? ITEM_ADDRESS :
+                   (word == 3'd2) ? ITEM_COUNT : ITEM_ROWS;
+        if (!part_present)
+            item = ITEM_NONE;
+    end
+
+    wire         part_last = (part == 2'd0) ? (word == words_now + 3'd1) : (word == 3'd3);
+
+    // Stage word sent as word i: multiply-add exchanges a and b
+    wire [2:0]   source_word = (kind_now == KIND_MULTIPLY_ADD && exchanged_now && word[2:1] == 2'b01)
+                               ? 3'd4 - word : word - 3'd1;
+
+    // Emitted next cycle, with the store word read now
+    reg  [3:0]   emit_item;
+    reg  [4:0]   emit_unit;
+    reg  [2:0]   emit_index;
+    reg          emit_high;
+    reg          emit_regex;
+    reg          emit_write;
+    reg          emit_exchanged;
+    reg  [1:0]   emit_kind;
+    reg  [6:0]   emit_route;
+    reg          emit_connected;
+
+    wire [31:0]  emit_word    = emit_high ? a_high : a_low;
+    wire [31:0]  emit_length  = a_low;
+    wire [23:0]  string_words = emit_length[26:3] + {23'd0, |emit_length[2:0]};
+    wire [23:0]  column_words = row_count[24:1] + {23'd0, row_count[0]};
+    wire [23:0]  stream_words = emit_regex ? string_words : column_words;
+
+    // Selection with exchanged operands: operand bits and output A/B swapped
+    wire [31:0]  select_word  = {emit_word[31:22],
+                                 emit_word[21] ? emit_word[21:20] : {1'b0, !emit_word[20]},
+                                 emit_word[19:13], !emit_word[12], emit_word[11:5], !emit_word[4],
+                                 emit_word[3:0]};
+
+    // -------------------------------------------------------------------------
+    // START store A reads
+    // -------------------------------------------------------------------------
+    reg  [8:0]   copy_word;
+    reg          copy_emit;
+    reg  [8:0]   copy_emit_word;
+    reg  [2:0]   copy_matcher;
+
+    wire [1:0]   column_entry0 = stage_source0[4*check_stage +: 2] - 2'd1;
+    wire [1:0]   column_entry1 = stage_source1[4*check_stage +: 2] - 2'd1;
+
+    always @(*) begin
+        store_a_read         = 1'b0;
+        store_a_read_address = {ARGUMENT_AREA, 5'd0};
+        case (start_state)
+            S_COUNT: begin
+                store_a_read         = step == 3'd0;
+                store_a_read_address = {DESCRIPTOR_AREA, job_queue, 1'b1};
+            end
+            S_DESCRIPTOR, S_COMMIT, S_FAIL: begin
+                store_a_read         = start_state == S_DESCRIPTOR || step == 3'd0
+                                       || (record_write_ok && (start_state == S_COMMIT || !setup_pending));
+                store_a_read_address = (step == 3'd2) ? {ARGUMENT_AREA, 5'd1}
+                                                      : {DESCRIPTOR_AREA, job_queue, step == 3'd1};
+            end
+            S_CHECK: begin
+                store_a_read = 1'b1;
+                case (step)
+                    3'd0, 3'd1, 3'd2: store_a_read_address = stage_entry(check_stage, step[1:0]);
+                    3'd3:             store_a_read_address = {ARGUMENT_AREA, 4'b0001, column_entry0[1]};
+                    default:          store_a_read_address = {ARGUMENT_AREA, 4'b0001, column_entry1[1]};
+                endcase
+            end
+            S_FINAL: begin
+                store_a_read = 1'b1;
+                store_a_read_address = (step == 3'd0)
+                    ? stage_entry(bound_stage[2*last_stage +: 2], 2'd1)
+                    : {ARGUMENT_AREA, 4'd0, final_kind == KIND_AGGREGATE};
+            end
+            S_PATTERN: begin
+                store_a_read         = (step == 3'd0);
+                store_a_read_address = stage_entry(check_stage, 2'd0);
+            end
+            S_CONFIGURE: begin
+                store_a_read = 1'b1;
+                if (part == 2'd0)
+                    store_a_read_address = stage_entry(check_stage, source_word[2:1]);
+                else if (word == 3'd1)
+                    store_a_read_address = (part == 2'd3) ? {ARGUMENT_AREA, 5'd0}
+                                                          : {ARGUMENT_AREA, 4'b0001, column_now[1]};
+                else
+                    store_a_read_address = stage_entry(check_stage, 2'd1);
+            end
+            S_COPY: begin
+                store_a_read         = !copy_word[0] && copy_word != PATTERN_WORDS;
+                store_a_read_address = {pattern_block, copy_word[8:1]};
+            end
+            default: ;
+        endcase
+    end
+
+    // Store A writes: every returning beat
+    always @(*) begin
+        store_a_write         = mrdata_valid;
+        store_a_write_address = start_beat
+            ? (stream_pattern ? {pattern_block, stream_return[5:0], return_beat}
+                              : {ARGUMENT_AREA, stream_return[2:0], return_beat})
+            : {DESCRIPTOR_AREA, return_queue, return_beat[0]};
+        if (!start_beat && return_beat[1])
+            store_a_write = 1'b0;
+    end
+
+    // -------------------------------------------------------------------------
+    // END sequencer state, declared here for the store B port
+    // -------------------------------------------------------------------------
+    localparam [3:0] E_IDLE    = 4'd0,
+                     E_RECORD  = 4'd1,
+                     E_DRAIN   = 4'd2,
+                     E_RESULTS = 4'd3,
+                     E_BURST   = 4'd4,
+                     E_STATUS  = 4'd5,
+                     E_WRITE   = 4'd6,
+                     E_FREE    = 4'd7;
+
+    reg  [3:0]   end_state;
+    reg  [2:0]   end_step;
+    reg  [3:0]   end_slot;
+    reg  [5:0]   end_store_address;
+    reg          end_store_read;
+    reg  [5:0]   end_store_read_address;
+    wire [63:0]  sum_word;
+    wire [63:0]  status_beat0;
+    wire [63:0]  status_beat1;
+    wire [63:0]  status_beat2;
+
+    // Record of a job: the descriptor's first words, the status address with
+    // the placement cycle, the header's row count and result address, and
+    // the units with the final stage. Slot 8 holds a job that failed its
+    // checks.
+    wire [63:0]  record_units = {4'd0, group_count != 10'd0, first_matcher,
+                                 first_engine >= 5'd14 && regex_stage[0],
+                                 final_write, final_engine[1:0] - 2'd2,
+                                 final_kind == KIND_AGGREGATE, setup_error, job_queue,
+                                 job_pipes, job_channels, job_engines};
+
+    // One select per source of a store B word. The selects are kept as nets
+    // of their own, so that synthesis does not repeat the decode in every
+    // data bit.
+    (* keep *) wire write_sum;
+    (* keep *) wire write_beat0;
+    (* keep *) wire write_beat1;
+    (* keep *) wire write_beat2;
+    (* keep *) wire write_beat3;
+    wire         end_store_write = write_sum || write_beat0 || write_beat1 || write_beat2 || write_beat3;
+
+    // START writes a record only in a cycle in which END does not write
+    assign       record_write_ok = !end_store_write;
+    wire         record_step     = (start_state == S_COMMIT
+                                    || (start_state == S_FAIL && !setup_pending))
+                                   && step != 3'd0 && record_write_ok;
+    (* keep *) wire write_copy  = record_step && (step == 3'd1 || step == 3'd3);
+    (* keep *) wire write_entry = record_step && step == 3'd2;
+    (* keep *) wire write_units = record_step && step == 3'd4;
+    wire [5:0]   record_address  = {(start_state == S_FAIL) ? 4'd8 : {1'b0, job_slot}, step[1:0] - 2'd1};
+
+    always @(*) begin
+        store_b_write         = end_store_write || record_step;
+        store_b_write_address = end_store_write ? end_store_address : record_address;
+        store_b_write_data    = ({64{write_copy}}  & store_a_data)
+                              | ({64{write_entry}} & {a_high, cycle_count})
+                              | ({64{write_units}} & record_units)
+                              | ({64{write_sum}}   & sum_word)
+                              | ({64{write_beat0}} & status_beat0)
+                              | ({64{write_beat1}} & status_beat1)
+                              | ({64{write_beat2}} & status_beat2);
+        store_b_read          = end_store_read;
+        store_b_read_address  = end_store_read_address;
+    end
+
+    // -------------------------------------------------------------------------
+    // START sequencer
+    // -------------------------------------------------------------------------
+    // Check steps of one stage: 0 read word pair 0, 1 fields, 2 string length,
+    // 3 shift, 4 port 0 column, 5 port 1 column
+    wire [31:0]  word1       = a_high;
+    wire [3:0]   kind_code   = a_low[3:0];
+    wire [3:0]   source0     = a_low[11:8];
+    wire [3:0]   source1     = a_low[15:12];
+    wire [1:0]   stage_now   = check_stage;
+    wire         source0_ok  = source0 <= 4'd4 || (source0[3:2] == 2'b10 && source0[1:0] < stage_now);
+    wire         source1_ok  = source1 <= 4'd4 || (source1[3:2] == 2'b10 && source1[1:0] < stage_now);
+    wire         final_check = (check_stage == last_stage);
+
+    reg          field_bad;
+    always @(*) begin
+        field_bad = 1'b0;
+        if (kind_code == 4'd0 || kind_code > 4'd4)
+            field_bad = 1'b1;
+        if (job_queue != 3'd4 && kind_code != {1'b0, job_queue} + 4'd1)
+            field_bad = 1'b1;
+        if (!source0_ok || !source1_ok || source0 == 4'd0)
+            field_bad = 1'b1;
+        case (kind_code)
+            4'd1: begin
+                if (word1[3] || word1[11] || word1[21:20] == 2'd3)
+                    field_bad = 1'b1;
+                if (source1 == 4'd0 && (word1[4] || word1[12] || word1[21:20] == 2'd1))
+                    field_bad = 1'b1;
+            end
+            4'd3: begin
+                if (!final_check || word1[31:10] != 22'd0 || word1[9:0] > 10'd512)
+                    field_bad = 1'b1;
+                if (word1[9:0] != 10'd0 && source1 == 4'd0)
+                    field_bad = 1'b1;
+            end
+            4'd4: begin
+                if (!is_column(source0) || source1 != 4'd0 || word1[4:0] != 5'd0)
+                    field_bad = 1'b1;
+            end
+            default: ;
+        endcase
+    end
+
+    wire [3:0]   kept_source0 = stage_source0[4*check_stage +: 4];
+    wire [3:0]   kept_source1 = stage_source1[4*check_stage +: 4];
+    wire [1:0]   kept_kind    = stage_kind[2*check_stage +: 2];
+    wire [4:0]   column_low0  = column_entry0[0] ? a_high[4:0] : a_low[4:0];
+    wire [4:0]   column_low1  = column_entry1[0] ? a_high[4:0] : a_low[4:0];
+
+    reg  [5:0]   taken_bad_mask;
+    wire         taken_bad = |taken_bad_mask;
+    integer      t;
+    always @(*)
+        for (t = 0; t < 3; t = t + 1)
+            taken_bad_mask[2*t +: 2] = ({1'b0, t[1:0]} < {1'b0, last_stage} && stage_taken[2*t +: 2] != 2'd1)
+                                       ? 2'b11 : 2'b00;
+
+    // Area check operands of each step
+    always @(*) begin
+        load_address = 1'b0;
+        address_high = 1'b0;
+        load_size    = 1'b0;
+        size_base    = SIZE_ROWS;
+        size_scaled  = 1'b1;
+        size_small   = {7'd0, {1'b0, stage_count} + 4'd1, 3'd0};
+        case (start_state)
+            S_COUNT: begin
+                load_address = step == 3'd1;
+                load_size    = step == 3'd1;
+                size_base    = SIZE_SMALL;
+            end
+            S_CHECK: begin
+                case (step)
+                    3'd1: begin
+                        load_address = kind_code == 4'd4;
+                        address_high = 1'b1;
+                        load_size    = kind_code == 4'd4;
+                        size_base    = SIZE_SMALL;
+                        size_small   = 14'd296;
                     end
-                end else if (round_taken) begin
-                    read_poll    <= 1'b1;
-                    read_spaced  <= 1'b0;
-                    poll_discard <= 1'b0;
-                    state        <= POLL;
-                end
-            end
-
-            // ---------------------------------------------------------------
-            // Poll round
-            // ---------------------------------------------------------------
-            POLL: begin
-                if (hold)
-                    poll_discard <= 1'b1;
-                if (mrdata_valid && return_beat == 2'd0)
-                    poll_first_beat <= mrdata[31:0];
-                if (mrdata_valid && return_beat == 2'd1 && !poll_discard && !hold
-                        && queue_enable[return_queue] && poll_first_beat == poll_expected) begin
-                    queue_advance <= 5'd1 << return_queue;
-                    if (mrdata[36:32] != 5'd0 || mrdata[63:58] != 6'd0)
-                        status_lost <= 1'b1;
-                    else begin
-                        waiting <= waiting | (5'd1 << return_queue);
-                        for (j = 0; j < 5; j = j + 1)
-                            if (fetch_count == j[2:0])
-                                fetch_order[3*j +: 3] <= return_queue;
-                        fetch_count                     <= fetch_count + 3'd1;
+                    3'd2: begin
+                        load_size   = kept_kind == KIND_REGEX;
+                        size_base   = SIZE_LENGTH;
+                        size_scaled = 1'b0;
                     end
-                end
-                if (reads_done && !mrdata_valid)
-                    state <= IDLE;
-            end
-
-            // ---------------------------------------------------------------
-            // Descriptor of the oldest job from the store
-            // ---------------------------------------------------------------
-            FETCHED: begin
-                step_beat <= step_beat + 2'd1;
-                if (step_beat == 2'd1) begin
-                    setup_sequence <= word_low;
-                    setup_opcode   <= word_high[7:0];
-                    setup_tag      <= word_high[31:16];
-                end
-                if (step_beat == 2'd2) begin
-                    setup_argument <= word_low;
-                    setup_status   <= word_high[25:5];
-                    state          <= DESCRIPTOR;
-                end
-            end
-
-            // ---------------------------------------------------------------
-            // Argument block
-            // ---------------------------------------------------------------
-            DESCRIPTOR: begin
-                bad_argument  <= 1'b0;
-                address_range <= 1'b0;
-                stage_taken   <= 8'd0;
-                stage_kinds   <= 16'd0;
-                stage_sources <= 32'd0;
-                stage_bound   <= 128'd0;
-                last_groups   <= 10'd0;
-                idle_placed   <= 1'b0;
-                setup_error   <= descriptor_error;
-                state         <= (descriptor_error != 8'd0) ? SETUP_ERROR : HEADER;
-            end
-
-            HEADER: begin
-                if (mrdata_valid)
-                    case (return_beat)
-                        2'd0: begin
-                            stage_count    <= mrdata[2:0];
-                            output_address <= mrdata[63:32];
-                        end
-                        2'd1: begin
-                            result_address <= mrdata[31:0];
-                            row_count      <= mrdata[63:32];
-                        end
-                        2'd2: column_address[63:0]    <= mrdata;
-                        default: column_address[127:64] <= mrdata;
-                    endcase
-                if (stream_done)
-                    state <= HEADER_CHECK;
-            end
-
-            HEADER_CHECK: begin
-                setup_error <= header_error;
-                state       <= (header_error != 8'd0) ? SETUP_ERROR : STAGES;
-            end
-
-            STAGES: begin
-                if (stream_done) begin
-                    step_stage    <= 2'd0;
-                    step_beat     <= 2'd0;
-                    step_done     <= 1'b0;
-                    process_valid <= 1'b0;
-                    check_valid   <= 1'b0;
-                    state         <= CHECK;
-                end
-            end
-
-            // ---------------------------------------------------------------
-            // Stage checks, beats 0 to 2 of every stage
-            // ---------------------------------------------------------------
-            CHECK: begin
-                process_valid <= store_read;
-                process_stage <= step_stage;
-                process_beat  <= step_beat;
-                check_valid   <= process_valid;
-                check_stage   <= process_stage;
-                check_beat    <= process_beat;
-                check_data    <= store_data;
-                if (!step_done) begin
-                    if (step_beat == 2'd2) begin
-                        step_beat <= 2'd0;
-                        if (step_stage == last_stage)
-                            step_done <= 1'b1;
-                        else
-                            step_stage <= step_stage + 2'd1;
-                    end else
-                        step_beat <= step_beat + 2'd1;
-                end
-                if (check_valid) begin
-                    if (beat_bad)
-                        bad_argument <= 1'b1;
-                    if (beat_range)
-                        address_range <= 1'b1;
-                    if (check_beat == 2'd0) begin
-                        for (j = 0; j < 4; j = j + 1)
-                            if (check_stage == j[1:0]) begin
-                                stage_kinds[4*j +: 4]   <= check_low[3:0];
-                                stage_sources[8*j +: 8] <= check_low[15:8];
-                            end
-                        for (j = 0; j < 3; j = j + 1)
-                            if ((check_low[11:8] == 4'd8 + j[3:0]) || (check_low[15:12] == 4'd8 + j[3:0]))
-                                if (stage_taken[2*j +: 2] != 2'd3)
-                                    stage_taken[2*j +: 2] <= stage_taken[2*j +: 2] + 2'd1;
-                        if (check_final && check_low[3:0] == KIND_AGGREGATE)
-                            last_groups <= check_high[9:0];
+                    3'd4: begin
+                        load_address = is_column(kept_source0);
+                        address_high = column_entry0[0];
+                        load_size    = is_column(kept_source0) && kept_kind != KIND_REGEX;
                     end
-                    // Rows the stage can emit: a matcher's string area bounds
-                    // its strings, otherwise port 0 passes its rows on
-                    if (check_beat == 2'd1)
-                        for (j = 0; j < 4; j = j + 1)
-                            if (check_stage == j[1:0])
-                                stage_bound[32*j +: 32] <= next_bound;
-                end
-                if (step_done && !process_valid && !check_valid)
-                    state <= CHECK_FINAL;
+                    3'd5: begin
+                        load_address = is_column(kept_source1) && kept_kind != KIND_REGEX;
+                        address_high = column_entry1[0];
+                        load_size    = load_address;
+                    end
+                    default: ;
+                endcase
+            end
+            S_FINAL: begin
+                load_address = step == 3'd2;
+                address_high = final_kind != KIND_AGGREGATE;
+                load_size    = step == 3'd1;
+                size_base    = (final_kind == KIND_AGGREGATE) ? SIZE_SMALL :
+                               bound_length[last_stage] ? SIZE_LENGTH : SIZE_ROWS;
+                size_small   = (group_count == 10'd0) ? 14'd8 : {2'd0, group_count, 2'b00};
+            end
+            default: ;
+        endcase
+    end
+
+    reg  [31:0]  size_value;
+    always @(*)
+        case (size_base)
+            SIZE_LENGTH: size_value = a_low;
+            SIZE_ROWS:   size_value = row_count;
+            default:     size_value = {18'd0, size_small};
+        endcase
+
+    always @(posedge clock or posedge reset) begin
+        if (reset) begin
+            area_address <= 32'd0;
+            area_size    <= 34'd0;
+            area_valid   <= 1'b0;
+        end else begin
+            area_valid <= load_address;
+            if (load_address)
+                area_address <= address_high ? a_high : a_low;
+            if (load_size)
+                area_size <= size_scaled ? {size_value, 2'b00} : {2'b00, size_value};
+        end
+    end
+
+    integer k;
+
+    always @(posedge clock or posedge reset) begin
+        if (reset) begin
+            start_state    <= S_IDLE;
+            step           <= 3'd0;
+            job_queue      <= 3'd0;
+            job_tag        <= 16'd0;
+            argument_burst <= 21'd0;
+            stage_count    <= 3'd0;
+            row_count      <= 32'd0;
+            group_count    <= 10'd0;
+            setup_error    <= 8'd0;
+            bad_argument   <= 1'b0;
+            address_range  <= 1'b0;
+            stage_kind     <= 8'd0;
+            stage_source0  <= 16'd0;
+            stage_source1  <= 16'd0;
+            bound_length   <= 4'd0;
+            bound_stage    <= 8'd0;
+            stage_taken    <= 6'd0;
+            check_stage    <= 2'd0;
+            stream_base    <= 21'd0;
+            stream_next    <= 6'd0;
+            stream_end     <= 6'd0;
+            stream_return  <= 6'd0;
+            stream_pattern <= 1'b0;
+            pattern_block  <= 1'b0;
+            place_start    <= 1'b0;
+            idle_search    <= 1'b0;
+            idle_checked   <= 1'b0;
+            part           <= 2'd0;
+            word           <= 3'd0;
+            emit_item      <= ITEM_NONE;
+            emit_unit      <= 5'd0;
+            emit_index     <= 3'd0;
+            emit_high      <= 1'b0;
+            emit_regex     <= 1'b0;
+            emit_write     <= 1'b0;
+            emit_exchanged <= 1'b0;
+            emit_kind      <= 2'd0;
+            emit_route     <= 7'd0;
+            emit_connected <= 1'b0;
+            copy_word      <= 9'd0;
+            copy_emit      <= 1'b0;
+            copy_emit_word <= 9'd0;
+            copy_matcher   <= 3'd0;
+            config_write   <= 1'b0;
+            route_write    <= 1'b0;
+            config_unit    <= 5'd0;
+            config_index   <= 3'd0;
+            config_data    <= 32'd0;
+            pattern_write  <= 8'd0;
+            pattern_address <= 9'd0;
+            pattern_data   <= 32'd0;
+            unit_start     <= 30'd0;
+        end else begin
+            place_start   <= 1'b0;
+            config_write  <= 1'b0;
+            route_write   <= 1'b0;
+            pattern_write <= 8'd0;
+            unit_start    <= 30'd0;
+
+            // Range checks land one cycle after their operands
+            if (area_valid && area_beyond)
+                address_range <= 1'b1;
+
+            // Stream issue and returns
+            if (present_start)
+                stream_next <= stream_next + 6'd1;
+            if (start_beat && return_beat == 2'd3)
+                stream_return <= stream_return + 6'd1;
+
+            // Configuration words, one cycle after their store read
+            if (emit_item != ITEM_NONE) begin
+                config_unit  <= emit_unit;
+                config_index <= emit_index;
+                config_write <= emit_item != ITEM_ROUTE;
+                route_write  <= emit_item == ITEM_ROUTE;
+                case (emit_item)
+                    ITEM_ROUTE:   config_data <= {25'd0, emit_route};
+                    ITEM_CONTROL: config_data <= {30'd0, emit_exchanged && emit_kind == KIND_AGGREGATE,
+                                                  emit_connected};
+                    ITEM_WORD:    config_data <= (emit_kind == KIND_SELECT && emit_exchanged
+                                                  && emit_index == 3'd1) ? select_word : emit_word;
+                    ITEM_MODE:    config_data <= {30'd0, emit_write, emit_regex};
+                    ITEM_ADDRESS: config_data <= {11'd0, emit_word[25:5]};
+                    ITEM_COUNT:   config_data <= emit_write ? 32'd0 :
+                                                 {8'd0, (stream_words == 24'd0) ? 24'd1 : stream_words};
+                    default:      config_data <= emit_write ? 32'd0 : emit_regex ? emit_length : row_count;
+                endcase
+            end
+            emit_item <= ITEM_NONE;
+
+            // Pattern words, one cycle after their store read
+            copy_emit <= 1'b0;
+            if (copy_emit) begin
+                pattern_write   <= 8'd1 << copy_matcher;
+                pattern_address <= copy_emit_word;
+                pattern_data    <= copy_emit_word[0] ? a_high : a_low;
             end
 
-            CHECK_FINAL: begin
-                if (bad_argument || taken_bad || final_bad) begin
-                    setup_error <= BAD_ARGUMENT;
-                    state       <= SETUP_ERROR;
-                end else if (address_range || final_range) begin
-                    setup_error <= ADDRESS_RANGE;
-                    state       <= SETUP_ERROR;
-                end else if (regex_stages != 4'd0) begin
-                    step_stage   <= first_regex;
-                    pattern_step <= 2'd0;
-                    state        <= PATTERN_CHECK;
+            case (start_state)
+
+            // -----------------------------------------------------------------
+            // Oldest fetched job and its descriptor
+            // -----------------------------------------------------------------
+            S_IDLE: begin
+                step <= 3'd0;
+                if (fetch_count != 3'd0 && !hold) begin
+                    job_queue    <= oldest_queue;
+                    idle_checked <= 1'b0;
+                    start_state  <= S_DESCRIPTOR;
+                end
+            end
+
+            S_DESCRIPTOR: begin
+                step <= step + 3'd1;
+                if (step == 3'd1) begin
+                    job_tag     <= a_high[31:16];
+                    setup_error <= (a_high[7:0] != {5'd0, job_queue} + 8'd1) ? BAD_OPCODE : 8'd0;
+                end
+                if (step == 3'd2) begin
+                    argument_burst <= a_low[25:5];
+                    if (setup_error == 8'd0) begin
+                        if (a_low[4:0] != 5'd0)
+                            setup_error <= BAD_ARGUMENT;
+                        else if (a_low[31:26] != 6'd0)
+                            setup_error <= ADDRESS_RANGE;
+                    end
+                    step        <= 3'd0;
+                    start_state <= S_HEADER;
+                end
+            end
+
+            // -----------------------------------------------------------------
+            // Header burst, stage count and row count
+            // -----------------------------------------------------------------
+            S_HEADER: begin
+                if (setup_error != 8'd0) begin
+                    step        <= 3'd0;
+                    start_state <= S_FAIL;
+                end else if (step == 3'd0) begin
+                    stream_base    <= argument_burst;
+                    stream_next    <= 6'd0;
+                    stream_end     <= 6'd1;
+                    stream_return  <= 6'd0;
+                    stream_pattern <= 1'b0;
+                    step           <= 3'd1;
                 end else begin
-                    setup_phase     <= SETUP_READY;
-                    placement_retry <= 1'b1;
-                    state           <= IDLE;
-                end
-            end
-
-            // ---------------------------------------------------------------
-            // Position count of every pattern block
-            // ---------------------------------------------------------------
-            PATTERN_CHECK: begin
-                if (pattern_step != 2'd2)
-                    pattern_step <= pattern_step + 2'd1;
-                else begin
-                    if (mrdata_valid && return_beat == 2'd0 && mrdata[7:0] > 8'd32)
-                        setup_error <= PATTERN_TOO_LARGE;
-                    if (stream_done) begin
-                        pattern_step <= 2'd0;
-                        if (setup_error != 8'd0)
-                            state <= SETUP_ERROR;
-                        else if (!later_regex[2])
-                            step_stage <= later_regex[1:0];
-                        else begin
-                            setup_phase     <= SETUP_READY;
-                            placement_retry <= 1'b1;
-                            state           <= IDLE;
-                        end
+                    if (start_beat && return_beat == 2'd0)
+                        stage_count <= mrdata[2:0];
+                    if (start_beat && return_beat == 2'd1)
+                        row_count <= mrdata[63:32];
+                    if (stream_done && !start_beat) begin
+                        step        <= 3'd0;
+                        start_state <= S_COUNT;
                     end
                 end
             end
 
-            // ---------------------------------------------------------------
-            // Placement, one candidate engine per cycle
-            // ---------------------------------------------------------------
-            PLACE: begin
-                placing <= 1'b1;
-                if (place_done) begin
-                    placing <= 1'b0;
-                    if (!idle_placed) begin
-                        if (place_success)
-                            idle_placed <= 1'b1;
-                        else begin
-                            setup_error <= NO_PLACEMENT;
-                            state       <= SETUP_ERROR;
+            S_COUNT: begin
+                step <= step + 3'd1;
+                case (step)
+                    3'd0: begin
+                        if (stage_count == 3'd0 || stage_count > 3'd4
+                                || (job_queue != 3'd4 && stage_count != 3'd1)) begin
+                            setup_error <= BAD_ARGUMENT;
+                            start_state <= S_FAIL;
+                            step        <= 3'd0;
                         end
-                    end else if (place_success) begin
-                        record_step  <= 3'd0;
-                        placed_cycle <= cycle_count;
-                        state        <= COMMIT;
-                    end else
-                        state <= IDLE;
-                end
-            end
-
-            // The record is written one store word per cycle; the slot and
-            // the units are taken in the last of them
-            COMMIT: begin
-                record_step <= record_step + 3'd1;
-                if (record_step == RECORD_LENGTH - 3'd1) begin
-                    job_slot <= free_slot;
-                    for (j = 0; j < 8; j = j + 1)
-                        if (free_slot == j[2:0]) begin
-                            slot_active[j]              <= 1'b1;
-                            slot_draining[j]            <= 1'b0;
-                            slot_engines[22*j +: 22]    <= job_engines;
-                            slot_channels[8*j +: 8]     <= job_channels;
-                            slot_sums[j]                <= (last_kind == KIND_AGGREGATE);
-                            slot_sum_engine[2*j +: 2]   <= placed_engines[8*last_stage +: 2] - 2'd2;
-                        end
-                    engine_allocated  <= engine_allocated | job_engines;
-                    channel_allocated <= channel_allocated | job_channels;
-                    pipe_allocated    <= pipe_allocated | job_pipes;
-                    engine_done_seen  <= (engine_done_seen | engine_done) & ~job_engines;
-                    channel_done_seen <= (channel_done_seen | channel_done) & ~job_channels;
-                    for (e = 0; e < 22; e = e + 1)
-                        if (job_engines[e])
-                            engine_error_seen[8*e +: 8] <= 8'd0;
-
-                    trace_event_valid    <= 1'b1;
-                    trace_event_code     <= EVENT_DISPATCH;
-                    trace_event_payload  <= {1'b0, placed_engines[28:24], placed_engines[20:16],
-                                             placed_engines[12:8], placed_engines[4:0],
-                                             setup_tag, setup_queue};
-                    trace_event_job      <= {1'b0, free_slot};
-                    trace_event_channels <= job_channels;
-
-                    pattern_step <= 2'd0;
-                    if (regex_stages != 4'd0) begin
-                        step_stage <= first_regex;
-                        state      <= PATTERN_LOAD;
-                    end else begin
-                        step_stage    <= 2'd0;
-                        step_beat     <= 2'd0;
-                        step_done     <= 1'b0;
-                        process_valid <= 1'b0;
-                        state         <= CONFIGURE;
+                        address_range <= 1'b0;
                     end
-                end
-            end
-
-            // ---------------------------------------------------------------
-            // Pattern blocks into the placed matchers
-            // ---------------------------------------------------------------
-            PATTERN_LOAD: begin
-                case (pattern_step)
-                    2'd0: begin
-                        pattern_engine <= step_matcher;
-                        pattern_next   <= 9'd0;
-                        pattern_step   <= 2'd1;
-                    end
-                    2'd1: pattern_step <= 2'd2;
+                    3'd1, 3'd2: ;
                     default: begin
-                        if (stream_done && pattern_emit == 4'd0 && !emit_valid) begin
-                            pattern_step <= 2'd0;
-                            if (!later_regex[2])
-                                step_stage <= later_regex[1:0];
-                            else begin
-                                step_stage    <= 2'd0;
-                                step_beat     <= 2'd0;
-                                step_done     <= 1'b0;
-                                process_valid <= 1'b0;
-                                state         <= CONFIGURE;
+                        step <= 3'd0;
+                        if (address_range) begin
+                            setup_error <= ADDRESS_RANGE;
+                            start_state <= S_FAIL;
+                        end else begin
+                            stream_next   <= 6'd1;
+                            stream_end    <= {3'd0, stage_count} + 6'd1;
+                            stream_return <= 6'd1;
+                            start_state   <= S_STAGES;
+                        end
+                    end
+                endcase
+            end
+
+            S_STAGES: begin
+                if (stream_done && !start_beat) begin
+                    check_stage   <= 2'd0;
+                    step          <= 3'd0;
+                    bad_argument  <= 1'b0;
+                    address_range <= 1'b0;
+                    stage_taken   <= 6'd0;
+                    stage_kind    <= 8'd0;
+                    stage_source0 <= 16'd0;
+                    stage_source1 <= 16'd0;
+                    group_count   <= 10'd0;
+                    start_state   <= S_CHECK;
+                end
+            end
+
+            // -----------------------------------------------------------------
+            // Field rules and areas of every stage
+            // -----------------------------------------------------------------
+            S_CHECK: begin
+                step <= step + 3'd1;
+                case (step)
+                    3'd1: begin
+                        if (field_bad)
+                            bad_argument <= 1'b1;
+                        for (k = 0; k < 4; k = k + 1)
+                            if (check_stage == k[1:0]) begin
+                                stage_kind[2*k +: 2]    <= kind_code[1:0] - 2'd1;
+                                stage_source0[4*k +: 4] <= source0;
+                                stage_source1[4*k +: 4] <= source1;
+                                // Rows the stage can emit follow port 0 back to
+                                // a column or to a matcher's string area
+                                if (kind_code == 4'd4) begin
+                                    bound_length[k]      <= 1'b1;
+                                    bound_stage[2*k +: 2] <= check_stage;
+                                end else if (source0[3]) begin
+                                    bound_length[k]      <= bound_length[source0[1:0]];
+                                    bound_stage[2*k +: 2] <= bound_stage[2*source0[1:0] +: 2];
+                                end else begin
+                                    bound_length[k]      <= 1'b0;
+                                    bound_stage[2*k +: 2] <= 2'd0;
+                                end
+                            end
+                        // Takers of each output, counted to two
+                        for (k = 0; k < 3; k = k + 1)
+                            if ((source0_ok && source0 == 4'd8 + k[3:0])
+                                    || (source1_ok && source1 == 4'd8 + k[3:0]))
+                                stage_taken[2*k +: 2] <= (source0 == source1 || stage_taken[2*k +: 2] != 2'd0)
+                                                         ? 2'd2 : 2'd1;
+                        if (kind_code == 4'd3 && final_check)
+                            group_count <= word1[9:0];
+                    end
+                    3'd3: begin
+                        if (kept_kind == KIND_MULTIPLY_ADD && a_low[31:6] != 26'd0)
+                            bad_argument <= 1'b1;
+                    end
+                    3'd4: begin
+                        if (is_column(kept_source0) && column_low0 != 5'd0)
+                            bad_argument <= 1'b1;
+                    end
+                    3'd5: begin
+                        if (is_column(kept_source1) && kept_kind != KIND_REGEX && column_low1 != 5'd0)
+                            bad_argument <= 1'b1;
+                        step <= 3'd0;
+                        if (final_check)
+                            start_state <= S_FINAL;
+                        else
+                            check_stage <= check_stage + 2'd1;
+                    end
+                    default: ;
+                endcase
+            end
+
+            // Output or result area, then the verdict
+            S_FINAL: begin
+                step <= step + 3'd1;
+                case (step)
+                    3'd1: ;
+                    3'd2: begin
+                        if (((final_kind == KIND_AGGREGATE) ? a_low[4:0] : a_high[4:0]) != 5'd0)
+                            bad_argument <= 1'b1;
+                    end
+                    3'd3: ;
+                    3'd4: begin
+                        step        <= 3'd0;
+                        check_stage <= 2'd0;
+                        if (bad_argument || taken_bad) begin
+                            setup_error <= BAD_ARGUMENT;
+                            start_state <= S_FAIL;
+                        end else if (address_range) begin
+                            setup_error <= ADDRESS_RANGE;
+                            start_state <= S_FAIL;
+                        end else begin
+                            pattern_block <= 1'b0;
+                            start_state   <= S_PATTERN;
+                        end
+                    end
+                    default: ;
+                endcase
+            end
+
+            // -----------------------------------------------------------------
+            // Pattern blocks of the matcher stages into store A
+            // -----------------------------------------------------------------
+            S_PATTERN: begin
+                case (step)
+                    3'd0: begin
+                        if (!regex_stage[check_stage]) begin
+                            if (check_stage == last_stage) begin
+                                idle_search <= 1'b0;
+                                start_state <= S_PLACE;
+                            end else
+                                check_stage <= check_stage + 2'd1;
+                        end else
+                            step <= 3'd1;
+                    end
+                    3'd1: begin
+                        stream_base    <= a_high[25:5];
+                        stream_next    <= 6'd0;
+                        stream_end     <= PATTERN_BURSTS;
+                        stream_return  <= 6'd0;
+                        stream_pattern <= 1'b1;
+                        step           <= 3'd2;
+                    end
+                    default: begin
+                        // More than 32 positions: no further bursts are read
+                        if (start_beat && return_beat == 2'd0 && stream_return == 6'd0
+                                && mrdata[7:0] > 8'd32) begin
+                            setup_error <= PATTERN_TOO_LARGE;
+                            stream_end  <= stream_next + (present_start ? 6'd1 : 6'd0);
+                        end
+                        if (stream_done && !start_beat) begin
+                            stream_pattern <= 1'b0;
+                            step           <= 3'd0;
+                            if (setup_error != 8'd0)
+                                start_state <= S_FAIL;
+                            else if (check_stage == last_stage) begin
+                                idle_search <= 1'b0;
+                                start_state <= S_PLACE;
+                            end else begin
+                                pattern_block <= 1'b1;
+                                check_stage   <= check_stage + 2'd1;
                             end
                         end
                     end
                 endcase
             end
 
-            // ---------------------------------------------------------------
-            // Engine configuration, beats 0 to 3 of every stage
-            // ---------------------------------------------------------------
-            CONFIGURE: begin
-                process_valid <= store_read;
-                process_stage <= step_stage;
-                process_beat  <= step_beat;
-                if (!step_done) begin
-                    step_beat <= step_beat + 2'd1;
-                    if (step_beat == 2'd3) begin
-                        if (step_stage == last_stage)
-                            step_done <= 1'b1;
+            // -----------------------------------------------------------------
+            // Placement: beside the running jobs, and once on an idle tile to
+            // tell a job that waits from one that can never run
+            // -----------------------------------------------------------------
+            S_PLACE: begin
+                if (step == 3'd0) begin
+                    if (!hold) begin
+                        place_start <= 1'b1;
+                        step        <= 3'd1;
+                    end
+                end else if (place_done) begin
+                    step <= 3'd0;
+                    if (place_success && !idle_search) begin
+                        start_state <= S_COMMIT;
+                    end else if (idle_search) begin
+                        idle_search <= 1'b0;
+                        if (place_success) begin
+                            idle_checked <= 1'b1;
+                            start_state  <= S_WAIT;
+                        end else begin
+                            setup_error <= NO_PLACEMENT;
+                            start_state <= S_FAIL;
+                        end
+                    end else if (!idle_checked)
+                        idle_search <= 1'b1;
+                    else
+                        start_state <= S_WAIT;
+                end
+            end
+
+            // A placement that failed is tried again once a unit is freed
+            S_WAIT: begin
+                if (unit_freed)
+                    start_state <= S_PLACE;
+            end
+
+            // -----------------------------------------------------------------
+            // Slot record: descriptor words, result area, placement cycle, units
+            // -----------------------------------------------------------------
+            S_COMMIT: begin
+                if (step == 3'd0 || record_write_ok)
+                    step <= step + 3'd1;
+                if (step == 3'd0)
+                    job_slot <= free_slot;
+                if (step == 3'd4 && record_write_ok) begin
+                    check_stage <= 2'd0;
+                    part        <= 2'd0;
+                    word        <= 3'd0;
+                    step        <= 3'd0;
+                    start_state <= S_CONFIGURE;
+                end
+            end
+
+            // -----------------------------------------------------------------
+            // Routes, channel words and engine words, one per cycle
+            // -----------------------------------------------------------------
+            S_CONFIGURE: begin
+                emit_item      <= item;
+                emit_unit      <= item_unit;
+                emit_index     <= item_index;
+                emit_high      <= (part == 2'd0) ? source_word[0]
+                                                 : (word == 3'd1 && part != 2'd3) ? column_now[0]
+                                                 : (word == 3'd1);
+                emit_regex     <= kind_now == KIND_REGEX;
+                emit_write     <= part == 2'd3;
+                emit_exchanged <= exchanged_now;
+                emit_kind      <= kind_now;
+                emit_connected <= mode1_now != PORT_NONE;
+                emit_route     <= {final_now && kind_now != KIND_AGGREGATE,
+                                   !final_now && output_pipe_b[check_stage],
+                                   !final_now && !output_pipe_b[check_stage],
+                                   mode1_now, stage0_now ? PORT_STAGE : PORT_COLUMN};
+                if (!part_present || part_last) begin
+                    word <= 3'd0;
+                    part <= part + 2'd1;
+                    if (part == 2'd3) begin
+                        if (final_now) begin
+                            check_stage   <= 2'd0;
+                            pattern_block <= 1'b0;
+                            copy_word     <= PATTERN_WORDS;
+                            start_state   <= S_COPY;
+                        end else
+                            check_stage <= check_stage + 2'd1;
+                    end
+                end else
+                    word <= word + 3'd1;
+            end
+
+            // Pattern blocks into the placed matchers, one word per cycle
+            S_COPY: begin
+                if (copy_word != PATTERN_WORDS) begin
+                    copy_emit      <= 1'b1;
+                    copy_emit_word <= copy_word;
+                    copy_word      <= copy_word + 9'd1;
+                    if (copy_word == PATTERN_WORDS - 9'd1) begin
+                        pattern_block <= 1'b1;
+                        if (check_stage == last_stage)
+                            start_state <= S_START;
                         else
-                            step_stage <= step_stage + 2'd1;
+                            check_stage <= check_stage + 2'd1;
                     end
-                end
-                if (process_valid)
-                    for (e = 0; e < 22; e = e + 1)
-                        if (process_engine == e[4:0])
-                            case (process_beat)
-                                2'd0: begin
-                                    engine_configuration[224*e +: 32] <= word_high;
-                                    engine_port1_connected[e]         <= (word_low[15:12] != 4'd0);
-                                end
-                                2'd1:    engine_configuration[224*e + 32 +: 64]  <= store_data;
-                                2'd2:    engine_configuration[224*e + 96 +: 64]  <= store_data;
-                                default: engine_configuration[224*e + 160 +: 64] <= store_data;
-                            endcase
-                if (step_done && !process_valid) begin
-                    crossbar_step <= 5'd0;
-                    state         <= CROSSBAR;
+                end else if (regex_stage[check_stage]) begin
+                    copy_word    <= 9'd0;
+                    copy_matcher <= engine_now[2:0] - 3'd6;
+                end else if (check_stage == last_stage)
+                    start_state <= S_START;
+                else
+                    check_stage <= check_stage + 2'd1;
+            end
+
+            // Every unit of the job starts in the same cycle
+            S_START: begin
+                if (!copy_emit) begin
+                    unit_start  <= {job_channels, job_engines};
+                    start_state <= S_IDLE;
                 end
             end
 
-            // ---------------------------------------------------------------
-            // Crossbar selects and channel setup: port select and its
-            // channel, pipe input select, then the write channel
-            // ---------------------------------------------------------------
-            CROSSBAR: begin
-                if (!crossbar_step[4]) begin
-                    crossbar_step <= crossbar_step + 5'd1;
-                    if (crossbar_code != 3'd0) begin
-                        if (!crossbar_step[0]) begin
-                            config_write <= 1'b1;
-                            config_index <= port_number(crossbar_engine, crossbar_port_slot[0]);
-                            config_value <= {1'b0, crossbar_code};
-                        end else if (crossbar_code >= 3'd3) begin
-                            config_write <= 1'b1;
-                            config_index <= 6'd36 + {3'd0, crossbar_unit};
-                            config_value <= crossbar_pipe_code;
-                        end
-                    end
-                end else begin
-                    if (placed_write_used) begin
-                        config_write <= 1'b1;
-                        config_index <= 6'd44 + {3'd0, placed_write_channel};
-                        config_value <= placed_write_code;
-                    end
-                    state <= START;
-                end
-                for (c = 0; c < 8; c = c + 1)
-                    if (channel_load[c]) begin
-                        channel_mode[2*c +: 2]         <= load_mode;
-                        channel_address[21*c +: 21]    <= load_address;
-                        channel_word_count[24*c +: 24] <= load_words;
-                        channel_row_count[32*c +: 32]  <= load_rows;
-                    end
-            end
-
-            START: begin
-                engine_start         <= job_engines_started;
-                channel_start        <= job_channels_started;
-                waiting              <= waiting & ~(5'd1 << setup_queue);
-                fetch_order          <= {3'd0, fetch_order[14:3]};
-                fetch_count          <= fetch_count - 3'd1;
-                setup_phase          <= SETUP_NONE;
-                state                <= IDLE;
-            end
-
-            // ---------------------------------------------------------------
-            // Error found before any unit ran
-            // ---------------------------------------------------------------
-            SETUP_ERROR: begin
-                status_from_slot <= 1'b0;
-                status_error     <= setup_error;
-                status_step      <= 2'd0;
-                state            <= STATUS_PREPARE;
-            end
-
-            // ---------------------------------------------------------------
-            // Record of the serviced job
-            // ---------------------------------------------------------------
-            RECORD: begin
-                if (record_step != RECORD_LENGTH)
-                    record_step <= record_step + 3'd1;
-                record_valid <= store_read;
-                record_word  <= record_step;
-                if (record_valid)
-                    case (record_word)
-                        3'd0: begin
-                            record_sequence <= word_low;
-                            record_placed   <= word_high;
-                        end
-                        3'd1: begin
-                            record_rows_in       <= word_low;
-                            record_status        <= store_data[52:32];
-                            record_queue         <= store_data[55:53];
-                            record_regex_engine  <= store_data[58:56];
-                            record_regex_first   <= store_data[59];
-                            record_write_channel <= store_data[62:60];
-                            record_sum           <= store_data[63];
-                        end
-                        3'd2: begin
-                            record_tag        <= store_data[15:0];
-                            record_result     <= store_data[36:16];
-                            record_groups     <= store_data[46:37];
-                            record_sum_engine <= store_data[48:47];
-                            record_pipes      <= store_data[56:49];
-                        end
-                        3'd3: record_rows_out <= word_low;
-                        default: begin
-                            record_engines  <= store_data[21:0];
-                            record_channels <= store_data[29:22];
-                        end
-                    endcase
-                if (record_valid && record_word == RECORD_LENGTH - 3'd1)
-                    case (serve)
-                        SERVE_DRAIN:   state <= DRAIN_START;
-                        SERVE_FLUSH:   state <= FLUSH;
-                        SERVE_RESULTS: state <= RESULTS;
-                        default: begin
-                            status_from_slot <= 1'b1;
-                            status_error     <= 8'd0;
-                            status_step      <= 2'd0;
-                            state            <= STATUS_PREPARE;
-                        end
-                    endcase
-            end
-
-            // ---------------------------------------------------------------
-            // Drain of a job with a run-time error
-            // ---------------------------------------------------------------
-            DRAIN_START: begin
-                for (j = 0; j < 8; j = j + 1)
-                    if (job_slot == j[2:0]) begin
-                        slot_draining[j]           <= 1'b1;
-                        slot_drain_timer[6*j +: 6] <= DRAIN_CYCLES;
-                    end
-                state <= IDLE;
-            end
-
-            FLUSH: begin
-                flush_sources        <= {record_pipes, record_channels};
-                flush_ports          <= engine_ports(record_engines);
-                flush_pipes          <= record_pipes;
-                flush_write_channels <= record_channels;
-                status_from_slot     <= 1'b1;
-                status_error         <= drained_error;
-                status_step          <= 2'd0;
-                state                <= STATUS_PREPARE;
-            end
-
-            // ---------------------------------------------------------------
-            // Aggregation results, one burst at a time
-            // ---------------------------------------------------------------
-            RESULTS: begin
-                if (!result_writing) begin
-                    result_ready <= 4'd1 << record_sum_engine;
-                    if (result_valid[record_sum_engine] && result_ready[record_sum_engine]) begin
-                        for (j = 0; j < 4; j = j + 1)
-                            if (result_position == j[1:0])
-                                write_mask[8*j +: 8] <= (result_words < expected_words) ? 8'hff : 8'h00;
-                        if ((record_groups == 10'd0) ? (result_words == 11'd0) : !result_words[0])
-                            result_rows <= result_rows + sum_word[31:0];
-                        result_words    <= result_words + 11'd1;
-                        result_position <= result_position + 2'd1;
-                        if (result_position == 2'd3 || result_last[record_sum_engine]) begin
-                            result_ready <= 4'd0;
-                            result_writing  <= 1'b1;
-                            result_final    <= result_last[record_sum_engine];
-                            write_requested <= 1'b1;
-                            request_address <= record_result + {12'd0, result_words[10:2]};
-                        end
-                    end
-                end else if (write_done) begin
-                    result_writing  <= 1'b0;
-                    result_position <= 2'd0;
-                    write_mask      <= 32'd0;
-                    if (result_final) begin
-                        result_words <= 11'd0;
-                        result_rows  <= 32'd0;
-                        result_final <= 1'b0;
-                        state        <= IDLE;
-                    end
+            // -----------------------------------------------------------------
+            // Error found before any unit ran: a record for the END sequencer
+            // -----------------------------------------------------------------
+            S_FAIL: begin
+                if (step == 3'd0 || (!setup_pending && record_write_ok))
+                    step <= step + 3'd1;
+                if (step == 3'd4 && !setup_pending && record_write_ok) begin
+                    step        <= 3'd0;
+                    start_state <= S_IDLE;
                 end
             end
 
-            // ---------------------------------------------------------------
-            // Status word
-            // ---------------------------------------------------------------
-            STATUS_PREPARE: begin
-                status_step <= status_step + 2'd1;
-                if (status_step == 2'd0) begin
-                    status_cycles   <= slot_cycles;
-                    status_rows_in  <= record_regex_first ? matched_rows : record_rows_in;
-                    status_rows_out <= record_sum ? record_rows_out : written_rows;
-                end
-                if (status_step == 2'd3) begin
-                    if (status_from_slot) begin
-                        request_address     <= record_status;
-                        trace_event_payload <= {13'd0, status_error, record_tag, record_queue};
-                        trace_event_job     <= {1'b0, job_slot};
-                    end else begin
-                        request_address     <= setup_status;
-                        trace_event_payload <= {13'd0, status_error, setup_tag, setup_queue};
-                        trace_event_job     <= 4'd8;
-                    end
-                    write_mask           <= 32'hffffffff;
-                    write_requested      <= 1'b1;
-                    trace_event_valid    <= 1'b1;
-                    trace_event_code     <= EVENT_JOB_END;
-                    trace_event_channels <= 8'd0;
-                    status_ok            <= (status_error == 8'd0);
-                    status_failed        <= (status_error != 8'd0);
-                    state                <= STATUS_WRITE;
-                end
-            end
-
-            STATUS_WRITE: begin
-                if (write_done) begin
-                    write_mask <= 32'd0;
-                    if (status_from_slot) begin
-                        clear_mask <= {record_channels, record_pipes, engine_ports(record_engines)};
-                        state      <= FREE;
-                    end else begin
-                        waiting     <= waiting & ~(5'd1 << setup_queue);
-                        fetch_order <= {3'd0, fetch_order[14:3]};
-                        fetch_count <= fetch_count - 3'd1;
-                        setup_phase <= SETUP_NONE;
-                        state       <= IDLE;
-                    end
-                end
-            end
-
-            // ---------------------------------------------------------------
-            // Crossbar selects of the job back to none, then its units
-            // ---------------------------------------------------------------
-            FREE: begin
-                if (clear_mask != 52'd0) begin
-                    config_write <= 1'b1;
-                    config_index <= clear_index;
-                    config_value <= 4'd0;
-                    clear_mask <= clear_mask & ~(52'd1 << clear_index);
-                end else begin
-                    for (j = 0; j < 8; j = j + 1)
-                        if (job_slot == j[2:0]) begin
-                            slot_active[j]   <= 1'b0;
-                            slot_draining[j] <= 1'b0;
-                        end
-                    engine_allocated  <= engine_allocated & ~record_engines;
-                    channel_allocated <= channel_allocated & ~record_channels;
-                    pipe_allocated    <= pipe_allocated & ~record_pipes;
-                    placement_retry   <= 1'b1;
-                    state             <= IDLE;
-                end
-            end
-
-            default: state <= IDLE;
+            default: start_state <= S_IDLE;
             endcase
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // End flags: per slot, failed or finished, through a fixed delay
+    // -------------------------------------------------------------------------
+    // A job's final unit is its write channel (0-7) or its aggregation
+    // engine (8-11), which ends when its results are ready
+    wire [13:0]  engine_failed;
+    wire [15:0]  final_done = {4'd0, engine_finished[13:10] | result_valid, channel_finished};
+    genvar       unit;
+    generate
+        for (unit = 0; unit < 14; unit = unit + 1) begin : engine_flags
+            assign engine_failed[unit] = |engine_error[8*unit +: 8];
+        end
+    endgenerate
+
+    reg  [7:0]   slot_flag;
+    reg  [7:0]   slot_failed;
+    integer      s;
+    always @(*)
+        for (s = 0; s < 8; s = s + 1) begin
+            slot_failed[s] = |(slot_engines[14*s +: 14] & engine_failed);
+            slot_flag[s]   = slot_running[s] && (slot_failed[s] || final_done[slot_final[4*s +: 4]]);
+        end
+
+    reg  [7:0]   flag_delayed;
+    reg  [7:0]   flag_pending;
+    reg  [7:0]   failed_held;
+    wire [7:0]   slot_clear;
+
+    always @(posedge clock or posedge reset) begin
+        if (reset) begin
+            flag_delayed <= 8'd0;
+            flag_pending <= 8'd0;
+            failed_held  <= 8'd0;
+        end else begin
+            flag_delayed <= slot_flag & ~slot_clear;
+            flag_pending <= flag_delayed & ~slot_clear;
+            failed_held  <= slot_failed;
+        end
+    end
+
+    // Polls wait while an ending is on its way, so that they never delay
+    // the END sequencer's writes
+    assign poll_blocked = end_state != E_IDLE || flag_delayed != 8'd0 || flag_pending != 8'd0;
+
+    // -------------------------------------------------------------------------
+    // END sequencer
+    // -------------------------------------------------------------------------
+    reg  [21:0]  end_engines;
+    reg  [7:0]   end_channels;
+    reg  [7:0]   end_pipes;
+    reg  [2:0]   end_queue;
+    reg  [7:0]   end_error;
+    reg          end_aggregate;
+    reg  [1:0]   end_sum;
+    reg  [2:0]   end_write_channel;
+    reg          end_regex_first;
+    reg  [2:0]   end_matcher;
+    reg  [20:0]  end_status_burst;
+    reg  [20:0]  end_result_burst;
+    reg          end_grouped;
+    reg  [15:0]  end_tag;
+    reg  [31:0]  end_rows;
+    reg  [31:0]  end_rows_in;
+    reg  [31:0]  end_cycles;
+    reg  [10:0]  end_words;
+    reg  [1:0]   end_position;
+    reg          end_final_burst;
+    reg  [5:0]   drain_count;
+    reg          end_request;
+    reg  [20:0]  end_request_address;
+
+    assign end_wants   = end_request;
+    assign end_address = end_request_address;
+
+    wire         slot_ready     = flag_pending != 8'd0;
+    wire [2:0]   pending_slot   = lowest_of_eight(flag_pending);
+    wire         setup_slot     = end_slot[3];
+    wire         sum_valid      = result_valid[end_sum];
+    wire         sum_last       = result_last[end_sum];
+    wire         sum_take       = end_state == E_RESULTS && sum_valid && result_ready[end_sum];
+    wire [7:0]   sum_error      = engine_error[80 + 8*end_sum +: 8];
+    wire [31:0]  tile_cycles    = cycle_count - store_b_data[31:0];
+
+    // Rows fit in 27 bits: a column of R rows passes its range check only
+    // with 4R below 2^26, and a string area holds fewer than 2^26 strings
+    wire [26:0]  written_rows   = channel_rows_written[32*end_write_channel +: 27];
+    wire [26:0]  matched_rows   = string_count[32*end_matcher +: 27];
+
+    assign sum_word = result_data[64*end_sum +: 64];
+
+    // Status beats: the fields are registered first, so that each beat is
+    // a plain copy of registers and of the record word just read
+    assign status_beat0 = {store_b_data[31:0], 16'd0, end_error, 8'd1};
+    assign status_beat1 = {end_rows, end_rows_in};
+    assign status_beat2 = {16'd0, end_tag, end_cycles};
+    assign write_sum    = sum_take;
+    assign write_beat0  = end_state == E_STATUS && end_step == 3'd1;
+    assign write_beat1  = end_state == E_STATUS && end_step == 3'd3;
+    assign write_beat2  = end_state == E_STATUS && end_step == 3'd4;
+    assign write_beat3  = end_state == E_STATUS && end_step == 3'd5;
+
+    // Every read of a job's arguments ends before its dispatch, and its
+    // results and status are writes, so no reply after a dispatch is a job's
+    assign memory_job_valid = 1'b0;
+    assign memory_job       = 3'd0;
+
+    // Record reads: units, status address, result address; then for the
+    // status the descriptor words, the row count and the placement cycle
+    always @(*) begin
+        end_store_address      = {BUFFER_AREA, (end_state != E_STATUS) ? end_position :
+                                               (end_step == 3'd1) ? 2'd0 : end_step[1:0] - 2'd2};
+        end_store_read         = 1'b0;
+        end_store_read_address = {end_slot, 2'd3};
+        case (end_state)
+            E_RECORD: begin
+                end_store_read = end_step != 3'd3;
+                case (end_step)
+                    3'd1:    end_store_read_address = {end_slot, 2'd1};
+                    3'd2:    end_store_read_address = {end_slot, 2'd2};
+                    default: end_store_read_address = {end_slot, 2'd3};
+                endcase
+            end
+            E_STATUS: begin
+                end_store_read = end_step <= 3'd2;
+                case (end_step)
+                    3'd0:    end_store_read_address = {end_slot, 2'd0};
+                    3'd1:    end_store_read_address = {end_slot, 2'd2};
+                    default: end_store_read_address = {end_slot, 2'd1};
+                endcase
+            end
+            default: ;
+        endcase
+        if (mreq_valid && mreq_write && mreq_grant) begin
+            end_store_read         = 1'b1;
+            end_store_read_address = {BUFFER_AREA, 2'd0};
+        end else if (write_sending && write_beat != 2'd3) begin
+            end_store_read         = 1'b1;
+            end_store_read_address = {BUFFER_AREA, write_beat + 2'd1};
+        end
+    end
+
+    always @(posedge clock or posedge reset) begin
+        if (reset) begin
+            end_state           <= E_IDLE;
+            end_step            <= 3'd0;
+            end_slot            <= 4'd0;
+            end_engines         <= 22'd0;
+            end_channels        <= 8'd0;
+            end_pipes           <= 8'd0;
+            end_queue           <= 3'd0;
+            end_error           <= 8'd0;
+            end_aggregate       <= 1'b0;
+            end_sum             <= 2'd0;
+            end_write_channel   <= 3'd0;
+            end_regex_first     <= 1'b0;
+            end_matcher         <= 3'd0;
+            end_status_burst    <= 21'd0;
+            end_result_burst    <= 21'd0;
+            end_grouped         <= 1'b0;
+            end_tag             <= 16'd0;
+            end_rows            <= 32'd0;
+            end_rows_in         <= 32'd0;
+            end_cycles          <= 32'd0;
+            end_words           <= 11'd0;
+            end_position        <= 2'd0;
+            end_final_burst     <= 1'b0;
+            drain_count         <= 6'd0;
+            end_request         <= 1'b0;
+            end_request_address <= 21'd0;
+            write_words         <= 4'd0;
+            result_ready        <= 4'd0;
+            unit_abort          <= 30'd0;
+            unit_free           <= 30'd0;
+            flush_sources       <= 16'd0;
+            flush_engines       <= 22'd0;
+            flush_pipes         <= 8'd0;
+            status_ok           <= 1'b0;
+            status_failed       <= 1'b0;
+        end else begin
+            unit_free     <= 30'd0;
+            flush_sources <= 16'd0;
+            flush_engines <= 22'd0;
+            flush_pipes   <= 8'd0;
+            status_ok     <= 1'b0;
+            status_failed <= 1'b0;
+            if (end_granted)
+                end_request <= 1'b0;
+
+            case (end_state)
+
+            // Lowest pending slot first, setup errors after every slot
+            E_IDLE: begin
+                end_step <= 3'd0;
+                if (slot_ready) begin
+                    end_slot  <= {1'b0, pending_slot};
+                    end_state <= E_RECORD;
+                end else if (setup_pending) begin
+                    end_slot  <= 4'd8;
+                    end_state <= E_RECORD;
+                end
+            end
+
+            // Units and final unit, then the status and result areas
+            E_RECORD: begin
+                end_step <= end_step + 3'd1;
+                if (end_step == 3'd1) begin
+                    end_engines       <= store_b_data[21:0];
+                    end_channels      <= store_b_data[29:22];
+                    end_pipes         <= store_b_data[37:30];
+                    end_queue         <= store_b_data[40:38];
+                    end_error         <= store_b_data[48:41];
+                    end_aggregate     <= store_b_data[49];
+                    end_sum           <= store_b_data[51:50];
+                    end_write_channel <= store_b_data[54:52];
+                    end_regex_first   <= store_b_data[55];
+                    end_matcher       <= store_b_data[58:56];
+                    end_grouped       <= store_b_data[59];
+                end
+                if (end_step == 3'd2)
+                    end_status_burst <= store_b_data[57:37];
+                if (end_step == 3'd3) begin
+                    end_result_burst <= store_b_data[25:5];
+                    end_words        <= 11'd0;
+                    end_position     <= 2'd0;
+                    end_rows         <= 32'd0;
+                    end_step         <= 3'd0;
+                    if (setup_slot)
+                        end_state <= E_STATUS;
+                    else if (failed_held[end_slot[2:0]]) begin
+                        unit_abort   <= {end_channels, end_engines};
+                        drain_count  <= DRAIN_CYCLES;
+                        end_state    <= E_DRAIN;
+                    end else if (end_aggregate) begin
+                        end_error <= 8'd0;
+                        end_state <= E_RESULTS;
+                    end else begin
+                        end_error <= 8'd0;
+                        end_state <= E_STATUS;
+                    end
+                end
+            end
+
+            // -----------------------------------------------------------------
+            // Drain: abort, wait for every outstanding read, flush
+            // -----------------------------------------------------------------
+            // Only aggregation finds a group or overflow error, and every
+            // other engine reports STREAM_MISMATCH, so the code is the
+            // aggregation engine's when it has one.
+            E_DRAIN: begin
+                if (drain_count != 6'd0)
+                    drain_count <= drain_count - 6'd1;
+                end_error <= (end_aggregate && sum_error != 8'd0) ? sum_error : STREAM_MISMATCH;
+                if (drain_count == 6'd0) begin
+                    flush_sources <= {end_pipes, end_channels};
+                    flush_engines <= end_engines;
+                    flush_pipes   <= end_pipes;
+                    end_step      <= 3'd0;
+                    end_state     <= E_STATUS;
+                end
+            end
+
+            // -----------------------------------------------------------------
+            // Aggregation results, a burst at a time
+            // -----------------------------------------------------------------
+            E_RESULTS: begin
+                result_ready <= 4'd1 << end_sum;
+                if (sum_take) begin
+                    write_words[end_position] <= 1'b1;
+                    end_position <= end_position + 2'd1;
+                    end_words    <= end_words + 11'd1;
+                    if (end_grouped ? !end_words[0] : (end_words == 11'd0))
+                        end_rows <= end_rows + sum_word[31:0];
+                    if (end_position == 2'd3 || sum_last) begin
+                        result_ready        <= 4'd0;
+                        end_final_burst     <= sum_last;
+                        end_request         <= 1'b1;
+                        end_request_address <= end_result_burst + {12'd0, end_words[10:2]};
+                        end_state           <= E_BURST;
+                    end
+                end
+            end
+
+            E_BURST: begin
+                if (write_done) begin
+                    write_words  <= 4'd0;
+                    end_position <= 2'd0;
+                    end_step     <= 3'd0;
+                    end_state    <= end_final_burst ? E_STATUS : E_RESULTS;
+                end
+            end
+
+            // -----------------------------------------------------------------
+            // Status word: beats into the buffer, then one write
+            // -----------------------------------------------------------------
+            E_STATUS: begin
+                end_step <= end_step + 3'd1;
+                // Rows are 0 in the status of a failed job
+                if (end_step == 3'd1) begin
+                    end_tag <= store_b_data[63:48];
+                    if (!end_aggregate)
+                        end_rows <= (end_error != 8'd0) ? 32'd0 : {5'd0, written_rows};
+                end
+                if (end_step == 3'd2)
+                    end_rows_in <= (end_error != 8'd0) ? 32'd0 :
+                                   end_regex_first ? {5'd0, matched_rows} : store_b_data[63:32];
+                if (end_step == 3'd3)
+                    end_cycles <= setup_slot ? 32'd0 : tile_cycles;
+                if (end_step == 3'd6) begin
+                    write_words         <= 4'b1111;
+                    end_request         <= 1'b1;
+                    end_request_address <= end_status_burst;
+                    end_state           <= E_WRITE;
+                end
+            end
+
+            E_WRITE: begin
+                if (end_granted) begin
+                    status_ok     <= end_error == 8'd0;
+                    status_failed <= end_error != 8'd0;
+                end
+                if (write_done) begin
+                    write_words <= 4'd0;
+                    end_state   <= E_FREE;
+                end
+            end
+
+            // Units and slot back to idle; a failed job's links were flushed
+            // before its status, every other job's are flushed here
+            E_FREE: begin
+                if (!setup_slot) begin
+                    unit_free     <= {end_channels, end_engines};
+                    unit_abort    <= 30'd0;
+                    flush_sources <= {end_pipes, end_channels};
+                    flush_engines <= end_engines;
+                    flush_pipes   <= end_pipes;
+                end
+                end_state <= E_IDLE;
+            end
+
+            default: end_state <= E_IDLE;
+            endcase
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Slot tables and unit allocation
+    // -------------------------------------------------------------------------
+    wire commit_now = start_state == S_COMMIT && step == 3'd4 && record_write_ok;
+    assign fetch_pop = (start_state == S_START && !copy_emit) || setup_now;
+    wire free_now   = end_state == E_FREE && !setup_slot;
+    assign slot_clear = free_now ? 8'd1 << end_slot[2:0] : 8'd0;
+    integer r;
+    assign setup_now = start_state == S_FAIL && step == 3'd4 && !setup_pending && record_write_ok;
+
+    always @(posedge clock or posedge reset) begin
+        if (reset) begin
+            slot_active       <= 8'd0;
+            slot_running      <= 8'd0;
+            slot_engines      <= 112'd0;
+            slot_final        <= 32'd0;
+            setup_pending     <= 1'b0;
+            engine_allocated  <= 22'd0;
+            channel_allocated <= 8'd0;
+            pipe_allocated    <= 8'd0;
+            unit_freed        <= 1'b0;
+        end else begin
+            // A unit freed while a search runs against the busy units makes
+            // its failure stale, so the flag is cleared by that search alone
+            if (place_start && !idle_search)
+                unit_freed <= 1'b0;
+            if (free_now) begin
+                slot_active[end_slot[2:0]]  <= 1'b0;
+                slot_running[end_slot[2:0]] <= 1'b0;
+                unit_freed <= 1'b1;
+            end
+            if (commit_now)
+                slot_active[job_slot] <= 1'b1;
+            for (r = 0; r < 8; r = r + 1)
+                if (start_state == S_START && !copy_emit && job_slot == r[2:0]) begin
+                    slot_running[r]          <= 1'b1;
+                    slot_engines[14*r +: 14] <= job_engines[13:0];
+                    slot_final[4*r +: 4]     <= final_unit;
+                end
+            engine_allocated  <= (engine_allocated  & ~(free_now ? end_engines  : 22'd0))
+                                 | (commit_now ? job_engines : 22'd0);
+            channel_allocated <= (channel_allocated & ~(free_now ? end_channels : 8'd0))
+                                 | (commit_now ? job_channels : 8'd0);
+            pipe_allocated    <= (pipe_allocated    & ~(free_now ? end_pipes    : 8'd0))
+                                 | (commit_now ? job_pipes : 8'd0);
+            if (setup_now)
+                setup_pending <= 1'b1;
+            else if (end_state == E_FREE && setup_slot)
+                setup_pending <= 1'b0;
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Trace events
+    // -------------------------------------------------------------------------
+    always @(posedge clock or posedge reset) begin
+        if (reset) begin
+            trace_event_valid    <= 1'b0;
+            trace_event_code     <= 4'd0;
+            trace_event_payload  <= 40'd0;
+            trace_event_job      <= 4'd8;
+            trace_event_channels <= 8'd0;
+        end else begin
+            trace_event_valid <= 1'b0;
+            if (start_state == S_START && !copy_emit) begin
+                trace_event_valid    <= 1'b1;
+                trace_event_code     <= EVENT_DISPATCH;
+                trace_event_payload  <= {1'b0,
+                                         (stage_count > 3'd3) ? stage_engine[19:15] : 5'd31,
+                                         (stage_count > 3'd2) ? stage_engine[14:10] : 5'd31,
+                                         (stage_count > 3'd1) ? stage_engine[9:5]   : 5'd31,
+                                         stage_engine[4:0], job_tag, job_queue};
+                trace_event_job      <= {1'b0, job_slot};
+                trace_event_channels <= job_channels;
+            end else if (end_state == E_WRITE && end_granted) begin
+                trace_event_valid    <= 1'b1;
+                trace_event_code     <= EVENT_JOB_END;
+                trace_event_payload  <= {13'd0, end_error, end_tag, end_queue};
+                trace_event_job      <= setup_slot ? 4'd8 : {1'b0, end_slot[2:0]};
+                trace_event_channels <= 8'd0;
+            end
         end
     end
 

@@ -14,16 +14,20 @@ module sb_tile_registers (
     output reg           reg_ack_toggle,
     output reg  [31:0]   reg_read_data,
 
-    // Dispatcher
+    // Dispatcher: ring fields of one queue, and the advance of a fetch
     output wire          hold,
     output wire [15:0]   poll_interval,
     output wire [4:0]    queue_enable,
-    output wire [104:0]  queue_base,
-    output wire [19:0]   queue_size,
-    output wire [59:0]   queue_head,
-    output wire [159:0]  queue_sequence,
+    input  wire [2:0]    queue_select,
+    output wire [20:0]   queue_base,
+    output wire [3:0]    queue_size,
+    output wire [11:0]   queue_head,
+    output wire [31:0]   queue_sequence,
     output reg  [31:0]   cycle_count,
-    input  wire [4:0]    queue_advance,
+    input  wire          queue_advance,
+    input  wire [2:0]    advance_queue,
+    input  wire [11:0]   advance_head,
+    input  wire [31:0]   advance_sequence,
     input  wire          status_ok,
     input  wire          status_failed,
     input  wire          status_lost,
@@ -41,25 +45,25 @@ module sb_tile_registers (
     // -------------------------------------------------------------------------
     // Word addresses, offsets from 0x1000
     // -------------------------------------------------------------------------
-    localparam [9:0] TILE_CONTROL  = 10'h000,
-                     TILE_STATUS   = 10'h001,
-                     POLL_INTERVAL = 10'h002,
-                     CYCLE_COUNT   = 10'h003,
-                     JOBS_DONE     = 10'h004,
-                     JOBS_FAILED   = 10'h005,
-                     STATUS_LOST   = 10'h006,
-                     UNITS_BUSY    = 10'h007,
-                     TRACE_CONTROL = 10'h008,
-                     TRACE_STATUS  = 10'h009;
+    localparam [3:0] TILE_CONTROL  = 4'h0,
+                     TILE_STATUS   = 4'h1,
+                     POLL_INTERVAL = 4'h2,
+                     CYCLE_COUNT   = 4'h3,
+                     JOBS_DONE     = 4'h4,
+                     JOBS_FAILED   = 4'h5,
+                     STATUS_LOST   = 4'h6,
+                     UNITS_BUSY    = 4'h7,
+                     TRACE_CONTROL = 4'h8,
+                     TRACE_STATUS  = 4'h9;
 
     // Queue q register r at 0x1100 + 0x20 q + 4 r
-    localparam [4:0] QUEUE_BASE   = 5'd0,
-                     QUEUE_SIZE   = 5'd1,
-                     QUEUE_HEAD   = 5'd2,
-                     QUEUE_SEQ    = 5'd3,
-                     QUEUE_ENABLE = 5'd4;
+    localparam [2:0] QUEUE_BASE   = 3'd0,
+                     QUEUE_SIZE   = 3'd1,
+                     QUEUE_HEAD   = 3'd2,
+                     QUEUE_SEQ    = 3'd3,
+                     QUEUE_ENABLE = 3'd4;
 
-    localparam [3:0]  LARGEST_RING = 4'd12;
+    localparam [3:0]  LARGEST_RING  = 4'd12;
     localparam [15:0] SHORTEST_POLL = 16'd16;
 
     // -------------------------------------------------------------------------
@@ -73,93 +77,147 @@ module sb_tile_registers (
     reg  [31:0]  trace_settings;
     reg  [4:0]   enable;
     reg  [19:0]  rewritten;
-    reg  [159:0] base;
-    reg  [19:0]  size;
-    reg  [159:0] head;
-    reg  [159:0] sequence_number;
 
-    assign hold           = hold_bit;
-    assign poll_interval  = interval;
-    assign queue_enable   = enable;
-    assign queue_size     = size;
+    assign hold          = hold_bit;
+    assign poll_interval = interval;
+    assign queue_enable  = enable;
+    assign trace_control = trace_settings;
 
-    // Slots are addressed below 2^26 and rings hold at most 2^12 slots
-    genvar field;
-    generate
-        for (field = 0; field < 5; field = field + 1) begin : queue_fields
-            assign queue_base[21*field +: 21] = base[32*field + 5 +: 21];
-            assign queue_head[12*field +: 12] = head[32*field +: 12];
-        end
-    endgenerate
-    assign queue_sequence = sequence_number;
-    assign trace_control  = trace_settings;
-
-    wire        request     = (reg_request_toggle != reg_ack_toggle);
+    // The decodes are kept as nets of their own, so that synthesis does not
+    // repeat them in the logic of every data bit
+    (* keep *) wire request     = (reg_request_toggle != reg_ack_toggle);
+    (* keep *) wire tile_space  = (reg_address[9:4] == 6'd0);
+    (* keep *) wire queue_space = (reg_address[9:6] == 4'd1) && (reg_address[5:3] <= 3'd4);
     wire        write       = request && reg_write;
-    wire        queue_space = (reg_address[9:6] == 4'd1) && (reg_address[5:3] <= 3'd4);
     wire [2:0]  queue       = reg_address[5:3];
-    wire [4:0]  queue_field = {2'b00, reg_address[2:0]};
+    wire [2:0]  queue_field = reg_address[2:0];
 
     // Arm and stop act in the access cycle, so that a read right after
     // the write already sees the new trace state
-    wire        trace_write = write && (reg_address == TRACE_CONTROL);
+    wire        trace_write = write && tile_space && (reg_address[3:0] == TRACE_CONTROL);
     assign trace_arm  = trace_write && reg_write_data[0];
     assign trace_stop = trace_write && reg_write_data[1];
 
     // -------------------------------------------------------------------------
+    // Ring fields in distributed RAM
+    // -------------------------------------------------------------------------
+    // The host writes a field only while its queue is disabled, and the
+    // dispatcher advances only enabled queues. The memories have no reset, so
+    // a field reads 0 until it has been written since the tile reset, and a
+    // queue cannot be enabled before all four are.
+    reg  [26:0] base_memory     [0:7];
+    reg  [3:0]  size_memory     [0:7];
+    reg  [31:0] head_memory     [0:7];
+    reg  [31:0] sequence_memory [0:7];
+
+    (* keep *) wire ring_write = write && queue_space && !enable[queue] && queue_field <= QUEUE_SEQ;
+
+    // A fetch and a host write of a head or sequence can meet in one cycle.
+    // The fetch waits a cycle then, because host writes are never in
+    // consecutive cycles.
+    reg         advance_waiting;
+    reg  [2:0]  waiting_queue;
+    reg  [11:0] waiting_head;
+    reg  [31:0] waiting_sequence;
+    wire        host_counter_write = ring_write && queue_field[1];
+    (* keep *) wire advance_now  = (queue_advance || advance_waiting) && !host_counter_write;
+    wire [2:0]  counter_queue      = advance_now ? (advance_waiting ? waiting_queue : advance_queue) : queue;
+    wire [31:0] head_value         = advance_now ? {20'd0, advance_waiting ? waiting_head : advance_head}
+                                                 : reg_write_data;
+    wire [31:0] sequence_value     = advance_now ? (advance_waiting ? waiting_sequence : advance_sequence)
+                                                 : reg_write_data;
+
+    always @(posedge clock) begin
+        if (ring_write && queue_field == QUEUE_BASE)
+            base_memory[queue] <= reg_write_data[31:5];
+        if (ring_write && queue_field == QUEUE_SIZE)
+            size_memory[queue] <= (reg_write_data[3:0] > LARGEST_RING) ? LARGEST_RING : reg_write_data[3:0];
+        if (advance_now || (ring_write && queue_field == QUEUE_HEAD))
+            head_memory[counter_queue] <= head_value;
+        if (advance_now || (ring_write && queue_field == QUEUE_SEQ))
+            sequence_memory[counter_queue] <= sequence_value;
+    end
+
+    always @(posedge clock or posedge reset) begin
+        if (reset) begin
+            advance_waiting  <= 1'b0;
+            waiting_queue    <= 3'd0;
+            waiting_head     <= 12'd0;
+            waiting_sequence <= 32'd0;
+        end else begin
+            advance_waiting <= (queue_advance || advance_waiting) && host_counter_write;
+            if (queue_advance) begin
+                waiting_queue    <= advance_queue;
+                waiting_head     <= advance_head;
+                waiting_sequence <= advance_sequence;
+            end
+        end
+    end
+
+    // Dispatcher read port. Slots are addressed below 2^26 and rings hold at
+    // most 2^12 slots, so the upper bits stay with the host.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [26:0] selected_base = base_memory[queue_select];
+    wire [31:0] selected_head = head_memory[queue_select];
+    /* verilator lint_on UNUSEDSIGNAL */
+    assign queue_base     = selected_base[20:0];
+    assign queue_size     = size_memory[queue_select];
+    assign queue_head     = selected_head[11:0];
+    assign queue_sequence = sequence_memory[queue_select];
+
+    // -------------------------------------------------------------------------
     // Read data
     // -------------------------------------------------------------------------
+    wire [3:0]  written = rewritten[4*queue +: 4];
+    reg  [31:0] queue_value;
+    reg  [31:0] tile_value;
     reg  [31:0] read_value;
 
     always @(*) begin
-        read_value = 32'd0;
-        if (queue_space)
-            case (queue_field)
-                QUEUE_BASE:   read_value = {base[32*queue + 5 +: 27], 5'd0};
-                QUEUE_SIZE:   read_value = {28'd0, size[4*queue +: 4]};
-                QUEUE_HEAD:   read_value = head[32*queue +: 32];
-                QUEUE_SEQ:    read_value = sequence_number[32*queue +: 32];
-                QUEUE_ENABLE: read_value = {31'd0, enable[queue]};
-                default:      read_value = 32'd0;
-            endcase
-        else
-            case (reg_address)
-                TILE_CONTROL:  read_value = {31'd0, hold_bit};
-                TILE_STATUS:   read_value = {10'd0, engine_busy};
-                POLL_INTERVAL: read_value = {16'd0, interval};
-                CYCLE_COUNT:   read_value = cycle_count;
-                JOBS_DONE:     read_value = jobs_done;
-                JOBS_FAILED:   read_value = jobs_failed;
-                STATUS_LOST:   read_value = lost;
-                UNITS_BUSY:    read_value = {16'd0, pipe_busy, channel_busy};
-                TRACE_CONTROL: read_value = {trace_settings[31:2], 1'b0, trace_status[0]};
-                TRACE_STATUS:  read_value = trace_status;
-                default:       read_value = 32'd0;
-            endcase
+        case (queue_field)
+            QUEUE_BASE:   queue_value = written[0] ? {base_memory[queue], 5'd0} : 32'd0;
+            QUEUE_SIZE:   queue_value = written[1] ? {28'd0, size_memory[queue]} : 32'd0;
+            QUEUE_HEAD:   queue_value = written[2] ? head_memory[queue] : 32'd0;
+            QUEUE_SEQ:    queue_value = written[3] ? sequence_memory[queue] : 32'd0;
+            QUEUE_ENABLE: queue_value = {31'd0, enable[queue]};
+            default:      queue_value = 32'd0;
+        endcase
+
+        case (reg_address[3:0])
+            TILE_CONTROL:  tile_value = {31'd0, hold_bit};
+            TILE_STATUS:   tile_value = {10'd0, engine_busy};
+            POLL_INTERVAL: tile_value = {16'd0, interval};
+            CYCLE_COUNT:   tile_value = cycle_count;
+            JOBS_DONE:     tile_value = jobs_done;
+            JOBS_FAILED:   tile_value = jobs_failed;
+            STATUS_LOST:   tile_value = lost;
+            UNITS_BUSY:    tile_value = {16'd0, pipe_busy, channel_busy};
+            TRACE_CONTROL: tile_value = {trace_settings[31:2], 1'b0, trace_status[0]};
+            TRACE_STATUS:  tile_value = trace_status;
+            default:       tile_value = 32'd0;
+        endcase
+
+        read_value = queue_space ? queue_value : tile_space ? tile_value : 32'd0;
     end
 
     // -------------------------------------------------------------------------
-    // Access, counters and queue advance
+    // Access, counters and queue control
     // -------------------------------------------------------------------------
     integer q;
 
     always @(posedge clock or posedge reset) begin
         if (reset) begin
-            reg_ack_toggle  <= 1'b0;
-            reg_read_data   <= 32'd0;
-            hold_bit        <= 1'b1;
-            interval        <= 16'd256;
-            cycle_count     <= 32'd0;
-            jobs_done       <= 32'd0;
-            jobs_failed     <= 32'd0;
-            lost            <= 32'd0;
-            trace_settings  <= 32'd0;
-            enable          <= 5'd0;
-            rewritten       <= 20'd0;
-            base            <= 160'd0;
-            size            <= 20'd0;
-            head            <= 160'd0;
-            sequence_number <= 160'd0;
+            reg_ack_toggle <= 1'b0;
+            reg_read_data  <= 32'd0;
+            hold_bit       <= 1'b1;
+            interval       <= 16'd256;
+            cycle_count    <= 32'd0;
+            jobs_done      <= 32'd0;
+            jobs_failed    <= 32'd0;
+            lost           <= 32'd0;
+            trace_settings <= 32'd0;
+            enable         <= 5'd0;
+            rewritten      <= 20'd0;
         end else begin
             cycle_count <= cycle_count + 32'd1;
             if (status_ok)
@@ -169,40 +227,13 @@ module sb_tile_registers (
             if (status_lost)
                 lost <= lost + 32'd1;
 
-            for (q = 0; q < 5; q = q + 1)
-                if (queue_advance[q]) begin
-                    head[32*q +: 32] <= {20'd0, (head[32*q +: 12] + 12'd1) & ~(12'hfff << size[4*q +: 4])};
-                    sequence_number[32*q +: 32] <= sequence_number[32*q +: 32] + 32'd1;
-                end
-
             if (request) begin
                 reg_ack_toggle <= reg_request_toggle;
                 reg_read_data  <= read_value;
             end
 
-            if (write && queue_space) begin
-                for (q = 0; q < 5; q = q + 1)
-                    if (queue == q[2:0]) begin
-                        // Ring fields are frozen while the queue is enabled
-                        if (!enable[q] && queue_field <= QUEUE_SEQ)
-                            rewritten[4*q + {30'd0, queue_field[1:0]}] <= 1'b1;
-                        if (!enable[q])
-                            case (queue_field)
-                                QUEUE_BASE: base[32*q +: 32] <= {reg_write_data[31:5], 5'd0};
-                                QUEUE_SIZE: size[4*q +: 4]   <= (reg_write_data[3:0] > LARGEST_RING)
-                                                                ? LARGEST_RING : reg_write_data[3:0];
-                                QUEUE_HEAD: head[32*q +: 32] <= reg_write_data;
-                                QUEUE_SEQ:  sequence_number[32*q +: 32] <= reg_write_data;
-                                default: ;
-                            endcase
-                        // Enable takes only once base, size, head and sequence
-                        // have been rewritten since the reset, so no slot that
-                        // ran before a tile reset is polled again.
-                        if (queue_field == QUEUE_ENABLE)
-                            enable[q] <= reg_write_data[0] && (&rewritten[4*q +: 4]);
-                    end
-            end else if (write)
-                case (reg_address)
+            if (write && tile_space)
+                case (reg_address[3:0])
                     TILE_CONTROL:  hold_bit <= reg_write_data[0];
                     POLL_INTERVAL: interval <= (reg_write_data[15:0] < SHORTEST_POLL)
                                                ? SHORTEST_POLL : reg_write_data[15:0];
@@ -210,6 +241,16 @@ module sb_tile_registers (
                                                       reg_write_data[12:4], 4'd0};
                     default: ;
                 endcase
+
+            if (ring_write)
+                rewritten[{queue, queue_field[1:0]}] <= 1'b1;
+
+            // Enable takes only once base, size, head and sequence have been
+            // rewritten since the reset, so no slot that ran before a tile
+            // reset is polled again.
+            for (q = 0; q < 5; q = q + 1)
+                if (write && queue_space && queue == q[2:0] && queue_field == QUEUE_ENABLE)
+                    enable[q] <= reg_write_data[0] && (&rewritten[4*q +: 4]);
         end
     end
 

@@ -34,6 +34,7 @@ module sb_trace (
     // Read port
     input  wire          read_clock,
     input  wire [12:0]   read_address,
+    input  wire          read_enable,
     output wire [71:0]   read_data
 );
 
@@ -444,7 +445,7 @@ module sb_trace (
                 .write_address (write_address),
                 .write_data    (write_data),
                 .read_clock    (read_clock),
-                .read_enable   (1'b1),
+                .read_enable   (read_enable),
                 .read_address  (read_address),
                 .read_data     (read_data[18*group +: 18])
             );

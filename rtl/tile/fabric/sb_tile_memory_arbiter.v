@@ -46,12 +46,22 @@ module sb_tile_memory_arbiter (
 
     wire       granted = mreq_grant != 9'd0;
     reg  [3:0] grant_number;
+    reg        grant_write;
+    reg [20:0] grant_address;
     integer    i;
+
+    // The grant is one-hot, so the granted request is an AND-OR of the
+    // requests and never a shift by the requester number
     always @(*) begin
-        grant_number = 4'd0;
+        grant_number  = 4'd0;
+        grant_write   = 1'b0;
+        grant_address = 21'd0;
         for (i = 0; i < REQUESTERS; i = i + 1)
-            if (mreq_grant[i])
-                grant_number = i[3:0];
+            if (mreq_grant[i]) begin
+                grant_number  = grant_number | i[3:0];
+                grant_write   = grant_write | mreq_write[i];
+                grant_address = grant_address | mreq_address[21*i +: 21];
+            end
     end
 
     always @(posedge clock or posedge reset) begin
@@ -70,19 +80,36 @@ module sb_tile_memory_arbiter (
     // Request pipeline: grant, beat 0 capture, port
     // -------------------------------------------------------------------------
 
-    reg        grant_valid;
-    reg        grant_write;
-    reg [20:0] grant_address;
-    reg [3:0]  grant_requester;
+    reg        request_valid;
+    reg        request_write;
+    reg [20:0] request_address;
+    reg [3:0]  request_requester;
     reg [3:0]  beat_owner;
     reg [2:0]  beats_to_capture;
 
+    // Write beat of the requester that owns the beats
+    reg [63:0] owner_data;
+    reg [7:0]  owner_mask;
+    always @(*) begin
+        case (beat_owner)
+            4'd0:    begin owner_data = mwdata[63:0];    owner_mask = mwmask[7:0];   end
+            4'd1:    begin owner_data = mwdata[127:64];  owner_mask = mwmask[15:8];  end
+            4'd2:    begin owner_data = mwdata[191:128]; owner_mask = mwmask[23:16]; end
+            4'd3:    begin owner_data = mwdata[255:192]; owner_mask = mwmask[31:24]; end
+            4'd4:    begin owner_data = mwdata[319:256]; owner_mask = mwmask[39:32]; end
+            4'd5:    begin owner_data = mwdata[383:320]; owner_mask = mwmask[47:40]; end
+            4'd6:    begin owner_data = mwdata[447:384]; owner_mask = mwmask[55:48]; end
+            4'd7:    begin owner_data = mwdata[511:448]; owner_mask = mwmask[63:56]; end
+            default: begin owner_data = mwdata[575:512]; owner_mask = mwmask[71:64]; end
+        endcase
+    end
+
     always @(posedge clock or posedge reset) begin
         if (reset) begin
-            grant_valid      <= 1'b0;
-            grant_write      <= 1'b0;
-            grant_address    <= 21'd0;
-            grant_requester  <= 4'd0;
+            request_valid     <= 1'b0;
+            request_write     <= 1'b0;
+            request_address   <= 21'd0;
+            request_requester <= 4'd0;
             beat_owner       <= 4'd0;
             beats_to_capture <= 3'd0;
             mem_req_valid    <= 1'b0;
@@ -91,29 +118,29 @@ module sb_tile_memory_arbiter (
             mem_wdata        <= 64'd0;
             mem_wmask        <= 8'd0;
         end else begin
-            grant_valid <= granted;
+            request_valid <= granted;
             if (granted) begin
-                grant_write     <= mreq_write[grant_number];
-                grant_address   <= mreq_address[21*grant_number +: 21];
-                grant_requester <= grant_number;
+                request_write     <= grant_write;
+                request_address   <= grant_address;
+                request_requester <= grant_number;
             end
 
-            mem_req_valid <= grant_valid;
-            if (grant_valid) begin
-                mem_req_write   <= grant_write;
-                mem_req_address <= grant_address;
+            mem_req_valid <= request_valid;
+            if (request_valid) begin
+                mem_req_write   <= request_write;
+                mem_req_address <= request_address;
             end
 
             // Beat k arrives in grant + 1 + k and leaves in grant + 2 + k.
-            if (granted && mreq_write[grant_number]) begin
+            if (granted && grant_write) begin
                 beat_owner       <= grant_number;
                 beats_to_capture <= 3'd4;
             end else if (beats_to_capture != 3'd0) begin
                 beats_to_capture <= beats_to_capture - 3'd1;
             end
             if (beats_to_capture != 3'd0) begin
-                mem_wdata <= mwdata[64*beat_owner +: 64];
-                mem_wmask <= mwmask[8*beat_owner +: 8];
+                mem_wdata <= owner_data;
+                mem_wmask <= owner_mask;
             end else begin
                 mem_wmask <= 8'd0;
             end
@@ -130,13 +157,13 @@ module sb_tile_memory_arbiter (
     reg [3:0]  tag_count;
     reg [1:0]  return_beat;
 
-    wire        tag_push = grant_valid && !grant_write;
+    wire        tag_push = request_valid && !request_write;
     wire        tag_pop  = mem_rvalid && return_beat == 2'd3;
     wire [24:0] tag_head = tags[tag_read_pointer];
 
     always @(posedge clock)
         if (tag_push)
-            tags[tag_write_pointer] <= {grant_requester, grant_address};
+            tags[tag_write_pointer] <= {request_requester, request_address};
 
     always @(posedge clock or posedge reset) begin
         if (reset) begin

@@ -90,6 +90,7 @@ module starboard_top #(
     wire        reg_ack_toggle;
     wire [31:0] reg_read_data;
     wire [12:0] trace_read_address;
+    wire        trace_read_enable;
     wire [71:0] trace_read_data;
     wire        link_up;
     wire        sdram_ready;
@@ -121,6 +122,7 @@ module starboard_top #(
         .reg_ack_toggle     (reg_ack_toggle),
         .reg_read_data      (reg_read_data),
         .trace_read_address (trace_read_address),
+        .trace_read_enable  (trace_read_enable),
         .trace_read_data    (trace_read_data),
         .link_up            (link_up),
         .sdram_ready        (sdram_ready),
@@ -187,6 +189,7 @@ module starboard_top #(
         .reg_read_data      (reg_read_data),
         .trace_read_clock   (mem_clk),
         .trace_read_address (trace_read_address),
+        .trace_read_enable  (trace_read_enable),
         .trace_read_data    (trace_read_data)
     );
 

@@ -50,6 +50,7 @@ module sb_register_bus #(
 
     // trace read port (mem_clk)
     output reg  [12:0] trace_read_address,
+    output reg         trace_read_enable,
     input  wire [71:0] trace_read_data,
 
     // tile registers, toggle handshake with held data
@@ -278,6 +279,7 @@ module sb_register_bus #(
             scratch             <= 32'd0;
             trace_index         <= 13'd0;
             trace_read_address  <= 13'd0;
+            trace_read_enable   <= 1'b0;
             tile_reset_request  <= 1'b0;
             flash_select        <= 1'b0;
             flash_start         <= 1'b0;
@@ -313,6 +315,11 @@ module sb_register_bus #(
                     flash_start      <= !flash_busy;
                 end
             end
+
+            // The buffer is read only for a trace access, so that no read
+            // meets the capture writing the same entry
+            trace_read_enable <= (state == B_ROUTE && (access_trace || trace_space)) ||
+                                 (state == B_TRACE && trace_wait == 2'd0);
 
             case (state)
                 B_IDLE: begin

@@ -31,6 +31,7 @@ module sb_shell #(
     input  wire        reg_ack_toggle,
     input  wire [31:0] reg_read_data,
     output wire [12:0] trace_read_address,
+    output wire        trace_read_enable,
     input  wire [71:0] trace_read_data,
 
     // board
@@ -475,6 +476,7 @@ module sb_shell #(
         .flash_busy              (flash_busy),
         .flash_read_data         (flash_read_data),
         .trace_read_address      (trace_read_address),
+        .trace_read_enable       (trace_read_enable),
         .trace_read_data         (trace_read_data),
         .tile_clock              (tile_clk),
         .tile_reset              (tile_reset),

@@ -48,6 +48,7 @@ module tb_tile_reset;
         .reg_read_data      (reg_read_data),
         .trace_read_clock   (trace_clock),
         .trace_read_address (trace_read_address),
+        .trace_read_enable  (1'b0),
         .trace_read_data    (trace_read_data)
     );
 

@@ -35,6 +35,7 @@ module net_ooc_registers (
     input  wire        flash_busy,
     input  wire [7:0]  flash_read_data,
     output wire [12:0] trace_read_address,
+    output wire        trace_read_enable,
     input  wire [71:0] trace_read_data,
 
     input  wire        tile_clock,
@@ -100,6 +101,7 @@ module net_ooc_registers (
         .flash_busy              (flash_busy),
         .flash_read_data         (flash_read_data),
         .trace_read_address      (trace_read_address),
+        .trace_read_enable       (trace_read_enable),
         .trace_read_data         (trace_read_data),
         .tile_clock              (tile_clock),
         .tile_reset              (tile_reset),

@@ -140,6 +140,7 @@ module tb_net_link;
     wire        flash_select, flash_start;
     wire [7:0]  flash_write_data;
     wire [12:0] trace_read_address;
+    wire        trace_read_enable;
     reg  [71:0] trace_read_data = 72'd0;
     wire        tile_reg_request_toggle;
     wire        tile_reg_write;
@@ -183,6 +184,7 @@ module tb_net_link;
         .flash_busy              (1'b0),
         .flash_read_data         (8'h3C),
         .trace_read_address      (trace_read_address),
+        .trace_read_enable       (trace_read_enable),
         .trace_read_data         (trace_read_data),
         .tile_clock              (tile_clock),
         .tile_reset              (tile_reset),
@@ -195,9 +197,10 @@ module tb_net_link;
     );
 
     always @(posedge mem_clock)
-        trace_read_data <= {trace_read_address[7:0] ^ 8'h5A,
-                            19'h7A000, trace_read_address,
-                            19'h40DE0, trace_read_address};
+        if (trace_read_enable)
+            trace_read_data <= {trace_read_address[7:0] ^ 8'h5A,
+                                19'h7A000, trace_read_address,
+                                19'h40DE0, trace_read_address};
 
     // tile registers answer after a few tile cycles
     reg [31:0] tile_registers [0:1023];

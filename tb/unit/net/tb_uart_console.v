@@ -58,6 +58,7 @@ module tb_uart_console;
     wire        flash_select, flash_start, flash_busy;
     wire [7:0]  flash_write_data, flash_read_data;
     wire [12:0] trace_read_address;
+    wire        trace_read_enable;
     reg  [71:0] trace_read_data = 72'd0;
     wire        tile_reg_request_toggle, tile_reg_write;
     wire [9:0]  tile_reg_address;
@@ -100,6 +101,7 @@ module tb_uart_console;
         .flash_busy              (flash_busy),
         .flash_read_data         (flash_read_data),
         .trace_read_address      (trace_read_address),
+        .trace_read_enable       (trace_read_enable),
         .trace_read_data         (trace_read_data),
         .tile_clock              (tile_clock),
         .tile_reset              (tile_reset),
@@ -134,7 +136,8 @@ module tb_uart_console;
     // Stubs: trace port, tile registers, SPI flash
     // =========================================================================
     always @(posedge mem_clock)
-        trace_read_data <= {8'hC3, 51'd0, trace_read_address};
+        if (trace_read_enable)
+            trace_read_data <= {8'hC3, 51'd0, trace_read_address};
 
     reg [31:0] tile_registers [0:1023];
     integer    tile_delay = 0;

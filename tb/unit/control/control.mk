@@ -23,8 +23,14 @@ control_bench = python3 $(CONTROL_TB)/run.py $(1) --build $(CONTROL_DIR)/$(1) \
                 { grep -E "FAIL|Error|assert|ERROR|COLLISION" $(CONTROL_DIR)/$(1).log | head -20; \
                   tail -3 $(CONTROL_DIR)/$(1).log; echo "$(CONTROL_DIR)/$(1).log: failed"; exit 1; }
 
+# run test modules on the tile bench: $(call control_modules,name,modules)
+control_modules = python3 $(CONTROL_TB)/run.py tile --module $(2) --build $(CONTROL_DIR)/$(1) \
+                    > $(CONTROL_DIR)/$(1).log 2>&1 || \
+                { grep -E "FAIL|Error|assert|ERROR|COLLISION" $(CONTROL_DIR)/$(1).log | head -20; \
+                  tail -3 $(CONTROL_DIR)/$(1).log; echo "$(CONTROL_DIR)/$(1).log: failed"; exit 1; }
+
 .PHONY: control-force control-lint control-icarus control-placer control-trace control-tile \
-        control-no-matchers control-test control-ooc
+        control-no-matchers control-contract control-long control-test control-ooc
 
 control-force:
 
@@ -107,7 +113,25 @@ control-tile: $(CONTROL_DIR)/tile.pass
 
 control-no-matchers: $(CONTROL_DIR)/no_matchers.pass
 
-control-test: control-lint control-icarus control-placer control-trace control-tile control-no-matchers
+# End service, the dispatcher model's counterexamples and a sample of join graphs
+CONTROL_CONTRACT := test_end_service,test_counterexamples,test_graphs
+
+$(CONTROL_DIR)/contract.pass: $(CONTROL_DIR)/tile.stamp
+	@mkdir -p $(CONTROL_DIR)
+	$(call control_modules,contract,$(CONTROL_CONTRACT))
+	touch $@
+
+control-contract: $(CONTROL_DIR)/contract.pass
+
+# Every join graph on the tile and eight busy states per graph in the placer (outside CI)
+control-long:
+	@mkdir -p $(CONTROL_DIR)
+	CONTROL_GRAPHS=all $(call control_modules,graphs_all,test_graphs)
+	CONTROL_PLACER_BUSY=8 python3 $(CONTROL_TB)/run.py placer --build $(CONTROL_DIR)/placer_long \
+	    > $(CONTROL_DIR)/placer_long.log 2>&1 || { tail -20 $(CONTROL_DIR)/placer_long.log; exit 1; }
+
+control-test: control-lint control-icarus control-placer control-trace control-tile control-no-matchers \
+              control-contract
 
 # ------------------------------------------------------------------------------
 # Out-of-context timing at 50 MHz with a third of margin (outside CI)

@@ -220,6 +220,34 @@ module sb_tile #(
         end
     end
 
+    // Pattern load, registered once with a copy for each half like the
+    // configuration words, so that a start still never overtakes the last
+    // pattern word of its job
+    // Left unread in a tile built without matchers
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg  [7:0]    pattern_write_copy;
+    (* keep *) reg [8:0]  pattern_address_upper;
+    (* keep *) reg [31:0] pattern_data_upper;
+    (* keep *) reg [8:0]  pattern_address_lower;
+    (* keep *) reg [31:0] pattern_data_lower;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always @(posedge unit_clock[DISPATCHER_GATE] or posedge reset) begin
+        if (reset) begin
+            pattern_write_copy    <= 8'd0;
+            pattern_address_upper <= 9'd0;
+            pattern_data_upper    <= 32'd0;
+            pattern_address_lower <= 9'd0;
+            pattern_data_lower    <= 32'd0;
+        end else begin
+            pattern_write_copy    <= pattern_write;
+            pattern_address_upper <= pattern_address;
+            pattern_data_upper    <= pattern_data;
+            pattern_address_lower <= pattern_address;
+            pattern_data_lower    <= pattern_data;
+        end
+    end
+
     // Upper half: the lower-numbered half of each engine kind and channels 0-3
     function upper_half;
         input integer unit;
@@ -443,9 +471,9 @@ module sb_tile #(
                     .busy            (engine_busy[E]),
                     .finished        (engine_finished[E]),
                     .error           (engine_error[8*E +: 8]),
-                    .pattern_write   (pattern_write[matcher]),
-                    .pattern_address (pattern_address),
-                    .pattern_data    (pattern_data),
+                    .pattern_write   (pattern_write_copy[matcher]),
+                    .pattern_address (matcher < 4 ? pattern_address_upper : pattern_address_lower),
+                    .pattern_data    (matcher < 4 ? pattern_data_upper : pattern_data_lower),
                     .string_count    (string_count[32*matcher +: 32]),
                     .in0_valid       (port_valid[P]),
                     .in0_ready       (port_ready[P]),

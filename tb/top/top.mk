@@ -112,7 +112,7 @@ TOP_PLANT_DIR    := tests/cases/top_plants
 TOP_PLANT_NAMES  := credit_overflow sram_collision
 TOP_PLANTS       := $(foreach name,$(TOP_PLANT_NAMES),$(TOP_PLANT_DIR)/plant_$(name).v)
 
-TOP_FAULT_credit_overflow := ERROR: tb_top.dut.u_tile.u_crossbar.source_link.15..link credit overflow
+TOP_FAULT_credit_overflow := ERROR: tb_top.dut.u_tile.u_crossbar.source_credits.[0-7]. credit overflow
 TOP_FAULT_sram_collision  := SRAM COLLISION( COUNT)? tb_top.dut.u_tile.aggregation.3..u_engine.group_table
 
 $(TOP_DIR)/plant_%.pass: $(TOP_DIR)/plants.stamp

@@ -2,7 +2,6 @@
 # test_top.py  Top-level tests of the prototype against the model
 # =============================================================================
 
-import collections
 import dataclasses
 import random
 
@@ -10,7 +9,7 @@ import cocotb
 from cocotb.triggers import FallingEdge, First, Timer
 
 import top_jobs
-from starboard import hostlink, registers as reg, trace
+from starboard import hostlink, placement, registers as reg, trace
 from starboard.jobs import Opcode
 from top_bench import SIZE, Ring, Space, bench_for, now_ns
 
@@ -758,33 +757,60 @@ def stream_ends(records):
     return first, last
 
 
-def matcher_gap(records, channels_per_queue, lengths):
-    """Cycles from the end of the queue 3 matcher to the end of the queue 4 matcher.
+def count_ends(records, tags):
+    """Last cycle in which each count job's aggregation engine was sent a word.
 
-    The jobs start reading in dispatch order, which gives each its channels.
-    A matcher ends a fixed time after its last word plus one cycle per byte of
-    that word. Returns the gap, or None and the reason.
+    The engine reads the matcher's output from the pipe of its port 0 and
+    ends a fixed number of cycles after the last word, the same on every
+    aggregation engine. Returns the cycles by tag, or None and the reason.
     """
     ends = stream_ends(records)
     if ends is None:
         return None, "handshake entries were dropped or do not end"
-    dispatches = sorted((r for r in records if isinstance(r, trace.Dispatch)),
-                        key=lambda r: r.cycle)
-    queues = [r.queue for r in dispatches]
-    if sorted(queues) != sorted(channels_per_queue):
-        return None, f"dispatches of queues {queues}"
-    first, last = ends
-    channels = sorted((source for source in first if source < 8), key=lambda s: first[s])
-    if len(channels) != sum(channels_per_queue.values()):
-        return None, (f"channels {channels} passed words for jobs dispatched at "
-                      f"{[(r.queue, r.cycle) for r in dispatches]}, so a channel served two "
-                      "of them or a job read nothing")
-    owner = {}
-    for queue in queues:
-        for _ in range(channels_per_queue[queue]):
-            owner[queue] = channels.pop(0)
-    finish = {queue: last[owner[queue]] + (lengths[queue] - 1) % 8 + 1 for queue in lengths}
-    return finish[4] - finish[3], None
+    _, last = ends
+    engines = {record.job_tag: record.engines for record in records
+               if isinstance(record, trace.Dispatch)}
+    found = {}
+    for tag in tags:
+        if tag not in engines:
+            return None, f"no dispatch of job tag {tag:#x}"
+        pipe = placement.PORT_SOURCES[engines[tag][1] + (0,)][1][0]
+        if 8 + pipe not in last:
+            return None, f"pipe {pipe} of job tag {tag:#x} passed no word"
+        found[tag] = last[8 + pipe]
+    return found, None
+
+
+# Pattern copy of one matcher, between a job's slot commit and its dispatch event
+PATTERN_COPY = 296
+
+# Most enabled cycles from a status write grant to the release of its slot
+SLOT_RELEASE = 16
+
+
+def job_slots(records, matchers):
+    """Job slot of every dispatched job, or None where the trace cannot tell.
+
+    A job takes the lowest free slot at its commit, which comes after the
+    dispatch event before it and PATTERN_COPY cycles per matcher or more
+    before its own. A slot is released a few cycles after its job end event.
+    """
+    ends = {record.job_tag: record.cycle for record in records if isinstance(record, trace.JobEnd)}
+    slots = {}
+    earliest = 0
+    for record in sorted((r for r in records if isinstance(r, trace.Dispatch)),
+                         key=lambda r: r.cycle):
+        latest = record.cycle - PATTERN_COPY * matchers.get(record.job_tag, 0)
+        held = set()
+        for tag, slot in slots.items():
+            end = ends.get(tag)
+            if end is None or end >= latest:
+                held.add(slot)
+            elif end + SLOT_RELEASE >= earliest:
+                return None
+        slots[record.job_tag] = min(set(range(8)) - held)
+        earliest = record.cycle
+    return slots
 
 
 async def wait_idle(bench, what):
@@ -806,11 +832,13 @@ async def jobs_ending_together(dut):
     generator = random.Random(22)
 
     # A grouped sum that fails on one of its last rows in every second round,
-    # and two matchers, released together. A matcher takes one byte per
-    # cycle, so the second one is shortened by the measured distance between
-    # their ends in the first round, then by one byte more or less. The sum
-    # outlasts the placement of both matchers, so that no channel serves two
-    # jobs in one round.
+    # and two counts of matcher results, released together. The second count
+    # is fetched once the first one is placed. A failing sum ends while the
+    # second count's pattern is copied, which moves that count's end by a few
+    # cycles. A matcher takes one byte per cycle, so the first count's string
+    # area is lengthened by the distance between the ends measured in an
+    # earlier round, less the distance wanted. Three rounds calibrate, then
+    # each round corrects the last one with the same sum.
     length = 2 * rows(600, 1500)
     groups = 8
     values = top_jobs.shared_column(space, [generator.randint(-3, 3) for _ in range(length)])
@@ -823,24 +851,26 @@ async def jobs_ending_together(dut):
     area = rows(1000, 6000)
 
     rings = {queue: Ring(queue, space.take(32 * 16), 4, sequence=300 + queue)
-             for queue in (2, 3, top_jobs.PIPELINE_QUEUE)}
+             for queue in (2, top_jobs.PIPELINE_QUEUE)}
     for ring in rings.values():
         await bench.enable_ring(ring)
 
-    offsets = [None, 0, 1, -1, 2, -2, 3, -3][:rows(6, 8)]
-    distance = 0
-    gaps = []
+    # Distance wanted between the ends, second count minus first, per round
+    wanted = [None, None, None, 0, 0, 1, -1, -1][:rows(6, 8)]
+    measured = []
+    gaps, faults = [], []
     posted = failing_jobs = 0
-    for number, offset in enumerate(offsets):
+    for number, target in enumerate(wanted):
         failing = number % 2 == 1
-        shorter = 0 if offset is None else distance + offset
-        lengths = {3: area, 4: area - shorter}
+        first_length = area
+        if measured:
+            base_length, base_gap = measured[-2] if number >= 3 else measured[-1]
+            first_length = base_length + base_gap - (target or 0)
         plans = [
             top_jobs.ending_grouped(space, length, values, bad_ids if failing else ids, groups,
                                     f"grouped_{number}"),
-            top_jobs.ending_regex(space, lengths[3], 3, f"matcher_{number}"),
-            top_jobs.ending_regex(space, lengths[4], top_jobs.PIPELINE_QUEUE,
-                                  f"pipeline_matcher_{number}"),
+            top_jobs.ending_count(space, first_length, f"first_count_{number}"),
+            top_jobs.ending_count(space, area, f"second_count_{number}"),
         ]
         await bench.hold(True)
         for plan in plans:
@@ -858,18 +888,36 @@ async def jobs_ending_together(dut):
         await wait_idle(bench, f"round {number}")
 
         _, _, records = await bench.read_all_trace()
-        gap, reason = matcher_gap(records, {2: 2, 3: 1, 4: 1}, lengths)
-        assert gap is not None, f"round {number}: {reason}"
-        dut._log.info("round %d: matcher on queue 4 shortened by %d bytes ends %d cycles after "
-                      "the one on queue 3", number, shorter, gap)
-        if offset is None:
-            distance = gap
+        first, second = plans[1].tag, plans[2].tag
+        ends, reason = count_ends(records, (first, second))
+        assert ends is not None, f"round {number}: {reason}"
+        gap = ends[second] - ends[first]
+
+        # Ends in one cycle are served in slot order, others in order of their ends
+        slots = job_slots(records, {first: 1, second: 1})
+        assert slots is not None and {first, second} <= set(slots), \
+            f"round {number}: job slots cannot be told from the trace"
+        served = [record.job_tag for record in sorted(
+            (r for r in records if isinstance(r, trace.JobEnd)), key=lambda r: r.cycle)
+            if record.job_tag in (first, second)]
+        if gap:
+            order = [first, second] if gap > 0 else [second, first]
         else:
+            order = sorted((first, second), key=lambda tag: slots[tag])
+        if served != order:
+            faults.append(f"round {number}: ends {gap} apart in slots {slots[first]} and "
+                          f"{slots[second]}, status written for tags {served}")
+        dut._log.info("round %d: first count of %d bytes in slot %d, second in slot %d ends %d "
+                      "cycles after it, status words of tags %s in that order", number,
+                      first_length, slots[first], slots[second], gap, served)
+        measured.append((first_length, gap))
+        if target is not None:
             gaps.append(gap)
 
     done, failed = await bench.read_registers(reg.JOBS_DONE, 2)
     assert (done, failed) == (posted - failing_jobs, failing_jobs), \
         f"JOBS_DONE {done} and JOBS_FAILED {failed} after {posted} jobs"
+    assert not faults, "; ".join(faults)
 
     # A job on the units of the earlier ones places as on an idle tile.
     final = top_jobs.q6(space, rows(120, 1200))
@@ -880,11 +928,11 @@ async def jobs_ending_together(dut):
     _, _, records = await bench.read_all_trace()
     dispatches = [r for r in records if isinstance(r, trace.Dispatch)]
     engines = tuple(final.outcome.placement.engines)
-    wanted = engines + (None,) * (4 - len(engines))
-    assert dispatches and dispatches[0].engines == wanted, \
-        f"the last job ran on {dispatches[0].engines if dispatches else None}, not {wanted}"
+    expected = engines + (None,) * (4 - len(engines))
+    assert dispatches and dispatches[0].engines == expected, \
+        f"the last job ran on {dispatches[0].engines if dispatches else None}, not {expected}"
     assert 0 in gaps and (1 in gaps or -1 in gaps), \
-        f"matcher ends never met or were never one cycle apart: {gaps}"
+        f"count ends never met or were never one cycle apart: {gaps}"
     bench.check_board()
 
 

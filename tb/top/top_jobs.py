@@ -321,8 +321,11 @@ def grouped_on_port1(space, rows, groups=29, seed=24):
 # Jobs that end together
 # =============================================================================
 
-def ending_regex(space, length, queue, name, pattern=r"(ki|f)[a-z]*g", seed=40):
-    """Matcher job on a string area of exactly length bytes, one byte per cycle."""
+def ending_count(space, length, name, pattern=r"(ki|f)[a-z]*g", seed=40):
+    """Matcher on a string area of exactly length bytes into an ungrouped count.
+
+    The matcher takes one byte per cycle, so the length sets the end of the job.
+    """
     generator = random.Random(seed)
     strings = []
     remaining = length
@@ -333,11 +336,12 @@ def ending_regex(space, length, queue, name, pattern=r"(ki|f)[a-z]*g", seed=40):
     strings.append("k" * (remaining - 1))
     column = StringColumn(0, strings)
     pattern_address = space.take(regex.BLOCK_BYTES)
-    stages = [Stage(Kind.REGULAR_EXPRESSION, (column_source(0),),
-                    regex_config(pattern_address, column.length))]
-    opcode = (Opcode.REGULAR_EXPRESSION if queue == QUEUE[Kind.REGULAR_EXPRESSION]
-              else Opcode.PIPELINE)
-    return _plan(space, name, queue, opcode, stages, 0, [column], output_rows=len(strings),
+    stages = [
+        Stage(Kind.REGULAR_EXPRESSION, (column_source(0),),
+              regex_config(pattern_address, column.length, clear_non_matching=True)),
+        Stage(Kind.AGGREGATION, (stage_source(0),), aggregate_config(0)),
+    ]
+    return _plan(space, name, PIPELINE_QUEUE, Opcode.PIPELINE, stages, 0, [column], groups=0,
                  patterns=[(pattern_address, regex.compile(pattern))])
 
 

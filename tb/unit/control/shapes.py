@@ -14,10 +14,6 @@ def engine_number(engine):
     return ENGINE_BASE[kind] + index
 
 
-def output_number(engine):
-    return placement.OUTPUTS.index(engine)
-
-
 def source_code(source):
     if source is None:
         return 0
@@ -55,35 +51,6 @@ def random_shape(rng, stage_count=None):
                 open_outputs.append(number)
         if not open_outputs:
             return stages
-
-
-def expected_fields(stages, result):
-    """Placement of a job in the field layout of sb_dispatch_placer."""
-    if result is None:
-        return None
-    fields = {"engines": [], "ports": [], "write": None}
-    for number, (kind, sources) in enumerate(stages):
-        engine = result.engines[number]
-        fields["engines"].append(engine_number(engine))
-        for port in range(2):
-            source = sources[port] if port < len(sources) else None
-            if source is None:
-                fields["ports"].append((0, 0, 0))
-                continue
-            key = (engine[0], engine[1], port)
-            unit_kind, unit = result.port_sources[key]
-            listing = placement.port_source_list(key)
-            number_in_list = listing.index(unit if unit_kind == "channel" else 8 + unit)
-            pipe_code = 0
-            if unit_kind == "pipe":
-                producer = result.engines[source[1]]
-                pipe_code = placement.pipe_feeders(unit).index(producer) + 1
-            fields["ports"].append((number_in_list + 1, unit, pipe_code))
-    if result.output_channel is not None:
-        last = result.engines[-1]
-        code = placement.channel_feeders(result.output_channel).index(last) + 1
-        fields["write"] = (result.output_channel, code)
-    return fields
 
 
 # -----------------------------------------------------------------------------

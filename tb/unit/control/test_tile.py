@@ -5,17 +5,18 @@
 import os
 import random
 import struct
+import types
 
 import cocotb
 
 from starboard import jobs, model, placement, regex
 from starboard.jobs import Stage, column_source, stage_source
 import shapes
-from tile_bench import (TileBench, DispatchMonitor, CheckFailure, expected_crossbar_writes,
-                        model_shape, words, queue_register,
-                        TILE_CONTROL, POLL_INTERVAL, JOBS_DONE, JOBS_FAILED, STATUS_LOST,
-                        UNITS_BUSY, TRACE_CONTROL, TRACE_STATUS, CYCLE_COUNT,
-                        QUEUE_BASE, QUEUE_SIZE, QUEUE_HEAD, QUEUE_SEQ, QUEUE_ENABLE)
+from tile_bench import (TileBench, UnitMonitor, CheckFailure, model_shape, words, queue_register,
+                        TILE_CONTROL, TILE_STATUS, POLL_INTERVAL, JOBS_DONE, JOBS_FAILED,
+                        STATUS_LOST, UNITS_BUSY, TRACE_CONTROL, TRACE_STATUS, CYCLE_COUNT,
+                        QUEUE_BASE, QUEUE_SIZE, QUEUE_HEAD, QUEUE_SEQ, QUEUE_ENABLE, ENGINE_MASK)
+from test_graphs import placement_faults
 
 SEED = int(os.environ.get("CONTROL_SEED", "3"))
 
@@ -80,7 +81,8 @@ class Host:
             opcode = queue + 1
         tag = number if tag is None else tag
         return {"queue": queue, "opcode": opcode, "argument": argument, "status": status,
-                "output": output_area, "stages": stages, "number": number, "tag": tag}
+                "output": output_area, "columns": addresses, "stages": stages, "number": number,
+                "tag": tag}
 
     def post(self, job):
         queue = job["queue"]
@@ -261,14 +263,6 @@ async def queues_disabled_after_reset(dut):
 # ----------------------------------------------------------------------------
 # Errors found before any unit runs
 # ----------------------------------------------------------------------------
-def unplaceable_shape():
-    rng = random.Random(1)
-    while True:
-        shape = shapes.random_shape(rng)
-        if all(kind != "rex" for kind, _ in shape) and placement.place(shape) is None:
-            return shape
-
-
 def stages_of(shape):
     stages = []
     for kind, sources in shape:
@@ -373,8 +367,6 @@ async def pre_start_errors(dut):
         ("pattern of 33", dict(queue=3, stages=[Stage(REX, column_source(0),
                                                       jobs.regex_config(PATTERNS, 8))],
                                columns=[strings]), 4),
-        ("no placement", dict(queue=4, stages=stages_of(unplaceable_shape()),
-                              columns=[column] * 4, rows=6), 7),
         ("status misaligned", dict(queue=0, stages=select, columns=[column], rows=6,
                                    status=STATUS + 0x7F004), None),
         ("status beyond", dict(queue=0, stages=select, columns=[column], rows=6,
@@ -415,35 +407,87 @@ async def pre_start_errors(dut):
 
 
 @cocotb.test()
-async def no_placement_ignores_busy_units(dut):
-    """A job that fails on an idle tile ends with NO_PLACEMENT even when the
-    greedy search would succeed beside the units of a running job."""
+async def placement_waits_for_busy_units(dut):
+    """A job that places on an idle tile but not beside a running job waits
+    for its units and is not failed, and no job fetched after it is placed
+    before it, even one that fits beside the running job."""
     bench, host = await start(dut)
+    monitor = UnitMonitor(bench)
     rng = random.Random(37)
+    bench.memory.write(PATTERNS + 0x1000, regex.compile("ab"))
     running = [("sel", [("column", 0), None])]
     blocked = [("mad", [("column", 3), ("column", 0)]), ("mad", [("column", 0), ("column", 2)]),
                ("agg", [("stage", 0), ("stage", 1)])]
-    assert placement.place(blocked) is None
-    assert placement.place(blocked, *placement.place(running).units()) is not None
-    rows = 2000
+    later = [("rex", [("column", 0)])]
+    busy = placement.place(running).units()
+    idle = placement.place(blocked)
+    assert idle is not None and placement.place(blocked, *busy) is None
+    assert placement.place(later, *busy) is not None
+    beside = placement.place(later, *idle.units())
+
+    rows = 1000
     first = host.post(host.job(0, stages_of(running), columns=[column_values(rng, rows)], rows=rows))
     second = host.post(host.job(4, stages_of(blocked), columns=[column_values(rng, rows)] * 4,
                                 rows=rows, result=True))
     await bench.write_register(TILE_CONTROL, 0)
-    status = await host.finish(second)
-    assert status.error == jobs.NO_PLACEMENT
-    assert not bench.memory.read(first["status"], 1)[0] & 1, "the first job should still run"
-    status = await host.finish(first)
-    assert status.error == 0
+
+    # Post the matcher job once the blocked job is fetched, so it is younger
+    while not any(not write and address == second["argument"] // 32
+                  for _, write, address in bench.requests):
+        await bench.cycles(10)
+    slot = (ring_base(3) + 32 * host.slots[3]) // 32
+    text = b"ab\0xab\0\0abab\0ba\0"
+    third = host.post(host.job(3, [Stage(REX, column_source(0),
+                                         jobs.regex_config(PATTERNS + 0x1000, len(text)))],
+                               columns=[text]))
+
+    for job in (first, second, third):
+        status = await host.finish(job)
+        assert status.error == 0, "job %d: %s" % (job["number"], status)
+    await bench.cycles(100)
+    one, two, three = (monitor.job(job["tag"]) for job in (first, second, third))
+    fetched = max(index for index, write, address in bench.requests
+                  if not write and address == slot and index < three["dispatch"]["index"])
+    if fetched > one["free"]:
+        raise CheckFailure("the matcher job was fetched at %d, after the first job was freed at %d"
+                           % (fetched, one["free"]))
+    assert two["start"] > one["free"], "blocked job started at %d, units freed at %d" % (
+        two["start"], one["free"])
+    assert two["engines"] == [shapes.engine_number(e) for e in idle.engines], two["engines"]
+    assert three["start"] > two["start"], \
+        "matcher job fetched at %d started at %d, before the blocked job at %d" % (
+            fetched, three["start"], two["start"])
+    assert three["engines"] == [shapes.engine_number(e) for e in beside.engines], three["engines"]
+    assert await bench.read_register(JOBS_DONE) == 3
+    assert await bench.read_register(JOBS_FAILED) == 0
+    dut._log.info("blocked job started %d cycles after the free; the matcher job, fetched %d "
+                  "cycles before that free, started %d cycles after the blocked job",
+                  two["start"] - one["free"], one["free"] - fetched, three["start"] - two["start"])
 
 
 # ----------------------------------------------------------------------------
 # Placement of the Q6 shape
 # ----------------------------------------------------------------------------
+def crossbar_selects(dut):
+    return [int(dut.u_crossbar.route[engine].select.value) for engine in range(22)]
+
+
+def decoded_route(word):
+    """Select flops of sb_crossbar for a route word."""
+    port0, port1 = word & 3, word >> 2 & 3
+    return (word & 0x70) | (port1 == 2) << 3 | (port1 == 1) << 2 | (port0 == 2) << 1 | (port0 == 1)
+
+
 @cocotb.test()
 async def q6_placement(dut):
     bench, host = await start(dut, density=0.7)
-    monitor = DispatchMonitor(bench)
+    monitor = UnitMonitor(bench)
+    during = []
+
+    def sample(index):
+        if not during and monitor.starts and index > monitor.starts[0][0]:
+            during.append(crossbar_selects(bench.dut))
+    bench.observers.append(sample)
     rng = random.Random(17)
     rows = 41
     shipdate = [rng.randint(0, 400) for _ in range(rows)]
@@ -464,20 +508,29 @@ async def q6_placement(dut):
     await bench.write_register(TILE_CONTROL, 0)
     status = await host.finish(job)
     await bench.cycles(200)
-    shape = model_shape(stages)
-    reference = placement.place(shape)
-    engines, writes = expected_crossbar_writes(shape, reference)
-    assert len(monitor.dispatches) == 1
-    dispatch = monitor.dispatches[0]
-    assert dispatch["engines"] == engines, (dispatch["engines"], engines)
-    configured = dict(monitor.config_writes[dispatch["writes_from"]:][:len(writes)])
-    assert configured == writes, (configured, writes)
-    units = reference.units()
-    assert len(units[1]) == 4 and len(units[2]) == 3, "Q6 uses four channels and three pipes"
-    freed = monitor.config_writes[dispatch["writes_from"] + len(writes):]
-    assert all(value == 0 for _, value in freed) and {i for i, _ in freed} >= set(writes)
-    dut._log.info("Q6 placed on engines %s, %d crossbar selects, rows out %d",
-                  engines, len(writes), status.rows_out)
+    bench.observers.remove(sample)
+
+    reference = placement.place(model_shape(stages))
+    _, channels, pipes = reference.units()
+    assert len(channels) == 4 and len(pipes) == 3, "Q6 uses four channels and three pipes"
+    assert len(monitor.dispatches) == 1 and len(monitor.starts) == 1, \
+        (monitor.dispatches, monitor.starts)
+    record = monitor.job(job["tag"])
+    described = types.SimpleNamespace(stages=stages, addresses=job["columns"], output=job["output"])
+    faults = placement_faults(monitor, record, described, reference)
+
+    # Crossbar selects while the job runs and after its units are freed
+    routes = shapes.route_words(reference)
+    wanted = [decoded_route(routes.get(engine, 0)) for engine in range(22)]
+    if not during or during[0] != wanted:
+        faults.append("crossbar selects %s while running, routes give %s" % (during, wanted))
+    if record["free"] is None or any(crossbar_selects(dut)):
+        faults.append("crossbar selects %s after the free at %s" % (crossbar_selects(dut),
+                                                                   record["free"]))
+    assert not faults, "; ".join(faults)
+    dut._log.info("Q6 placed on engines %s, channels %s, pipes %s, routes %s, rows out %d",
+                  record["engines"], sorted(channels), sorted(pipes),
+                  {engine: hex(word) for engine, word in routes.items()}, status.rows_out)
 
 
 # ----------------------------------------------------------------------------
@@ -666,9 +719,14 @@ async def mixed_jobs(dut):
 # ----------------------------------------------------------------------------
 # Tile reset in the middle of a job and after completed jobs
 # ----------------------------------------------------------------------------
+# Enabled cycles from the start of the job to the reset, about a third of the job
+RESET_AFTER = 500
+
+
 @cocotb.test()
 async def tile_reset_mid_job(dut):
     bench, host = await start(dut, density=0.8)
+    monitor = UnitMonitor(bench)
     rng = random.Random(47)
     done = host.post(host.job(0, [Stage(SEL, column_source(0), jobs.select_config())],
                               columns=[column_values(rng, 10)], rows=10))
@@ -676,29 +734,60 @@ async def tile_reset_mid_job(dut):
     await host.finish(done)
     completed = bench.memory.read(done["status"], 32)
 
-    rows = 4000
+    # A memory-bound job, reset at a fixed cycle after its start
+    rows = 1000
     running = host.post(host.job(1, [Stage(MAD, (column_source(0), column_source(1)),
                                            jobs.multiply_add_config(1, 2, 3, 0))],
                                  columns=[column_values(rng, rows), column_values(rng, rows)],
                                  rows=rows))
-    while await bench.read_register(UNITS_BUSY) == 0:
-        await bench.cycles(20)
-    await bench.cycles(200)
-    await bench.tile_reset()
+    record = None
+    while record is None or record["start"] is None:
+        await bench.cycles(10)
+        record = monitor.job(running["tag"])
+    busy = await bench.read_register(UNITS_BUSY)
+    while bench.enabled < record["start"] + RESET_AFTER:
+        await bench.cycles(1)
+    requests = len(bench.requests)
+    control = await bench.tile_reset(first_read=TILE_CONTROL)
+    if bench.memory.read(running["status"], 1)[0] & 1 or monitor.job(running["tag"])["free"]:
+        raise CheckFailure("the job ended before the reset")
+    if not bench.discarded:
+        raise CheckFailure("no read was in flight when the reset began")
+    dut._log.info("reset %d cycles after the start, %d read beats discarded, bursts cut short %s",
+                  RESET_AFTER, bench.discarded, bench.padded)
+
+    # Registers after the reset, the first read in the first cycle after it
+    assert busy, "UNITS_BUSY read 0 while the job ran"
+    assert control == 1, "TILE_CONTROL read 0x%x in the first cycle after the reset" % control
     for queue in range(5):
-        assert await bench.read_register(queue_register(queue, QUEUE_ENABLE)) == 0
+        for offset in (QUEUE_BASE, QUEUE_SIZE, QUEUE_HEAD, QUEUE_SEQ, QUEUE_ENABLE):
+            assert await bench.read_register(queue_register(queue, offset)) == 0
+    assert await bench.read_register(POLL_INTERVAL) == 256
     assert await bench.read_register(UNITS_BUSY) == 0
+    assert await bench.read_register(TILE_STATUS) & ENGINE_MASK == 0
+    assert await bench.read_register(JOBS_DONE) == 0
+
+    # Nothing is polled or written until the host enables a queue again
     await bench.write_register(TILE_CONTROL, 0)
     await bench.cycles(3000)
+    assert len(bench.requests) == requests, \
+        "requests after the reset: %s" % bench.requests[requests:]
     assert not bench.memory.read(running["status"], 1)[0] & 1, "a reset job wrote its status"
 
-    # Queues come back where the host puts them: the completed slot is not
-    # polled again, the next one is
+    # The host posts the job that has no status word again, on a fresh slot
+    # and sequence, and a new one; the completed slot is not polled again
     await bench.write_register(POLL_INTERVAL, 16)
-    await bench.setup_queue(0, ring_base(0), 5, head=1, sequence=FIRST_SEQUENCE + 1)
-    host.slots[0], host.sequences[0] = 1, FIRST_SEQUENCE + 1
+    for queue in (0, 1):
+        await bench.setup_queue(queue, ring_base(queue), 5, head=1, sequence=FIRST_SEQUENCE + 1)
+        host.slots[queue], host.sequences[queue] = 1, FIRST_SEQUENCE + 1
     after = host.post(host.job(0, [Stage(SEL, column_source(0), jobs.select_config())],
                                columns=[column_values(rng, 10)], rows=10))
+    host.post(running)
     await host.finish(after)
+    await host.finish(running)
+    again = monitor.job(running["tag"], record["start"] + 1)
+    assert again["engines"] == record["engines"] and again["channels"] == record["channels"], \
+        "the job ran again on %s %s, before the reset on %s %s" % (
+            again["engines"], again["channels"], record["engines"], record["channels"])
     assert bench.memory.read(done["status"], 32) == completed, "a completed job ran again"
-    assert await bench.read_register(JOBS_DONE) == 1
+    assert await bench.read_register(JOBS_DONE) == 2

@@ -123,7 +123,9 @@ class TraceReference:
 async def read_entry(dut, index):
     await FallingEdge(dut.read_clock)
     dut.read_address.value = index
+    dut.read_enable.value = 1
     await FallingEdge(dut.read_clock)
+    dut.read_enable.value = 0
     await FallingEdge(dut.read_clock)
     return int(dut.read_data.value)
 
@@ -136,7 +138,7 @@ async def random_events_against_the_reference(dut):
     for name in ("control", "arm", "stop", "event_valid", "event_code", "event_payload", "event_job",
                  "event_channels", "memory_job_valid", "memory_job", "handshake_moved",
                  "handshake_stalled", "reply_valid", "reply_address", "reply_requester",
-                 "reply_write", "read_address"):
+                 "reply_write", "read_address", "read_enable"):
         getattr(dut, name).value = 0
     dut.reset.value = 1
     for _ in range(3):

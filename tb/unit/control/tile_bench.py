@@ -64,6 +64,8 @@ class TileBench:
         self.toggle = 0
         self.observers = []
         self.reset_pending = False
+        self.discarded = 0
+        self.padded = []
 
     # ------------------------------------------------------------------
     # Start and reset
@@ -88,11 +90,16 @@ class TileBench:
         cocotb.start_soon(self._run())
         await self.cycles(8)
 
-    async def tile_reset(self):
-        """Reset the tile alone, as the shell's sequence ends it: no request in flight."""
-        await self.wait_memory_idle()
+    async def tile_reset(self, first_read=None):
+        """Reset the tile alone as the shell sequences it, jobs running or not.
+
+        The enable is held low after the cycles already decided, reads still
+        due are discarded and a write burst cut short is completed with masked
+        beats. With first_read, that register is read by a request raised in
+        the first cycle after the release, and its value is returned.
+        """
         self.reset_pending = True
-        await FallingEdge(self.dut.clock)
+        await self.cycles(ENABLE_LEAD + 2)
         self.dut.reset.value = 1
         await self.cycles(16)
         self.toggle = 0
@@ -100,7 +107,10 @@ class TileBench:
         self.dut.reset.value = 0
         self.reset_pending = False
         self.last_request = None
+        if first_read is not None:
+            return await self._access(first_read, 0, 0, at_once=True)
         await self.cycles(8)
+        return None
 
     # ------------------------------------------------------------------
     # Per-cycle model
@@ -130,9 +140,7 @@ class TileBench:
                 raise CheckFailure("enable of cycle %d is %d, enable_early three cycles earlier was %d"
                                    % (self.cycle, leaf, expected))
             if resetting:
-                self.returns.clear()
-                self.write_beats = None
-                dut.mem_rvalid.value = 0
+                self._reset_cycle()
                 continue
             # The tile sees an enabled cycle when its gate leaf is high
             if not leaf:
@@ -143,6 +151,23 @@ class TileBench:
             self._memory_cycle(index)
             for observer in self.observers:
                 observer(index)
+
+    def _reset_cycle(self):
+        dut = self.dut
+        if int(dut.mem_req_valid.value):
+            raise CheckFailure("memory request presented in reset at cycle %d" % self.cycle)
+        if int(dut.reg_ack_toggle.value):
+            raise CheckFailure("register acknowledge toggled in reset at cycle %d" % self.cycle)
+        self.discarded += len(self.returns)
+        self.returns.clear()
+        if self.write_beats is not None:
+            address, beats, masks, first = self.write_beats
+            self.padded.append((first, address, len(beats)))
+            beats += [0] * (4 - len(beats))
+            masks += [0] * (4 - len(masks))
+            self._perform_write(address, beats, masks, first)
+            self.write_beats = None
+        dut.mem_rvalid.value = 0
 
     def _memory_cycle(self, index):
         dut = self.dut
@@ -197,16 +222,13 @@ class TileBench:
         while self.enabled < target:
             await FallingEdge(self.dut.clock)
 
-    async def wait_memory_idle(self):
-        while self.returns or self.write_beats is not None:
-            await FallingEdge(self.dut.clock)
-
     # ------------------------------------------------------------------
     # Register port
     # ------------------------------------------------------------------
-    async def _access(self, address, write, value):
+    async def _access(self, address, write, value, at_once=False):
         dut = self.dut
-        await FallingEdge(dut.clock)
+        if not at_once:
+            await FallingEdge(dut.clock)
         dut.reg_write.value = write
         dut.reg_address.value = (address - 0x1000) >> 2
         dut.reg_write_data.value = value & 0xFFFFFFFF
@@ -273,47 +295,6 @@ class TileBench:
         dut.trace_read_enable.value = 0
         await FallingEdge(dut.trace_read_clock)
         return int(dut.trace_read_data.value)
-
-
-class DispatchMonitor:
-    """Dispatch events and crossbar writes seen at the dispatcher's outputs."""
-
-    def __init__(self, bench):
-        self.bench = bench
-        self.dispatches = []
-        self.config_writes = []
-        bench.observers.append(self.sample)
-
-    def sample(self, index):
-        dispatcher = self.bench.dut.u_dispatcher
-        if int(dispatcher.trace_event_valid.value) and int(dispatcher.trace_event_code.value) == 1:
-            payload = int(dispatcher.trace_event_payload.value)
-            engines = [(payload >> (19 + 5 * s)) & 31 for s in range(4)]
-            self.dispatches.append({"index": index, "queue": payload & 7,
-                                    "tag": (payload >> 3) & 0xFFFF, "engines": engines,
-                                    "writes_from": len(self.config_writes)})
-        if int(dispatcher.config_write.value):
-            self.config_writes.append((int(dispatcher.config_index.value),
-                                       int(dispatcher.config_value.value)))
-
-
-def expected_crossbar_writes(stages, result):
-    """Crossbar selects that the placement of stages must write."""
-    fields = shapes.expected_fields(stages, result)
-    writes = {}
-    for number, engine in enumerate(fields["engines"]):
-        for port in range(2):
-            code, unit, pipe_code = fields["ports"][2 * number + port]
-            if code == 0:
-                continue
-            index = engine + 14 if engine >= 14 else 2 * engine + port
-            writes[index] = code
-            if pipe_code:
-                writes[36 + unit] = pipe_code
-    if fields["write"] is not None:
-        channel, code = fields["write"]
-        writes[44 + channel] = code
-    return fields["engines"], writes
 
 
 def model_shape(stage_list):

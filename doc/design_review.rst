@@ -10,7 +10,8 @@ Query Operator Tile: Design Review
 ==========
 
 The plan was reviewed twice by working concrete cases through it (R1 to R17),
-and the Murphi models added three more (R18 to R20). Each finding below gives
+and the Murphi models added three more (R18 to R20). The rework of the crossbar
+and the dispatcher was reviewed once more in the same way (R21 to R23). Each finding below gives
 the failing case, its severity, the fix now in the specification and the test or
 run that covers it. The last column gives the state of that test in the commit
 that carries this table: pass, or open with the reason in known_issues.rst.
@@ -20,8 +21,8 @@ that carries this table: pass, or open with the reason in known_issues.rst.
    ===  ========  ===============================================================  ================================================================  =================================================  =============
    ID   Severity  Failing case                                                     Fix                                                               Covered by                                         State
    ===  ========  ===============================================================  ================================================================  =================================================  =============
-   R1   high      A full crossbar of 36 ports over 16 sources at 67 bits costs     Sparse crossbar, 4 sources per port, at most 8 outputs per pipe   tests/model/test_placement.py (every shape         pass; size K2
-                  about 20,000 LUT4; the design reaches 80 to 90% of the device.   or write channel (spec 7.5).                                      places); crossbar utilization in runs/
+   R1   high      A full crossbar of 36 ports over 16 sources at 67 bits costs     Sparse crossbar on port roles: two sources per port, two pipes    tests/model/test_placement.py (every shape         pass; size K2
+                  about 20,000 LUT4; the design reaches 80 to 90% of the device.   and one write channel per output (spec 7.5, R21, R23).            places); crossbar utilization in runs/
    R2   high      Pipes carved from channels: a 7-lane pipeline behind a stream    Eight pipes apart from the channels; freed units are held for     testbench case starvation                          pass
                   of regex jobs never finds 7 free lanes.                          the oldest waiting job (interface 2.3).
    R3   high      The dispatch stamp moved by 512 cycles with one extra host       Capture starts at the triggering dispatch, stamps count from it;  testbench case trace_determinism                   pass
@@ -65,6 +66,15 @@ that carries this table: pass, or open with the reason in known_issues.rst.
    R20  medium    After a tile reset the host re-enabled a queue at its oldest     The host re-posts only jobs without a status word, at a new       Murphi dispatcher model                            pass
                   job without status; a later job that had ended on the other      sequence number (interface 2.3).
                   engine ran again.
+   R21  high      With port 1 wired to one channel, a legal job whose last stage   Port 1 reaches a pipe on one selection, multiply-add and          tests/model/test_placement.py (every legal graph   pass
+                  joins two stage outputs (a sum of a multiply-add output masked   aggregation engine in each half; the table is searched over all   places); testbench case join_stage; control
+                  by a selection output) gets NO_PLACEMENT on an idle tile.        5,692 legal job graphs, joins included (spec 7.5, 7.6).           test_graphs
+   R22  high      A one-cycle done pulse served by a free-running turn is lost     Units hold their end flag until freed; ends are served by fixed   Murphi dispatcher model; control test_end_service  open, T3
+                  while another slot is served, and a job's status request moves   priority by slot after a fixed delay; a free clears the delay     and test_counterexamples; testbench cases
+                  with its dispatch phase modulo 8.                                (spec 7.7).                                                       jobs_ending_together, trace_poll_phase
+   R23  medium    The crossbar goal of 5,000 cells and a 64% fill do not add up,   Goal of about 7,000 cells for the crossbar and 55,000 to 58,000   utilization per unit from the routed netlist in    see K2, K3
+                  a three-word flop buffer costs as much as the 8-word LUT RAM,    for the design; ports of two words; matcher ports on channels     runs/
+                  and matcher pipe links are never used.                           alone (spec 7.5).
    ===  ========  ===============================================================  ================================================================  =================================================  =============
 
 A count in the plan's pin table was also wrong: the SDRAM uses 57 pins, not 58.

@@ -133,6 +133,11 @@ taken by exactly one later stage. Aggregation may only be the last stage. A
 regular-expression stage takes a column, never a stage output, on port 0 and
 nothing on port 1.
 
+Every job that follows these rules places on an idle tile, whichever ports its
+stage outputs and columns are given to, joins of two stage outputs included.
+The tile may run a stage with its two operands exchanged internally, which
+changes neither its results nor its status word.
+
 Columns are dense arrays of 32-bit values, R values long and 32-byte aligned.
 A string column is a byte area holding NUL-terminated strings back to back; its
 length in bytes is given in the regular-expression stage. The output column

@@ -303,36 +303,69 @@ register ends up on another clock.
    reg_read_data[31:0]          out        held read data
    trace_read_clock             in         mem_clk
    trace_read_address[12:0]     in         trace entry index
-   trace_read_data[71:0]        out        entry, one read_clock cycle after the address
+   trace_read_enable            in         read strobe, high only for a host read of an entry
+   trace_read_data[71:0]        out        entry, one read_clock cycle after the strobe, held
    ===========================  =========  ====================================================================
 
-7.2 Engine interface
---------------------
+7.2 Configuration bus and unit control
+--------------------------------------
 
-Every engine has the ports below. All of them are in the engine's gated clock.
+The dispatcher configures every engine and channel over one narrow bus, and
+each unit keeps in its own registers only the bits it uses. A write carries a
+unit number, a word index and 32 data bits. The tile decodes the unit number
+into a write strobe per unit through a register stage per half of the
+floorplan, so every unit sees its own strobe two enabled cycles after the
+dispatcher drives the bus. Words are written while the unit is idle and hold
+until the next write.
+
+.. table:: Configuration bus
+
+   ==================  =========  ===============================================================
+   Signal              Direction  Meaning
+   ==================  =========  ===============================================================
+   config_write        out        one word write
+   config_unit[4:0]    out        0 to 21 engines, 22 to 29 channels 0 to 7
+   config_index[2:0]   out        word index within the unit
+   config_data[31:0]   out        word
+   route_write         out        crossbar route of engine config_unit, in config_data[6:0]
+   unit_start[29:0]    out        one cycle, bit 22 + c for channel c
+   unit_abort[29:0]    out        held from the start of a drain until the unit is freed
+   unit_free[29:0]     out        one cycle, clears the unit's end flag and error code
+   ==================  =========  ===============================================================
+
+Engine word 0 is written by the dispatcher itself: bit 0 is set when port 1
+has a source, and bit 1, used by aggregation alone, exchanges the ports' roles
+(section 7.6). Words 1 to 7 are the stage words of the argument block. Channel
+words are the mode (0 column read, 1 byte-column read, 2 write), the burst
+address, the word count and the row count, in words 0 to 3.
+
+Engines are numbered selection 0 to 3, multiply-add 4 to 9, aggregation 10 to
+13 and matchers 14 to 21. Their stream outputs are numbered in the same order
+without the aggregation engines, 0 to 17.
 
 .. table:: Engine ports
 
-   =================================================  =========  ============================================================
-   Signal                                             Direction  Meaning
-   =================================================  =========  ============================================================
-   start                                              in         one cycle; configuration is valid from this cycle until done
-   configuration[223:0]                               in         stage words 1 to 7, word 1 in bits 31:0
-   port1_connected                                    in         port 1 has a source
-   abort                                              in         drain: take and drop every input word, send nothing, go idle
-   busy                                               out        between start and done
-   done                                               out        one cycle at the end of the job
-   error[7:0]                                         out        valid with done; a run-time error code or 0
-   in0_valid, in0_ready                               in, out    port 0 handshake
-   in0_data[63:0], in0_slot_valid[1:0], in0_last in              port 0 word
-   in1_*                                              both       port 1, not on the matcher
-   out_valid, out_ready                               out, in    output handshake, not on aggregation
-   out_data[63:0], out_slot_valid[1:0], out_last out             output word
-   =================================================  =========  ============================================================
+   ==================================================  =========  ============================================================
+   Signal                                              Direction  Meaning
+   ==================================================  =========  ============================================================
+   config_write, config_index[2:0], config_data[31:0]  in         configuration word, strobe decoded for this engine
+   start                                               in         one cycle, after the words are written
+   abort                                               in         level: take and drop every input word, send nothing
+   free                                                in         one cycle: clear finished and error, return to idle
+   busy                                                out        from start until free
+   finished                                            out        held from the end of the job until free
+   error[7:0]                                          out        held with finished, a run-time error code or 0
+   in0_valid, in0_ready                                in, out    port 0 handshake
+   in0_data[63:0], in0_slot_valid[1:0], in0_last       in         port 0 word
+   in1_*                                               both       port 1, not on the matcher
+   out_valid, out_ready                                out, in    output handshake, not on aggregation
+   out_data[63:0], out_slot_valid[1:0], out_last       out        output word, from registers in the engine
+   ==================================================  =========  ============================================================
 
-An engine raises done when its last output word has been taken, or for
-aggregation when its last result word has been taken. A run-time error raises
-done at once with the error code, and the dispatcher then drains the job.
+An engine sets finished when its last output word has been taken, or for
+aggregation when its last result word has been taken. A run-time error sets
+finished at once with the error code. The flag and the code hold until the
+dispatcher frees the engine, so no ending can be missed.
 
 The aggregation engine also has a result stream to the dispatcher
 (result_valid, result_ready, result_data[63:0], result_last): four words for an
@@ -349,10 +382,18 @@ A channel either reads a column into the crossbar or writes a stream from the
 crossbar to memory. In read mode it is given a burst address, a word count and a
 row count; it issues a read only when its buffer has room for the four returning
 beats of every outstanding read, and marks slot 1 of the last word invalid when
-the row count is odd. In byte mode (string columns) both slots are valid. In
-write mode it packs the valid slots densely and writes full bursts, and the last
-burst with masked bytes, so exactly 4 x rows bytes are written. Each channel has
-one 512 x 72 buffer (sb_sram_1r1w).
+the row count is odd. Its head word is the buffer's registered read data. In
+byte mode (string columns) both slots are valid. In write mode it takes words
+from the crossbar straight into its buffer, packs the valid slots densely and
+writes full bursts, and the last burst with masked bytes, so exactly 4 x rows
+bytes are written. A write channel sets finished when its last burst has been
+granted, and a read channel when its last word has been taken. Both hold the
+flag, and a write channel its rows written, until freed. The beats of the last
+burst follow its grant in the next four enabled cycles, so a write channel must
+not be freed earlier. The dispatcher frees it no earlier than the grant of the
+job's status write, which the arbiter's four-cycle rule puts at least four
+enabled cycles after the channel's last grant. Each channel has one
+512 x 72 buffer (sb_sram_1r1w).
 
 7.4 Tile memory arbiter
 -----------------------
@@ -362,70 +403,169 @@ dispatcher (8). A requester holds mreq_valid, mreq_write and mreq_address until
 it sees mreq_grant for one enabled cycle. A write requester then gives beat k in
 enabled cycle grant + 1 + k, and the arbiter sends the request with beat 0 in
 cycle grant + 2. The arbiter grants at most once in four enabled cycles, round
-robin from the requester after the last one granted. Read beats are routed back
+robin from the requester after the last one granted. A channel that is aborted
+withdraws a request it has not yet been granted, which is the one exception to
+holding a request until its grant. Read beats are routed back
 by a tag FIFO to the requester (mrdata_valid, mrdata), four beats in consecutive
 enabled cycles.
 
 7.5 Crossbar and pipes
 ----------------------
 
-The crossbar joins 16 sources, the eight read channels and the eight pipes, to
-the 36 engine input ports, and the 18 engine outputs to the eight pipe inputs and
-the eight write-channel inputs. It is sparse: every engine port reaches two
-channels and two pipes, and every engine output feeds two pipes and three write
-channels. A full switch at 67 bits would cost about 20,000 LUT4. The connection
-table is in crossbar_table.rst, generated from model/starboard/placement.py.
-It was searched (scripts/crossbar_search.py --halves) for tables on which every
-chain shape places, every pair of the mix shapes runs together, and the fewest
-connections join an engine to a channel or pipe of the other half of the
-floorplan (section 10): 6 of its 234 connections do.
+The crossbar joins 16 sources, the eight read channels and eight pipes, to the
+36 engine input ports, and the 18 engine outputs to the eight pipes and the
+eight write channels. Each pipe is a 512 x 72 FIFO (sb_sram_1r1w, 2 EBR). A
+source has exactly one consumer. Connections follow the ports' roles:
 
-Each pipe is a 512 x 72 FIFO (sb_sram_1r1w, 2 EBR). A source has exactly one
-consumer. Every link is pipelined through two registered stages with credit
-flow control, and every engine port and pipe input has an 8-word buffer, which
-covers the credit round trip of 2 x 2 + 2 cycles with two words to spare.
+* Port 0 of every engine is its stream port. It reads one channel or one pipe,
+  so its multiplexer is 2:1. On a matcher, which never reads a stage output, it
+  is wired to a channel alone.
+* Port 1 of selection, multiply-add and aggregation engines is the column port,
+  wired to one channel. On at least one engine of each of these kinds in each
+  half of the floorplan it also reaches one pipe, for a stage that joins two
+  stage outputs.
+* Every engine output feeds two pipes and one write channel, through an AND-OR
+  of one-hot registered selects into the destination's input register.
+
+The dispatcher writes a route per engine: bits 1:0 select port 0's source (0
+none, 1 its channel, 2 its pipe), bits 3:2 port 1's source likewise, and bits
+6:4 the output's destination one-hot (first pipe, second pipe, write channel).
+A route takes effect one cycle after it is written. The connection table is in
+crossbar_table.rst, generated from model/starboard/placement.py together with
+the RTL include sb_crossbar_table.vh.
+
+Every link has one registered stage each way. A source sends its head word
+(the registered read data of its channel buffer or pipe) through the port's
+multiplexer into the port's stage register, and each word the engine takes
+returns a credit to the source through one register. The source holds two
+credits while a route selects it. A word sent in cycle t can be taken in
+t + 1 and its credit reused by the source in t + 2, so two credits carry one
+word per cycle, and the port needs room for two words: the stage register and
+one skid register. The engine takes the skid word first.
+
+A pipe or write-channel input has no credits. It absorbs the words in flight in
+the free space of its own buffer and raises a registered almost-full flag,
+which reaches the engine's out_ready through the output's select.
+The flag is registered from the count of stored words plus the word in the
+input register, so one more word can arrive after the count reaches the
+threshold. The threshold is therefore 511 of the buffer's 512 words, and a
+simulation check reports any word that would overflow. A pipe's head word is
+the registered read data of its buffer, so the source side needs no register
+of its own.
+
+Flush inputs clear a source's credits, an engine's port words and route, and a
+pipe's contents. The dispatcher uses them when it drains a job and when it
+frees the job's units.
 
 7.6 Placement
 -------------
 
-The dispatcher places the stages of a job in order. Each stage takes the
-lowest-numbered free engine of its kind whose ports can all be given a free
-source: a column input takes the first free channel of the port in table order,
-a stage input the first free pipe that the producing engine feeds and the port
-reads, and a last stage that is not aggregation takes the first free channel its
-output can write. There is no backtracking across stages. The check is done one
-candidate engine per cycle. The Python model implements the same rule
-(model/starboard/placement.py), and a test places every job shape on an idle
-tile.
+The dispatcher places the stages of a job by engine. With fixed ports, a
+choice of engine for each stage decides every channel and pipe: a column on
+port 0 takes the engine's port-0 channel, a stage output on port 0 its port-0
+pipe, which the producing engine must feed, a column on port 1 its port-1
+channel, a stage output on port 1 its port-1 pipe, and a last stage that is not
+aggregation its output's write channel. All of a job's engines, channels and
+pipes are distinct and free.
 
-Every chain of one to four stages places on an idle tile: the first stage reads
-columns, each later stage takes the previous output on either port and at most a
-column on the other, aggregation only ends a chain and a matcher only starts
-one. That is 1,942 shapes. The filter, multiply and sum of the Q6 shape (two
-selections, one multiply-add, one sum) uses four channels and three pipes. The
-concurrent mixes that place are tabulated in crossbar_table.rst.
+A stage whose port 0 takes a column and whose port 1 takes a stage output is
+run with its operands exchanged in configuration, not in the crossbar. The
+dispatcher connects the stage output to port 0 and the column to port 1 and
+changes the stage's words as it sends them: multiply-add exchanges a and b
+(words 1 and 2), selection inverts both operand bits and exchanges output codes
+0 (A) and 1 (B), and aggregation gets bit 1 of its control word, which takes
+the value from port 1 and the group id or mask from port 0. Results are the
+same. A stage whose ports both take stage outputs (a join) is not exchanged.
+
+Stages are assigned in stage order, and the assignment taken is the first
+feasible one in lexicographic order of engine indices, stage 0 most
+significant. The dispatcher finds it by a depth-first search with
+backtracking that checks one candidate engine per enabled cycle, a candidate
+being an engine of the stage's kind that is free and not taken by an earlier
+stage of the job. A placement without backtracking is not enough on this
+table: it leaves 5,202 of the 5,692 legal job graphs unplaced on an idle tile.
+
+The table has 110 connections, four of which join an engine to a pipe of the
+other half. It was searched (scripts/crossbar_search.py) over every legal job
+graph of one to four stages, joins included, and all 5,692 place on an idle
+tile. The search takes at most 508 steps for a graph that places on an idle
+tile, and at most 828 for a job that does not place on a busy one. The Q6
+shape (two selections, one multiply-add and one sum) uses four channels and
+three pipes, and one copy of it places beside a job of every mix shape.
+
+The Python model implements the same rule (model/starboard/placement.py), a
+model test places every legal job graph on an idle tile, and the concurrent
+mixes that place are tabulated in crossbar_table.rst.
 
 7.7 Dispatcher
 --------------
 
-The dispatcher polls the queues, fetches jobs, places them and loads their
-arguments, starts their units, and on completion writes their results and
-status word. Its states for one job are: fetch, load arguments (the header and
-stage bursts, and the pattern blocks of matchers), check, place, configure the
-crossbar and channels, start, run, write the aggregation results, write the
-status word, free the units. It handles one job at a time through these steps,
-except run, in which any number of jobs can be. The status word is requested
-only after every result write of the job has been granted by the tile memory
-arbiter. Poll data is taken whatever the dispatcher is doing. Among its own
-steps the dispatcher gives priority to a drain, then a status write, then a
-placement, and a placement that fails returns it to idle. The arbiter grants
-from the requests presented at the start of a cycle, so a unit can be granted in
-the cycle in which it is aborted; the drain wait counts from the abort and covers
-this. On a run-time error
-the dispatcher drains the job: it aborts the job's channels, engines and pipes,
-waits for L + 8 enabled cycles so every outstanding read has returned, clears the
-job's crossbar links and credits, then writes the error status and frees the
-units.
+The dispatcher has two sequencers and one memory requester. The start
+sequencer takes one job at a time through fetch, argument load (the header and
+stage bursts, and the pattern blocks of matchers), check, placement, commit,
+configuration and start. The end sequencer serves jobs that have ended. Poll
+reads are timed by the poll interval alone and their data is taken whatever the
+sequencers are doing. The requester takes the end sequencer's requests first,
+then argument reads, then poll reads, and a request once presented is held
+until it is granted. A poll read presented when HOLD is set is discarded like
+one already issued.
+
+The checks use one adder over several cycles and follow the interface's check
+order. A job that passes them is placed, given the lowest free of eight job
+slots, and recorded in small tables that give the job slot of every engine,
+channel and pipe. Its configuration words are then read from the dispatcher's
+store and sent over the bus, one per cycle, with the routes and the channel
+words, and every unit of the job is started in the same cycle. Only the oldest
+fetched job may be placed. While it cannot be placed no later job is, so every
+unit freed is held for it, and its placement is tried again after each free.
+
+Every cycle each job slot's end flag is formed from the held unit flags: failed
+when an engine of the job holds an error code, finished when the job's final
+unit holds finished (the last stage's write channel, or its aggregation engine
+with the results ready). Failed wins over finished. The flags pass through
+two registered cycles into a pending set, and the end sequencer, when
+idle, takes the lowest pending slot. Freeing a slot also clears its flag in
+every delay register, so a slot freed and placed again within the delay is not
+served twice. A finished job's aggregation results are written, its status word is
+requested only after every result write of the job has been granted by the
+tile memory arbiter, and its units and slot are freed. A failed job is drained:
+its channels, engines and pipes are aborted, the end sequencer waits L + 8
+enabled cycles so every outstanding read has returned, flushes the job's
+sources, ports and pipes, writes the error status and frees the units. The
+arbiter grants from the requests presented at the start of a cycle, so a unit
+can be granted in the cycle in which it is aborted; the drain wait counts from
+the abort and covers this.
+
+The delay from a job's end to its status request therefore depends only on
+jobs that ended earlier or in the same cycle in a lower slot, on a read the
+requester has already presented, and on memory grants. Poll rounds keep a fixed
+phase to the dispatch of every job they fetch, because a job is fetched by a
+round and placed a fixed number of cycles after it, so a presented poll read
+delays a job's status by the same amount on every run. Nothing depends on a
+free-running counter, and two runs of one job give the same tile-cycles field
+and trace.
+
+Poll reads are held back while an end flag is in the delay registers or the end
+sequencer is at work, so a status request never waits behind a poll read. A
+poll round can therefore start late by the length of an end service, at most
+the read-out of a grouped result.
+
+The start and end sequencers keep their words in two stores, 512 x 64 for the
+argument, descriptor and pattern words of the job being started and 64 x 64
+for the slot records and the burst being written. A matcher's pattern is
+copied into it one word per cycle, 296 cycles per matcher. The table below
+gives the cycles measured on the tile-level bench on an idle tile with the
+stall enable always high.
+
+.. table:: Dispatcher cycles on an idle tile
+
+   ============================================  ==============  ============================
+   Job                                           Fetch to start  End flag to status request
+   ============================================  ==============  ============================
+   one-stage selection                           100             15
+   four stages, ending in a write channel        186             15
+   Q6, ending in aggregation                     184             26
+   ============================================  ==============  ============================
 
 7.8 Trace capture
 -----------------
@@ -445,23 +585,25 @@ one enabled cycle after it leaves the queue. The read port is in mem_clk.
 The tile's memories are sb_sram_1r1w and sb_sram_2c. Read data is registered
 and holds until the next read. A read of the address written in the same cycle
 (for sb_sram_2c, at a coinciding edge) returns undefined data on the FPGA,
-because the wrappers carry no collision bypass. The behavioural models return
-the old word, report each such read as SRAM COLLISION and count it in
-collision_count. No user may take the data of such a read. The instances and
-the reason each is safe are listed below.
+because the wrappers carry no collision bypass. No unit issues such a read. The
+behavioural models return the old word, report each such read as SRAM COLLISION
+and count it in collision_count, and print the count at the end of a run, and
+every testbench fails on either report. The instances and the reason each
+never collides are listed below.
 
 .. table:: SRAM instances
 
-   ============================  =====  =====================================================================================
-   Instance                      Count  Why a collided read is never used
-   ============================  =====  =====================================================================================
-   channel buffer 512 x 72       8      a read needs a stored word and a write a free one; read mode keeps at most 508 stored
-   pipe 512 x 72                 8      eight credits keep the occupancy at most 512; at 512 no word waits to be written
-   group table 512 x 144         4      a row that reads the group being written takes the forwarded value instead
-   matcher class table 256 x 32  8      written only by pattern load into an idle matcher, read only while a job runs
-   dispatcher store 128 x 64     1      regions are written and read in different states, a pattern beat one cycle apart
-   trace buffer 6,144 x 18       4      the host reads only entries below TRACE_COUNT, written in earlier cycles
-   ============================  =====  =====================================================================================
+   ===============================  =====  ========================================================================================
+   Instance                         Count  Why no read meets a write of its address
+   ===============================  =====  ========================================================================================
+   channel buffer 512 x 72          8      a read needs a stored word and a write a free one; read mode keeps at most 508 stored
+   pipe 512 x 72                    8      the almost-full flag keeps the occupancy at most 512; at 512 no word waits to be written
+   group table 512 x 144            4      a row whose group is being written takes the forwarded value and reads nothing
+   matcher class table 256 x 32     8      written only by pattern load into an idle matcher, read only while a job runs
+   dispatcher start store 512 x 64  1      regions are written by read beats and read in later steps of the start sequencer
+   dispatcher record store 64 x 64  1      a record is written at commit and read only after its slot's end flag
+   trace buffer 6,144 x 18          4      read only during a host read, of an entry below TRACE_COUNT, written in earlier cycles
+   ===============================  =====  ========================================================================================
 
 8 Sizes and margins
 ===================
@@ -544,14 +686,14 @@ take the middle block RAM row.
    Aggregation tables 0 and 1, 3 each   EBR        22   60 to 85     6
    MAC receive and transmit buffers     EBR        22   96 to 120    10
    Speed bridge return FIFO             EBR        46   4 to 6       2
-   Matchers 0 to 3                      EBR        46   8 to 51      4
-   Dispatcher store                     EBR        46   56 to 60     2
+   Matchers 0 to 3, nine columns apart  EBR        46   17 to 46     4
+   Dispatcher stores                    EBR        46   53 to 60     4
    Trace buffer                         EBR        46   62 to 120    24
    Multiply-add engines 3 to 5          MULT18     58   4 to 110     48
    Column stream channels 4 to 7        EBR        70   8 to 24      8
    Pipes 4 to 7                         EBR        70   40 to 55     8
    Aggregation tables 2 and 3, 3 each   EBR        70   60 to 85     6
-   Matchers 4 to 7                      EBR        70   88 to 120    4
+   Matchers 4 to 7, spread              EBR        82   40 to 118    4
    ===================================  =========  ===  ===========  ======
 
 Each multiply-add engine takes 16 consecutive multiplier sites, 36 columns of

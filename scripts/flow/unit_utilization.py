@@ -19,7 +19,7 @@ UNITS = [
     ("Stream crossbar and FIFOs",          3000,  [r"u_tile\.u_crossbar\."]),
     ("Job queues, dispatcher, registers",  2000,  [r"u_tile\.u_dispatcher\.", r"u_tile\.u_registers\.",
                                                    r"u_tile\.u_arbiter\.", r"u_tile\.configuration_",
-                                                   r"u_tile\.unit_"]),
+                                                   r"u_tile\.pattern_", r"u_tile\.unit_(start|abort|free)"]),
     ("Trace capture",                      1200,  [r"u_tile\.u_trace\."]),
     ("Tile enable tree and other",         None,  [r"u_tile\."]),
     ("Shell",                              6000,  [r"u_shell\.", r"u_"]),

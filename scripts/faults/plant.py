@@ -80,6 +80,8 @@ CHECKS = {
     "rtl/tile/engines/sb_engine_join.v":
         "make -k build/engines/sim/select.pass build/engines/sim/multiply_add.pass "
         "build/engines/sim/aggregate.pass",
+    "rtl/tile/fabric/sb_crossbar.v":             "make build/fabric/crossbar.pass",
+    "rtl/tile/control/sb_dispatcher.v":          "make build/control/contract.pass",
     "fpga/starboard.lpf":                        FLOW_TEST,
     "scripts/flow/synth.tcl":                    FLOW_TEST,
     "scripts/flow/gate_convert.py":              FLOW_TEST,
@@ -88,8 +90,9 @@ CHECKS = {
 # Constraint and flow files, of which the table must hold at least one row
 SETTINGS_FILES = ("fpga/starboard.lpf", "scripts/flow/synth.tcl", "scripts/flow/gate_convert.py")
 
-# Library directories for the build step of a Verilog mutant
+# Library and include directories for the build step of a Verilog mutant
 VERILOG_LIBRARIES = ("rtl/asic", "rtl/common")
+VERILOG_INCLUDES = ("rtl/tile/fabric",)
 
 # Output that shows a check crashed rather than failed
 CRASH_MARKERS = [
@@ -597,10 +600,13 @@ def mutated_for(row, current):
 def build_command(path, root):
     kind = kind_of(path)
     if kind == ".v":
-        command = ["iverilog", "-g2012", "-t", "null", "-y", os.path.dirname(path) or "."]
+        folder = os.path.dirname(path) or "."
+        command = ["iverilog", "-g2012", "-t", "null", "-I", folder, "-y", folder]
         for library in VERILOG_LIBRARIES:
             if os.path.isdir(os.path.join(root, library)):
                 command += ["-y", library]
+        for include in VERILOG_INCLUDES:
+            command += ["-I", include]
         return command + [path]
     if kind == ".py":
         return [sys.executable, "-c", "import ast, sys; ast.parse(open(sys.argv[1]).read())", path]
@@ -890,7 +896,7 @@ def command_draw(args):
             # Keep only mutants that build
             with tempfile.TemporaryDirectory() as scratch:
                 if kind_of(name) == ".v":
-                    for library in (os.path.dirname(name),) + VERILOG_LIBRARIES:
+                    for library in (os.path.dirname(name),) + VERILOG_LIBRARIES + VERILOG_INCLUDES:
                         if os.path.isdir(os.path.join(ROOT, library)):
                             shutil.copytree(os.path.join(ROOT, library),
                                             os.path.join(scratch, library), dirs_exist_ok=True)

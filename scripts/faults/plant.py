@@ -998,10 +998,11 @@ def command_equivalence(args):
         write_lines(mutant_path, mutant)
         prepare = "hierarchy -top %s; proc; flatten; opt_clean; memory -nomap; memory_map; opt" \
                   % module
+        includes = " ".join("-I%s" % os.path.join(ROOT, include) for include in VERILOG_INCLUDES)
         script = "\n".join([
-            "read_verilog %s %s" % (" ".join(libraries), source),
+            "read_verilog %s %s %s" % (includes, " ".join(libraries), source),
             prepare, "rename %s gold" % module, "design -stash gold",
-            "read_verilog %s %s" % (" ".join(libraries), mutant_path),
+            "read_verilog %s %s %s" % (includes, " ".join(libraries), mutant_path),
             prepare, "rename %s gate" % module, "design -stash gate",
             "design -copy-from gold -as gold gold",
             "design -copy-from gate -as gate gate",

@@ -69,7 +69,7 @@ that carries this table: pass, or open with the reason in known_issues.rst.
    R21  high      With port 1 wired to one channel, a legal job whose last stage   Port 1 reaches a pipe on one selection, multiply-add and          tests/model/test_placement.py (every legal graph   pass
                   joins two stage outputs (a sum of a multiply-add output masked   aggregation engine in each half; the table is searched over all   places); testbench case join_stage; control
                   by a selection output) gets NO_PLACEMENT on an idle tile.        5,692 legal job graphs, joins included (spec 7.5, 7.6).           test_graphs
-   R22  high      A one-cycle done pulse served by a free-running turn is lost     Units hold their end flag until freed; ends are served by fixed   Murphi dispatcher model; control test_end_service  open, T3
+   R22  high      A one-cycle done pulse served by a free-running turn is lost     Units hold their end flag until freed; ends are served by fixed   Murphi dispatcher model; control test_end_service  pass
                   while another slot is served, and a job's status request moves   priority by slot after a fixed delay; a free clears the delay     and test_counterexamples; testbench cases
                   with its dispatch phase modulo 8.                                (spec 7.7).                                                       jobs_ending_together, trace_poll_phase
    R23  medium    The crossbar goal of 5,000 cells and a 64% fill do not add up,   Goal of about 7,000 cells for the crossbar and 55,000 to 58,000   utilization per unit from the routed netlist in    see K2, K3

@@ -13,50 +13,58 @@ last checked against.
 1 Targets not met
 =================
 
-K1 Routing and clocks of the full design
-----------------------------------------
+K1 Routing and clocks of the whole design
+-----------------------------------------
 
-Without the matchers (make fpga-full FPGA_VARIANT=no_matchers) all eight seeds
-tried of the committed RTL route (seeds 1 to 4 at 900fc53, 5 to 8 at 73d0863),
-and six of them meet every clock with no hold violation. The committed seed 1
-misses mem_clk at 97.37 MHz (-0.270 ns) and seed 5 at 97.90 MHz, both on the
-register bus path into read_data, from the tile acknowledge synchronizer or
-the access address through the shell read multiplexer. The release rule (the
-committed seed and one other) is therefore not met. A cycle of its own for
-that decode (86d4af6) routed only three of eight seeds, and those missed
-mem_clk on the UART console's command logic or tile_clk, so it was reverted.
-Routing of this design succeeds only at the margin and turns on small changes,
-and mem_clk on every seed needs the console and register bus paths shortened
-together.
+The whole design with the matchers does not route. With the crossbar and the
+dispatcher rebuilt it packs into 56,566 logic cells (67%, 4977cf8), against
+71,256 (85%) before, and router2's overuse fell from a best of 37,354 to
+5,095. Two runs of the rebuilt design were made. The first, a snapshot of the
+rebuilt RTL taken while the dispatcher was still being debugged, reached
+6,856 to 8,133 overused wires on four seeds and then climbed. Its congestion
+map put the densest routing where matchers 4 to 7 sat side by side at the end
+of block RAM row 70 and by the speed bridge and matcher 0 on row 46; by net,
+matcher logic, the channels' write data and the pattern load bus led. The
+second (4977cf8) spread the matchers along rows 46 and 82 and registered the
+pattern load per half. It reached 5,095 to 5,680 on four seeds, after 16 to 27
+passes, and then climbed again. Together with the three attempts on the
+earlier design (best 37,354) this target has been missed by five runs. The
+matchers' own logic, a 32 x 32 state network per matcher, is the densest
+routing left, and the channels' write data to the tile memory arbiter the
+widest bus. See runs/2026-12-22-rebuild.rst.
 
-The whole design with the matchers (71,256 logic cells, 85%) does not route.
-Three attempts have missed it: the crossbar table and floorplan in two halves
-(dc70399, 39,975 overused wires at router2's best pass), nine floorplan
-variants (best 38,714) and the global tile reset with the timing fixes of
-900fc53 (37,354 to 38,618 on four seeds). The busiest area is the lower half's
-crossbar destination multiplexers, and the design without matchers routes at
-a mean wire demand of 52.7 per tile against about 70 with them. Fewer logic
-cells in the crossbar and dispatcher (K2, K3) is the lever left. See
-runs/2026-12-22-full-size-closure.rst.
+The rebuilt design without the matchers (45,145 logic cells, 53%, 4977cf8)
+does not route either: four seeds reached 266 to 529 overused wires after 59
+to 77 passes and then climbed. The earlier design without matchers, larger at
+57,299 cells, routed on all eight seeds tried, with six meeting every clock
+(900fc53, 73d0863). The rebuilt design's congestion is therefore local, not a
+matter of fill, and no heat map of it has been read yet. Until a seed routes,
+routed timing, hold, the crossing bounds and the routed I/O check are unknown
+for the rebuilt RTL, and so is whether the shortened register bus and console
+paths (afbc1a7) close mem_clk on the committed seed. At 900fc53 the committed
+seed missed mem_clk at 97.37 MHz on the register bus path.
 
 K2 Crossbar and FIFOs
 ---------------------
 
-The crossbar with its eight pipes takes 16,582 logic cells in the routed
-design (86d4af6, seed 3) against the specification's estimate of 3,000 and
-the 6,000 expected when the sparse table was chosen (design review R1).
-About three quarters of it are the 67-bit multiplexers that the connection
-table needs: 36 ports of four sources and 16 destinations of up to eight
-feeders. The estimate is not a target, but the size drives K1.
+The rebuilt crossbar with its eight pipes and port buffers is 7,623 LUT4 out
+of context (166.92 MHz, 944b9ec), against the specification's estimate of
+3,000 and the design goal of about 7,000 logic cells; the routed design before
+the rebuild had 16,582. No routed figure exists yet (K1). The 36 two-word ports (stage and
+skid registers with their output multiplexer) take about a third of it, the
+2:1 port multiplexers and the destinations' AND-OR terms most of the rest.
 
 K3 Job queues, dispatcher and registers
 ---------------------------------------
 
-The dispatcher takes 8,417 logic cells in the routed design (86d4af6, seed 3)
-and the tile registers and memory arbiter 2,047, against an estimate of 2,000
-for both. The state machine's multiplexers, six range adders, the
-per-slot service logic and the placer dominate. A microcoded dispatcher would
-be smaller.
+The rebuilt dispatcher, tile registers and tile memory arbiter are 5,487 LUT4
+out of context (dispatcher 3,908, registers 843, arbiter 736), against the
+design goal of about 4,000 logic cells and the specification's estimate of
+2,000; the routed design before the rebuild had 10,464. No routed figure
+exists yet (K1). What remains is
+spread thin: the status, result and record data path, the placer, the
+per-slot failure logic, the range adder and the configuration word
+multiplexer. A microcoded sequencer was not tried.
 
 2 Tests and checks not run or not passing
 =========================================
@@ -64,20 +72,30 @@ be smaller.
 T1 The routed checks of a release
 ---------------------------------
 
-Routed Fmax, hold, the crossing bounds and the routed I/O check exist for
-eight seeds of the design without the matchers (900fc53, 73d0863), and make
-fpga-full packed a bitstream from the committed seed. The bitstream has not
-been loaded on a board. The release rule fails on the committed seed (K1), and nothing of
-the whole design with the matchers has routed.
+Routed Fmax, hold, the crossing bounds and the routed I/O check exist only for
+the design before the rebuild (eight seeds without the matchers, 900fc53 and
+73d0863), where the committed seed missed mem_clk. Nothing of the rebuilt RTL
+has routed (K1), so none of these checks and no bitstream exist for it. No
+bitstream has been loaded on a board.
 
-T2 Netlist smoke test and four-state run at full size
------------------------------------------------------
+T2 Netlist smoke test, four-state run, full set and coverage
+-------------------------------------------------------------
 
-make top-netlist passed at e0eb4ba (Q6 case on the synthesized whole design in
-Icarus, 815 tile cycles as in RTL) and make top-icarus at c7543f9. The netlist
-run takes about 94 minutes, so it is not repeated for every commit. The
-netlist of e0eb4ba has the tile reset on general routing, not yet on the
-global buffer.
+make top-netlist passed at e0eb4ba, and make top-icarus, make top-full (14
+cases) and make top-coverage (94.8%) at c7543f9, all before the rebuild. None
+has been run on the rebuilt RTL. The CI set (make top, now 12 cases with
+join_stage, jobs_ending_together and trace_poll_phase) and the two planted
+top-level faults pass on it.
+
+T3 Planted fault F13
+--------------------
+
+F13 (a dispatcher channel-allocation mask with channel 0 always set) was
+drawn on the rebuilt dispatcher. Its check, the tile-level contract tests,
+does not finish within plant.py's 300 s per check, because the fault stops
+placement and the tests wait for their own cycle limits, so make faults
+reports it as an error. F10 and F12 (crossbar) are caught; F9 and F11 are
+equivalent with their reasons in tests/faults/faults.csv.
 
 3 Weaknesses and limits
 =======================
@@ -100,7 +118,7 @@ DQ up to 0.46 ns before the part releases it). At 900fc53 one inverter LUT fed
 all 32 tristate registers, and that input took 8.42 to 9.24 ns against the
 9.54 ns the check allows, so seed 2 left only 0.30 ns. The release is now held
 in four kept registers, one per byte lane, with no LUT before the tristate
-registers. No routed run of this structure has been made yet.
+registers. No routed run of this structure has been made yet (K1).
 
 W5. The Murphi models check that the end can be reached, not fairness, and do
 not check the size of the drain margin (L + 8); a one-cycle drain also passes.
@@ -125,9 +143,9 @@ W11. The aggregation and multiply-add units are over their per-unit estimates
 (1,551 LUT4 against 1,200, and 1,556 against 1,400). Estimates are reported,
 not targets.
 
-W12. The pipe, channel and dispatcher SRAM instances are shown free of
-collided reads by reasoning and by simulation counts, not by a proof. A
-collision message in a simulation log does not fail CI.
+W12. Every SRAM instance is shown free of collided reads by a reason in spec
+section 7.9 and by simulation, not by a proof. Every testbench now fails on a
+collision report, so a collision that a test reaches is caught.
 
 W13. The floorplan binds only multipliers and block RAMs (fpga/starboard.floorplan).
 The placer places all other logic, and nextpnr's static placer cannot hold
@@ -151,6 +169,17 @@ W18. The comparison that put the tile reset on a global network rests on one
 netlist (e0eb4ba) and four seeds with and without the buffer (three routed
 against one). nextpnr models the global network without delay, so the reset's
 release skew across the tile is not measured.
+
+W19. The placement search checks one engine per cycle: up to 508 cycles for
+a legal graph on an idle tile and 828 for a job that does not place on a busy
+one, repeated after each free while the oldest job waits.
+
+W20. Poll reads wait while an end is pending or served, so a poll round can
+start late by one end service, at most the read-out of a grouped result.
+
+W21. The matchers' pattern copy takes 296 cycles per matcher inside the start
+sequencer, so a job with matchers starts about that much later per matcher
+than one without.
 
 4 Parts not built
 =================

@@ -19,7 +19,7 @@ $(FAULTS_BUILD)/inputs.stamp: faults-force
 
 $(FAULTS_BUILD)/faults.pass: $(FAULTS_BUILD)/inputs.stamp
 	rm -f $@
-	$(FAULTS_PLANT) run
+	$(FAULTS_PLANT) run --timeout 600
 	touch $@
 
 # Appends rows, make faults-draw SEED=<n> FILES="<paths>" [COUNT=<n>]

@@ -70,7 +70,7 @@ async def run_jobs(bench, monitor, rings, job_list, sequence, trace_control=None
 # ----------------------------------------------------------------------------
 # A: a job freed with its end flag in the delay, its slot taken at once
 # ----------------------------------------------------------------------------
-@cocotb.test()
+@cocotb.test(timeout_time=170, timeout_unit="us")
 async def end_flag_after_free(dut):
     bench, monitor, rings = await start(dut)
     rng = random.Random(SEED + 10)
@@ -116,7 +116,7 @@ async def end_flag_after_free(dut):
 # ----------------------------------------------------------------------------
 # B: a status request and a poll read at different phases of one job's end
 # ----------------------------------------------------------------------------
-@cocotb.test()
+@cocotb.test(timeout_time=4100, timeout_unit="us")
 async def status_behind_poll(dut):
     bench, monitor, rings = await start(dut)
     rng = random.Random(SEED + 11)
@@ -180,7 +180,7 @@ async def status_behind_poll(dut):
 # ----------------------------------------------------------------------------
 # C: a stage fails while another channel of its job presents a read
 # ----------------------------------------------------------------------------
-@cocotb.test()
+@cocotb.test(timeout_time=1700, timeout_unit="us")
 async def abort_with_request_waiting(dut):
     bench, monitor, rings = await start(dut)
     rng = random.Random(SEED + 12)
@@ -247,7 +247,7 @@ async def abort_with_request_waiting(dut):
 # ----------------------------------------------------------------------------
 # D: a job that finishes while another one is drained
 # ----------------------------------------------------------------------------
-@cocotb.test()
+@cocotb.test(timeout_time=700, timeout_unit="us")
 async def end_during_drain(dut):
     bench, monitor, rings = await start(dut)
     rng = random.Random(SEED + 13)

@@ -160,7 +160,7 @@ async def final_job_places_as_on_idle_tile(bench, monitor, rings, rng, number):
 # ----------------------------------------------------------------------------
 # Equal single-stage jobs, then row counts one word apart
 # ----------------------------------------------------------------------------
-@cocotb.test()
+@cocotb.test(timeout_time=550, timeout_unit="us")
 async def equal_jobs_released_together(dut):
     bench, monitor, rings = await start(dut)
     rng = random.Random(SEED + 1)
@@ -202,7 +202,7 @@ async def equal_jobs_released_together(dut):
 # ----------------------------------------------------------------------------
 # Matcher counts calibrated to end in one cycle, and one cycle apart
 # ----------------------------------------------------------------------------
-@cocotb.test()
+@cocotb.test(timeout_time=2500, timeout_unit="us")
 async def jobs_ending_in_one_cycle(dut):
     bench, monitor, rings = await start(dut)
     rng = random.Random(SEED + 2)

@@ -112,7 +112,12 @@ def graph_job(number, shape, rng):
                     tag=0x1000 + number % 0x8000)
 
 
-@cocotb.test()
+# The sample of CI has a time limit, so a job that never places fails the test
+# instead of hanging it; the run over every graph has none.
+GRAPHS_TIME_LIMIT_US = None if os.environ.get("CONTROL_GRAPHS") == "all" else 4800
+
+
+@cocotb.test(timeout_time=GRAPHS_TIME_LIMIT_US, timeout_unit="us")
 async def join_and_exchange_graphs(dut):
     bench, monitor, rings = await start(dut)
     rng = random.Random(SEED + 20)

@@ -53,43 +53,46 @@ redoes itself when its inputs' content changes.
 
 ## Status
 
-The figures below come from commit 900fc53, whose RTL the committed design
-still has (73d0863 reverted the only later RTL change), unless a row names
-another commit, and from the runs named beside them.
-`bash .ci/run` in a fresh clone of commit 73d0863 passed all 12 stages in
-13 minutes 11 seconds.
+The crossbar and the dispatcher were rebuilt (crossbar on port roles,
+sequential dispatcher with a narrow configuration bus). Figures marked
+"rebuilt" come from commit 4977cf8 or later, whose RTL the committed design
+has; the other rows come from the commit they name and describe the design
+before the rebuild. `bash .ci/run` in a fresh clone of commit 5eb3f3c passed
+all 12 stages in 11 min 8 s.
 
-Met:
+Met on the rebuilt design:
 
 | Item | Figure |
 |---|---|
-| Specification, interface, review table (R1 to R20) | doc/ |
-| Python model, regex compiler, host library | 338 tests pass (`make model-tests`) |
-| Murphi models | both proved, 39 s and 62 s, five seeded faults caught (`make model`, runs/model) |
+| Specification, interface, review table (R1 to R23) | doc/ |
+| Python model, regex compiler, host library | 349 tests pass (`make model-tests`) |
+| Crossbar table | 110 connections, 4 between the halves; all 5,692 legal job graphs of one to four stages (joins included) place on an idle tile; every pair of mix shapes runs together (doc/crossbar_table.rst) |
+| Murphi models | both proved: dispatcher 1,904,935 states in 137 s with held end flags and fixed-priority service, host link 40 s; seven seeded faults caught (`make model`, runs/model) |
 | RTL, every unit at full count and width | whole design lints clean (`make top-lint`) |
-| Unit testbenches | pass (`make engines-test fabric-test mem-test net-test control-test`, in CI) |
-| Top-level testbench against the model, CI set | 9 of 9 pass (`make top`, in CI) |
-| Top-level testbench, full set | 14 of 14 pass in 4 min 10 s of tests (`make top-full`, commit c7543f9) |
-| Line coverage of rtl/ | 94.8% (3,794 of 4,004 lines, 14 cases, `make top-coverage`, commit c7543f9) |
-| Four-state run (Icarus) | Q6 case passes with no unknown board output or status word (`make top-icarus`, commit c7543f9) |
-| Smoke test on the synthesized netlist | Q6 case passes in Icarus on the synthesized whole design, 815 tile cycles as in RTL (`make top-netlist`, 94 min, commit e0eb4ba) |
-| Memory bandwidth | 272.1 MB/s carried (152.5 tile + 119.5 host, 68% of raw) at 150 MB/s tile demand with host frames at line rate, 347.3 MB/s (86.8%) at full demand (`make mem-rate`, 20 ms each, commit b1edc61) |
-| Every unit alone, a third above its clock | met by every unit (runs/2026-12-21-ooc.rst); since then the SDRAM controller reaches 172.86 to 183.32 MHz, the trace 104.83 and 109.77 MHz and the MAC's receive clock 202.72 and 206.74 MHz |
-| Full-size place and route without the matchers | routes on all eight seeds tried (57,299 logic cells, 69%; seeds 1 to 4, and 5 to 8 at 73d0863 with the same RTL), with no hold violation; seeds 2, 3, 4, 6, 7 and 8 meet every clock: tile_clk 55.33 to 63.66 MHz, mem_clk 102.39 to 107.67 MHz, rgmii_rxc 153.33 to 170.71 MHz, eth_tx_clk 133.26 to 165.62 MHz (`make fpga-full FPGA_VARIANT=no_matchers`, runs/2026-12-22-full-size-closure.rst) |
-| Clock crossings | all 99 listed crossing endpoints within their bounds on all eight routed seeds |
-| Routed I/O delays against their budgets | every SDRAM and RGMII pin passes on all eight seeds, every I/O register in its I/O cell (doc/sdram_timing.rst, doc/rgmii_timing.rst) |
-| Bitstream | packed by make fpga-full from the committed seed (1,436,964 bytes), never loaded on a board |
-| Synthesis and packing of the whole design | 71,256 of 83,640 logic cells (85%), 43,246 flops, 90 EBR, 96 MULT18 |
-| Floorplan | every multiplier and block RAM bound to a row and column range (fpga/starboard.floorplan, doc/spec.rst section 10) |
-| Planted faults | 5 active rows caught, 3 shown equivalent (`make faults`) |
-| Crossbar table in two halves | 6 of 234 connections cross; every shape places, every pair of mix shapes runs together, two Q6 jobs place at once (doc/crossbar_table.rst) |
+| Unit testbenches | pass, failing on any RTL ERROR line or SRAM collision (`make engines-test fabric-test mem-test net-test control-test`, in CI) |
+| Tile-level dispatcher tests | end service, the Murphi counterexamples, 40 join and exchanged graphs (`make control-contract`, in CI); all 5,055 join and exchanged graphs and 45,536 busy placements pass (`make control-long`) |
+| Top-level testbench against the model, CI set | 12 of 12 pass, with R21 and R22 cases; planted credit overflow and SRAM collision both fail the run (`make top`, in CI) |
+| Every rebuilt unit alone, a third above 50 MHz | crossbar 166.92 MHz, channel 120.55, dispatcher 92.24, trace 114.04, engines 102.51 to 157.95 (runs/2026-12-22-rebuild.rst) |
+| Whole design packed | 56,566 of 83,640 logic cells (67%, 71,256 before), 41,030 flops, 92 EBR, 96 MULT18 |
+| Planted faults | 13 rows: active rows F2 to F5, F8, F10 and F12 caught, F1, F6, F7, F9 and F11 equivalent (`make faults`); F13 see open |
+
+Met before the rebuild, not yet repeated:
+
+| Item | Figure |
+|---|---|
+| Top-level full set, coverage, four-state run | 14 of 14, 94.8% of lines, no unknown output (commit c7543f9) |
+| Smoke test on the synthesized netlist | Q6 in Icarus, 815 tile cycles as in RTL (`make top-netlist`, commit e0eb4ba) |
+| Memory bandwidth | 272.1 MB/s carried (152.5 tile + 119.5 host) at 150 MB/s tile demand with host frames at line rate (`make mem-rate`, commit b1edc61) |
+| Full-size place and route without the matchers | routed on eight seeds, six meeting every clock, crossings and I/O budgets met (900fc53, 73d0863, runs/2026-12-22-full-size-closure.rst) |
 
 Open (doc/known_issues.rst):
 
 | Item | State |
 |---|---|
-| Release rule of make fpga-full | not met: the committed seed (1) misses mem_clk at 97.37 MHz and seed 5 at 97.90 MHz, both on the register bus read path; the other six seeds meet every clock |
-| Routing margin | routing succeeds only at the margin: one state and 34 flops in the register bus (86d4af6, reverted) routed three of eight seeds, and those three missed tile_clk or mem_clk (the UART console's command logic) |
-| Routing of the whole design with the matchers | not finished, missed by three attempts: the crossbar table in two halves (39,975 overused wires), nine floorplan variants (best 38,714) and the global tile reset with the timing fixes (best 37,354, four seeds). The lower half's crossbar destination multiplexers are the busiest area; fewer logic cells in the crossbar and dispatcher is the lever left |
-| Crossbar and dispatcher size | 16,582 and 8,417 logic cells in the routed design against estimates of 3,000 and 2,000 LUT4 (commit 86d4af6, seed 3) |
+| Routing of the whole design | not met, missed by five runs; rebuilt design best 5,095 overused wires (37,354 before); matcher logic and the channels' write data are the densest routing (K1, runs/2026-12-22-rebuild.rst) |
+| Routing of the rebuilt design without matchers | not met on four seeds (best 266, then rising), so routed timing, hold, crossings, I/O check, mem_clk on the committed seed and the bitstream are unknown for the rebuilt RTL (K1, T1) |
+| Crossbar and dispatcher size | crossbar 7,623 LUT4 against a goal of about 7,000; dispatcher, registers and arbiter 5,487 against about 4,000 (out of context; K2, K3) |
+| Full top-level set, coverage, Icarus and netlist runs | not rerun on the rebuilt RTL (T2) |
+| Planted fault F13 | its check times out (T3) |
+| Top-level rate run, release 1.0 | not started |
 | Minimum and maximum aggregates | a later release |

@@ -78,25 +78,6 @@ the design before the rebuild (eight seeds without the matchers, 900fc53 and
 has routed (K1), so none of these checks and no bitstream exist for it. No
 bitstream has been loaded on a board.
 
-T2 Netlist smoke test, four-state run, full set and coverage
--------------------------------------------------------------
-
-make top-netlist passed at e0eb4ba, and make top-icarus, make top-full (14
-cases) and make top-coverage (94.8%) at c7543f9, all before the rebuild. None
-has been run on the rebuilt RTL. The CI set (make top, now 12 cases with
-join_stage, jobs_ending_together and trace_poll_phase) and the two planted
-top-level faults pass on it.
-
-T3 Planted fault F13
---------------------
-
-F13 (a dispatcher channel-allocation mask with channel 0 always set) was
-drawn on the rebuilt dispatcher. Its check, the tile-level contract tests,
-does not finish within plant.py's 300 s per check, because the fault stops
-placement and the tests wait for their own cycle limits, so make faults
-reports it as an error. F10 and F12 (crossbar) are caught; F9 and F11 are
-equivalent with their reasons in tests/faults/faults.csv.
-
 3 Weaknesses and limits
 =======================
 

@@ -74,14 +74,14 @@ Met on the rebuilt design:
 | Top-level testbench against the model, CI set | 12 of 12 pass, with R21 and R22 cases; planted credit overflow and SRAM collision both fail the run (`make top`, in CI) |
 | Every rebuilt unit alone, a third above 50 MHz | crossbar 166.92 MHz, channel 120.55, dispatcher 92.24, trace 114.04, engines 102.51 to 157.95 (runs/2026-12-22-rebuild.rst) |
 | Whole design packed | 56,566 of 83,640 logic cells (67%, 71,256 before), 41,030 flops, 92 EBR, 96 MULT18 |
-| Planted faults | 13 rows: active rows F2 to F5, F8, F10 and F12 caught, F1, F6, F7, F9 and F11 equivalent (`make faults`); F13 see open |
+| Planted faults | 13 rows: active rows F2 to F5, F8, F10, F12 and F13 caught, F1, F6, F7, F9 and F11 equivalent (`make faults`) |
+| Top-level full set, coverage, four-state run | 17 of 17, 96.1% of RTL lines, no unknown control output after reset (`make top-full top-coverage top-icarus`, 6cc1a9c) |
+| Smoke test on the synthesized netlist | Q6 in Icarus, 795 tile cycles as in RTL (`make top-netlist`, 6cc1a9c) |
 
 Met before the rebuild, not yet repeated:
 
 | Item | Figure |
 |---|---|
-| Top-level full set, coverage, four-state run | 14 of 14, 94.8% of lines, no unknown output (commit c7543f9) |
-| Smoke test on the synthesized netlist | Q6 in Icarus, 815 tile cycles as in RTL (`make top-netlist`, commit e0eb4ba) |
 | Memory bandwidth | 272.1 MB/s carried (152.5 tile + 119.5 host) at 150 MB/s tile demand with host frames at line rate (`make mem-rate`, commit b1edc61) |
 | Full-size place and route without the matchers | routed on eight seeds, six meeting every clock, crossings and I/O budgets met (900fc53, 73d0863, runs/2026-12-22-full-size-closure.rst) |
 
@@ -92,7 +92,5 @@ Open (doc/known_issues.rst):
 | Routing of the whole design | not met, missed by five runs; rebuilt design best 5,095 overused wires (37,354 before); matcher logic and the channels' write data are the densest routing (K1, runs/2026-12-22-rebuild.rst) |
 | Routing of the rebuilt design without matchers | not met on four seeds (best 266, then rising), so routed timing, hold, crossings, I/O check, mem_clk on the committed seed and the bitstream are unknown for the rebuilt RTL (K1, T1) |
 | Crossbar and dispatcher size | crossbar 7,623 LUT4 against a goal of about 7,000; dispatcher, registers and arbiter 5,487 against about 4,000 (out of context; K2, K3) |
-| Full top-level set, coverage, Icarus and netlist runs | not rerun on the rebuilt RTL (T2) |
-| Planted fault F13 | its check times out (T3) |
 | Top-level rate run, release 1.0 | not started |
 | Minimum and maximum aggregates | a later release |

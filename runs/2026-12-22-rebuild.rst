@@ -95,6 +95,39 @@ The table search now requires every pipe to be read by some port, and the
 second failure, four dispatcher block RAMs in a floorplan range of two sites,
 was fixed in the floorplan.
 
+Seed 1 of both variants was run again at 6cc1a9c (RTL as 4977cf8) with
+router2's heat map. Without the matchers the best pass (31) left 431 overused
+wires, and its congestion by tile sat almost entirely at rows 8 to 31,
+columns 32 to 55, with a smaller spot at rows 56 to 71 in the same columns.
+Those are the columns where the floorplan packed the four pipes of each half
+(columns 40 to 55 of block RAM rows 22 and 70). By net, the pipes' own logic
+and their head words led, then the multiply-add and selection engines that
+feed and read them and the channels' write data.
+
+.. code-block:: text
+
+   congestion 863 in all, per 8 x 8 band (without matchers, pass 31)
+   rows        24    32    40    48    56
+   8            2    24    80   100    16
+   16           2    30   172   126    22
+   24           0     6    40    47    14
+   64           0     2    32    30     4
+
+   by net (pass 31)               without matchers   whole design (pass 21)
+   crossbar pipes                 209                665
+   crossbar pipe head words       92                 506
+   multiply-add engines           113                721
+   channels' write data           111                798
+   selection engines              93                 683
+   matchers                       -                  1,535
+
+The whole design's best pass (21) left 4,766 overused wires, spread over the
+same columns, the speed bridge at rows 40 to 55 columns 0 to 15, and the
+matchers of row 82. df978f9 spreads the four pipes of each half along its
+row, between the aggregation units (columns 28 to 86), and both variants were
+started on four seeds from it. Their outcome is recorded in the next run
+record once they finish.
+
 4 Before and after
 ==================
 

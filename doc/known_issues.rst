@@ -38,7 +38,10 @@ does not route either: four seeds reached 266 to 529 overused wires after 59
 to 77 passes and then climbed. The earlier design without matchers, larger at
 57,299 cells, routed on all eight seeds tried, with six meeting every clock
 (900fc53, 73d0863). The rebuilt design's congestion is therefore local, not a
-matter of fill, and no heat map of it has been read yet. Until a seed routes,
+matter of fill. A heat map of seed 1 without the matchers put almost all of
+it at the four pipes packed into columns 40 to 55 of each half, and df978f9
+spreads them along their rows; runs of that floorplan were not finished when
+this entry was written. Until a seed routes,
 routed timing, hold, the crossing bounds and the routed I/O check are unknown
 for the rebuilt RTL, and so is whether the shortened register bus and console
 paths (afbc1a7) close mem_clk on the committed seed. At 900fc53 the committed

@@ -104,7 +104,11 @@ module sb_host_link #(
     reg  [31:0] prefetch_memory [0:15];
     reg  [4:0]  prefetch_write;
     reg  [4:0]  prefetch_read;
-    wire [4:0]  prefetch_count = prefetch_write - prefetch_read;
+
+    // The fill level is kept in a register of its own rather than taken as
+    // the pointer difference, because that subtractor led the mem_clk paths
+    // into the burst request and the pop.
+    reg  [4:0]  prefetch_count;
     wire        prefetch_ready = prefetch_count != 5'd0;
     wire [31:0] prefetch_head  = prefetch_memory[prefetch_read[3:0]];
     wire        fetch = (fetch_remaining != 9'd0) &&
@@ -129,12 +133,17 @@ module sb_host_link #(
             fetch_pending     <= 1'b0;
             prefetch_write    <= 5'd0;
             prefetch_read     <= 5'd0;
+            prefetch_count    <= 5'd0;
         end else begin
             fetch_pending <= fetch;
             if (fetch_pending)
                 prefetch_write <= prefetch_write + 1'b1;
             if (prefetch_pop)
                 prefetch_read <= prefetch_read + 1'b1;
+            if (fetch_pending && !prefetch_pop)
+                prefetch_count <= prefetch_count + 1'b1;
+            else if (prefetch_pop && !fetch_pending)
+                prefetch_count <= prefetch_count - 1'b1;
 
             if (frame_start)
                 fetch_remaining <= frame_words;

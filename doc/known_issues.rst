@@ -40,8 +40,15 @@ to 77 passes and then climbed. The earlier design without matchers, larger at
 (900fc53, 73d0863). The rebuilt design's congestion is therefore local, not a
 matter of fill. A heat map of seed 1 without the matchers put almost all of
 it at the four pipes packed into columns 40 to 55 of each half, and df978f9
-spreads them along their rows; runs of that floorplan were not finished when
-this entry was written. Until a seed routes,
+spreads them along their rows. With that floorplan the design without
+matchers routes on all four seeds, with tile_clk, the Ethernet clocks, hold,
+the crossing bounds and the I/O check met on each, and mem_clk missed at
+88.90 to 94.43 MHz in the host link's prefetch fill level. d697105 keeps that
+level in a register, and it had not been routed when this entry was written.
+The whole design with the same floorplan stood at 6,454 overused wires or
+more after 16 to 19 passes, so the spread does not carry it, and with the
+three attempts on the earlier design this target has been missed by six runs
+(runs/2026-12-22-pipe-spread.rst). Until a seed routes,
 routed timing, hold, the crossing bounds and the routed I/O check are unknown
 for the rebuilt RTL, and so is whether the shortened register bus and console
 paths (afbc1a7) close mem_clk on the committed seed. At 900fc53 the committed
@@ -50,12 +57,11 @@ seed missed mem_clk at 97.37 MHz on the register bus path.
 K2 Crossbar and FIFOs
 ---------------------
 
-The rebuilt crossbar with its eight pipes and port buffers is 7,623 LUT4 out
-of context (166.92 MHz, 944b9ec), against the specification's estimate of
-3,000 and the design goal of about 7,000 logic cells; the routed design before
-the rebuild had 16,582. No routed figure exists yet (K1). The 36 two-word ports (stage and
-skid registers with their output multiplexer) take about a third of it, the
-2:1 port multiplexers and the destinations' AND-OR terms most of the rest.
+The crossbar with its pipes takes 7,176 logic cells in the routed netlist of
+the design without matchers (df978f9 seed 1), within the design goal of about
+7,000 and above the specification's estimate of 3,000 (7,623 LUT4 out of
+context). The 36 two-word ports take about a third of it, the 2:1 port
+multiplexers and the destinations' AND-OR terms most of the rest.
 
 K3 Job queues, dispatcher and registers
 ---------------------------------------
@@ -67,7 +73,11 @@ design goal of about 4,000 logic cells and the specification's estimate of
 exists yet (K1). What remains is
 spread thin: the status, result and record data path, the placer, the
 per-slot failure logic, the range adder and the configuration word
-multiplexer. A microcoded sequencer was not tried.
+multiplexer. A microcoded sequencer was not tried. In the routed netlist
+without matchers (df978f9 seed 1) unit_utilization.py attributes 10,224 logic
+cells to this row and the placement legend 9,874 to the dispatcher alone. The
+cause was not found; cells named after the configuration bus, which every
+engine loads from, are the likely share.
 
 2 Tests and checks not run or not passing
 =========================================
@@ -75,11 +85,11 @@ multiplexer. A microcoded sequencer was not tried.
 T1 The routed checks of a release
 ---------------------------------
 
-Routed Fmax, hold, the crossing bounds and the routed I/O check exist only for
-the design before the rebuild (eight seeds without the matchers, 900fc53 and
-73d0863), where the committed seed missed mem_clk. Nothing of the rebuilt RTL
-has routed (K1), so none of these checks and no bitstream exist for it. No
-bitstream has been loaded on a board.
+Routed Fmax, hold, the crossing bounds and the routed I/O check of the
+rebuilt RTL exist only for the design without matchers (df978f9, four seeds),
+where mem_clk fails on every seed (K1). The whole design has not routed, so
+none of these checks and no bitstream exist for it. The crossing check bounds
+synchronizer first stages only (W2). No bitstream has been loaded on a board.
 
 3 Weaknesses and limits
 =======================
@@ -102,7 +112,8 @@ DQ up to 0.46 ns before the part releases it). At 900fc53 one inverter LUT fed
 all 32 tristate registers, and that input took 8.42 to 9.24 ns against the
 9.54 ns the check allows, so seed 2 left only 0.30 ns. The release is now held
 in four kept registers, one per byte lane, with no LUT before the tristate
-registers. No routed run of this structure has been made yet (K1).
+registers. In the routed design without matchers (df978f9) the enable input
+takes at most 3.740 ns against 9.54 ns.
 
 W5. The Murphi models check that the end can be reached, not fairness, and do
 not check the size of the drain margin (L + 8); a one-cycle drain also passes.

@@ -57,8 +57,8 @@ The crossbar and the dispatcher were rebuilt (crossbar on port roles,
 sequential dispatcher with a narrow configuration bus). Figures marked
 "rebuilt" come from commit 4977cf8 or later, whose RTL the committed design
 has; the other rows come from the commit they name and describe the design
-before the rebuild. `bash .ci/run` in a fresh clone of commit 5eb3f3c passed
-all 12 stages in 11 min 8 s.
+before the rebuild. `bash .ci/run` in a fresh clone of commit df978f9 passed
+all 12 stages in 14 min 19 s.
 
 Met on the rebuilt design:
 
@@ -77,20 +77,21 @@ Met on the rebuilt design:
 | Planted faults | 13 rows: active rows F2 to F5, F8, F10, F12 and F13 caught, F1, F6, F7, F9 and F11 equivalent (`make faults`) |
 | Top-level full set, coverage, four-state run | 17 of 17, 96.1% of RTL lines, no unknown control output after reset (`make top-full top-coverage top-icarus`, 6cc1a9c) |
 | Smoke test on the synthesized netlist | Q6 in Icarus, 795 tile cycles as in RTL (`make top-netlist`, 6cc1a9c) |
+| Full-size place and route without the matchers | routes on four of four seeds with the pipes spread (45,145 logic cells); tile_clk 62.29 to 68.83 MHz, eth_tx_clk and the receive clock met, no hold failure, 99 crossings bounded and the I/O check passed on every seed, DQ enable 3.740 ns against 9.54 ns (df978f9, runs/2026-12-22-pipe-spread.rst) |
+| Crossbar size | 7,176 logic cells in the routed netlist without matchers, within the goal of about 7,000 (df978f9 seed 1) |
 
 Met before the rebuild, not yet repeated:
 
 | Item | Figure |
 |---|---|
 | Memory bandwidth | 272.1 MB/s carried (152.5 tile + 119.5 host) at 150 MB/s tile demand with host frames at line rate (`make mem-rate`, commit b1edc61) |
-| Full-size place and route without the matchers | routed on eight seeds, six meeting every clock, crossings and I/O budgets met (900fc53, 73d0863, runs/2026-12-22-full-size-closure.rst) |
 
 Open (doc/known_issues.rst):
 
 | Item | State |
 |---|---|
-| Routing of the whole design | not met, missed by five runs; rebuilt design best 5,095 overused wires (37,354 before); matcher logic and the channels' write data are the densest routing (K1, runs/2026-12-22-rebuild.rst) |
-| Routing of the rebuilt design without matchers | not met on four seeds (best 266, then rising), so routed timing, hold, crossings, I/O check, mem_clk on the committed seed and the bitstream are unknown for the rebuilt RTL (K1, T1) |
-| Crossbar and dispatcher size | crossbar 7,623 LUT4 against a goal of about 7,000; dispatcher, registers and arbiter 5,487 against about 4,000 (out of context; K2, K3) |
-| Top-level rate run, release 1.0 | not started |
+| Routing of the whole design | not met, missed by six runs; rebuilt design best 5,095 overused wires (37,354 before), 6,454 with the pipes spread; matcher logic, the pipes and the channels' write data are the densest routing (K1, runs/2026-12-22-rebuild.rst, runs/2026-12-22-pipe-spread.rst) |
+| mem_clk without the matchers | 88.90 to 94.43 MHz on the four seeds of df978f9, limited by the host link's prefetch fill level; the register for it (d697105) passes the tests and was not yet routed (K1) |
+| Dispatcher size | dispatcher, registers and arbiter 5,487 LUT4 out of context against about 4,000; the routed netlist attributes 10,224 cells to the row, cause not found (K3) |
+| Top-level rate run, reset cases with first-cycle access, ordering outcomes, held-data crossing bounds, release 1.0 | not started |
 | Minimum and maximum aggregates | a later release |

@@ -44,7 +44,10 @@ spreads them along their rows. With that floorplan the design without
 matchers routes on all four seeds, with tile_clk, the Ethernet clocks, hold,
 the crossing bounds and the I/O check met on each, and mem_clk missed at
 88.90 to 94.43 MHz in the host link's prefetch fill level. d697105 keeps that
-level in a register, and it had not been routed when this entry was written.
+level in a register. Its four seeds reach 86.16 to 99.29 MHz on mem_clk,
+limited by routing across the shell from the SDRAM controller through the
+arbiter, bridge and host request slice, by the SDRAM reset's LUT tree into the
+host link, and by a host link clock enable.
 The whole design with the same floorplan stood at 6,454 overused wires or
 more after 16 to 19 passes, so the spread does not carry it, and with the
 three attempts on the earlier design this target has been missed by six runs

@@ -53,7 +53,7 @@ then the burst-request compare, into the pop logic.
 d697105 keeps the fill level in a register of its own, updated by the push
 and the pop, so the subtractor leaves the path. The net unit tests, the
 top-level CI set and the lint pass on it. The design without the matchers was
-started again from d697105; see section 5.
+run again from d697105 (section 5).
 
 The SDRAM DQ output enable, now released from one kept register per byte
 lane, reaches its I/O cells in at most 3.740 ns against the 9.54 ns the
@@ -108,12 +108,56 @@ whole design, whose congestion includes the matchers' own logic. The heat map
 of seed 1 before the change (pass 21, 4,766) puts the matcher rows and the
 speed bridge beside the pipe columns.
 
-5 What failed or was not run
+5 Design without the matchers, d697105
+======================================
+
+The four seeds were run again with the host link's fill level in a register.
+The subtractor path is gone from every report, and mem_clk improved on three
+seeds of four.
+
+.. table:: Routed clocks without the matchers (d697105)
+
+   ====  ============  ========  =======  ==========  ======  ============  ====  =========
+   Seed  Router2 time  tile_clk  mem_clk  eth_tx_clk  rxc     Hold failing  I/O   Crossings
+   ====  ============  ========  =======  ==========  ======  ============  ====  =========
+   1 *   514 s         59.16     86.16    142.25      160.26  0             pass  pass
+   2     427 s         61.06     93.91    147.34      146.80  0             pass  pass
+   3     636 s         61.94     97.37    140.71      173.37  0             pass  pass
+   4     593 s         68.21     99.29    137.55      165.62  0             pass  pass
+   ====  ============  ========  =======  ==========  ======  ============  ====  =========
+
+The worst mem_clk paths are now routing across the shell, with three causes.
+On seeds 2 and 4 the SDRAM controller's accept runs through the memory
+arbiter, the speed bridge and the host request slice back to the
+controller's request registers, with three wires of 2.27 to 2.90 ns between
+the units. On seed 1 the synchronized SDRAM reset reaches the host link's
+registers through a LUT tree into their LSR inputs. On seed 3 a host link
+state term drives the clock enable of the burst address. The host link sits
+by the PHY pins and the controller by the SDRAM pins, on opposite sides of
+the device, so each of these paths crosses it. Registering the arbiter's
+accept toward the host request slice, and a registered reset copy per shell
+unit, are the fixes for the next run. Neither was made, for lack of time to
+route and test them.
+
+.. code-block:: text
+
+   seed 2  mem_clk 93.91 MHz
+   0.40   0.40  u_sdram_controller.entry_write[0] clock to output
+   2.27   2.66  Net u_arbiter.accepted
+   2.86   5.83  Net u_bridge.accepted
+   2.90   8.91  Net u_host_request_slice.give
+   0.82  10.65  u_sdram_controller.req_address clock enable
+
+The DQ output enable takes 3.619 to 4.942 ns against 9.54 ns on the four
+seeds. The placement of seed 1 is
+runs/images/2026-12-22-no-matchers-d697105-seed1.png.
+
+6 What failed or was not run
 ============================
 
-* mem_clk misses on every seed of the design without matchers at df978f9
-  (host link prefetch level). The fix of d697105 had not finished routing when
-  this record was written.
+* mem_clk misses on every seed of the design without matchers, at 88.90 to
+  94.43 MHz (df978f9) and 86.16 to 99.29 MHz (d697105), on the shell paths
+  of section 5.
 * The whole design does not route (K1).
 * No bitstream or picture of the whole design exists. The bitstream of the
   design without matchers was packed by the flow from seed 1 and is not

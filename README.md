@@ -91,7 +91,7 @@ Open (doc/known_issues.rst):
 | Item | State |
 |---|---|
 | Routing of the whole design | not met, missed by six runs; rebuilt design best 5,095 overused wires (37,354 before), 6,454 with the pipes spread; matcher logic, the pipes and the channels' write data are the densest routing (K1, runs/2026-12-22-rebuild.rst, runs/2026-12-22-pipe-spread.rst) |
-| mem_clk without the matchers | 88.90 to 94.43 MHz on the four seeds of df978f9, limited by the host link's prefetch fill level; the register for it (d697105) passes the tests and was not yet routed (K1) |
+| mem_clk without the matchers | 86.16 to 99.29 MHz on the four seeds of d697105 (88.90 to 94.43 at df978f9); the paths cross the shell between the SDRAM controller, the arbiter and bridge, and the host link (K1, runs/2026-12-22-pipe-spread.rst) |
 | Dispatcher size | dispatcher, registers and arbiter 5,487 LUT4 out of context against about 4,000; the routed netlist attributes 10,224 cells to the row, cause not found (K3) |
 | Top-level rate run, reset cases with first-cycle access, ordering outcomes, held-data crossing bounds, release 1.0 | not started |
 | Minimum and maximum aggregates | a later release |

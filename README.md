@@ -57,8 +57,8 @@ The crossbar and the dispatcher were rebuilt (crossbar on port roles,
 sequential dispatcher with a narrow configuration bus). Figures marked
 "rebuilt" come from commit 4977cf8 or later, whose RTL the committed design
 has; the other rows come from the commit they name and describe the design
-before the rebuild. `bash .ci/run` in a fresh clone of commit df978f9 passed
-all 12 stages in 14 min 19 s.
+before the rebuild. `bash .ci/run` in a fresh clone of commit f47147e passed
+all 12 stages in 13 min 28 s.
 
 Met on the rebuilt design:
 

@@ -6,7 +6,7 @@
 # run depends on a content stamp of its inputs, tool versions and options, so a
 # fresh checkout with unchanged content redoes nothing.
 
-TOP_DIR     := build/top
+TOP_DIR     ?= build/top
 TOP_TB      := tb/top
 TOP_RUN     := python3 $(TOP_TB)/run_top.py
 TOP_STAMP   := scripts/content_stamp.sh

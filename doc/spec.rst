@@ -375,6 +375,18 @@ pattern_address[8:0] as the word index in the pattern block, pattern_data[31:0])
 and a string_count[31:0] output, and reads 8 bytes per input word, byte 0 in
 bits 7:0.
 
+The matcher keeps its 32 follow rows in eight register files of 16 x 32
+(sb_register_file), one per group of four positions. The entry at address a of
+group g is the OR of the follow rows of the positions 4g + k whose bit k is set
+in a, and the four live bits of the group are its read address, so the
+follower set is the OR of eight reads. Pattern load parks each follow row in
+the upper half of the class table, and every row write restarts a build that
+reads the rows back and writes the 128 entries in 160 cycles. In the start
+sequencer's order the rows are words 8 to 39 and the build ends while the class
+words are still being written. A start that comes within 160 cycles of the last
+row write is taken, but the matcher accepts its first input word only when the
+build has ended.
+
 7.3 Column stream channels
 --------------------------
 
@@ -589,7 +601,9 @@ because the wrappers carry no collision bypass. No unit issues such a read. The
 behavioural models return the old word, report each such read as SRAM COLLISION
 and count it in collision_count, and print the count at the end of a run, and
 every testbench fails on either report. The instances and the reason each
-never collides are listed below.
+never collides are listed below. The matchers' follow tables are
+sb_register_file, 16 entries with an asynchronous read, which maps onto LUT
+RAM. Their reads are used only while a job runs, after the build has ended.
 
 .. table:: SRAM instances
 
@@ -599,7 +613,7 @@ never collides are listed below.
    channel buffer 512 x 72          8      a read needs a stored word and a write a free one; read mode keeps at most 508 stored
    pipe 512 x 72                    8      the almost-full flag keeps the occupancy at most 512; at 512 no word waits to be written
    group table 512 x 144            4      a row whose group is being written takes the forwarded value and reads nothing
-   matcher class table 256 x 32     8      written only by pattern load into an idle matcher, read only while a job runs
+   matcher class table 512 x 32     8      loaded only while idle; a row write stops that cycle's build read
    dispatcher start store 512 x 64  1      regions are written by read beats and read in later steps of the start sequencer
    dispatcher record store 64 x 64  1      a record is written at commit and read only after its slot's end flag
    trace buffer 6,144 x 18          4      read only during a host read, of an entry below TRACE_COUNT, written in earlier cycles

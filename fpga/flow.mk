@@ -83,6 +83,8 @@ fpga-lint:
 	verilator --lint-only -Wall rtl/asic/sb_sram_2c.v --top-module sb_sram_2c
 	verilator --lint-only -Wall fpga/asic_map/sb_sram_1r1w.v --top-module sb_sram_1r1w
 	verilator --lint-only -Wall fpga/asic_map/sb_sram_2c.v --top-module sb_sram_2c
+	verilator --lint-only -Wall rtl/asic/sb_register_file.v --top-module sb_register_file
+	verilator --lint-only -Wall fpga/asic_map/sb_register_file.v --top-module sb_register_file
 	verilator --lint-only -Wall --timing --timescale 1ps/1ps fpga/sb_clock_reset.v \
 	    rtl/common/sb_reset_sync.v rtl/common/sb_sync.v tb/models/ehxplll_model.v \
 	    --top-module sb_clock_reset

@@ -103,6 +103,12 @@ def check_block_ram(module, scope):
                    if cell["type"] == "TRELLIS_DPR16X4" and name.startswith(prefix)]
         print("%-48s %-14s %6s %6s %5d" % (wrapper["path"], wrapper["type"], wrapper["width"],
                                          wrapper["depth"], len(blocks)))
+        # Register files belong in LUT RAM, four bits per cell
+        if wrapper["type"] == "sb_register_file":
+            if blocks or not lut_ram:
+                failures.append("%s has %d EBR and %d LUT RAM cells, LUT RAM only expected"
+                                % (wrapper["path"], len(blocks), len(lut_ram)))
+            continue
         # Synthesis drops data bits that are never read, so the nominal count
         # is shown but only a wrapper without any block RAM fails.
         nominal = math.ceil(wrapper["width"] * wrapper["depth"] / EBR_BITS)

@@ -9,7 +9,7 @@ import json
 
 from pyosys import libyosys as ys
 
-WRAPPER_TYPES = ("sb_sram_1r1w", "sb_sram_2c")
+WRAPPER_TYPES = ("sb_sram_1r1w", "sb_sram_2c", "sb_register_file")
 REGISTER_TYPES = (
     "$dff", "$dffe", "$adff", "$adffe", "$aldff", "$aldffe", "$dffsr", "$dffsre",
     "$sdff", "$sdffe", "$sdffce",

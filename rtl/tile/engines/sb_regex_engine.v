@@ -67,12 +67,13 @@ module sb_regex_engine (
     reg          nullable;
     reg  [31:0]  first_set;
     reg  [31:0]  final_set;
-    reg  [1023:0] follow_sets;
-    integer      position;
 
-    wire         class_write = pattern_write && (pattern_address >= 9'd40) &&
-                               (pattern_address < 9'd296);
-    wire [7:0]   class_index = pattern_address[7:0] - 8'd40;
+    wire         class_write  = pattern_write && (pattern_address >= 9'd40) &&
+                                (pattern_address < 9'd296);
+    wire         follow_write = pattern_write && (pattern_address >= 9'd8) &&
+                                (pattern_address < 9'd40);
+    wire [7:0]   class_index  = pattern_address[7:0] - 8'd40;
+    wire [4:0]   follow_index = pattern_address[4:0] - 5'd8;
 
     always @(posedge clock or posedge reset) begin
         if (reset) begin
@@ -81,7 +82,6 @@ module sb_regex_engine (
             nullable     <= 1'b0;
             first_set    <= 32'd0;
             final_set    <= 32'd0;
-            follow_sets  <= 1024'd0;
         end else if (pattern_write) begin
             if (pattern_address == 9'd0) begin
                 anchor_start <= pattern_data[8];
@@ -92,9 +92,53 @@ module sb_regex_engine (
                 first_set <= pattern_data;
             if (pattern_address == 9'd2)
                 final_set <= pattern_data;
-            for (position = 0; position < 32; position = position + 1)
-                if (pattern_address == 9'd8 + position[8:0])
-                    follow_sets[32*position +: 32] <= pattern_data;
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Follow table build
+    // -------------------------------------------------------------------------
+    // The follow rows are parked in the upper half of the class table. The
+    // positions then form eight groups of four, and each group gets a 16-entry
+    // register file addressed by its four live bits, whose entry is the OR of
+    // the follow rows of the positions set in the address. Each row write
+    // restarts the build, which takes 160 cycles and so ends while the class
+    // words are still being loaded. A start that comes earlier waits for it.
+    reg          building;
+    reg  [2:0]   build_group;
+    reg  [4:0]   build_step;
+    reg  [127:0] build_rows;
+
+    wire         build_read    = building && (build_step < 5'd4) && !follow_write;
+    wire         build_write   = building && (build_step >= 5'd4);
+    wire [3:0]   build_entry   = build_step[3:0] - 4'd4;
+    wire [31:0]  class_data;
+    wire [31:0]  build_value   = ({32{build_entry[0]}} & build_rows[31:0])  |
+                                 ({32{build_entry[1]}} & build_rows[63:32]) |
+                                 ({32{build_entry[2]}} & build_rows[95:64]) |
+                                 ({32{build_entry[3]}} & build_rows[127:96]);
+
+    always @(posedge clock or posedge reset) begin
+        if (reset) begin
+            building    <= 1'b0;
+            build_group <= 3'd0;
+            build_step  <= 5'd0;
+            build_rows  <= 128'd0;
+        end else if (follow_write) begin
+            building    <= 1'b1;
+            build_group <= 3'd0;
+            build_step  <= 5'd0;
+        end else if (building) begin
+            if (build_step >= 5'd1 && build_step <= 5'd4)
+                build_rows[32*(build_step - 5'd1) +: 32] <= class_data;
+
+            if (build_step == 5'd19) begin
+                build_step  <= 5'd0;
+                build_group <= build_group + 3'd1;
+                if (build_group == 3'd7)
+                    building <= 1'b0;
+            end else
+                build_step <= build_step + 5'd1;
         end
     end
 
@@ -114,7 +158,7 @@ module sb_regex_engine (
     wire        byte_used     = word_valid && (remaining != 32'd0) &&
                                 word_slot_valid[byte_index[2]];
     wire        word_finished = (byte_index == 3'd7) || (remaining[31:1] == 31'd0);
-    wire        accept        = running && !input_done && advance &&
+    wire        accept        = running && !building && !input_done && advance &&
                                 (!word_valid || word_finished);
     wire        take          = accept && in0_valid && !abort;
 
@@ -158,16 +202,17 @@ module sb_regex_engine (
     // -------------------------------------------------------------------------
     // Byte classes
     // -------------------------------------------------------------------------
-    wire [31:0] byte_class;
+    wire [31:0] byte_class = class_data;
 
-    sb_sram_1r1w #(.WIDTH(32), .DEPTH(256)) class_table (
+    sb_sram_1r1w #(.WIDTH(32), .DEPTH(512)) class_table (
         .clock         (clock),
-        .write_enable  (class_write),
-        .write_address (class_index),
+        .write_enable  (class_write || follow_write),
+        .write_address (follow_write ? {4'b1000, follow_index} : {1'b0, class_index}),
         .write_data    (pattern_data),
-        .read_enable   (advance && byte_used),
-        .read_address  (current_byte),
-        .read_data     (byte_class)
+        .read_enable   (build_read || (advance && byte_used)),
+        .read_address  (building ? {4'b1000, build_group, build_step[1:0]}
+                                 : {1'b0, current_byte}),
+        .read_data     (class_data)
     );
 
     // -------------------------------------------------------------------------
@@ -181,14 +226,28 @@ module sb_regex_engine (
     reg         matched;
     reg  [23:0] match_end;
     reg         final_hit;
-    reg  [31:0] followers;
-    integer     source;
+    wire [255:0] group_followers;
+    reg  [31:0]  followers;
+    integer      group;
+
+    genvar g;
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : follow_group
+            sb_register_file #(.WIDTH(32), .DEPTH(16)) table_entries (
+                .clock         (clock),
+                .write_enable  (build_write && build_group == g),
+                .write_address (build_entry),
+                .write_data    (build_value),
+                .read_address  (live[4*g +: 4]),
+                .read_data     (group_followers[32*g +: 32])
+            );
+        end
+    endgenerate
 
     always @(*) begin
         followers = 32'd0;
-        for (source = 0; source < 32; source = source + 1)
-            if (live[source])
-                followers = followers | follow_sets[32*source +: 32];
+        for (group = 0; group < 8; group = group + 1)
+            followers = followers | group_followers[32*group +: 32];
     end
 
     wire [31:0] entry_set  = (at_string_start || !anchor_start) ? first_set : 32'd0;

@@ -13,7 +13,8 @@ CONTROL_STAMP := scripts/content_stamp.sh
 CONTROL_RTL   := $(sort $(wildcard rtl/tile/control/*.v))
 CONTROL_TILE  := rtl/tile/sb_tile.v $(CONTROL_RTL) \
                  $(sort $(wildcard rtl/tile/fabric/*.v rtl/tile/fabric/*.vh rtl/tile/engines/*.v)) \
-                 rtl/asic/sb_sram_1r1w.v rtl/asic/sb_sram_2c.v rtl/asic/sb_clock_gate.v
+                 rtl/asic/sb_sram_1r1w.v rtl/asic/sb_sram_2c.v rtl/asic/sb_clock_gate.v \
+                 rtl/asic/sb_register_file.v
 CONTROL_BENCH := $(sort $(wildcard $(CONTROL_TB)/*.py model/starboard/*.py))
 CONTROL_LINT  := verilator --lint-only -Wall -Irtl/tile/fabric
 

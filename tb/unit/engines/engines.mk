@@ -19,6 +19,9 @@ ENGINES_SOURCES_multiply_add := $(ENGINES_RTL)/sb_multiply_add_engine.v $(ENGINE
 ENGINES_SOURCES_aggregate    := $(ENGINES_RTL)/sb_aggregate_engine.v $(ENGINES_RTL)/sb_engine_join.v
 ENGINES_SOURCES_regex        := $(ENGINES_RTL)/sb_regex_engine.v
 
+ENGINES_ASIC     := rtl/asic/sb_sram_1r1w.v rtl/asic/sb_register_file.v
+ENGINES_ASIC_MAP := fpga/asic_map/sb_sram_1r1w.v fpga/asic_map/sb_register_file.v
+
 # Timing runs wrap each engine in registered ports
 ENGINES_SHELL_select             := engines_timing_shell_stream
 ENGINES_SHELL_multiply_add       := engines_timing_shell_stream
@@ -73,19 +76,19 @@ define engines_rules
 
 # lint
 $(ENGINES_BUILD)/lint/$(1).stamp: engines-force
-	$$(call engines_stamp,$(ENGINES_SOURCES_$(1)) rtl/asic/sb_sram_1r1w.v,verilator --version; echo $(ENGINES_LINT_FLAGS))
+	$$(call engines_stamp,$(ENGINES_SOURCES_$(1)) $(ENGINES_ASIC),verilator --version; echo $(ENGINES_LINT_FLAGS))
 
 $(ENGINES_BUILD)/lint/$(1).pass: $(ENGINES_BUILD)/lint/$(1).stamp
-	verilator $(ENGINES_LINT_FLAGS) --top-module sb_$(1)_engine $(ENGINES_SOURCES_$(1)) rtl/asic/sb_sram_1r1w.v
+	verilator $(ENGINES_LINT_FLAGS) --top-module sb_$(1)_engine $(ENGINES_SOURCES_$(1)) $(ENGINES_ASIC)
 	touch $$@
 
 # unit test
 $(ENGINES_BUILD)/sim/$(1).stamp: engines-force
-	$$(call engines_stamp,$(ENGINES_SOURCES_$(1)) rtl/asic/sb_sram_1r1w.v $(ENGINES_TB)/engines_streams.v $(ENGINES_TB)/tb_$(1)_engine.v $(ENGINES_TB)/engines_check.py,iverilog -V 2>&1 | head -1; echo $(ENGINES_SIM_FLAGS))
+	$$(call engines_stamp,$(ENGINES_SOURCES_$(1)) $(ENGINES_ASIC) $(ENGINES_TB)/engines_streams.v $(ENGINES_TB)/tb_$(1)_engine.v $(ENGINES_TB)/engines_check.py,iverilog -V 2>&1 | head -1; echo $(ENGINES_SIM_FLAGS))
 
 $(ENGINES_BUILD)/sim/$(1).pass: $(ENGINES_BUILD)/sim/$(1).stamp
 	iverilog $(ENGINES_SIM_FLAGS) -s tb_$(1)_engine -o $(ENGINES_BUILD)/sim/$(1).vvp \
-	    $(ENGINES_SOURCES_$(1)) rtl/asic/sb_sram_1r1w.v $(ENGINES_TB)/engines_streams.v \
+	    $(ENGINES_SOURCES_$(1)) $(ENGINES_ASIC) $(ENGINES_TB)/engines_streams.v \
 	    $(ENGINES_TB)/tb_$(1)_engine.v
 	{ vvp -n $(ENGINES_BUILD)/sim/$(1).vvp; echo "exit $$$$?"; } > $(ENGINES_BUILD)/sim/$(1).log 2>&1
 	$(ENGINES_CHECK) simulation tb_$(1)_engine $(ENGINES_BUILD)/sim/$(1).log
@@ -93,18 +96,18 @@ $(ENGINES_BUILD)/sim/$(1).pass: $(ENGINES_BUILD)/sim/$(1).stamp
 
 # out-of-context synthesis, place and route
 $(ENGINES_BUILD)/ooc/$(1).stamp: engines-force
-	$$(call engines_stamp,$(ENGINES_SOURCES_$(1)) fpga/asic_map/sb_sram_1r1w.v $(ENGINES_TB)/engines_timing_shell.v $(ENGINES_TB)/engines_check.py,yosys -V; nextpnr-ecp5 --version 2>&1; echo $(ENGINES_PNR_FLAGS) $(ENGINES_SHELL_$(1)))
+	$$(call engines_stamp,$(ENGINES_SOURCES_$(1)) $(ENGINES_ASIC_MAP) $(ENGINES_TB)/engines_timing_shell.v $(ENGINES_TB)/engines_check.py,yosys -V; nextpnr-ecp5 --version 2>&1; echo $(ENGINES_PNR_FLAGS) $(ENGINES_SHELL_$(1)))
 
 $(ENGINES_BUILD)/ooc/$(1).stat: $(ENGINES_BUILD)/ooc/$(1).stamp
 	TMPDIR=/tmp yosys -q -l $(ENGINES_BUILD)/ooc/$(1).yosys.log \
-	    -p "read_verilog fpga/asic_map/sb_sram_1r1w.v $(ENGINES_SOURCES_$(1))" \
+	    -p "read_verilog $(ENGINES_ASIC_MAP) $(ENGINES_SOURCES_$(1))" \
 	    -p "synth_ecp5 -top sb_$(1)_engine -nowidelut" \
 	    -p "tee -q -o $$@.tmp stat"
 	mv -f $$@.tmp $$@
 
 $(ENGINES_BUILD)/ooc/$(1).json: $(ENGINES_BUILD)/ooc/$(1).stamp
 	TMPDIR=/tmp yosys -q -l $(ENGINES_BUILD)/ooc/$(1).shell.yosys.log \
-	    -p "read_verilog fpga/asic_map/sb_sram_1r1w.v $(ENGINES_SOURCES_$(1)) $(ENGINES_TB)/engines_timing_shell.v" \
+	    -p "read_verilog $(ENGINES_ASIC_MAP) $(ENGINES_SOURCES_$(1)) $(ENGINES_TB)/engines_timing_shell.v" \
 	    $(ENGINES_SHELL_SETUP_$(1)) \
 	    -p "synth_ecp5 -top $(ENGINES_SHELL_$(1)) -nowidelut -json $$@.tmp"
 	mv -f $$@.tmp $$@

@@ -347,15 +347,27 @@ module tb_regex_engine;
     // -------------------------------------------------------------------------
     integer cycle;
 
+    // Follow table build after the last follow-row write
+    localparam integer BUILD_CYCLES = 160;
+    integer since_row_write = 0;
+
+    always @(posedge clock)
+        if (pattern_write && pattern_address >= 9'd8 && pattern_address < 9'd40)
+            since_row_write <= 0;
+        else
+            since_row_write <= since_row_write + 1;
+
     task run_job;
         input integer mode;
-        integer w, k, limit, done_seen, abort_at, t, old_errors, words, pair;
+        integer w, k, limit, done_seen, abort_at, t, old_errors, words, pair, build_wait;
         reg        clear_misses;
         reg [63:0] bytes;
         reg [1:0]  keep;
         begin
             load_pattern;
             golden_run;
+            if ($random(seed) & 1)
+                repeat (BUILD_CYCLES + 2) @(posedge clock);
 
             clear_misses = $random(seed) & 1;
             configuration = {$random(seed), $random(seed), $random(seed), $random(seed),
@@ -393,6 +405,7 @@ module tb_regex_engine;
             bus.quiet;
             start      <= 1'b1;
             streams_on <= 1'b1;
+            build_wait = (since_row_write < BUILD_CYCLES + 2) ? BUILD_CYCLES + 2 - since_row_write : 0;
             @(posedge clock);
             start <= 1'b0;
             abort_at     = (mode == 2) ? {$random(seed)} % (area_length + 8) : -1;
@@ -417,7 +430,7 @@ module tb_regex_engine;
                 check(taken0 == words, "input word count");
                 check(string_count == strings, "string count");
                 if (duty0 == 100 && duty_out == 100)
-                    check(cycle <= 8 * words + 8, "not one byte per cycle");
+                    check(cycle <= 8 * words + 8 + build_wait, "not one byte per cycle");
                 hold_end(8'd0);
                 release_engine;
             end

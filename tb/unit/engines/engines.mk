@@ -47,7 +47,8 @@ engines: engines-lint engines-test
 
 engines-lint: $(foreach name,$(ENGINES_NAMES),$(ENGINES_BUILD)/lint/$(name).pass)
 
-engines-test: $(foreach name,$(ENGINES_NAMES),$(ENGINES_BUILD)/sim/$(name).pass)
+engines-test: $(foreach name,$(ENGINES_NAMES),$(ENGINES_BUILD)/sim/$(name).pass) \
+              $(ENGINES_BUILD)/sim/regex_build.pass
 
 engines-ooc: $(foreach name,$(ENGINES_NAMES),$(ENGINES_BUILD)/ooc/$(name).summary)
 	@{ printf '%-14s %6s %6s %4s %6s %8s\n' engine LUT4 FF EBR MULT18 Fmax; cat $^; } \
@@ -121,3 +122,17 @@ $(ENGINES_BUILD)/ooc/$(1).summary: $(ENGINES_BUILD)/ooc/$(1).json $(ENGINES_BUIL
 endef
 
 $(foreach name,$(ENGINES_NAMES),$(eval $(call engines_rules,$(name))))
+
+# ------------------------------------------------------------------------------
+# Matcher follow table build
+# ------------------------------------------------------------------------------
+$(ENGINES_BUILD)/sim/regex_build.stamp: engines-force
+	$(call engines_stamp,$(ENGINES_SOURCES_regex) $(ENGINES_ASIC) $(ENGINES_TB)/engines_streams.v $(ENGINES_TB)/tb_regex_build.v $(ENGINES_TB)/engines_check.py,iverilog -V 2>&1 | head -1; echo $(ENGINES_SIM_FLAGS))
+
+$(ENGINES_BUILD)/sim/regex_build.pass: $(ENGINES_BUILD)/sim/regex_build.stamp
+	iverilog $(ENGINES_SIM_FLAGS) -s tb_regex_build -o $(ENGINES_BUILD)/sim/regex_build.vvp \
+	    $(ENGINES_SOURCES_regex) $(ENGINES_ASIC) $(ENGINES_TB)/engines_streams.v \
+	    $(ENGINES_TB)/tb_regex_build.v
+	{ vvp -n $(ENGINES_BUILD)/sim/regex_build.vvp; echo "exit $$?"; } > $(ENGINES_BUILD)/sim/regex_build.log 2>&1
+	$(ENGINES_CHECK) simulation tb_regex_build $(ENGINES_BUILD)/sim/regex_build.log
+	touch $@

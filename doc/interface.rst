@@ -398,26 +398,125 @@ placement works, and large power-of-two strides do not fall into one bank.
 5 Ordering where requests meet
 ==============================
 
-The table below gives the outcome wherever two requests can meet on one address
-or resource.
+Requests of one requester are performed in the order it issues them: the host
+link's in sequence order, the tile's in the order of its memory arbiter, and
+each master's register accesses one at a time. The table below gives the
+outcome wherever requests of different requesters, or two events of one unit,
+can meet on one address or resource. Where it says that the order is free, a
+test must accept either outcome.
 
 .. table:: Outcomes of concurrent requests
 
-   ==============================================  ======================================================================================================================================================================================================
-   Case                                            Outcome
-   ==============================================  ======================================================================================================================================================================================================
-   Host write and tile read of one address         The tile sees the new data if the host write was acknowledged before the descriptor that names the address was written. Otherwise the order is free. Host link writes are performed in sequence order.
-   Host write of a queue slot and a poll of it     The poll sees the old or the new slot whole when the slot is written in one aligned 32-byte write.
-   Status word and the job's results               Results are performed first. A host that reads the done bit reads every result.
-   Two queues competing for one engine or pipe     The job fetched first is placed first. Jobs fetched in one round are fetched in queue order 0 to 4.
-   A waiting job and a freed unit                  The unit is held for the oldest waiting job.
-   Register access while the tile is stalled       A tile register access completes in the next enabled tile cycle. Reads and writes of shell registers never wait for the tile.
-   Trace readout during capture                    Entries below TRACE_COUNT are final and can be read while capture goes on.
-   Writes to a queue's registers while enabled     The write is ignored.
-   Host write while a job writes the same address  The order is free.
-   Tile reset while jobs run                       Running jobs end without a status write. Writes the tile issued before the reset are performed. Queues are disabled.
-   Tile register access during a tile reset        A read returns 0 and a write is dropped. SHELL_STATUS bits 3:2 show when the reset is over.
-   ==============================================  ======================================================================================================================================================================================================
+   ============================================  ============================================================================================
+   Case                                          Outcome
+   ============================================  ============================================================================================
+   Host write and tile read of one burst         The SDRAM performs bursts in the order the memory arbiter accepts them, alternately from the
+                                                 two ports or up to 46 host bursts in a row while a host frame waits, and performs each burst
+                                                 whole. A tile read accepted after the host write returns the new burst, one accepted before
+                                                 it the old burst, never a mix, and the read returns in the same enabled cycle either way.
+                                                 When the tile's read is accepted depends on host traffic and refresh, so the tile sees the
+                                                 new data for certain only when the host write was acknowledged before the descriptor that
+                                                 leads to the read was written. Otherwise the order is free.
+   Host write of several bursts and a tile read  The bursts of one WRITE_MEMORY request are performed one at a time in address order, and
+                                                 tile bursts can fall between them. A tile read can therefore see some bursts of the request
+                                                 new and others old.
+   Host read and tile write of one burst         The host reads the old or the new burst whole.
+   Host write and tile write of one burst        The burst accepted later is performed later. Bytes that a masked tile write leaves out keep
+                                                 their content. The order is free.
+   Host write of a queue slot and a poll of it   The poll reads the slot whole, so it sees the old or the new slot when the slot is written
+                                                 in one aligned 32-byte write. A fetched job runs from the words of that poll read, and later
+                                                 writes to the slot are not seen by it.
+   Host write of a job's arguments or columns    As for a host write and a tile read of one burst. A job reads its argument and pattern
+                                                 blocks after it is fetched and before it is placed, and its columns while it runs.
+   Status word and the job's results             Results are performed first. A host that reads the done bit reads every result.
+   Jobs running at once on overlapping areas     Each access is performed in the order of the tile memory arbiter. The interface does not
+                                                 define which job's access comes first, so the order is free.
+   Tile memory requests in one cycle             The tile memory arbiter grants at most once in four enabled cycles, round robin from the
+                                                 requester after the one last granted (channels 0 to 7, dispatcher 8). After a tile reset the
+                                                 lowest-numbered requester comes first. The order depends only on the tile's own state.
+   Dispatcher's own memory requests              The dispatcher presents its status and result writes first, then the reads of the job being
+                                                 started, then poll reads. A request once presented is held until it is granted, so a status
+                                                 write can wait behind one read presented before it. No poll read is presented while a job's
+                                                 end is pending or being served.
+   Two queues competing for one engine or pipe   The job fetched first is placed first. Jobs fetched in one round are fetched in queue order
+                                                 0 to 4. While the oldest fetched job cannot be placed, no later job is placed, and every
+                                                 unit freed is held for it.
+   Two jobs ending in one cycle                  A placed job takes the lowest free of eight job slots, which it keeps until its status word
+                                                 has been written. In every enabled cycle a job whose engine holds an error code is failed,
+                                                 and otherwise one whose final unit has finished is finished. Two enabled cycles later it is
+                                                 pending. The end sequencer, when idle, takes the lowest pending slot and ends that job whole
+                                                 (results, status write, freeing of its units) before it takes the next. Jobs that end in one
+                                                 cycle, or while another job's end is served, therefore get their status words in slot order.
+                                                 A job that failed its checks before placement is served only when no slot is pending.
+                                                 JOBS_DONE and JOBS_FAILED count each status write when the tile memory arbiter grants it,
+                                                 and the trace's job end events come in the same order. The tile cycles field of a job that
+                                                 waited includes the wait.
+   HOLD written while jobs run                   Setting HOLD ends the poll round, discards poll replies still due, and keeps the start
+                                                 sequencer from taking a fetched job or beginning a placement. A placement already begun
+                                                 completes, and the job starts if it places. A job whose arguments are being loaded continues
+                                                 to its checks and waits before placement, and one that fails them gets its status word.
+                                                 Running jobs finish and their status words are written. Clearing HOLD starts a round as
+                                                 given in 2.3.
+   Register write while a job runs               A running job takes nothing from the registers, because its configuration and areas come
+                                                 from its argument block. TILE_CONTROL, POLL_INTERVAL, TRACE_CONTROL and every QUEUE_ENABLE
+                                                 can be written at any time, and writes to read-only registers are ignored. POLL_INTERVAL is
+                                                 compared with the poll timer in every enabled cycle, so a new value applies to the interval
+                                                 already running, and a round is due in the next enabled cycle when the timer has passed it.
+   Queue register write while enabled            Writes to QUEUE_BASE, QUEUE_SIZE, QUEUE_HEAD and QUEUE_SEQ are ignored while ENABLE is 1.
+                                                 The design has no tail register, because a job is posted by its sequence word.
+   QUEUE_ENABLE write of 0 during a poll         A poll reply that fetches in the enabled cycle of the write still fetches its job, and its
+                                                 HEAD and SEQ advance in the next enabled cycle that has no host write of a HEAD or SEQ. A
+                                                 host write of that queue's HEAD or SEQ made before the advance is overwritten by it, and a
+                                                 read made in the cycle of the advance returns the old value. A reply due later is discarded,
+                                                 and a job fetched before the write is placed and run. Each tile register access takes its
+                                                 own enabled cycle, so one other tile register access between the write of 0 and the next
+                                                 access to HEAD or SEQ lets the advance in first.
+   Fetch and host write of HEAD or SEQ           The two share one write port. The host write is performed, and the advance waits for the
+                                                 next enabled cycle without a host write of a HEAD or SEQ. Neither is lost, except in the
+                                                 case of the previous row.
+   Register access while the tile is stalled     A tile register access completes in the next enabled tile cycle.
+   Host link and console on the register bus     The bus performs one register access at a time. When both masters request in one cycle, the
+                                                 one not served last goes first, and after a mem reset the host link. Each register or trace
+                                                 entry of a WRITE_REGS, READ_REGS or READ_TRACE request is one access, so console accesses
+                                                 can fall between them. A console write is not ordered behind host link memory writes.
+   Shell register access behind a tile access    A shell register access waits while the other master's tile register access is on the bus,
+                                                 until the tile acknowledges it or a tile reset ends it.
+   Both masters writing one register             The last write in bus order holds. TRACE_DATA0 to TRACE_DATA2 each read the entry at
+                                                 TRACE_INDEX when they are read, so a TRACE_INDEX write by the other master between them
+                                                 mixes two entries. READ_TRACE names its entries in the request and does not use TRACE_INDEX.
+   Both masters using the flash master           The flash master has no owner and makes one transfer at a time. A FLASH_DATA write while
+                                                 busy reads 1 is dropped. A FLASH_CONTROL write of 0 releases the chip select at once, also
+                                                 during a transfer. FLASH_DATA bits 7:0 hold the byte of the last transfer, whichever master
+                                                 started it.
+   Trace readout during capture                  Entries below TRACE_COUNT are written and stay until the next arm, and can be read while
+                                                 capture goes on. An entry at or above TRACE_COUNT can be written while it is read and reads
+                                                 unspecified data.
+   Trace arm or stop during readout              An arm clears TRACE_COUNT at once and capture writes again from entry 0, so an entry read
+                                                 after the arm returns unspecified data until it is below the new TRACE_COUNT. A READ_TRACE
+                                                 response can hold entries read before and after an arm by the console. A stop keeps every
+                                                 entry below TRACE_COUNT.
+   Trace events in one enabled cycle             The items of one cycle enter the trace queue in the order overflow mark, dispatcher event,
+                                                 handshakes, memory reply, and items that find the queue full are counted as dropped. A
+                                                 dispatch and the grant of a status write in one enabled cycle give one dispatcher event, the
+                                                 dispatch. The job end event is then lost and is not counted as dropped.
+   Tile reset while jobs run                     Running and ending jobs get no status word, except one whose status write the tile issued
+                                                 before the enable stopped. Every write the tile issued is performed, and a write burst whose
+                                                 beats were partly sent is completed with masked beats. Fetched jobs not yet started are
+                                                 dropped, and their slots were advanced, so the host posts them again (2.3). Queues come out
+                                                 disabled, HOLD is set, and TRACE_COUNT reads 0. The trace buffer keeps its content.
+   Tile register access during a tile reset      From the TILE_RESET write until SHELL_STATUS bits 3:2 read 0, a tile register access ends at
+                                                 once: a read returns 0 and a write is dropped. An access already passed to the tile ends the
+                                                 same way, and a write among them that reaches the tile is undone by the reset. Shell
+                                                 registers, memory and the trace buffer are served throughout. An access made after
+                                                 SHELL_STATUS bits 3:2 read 0 is performed normally.
+   TILE_RESET written while a sequence runs      One more sequence runs after the current one. Further writes during it add none.
+   CONNECT and requests of the old session       Frames are taken one at a time in arrival order, and each request is finished, a memory
+                                                 write up to its last burst in the SDRAM, before the next frame is taken. A CONNECT therefore
+                                                 never cuts a request, and requests of the old session taken after it are answered with
+                                                 status 2.
+   Link loss during a request                    The request and every frame already whole in the receive buffer are performed. Their
+                                                 responses are sent and lost, and the partial frame is dropped.
+   ============================================  ============================================================================================
 
 6 Trace
 =======
@@ -466,10 +565,11 @@ a stop.
    overflow      [15:0] dropped events, saturating
    ============  ========================================================================================================================================================================================
 
-The memory reply class records the first beat of every read return. With the
-traced-job option only replies to the traced job's channels and to the
-dispatcher's argument and status accesses of that job are recorded, so idle
-polls do not fill the buffer.
+The memory reply class records the first beat of every read return, so bit 25
+of its payload is always 0. With the traced-job option only replies to the
+traced job's channels are recorded, so idle polls do not fill the buffer. The
+dispatcher reads a job's arguments before its dispatch, so none of its replies
+is recorded with this option.
 
 7 Registers
 ===========
@@ -481,7 +581,8 @@ write.
 7.1 Shell registers
 -------------------
 
-Shell registers are in mem_clk and never wait for the tile.
+Shell registers are in mem_clk. An access to one waits only while the other
+master's tile register access is on the bus (section 5).
 
 .. table:: Shell registers
 

@@ -39,47 +39,120 @@ not targets; measured figures are reported against them in runs/.
 2 Clocks
 ========
 
-A 25 MHz oscillator on pin W2 feeds two PLLs. The clocks are listed below.
+A 25 MHz oscillator on pin W2 (clk25) feeds two PLLs, and the PHY supplies the
+receive clock. PLL_SYS runs its VCO at 600 MHz and PLL_ETH at 625 MHz, and each
+takes its first output as feedback. The clocks and the units on each are
+listed below.
 
 .. table:: Clocks
 
-   ============  =========  ===============  ===============================================================================
-   Clock         Frequency  Source           Logic
-   ============  =========  ===============  ===============================================================================
-   tile_clk      50 MHz     PLL_SYS          tile, trace write side, tile side of the bridge
-   mem_clk       100 MHz    PLL_SYS          SDRAM controller and I/O, arbiter, host link engine, registers, trace read side
-   eth_tx_clk    125 MHz    PLL_ETH          MAC transmit
-   eth_tx_clk90  125 MHz    PLL_ETH, 90 deg  RGMII TXC only
-   eth_rx_clk    125 MHz    PHY RXC pin      MAC receive; stops when the link drops
-   ============  =========  ===============  ===============================================================================
+   ============  =========  ============================  ==================================================================
+   Clock         Frequency  Source                        Units
+   ============  =========  ============================  ==================================================================
+   mem_clk       100 MHz    PLL_SYS CLKOP, VCO / 6        SDRAM controller and its I/O registers, memory arbiter, host
+                                                          request slice, memory side of the speed bridge, host link engine,
+                                                          read side of the receive buffer, write side of the transmit FIFOs,
+                                                          link monitor, PHY reset timer, register bus and shell registers,
+                                                          UART console, flash master, read port of the trace buffer
+   tile_clk      50 MHz     PLL_SYS CLKOS, VCO / 12       every tile unit (channels, engines, crossbar and pipes, tile
+                                                          memory arbiter, dispatcher, tile registers, trace capture and the
+                                                          write port of the trace buffer), tile side of the speed bridge,
+                                                          tile side of the register handshake
+   eth_tx_clk    125 MHz    PLL_ETH CLKOP, VCO / 5        MAC transmit, read side of the transmit FIFOs, RGMII data and
+                                                          control output cells
+   eth_tx_clk90  125 MHz    PLL_ETH CLKOS, 2.0 ns later   RGMII TXC output cell only
+   eth_rx_clk    125 MHz    PHY RXC on pin N21            RGMII input cells, MAC receive, write side of the receive buffer.
+                                                          It stops when the link drops.
+   ============  =========  ============================  ==================================================================
+
+mem_clk and tile_clk leave PLL_SYS with zero phase, so every rising edge of
+tile_clk falls on a rising edge of mem_clk. nextpnr does not relate them, and every path between
+them is a listed crossing (section 4). In the FPGA build every tile unit's
+gated clock becomes a clock enable on tile_clk (7.1), so tile_clk is the only
+clock of the tile.
 
 SDRAM read data is captured in input registers on the rising edge of mem_clk,
 not on a separate phase, so the path from the capture register onward is timed
-by nextpnr within mem_clk. The capture cycle and margins are derived in
-sdram_timing.rst. tile_clk and mem_clk come from one PLL but nextpnr does not
-relate them, so every path between them is a listed crossing (section 4).
+by nextpnr within mem_clk. The SDRAM clock is mem_clk sent out through an ODDR.
+The capture cycle and margins are derived in the SDRAM Interface Timing Budget,
+section 3.4. The flash clock is a mem_clk register that toggles at mem_clk / 4
+and leaves through USRMCLK, so it is not a clock of the design.
 
 3 Resets
 ========
 
-Every domain has its own reset, asserted asynchronously and released
-synchronously to its clock. The table gives what each reset does.
+Every reset is asserted asynchronously and released synchronously to its
+clock, except the receive reset, which is applied synchronously because RXC
+may be stopped. The resets, their sources and the logic each clears are listed
+below. Every async FIFO also releases its reset through its own sb_reset_sync
+in each of its clocks.
 
 .. table:: Resets
 
-   ============  ======================  ==============================================================================
-   Reset         Source                  Effect
-   ============  ======================  ==============================================================================
-   power-on      PLL lock, reset pin     every domain, in the order mem, eth, tile; SDRAM initialization runs
-   tile          TILE_RESET register     tile domain only, by the sequence of 5.6; SDRAM content and the shell are kept
-   eth receive   loss of RXC or of link  receive domain only; the partial frame is dropped (6.1)
-   eth transmit  power-on only           transmit domain; a frame in flight at link loss is sent out and lost
-   ============  ======================  ==============================================================================
+   ==================  ==============================  ==============================  ==========================================
+   Reset               Source                          Released by                     Logic reset
+   ==================  ==============================  ==============================  ==========================================
+   mem_reset           reset_n pin low, or PLL_SYS     sb_reset_sync in mem_clk, then  every mem_clk unit, and through the resets
+                       not locked                      in each shell unit one more     below every other domain
+                                                       and a kept register (SDRAM,
+                                                       bridge, host request slice,
+                                                       Ethernet, register bus)
+   eth_tx_reset        mem_reset, or PLL_ETH not       sb_reset_sync in eth_tx_clk     MAC transmit
+                       locked
+   tile_power_reset    eth_tx_reset                    sb_reset_sync in tile_clk       tile side of the speed bridge, the bridge
+                                                                                       FIFOs and their handshakes, and tile_reset
+   tile_reset          tile_power_reset, or the        the speed bridge, after at      every tile flop (sequencers, job slots and
+                       TILE_RESET sequence (5.6)       least 16 tile cycles of reset,  end flags of the dispatcher, crossbar
+                                                       on a global network             routes, credits and pipe pointers, the
+                                                                                       enable tree, tile registers, trace state),
+                                                                                       the tile side of the register handshake
+   rx power reset      the Ethernet copy of mem_reset  sb_reset_sync in eth_rx_clk,    MAC receive, write side of the receive
+                                                       so only while RXC runs          buffer with its committed pointer
+   receive reset       link monitor (mem_clk): RXC     sb_sync into eth_rx_clk,        MAC receive state and the frame open in
+                       silent for 16 mem_clk cycles    applied synchronously           the receive buffer
+                       or in-band link status down,
+                       held 64 mem_clk cycles after
+                       both are good
+   phy_reset_n         mem_reset                       PHY reset timer, low for 2^20   the PHY, by its pin
+                                                       mem_clk cycles (10.5 ms)
+   ==================  ==============================  ==============================  ==========================================
+
+At power-on the resets are released in the order mem, eth transmit, tile, and
+SDRAM initialization then waits 10,000 mem_clk cycles (SHELL_STATUS bit 0).
+The tile comes out of every reset with HOLD set and every queue disabled. The
+table below gives what a reset of one domain alone does.
+
+.. table:: Reset of one domain alone
+
+   ==============  ==========================================================================================================
+   Domain          Effect
+   ==============  ==========================================================================================================
+   mem             Never alone, because mem_reset asserts every other reset. The board starts as at power-on: SDRAM
+                   initialization runs again and the SDRAM content is not kept, because no refresh is issued while the
+                   controller is in reset, the host link session returns to 0, the PHY is reset, and the tile is reset
+                   without the sequence of 5.6.
+   tile            By TILE_RESET, the sequence of 5.6. The shell, the SDRAM content, the host link session and the trace
+                   buffer content are kept. What the host sees is given in the Interface, section 5.
+   eth receive     On loss of RXC or of link. The frame being received is dropped, frames already whole in the receive buffer
+                   are performed, and link up (SHELL_STATUS bit 1) reads 0 until the link has been good for 64 mem_clk
+                   cycles. The tile, the memory and the transmit side keep running.
+   eth transmit    Only on a loss of PLL_ETH lock without one of PLL_SYS. The transmit domain and, through tile_power_reset,
+                   the tile are reset without the sequence of 5.6, so the bridge is not drained, and the transmit FIFOs keep
+                   the rest of a frame being sent. Neither is cleared for this case, so the board must then be reset from
+                   reset_n. Both PLLs take the same reference, so a fault of the reference unlocks both and gives a mem
+                   reset instead.
+   ==============  ==========================================================================================================
 
 No port accepts a transfer while the logic behind it is in reset. The bridge
 accepts no tile request during the tile reset, and the host link engine accepts
-no frame from the receive FIFO while it is in reset. An async FIFO is only reset
-as a whole, from one side, with both pointer sets cleared together.
+no frame from the receive FIFO while it is in reset. The register bus ends a
+tile register access at once while the tile is in reset or its reset sequence
+runs. An async FIFO is only reset as a whole, from one side, with both pointer
+sets cleared together.
+
+Each shell unit in mem_clk is reset from its own kept register, placed beside
+the unit, so no reset reaches a unit through logic of another. All the copies
+are released in the same cycle, the third after the release of mem_reset.
 
 Tile flops use an asynchronous reset, released synchronously by the shell while
 the stall enable is low. The tile's own registered enable tree is reset too, so
@@ -687,7 +760,8 @@ connection table (section 7.5) keeps all but a few connections within a half,
 so the crossbar's port multiplexers, which the placer draws toward the middle
 of their sources, gather in two bands of the device instead of one. The
 dispatcher, the trace buffer and the speed bridge, which reach both halves,
-take the middle block RAM row.
+take the middle block RAM row. The four pipes of each half are spread along
+their block RAM row between the two aggregation tables.
 
 .. table:: Hard block sites
 
@@ -696,8 +770,11 @@ take the middle block RAM row.
    ===================================  =========  ===  ===========  ======
    Multiply-add engines 0 to 2          MULT18     10   4 to 110     48
    Column stream channels 0 to 3        EBR        22   8 to 24      8
-   Pipes 0 to 3                         EBR        22   40 to 55     8
-   Aggregation tables 0 and 1, 3 each   EBR        22   60 to 85     6
+   Pipe 0                               EBR        22   28 to 34     2
+   Aggregation table 0                  EBR        22   37 to 46     3
+   Pipes 1 and 2                        EBR        22   48 to 63     4
+   Aggregation table 1                  EBR        22   66 to 76     3
+   Pipe 3                               EBR        22   79 to 86     2
    MAC receive and transmit buffers     EBR        22   96 to 120    10
    Speed bridge return FIFO             EBR        46   4 to 6       2
    Matchers 0 to 3, nine columns apart  EBR        46   17 to 46     4
@@ -705,8 +782,11 @@ take the middle block RAM row.
    Trace buffer                         EBR        46   62 to 120    24
    Multiply-add engines 3 to 5          MULT18     58   4 to 110     48
    Column stream channels 4 to 7        EBR        70   8 to 24      8
-   Pipes 4 to 7                         EBR        70   40 to 55     8
-   Aggregation tables 2 and 3, 3 each   EBR        70   60 to 85     6
+   Pipe 4                               EBR        70   28 to 34     2
+   Aggregation table 2                  EBR        70   37 to 46     3
+   Pipes 5 and 6                        EBR        70   48 to 63     4
+   Aggregation table 3                  EBR        70   66 to 76     3
+   Pipe 7                               EBR        70   79 to 86     2
    Matchers 4 to 7, spread              EBR        82   40 to 118    4
    ===================================  =========  ===  ===========  ======
 
@@ -721,3 +801,23 @@ every port's sources over the whole tile, the port multiplexers still gathered
 between the two source rows, in rows 24 to 40 of the middle of the device.
 There scripts/flow/wire_demand.py put the wire demand of the placed design
 without matchers at about two and a half times the device's mean.
+
+The pipes were first packed side by side in columns 40 to 55 of rows 22 and
+70, where they made the densest routing of the design without matchers, which
+then climbed past 2,500 overused wires. With the pipes spread that
+design routes on all four seeds, and tile_clk, eth_tx_clk and the receive clock
+meet their targets, hold included, on every seed (Run Record: Pipes Spread,
+sections 1 and 5). mem_clk still misses on the shell's paths across the
+device, and the whole design with the matchers does not route (Known Issues,
+K1).
+
+The figure below is the placement of the design without matchers at d697105
+on the committed seed 1, from make fpga-full FPGA_VARIANT=no_matchers (Run
+Record: Pipes Spread, section 5). scripts/flow/placement_png.py gives each
+unit's cells one colour and writes the legend beside the picture, and the
+legend is not committed. No placement of the whole design has been drawn,
+because it does not route.
+
+.. figure:: ../runs/images/2026-12-22-no-matchers-d697105-seed1.png
+
+   Placement of the design without matchers, d697105, seed 1

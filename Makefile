@@ -50,7 +50,7 @@ test: $(TEST_STAGES)
 # Full-size runs, outside CI
 # -----------------------------------------------------------------------------
 
-full: fpga-full top-full top-icarus top-netlist top-coverage mem-full
+full: fpga-full top-full top-icarus top-netlist top-coverage top-rate mem-full
 
 ooc: engines-ooc fabric-ooc mem-ooc net-ooc control-ooc
 

@@ -17,7 +17,7 @@ TOP_RTL   := $(sort $(wildcard fpga/*.v fpga/io/*.v rtl/common/*.v rtl/shell/*.v
 TOP_BENCH := $(sort $(wildcard $(TOP_TB)/*.v $(TOP_TB)/*.vlt $(TOP_TB)/*.py tb/models/*.v \
                model/starboard/*.py)) $(TOP_STAMP)
 
-.PHONY: top top-full top-icarus top-netlist top-coverage top-plants top-clean top-force
+.PHONY: top top-full top-icarus top-netlist top-coverage top-plants top-rate top-clean top-force
 .PRECIOUS: $(TOP_DIR)/%.settings $(TOP_DIR)/%.stamp
 
 top: $(TOP_DIR)/ci.pass $(TOP_DIR)/plants.pass
@@ -31,6 +31,8 @@ top-netlist: $(TOP_DIR)/netlist.pass
 top-coverage: $(TOP_DIR)/coverage.pass
 
 top-plants: $(TOP_DIR)/plants.pass
+
+top-rate: $(TOP_DIR)/rate.pass
 
 top-clean:
 	rm -rf $(TOP_DIR)
@@ -47,6 +49,7 @@ TOP_SETTINGS_icarus   = --simulator icarus --set smoke --size small
 TOP_SETTINGS_netlist  = --simulator icarus --set smoke --size small
 TOP_SETTINGS_coverage = --set full --size small --coverage
 TOP_SETTINGS_plants   = --simulator icarus --tests q6 --size small
+TOP_SETTINGS_rate     = --module test_rate --tests rate --size full --public sb_shell
 
 TOP_TOOLS = $(shell verilator --version) $(shell iverilog -V 2>&1 | head -1) \
             $(shell python3 -c 'import cocotb; print(cocotb.__version__)')
@@ -100,6 +103,27 @@ $(TOP_DIR)/netlist/starboard_top.v: $(TOP_DIR)/netlist.stamp
 
 $(TOP_DIR)/netlist.pass: $(TOP_DIR)/netlist/starboard_top.v
 	$(call top_run,netlist,--netlist $<)
+
+# ------------------------------------------------------------------------------
+# Memory rates with host writes at line rate
+# ------------------------------------------------------------------------------
+# The bars can be raised from the command line, never lowered below the
+# specification's, and they are part of the run's settings.
+
+TOP_RATE_BARS    ?= RATE_TILE_BAR=150 RATE_HOST_BAR=118
+TOP_RATE_TIMEOUT ?= 3h
+
+$(TOP_DIR)/rate.settings: TOP_TOOLS += $(TOP_RATE_BARS)
+
+$(TOP_DIR)/rate.pass: $(TOP_DIR)/rate.stamp
+	@mkdir -p $(TOP_DIR)
+	env $(TOP_RATE_BARS) timeout $(TOP_RATE_TIMEOUT) $(TOP_RUN) --build $(TOP_DIR)/rate \
+	    $(TOP_SETTINGS_rate) --summary $(TOP_DIR)/rate.json > $(TOP_DIR)/rate.log 2>&1 || \
+	    { grep -E "rate:|failed|Error|error|ERROR" $(TOP_DIR)/rate.log | tail -40; \
+	      echo "top: rate run failed, log in $(TOP_DIR)/rate.log"; exit 1; }
+	@grep -o "rate: .*" $(TOP_DIR)/rate.log
+	@cat $(TOP_DIR)/rate.json $(TOP_DIR)/rate/rate_figures.json
+	touch $@
 
 # ------------------------------------------------------------------------------
 # Planted faults

@@ -28,10 +28,10 @@ that carries this table: pass, or open with the reason in known_issues.rst.
    R3   high      The dispatch stamp moved by 512 cycles with one extra host       Capture starts at the triggering dispatch, stamps count from it;  testbench case trace_determinism                   pass
                   frame, and idle polls filled the buffer in 1.6 ms.               hold bit; traced-job filter on memory replies.
    R4   high      Tile reset with a half-sent write burst and two reads            Reset sequence: hold enable, pad the burst, drain reads and       tb/unit/mem bridge reset test; testbench case      pass
-                  outstanding shifted later writes by two beats and fed stale      writes, clear FIFOs whole, then reset (spec 5.6).                 tile_reset_mid_traffic
+                  outstanding shifted later writes by two beats and fed stale      writes, clear FIFOs whole, then reset (spec 5.6).                 tile_reset_mid_traffic, tile_reset_first_cycle
                   beats to the first poll.
    R5   high      Link drop mid-frame reset the committed pointer alone, so        Committed state never reset alone; the partial frame is dropped   tb/unit/net link drop test; testbench case         pass
-                  garbage was parsed as frames.                                    by reloading the write pointer (spec 6.1).                        link_drop_reconnect
+                  garbage was parsed as frames.                                    by reloading the write pointer (spec 6.1).                        link_drop_reconnect, link_loss_first_frame
    R6   high      A grouped sum hit a bad group while 300 words sat in a FIFO;     Abort by draining before the status write and the freeing of      testbench case errors pass
                   the next job on the units consumed stale rows.                   units (interface 2.6, spec 7.7).
    R7   high      "\0IT\0GB\0" ends three strings in one word; results placed by   One result per string, two per word in string order; clear        tests/model regex cases; engine unit test;         pass
@@ -86,3 +86,33 @@ The top-level cases named above are in tb/top/test_top.py and run in CI
 (make top). The unit cases run under make mem-test, net-test, engines-test,
 fabric-test and control-test, the model cases under make model-tests, and the
 Murphi models under make model. The rate run of R9 is make mem-rate, outside CI.
+
+Each reset is also tested alone in mid-traffic, followed by an access in the
+first cycle after it ends. The end of a reset is taken from the signal that
+releases the domain in the RTL. The testbench starts the access as that signal
+falls and checks that it is on the pins or the line at the first clock edge
+after it, and that no port touched by the case took a transfer while the logic
+behind it was in reset. The cases are listed below, all in the CI set.
+
+.. table:: Reset cases
+
+   ==================  ==========================================  =======================  ========================  =====
+   Reset               Released by                                 Mid-traffic case         First-cycle case          State
+   ==================  ==========================================  =======================  ========================  =====
+   tile                tile_reset_global (bridge reset_pipe)       tile_reset_mid_traffic   tile_reset_first_cycle    pass
+   eth receive         receive_reset (sb_net_mac), after RXC       link_drop_reconnect      link_loss_first_frame     pass
+                       returns
+   power-on, pin       bus_reset for the console, receive_reset    board_reset_mid_traffic  board_reset_first_access  fails
+                       for the host link
+   ==================  ==========================================  =======================  ========================  =====
+
+board_reset_first_access fails in the commit that carries this table. After
+the pin the receive domain leaves reset for two RXC cycles and is reset again
+for 88, until the link monitor releases it. The synchronizer that carries the
+monitor's reset request into eth_rx_clk clears to 0 with the receive domain's
+power reset, so it reads no request for its first two cycles. The CONNECT
+started at the first edge after the first release is lost, while the one
+started after the final release is answered, and the first console command is
+served. The case also finds the shell's reset copies released in the second
+mem_clk cycle after mem_reset, where section 3 of the Specification gives the
+third.

@@ -31,11 +31,13 @@ BOARD_MODELS = ("sdram_model.v", "rgmii_phy_model.v")
 TEST_SETS = {
     "ci": ["q6", "engines", "errors", "tile_reset_mid_traffic", "reset_no_rerun",
            "link_drop_reconnect", "lost_response", "trace_determinism",
-           "board_reset_mid_traffic", "join_stage", "jobs_ending_together", "trace_poll_phase"],
+           "board_reset_mid_traffic", "join_stage", "jobs_ending_together", "trace_poll_phase",
+           "tile_reset_first_cycle", "link_loss_first_frame", "board_reset_first_access"],
     "full": ["q6", "engines", "errors", "tile_reset_mid_traffic", "reset_no_rerun",
              "link_drop_reconnect", "lost_response", "trace_determinism",
              "board_reset_mid_traffic", "link_rules", "console_and_flash", "starvation",
-             "drift", "join_stage", "jobs_ending_together", "trace_poll_phase"],
+             "drift", "join_stage", "jobs_ending_together", "trace_poll_phase",
+             "tile_reset_first_cycle", "link_loss_first_frame", "board_reset_first_access"],
     "smoke": ["q6"],
 }
 
@@ -117,6 +119,8 @@ def main():
         defines["TOP_PLANT"] = plant.stem
     if arguments.simulator == "verilator":
         sources.append(HERE / "top.vlt")
+        if not arguments.netlist:
+            sources.append(HERE / "reset_probes.vlt")
         if arguments.public:
             build.mkdir(parents=True, exist_ok=True)
             extra = build / "public.vlt"

@@ -4,14 +4,16 @@
 
 import dataclasses
 import random
+import struct
 
 import cocotb
-from cocotb.triggers import FallingEdge, First, Timer
+from cocotb.simtime import get_sim_time
+from cocotb.triggers import FallingEdge, First, ReadOnly, RisingEdge, Timer
 
 import top_jobs
 from starboard import hostlink, placement, registers as reg, trace
 from starboard.jobs import Opcode
-from top_bench import SIZE, Ring, Space, bench_for, now_ns
+from top_bench import POWER_UP_US, SIZE, Ring, Space, bench_for, now_ns
 
 SMALL = SIZE == "small"
 REGION = 4 << 20
@@ -1002,3 +1004,598 @@ async def trace_poll_phase(dut):
             f"{len(entries)} trace entries in the {reference}, {len(other_entries)} in the {name}"
     dut._log.info("%d trace entries and %d tile cycles in every run", len(entries), cycles)
     bench.check_board()
+
+
+# =============================================================================
+# 14 Each reset alone in mid-traffic, then an access in the first cycle after it
+# =============================================================================
+
+TILE_PERIOD_PS = 20000
+MEM_PERIOD_PS = 10000
+RX_PERIOD_PS = 8000
+
+
+def region_part(number, part, parts):
+    size = REGION // parts
+    return Space(number * REGION + part * size, size)
+
+
+def now_ps():
+    return int(get_sim_time("ps"))
+
+
+def level(handle):
+    """Value of a signal, or -1 while a bit of it is unknown."""
+    try:
+        return int(handle.value)
+    except ValueError:
+        return -1
+
+
+def word(value):
+    return struct.pack("<I", value & 0xFFFFFFFF)
+
+
+def words(data):
+    return list(struct.unpack(f"<{len(data) // 4}I", data))
+
+
+class Watch:
+    """Signals of one clock domain, sampled once a cycle after the rising edge.
+
+    A sample holds the values of the cycle that starts at its edge, so a
+    transfer seen in a sample is taken at the following edge.
+    """
+
+    def __init__(self, clock, **signals):
+        self.names = ["time"] + list(signals)
+        self.handles = list(signals.values())
+        self.clock = clock
+        self.samples = []
+        self.task = cocotb.start_soon(self.run())
+
+    async def run(self):
+        while True:
+            await RisingEdge(self.clock)
+            await ReadOnly()
+            self.samples.append((now_ps(), *[level(handle) for handle in self.handles]))
+
+    def stop(self):
+        self.task.cancel()
+
+    def rows(self):
+        return [dict(zip(self.names, sample)) for sample in self.samples]
+
+
+def taken_in_reset(rows, reset, transfers):
+    """Cycles of reset, and the samples in which a port took a transfer during one."""
+    in_reset = [row for row in rows if row[reset] == 1]
+    taken = [row for row in in_reset if any(row[name] == 1 for name in transfers)]
+    return len(in_reset), taken
+
+
+def check_ports(rows, reset, transfers, what):
+    cycles, taken = taken_in_reset(rows, reset, transfers)
+    assert cycles, f"{what}: no cycle of {reset} was watched"
+    assert not taken, (f"{what}: {len(taken)} transfers taken in reset, first at "
+                       f"{taken[0]['time']} ps: {taken[0]}")
+    return cycles
+
+
+@dataclasses.dataclass
+class Release:
+    released: int
+    edge: int
+    reset_at_edge: int
+    started: bool
+    context: object
+
+
+async def access_at_release(reset, clock, start, started):
+    """Start an access as a reset is released and check it at the first edge after.
+
+    start runs when the reset falls and returns a context; started is called
+    with it at the first rising clock edge after the release.
+    """
+    if level(reset) != 1:
+        await RisingEdge(reset)
+    await FallingEdge(reset)
+    released = now_ps()
+    context = await start()
+
+    # An edge of the clock that released the reset can still be reported
+    # in the same time step.
+    await RisingEdge(clock)
+    while now_ps() == released:
+        await RisingEdge(clock)
+    return Release(released, now_ps(), level(reset), started(context), context)
+
+
+def check_release(release, period, what):
+    assert release.reset_at_edge == 0, f"{what}: reset asserted again at the first edge"
+    assert 0 < release.edge - release.released <= period, \
+        (f"{what}: first edge {release.edge - release.released} ps after the release, "
+         f"period {period} ps")
+    assert release.started, f"{what}: the access did not start at the first edge after the release"
+
+
+def check_stays_released(rows, reset, released, what):
+    again = [row for row in rows if row["time"] > released and row[reset] == 1]
+    assert not again, (f"{what}: reset asserted again {(again[0]['time'] - released) / 1000:.0f} "
+                       f"ns after its release, for {len(again)} cycles")
+
+
+class RawRequests:
+    """Requests of the client's session as raw frames, answered in order."""
+
+    def __init__(self, bench):
+        self.bench = bench
+        self.sent = []
+
+    async def send(self, message, answered=True):
+        client = self.bench.client
+        message.session = client.session
+        message.sequence = client.next_sequence
+        if answered:
+            client.next_sequence = (client.next_sequence + 1) & 0xFFFFFFFF
+            self.sent.append(message)
+        await self.bench.transport.send_frame(hostlink.encode_frame(
+            hostlink.BOARD_ADDRESS, hostlink.HOST_ADDRESS, hostlink.encode_message(message)))
+
+    async def answers(self, timeout=60e-6):
+        responses = []
+        for message in self.sent:
+            frame = await self.bench.transport.receive_frame(timeout)
+            assert frame is not None, \
+                f"no answer to opcode {message.opcode} sequence {message.sequence}"
+            response = hostlink.decode_message(hostlink.decode_frame(frame)[3])
+            expected = (message.opcode, message.session, message.sequence, hostlink.DONE,
+                        (message.sequence + 1) & 0xFFFFFFFF)
+            actual = (response.opcode, response.session, response.sequence, response.status,
+                      response.acknowledgement)
+            assert response.response and actual == expected, \
+                f"answer {actual} to a request that expects {expected}"
+            responses.append(response)
+        self.sent = []
+        return responses
+
+
+def line_start(dut):
+    """Whether the PHY line is idle, and the index of the next entry queued."""
+    return level(dut.phy.queue_head) == level(dut.phy.queue_tail), level(dut.phy.queue_tail)
+
+
+def read_request(address, count):
+    return hostlink.Message(hostlink.READ_REGS, address=address, length=4 * count)
+
+
+def write_request(address, values):
+    return hostlink.Message(hostlink.WRITE_REGS, address=address, length=4 * len(values),
+                            data=b"".join(word(value) for value in values))
+
+
+def held_frame(bench, address, fill):
+    """A memory write of the client's next sequence number, not counted as sent."""
+    client = bench.client
+    message = hostlink.Message(hostlink.WRITE_MEMORY, client.session, client.next_sequence,
+                               address, hostlink.MAX_MEMORY_BYTES,
+                               bytes([fill]) * hostlink.MAX_MEMORY_BYTES)
+    return hostlink.encode_frame(hostlink.BOARD_ADDRESS, hostlink.HOST_ADDRESS,
+                                 hostlink.encode_message(message))
+
+
+# -----------------------------------------------------------------------------
+# Tile reset
+# -----------------------------------------------------------------------------
+
+@cocotb.test(timeout_time=8 * SCALE, timeout_unit="ms")
+async def tile_reset_first_cycle(dut):
+    bench = await bench_for(dut)
+    top = dut.dut
+    space = region_part(12, 0, 2)
+    await bench.tile_reset()
+
+    # shell and SDRAM state that the tile reset keeps
+    kept = space.take(64)
+    await bench.write_memory(kept, bytes(range(64)))
+    await bench.write_register(reg.SCRATCH, 0x7E570001)
+    session = bench.client.session
+
+    # long job on one ring, the next job waiting in a ring no queue polls yet
+    running = Ring(0, space.take(32 * 16), 4, sequence=0x310)
+    long_job = top_jobs.pass_through(space, rows(6000, 30000), name="cut_by_tile_reset")
+    long_job.clears = []
+    await bench.load(long_job)
+    await bench.enable_ring(running)
+    await bench.post(running, long_job)
+    waiting = Ring(0, space.take(32 * 4), 2, sequence=0x5A0)
+    ring_registers = waiting.registers()
+    follow = top_jobs.selection(space, rows(200, 2000), seed=16, name="first_after_tile_reset")
+    await bench.load(follow)
+    await bench.post(waiting, follow)
+    await bench.write_register(reg.TRACE_CONTROL, ARM | DISPATCH_EVENTS | REPLY_EVENTS)
+    await bench.hold(False)
+    while not await bench.read_register(reg.UNITS_BUSY):
+        await Timer(1, "us")
+    await Timer(3, "us")
+    assert await bench.read_register(reg.UNITS_BUSY), "the long job ended before the reset"
+    await bench.write_register(reg.TRACE_CONTROL, 1 << 1)
+    _, traced, _ = await bench.read_all_trace()
+    assert traced, "no trace entries before the reset"
+
+    watch = Watch(top.tile_clk, reset=top.tile_reset_global, enable=top.u_shell.tile_enable,
+                  valid=top.mem_req_valid, write=top.mem_req_write, address=top.mem_req_address,
+                  request=top.reg_request_toggle, ack=top.reg_ack_toggle,
+                  register_write=top.reg_write, register=top.reg_address,
+                  push=top.u_shell.u_bridge.request_push)
+    link = RawRequests(bench)
+
+    # Every request after the reset is queued on the line as the tile reset
+    # falls, so the first frame starts in the tile's first cycle out of reset.
+    async def start():
+        idle, first_entry = line_start(dut)
+        await link.send(read_request(reg.TILE_CONTROL, 4))
+        await link.send(read_request(reg.queue_register(0, reg.QUEUE_BASE), 5))
+        await link.send(write_request(reg.queue_register(0, reg.QUEUE_BASE), ring_registers))
+        await link.send(write_request(reg.TILE_CONTROL, [0]))
+        return idle, first_entry
+
+    def started(context):
+        idle, first_entry = context
+        return idle and level(dut.phy.queue_head) > first_entry
+
+    release_task = cocotb.start_soon(access_at_release(top.tile_reset_global, top.tile_clk,
+                                                       start, started))
+    await link.send(write_request(reg.TILE_RESET, [1]))
+    release = await release_task
+    check_release(release, TILE_PERIOD_PS, "tile reset")
+    answers = await link.answers()
+    check_stays_released(watch.rows(), "reset", release.released, "tile reset")
+    await bench.check(follow)
+    watch.stop()
+
+    # register values in the first read after the reset
+    control, status, interval, cycles = words(answers[1].data)
+    queue = words(answers[2].data)
+    assert (control, status, interval) == (reg.HOLD, 0, 256), \
+        f"TILE_CONTROL {control:#x}, TILE_STATUS {status:#x}, POLL_INTERVAL {interval}"
+    assert queue == [0] * 5, f"queue 0 registers after the reset read {queue}"
+
+    # reset length and the ports while it lasts
+    samples = watch.rows()
+    check_ports(samples, "reset", ("enable", "push"), "tile ports")
+    runs, length = [], 0
+    for row in samples:
+        if row["reset"] == 1:
+            length += 1
+        elif length:
+            runs.append(length)
+            length = 0
+    assert runs == [16], f"tile reset asserted for {runs} tile cycles, not once for 16"
+    for before, after in zip(samples, samples[1:]):
+        if before["reset"] == 1 and after["reset"] == 1:
+            assert (before["request"], before["ack"]) == (after["request"], after["ack"]), \
+                f"register handshake moved in reset at {after['time']} ps"
+
+    # The sample of the release edge is the first without reset, and the
+    # access was started at the edge after it.
+    first = next(k for k, row in enumerate(samples) if row["reset"] == 1)
+    out = next(k for k in range(first, len(samples)) if samples[k]["reset"] == 0)
+    assert samples[out]["time"] == release.released, \
+        f"tile reset fell at {release.released} ps, between tile edges"
+    assert samples[out + 1]["time"] == release.edge
+
+    # Register accesses after the release, each taken at the edge where the
+    # acknowledge toggles. CYCLE_COUNT holds the enabled edges before its own.
+    accesses = [k for k in range(out + 1, len(samples))
+                if samples[k]["ack"] != samples[k - 1]["ack"]]
+    assert len(accesses) >= 15, f"{len(accesses)} tile register accesses after the reset"
+    assert [samples[k - 1]["register"] for k in accesses[:4]] == [0, 1, 2, 3]
+    count_edge = accesses[3]
+    assert samples[count_edge - 1]["enable"] == 1, "CYCLE_COUNT read in a cycle not enabled"
+    enabled = sum(samples[k - 1]["enable"] for k in range(out + 1, count_edge))
+    assert cycles == enabled, \
+        f"CYCLE_COUNT read {cycles}, the bridge enabled {enabled} tile cycles since the release"
+
+    # first tile memory request after the reset: the poll of the waiting ring
+    hold_edge = accesses[14]
+    requests = [k for k in range(out, len(samples))
+                if samples[k]["enable"] == 1 and samples[k]["valid"] == 1]
+    assert requests, "no tile memory request after the reset"
+    request = samples[requests[0]]
+    assert requests[0] + 1 > hold_edge, "the tile requested memory before HOLD was cleared"
+    assert (request["write"], request["address"]) == (0, waiting.base // 32), \
+        f"first tile request after the reset {request}, not a read of burst {waiting.base // 32}"
+    dut._log.info("CYCLE_COUNT %d read %d tile cycles after the release; first memory request "
+                  "%d tile cycles after the release, %d enabled cycles after HOLD was cleared",
+                  cycles, count_edge - out, requests[0] + 1 - out,
+                  sum(samples[k]["enable"] for k in range(hold_edge, requests[0])))
+
+    # the tile domain alone was reset
+    assert await bench.read_memory(long_job.status, 32) == bytes(32), \
+        "the interrupted job wrote a status word"
+    assert await bench.read_register(reg.SCRATCH) == 0x7E570001
+    assert await bench.read_register(reg.SESSION) == session
+    assert await bench.read_memory(kept, 64) == bytes(range(64))
+    assert await bench.read_trace(0, len(traced)) == traced, "trace buffer content changed"
+    bench.check_board()
+
+
+# -----------------------------------------------------------------------------
+# Receive-domain reset by link loss
+# -----------------------------------------------------------------------------
+
+@cocotb.test(timeout_time=6 * SCALE, timeout_unit="ms")
+async def link_loss_first_frame(dut):
+    bench = await bench_for(dut)
+    top = dut.dut
+    phy = dut.phy
+    mac = top.u_shell.u_net.u_core.u_mac
+    space = region_part(12, 2, 4)
+    await bench.tile_reset()
+
+    victim = space.take(hostlink.MAX_MEMORY_BYTES)
+    await bench.write_memory(victim, bytes([0x5A]) * hostlink.MAX_MEMORY_BYTES)
+    await bench.write_register(reg.SCRATCH, 0x5C5C0001)
+    job = top_jobs.pass_through(space, rows(4000, 20000), name="through_link_loss")
+    ring = Ring(0, space.take(32 * 8), 3, sequence=0x720)
+    await bench.enable_ring(ring)
+    await bench.load(job)
+    await bench.post(ring, job)
+    await bench.hold(False)
+    while not await bench.read_register(reg.UNITS_BUSY):
+        await Timer(1, "us")
+    frames, dropped = await bench.read_registers(reg.RX_FRAMES, 2)
+
+    watch = Watch(dut.rgmii_rxc, reset=mac.receive_reset, store=mac.u_rx_buffer.store,
+                  commit=mac.u_rx_buffer.commit, line=dut.rgmii_rx_ctl)
+
+    # A memory write and a register write go out whole, and RXC stops in the
+    # middle of a third frame. The register write is then whole in the
+    # receive buffer and not yet answered.
+    link = RawRequests(bench)
+    before = space.take(hostlink.MAX_MEMORY_BYTES)
+    await link.send(hostlink.Message(hostlink.WRITE_MEMORY, address=before,
+                                     length=hostlink.MAX_MEMORY_BYTES,
+                                     data=bytes([0x33]) * hostlink.MAX_MEMORY_BYTES))
+    await link.send(write_request(reg.SCRATCH, [0x5C5C0002]))
+    frame = held_frame(bench, victim, 0x11)
+    start = level(phy.queue_tail)
+    await bench.transport.send_frame(frame)
+    while level(phy.queue_head) < start + 8 + 100:
+        await Timer(40, "ns")
+    dut.link_stop_ns.value = 4000
+    dut.link_down_cycles.value = 2000
+    dut.link_drop_toggle.value = 1 - level(dut.link_drop_toggle)
+    answered = level(phy.received_count) - bench.transport.taken
+    assert answered < 2, "both whole frames were answered before RXC stopped"
+    await Timer(1, "us")
+    assert not level(phy.link_up)
+    while level(phy.clock_stopped):
+        await Timer(100, "ns")
+    clock_back = now_ps()
+
+    # A register write that reaches the pins while the receive domain is
+    # still held in reset, behind the idle cycles of the link coming up.
+    refused = write_request(reg.SCRATCH, [0xBAD0BAD0])
+    await link.send(refused, answered=False)
+    refused_entries = len(hostlink.encode_frame(
+        hostlink.BOARD_ADDRESS, hostlink.HOST_ADDRESS, hostlink.encode_message(refused))) + 8
+
+    async def first_frame():
+        idle, first_entry = line_start(dut)
+        await link.send(read_request(reg.SCRATCH, 3))
+        return idle, first_entry
+
+    def started(context):
+        idle, first_entry = context
+        return idle and level(phy.queue_head) == first_entry + 1 and level(dut.rgmii_rx_ctl) == 1
+
+    release = await access_at_release(mac.receive_reset, dut.rgmii_rxc, first_frame, started)
+    check_release(release, RX_PERIOD_PS, "receive reset")
+    await Timer(1, "us")
+    check_stays_released(watch.rows(), "reset", release.released, "receive reset")
+    answer = (await link.answers())[-1]
+    watch.stop()
+
+    scratch, frames_after, dropped_after = words(answer.data)
+    assert scratch == 0x5C5C0002, \
+        f"SCRATCH reads {scratch:#x}, not the value of the whole frame before the reset"
+    assert frames_after == frames + 3, f"RX_FRAMES {frames} before, {frames_after} after"
+    assert dropped_after == dropped + 1, f"RX_DROPPED {dropped} before, {dropped_after} after"
+
+    samples = watch.rows()
+    check_ports(samples, "reset", ("store", "commit"), "receive buffer")
+    window = [row for row in samples if clock_back < row["time"] < release.released]
+    on_line = [row for row in window if row["line"] == 1]
+    assert len(on_line) >= refused_entries, \
+        f"{len(on_line)} frame cycles seen in reset, the refused frame has {refused_entries}"
+    assert all(row["reset"] == 1 for row in on_line)
+    dut._log.info("receive domain released %.2f us after RXC returned; first frame at the "
+                  "first RXC edge after", (release.released - clock_back) / 1e6)
+
+    # the receive domain alone was reset
+    assert await bench.read_register(reg.SESSION) == bench.client.session
+    await bench.check(job)
+    area = await bench.read_memory(before, hostlink.MAX_MEMORY_BYTES)
+    assert area == bytes([0x33]) * hostlink.MAX_MEMORY_BYTES, "the whole memory write was lost"
+    area = await bench.read_memory(victim, hostlink.MAX_MEMORY_BYTES)
+    assert area == bytes([0x5A]) * hostlink.MAX_MEMORY_BYTES, "the cut frame was performed"
+    bench.check_board()
+
+
+# -----------------------------------------------------------------------------
+# Reset pin
+# -----------------------------------------------------------------------------
+
+@cocotb.test(timeout_time=10 * SCALE, timeout_unit="ms")
+async def board_reset_first_access(dut):
+    bench = await bench_for(dut)
+    top = dut.dut
+    phy = dut.phy
+    shell = top.u_shell
+    mac = shell.u_net.u_core.u_mac
+    space = region_part(12, 3, 4)
+    await bench.tile_reset()
+
+    victim = space.take(hostlink.MAX_MEMORY_BYTES)
+    await bench.write_memory(victim, bytes([0x5A]) * hostlink.MAX_MEMORY_BYTES)
+    ring = Ring(0, space.take(32 * 8), 3, sequence=0x820)
+    await bench.enable_ring(ring)
+    long_job = top_jobs.pass_through(space, rows(8000, 20000), name="cut_by_reset_pin")
+    long_job.clears = []
+    await bench.load(long_job)
+    await bench.post(ring, long_job)
+
+    # A console write is half typed, the long job runs and a host write is
+    # on the line when the pin goes low.
+    typing = cocotb.start_soon(uart_send(dut, "w 0010 cafef00d\r"))
+    await Timer(BIT_NS * 25, "ns")
+    await bench.hold(False)
+    while not await bench.read_register(reg.UNITS_BUSY):
+        await Timer(1, "us")
+    frame = held_frame(bench, victim, 0x22)
+    start = level(phy.queue_tail)
+    await bench.transport.send_frame(frame)
+    while level(phy.queue_head) < start + 8 + len(frame) - 40 - 125:
+        await Timer(40, "ns")
+    assert not typing.done(), "the console line ended before the reset"
+
+    watches = [
+        Watch(top.mem_clk, mem=top.mem_reset, bus=shell.bus_reset, net=shell.net_reset,
+              pop=mac.u_rx_buffer.frame_pop, link_ack=shell.u_register_bus.link_ack,
+              console_ack=shell.u_register_bus.console_ack),
+        Watch(dut.rgmii_rxc, reset=mac.receive_reset, store=mac.u_rx_buffer.store,
+              commit=mac.u_rx_buffer.commit),
+        Watch(top.tile_clk, reset=top.tile_reset_global, enable=shell.tile_enable,
+              valid=top.mem_req_valid, push=shell.u_bridge.request_push),
+    ]
+    await Timer(1, "us")
+    typing.cancel()
+    dut.reset_n.value = 0
+    pin_low = now_ps()
+    assert level(phy.queue_head) < start + 8 + len(frame), "the host write ended before the pin"
+    dut.uart_rx_line.value = 1
+    await Timer(100, "ns")
+
+    async def fall(signal):
+        await FallingEdge(signal)
+        return now_ps()
+
+    async def rise(signal):
+        await RisingEdge(signal)
+        return now_ps()
+
+    falls = {name: cocotb.start_soon(fall(signal)) for name, signal in
+             (("mem", top.mem_reset), ("eth", top.eth_tx_reset), ("tile", top.tile_power_reset))}
+    assert level(top.sdram_ready) == 0, "SDRAM still ready with the pin low"
+    ready = cocotb.start_soon(rise(top.sdram_ready))
+
+    # first console command as the console's reset falls
+    async def start_console():
+        dut.uart_rx_line.value = 0
+        reader = cocotb.start_soon(uart_line(dut))
+        cocotb.start_soon(uart_send(dut, "r 0000\r"))
+        return reader
+
+    def console_started(reader):
+        return level(dut.uart_rx_line) == 0
+
+    # first host frame as the receive domain's reset, released last, falls
+    link = RawRequests(bench)
+    sessions = [bench.client.session % 0xFFFF + 1]
+
+    async def start_connect():
+        idle, first_entry = line_start(dut)
+        bench.client.session = sessions[-1]
+        await link.send(hostlink.Message(hostlink.CONNECT))
+        return idle, first_entry
+
+    def connect_started(context):
+        idle, first_entry = context
+        return idle and level(phy.queue_head) == first_entry + 1 and level(dut.rgmii_rx_ctl) == 1
+
+    console_task = cocotb.start_soon(access_at_release(shell.bus_reset, top.mem_clk,
+                                                       start_console, console_started))
+    connect_task = cocotb.start_soon(access_at_release(mac.receive_reset, dut.rgmii_rxc,
+                                                       start_connect, connect_started))
+    await Timer(1900, "ns")
+    dut.reset_n.value = 1
+
+    console_release = await console_task
+    check_release(console_release, MEM_PERIOD_PS, "console reset")
+    connect_release = await connect_task
+    check_release(connect_release, RX_PERIOD_PS, "receive reset")
+
+    # A receive domain reset again after its first release is recorded and
+    # the test goes on, so that one run shows the rest. That CONNECT is lost
+    # then, and the first frame after the final release is checked too.
+    faults = []
+    await Timer(100, "ns")
+    try:
+        check_stays_released(watches[1].rows(), "reset", connect_release.released,
+                             "receive reset")
+    except AssertionError:
+        assert level(mac.receive_reset) == 1, "receive reset released again within 100 ns"
+        first_release = connect_release.released
+        link.sent = []
+        sessions.append(sessions[-1] % 0xFFFF + 1)
+        connect_release = await access_at_release(mac.receive_reset, dut.rgmii_rxc,
+                                                  start_connect, connect_started)
+        check_release(connect_release, RX_PERIOD_PS, "final receive reset")
+        await Timer(1, "us")
+        check_stays_released(watches[1].rows(), "reset", connect_release.released,
+                             "final receive reset")
+        between = [row for row in watches[1].rows()
+                   if first_release <= row["time"] < connect_release.released]
+        faults.append(f"the receive domain left reset for "
+                      f"{next(k for k, row in enumerate(between) if row['reset'] == 1)} RXC "
+                      f"cycles and was reset again for {sum(row['reset'] for row in between)} "
+                      f"cycles until the link monitor released it, so the CONNECT started at "
+                      f"the first edge after the first release was lost")
+    check_stays_released(watches[0].rows(), "bus", console_release.released, "console reset")
+    await link.answers()
+    for watch in watches:
+        watch.stop()
+
+    # ports while their logic is in reset
+    memory_side, receive_side, tile_side = (watch.rows() for watch in watches)
+    check_ports(memory_side, "bus", ("link_ack", "console_ack"), "register bus")
+    check_ports(memory_side, "net", ("pop",), "host link engine")
+    check_ports(receive_side, "reset", ("store", "commit"), "receive buffer")
+    check_ports(tile_side, "reset", ("enable", "push"), "tile ports")
+    assert any(row["enable"] and row["valid"] for row in tile_side if row["time"] < pin_low), \
+        "the tile made no memory request in the microsecond before the pin went low"
+    pin = next(k for k, row in enumerate(memory_side) if row["mem"] == 1)
+    first_out = {name: next(row["time"] for row in memory_side[pin:] if row[name] == 0)
+                 for name in ("mem", "bus", "net")}
+    if not first_out["bus"] == first_out["net"] == first_out["mem"] + 3 * MEM_PERIOD_PS:
+        faults.append(f"the shell's reset copies left reset at {first_out} ps, not together "
+                      f"in the third mem_clk cycle after mem_reset")
+    assert level(dut.phy_reset_n) == 0, "the PHY was not reset"
+
+    # release order and SDRAM initialization
+    released = {name: await task for name, task in falls.items()}
+    assert released["mem"] < released["eth"] < released["tile"], f"resets released at {released}"
+    ready_at = await ready
+    assert ready_at - released["mem"] >= POWER_UP_US * 1000000, \
+        f"SDRAM ready {(ready_at - released['mem']) / 1e6:.1f} us after the mem reset"
+    dut._log.info("resets released at %s ps, receive domain %.2f us after mem, SDRAM ready "
+                  "%.1f us after mem", released,
+                  (connect_release.released - released["mem"]) / 1e6,
+                  (ready_at - released["mem"]) / 1e6)
+
+    answer = (await console_release.context).strip().lower()
+    assert answer == f"0000 {reg.ID_VALUE:08x}", f"first console command answered {answer!r}"
+    assert await bench.read_register(reg.SESSION) == sessions[-1]
+    assert await bench.read_register(reg.SCRATCH) == 0, "the half typed console write was taken"
+    assert await bench.read_register(reg.TILE_CONTROL) == reg.HOLD
+    queue = await bench.read_registers(reg.queue_register(0, reg.QUEUE_BASE), 5)
+    assert queue == [0] * 5, f"queue registers after the reset pin read {queue}"
+
+    # The SDRAM content is not kept, so only the cut frame's own data would
+    # show that it was performed.
+    area = await bench.read_memory(victim, hostlink.MAX_MEMORY_BYTES)
+    assert area != bytes([0x22]) * hostlink.MAX_MEMORY_BYTES, "the cut frame was performed"
+    bench.check_board()
+    assert not faults, "; ".join(faults)

@@ -246,6 +246,13 @@ port is served for up to 46 bursts in a row, one full frame, so that host writes
 keep line rate and turnarounds stay few. Refresh is postponed while a burst
 sequence runs, within the SDRAM's limit of eight postponed refreshes.
 
+The host port enters the arbiter through a two-entry register slice, and
+host_frame_pending is registered beside it. The port's req_ready is therefore a
+register, and the controller's accept ends at the slice. The shell puts a
+second slice between the host link engine and the arbiter, so a host request
+reaches the grant two cycles after the engine presents it. Both slices pass one
+request per cycle.
+
 5.4 Tile memory port
 --------------------
 
@@ -342,8 +349,10 @@ The engine takes one request at a time from the receive FIFO in sequence order
 (interface.rst 8.2), and finishes it, including write_done of the last burst of
 a memory write, before it takes the next frame. The acknowledgement it sends is
 therefore always the expected number. A memory write becomes bursts on the host burst port. Its
-acknowledgement is sent once write_done has been seen for its last burst. A
-register write waits for every earlier memory write. Reads become response
+acknowledgement is sent once write_done has been seen for its last burst. The
+engine decides a cycle ahead, from registers, whether a burst is due, and
+presents none in the cycle after an accept, so it issues at most one burst in
+two cycles. A register write waits for every earlier memory write. Reads become response
 frames directly. Responses go through a transmit FIFO to eth_tx_clk. Nothing in
 the engine waits on the link: when the transmit side cannot send, responses are
 dropped and the host retransmits.

@@ -73,36 +73,68 @@ module sb_shell #(
     // Local resets
     // -------------------------------------------------------------------------
     // The mem_clk units span the device from the SDRAM pins to the PHY pins,
-    // so each group takes its own copy of mem_reset through a synchronizer
-    // that the placer keeps beside it. All copies leave reset in one cycle.
-    wire sdram_reset;
-    wire bridge_reset;
-    wire net_reset;
-    wire bus_reset;
+    // so each unit takes its own copy of mem_reset through a synchronizer and
+    // a kept register that the placer keeps beside it. The register drives the
+    // unit's reset inputs, so that no LUT of another unit's reset sits on the
+    // way. Every copy is asserted with mem_reset and leaves reset in the same
+    // cycle, three cycles after it.
+    wire sdram_reset_synced;
+    wire bridge_reset_synced;
+    wire request_reset_synced;
+    wire net_reset_synced;
+    wire bus_reset_synced;
 
     sb_reset_sync u_sdram_reset (
         .clock     (mem_clk),
         .reset_in  (mem_reset),
-        .reset_out (sdram_reset)
+        .reset_out (sdram_reset_synced)
     );
 
     sb_reset_sync u_bridge_reset (
         .clock     (mem_clk),
         .reset_in  (mem_reset),
-        .reset_out (bridge_reset)
+        .reset_out (bridge_reset_synced)
+    );
+
+    sb_reset_sync u_request_reset (
+        .clock     (mem_clk),
+        .reset_in  (mem_reset),
+        .reset_out (request_reset_synced)
     );
 
     sb_reset_sync u_net_reset (
         .clock     (mem_clk),
         .reset_in  (mem_reset),
-        .reset_out (net_reset)
+        .reset_out (net_reset_synced)
     );
 
     sb_reset_sync u_bus_reset (
         .clock     (mem_clk),
         .reset_in  (mem_reset),
-        .reset_out (bus_reset)
+        .reset_out (bus_reset_synced)
     );
+
+    (* keep *) reg sdram_reset;
+    (* keep *) reg bridge_reset;
+    (* keep *) reg request_reset;
+    (* keep *) reg net_reset;
+    (* keep *) reg bus_reset;
+
+    always @(posedge mem_clk or posedge mem_reset) begin
+        if (mem_reset) begin
+            sdram_reset   <= 1'b1;
+            bridge_reset  <= 1'b1;
+            request_reset <= 1'b1;
+            net_reset     <= 1'b1;
+            bus_reset     <= 1'b1;
+        end else begin
+            sdram_reset   <= sdram_reset_synced;
+            bridge_reset  <= bridge_reset_synced;
+            request_reset <= request_reset_synced;
+            net_reset     <= net_reset_synced;
+            bus_reset     <= bus_reset_synced;
+        end
+    end
 
     // -------------------------------------------------------------------------
     // Speed bridge
@@ -189,10 +221,12 @@ module sb_shell #(
     wire        sdram_write_done_port;
 
     // The host link sits by the PHY and the arbiter by the SDRAM, so its
-    // requests cross the device through a register slice.
+    // requests cross the device through this register slice and the
+    // arbiter's own. Each slice's ready is one gate of its own flops and this
+    // slice takes its own reset copy, so no accept crosses the device.
     sb_request_slice #(.WIDTH(22)) u_host_request_slice (
         .clock     (mem_clk),
-        .reset     (sdram_reset),
+        .reset     (request_reset),
         .in_valid  (link_req_valid),
         .in_ready  (link_req_ready),
         .in_data   ({link_req_write, link_req_address}),

@@ -242,9 +242,14 @@ module sb_host_link #(
     // beats still owed to earlier writes, sit in the prefetch buffer.
     wire write_ready_to_issue = {1'b0, prefetch_count} >= {1'b0, beats_owed} + 6'd8;
 
-    assign host_req_valid   = bursts_to_request != 6'd0 &&
-                              ((state == S_WRITE_MEMORY && write_ready_to_issue) ||
-                               state == S_READ_MEMORY);
+    // Whether a burst is due is registered, so that the burst address enable
+    // is one gate of flops. The flag is a cycle old, so nothing is presented
+    // in the cycle after an accept, whose counts it has not yet seen. Between
+    // accepts the prefetch count less the beats owed never falls.
+    reg  request_due;
+    reg  burst_accepted;
+
+    assign host_req_valid   = request_due && !burst_accepted;
     assign host_req_write   = state == S_WRITE_MEMORY;
     assign host_req_address = burst_address;
     assign host_wdata       = prefetch_head;
@@ -253,6 +258,18 @@ module sb_host_link #(
     wire burst_accept = host_req_valid && host_req_ready;
     wire beat_taken   = host_wdata_ready && state == S_WRITE_MEMORY;
     wire writes_idle  = bursts_to_request == 6'd0 && beats_owed == 5'd0 && bursts_pending == 6'd0;
+
+    always @(posedge clock or posedge reset) begin
+        if (reset) begin
+            request_due    <= 1'b0;
+            burst_accepted <= 1'b0;
+        end else begin
+            request_due    <= bursts_to_request != 6'd0 &&
+                              ((state == S_WRITE_MEMORY && write_ready_to_issue) ||
+                               state == S_READ_MEMORY);
+            burst_accepted <= burst_accept;
+        end
+    end
 
     // -------------------------------------------------------------------------
     // Prefetch consumers

@@ -52,6 +52,36 @@ module sb_memory_arbiter #(
 );
 
     // -------------------------------------------------------------------------
+    // Host request slice
+    // -------------------------------------------------------------------------
+    // The host link sits at the far side of the device, so its requests enter
+    // through a register slice whose ready is a flop. The controller's accept
+    // then ends at the slice and never crosses to the host side. The frame
+    // flag is registered with it to stay in step with the requests.
+    wire        host_valid;
+    wire        host_ready;
+    wire        host_write;
+    wire [20:0] host_address;
+    reg         host_frame;
+
+    sb_request_slice #(.WIDTH(22)) u_host_slice (
+        .clock     (clock),
+        .reset     (reset),
+        .in_valid  (host_req_valid),
+        .in_ready  (host_req_ready),
+        .in_data   ({host_req_write, host_req_address}),
+        .out_valid (host_valid),
+        .out_ready (host_ready),
+        .out_data  ({host_write, host_address})
+    );
+
+    always @(posedge clock or posedge reset)
+        if (reset)
+            host_frame <= 1'b0;
+        else
+            host_frame <= host_frame_pending;
+
+    // -------------------------------------------------------------------------
     // Grant
     // -------------------------------------------------------------------------
     // Round robin by burst. A pending host frame takes up to FRAME_BURSTS
@@ -61,21 +91,21 @@ module sb_memory_arbiter #(
     reg        frame_active;
     reg  [5:0] frame_left;
 
-    wire start_frame = host_frame_pending && host_req_valid && !frame_active &&
+    wire start_frame = host_frame && host_valid && !frame_active &&
                        !(last_port && bridge_req_valid);
-    wire host_turn   = frame_active ? host_req_valid :
-                       start_frame || (host_req_valid && (!bridge_req_valid || !last_port));
+    wire host_turn   = frame_active ? host_valid :
+                       start_frame || (host_valid && (!bridge_req_valid || !last_port));
     wire grant_host  = host_turn;
-    wire grant_valid = bridge_req_valid || host_req_valid;
+    wire grant_valid = bridge_req_valid || host_valid;
     wire accepted    = grant_valid && req_ready;
 
     assign req_valid   = grant_valid;
-    assign req_write   = grant_host ? host_req_write   : bridge_req_write;
-    assign req_address = grant_host ? host_req_address : bridge_req_address;
+    assign req_write   = grant_host ? host_write   : bridge_req_write;
+    assign req_address = grant_host ? host_address : bridge_req_address;
     assign req_port    = grant_host;
 
     assign bridge_req_ready = req_ready && !grant_host;
-    assign host_req_ready   = req_ready && grant_host;
+    assign host_ready       = req_ready && grant_host;
 
     always @(posedge clock or posedge reset) begin
         if (reset) begin
@@ -86,7 +116,7 @@ module sb_memory_arbiter #(
             if (accepted)
                 last_port <= grant_host;
 
-            if (frame_active && ((req_ready && !host_req_valid) || (accepted && frame_left == 6'd1))) begin
+            if (frame_active && ((req_ready && !host_valid) || (accepted && frame_left == 6'd1))) begin
                 frame_active <= 1'b0;
             end else if (start_frame && accepted) begin
                 frame_active <= FRAME_BURSTS > 1;

@@ -14,7 +14,7 @@ MEM_STAMP := scripts/content_stamp.sh
 MEM_CDC_RTL   := rtl/common/sb_sync.v rtl/common/sb_reset_sync.v rtl/common/sb_async_fifo.v \
                  rtl/common/sb_handshake_cdc.v
 MEM_SDRAM_RTL := rtl/shell/sdram/sb_sdram_controller.v rtl/shell/sdram/sb_memory_arbiter.v \
-                 rtl/shell/sdram/sb_sdram_phy.v
+                 rtl/shell/sdram/sb_sdram_phy.v rtl/common/sb_request_slice.v
 MEM_IO        := fpga/io/sb_oddr.v fpga/io/sb_output_register.v fpga/io/sb_input_register.v
 MEM_IO_MODELS := tb/models/ecp5_ddr_model.v tb/models/ofs1p3dx_model.v tb/models/ifs1p3dx_model.v
 MEM_BOARD     := $(MEM_TB)/sdram_board.v tb/models/sdram_model.v
@@ -49,7 +49,8 @@ $(MEM_DIR)/lint.pass: $(MEM_DIR)/lint.stamp
 	verilator --lint-only -Wall $(MEM_CDC_RTL) --top-module sb_handshake_cdc
 	verilator --lint-only -Wall -GSTAGES=3 rtl/common/sb_sync.v --top-module sb_sync
 	verilator --lint-only -Wall rtl/shell/sdram/sb_sdram_controller.v --top-module sb_sdram_controller
-	verilator --lint-only -Wall rtl/shell/sdram/sb_memory_arbiter.v --top-module sb_memory_arbiter
+	verilator --lint-only -Wall rtl/shell/sdram/sb_memory_arbiter.v rtl/common/sb_request_slice.v \
+	    --top-module sb_memory_arbiter
 	verilator --lint-only -Wall --timescale 1ps/1ps -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
 	    -Wno-PROCASSINIT rtl/shell/sdram/sb_sdram_phy.v $(MEM_IO) $(MEM_IO_MODELS) \
 	    --top-module sb_sdram_phy
@@ -170,7 +171,7 @@ mem-rate: $(MEM_DIR)/rate3.pass $(MEM_DIR)/rate0.pass
 # ------------------------------------------------------------------------------
 
 MEM_OOC_CORE   := $(MEM_TB)/ooc_memory_core.v rtl/shell/sdram/sb_memory_arbiter.v \
-                  rtl/shell/sdram/sb_sdram_controller.v
+                  rtl/shell/sdram/sb_sdram_controller.v rtl/common/sb_request_slice.v
 MEM_OOC_BRIDGE := rtl/shell/bridge/sb_speed_bridge.v $(MEM_CDC_RTL)
 
 $(MEM_DIR)/ooc.stamp: mem-force

@@ -216,13 +216,16 @@ module tb_sdram;
     integer    density [0:1];
     reg        frame_test = 1'b0;
 
-    // per-port request queues, head entry is presented
+    // Per-port request queues. An entry leaves the queue when the controller
+    // takes it, and the port moves on to the next entry at its own handshake,
+    // because the host port holds taken requests in a register slice.
     reg [5:0]  request_entry [0:1][0:QUEUE-1];
     reg        request_write [0:1][0:QUEUE-1];
     reg [31:0] request_data  [0:1][0:QUEUE*8-1];
     reg [3:0]  request_mask  [0:1][0:QUEUE*8-1];
     integer    request_head  [0:1];
     integer    request_count [0:1];
+    integer    present_head  [0:1];
 
     // write beats owed to the controller, and read data expected
     reg [31:0] beat_data  [0:1][0:63];
@@ -257,6 +260,7 @@ module tb_sdram;
             port_address[port]  = 21'd0;
             request_head[port]  = 0;
             request_count[port] = 0;
+            present_head[port]  = 0;
             beat_head[port]     = 0;
             beat_tail[port]     = 0;
             expect_head[port]   = 0;
@@ -270,6 +274,11 @@ module tb_sdram;
     end
 
     always @(posedge clock) begin
+        // port handshakes
+        for (port = 0; port < 2; port = port + 1)
+            if (port_valid[port] && port_ready[port])
+                present_head[port] = present_head[port] + 1;
+
         // grant: update the reference in the order the controller will work
         if (req_valid && req_ready) begin
             port  = req_port;
@@ -347,11 +356,11 @@ module tb_sdram;
             end
         end
 
-        // present the head of each queue
+        // present the first entry not yet taken by the port
         for (port = 0; port < 2; port = port + 1) begin
-            port_valid[port]   <= request_count[port] != 0;
-            port_address[port] <= pool[request_entry[port][request_head[port] % QUEUE]];
-            port_write[port]   <= request_write[port][request_head[port] % QUEUE];
+            port_valid[port]   <= present_head[port] - request_head[port] < request_count[port];
+            port_address[port] <= pool[request_entry[port][present_head[port] % QUEUE]];
+            port_write[port]   <= request_write[port][present_head[port] % QUEUE];
         end
     end
 

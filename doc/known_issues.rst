@@ -47,7 +47,10 @@ the crossing bounds and the I/O check met on each, and mem_clk missed at
 level in a register. Its four seeds reach 86.16 to 99.29 MHz on mem_clk,
 limited by routing across the shell from the SDRAM controller through the
 arbiter, bridge and host request slice, by the SDRAM reset's LUT tree into the
-host link, and by a host link clock enable.
+host link, and by a host link clock enable. 9c28e6d registers all three (a
+register slice at the arbiter's host port, a kept reset register per shell
+unit, a registered burst request in the host link). It has been run out of
+context and in simulation only, so its routed mem_clk is not known.
 The whole design with the same floorplan stood at 6,454 overused wires or
 more after 16 to 19 passes, so the spread does not carry it, and with the
 three attempts on the earlier design this target has been missed by six runs

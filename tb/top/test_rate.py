@@ -38,6 +38,9 @@ SAMPLE_US = 1000
 STREAM_MARGIN_US = 600
 DESCRIPTOR_FRAME = 16
 
+# Tile traffic in the last warm-up interval that shows the job already streaming
+STREAMING = 75.0
+
 # One full write frame on the wire: preamble, header, request, data, FCS, gap
 FRAME_WIRE_BYTES = 8 + hostlink.ETHERNET_HEADER + hostlink.REQUEST_HEADER \
     + hostlink.MAX_MEMORY_BYTES + hostlink.FCS_BYTES + 12
@@ -278,7 +281,7 @@ async def rate(dut):
         faults.append("no refresh in the window")
     if not job_running:
         faults.append("the job ended inside the window")
-    if warm_tile < TILE_BAR / 2:
+    if warm_tile < STREAMING:
         faults.append(f"the job was not streaming before the window ({warm_tile:.1f} MB/s)")
     if dropped or retransmissions:
         faults.append(f"the host link fell behind the line: {dropped} frames dropped, "

@@ -102,17 +102,16 @@ behind it was in reset. The cases are listed below, all in the CI set.
    tile                tile_reset_global (bridge reset_pipe)       tile_reset_mid_traffic   tile_reset_first_cycle    pass
    eth receive         receive_reset (sb_net_mac), after RXC       link_drop_reconnect      link_loss_first_frame     pass
                        returns
-   power-on, pin       bus_reset for the console, receive_reset    board_reset_mid_traffic  board_reset_first_access  fails
+   power-on, pin       bus_reset for the console, receive_reset    board_reset_mid_traffic  board_reset_first_access  pass
                        for the host link
    ==================  ==========================================  =======================  ========================  =====
 
-board_reset_first_access fails in the commit that carries this table. After
-the pin the receive domain leaves reset for two RXC cycles and is reset again
-for 88, until the link monitor releases it. The synchronizer that carries the
-monitor's reset request into eth_rx_clk clears to 0 with the receive domain's
-power reset, so it reads no request for its first two cycles. The CONNECT
-started at the first edge after the first release is lost, while the one
-started after the final release is answered, and the first console command is
-served. The case also finds the shell's reset copies released in the second
-mem_clk cycle after mem_reset, where section 3 of the Specification gives the
-third.
+board_reset_first_access found that after the pin the receive domain left
+reset for two RXC cycles and was reset again for 88, until the link monitor
+released it. The synchronizer that carries the monitor's reset request into
+eth_rx_clk cleared to 0 with the receive domain's power reset, so it read no
+request for its first two cycles, and the CONNECT started at the first edge
+after that first release was lost. The request now crosses inverted, so the
+cleared synchronizer holds the domain in reset, and the case passes. It also
+checks that the shell's reset copies release in the third mem_clk cycle after
+mem_reset, as section 3 of the Specification gives.

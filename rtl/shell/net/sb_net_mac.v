@@ -51,10 +51,14 @@ module sb_net_mac #(
     // The link-loss reset is applied synchronously to eth_rx_clk. Without RXC
     // the domain does nothing, and a synchronous reset cannot catch the
     // commit of a frame between two clock edges.
+    // The request crosses inverted, so that the synchronizer's cleared state
+    // holds the domain in reset until the request itself has been sampled.
+    // Without that the domain ran for two RXC cycles after the power reset
+    // while the link monitor still asked for reset.
     wire rx_power_reset;
     wire receive_reset_request;
-    wire receive_reset_synced;
-    wire receive_reset = rx_power_reset || receive_reset_synced;
+    wire receive_run_synced;
+    wire receive_reset = rx_power_reset || !receive_run_synced;
 
     sb_reset_sync u_rx_power_reset (
         .clock     (rx_clock),
@@ -65,8 +69,8 @@ module sb_net_mac #(
     sb_sync u_receive_reset_sync (
         .clock    (rx_clock),
         .reset    (rx_power_reset),
-        .data_in  (receive_reset_request),
-        .data_out (receive_reset_synced)
+        .data_in  (!receive_reset_request),
+        .data_out (receive_run_synced)
     );
 
     // -------------------------------------------------------------------------

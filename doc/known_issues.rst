@@ -94,8 +94,9 @@ T1 The routed checks of a release
 Routed Fmax, hold, the crossing bounds and the routed I/O check of the
 rebuilt RTL exist only for the design without matchers (df978f9, four seeds),
 where mem_clk fails on every seed (K1). The whole design has not routed, so
-none of these checks and no bitstream exist for it. The crossing check bounds
-synchronizer first stages only (W2). No bitstream has been loaded on a board.
+none of these checks and no bitstream exist for it. The held-data buses have
+been bounded on seed 1 of the design without matchers only (W2). No bitstream
+has been loaded on a board.
 
 3 Weaknesses and limits
 =======================
@@ -107,9 +108,16 @@ split over two cycles, and out of context the controller reaches 172.86 to
 900fc53 and 73d0863 mem_clk is met on six of eight routed seeds, and the other
 two fail on the register bus, not the controller.
 
-W2. The crossing check bounds synchronizer first stages only. The held-data
-bus of sb_handshake_cdc is not listed in fpga/crossings.list; it is stable for
-two synchronizer delays before it is sampled.
+W2. The held-data buses are bounded (Specification, section 4) on seed 1 of the
+design without matchers routed from 1b0958c only. There 1,395 held-bus
+endpoints are checked. The worst arrivals are 12.334 ns against 40 ns (register
+bus to the tile), 6.402 ns against 30 ns (tile read data), 1.325 ns against 40
+ns and 1.111 ns against 20 ns (tile reset phase and acknowledge), and no
+unlisted crossing is found. nextpnr reports an endpoint reached from two clocks
+once per clock without naming the launching one, so the check takes its worst
+arrival from either, which can only be pessimistic. It does not time the LUT
+RAM inputs fed by unused pins of the write slice, so the check fails if a held
+bus reaches one.
 
 W3. The SDRAM DQ output enable is held inverted in a tristate register in the
 I/O cell of each pin. The controller still raises it one cycle before the first

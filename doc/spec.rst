@@ -163,9 +163,14 @@ tile reset is carried from its register to the tile on a global network
 4 Clock crossings
 =================
 
-Every crossing is built from the cells in rtl/common and listed below. The
-routed delay of every synchronizer input net and gray pointer bit is bounded by
-one period of the faster clock, checked on nextpnr's routed net report.
+Every crossing is built from the cells in rtl/common and listed below. Each
+is bounded on the routed design by scripts/flow/check_crossings.py, which reads
+nextpnr's detailed timing report and the routed netlist. The routed delay of
+every synchronizer input, gray pointer bits included, is bounded by one period
+of the faster clock. Held-data buses are bounded as given at the end of this
+section. Every other path from a register into a register on another clock
+fails the check, except reset inputs, which the reset synchronizers release,
+and pins, which the interface timing budgets cover.
 
 .. table:: Clock crossings
 
@@ -174,7 +179,7 @@ one period of the faster clock, checked on nextpnr's routed net report.
    ===================================  ==============  ========================================================
    tile requests and write data         tile, mem       sb_async_fifo
    read returns                         mem, tile       sb_async_fifo
-   register access                      mem, tile, mem  sb_handshake_cdc (toggle request, held data, toggle ack)
+   register access                      mem, tile, mem  toggle request and ack through sb_sync, held data
    trace readout                        tile, mem       sb_sram_2c; TRACE_COUNT through the register handshake
    tile reset request and done          mem, tile, mem  sb_handshake_cdc
    receive frames                       rx, mem         sb_async_fifo of bytes plus a frame-length FIFO (6.1)
@@ -186,6 +191,33 @@ one period of the faster clock, checked on nextpnr's routed net report.
 
 A Gray-coded pointer is only safe when it steps by one. No pointer in the design
 jumps by more than one between samples of the other side.
+
+A held-data bus is loaded on the same edge as its request toggle and stays
+unchanged until the acknowledge returns. It is first sampled a fixed number of
+destination clock edges after the toggle's first synchronizer stage, so its
+routed arrival must stay within that many destination periods. The check
+follows every bus from its flops through logic to each register that samples
+it, LUT RAM write ports included. The buses, their stage counts and bounds are
+listed below.
+
+.. table:: Held-data buses
+
+   ===============================================  =========  ======  =====
+   Bus (flops in)                                   From, to   Stages  Bound
+   ===============================================  =========  ======  =====
+   register write, address, data (sb_register_bus)  mem, tile  2       40 ns
+   tile read data (sb_tile_registers)               tile, mem  3       30 ns
+   tile reset phase (sb_handshake_cdc)              mem, tile  2       40 ns
+   tile reset acknowledge (sb_handshake_cdc)        tile, mem  2       20 ns
+   ===============================================  =========  ======  =====
+
+The tile takes the register bus in its access cycle, the first after the
+request leaves its synchronizer. The register bus registers the read select
+one cycle after the acknowledge leaves its synchronizer and loads read_data
+in the next, hence three stages. The FIFO storage and the trace buffer are
+LUT RAM or block RAM written on one clock and read on the other, so no routed
+path crosses. The trace read data is registered (trace_read_held) on mem_clk,
+the clock of the buffer's read port.
 
 5 Memory
 ========

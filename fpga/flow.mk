@@ -193,7 +193,9 @@ fpga-pack: fpga-synth $(FULL_DIR)/pack.ok
 # and the seed is judged by timing_report.py, which fails a seed that ran out
 # of FPGA_PNR_TIMEOUT and left no routed summary. router2 is used because router1
 # left about 250,000 of 265,000 arcs unrouted after 13 minutes on this design.
-$(FULL_DIR)/seed%/report.json: $(FULL_JSON) $(FULL_DIR)/pnr.stamp $(FULL_DIR)/floorplan.ok
+# The floorplan check only has to pass first. Its inputs that reach nextpnr are
+# in pnr.stamp, so an edit of a check script reruns the checks, not the routing.
+$(FULL_DIR)/seed%/report.json: $(FULL_JSON) $(FULL_DIR)/pnr.stamp | $(FULL_DIR)/floorplan.ok
 	@mkdir -p $(dir $@)
 	rm -f $@ $(dir $@)routed.config
 	SB_FLOORPLAN=$(FULL_FLOORPLAN) timeout $(FPGA_PNR_TIMEOUT) nextpnr-ecp5 $(FLOW_DEVICE) --json $(FULL_JSON) --lpf $(FPGA_LPF) \
@@ -206,7 +208,7 @@ $(FULL_DIR)/seed%/report.json: $(FULL_JSON) $(FULL_DIR)/pnr.stamp $(FULL_DIR)/fl
 $(FULL_DIR)/seed%/checked: $(FULL_DIR)/seed%/report.json $(FULL_DIR)/checks.stamp
 	python3 $(FLOW)/timing_report.py --report $< --log $(dir $@)pnr.log --label seed$* \
 	    --summary $(dir $@)timing.json > $(dir $@)timing.txt; echo $$? > $(dir $@)timing.status
-	python3 $(FLOW)/check_crossings.py --report $< --list $(FPGA_CROSSINGS) \
+	python3 $(FLOW)/check_crossings.py --report $< --routed $(dir $@)routed.json --list $(FPGA_CROSSINGS) \
 	    > $(dir $@)crossings.txt; echo $$? > $(dir $@)crossings.status
 	touch $@
 
@@ -374,7 +376,8 @@ $(TEST_DIR)/negative.ok: $(TEST_DIR)/test.stamp $(TEST_DIR)/gate.ok $(TEST_DIR)/
 	grep -q "1 hold violations" $(TEST_DIR)/negative/hold.txt
 	printf 'sink *.no_such_synchronizer*\n' > $(TEST_DIR)/negative/crossings.list
 	! python3 $(FLOW)/check_crossings.py --report $(TEST_DIR)/board/report.json \
-	    --list $(TEST_DIR)/negative/crossings.list > $(TEST_DIR)/negative/crossings.txt
+	    --routed $(TEST_DIR)/board/routed.json --list $(TEST_DIR)/negative/crossings.list \
+	    > $(TEST_DIR)/negative/crossings.txt
 	grep -q "matches no crossing" $(TEST_DIR)/negative/crossings.txt
 	sed 's/: 9 groups,/: 10 groups,/' $(TEST_DIR)/replicate/synth.log > $(TEST_DIR)/negative/merged.log
 	! python3 $(FLOW)/check_enable_fanout.py --netlist $(TEST_DIR)/replicate/replicate.json \
@@ -425,7 +428,7 @@ $(TEST_DIR)/board.ok: $(TEST_DIR)/test.stamp
 	python3 $(FLOW)/timing_report.py --report $(TEST_DIR)/board/report.json \
 	    --log $(TEST_DIR)/board/pnr.log --label seed$(FPGA_SEED)
 	python3 $(FLOW)/check_crossings.py --report $(TEST_DIR)/board/report.json \
-	    --list $(TEST_CASES)/flow_crossings.list
+	    --routed $(TEST_DIR)/board/routed.json --list $(TEST_CASES)/flow_crossings.list
 	python3 $(FLOW)/placement_png.py --routed $(TEST_DIR)/board/routed.json \
 	    --png $(TEST_DIR)/board/placement.png --legend $(TEST_DIR)/board/placement.txt
 	ecppack --compress --input $(TEST_DIR)/board/routed.config --bit $(TEST_DIR)/board/board.bit
@@ -436,6 +439,13 @@ $(TEST_DIR)/board.ok: $(TEST_DIR)/test.stamp
 $(TEST_DIR)/placed_timing.ok: $(TEST_DIR)/test.stamp
 	$(TEST_CASES)/placed_timing/run.sh $(TEST_DIR)/placed_timing 1 > $(TEST_DIR)/placed_timing.txt 2>&1 || \
 	    { tail -20 $(TEST_DIR)/placed_timing.txt; exit 1; }
+	touch $@
+
+# Held-data buses of a routed two-clock design bounded, bad lists and a slow
+# report refused
+$(TEST_DIR)/held_crossing.ok: $(TEST_DIR)/test.stamp
+	$(TEST_CASES)/held_crossing/run.sh $(TEST_DIR)/held_crossing > $(TEST_DIR)/held_crossing.txt 2>&1 || \
+	    { tail -20 $(TEST_DIR)/held_crossing.txt; exit 1; }
 	touch $@
 
 # I/O timing check on synthetic routed pins, and its refusal of bad ones
@@ -450,5 +460,5 @@ $(TEST_DIR)/io_timing.ok: $(TEST_DIR)/io_timing.stamp
 
 fpga-flow-test: $(FLOW_DIR)/pins/fresh.ok $(TEST_DIR)/gate.ok $(TEST_DIR)/clock_reset.ok \
                 $(TEST_DIR)/board.ok $(TEST_DIR)/replicate.ok $(TEST_DIR)/negative.ok \
-                $(TEST_DIR)/placed_timing.ok $(TEST_DIR)/io_timing.ok
+                $(TEST_DIR)/placed_timing.ok $(TEST_DIR)/io_timing.ok $(TEST_DIR)/held_crossing.ok
 	@echo "fpga-flow-test: pass"

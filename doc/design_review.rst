@@ -11,7 +11,8 @@ Query Operator Tile: Design Review
 
 The plan was reviewed twice by working concrete cases through it (R1 to R17),
 and the Murphi models added three more (R18 to R20). The rework of the crossbar
-and the dispatcher was reviewed once more in the same way (R21 to R23). Each finding below gives
+and the dispatcher was reviewed once more in the same way (R21 to R23), and a
+reading of its RTL against the interface found two more (R24, R25). Each finding below gives
 the failing case, its severity, the fix now in the specification and the test or
 run that covers it. The last column gives the state of that test in the commit
 that carries this table: pass, or open with the reason in known_issues.rst.
@@ -75,6 +76,12 @@ that carries this table: pass, or open with the reason in known_issues.rst.
    R23  medium    The crossbar goal of 5,000 cells and a 64% fill do not add up,   Goal of about 7,000 cells for the crossbar and 55,000 to 58,000   utilization per unit from the routed netlist in    see K2, K3
                   a three-word flop buffer costs as much as the 8-word LUT RAM,    for the design; ports of two words; matcher ports on channels     runs/
                   and matcher pipe links are never used.                           alone (spec 7.5).
+   R24  medium    A status write granted in the cycle of another job's dispatch    The job end event is sent in the next cycle, which has no other   control test_ordering job_end_beside_dispatch      pass
+                  gave one trace event, the dispatch. The job end was lost with    dispatcher event (interface 5, spec 7.7).
+                  no overflow mark, so the trace missed a job's end.
+   R25  high      ENABLE written to 0 in the cycle of a fetch, then a stall: a     The advance is never delayed, and a host access to a HEAD or SEQ  control test_ordering fetch_beside_queue_disable   pass
+                  HEAD write in the next enabled cycle went first, and the         in its cycle is served one cycle later (interface 5, spec 7.7).
+                  advance that waited behind it overwrote it.
    ===  ========  ===============================================================  ================================================================  =================================================  =============
 
 A count in the plan's pin table was also wrong: the SDRAM uses 57 pins, not 58.

@@ -465,16 +465,16 @@ test must accept either outcome.
    Queue register write while enabled            Writes to QUEUE_BASE, QUEUE_SIZE, QUEUE_HEAD and QUEUE_SEQ are ignored while ENABLE is 1.
                                                  The design has no tail register, because a job is posted by its sequence word.
    QUEUE_ENABLE write of 0 during a poll         A poll reply that fetches in the enabled cycle of the write still fetches its job, and its
-                                                 HEAD and SEQ advance in the next enabled cycle that has no host write of a HEAD or SEQ. A
-                                                 host write of that queue's HEAD or SEQ made before the advance is overwritten by it, and a
-                                                 read made in the cycle of the advance returns the old value. A reply due later is discarded,
-                                                 and a job fetched before the write is placed and run. Each tile register access takes its
-                                                 own enabled cycle, so one other tile register access between the write of 0 and the next
-                                                 access to HEAD or SEQ lets the advance in first.
-   Fetch and host write of HEAD or SEQ           The two share one write port. The host write is performed, and the advance waits for the
-                                                 next enabled cycle without a host write of a HEAD or SEQ. Neither is lost, except in the
-                                                 case of the previous row.
-   Register access while the tile is stalled     A tile register access completes in the next enabled tile cycle.
+                                                 HEAD and SEQ advance before any later access to a HEAD or SEQ is performed. A host write of
+                                                 that queue's HEAD or SEQ after the write of 0 therefore holds, and a read returns the
+                                                 advanced value. A reply due later is discarded, and a job fetched before the write is placed
+                                                 and run.
+   Fetch and host write of HEAD or SEQ           The two share one write port. The advance is written in the enabled cycle after the fetch,
+                                                 and a host access to any queue's HEAD or SEQ in that cycle is performed in the next enabled
+                                                 cycle, after the advance. Fetches are at least four enabled cycles apart, so the access
+                                                 waits one cycle at most. Neither is lost.
+   Register access while the tile is stalled     A tile register access completes in the next enabled tile cycle, or in the one after when
+                                                 it is a HEAD or SEQ access that meets an advance (previous row).
    Host link and console on the register bus     The bus performs one register access at a time. When both masters request in one cycle, the
                                                  one not served last goes first, and after a mem reset the host link. Each register or trace
                                                  entry of a WRITE_REGS, READ_REGS or READ_TRACE request is one access, so console accesses
@@ -497,8 +497,9 @@ test must accept either outcome.
                                                  entry below TRACE_COUNT.
    Trace events in one enabled cycle             The items of one cycle enter the trace queue in the order overflow mark, dispatcher event,
                                                  handshakes, memory reply, and items that find the queue full are counted as dropped. A
-                                                 dispatch and the grant of a status write in one enabled cycle give one dispatcher event, the
-                                                 dispatch. The job end event is then lost and is not counted as dropped.
+                                                 dispatch and the grant of a status write in one enabled cycle give the dispatch event in
+                                                 that cycle and the job end event in the next, which never has another dispatcher event. The
+                                                 job end is then stamped one cycle after the dispatch.
    Tile reset while jobs run                     Running and ending jobs get no status word, except one whose status write the tile issued
                                                  before the enable stopped. Every write the tile issued is performed, and a write burst whose
                                                  beats were partly sent is completed with masked beats. Fetched jobs not yet started are

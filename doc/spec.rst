@@ -676,6 +676,16 @@ sequencer is at work, so a status request never waits behind a poll read. A
 poll round can therefore start late by the length of an end service, at most
 the read-out of a grouped result.
 
+A fetch is decided on the second beat of its poll reply, and the new HEAD and
+SEQ are written to the tile registers in the next enabled cycle, which can be
+the first with the queue disabled. The tile registers serve a host access to
+any HEAD or SEQ that falls in that cycle one cycle later, so it always comes
+after the advance.
+
+The dispatcher sends at most one trace event per cycle. A job end whose status
+write is granted in the cycle of a dispatch is sent in the next cycle, while
+the end sequencer still holds its fields for the write beats.
+
 The start and end sequencers keep their words in two stores, 512 x 64 for the
 argument, descriptor and pattern words of the job being started and 64 x 64
 for the slot records and the burst being written. A matcher's pattern is

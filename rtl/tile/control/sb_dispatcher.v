@@ -1870,6 +1870,13 @@ module sb_dispatcher #(
     // -------------------------------------------------------------------------
     // Trace events
     // -------------------------------------------------------------------------
+    // A job end granted in the cycle of a dispatch is sent in the next cycle.
+    // The end fields hold through the write beats, and no dispatch or grant
+    // can follow in that cycle.
+    wire         dispatch_event = start_state == S_START && !copy_emit;
+    wire         end_event      = end_state == E_WRITE && end_granted;
+    reg          end_event_held;
+
     always @(posedge clock or posedge reset) begin
         if (reset) begin
             trace_event_valid    <= 1'b0;
@@ -1877,9 +1884,11 @@ module sb_dispatcher #(
             trace_event_payload  <= 40'd0;
             trace_event_job      <= 4'd8;
             trace_event_channels <= 8'd0;
+            end_event_held       <= 1'b0;
         end else begin
             trace_event_valid <= 1'b0;
-            if (start_state == S_START && !copy_emit) begin
+            end_event_held    <= dispatch_event && end_event;
+            if (dispatch_event) begin
                 trace_event_valid    <= 1'b1;
                 trace_event_code     <= EVENT_DISPATCH;
                 trace_event_payload  <= {1'b0,
@@ -1889,7 +1898,7 @@ module sb_dispatcher #(
                                          stage_engine[4:0], job_tag, job_queue};
                 trace_event_job      <= {1'b0, job_slot};
                 trace_event_channels <= job_channels;
-            end else if (end_state == E_WRITE && end_granted) begin
+            end else if (end_event || end_event_held) begin
                 trace_event_valid    <= 1'b1;
                 trace_event_code     <= EVENT_JOB_END;
                 trace_event_payload  <= {13'd0, end_error, end_tag, end_queue};

@@ -88,9 +88,15 @@ module sb_tile_registers (
     (* keep *) wire request     = (reg_request_toggle != reg_ack_toggle);
     (* keep *) wire tile_space  = (reg_address[9:4] == 6'd0);
     (* keep *) wire queue_space = (reg_address[9:6] == 4'd1) && (reg_address[5:3] <= 3'd4);
-    wire        write       = request && reg_write;
     wire [2:0]  queue       = reg_address[5:3];
     wire [2:0]  queue_field = reg_address[2:0];
+
+    // An advance is written in the cycle after its fetch, which can be the
+    // first cycle with the queue disabled. A host access to any HEAD or SEQ
+    // in that cycle is served in the next one, so it always follows the
+    // advance. Advances are at least four cycles apart.
+    (* keep *) wire served = request && !(queue_advance && queue_space && queue_field[2:1] == 2'b01);
+    wire        write  = served && reg_write;
 
     // Arm and stop act in the access cycle, so that a read right after
     // the write already sees the new trace state
@@ -101,10 +107,9 @@ module sb_tile_registers (
     // -------------------------------------------------------------------------
     // Ring fields in distributed RAM
     // -------------------------------------------------------------------------
-    // The host writes a field only while its queue is disabled, and the
-    // dispatcher advances only enabled queues. The memories have no reset, so
-    // a field reads 0 until it has been written since the tile reset, and a
-    // queue cannot be enabled before all four are.
+    // The host writes a field only while its queue is disabled. The memories
+    // have no reset, so a field reads 0 until it has been written since the
+    // tile reset, and a queue cannot be enabled before all four are.
     reg  [26:0] base_memory     [0:7];
     reg  [3:0]  size_memory     [0:7];
     reg  [31:0] head_memory     [0:7];
@@ -112,46 +117,19 @@ module sb_tile_registers (
 
     (* keep *) wire ring_write = write && queue_space && !enable[queue] && queue_field <= QUEUE_SEQ;
 
-    // A fetch and a host write of a head or sequence can meet in one cycle.
-    // The fetch waits a cycle then, because host writes are never in
-    // consecutive cycles.
-    reg         advance_waiting;
-    reg  [2:0]  waiting_queue;
-    reg  [11:0] waiting_head;
-    reg  [31:0] waiting_sequence;
-    wire        host_counter_write = ring_write && queue_field[1];
-    (* keep *) wire advance_now  = (queue_advance || advance_waiting) && !host_counter_write;
-    wire [2:0]  counter_queue      = advance_now ? (advance_waiting ? waiting_queue : advance_queue) : queue;
-    wire [31:0] head_value         = advance_now ? {20'd0, advance_waiting ? waiting_head : advance_head}
-                                                 : reg_write_data;
-    wire [31:0] sequence_value     = advance_now ? (advance_waiting ? waiting_sequence : advance_sequence)
-                                                 : reg_write_data;
+    wire [2:0]  counter_queue  = queue_advance ? advance_queue : queue;
+    wire [31:0] head_value     = queue_advance ? {20'd0, advance_head} : reg_write_data;
+    wire [31:0] sequence_value = queue_advance ? advance_sequence : reg_write_data;
 
     always @(posedge clock) begin
         if (ring_write && queue_field == QUEUE_BASE)
             base_memory[queue] <= reg_write_data[31:5];
         if (ring_write && queue_field == QUEUE_SIZE)
             size_memory[queue] <= (reg_write_data[3:0] > LARGEST_RING) ? LARGEST_RING : reg_write_data[3:0];
-        if (advance_now || (ring_write && queue_field == QUEUE_HEAD))
+        if (queue_advance || (ring_write && queue_field == QUEUE_HEAD))
             head_memory[counter_queue] <= head_value;
-        if (advance_now || (ring_write && queue_field == QUEUE_SEQ))
+        if (queue_advance || (ring_write && queue_field == QUEUE_SEQ))
             sequence_memory[counter_queue] <= sequence_value;
-    end
-
-    always @(posedge clock or posedge reset) begin
-        if (reset) begin
-            advance_waiting  <= 1'b0;
-            waiting_queue    <= 3'd0;
-            waiting_head     <= 12'd0;
-            waiting_sequence <= 32'd0;
-        end else begin
-            advance_waiting <= (queue_advance || advance_waiting) && host_counter_write;
-            if (queue_advance) begin
-                waiting_queue    <= advance_queue;
-                waiting_head     <= advance_head;
-                waiting_sequence <= advance_sequence;
-            end
-        end
     end
 
     // Dispatcher read port. Slots are addressed below 2^26 and rings hold at
@@ -227,7 +205,7 @@ module sb_tile_registers (
             if (status_lost)
                 lost <= lost + 32'd1;
 
-            if (request) begin
+            if (served) begin
                 reg_ack_toggle <= reg_request_toggle;
                 reg_read_data  <= read_value;
             end

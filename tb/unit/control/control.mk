@@ -114,8 +114,9 @@ control-tile: $(CONTROL_DIR)/tile.pass
 
 control-no-matchers: $(CONTROL_DIR)/no_matchers.pass
 
-# End service, the dispatcher model's counterexamples and a sample of join graphs
-CONTROL_CONTRACT := test_end_service,test_counterexamples,test_graphs
+# End service, the dispatcher model's counterexamples, meetings of the ordering
+# table and a sample of join graphs
+CONTROL_CONTRACT := test_end_service,test_counterexamples,test_ordering,test_graphs
 
 $(CONTROL_DIR)/contract.pass: $(CONTROL_DIR)/tile.stamp
 	@mkdir -p $(CONTROL_DIR)

@@ -120,7 +120,8 @@ one. It did worse than the floorplan it was meant to improve.
 Every seed climbed from pass 18 to 21 on and the runs were stopped. The model
 scores wire demand from the connection table alone and leaves out the
 engines' own logic, the configuration bus, the enable tree and the dispatcher,
-so its ranking of floorplans did not hold. The committed floorplan was kept.
+so its ranking of floorplans did not hold. The committed floorplan was kept,
+and neither the model nor the trial floorplan is part of the repository.
 With the three attempts on the earlier design this target has now been missed
 by eight runs.
 

@@ -79,11 +79,13 @@ design goal of about 4,000 logic cells and the specification's estimate of
 exists yet (K1). What remains is
 spread thin: the status, result and record data path, the placer, the
 per-slot failure logic, the range adder and the configuration word
-multiplexer. A microcoded sequencer was not tried. In the routed netlist
-without matchers (df978f9 seed 1) unit_utilization.py attributes 10,224 logic
-cells to this row and the placement legend 9,874 to the dispatcher alone. The
-cause was not found; cells named after the configuration bus, which every
-engine loads from, are the likely share.
+multiplexer. A microcoded sequencer was not tried. The 10,224 logic cells
+that the routed netlist without matchers (df978f9 seed 1) gave this row came
+from attributing cells by name, which after flatten gives it LUTs that abc9
+named after dispatcher nets. By source file and connectivity the synthesized
+whole design at 2dee937 has 5,187 logic cells in this row, and a synthesis
+with one module per unit has 5,440 (4,636 LUT4). The placement legend, 9,874
+cells for the dispatcher alone, still goes by name.
 
 2 Tests and checks not run or not passing
 =========================================

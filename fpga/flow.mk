@@ -278,6 +278,28 @@ fpga-ooc:
 	$(FLOW)/ooc.sh $(UNIT) $(FREQ) $(FLOW_DIR)/ooc/$(UNIT) $(FILES)
 
 # ------------------------------------------------------------------------------
+# Cells per unit from a synthesis with one module per unit
+# ------------------------------------------------------------------------------
+
+.PHONY: fpga-unit-stat
+
+UNIT_STAT_DIR := $(FLOW_DIR)/unit_stat/$(FPGA_VARIANT)
+
+$(UNIT_STAT_DIR)/synth.stamp: $(FLOW_DIR)/$(FPGA_VARIANT).settings fpga-force
+	@$(FLOW_STAMP) $@ $(FLOW_DIR)/$(FPGA_VARIANT).settings $(FPGA_SOURCES) $(FPGA_INCLUDES) \
+	    $(FLOW_SYNTH_INPUTS) $(FLOW)/unit_synth.tcl $(FLOW)/unit_split.py $(FLOW)/unit_utilization.py
+
+$(UNIT_STAT_DIR)/stat.json: $(UNIT_STAT_DIR)/synth.stamp
+	rm -f $@
+	SYNTH_TOP=$(FPGA_TOP) SYNTH_SOURCES="$(FPGA_SOURCES)" SYNTH_PARAMETERS="$(FPGA_PARAMETERS)" \
+	    UNIT_STAT=$@ $(FLOW_YOSYS) -l $(UNIT_STAT_DIR)/synth.log -c $(FLOW)/unit_synth.tcl
+
+fpga-unit-stat: $(UNIT_STAT_DIR)/stat.json
+	python3 $(FLOW)/unit_utilization.py --stat $< --top $(FPGA_TOP) --label $(FPGA_VARIANT) \
+	    > $(UNIT_STAT_DIR)/units.txt || { cat $(UNIT_STAT_DIR)/units.txt; exit 1; }
+	cat $(UNIT_STAT_DIR)/units.txt
+
+# ------------------------------------------------------------------------------
 # Flow tests for CI
 # ------------------------------------------------------------------------------
 
@@ -457,6 +479,16 @@ $(TEST_DIR)/io_timing.ok: $(TEST_DIR)/io_timing.stamp
 	$(TEST_CASES)/io_timing/run.sh $(TEST_DIR)/io_timing > $(TEST_DIR)/io_timing.txt 2>&1 || \
 	    { tail -20 $(TEST_DIR)/io_timing.txt; exit 1; }
 	touch $@
+
+# Unit attribution on a small netlist and on the routed board design
+$(TEST_DIR)/units.ok: $(TEST_DIR)/test.stamp $(TEST_DIR)/board.ok
+	$(TEST_CASES)/unit_attribution/run.sh $(TEST_DIR)/units > $(TEST_DIR)/units.txt 2>&1 || \
+	    { tail -20 $(TEST_DIR)/units.txt; exit 1; }
+	python3 $(FLOW)/unit_utilization.py $(TEST_DIR)/board/routed.json --label board \
+	    >> $(TEST_DIR)/units.txt || { tail -20 $(TEST_DIR)/units.txt; exit 1; }
+	touch $@
+
+fpga-flow-test: $(TEST_DIR)/units.ok
 
 fpga-flow-test: $(FLOW_DIR)/pins/fresh.ok $(TEST_DIR)/gate.ok $(TEST_DIR)/clock_reset.ok \
                 $(TEST_DIR)/board.ok $(TEST_DIR)/replicate.ok $(TEST_DIR)/negative.ok \

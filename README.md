@@ -47,6 +47,7 @@ Outside CI:
     make full      # four seeds, timing, crossings, picture, bitstream, rate runs, coverage
     make fpga-full FPGA_VARIANT=no_matchers   # the same place and route without the matchers
     make ooc       # every unit alone, out of context, a third above its clock
+    make fpga-unit-stat   # cells per unit from a synthesis with one module per unit
 
 Outputs go to `build/`, which may be a link to a folder elsewhere. Every stage
 redoes itself when its inputs' content changes.

@@ -75,7 +75,35 @@ The table compares the committed seed with d697105.
 
 The placement of seed 1 is runs/images/2026-12-22-no-matchers-e991bb1-seed1.png.
 
-4 Not checked
+4 Utilization
+=============
+
+unit_utilization.py (13d7747) attributes the cells of the routed netlist of
+seed 1 by source file, then by the registers and hard blocks each LUT
+touches, and by name last.
+
+.. table:: Cells per unit, design without matchers, e991bb1 seed 1
+
+   =================================  ========  ======  ======  =======  ===  ======
+   Unit                               Estimate  Logic   FF      LUT RAM  EBR  MULT18
+   =================================  ========  ======  ======  =======  ===  ======
+   Column stream channels             8,000     8,100   3,138   0        16   0
+   Selection units                    6,000     3,632   1,661   0        0    0
+   Multiply-add units                 8,400     8,103   8,768   0        0    96
+   Aggregation units                  4,800     6,553   2,849   0        12   0
+   Stream crossbar and FIFOs          3,000     5,928   4,693   0        16   0
+   Job queues, dispatcher, registers  2,000     4,954   1,930   49       4    0
+   Trace capture                      1,200     2,155   1,708   0        24   0
+   Tile enable tree and other         -         57      66      0        0    0
+   Shell                              6,000     5,668   3,428   70       12   0
+   Total                              53,000    45,150  28,241  119      84   96
+   =================================  ========  ======  ======  =======  ===  ======
+
+The crossbar with its pipes is within its design goal of about 7,000 logic
+cells. The dispatcher, queues, tile registers and tile memory arbiter are
+4,954 against the goal of about 4,000.
+
+5 Not checked
 =============
 
 * The whole design with the matchers does not route

@@ -16,58 +16,41 @@ last checked against.
 K1 Routing and clocks of the whole design
 -----------------------------------------
 
-The whole design with the matchers does not route. With the crossbar and the
-dispatcher rebuilt it packs into 56,566 logic cells (67%, 4977cf8), against
-71,256 (85%) before, and router2's overuse fell from a best of 37,354 to
-5,095. Two runs of the rebuilt design were made. The first, a snapshot of the
-rebuilt RTL taken while the dispatcher was still being debugged, reached
-6,856 to 8,133 overused wires on four seeds and then climbed. Its congestion
-map put the densest routing where matchers 4 to 7 sat side by side at the end
-of block RAM row 70 and by the speed bridge and matcher 0 on row 46; by net,
-matcher logic, the channels' write data and the pattern load bus led. The
-second (4977cf8) spread the matchers along rows 46 and 82 and registered the
-pattern load per half. It reached 5,095 to 5,680 on four seeds, after 16 to 27
-passes, and then climbed again. Together with the three attempts on the
-earlier design (best 37,354) this target has been missed by five runs. The
-matchers' own logic, a 32 x 32 state network per matcher, is the densest
-routing left, and the channels' write data to the tile memory arbiter the
-widest bus. See runs/2026-12-22-rebuild.rst.
+The whole design with the matchers does not route, so no clock, hold,
+crossing or I/O figure and no bitstream exist for it. Eight runs have missed
+this target. Three were made on the earlier design (best 37,354 overused
+wires). The rebuild of the crossbar and dispatcher (4977cf8) packed the design
+into 56,566 logic cells against 71,256 and reached 5,095, and spreading the
+pipes along their rows (df978f9) reached 6,454. 2dee937 moved the matchers'
+follow rows from 1,024 flip-flops and a 32 x 32 AND-OR per matcher into eight
+16 x 32 LUT RAM register files, which took the best overuse to 1,457 on four
+seeds (56,878 logic cells, 68%). An interleaved floorplan, chosen by a
+wire-demand model of the connection table, did worse (1,716 to 2,140). Every
+seed climbs again after 18 to 30 passes.
 
-The rebuilt design without the matchers (45,145 logic cells, 53%, 4977cf8)
-does not route either: four seeds reached 266 to 529 overused wires after 59
-to 77 passes and then climbed. The earlier design without matchers, larger at
-57,299 cells, routed on all eight seeds tried, with six meeting every clock
-(900fc53, 73d0863). The rebuilt design's congestion is therefore local, not a
-matter of fill. A heat map of seed 1 without the matchers put almost all of
-it at the four pipes packed into columns 40 to 55 of each half, and df978f9
-spreads them along their rows. With that floorplan the design without
-matchers routes on all four seeds, with tile_clk, the Ethernet clocks, hold,
-the crossing bounds and the I/O check met on each, and mem_clk missed at
-88.90 to 94.43 MHz in the host link's prefetch fill level. d697105 keeps that
-level in a register. Its four seeds reach 86.16 to 99.29 MHz on mem_clk,
-limited by routing across the shell from the SDRAM controller through the
-arbiter, bridge and host request slice, by the SDRAM reset's LUT tree into the
-host link, and by a host link clock enable. 9c28e6d registers all three (a
-register slice at the arbiter's host port, a kept reset register per shell
-unit, a registered burst request in the host link). It has been run out of
-context and in simulation only, so its routed mem_clk is not known.
-The whole design with the same floorplan stood at 6,454 overused wires or
-more after 16 to 19 passes, so the spread does not carry it, and with the
-three attempts on the earlier design this target has been missed by six runs
-(runs/2026-12-22-pipe-spread.rst). Until a seed routes,
-routed timing, hold, the crossing bounds and the routed I/O check are unknown
-for the rebuilt RTL, and so is whether the shortened register bus and console
-paths (afbc1a7) close mem_clk on the committed seed. At 900fc53 the committed
-seed missed mem_clk at 97.37 MHz on the register bus path.
+The remaining congestion sits in two areas, one per half, at columns 24 to 63
+of block RAM rows 22 and 70. The logic density there is that of the rest of
+the device, 55 to 70%, but the area holds the crossbar's destination logic:
+the pipe and write-channel multiplexers of every destination of a half lie
+within a few columns of each other, pulled toward their sources and toward
+the channels packed at the left end of the row
+(runs/2026-12-22-matcher-register-files.rst). The design without the
+matchers, 45,150 logic cells, routes with the same floorplan and meets every
+clock, hold, the crossing bounds and the I/O check on all four seeds at
+e991bb1, with mem_clk at 107.39 to 113.13 MHz after 9c28e6d registered the
+three shell paths that missed it (runs/2026-12-22-no-matchers-closure.rst).
+The whole design's routed timing, including mem_clk on the committed seed, is
+therefore not known.
 
 K2 Crossbar and FIFOs
 ---------------------
 
-The crossbar with its pipes takes 7,176 logic cells in the routed netlist of
-the design without matchers (df978f9 seed 1), within the design goal of about
-7,000 and above the specification's estimate of 3,000 (7,623 LUT4 out of
-context). The 36 two-word ports take about a third of it, the 2:1 port
-multiplexers and the destinations' AND-OR terms most of the rest.
+The crossbar with its pipes takes 5,928 logic cells in the routed netlist of
+the design without matchers (e991bb1 seed 1, attributed by source and
+connectivity), within the design goal of about 7,000 and above the
+specification's estimate of 3,000 (7,623 LUT4 out of context). The 36
+two-word ports take about a third of it, the 2:1 port multiplexers and the
+destinations' AND-OR terms most of the rest.
 
 K3 Job queues, dispatcher and registers
 ---------------------------------------
@@ -84,8 +67,9 @@ that the routed netlist without matchers (df978f9 seed 1) gave this row came
 from attributing cells by name, which after flatten gives it LUTs that abc9
 named after dispatcher nets. By source file and connectivity the synthesized
 whole design at 2dee937 has 5,187 logic cells in this row, and a synthesis
-with one module per unit has 5,440 (4,636 LUT4). The placement legend, 9,874
-cells for the dispatcher alone, still goes by name.
+with one module per unit has 5,440 (4,636 LUT4). The routed netlist without matchers
+(e991bb1 seed 1) has 4,954 in this row by the same method, against the goal
+of about 4,000. The placement legend still attributes cells by name.
 
 2 Tests and checks not run or not passing
 =========================================
@@ -93,12 +77,25 @@ cells for the dispatcher alone, still goes by name.
 T1 The routed checks of a release
 ---------------------------------
 
-Routed Fmax, hold, the crossing bounds and the routed I/O check of the
-rebuilt RTL exist only for the design without matchers (df978f9, four seeds),
-where mem_clk fails on every seed (K1). The whole design has not routed, so
-none of these checks and no bitstream exist for it. The held-data buses have
-been bounded on seed 1 of the design without matchers only (W2). No bitstream
-has been loaded on a board.
+Routed Fmax, hold, the crossing bounds with the held-data buses and the
+routed I/O check pass on all four seeds of the design without matchers
+(e991bb1), and none of them exist for the whole design, which does not route
+(K1). No bitstream of the whole design exists, and none has been loaded on a
+board.
+
+T2 Host write rate at the top level
+-----------------------------------
+
+make top-rate carries the tile's multiply-add at 186.05 MB/s against its bar
+of 150 MB/s, but the host's write data at 115.18 MB/s against 118 MB/s, with
+2 frames dropped by the board and 128 retransmitted. The arbiter now serves a
+host frame through the gaps between its bursts (105.94 MB/s and 9 drops
+before). From 1 to 17 ms the host keeps the line's 120.58 MB/s in every
+millisecond. Between 17 and 18 ms both ports slow down together, the tile to
+about 170 MB/s and the host to about 109 MB/s, in every arbiter variant run,
+strict host priority included, so the board falls a receive buffer behind and
+drops frames. The cause of that slowdown is not located
+(runs/2026-12-22-top-rate.rst).
 
 3 Weaknesses and limits
 =======================
@@ -110,12 +107,10 @@ split over two cycles, and out of context the controller reaches 172.86 to
 900fc53 and 73d0863 mem_clk is met on six of eight routed seeds, and the other
 two fail on the register bus, not the controller.
 
-W2. The held-data buses are bounded (Specification, section 4) on seed 1 of the
-design without matchers routed from 1b0958c only. There 1,395 held-bus
-endpoints are checked. The worst arrivals are 12.334 ns against 40 ns (register
-bus to the tile), 6.402 ns against 30 ns (tile read data), 1.325 ns against 40
-ns and 1.111 ns against 20 ns (tile reset phase and acknowledge), and no
-unlisted crossing is found. nextpnr reports an endpoint reached from two clocks
+W2. The held-data buses are bounded (Specification, section 4) in the routed
+design without matchers only, 1,427 held-bus endpoints per seed at e991bb1
+with a worst slack of 2.725 ns on all four seeds, and no unlisted crossing is
+found. nextpnr reports an endpoint reached from two clocks
 once per clock without naming the launching one, so the check takes its worst
 arrival from either, which can only be pessimistic. It does not time the LUT
 RAM inputs fed by unused pins of the write slice, so the check fails if a held
@@ -128,8 +123,8 @@ DQ up to 0.46 ns before the part releases it). At 900fc53 one inverter LUT fed
 all 32 tristate registers, and that input took 8.42 to 9.24 ns against the
 9.54 ns the check allows, so seed 2 left only 0.30 ns. The release is now held
 in four kept registers, one per byte lane, with no LUT before the tristate
-registers. In the routed design without matchers (df978f9) the enable input
-takes at most 3.740 ns against 9.54 ns.
+registers. In the routed design without matchers (e991bb1, four seeds) the
+enable input takes 3.365 to 4.526 ns against 9.54 ns.
 
 W5. The Murphi models check that the end can be reached, not fairness, and do
 not check the size of the drain margin (L + 8); a one-cycle drain also passes.
@@ -191,6 +186,18 @@ start late by one end service, at most the read-out of a grouped result.
 W21. The matchers' pattern copy takes 296 cycles per matcher inside the start
 sequencer, so a job with matchers starts about that much later per matcher
 than one without.
+
+W22. A loss of lock of the Ethernet PLL alone resets the transmit domain and
+the tile at once (eth_tx_reset drives the tile's power reset), without the
+drain sequence of a tile reset, and the transmit FIFOs keep the rest of a
+half-sent frame. The board must then be reset from reset_n
+(Specification, section 3). No test covers it.
+
+W23. A matcher started within 160 cycles of its last follow-row write waits
+for the follow table build before it takes input (Specification, section
+7.2). The start sequencer writes the rows 256 cycles before the start, so a
+job never waits, but the tile-cycle count of a job started any other way
+would include the wait.
 
 4 Parts not built
 =================

@@ -275,7 +275,11 @@ the SDRAM array, so any request accepted after write_done sees the new data.
 The arbiter alternates between the ports burst by burst. When the host link's
 receive buffer is above its watermark (host_frame_pending) at a grant, the host
 port is served for up to 46 bursts in a row, one full frame, so that host writes
-keep line rate and turnarounds stay few. Refresh is postponed while a burst
+keep line rate and turnarounds stay few. The host link leaves gaps of a few
+cycles between the bursts of a frame while its prefetch refills. A gap is
+granted only to a bridge write, which needs no bus turnaround, and the frame
+goes on. It ends after its 46th host burst or after 15 cycles without a host
+request, and the bridge then gets one grant before another frame starts. Refresh is postponed while a burst
 sequence runs, within the SDRAM's limit of eight postponed refreshes.
 
 The host port enters the arbiter through a two-entry register slice, and
@@ -856,19 +860,17 @@ without matchers at about two and a half times the device's mean.
 The pipes were first packed side by side in columns 40 to 55 of rows 22 and
 70, where they made the densest routing of the design without matchers, which
 then climbed past 2,500 overused wires. With the pipes spread that
-design routes on all four seeds, and tile_clk, eth_tx_clk and the receive clock
-meet their targets, hold included, on every seed (Run Record: Pipes Spread,
-sections 1 and 5). mem_clk still misses on the shell's paths across the
-device, and the whole design with the matchers does not route (Known Issues,
-K1).
+design routes on all four seeds. Since the shell's mem_clk paths were
+registered (9c28e6d), every clock meets its target, hold included, on all four
+seeds (Run Record: Design Without Matchers Meets Every Clock). The whole
+design with the matchers does not route (Known Issues, K1).
 
-The figure below is the placement of the design without matchers at d697105
-on the committed seed 1, from make fpga-full FPGA_VARIANT=no_matchers (Run
-Record: Pipes Spread, section 5). scripts/flow/placement_png.py gives each
-unit's cells one colour and writes the legend beside the picture, and the
-legend is not committed. No placement of the whole design has been drawn,
-because it does not route.
+The figure below is the placement of the design without matchers at e991bb1
+on the committed seed 1, from make fpga-full FPGA_VARIANT=no_matchers.
+scripts/flow/placement_png.py gives each unit's cells one colour and writes
+the legend beside the picture, and the legend is not committed. No placement
+of the whole design has been drawn, because it does not route.
 
-.. figure:: ../runs/images/2026-12-22-no-matchers-d697105-seed1.png
+.. figure:: ../runs/images/2026-12-22-no-matchers-e991bb1-seed1.png
 
-   Placement of the design without matchers, d697105, seed 1
+   Placement of the design without matchers, e991bb1, seed 1

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. 2026-12-23-top-rate.rst  Top-level rate run with host writes at line rate
+.. 2026-12-22-top-rate.rst  Top-level rate run with host writes at line rate
 .. ============================================================================
 
 ==============================
@@ -117,7 +117,47 @@ the first cycle in which the controller is ready and the host port presents no
 request, which a gap in the host link's burst requests would cause. This was
 not measured. The cause is not located and no fix was made here.
 
-5 Determinism
+5 Frame Service Through Gaps
+============================
+
+The arbiter ended a frame in the first cycle in which the host port presented
+nothing, and the host link leaves such a gap after every burst while its
+prefetch refills, so frames fell back to alternation with the tile's reads.
+Seven arbiter variants were run with make top-rate, G on e991bb1 and the
+others on 13d7747, each from a worktree of its own. In all of them a frame
+counts only host bursts. In G it ends below the watermark with the host port
+idle, in the others after 46 host bursts or after 15 cycles without a host
+request.
+
+.. table:: Arbiter variants, 20 ms window
+
+   ====  ===========================================  =========  ==========  ====  =======
+   Run   Gap cycles of a frame go to                  Watermark  Host MB/s   Tile  Dropped
+   ====  ===========================================  =========  ==========  ====  =======
+   -     frame ends at the first gap (e991bb1)        378        105.94      190   9
+   G     any bridge request, frame ends when idle     378        106.15      190   9
+   A     nobody, the host keeps the port              378        113.94      186   4
+   B     bridge writes only                           378        115.18      186   2
+   C     bridge writes only                           0          113.64      190   3
+   D     nobody                                       0          111.15      194   5
+   E     bridge writes only, host first outside       378        114.45      187   3
+   F     as E                                         0          113.72      191   4
+   ====  ===========================================  =========  ==========  ====  =======
+
+In run E the host is granted whenever it presents a request, except for the
+one grant owed to the bridge after a full frame. B is the committed arbiter.
+With it the host takes 120.0 to 121.2 MB/s in every millisecond from 1 ms to
+17 ms, against the line's 120.58 MB/s. In the millisecond from 17 ms to 18 ms
+both ports slow down together in every variant, E included, where the tile
+cannot hold the host back (tile 168.2 and host 108.9 MB/s in run E). That
+millisecond puts the board about a buffer behind, frames are dropped, and the
+retransmission holds the host near 70 to 80 MB/s for the rest of the window.
+The cause of the slowdown at 17 ms is not located. It is not the arbitration,
+since strict host priority shows it too, and the run does not record the
+controller's commands, so bank and row conflicts between the host's and the
+tile's addresses at that point were not checked.
+
+6 Determinism
 =============
 
 Both runs gave 688,848 tile cycles in the status word, and the two traces of
@@ -126,7 +166,7 @@ were equal entry for entry. The capture fills in the first 10,550 tile cycles
 of the job, all under line-rate traffic in run B. The tile-cycle count covers
 the whole job.
 
-6 Checks Shown to Fail
+7 Checks Shown to Fail
 ======================
 
 Each failure path below was made to fail once on a bad input.
@@ -145,7 +185,7 @@ The row marked (*) ran a copy of the test shortened to 8,192 rows and a
 200 us window. The run at the specification's bars fails on its own on the host figure and
 the dropped frames.
 
-7 Not Checked
+8 Not Checked
 =============
 
 The trace covers the first 1.5% of the job's tile cycles, because the buffer

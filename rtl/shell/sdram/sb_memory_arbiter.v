@@ -86,18 +86,29 @@ module sb_memory_arbiter #(
     // -------------------------------------------------------------------------
     // Round robin by burst. A pending host frame takes up to FRAME_BURSTS
     // bursts in a row, after which the bridge gets one grant before another
-    // frame can start, so the bridge is never starved.
+    // frame can start, so the bridge is never starved. The host link leaves
+    // gaps of a few cycles between the bursts of a frame while its prefetch
+    // refills. A gap is given only to a bridge write, which needs no bus
+    // turnaround, and the frame goes on; it ends after FRAME_BURSTS host
+    // bursts or FRAME_IDLE cycles without a host request. A frame that ended
+    // at the first gap fell back to alternation, and the host link lost line
+    // rate under a tile job's reads.
+    localparam [3:0] FRAME_IDLE = 4'd15;
+
     reg        last_port;
     reg        frame_active;
     reg  [5:0] frame_left;
+    reg  [3:0] frame_idle;
 
     wire start_frame = host_frame && host_valid && !frame_active &&
                        !(last_port && bridge_req_valid);
-    wire host_turn   = frame_active ? host_valid :
+    wire gap_write   = frame_active && !host_valid && bridge_req_valid && bridge_req_write;
+    wire host_turn   = frame_active ? !gap_write :
                        start_frame || (host_valid && (!bridge_req_valid || !last_port));
     wire grant_host  = host_turn;
-    wire grant_valid = bridge_req_valid || host_valid;
+    wire grant_valid = grant_host ? host_valid : bridge_req_valid;
     wire accepted    = grant_valid && req_ready;
+    wire host_taken  = accepted && grant_host;
 
     assign req_valid   = grant_valid;
     assign req_write   = grant_host ? host_write   : bridge_req_write;
@@ -112,16 +123,22 @@ module sb_memory_arbiter #(
             last_port    <= 1'b0;
             frame_active <= 1'b0;
             frame_left   <= 6'd0;
+            frame_idle   <= 4'd0;
         end else begin
             if (accepted)
                 last_port <= grant_host;
 
-            if (frame_active && ((req_ready && !host_valid) || (accepted && frame_left == 6'd1))) begin
+            if (host_valid || !frame_active)
+                frame_idle <= 4'd0;
+            else
+                frame_idle <= frame_idle + 4'd1;
+
+            if (frame_active && ((host_taken && frame_left == 6'd1) || frame_idle == FRAME_IDLE)) begin
                 frame_active <= 1'b0;
             end else if (start_frame && accepted) begin
                 frame_active <= FRAME_BURSTS > 1;
                 frame_left   <= FRAME_BURSTS - 1;
-            end else if (frame_active && accepted) begin
+            end else if (frame_active && host_taken) begin
                 frame_left   <= frame_left - 6'd1;
             end
         end

@@ -24,7 +24,9 @@ into 56,566 logic cells against 71,256 and reached 5,095, and spreading the
 pipes along their rows (df978f9) reached 6,454. 2dee937 moved the matchers'
 follow rows from 1,024 flip-flops and a 32 x 32 AND-OR per matcher into eight
 16 x 32 LUT RAM register files, which took the best overuse to 1,457 on four
-seeds (56,878 logic cells, 68%). An interleaved floorplan, chosen by a
+seeds (56,878 logic cells, 68%). The release checks at d378a0e, whose tile is
+that of 2dee937 with the dispatcher hazards fixed, reached 2,297 to 3,142
+(56,673 logic cells), so the figure moves with small changes elsewhere. An interleaved floorplan, chosen by a
 wire-demand model of the connection table, did worse (1,716 to 2,140). Every
 seed climbs again after 18 to 30 passes.
 
@@ -94,7 +96,11 @@ before). From 1 to 17 ms the host keeps the line's 120.58 MB/s in every
 millisecond. Between 17 and 18 ms both ports slow down together, the tile to
 about 170 MB/s and the host to about 109 MB/s, in every arbiter variant run,
 strict host priority included, so the board falls a receive buffer behind and
-drops frames. The cause of that slowdown is not located
+drops frames. Sampled every 50 us, the two ports together carry about 10%
+less in that time with no stall and no change in refresh, and the host keeps
+its share instead of taking more. The likely causes, bank and row conflicts
+between the host's and the tile's addresses and the host link engine's wait
+for write_done between frames, were not checked
 (runs/2026-12-22-top-rate.rst).
 
 3 Weaknesses and limits

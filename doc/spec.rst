@@ -865,12 +865,12 @@ registered (9c28e6d), every clock meets its target, hold included, on all four
 seeds (Run Record: Design Without Matchers Meets Every Clock). The whole
 design with the matchers does not route (Known Issues, K1).
 
-The figure below is the placement of the design without matchers at e991bb1
+The figure below is the placement of the design without matchers at d378a0e
 on the committed seed 1, from make fpga-full FPGA_VARIANT=no_matchers.
 scripts/flow/placement_png.py gives each unit's cells one colour and writes
 the legend beside the picture, and the legend is not committed. No placement
 of the whole design has been drawn, because it does not route.
 
-.. figure:: ../runs/images/2026-12-22-no-matchers-e991bb1-seed1.png
+.. figure:: ../runs/images/2026-12-22-no-matchers-d378a0e-seed1.png
 
-   Placement of the design without matchers, e991bb1, seed 1
+   Placement of the design without matchers, d378a0e, seed 1

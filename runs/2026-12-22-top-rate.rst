@@ -123,8 +123,9 @@ not measured. The cause is not located and no fix was made here.
 The arbiter ended a frame in the first cycle in which the host port presented
 nothing, and the host link leaves such a gap after every burst while its
 prefetch refills, so frames fell back to alternation with the tile's reads.
-Seven arbiter variants were run with make top-rate, G on e991bb1 and the
-others on 13d7747, each from a worktree of its own. In all of them a frame
+Seven arbiter variants were run with make top-rate, G on e991bb1, A on
+13d7747 and the others on 24a1a98, which has the RTL of 13d7747, each from a
+worktree of its own. In all of them a frame
 counts only host bursts. In G it ends below the watermark with the host port
 idle, in the others after 46 host bursts or after 15 cycles without a host
 request.
@@ -152,10 +153,25 @@ both ports slow down together in every variant, E included, where the tile
 cannot hold the host back (tile 168.2 and host 108.9 MB/s in run E). That
 millisecond puts the board about a buffer behind, frames are dropped, and the
 retransmission holds the host near 70 to 80 MB/s for the rest of the window.
-The cause of the slowdown at 17 ms is not located. It is not the arbitration,
-since strict host priority shows it too, and the run does not record the
-controller's commands, so bank and row conflicts between the host's and the
-tile's addresses at that point were not checked.
+A copy of the test sampled every 50 us on d378a0e (not committed). It shows
+no stall and an even refresh rate (6 or 7 refreshes per 50 us). From 17.0 to
+18.5 ms the two ports together carry about 280 MB/s in place of about
+310 MB/s, and the host keeps the same share of it, about 0.65 of the tile's,
+until the board drops its first frame at 18.5 ms. The SDRAM's efficiency
+therefore falls for about 1.5 ms, and the host link does not take a larger
+share when it falls behind, strict host priority included. The host link
+engine waits for write_done of a frame's last burst before it takes the next
+frame, so its rate follows the controller's latency. Bank and row conflicts
+between the host's and the tile's addresses at that time, and the engine's
+wait between frames, are the likely causes. Neither was checked, because the
+run does not record the controller's commands.
+
+.. code-block:: text
+
+   16550 to 16600 us, tile 197.8 MB/s, host 127.4 MB/s, refresh 6
+   17100 to 17150 us, tile 160.0 MB/s, host 105.0 MB/s, refresh 7
+   18000 to 18050 us, tile 159.4 MB/s, host 104.3 MB/s, refresh 6
+   18550 to 18600 us, tile 239.4 MB/s, host   0.0 MB/s, refresh 7
 
 6 Determinism
 =============

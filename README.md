@@ -54,45 +54,44 @@ redoes itself when its inputs' content changes.
 
 ## Status
 
-The crossbar and the dispatcher were rebuilt (crossbar on port roles,
-sequential dispatcher with a narrow configuration bus). Figures marked
-"rebuilt" come from commit 4977cf8 or later, whose RTL the committed design
-has; the other rows come from the commit they name and describe the design
-before the rebuild. `bash .ci/run` in a fresh clone of commit f47147e passed
-all 12 stages in 13 min 28 s.
+The figures below come from commit d378a0e, run with `make -k full` and
+`make fpga-full FPGA_VARIANT=no_matchers` from clean clones
+(runs/2026-12-22-release-checks.rst), unless a row names another commit.
+`bash .ci/run` in a fresh clone of d378a0e with an empty HOME passed all 12
+stages in 8 min 24 s.
 
-Met on the rebuilt design:
+This commit is not release 1.0. The whole design with the matchers does not
+route (K1) and the host write rate misses its bar at the top level (T2), so
+the release checks that need a routed whole design, and the rate bar, are
+open.
+
+Met:
 
 | Item | Figure |
 |---|---|
-| Specification, interface, review table (R1 to R23) | doc/ |
+| Specification, interface with the outcome of every meeting of requests, review table (R1 to R25) | doc/ |
 | Python model, regex compiler, host library | 349 tests pass (`make model-tests`) |
-| Crossbar table | 110 connections, 4 between the halves; all 5,692 legal job graphs of one to four stages (joins included) place on an idle tile; every pair of mix shapes runs together (doc/crossbar_table.rst) |
-| Murphi models | both proved: dispatcher 1,904,935 states in 137 s with held end flags and fixed-priority service, host link 40 s; seven seeded faults caught (`make model`, runs/model) |
+| Crossbar table | 110 connections, 4 between the halves; all 5,692 legal job graphs of one to four stages (joins included) place on an idle tile (doc/crossbar_table.rst) |
+| Murphi models | both proved: dispatcher 1,904,935 states in 93 s, host link 2,689,304 states in 23 s; seven seeded faults caught (`make model`) |
 | RTL, every unit at full count and width | whole design lints clean (`make top-lint`) |
-| Unit testbenches | pass, failing on any RTL ERROR line or SRAM collision (`make engines-test fabric-test mem-test net-test control-test`, in CI) |
-| Tile-level dispatcher tests | end service, the Murphi counterexamples, 40 join and exchanged graphs (`make control-contract`, in CI); all 5,055 join and exchanged graphs and 45,536 busy placements pass (`make control-long`) |
-| Top-level testbench against the model, CI set | 12 of 12 pass, with R21 and R22 cases; planted credit overflow and SRAM collision both fail the run (`make top`, in CI) |
-| Every rebuilt unit alone, a third above 50 MHz | crossbar 166.92 MHz, channel 120.55, dispatcher 92.24, trace 114.04, engines 102.51 to 157.95 (runs/2026-12-22-rebuild.rst) |
-| Whole design packed | 56,566 of 83,640 logic cells (67%, 71,256 before), 41,030 flops, 92 EBR, 96 MULT18 |
-| Planted faults | 13 rows: active rows F2 to F5, F8, F10, F12 and F13 caught, F1, F6, F7, F9 and F11 equivalent (`make faults`) |
-| Top-level full set, coverage, four-state run | 17 of 17, 96.1% of RTL lines, no unknown control output after reset (`make top-full top-coverage top-icarus`, 6cc1a9c) |
-| Smoke test on the synthesized netlist | Q6 in Icarus, 795 tile cycles as in RTL (`make top-netlist`, 6cc1a9c) |
-| Full-size place and route without the matchers | routes on four of four seeds with the pipes spread (45,145 logic cells); tile_clk 62.29 to 68.83 MHz, eth_tx_clk and the receive clock met, no hold failure, 99 crossings bounded and the I/O check passed on every seed, DQ enable 3.740 ns against 9.54 ns (df978f9, runs/2026-12-22-pipe-spread.rst) |
-| Crossbar size | 7,176 logic cells in the routed netlist without matchers, within the goal of about 7,000 (df978f9 seed 1) |
-
-Met before the rebuild, not yet repeated:
-
-| Item | Figure |
-|---|---|
-| Memory bandwidth | 272.1 MB/s carried (152.5 tile + 119.5 host) at 150 MB/s tile demand with host frames at line rate (`make mem-rate`, commit b1edc61) |
+| Unit and tile-level testbenches | pass, failing on any RTL ERROR line or SRAM collision (`make engines-test fabric-test mem-test net-test control-test`, in CI) |
+| Top-level testbench against the model | CI set 15 of 15, full set 20 of 20, with the three reset cases (each reset alone in mid-traffic, then an access at the first edge after its release); planted credit overflow and SRAM collision fail the run (`make top top-full`) |
+| Line coverage, four-state run | 96.3% of RTL lines (`make top-coverage`); no unknown control output after reset in Icarus (`make top-icarus`) |
+| Smoke test on the synthesized netlist | Q6 in Icarus on the whole design's netlist, 795 tile cycles as in RTL (`make top-netlist`) |
+| Every rebuilt unit alone, a third above its clock | matcher 110.14 MHz, dispatcher 95.53, crossbar 166.92, channel 120.55, trace 114.04, engines 102.51 to 157.95, memory core 177.71 (runs/2026-12-22-rebuild.rst, runs/2026-12-22-matcher-register-files.rst) |
+| Full-size place and route without the matchers | every clock and hold met on all four seeds: tile_clk 65.90 to 67.47 MHz, mem_clk 106.47 to 114.19, eth_tx_clk 134.41 to 150.01, receive clock 154.51 to 178.83; 99 synchronizer and 1,427 held-data crossing endpoints bounded and the routed I/O check passed on every seed; DQ enable 3.523 to 4.352 ns against 9.54 ns; bitstream packed (runs/2026-12-22-release-checks.rst) |
+| Crossbar size | 5,880 logic cells in the routed netlist without matchers, within the goal of about 7,000 (attributed by source and connectivity) |
+| Tile rate and determinism at the top level | tile 186.05 MB/s of column reads and result writes (bar 150) under host frames at line rate; 688,848 tile cycles and 6,144 trace entries equal with and without host traffic (`make top-rate`) |
+| Memory-level rates | 272.1 MB/s carried (152.5 tile + 119.5 host) at 150 MB/s tile demand, 347.3 MB/s with the tile unlimited (`make mem-rate`) |
+| Planted faults | 14 rows: active rows F2 to F5, F8, F10, F12, F13 and F14 caught, F1, F6, F7, F9 and F11 equivalent (`make faults`, in CI) |
+| Hand-off | pin and bank plan (doc/pinout.rst, generated), clock and reset plan (spec sections 2 and 3), floorplan with the placement picture (spec section 10) |
 
 Open (doc/known_issues.rst):
 
 | Item | State |
 |---|---|
-| Routing of the whole design | not met, missed by six runs; rebuilt design best 5,095 overused wires (37,354 before), 6,454 with the pipes spread; matcher logic, the pipes and the channels' write data are the densest routing (K1, runs/2026-12-22-rebuild.rst, runs/2026-12-22-pipe-spread.rst) |
-| mem_clk without the matchers | 86.16 to 99.29 MHz on the four seeds of d697105 (88.90 to 94.43 at df978f9); the paths cross the shell between the SDRAM controller, the arbiter and bridge, and the host link (K1, runs/2026-12-22-pipe-spread.rst) |
-| Dispatcher size | dispatcher, registers and arbiter 5,487 LUT4 out of context against about 4,000; the routed netlist attributes 10,224 cells to the row, cause not found (K3) |
-| Top-level rate run, reset cases with first-cycle access, ordering outcomes, held-data crossing bounds, release 1.0 | not started |
+| Routing of the whole design | not met, missed by eight runs; best 1,457 overused wires (2dee937, matcher follow tables in LUT RAM), from 5,095 and 37,354 before, and 2,297 at d378a0e; the crossbar's destination multiplexers of each half are the densest routing (K1, runs/2026-12-22-matcher-register-files.rst). Without it no routed timing, crossing bound, I/O check or bitstream exists for the whole design (T1) |
+| Host write rate at the top level | 115.18 MB/s against 118 MB/s, 2 frames dropped: the host keeps line rate for 17 ms, then the SDRAM carries about 10% less for 1.5 ms, the host keeps only its share and the receive buffer overflows; the likely causes (bank conflicts, the host link waiting between frames) are not checked (T2, runs/2026-12-22-top-rate.rst) |
+| Dispatcher size | dispatcher, queues, tile registers and tile memory arbiter 4,933 logic cells routed without matchers against the goal of about 4,000; a microcoded sequencer was not tried (K3) |
+| Release 1.0 | not made, for the two items above |
 | Minimum and maximum aggregates | a later release |

@@ -17,7 +17,7 @@ K1 Routing and clocks of the whole design
 -----------------------------------------
 
 The whole design with the matchers does not route, so no clock, hold,
-crossing or I/O figure and no bitstream exist for it. Eight runs have missed
+crossing or I/O figure and no bitstream exist for it. Nine runs have missed
 this target. Three were made on the earlier design (best 37,354 overused
 wires). The rebuild of the crossbar and dispatcher (4977cf8) packed the design
 into 56,566 logic cells against 71,256 and reached 5,095, and spreading the
@@ -26,9 +26,11 @@ follow rows from 1,024 flip-flops and a 32 x 32 AND-OR per matcher into eight
 16 x 32 LUT RAM register files, which took the best overuse to 1,457 on four
 seeds (56,878 logic cells, 68%). The release checks at d378a0e, whose tile is
 that of 2dee937 with the dispatcher hazards fixed, reached 2,297 to 3,142
-(56,673 logic cells), so the figure moves with small changes elsewhere. An interleaved floorplan, chosen by a
-wire-demand model of the connection table, did worse (1,716 to 2,140). Every
-seed climbs again after 18 to 30 passes.
+(56,673 logic cells), so the figure moves with small changes elsewhere. An
+interleaved floorplan, chosen by a wire-demand model of the connection table,
+did worse (1,716 to 2,140), and so did synthesis without wide LUTs, which
+spreads the destination multiplexers over plain LUT4s (3,321 to 3,525 at the
+RTL of d378a0e). Every seed climbs again after 18 to 30 passes.
 
 The remaining congestion sits in two areas, one per half, at columns 24 to 63
 of block RAM rows 22 and 70. The logic density there is that of the rest of
@@ -39,8 +41,9 @@ the channels packed at the left end of the row
 (runs/2026-12-22-matcher-register-files.rst). The design without the
 matchers, 45,150 logic cells, routes with the same floorplan and meets every
 clock, hold, the crossing bounds and the I/O check on all four seeds at
-e991bb1, with mem_clk at 107.39 to 113.13 MHz after 9c28e6d registered the
-three shell paths that missed it (runs/2026-12-22-no-matchers-closure.rst).
+d378a0e, with mem_clk at 106.47 to 114.19 MHz, since 9c28e6d registered the
+three shell paths that missed it (runs/2026-12-22-no-matchers-closure.rst,
+runs/2026-12-22-release-checks.rst).
 The whole design's routed timing, including mem_clk on the committed seed, is
 therefore not known.
 

@@ -89,7 +89,20 @@ pass 45 to 50, when the 75-minute limit ended the runs (nextpnr exit 124). No se
 so no summary, picture or bitstream of the whole design was made, and
 fpga-full failed.
 
-5 Not checked
+5 Whole design without wide LUTs
+================================
+
+The multiplexers of the crossbar's destinations, where the congestion sits,
+map onto PFUMX and L6MUX21 chains when wide LUTs are on, which gathers up to
+eleven inputs in one slice pair. The whole design of 7035491, whose RTL is that
+of d378a0e, was therefore synthesized with SYNTH_NOWIDELUT=1 in a clean clone
+and placed and routed on four seeds. It packs into 56,405 logic cells with no
+wide-LUT multiplexer, against 56,673 with them. Router2's best overuse was
+3,321 (pass 21), 3,493 (pass 23), 3,525 (pass 18) and 3,516 (pass 19), worse
+than with wide LUTs, and every seed was climbing when the runs were stopped
+by hand after pass 26 to 28. The committed flow keeps wide LUTs.
+
+6 Not checked
 =============
 
 * The whole design's routed timing, hold, crossing bounds, I/O check,

@@ -90,7 +90,7 @@ Open (doc/known_issues.rst):
 
 | Item | State |
 |---|---|
-| Routing of the whole design | not met, missed by eight runs; best 1,457 overused wires (2dee937, matcher follow tables in LUT RAM), from 5,095 and 37,354 before, and 2,297 at d378a0e; the crossbar's destination multiplexers of each half are the densest routing (K1, runs/2026-12-22-matcher-register-files.rst). Without it no routed timing, crossing bound, I/O check or bitstream exists for the whole design (T1) |
+| Routing of the whole design | not met, missed by nine runs; best 1,457 overused wires (2dee937, matcher follow tables in LUT RAM), from 5,095 and 37,354 before, and 2,297 at d378a0e; the crossbar's destination multiplexers of each half are the densest routing (K1, runs/2026-12-22-matcher-register-files.rst). Without it no routed timing, crossing bound, I/O check or bitstream exists for the whole design (T1) |
 | Host write rate at the top level | 115.18 MB/s against 118 MB/s, 2 frames dropped: the host keeps line rate for 17 ms, then the SDRAM carries about 10% less for 1.5 ms, the host keeps only its share and the receive buffer overflows; the likely causes (bank conflicts, the host link waiting between frames) are not checked (T2, runs/2026-12-22-top-rate.rst) |
 | Dispatcher size | dispatcher, queues, tile registers and tile memory arbiter 4,933 logic cells routed without matchers against the goal of about 4,000; a microcoded sequencer was not tried (K3) |
 | Release 1.0 | not made, for the two items above |

@@ -66,8 +66,12 @@ FLOW_SETTINGS_$(FPGA_VARIANT) = $(FPGA_TOP) $(FPGA_SOURCES) $(FPGA_TILE_SOURCES)
                      $(FULL_SEEDS) $(FPGA_PARAMETERS) $(shell yosys -V) $(shell nextpnr-ecp5 --version 2>&1)
 
 # Place-and-route inputs, and the checks that read its results
-$(FULL_DIR)/pnr.stamp: $(FULL_DIR)/synth.stamp fpga-force
-	@$(FLOW_STAMP) $@ $(FULL_DIR)/synth.stamp $(FPGA_LPF) $(FPGA_FLOORPLAN) $(FLOW)/floorplan.py
+FPGA_PNR_OPTIONS := --placer static --router router1
+FLOW_SETTINGS_$(FPGA_VARIANT)-pnr = $(FPGA_PNR_OPTIONS)
+
+$(FULL_DIR)/pnr.stamp: $(FULL_DIR)/synth.stamp $(FLOW_DIR)/$(FPGA_VARIANT)-pnr.settings fpga-force
+	@$(FLOW_STAMP) $@ $(FULL_DIR)/synth.stamp $(FLOW_DIR)/$(FPGA_VARIANT)-pnr.settings $(FPGA_LPF) \
+	    $(FPGA_FLOORPLAN) $(FLOW)/floorplan.py
 
 $(FULL_DIR)/checks.stamp: $(FULL_DIR)/synth.stamp fpga-force
 	@$(FLOW_STAMP) $@ $(FULL_DIR)/synth.stamp $(FLOW_CHECK_INPUTS) $(FPGA_LPF) $(FPGA_CROSSINGS) \
@@ -191,15 +195,16 @@ fpga-pack: fpga-synth $(FULL_DIR)/pack.ok
 
 # nextpnr stops with an error when a clock fails, so its exit status is kept
 # and the seed is judged by timing_report.py, which fails a seed that ran out
-# of FPGA_PNR_TIMEOUT and left no routed summary. router2 is used because router1
-# left about 250,000 of 265,000 arcs unrouted after 13 minutes on this design.
+# of FPGA_PNR_TIMEOUT and left no routed summary. router1 is used because
+# router2's overuse on the whole design falls to about 1,500 to 3,000 wires and
+# then climbs on every seed, while router1 routes it in about half an hour.
 # The floorplan check only has to pass first. Its inputs that reach nextpnr are
 # in pnr.stamp, so an edit of a check script reruns the checks, not the routing.
 $(FULL_DIR)/seed%/report.json: $(FULL_JSON) $(FULL_DIR)/pnr.stamp | $(FULL_DIR)/floorplan.ok
 	@mkdir -p $(dir $@)
 	rm -f $@ $(dir $@)routed.config
 	SB_FLOORPLAN=$(FULL_FLOORPLAN) timeout $(FPGA_PNR_TIMEOUT) nextpnr-ecp5 $(FLOW_DEVICE) --json $(FULL_JSON) --lpf $(FPGA_LPF) \
-	    --pre-place $(FLOW)/floorplan.py --placer static --router router2 \
+	    --pre-place $(FLOW)/floorplan.py $(FPGA_PNR_OPTIONS) \
 	    --seed $* --report $@ --detailed-timing-report --write $(dir $@)routed.json \
 	    --textcfg $(dir $@)routed.config -l $(dir $@)pnr.log > /dev/null 2>&1; \
 	    echo $$? > $(dir $@)nextpnr.status

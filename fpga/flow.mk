@@ -211,7 +211,7 @@ $(FULL_DIR)/seed%/report.json: $(FULL_JSON) $(FULL_DIR)/pnr.stamp | $(FULL_DIR)/
 	test -f $@ || echo '{}' > $@
 
 $(FULL_DIR)/seed%/checked: $(FULL_DIR)/seed%/report.json $(FULL_DIR)/checks.stamp
-	python3 $(FLOW)/timing_report.py --report $< --log $(dir $@)pnr.log --label seed$* \
+	python3 $(FLOW)/timing_report.py --report $< --log $(dir $@)pnr.log --label seed$* --lpf $(FPGA_LPF) \
 	    --summary $(dir $@)timing.json > $(dir $@)timing.txt; echo $$? > $(dir $@)timing.status
 	python3 $(FLOW)/check_crossings.py --report $< --routed $(dir $@)routed.json --list $(FPGA_CROSSINGS) \
 	    > $(dir $@)crossings.txt; echo $$? > $(dir $@)crossings.status
@@ -401,6 +401,10 @@ $(TEST_DIR)/negative.ok: $(TEST_DIR)/test.stamp $(TEST_DIR)/gate.ok $(TEST_DIR)/
 	! python3 $(FLOW)/timing_report.py --report $(TEST_DIR)/board/report.json \
 	    --log $(TEST_DIR)/negative/hold.log > $(TEST_DIR)/negative/hold.txt
 	grep -q "1 hold violations" $(TEST_DIR)/negative/hold.txt
+	sed '/FREQUENCY NET  "mem_clk"/s/100.0/90.0/' $(FPGA_LPF) > $(TEST_DIR)/negative/target.lpf
+	! python3 $(FLOW)/timing_report.py --report $(TEST_DIR)/board/report.json \
+	    --log $(TEST_DIR)/board/pnr.log --lpf $(TEST_DIR)/negative/target.lpf > $(TEST_DIR)/negative/target.txt
+	grep -q "clock mem_clk was timed at 100.00 MHz, the constraints give 90.00 MHz" $(TEST_DIR)/negative/target.txt
 	printf 'sink *.no_such_synchronizer*\n' > $(TEST_DIR)/negative/crossings.list
 	! python3 $(FLOW)/check_crossings.py --report $(TEST_DIR)/board/report.json \
 	    --routed $(TEST_DIR)/board/routed.json --list $(TEST_DIR)/negative/crossings.list \
@@ -453,7 +457,7 @@ $(TEST_DIR)/board.ok: $(TEST_DIR)/test.stamp
 	    --detailed-timing-report --write $(TEST_DIR)/board/routed.json \
 	    --textcfg $(TEST_DIR)/board/routed.config -l $(TEST_DIR)/board/pnr.log > /dev/null 2>&1
 	python3 $(FLOW)/timing_report.py --report $(TEST_DIR)/board/report.json \
-	    --log $(TEST_DIR)/board/pnr.log --label seed$(FPGA_SEED)
+	    --log $(TEST_DIR)/board/pnr.log --label seed$(FPGA_SEED) --lpf $(FPGA_LPF)
 	python3 $(FLOW)/check_crossings.py --report $(TEST_DIR)/board/report.json \
 	    --routed $(TEST_DIR)/board/routed.json --list $(TEST_CASES)/flow_crossings.list
 	python3 $(FLOW)/placement_png.py --routed $(TEST_DIR)/board/routed.json \

@@ -13,11 +13,34 @@ HOLD_COUNT = re.compile(r"(\d+) Hold/min time violations")
 HOLD_PATH = re.compile(r"Hold/min time violation for (path|clock) '([^']*)'")
 FMAX_LINE = re.compile(r"Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
 UTILIZATION = ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_IO", "EHXPLLL")
+LPF_FREQUENCY = re.compile(r'^\s*FREQUENCY\s+(PORT|NET)\s+"([^"]+)"\s+([0-9.]+)\s*MHz', re.IGNORECASE)
 
 
 def clock_name(event):
     name = event.split(" ", 1)[-1]
     return name.replace("$glbnet$", "")
+
+
+def lpf_targets(path):
+    targets = {}
+    with open(path) as handle:
+        for line in handle:
+            match = LPF_FREQUENCY.match(line)
+            if match:
+                targets[match.group(2)] = (match.group(1).upper(), float(match.group(3)))
+    return targets
+
+
+# A clock net takes the name of a NET constraint. One driven by a constrained
+# port may be named after any of its loads, so only its figure can be matched.
+def lpf_target(targets, clock, constraint):
+    for name, (kind, mhz) in targets.items():
+        if clock == name or clock.endswith("." + name):
+            return mhz
+    for name, (kind, mhz) in targets.items():
+        if kind == "PORT" and abs(mhz - constraint) <= 0.01:
+            return mhz
+    return None
 
 
 def load(args):
@@ -44,9 +67,13 @@ def main():
     parser.add_argument("--log", required=True, help="nextpnr log file")
     parser.add_argument("--summary", help="write the summary as JSON")
     parser.add_argument("--label", default="", help="run label, for example the seed")
+    parser.add_argument("--lpf", help="constraints whose FREQUENCY lines every clock must carry")
     args = parser.parse_args()
 
     report, log, failures = load(args)
+    targets = lpf_targets(args.lpf) if args.lpf else None
+    if targets is not None and not targets:
+        failures.append("%s has no FREQUENCY line" % args.lpf)
     fmax = report.get("fmax", {})
     if not fmax and "fmax" in report:
         failures.append("report lists no clocks")
@@ -67,6 +94,16 @@ def main():
         if not constraint:
             failures.append("clock %s has no constraint" % clock)
             continue
+        # A constraint lost on the way (a net renamed after packing, say)
+        # leaves nextpnr's default target, against which every clock passes.
+        if targets is not None:
+            expected = lpf_target(targets, clock, constraint)
+            if expected is None:
+                failures.append("clock %s was timed at %.2f MHz, which no FREQUENCY line of %s gives"
+                                % (clock, constraint, args.lpf))
+            elif abs(expected - constraint) > 0.01:
+                failures.append("clock %s was timed at %.2f MHz, the constraints give %.2f MHz"
+                                % (clock, constraint, expected))
         period = 1000.0 / constraint
         slack = period - worst_delay[clock] if clock in worst_delay else None
         passed = item["achieved"] >= constraint

@@ -137,7 +137,7 @@ module sb_clock_reset (
     /* verilator lint_on PINCONNECTEMPTY */
 
     // -------------------------------------------------------------------------
-    // Reset release, mem first, then eth, then tile
+    // Reset release, mem first, then eth transmit and tile
     // -------------------------------------------------------------------------
 
     wire board_reset = !reset_n;
@@ -148,6 +148,8 @@ module sb_clock_reset (
         .reset_out (mem_reset)
     );
 
+    // A loss of PLL_ETH lock alone resets only the transmit domain. The tile
+    // follows PLL_SYS and the pin, so a running job never sees it.
     sb_reset_sync u_eth_tx_reset (
         .clock     (eth_tx_clk),
         .reset_in  (mem_reset || !eth_locked),
@@ -156,7 +158,7 @@ module sb_clock_reset (
 
     sb_reset_sync u_tile_reset (
         .clock     (tile_clk),
-        .reset_in  (eth_tx_reset),
+        .reset_in  (mem_reset),
         .reset_out (tile_power_reset)
     );
 

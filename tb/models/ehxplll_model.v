@@ -9,7 +9,8 @@
 // pins and parameters are expected.
 // Outputs follow the divider and phase parameters from the measured CLKI
 // period. LOCK rises after LOCK_CYCLES stable input periods and falls when
-// the input period moves by more than 1% or RST is asserted. Dynamic phase
+// the input period moves by more than 1% or RST is asserted, or for a time
+// given to lose_lock. The outputs stop low while LOCK is low. Dynamic phase
 // adjustment and the ENCLK gates are not modelled.
 /* verilator lint_off DECLFILENAME */
 /* verilator lint_off BLKSEQ */
@@ -102,6 +103,7 @@ module EHXPLLL (
     realtime locked_period;
     realtime vco_period;
     realtime start_time;
+    realtime hold_until;
     integer  stable;
     integer  generation;
 
@@ -111,6 +113,7 @@ module EHXPLLL (
         locked_period = 0.0;
         vco_period    = 0.0;
         start_time    = 0.0;
+        hold_until    = 0.0;
         stable        = 0;
         generation    = 0;
         locked = 1'b0;
@@ -139,6 +142,8 @@ module EHXPLLL (
                 period = $realtime - last_edge;
             end
             last_edge = $realtime;
+            if ($realtime < hold_until)
+                stable = 0;
             if (!locked && stable >= LOCK_CYCLES) begin
                 locked_period = period;
                 vco_period = period * CLKI_DIV / (CLKFB_DIV * FEEDBACK_DIV);
@@ -148,6 +153,20 @@ module EHXPLLL (
             end
         end
     end
+
+    // Lock lost for hold_ns, as on a disturbance of the reference. LOCK
+    // returns LOCK_CYCLES input periods after the hold ends.
+    task lose_lock;
+        input integer hold_ns;
+        begin
+            hold_until = $realtime + hold_ns * 1000.0;
+            stable     = 0;
+            if (locked) begin
+                locked     = 1'b0;
+                generation = generation + 1;
+            end
+        end
+    endtask
 
     // -------------------------------------------------------------------------
     // Outputs, all aligned to the CLKI edge that set LOCK

@@ -145,6 +145,38 @@ module sb_net_mac #(
     // -------------------------------------------------------------------------
     // Transmit buffer and MAC
     // -------------------------------------------------------------------------
+    // Both transmit FIFOs are reset with the MAC from the transmit domain's
+    // reset, so a frame cut by a loss of PLL_ETH lock leaves no words behind
+    // and the MAC starts again on a frame boundary.
+    wire transmit_reset = reset || tx_reset;
+
+    // The host link engine checks for room once per response and then pushes
+    // it without looking at the FIFOs again. A response with a word pushed
+    // while the write side is in reset is therefore dropped up to and
+    // including its length entry, so no part of it enters the FIFOs after
+    // the reset.
+    wire data_write_reset;
+    wire length_write_reset;
+    wire transmit_closed = data_write_reset || length_write_reset;
+    reg  response_open;
+    reg  response_cut;
+    wire response_pass = !transmit_closed && !response_cut;
+
+    always @(posedge clock or posedge reset) begin
+        if (reset) begin
+            response_open <= 1'b0;
+            response_cut  <= 1'b0;
+        end else if (tx_length_valid) begin
+            response_open <= 1'b0;
+            response_cut  <= 1'b0;
+        end else begin
+            if (tx_data_valid)
+                response_open <= 1'b1;
+            if (transmit_closed && (response_open || tx_data_valid))
+                response_cut <= 1'b1;
+        end
+    end
+
     wire                   send_data_valid;
     wire [31:0]            send_data;
     wire [TX_DEPTH_LOG2:0] send_data_level;
@@ -154,13 +186,13 @@ module sb_net_mac #(
     wire                   send_length_take;
 
     sb_async_fifo #(.WIDTH(32), .DEPTH_LOG2(TX_DEPTH_LOG2), .USE_SRAM(1)) u_tx_data (
-        .reset              (reset),
+        .reset              (transmit_reset),
         .write_clock        (clock),
-        .write_valid        (tx_data_valid),
+        .write_valid        (tx_data_valid && response_pass),
         .write_ready        (),
         .write_data         (tx_data),
         .write_level        (tx_data_level),
-        .write_reset_active (),
+        .write_reset_active (data_write_reset),
         .read_clock         (tx_clock),
         .read_valid         (send_data_valid),
         .read_ready         (send_data_take),
@@ -170,13 +202,13 @@ module sb_net_mac #(
     );
 
     sb_async_fifo #(.WIDTH(11), .DEPTH_LOG2(3)) u_tx_length (
-        .reset              (reset),
+        .reset              (transmit_reset),
         .write_clock        (clock),
-        .write_valid        (tx_length_valid),
+        .write_valid        (tx_length_valid && response_pass),
         .write_ready        (tx_length_ready),
         .write_data         (tx_length),
         .write_level        (),
-        .write_reset_active (),
+        .write_reset_active (length_write_reset),
         .read_clock         (tx_clock),
         .read_valid         (send_length_valid),
         .read_ready         (send_length_take),

@@ -93,8 +93,10 @@ module clock_reset_tb;
         check_level("mem_reset with pin low", mem_reset, 1'b1);
         reset_n = 1'b1;
         @(negedge mem_reset) edge_time = $realtime;
-        @(negedge eth_tx_reset) check_order("eth after mem", $realtime - edge_time);
-        @(negedge tile_power_reset) check_order("tile after eth", $realtime - edge_time);
+        fork
+            @(negedge eth_tx_reset) check_order("eth after mem", $realtime - edge_time);
+            @(negedge tile_power_reset) check_order("tile after mem", $realtime - edge_time);
+        join
         #200000;
         check_level("mem_reset released", mem_reset, 1'b0);
         check_level("tile reset released", tile_power_reset, 1'b0);
@@ -110,6 +112,19 @@ module clock_reset_tb;
         @(posedge eth_tx_clk) check_close("eth_tx_clk period", $realtime - edge_time, 8000.0);
         @(posedge eth_tx_clk) edge_time = $realtime;
         @(posedge eth_tx_clk90) check_close("eth_tx_clk90 lag", $realtime - edge_time, 2000.0);
+
+        // loss of PLL_ETH lock alone
+        edge_time = $realtime;
+        dut.u_pll_eth.lose_lock(2000);
+        #1000;
+        check_level("eth unlocked", eth_locked, 1'b0);
+        check_level("eth reset on unlock", eth_tx_reset, 1'b1);
+        check_level("mem_reset on unlock", mem_reset, 1'b0);
+        check_level("tile reset on unlock", tile_power_reset, 1'b0);
+        @(posedge eth_tx_clk) check_order("eth clock after hold", $realtime - edge_time - 2000000.0);
+        @(negedge eth_tx_reset);
+        check_level("eth relocked", eth_locked, 1'b1);
+        check_level("tile reset after relock", tile_power_reset, 1'b0);
 
         reset_n = 1'b0;
         #1000;

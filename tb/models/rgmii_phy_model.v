@@ -220,6 +220,12 @@ module rgmii_phy_model #(
     reg [31:0] tx_crc;
     reg  [7:0] tx_value;
 
+    // A frame during which TXC stopped, as it does while PLL_ETH is out of
+    // lock, is kept as a bad frame and counted as cut, not as a transmit error.
+    realtime   tx_last_fall  = 0.0;
+    reg        tx_clock_gap  = 1'b0;
+    integer    tx_cut_frames = 0;
+
     always @(posedge rgmii_txc) begin
         tx_rise_enable <= rgmii_tx_ctl;
         tx_rise_nibble <= rgmii_txd;
@@ -227,16 +233,20 @@ module rgmii_phy_model #(
 
     always @(negedge rgmii_txc) begin
         tx_value = {rgmii_txd, tx_rise_nibble};
+        if (in_frame && $realtime - tx_last_fall > 1.5 * PERIOD_PS)
+            tx_clock_gap = 1'b1;
+        tx_last_fall = $realtime;
         if (tx_rise_enable) begin
             if (rgmii_tx_ctl !== tx_rise_enable) begin
                 $display("PHY ERROR %0t: TX_ER during a frame", $time);
                 tx_errors = tx_errors + 1;
             end
             if (!in_frame) begin
-                in_frame    = 1'b1;
-                byte_index  = 0;
-                frame_start = received_fill;
-                tx_crc      = 32'hFFFFFFFF;
+                in_frame     = 1'b1;
+                tx_clock_gap = 1'b0;
+                byte_index   = 0;
+                frame_start  = received_fill;
+                tx_crc       = 32'hFFFFFFFF;
                 if (gap_cycles < minimum_gap && received_count > 0)
                     minimum_gap = gap_cycles;
             end
@@ -257,14 +267,21 @@ module rgmii_phy_model #(
                 in_frame = 1'b0;
                 received_start[received_count % RECEIVED_MAX]  = frame_start;
                 received_length[received_count % RECEIVED_MAX] = received_fill - frame_start - 4;
-                received_good[received_count % RECEIVED_MAX]   = (tx_crc == 32'hDEBB20E3);
-                if (tx_crc != 32'hDEBB20E3) begin
-                    $display("PHY ERROR %0t: transmitted frame with bad FCS", $time);
-                    tx_errors = tx_errors + 1;
-                end
-                if (received_fill - frame_start < 64) begin
-                    $display("PHY ERROR %0t: transmitted frame of %0d bytes", $time, received_fill - frame_start);
-                    tx_errors = tx_errors + 1;
+                received_good[received_count % RECEIVED_MAX]   = (tx_crc == 32'hDEBB20E3) && !tx_clock_gap;
+                if (tx_clock_gap) begin
+                    $display("PHY %0t: frame cut by a stopped TXC after %0d bytes", $time, received_fill - frame_start);
+                    if (received_fill - frame_start < 4)
+                        received_length[received_count % RECEIVED_MAX] = 0;
+                    tx_cut_frames = tx_cut_frames + 1;
+                end else begin
+                    if (tx_crc != 32'hDEBB20E3) begin
+                        $display("PHY ERROR %0t: transmitted frame with bad FCS", $time);
+                        tx_errors = tx_errors + 1;
+                    end
+                    if (received_fill - frame_start < 64) begin
+                        $display("PHY ERROR %0t: transmitted frame of %0d bytes", $time, received_fill - frame_start);
+                        tx_errors = tx_errors + 1;
+                    end
                 end
                 if (verbose)
                     $display("PHY %0t: frame of %0d bytes from the FPGA", $time, received_fill - frame_start);

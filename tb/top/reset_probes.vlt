@@ -8,6 +8,8 @@ public_flat_rd -module "starboard_top" -var "tile_clk"
 public_flat_rd -module "starboard_top" -var "mem_clk"
 public_flat_rd -module "starboard_top" -var "mem_reset"
 public_flat_rd -module "starboard_top" -var "eth_tx_reset"
+public_flat_rd -module "starboard_top" -var "eth_tx_clk"
+public_flat_rd -module "starboard_top" -var "eth_locked"
 public_flat_rd -module "starboard_top" -var "tile_power_reset"
 public_flat_rd -module "starboard_top" -var "tile_reset_global"
 public_flat_rd -module "starboard_top" -var "sdram_ready"
@@ -32,3 +34,17 @@ public_flat_rd -module "sb_net_rx_buffer" -var "commit"
 public_flat_rd -module "sb_net_rx_buffer" -var "frame_pop"
 public_flat_rd -module "sb_register_bus"  -var "link_ack"
 public_flat_rd -module "sb_register_bus"  -var "console_ack"
+
+// Transmit FIFOs and the host link engine's wait for room
+public_flat_rd -module "sb_net_mac"    -var "transmit_closed"
+public_flat_rd -module "sb_net_mac"    -var "response_cut"
+public_flat_rd -module "sb_net_mac"    -var "tx_data_valid"
+public_flat_rd -module "sb_net_mac"    -var "tx_length_ready"
+public_flat_rd -module "sb_net_mac"    -var "send_data_valid"
+public_flat_rd -module "sb_net_mac"    -var "send_data_take"
+public_flat_rd -module "sb_net_mac"    -var "send_length_valid"
+public_flat_rd -module "sb_net_mac"    -var "send_length_take"
+public_flat_rd -module "sb_async_fifo" -var "write_accept"
+public_flat_rd -module "sb_async_fifo" -var "read_reset"
+public_flat_rd -module "sb_host_link"  -var "state"
+public_flat_rd -module "sb_host_link"  -var "tx_room"

@@ -222,6 +222,15 @@ module tb_top #(
         phy.drift_cycles = rx_drift_cycles;
     end
 
+    // Loss of PLL_ETH lock, which stops eth_tx_clk
+    integer eth_unlock_ns     = 10000;
+    reg     eth_unlock_toggle = 1'b0;
+
+`ifndef NETLIST
+    always @(eth_unlock_toggle)
+        dut.u_clock_reset.u_pll_eth.lose_lock(eth_unlock_ns);
+`endif
+
     // -------------------------------------------------------------------------
     // SDRAM backdoor read, for the unknown-value check of status words
     // -------------------------------------------------------------------------

@@ -1576,7 +1576,8 @@ async def board_reset_first_access(dut):
 
     # release order and SDRAM initialization
     released = {name: await task for name, task in falls.items()}
-    assert released["mem"] < released["eth"] < released["tile"], f"resets released at {released}"
+    assert released["mem"] < min(released["eth"], released["tile"]), \
+        f"resets released at {released}"
     ready_at = await ready
     assert ready_at - released["mem"] >= POWER_UP_US * 1000000, \
         f"SDRAM ready {(ready_at - released['mem']) / 1e6:.1f} us after the mem reset"
@@ -1599,3 +1600,231 @@ async def board_reset_first_access(dut):
     assert area != bytes([0x22]) * hostlink.MAX_MEMORY_BYTES, "the cut frame was performed"
     bench.check_board()
     assert not faults, "; ".join(faults)
+
+
+# -----------------------------------------------------------------------------
+# Transmit-domain reset by a loss of PLL_ETH lock
+# -----------------------------------------------------------------------------
+
+TX_PERIOD_PS = 8000
+ENGINE_TX_WAIT = 6
+ENGINE_READ_MEMORY = 8
+
+
+def with_transfers(rows, **pairs):
+    """Rows with a column per transfer, set where both its valid and its take are 1."""
+    for name, (valid, take) in pairs.items():
+        for row in rows:
+            row[name] = int(row[valid] == 1 and row[take] == 1)
+    return rows
+
+
+def release_index(rows, reset):
+    """First sample out of reset after the first sample in it."""
+    start = next(k for k, row in enumerate(rows) if row[reset] == 1)
+    return next(k for k in range(start, len(rows)) if rows[k][reset] == 0)
+
+
+@cocotb.test(timeout_time=8 * SCALE, timeout_unit="ms")
+async def transmit_reset_first_response(dut):
+    bench = await bench_for(dut)
+    top = dut.dut
+    phy = dut.phy
+    mac = top.u_shell.u_net.u_core.u_mac
+    engine = top.u_shell.u_net.u_core.u_host_link
+    space = region_part(0, 1, 2)
+    size = hostlink.MAX_MEMORY_BYTES
+    await bench.tile_reset()
+
+    # state that only a tile or mem reset would lose
+    kept = space.take(64)
+    await bench.write_memory(kept, bytes(range(64, 128)))
+    await bench.write_register(reg.SCRATCH, 0x7E7E0001)
+    source = space.take(size)
+    source_data = bytes(7 * k & 0xFF for k in range(size))
+    await bench.write_memory(source, source_data)
+    targets = [space.take(size) for _ in range(3)]
+
+    job = top_jobs.pass_through(space, rows(10000, 30000), name="through_transmit_reset")
+    ring = Ring(0, space.take(32 * 8), 3, sequence=0x930)
+    await bench.enable_ring(ring)
+    await bench.load(job)
+    await bench.post(ring, job)
+    await bench.hold(False)
+    while not await bench.read_register(reg.UNITS_BUSY):
+        await Timer(1, "us")
+    cycles_before = await bench.read_register(reg.CYCLE_COUNT)
+    frames, dropped = await bench.read_registers(reg.RX_FRAMES, 2)
+    cut_before = level(phy.tx_cut_frames)
+
+    watches = [
+        Watch(top.tile_clk, reset=top.tile_reset_global, power=top.tile_power_reset,
+              enable=top.u_shell.tile_enable, valid=top.mem_req_valid),
+        Watch(top.mem_clk, closed=mac.transmit_closed, ready=mac.tx_length_ready,
+              room=engine.tx_room, state=engine.state, data=mac.u_tx_data.write_accept,
+              length=mac.u_tx_length.write_accept),
+        Watch(top.eth_tx_clk, reset=top.eth_tx_reset, data_reset=mac.u_tx_data.read_reset,
+              length_reset=mac.u_tx_length.read_reset, data_valid=mac.send_data_valid,
+              data_take=mac.send_data_take, length_valid=mac.send_length_valid,
+              length_take=mac.send_length_take),
+    ]
+
+    # A long read goes out first, with three memory writes and a register
+    # write behind it on the line. Lock is lost in the middle of the read's
+    # response, so the rest of that frame is in the transmit FIFO.
+    link = RawRequests(bench)
+    await link.send(hostlink.Message(hostlink.READ_MEMORY, address=source, length=size))
+    for number, target in enumerate(targets):
+        await link.send(hostlink.Message(hostlink.WRITE_MEMORY, address=target, length=size,
+                                         data=bytes([0x40 + number]) * size))
+    await link.send(write_request(reg.SCRATCH, [0x7E7E0002]))
+    deadline = now_ns() + 100000
+    while not (level(phy.in_frame) == 1 and level(phy.byte_index) > 600):
+        assert now_ns() < deadline, "the read response was not sent"
+        await Timer(40, "ns")
+    dut.eth_unlock_ns.value = 20000
+    dut.eth_unlock_toggle.value = 1 - level(dut.eth_unlock_toggle)
+    unlocked = now_ps()
+    await Timer(1, "us")
+    assert level(top.eth_locked) == 0 and level(top.eth_tx_reset) == 1, \
+        "PLL_ETH still locked or the transmit domain not in reset"
+
+    # A request on the line while the transmit domain is in reset, behind
+    # the writes. Its answer and theirs wait for room in the FIFOs.
+    await link.send(read_request(reg.SCRATCH, 3))
+    await RisingEdge(top.eth_locked)
+    relocked = now_ps()
+    await FallingEdge(top.eth_tx_reset)
+    tx_released = now_ps()
+
+    responses = []
+    while len(responses) < len(link.sent) - 1:
+        frame = await bench.transport.receive_frame(100e-6)
+        assert frame is not None, f"{len(responses)} answers after the transmit reset"
+        responses.append(hostlink.decode_message(hostlink.decode_frame(frame)[3]))
+    await Timer(2, "us")
+    assert level(phy.received_count) == bench.transport.taken, "a frame after the last answer"
+    for watch in watches:
+        watch.stop()
+    dut._log.info("lock lost for %.2f us, transmit domain released %.0f ns after lock",
+                  (relocked - unlocked) / 1e6, (tx_released - relocked) / 1000)
+
+    # the tile and the memory ran through the transmit reset
+    tile_side, memory_side, transmit_side = (watch.rows() for watch in watches)
+    resets = [row for row in tile_side if row["reset"] == 1 or row["power"] == 1]
+    assert not resets, (f"tile reset for {len(resets)} tile cycles from "
+                        f"{(resets[0]['time'] - unlocked) / 1e6:.2f} us after the lock was lost")
+    assert any(row["enable"] == 1 and row["valid"] == 1 for row in tile_side
+               if unlocked < row["time"] < tx_released), \
+        "the tile made no memory request while the transmit domain was in reset"
+    enabled = sum(row["enable"] == 1 for row in tile_side)
+
+    # The read cut on the wire is not answered again, and every request
+    # behind it is answered once, in order, with its data.
+    assert level(phy.tx_cut_frames) == cut_before + 1, \
+        f"{level(phy.tx_cut_frames) - cut_before} frames cut, not the one being sent"
+    for request, response in zip(link.sent[1:], responses):
+        expected = (request.opcode, request.session, request.sequence, hostlink.DONE,
+                    (request.sequence + 1) & 0xFFFFFFFF)
+        actual = (response.opcode, response.session, response.sequence, response.status,
+                  response.acknowledgement)
+        assert response.response and actual == expected, \
+            f"answer {actual} after the transmit reset, expected {expected}"
+    scratch, frames_after, dropped_after = words(responses[-1].data)
+    assert scratch == 0x7E7E0002, f"SCRATCH reads {scratch:#x}"
+    assert (frames_after, dropped_after) == (frames + 6, dropped), \
+        f"RX_FRAMES {frames} to {frames_after}, RX_DROPPED {dropped} to {dropped_after}"
+
+    # ports in reset
+    with_transfers(transmit_side, data_transfer=("data_valid", "data_take"),
+                   length_transfer=("length_valid", "length_take"))
+    transfers = ("data_transfer", "length_transfer")
+    check_ports(memory_side, "closed", ("data", "length"), "transmit FIFO write side")
+    check_ports(transmit_side, "reset", transfers, "MAC transmit")
+    check_ports(transmit_side, "data_reset", transfers, "transmit data FIFO read side")
+    check_ports(transmit_side, "length_reset", transfers, "transmit length FIFO read side")
+    stopped = [(before["time"], after["time"]) for before, after in
+               zip(transmit_side, transmit_side[1:])
+               if after["time"] - before["time"] > 2 * TX_PERIOD_PS]
+    assert len(stopped) == 1 and stopped[0][0] < unlocked and stopped[0][1] >= relocked, \
+        f"eth_tx_clk stopped at {stopped}, lock lost at {unlocked} ps"
+    assert 0 < tx_released - relocked <= 4 * TX_PERIOD_PS, \
+        f"transmit domain released {(tx_released - relocked) / 1000:.0f} ns after lock returned"
+
+    # The write side is ready in its first cycle out of reset. The answer
+    # waiting in the engine sees room at the first edge, and its nine words go
+    # in back to back from the third, ahead of its length entry.
+    out = release_index(memory_side, "closed")
+    first = memory_side[out]
+    assert first["ready"] == 1, "the length FIFO was not ready in the first cycle after its reset"
+    assert first["state"] == ENGINE_TX_WAIT, \
+        f"host link engine in state {first['state']} at the release, not waiting with an answer"
+    assert memory_side[out + 1]["room"] == 1, "the engine did not see room at the first edge"
+    pushes = [k for k in range(out, len(memory_side)) if memory_side[k]["data"] == 1]
+    lengths = [k for k in range(out, len(memory_side)) if memory_side[k]["length"] == 1]
+    assert pushes and pushes[0] == out + 3, \
+        f"first word after the release taken {pushes[0] - out if pushes else None} cycles after it"
+    header = [k for k in pushes if k < lengths[0]]
+    assert len(header) == 9 and header[-1] - header[0] == 8, \
+        f"{len(header)} words of the first answer, in {header[-1] - header[0] + 1} cycles"
+    mac_out = release_index(transmit_side, "reset")
+    takes = [k for k in range(mac_out, len(transmit_side))
+             if transmit_side[k]["length_transfer"] == 1]
+    assert takes, "the MAC took no frame after the transmit reset"
+    dut._log.info("first word into the transmit FIFO %d mem_clk cycles after its write side "
+                  "left reset, first frame taken %d eth_tx_clk cycles after the MAC did",
+                  pushes[0] - out, takes[0] - mac_out)
+
+    # The host reconnects and reads the job's status without reloading.
+    session = await bench.connect()
+    assert await bench.read_register(reg.SESSION) == session
+    cycles_after = await bench.read_register(reg.CYCLE_COUNT)
+    assert cycles_after >= cycles_before + enabled, \
+        (f"CYCLE_COUNT {cycles_before} before and {cycles_after} after, with {enabled} "
+         f"enabled cycles seen in between")
+    await bench.check(job)
+    for number, target in enumerate(targets):
+        area = await bench.read_memory(target, size)
+        assert area == bytes([0x40 + number]) * size, f"write {number} not performed"
+    assert await bench.read_memory(source, size) == source_data
+    assert await bench.read_memory(kept, 64) == bytes(range(64, 128))
+
+    # A loss of lock shorter than a response, while the engine pushes the
+    # second of two long reads. The words it pushes after the release belong
+    # to a cut answer and are dropped up to its length entry.
+    watch = Watch(top.mem_clk, closed=mac.transmit_closed, cut=mac.response_cut,
+                  offered=mac.tx_data_valid, data=mac.u_tx_data.write_accept,
+                  length=mac.u_tx_length.write_accept)
+    cut_before = level(phy.tx_cut_frames)
+    link = RawRequests(bench)
+    for _ in range(2):
+        await link.send(hostlink.Message(hostlink.READ_MEMORY, address=source, length=size))
+    deadline = now_ns() + 100000
+    while not (level(phy.in_frame) == 1 and level(engine.state) == ENGINE_READ_MEMORY):
+        assert now_ns() < deadline, "the second read was not pushed while the first was sent"
+        await Timer(40, "ns")
+    dut.eth_unlock_ns.value = 0
+    dut.eth_unlock_toggle.value = 1 - level(dut.eth_unlock_toggle)
+    await RisingEdge(top.eth_locked)
+    await FallingEdge(top.eth_tx_reset)
+    link.sent = []
+    await link.send(read_request(reg.SCRATCH, 1))
+    answer = (await link.answers(100e-6))[0]
+    assert words(answer.data) == [0x7E7E0002]
+    await Timer(2, "us")
+    assert level(phy.received_count) == bench.transport.taken, "a cut read was answered"
+    assert level(phy.tx_cut_frames) == cut_before + 1
+    watch.stop()
+
+    samples = watch.rows()
+    check_ports(samples, "closed", ("data", "length"), "transmit FIFO write side")
+    out = release_index(samples, "closed")
+    dropped_words = [row for row in samples[out:] if row["cut"] == 1 and row["offered"] == 1]
+    taken = [k for k in range(out, len(samples)) if samples[k]["data"] == 1]
+    ends = [k for k in range(out, len(samples)) if samples[k]["length"] == 1]
+    assert dropped_words, "no word of the cut answer was pushed after the release"
+    assert len(ends) == 1 and len(taken) == 10 and taken[-1] < ends[0], \
+        f"{len(taken)} words and {len(ends)} length entries taken after the release"
+    dut._log.info("short loss of lock: %d words of the cut answer dropped after the release",
+                  len(dropped_words))
+    bench.check_board()

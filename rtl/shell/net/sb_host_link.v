@@ -238,9 +238,13 @@ module sb_host_link #(
     // -------------------------------------------------------------------------
     // Burst port
     // -------------------------------------------------------------------------
-    // A write is presented only when all eight of its beats, on top of the
-    // beats still owed to earlier writes, sit in the prefetch buffer.
-    wire write_ready_to_issue = {1'b0, prefetch_count} >= {1'b0, beats_owed} + 6'd8;
+    // A write is presented once the prefetch buffer holds every beat still
+    // owed to earlier writes and at least eight words. Its own beats may still
+    // be in the receive buffer, because the frame there is whole and the
+    // prefetch refills one word per cycle, as fast as beats are taken. Three
+    // bursts can then be owed in place of two, so the host rate no longer
+    // falls with the controller's latency under tile traffic.
+    wire write_ready_to_issue = prefetch_count >= beats_owed && prefetch_count >= 5'd8;
 
     // Whether a burst is due is registered, so that the burst address enable
     // is one gate of flops. The flag is a cycle old, so nothing is presented

@@ -384,7 +384,12 @@ are not reset.
 The engine takes one request at a time from the receive FIFO in sequence order
 (interface.rst 8.2), and finishes it, including write_done of the last burst of
 a memory write, before it takes the next frame. The acknowledgement it sends is
-therefore always the expected number. A memory write becomes bursts on the host burst port. Its
+therefore always the expected number. A memory write becomes bursts on the host burst port. A
+burst is presented once the engine's 16-word prefetch buffer holds every beat
+owed to bursts already accepted and at least 8 words, so up to three accepted
+bursts wait for their data. The buffer refills one word per cycle from the
+frame, which is whole in the receive FIFO, as fast as wdata_ready takes beats,
+so the 8 beats of a burst are given on consecutive cycles. The write's
 acknowledgement is sent once write_done has been seen for its last burst. The
 engine decides a cycle ahead, from registers, whether a burst is due, and
 presents none in the cycle after an accept, so it issues at most one burst in

@@ -103,15 +103,22 @@ behind it was in reset. The cases are listed below, all in the CI set.
 
 .. table:: Reset cases
 
-   ==================  ==========================================  =======================  ========================  =====
-   Reset               Released by                                 Mid-traffic case         First-cycle case          State
-   ==================  ==========================================  =======================  ========================  =====
-   tile                tile_reset_global (bridge reset_pipe)       tile_reset_mid_traffic   tile_reset_first_cycle    pass
-   eth receive         receive_reset (sb_net_mac), after RXC       link_drop_reconnect      link_loss_first_frame     pass
+   ==================  ==========================================  =============================  =============================  =====
+   Reset               Released by                                 Mid-traffic case               First-cycle case               State
+   ==================  ==========================================  =============================  =============================  =====
+   tile                tile_reset_global (bridge reset_pipe)       tile_reset_mid_traffic         tile_reset_first_cycle         pass
+   eth receive         receive_reset (sb_net_mac), after RXC       link_drop_reconnect            link_loss_first_frame          pass
                        returns
-   power-on, pin       bus_reset for the console, receive_reset    board_reset_mid_traffic  board_reset_first_access  pass
+   power-on, pin       bus_reset for the console, receive_reset    board_reset_mid_traffic        board_reset_first_access       pass
                        for the host link
-   ==================  ==========================================  =======================  ========================  =====
+   eth transmit        eth_tx_reset after PLL_ETH relocks, and     transmit_reset_first_response  transmit_reset_first_response  pass
+                       the transmit FIFOs' write-side reset
+   ==================  ==========================================  =============================  =============================  =====
+
+In the transmit case the access is a response that waited in the host link
+engine through the reset. The FIFO write side is ready at the first mem_clk
+edge after its release, the engine sees the room at that edge, and the
+response's first word is taken at the third, the engine's own latency.
 
 board_reset_first_access found that after the pin the receive domain left
 reset for two RXC cycles and was reset again for 88, until the link monitor

@@ -517,6 +517,12 @@ test must accept either outcome.
                                                  status 2.
    Link loss during a request                    The request and every frame already whole in the receive buffer are performed. Their
                                                  responses are sent and lost, and the partial frame is dropped.
+   Loss of PLL_ETH lock during a response        The response on the wire is cut, and the responses queued behind it are lost. Requests
+                                                 go on being performed in order. Each response waits for the transmit side to return and is
+                                                 dropped if it has not within 0.66 ms, and the next request is taken after it. The session,
+                                                 the tile and the memory are kept, so the host retransmits or reconnects and reads back
+                                                 what it needs. TX_FRAMES counts the cut and lost responses, but not those dropped after
+                                                 the wait.
    ============================================  ============================================================================================
 
 6 Trace
@@ -727,11 +733,12 @@ its data. A request of a bad form (version, length, alignment, or a trace entry 
 response echoes the request's address and length.
 
 When the link drops, the tile and memory keep running, frames in flight are
-lost, and nothing in the host link holds up the memory or the tile. The host
-reconnects with a new session number, without reloading the image. Requests of
-the old session that were never acknowledged are not resent in the new one,
-because a write among them may already have been performed; the host reads back
-what it needs to know.
+lost, and nothing in the host link holds up the memory or the tile. A loss of
+PLL_ETH lock stops only the transmit side and is recovered the same way
+(section 5). The host reconnects with a new session number, without reloading
+the image. Requests of the old session that were never acknowledged are not
+resent in the new one, because a write among them may already have been
+performed; the host reads back what it needs to know.
 
 9 UART console
 ==============

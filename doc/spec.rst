@@ -97,9 +97,9 @@ in each of its clocks.
                                                        and a kept register (SDRAM,
                                                        bridge, host request slice,
                                                        Ethernet, register bus)
-   eth_tx_reset        mem_reset, or PLL_ETH not       sb_reset_sync in eth_tx_clk     MAC transmit
-                       locked
-   tile_power_reset    eth_tx_reset                    sb_reset_sync in tile_clk       tile side of the speed bridge, the bridge
+   eth_tx_reset        mem_reset, or PLL_ETH not       sb_reset_sync in eth_tx_clk     MAC transmit, and both transmit FIFOs on
+                       locked                                                          both sides (6.3)
+   tile_power_reset    mem_reset                       sb_reset_sync in tile_clk       tile side of the speed bridge, the bridge
                                                                                        FIFOs and their handshakes, and tile_reset
    tile_reset          tile_power_reset, or the        the speed bridge, after at      every tile flop (sequencers, job slots and
                        TILE_RESET sequence (5.6)       least 16 tile cycles of reset,  end flags of the dispatcher, crossbar
@@ -117,8 +117,10 @@ in each of its clocks.
                                                        mem_clk cycles (10.5 ms)
    ==================  ==============================  ==============================  ==========================================
 
-At power-on the resets are released in the order mem, eth transmit, tile, and
-SDRAM initialization then waits 10,000 mem_clk cycles (SHELL_STATUS bit 0).
+At power-on mem_reset is released first. The eth transmit and tile resets
+follow it, each at the second edge of its own clock, and eth transmit also
+waits for PLL_ETH lock. SDRAM initialization then waits 10,000 mem_clk cycles
+(SHELL_STATUS bit 0).
 The tile comes out of every reset with HOLD set and every queue disabled. The
 table below gives what a reset of one domain alone does.
 
@@ -136,19 +138,22 @@ table below gives what a reset of one domain alone does.
    eth receive     On loss of RXC or of link. The frame being received is dropped, frames already whole in the receive buffer
                    are performed, and link up (SHELL_STATUS bit 1) reads 0 until the link has been good for 64 mem_clk
                    cycles. The tile, the memory and the transmit side keep running.
-   eth transmit    Only on a loss of PLL_ETH lock without one of PLL_SYS. The transmit domain and, through tile_power_reset,
-                   the tile are reset without the sequence of 5.6, so the bridge is not drained, and the transmit FIFOs keep
-                   the rest of a frame being sent. Neither is cleared for this case, so the board must then be reset from
-                   reset_n. Both PLLs take the same reference, so a fault of the reference unlocks both and gives a mem
+   eth transmit    Only on a loss of PLL_ETH lock without one of PLL_SYS, during which eth_tx_clk may stop. The MAC
+                   transmit state and both transmit FIFOs are reset, so the frame being sent is cut on the wire and the
+                   responses queued behind it are lost. A response being written into the FIFOs when the reset starts is
+                   dropped whole (6.3). The tile, the memory, the receive side and the host link session keep running,
+                   and the host link engine goes on performing requests. The host recovers by retransmission or a new
+                   session. Both PLLs take the same reference, so a fault of the reference unlocks both and gives a mem
                    reset instead.
    ==============  ==========================================================================================================
 
 No port accepts a transfer while the logic behind it is in reset. The bridge
 accepts no tile request during the tile reset, and the host link engine accepts
-no frame from the receive FIFO while it is in reset. The register bus ends a
-tile register access at once while the tile is in reset or its reset sequence
-runs. An async FIFO is only reset as a whole, from one side, with both pointer
-sets cleared together.
+no frame from the receive FIFO while it is in reset. The transmit FIFOs take no
+word while the transmit domain is in reset, and the engine waits for room. The
+register bus ends a tile register access at once while the tile is in reset or
+its reset sequence runs. An async FIFO is only reset as a whole, from one side,
+with both pointer sets cleared together.
 
 Each shell unit in mem_clk is reset from its own kept register, placed beside
 the unit, so no reset reaches a unit through logic of another. All the copies
@@ -185,6 +190,7 @@ and pins, which the interface timing budgets cover.
    receive frames                       rx, mem         sb_async_fifo of bytes plus a frame-length FIFO (6.1)
    transmit frames                      mem, tx         sb_async_fifo with a frame-length FIFO
    link state, UART receive, reset pin  any, mem        sb_sync two-flop synchronizer
+   transmit reset                       tx, mem         reset input of the transmit FIFOs' own sb_reset_sync
    tile reset state for SHELL_STATUS    tile, mem       sb_sync two-flop synchronizer
    bridge FIFO reset status             tile, mem       sb_sync two-flop synchronizer
    ===================================  ==============  ========================================================
@@ -397,6 +403,24 @@ two cycles. A register write waits for every earlier memory write. Reads become 
 frames directly. Responses go through a transmit FIFO to eth_tx_clk. Nothing in
 the engine waits on the link: when the transmit side cannot send, responses are
 dropped and the host retransmits.
+
+6.3 Transmit path
+-----------------
+
+The engine writes a response into a data FIFO of 1,024 words in block RAM and
+then its length into a frame-length FIFO of 8 entries. Before each response it
+checks that both have room for all of it, and it waits up to 2^16 mem_clk
+cycles (0.66 ms) for that room before it drops the response. The MAC starts a
+frame only when its length and every word of it have arrived, so the frame
+leaves without a gap.
+
+eth_tx_reset clears the MAC and both FIFOs together. It is asserted on both
+sides of each FIFO at once and released by each side's own synchronizer, so
+nothing of a cut frame stays behind and the MAC starts again on a frame
+boundary. The write side refuses words while it is in reset. A response that
+is being written then is dropped, its later words and its length entry
+included, so the FIFOs never hold part of a response. Responses checked for
+room after the release are sent normally.
 
 7 Tile
 ======

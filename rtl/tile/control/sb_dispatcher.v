@@ -326,13 +326,17 @@ module sb_dispatcher #(
     reg  [2:0]   owner_read;
     wire         return_start = owner_queue[owner_read];
 
-    // Client requests
+    // Client requests: a burst address and an offset in bursts, added by one
+    // adder when the request is presented
     wire         end_wants;
-    wire [20:0]  end_address;
+    wire [20:0]  end_base;
+    wire [8:0]   end_offset;
     wire         start_wants;
-    wire [20:0]  start_address;
+    wire [20:0]  start_base;
+    wire [5:0]   start_offset;
     wire         poll_wants;
-    wire [20:0]  poll_address;
+    wire [20:0]  poll_base;
+    wire [11:0]  poll_offset;
 
     wire         idle_port   = !mreq_valid && !write_sending;
     wire         present_end   = idle_port && end_wants;
@@ -341,6 +345,11 @@ module sb_dispatcher #(
     wire         granted     = mreq_valid && mreq_grant;
     wire         end_granted = granted && request_owner == OWNER_END;
     wire         write_done  = write_sending && write_beat == 2'd3;
+
+    wire [20:0]  request_base   = present_end   ? end_base :
+                                  present_start ? start_base : poll_base;
+    wire [11:0]  request_offset = present_end   ? {3'd0, end_offset} :
+                                  present_start ? {6'd0, start_offset} : poll_offset;
 
     assign mwdata = store_b_data;
     assign mwmask = write_sending ? {8{write_words[write_beat]}} : 8'd0;
@@ -371,7 +380,7 @@ module sb_dispatcher #(
                 mreq_valid    <= 1'b1;
                 mreq_write    <= present_end;
                 request_owner <= present_end ? OWNER_END : present_start ? OWNER_START : OWNER_POLL;
-                mreq_address  <= present_end ? end_address : present_start ? start_address : poll_address;
+                mreq_address  <= request_base + {9'd0, request_offset};
             end
 
             if (write_sending) begin
@@ -407,7 +416,8 @@ module sb_dispatcher #(
     assign queue_select = reply_fields ? return_queue : poll_queue;
 
     wire [11:0]  ring_mask    = ~(12'hfff << queue_size);
-    assign poll_address = queue_base + {9'd0, queue_head & ring_mask};
+    assign poll_base    = queue_base;
+    assign poll_offset  = queue_head & ring_mask;
     assign poll_wants   = (poll_issue != 5'd0) && !hold && !poll_blocked && !reply_fields;
     assign round_start  = round_pending && !hold && poll_issue == 5'd0 && poll_return == 5'd0;
 
@@ -509,29 +519,21 @@ module sb_dispatcher #(
     wire [1:0]   last_stage  = stage_count[1:0] - 2'd1;
     wire [1:0]   final_kind  = stage_kind[2*last_stage +: 2];
 
-    // Operand exchange: port 0 always takes the stage output when one port does
+    // Operand exchange: port 0 always takes the stage output when one port
+    // does. The port fields of each stage are formed once, from the word
+    // being checked, and kept with its sources.
     reg  [3:0]   exchanged;
-    reg  [3:0]   port0_stage;
+    reg  [15:0]  port0_code;
+    reg  [15:0]  port1_code;
     reg  [7:0]   port0_index;
     reg  [7:0]   port1_mode;
     reg  [7:0]   port1_index;
-    reg  [15:0]  port0_code;
-    reg  [15:0]  port1_code;
+    wire [3:0]   port0_stage = {port0_code[15], port0_code[11], port0_code[7], port0_code[3]};
     reg  [3:0]   regex_stage;
     integer      n;
-    always @(*) begin
-        for (n = 0; n < 4; n = n + 1) begin
-            exchanged[n]   = is_column(stage_source0[4*n +: 4]) && stage_source1[4*n + 3];
-            port0_code[4*n +: 4] = exchanged[n] ? stage_source1[4*n +: 4] : stage_source0[4*n +: 4];
-            port1_code[4*n +: 4] = exchanged[n] ? stage_source0[4*n +: 4] : stage_source1[4*n +: 4];
-            port0_stage[n]       = port0_code[4*n + 3];
-            port0_index[2*n +: 2] = port0_code[4*n +: 2] - (port0_code[4*n + 3] ? 2'd0 : 2'd1);
-            port1_mode[2*n +: 2] = port1_code[4*n + 3] ? PORT_STAGE :
-                                   (port1_code[4*n +: 4] != 4'd0) ? PORT_COLUMN : PORT_NONE;
-            port1_index[2*n +: 2] = port1_code[4*n +: 2] - (port1_code[4*n + 3] ? 2'd0 : 2'd1);
+    always @(*)
+        for (n = 0; n < 4; n = n + 1)
             regex_stage[n] = ({1'b0, n[1:0]} < stage_count) && stage_kind[2*n +: 2] == KIND_REGEX;
-        end
-    end
 
     // -------------------------------------------------------------------------
     // START read streams: header, stage bursts, pattern blocks
@@ -544,7 +546,8 @@ module sb_dispatcher #(
     reg          pattern_block;
 
     assign start_wants   = stream_next != stream_end;
-    assign start_address = stream_base + {15'd0, stream_next};
+    assign start_base    = stream_base;
+    assign start_offset  = stream_next;
     wire   stream_done   = stream_return == stream_end && !start_wants;
     wire   start_beat    = mrdata_valid && return_start;
 
@@ -716,11 +719,13 @@ module sb_dispatcher #(
     reg  [6:0]   emit_route;
     reg          emit_connected;
 
+    // A string area is counted in 8-byte words and a column in pairs of
+    // rows, both rounded up, on one incrementer
     wire [31:0]  emit_word    = emit_high ? a_high : a_low;
     wire [31:0]  emit_length  = a_low;
-    wire [23:0]  string_words = emit_length[26:3] + {23'd0, |emit_length[2:0]};
-    wire [23:0]  column_words = row_count[24:1] + {23'd0, row_count[0]};
-    wire [23:0]  stream_words = emit_regex ? string_words : column_words;
+    wire [23:0]  stream_units = emit_regex ? emit_length[26:3] : row_count[24:1];
+    wire         stream_round = emit_regex ? |emit_length[2:0] : row_count[0];
+    wire [23:0]  stream_words = stream_units + {23'd0, stream_round};
 
     // Selection with exchanged operands: operand bits and output A/B swapped
     wire [31:0]  select_word  = {emit_word[31:22],
@@ -911,6 +916,14 @@ module sb_dispatcher #(
         endcase
     end
 
+    wire         checked_exchanged = is_column(source0) && source1[3];
+    wire [3:0]   checked_code0     = checked_exchanged ? source1 : source0;
+    wire [3:0]   checked_code1     = checked_exchanged ? source0 : source1;
+    wire [1:0]   checked_index0    = checked_code0[1:0] - (checked_code0[3] ? 2'd0 : 2'd1);
+    wire [1:0]   checked_mode1     = checked_code1[3] ? PORT_STAGE :
+                                     (checked_code1 != 4'd0) ? PORT_COLUMN : PORT_NONE;
+    wire [1:0]   checked_index1    = checked_code1[1:0] - (checked_code1[3] ? 2'd0 : 2'd1);
+
     wire [3:0]   kept_source0 = stage_source0[4*check_stage +: 4];
     wire [3:0]   kept_source1 = stage_source1[4*check_stage +: 4];
     wire [1:0]   kept_kind    = stage_kind[2*check_stage +: 2];
@@ -1018,6 +1031,12 @@ module sb_dispatcher #(
             stage_kind     <= 8'd0;
             stage_source0  <= 16'd0;
             stage_source1  <= 16'd0;
+            exchanged      <= 4'd0;
+            port0_code     <= 16'd0;
+            port1_code     <= 16'd0;
+            port0_index    <= 8'hff;
+            port1_mode     <= 8'd0;
+            port1_index    <= 8'hff;
             bound_length   <= 4'd0;
             bound_stage    <= 8'd0;
             stage_taken    <= 6'd0;
@@ -1199,6 +1218,12 @@ module sb_dispatcher #(
                     stage_kind    <= 8'd0;
                     stage_source0 <= 16'd0;
                     stage_source1 <= 16'd0;
+                    exchanged     <= 4'd0;
+                    port0_code    <= 16'd0;
+                    port1_code    <= 16'd0;
+                    port0_index   <= 8'hff;
+                    port1_mode    <= 8'd0;
+                    port1_index   <= 8'hff;
                     group_count   <= 10'd0;
                     start_state   <= S_CHECK;
                 end
@@ -1218,6 +1243,12 @@ module sb_dispatcher #(
                                 stage_kind[2*k +: 2]    <= kind_code[1:0] - 2'd1;
                                 stage_source0[4*k +: 4] <= source0;
                                 stage_source1[4*k +: 4] <= source1;
+                                exchanged[k]            <= checked_exchanged;
+                                port0_code[4*k +: 4]    <= checked_code0;
+                                port1_code[4*k +: 4]    <= checked_code1;
+                                port0_index[2*k +: 2]   <= checked_index0;
+                                port1_mode[2*k +: 2]    <= checked_mode1;
+                                port1_index[2*k +: 2]   <= checked_index1;
                                 // Rows the stage can emit follow port 0 back to
                                 // a column or to a matcher's string area
                                 if (kind_code == 4'd4) begin
@@ -1528,22 +1559,22 @@ module sb_dispatcher #(
     reg  [2:0]   end_write_channel;
     reg          end_regex_first;
     reg  [2:0]   end_matcher;
-    reg  [20:0]  end_status_burst;
-    reg  [20:0]  end_result_burst;
+    reg  [20:0]  end_area;
     reg          end_grouped;
     reg  [15:0]  end_tag;
     reg  [31:0]  end_rows;
     reg  [31:0]  end_rows_in;
     reg  [31:0]  end_cycles;
-    reg  [10:0]  end_words;
+    reg  [8:0]   end_burst;
     reg  [1:0]   end_position;
     reg          end_final_burst;
     reg  [5:0]   drain_count;
     reg          end_request;
-    reg  [20:0]  end_request_address;
 
-    assign end_wants   = end_request;
-    assign end_address = end_request_address;
+    // The result area until the last result burst, then the status word
+    assign end_wants  = end_request;
+    assign end_base   = end_area;
+    assign end_offset = end_burst;
 
     wire         slot_ready     = flag_pending != 8'd0;
     wire [2:0]   pending_slot   = lowest_of_eight(flag_pending);
@@ -1577,8 +1608,9 @@ module sb_dispatcher #(
     assign memory_job_valid = 1'b0;
     assign memory_job       = 3'd0;
 
-    // Record reads: units, status address, result address; then for the
-    // status the descriptor words, the row count and the placement cycle
+    // Record reads: units and result area; then for the status the
+    // descriptor words, the row count, and the placement cycle with the
+    // status address
     always @(*) begin
         end_store_address      = {BUFFER_AREA, (end_state != E_STATUS) ? end_position :
                                                (end_step == 3'd1) ? 2'd0 : end_step[1:0] - 2'd2};
@@ -1586,12 +1618,9 @@ module sb_dispatcher #(
         end_store_read_address = {end_slot, 2'd3};
         case (end_state)
             E_RECORD: begin
-                end_store_read = end_step != 3'd3;
-                case (end_step)
-                    3'd1:    end_store_read_address = {end_slot, 2'd1};
-                    3'd2:    end_store_read_address = {end_slot, 2'd2};
-                    default: end_store_read_address = {end_slot, 2'd3};
-                endcase
+                end_store_read = end_step == 3'd0 || end_step == 3'd2;
+                if (end_step == 3'd2)
+                    end_store_read_address = {end_slot, 2'd2};
             end
             E_STATUS: begin
                 end_store_read = end_step <= 3'd2;
@@ -1627,19 +1656,17 @@ module sb_dispatcher #(
             end_write_channel   <= 3'd0;
             end_regex_first     <= 1'b0;
             end_matcher         <= 3'd0;
-            end_status_burst    <= 21'd0;
-            end_result_burst    <= 21'd0;
+            end_area            <= 21'd0;
             end_grouped         <= 1'b0;
             end_tag             <= 16'd0;
             end_rows            <= 32'd0;
             end_rows_in         <= 32'd0;
             end_cycles          <= 32'd0;
-            end_words           <= 11'd0;
+            end_burst           <= 9'd0;
             end_position        <= 2'd0;
             end_final_burst     <= 1'b0;
             drain_count         <= 6'd0;
             end_request         <= 1'b0;
-            end_request_address <= 21'd0;
             write_words         <= 4'd0;
             result_ready        <= 4'd0;
             unit_abort          <= 30'd0;
@@ -1673,7 +1700,7 @@ module sb_dispatcher #(
                 end
             end
 
-            // Units and final unit, then the status and result areas
+            // Units and final unit, then the result area
             E_RECORD: begin
                 end_step <= end_step + 3'd1;
                 if (end_step == 3'd1) begin
@@ -1689,11 +1716,9 @@ module sb_dispatcher #(
                     end_matcher       <= store_b_data[58:56];
                     end_grouped       <= store_b_data[59];
                 end
-                if (end_step == 3'd2)
-                    end_status_burst <= store_b_data[57:37];
                 if (end_step == 3'd3) begin
-                    end_result_burst <= store_b_data[25:5];
-                    end_words        <= 11'd0;
+                    end_area         <= store_b_data[25:5];
+                    end_burst        <= 9'd0;
                     end_position     <= 2'd0;
                     end_rows         <= 32'd0;
                     end_step         <= 3'd0;
@@ -1740,15 +1765,13 @@ module sb_dispatcher #(
                 if (sum_take) begin
                     write_words[end_position] <= 1'b1;
                     end_position <= end_position + 2'd1;
-                    end_words    <= end_words + 11'd1;
-                    if (end_grouped ? !end_words[0] : (end_words == 11'd0))
+                    if (end_grouped ? !end_position[0] : (end_burst == 9'd0 && end_position == 2'd0))
                         end_rows <= end_rows + sum_word[31:0];
                     if (end_position == 2'd3 || sum_last) begin
-                        result_ready        <= 4'd0;
-                        end_final_burst     <= sum_last;
-                        end_request         <= 1'b1;
-                        end_request_address <= end_result_burst + {12'd0, end_words[10:2]};
-                        end_state           <= E_BURST;
+                        result_ready    <= 4'd0;
+                        end_final_burst <= sum_last;
+                        end_request     <= 1'b1;
+                        end_state       <= E_BURST;
                     end
                 end
             end
@@ -1757,6 +1780,7 @@ module sb_dispatcher #(
                 if (write_done) begin
                     write_words  <= 4'd0;
                     end_position <= 2'd0;
+                    end_burst    <= end_burst + 9'd1;
                     end_step     <= 3'd0;
                     end_state    <= end_final_burst ? E_STATUS : E_RESULTS;
                 end
@@ -1776,12 +1800,14 @@ module sb_dispatcher #(
                 if (end_step == 3'd2)
                     end_rows_in <= (end_error != 8'd0) ? 32'd0 :
                                    end_regex_first ? {5'd0, matched_rows} : store_b_data[63:32];
-                if (end_step == 3'd3)
+                if (end_step == 3'd3) begin
                     end_cycles <= setup_slot ? 32'd0 : tile_cycles;
+                    end_area   <= store_b_data[57:37];
+                    end_burst  <= 9'd0;
+                end
                 if (end_step == 3'd6) begin
                     write_words         <= 4'b1111;
                     end_request         <= 1'b1;
-                    end_request_address <= end_status_burst;
                     end_state           <= E_WRITE;
                 end
             end

@@ -12,7 +12,14 @@ Query Operator Tile: Design Review
 The plan was reviewed twice by working concrete cases through it (R1 to R17),
 and the Murphi models added three more (R18 to R20). The rework of the crossbar
 and the dispatcher was reviewed once more in the same way (R21 to R23), and a
-reading of its RTL against the interface found two more (R24, R25). Each finding below gives
+reading of its RTL against the interface found two more (R24, R25). The
+transmit-domain reset of ab7ced1 and the write issue rule of 9b23860 were
+reviewed in the same way and gave no finding. At c153262, simulations that are
+not kept applied transmit resets of 1 ns to 21 us at random points of read
+responses, with eth_tx_clk stopped or running and some twice in a row, and held
+write bursts of every legal length back until three were owed. No part of a
+response left as a good frame, and no write beat was taken from an empty
+prefetch buffer. Each finding below gives
 the failing case, its severity, the fix now in the specification and the test or
 run that covers it. The last column gives the state of that test in the commit
 that carries this table: pass, or open with the reason in known_issues.rst.

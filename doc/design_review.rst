@@ -60,8 +60,8 @@ that carries this table: pass, or open with the reason in known_issues.rst.
    R14  high      Reads requested in two adjacent cycles overlap on the return     At most one request in any four enabled cycles; write beats in    bridge assertion in every simulation; arbiter      pass
                   channel, and six writes ahead of a read hang the tile while      the request cycle and the next three (spec 5.4).                  unit test
                   their beats are stalled.
-   R15  high      Read data captured on a PLL phase clock crosses to mem_clk on    Capture in input registers on mem_clk, timed by nextpnr (spec     routed I/O check (io_timing.py) and                pass, 3 of 4
-                  an untimed path; a 3 ns net misses a 2.5 ns gap.                 2).                                                               nextpnr mem_clk report                             seeds; K1
+   R15  high      Read data captured on a PLL phase clock crosses to mem_clk on    Capture in input registers on mem_clk, timed by nextpnr (spec     routed I/O check (io_timing.py) and                pass, 4 of 4
+                  an untimed path; a 3 ns net misses a 2.5 ns gap.                 2).                                                               nextpnr mem_clk report                             seeds
    R16  high      Tile reset cleared the request FIFO while a write was accepted   The sequence waits for write_done of every accepted write as      tb/unit/mem bridge reset test (write accepted      pass
                   but not yet performed; its beats and the status word were lost.  well as every read (spec 5.6 step 2).                             but not performed)
    R17  medium    Releasing HOLD at different points of the poll interval started  The release restarts the poll timer and the round at queue 0;     testbench case trace_determinism                   pass

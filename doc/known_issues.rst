@@ -13,98 +13,39 @@ last checked against.
 1 Targets not met
 =================
 
-K1 Routing and clocks of the whole design
------------------------------------------
-
-The whole design with the matchers does not route, so no clock, hold,
-crossing or I/O figure and no bitstream exist for it. Nine runs have missed
-this target. Three were made on the earlier design (best 37,354 overused
-wires). The rebuild of the crossbar and dispatcher (4977cf8) packed the design
-into 56,566 logic cells against 71,256 and reached 5,095, and spreading the
-pipes along their rows (df978f9) reached 6,454. 2dee937 moved the matchers'
-follow rows from 1,024 flip-flops and a 32 x 32 AND-OR per matcher into eight
-16 x 32 LUT RAM register files, which took the best overuse to 1,457 on four
-seeds (56,878 logic cells, 68%). The release checks at d378a0e, whose tile is
-that of 2dee937 with the dispatcher hazards fixed, reached 2,297 to 3,142
-(56,673 logic cells), so the figure moves with small changes elsewhere. An
-interleaved floorplan, chosen by a wire-demand model of the connection table,
-did worse (1,716 to 2,140), and so did synthesis without wide LUTs, which
-spreads the destination multiplexers over plain LUT4s (3,321 to 3,525 at the
-RTL of d378a0e). Every seed climbs again after 18 to 30 passes.
-
-The remaining congestion sits in two areas, one per half, at columns 24 to 63
-of block RAM rows 22 and 70. The logic density there is that of the rest of
-the device, 55 to 70%, but the area holds the crossbar's destination logic:
-the pipe and write-channel multiplexers of every destination of a half lie
-within a few columns of each other, pulled toward their sources and toward
-the channels packed at the left end of the row
-(runs/2026-12-22-matcher-register-files.rst). The design without the
-matchers, 45,150 logic cells, routes with the same floorplan and meets every
-clock, hold, the crossing bounds and the I/O check on all four seeds at
-d378a0e, with mem_clk at 106.47 to 114.19 MHz, since 9c28e6d registered the
-three shell paths that missed it (runs/2026-12-22-no-matchers-closure.rst,
-runs/2026-12-22-release-checks.rst).
-The whole design's routed timing, including mem_clk on the committed seed, is
-therefore not known.
-
 K2 Crossbar and FIFOs
 ---------------------
 
-The crossbar with its pipes takes 5,928 logic cells in the routed netlist of
-the design without matchers (e991bb1 seed 1, attributed by source and
-connectivity), within the design goal of about 7,000 and above the
-specification's estimate of 3,000 (7,623 LUT4 out of context). The 36
-two-word ports take about a third of it, the 2:1 port multiplexers and the
-destinations' AND-OR terms most of the rest.
+The crossbar with its pipes takes 7,395 logic cells in the routed netlist of
+the whole design (b906178 seed 1, attributed by source file and
+connectivity), slightly above the design goal of about 7,000 and well above
+the specification's estimate of 3,000. The design without matchers gave 5,880
+by the same method, so about 1,500 of the cells attributed to the crossbar
+sit on the matchers' links (their destination terms and the channel ports they
+read). The 36 two-word ports take about a third of it, the 2:1 port
+multiplexers and the destinations' AND-OR terms most of the rest
+(runs/2026-12-23-whole-design-routed.rst).
 
 K3 Job queues, dispatcher and registers
 ---------------------------------------
 
-The rebuilt dispatcher, tile registers and tile memory arbiter are 5,487 LUT4
-out of context (dispatcher 3,908, registers 843, arbiter 736), against the
-design goal of about 4,000 logic cells and the specification's estimate of
-2,000; the routed design before the rebuild had 10,464. No routed figure
-exists yet (K1). What remains is
-spread thin: the status, result and record data path, the placer, the
+The dispatcher, queues, tile registers and tile memory arbiter take 5,021
+logic cells in the routed whole design (b906178 seed 1), against the design
+goal of about 4,000 and the specification's estimate of 2,000. What remains
+is spread thin: the status, result and record data path, the placer, the
 per-slot failure logic, the range adder and the configuration word
-multiplexer. A microcoded sequencer was not tried. The 10,224 logic cells
-that the routed netlist without matchers (df978f9 seed 1) gave this row came
-from attributing cells by name, which after flatten gives it LUTs that abc9
-named after dispatcher nets. By source file and connectivity the synthesized
-whole design at 2dee937 has 5,187 logic cells in this row, and a synthesis
-with one module per unit has 5,440 (4,636 LUT4). The routed netlist without matchers
-(e991bb1 seed 1) has 4,954 in this row by the same method, against the goal
-of about 4,000. The placement legend still attributes cells by name.
+multiplexer. e9ace9c moved the request addresses onto one adder and the stage
+port fields into registers formed once, 5,228 to 5,017 logic cells in
+make fpga-unit-stat. A microcoded sequencer was not tried.
 
 2 Tests and checks not run or not passing
 =========================================
 
-T1 The routed checks of a release
----------------------------------
-
-Routed Fmax, hold, the crossing bounds with the held-data buses and the
-routed I/O check pass on all four seeds of the design without matchers
-(e991bb1), and none of them exist for the whole design, which does not route
-(K1). No bitstream of the whole design exists, and none has been loaded on a
-board.
-
-T2 Host write rate at the top level
------------------------------------
-
-make top-rate carries the tile's multiply-add at 186.05 MB/s against its bar
-of 150 MB/s, but the host's write data at 115.18 MB/s against 118 MB/s, with
-2 frames dropped by the board and 128 retransmitted. The arbiter now serves a
-host frame through the gaps between its bursts (105.94 MB/s and 9 drops
-before). From 1 to 17 ms the host keeps the line's 120.58 MB/s in every
-millisecond. Between 17 and 18 ms both ports slow down together, the tile to
-about 170 MB/s and the host to about 109 MB/s, in every arbiter variant run,
-strict host priority included, so the board falls a receive buffer behind and
-drops frames. Sampled every 50 us, the two ports together carry about 10%
-less in that time with no stall and no change in refresh, and the host keeps
-its share instead of taking more. The likely causes, bank and row conflicts
-between the host's and the tile's addresses and the host link engine's wait
-for write_done between frames, were not checked
-(runs/2026-12-22-top-rate.rst).
+None at the commit that the README names. The whole design routes and meets
+every clock and hold on all four seeds since the flow uses router1
+(runs/2026-12-23-whole-design-routed.rst), and make top-rate carries the host's
+write data at line rate with no frame dropped since 9b23860
+(runs/2026-12-23-host-rate.rst).
 
 3 Weaknesses and limits
 =======================
@@ -196,17 +137,30 @@ W21. The matchers' pattern copy takes 296 cycles per matcher inside the start
 sequencer, so a job with matchers starts about that much later per matcher
 than one without.
 
-W22. A loss of lock of the Ethernet PLL alone resets the transmit domain and
-the tile at once (eth_tx_reset drives the tile's power reset), without the
-drain sequence of a tile reset, and the transmit FIFOs keep the rest of a
-half-sent frame. The board must then be reset from reset_n
-(Specification, section 3). No test covers it.
-
 W23. A matcher started within 160 cycles of its last follow-row write waits
 for the follow table build before it takes input (Specification, section
 7.2). The start sequencer writes the rows 256 cycles before the start, so a
 job never waits, but the tile-cycle count of a job started any other way
 would include the wait.
+
+W24. router2, nextpnr's newer router, does not route the whole design. On
+every seed of d378a0e its overuse fell to 1,457 to 3,142 wires by pass 18 to
+30 and then climbed, with and without timing weights. The flow uses router1,
+which takes 23 to 26 minutes per seed on it (Specification, section 10).
+
+W25. Two columns read in step whose burst addresses fold to one bank in the
+controller's bank hash cost a PRECHARGE and an ACTIVE per burst. In the rate
+run this happens for 256 KB of x and y, where the tile falls from about 185
+to 163 MB/s with host traffic and from 326 to 240 MB/s alone. Any bank hash
+has such spacings, and the controller does not reorder requests to avoid them
+(runs/2026-12-23-host-rate.rst).
+
+W26. During a loss of PLL_ETH lock the host link engine waits up to 2^16
+mem_clk cycles (0.66 ms) for room for each response before it drops it, so a
+long loss under heavy host traffic fills the receive buffer and frames are
+dropped, to be retransmitted after the session recovers. The PLL model stops
+its outputs while unlocked, and a PLL that keeps running at a wrong frequency
+is not modelled.
 
 4 Parts not built
 =================

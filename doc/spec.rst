@@ -187,7 +187,7 @@ and pins, which the interface timing budgets cover.
    register access                      mem, tile, mem  toggle request and ack through sb_sync, held data
    trace readout                        tile, mem       sb_sram_2c; TRACE_COUNT through the register handshake
    tile reset request and done          mem, tile, mem  sb_handshake_cdc
-   receive frames                       rx, mem         sb_async_fifo of bytes plus a frame-length FIFO (6.1)
+   receive frames                       rx, mem         sb_net_rx_buffer, Gray read pointer, frame-length FIFO (6.1)
    transmit frames                      mem, tx         sb_async_fifo with a frame-length FIFO
    link state, UART receive, reset pin  any, mem        sb_sync two-flop synchronizer
    transmit reset                       tx, mem         reset input of the transmit FIFOs' own sb_reset_sync
@@ -373,16 +373,18 @@ come out of reset disabled (interface.rst 2.3).
 ----------------
 
 The MAC receives in eth_rx_clk, checks the destination, EtherType and FCS, and
-writes bytes into a receive FIFO (sb_async_fifo) as they arrive. At the end of a
-good frame it pushes the frame's length into a small frame-length FIFO, which
-crosses to mem_clk with Gray pointers that step by one per frame. The host link
-engine reads a frame only after its length has arrived, so it never sees a byte
-that is not part of a whole, checked frame. A bad or cut frame is dropped by
-reloading the byte FIFO's write pointer with its committed value, which is held
-in eth_rx_clk and never crosses. The byte FIFO's read pointer advances on every
-byte read. On loss of RXC or of link, the receive domain is reset and its
-partial frame dropped the same way; the committed value and both FIFOs' mem side
-are not reset.
+writes 32-bit words into the receive buffer (sb_net_rx_buffer, 4,096 words in
+block RAM) as they arrive. At the end of a good frame it pushes the frame's
+length into a small frame-length FIFO, which crosses to mem_clk with Gray
+pointers that step by one per frame. The host link engine reads a frame only
+after its length has arrived, so it never sees a word that is not part of a
+whole, checked frame. A bad or cut frame is dropped by reloading the buffer's
+write pointer with its committed value, which is held in eth_rx_clk and never
+crosses. The read pointer advances on every word read and crosses to
+eth_rx_clk in Gray code, where it gives the room left. On loss of RXC or of
+link, the receive domain is reset and its partial frame dropped the same way.
+The committed value and the mem side of both the buffer and the frame-length
+FIFO are not reset.
 
 6.2 Request execution
 ---------------------
@@ -889,17 +891,20 @@ without matchers at about two and a half times the device's mean.
 The pipes were first packed side by side in columns 40 to 55 of rows 22 and
 70, where they made the densest routing of the design without matchers, which
 then climbed past 2,500 overused wires. With the pipes spread that
-design routes on all four seeds. Since the shell's mem_clk paths were
-registered (9c28e6d), every clock meets its target, hold included, on all four
-seeds (Run Record: Design Without Matchers Meets Every Clock). The whole
-design with the matchers does not route (Known Issues, K1).
+design routes on all four seeds.
 
-The figure below is the placement of the design without matchers at d378a0e
-on the committed seed 1, from make fpga-full FPGA_VARIANT=no_matchers.
-scripts/flow/placement_png.py gives each unit's cells one colour and writes
-the legend beside the picture, and the legend is not committed. No placement
-of the whole design has been drawn, because it does not route.
+The whole design is routed by router1. router2 brought its overuse down to
+1,457 to 3,142 wires on every seed and then climbed, with or without timing
+weights, while router1 routes it in 23 to 26 minutes per seed. With router1
+every clock meets its target, hold included, on all four seeds (Run Record:
+Whole Design Routed with router1).
 
-.. figure:: ../runs/images/2026-12-22-no-matchers-d378a0e-seed1.png
+The figure below is the placement of the whole design at b906178 on the
+committed seed 1, from make fpga-full. scripts/flow/placement_png.py gives
+each unit's cells one colour and writes the legend beside the picture, and
+the legend is not committed. The crossbar is red, the dispatcher green, the
+shell yellow and the trace purple.
 
-   Placement of the design without matchers, d378a0e, seed 1
+.. figure:: ../runs/images/2026-12-23-whole-design-b906178-seed1.png
+
+   Placement of the whole design, b906178, seed 1

@@ -390,10 +390,15 @@ bits apply to the whole pattern, and rejects a text pattern that is not ASCII.
 =====================
 
 The tile reads and writes SDRAM only at the addresses its jobs name, plus the
-queue slots and status words. The host may place anything anywhere, but should
-keep columns of one job in different 4 MB regions only if it wants them spread
-over banks; the memory controller hashes row bits into the bank bits, so any
-placement works, and large power-of-two strides do not fall into one bank.
+queue slots and status words. The host may place anything anywhere, and every
+placement gives the same results and tile-cycle counts. The memory controller
+hashes row bits into the bank bits (Specification, section 5.1), so large
+power-of-two strides do not fall into one bank. Two columns
+read in step whose burst addresses fold to one bank cost a precharge and an
+activate per burst while they do, which lowers the memory's rate but not the
+tile's cycle count. For example, x at 0x400100 and y at 0x5C0120 share a bank
+from row 262,144 to row 327,679, where the tile's rate under host traffic falls
+from about 185 to 163 MB/s.
 
 5 Ordering where requests meet
 ==============================

@@ -507,10 +507,8 @@ module sb_dispatcher #(
     reg          bad_argument;
     reg          address_range;
 
-    // Stage fields: kind, port 0 and port 1 source codes as the host wrote them
+    // Stage fields: kind, the stage that bounds its rows, takers of its output
     reg  [7:0]   stage_kind;
-    reg  [15:0]  stage_source0;
-    reg  [15:0]  stage_source1;
     reg  [3:0]   bound_length;
     reg  [7:0]   bound_stage;
     reg  [5:0]   stage_taken;
@@ -521,7 +519,7 @@ module sb_dispatcher #(
 
     // Operand exchange: port 0 always takes the stage output when one port
     // does. The port fields of each stage are formed once, from the word
-    // being checked, and kept with its sources.
+    // being checked.
     reg  [3:0]   exchanged;
     reg  [15:0]  port0_code;
     reg  [15:0]  port1_code;
@@ -741,8 +739,13 @@ module sb_dispatcher #(
     reg  [8:0]   copy_emit_word;
     reg  [2:0]   copy_matcher;
 
-    wire [1:0]   column_entry0 = stage_source0[4*check_stage +: 2] - 2'd1;
-    wire [1:0]   column_entry1 = stage_source1[4*check_stage +: 2] - 2'd1;
+    // Sources and kind of the stage being checked, kept from its first word
+    // for the later check steps
+    reg  [3:0]   kept_source0;
+    reg  [3:0]   kept_source1;
+    reg  [1:0]   kept_kind;
+    wire [1:0]   column_entry0 = kept_source0[1:0] - 2'd1;
+    wire [1:0]   column_entry1 = kept_source1[1:0] - 2'd1;
 
     always @(*) begin
         store_a_read         = 1'b0;
@@ -924,9 +927,6 @@ module sb_dispatcher #(
                                      (checked_code1 != 4'd0) ? PORT_COLUMN : PORT_NONE;
     wire [1:0]   checked_index1    = checked_code1[1:0] - (checked_code1[3] ? 2'd0 : 2'd1);
 
-    wire [3:0]   kept_source0 = stage_source0[4*check_stage +: 4];
-    wire [3:0]   kept_source1 = stage_source1[4*check_stage +: 4];
-    wire [1:0]   kept_kind    = stage_kind[2*check_stage +: 2];
     wire [4:0]   column_low0  = column_entry0[0] ? a_high[4:0] : a_low[4:0];
     wire [4:0]   column_low1  = column_entry1[0] ? a_high[4:0] : a_low[4:0];
 
@@ -1029,8 +1029,9 @@ module sb_dispatcher #(
             bad_argument   <= 1'b0;
             address_range  <= 1'b0;
             stage_kind     <= 8'd0;
-            stage_source0  <= 16'd0;
-            stage_source1  <= 16'd0;
+            kept_source0   <= 4'd0;
+            kept_source1   <= 4'd0;
+            kept_kind      <= 2'd0;
             exchanged      <= 4'd0;
             port0_code     <= 16'd0;
             port1_code     <= 16'd0;
@@ -1216,8 +1217,6 @@ module sb_dispatcher #(
                     address_range <= 1'b0;
                     stage_taken   <= 6'd0;
                     stage_kind    <= 8'd0;
-                    stage_source0 <= 16'd0;
-                    stage_source1 <= 16'd0;
                     exchanged     <= 4'd0;
                     port0_code    <= 16'd0;
                     port1_code    <= 16'd0;
@@ -1238,11 +1237,12 @@ module sb_dispatcher #(
                     3'd1: begin
                         if (field_bad)
                             bad_argument <= 1'b1;
+                        kept_source0 <= source0;
+                        kept_source1 <= source1;
+                        kept_kind    <= kind_code[1:0] - 2'd1;
                         for (k = 0; k < 4; k = k + 1)
                             if (check_stage == k[1:0]) begin
                                 stage_kind[2*k +: 2]    <= kind_code[1:0] - 2'd1;
-                                stage_source0[4*k +: 4] <= source0;
-                                stage_source1[4*k +: 4] <= source1;
                                 exchanged[k]            <= checked_exchanged;
                                 port0_code[4*k +: 4]    <= checked_code0;
                                 port1_code[4*k +: 4]    <= checked_code1;

@@ -31,12 +31,21 @@ K3 Job queues, dispatcher and registers
 
 The dispatcher, queues, tile registers and tile memory arbiter take 5,021
 logic cells in the routed whole design (b906178 seed 1), against the design
-goal of about 4,000 and the specification's estimate of 2,000. What remains
-is spread thin: the status, result and record data path, the placer, the
-per-slot failure logic, the range adder and the configuration word
-multiplexer. e9ace9c moved the request addresses onto one adder and the stage
-port fields into registers formed once, 5,228 to 5,017 logic cells in
-make fpga-unit-stat. A microcoded sequencer was not tried.
+goal of about 4,000 and the specification's estimate of 2,000. Three attempts
+have missed the goal. The rebuild into a sequential dispatcher (4977cf8) took
+the row from 10,464 to about 5,000. The dispatcher's logic was then shared
+out among the registers it feeds, and two changes kept (e9ace9c, e2ebaea)
+took it from 3,801 to 3,709 LUT4 out of context. Nine other restructurings
+measured no smaller and were not kept (runs/2026-12-23-dispatcher-area.rst).
+What remains is spread thin: the placer (about 556 LUT4), the status row
+fields with their two 8:1 row multiplexers (506), the store B write data
+(412), the configuration word (290), the slot end flags (213) and the range
+adder (203) in the dispatcher, the read multiplexer of the registers (485 of
+768) and the write beat multiplexer of the arbiter (439 of 736). Most of it
+selects unit outputs at full width or serves the fixed-delay end service. The
+same unchanged dispatcher maps to 3,801 to 3,909 LUT4 depending on the other
+sources read beside it, so differences under about 100 cells are not
+measurements. A microcoded sequencer was not tried.
 
 2 Tests and checks not run or not passing
 =========================================

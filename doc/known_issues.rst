@@ -16,22 +16,23 @@ last checked against.
 K2 Crossbar and FIFOs
 ---------------------
 
-The crossbar with its pipes takes 7,395 logic cells in the routed netlist of
-the whole design (b906178 seed 1, attributed by source file and
-connectivity), slightly above the design goal of about 7,000 and well above
-the specification's estimate of 3,000. The design without matchers gave 5,880
-by the same method, so about 1,500 of the cells attributed to the crossbar
-sit on the matchers' links (their destination terms and the channel ports they
-read). The 36 two-word ports take about a third of it, the 2:1 port
-multiplexers and the destinations' AND-OR terms most of the rest
-(runs/2026-12-23-whole-design-routed.rst).
+The crossbar with its pipes takes 7,414 logic cells in the routed netlist of
+the whole design (276757b seed 1, attributed by source file and
+connectivity), above the design goal of about 7,000 and well above the
+specification's estimate of 3,000. b906178 gave 7,395 by the same method and
+the design without matchers 5,880, so about 1,500 of the cells attributed to
+the crossbar sit on the matchers' links (their destination terms and the
+channel ports they read). The 36 two-word ports take about a third of it, the
+2:1 port multiplexers and the destinations' AND-OR terms most of the rest
+(runs/2026-12-23-release-checks.rst).
 
 K3 Job queues, dispatcher and registers
 ---------------------------------------
 
-The dispatcher, queues, tile registers and tile memory arbiter take 5,021
-logic cells in the routed whole design (b906178 seed 1), against the design
-goal of about 4,000 and the specification's estimate of 2,000. Three attempts
+The dispatcher, queues, tile registers and tile memory arbiter take 4,880
+logic cells in the routed whole design (276757b seed 1, 5,021 at b906178),
+against the design goal of about 4,000 and the specification's estimate of
+2,000. Three attempts
 have missed the goal. The rebuild into a sequential dispatcher (4977cf8) took
 the row from 10,464 to about 5,000. The dispatcher's logic was then shared
 out among the registers it feeds, and two changes kept (e9ace9c, e2ebaea)
@@ -50,7 +51,7 @@ measurements. A microcoded sequencer was not tried.
 2 Tests and checks not run or not passing
 =========================================
 
-None at the commit that the README names. The whole design routes and meets
+None at 276757b, release 1.0 (runs/2026-12-23-release-checks.rst). The whole design routes and meets
 every clock and hold on all four seeds since the flow uses router1
 (runs/2026-12-23-whole-design-routed.rst), and make top-rate carries the host's
 write data at line rate with no frame dropped since 9b23860
@@ -62,14 +63,15 @@ write data at line rate with no frame dropped since 9b23860
 W1. The SDRAM controller's command decision missed mem_clk by 0.10 to 1.42 ns
 in the routed full-size design at 7d4e462 (four seeds). The decision is now
 split over two cycles, and out of context the controller reaches 172.86 to
-183.32 MHz (seeds default, 1 and 2) against 134.44 to 142.53 MHz before. At
-900fc53 and 73d0863 mem_clk is met on six of eight routed seeds, and the other
-two fail on the register bus, not the controller.
+183.32 MHz against 134.44 to 142.53 MHz before. In the release (276757b) the
+worst mem_clk path of every seed is the SDRAM read data's way from the DQ
+input registers on the left edge to the host link on the right, 7.85 to
+7.99 ns with about 6.9 ns of routing, and mem_clk is met at 125.22 to
+127.39 MHz.
 
 W2. The held-data buses are bounded (Specification, section 4) in the routed
-design without matchers only, 1,427 held-bus endpoints per seed at e991bb1
-with a worst slack of 2.725 ns on all four seeds, and no unlisted crossing is
-found. nextpnr reports an endpoint reached from two clocks
+whole design, 1,427 held-bus endpoints per seed at 276757b with a worst slack
+of 2.569 ns over the four seeds, and no unlisted crossing is found. nextpnr reports an endpoint reached from two clocks
 once per clock without naming the launching one, so the check takes its worst
 arrival from either, which can only be pessimistic. It does not time the LUT
 RAM inputs fed by unused pins of the write slice, so the check fails if a held
@@ -82,8 +84,9 @@ DQ up to 0.46 ns before the part releases it). At 900fc53 one inverter LUT fed
 all 32 tristate registers, and that input took 8.42 to 9.24 ns against the
 9.54 ns the check allows, so seed 2 left only 0.30 ns. The release is now held
 in four kept registers, one per byte lane, with no LUT before the tristate
-registers. In the routed design without matchers (e991bb1, four seeds) the
-enable input takes 3.365 to 4.526 ns against 9.54 ns.
+registers. In the routed whole design (276757b, four seeds) the enable input
+takes 6.184 to 7.438 ns against 9.54 ns, longer than the 3.4 to 4.5 ns of the
+design without matchers. The routes of the longer figures were not examined.
 
 W5. The Murphi models check that the end can be reached, not fairness, and do
 not check the size of the drain margin (L + 8); a one-cycle drain also passes.
@@ -155,7 +158,7 @@ would include the wait.
 W24. router2, nextpnr's newer router, does not route the whole design. On
 every seed of d378a0e its overuse fell to 1,457 to 3,142 wires by pass 18 to
 30 and then climbed, with and without timing weights. The flow uses router1,
-which takes 23 to 26 minutes per seed on it (Specification, section 10).
+which takes 19 to 29 minutes per seed on it (Specification, section 10).
 
 W25. Two columns read in step whose burst addresses fold to one bank in the
 controller's bank hash cost a PRECHARGE and an ACTIVE per burst. In the rate

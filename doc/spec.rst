@@ -895,7 +895,7 @@ design routes on all four seeds.
 
 The whole design is routed by router1. router2 brought its overuse down to
 1,457 to 3,142 wires on every seed and then climbed, with or without timing
-weights, while router1 routes it in 23 to 26 minutes per seed. With router1
+weights, while router1 routes it in 19 to 29 minutes per seed. With router1
 every clock meets its target, hold included, on all four seeds (Run Record:
 Whole Design Routed with router1).
 

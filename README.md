@@ -54,44 +54,40 @@ redoes itself when its inputs' content changes.
 
 ## Status
 
-The figures below come from commit d378a0e, run with `make -k full` and
-`make fpga-full FPGA_VARIANT=no_matchers` from clean clones
-(runs/2026-12-22-release-checks.rst), unless a row names another commit.
-`bash .ci/run` in a fresh clone of d378a0e with an empty HOME passed all 12
-stages in 8 min 24 s.
-
-This commit is not release 1.0. The whole design with the matchers does not
-route (K1) and the host write rate misses its bar at the top level (T2), so
-the release checks that need a routed whole design, and the rate bar, are
-open.
+This is release 1.0. Its commit is 276757b, and every figure below comes
+from `make -k -j4 full` run on it from a clean clone with an empty HOME
+(runs/2026-12-23-release-checks.rst), unless a row names another commit.
+`bash .ci/run` in a fresh clone of 276757b with an empty HOME passed all 12
+stages in 7 min 46 s. Later commits change documents only, unless the git log
+says otherwise.
 
 Met:
 
 | Item | Figure |
 |---|---|
-| Specification, interface with the outcome of every meeting of requests, review table (R1 to R25) | doc/ |
+| Specification, interface with the outcome of every meeting of requests, review table (R1 to R25, the transmit reset and write issue rule reviewed) | doc/ |
 | Python model, regex compiler, host library | 349 tests pass (`make model-tests`) |
 | Crossbar table | 110 connections, 4 between the halves; all 5,692 legal job graphs of one to four stages (joins included) place on an idle tile (doc/crossbar_table.rst) |
-| Murphi models | both proved: dispatcher 1,904,935 states in 93 s, host link 2,689,304 states in 23 s; seven seeded faults caught (`make model`) |
+| Murphi models | both proved: dispatcher 1,904,935 states, host link 2,689,304 states; seven seeded faults caught (`make model`) |
 | RTL, every unit at full count and width | whole design lints clean (`make top-lint`) |
 | Unit and tile-level testbenches | pass, failing on any RTL ERROR line or SRAM collision (`make engines-test fabric-test mem-test net-test control-test`, in CI) |
-| Top-level testbench against the model | CI set 15 of 15, full set 20 of 20, with the three reset cases (each reset alone in mid-traffic, then an access at the first edge after its release); planted credit overflow and SRAM collision fail the run (`make top top-full`) |
-| Line coverage, four-state run | 96.3% of RTL lines (`make top-coverage`); no unknown control output after reset in Icarus (`make top-icarus`) |
+| Top-level testbench against the model | CI set 16 of 16, full set 21 of 21, with the four reset cases (each reset alone in mid-traffic, then an access at the first edge after its release, a loss of PLL_ETH lock included); planted credit overflow and SRAM collision fail the run (`make top top-full`) |
+| Line coverage, four-state run | 96.5% of RTL lines (`make top-coverage`); no unknown control output after reset in Icarus (`make top-icarus`) |
 | Smoke test on the synthesized netlist | Q6 in Icarus on the whole design's netlist, 795 tile cycles as in RTL (`make top-netlist`) |
-| Every rebuilt unit alone, a third above its clock | matcher 110.14 MHz, dispatcher 95.53, crossbar 166.92, channel 120.55, trace 114.04, engines 102.51 to 157.95, memory core 177.71 (runs/2026-12-22-rebuild.rst, runs/2026-12-22-matcher-register-files.rst) |
-| Full-size place and route without the matchers | every clock and hold met on all four seeds: tile_clk 65.90 to 67.47 MHz, mem_clk 106.47 to 114.19, eth_tx_clk 134.41 to 150.01, receive clock 154.51 to 178.83; 99 synchronizer and 1,427 held-data crossing endpoints bounded and the routed I/O check passed on every seed; DQ enable 3.523 to 4.352 ns against 9.54 ns; bitstream packed (runs/2026-12-22-release-checks.rst) |
-| Crossbar size | 5,880 logic cells in the routed netlist without matchers, within the goal of about 7,000 (attributed by source and connectivity) |
-| Tile rate and determinism at the top level | tile 186.05 MB/s of column reads and result writes (bar 150) under host frames at line rate; 688,848 tile cycles and 6,144 trace entries equal with and without host traffic (`make top-rate`) |
+| Full-size place and route of the whole design | every clock and hold met on all four seeds: tile_clk 66.85 to 70.85 MHz, mem_clk 125.22 to 127.39, eth_tx_clk 169.20 to 183.82, receive clock 192.90 to 212.09; 99 synchronizer and 1,427 held-data crossing endpoints bounded and the routed I/O check passed on every seed; DQ enable 6.184 to 7.438 ns against 9.54 ns; bitstream packed (router1, `make fpga-full`) |
+| Every rebuilt unit alone, a third above its clock | matcher 110.14 MHz, dispatcher 95.12, crossbar 166.92, channel 120.55, trace 114.04, engines 102.51 to 157.95, memory core 177.71 (runs/2026-12-22-rebuild.rst, runs/2026-12-22-matcher-register-files.rst, runs/2026-12-23-dispatcher-area.rst) |
+| Rates and determinism at the top level | tile 180.49 MB/s of column reads and result writes (bar 150) with host write data at 120.57 MB/s (bar 118), no frame dropped, refresh on; 688,848 tile cycles and 6,144 trace entries equal with and without host traffic (`make top-rate`) |
 | Memory-level rates | 272.1 MB/s carried (152.5 tile + 119.5 host) at 150 MB/s tile demand, 347.3 MB/s with the tile unlimited (`make mem-rate`) |
 | Planted faults | 14 rows: active rows F2 to F5, F8, F10, F12, F13 and F14 caught, F1, F6, F7, F9 and F11 equivalent (`make faults`, in CI) |
-| Hand-off | pin and bank plan (doc/pinout.rst, generated), clock and reset plan (spec sections 2 and 3), floorplan with the placement picture (spec section 10) |
+| Hand-off | pin and bank plan (doc/pinout.rst, generated), clock and reset plan (spec sections 2 and 3), floorplan with the placement picture of the whole design (spec section 10) |
+| Design without the matchers | every clock and hold met on all four seeds at d378a0e with router2 (runs/2026-12-22-release-checks.rst); not run again with router1 |
 
 Open (doc/known_issues.rst):
 
 | Item | State |
 |---|---|
-| Routing of the whole design | not met, missed by nine runs; best 1,457 overused wires (2dee937, matcher follow tables in LUT RAM), from 5,095 and 37,354 before, and 2,297 at d378a0e; the crossbar's destination multiplexers of each half are the densest routing (K1, runs/2026-12-22-matcher-register-files.rst). Without it no routed timing, crossing bound, I/O check or bitstream exists for the whole design (T1) |
-| Host write rate at the top level | 115.18 MB/s against 118 MB/s, 2 frames dropped: the host keeps line rate for 17 ms, then the SDRAM carries about 10% less for 1.5 ms, the host keeps only its share and the receive buffer overflows; the likely causes (bank conflicts, the host link waiting between frames) are not checked (T2, runs/2026-12-22-top-rate.rst) |
-| Dispatcher size | dispatcher, queues, tile registers and tile memory arbiter 4,933 logic cells routed without matchers against the goal of about 4,000; a microcoded sequencer was not tried (K3) |
-| Release 1.0 | not made, for the two items above |
+| Crossbar size | 7,414 logic cells in the routed whole design against the goal of about 7,000 (K2) |
+| Dispatcher size | dispatcher, queues, tile registers and tile memory arbiter 4,880 logic cells against the goal of about 4,000, missed by three attempts; a microcoded sequencer was not tried (K3) |
+| router2 | does not route the whole design; the flow uses router1, 19 to 29 minutes per seed (W24) |
+| Column placement | columns read in step that fold to one SDRAM bank lower the memory's rate, not the tile's cycle count (W25) |
 | Minimum and maximum aggregates | a later release |

@@ -109,13 +109,31 @@ The picture of ce4a47e is runs/images/2026-12-23-release-candidate-ce4a47e-seed1
 
 .. image:: images/2026-12-23-release-276757b-seed1.png
 
-6 Not checked
+6 Design without the matchers
+=============================
+
+make fpga-full FPGA_VARIANT=no_matchers was run on 276757b afterwards, in the
+same clone, and passed on all four seeds with router1 (520 to 578 s each).
+
+.. table:: Routed Fmax (MHz), design without matchers, 276757b
+
+   ====  ========  =======  ==========  ======  ====  ===============  ==============
+   Seed  tile_clk  mem_clk  eth_tx_clk  rxc     Hold  DQ enable in ns  Crossing slack
+   ====  ========  =======  ==========  ======  ====  ===============  ==============
+   1 *   80.55     121.73   176.46      193.16  0     3.307            2.567 ns
+   2     80.93     109.03   172.77      188.50  0     3.315            2.646 ns
+   3     79.84     123.43   173.04      204.16  0     3.498            3.020 ns
+   4     82.21     119.89   180.31      154.97  0     3.082            2.941 ns
+   ====  ========  =======  ==========  ======  ====  ===============  ==============
+
+With router2 at d378a0e the same variant gave tile_clk 65.90 to 67.47 MHz and
+mem_clk 106.47 to 114.19 MHz.
+
+7 Not checked
 =============
 
 * The bitstream was not loaded on a board, and no figure here comes from
   hardware.
 * The clock figures of the I/O check are nextpnr's, whose global network has
   no delay, so the clock skew stays an assumed figure in both budgets.
-* The design without matchers was not run again. Its figures in the README
-  come from d378a0e with router2.
 * The netlist smoke test runs one job (Q6) at small size in Icarus.

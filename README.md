@@ -80,7 +80,7 @@ Met:
 | Memory-level rates | 272.1 MB/s carried (152.5 tile + 119.5 host) at 150 MB/s tile demand, 347.3 MB/s with the tile unlimited (`make mem-rate`) |
 | Planted faults | 14 rows: active rows F2 to F5, F8, F10, F12, F13 and F14 caught, F1, F6, F7, F9 and F11 equivalent (`make faults`, in CI) |
 | Hand-off | pin and bank plan (doc/pinout.rst, generated), clock and reset plan (spec sections 2 and 3), floorplan with the placement picture of the whole design (spec section 10) |
-| Design without the matchers | every clock and hold met on all four seeds at d378a0e with router2 (runs/2026-12-22-release-checks.rst); not run again with router1 |
+| Design without the matchers | every clock and hold met on all four seeds at 276757b with router1: tile_clk 79.84 to 82.21 MHz, mem_clk 109.03 to 123.43, eth_tx_clk 172.77 to 180.31, receive clock 154.97 to 204.16; crossings and I/O pass (`make fpga-full FPGA_VARIANT=no_matchers`) |
 
 Open (doc/known_issues.rst):
 

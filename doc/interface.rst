@@ -301,30 +301,51 @@ saturates to 2^31 - 1.
 ---------------
 
 Aggregation computes the count, sum and average of the valid values on port 0,
-over all rows or per group. With a group count of 0 the job is ungrouped and the
-sum is held in 64 bits, which no column of fewer than 2^32 rows can overflow. An
-ungrouped job with port 1 connected uses its valid bits as a row mask.
-With a group count G of 1 to 512, port 1 carries the group id of each row and
-must be connected. A row counts when both its value and group slots are valid.
-A valid group id of G or more ends the job with GROUP_RANGE. Each group's sum is
-held in 48 bits, and a sum that leaves the signed 48-bit range after any addition
-ends the job with OVERFLOW. The average is the sum divided by the count,
-truncated toward zero, and 0 for a count of 0.
+over all rows or per group, and on request their minimum and maximum. With a
+group count of 0 the job is ungrouped and the sum is held in 64 bits, which no
+column of fewer than 2^32 rows can overflow. An ungrouped job with port 1
+connected uses its valid bits as a row mask. With a group count G of 1 to 512,
+port 1 carries the group id of each row and must be connected. A row counts
+when both its value and group slots are valid. A valid group id of G or more
+ends the job with GROUP_RANGE. Each group's sum is held in 48 bits, and a sum
+that leaves the signed 48-bit range after any addition ends the job with
+OVERFLOW. The average is the sum divided by the count, truncated toward zero,
+and 0 for a count of 0.
 
 .. table:: Aggregation configuration
 
-   ====  ====  ====================================================
-   Word  Bits  Field
-   ====  ====  ====================================================
-   1     9:0   group count G, 0 to 512 (bits 31:10 must be 0)
-   2-7         reserved, 0 (minimum and maximum in a later release)
-   ====  ====  ====================================================
+   ====  =====  =========================================================
+   Word  Bits   Field
+   ====  =====  =========================================================
+   1     9:0    group count G, 0 to 512 (bits 31:10 must be 0)
+   2     0      1 adds the minimum and maximum to the result
+   2     1      order of the minimum and maximum, 0 signed, 1 unsigned
+   2     31:2   reserved, 0
+   3-7          reserved, 0
+   ====  =====  =========================================================
+
+The minimum and maximum are taken over the rows that count, in signed or
+unsigned 32-bit order. For a group, or an ungrouped job, in which no row
+counts, both are 0. They change neither the count, sum and average nor the
+error rules above, and an ungrouped job still never overflows. Word 2 bit 1 has
+no effect unless bit 0 is set.
 
 The ungrouped result block is one burst: count in word 0, 0 in word 1, the sum in
-words 2 and 3 (low word first), the average in word 4, and 0 in words 5 to 7.
-The grouped result block holds 16 bytes per group, group g at offset 16 x g:
-count, sum bits 31:0, sum bits 47:32 sign-extended to 32 bits, and the average.
-Exactly 16 x G bytes are written.
+words 2 and 3 (low word first), the average in word 4, 0 in word 5, and the
+minimum and maximum in words 6 and 7, which are 0 when they are not requested.
+
+Without the minimum and maximum the grouped result block holds 16 bytes per
+group, group g at offset 16 x g: count, sum bits 31:0, sum bits 47:32
+sign-extended to 32 bits, and the average. Exactly 16 x G bytes are written.
+With them it holds one burst per group, group g at offset 32 x g: the same four
+words, 0 in words 4 and 5, and the minimum and maximum in words 6 and 7.
+Exactly 32 x G bytes are written, and the result area checked for
+ADDRESS_RANGE is 32 x G bytes.
+
+The minimum and maximum take the engine's one-value path, which lowers the
+rate of a job that requests them (specification section 7.10). A job that does
+not request them has the result block and tile cycles that it has on a tile
+without them.
 
 3.5 Regular expression
 ----------------------

@@ -484,7 +484,10 @@ until the next write.
 
 Engine word 0 is written by the dispatcher itself: bit 0 is set when port 1
 has a source, and bit 1, used by aggregation alone, exchanges the ports' roles
-(section 7.6). Words 1 to 7 are the stage words of the argument block. Channel
+(section 7.6). Bits 2 and 3, also for aggregation alone, are bits 0 and 1 of
+its stage word 2 (minimum and maximum, unsigned order). Words 1 to 7 are the
+stage words of the argument block, and aggregation is sent word 1 alone, so a
+job with minimum and maximum is configured in the same cycles as one without. Channel
 words are the mode (0 column read, 1 byte-column read, 2 write), the burst
 address, the word count and the row count, in words 0 to 3.
 
@@ -771,12 +774,89 @@ RAM. Their reads are used only while a job runs, after the build has ended.
    ===============================  =====  ========================================================================================
    channel buffer 512 x 72          8      a read needs a stored word and a write a free one; read mode keeps at most 508 stored
    pipe 512 x 72                    8      the almost-full flag keeps the occupancy at most 512; at 512 no word waits to be written
-   group table 512 x 144            4      a row whose group is being written takes the forwarded value and reads nothing
+   group table 512 x 144            4      a row whose group is being written reads nothing and takes the forwarded count and sum,
+                                           or with minimum and maximum waits a cycle (section 7.10)
    matcher class table 512 x 32     8      loaded only while idle; a row write stops that cycle's build read
    dispatcher start store 512 x 64  1      regions are written by read beats and read in later steps of the start sequencer
    dispatcher record store 64 x 64  1      a record is written at commit and read only after its slot's end flag
    trace buffer 6,144 x 18          4      read only during a host read, of an entry below TRACE_COUNT, written in earlier cycles
    ===============================  =====  ========================================================================================
+
+7.10 Aggregation engine
+-----------------------
+
+The aggregation engine has two paths. The two-value path serves ungrouped
+count and sum: each word's two valid values are added in one cycle and the pair
+is added to a 64-bit total in the next, so it takes one word per cycle. The
+one-value path serves grouped jobs and every job with minimum and maximum. A
+word is held, and its rows issue one per cycle into a read-modify-write of the
+group table. The table is an sb_sram_1r1w of 512 x 144, one entry per group, laid
+out as below.
+
+.. table:: Group table entry
+
+   =======  ================================
+   Bits     Field
+   =======  ================================
+   31:0     count
+   79:32    sum, signed 48 bits
+   111:80   minimum
+   143:112  maximum
+   =======  ================================
+
+Each table takes four 512 x 36 block RAMs, and the four engines 16, the
+specification's estimate. Release 1.0 wrote bits 143:80 as 0, so synthesis
+removed them and the engines took 12.
+
+A row reads its entry in its issue cycle. In the next cycle the adder forms
+the new sum, an incrementer the new count and two comparators the new minimum
+and maximum, and the entry is written. A row whose entry is written in its own
+issue cycle, because the row issued just before it counted in the same group,
+drops its read (section 7.9) and takes the count and sum just written from
+registers. In a job with minimum and maximum such a row is instead held for one
+cycle and then reads the written entry, so the minimum and maximum are never
+forwarded. A row whose entry holds a count of 0 takes its value as both
+minimum and maximum. Signed order is compared as unsigned order with the sign
+bits inverted.
+
+A grouped job issues every row whose group slot is valid, so that its group id
+is checked, and writes only rows that count. An ungrouped job with minimum and
+maximum uses entry 0 for every row, issues only the rows that count and keeps
+its count and sum on the two-value path, in 64 bits. A word is accepted when at
+most one of its predecessor's rows has still to issue. A row is kept in flight
+for one cycle after its table write, so a job without minimum and maximum ends
+in the same cycle as in release 1.0, when the write came a cycle later.
+
+The rates are listed below for a stream that is never stalled. A hold is one
+cycle in which a row waits because the row issued in the cycle before it
+counted in the same group.
+
+.. table:: Aggregation rates
+
+   ===================================  ===================================================================
+   Job                                  Rows issued per cycle
+   ===================================  ===================================================================
+   ungrouped                            2
+   ungrouped with minimum and maximum   1 less the holds, and only rows that count issue
+   grouped                              1
+   grouped with minimum and maximum     1 less the holds
+   ===================================  ===================================================================
+
+A job with minimum and maximum also takes more cycles around its rows. An
+ungrouped one clears entry 0 in one cycle at its start and reads it back in
+two at its end. A grouped one reads out four result words per group in place of
+two, and its results are written as one burst per group in place of one per
+two groups.
+
+An ungrouped job with minimum and maximum over a column whose rows all count
+therefore takes two cycles per row, a quarter of the rate without them, and a
+grouped one takes two cycles per row only where a group's rows follow each
+other in the stream.
+
+The results are read back entry by entry into the count and sum registers,
+the average is formed by a 32-step restoring division of the magnitude, and
+the words leave on the result stream. The minimum and maximum word is taken
+straight from the table's read register, which holds until the next read.
 
 8 Sizes and margins
 ===================

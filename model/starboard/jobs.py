@@ -201,8 +201,8 @@ def multiply_add_config(a, b, c, shift):
     return _config(a, b, c, shift)
 
 
-def aggregate_config(groups):
-    return _config(groups)
+def aggregate_config(groups, extremes=False, unsigned=False):
+    return _config(groups, int(bool(extremes)) | int(bool(unsigned)) << 1)
 
 
 def regex_config(pattern_address, length, clear_non_matching=False):

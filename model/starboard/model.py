@@ -20,6 +20,7 @@ MAX_GROUPS = 512
 STATUS_BYTES = 32
 UNGROUPED_RESULT_BYTES = 32
 GROUP_RESULT_BYTES = 16
+EXTREMES_GROUP_RESULT_BYTES = 32
 
 ENGINE_TYPE = {Kind.SELECTION: "sel", Kind.MULTIPLY_ADD: "mad",
                Kind.AGGREGATION: "agg", Kind.REGULAR_EXPRESSION: "rex"}
@@ -248,9 +249,19 @@ def _average(total, count):
     return -quotient if total < 0 else quotient
 
 
+def _extremes(values, unsigned):
+    """Minimum and maximum as 32-bit words, 0 and 0 for no value."""
+    if not values:
+        return 0, 0
+    key = (lambda v: v & WORD_MASK) if unsigned else (lambda v: v)
+    return min(values, key=key) & WORD_MASK, max(values, key=key) & WORD_MASK
+
+
 def _aggregation(config, port_value, port_group):
     """Result bytes (None unless the stream ended normally), count, error (word, code)."""
     groups = config[0]
+    extremes = bool(config[1] & 1)
+    unsigned = bool(config[1] >> 1 & 1)
     inputs = [port_value] if port_group is None else [port_value, port_group]
     words, complete, mismatch = _join(inputs)
     slots = 2 * words
@@ -267,8 +278,9 @@ def _aggregation(config, port_value, port_group):
         error = None if mismatch is None else (mismatch, ErrorCode.STREAM_MISMATCH)
         if not complete:
             return None, count, error
+        minimum, maximum = _extremes(counted, unsigned) if extremes else (0, 0)
         result = struct.pack("<8I", count, 0, total & WORD_MASK, total >> 32 & WORD_MASK,
-                             _average(total, count) & WORD_MASK, 0, 0, 0)
+                             _average(total, count) & WORD_MASK, 0, minimum, maximum)
         return result, count, error
 
     # grouped, one row at a time in stream order
@@ -276,6 +288,7 @@ def _aggregation(config, port_value, port_group):
     values = _signed_list(values)
     counts = [0] * groups
     sums = [0] * groups
+    members = [[] for _ in range(groups)]
     for row in range(slots):
         if not group_valid[row]:
             continue
@@ -288,14 +301,19 @@ def _aggregation(config, port_value, port_group):
                 return None, 0, (row // 2, ErrorCode.OVERFLOW)
             sums[group] = total
             counts[group] += 1
+            members[group].append(values[row])
     if mismatch is not None:
         return None, 0, (mismatch, ErrorCode.STREAM_MISMATCH)
     if not complete:
         return None, 0, None
-    result = b"".join(struct.pack("<4I", counts[g], sums[g] & WORD_MASK, sums[g] >> 32 & WORD_MASK,
-                                  _average(sums[g], counts[g]) & WORD_MASK)
-                      for g in range(groups))
-    return result, sum(counts), None
+    entries = []
+    for g in range(groups):
+        entry = struct.pack("<4I", counts[g], sums[g] & WORD_MASK, sums[g] >> 32 & WORD_MASK,
+                            _average(sums[g], counts[g]) & WORD_MASK)
+        if extremes:
+            entry += struct.pack("<4I", 0, 0, *_extremes(members[g], unsigned))
+        entries.append(entry)
+    return b"".join(entries), sum(counts), None
 
 
 def _regular_expression(block, area, clear):
@@ -419,7 +437,8 @@ def _check_areas(stages, header):
     final = stages[-1]
     if final.kind == Kind.AGGREGATION:
         groups = final.config[0]
-        size = GROUP_RESULT_BYTES * groups if groups else UNGROUPED_RESULT_BYTES
+        per_group = EXTREMES_GROUP_RESULT_BYTES if final.config[1] & 1 else GROUP_RESULT_BYTES
+        size = per_group * groups if groups else UNGROUPED_RESULT_BYTES
         if _beyond(header[2], size):
             raise _JobError(ErrorCode.ADDRESS_RANGE)
     elif _beyond(header[1], 4 * _row_bound(stages, final, rows)):

@@ -4,7 +4,8 @@
 #
 # Run from the repository root. Every stage depends on a content stamp
 # (scripts/content_stamp.sh), so a fresh checkout with unchanged files redoes
-# nothing. Outputs go to build/control/.
+# nothing. Outputs go to build/control/, the out-of-context runs to
+# build/control-ooc/.
 
 CONTROL_DIR   := build/control
 CONTROL_TB    := tb/unit/control
@@ -139,14 +140,19 @@ control-test: control-lint control-icarus control-placer control-trace control-t
 # Out-of-context timing at 50 MHz with a third of margin (outside CI)
 # ------------------------------------------------------------------------------
 
+CONTROL_OOC_DIR     := build/control-ooc
+CONTROL_OOC_UNITS   := sb_dispatcher sb_trace
 CONTROL_OOC_SOURCES := $(CONTROL_RTL) $(sort $(wildcard rtl/tile/fabric/*.v))
 
-$(CONTROL_DIR)/ooc.stamp: control-force
+$(CONTROL_OOC_DIR)/sources.stamp: control-force
 	@$(CONTROL_STAMP) $@ $(CONTROL_OOC_SOURCES) rtl/tile/fabric/sb_crossbar_table.vh \
 	    scripts/flow/ooc.sh scripts/flow/synth.tcl
 
-$(CONTROL_DIR)/ooc/%/report.txt: $(CONTROL_DIR)/ooc.stamp
-	scripts/flow/ooc.sh $* 50 $(CONTROL_DIR)/ooc/$* $(CONTROL_OOC_SOURCES)
+# A unit that misses the margin keeps its report but gets no pass file, so the
+# next run redoes it instead of taking the old report as current.
+$(CONTROL_OOC_DIR)/%.pass: $(CONTROL_OOC_DIR)/sources.stamp
+	scripts/flow/ooc.sh $* 50 $(CONTROL_OOC_DIR)/$* $(CONTROL_OOC_SOURCES)
+	touch $@
 
 control-ooc:
-	$(MAKE) -j 2 $(CONTROL_DIR)/ooc/sb_dispatcher/report.txt $(CONTROL_DIR)/ooc/sb_trace/report.txt
+	$(MAKE) -j 2 $(foreach unit,$(CONTROL_OOC_UNITS),$(CONTROL_OOC_DIR)/$(unit).pass)

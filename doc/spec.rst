@@ -486,8 +486,10 @@ Engine word 0 is written by the dispatcher itself: bit 0 is set when port 1
 has a source, and bit 1, used by aggregation alone, exchanges the ports' roles
 (section 7.6). Bits 2 and 3, also for aggregation alone, are bits 0 and 1 of
 its stage word 2 (minimum and maximum, unsigned order). Words 1 to 7 are the
-stage words of the argument block, and aggregation is sent word 1 alone, so a
-job with minimum and maximum is configured in the same cycles as one without. Channel
+stage words of the argument block, and aggregation is sent word 1 alone. The
+dispatcher reads stage word 2 in a check step that every stage already takes,
+so a job with minimum and maximum is checked and configured in the same cycles
+as one without. Channel
 words are the mode (0 column read, 1 byte-column read, 2 write), the burst
 address, the word count and the row count, in words 0 to 3.
 
@@ -817,7 +819,10 @@ registers. In a job with minimum and maximum such a row is instead held for one
 cycle and then reads the written entry, so the minimum and maximum are never
 forwarded. A row whose entry holds a count of 0 takes its value as both
 minimum and maximum. Signed order is compared as unsigned order with the sign
-bits inverted.
+bits inverted. A row that does not count, or whose group id is not below G,
+reads and writes nothing. The hold compares the nine address bits of the group
+id, so a row with an id of 512 or more can be held for a cycle before it ends
+the job with GROUP_RANGE.
 
 A grouped job issues every row whose group slot is valid, so that its group id
 is checked, and writes only rows that count. An ungrouped job with minimum and
@@ -825,7 +830,15 @@ maximum uses entry 0 for every row, issues only the rows that count and keeps
 its count and sum on the two-value path, in 64 bits. A word is accepted when at
 most one of its predecessor's rows has still to issue. A row is kept in flight
 for one cycle after its table write, so a job without minimum and maximum ends
-in the same cycle as in release 1.0, when the write came a cycle later.
+in the same cycle as in release 1.0, when the write came a cycle later. An
+overflow is found in the cycle of the row's table write, also as in release 1.0.
+In an ungrouped job the sum of entry 0 is neither checked nor used.
+
+Errors of older rows win. An overflow found in a row's write cycle wins over a
+group id error of the row issued in the same cycle. A word whose last flags
+disagree is not taken, and the mismatch ends the job only when every row of the
+earlier words has issued and been written, so an error of an earlier row wins
+over it.
 
 The rates are listed below for a stream that is never stalled. A hold is one
 cycle in which a row waits because the row issued in the cycle before it
@@ -855,8 +868,17 @@ other in the stream.
 
 The results are read back entry by entry into the count and sum registers,
 the average is formed by a 32-step restoring division of the magnitude, and
-the words leave on the result stream. The minimum and maximum word is taken
-straight from the table's read register, which holds until the next read.
+the words leave on the result stream. The next entry is read only after the
+last word of a group has been taken. In a job with minimum and maximum, word 3
+of a group or of the ungrouped result is taken straight from the table's read
+register, which holds until the next read. In any other job word 3 is 0,
+because the register can still hold an entry of an earlier job.
+
+One engine takes 1,743 logic cells, 637 FF and 4 EBR out of context, against
+1,596, 716 and 3 in release 1.0, which is 9.2% more logic
+(runs/2026-12-23-aggregation-extremes.rst). The block RAM count grows from 12
+to 16 for the four engines because the 144-bit entry that release 1.0 reserved
+is now written. The limit of a tenth applies to logic cells.
 
 8 Sizes and margins
 ===================
@@ -937,9 +959,9 @@ their block RAM row between the two aggregation tables.
    Multiply-add engines 0 to 2          MULT18     10   4 to 110     48
    Column stream channels 0 to 3        EBR        22   8 to 24      8
    Pipe 0                               EBR        22   28 to 34     2
-   Aggregation table 0                  EBR        22   37 to 46     3
+   Aggregation table 0                  EBR        22   37 to 46     4
    Pipes 1 and 2                        EBR        22   48 to 63     4
-   Aggregation table 1                  EBR        22   66 to 76     3
+   Aggregation table 1                  EBR        22   66 to 76     4
    Pipe 3                               EBR        22   79 to 86     2
    MAC receive and transmit buffers     EBR        22   96 to 120    10
    Speed bridge return FIFO             EBR        46   4 to 6       2
@@ -949,9 +971,9 @@ their block RAM row between the two aggregation tables.
    Multiply-add engines 3 to 5          MULT18     58   4 to 110     48
    Column stream channels 4 to 7        EBR        70   8 to 24      8
    Pipe 4                               EBR        70   28 to 34     2
-   Aggregation table 2                  EBR        70   37 to 46     3
+   Aggregation table 2                  EBR        70   37 to 46     4
    Pipes 5 and 6                        EBR        70   48 to 63     4
-   Aggregation table 3                  EBR        70   66 to 76     3
+   Aggregation table 3                  EBR        70   66 to 76     4
    Pipe 7                               EBR        70   79 to 86     2
    Matchers 4 to 7, spread              EBR        82   40 to 118    4
    ===================================  =========  ===  ===========  ======

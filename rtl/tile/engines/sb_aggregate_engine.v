@@ -1,5 +1,5 @@
 // =============================================================================
-// sb_aggregate_engine.v    Count, sum and average, ungrouped or grouped
+// sb_aggregate_engine.v    Count, sum, average, minimum and maximum
 // =============================================================================
 
 module sb_aggregate_engine (
@@ -54,7 +54,7 @@ module sb_aggregate_engine (
                      STATE_DIVIDE   = 3'd6,
                      STATE_EMIT     = 3'd7;
 
-    // Table entry: count 31:0, sum 79:32, bits 143:80 held for minimum and maximum
+    // Table entry: count 31:0, sum 79:32, minimum 111:80, maximum 143:112
     localparam ENTRY_WIDTH = 144;
 
     reg  [2:0] state;
@@ -67,19 +67,30 @@ module sb_aggregate_engine (
     reg        port1_connected;
     reg        exchanged;
     reg  [9:0] group_count;
+    reg  [8:0] last_entry;
+    reg        extremes;
+    reg        unsigned_order;
 
     always @(posedge clock or posedge reset) begin
         if (reset) begin
             port1_connected <= 1'b0;
             exchanged       <= 1'b0;
             group_count     <= 10'd0;
+            last_entry      <= 9'd0;
+            extremes        <= 1'b0;
+            unsigned_order  <= 1'b0;
         end else if (config_write) begin
             case (config_index)
                 3'd0: begin
                     port1_connected <= config_data[0];
                     exchanged       <= config_data[1];
+                    extremes        <= config_data[2];
+                    unsigned_order  <= config_data[3];
                 end
-                3'd1: group_count <= config_data[9:0];
+                3'd1: begin
+                    group_count <= config_data[9:0];
+                    last_entry  <= (config_data[9:0] == 10'd0) ? 9'd0 : config_data[8:0] - 1'b1;
+                end
                 default: ;
             endcase
         end
@@ -87,12 +98,15 @@ module sb_aggregate_engine (
 
     wire grouped = group_count != 10'd0;
 
+    // Minimum and maximum take the one-value path, ungrouped jobs on entry 0
+    wire single = grouped || extremes;
+
     // -------------------------------------------------------------------------
     // Input join
     // -------------------------------------------------------------------------
     reg  [1:0]  pending;
     wire        accept = (state == STATE_RUN) && !input_done &&
-                         (!grouped || pending != 2'b11);
+                         (!single || pending != 2'b11);
     wire        take;
     wire        mismatch;
     wire [63:0] join_data;
@@ -179,12 +193,20 @@ module sb_aggregate_engine (
     reg  [17:0] held_groups;
     reg  [1:0]  held_counts;
     reg  [1:0]  held_out_of_range;
+    reg         add_valid;
+    reg  [8:0]  add_group;
 
-    wire        issue       = (state == STATE_RUN) && grouped && (pending != 2'b00);
     wire        issue_slot  = !pending[0];
-    wire [8:0]  issue_group = issue_slot ? held_groups[17:9]  : held_groups[8:0];
+    wire [8:0]  issue_group = !grouped  ? 9'd0 :
+                              issue_slot ? held_groups[17:9]  : held_groups[8:0];
     wire [31:0] issue_value = issue_slot ? held_values[63:32] : held_values[31:0];
     wire        issue_range = held_out_of_range[issue_slot];
+
+    // Minimum and maximum are not forwarded: a row of the group being written
+    // waits a cycle and reads the written entry
+    wire        same_group  = add_valid && (add_group == issue_group);
+    wire        hold_issue  = extremes && same_group;
+    wire        issue       = (state == STATE_RUN) && single && (pending != 2'b00) && !hold_issue;
     wire        issue_row   = issue && held_counts[issue_slot] && !issue_range;
     wire        range_error = issue && issue_range;
 
@@ -203,13 +225,13 @@ module sb_aggregate_engine (
             held_out_of_range <= 2'b00;
         end else if (abort || free || start) begin
             pending <= 2'b00;
-        end else if (take_word && grouped) begin
-            pending           <= group_slot_valid;
+        end else if (take_word && single) begin
+            pending           <= grouped ? group_slot_valid : row_valid;
             held_values       <= value_data;
             held_groups       <= {group_data[40:32], group_data[8:0]};
             held_counts       <= row_valid;
             held_out_of_range <= {out_of_range(group_data[63:32], group_count),
-                                  out_of_range(group_data[31:0],  group_count)};
+                                  out_of_range(group_data[31:0],  group_count)} & {2{grouped}};
         end else if (issue) begin
             pending[issue_slot] <= 1'b0;
         end
@@ -218,78 +240,67 @@ module sb_aggregate_engine (
     // -------------------------------------------------------------------------
     // Group table read-modify-write
     // -------------------------------------------------------------------------
-    // A row reads its entry in the issue cycle, adds in the next and writes in
-    // the one after. The two rows ahead of it have not been written when it
-    // reads, so their results are forwarded instead of the table word.
-    reg         add_valid;
-    reg  [8:0]  add_group;
+    // A row reads its entry in the issue cycle and writes it in the next. A
+    // row of the group written in its issue cycle drops its read and takes the
+    // count and sum just written, because the block RAM returns undefined data
+    // for a read of the address being written.
     reg  [31:0] add_value;
-    reg         add_from_write;
-    reg         add_from_written;
+    reg         add_forward;
     reg         write_valid;
-    reg  [8:0]  write_group;
-    reg  [31:0] write_count;
-    reg  [47:0] write_sum;
     reg  [31:0] written_count;
     reg  [47:0] written_sum;
 
     reg  [9:0]  clear_index;
     reg  [9:0]  group_index;
 
-    // Bits 143:80 come back as written, zero, until minimum and maximum use them
-    /* verilator lint_off UNUSEDSIGNAL */
     wire [ENTRY_WIDTH-1:0] table_read_data;
-    /* verilator lint_on UNUSEDSIGNAL */
 
-    wire [31:0] base_count      = add_from_write   ? write_count   :
-                                  add_from_written ? written_count : table_read_data[31:0];
-    wire [47:0] base_sum        = add_from_write   ? write_sum     :
-                                  add_from_written ? written_sum   : table_read_data[79:32];
-    wire [48:0] new_sum         = {base_sum[47], base_sum} + {{17{add_value[31]}}, add_value};
-    wire        overflow        = add_valid && (new_sum[48] != new_sum[47]);
-    wire        forward_written = write_valid && (write_group == issue_group);
+    wire [31:0] base_count = add_forward ? written_count : table_read_data[31:0];
+    wire [47:0] base_sum   = add_forward ? written_sum   : table_read_data[79:32];
+    wire [31:0] base_min   = table_read_data[111:80];
+    wire [31:0] base_max   = table_read_data[143:112];
+    wire [31:0] new_count  = base_count + 1'b1;
+    wire [48:0] new_sum    = {base_sum[47], base_sum} + {{17{add_value[31]}}, add_value};
+    wire        overflow   = add_valid && grouped && (new_sum[48] != new_sum[47]);
+
+    // Signed order is the unsigned order with the sign bits inverted
+    wire [31:0] value_key  = {add_value[31] ^ !unsigned_order, add_value[30:0]};
+    wire [31:0] min_key    = {base_min[31]  ^ !unsigned_order, base_min[30:0]};
+    wire [31:0] max_key    = {base_max[31]  ^ !unsigned_order, base_max[30:0]};
+    wire        empty      = base_count == 32'd0;
+    wire [31:0] new_min    = (empty || value_key < min_key) ? add_value : base_min;
+    wire [31:0] new_max    = (empty || value_key > max_key) ? add_value : base_max;
 
     always @(posedge clock or posedge reset) begin
         if (reset) begin
-            add_valid        <= 1'b0;
-            add_group        <= 9'd0;
-            add_value        <= 32'd0;
-            add_from_write   <= 1'b0;
-            add_from_written <= 1'b0;
-            write_valid      <= 1'b0;
-            write_group      <= 9'd0;
-            write_count      <= 32'd0;
-            write_sum        <= 48'd0;
-            written_count    <= 32'd0;
-            written_sum      <= 48'd0;
+            add_valid     <= 1'b0;
+            add_group     <= 9'd0;
+            add_value     <= 32'd0;
+            add_forward   <= 1'b0;
+            write_valid   <= 1'b0;
+            written_count <= 32'd0;
+            written_sum   <= 48'd0;
         end else if (abort || free || start) begin
             add_valid   <= 1'b0;
             write_valid <= 1'b0;
         end else begin
-            add_valid        <= issue_row;
-            add_group        <= issue_group;
-            add_value        <= issue_value;
-            add_from_write   <= add_valid   && (add_group   == issue_group);
-            add_from_written <= forward_written;
-            write_valid      <= add_valid;
-            write_group      <= add_group;
-            write_count      <= base_count + 1'b1;
-            write_sum        <= new_sum[47:0];
-            written_count    <= write_count;
-            written_sum      <= write_sum;
+            add_valid     <= issue_row;
+            add_group     <= issue_group;
+            add_value     <= issue_value;
+            add_forward   <= same_group;
+            write_valid   <= add_valid;
+            written_count <= new_count;
+            written_sum   <= new_sum[47:0];
         end
     end
 
-    wire       clearing     = state == STATE_CLEAR;
-    wire       table_write  = clearing || write_valid;
-    wire [8:0] write_address = clearing ? clear_index[8:0] : write_group;
+    wire       clearing      = state == STATE_CLEAR;
+    wire       table_write   = clearing || add_valid;
+    wire [8:0] write_address = clearing ? clear_index[8:0] : add_group;
     wire [ENTRY_WIDTH-1:0] table_write_data =
-        clearing ? {ENTRY_WIDTH{1'b0}} : {64'd0, write_sum, write_count};
-    // A row whose entry is written in its issue cycle takes the forwarded sum,
-    // so its read is dropped. The block RAM returns undefined data for a read
-    // of the address being written.
-    wire       table_read   = (issue_row && !forward_written) || (state == STATE_READ);
-    wire [8:0] read_address = (state == STATE_READ) ? group_index[8:0] : issue_group;
+        clearing ? {ENTRY_WIDTH{1'b0}} : {new_max, new_min, new_sum[47:0], new_count};
+    wire       table_read    = (issue_row && !same_group) || (state == STATE_READ);
+    wire [8:0] read_address  = (state == STATE_READ) ? group_index[8:0] : issue_group;
 
     sb_sram_1r1w #(.WIDTH(ENTRY_WIDTH), .DEPTH(512)) group_table (
         .clock         (clock),
@@ -321,26 +332,29 @@ module sb_aggregate_engine (
     // -------------------------------------------------------------------------
     // Result stream
     // -------------------------------------------------------------------------
-    wire last_group = group_index == group_count - 1'b1;
-    wire last_word  = grouped ? (word_index == 2'd1) : (word_index == 2'd3);
+    wire last_group = group_index[8:0] == last_entry;
+    wire last_word  = (grouped && !extremes) ? (word_index == 2'd1) : (word_index == 2'd3);
 
     assign result_valid = (state == STATE_EMIT) && !abort;
     assign result_last  = last_word && (!grouped || last_group);
 
+    // Minimum and maximum word of a group, or word 3 of an ungrouped result
+    wire show_extremes = extremes && (word_index == 2'd3);
+
+    reg [63:0] count_word;
     always @(*) begin
-        if (grouped) begin
-            case (word_index[0])
-                1'b0:    result_data = {result_sum[31:0], result_count};
-                default: result_data = {average, {16{result_sum[47]}}, result_sum[47:32]};
-            endcase
-        end else begin
+        if (grouped)
+            count_word = word_index[1] ? 64'd0 :
+                         word_index[0] ? {average, {16{result_sum[47]}}, result_sum[47:32]} :
+                                         {result_sum[31:0], result_count};
+        else
             case (word_index)
-                2'd0:    result_data = {32'd0, result_count};
-                2'd1:    result_data = result_sum;
-                2'd2:    result_data = {32'd0, average};
-                default: result_data = 64'd0;
+                2'd0:    count_word = {32'd0, result_count};
+                2'd1:    count_word = result_sum;
+                2'd2:    count_word = {32'd0, average};
+                default: count_word = 64'd0;
             endcase
-        end
+        result_data = show_extremes ? table_read_data[143:80] : count_word;
     end
 
     // -------------------------------------------------------------------------
@@ -375,7 +389,7 @@ module sb_aggregate_engine (
                 error    <= 8'd0;
             end
         end else if (start) begin
-            state            <= grouped ? STATE_CLEAR : STATE_RUN;
+            state            <= single ? STATE_CLEAR : STATE_RUN;
             busy             <= 1'b1;
             finished         <= 1'b0;
             error            <= 8'd0;
@@ -388,7 +402,7 @@ module sb_aggregate_engine (
             case (state)
                 STATE_CLEAR: begin
                     clear_index <= clear_index + 1'b1;
-                    if (clear_index == group_count - 1'b1)
+                    if (clear_index[8:0] == last_entry)
                         state <= STATE_RUN;
                 end
 
@@ -419,7 +433,7 @@ module sb_aggregate_engine (
                         end else begin
                             result_count <= total_count;
                             result_sum   <= total_sum;
-                            state        <= STATE_ABSOLUTE;
+                            state        <= extremes ? STATE_READ : STATE_ABSOLUTE;
                         end
                     end
                 end
@@ -428,9 +442,11 @@ module sb_aggregate_engine (
                     state <= STATE_LOAD;
 
                 STATE_LOAD: begin
-                    result_count <= table_read_data[31:0];
-                    result_sum   <= {{16{table_read_data[79]}}, table_read_data[79:32]};
-                    state        <= STATE_ABSOLUTE;
+                    if (grouped) begin
+                        result_count <= table_read_data[31:0];
+                        result_sum   <= {{16{table_read_data[79]}}, table_read_data[79:32]};
+                    end
+                    state <= STATE_ABSOLUTE;
                 end
 
                 STATE_ABSOLUTE: begin

@@ -503,6 +503,8 @@ module sb_dispatcher #(
     reg  [2:0]   stage_count;
     reg  [31:0]  row_count;
     reg  [9:0]   group_count;
+    reg          final_extremes;
+    reg          final_unsigned;
     reg  [7:0]   setup_error;
     reg          bad_argument;
     reg          address_range;
@@ -985,7 +987,8 @@ module sb_dispatcher #(
                 load_size    = step == 3'd1;
                 size_base    = (final_kind == KIND_AGGREGATE) ? SIZE_SMALL :
                                bound_length[last_stage] ? SIZE_LENGTH : SIZE_ROWS;
-                size_small   = (group_count == 10'd0) ? 14'd8 : {2'd0, group_count, 2'b00};
+                size_small   = (group_count == 10'd0) ? 14'd8 :
+                               final_extremes ? {1'b0, group_count, 3'b000} : {2'd0, group_count, 2'b00};
             end
             default: ;
         endcase
@@ -1025,6 +1028,8 @@ module sb_dispatcher #(
             stage_count    <= 3'd0;
             row_count      <= 32'd0;
             group_count    <= 10'd0;
+            final_extremes <= 1'b0;
+            final_unsigned <= 1'b0;
             setup_error    <= 8'd0;
             bad_argument   <= 1'b0;
             address_range  <= 1'b0;
@@ -1101,8 +1106,9 @@ module sb_dispatcher #(
                 route_write  <= emit_item == ITEM_ROUTE;
                 case (emit_item)
                     ITEM_ROUTE:   config_data <= {25'd0, emit_route};
-                    ITEM_CONTROL: config_data <= {30'd0, emit_exchanged && emit_kind == KIND_AGGREGATE,
-                                                  emit_connected};
+                    ITEM_CONTROL: config_data <= (emit_kind == KIND_AGGREGATE)
+                                                 ? {28'd0, final_unsigned, final_extremes, emit_exchanged, emit_connected}
+                                                 : {31'd0, emit_connected};
                     ITEM_WORD:    config_data <= (emit_kind == KIND_SELECT && emit_exchanged
                                                   && emit_index == 3'd1) ? select_word : emit_word;
                     ITEM_MODE:    config_data <= {30'd0, emit_write, emit_regex};
@@ -1224,6 +1230,8 @@ module sb_dispatcher #(
                     port1_mode    <= 8'd0;
                     port1_index   <= 8'hff;
                     group_count   <= 10'd0;
+                    final_extremes <= 1'b0;
+                    final_unsigned <= 1'b0;
                     start_state   <= S_CHECK;
                 end
             end
@@ -1270,6 +1278,13 @@ module sb_dispatcher #(
                                                          ? 2'd2 : 2'd1;
                         if (kind_code == 4'd3 && final_check)
                             group_count <= word1[9:0];
+                    end
+                    // Word 2 of an aggregation: minimum and maximum, unsigned order
+                    3'd2: begin
+                        if (kept_kind == KIND_AGGREGATE) begin
+                            final_extremes <= a_low[0];
+                            final_unsigned <= a_low[1];
+                        end
                     end
                     3'd3: begin
                         if (kept_kind == KIND_MULTIPLY_ADD && a_low[31:6] != 26'd0)

@@ -18,35 +18,53 @@ K2 Crossbar and FIFOs
 
 The crossbar with its pipes takes 7,414 logic cells in the routed netlist of
 the whole design (276757b seed 1, attributed by source file and
-connectivity), above the design goal of about 7,000 and well above the
-specification's estimate of 3,000. b906178 gave 7,395 by the same method and
-the design without matchers 5,880, so about 1,500 of the cells attributed to
-the crossbar sit on the matchers' links (their destination terms and the
-channel ports they read). The 36 two-word ports take about a third of it, the
-2:1 port multiplexers and the destinations' AND-OR terms most of the rest
-(runs/2026-12-23-release-checks.rst).
+connectivity, runs/2026-12-23-release-checks.rst), above the design goal of
+about 7,000 and well above the specification's estimate of 3,000. The
+crossbar of 276757b is that of d378a0e. With that RTL the whole design gave
+7,395 by the same method (b906178 seed 1,
+runs/2026-12-23-whole-design-routed.rst) and the design without matchers
+5,880 (d378a0e seed 1, runs/2026-12-22-release-checks.rst), so about 1,500 of
+the cells attributed to the crossbar sit on the matchers' links (their
+destination terms and the channel ports they read). The design without
+matchers of 276757b was routed but not attributed.
+
+Out of context the crossbar takes 7,623 LUT4 (944b9ec,
+runs/2026-12-22-rebuild.rst), and make fabric-ooc gives the same at 276757b.
+The 36 two-word ports take about a third of it, the 2:1 port multiplexers and
+the destinations' AND-OR terms most of the rest. That split was read from the
+run of 944b9ec and is not given in its record.
 
 K3 Job queues, dispatcher and registers
 ---------------------------------------
 
 The dispatcher, queues, tile registers and tile memory arbiter take 4,880
-logic cells in the routed whole design (276757b seed 1, 5,021 at b906178),
-against the design goal of about 4,000 and the specification's estimate of
-2,000. Three attempts
-have missed the goal. The rebuild into a sequential dispatcher (4977cf8) took
-the row from 10,464 to about 5,000. The dispatcher's logic was then shared
-out among the registers it feeds, and two changes kept (e9ace9c, e2ebaea)
-took it from 3,801 to 3,709 LUT4 out of context. Nine other restructurings
+logic cells in the routed whole design (276757b seed 1,
+runs/2026-12-23-release-checks.rst), against the design goal of about 4,000
+and the specification's estimate of 2,000. b906178 gave 5,021 by the same
+method (runs/2026-12-23-whole-design-routed.rst). Three attempts have missed
+the goal. The rebuild into a sequential dispatcher (4977cf8) took the row
+from 10,464 logic cells in the routed design without matchers of 86d4af6
+(runs/2026-12-22-full-size-closure.rst) to 5,487 LUT4 out of context
+(runs/2026-12-22-rebuild.rst). The dispatcher's logic was then shared out
+among the registers it feeds, and two changes kept (e9ace9c, e2ebaea) took
+it from 3,801 to 3,709 LUT4 out of context. Nine other restructurings
 measured no smaller and were not kept (runs/2026-12-23-dispatcher-area.rst).
-What remains is spread thin: the placer (about 556 LUT4), the status row
-fields with their two 8:1 row multiplexers (506), the store B write data
-(412), the configuration word (290), the slot end flags (213) and the range
-adder (203) in the dispatcher, the read multiplexer of the registers (485 of
-768) and the write beat multiplexer of the arbiter (439 of 736). Most of it
-selects unit outputs at full width or serves the fixed-delay end service. The
-same unchanged dispatcher maps to 3,801 to 3,909 LUT4 depending on the other
-sources read beside it, so differences under about 100 cells are not
-measurements. A microcoded sequencer was not tried.
+The dispatcher of 276757b is that of e2ebaea, and make control-ooc gives
+3,709 LUT4 for it.
+
+What remains is spread thin. A synthesis of 6ef4127, before the two changes,
+shared it out as follows: the placer (about 556 LUT4), the status row fields
+with their two 8:1 row multiplexers (506), the store B write data (412), the
+configuration word (290), the slot end flags (213) and the range adder (203)
+in the dispatcher, the read multiplexer of the registers (485 of 781) and the
+write beat multiplexer of the arbiter (439 of 751)
+(runs/2026-12-23-dispatcher-area.rst). The registers and the arbiter are
+unchanged in 276757b, and no run of 276757b repeats the split of the
+dispatcher. Most of it selects unit outputs at full width or serves the
+fixed-delay end service. The unchanged dispatcher of 6ef4127 maps to 3,801
+to 3,909 LUT4 depending on the other sources read beside it, so differences
+under about 100 cells are not measurements. A microcoded sequencer was not
+tried.
 
 2 Tests and checks not run or not passing
 =========================================
@@ -61,21 +79,26 @@ write data at line rate with no frame dropped since 9b23860
 =======================
 
 W1. The SDRAM controller's command decision missed mem_clk by 0.10 to 1.42 ns
-in the routed full-size design at 7d4e462 (four seeds). The decision is now
-split over two cycles, and out of context the controller reaches 172.86 to
-183.32 MHz against 134.44 to 142.53 MHz before. In the release (276757b) the
-worst mem_clk path of every seed is the SDRAM read data's way from the DQ
-input registers on the left edge to the host link on the right, 7.85 to
-7.99 ns with about 6.9 ns of routing, and mem_clk is met at 125.22 to
-127.39 MHz.
+in the routed full-size design without matchers at 7d4e462 (four seeds,
+runs/2026-12-21-full-size-halves.rst). The decision is now split over two
+cycles, and out of context the controller reached 172.86 to 183.32 MHz at
+b1edc61 against 134.44 to 142.53 MHz before
+(runs/2026-12-22-full-size-closure.rst). make mem-ooc gives 177.71 MHz for
+the memory core (controller with its arbiter) at 276757b, as recorded for
+6ef4127 (runs/2026-12-23-host-rate.rst). In the release (276757b) mem_clk is
+met at 125.22 to 127.39 MHz on the four seeds, and the worst mem_clk path of
+the committed seed is the SDRAM read data's way from a DQ input register on
+the left edge to the host link on the right, 7.85 ns with 6.86 ns of routing
+(runs/2026-12-23-release-checks.rst).
 
 W2. The held-data buses are bounded (Specification, section 4) in the routed
 whole design, 1,427 held-bus endpoints per seed at 276757b with a worst slack
-of 2.569 ns over the four seeds, and no unlisted crossing is found. nextpnr reports an endpoint reached from two clocks
-once per clock without naming the launching one, so the check takes its worst
-arrival from either, which can only be pessimistic. It does not time the LUT
-RAM inputs fed by unused pins of the write slice, so the check fails if a held
-bus reaches one.
+of 2.569 ns over the four seeds, and no unlisted crossing is found
+(runs/2026-12-23-release-checks.rst). nextpnr reports an endpoint reached from
+two clocks once per clock without naming the launching one, so the check takes
+its worst arrival from either, which can only be pessimistic. It does not time
+the LUT RAM inputs fed by unused pins of the write slice, so the check fails
+if a held bus reaches one.
 
 W3. The SDRAM DQ output enable is held inverted in a tristate register in the
 I/O cell of each pin. The controller still raises it one cycle before the first
@@ -108,8 +131,12 @@ W10. RawSocketTransport of the host library has never been run; there is no
 board or network here.
 
 W11. The aggregation and multiply-add units are over their per-unit estimates
-(1,551 LUT4 against 1,200, and 1,556 against 1,400). Estimates are reported,
-not targets.
+out of context. At 276757b one aggregation unit takes 1,596 logic cells
+against 1,200 (runs/2026-12-23-aggregation-baseline.rst) and one multiply-add
+unit 1,468 against 1,400 (make engines-ooc). In the routed whole design of
+the release the four aggregation units take 6,826 logic cells against 4,800
+and the six multiply-add units 8,139 against 8,400 (276757b seed 1,
+runs/2026-12-23-release-checks.rst). Estimates are reported, not targets.
 
 W12. Every SRAM instance is shown free of collided reads by a reason in spec
 section 7.9 and by simulation, not by a proof. Every testbench now fails on a
@@ -128,26 +155,31 @@ estimates are upper bounds on Fmax, not predictions.
 W17. The four mem_reset synchronizers of the shell (sb_shell, one per group of
 mem_clk units) were merged by synthesis into one at cb7e871, so mem_reset was
 still a single tree across the device and the worst mem_clk path of one routed
-seed (-1.699 ns, cb7e871 seed 6). The flops of every synchronizer (sb_sync) are
-now kept. A synthesis of two reset synchronizers of one signal gives four flops
-with the keep and two without it, and at 900fc53 mem_reset is not the worst
-mem_clk path of any seed.
+seed (-1.699 ns, cb7e871 seed 6, runs/2026-12-21-full-size-halves.rst). The
+flops of every synchronizer (sb_sync) are now kept. A synthesis of two reset
+synchronizers of one signal gives four flops with the keep and two without it
+(0688008, runs/2026-12-22-full-size-closure.rst). In the release (276757b)
+mem_clk is met on all four seeds, and the worst mem_clk path of the committed
+seed is the SDRAM read data, not mem_reset (runs/2026-12-23-release-checks.rst).
 
 W18. The comparison that put the tile reset on a global network rests on one
-netlist (e0eb4ba) and four seeds with and without the buffer (three routed
-against one). nextpnr models the global network without delay, so the reset's
-release skew across the tile is not measured.
+netlist (e0eb4ba) and four seeds of the design without matchers with and
+without the buffer (three routed against one,
+runs/2026-12-22-full-size-closure.rst). nextpnr models the global network
+without delay, so the reset's release skew across the tile is not measured.
 
 W19. The placement search checks one engine per cycle: up to 508 cycles for
 a legal graph on an idle tile and 828 for a job that does not place on a busy
-one, repeated after each free while the oldest job waits.
+one, repeated after each free while the oldest job waits. The bounds are those
+of doc/crossbar_table.rst, which make fabric-table-check regenerates and
+compares in CI and which passed at 276757b (runs/2026-12-23-release-checks.rst).
 
 W20. Poll reads wait while an end is pending or served, so a poll round can
 start late by one end service, at most the read-out of a grouped result.
 
 W21. The matchers' pattern copy takes 296 cycles per matcher inside the start
-sequencer, so a job with matchers starts about that much later per matcher
-than one without.
+sequencer (Specification, section 7.7), so a job with matchers starts about
+that much later per matcher than one without.
 
 W23. A matcher started within 160 cycles of its last follow-row write waits
 for the follow table build before it takes input (Specification, section
@@ -156,23 +188,31 @@ job never waits, but the tile-cycle count of a job started any other way
 would include the wait.
 
 W24. router2, nextpnr's newer router, does not route the whole design. On
-every seed of d378a0e its overuse fell to 1,457 to 3,142 wires by pass 18 to
-30 and then climbed, with and without timing weights. The flow uses router1,
-which takes 19 to 29 minutes per seed on it (Specification, section 10).
+every seed its overuse fell to 1,457 to 1,962 wires by pass 24 to 30 at
+2dee937 (runs/2026-12-22-matcher-register-files.rst) and to 2,297 to 3,142 by
+pass 19 to 23 at d378a0e (runs/2026-12-22-release-checks.rst), and then
+climbed. Two seeds of d378a0e without timing weights did the same
+(runs/2026-12-23-whole-design-routed.rst). router2 was not run on 276757b. The
+flow uses router1 (Specification, section 10), which took 1,144 to 1,255 s
+(19 to 21 minutes) per seed on the release
+(runs/2026-12-23-release-checks.rst).
 
 W25. Two columns read in step whose burst addresses fold to one bank in the
 controller's bank hash cost a PRECHARGE and an ACTIVE per burst. In the rate
 run this happens for 256 KB of x and y, where the tile falls from about 185
-to 163 MB/s with host traffic and from 326 to 240 MB/s alone. Any bank hash
-has such spacings, and the controller does not reorder requests to avoid them
-(runs/2026-12-23-host-rate.rst).
+to 163 MB/s with host traffic (9b23860) and from 326 to 240 MB/s alone
+(6ef4127, runs/2026-12-23-host-rate.rst). Any bank hash has such spacings,
+and the controller does not reorder requests to avoid them. No run of 276757b
+gives the figures per millisecond. Its make top-rate window gave tile
+180.49 MB/s and host 120.57 MB/s, as at 9b23860
+(runs/2026-12-23-release-checks.rst).
 
 W26. During a loss of PLL_ETH lock the host link engine waits up to 2^16
-mem_clk cycles (0.66 ms) for room for each response before it drops it, so a
-long loss under heavy host traffic fills the receive buffer and frames are
-dropped, to be retransmitted after the session recovers. The PLL model stops
-its outputs while unlocked, and a PLL that keeps running at a wrong frequency
-is not modelled.
+mem_clk cycles (0.66 ms, Specification, section 6.3) for room for each
+response before it drops it, so a long loss under heavy host traffic fills the
+receive buffer and frames are dropped, to be retransmitted after the session
+recovers. The PLL model stops its outputs while unlocked, and a PLL that keeps
+running at a wrong frequency is not modelled.
 
 4 Parts not built
 =================

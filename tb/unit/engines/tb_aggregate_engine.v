@@ -263,7 +263,8 @@ module tb_aggregate_engine;
             configuration = {$random(seed), $random(seed), $random(seed), $random(seed),
                              $random(seed), $random(seed), $random(seed)};
             configuration[31:0] = {22'd0, groups};
-            control = {$random(seed)} & ~32'd3 | {30'd0, exchanged, port1_connected};
+            // Bits 3:2 would request minimum and maximum, which this bench leaves off
+            control = {$random(seed)} & ~32'hf | {30'd0, exchanged, port1_connected};
 
             count0 = words;
             count1 = words;

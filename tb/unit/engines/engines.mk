@@ -48,7 +48,7 @@ engines: engines-lint engines-test
 engines-lint: $(foreach name,$(ENGINES_NAMES),$(ENGINES_BUILD)/lint/$(name).pass)
 
 engines-test: $(foreach name,$(ENGINES_NAMES),$(ENGINES_BUILD)/sim/$(name).pass) \
-              $(ENGINES_BUILD)/sim/regex_build.pass
+              $(ENGINES_BUILD)/sim/regex_build.pass $(ENGINES_BUILD)/sim/aggregate_extremes.pass
 
 engines-ooc: $(foreach name,$(ENGINES_NAMES),$(ENGINES_BUILD)/ooc/$(name).summary)
 	@{ printf '%-14s %6s %6s %4s %6s %8s\n' engine LUT4 FF EBR MULT18 Fmax; cat $^; } \
@@ -135,4 +135,26 @@ $(ENGINES_BUILD)/sim/regex_build.pass: $(ENGINES_BUILD)/sim/regex_build.stamp
 	    $(ENGINES_TB)/tb_regex_build.v
 	{ vvp -n $(ENGINES_BUILD)/sim/regex_build.vvp; echo "exit $$?"; } > $(ENGINES_BUILD)/sim/regex_build.log 2>&1
 	$(ENGINES_CHECK) simulation tb_regex_build $(ENGINES_BUILD)/sim/regex_build.log
+	touch $@
+
+# ------------------------------------------------------------------------------
+# Aggregation minimum and maximum, vectors from the model
+# ------------------------------------------------------------------------------
+ENGINES_EXTREMES_CASES   := tests/cases/engines/aggregate_extremes.txt
+ENGINES_EXTREMES_VECTORS := $(ENGINES_BUILD)/sim/aggregate_extremes
+ENGINES_EXTREMES_INPUTS  := $(ENGINES_SOURCES_aggregate) $(ENGINES_ASIC) $(ENGINES_TB)/engines_streams.v \
+                            $(ENGINES_TB)/tb_aggregate_extremes.v $(ENGINES_TB)/aggregate_extremes_vectors.py \
+                            $(ENGINES_EXTREMES_CASES) $(wildcard model/starboard/*.py) $(ENGINES_TB)/engines_check.py
+
+$(ENGINES_BUILD)/sim/aggregate_extremes.stamp: engines-force
+	$(call engines_stamp,$(ENGINES_EXTREMES_INPUTS),iverilog -V 2>&1 | head -1; python3 --version; echo $(ENGINES_SIM_FLAGS))
+
+$(ENGINES_BUILD)/sim/aggregate_extremes.pass: $(ENGINES_BUILD)/sim/aggregate_extremes.stamp
+	python3 $(ENGINES_TB)/aggregate_extremes_vectors.py $(ENGINES_EXTREMES_CASES) $(ENGINES_EXTREMES_VECTORS)
+	iverilog $(ENGINES_SIM_FLAGS) -s tb_aggregate_extremes -o $(ENGINES_BUILD)/sim/aggregate_extremes.vvp \
+	    $(ENGINES_SOURCES_aggregate) $(ENGINES_ASIC) $(ENGINES_TB)/engines_streams.v \
+	    $(ENGINES_TB)/tb_aggregate_extremes.v
+	{ vvp -n $(ENGINES_BUILD)/sim/aggregate_extremes.vvp +vectors=$(ENGINES_EXTREMES_VECTORS); echo "exit $$?"; } \
+	    > $(ENGINES_BUILD)/sim/aggregate_extremes.log 2>&1
+	$(ENGINES_CHECK) simulation tb_aggregate_extremes $(ENGINES_BUILD)/sim/aggregate_extremes.log
 	touch $@

@@ -1,0 +1,500 @@
+#!/usr/bin/env python3
+# =============================================================================
+# aggregate_extremes_vectors.py  Vectors for the aggregation extremes bench
+# =============================================================================
+
+import argparse
+import random
+import struct
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[3]
+sys.path.insert(0, str(ROOT / "model"))
+
+from starboard.jobs import ErrorCode                      # noqa: E402
+from starboard.model import Stream, _aggregation           # noqa: E402
+
+JOB_WORDS     = 32
+NAME_BYTES    = 32
+STREAM_DEPTH  = 262144
+RESULT_DEPTH  = 65536
+SOURCE_DEPTH  = 70000
+TIMING_DEPTH  = 256
+NO_REFERENCE  = 0xFFFF_FFFF
+
+MODE_NORMAL, MODE_ABORT, MODE_RESET = 0, 1, 2
+CHECKED, REPORTED = 1, 2
+
+CORNERS = [0x8000_0000, 0x7FFF_FFFF, 0x0000_0000, 0xFFFF_FFFF]
+
+
+class CaseError(Exception):
+    pass
+
+
+# -----------------------------------------------------------------------------
+# Row patterns
+# -----------------------------------------------------------------------------
+
+def random_value(rng):
+    kind = rng.randrange(10)
+    if kind < 3:
+        return CORNERS[rng.randrange(4)]
+    if kind < 5:
+        return rng.randrange(-1000, 1000) & 0xFFFF_FFFF
+    return rng.getrandbits(32)
+
+
+def make_values(pattern, rows, rng):
+    name, _, argument = pattern.partition(":")
+    if name == "random":
+        return [random_value(rng) for _ in range(rows)]
+    if name == "corners":
+        return [CORNERS[rng.randrange(4)] for _ in range(rows)]
+    if name == "equal":
+        value = int(argument, 16) if argument else rng.getrandbits(32)
+        return [value] * rows
+    if name == "list":
+        listed = [int(part, 16) for part in argument.split(",")]
+        return [listed[row % len(listed)] for row in range(rows)]
+    if name == "ascending":
+        start = rng.randrange(-(1 << 31), (1 << 31) - 4 * rows)
+        return [(start + 3 * row) & 0xFFFF_FFFF for row in range(rows)]
+    if name == "descending":
+        start = rng.randrange(-(1 << 31) + 4 * rows, 1 << 31)
+        return [(start - 3 * row) & 0xFFFF_FFFF for row in range(rows)]
+    if name == "sign":
+        # negative and positive values only, so signed and unsigned order differ
+        return [rng.choice([rng.randrange(1, 1 << 31), (1 << 32) - rng.randrange(1, 1 << 31)])
+                for _ in range(rows)]
+    raise CaseError(f"unknown value pattern {pattern}")
+
+
+def make_ids(pattern, rows, groups, rng):
+    span = max(groups, 1)
+    name, _, argument = pattern.partition(":")
+    if name == "random":
+        return [rng.randrange(span) for _ in range(rows)]
+    if name == "zero":
+        return [0] * rows
+    if name == "last":
+        return [span - 1] * rows
+    if name == "aba":
+        return [row % 2 % span for row in range(rows)]
+    if name == "aab":
+        return [row // 2 % 2 % span for row in range(rows)]
+    if name == "abba":
+        return [(0, 1, 1, 0)[row % 4] % span for row in range(rows)]
+    if name == "spread":
+        return [row % span for row in range(rows)]
+    if name == "sparse":
+        return [2 * rng.randrange((span + 1) // 2) for _ in range(rows)]
+    if name == "hot":
+        return [rng.randrange(min(3, span)) for _ in range(rows)]
+    if name == "runs":
+        longest = int(argument) if argument else 8
+        ids = []
+        while len(ids) < rows:
+            ids += [rng.randrange(span)] * rng.randint(1, longest)
+        return ids[:rows]
+    raise CaseError(f"unknown group pattern {pattern}")
+
+
+def make_valid(pattern, words, rng):
+    """Slot-valid bits of port 0 and port 1 for every word."""
+    if pattern == "all":
+        return [3] * words, [3] * words
+    if pattern == "cycle16":
+        return [w % 4 for w in range(words)], [w // 4 % 4 for w in range(words)]
+    if pattern == "none":
+        return [0] * words, [3] * words
+    if pattern == "masked":
+        return [3] * words, [0] * words
+    if pattern == "one":
+        return [1] * words, [3] * words
+    if pattern == "slot1":
+        return [2] * words, [3] * words
+    if pattern == "half":
+        return [3] * words, [1] * words
+    if pattern == "values":
+        return [rng.randrange(4) for _ in range(words)], [3] * words
+    if pattern == "random":
+        pick = lambda: 3 if rng.randrange(3) else rng.randrange(4)
+        return [pick() for _ in range(words)], [pick() for _ in range(words)]
+    raise CaseError(f"unknown valid pattern {pattern}")
+
+
+# -----------------------------------------------------------------------------
+# One case
+# -----------------------------------------------------------------------------
+
+class Case:
+    def __init__(self, name, groups, word2, port1, swap, words, values, ids, valid,
+                 mode, duty, seed):
+        self.name = name
+        self.groups = groups
+        self.word2 = word2
+        self.port1 = port1 or groups != 0
+        self.swap = swap
+        self.words = words
+        self.values, self.ids, self.valid = values, ids, valid
+        self.mode, self.duty, self.seed = mode, duty, seed
+        if len(name) > NAME_BYTES:
+            raise CaseError(f"case name longer than {NAME_BYTES} characters: {name}")
+        if swap and not self.port1:
+            raise CaseError(f"{name}: exchanged without port 1")
+        if not 0 <= groups <= 512 or not 0 <= word2 <= 3 or words < 1:
+            raise CaseError(f"{name}: group count, word 2 or word count out of range")
+        self.build()
+
+    def build(self):
+        rng = random.Random(f"{self.seed}")
+        rows = 2 * self.words
+        value_rows = make_values(self.values, rows, rng)
+        id_rows = make_ids(self.ids, rows, self.groups, rng) if self.groups else \
+            [rng.getrandbits(32) for _ in range(rows)]
+        value_valid, group_valid = make_valid(self.valid, self.words, rng)
+        if not self.port1:
+            group_valid = [3] * self.words
+
+        # An invalid group slot may carry any id
+        if self.groups:
+            for row in range(rows):
+                if not group_valid[row // 2] >> (row % 2) & 1 and rng.randrange(2):
+                    id_rows[row] = rng.getrandbits(32)
+
+        mode, _, argument = self.mode.partition("@")
+        self.mode_code, self.mode_cycle = MODE_NORMAL, 0
+        extra0 = extra1 = 0
+        if mode == "range":
+            word = int(argument)
+            slot = rng.randrange(2)
+            row = 2 * word + slot
+            id_rows[row] = rng.choice([self.groups, 0x8000_0000 | self.groups,
+                                       0x400 + rng.randrange(512), 0xFFFF_FFFF])
+            group_valid[word] |= 1 << slot
+            value_valid[word] = rng.randrange(4)
+        elif mode == "partial":
+            # slot 0 of the word updates another group, then slot 1 overflows
+            word = int(argument)
+            id_rows[2 * word] = 1
+            value_rows[2 * word] = random_value(rng)
+            value_valid[word] = group_valid[word] = 3
+        elif mode == "mismatch":
+            extra = int(argument)
+            if extra > 0:
+                extra0 = extra
+            else:
+                extra1 = -extra
+        elif mode == "abort":
+            self.mode_code, self.mode_cycle = MODE_ABORT, int(argument)
+        elif mode == "reset":
+            self.mode_code, self.mode_cycle = MODE_RESET, int(argument)
+        elif mode != "normal":
+            raise CaseError(f"{self.name}: unknown mode {self.mode}")
+        if (extra0 or extra1) and not self.port1:
+            raise CaseError(f"{self.name}: a stream mismatch needs port 1")
+
+        words0, words1 = self.words + extra0, self.words + extra1
+        for _ in range(2 * max(extra0, extra1)):
+            value_rows.append(random_value(rng))
+            id_rows.append(rng.randrange(max(self.groups, 1)))
+        value_valid += [3] * max(extra0, extra1)
+        group_valid += [3] * max(extra0, extra1)
+
+        self.value_rows, self.id_rows = value_rows, id_rows
+        self.value_valid, self.group_valid = value_valid, group_valid
+        self.value_words = self.stream_words(value_rows, value_valid, words0)
+        self.group_words = self.stream_words(id_rows, group_valid, words1) if self.port1 else []
+
+        if self.duty == "full":
+            self.duties = (100, 100, 100)
+        elif self.duty == "slow":
+            self.duties = (35, 60, 40)
+        elif self.duty == "random":
+            self.duties = tuple(100 if rng.randrange(4) == 0 else rng.randint(10, 100)
+                                for _ in range(3))
+        else:
+            raise CaseError(f"{self.name}: unknown duty {self.duty}")
+        self.control_noise = rng.getrandbits(28) << 4
+
+        self.expect()
+        wanted = {"range": ErrorCode.GROUP_RANGE, "partial": ErrorCode.OVERFLOW,
+                  "mismatch": ErrorCode.STREAM_MISMATCH}.get(mode)
+        if wanted is not None and self.code != wanted:
+            raise CaseError(f"{self.name}: the model gives code {self.code}, not {int(wanted)}")
+
+    @staticmethod
+    def stream_words(rows, valid, words):
+        return [(1 if w == words - 1 else 0) << 66 | (valid[w] & 3) << 64 |
+                rows[2 * w + 1] << 32 | rows[2 * w] for w in range(words)]
+
+    def model_stream(self, stream_words):
+        values, valid = [], []
+        for word in stream_words:
+            for slot in range(2):
+                values.append(word >> (32 * slot) & 0xFFFF_FFFF)
+                valid.append(bool(word >> (64 + slot) & 1))
+        return Stream(values, valid)
+
+    def expect(self):
+        port_value = self.model_stream(self.value_words)
+        port_group = self.model_stream(self.group_words) if self.port1 else None
+        config = [self.groups, self.word2, 0, 0, 0, 0, 0]
+        result, _, failure = _aggregation(config, port_value, port_group)
+        self.code = int(failure[1]) if failure else 0
+        self.results = []
+        if self.code == 0:
+            if result is None:
+                raise CaseError(f"{self.name}: the model gave no result")
+            beats = [int.from_bytes(result[i:i + 8], "little") for i in range(0, len(result), 8)]
+            self.results = [(1 if i == len(beats) - 1 else 0) << 66 | 3 << 64 | beat
+                            for i, beat in enumerate(beats)]
+
+    # Engine word 0 and the streams as wired, port 0 first
+    def control(self):
+        extremes = self.word2 & 3
+        return self.control_noise | extremes << 2 | self.swap << 1 | int(self.port1)
+
+    def ports(self):
+        if self.swap:
+            return self.group_words, self.value_words
+        return self.value_words, self.group_words
+
+    # -------------------------------------------------------------------------
+    # Cycle rules of the one-value path
+    # -------------------------------------------------------------------------
+    def counted(self, row):
+        word = row // 2
+        value_ok = self.value_valid[word] >> (row % 2) & 1
+        group_ok = self.group_valid[word] >> (row % 2) & 1 if self.port1 else 1
+        return bool(value_ok and group_ok)
+
+    def require_timed(self):
+        if self.duty != "full" or self.mode != "normal" or self.code != 0:
+            raise CaseError(f"{self.name}: a timed case needs full duty and a normal end")
+
+    def grouped_phase(self):
+        """Cycles of the row phase of a grouped job: rows issued plus holds."""
+        if any(valid != 3 for valid in self.group_valid):
+            raise CaseError(f"{self.name}: a timed grouped case needs every group slot valid")
+        rows = 2 * self.words
+        holds = 0
+        if self.word2 & 1:
+            holds = sum(1 for row in range(1, rows)
+                        if self.id_rows[row] == self.id_rows[row - 1] and self.counted(row - 1))
+        return rows + holds
+
+    def ungrouped_word_cost(self):
+        """Cycles per word of an ungrouped job whose words all count the same number of rows."""
+        per_word = {sum(self.counted(2 * w + slot) for slot in range(2)) for w in range(self.words)}
+        if len(per_word) != 1:
+            raise CaseError(f"{self.name}: a timed ungrouped case needs the same counted rows per word")
+        counted = per_word.pop()
+        if not self.word2 & 1:
+            return 1, counted
+        return max(1, 2 * counted), counted
+
+
+# -----------------------------------------------------------------------------
+# Timing relations
+# -----------------------------------------------------------------------------
+
+def same_streams(case, reference):
+    return (case.value_words == reference.value_words and case.group_words == reference.group_words
+            and case.groups == reference.groups and case.swap == reference.swap)
+
+
+def relation(case, reference, rule):
+    """(kind, low, high) for cycles(case) - cycles(reference)."""
+    case.require_timed()
+    reference.require_timed()
+    if rule == "words":
+        # the same kind of job, longer or shorter
+        if case.word2 & 1 != reference.word2 & 1 or case.groups != reference.groups:
+            raise CaseError(f"{case.name}: rule words needs the same kind of job")
+        if case.groups:
+            difference = case.grouped_phase() - reference.grouped_phase()
+        else:
+            cost, _ = case.ungrouped_word_cost()
+            cost_reference, _ = reference.ungrouped_word_cost()
+            if cost != cost_reference:
+                raise CaseError(f"{case.name}: rule words needs the same cost per word")
+            difference = cost * (case.words - reference.words)
+        return CHECKED, difference, difference
+    if rule == "extremes":
+        # the same job with minimum and maximum requested
+        if not same_streams(case, reference) or not case.word2 & 1 or reference.word2 & 1:
+            raise CaseError(f"{case.name}: rule extremes needs the same streams, with and without")
+        if case.groups:
+            # holds, and two more result words per group
+            difference = case.grouped_phase() - reference.grouped_phase() + 2 * case.groups
+            return CHECKED, difference, difference
+        cost, counted = case.ungrouped_word_cost()
+        if counted == 0:
+            # no row issues: one cycle to clear entry 0, two to read it back
+            return CHECKED, 3, 3
+        # Rows cost two cycles each in place of one cycle per word, plus the
+        # clear and the read back. Whether the last row's hold cycle is spent
+        # is not fixed, so the difference is reported against both readings.
+        difference = (cost - 1) * case.words + 3
+        return REPORTED, difference - 1, difference
+    raise CaseError(f"unknown timing rule {rule}")
+
+
+# -----------------------------------------------------------------------------
+# Case table
+# -----------------------------------------------------------------------------
+
+def random_cases(count, seed):
+    rng = random.Random(f"random {seed}")
+    cases = []
+    for number in range(count):
+        pick = rng.randrange(20)
+        if pick < 6:
+            groups = 0
+        elif pick < 10:
+            groups = rng.randint(1, 4)
+        elif pick < 17:
+            groups = rng.randint(5, 64)
+        elif pick < 19:
+            groups = rng.randint(65, 511)
+        else:
+            groups = 512
+        word2 = rng.choice([0, 1, 1, 2, 3, 3])
+        port1 = groups != 0 or rng.randrange(2)
+        swap = port1 and rng.randrange(3) == 0
+        words = rng.randint(1, 80)
+        values = rng.choice(["random"] * 5 + ["corners", "sign", "equal", "ascending", "descending"])
+        ids = rng.choice(["random", "random", "hot", "aab", "aba", "runs:6", "zero", "sparse"])
+        valid = rng.choice(["random", "random", "all", "cycle16", "values"])
+        pick = rng.randrange(40)
+        if pick < 3:
+            mode = f"abort@{rng.randrange(2 * words + 8 * groups + 8)}"
+        elif pick < 5:
+            mode = f"reset@{rng.randrange(2 * words + 8 * groups + 8)}"
+        elif pick < 9 and groups:
+            mode = f"range@{rng.randrange(words)}"
+        elif pick < 12 and port1:
+            mode = f"mismatch@{rng.choice([1, 2, 3, -1, -2, -3])}"
+        else:
+            mode = "normal"
+        cases.append(Case(f"random_{seed}_{number}", groups, word2, int(port1), int(swap), words,
+                          values, ids, valid, mode, "random", f"{seed}.{number}"))
+    return cases
+
+
+def read_table(path):
+    cases, timing, release = [], [], {}
+    previous = None
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("#", 1)[0].split()
+        if not fields:
+            continue
+        try:
+            # an indented line carries more result words of the release line above
+            if line[0].isspace() and previous is not None:
+                release[previous][1].extend(int(word, 16) for word in fields)
+                continue
+            previous = None
+            if fields[0] == "case" and len(fields) == 13:
+                name, groups, word2, port1, swap, words = fields[1:7]
+                cases.append(Case(name, int(groups), int(word2), int(port1), int(swap), int(words),
+                                  *fields[7:13]))
+            elif fields[0] == "random" and len(fields) == 3:
+                cases += random_cases(int(fields[1]), fields[2])
+            elif fields[0] == "timing" and len(fields) == 4:
+                timing.append(tuple(fields[1:4]))
+            elif fields[0] == "release" and len(fields) >= 3:
+                release[fields[1]] = (int(fields[2]), [int(word, 16) for word in fields[3:]])
+                previous = fields[1]
+            else:
+                raise CaseError(f"cannot parse: {line.strip()}")
+        except (CaseError, ValueError) as problem:
+            raise CaseError(f"{path}:{number}: {problem}") from None
+    return cases, timing, release
+
+
+# -----------------------------------------------------------------------------
+# Vector files
+# -----------------------------------------------------------------------------
+
+def write_vectors(cases, timing, release, folder):
+    index = {case.name: number for number, case in enumerate(cases)}
+    if len(index) != len(cases):
+        raise CaseError("case names are not unique")
+
+    # Measured on release 1.0: the cycle count, and the result words where given
+    relations = []
+    for name, (cycles, words) in release.items():
+        case = cases[index[name]]
+        case.require_timed()
+        if case.word2 & 1:
+            raise CaseError(f"{name}: release 1.0 numbers need minimum and maximum off")
+        if words:
+            if len(words) != 2 * len(case.results):
+                raise CaseError(f"{name}: {len(words)} release words, {2 * len(case.results)} expected")
+            typed = [words[2 * i + 1] << 32 | words[2 * i] for i in range(len(case.results))]
+            if typed != [result & (1 << 64) - 1 for result in case.results]:
+                raise CaseError(f"{name}: the model differs from the release 1.0 results")
+            case.results = [(result >> 64) << 64 | word for result, word in zip(case.results, typed)]
+        relations.append((index[name], NO_REFERENCE, CHECKED, cycles, cycles))
+    for name, reference, rule in timing:
+        kind, low, high = relation(cases[index[name]], cases[index[reference]], rule)
+        relations.append((index[name], index[reference], kind, low, high))
+
+    jobs, port0, port1, results = [], [], [], []
+    for case in cases:
+        words0, words1 = case.ports()
+        if max(len(words0), len(words1)) > SOURCE_DEPTH:
+            raise CaseError(f"{case.name}: longer than the source depth")
+        name = case.name.rjust(NAME_BYTES, "\0").encode()
+        record = [case.control(), case.groups, len(words0), len(words1), len(port0), len(port1),
+                  len(case.results), len(results), case.code, case.mode_code, case.mode_cycle,
+                  *case.duties]
+        record += [0] * (16 - len(record))
+        record += list(struct.unpack(">8I", name))
+        record += [0] * (JOB_WORDS - len(record))
+        jobs += record
+        port0 += words0
+        port1 += words1
+        results += case.results
+
+    if len(port0) > STREAM_DEPTH or len(port1) > STREAM_DEPTH or len(results) > RESULT_DEPTH \
+            or len(relations) > TIMING_DEPTH:
+        raise CaseError("the vectors exceed the bench memories")
+
+    folder.mkdir(parents=True, exist_ok=True)
+    hexes = {
+        "jobs.hex":    [f"{word:08x}" for word in jobs],
+        "port0.hex":   [f"{word:017x}" for word in port0],
+        "port1.hex":   [f"{word:017x}" for word in port1],
+        "results.hex": [f"{word:017x}" for word in results],
+        "timing.hex":  [f"{field & 0xFFFF_FFFF:08x}" for entry in relations for field in entry],
+        "counts.hex":  [f"{count:08x}" for count in
+                        (len(cases), len(port0), len(port1), len(results), len(relations))],
+    }
+    for file_name, lines in hexes.items():
+        # an empty memory file is padded with one unused word
+        (folder / file_name).write_text("\n".join(lines or ["0"]) + "\n")
+    return len(cases), len(relations)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("table", type=Path)
+    parser.add_argument("folder", type=Path)
+    arguments = parser.parse_args()
+    try:
+        cases, timing, release = read_table(arguments.table)
+        jobs, relations = write_vectors(cases, timing, release, arguments.folder)
+    except (CaseError, KeyError, OSError) as problem:
+        print(f"aggregate_extremes_vectors: {problem}", file=sys.stderr)
+        return 1
+    print(f"{jobs} cases, {relations} timing relations in {arguments.folder}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -827,12 +827,16 @@ the job with GROUP_RANGE.
 A grouped job issues every row whose group slot is valid, so that its group id
 is checked, and writes only rows that count. An ungrouped job with minimum and
 maximum uses entry 0 for every row, issues only the rows that count and keeps
-its count and sum on the two-value path, in 64 bits. A word is accepted when at
-most one of its predecessor's rows has still to issue. A row is kept in flight
-for one cycle after its table write, so a job without minimum and maximum ends
-in the same cycle as in release 1.0, when the write came a cycle later. An
-overflow is found in the cycle of the row's table write, also as in release 1.0.
-In an ungrouped job the sum of entry 0 is neither checked nor used.
+its count and sum on the two-value path, in 64 bits. A word is taken in a
+cycle in which no row of the word before it waits, or its one remaining row
+issues, so a held row is never overwritten. The rows of a job are done in the
+first cycle that comes after the issue of its last row and at least three
+cycles after the issue of its last counted row. A row is thus kept in flight
+for one cycle after its table write, and a job without minimum and maximum
+ends in the same cycle as in release 1.0, when the write came a cycle later.
+A hold of the last row costs no cycle when that row does not count. An
+overflow is found in the cycle of the row's table write, also as in release
+1.0. In an ungrouped job the sum of entry 0 is neither checked nor used.
 
 Errors of older rows win. An overflow found in a row's write cycle wins over a
 group id error of the row issued in the same cycle. A word whose last flags

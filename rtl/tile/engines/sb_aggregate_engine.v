@@ -67,7 +67,6 @@ module sb_aggregate_engine (
     reg        port1_connected;
     reg        exchanged;
     reg  [9:0] group_count;
-    reg  [8:0] last_entry;
     reg        extremes;
     reg        unsigned_order;
 
@@ -76,7 +75,6 @@ module sb_aggregate_engine (
             port1_connected <= 1'b0;
             exchanged       <= 1'b0;
             group_count     <= 10'd0;
-            last_entry      <= 9'd0;
             extremes        <= 1'b0;
             unsigned_order  <= 1'b0;
         end else if (config_write) begin
@@ -87,10 +85,7 @@ module sb_aggregate_engine (
                     extremes        <= config_data[2];
                     unsigned_order  <= config_data[3];
                 end
-                3'd1: begin
-                    group_count <= config_data[9:0];
-                    last_entry  <= (config_data[9:0] == 10'd0) ? 9'd0 : config_data[8:0] - 1'b1;
-                end
+                3'd1: group_count <= config_data[9:0];
                 default: ;
             endcase
         end
@@ -98,15 +93,21 @@ module sb_aggregate_engine (
 
     wire grouped = group_count != 10'd0;
 
+    // Entries in use: an ungrouped job with minimum and maximum keeps them in entry 0
+    wire [9:0] table_count = {group_count[9:1], group_count[0] | !grouped};
+
     // Minimum and maximum take the one-value path, ungrouped jobs on entry 0
     wire single = grouped || extremes;
 
     // -------------------------------------------------------------------------
     // Input join
     // -------------------------------------------------------------------------
+    // A word is taken when no row of the last one waits, or the last row
+    // issues in this cycle, so that a held row is never overwritten
     reg  [1:0]  pending;
+    wire        hold_issue;
     wire        accept = (state == STATE_RUN) && !input_done &&
-                         (!single || pending != 2'b11);
+                         (!single || pending == 2'b00 || (pending != 2'b11 && !hold_issue));
     wire        take;
     wire        mismatch;
     wire [63:0] join_data;
@@ -205,7 +206,7 @@ module sb_aggregate_engine (
     // Minimum and maximum are not forwarded: a row of the group being written
     // waits a cycle and reads the written entry
     wire        same_group  = add_valid && (add_group == issue_group);
-    wire        hold_issue  = extremes && same_group;
+    assign      hold_issue  = extremes && same_group;
     wire        issue       = (state == STATE_RUN) && single && (pending != 2'b00) && !hold_issue;
     wire        issue_row   = issue && held_counts[issue_slot] && !issue_range;
     wire        range_error = issue && issue_range;
@@ -332,7 +333,7 @@ module sb_aggregate_engine (
     // -------------------------------------------------------------------------
     // Result stream
     // -------------------------------------------------------------------------
-    wire last_group = group_index[8:0] == last_entry;
+    wire last_group = group_index + 1'b1 == table_count;
     wire last_word  = (grouped && !extremes) ? (word_index == 2'd1) : (word_index == 2'd3);
 
     assign result_valid = (state == STATE_EMIT) && !abort;
@@ -402,7 +403,7 @@ module sb_aggregate_engine (
             case (state)
                 STATE_CLEAR: begin
                     clear_index <= clear_index + 1'b1;
-                    if (clear_index[8:0] == last_entry)
+                    if (clear_index + 1'b1 == table_count)
                         state <= STATE_RUN;
                 end
 

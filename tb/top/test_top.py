@@ -13,7 +13,7 @@ from cocotb.triggers import FallingEdge, First, ReadOnly, RisingEdge, Timer
 import top_jobs
 from starboard import hostlink, placement, registers as reg, trace
 from starboard.jobs import Opcode
-from top_bench import POWER_UP_US, SIZE, Ring, Space, bench_for, now_ns
+from top_bench import POWER_UP_US, SIZE, Ring, Space, align_down, align_up, bench_for, now_ns
 
 SMALL = SIZE == "small"
 REGION = 4 << 20
@@ -383,7 +383,12 @@ def trace_plans(space):
     ]
 
 
-async def traced_run(bench, plans, rings, delay_ns, traffic_area):
+async def traced_run(bench, plans, rings, delay_ns, traffic_area, faults=None):
+    """Jobs posted under hold and traced from the first dispatch.
+
+    With a faults list a result that differs from the model is added to it,
+    so that the trace is still read and compared.
+    """
     await bench.tile_reset()
     for plan in plans:
         await bench.load(plan)
@@ -403,8 +408,14 @@ async def traced_run(bench, plans, rings, delay_ns, traffic_area):
 
     cycles = []
     for plan in plans:
-        status = await bench.check(plan)
+        status = await bench.wait_done(plan)
         cycles.append(status.tile_cycles)
+        try:
+            await bench.check(plan, status)
+        except AssertionError as failure:
+            if faults is None:
+                raise
+            faults.append(str(failure))
     status, entries, records = await bench.read_all_trace()
     assert entries, f"no trace entries, TRACE_STATUS {status:#x}"
     assert isinstance(records[0], trace.Dispatch) and records[0].cycle == 0
@@ -1827,4 +1838,184 @@ async def transmit_reset_first_response(dut):
         f"{len(taken)} words and {len(ends)} length entries taken after the release"
     dut._log.info("short loss of lock: %d words of the cut answer dropped after the release",
                   len(dropped_words))
+    bench.check_board()
+
+
+# =============================================================================
+# 15 Minimum and maximum
+# =============================================================================
+
+FILL = 0xEE
+
+
+async def check_fill(bench, plan):
+    """Bytes of a plan's cleared areas that the model leaves alone must keep their fill."""
+    for address, length in plan.clears:
+        gaps = [(address, address + length)]
+        for start, size in plan.outcome.writes[:-1]:
+            gaps = [(low, high) for first, last in gaps
+                    for low, high in ((first, min(last, start)), (max(first, start + size), last))
+                    if low < high]
+        for low, high in gaps:
+            first = align_down(low)
+            data = await bench.read_memory(first, align_up(high) - first)
+            for position in range(low, high):
+                value = data[position - first]
+                if value != FILL:
+                    raise AssertionError(f"{plan.name}: byte {position:#x} outside the model's "
+                                         f"writes reads {value:#04x}")
+
+
+async def run_alone(bench, rings, plans, faults):
+    """Each plan posted once the one before it has ended; returns the status words."""
+    for ring in rings.values():
+        await bench.enable_ring(ring)
+    statuses = []
+    for plan in plans:
+        await bench.load(plan)
+        await bench.post(rings[plan.queue], plan)
+        if plan.outcome.status.error:
+            faults.append(f"{plan.name}: the model ends it with error {plan.outcome.status.error}")
+        await bench.hold(False)
+        status = await bench.wait_done(plan)
+        statuses.append(status)
+        try:
+            await bench.check(plan, status)
+            await check_fill(bench, plan)
+        except AssertionError as failure:
+            faults.append(str(failure))
+    return statuses
+
+
+def rings_for(space, plans, sequence):
+    return {queue: Ring(queue, space.take(32 * 8), 3, sequence=sequence + queue)
+            for queue in sorted({plan.queue for plan in plans})}
+
+
+@cocotb.test(timeout_time=4 * SCALE, timeout_unit="ms")
+async def extremes_chain(dut):
+    bench = await bench_for(dut)
+    space = region_part(0, 1, 8)
+    await bench.tile_reset()
+
+    # The engine keeps the extremes in one table entry, so a job whose
+    # extremes lie between the ends, and one that counts no row, follow a job
+    # that reached both ends on the same engine.
+    count = rows(300, 4000)
+    plans = [
+        top_jobs.extremes_chain(space, count, "chain_signed", seed=60),
+        top_jobs.extremes_chain(space, count, "chain_ends_dropped", ends_kept=False, seed=61),
+        top_jobs.extremes_chain(space, count, "chain_unsigned", unsigned=True, seed=62),
+        top_jobs.extremes_chain(space, rows(64, 400), "chain_none_kept", keep_none=True,
+                                seed=63),
+    ]
+    faults = []
+    await run_alone(bench, rings_for(space, plans, 0x5100), plans, faults)
+    assert not faults, "; ".join(faults)
+    bench.check_board()
+
+
+@cocotb.test(timeout_time=8 * SCALE, timeout_unit="ms")
+async def extremes_grouped(dut):
+    bench = await bench_for(dut)
+    space = region_part(0, 2, 8)
+    await bench.tile_reset()
+
+    # Each job leaves another set of groups empty on the same engine, and the
+    # last one, without minimum and maximum, writes 16 bytes per group again.
+    count = rows(1500, 12000)
+    plans = [
+        top_jobs.grouped_runs(space, count, 512, "grouped_signed", empty=range(3, 512, 7),
+                              seed=70),
+        top_jobs.grouped_runs(space, count, 512, "grouped_unsigned_masked",
+                              empty=[0, 1, 255, 511] + list(range(5, 512, 11)), unsigned=True,
+                              masked_groups={2, 9, 300, 510}, seed=71),
+        top_jobs.grouped_runs(space, count, 512, "grouped_sum_after", empty=range(0, 512, 13),
+                              extremes=False, seed=72),
+    ]
+    faults = []
+    await run_alone(bench, rings_for(space, plans, 0x5200), plans, faults)
+    assert not faults, "; ".join(faults)
+    bench.check_board()
+
+
+# Tile cycles at small and full size of each job run alone from a tile reset,
+# measured by this test on release 1.0 (commit 276757b)
+RELEASE_1_0_CYCLES = {
+    "release_q6":           (795,    6565),
+    "release_grouped":      (1756,   6772),
+    "release_grouped_512":  (20996,  31811),
+    "release_join_stage":   (621,    4943),
+    "release_regex_count":  (557,    3700),
+}
+
+
+@cocotb.test(timeout_time=6 * SCALE, timeout_unit="ms")
+async def release_1_0_jobs(dut):
+    bench = await bench_for(dut)
+    space = region_part(0, 3, 8)
+
+    plans = [
+        top_jobs.q6(space, rows(301, 3001)),
+        top_jobs.grouped(space, rows(300, 5000), 37),
+        top_jobs.grouped_runs(space, rows(1500, 12000), 512, "grouped_512",
+                              empty=range(4, 512, 9), extremes=False, seed=73),
+        top_jobs.join_stage(space, rows(301, 3001)),
+        top_jobs.regex_count(space, rows(40, 800)),
+    ]
+    for plan in plans:
+        plan.name = "release_" + plan.name
+    rings = rings_for(space, plans, 0x5300)
+
+    faults = []
+    measured = {}
+    for plan in plans:
+        await bench.tile_reset()
+        rings[plan.queue].head = 0
+        status, = await run_alone(bench, {plan.queue: rings[plan.queue]}, [plan], faults)
+        measured[plan.name] = status.tile_cycles
+        wanted = RELEASE_1_0_CYCLES[plan.name][0 if SMALL else 1]
+        if status.tile_cycles != wanted:
+            faults.append(f"{plan.name}: {status.tile_cycles} tile cycles, {wanted} in "
+                          f"release 1.0")
+    dut._log.info("tile cycles: %s", measured)
+    assert not faults, "; ".join(faults)
+    bench.check_board()
+
+
+@cocotb.test(timeout_time=8 * SCALE, timeout_unit="ms")
+async def trace_extremes(dut):
+    bench = await bench_for(dut)
+    space = region_part(8, 1, 2)
+    plans = [
+        top_jobs.grouped_runs(space, rows(120, 600), 64, "trace_grouped_extremes",
+                              empty=range(1, 64, 5), seed=80),
+        top_jobs.extremes_chain(space, rows(90, 600), "trace_chain_extremes", seed=81),
+        top_jobs.selection(space, rows(80, 400), name="trace_selection_beside"),
+    ]
+    rings = {plan.queue: Ring(plan.queue, space.take(32 * 8), 3) for plan in plans}
+    traffic = space.take(4096)
+
+    # results that differ from the model are reported after the traces
+    faults = []
+    first = await traced_run(bench, plans, rings, 0, None, faults)
+    await Timer(2900, "ns")
+    second = await traced_run(bench, plans, rings, 64 * 20 * 3 // 8, traffic, faults)
+
+    cycles_first, entries_first, status_first = first
+    cycles_second, entries_second, status_second = second
+    dut._log.info("trace of %d and %d entries, TRACE_STATUS %#x and %#x, tile cycles %s",
+                  len(entries_first), len(entries_second), status_first, status_second,
+                  cycles_first)
+    faults = list(dict.fromkeys(faults))
+    if cycles_first != cycles_second:
+        faults.append(f"tile cycles {cycles_first} and {cycles_second}")
+    for index, (one, two) in enumerate(zip(entries_first, entries_second)):
+        if one != two:
+            faults.append(f"trace entry {index} differs: {trace.decode(one)} and "
+                          f"{trace.decode(two)}")
+            break
+    if len(entries_first) != len(entries_second):
+        faults.append(f"{len(entries_first)} and {len(entries_second)} trace entries")
+    assert not faults, "; ".join(faults)
     bench.check_board()

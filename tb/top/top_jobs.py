@@ -17,11 +17,21 @@ INT32_MIN = -(1 << 31)
 INT32_MAX = (1 << 31) - 1
 STATUS_BYTES = 32
 RESULT_BYTES = 32
+GROUP_BYTES = 16
+EXTREMES_GROUP_BYTES = 32
 
 # queue of each single-stage kind, and of pipelines
 QUEUE = {Kind.SELECTION: 0, Kind.MULTIPLY_ADD: 1, Kind.AGGREGATION: 2,
          Kind.REGULAR_EXPRESSION: 3}
 PIPELINE_QUEUE = 4
+
+
+def result_size(stage):
+    """Result block of an aggregation stage, from its group count and word 2."""
+    groups, options = stage.config[0], stage.config[1]
+    if not groups:
+        return RESULT_BYTES
+    return (EXTREMES_GROUP_BYTES if options & 1 else GROUP_BYTES) * groups
 
 
 def _plan(space, name, queue, opcode, stages, rows, columns, output_rows=0, groups=None,
@@ -40,7 +50,7 @@ def _plan(space, name, queue, opcode, stages, rows, columns, output_rows=0, grou
         output = space.take(4 * output_rows + 32)
         clears.append((output, 4 * output_rows + 32 + (-4 * output_rows) % 32))
     else:
-        size = 16 * groups if groups else RESULT_BYTES
+        size = result_size(stages[-1])
         result = space.take(size + 32)
         clears.append((result, size + 32 + (-size) % 32))
 
@@ -349,13 +359,14 @@ def ending_grouped(space, rows, values, ids, groups, name):
     """Grouped sum of loaded columns; an id past the groups ends it with GROUP_RANGE."""
     stages = [Stage(Kind.AGGREGATION, (column_source(0), column_source(1)),
                     aggregate_config(groups))]
-    result = space.take(16 * groups + 32)
+    size = result_size(stages[0])
+    result = space.take(size + 32)
     argument = space.take(64)
     block = build_argument_block(stages, row_count=rows, columns=[values, ids],
                                  result_address=result)
     return Plan(name, QUEUE[Kind.AGGREGATION], Opcode.AGGREGATION, argument,
                 space.take(STATUS_BYTES), [(argument, block)],
-                [(result, align_up(16 * groups + 32))])
+                [(result, align_up(size + 32))])
 
 
 def shared_column(space, values):
@@ -363,3 +374,116 @@ def shared_column(space, values):
     column = Column(0, values)
     column.address = space.take(len(column.to_bytes()) + 32)
     return column
+
+
+# =============================================================================
+# Minimum and maximum
+# =============================================================================
+
+# x and y whose sum x + y reaches an end of the 32-bit range, exactly or saturated
+RANGE_ENDS = [(INT32_MIN, 0), (INT32_MAX, 0), (INT32_MIN + 5, -5), (INT32_MAX - 5, 5),
+              (INT32_MIN, -9), (INT32_MAX, 9), (-1, 0), (0, 0)]
+FIRST_ENDS = [(INT32_MIN, 0), (INT32_MAX, 0)]
+LAST_ENDS = [(INT32_MAX, 9), (INT32_MIN, -9)]
+KEY_LOW, KEY_HIGH = -40, 55
+
+# values of the grouped jobs, taken for about one row in six
+VALUE_ENDS = [INT32_MIN, INT32_MAX, INT32_MIN + 1, INT32_MAX - 1, -1, 0, 1]
+
+
+def extremes_chain(space, rows, name, unsigned=False, ends_kept=True, keep_none=False,
+                   seed=60):
+    """Selection on a key, multiply-add x + y, ungrouped aggregation with minimum and maximum.
+
+    The rows whose sum is one of RANGE_ENDS are kept by the selection when
+    ends_kept and dropped otherwise, so the extremes come either from the ends
+    of the range or from the values between. keep_none drops every row.
+    """
+    generator = random.Random(seed)
+    keys, x, y = [], [], []
+    for row in range(rows):
+        if row < 2:
+            pair = FIRST_ENDS[row]
+        elif row >= rows - 2:
+            pair = LAST_ENDS[row - rows + 2]
+        elif generator.random() < 0.12:
+            pair = generator.choice(RANGE_ENDS)
+        else:
+            pair = (generator.randint(-(1 << 20), 1 << 20), generator.randint(-(1 << 20), 1 << 20))
+        end = pair in RANGE_ENDS
+        kept = ends_kept if end else generator.random() < 0.75
+        if kept and not keep_none:
+            keys.append(generator.randint(KEY_LOW, KEY_HIGH))
+        else:
+            keys.append(generator.choice([KEY_LOW - 1, KEY_HIGH + 1, generator.randint(-900, -41),
+                                          generator.randint(56, 900)]))
+        x.append(pair[0])
+        y.append(pair[1])
+
+    columns = [Column(0, keys), Column(0, x), Column(0, y)]
+    stages = [
+        Stage(Kind.SELECTION, (column_source(0), column_source(1)),
+              select_config(RANGE, OPERAND_A, KEY_LOW, KEY_HIGH, output=OUTPUT_B)),
+        Stage(Kind.MULTIPLY_ADD, (stage_source(0), column_source(2)),
+              multiply_add_config(1, 1, 0, 0)),
+        Stage(Kind.AGGREGATION, (stage_source(1),),
+              aggregate_config(0, extremes=True, unsigned=unsigned)),
+    ]
+    return _plan(space, name, PIPELINE_QUEUE, Opcode.PIPELINE, stages, rows, columns, groups=0)
+
+
+def _group_ids(generator, rows, groups, empty):
+    """Every group outside empty once in order, then runs and alternations of groups.
+
+    A row that follows a counted row of its own group waits a cycle in a job
+    with minimum and maximum, and a row two behind reads the entry just written.
+    """
+    used = [group for group in range(groups) if group not in empty]
+    ids = list(used)
+    while len(ids) < rows:
+        shape = generator.randrange(5)
+        first, second, third = generator.sample(used, 3)
+        if shape == 0:
+            ids += [first] * generator.randint(2, 7)
+        elif shape == 1:
+            ids += [first, second] * generator.randint(1, 4)
+        elif shape == 2:
+            ids += [first, second, second, first]
+        elif shape == 3:
+            ids += [first, second, third, first, second, third]
+        else:
+            ids += [generator.choice(used) for _ in range(generator.randint(1, 8))]
+    return ids[:rows]
+
+
+def grouped_runs(space, rows, groups, name, empty=(), extremes=True, unsigned=False,
+                 masked_groups=None, seed=61):
+    """Grouped aggregation over groups with runs, alternations and single rows.
+
+    With masked_groups a selection on a flag column drops the values of every
+    row in those groups, about half of the rows at an end of the range and a
+    sixth of the others; their group ids are still checked. Every group in
+    empty gets no row.
+    """
+    generator = random.Random(seed)
+    ids = _group_ids(generator, rows, groups, set(empty))
+    values = [generator.choice(VALUE_ENDS) if generator.random() < 0.16
+              else generator.randint(-(1 << 30), 1 << 30) for _ in range(rows)]
+    stage = Stage(Kind.AGGREGATION, (column_source(0), column_source(1)),
+                  aggregate_config(groups, extremes=extremes, unsigned=unsigned))
+    if masked_groups is None:
+        return _plan(space, name, QUEUE[Kind.AGGREGATION], Opcode.AGGREGATION, [stage], rows,
+                     [Column(0, values), Column(0, ids)], groups=groups)
+
+    flags = []
+    for value, group in zip(values, ids):
+        dropped = (group in masked_groups or
+                   generator.random() < (0.5 if value in VALUE_ENDS else 0.16))
+        flags.append(0 if dropped else generator.randint(1, 9))
+    stages = [
+        Stage(Kind.SELECTION, (column_source(0), column_source(2)),
+              select_config(NE, OPERAND_B, 0, output=OUTPUT_A)),
+        Stage(Kind.AGGREGATION, (stage_source(0), column_source(1)), stage.config),
+    ]
+    return _plan(space, name, PIPELINE_QUEUE, Opcode.PIPELINE, stages, rows,
+                 [Column(0, values), Column(0, ids), Column(0, flags)], groups=groups)

@@ -105,6 +105,10 @@ def make_valid(pattern, words, rng):
     """Slot-valid bits of port 0 and port 1 for every word."""
     if pattern == "all":
         return [3] * words, [3] * words
+    if pattern.startswith("first:"):
+        # values valid in the first rows alone
+        rows = int(pattern[6:])
+        return [(1 << min(max(rows - 2 * w, 0), 2)) - 1 for w in range(words)], [3] * words
     if pattern == "cycle16":
         return [w % 4 for w in range(words)], [w // 4 % 4 for w in range(words)]
     if pattern == "none":
@@ -275,71 +279,108 @@ class Case:
         if self.duty != "full" or self.mode != "normal" or self.code != 0:
             raise CaseError(f"{self.name}: a timed case needs full duty and a normal end")
 
-    def grouped_phase(self):
-        """Cycles of the row phase of a grouped job: rows issued plus holds."""
-        if any(valid != 3 for valid in self.group_valid):
-            raise CaseError(f"{self.name}: a timed grouped case needs every group slot valid")
-        rows = 2 * self.words
-        holds = 0
-        if self.word2 & 1:
-            holds = sum(1 for row in range(1, rows)
-                        if self.id_rows[row] == self.id_rows[row - 1] and self.counted(row - 1))
-        return rows + holds
+    def issues(self, row):
+        """Whether a row issues on the one-value path."""
+        if self.groups:
+            return bool(self.group_valid[row // 2] >> (row % 2) & 1)
+        return bool(self.word2 & 1) and self.counted(row)
 
-    def ungrouped_word_cost(self):
-        """Cycles per word of an ungrouped job whose words all count the same number of rows."""
-        per_word = {sum(self.counted(2 * w + slot) for slot in range(2)) for w in range(self.words)}
-        if len(per_word) != 1:
-            raise CaseError(f"{self.name}: a timed ungrouped case needs the same counted rows per word")
-        counted = per_word.pop()
-        if not self.word2 & 1:
-            return 1, counted
-        return max(1, 2 * counted), counted
+    def schedule(self):
+        """Take cycle of every word and issue cycle of every issued row, counted
+        from the take of word 0 at a stream that is never stalled."""
+        holding = bool(self.word2 & 1)
+        takes, issued = [], {}
+        take, previous = 0, None
+        for word in range(self.words):
+            takes.append(take)
+            cycle = take + 1
+            rows = [row for row in (2 * word, 2 * word + 1) if self.issues(row)]
+            for row in rows:
+                address = self.id_rows[row] & 0x1FF if self.groups else 0
+                # hold behind a counted row of the same entry issued in the cycle before
+                if holding and previous == (cycle - 1, True, address):
+                    cycle += 1
+                issued[row] = cycle
+                previous = (cycle, self.counted(row), address)
+                cycle += 1
+            # the next word goes in with the last row of this one, or at once
+            take = issued[rows[-1]] if rows else take + 1
+        return takes, issued
+
+    def rows_done(self):
+        """("issue", cycle) when the done rule fixes the cycle in which the rows
+        are done, ("take", cycle of the last take) when no row issues, None when
+        the rules leave it open."""
+        takes, issued = self.schedule()
+        if not issued:
+            return "take", takes[-1]
+        last_word = self.words - 1
+        if not any(row // 2 == last_word for row in issued):
+            return None
+        done = max(issued.values()) + 1
+        counted = [cycle for row, cycle in issued.items() if self.counted(row)]
+        if counted:
+            done = max(done, max(counted) + 3)
+        return "issue", done
 
 
 # -----------------------------------------------------------------------------
 # Timing relations
 # -----------------------------------------------------------------------------
 
+# Ungrouped jobs with minimum and maximum clear entry 0 in one cycle at the
+# start and read it back in two at the end. A grouped one reads out two more
+# words per group.
+CLEAR_CYCLES, READ_BACK_CYCLES, EXTRA_WORDS_PER_GROUP = 1, 2, 2
+
+# The specification gives no cycle in which the two-value path is done. The
+# ungrouped extremes relation is reported with it taken three cycles after the
+# last take, the distance the done rule sets after a row's issue.
+TWO_VALUE_DONE = 3
+
+
 def same_streams(case, reference):
     return (case.value_words == reference.value_words and case.group_words == reference.group_words
             and case.groups == reference.groups and case.swap == reference.swap)
+
+
+def done_difference(case, reference):
+    done, done_reference = case.rows_done(), reference.rows_done()
+    if done is None or done_reference is None or done[0] != done_reference[0]:
+        raise CaseError(f"{case.name}: the rules leave the end of its rows or of "
+                        f"{reference.name}'s open")
+    return done[1] - done_reference[1]
 
 
 def relation(case, reference, rule):
     """(kind, low, high) for cycles(case) - cycles(reference)."""
     case.require_timed()
     reference.require_timed()
-    if rule == "words":
-        # the same kind of job, longer or shorter
+    if rule in ("words", "rows"):
+        # the same kind of job over other rows: longer, shorter or other slots
         if case.word2 & 1 != reference.word2 & 1 or case.groups != reference.groups:
-            raise CaseError(f"{case.name}: rule words needs the same kind of job")
-        if case.groups:
-            difference = case.grouped_phase() - reference.grouped_phase()
-        else:
-            cost, _ = case.ungrouped_word_cost()
-            cost_reference, _ = reference.ungrouped_word_cost()
-            if cost != cost_reference:
-                raise CaseError(f"{case.name}: rule words needs the same cost per word")
-            difference = cost * (case.words - reference.words)
+            raise CaseError(f"{case.name}: rule {rule} needs the same kind of job")
+        if rule == "rows" and case.words != reference.words:
+            raise CaseError(f"{case.name}: rule rows needs the same word count")
+        difference = done_difference(case, reference)
         return CHECKED, difference, difference
     if rule == "extremes":
         # the same job with minimum and maximum requested
         if not same_streams(case, reference) or not case.word2 & 1 or reference.word2 & 1:
             raise CaseError(f"{case.name}: rule extremes needs the same streams, with and without")
         if case.groups:
-            # holds, and two more result words per group
-            difference = case.grouped_phase() - reference.grouped_phase() + 2 * case.groups
+            difference = done_difference(case, reference) + EXTRA_WORDS_PER_GROUP * case.groups
             return CHECKED, difference, difference
-        cost, counted = case.ungrouped_word_cost()
-        if counted == 0:
-            # no row issues: one cycle to clear entry 0, two to read it back
-            return CHECKED, 3, 3
-        # Rows cost two cycles each in place of one cycle per word, plus the
-        # clear and the read back. Whether the last row's hold cycle is spent
-        # is not fixed, so the difference is reported against both readings.
-        difference = (cost - 1) * case.words + 3
-        return REPORTED, difference - 1, difference
+        done = case.rows_done()
+        _, last_take = reference.rows_done()
+        if done is None:
+            raise CaseError(f"{case.name}: the rules leave the end of its rows open")
+        if done[0] == "take":
+            # no row issues, so words are taken as on the two-value path
+            difference = CLEAR_CYCLES + READ_BACK_CYCLES + done[1] - last_take
+            return CHECKED, difference, difference
+        difference = CLEAR_CYCLES + READ_BACK_CYCLES + done[1] - (last_take + TWO_VALUE_DONE)
+        return REPORTED, difference, difference
     raise CaseError(f"unknown timing rule {rule}")
 
 

@@ -17,13 +17,14 @@ from starboard.model import Stream, _aggregation           # noqa: E402
 
 JOB_WORDS     = 32
 NAME_BYTES    = 32
-STREAM_DEPTH  = 262144
+STREAM_DEPTH  = 524288
 RESULT_DEPTH  = 65536
 SOURCE_DEPTH  = 70000
 TIMING_DEPTH  = 256
 NO_REFERENCE  = 0xFFFF_FFFF
 
 MODE_NORMAL, MODE_ABORT, MODE_RESET = 0, 1, 2
+RESET_AFTER_END = 0xFFFF_FFFF
 CHECKED, REPORTED = 1, 2
 
 CORNERS = [0x8000_0000, 0x7FFF_FFFF, 0x0000_0000, 0xFFFF_FFFF]
@@ -46,8 +47,22 @@ def random_value(rng):
     return rng.getrandbits(32)
 
 
+def listed(argument, rows):
+    entries = [int(part, 16) for part in argument.split(",")]
+    return [entries[row % len(entries)] for row in range(rows)]
+
+
+def overridden(pattern, rows):
+    """Rows set by a pattern suffix ";row=hex;row=hex", row numbers in decimal."""
+    changes = {}
+    for part in pattern.split(";")[1:]:
+        row, _, value = part.partition("=")
+        changes[int(row)] = int(value, 16)
+    return changes
+
+
 def make_values(pattern, rows, rng):
-    name, _, argument = pattern.partition(":")
+    name, _, argument = pattern.split(";")[0].partition(":")
     if name == "random":
         return [random_value(rng) for _ in range(rows)]
     if name == "corners":
@@ -56,8 +71,7 @@ def make_values(pattern, rows, rng):
         value = int(argument, 16) if argument else rng.getrandbits(32)
         return [value] * rows
     if name == "list":
-        listed = [int(part, 16) for part in argument.split(",")]
-        return [listed[row % len(listed)] for row in range(rows)]
+        return listed(argument, rows)
     if name == "ascending":
         start = rng.randrange(-(1 << 31), (1 << 31) - 4 * rows)
         return [(start + 3 * row) & 0xFFFF_FFFF for row in range(rows)]
@@ -73,11 +87,13 @@ def make_values(pattern, rows, rng):
 
 def make_ids(pattern, rows, groups, rng):
     span = max(groups, 1)
-    name, _, argument = pattern.partition(":")
+    name, _, argument = pattern.split(";")[0].partition(":")
     if name == "random":
         return [rng.randrange(span) for _ in range(rows)]
     if name == "zero":
         return [0] * rows
+    if name == "list":
+        return listed(argument, rows)
     if name == "last":
         return [span - 1] * rows
     if name == "aba":
@@ -168,7 +184,8 @@ class Case:
                 if not group_valid[row // 2] >> (row % 2) & 1 and rng.randrange(2):
                     id_rows[row] = rng.getrandbits(32)
 
-        mode, _, argument = self.mode.partition("@")
+        mode, _, wanted_name = self.mode.partition("/")
+        mode, _, argument = mode.partition("@")
         self.mode_code, self.mode_cycle = MODE_NORMAL, 0
         extra0 = extra1 = 0
         if mode == "range":
@@ -179,6 +196,20 @@ class Case:
                                        0x400 + rng.randrange(512), 0xFFFF_FFFF])
             group_valid[word] |= 1 << slot
             value_valid[word] = rng.randrange(4)
+        elif mode == "alias":
+            # a bad id whose nine address bits name the entry that the row
+            # before it writes
+            word = int(argument)
+            slot = 1 if word == 0 else rng.randrange(2)
+            row = 2 * word + slot
+            before = row - 1
+            group = id_rows[before] % self.groups
+            id_rows[before] = group
+            value_valid[before // 2] |= 1 << before % 2
+            group_valid[before // 2] |= 1 << before % 2
+            id_rows[row] = rng.choice([1, rng.randrange(2, 1 << 23)]) << 9 | group
+            group_valid[word] |= 1 << slot
+            value_valid[word] = value_valid[word] & ~(1 << slot) | rng.randrange(2) << slot
         elif mode == "partial":
             # slot 0 of the word updates another group, then slot 1 overflows
             word = int(argument)
@@ -194,11 +225,15 @@ class Case:
         elif mode == "abort":
             self.mode_code, self.mode_cycle = MODE_ABORT, int(argument)
         elif mode == "reset":
-            self.mode_code, self.mode_cycle = MODE_RESET, int(argument)
+            # at a cycle of the job, or after its end
+            self.mode_code = MODE_RESET
+            self.mode_cycle = RESET_AFTER_END if argument == "end" else int(argument)
         elif mode != "normal":
             raise CaseError(f"{self.name}: unknown mode {self.mode}")
         if (extra0 or extra1) and not self.port1:
             raise CaseError(f"{self.name}: a stream mismatch needs port 1")
+        if mode in ("range", "alias", "partial") and not self.groups:
+            raise CaseError(f"{self.name}: mode {mode} needs a grouped job")
 
         words0, words1 = self.words + extra0, self.words + extra1
         for _ in range(2 * max(extra0, extra1)):
@@ -206,6 +241,17 @@ class Case:
             id_rows.append(rng.randrange(max(self.groups, 1)))
         value_valid += [3] * max(extra0, extra1)
         group_valid += [3] * max(extra0, extra1)
+
+        # Listed rows run on through the extra words, and single rows are set last
+        if self.values.startswith("list:"):
+            value_rows[rows:] = make_values(self.values, len(value_rows), rng)[rows:]
+        if self.groups and self.ids.startswith("list:"):
+            id_rows[rows:] = make_ids(self.ids, len(id_rows), self.groups, rng)[rows:]
+        for column, pattern in ((value_rows, self.values), (id_rows, self.ids)):
+            for row, value in overridden(pattern, len(column)).items():
+                if row >= len(column):
+                    raise CaseError(f"{self.name}: row {row} is beyond the stream")
+                column[row] = value
 
         self.value_rows, self.id_rows = value_rows, id_rows
         self.value_valid, self.group_valid = value_valid, group_valid
@@ -224,8 +270,12 @@ class Case:
         self.control_noise = rng.getrandbits(28) << 4
 
         self.expect()
-        wanted = {"range": ErrorCode.GROUP_RANGE, "partial": ErrorCode.OVERFLOW,
-                  "mismatch": ErrorCode.STREAM_MISMATCH}.get(mode)
+        wanted = {"range": ErrorCode.GROUP_RANGE, "alias": ErrorCode.GROUP_RANGE,
+                  "partial": ErrorCode.OVERFLOW, "mismatch": ErrorCode.STREAM_MISMATCH}.get(mode)
+        if wanted_name:
+            if wanted_name not in ErrorCode.__members__:
+                raise CaseError(f"{self.name}: unknown code {wanted_name}")
+            wanted = ErrorCode[wanted_name]
         if wanted is not None and self.code != wanted:
             raise CaseError(f"{self.name}: the model gives code {self.code}, not {int(wanted)}")
 
@@ -276,7 +326,7 @@ class Case:
         return bool(value_ok and group_ok)
 
     def require_timed(self):
-        if self.duty != "full" or self.mode != "normal" or self.code != 0:
+        if self.duty != "full" or self.mode not in ("normal", "normal/OK") or self.code != 0:
             raise CaseError(f"{self.name}: a timed case needs full duty and a normal end")
 
     def issues(self, row):

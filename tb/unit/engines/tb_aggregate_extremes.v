@@ -8,10 +8,11 @@ module tb_aggregate_extremes;
     parameter SEED         = 53;
     parameter MAX_JOBS     = 1024;
     parameter JOB_WORDS    = 32;
-    parameter STREAM_DEPTH = 262144;
+    parameter STREAM_DEPTH = 524288;
     parameter RESULT_DEPTH = 65536;
     parameter TIMING_DEPTH = 256;
     parameter RESET_CYCLES = 16;
+    parameter AFTER_END    = 32'hFFFF_FFFF;
 
     reg clock = 1'b0;
     always #5 clock = ~clock;
@@ -344,7 +345,7 @@ module tb_aggregate_extremes;
                         $display("     %0d result words, expected %0d", received, expected_count);
                     check(taken0 == count0 && (!port1_on || taken1 == count1), "input word count");
                 end
-            end else if (mode == 0) begin
+            end else if (mode == 0 || mode_cycle == AFTER_END) begin
                 check(1'b0, "no finished");
             end
 

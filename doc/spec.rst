@@ -831,7 +831,8 @@ its count and sum on the two-value path, in 64 bits. A word is taken in a
 cycle in which no row of the word before it waits, or its one remaining row
 issues, so a held row is never overwritten. The rows of a job are done in the
 first cycle that comes after the issue of its last row and at least three
-cycles after the issue of its last counted row. A row is thus kept in flight
+cycles after the issue of its last counted row, and the two-value path in the
+third cycle after the take of its last word. A row is thus kept in flight
 for one cycle after its table write, and a job without minimum and maximum
 ends in the same cycle as in release 1.0, when the write came a cycle later.
 A hold of the last row costs no cycle when that row does not count. An

@@ -25,7 +25,6 @@ NO_REFERENCE  = 0xFFFF_FFFF
 
 MODE_NORMAL, MODE_ABORT, MODE_RESET = 0, 1, 2
 RESET_AFTER_END = 0xFFFF_FFFF
-CHECKED, REPORTED = 1, 2
 
 CORNERS = [0x8000_0000, 0x7FFF_FFFF, 0x0000_0000, 0xFFFF_FFFF]
 
@@ -117,14 +116,19 @@ def make_ids(pattern, rows, groups, rng):
     raise CaseError(f"unknown group pattern {pattern}")
 
 
+def leading(rows, words):
+    """Slot-valid bits that pass the first rows of a stream alone."""
+    return [(1 << min(max(rows - 2 * w, 0), 2)) - 1 for w in range(words)]
+
+
 def make_valid(pattern, words, rng):
     """Slot-valid bits of port 0 and port 1 for every word."""
     if pattern == "all":
         return [3] * words, [3] * words
     if pattern.startswith("first:"):
-        # values valid in the first rows alone
-        rows = int(pattern[6:])
-        return [(1 << min(max(rows - 2 * w, 0), 2)) - 1 for w in range(words)], [3] * words
+        return leading(int(pattern[6:]), words), [3] * words
+    if pattern.startswith("mask:"):
+        return [3] * words, leading(int(pattern[5:]), words)
     if pattern == "cycle16":
         return [w % 4 for w in range(words)], [w // 4 % 4 for w in range(words)]
     if pattern == "none":
@@ -357,21 +361,25 @@ class Case:
             take = issued[rows[-1]] if rows else take + 1
         return takes, issued
 
-    def rows_done(self):
-        """("issue", cycle) when the done rule fixes the cycle in which the rows
-        are done, ("take", cycle of the last take) when no row issues, None when
-        the rules leave it open."""
+    def done(self):
+        """Cycle in which the rows and the two-value path of a job are both
+        done, counted from the take of word 0, or None where the rules leave
+        it open."""
         takes, issued = self.schedule()
-        if not issued:
-            return "take", takes[-1]
-        last_word = self.words - 1
-        if not any(row // 2 == last_word for row in issued):
-            return None
-        done = max(issued.values()) + 1
-        counted = [cycle for row, cycle in issued.items() if self.counted(row)]
-        if counted:
-            done = max(done, max(counted) + 3)
-        return "issue", done
+        rows = None
+        if issued:
+            rows = max(issued.values()) + 1
+            counted = [cycle for row, cycle in issued.items() if self.counted(row)]
+            if counted:
+                rows = max(rows, max(counted) + ROW_DONE)
+        if self.groups:
+            # no rule ties a grouped job's end to the take of its last word
+            last_word = self.words - 1
+            if not any(row // 2 == last_word for row in issued):
+                return None
+            return rows
+        two_value = takes[-1] + TWO_VALUE_DONE
+        return two_value if rows is None else max(rows, two_value)
 
 
 # -----------------------------------------------------------------------------
@@ -383,10 +391,9 @@ class Case:
 # words per group.
 CLEAR_CYCLES, READ_BACK_CYCLES, EXTRA_WORDS_PER_GROUP = 1, 2, 2
 
-# The specification gives no cycle in which the two-value path is done. The
-# ungrouped extremes relation is reported with it taken three cycles after the
-# last take, the distance the done rule sets after a row's issue.
-TWO_VALUE_DONE = 3
+# Rows are done at least this many cycles after the issue of the last counted
+# row, and the two-value path this many after the take of the last word
+ROW_DONE, TWO_VALUE_DONE = 3, 3
 
 
 def same_streams(case, reference):
@@ -395,15 +402,15 @@ def same_streams(case, reference):
 
 
 def done_difference(case, reference):
-    done, done_reference = case.rows_done(), reference.rows_done()
-    if done is None or done_reference is None or done[0] != done_reference[0]:
-        raise CaseError(f"{case.name}: the rules leave the end of its rows or of "
-                        f"{reference.name}'s open")
-    return done[1] - done_reference[1]
+    for job in (case, reference):
+        if job.done() is None:
+            raise CaseError(f"{case.name}: no rule gives the end of {job.name}, a grouped job "
+                            f"whose last word issues no row")
+    return case.done() - reference.done()
 
 
 def relation(case, reference, rule):
-    """(kind, low, high) for cycles(case) - cycles(reference)."""
+    """Expected cycles(case) - cycles(reference)."""
     case.require_timed()
     reference.require_timed()
     if rule in ("words", "rows"):
@@ -412,25 +419,14 @@ def relation(case, reference, rule):
             raise CaseError(f"{case.name}: rule {rule} needs the same kind of job")
         if rule == "rows" and case.words != reference.words:
             raise CaseError(f"{case.name}: rule rows needs the same word count")
-        difference = done_difference(case, reference)
-        return CHECKED, difference, difference
+        return done_difference(case, reference)
     if rule == "extremes":
         # the same job with minimum and maximum requested
         if not same_streams(case, reference) or not case.word2 & 1 or reference.word2 & 1:
             raise CaseError(f"{case.name}: rule extremes needs the same streams, with and without")
         if case.groups:
-            difference = done_difference(case, reference) + EXTRA_WORDS_PER_GROUP * case.groups
-            return CHECKED, difference, difference
-        done = case.rows_done()
-        _, last_take = reference.rows_done()
-        if done is None:
-            raise CaseError(f"{case.name}: the rules leave the end of its rows open")
-        if done[0] == "take":
-            # no row issues, so words are taken as on the two-value path
-            difference = CLEAR_CYCLES + READ_BACK_CYCLES + done[1] - last_take
-            return CHECKED, difference, difference
-        difference = CLEAR_CYCLES + READ_BACK_CYCLES + done[1] - (last_take + TWO_VALUE_DONE)
-        return REPORTED, difference, difference
+            return done_difference(case, reference) + EXTRA_WORDS_PER_GROUP * case.groups
+        return CLEAR_CYCLES + READ_BACK_CYCLES + done_difference(case, reference)
     raise CaseError(f"unknown timing rule {rule}")
 
 
@@ -530,10 +526,10 @@ def write_vectors(cases, timing, release, folder):
             if typed != [result & (1 << 64) - 1 for result in case.results]:
                 raise CaseError(f"{name}: the model differs from the release 1.0 results")
             case.results = [(result >> 64) << 64 | word for result, word in zip(case.results, typed)]
-        relations.append((index[name], NO_REFERENCE, CHECKED, cycles, cycles))
+        relations.append((index[name], NO_REFERENCE, cycles))
     for name, reference, rule in timing:
-        kind, low, high = relation(cases[index[name]], cases[index[reference]], rule)
-        relations.append((index[name], index[reference], kind, low, high))
+        difference = relation(cases[index[name]], cases[index[reference]], rule)
+        relations.append((index[name], index[reference], difference))
 
     jobs, port0, port1, results = [], [], [], []
     for case in cases:

@@ -103,7 +103,7 @@ module tb_aggregate_extremes;
     reg [66:0] port0_words [0:STREAM_DEPTH-1];
     reg [66:0] port1_words [0:STREAM_DEPTH-1];
     reg [66:0] result_words[0:RESULT_DEPTH-1];
-    reg [31:0] timing      [0:TIMING_DEPTH*5-1];
+    reg [31:0] timing      [0:TIMING_DEPTH*3-1];
     reg [31:0] counts      [0:4];
     integer    measured    [0:MAX_JOBS-1];
     reg        case_failed [0:MAX_JOBS-1];
@@ -126,7 +126,7 @@ module tb_aggregate_extremes;
             if (counts[1] != 0) $readmemh({folder, "/port0.hex"}, port0_words, 0, counts[1] - 1);
             if (counts[2] != 0) $readmemh({folder, "/port1.hex"}, port1_words, 0, counts[2] - 1);
             if (counts[3] != 0) $readmemh({folder, "/results.hex"}, result_words, 0, counts[3] - 1);
-            if (counts[4] != 0) $readmemh({folder, "/timing.hex"}, timing, 0, counts[4] * 5 - 1);
+            if (counts[4] != 0) $readmemh({folder, "/timing.hex"}, timing, 0, counts[4] * 3 - 1);
         end
     endtask
 
@@ -387,29 +387,25 @@ module tb_aggregate_extremes;
     endfunction
 
     task check_timing;
-        integer r, which, reference, kind, low, high, difference;
+        integer r, which, reference, expected, difference;
         reg [8*32-1:0] reference_name;
         begin
             for (r = 0; r < counts[4]; r = r + 1) begin
-                which     = timing[5 * r];
-                reference = timing[5 * r + 1];
-                kind      = timing[5 * r + 2];
-                low       = $signed(timing[5 * r + 3]);
-                high      = $signed(timing[5 * r + 4]);
+                which     = timing[3 * r];
+                reference = timing[3 * r + 1];
+                expected  = $signed(timing[3 * r + 2]);
                 job  = which;
                 name = name_of(which);
                 if (reference == -1) begin
-                    check(measured[which] == low, "cycles differ from release 1.0");
-                    $display("timing %0s: %0d cycles, release 1.0 %0d", name, measured[which], low);
+                    check(measured[which] == expected, "cycles differ from release 1.0");
+                    $display("timing %0s: %0d cycles, release 1.0 %0d", name, measured[which], expected);
                 end else begin
                     reference_name = name_of(reference);
                     difference = measured[which] - measured[reference];
-                    if (kind == 1)
-                        check(measured[which] >= 0 && measured[reference] >= 0 &&
-                              difference >= low && difference <= high, "cycles off the rate rules");
-                    $display("timing %0s - %0s: %0d - %0d = %0d, rules give %0d to %0d%0s", name,
-                             reference_name, measured[which], measured[reference], difference, low, high,
-                             kind == 1 ? "" : " (reported only)");
+                    check(measured[which] >= 0 && measured[reference] >= 0 && difference == expected,
+                          "cycles off the rate rules");
+                    $display("timing %0s - %0s: %0d - %0d = %0d, rules give %0d", name, reference_name,
+                             measured[which], measured[reference], difference, expected);
                 end
             end
         end

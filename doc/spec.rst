@@ -832,7 +832,10 @@ cycle in which no row of the word before it waits, or its one remaining row
 issues, so a held row is never overwritten. The rows of a job are done in the
 first cycle that comes after the issue of its last row and at least three
 cycles after the issue of its last counted row, and the two-value path in the
-third cycle after the take of its last word. A row is thus kept in flight
+third cycle after the take of its last word. No job's rows are done before
+the cycle after the take of its last word, and an ungrouped job with minimum
+and maximum reads entry 0 back only when both its paths are done. A row is
+thus kept in flight
 for one cycle after its table write, and a job without minimum and maximum
 ends in the same cycle as in release 1.0, when the write came a cycle later.
 A hold of the last row costs no cycle when that row does not count. An

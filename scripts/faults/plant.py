@@ -18,7 +18,8 @@ commands:
   draw             append rows drawn at random from the given files
   relocate         point a row at the current text of its line
   mark-equivalent  keep a row but stop running it, with the reason
-  equivalence      Yosys equivalence check of a Verilog row
+  equivalence      Yosys equivalence check of a Verilog row, or with --miter
+                   temporal induction on a gold and mutant miter
   operators        list the operators and the files that can be drawn
   stamp            hash of the tree, table and tools, for make
 
@@ -28,6 +29,7 @@ examples:
   plant.py draw --seed 7 --count 2 rtl/tile/engines/sb_select_engine.v
   plant.py relocate F3 --line 212
   plant.py mark-equivalent F2 --reason "reset value of a register never read"
+  plant.py equivalence F1 --miter --when stage_last stage_valid
 
 A row is a pass when its check exits non-zero for a reason other than a crash.
 A check that exits 0 is MISSED. A line that cannot be found or changed is not
@@ -991,9 +993,11 @@ def command_equivalence(args):
                  (os.path.dirname(row["file"]),) + VERILOG_LIBRARIES
                  for name in sorted(os.listdir(os.path.join(ROOT, library)))
                  if name.endswith(".v") and os.path.join(library, name) != row["file"]]
+    mutant = list(lines)
+    mutant[number - 1] = mutated_for(row, lines[number - 1])
+    if args.miter:
+        return miter_proof(args, row, module, source, mutant, libraries)
     with tempfile.TemporaryDirectory() as scratch:
-        mutant = list(lines)
-        mutant[number - 1] = mutated_for(row, lines[number - 1])
         mutant_path = os.path.join(scratch, os.path.basename(row["file"]))
         write_lines(mutant_path, mutant)
         prepare = "hierarchy -top %s; proc; flatten; opt_clean; memory -nomap; memory_map; opt" \
@@ -1028,6 +1032,309 @@ def command_equivalence(args):
     print("%s: %s (log %s)" % (row["id"], "equivalent" if result.returncode == 0
                                 else "not proved equivalent", os.path.relpath(log_path, ROOT)))
     return 0 if result.returncode == 0 else 1
+
+
+# ------------------------------------------------------------------------------
+# Miter proof of a Verilog row
+# ------------------------------------------------------------------------------
+
+# Library memories whose arrays the miter replaces by free read data
+MEMORY_MODELS = ("sb_sram_1r1w", "sb_sram_2c", "sb_register_file")
+MEMORY_WRITE_PORTS = ("write_enable", "write_address", "write_data")
+SIMPLE_NAME = re.compile(r"[A-Za-z_][\w$]*$")
+CONDITION_NAME = re.compile(r"(?<![\w$'.\\])([A-Za-z_][\w$]*(?:\.[A-Za-z_][\w$]*)*)")
+SIGNAL_SLICE = re.compile(r"(.+?)\[(\d+)(?::(\d+))?\]$")
+
+
+def verilog_name(name):
+    return name if SIMPLE_NAME.match(name) else "\\%s " % name
+
+
+def miter_prepare(module, includes, libraries, path, tag, names):
+    """Yosys commands that read one copy and leave it stashed as module tag."""
+    commands = [
+        "read_verilog %s %s %s" % (includes, " ".join(libraries), path),
+        "hierarchy -top %s" % module,
+        "setattr -mod -set keep_hierarchy 1 %s" % " ".join("*" + name for name in MEMORY_MODELS),
+        "proc", "flatten", "opt_clean", "memory -nomap",
+        "select -write %s.ports %s/x:*" % (tag, module),
+        "expose -evert %s" % " ".join("%s/t:*%s" % (module, name) for name in MEMORY_MODELS),
+        "expose -dff %s" % module,
+    ]
+    if names:
+        commands.append("expose %s%s %s/i:* %%d"
+                        % (" ".join("%s/w:%s" % (module, name) for name in names),
+                           " %u" * (len(names) - 1), module))
+    commands += ["hierarchy -top %s" % module, "memory_map", "opt_clean",
+                 "rename %s %s" % (module, tag), "design -stash %s" % tag]
+    return commands
+
+
+def module_constants(lines, module):
+    """Localparams of the module whose value is a plain number."""
+    text = "\n".join(lines)
+    start = re.search(r"\bmodule\s+%s\b" % module, text)
+    body = text[start.start():text.find("endmodule", start.start())]
+    body = "\n".join(verilog_code_masks(body.split("\n")))
+    constants = {}
+    for statement in re.findall(r"\blocalparam\b([^;]*);", body):
+        for name, value in re.findall(r"(\w+)\s*=\s*(\d+\s*'\s*[sS]?[dDhHbBoO]\s*[0-9a-fA-F_]+"
+                                      r"|\d+)\s*(?=,|$)", statement):
+            constants[name] = value.replace(" ", "")
+    return constants
+
+
+def miter_wrapper(ports, original, constants, whens, assumes, invariants, reset):
+    """Verilog of the miter top, its checks and the memories it cuts out."""
+    gold = {name: port[:2] for name, port in ports["gold"].items()}
+    gate = {name: port[:2] for name, port in ports["gate"].items()}
+    gold_inputs = {name: width for name, (direction, width) in gold.items() if direction == "input"}
+    gate_inputs = {name: width for name, (direction, width) in gate.items() if direction == "input"}
+    if gold_inputs != gate_inputs:
+        raise SystemExit("plant: the mutant's inputs differ from the original's: %s"
+                         % " ".join(sorted(set(gold_inputs.items()) ^ set(gate_inputs.items()))))
+    memories = sorted(name[:-len(".read_data")] for name in gold_inputs
+                      if name.endswith(".read_data")
+                      and name[:-len(".read_data")] + ".read_address" in gold)
+    shared = {name: width for name, width in gold_inputs.items()
+              if not any(name == memory + ".read_data" for memory in memories)}
+    if reset not in shared:
+        raise SystemExit("plant: no reset input %r; name it with --reset" % reset)
+    outputs = {name: width for name, (direction, width) in gold.items()
+               if direction == "output" and gate.get(name, ("", 0))[0] == "output"}
+
+    # Cutting a memory exposes the nets on its read side, which the read data
+    # registers stand for
+    read_side = {bit for memory in memories for port in ("read_data", "read_address", "read_enable")
+                 for bit in ports["gold"].get(memory + "." + port, ("", 0, []))[2]}
+    outputs = {name: width for name, width in outputs.items()
+               if name in original or any(name.startswith(memory + ".") for memory in memories)
+               or not set(ports["gold"][name][2]) & read_side}
+
+    # Compared signals: outputs, registers, memory writes and read data
+    compared = {}
+    for name, width in outputs.items():
+        memory = next((memory for memory in memories if name.startswith(memory + ".")), None)
+        if memory is None:
+            compared[name] = (width, None)
+            continue
+        port = name[len(memory) + 1:]
+        if port == "write_enable":
+            compared[name] = (width, None)
+        elif port in MEMORY_WRITE_PORTS:
+            enable = memory + ".write_enable"
+            compared[name] = (width, verilog_name("gold." + enable) if enable in outputs else None)
+    for memory in memories:
+        compared[memory + ".read_data"] = (gold_inputs[memory + ".read_data"], None)
+
+    def translate(condition):
+        def replace(match):
+            name = match.group(1)
+            if name in shared:
+                return verilog_name(name)
+            if name in outputs or name in compared:
+                return verilog_name("gold." + name)
+            if name in constants:
+                return constants[name]
+            raise SystemExit("plant: %s in %r is not an input, output, register, memory read "
+                             "data or numeric localparam of the module" % (name, condition))
+        return "(%s)" % CONDITION_NAME.sub(replace, condition)
+
+    # Bits of each compared signal and the condition that gates them
+    gates = {name: [None] * width for name, (width, _) in compared.items()}
+    for signal, condition in whens:
+        name, high, low = signal, None, None
+        if name not in compared:
+            match = SIGNAL_SLICE.match(signal)
+            if not match or match.group(1) not in compared:
+                raise SystemExit("plant: %s is not a compared signal of the miter" % signal)
+            name, high = match.group(1), int(match.group(2))
+            low = int(match.group(3)) if match.group(3) is not None else high
+        if any(name == memory + "." + port for memory in memories for port in MEMORY_WRITE_PORTS):
+            raise SystemExit("plant: %s must be compared in every cycle, because the free read "
+                             "data stands for one memory written by both copies" % name)
+        width = compared[name][0]
+        high, low = (width - 1, 0) if high is None else (high, low)
+        if not 0 <= low <= high < width:
+            raise SystemExit("plant: %s has bits %d to 0" % (name, width - 1))
+        for bit in range(low, high + 1):
+            gates[name][bit] = translate(condition)
+
+    checks = []
+    for name in sorted(compared):
+        width, enable = compared[name]
+        bit = 0
+        while bit < width:
+            condition = gates[name][bit]
+            top = bit
+            while top + 1 < width and gates[name][top + 1] == condition:
+                top += 1
+            select = "" if (bit, top) == (0, width - 1) else "[%d:%d]" % (top, bit)
+            label = name + select
+            equal = "%s%s == %s%s" % (verilog_name("gold." + name), select,
+                                      verilog_name("gate." + name), select)
+            guards = [guard for guard in (enable, condition) if guard]
+            if guards:
+                equal = "!(%s) || %s" % (" && ".join(guards), equal)
+            checks.append((label, equal))
+            bit = top + 1
+
+    # Text
+    lines = ["module plant_miter ("]
+    declarations = ["    input  wire        plant_clock"]
+    for name, width in sorted(shared.items()):
+        declarations.append("    input  wire [%d:0] %s" % (width - 1, verilog_name(name)))
+    for memory in memories:
+        width = gold_inputs[memory + ".read_data"]
+        for side in ("gold", "gate"):
+            declarations.append("    input  wire [%d:0] %s" % (width - 1,
+                                verilog_name("free.%s.%s" % (side, memory))))
+    lines.append(",\n".join(declarations))
+    lines += [");", "", "    reg started;", "    always @(posedge plant_clock)",
+              "        started <= 1'b1;", ""]
+    for side, side_ports in (("gold", gold), ("gate", gate)):
+        for name, (direction, width) in sorted(side_ports.items()):
+            if direction == "output":
+                lines.append("    wire [%d:0] %s;" % (width - 1, verilog_name(side + "." + name)))
+    lines.append("")
+
+    # Free read data, shared while both copies read one address
+    for memory in memories:
+        width = gold_inputs[memory + ".read_data"]
+        data = {side: verilog_name("%s.%s.read_data" % (side, memory)) for side in ("gold", "gate")}
+        free = {side: verilog_name("free.%s.%s" % (side, memory)) for side in ("gold", "gate")}
+        address = {side: verilog_name("%s.%s.read_address" % (side, memory))
+                   for side in ("gold", "gate")}
+        enable = {side: verilog_name("%s.%s.read_enable" % (side, memory))
+                  for side in ("gold", "gate")}
+        if memory + ".read_enable" in gold:
+            same = "%s && %s && %s == %s" % (enable["gold"], enable["gate"], address["gold"],
+                                             address["gate"])
+            lines += ["    reg  [%d:0] %s, %s;" % (width - 1, data["gold"], data["gate"]),
+                      "    always @(posedge plant_clock) begin",
+                      "        if (%s)" % enable["gold"],
+                      "            %s <= %s;" % (data["gold"], free["gold"]),
+                      "        if (%s)" % enable["gate"],
+                      "            %s <= (%s) ? %s : %s;" % (data["gate"], same, free["gold"],
+                                                            free["gate"]),
+                      "    end"]
+        else:
+            lines += ["    wire [%d:0] %s = %s;" % (width - 1, data["gold"], free["gold"]),
+                      "    wire [%d:0] %s = (%s == %s) ? %s : %s;"
+                      % (width - 1, data["gate"], address["gold"], address["gate"], free["gold"],
+                         free["gate"])]
+        lines.append("")
+
+    for side in ("gold", "gate"):
+        connections = []
+        for name, (direction, width) in sorted((gold if side == "gold" else gate).items()):
+            net = name if direction == "input" and name in shared else side + "." + name
+            connections.append(".%s(%s)" % (verilog_name(name), verilog_name(net)))
+        lines.append("    %s u_%s (\n        %s\n    );" % (side, side,
+                                                            ",\n        ".join(connections)))
+        lines.append("")
+
+    for index, (label, expression) in enumerate(checks):
+        lines.append("    (* keep *) wire check_%d = %s;" % (index, expression))
+    lines += ["", "    always @* begin",
+              "        assume (started || %s);" % verilog_name(reset)]
+    for condition in assumes:
+        lines.append("        assume %s;" % translate(condition))
+    for index in range(len(checks)):
+        lines.append("        assert (check_%d);" % index)
+    for condition in invariants:
+        lines.append("        assert %s;" % translate(condition))
+    lines += ["    end", "", "endmodule", ""]
+    return "\n".join(lines), checks, memories
+
+
+def miter_proof(args, row, module, source, mutant, libraries):
+    """Temporal induction on a miter of the original and the mutant module."""
+    work = os.path.join(ROOT, args.work, "%s.miter" % row["id"])
+    if os.path.isdir(work):
+        shutil.rmtree(work)
+    os.makedirs(work)
+    mutant_path = os.path.join(work, os.path.basename(row["file"]))
+    write_lines(mutant_path, mutant)
+    includes = " ".join("-I%s" % os.path.join(ROOT, include) for include in VERILOG_INCLUDES)
+
+    # Names used by conditions, exposed as outputs of both copies
+    names = sorted({match.group(1) for text in [condition for _, condition in args.when]
+                    + args.assume + args.invariant for match in CONDITION_NAME.finditer(text)})
+
+    # Both copies with registers exposed and memories cut out
+    script = (miter_prepare(module, includes, libraries, source, "gold", names)
+              + miter_prepare(module, includes, libraries, mutant_path, "gate", names)
+              + ["design -copy-from gold -as gold gold", "design -copy-from gate -as gate gate",
+                 "write_rtlil copies.il", "write_json copies.json"])
+    with open(os.path.join(work, "copies.ys"), "w") as handle:
+        handle.write("\n".join(script) + "\n")
+    result = subprocess.run(["yosys", "-q", "-l", "copies.log", "-s", "copies.ys"], cwd=work,
+                            capture_output=True, text=True, env=check_environment())
+    if result.returncode != 0:
+        raise SystemExit("plant: Yosys failed preparing the copies (%s)"
+                         % os.path.relpath(os.path.join(work, "copies.log"), ROOT))
+    with open(os.path.join(work, "copies.json")) as handle:
+        design = json.load(handle)["modules"]
+    ports = {side: {name: (port["direction"], len(port["bits"]), port["bits"])
+                    for name, port in design[side]["ports"].items()} for side in ("gold", "gate")}
+    with open(os.path.join(work, "gold.ports")) as handle:
+        original = {line.strip().split("/", 1)[1] for line in handle if "/" in line}
+
+    constants = module_constants(read_lines(source), module)
+    wrapper, checks, memories = miter_wrapper(ports, original, constants, args.when, args.assume,
+                                              args.invariant, args.reset)
+    with open(os.path.join(work, "miter.v"), "w") as handle:
+        handle.write(wrapper)
+
+    # Every register of the copies starts at zero, and reset is held in the first cycle
+    script = ["read_rtlil copies.il", "read_verilog -formal miter.v",
+              "hierarchy -top plant_miter", "proc", "flatten", "async2sync", "opt_clean", "stat",
+              "sat -tempinduct -prove-asserts -set-assumes -set-init-zero -maxsteps %d "
+              "-dump_vcd counterexample.vcd %s"
+              % (args.depth, " ".join("-show check_%d" % index for index in range(len(checks))))]
+    with open(os.path.join(work, "miter.ys"), "w") as handle:
+        handle.write("\n".join(script) + "\n")
+    log_path = os.path.join(work, "miter.log")
+    result = subprocess.run(["yosys", "-q", "-l", "miter.log", "-s", "miter.ys"], cwd=work,
+                            capture_output=True, text=True, env=check_environment())
+    with open(log_path, errors="replace") as handle:
+        text = handle.read()
+    if result.returncode != 0:
+        raise SystemExit("plant: Yosys failed on the miter (%s)" % os.path.relpath(log_path, ROOT))
+
+    cells = re.findall(r"^\s+(\d+) cells$", text, re.MULTILINE)
+    steps = re.findall(r"\*\* Trying induction with length (\d+)", text)
+    proven = "Induction step proven: SUCCESS!" in text
+    base_failed = "model found for base case" in text
+    print("miter: %s cells, %d compared signals, memories %s"
+          % (cells[-1] if cells else "?", len(checks), " ".join(memories) or "none"))
+    for signal, condition in args.when:
+        print("  compared %s only while %s" % (signal, condition))
+    for condition in args.assume:
+        print("  assumed %s" % condition)
+    for condition in args.invariant:
+        print("  proved of the original %s" % condition)
+    if proven:
+        print("%s: equivalent, induction proven at step %s (log %s)"
+              % (row["id"], steps[-1] if steps else "?", os.path.relpath(log_path, ROOT)))
+        return 0
+
+    # Checks that are false in the last model
+    failed = []
+    table = text[text.rfind("Time Signal"):]
+    for line in table.splitlines():
+        match = re.match(r"\s*\d+\s+\\check_(\d+)\s+0\s", line)
+        if match:
+            label = checks[int(match.group(1))][0]
+            if label not in failed:
+                failed.append(label)
+    print("%s: not proved equivalent%s (log %s)"
+          % (row["id"], ", base case fails" if base_failed else
+             ", no induction within %d steps" % args.depth, os.path.relpath(log_path, ROOT)))
+    for label in failed:
+        print("  differs: %s" % label)
+    return 1
 
 
 # ------------------------------------------------------------------------------
@@ -1105,7 +1412,23 @@ def main():
 
     equivalence = commands.add_parser("equivalence", help="Yosys equivalence of a Verilog row")
     equivalence.add_argument("id")
-    equivalence.add_argument("--depth", type=int, default=8, help="sequential depth (8)")
+    equivalence.add_argument("--depth", type=int, default=8,
+                             help="sequential depth, or the longest induction with --miter (8)")
+    equivalence.add_argument("--miter", action="store_true",
+                             help="temporal induction on a gold and mutant miter in place of "
+                                  "equiv_simple and equiv_induct")
+    equivalence.add_argument("--when", nargs=2, action="append", default=[],
+                             metavar=("SIGNAL", "CONDITION"),
+                             help="with --miter, compare SIGNAL (a port, register or memory read "
+                                  "data, with an optional [msb:lsb]) only while CONDITION holds")
+    equivalence.add_argument("--assume", action="append", default=[], metavar="CONDITION",
+                             help="with --miter, hold CONDITION in every cycle")
+    equivalence.add_argument("--invariant", action="append", default=[], metavar="CONDITION",
+                             help="with --miter, prove CONDITION of the original in every cycle "
+                                  "along with the comparison")
+    equivalence.add_argument("--reset", default="reset",
+                             help="with --miter, active-high reset input asserted in the first "
+                                  "cycle (reset)")
     equivalence.set_defaults(handler=command_equivalence)
 
     stamp = commands.add_parser("stamp", help="write the input hash when it changes")

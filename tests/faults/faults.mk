@@ -8,7 +8,7 @@
 FAULTS_BUILD := build/faults
 FAULTS_PLANT := python3 scripts/faults/plant.py
 
-.PHONY: faults faults-draw faults-force
+.PHONY: faults faults-draw faults-force faults-proofs
 
 faults: $(FAULTS_BUILD)/faults.pass
 
@@ -27,3 +27,43 @@ faults-draw:
 	@test -n "$(SEED)" -a -n "$(FILES)" || \
 	    { echo "usage: make faults-draw SEED=<n> FILES=\"<paths>\" [COUNT=<n>]"; exit 1; }
 	$(FAULTS_PLANT) draw --seed $(SEED) --count $(or $(COUNT),1) $(FILES)
+
+# ------------------------------------------------------------------------------
+# Miter proofs of equivalent rows, outside CI
+# ------------------------------------------------------------------------------
+
+# A signal named by --when is compared only while its condition holds in the
+# original copy, and every other output, register and memory write is compared
+# in every cycle.
+FAULTS_PROOF_F1  := --when stage_last stage_valid --when out_last output_full
+
+FAULTS_PROOF_F6  := --assume '!config_data[3] && !config_data[11]' \
+                    --invariant '!operator1[3] && !operator2[3]'
+
+FAULTS_PROOF_F7  :=
+
+FAULTS_PROOF_F11 := \
+    --when 'bound_stage[1:0]' 'bound_length[0] && !bad_argument && ((start_state == S_CHECK \
+        && (check_stage > 0 || (check_stage == 0 && step >= 2))) || (start_state == S_FINAL \
+        && last_stage >= 0))' \
+    --when 'bound_stage[3:2]' 'bound_length[1] && !bad_argument && ((start_state == S_CHECK \
+        && (check_stage > 1 || (check_stage == 1 && step >= 2))) || (start_state == S_FINAL \
+        && last_stage >= 1))' \
+    --when 'bound_stage[5:4]' 'bound_length[2] && !bad_argument && ((start_state == S_CHECK \
+        && (check_stage > 2 || (check_stage == 2 && step >= 2))) || (start_state == S_FINAL \
+        && last_stage >= 2))' \
+    --when 'bound_stage[7:6]' 'bound_length[3] && !bad_argument && ((start_state == S_CHECK \
+        && check_stage == 3 && step >= 2) || (start_state == S_FINAL && last_stage == 3))' \
+    --when u_store_a.read_data '!(start_state == S_IDLE || (start_state == S_DESCRIPTOR \
+        && step == 0) || (start_state == S_FINAL && step == 1 && (bad_argument \
+        || !bound_length[last_stage])))' \
+    --when area_size '!(bad_argument && (start_state <= S_HEADER || start_state == S_FINAL \
+        || start_state == S_FAIL || (start_state == S_COUNT && step <= 1)))' \
+    --when address_range '!(bad_argument && (start_state <= S_HEADER || start_state == S_FINAL \
+        || start_state == S_FAIL || (start_state == S_COUNT && step == 0)))'
+
+faults-proofs:
+	$(FAULTS_PLANT) --work $(FAULTS_BUILD) equivalence F1 --miter $(FAULTS_PROOF_F1)
+	$(FAULTS_PLANT) --work $(FAULTS_BUILD) equivalence F6 --miter $(FAULTS_PROOF_F6)
+	$(FAULTS_PLANT) --work $(FAULTS_BUILD) equivalence F7 --miter $(FAULTS_PROOF_F7)
+	$(FAULTS_PLANT) --work $(FAULTS_BUILD) equivalence F11 --miter $(FAULTS_PROOF_F11)

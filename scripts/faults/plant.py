@@ -27,6 +27,7 @@ examples:
   plant.py run
   plant.py run --only F1 F4
   plant.py draw --seed 7 --count 2 rtl/tile/engines/sb_select_engine.v
+  plant.py draw --seed 8 --since 276757b rtl/tile/control/sb_dispatcher.v
   plant.py relocate F3 --line 212
   plant.py mark-equivalent F2 --reason "reset value of a register never read"
   plant.py equivalence F1 --miter --when stage_last stage_valid
@@ -77,13 +78,15 @@ FLOW_TEST = "make -k fpga-flow-test"
 CHECKS = {
     "rtl/tile/engines/sb_select_engine.v":       ENGINE_TEST % "select",
     "rtl/tile/engines/sb_multiply_add_engine.v": ENGINE_TEST % "multiply_add",
-    "rtl/tile/engines/sb_aggregate_engine.v":    ENGINE_TEST % "aggregate",
+    "rtl/tile/engines/sb_aggregate_engine.v":
+        "make -k build/engines/sim/aggregate.pass build/engines/sim/aggregate_extremes.pass",
     "rtl/tile/engines/sb_regex_engine.v":        ENGINE_TEST % "regex",
     "rtl/tile/engines/sb_engine_join.v":
         "make -k build/engines/sim/select.pass build/engines/sim/multiply_add.pass "
         "build/engines/sim/aggregate.pass",
     "rtl/tile/fabric/sb_crossbar.v":             "make build/fabric/crossbar.pass",
-    "rtl/tile/control/sb_dispatcher.v":          "make build/control/contract.pass",
+    # Minimum and maximum reach the dispatcher only in the top-level cases
+    "rtl/tile/control/sb_dispatcher.v":          "make -k build/control/contract.pass build/top/ci.pass",
     "fpga/starboard.lpf":                        FLOW_TEST,
     "scripts/flow/synth.tcl":                    FLOW_TEST,
     "scripts/flow/gate_convert.py":              FLOW_TEST,
@@ -846,7 +849,22 @@ def command_run(args):
 # Draw
 # ------------------------------------------------------------------------------
 
-def candidate_sites(path, lines, taken):
+def changed_lines(path, revision):
+    """Line numbers of the file that were added or rewritten since the revision."""
+    result = subprocess.run(["git", "-C", ROOT, "diff", "-U0", "--no-color", revision, "--", path],
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        raise SystemExit("plant: git diff %s -- %s failed: %s"
+                         % (revision, path, result.stderr.strip()))
+    numbers = set()
+    for match in re.finditer(r"^@@ -\S+ \+(\d+)(?:,(\d+))? @@", result.stdout, re.MULTILINE):
+        start = int(match.group(1))
+        count = 1 if match.group(2) is None else int(match.group(2))
+        numbers.update(range(start, start + count))
+    return numbers
+
+
+def candidate_sites(path, lines, taken, allowed=None):
     """Every (line, operator, site index) whose line text is unique in the file."""
     counts = {}
     for line in lines:
@@ -855,6 +873,8 @@ def candidate_sites(path, lines, taken):
     by_line = {}
     for number in range(1, len(lines) + 1):
         if not lines[number - 1].strip() or counts[normalize(lines[number - 1])] > 1:
+            continue
+        if allowed is not None and number not in allowed:
             continue
         for operator in OPERATORS.get(kind_of(path), []):
             sites = operator_sites(path, lines, number, operator, masks)
@@ -877,6 +897,15 @@ def command_draw(args):
         if not os.path.isfile(os.path.join(ROOT, name)):
             raise SystemExit("plant: %s does not exist" % name)
 
+    # Lines of a change, when the draw is aimed at one
+    allowed = {}
+    if args.since:
+        for name in args.files:
+            allowed[name] = changed_lines(name, args.since)
+            if not allowed[name]:
+                raise SystemExit("plant: %s has no line added or rewritten since %s"
+                                 % (name, args.since))
+
     random_source = random.Random(args.seed)
     drawn = []
     for _ in range(args.count):
@@ -885,7 +914,7 @@ def command_draw(args):
             lines = read_lines(os.path.join(ROOT, name))
             taken = {(normalize(row["original"]), row["operator"], int(row["site"]))
                      for row in rows + drawn if row["file"] == name}
-            candidates = candidate_sites(name, lines, taken)
+            candidates = candidate_sites(name, lines, taken, allowed.get(name))
             if not candidates:
                 continue
             number = random_source.choice(sorted(candidates))
@@ -916,7 +945,7 @@ def command_draw(args):
                           "original": lines[number - 1], "operator": operator,
                           "site": str(sites.index(site)), "mutated": mutated,
                           "check": CHECKS[name], "seed": str(args.seed), "status": "active",
-                          "note": ""})
+                          "note": ("Drawn with --since %s." % args.since) if args.since else ""})
             next_number += 1
             break
         else:
@@ -1396,6 +1425,8 @@ def main():
     draw = commands.add_parser("draw", help="append rows drawn from the given files")
     draw.add_argument("--seed", type=int, required=True)
     draw.add_argument("--count", type=int, default=1)
+    draw.add_argument("--since", metavar="REVISION",
+                      help="draw only from lines added or rewritten since this revision")
     draw.add_argument("files", nargs="+", help="paths from the repository root")
     draw.set_defaults(handler=command_draw)
 

@@ -19,7 +19,10 @@ not kept applied transmit resets of 1 ns to 21 us at random points of read
 responses, with eth_tx_clk stopped or running and some twice in a row, and held
 write bursts of every legal length back until three were owed. No part of a
 response left as a good frame, and no write beat was taken from an empty
-prefetch buffer. Each finding below gives
+prefetch buffer. The minimum and maximum of the aggregation engines (spec 7.10,
+interface 3.4) were reviewed from the changed sections alone before their RTL
+was written, with a cycle model of the one-value path that is not kept
+(R26 to R32). Each finding below gives
 the failing case, its severity, the fix now in the specification and the test or
 run that covers it. The last column gives the state of that test in the commit
 that carries this table: pass, or open with the reason in known_issues.rst.
@@ -50,8 +53,8 @@ that carries this table: pass, or open with the reason in known_issues.rst.
                   time, gave 63.5% efficiency against 67% needed.                  the watermark (spec 5.1, 5.3).
    R10  medium    At-most-once reads need every response kept, about 47 KB.        Reads are re-executed; no register has a read side effect         Murphi host link model; testbench case             pass
                                                                                    (interface 8.2).                                                  lost_response
-   R11  medium    Minimum and maximum on both aggregation paths cost about 21%     Later release uses the one-value path with the sum adder as       utilization of one aggregation unit before         open, P1
-                  of a unit against the limit of a tenth.                          comparator.                                                       and after that release
+   R11  medium    Minimum and maximum on both aggregation paths cost about 21%     The one-value path alone, with two comparators and a hold in      utilization of one aggregation unit before         see R31
+                  of a unit against the limit of a tenth.                          place of forwarding (spec 7.10, R31).                             and after that release
    R12  medium    a = x = b = y = -2^31 wraps a 64-bit intermediate to -2^31.      66-bit intermediate (interface 3.3).                              tests/model multiply-add corner; engine unit       pass
                                                                                                                                                      test; testbench case engines
    R13  high      The receive FIFO's committed pointer jumps by a whole frame,     Frames cross as a frame-length FIFO with Gray pointers that       tb/unit/net link drop test; crossing list          pass
@@ -89,6 +92,25 @@ that carries this table: pass, or open with the reason in known_issues.rst.
    R25  high      ENABLE written to 0 in the cycle of a fetch, then a stall: a     The advance is never delayed, and a host access to a HEAD or SEQ  control test_ordering fetch_beside_queue_disable   pass
                   HEAD write in the next enabled cycle went first, and the         in its cycle is served one cycle later (interface 5, spec 7.7).
                   advance that waited behind it overwrote it.
+   R26  high      A grouped job leaves {7, 7} in the table's read register; the    Word 3 is taken from the register only in a job with minimum      tb_aggregate_extremes r26_* (6 cases)             pass
+                  next ungrouped job without minimum and maximum sends them as     and maximum, otherwise it is 0 (spec 7.10).
+                  result words 6 and 7 in place of 0.
+   R27  medium    Port 1 ids 0, 9, 0, 0, 0, 0 against four rows on port 0: the     The mismatch ends the job only when every row of earlier words    tb_aggregate_extremes r27_* (6 cases)             pass
+                  mismatch on word 1 could end the job before row 1 (id 9)         has issued and been written, so the earlier error wins (spec
+                  raised GROUP_RANGE.                                              7.10).
+   R28  low       An overflow in one row's write cycle and a group id error of     The older row's error wins (spec 7.10).                           tb_aggregate_extremes r28_* (4 cases)             pass
+                  the next row's issue fall in one cycle; the order was unstated.
+   R29  low       Ids 5 and 517 alias one entry; a read of 517 beside the write    A row with an id not below G reads and writes nothing; the hold   tb_aggregate_extremes r29_* (16 cases)            pass
+                  of 5 would meet the rule of spec 7.9.                            compares the nine address bits (spec 7.9, 7.10).
+   R30  low       An ungrouped job with minimum and maximum runs its rows through  Entry 0's sum is neither checked nor used in an ungrouped job      tb_aggregate_extremes r30_* (3 cases);            pass
+                  entry 0's 48-bit add, so 65,537 rows of 2^31 - 1 could end       (spec 7.10).                                                      tests/model test_aggregation_extremes
+                  with OVERFLOW.
+   R31  high      Two comparators, two selects, the zero test and the result       The table is written in the add cycle, so count and sum forward   make engines-ooc and the routed whole design,      pass, 8.2% and
+                  word cost about 143 LUT4 or more, and the plan's 128 and a       from one register, not two, which pays for part of the growth.    runs/2026-12-23-aggregation-extremes.rst           6.6%
+                  tenth of a 1,200 LUT4 unit do not hold.                          Measured against release 1.0 (spec 7.10).
+   R32  medium    The four tables grow from 12 to 16 EBR, a third more.            The limit of a tenth applies to logic cells; 16 EBR is the        runs/2026-12-23-aggregation-baseline.rst           pass
+                                                                                   specification's estimate, and 144-bit entries take exactly four
+                                                                                   blocks at 512 groups (spec 7.10).
    ===  ========  ===============================================================  ================================================================  =================================================  =============
 
 A count in the plan's pin table was also wrong: the SDRAM uses 57 pins, not 58.

@@ -86,7 +86,8 @@ CHECKS = {
         "build/engines/sim/aggregate.pass",
     "rtl/tile/fabric/sb_crossbar.v":             "make build/fabric/crossbar.pass",
     # Minimum and maximum reach the dispatcher only in the top-level cases
-    "rtl/tile/control/sb_dispatcher.v":          "make -k build/control/contract.pass build/top/ci.pass",
+    "rtl/tile/control/sb_dispatcher.v":
+        "make -k build/control/contract.pass build/top/ci.pass",
     "fpga/starboard.lpf":                        FLOW_TEST,
     "scripts/flow/synth.tcl":                    FLOW_TEST,
     "scripts/flow/gate_convert.py":              FLOW_TEST,
@@ -1113,7 +1114,7 @@ def module_constants(lines, module):
     return constants
 
 
-def miter_wrapper(ports, original, constants, whens, assumes, invariants, reset):
+def miter_wrapper(ports, original, constants, whens, assumes, invariants, reset, histories=()):
     """Verilog of the miter top, its checks and the memories it cuts out."""
     gold = {name: port[:2] for name, port in ports["gold"].items()}
     gate = {name: port[:2] for name, port in ports["gate"].items()}
@@ -1156,9 +1157,13 @@ def miter_wrapper(ports, original, constants, whens, assumes, invariants, reset)
     for memory in memories:
         compared[memory + ".read_data"] = (gold_inputs[memory + ".read_data"], None)
 
+    history_names = {name: verilog_name("history." + name) for name, _ in histories}
+
     def translate(condition):
         def replace(match):
             name = match.group(1)
+            if name in history_names:
+                return history_names[name]
             if name in shared:
                 return verilog_name(name)
             if name in outputs or name in compared:
@@ -1263,6 +1268,16 @@ def miter_wrapper(ports, original, constants, whens, assumes, invariants, reset)
                                                             ",\n        ".join(connections)))
         lines.append("")
 
+    # Environment history, low in a reset cycle and until the condition has held
+    for name, condition in histories:
+        seen = verilog_name("history.seen." + name)
+        lines += ["    reg  %s;" % seen,
+                  "    always @(posedge plant_clock)",
+                  "        %s <= !%s && (%s || %s);" % (seen, verilog_name(reset), seen,
+                                                       translate(condition)),
+                  "    wire %s = %s && !%s;" % (history_names[name], seen, verilog_name(reset)),
+                  ""]
+
     for index, (label, expression) in enumerate(checks):
         lines.append("    (* keep *) wire check_%d = %s;" % (index, expression))
     lines += ["", "    always @* begin",
@@ -1288,8 +1303,11 @@ def miter_proof(args, row, module, source, mutant, libraries):
     includes = " ".join("-I%s" % os.path.join(ROOT, include) for include in VERILOG_INCLUDES)
 
     # Names used by conditions, exposed as outputs of both copies
-    names = sorted({match.group(1) for text in [condition for _, condition in args.when]
-                    + args.assume + args.invariant for match in CONDITION_NAME.finditer(text)})
+    histories = [name for name, _ in args.history]
+    conditions = [condition for _, condition in args.when + args.history] + args.assume \
+        + args.invariant
+    names = sorted({match.group(1) for text in conditions
+                    for match in CONDITION_NAME.finditer(text)} - set(histories))
 
     # Both copies with registers exposed and memories cut out
     script = (miter_prepare(module, includes, libraries, source, "gold", names)
@@ -1312,7 +1330,7 @@ def miter_proof(args, row, module, source, mutant, libraries):
 
     constants = module_constants(read_lines(source), module)
     wrapper, checks, memories = miter_wrapper(ports, original, constants, args.when, args.assume,
-                                              args.invariant, args.reset)
+                                              args.invariant, args.reset, args.history)
     with open(os.path.join(work, "miter.v"), "w") as handle:
         handle.write(wrapper)
 
@@ -1340,6 +1358,8 @@ def miter_proof(args, row, module, source, mutant, libraries):
           % (cells[-1] if cells else "?", len(checks), " ".join(memories) or "none"))
     for signal, condition in args.when:
         print("  compared %s only while %s" % (signal, condition))
+    for name, condition in args.history:
+        print("  %s set once %s has held since reset" % (name, condition))
     for condition in args.assume:
         print("  assumed %s" % condition)
     for condition in args.invariant:
@@ -1452,6 +1472,10 @@ def main():
                              metavar=("SIGNAL", "CONDITION"),
                              help="with --miter, compare SIGNAL (a port, register or memory read "
                                   "data, with an optional [msb:lsb]) only while CONDITION holds")
+    equivalence.add_argument("--history", nargs=2, action="append", default=[],
+                             metavar=("NAME", "CONDITION"),
+                             help="with --miter, a bit NAME for the other conditions, high from "
+                                  "the cycle after CONDITION holds until the next reset")
     equivalence.add_argument("--assume", action="append", default=[], metavar="CONDITION",
                              help="with --miter, hold CONDITION in every cycle")
     equivalence.add_argument("--invariant", action="append", default=[], metavar="CONDITION",

@@ -78,7 +78,7 @@ Met:
 | Every rebuilt unit alone, a third above its clock | matcher 110.14 MHz, dispatcher 95.12, crossbar 166.92, channel 120.55, trace 114.04, engines 102.51 to 157.95, memory core 177.71 (runs/2026-12-22-rebuild.rst, runs/2026-12-22-matcher-register-files.rst, runs/2026-12-23-dispatcher-area.rst) |
 | Rates and determinism at the top level | tile 180.49 MB/s of column reads and result writes (bar 150) with host write data at 120.57 MB/s (bar 118), no frame dropped, refresh on; 688,848 tile cycles and 6,144 trace entries equal with and without host traffic (`make top-rate`) |
 | Memory-level rates | 272.1 MB/s carried (152.5 tile + 119.5 host) at 150 MB/s tile demand, 347.3 MB/s with the tile unlimited (`make mem-rate`) |
-| Planted faults | 14 rows: active rows F2 to F5, F8, F10, F12, F13 and F14 caught, F1, F6, F7, F9 and F11 equivalent (`make faults`, in CI) |
+| Planted faults | 21 rows: active rows F2 to F5, F8, F10, F12 to F16 and F18 to F21 caught, F1, F6, F7, F9, F11 and F17 equivalent (`make faults`, in CI) |
 | Hand-off | pin and bank plan (doc/pinout.rst, generated), clock and reset plan (spec sections 2 and 3), floorplan with the placement picture of the whole design (spec section 10) |
 | Design without the matchers | every clock and hold met on all four seeds at 276757b with router1: tile_clk 79.84 to 82.21 MHz, mem_clk 109.03 to 123.43, eth_tx_clk 172.77 to 180.31, receive clock 154.97 to 204.16; crossings and I/O pass (`make fpga-full FPGA_VARIANT=no_matchers`) |
 

@@ -62,8 +62,14 @@ FAULTS_PROOF_F11 := \
     --when address_range '!(bad_argument && (start_state <= S_HEADER || start_state == S_FINAL \
         || start_state == S_FAIL || (start_state == S_COUNT && step == 0)))'
 
+# A start comes only after word 0 has been written since reset
+FAULTS_PROOF_F17 := --history control_written 'config_write && config_index == 0' \
+                    --when extremes control_written --assume '!start || control_written' \
+                    --invariant 'control_written || (state == STATE_IDLE && word_index == 0)'
+
 faults-proofs:
 	$(FAULTS_PLANT) --work $(FAULTS_BUILD) equivalence F1 --miter $(FAULTS_PROOF_F1)
 	$(FAULTS_PLANT) --work $(FAULTS_BUILD) equivalence F6 --miter $(FAULTS_PROOF_F6)
 	$(FAULTS_PLANT) --work $(FAULTS_BUILD) equivalence F7 --miter $(FAULTS_PROOF_F7)
 	$(FAULTS_PLANT) --work $(FAULTS_BUILD) equivalence F11 --miter $(FAULTS_PROOF_F11)
+	$(FAULTS_PLANT) --work $(FAULTS_BUILD) equivalence F17 --miter $(FAULTS_PROOF_F17)

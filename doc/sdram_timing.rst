@@ -196,22 +196,65 @@ register and the assumed clock skew, which gives the limits below.
    Tristate            0.155 ns     9.545 ns
    ==================  ===========  ========
 
-The tristate registers are fed straight from four release registers in the
-controller, one per byte lane, which synthesis keeps apart. Each drives the
-eight tristate registers of its lane, so no net reaches both SDRAM banks and no
-LUT sits on the path. nextpnr times this path within mem_clk. Before the copies
-were made, one inverter LUT after a single enable register drove all 32
-tristate registers over both banks, and one routed seed left only 0.30 ns. Note that the earlier enable path, a fabric register and the
-same kind of inverter driving all 32 pads, took up to 10.08 ns at 7d4e462
-(section 5.1), when it ended at the pads and nextpnr did not time it.
+The tristate registers are fed straight from the release register in the
+controller, with no LUT on the path, and nextpnr times this path within
+mem_clk. The controller declares one kept release register per byte lane, but
+synthesis folds the four bits into one flip-flop, because wreduce merges
+identical bits of a register whatever its keep attribute. One flip-flop
+therefore drives all 32 tristate registers over both banks. Before the
+inverter was removed, one inverter LUT after a single enable register drove
+them, and one routed seed left only 0.30 ns. Note that the earlier enable
+path, a fabric register and the same kind of inverter driving all 32 pads,
+took up to 10.08 ns at 7d4e462 (section 5.3), when it ended at the pads and
+nextpnr did not time it.
 
-The check has not yet been run on a routed design with the tristate registers.
-sb_sdram_phy was synthesized alone with scripts/flow/synth.tcl and routed by
-nextpnr-ecp5, which placed all 88 of its flip-flops (24 command, address and
-mask registers, 32 tristate and 32 capture registers) in the 57 I/O cells and
-left no TRELLIS_FF in the fabric.
+5.1 Routed figures at 276757b
+-----------------------------
 
-5.1 Earlier structure at 7d4e462
+The check was run on the four routed seeds of the whole design at 276757b
+(router1). The worst figure of each path class and the site of the release
+register are listed below.
+
+.. table:: Routed check at 276757b, whole design
+
+   ======  ================  ================  ==========  ============  ======
+   Seed    Registers in I/O  Release register  Data input  Enable input  Result
+   ======  ================  ================  ==========  ============  ======
+   1       57 of 57 pins     X84/Y42           6.784 ns    6.184 ns      pass
+   2       57 of 57 pins     X102/Y33          6.885 ns    7.197 ns      pass
+   3       57 of 57 pins     X103/Y29          6.183 ns    7.351 ns      pass
+   4       57 of 57 pins     X108/Y33          6.932 ns    7.438 ns      pass
+   Limit   all                                 9.59 ns     9.54 ns
+   ======  ================  ================  ==========  ============  ======
+
+The clock skew was 0.000 ns on every seed, which is again nextpnr's model of
+the global network (section 5.3). In the design without matchers the enable
+input took 3.082 to 3.498 ns on the four seeds of the same commit.
+
+5.2 Placement of the release register
+-------------------------------------
+
+In the whole design the controller is placed at the right edge, beside the host
+link and the memory arbiter, with most of its cells in columns 95 to 123 and
+rows 6 to 29. Its DQ pins are in column 0, rows 35 to 86. The release register
+sits between the two, in columns 84 to 108. Its net runs along one row on 15 to
+18 horizontal wires of six tiles to column 3 and then along the edge, so lane 0
+in rows 83 and 86 is the latest on every seed. The register is loaded through
+six LUT levels from the controller's issue registers, and its input arrives
+6.33 to 7.26 ns after the clock. The two cycles together take 13.4 to 14.4 ns,
+and the placer splits them about evenly. In the design without matchers the
+controller is placed by its pins (columns 2 to 30), and seed 1 put the register
+at X8/Y47 with an enable input of 3.307 ns.
+
+The register cannot be moved to the banks while the controller stays at the
+right edge. Held in row 60 by the DQ pins, it gave an enable input of 2.590 ns
+on seed 2, but its own input took 11.35 ns and mem_clk failed at 88.14 MHz
+(runs/2026-12-23-dq-enable-placement.rst). The enable input can come down only
+with the controller by its pins, or with a second register stage that gives the
+crossing a cycle of its own. That stage would raise the enable with the first
+beat, which section 3.3 allows.
+
+5.3 Earlier structure at 7d4e462
 --------------------------------
 
 In the earlier structure the enable was one fabric register and an inverter

@@ -103,13 +103,19 @@ if a held bus reaches one.
 W3. The SDRAM DQ output enable is held inverted in a tristate register in the
 I/O cell of each pin. The controller still raises it one cycle before the first
 write beat, so READ_TO_WRITE stays at 13 cycles (with 12 the FPGA could drive
-DQ up to 0.46 ns before the part releases it). At 900fc53 one inverter LUT fed
-all 32 tristate registers, and that input took 8.42 to 9.24 ns against the
-9.54 ns the check allows, so seed 2 left only 0.30 ns. The release is now held
-in four kept registers, one per byte lane, with no LUT before the tristate
-registers. In the routed whole design (276757b, four seeds) the enable input
-takes 6.184 to 7.438 ns against 9.54 ns, longer than the 3.4 to 4.5 ns of the
-design without matchers. The routes of the longer figures were not examined.
+DQ up to 0.46 ns before the part releases it). The controller's release is four
+bits, one per byte lane, but synthesis folds them into one flip-flop, which
+drives all 32 tristate registers. The placer puts it between the controller,
+which sits at the right edge beside the host link and the memory arbiter, and
+the DQ pins at the left edge. The enable input takes 6.184 to 7.438 ns at
+276757b and 6.677 to 7.627 ns at 44ba95b against 9.54 ns, where the design
+without matchers, whose controller sits by its pins, gives about 3.3 ns
+(runs/2026-12-23-dq-enable-placement.rst, runs/2026-12-23-aggregation-extremes.rst).
+Held beside the pins the flip-flop's own input took 11.35 ns and mem_clk
+failed at 88.14 MHz (seed 2), so the placement is unchanged. A second release
+register by the pins, which the enable budget allows (SDRAM timing, section
+3.3), or a region for the whole controller would shorten the path. Neither was
+tried.
 
 W5. The Murphi models check that the end can be reached, not fairness, and do
 not check the size of the drain margin (L + 8); a one-cycle drain also passes.

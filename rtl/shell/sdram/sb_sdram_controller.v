@@ -629,8 +629,8 @@ module sb_sdram_controller #(
     // meets its command at the PHY registers.
     reg  [3:0]  write_beats_left;
 
-    // One DQ release register per byte lane, kept apart in synthesis, so that
-    // no single net reaches the enable registers of both SDRAM banks
+    // One DQ release bit per byte lane. Synthesis still folds the four
+    // equal bits into one flip-flop, which drives all 32 tristate registers.
     (* keep *) reg [3:0] dq_release;
     assign phy_dq_release = dq_release;
 

@@ -80,8 +80,8 @@ module sb_sdram_phy (
     endgenerate
 
     // Each pin has its own register holding the release (1 for high
-    // impedance), loaded from its byte lane's copy in the controller, so it
-    // drives T with no inverter and is placed in the I/O cell. The registers clear to 0 at configuration, so DQ is driven low
+    // impedance), loaded from its byte lane's bit of the controller's
+    // release, so it drives T with no inverter and is placed in the I/O cell. The registers clear to 0 at configuration, so DQ is driven low
     // until the first mem_clk edge. The SDRAM drives DQ only after a READ, so
     // the two never contend.
     sb_output_register #(.WIDTH(32)) u_dq_release (

@@ -16,10 +16,12 @@ last checked against.
 K2 Crossbar and FIFOs
 ---------------------
 
-The crossbar with its pipes takes 7,414 logic cells in the routed netlist of
-the whole design (276757b seed 1, attributed by source file and
-connectivity, runs/2026-12-23-release-checks.rst), above the design goal of
-about 7,000 and well above the specification's estimate of 3,000. The
+The crossbar with its pipes takes 7,469 logic cells in the routed netlist of
+the whole design of release 1.1 (44ba95b seed 1, attributed by source file and
+connectivity, runs/2026-12-23-aggregation-extremes.rst), above the design goal
+of about 7,000 and well above the specification's estimate of 3,000. Release
+1.0 gave 7,414 (276757b seed 1, runs/2026-12-23-release-checks.rst), with the
+same crossbar RTL. The
 crossbar of 276757b is that of d378a0e. With that RTL the whole design gave
 7,395 by the same method (b906178 seed 1,
 runs/2026-12-23-whole-design-routed.rst) and the design without matchers
@@ -37,10 +39,13 @@ run of 944b9ec and is not given in its record.
 K3 Job queues, dispatcher and registers
 ---------------------------------------
 
-The dispatcher, queues, tile registers and tile memory arbiter take 4,880
-logic cells in the routed whole design (276757b seed 1,
-runs/2026-12-23-release-checks.rst), against the design goal of about 4,000
-and the specification's estimate of 2,000. b906178 gave 5,021 by the same
+The dispatcher, queues, tile registers and tile memory arbiter take 5,036
+logic cells in the routed whole design of release 1.1 (44ba95b seed 1,
+runs/2026-12-23-aggregation-extremes.rst), against the design goal of about
+4,000 and the specification's estimate of 2,000. Release 1.0 gave 4,880
+(276757b seed 1, runs/2026-12-23-release-checks.rst). The dispatcher of
+release 1.1 reads one more stage word for aggregation and maps to 3,763 LUT4
+out of context against 3,709. b906178 gave 5,021 by the same
 method (runs/2026-12-23-whole-design-routed.rst). Three attempts have missed
 the goal. The rebuild into a sequential dispatcher (4977cf8) took the row
 from 10,464 logic cells in the routed design without matchers of 86d4af6
@@ -89,12 +94,15 @@ the memory core (controller with its arbiter) at 276757b, as recorded for
 met at 125.22 to 127.39 MHz on the four seeds, and the worst mem_clk path of
 the committed seed is the SDRAM read data's way from a DQ input register on
 the left edge to the host link on the right, 7.85 ns with 6.86 ns of routing
-(runs/2026-12-23-release-checks.rst).
+(runs/2026-12-23-release-checks.rst). In release 1.1 (44ba95b) mem_clk is met
+at 117.74 to 125.39 MHz, and the committed seed's worst path is the same one,
+7.97 ns with 6.99 ns of routing (runs/2026-12-23-aggregation-extremes.rst).
 
 W2. The held-data buses are bounded (Specification, section 4) in the routed
 whole design, 1,427 held-bus endpoints per seed at 276757b with a worst slack
-of 2.569 ns over the four seeds, and no unlisted crossing is found
-(runs/2026-12-23-release-checks.rst). nextpnr reports an endpoint reached from
+of 2.569 ns over the four seeds (runs/2026-12-23-release-checks.rst) and at
+44ba95b with 3.062 ns (runs/2026-12-23-aggregation-extremes.rst), and no
+unlisted crossing is found. nextpnr reports an endpoint reached from
 two clocks once per clock without naming the launching one, so the check takes
 its worst arrival from either, which can only be pessimistic. It does not time
 the LUT RAM inputs fed by unused pins of the write slice, so the check fails
@@ -137,12 +145,14 @@ W10. RawSocketTransport of the host library has never been run; there is no
 board or network here.
 
 W11. The aggregation and multiply-add units are over their per-unit estimates
-out of context. At 276757b one aggregation unit takes 1,596 logic cells
-against 1,200 (runs/2026-12-23-aggregation-baseline.rst) and one multiply-add
-unit 1,468 against 1,400 (make engines-ooc). In the routed whole design of
-the release the four aggregation units take 6,826 logic cells against 4,800
-and the six multiply-add units 8,139 against 8,400 (276757b seed 1,
-runs/2026-12-23-release-checks.rst). Estimates are reported, not targets.
+out of context. In release 1.1 one aggregation unit, with minimum and maximum,
+takes 1,727 logic cells against 1,200, and 1,596 in release 1.0
+(runs/2026-12-23-aggregation-extremes.rst). One multiply-add unit takes 1,468
+against 1,400 (make engines-ooc at 276757b, unchanged since). In the routed
+whole design of release 1.1 the four aggregation units take 7,274 logic cells
+against 4,800 and the six multiply-add units 8,152 against 8,400 (44ba95b seed
+1). Estimates are reported, not targets. The limit of a tenth on the growth of
+the aggregation units is met (8.2% out of context, 6.6% routed).
 
 W12. Every SRAM instance is shown free of collided reads by a reason in spec
 section 7.9 and by simulation, not by a proof. Every testbench now fails on a
@@ -181,7 +191,14 @@ of doc/crossbar_table.rst, which make fabric-table-check regenerates and
 compares in CI and which passed at 276757b (runs/2026-12-23-release-checks.rst).
 
 W20. Poll reads wait while an end is pending or served, so a poll round can
-start late by one end service, at most the read-out of a grouped result.
+start late by one end service, at most the read-out of a grouped result. The
+end sequencer serves one job at a time, so a job that ends while another
+job's grouped results are read out waits for them. Each group takes at least
+37 cycles (read, load, sign, 32 division steps and two result words), and 39
+with minimum and maximum, which send four words, so the wait behind 512 groups
+is about 19,000 to 20,000 tile cycles. The top-level case trace_extremes shows
+it: a chain of 90 rows beside a grouped job took 2,588 tile cycles against 298
+alone.
 
 W21. The matchers' pattern copy takes 296 cycles per matcher inside the start
 sequencer (Specification, section 7.7), so a job with matchers starts about
@@ -223,5 +240,5 @@ running at a wrong frequency is not modelled.
 4 Parts not built
 =================
 
-P1. Minimum and maximum in the aggregation units belong to a later release.
-The group table reserves their bits.
+None. Minimum and maximum in the aggregation units, the one part left out of
+release 1.0, are built (Specification, section 7.10).

@@ -17,8 +17,8 @@ K2 Crossbar and FIFOs
 ---------------------
 
 The crossbar with its pipes takes 7,469 logic cells in the routed netlist of
-the whole design of release 1.1 (44ba95b seed 1, attributed by source file and
-connectivity, runs/2026-12-23-aggregation-extremes.rst), above the design goal
+the whole design of release 1.1 (f55b230 seed 1, attributed by source file and
+connectivity, runs/2026-12-23-release-1.1-checks.rst), above the design goal
 of about 7,000 and well above the specification's estimate of 3,000. Release
 1.0 gave 7,414 (276757b seed 1, runs/2026-12-23-release-checks.rst), with the
 same crossbar RTL. The
@@ -40,8 +40,8 @@ K3 Job queues, dispatcher and registers
 ---------------------------------------
 
 The dispatcher, queues, tile registers and tile memory arbiter take 5,036
-logic cells in the routed whole design of release 1.1 (44ba95b seed 1,
-runs/2026-12-23-aggregation-extremes.rst), against the design goal of about
+logic cells in the routed whole design of release 1.1 (f55b230 seed 1,
+runs/2026-12-23-release-1.1-checks.rst), against the design goal of about
 4,000 and the specification's estimate of 2,000. Release 1.0 gave 4,880
 (276757b seed 1, runs/2026-12-23-release-checks.rst). The dispatcher of
 release 1.1 reads one more stage word for aggregation and maps to 3,763 LUT4
@@ -74,11 +74,11 @@ tried.
 2 Tests and checks not run or not passing
 =========================================
 
-None at 276757b, release 1.0 (runs/2026-12-23-release-checks.rst). The whole design routes and meets
-every clock and hold on all four seeds since the flow uses router1
-(runs/2026-12-23-whole-design-routed.rst), and make top-rate carries the host's
-write data at line rate with no frame dropped since 9b23860
-(runs/2026-12-23-host-rate.rst).
+None at f55b230, release 1.1 (runs/2026-12-23-release-1.1-checks.rst), as at
+276757b, release 1.0 (runs/2026-12-23-release-checks.rst). make ooc and the
+design without the matchers were not run on release 1.1. The aggregation
+engine and the dispatcher, the two units that changed, were run alone
+(runs/2026-12-23-aggregation-extremes.rst).
 
 3 Weaknesses and limits
 =======================
@@ -94,14 +94,14 @@ the memory core (controller with its arbiter) at 276757b, as recorded for
 met at 125.22 to 127.39 MHz on the four seeds, and the worst mem_clk path of
 the committed seed is the SDRAM read data's way from a DQ input register on
 the left edge to the host link on the right, 7.85 ns with 6.86 ns of routing
-(runs/2026-12-23-release-checks.rst). In release 1.1 (44ba95b) mem_clk is met
+(runs/2026-12-23-release-checks.rst). In release 1.1 (f55b230) mem_clk is met
 at 117.74 to 125.39 MHz, and the committed seed's worst path is the same one,
-7.97 ns with 6.99 ns of routing (runs/2026-12-23-aggregation-extremes.rst).
+7.97 ns with 6.99 ns of routing (runs/2026-12-23-release-1.1-checks.rst).
 
 W2. The held-data buses are bounded (Specification, section 4) in the routed
 whole design, 1,427 held-bus endpoints per seed at 276757b with a worst slack
 of 2.569 ns over the four seeds (runs/2026-12-23-release-checks.rst) and at
-44ba95b with 3.062 ns (runs/2026-12-23-aggregation-extremes.rst), and no
+f55b230 with 3.062 ns (runs/2026-12-23-release-1.1-checks.rst), and no
 unlisted crossing is found. nextpnr reports an endpoint reached from
 two clocks once per clock without naming the launching one, so the check takes
 its worst arrival from either, which can only be pessimistic. It does not time
@@ -116,9 +116,9 @@ bits, one per byte lane, but synthesis folds them into one flip-flop, which
 drives all 32 tristate registers. The placer puts it between the controller,
 which sits at the right edge beside the host link and the memory arbiter, and
 the DQ pins at the left edge. The enable input takes 6.184 to 7.438 ns at
-276757b and 6.677 to 7.627 ns at 44ba95b against 9.54 ns, where the design
+276757b and 6.677 to 7.627 ns at f55b230 against 9.54 ns, where the design
 without matchers, whose controller sits by its pins, gives about 3.3 ns
-(runs/2026-12-23-dq-enable-placement.rst, runs/2026-12-23-aggregation-extremes.rst).
+(runs/2026-12-23-dq-enable-placement.rst, runs/2026-12-23-release-1.1-checks.rst).
 Held beside the pins the flip-flop's own input took 11.35 ns and mem_clk
 failed at 88.14 MHz (seed 2), so the placement is unchanged. A second release
 register by the pins, which the enable budget allows (SDRAM timing, section
@@ -150,9 +150,10 @@ takes 1,727 logic cells against 1,200, and 1,596 in release 1.0
 (runs/2026-12-23-aggregation-extremes.rst). One multiply-add unit takes 1,468
 against 1,400 (make engines-ooc at 276757b, unchanged since). In the routed
 whole design of release 1.1 the four aggregation units take 7,274 logic cells
-against 4,800 and the six multiply-add units 8,152 against 8,400 (44ba95b seed
-1). Estimates are reported, not targets. The limit of a tenth on the growth of
-the aggregation units is met (8.2% out of context, 6.6% routed).
+against 4,800 and the six multiply-add units 8,152 against 8,400 (f55b230
+seed 1, runs/2026-12-23-release-1.1-checks.rst). Estimates are reported, not
+targets. The limit of a tenth on the growth of the aggregation units is met
+(8.2% out of context, 6.6% routed).
 
 W12. Every SRAM instance is shown free of collided reads by a reason in spec
 section 7.9 and by simulation, not by a proof. Every testbench now fails on a
@@ -217,8 +218,9 @@ pass 19 to 23 at d378a0e (runs/2026-12-22-release-checks.rst), and then
 climbed. Two seeds of d378a0e without timing weights did the same
 (runs/2026-12-23-whole-design-routed.rst). router2 was not run on 276757b. The
 flow uses router1 (Specification, section 10), which took 1,144 to 1,255 s
-(19 to 21 minutes) per seed on the release
-(runs/2026-12-23-release-checks.rst).
+(19 to 21 minutes) per seed on release 1.0
+(runs/2026-12-23-release-checks.rst) and 1,551 to 1,650 s on release 1.1,
+beside other runs (runs/2026-12-23-release-1.1-checks.rst).
 
 W25. Two columns read in step whose burst addresses fold to one bank in the
 controller's bank hash cost a PRECHARGE and an ACTIVE per burst. In the rate

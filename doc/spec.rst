@@ -1005,17 +1005,17 @@ design routes on all four seeds.
 
 The whole design is routed by router1. router2 brought its overuse down to
 between 1,457 and 3,142 wires on every seed and then climbed, with or without
-timing weights (Known Issues, W24), while router1 routes it in 19 to 26
-minutes per seed (release 1.0 and 44ba95b). With router1
+timing weights (Known Issues, W24), while router1 routes it in 19 to 28
+minutes per seed (releases 1.0 and 1.1). With router1
 every clock meets its target, hold included, on all four seeds (Run Record:
 Whole Design Routed with router1).
 
-The figure below is the placement of the whole design at 44ba95b on the
-committed seed 1, from make fpga-full. scripts/flow/placement_png.py gives
+The figure below is the placement of the whole design of release 1.1
+(f55b230) on the committed seed 1, from make fpga-full. scripts/flow/placement_png.py gives
 each unit's cells one colour and writes the legend beside the picture, and
 the legend is not committed. The crossbar is red, the dispatcher green, the
 shell yellow and the trace purple.
 
-.. figure:: ../runs/images/2026-12-23-extremes-44ba95b-seed1.png
+.. figure:: ../runs/images/2026-12-23-release-f55b230-seed1.png
 
-   Placement of the whole design, 44ba95b, seed 1
+   Placement of the whole design, f55b230, seed 1

@@ -835,9 +835,9 @@ cycles after the issue of its last counted row, and the two-value path in the
 third cycle after the take of its last word. No job's rows are done before
 the cycle after the take of its last word, and an ungrouped job with minimum
 and maximum reads entry 0 back only when both its paths are done. A row is
-thus kept in flight
-for one cycle after its table write, and a job without minimum and maximum
-ends in the same cycle as in release 1.0, when the write came a cycle later.
+thus kept in flight for one cycle after its table write, and a job without
+minimum and maximum ends in the same cycle as in release 1.0, when the write
+came a cycle later.
 A hold of the last row costs no cycle when that row does not count. An
 overflow is found in the cycle of the row's table write, also as in release
 1.0. In an ungrouped job the sum of entry 0 is neither checked nor used.
@@ -855,7 +855,7 @@ counted in the same group.
 .. table:: Aggregation rates
 
    ===================================  ===================================================================
-   Job                                  Rows issued per cycle
+   Job                                  Rows per cycle
    ===================================  ===================================================================
    ungrouped                            2
    ungrouped with minimum and maximum   1 less the holds, and only rows that count issue
@@ -882,9 +882,11 @@ of a group or of the ungrouped result is taken straight from the table's read
 register, which holds until the next read. In any other job word 3 is 0,
 because the register can still hold an entry of an earlier job.
 
-One engine takes 1,743 logic cells, 637 FF and 4 EBR out of context, against
-1,596, 716 and 3 in release 1.0, which is 9.2% more logic
-(runs/2026-12-23-aggregation-extremes.rst). The block RAM count grows from 12
+One engine takes 1,727 logic cells, 628 FF and 4 EBR out of context, against
+1,596, 716 and 3 in release 1.0, which is 8.2% more logic, and the four
+engines take 7,274 logic cells in the routed whole design against 6,826, 6.6%
+more (runs/2026-12-23-aggregation-extremes.rst,
+runs/2026-12-23-release-1.1-checks.rst). The block RAM count grows from 12
 to 16 for the four engines because the 144-bit entry that release 1.0 reserved
 is now written. The limit of a tenth applies to logic cells.
 

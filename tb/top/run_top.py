@@ -34,14 +34,14 @@ TEST_SETS = {
            "board_reset_mid_traffic", "join_stage", "jobs_ending_together", "trace_poll_phase",
            "tile_reset_first_cycle", "link_loss_first_frame", "board_reset_first_access",
            "transmit_reset_first_response", "extremes_chain", "extremes_grouped",
-           "release_1_0_jobs", "trace_extremes"],
+           "release_1_0_jobs", "release_1_1_jobs", "trace_extremes"],
     "full": ["q6", "engines", "errors", "tile_reset_mid_traffic", "reset_no_rerun",
              "link_drop_reconnect", "lost_response", "trace_determinism",
              "board_reset_mid_traffic", "link_rules", "console_and_flash", "starvation",
              "drift", "join_stage", "jobs_ending_together", "trace_poll_phase",
              "tile_reset_first_cycle", "link_loss_first_frame", "board_reset_first_access",
              "transmit_reset_first_response", "extremes_chain", "extremes_grouped",
-             "release_1_0_jobs", "trace_extremes"],
+             "release_1_0_jobs", "release_1_1_jobs", "trace_extremes"],
     "smoke": ["q6"],
 }
 

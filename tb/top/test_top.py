@@ -1983,6 +1983,48 @@ async def release_1_0_jobs(dut):
     bench.check_board()
 
 
+# Tile cycles at small and full size of each job run alone from a tile reset,
+# measured by this test on release 1.1 (commit f55b230)
+RELEASE_1_1_CYCLES = {
+    "release_chain_extremes":    (636,   4960),
+    "release_grouped_extremes":  (3331,  9852),
+    "release_selection":         (494,   4350),
+    "release_multiply_add":      (536,   4858),
+}
+
+
+@cocotb.test(timeout_time=6 * SCALE, timeout_unit="ms")
+async def release_1_1_jobs(dut):
+    bench = await bench_for(dut)
+    space = region_part(0, 4, 8)
+
+    plans = [
+        top_jobs.extremes_chain(space, rows(300, 3000), "chain_extremes", seed=90),
+        top_jobs.grouped_runs(space, rows(600, 6000), 64, "grouped_extremes",
+                              empty=range(2, 64, 5), seed=91),
+        top_jobs.selection(space, rows(301, 3001), seed=92),
+        top_jobs.multiply_add(space, rows(301, 3001), seed=93),
+    ]
+    for plan in plans:
+        plan.name = "release_" + plan.name
+    rings = rings_for(space, plans, 0x5400)
+
+    faults = []
+    measured = {}
+    for plan in plans:
+        await bench.tile_reset()
+        rings[plan.queue].head = 0
+        status, = await run_alone(bench, {plan.queue: rings[plan.queue]}, [plan], faults)
+        measured[plan.name] = status.tile_cycles
+        wanted = RELEASE_1_1_CYCLES[plan.name][0 if SMALL else 1]
+        if status.tile_cycles != wanted:
+            faults.append(f"{plan.name}: {status.tile_cycles} tile cycles, {wanted} in "
+                          f"release 1.1")
+    dut._log.info("tile cycles: %s", measured)
+    assert not faults, "; ".join(faults)
+    bench.check_board()
+
+
 @cocotb.test(timeout_time=8 * SCALE, timeout_unit="ms")
 async def trace_extremes(dut):
     bench = await bench_for(dut)

@@ -460,29 +460,42 @@ test must accept either outcome.
    Tile memory requests in one cycle             The tile memory arbiter grants at most once in four enabled cycles, round robin from the
                                                  requester after the one last granted (channels 0 to 7, dispatcher 8). After a tile reset the
                                                  lowest-numbered requester comes first. The order depends only on the tile's own state.
-   Dispatcher's own memory requests              The dispatcher presents its status and result writes first, then the reads of the job being
-                                                 started, then poll reads. A request once presented is held until it is granted, so a status
-                                                 write can wait behind one read presented before it. No poll read is presented while a job's
-                                                 end is pending or being served.
+   Dispatcher's own memory requests              The dispatcher presents its status writes first, then result writes, then the reads of the
+                                                 job being started, then poll reads. A request once presented is held until it is granted, so
+                                                 a status write can wait behind one result write or read presented before it. No poll read is
+                                                 presented while a job's end is pending or being served, but poll reads go on while results
+                                                 are read out.
    Two queues competing for one engine or pipe   The job fetched first is placed first. Jobs fetched in one round are fetched in queue order
                                                  0 to 4. While the oldest fetched job cannot be placed, no later job is placed, and every
                                                  unit freed is held for it.
    Two jobs ending in one cycle                  A placed job takes the lowest free of eight job slots, which it keeps until its status word
                                                  has been written. In every enabled cycle a job whose engine holds an error code is failed,
                                                  and otherwise one whose final unit has finished is finished. Two enabled cycles later it is
-                                                 pending. The end sequencer, when idle, takes the lowest pending slot and ends that job whole
-                                                 (results, status write, freeing of its units) before it takes the next. Jobs that end in one
-                                                 cycle, or while another job's end is served, therefore get their status words in slot order.
-                                                 A job that failed its checks before placement is served only when no slot is pending.
+                                                 pending. The end sequencer, when idle, takes the lowest pending slot and serves it whole
+                                                 before it takes the next: a failed job is drained and gets its status word, a job ending in
+                                                 a write channel gets its status word, and a job ending in aggregation is handed to the
+                                                 result writer, which frees every unit of the job but its aggregation engine. Jobs that end
+                                                 in one cycle, or while another job's end is served, are therefore served in slot order. A
+                                                 job that failed its checks before placement is served only when no slot is pending.
                                                  JOBS_DONE and JOBS_FAILED count each status write when the tile memory arbiter grants it,
                                                  and the trace's job end events come in the same order. The tile cycles field of a job that
                                                  waited includes the wait.
+   Two aggregation jobs ending in one cycle      Both are handed to the writer, the lower slot first, five enabled cycles apart. The writer
+                                                 reads out their results in hand-off order, one job after the other, and each job's slot
+                                                 becomes pending again after its last result word is taken, so the status words come in hand-
+                                                 off order. Every other job's end is served while results are read out.
+   Job placed on units freed by a hand-off       The units freed at a hand-off can be placed in another job in the next enabled cycle, while
+                                                 the results are read out. The slot in the writer then holds its aggregation engine alone,
+                                                 and an error of a unit of the other job is never counted against it.
+   Job failing during a read-out                 The failed job is drained and gets its status word while the read-out goes on. The drain
+                                                 aborts and flushes only the failed job's units. Its status write can wait behind one result
+                                                 write presented before it.
    HOLD written while jobs run                   Setting HOLD ends the poll round, discards poll replies still due, and keeps the start
                                                  sequencer from taking a fetched job or beginning a placement. A placement already begun
                                                  completes, and the job starts if it places. A job whose arguments are being loaded continues
                                                  to its checks and waits before placement, and one that fails them gets its status word.
-                                                 Running jobs finish and their status words are written. Clearing HOLD starts a round as
-                                                 given in 2.3.
+                                                 Running jobs finish, read-outs go on, and their status words are written. Clearing HOLD
+                                                 starts a round as given in 2.3.
    Register write while a job runs               A running job takes nothing from the registers, because its configuration and areas come
                                                  from its argument block. TILE_CONTROL, POLL_INTERVAL, TRACE_CONTROL and every QUEUE_ENABLE
                                                  can be written at any time, and writes to read-only registers are ignored. POLL_INTERVAL is
@@ -527,10 +540,12 @@ test must accept either outcome.
                                                  that cycle and the job end event in the next, which never has another dispatcher event. The
                                                  job end is then stamped one cycle after the dispatch.
    Tile reset while jobs run                     Running and ending jobs get no status word, except one whose status write the tile issued
-                                                 before the enable stopped. Every write the tile issued is performed, and a write burst whose
-                                                 beats were partly sent is completed with masked beats. Fetched jobs not yet started are
-                                                 dropped, and their slots were advanced, so the host posts them again (2.3). Queues come out
-                                                 disabled, HOLD is set, and TRACE_COUNT reads 0. The trace buffer keeps its content.
+                                                 before the enable stopped. A job whose results are being read out gets no status word, and
+                                                 part of its result area may be written. Every write the tile issued is performed, and a
+                                                 write burst whose beats were partly sent is completed with masked beats. Fetched jobs not
+                                                 yet started are dropped, and their slots were advanced, so the host posts them again (2.3).
+                                                 Queues come out disabled, HOLD is set, and TRACE_COUNT reads 0. The trace buffer keeps its
+                                                 content.
    Tile register access during a tile reset      From the TILE_RESET write until SHELL_STATUS bits 3:2 read 0, a tile register access ends at
                                                  once: a read returns 0 and a write is dropped. An access already passed to the tile ends the
                                                  same way, and a write among them that reaches the tile is undone by the reset. Shell
@@ -542,7 +557,8 @@ test must accept either outcome.
                                                  never cuts a request, and requests of the old session taken after it are answered with
                                                  status 2.
    Link loss during a request                    The request and every frame already whole in the receive buffer are performed. Their
-                                                 responses are sent and lost, and the partial frame is dropped.
+                                                 responses are sent and lost, and the partial frame is dropped. The tile does not see the
+                                                 link, so running jobs and read-outs finish and their status words are written.
    Loss of PLL_ETH lock during a response        The response on the wire is cut, and the responses queued behind it are lost. Requests
                                                  go on being performed in order. Each response waits for the transmit side to return and is
                                                  dropped if it has not within 0.66 ms, and the next request is taken after it. The session,

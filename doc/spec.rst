@@ -666,15 +666,16 @@ mixes that place are tabulated in crossbar_table.rst.
 7.7 Dispatcher
 --------------
 
-The dispatcher has two sequencers and one memory requester. The start
-sequencer takes one job at a time through fetch, argument load (the header and
-stage bursts, and the pattern blocks of matchers), check, placement, commit,
-configuration and start. The end sequencer serves jobs that have ended. Poll
+The dispatcher has two sequencers, a result writer and one memory requester.
+The start sequencer takes one job at a time through fetch, argument load (the
+header and stage bursts, and the pattern blocks of matchers), check, placement,
+commit, configuration and start. The end sequencer serves jobs that have ended,
+and the result writer reads the results of aggregation jobs out to memory. Poll
 reads are timed by the poll interval alone and their data is taken whatever the
 sequencers are doing. The requester takes the end sequencer's requests first,
-then argument reads, then poll reads, and a request once presented is held
-until it is granted. A poll read presented when HOLD is set is discarded like
-one already issued.
+then the writer's, then argument reads, then poll reads, and a request once
+presented is held until it is granted. A poll read presented when HOLD is set
+is discarded like one already issued.
 
 The checks use one adder over several cycles and follow the interface's check
 order. A job that passes them is placed, given the lowest free of eight job
@@ -689,32 +690,118 @@ Every cycle each job slot's end flag is formed from the held unit flags: failed
 when an engine of the job holds an error code, finished when the job's final
 unit holds finished (the last stage's write channel, or its aggregation engine
 with the results ready). Failed wins over finished. The flags pass through
-two registered cycles into a pending set, and the end sequencer, when
-idle, takes the lowest pending slot. Freeing a slot also clears its flag in
-every delay register, so a slot freed and placed again within the delay is not
-served twice. A finished job's aggregation results are written, its status word is
-requested only after every result write of the job has been granted by the
-tile memory arbiter, and its units and slot are freed. A failed job is drained:
-its channels, engines and pipes are aborted, the end sequencer waits L + 8
-enabled cycles so every outstanding read has returned, flushes the job's
-sources, ports and pipes, writes the error status and frees the units. The
-arbiter grants from the requests presented at the start of a cycle, so a unit
-can be granted in the cycle in which it is aborted; the drain wait counts from
-the abort and covers this.
+two registered cycles into a pending set, and the end sequencer, when idle,
+takes the lowest pending slot. Freeing a slot, or handing it to the writer,
+also clears its flag in every delay register, so a slot is never served twice
+for one flag.
+
+The end sequencer reads the slot record in four cycles and then does one of
+four things:
+
+* A failed job is drained. Its channels, engines and pipes are aborted, the end
+  sequencer waits L + 8 enabled cycles so every outstanding read has returned,
+  flushes the job's sources, ports and pipes, writes the error status and frees
+  the units. The arbiter grants from the requests presented at the start of a
+  cycle, so a unit can be granted in the cycle in which it is aborted; the drain
+  wait counts from the abort and covers this.
+* A finished job whose final unit is a write channel gets its status word, and
+  then its units and slot are freed.
+* A finished job whose final unit is an aggregation engine is handed to the
+  writer, in the fourth cycle of the record read. The end sequencer flushes the
+  aggregation engine's input routes and ports, frees and flushes every other
+  engine, channel and pipe of the job, cuts the slot's engine mask to the
+  aggregation engine, sets the slot's writer bit and appends the slot to the
+  writer's queue. It is idle again in the next cycle.
+* A slot whose writer bit is set comes back when its results are written, and
+  goes straight to its status word, after which the aggregation engine and the
+  slot are freed.
+
+The writer bit masks the slot's ordinary end flag from the hand-off until the
+slot is freed, so the aggregation engine's held flags cannot make the slot
+pending again, and an error of a unit that is now placed in another job is not
+counted against the slot. While the bit is set, the end sequencer reads the
+record's unit lists as holding the aggregation engine alone. The hand-off is
+done at once whether the writer is busy or not, so a slot waiting for the
+writer holds no channel, pipe or other engine, takes no place in the end
+sequencer's pick and does not hold back poll reads. Freeing the upstream units
+at the hand-off lets the oldest fetched job be placed during a read-out.
+
+The writer takes the slots of its queue one at a time, in hand-off order. The
+queue has four entries, one per aggregation engine, because a slot keeps its
+engine until it is freed. For each slot the writer takes the engine's result
+words into a buffer of its own, four words to a burst, presents the burst to
+the requester, waits for the burst's last beat and goes on. It counts the rows
+out from the result words: the count word of an ungrouped result, or the sum
+of the count words of the groups. In the enabled cycle
+after it takes the job's last word it writes the count and the rows in into
+the slot record, and in the same cycle it sets the slot's results-written flag.
+The flag passes through the two delay registers into the pending set like an
+ordinary end flag. When the store's write port is taken by a status beat of the
+end sequencer, the count and the flag wait one cycle. The writer moves to the
+next slot of its queue after the last beat of the job's last burst.
+
+The status request of a slot whose writer bit is set is held while the writer
+still has a burst of that slot not sent, so the status word is requested only
+after every result write of the job has been granted, and memory performs the
+tile's writes in order. A job whose first stage is a regular expression has its
+rows in taken from its matcher at the hand-off, because the matcher is freed
+then.
+
+The delays above depend only on tile-cycle events. A job whose final unit is a
+write channel takes the tile cycles of release 1.1 when it runs alone. An
+aggregation job run alone takes exactly two enabled cycles more. Its first
+result word is taken in the same cycle as in release 1.1, because the hand-off
+falls in the cycle in which the end sequencer used to begin the read-out and
+the writer starts in the next. Its last word is then taken in the same cycle
+too, because every result burst is sent within ten cycles and the engine
+spends at least 37 cycles on each group, and an ungrouped result is one burst.
+From the last word to the status step, release 1.1 took seven cycles (the
+burst presented, granted and its four beats sent). The second pass takes nine:
+the count written and the flag set, the flag in the two delay registers, the
+end sequencer's pick and its four-cycle record read.
 
 The delay from a job's end to its status request therefore depends only on
-jobs that ended earlier or in the same cycle in a lower slot, on a read the
-requester has already presented, and on memory grants. Poll rounds keep a fixed
-phase to the dispatch of every job they fetch, because a job is fetched by a
-round and placed a fixed number of cycles after it, so a presented poll read
-delays a job's status by the same amount on every run. Nothing depends on a
-free-running counter, and two runs of one job give the same tile-cycles field
-and trace.
+jobs that ended earlier or in the same cycle in a lower slot, on a request the
+requester has already presented, on memory grants and, for an aggregation job,
+on the read-outs queued before its own. Poll rounds keep a fixed phase to the
+dispatch of every job they fetch, because a job is fetched by a round and
+placed a fixed number of cycles after it, so a presented poll read delays a
+job's status by the same amount on every run. Nothing depends on a
+free-running counter, and two runs of one job mix give the same tile-cycles
+fields and trace.
 
-Poll reads are held back while an end flag is in the delay registers or the end
-sequencer is at work, so a status request never waits behind a poll read. A
-poll round can therefore start late by the length of an end service, at most
-the read-out of a grouped result.
+Poll reads are held back while an ordinary or results-written end flag is in
+the delay registers or the end sequencer is at work, so a status request never
+waits behind a poll read. An end service never includes a read-out, so a poll
+round starts late by at most one end service for each job that ends in the
+round, whatever the group count of a job in the writer.
+
+A read-out reaches other jobs only through the requester and the tile memory
+arbiter. The writer presents at most one burst per 37 enabled cycles (one per
+two groups, or per group with minimum and maximum, and an engine spends at
+least 37 cycles on a group). A burst takes one grant, after which the arbiter
+grants nobody for three cycles, and it holds the requester until it is granted,
+which takes at most 32 cycles with all nine requesters waiting, and then for
+its four beats. The bounds below follow, with W = 36 the longest that a request
+of the dispatcher waits behind one writer burst. None depends on the group
+count.
+
+* A job whose final unit is a write channel and which runs for T enabled cycles
+  alone takes at most T + 4 x (ceil(T' / 37) + 1) + W cycles beside a read-out,
+  where T' is the bound itself: each writer grant within its run delays one of
+  its own grants by at most four cycles, and its status request can wait behind
+  one burst. For the 90-row chain of the top-level bench (T = 298 at the small
+  size) the bound is 382.
+* A job posted during a read-out is fetched by the first poll round that starts
+  after its sequence word is written, at most POLL_INTERVAL + 5 x (W + 4) + L +
+  4 enabled cycles after that write, and started at most its fetch-to-start
+  figure on an idle tile (table below) plus W for each of its argument reads
+  (the header burst, one burst per stage and 37 per matcher) after its fetch.
+  This holds when its units are free and no other job ends or starts
+  meanwhile.
+
+An aggregation job that ends during another job's read-out waits in the queue
+for that read-out to finish before its own begins.
 
 A fetch is decided on the second beat of its poll reply, and the new HEAD and
 SEQ are written to the tile registers in the next enabled cycle, which can be
@@ -728,8 +815,11 @@ the end sequencer still holds its fields for the write beats.
 
 The start and end sequencers keep their words in two stores, 512 x 64 for the
 argument, descriptor and pattern words of the job being started and 64 x 64
-for the slot records and the burst being written. A matcher's pattern is
-copied into it one word per cycle, 296 cycles per matcher. The table below
+for the slot records and the status burst being written. The writer keeps its
+burst in a 4 x 64 register file and its queue in a 4 x 59 register file (slot,
+engine, grouped bit, result area and rows in of each entry). A matcher's
+pattern is copied into the first store one word per cycle, 296 cycles per
+matcher. The table below
 gives the cycles measured on the tile-level bench on an idle tile with the
 stall enable always high.
 
@@ -740,7 +830,7 @@ stall enable always high.
    ============================================  ==============  ============================
    one-stage selection                           100             15
    four stages, ending in a write channel        186             15
-   Q6, ending in aggregation                     184             26
+   Q6, ending in aggregation                     184             28
    ============================================  ==============  ============================
 
 7.8 Trace capture

@@ -1940,13 +1940,16 @@ async def extremes_grouped(dut):
 
 
 # Tile cycles at small and full size of each job run alone from a tile reset,
-# measured by this test on release 1.0 (commit 276757b)
+# measured by this test on release 1.0 (commit 276757b). Every one of these
+# jobs ends in aggregation, so each takes the two cycles of the writer's second
+# pass more (Specification, section 7.7).
+SECOND_PASS = 2
 RELEASE_1_0_CYCLES = {
-    "release_q6":           (795,    6565),
-    "release_grouped":      (1756,   6772),
-    "release_grouped_512":  (20996,  31811),
-    "release_join_stage":   (621,    4943),
-    "release_regex_count":  (557,    3700),
+    "release_q6":           (795 + SECOND_PASS,    6565 + SECOND_PASS),
+    "release_grouped":      (1756 + SECOND_PASS,   6772 + SECOND_PASS),
+    "release_grouped_512":  (20996 + SECOND_PASS,  31811 + SECOND_PASS),
+    "release_join_stage":   (621 + SECOND_PASS,    4943 + SECOND_PASS),
+    "release_regex_count":  (557 + SECOND_PASS,    3700 + SECOND_PASS),
 }
 
 
@@ -1976,7 +1979,7 @@ async def release_1_0_jobs(dut):
         measured[plan.name] = status.tile_cycles
         wanted = RELEASE_1_0_CYCLES[plan.name][0 if SMALL else 1]
         if status.tile_cycles != wanted:
-            faults.append(f"{plan.name}: {status.tile_cycles} tile cycles, {wanted} in "
+            faults.append(f"{plan.name}: {status.tile_cycles} tile cycles, {wanted} from "
                           f"release 1.0")
     dut._log.info("tile cycles: %s", measured)
     assert not faults, "; ".join(faults)
@@ -1984,12 +1987,13 @@ async def release_1_0_jobs(dut):
 
 
 # Tile cycles at small and full size of each job run alone from a tile reset,
-# measured by this test on release 1.1 (commit f55b230)
+# measured by this test on release 1.1 (commit f55b230). The two jobs ending in
+# aggregation take the writer's second pass more.
 RELEASE_1_1_CYCLES = {
-    "release_chain_extremes":    (636,   4960),
-    "release_grouped_extremes":  (3331,  9852),
-    "release_selection":         (494,   4350),
-    "release_multiply_add":      (536,   4858),
+    "release_chain_extremes":    (636 + SECOND_PASS,   4960 + SECOND_PASS),
+    "release_grouped_extremes":  (3331 + SECOND_PASS,  9852 + SECOND_PASS),
+    "release_selection":         (494,                 4350),
+    "release_multiply_add":      (536,                 4858),
 }
 
 
@@ -2018,7 +2022,7 @@ async def release_1_1_jobs(dut):
         measured[plan.name] = status.tile_cycles
         wanted = RELEASE_1_1_CYCLES[plan.name][0 if SMALL else 1]
         if status.tile_cycles != wanted:
-            faults.append(f"{plan.name}: {status.tile_cycles} tile cycles, {wanted} in "
+            faults.append(f"{plan.name}: {status.tile_cycles} tile cycles, {wanted} from "
                           f"release 1.1")
     dut._log.info("tile cycles: %s", measured)
     assert not faults, "; ".join(faults)

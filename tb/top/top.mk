@@ -126,6 +126,30 @@ $(TOP_DIR)/rate.pass: $(TOP_DIR)/rate.stamp
 	touch $@
 
 # ------------------------------------------------------------------------------
+# Aggregation rates with minimum and maximum
+# ------------------------------------------------------------------------------
+# Not part of make full, because the run takes longer than two minutes.
+
+.PHONY: top-extremes-rate
+
+TOP_SETTINGS_extremes_rate  = --module test_extremes_rate --tests extremes_rate --size full \
+                              --public sb_shell sb_tile_registers
+TOP_EXTREMES_RATE_TIMEOUT  ?= 1h
+
+top-extremes-rate: $(TOP_DIR)/extremes_rate.pass
+
+$(TOP_DIR)/extremes_rate.pass: $(TOP_DIR)/extremes_rate.stamp
+	@mkdir -p $(TOP_DIR)
+	timeout $(TOP_EXTREMES_RATE_TIMEOUT) $(TOP_RUN) --build $(TOP_DIR)/extremes_rate \
+	    $(TOP_SETTINGS_extremes_rate) --summary $(TOP_DIR)/extremes_rate.json \
+	    > $(TOP_DIR)/extremes_rate.log 2>&1 || \
+	    { grep -E "extremes:|failed|Error|error|ERROR" $(TOP_DIR)/extremes_rate.log | tail -40; \
+	      echo "top: extremes rate run failed, log in $(TOP_DIR)/extremes_rate.log"; exit 1; }
+	@grep -o "extremes: .*" $(TOP_DIR)/extremes_rate.log
+	@cat $(TOP_DIR)/extremes_rate.json $(TOP_DIR)/extremes_rate/extremes_rate_figures.json
+	touch $@
+
+# ------------------------------------------------------------------------------
 # Planted faults
 # ------------------------------------------------------------------------------
 # Each plant is a testbench module that breaks one RTL rule while Q6 runs in

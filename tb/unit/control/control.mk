@@ -32,7 +32,7 @@ control_modules = python3 $(CONTROL_TB)/run.py tile --module $(2) --build $(CONT
                   tail -3 $(CONTROL_DIR)/$(1).log; echo "$(CONTROL_DIR)/$(1).log: failed"; exit 1; }
 
 .PHONY: control-force control-lint control-icarus control-placer control-trace control-tile \
-        control-no-matchers control-contract control-long control-test control-ooc
+        control-no-matchers control-contract control-writer control-long control-test control-ooc
 
 control-force:
 
@@ -133,8 +133,48 @@ control-long:
 	CONTROL_PLACER_BUSY=8 python3 $(CONTROL_TB)/run.py placer --build $(CONTROL_DIR)/placer_long \
 	    > $(CONTROL_DIR)/placer_long.log 2>&1 || { tail -20 $(CONTROL_DIR)/placer_long.log; exit 1; }
 
+# ------------------------------------------------------------------------------
+# Result writer, with jobs alone measured on the tile of release 1.1
+# ------------------------------------------------------------------------------
+
+WRITER_DIR     := build/control-writer
+WRITER_RELEASE := f55b230
+WRITER_OLD     := $(WRITER_DIR)/release_1_1
+WRITER_SOURCES := $(sort $(wildcard rtl/tile/*.v rtl/tile/control/*.v rtl/tile/fabric/*.v \
+                    rtl/tile/engines/*.v rtl/asic/*.v))
+
+$(WRITER_DIR)/writer.stamp: control-force
+	@$(CONTROL_STAMP) $@ $(CONTROL_TILE) $(CONTROL_BENCH)
+
+# Every tile source is built from its release copy, and a file added since
+# then from an empty one. Headers come from the working tree, so they must
+# not have changed.
+$(WRITER_DIR)/release_1_1.json: $(WRITER_DIR)/writer.stamp
+	rm -rf $(WRITER_OLD) && mkdir -p $(WRITER_OLD)
+	git archive $(WRITER_RELEASE) rtl | tar -x -C $(WRITER_OLD)
+	git diff --quiet $(WRITER_RELEASE) -- 'rtl/*.vh' || \
+	    { echo "tile headers changed since $(WRITER_RELEASE)"; exit 1; }
+	touch $(WRITER_OLD)/empty.v
+	WRITER_RECORD=$(abspath $@).new python3 $(CONTROL_TB)/run.py tile --module test_writer \
+	    --tests jobs_alone --build $(WRITER_OLD)/tile \
+	    $$(for source in $(WRITER_SOURCES); do \
+	        if [ -f $(WRITER_OLD)/$$source ]; then echo --replace $$source=$(WRITER_OLD)/$$source; \
+	        else echo --replace $$source=$(WRITER_OLD)/empty.v; fi; done) \
+	    > $(WRITER_DIR)/release_1_1.log 2>&1 || \
+	    { tail -5 $(WRITER_DIR)/release_1_1.log; echo "$(WRITER_DIR)/release_1_1.log: failed"; exit 1; }
+	mv $@.new $@
+
+$(WRITER_DIR)/writer.pass: $(WRITER_DIR)/release_1_1.json
+	WRITER_FIGURES=$(abspath $<) python3 $(CONTROL_TB)/run.py tile --module test_writer \
+	    --build $(WRITER_DIR)/tile > $(WRITER_DIR)/writer.log 2>&1 || \
+	    { grep -E "FAIL|Error|assert|ERROR|COLLISION" $(WRITER_DIR)/writer.log | head -20; \
+	      tail -3 $(WRITER_DIR)/writer.log; echo "$(WRITER_DIR)/writer.log: failed"; exit 1; }
+	touch $@
+
+control-writer: $(WRITER_DIR)/writer.pass
+
 control-test: control-lint control-icarus control-placer control-trace control-tile control-no-matchers \
-              control-contract
+              control-contract control-writer
 
 # ------------------------------------------------------------------------------
 # Out-of-context timing at 50 MHz with a third of margin (outside CI)

@@ -499,6 +499,28 @@ class UnitMonitor:
         return job
 
 
+class ResultTakes:
+    """Enabled cycles in which an aggregation engine's result word is taken."""
+
+    def __init__(self, bench):
+        try:
+            self.valid, self.ready = bench.dut.result_valid, bench.dut.result_ready
+        except AttributeError as missing:
+            raise CheckFailure("sb_tile lacks a result stream net: %s" % missing)
+        self.takes = []
+        bench.observers.append(self.sample)
+
+    def sample(self, index):
+        taken = int(self.valid.value) & int(self.ready.value)
+        for number in range(4):
+            if taken >> number & 1:
+                self.takes.append((index, 10 + number))
+
+    def of(self, engine, after, before):
+        """Takes of one engine (10 to 13) in after < index <= before."""
+        return [index for index, taker in self.takes if taker == engine and after < index <= before]
+
+
 # =============================================================================
 # Jobs at fixed addresses, posted again for repeated runs
 # =============================================================================

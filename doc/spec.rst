@@ -675,7 +675,7 @@ reads are timed by the poll interval alone and their data is taken whatever the
 sequencers are doing. The requester takes the end sequencer's requests first,
 then the writer's, then argument reads, then poll reads, and a request once
 presented is held until it is granted. A poll read presented when HOLD is set
-is discarded like one already issued.
+is held until its grant and then discarded like one already issued.
 
 The checks use one adder over several cycles and follow the interface's check
 order. A job that passes them is placed, given the lowest free of eight job
@@ -707,17 +707,19 @@ four things:
 * A finished job whose final unit is a write channel gets its status word, and
   then its units and slot are freed.
 * A finished job whose final unit is an aggregation engine is handed to the
-  writer, in the fourth cycle of the record read. The end sequencer flushes the
-  aggregation engine's input routes and ports, frees and flushes every other
-  engine, channel and pipe of the job, cuts the slot's engine mask to the
-  aggregation engine, sets the slot's writer bit and appends the slot to the
-  writer's queue. It is idle again in the next cycle.
+  writer, in the fourth cycle of the record read. The end sequencer clears the
+  aggregation engine's input routes, so that its ports read no source, and
+  flushes its ports. It frees and flushes every other engine, channel and pipe
+  of the job, cuts the slot's engine mask to the aggregation engine, sets the
+  slot's writer bit and appends the slot to the writer's queue. The slot's flag
+  is cleared in both delay registers and in the cycle's own flag. The end
+  sequencer is idle again in the next cycle.
 * A slot whose writer bit is set comes back when its results are written, and
   goes straight to its status word, after which the aggregation engine and the
   slot are freed.
 
 The writer bit masks the slot's ordinary end flag from the hand-off until the
-slot is freed, so the aggregation engine's held flags cannot make the slot
+slot is freed, when the bit and the results-written flag are both cleared, so the aggregation engine's held flags cannot make the slot
 pending again, and an error of a unit that is now placed in another job is not
 counted against the slot. While the bit is set, the end sequencer reads the
 record's unit lists as holding the aggregation engine alone. The hand-off is
@@ -730,18 +732,26 @@ The writer takes the slots of its queue one at a time, in hand-off order. The
 queue has four entries, one per aggregation engine, because a slot keeps its
 engine until it is freed. For each slot the writer takes the engine's result
 words into a buffer of its own, four words to a burst, presents the burst to
-the requester, waits for the burst's last beat and goes on. It counts the rows
-out from the result words: the count word of an ungrouped result, or the sum
-of the count words of the groups. In the enabled cycle
-after it takes the job's last word it writes the count and the rows in into
-the slot record, and in the same cycle it sets the slot's results-written flag.
-The flag passes through the two delay registers into the pending set like an
-ordinary end flag. When the store's write port is taken by a status beat of the
-end sequencer, the count and the flag wait one cycle. The writer moves to the
-next slot of its queue after the last beat of the job's last burst.
+the requester, waits for the burst's last beat and goes on. A last burst of
+fewer than four words is sent with the other beats masked. The writer counts
+the rows out of each slot from 0: the count word of an ungrouped result, or
+the sum of the count words of the groups. In the enabled cycle after it takes
+the job's last word it writes the count and the rows in into the slot record,
+and in the same cycle it sets the slot's results-written flag. The flag passes
+through the two delay registers into the pending set like an ordinary end
+flag. The writer moves to the next slot of its queue after the last beat of
+the job's last burst and once the count is written.
 
-The status request of a slot whose writer bit is set is held while the writer
-still has a burst of that slot not sent, so the status word is requested only
+The store of the slot records has one write port, which goes first to the end
+sequencer's status beats (steps 1, 3, 4 and 5 of a status), then to the
+writer's count, then to the start sequencer's record writes. A write that
+loses waits for the first cycle in which the port is free, so the count and
+its flag can wait up to three cycles and a record write of a job being placed
+can wait for the count.
+
+The status request of a slot whose writer bit is set is not presented while
+the writer still has a burst of that slot not sent, so it never holds the
+requester against the writer, so the status word is requested only
 after every result write of the job has been granted, and memory performs the
 tile's writes in order. A job whose first stage is a regular expression has its
 rows in taken from its matcher at the hand-off, because the matcher is freed
@@ -763,7 +773,8 @@ end sequencer's pick and its four-cycle record read.
 The delay from a job's end to its status request therefore depends only on
 jobs that ended earlier or in the same cycle in a lower slot, on a request the
 requester has already presented, on memory grants and, for an aggregation job,
-on the read-outs queued before its own. Poll rounds keep a fixed phase to the
+on the read-outs queued before its own and on every end served or pending in a
+lower slot when its results-written flag becomes pending. Poll rounds keep a fixed phase to the
 dispatch of every job they fetch, because a job is fetched by a round and
 placed a fixed number of cycles after it, so a presented poll read delays a
 job's status by the same amount on every run. Nothing depends on a
@@ -771,34 +782,38 @@ free-running counter, and two runs of one job mix give the same tile-cycles
 fields and trace.
 
 Poll reads are held back while an ordinary or results-written end flag is in
-the delay registers or the end sequencer is at work, so a status request never
-waits behind a poll read. An end service never includes a read-out, so a poll
-round starts late by at most one end service for each job that ends in the
-round, whatever the group count of a job in the writer.
+the delay registers or the end sequencer is at work. No poll read is presented
+after an end flag forms, so a status request waits behind at most one poll
+read, presented before its flag. An end service never includes a read-out, so
+a poll round is held by at most two end services for each aggregation job
+(the hand-off and the status) and one for each other job that ends in it,
+whatever the group count of a job in the writer.
 
 A read-out reaches other jobs only through the requester and the tile memory
-arbiter. The writer presents at most one burst per 37 enabled cycles (one per
-two groups, or per group with minimum and maximum, and an engine spends at
-least 37 cycles on a group). A burst takes one grant, after which the arbiter
-grants nobody for three cycles, and it holds the requester until it is granted,
-which takes at most 32 cycles with all nine requesters waiting, and then for
-its four beats. The bounds below follow, with W = 36 the longest that a request
-of the dispatcher waits behind one writer burst. None depends on the group
-count.
+arbiter. Within one job's read-out the writer presents at most one burst per
+37 enabled cycles (one per two groups, or per group with minimum and maximum,
+and the engine reads a group only after the last word of the one before is
+taken). A burst takes one grant, after which the arbiter grants nobody for
+three cycles, and it holds the requester until it is granted and then for its
+four beats. With other requesters waiting, a burst presented just after a
+grant to the dispatcher waits 35 cycles for its own. A request of the
+dispatcher is presented in the cycle after the burst's last beat, so it waits
+at most W = 40 cycles behind one burst, or W0 = 9 with no channel requesting.
+The bounds below follow for the read-out of one job, and none depends on its
+group count.
 
 * A job whose final unit is a write channel and which runs for T enabled cycles
-  alone takes at most T + 4 x (ceil(T' / 37) + 1) + W cycles beside a read-out,
-  where T' is the bound itself: each writer grant within its run delays one of
-  its own grants by at most four cycles, and its status request can wait behind
-  one burst. For the 90-row chain of the top-level bench (T = 298 at the small
-  size) the bound is 382.
-* A job posted during a read-out is fetched by the first poll round that starts
-  after its sequence word is written, at most POLL_INTERVAL + 5 x (W + 4) + L +
-  4 enabled cycles after that write, and started at most its fetch-to-start
-  figure on an idle tile (table below) plus W for each of its argument reads
-  (the header burst, one burst per stage and 37 per matcher) after its fetch.
-  This holds when its units are free and no other job ends or starts
-  meanwhile.
+  alone takes at most T' = T + 4 x (ceil(T' / 37) + 2) + W cycles beside the
+  read-out. Each writer grant within its run, and the read-out's own status
+  write, delays one of its own grants by at most four cycles, and its status
+  request can wait behind one burst.
+* A job posted during the read-out, while no channel of another job requests,
+  is fetched by the first poll round that starts after its sequence word is
+  written, at most POLL_INTERVAL + 5 x (W0 + 4) + L + 4 enabled cycles after
+  that write. It is started at most its fetch-to-start figure on an idle tile
+  (table below) plus W0 for each of its argument reads (the header burst, one
+  burst per stage and 37 per matcher) after its fetch, when its units are free
+  and no other job ends meanwhile.
 
 An aggregation job that ends during another job's read-out waits in the queue
 for that read-out to finish before its own begins.

@@ -310,16 +310,17 @@ module sb_dispatcher #(
     end
 
     // -------------------------------------------------------------------------
-    // Memory requester shared by the END sequencer, the START sequencer and polls
+    // Memory requester shared by the END sequencer, the writer, the START
+    // sequencer and polls
     // -------------------------------------------------------------------------
-    localparam [1:0] OWNER_POLL  = 2'd0,
-                     OWNER_START = 2'd1,
-                     OWNER_END   = 2'd2;
+    localparam [1:0] OWNER_POLL   = 2'd0,
+                     OWNER_START  = 2'd1,
+                     OWNER_END    = 2'd2,
+                     OWNER_WRITER = 2'd3;
 
     reg  [1:0]   request_owner;
     reg          write_sending;
     reg  [1:0]   write_beat;
-    reg  [3:0]   write_words;
     reg  [1:0]   return_beat;
     reg  [7:0]   owner_queue;
     reg  [2:0]   owner_write;
@@ -330,7 +331,9 @@ module sb_dispatcher #(
     // adder when the request is presented
     wire         end_wants;
     wire [20:0]  end_base;
-    wire [8:0]   end_offset;
+    wire         writer_wants;
+    wire [20:0]  writer_base;
+    wire [8:0]   writer_offset;
     wire         start_wants;
     wire [20:0]  start_base;
     wire [5:0]   start_offset;
@@ -338,21 +341,35 @@ module sb_dispatcher #(
     wire [20:0]  poll_base;
     wire [11:0]  poll_offset;
 
-    wire         idle_port   = !mreq_valid && !write_sending;
-    wire         present_end   = idle_port && end_wants;
-    wire         present_start = idle_port && !end_wants && start_wants;
-    wire         present_poll  = idle_port && !end_wants && !start_wants && poll_wants;
-    wire         granted     = mreq_valid && mreq_grant;
-    wire         end_granted = granted && request_owner == OWNER_END;
-    wire         write_done  = write_sending && write_beat == 2'd3;
+    wire         idle_port      = !mreq_valid && !write_sending;
+    wire         present_end    = idle_port && end_wants;
+    wire         present_writer = idle_port && !end_wants && writer_wants;
+    wire         present_start  = idle_port && !end_wants && !writer_wants && start_wants;
+    wire         present_poll   = idle_port && !end_wants && !writer_wants && !start_wants
+                                  && poll_wants;
+    wire         granted        = mreq_valid && mreq_grant;
+    wire         end_granted    = granted && request_owner == OWNER_END;
+    wire         writer_granted = granted && request_owner == OWNER_WRITER;
+    wire         write_done     = write_sending && write_beat == 2'd3;
+    wire         end_write_done    = write_done && request_owner == OWNER_END;
+    wire         writer_write_done = write_done && request_owner == OWNER_WRITER;
 
-    wire [20:0]  request_base   = present_end   ? end_base :
-                                  present_start ? start_base : poll_base;
-    wire [11:0]  request_offset = present_end   ? {3'd0, end_offset} :
-                                  present_start ? {6'd0, start_offset} : poll_offset;
+    // The status burst always has four words and starts at its address
+    wire [20:0]  request_base   = present_end    ? end_base :
+                                  present_writer ? writer_base :
+                                  present_start  ? start_base : poll_base;
+    wire [11:0]  request_offset = present_end    ? 12'd0 :
+                                  present_writer ? {3'd0, writer_offset} :
+                                  present_start  ? {6'd0, start_offset} : poll_offset;
 
-    assign mwdata = store_b_data;
-    assign mwmask = write_sending ? {8{write_words[write_beat]}} : 8'd0;
+    // Status beats come from store B, result beats from the writer's buffer
+    wire [63:0]  writer_word;
+    wire [3:0]   writer_words;
+    wire         writer_sending = request_owner == OWNER_WRITER;
+
+    assign mwdata = writer_sending ? writer_word : store_b_data;
+    assign mwmask = !write_sending ? 8'd0 :
+                    writer_sending ? {8{writer_words[write_beat]}} : 8'hff;
 
     always @(posedge clock or posedge reset) begin
         if (reset) begin
@@ -376,10 +393,12 @@ module sb_dispatcher #(
                     owner_queue[owner_write] <= (request_owner == OWNER_START);
                     owner_write              <= owner_write + 3'd1;
                 end
-            end else if (present_end || present_start || present_poll) begin
+            end else if (present_end || present_writer || present_start || present_poll) begin
                 mreq_valid    <= 1'b1;
-                mreq_write    <= present_end;
-                request_owner <= present_end ? OWNER_END : present_start ? OWNER_START : OWNER_POLL;
+                mreq_write    <= present_end || present_writer;
+                request_owner <= present_end    ? OWNER_END :
+                                 present_writer ? OWNER_WRITER :
+                                 present_start  ? OWNER_START : OWNER_POLL;
                 mreq_address  <= request_base + {9'd0, request_offset};
             end
 
@@ -813,22 +832,19 @@ module sb_dispatcher #(
     // -------------------------------------------------------------------------
     // END sequencer state, declared here for the store B port
     // -------------------------------------------------------------------------
-    localparam [3:0] E_IDLE    = 4'd0,
-                     E_RECORD  = 4'd1,
-                     E_DRAIN   = 4'd2,
-                     E_RESULTS = 4'd3,
-                     E_BURST   = 4'd4,
-                     E_STATUS  = 4'd5,
-                     E_WRITE   = 4'd6,
-                     E_FREE    = 4'd7;
+    localparam [2:0] E_IDLE    = 3'd0,
+                     E_RECORD  = 3'd1,
+                     E_DRAIN   = 3'd2,
+                     E_STATUS  = 3'd3,
+                     E_WRITE   = 3'd4,
+                     E_FREE    = 3'd5;
 
-    reg  [3:0]   end_state;
+    reg  [2:0]   end_state;
     reg  [2:0]   end_step;
     reg  [3:0]   end_slot;
     reg  [5:0]   end_store_address;
     reg          end_store_read;
     reg  [5:0]   end_store_read_address;
-    wire [63:0]  sum_word;
     wire [63:0]  status_beat0;
     wire [63:0]  status_beat1;
     wire [63:0]  status_beat2;
@@ -846,15 +862,18 @@ module sb_dispatcher #(
     // One select per source of a store B word. The selects are kept as nets
     // of their own, so that synthesis does not repeat the decode in every
     // data bit.
-    (* keep *) wire write_sum;
+    (* keep *) wire write_count;
     (* keep *) wire write_beat0;
     (* keep *) wire write_beat1;
     (* keep *) wire write_beat2;
     (* keep *) wire write_beat3;
-    wire         end_store_write = write_sum || write_beat0 || write_beat1 || write_beat2 || write_beat3;
+    wire         end_store_write = write_beat0 || write_beat1 || write_beat2 || write_beat3;
+    wire [2:0]   writer_slot;
+    wire [63:0]  writer_rows_word;
 
-    // START writes a record only in a cycle in which END does not write
-    assign       record_write_ok = !end_store_write;
+    // The writer's rows word waits for a status beat, and START writes a
+    // record only in a cycle in which neither writes
+    assign       record_write_ok = !end_store_write && !write_count;
     wire         record_step     = (start_state == S_COMMIT
                                     || (start_state == S_FAIL && !setup_pending))
                                    && step != 3'd0 && record_write_ok;
@@ -864,12 +883,13 @@ module sb_dispatcher #(
     wire [5:0]   record_address  = {(start_state == S_FAIL) ? 4'd8 : {1'b0, job_slot}, step[1:0] - 2'd1};
 
     always @(*) begin
-        store_b_write         = end_store_write || record_step;
-        store_b_write_address = end_store_write ? end_store_address : record_address;
+        store_b_write         = end_store_write || write_count || record_step;
+        store_b_write_address = end_store_write ? end_store_address :
+                                write_count     ? {1'b0, writer_slot, 2'd2} : record_address;
         store_b_write_data    = ({64{write_copy}}  & store_a_data)
                               | ({64{write_entry}} & {a_high, cycle_count})
                               | ({64{write_units}} & record_units)
-                              | ({64{write_sum}}   & sum_word)
+                              | ({64{write_count}} & writer_rows_word)
                               | ({64{write_beat0}} & status_beat0)
                               | ({64{write_beat1}} & status_beat1)
                               | ({64{write_beat2}} & status_beat2);
@@ -1531,19 +1551,24 @@ module sb_dispatcher #(
         end
     endgenerate
 
+    // A slot handed to the writer ends again only when its results are
+    // written: the writer bit masks the flags that its units still hold.
+    reg  [7:0]   slot_writer;
+    reg  [7:0]   slot_written;
     reg  [7:0]   slot_flag;
     reg  [7:0]   slot_failed;
     integer      s;
     always @(*)
         for (s = 0; s < 8; s = s + 1) begin
             slot_failed[s] = |(slot_engines[14*s +: 14] & engine_failed);
-            slot_flag[s]   = slot_running[s] && (slot_failed[s] || final_done[slot_final[4*s +: 4]]);
+            slot_flag[s]   = slot_running[s] && (slot_writer[s] ? slot_written[s]
+                                                 : slot_failed[s] || final_done[slot_final[4*s +: 4]]);
         end
 
     reg  [7:0]   flag_delayed;
     reg  [7:0]   flag_pending;
     reg  [7:0]   failed_held;
-    wire [7:0]   slot_clear;
+    wire [7:0]   flag_clear;
 
     always @(posedge clock or posedge reset) begin
         if (reset) begin
@@ -1551,8 +1576,8 @@ module sb_dispatcher #(
             flag_pending <= 8'd0;
             failed_held  <= 8'd0;
         end else begin
-            flag_delayed <= slot_flag & ~slot_clear;
-            flag_pending <= flag_delayed & ~slot_clear;
+            flag_delayed <= slot_flag & ~flag_clear;
+            flag_pending <= flag_delayed & ~flag_clear;
             failed_held  <= slot_failed;
         end
     end
@@ -1580,23 +1605,18 @@ module sb_dispatcher #(
     reg  [31:0]  end_rows;
     reg  [31:0]  end_rows_in;
     reg  [31:0]  end_cycles;
-    reg  [8:0]   end_burst;
-    reg  [1:0]   end_position;
-    reg          end_final_burst;
     reg  [5:0]   drain_count;
+    reg  [1:0]   writer_state;
     reg          end_request;
 
-    // The result area until the last result burst, then the status word
-    assign end_wants  = end_request;
-    assign end_base   = end_area;
-    assign end_offset = end_burst;
+    localparam [1:0] W_IDLE    = 2'd0,
+                     W_RESULTS = 2'd1,
+                     W_BURST   = 2'd2;
 
     wire         slot_ready     = flag_pending != 8'd0;
     wire [2:0]   pending_slot   = lowest_of_eight(flag_pending);
     wire         setup_slot     = end_slot[3];
-    wire         sum_valid      = result_valid[end_sum];
-    wire         sum_last       = result_last[end_sum];
-    wire         sum_take       = end_state == E_RESULTS && sum_valid && result_ready[end_sum];
+    wire         second_pass    = !setup_slot && slot_writer[end_slot[2:0]];
     wire [7:0]   sum_error      = engine_error[80 + 8*end_sum +: 8];
     wire [31:0]  tile_cycles    = cycle_count - store_b_data[31:0];
 
@@ -1605,14 +1625,26 @@ module sb_dispatcher #(
     wire [26:0]  written_rows   = channel_rows_written[32*end_write_channel +: 27];
     wire [26:0]  matched_rows   = string_count[32*end_matcher +: 27];
 
-    assign sum_word = result_data[64*end_sum +: 64];
+    // The status of a slot in the writer waits until the writer has sent
+    // every burst of that slot
+    wire         status_held    = second_pass && writer_state != W_IDLE
+                                  && writer_slot == end_slot[2:0];
+
+    assign end_wants = end_request && !status_held;
+    assign end_base  = end_area;
+
+    // Hand-off in the last record step: the aggregation engine stays, every
+    // other unit is freed, and the matcher's count is kept as rows in
+    wire         handoff_now    = end_state == E_RECORD && end_step == 3'd3 && !second_pass
+                                  && !setup_slot && !failed_held[end_slot[2:0]] && end_aggregate;
+    wire [21:0]  sum_engine     = 22'd1 << (5'd10 + {3'd0, end_sum});
+    wire [31:0]  handoff_rows   = end_regex_first ? {5'd0, matched_rows} : store_b_data[63:32];
 
     // Status beats: the fields are registered first, so that each beat is
     // a plain copy of registers and of the record word just read
     assign status_beat0 = {store_b_data[31:0], 16'd0, end_error, 8'd1};
     assign status_beat1 = {end_rows, end_rows_in};
     assign status_beat2 = {16'd0, end_tag, end_cycles};
-    assign write_sum    = sum_take;
     assign write_beat0  = end_state == E_STATUS && end_step == 3'd1;
     assign write_beat1  = end_state == E_STATUS && end_step == 3'd3;
     assign write_beat2  = end_state == E_STATUS && end_step == 3'd4;
@@ -1624,11 +1656,10 @@ module sb_dispatcher #(
     assign memory_job       = 3'd0;
 
     // Record reads: units and result area; then for the status the
-    // descriptor words, the row count, and the placement cycle with the
-    // status address
+    // descriptor words, the rows, and the placement cycle with the status
+    // address. The status beats are read back while they are sent.
     always @(*) begin
-        end_store_address      = {BUFFER_AREA, (end_state != E_STATUS) ? end_position :
-                                               (end_step == 3'd1) ? 2'd0 : end_step[1:0] - 2'd2};
+        end_store_address      = {BUFFER_AREA, (end_step == 3'd1) ? 2'd0 : end_step[1:0] - 2'd2};
         end_store_read         = 1'b0;
         end_store_read_address = {end_slot, 2'd3};
         case (end_state)
@@ -1647,10 +1678,10 @@ module sb_dispatcher #(
             end
             default: ;
         endcase
-        if (mreq_valid && mreq_write && mreq_grant) begin
+        if (end_granted) begin
             end_store_read         = 1'b1;
             end_store_read_address = {BUFFER_AREA, 2'd0};
-        end else if (write_sending && write_beat != 2'd3) begin
+        end else if (write_sending && request_owner == OWNER_END && write_beat != 2'd3) begin
             end_store_read         = 1'b1;
             end_store_read_address = {BUFFER_AREA, write_beat + 2'd1};
         end
@@ -1677,13 +1708,8 @@ module sb_dispatcher #(
             end_rows            <= 32'd0;
             end_rows_in         <= 32'd0;
             end_cycles          <= 32'd0;
-            end_burst           <= 9'd0;
-            end_position        <= 2'd0;
-            end_final_burst     <= 1'b0;
             drain_count         <= 6'd0;
             end_request         <= 1'b0;
-            write_words         <= 4'd0;
-            result_ready        <= 4'd0;
             unit_abort          <= 30'd0;
             unit_free           <= 30'd0;
             flush_sources       <= 16'd0;
@@ -1715,13 +1741,15 @@ module sb_dispatcher #(
                 end
             end
 
-            // Units and final unit, then the result area
+            // Units and final unit, then the result area. A slot in the
+            // writer holds its aggregation engine alone.
             E_RECORD: begin
                 end_step <= end_step + 3'd1;
                 if (end_step == 3'd1) begin
-                    end_engines       <= store_b_data[21:0];
-                    end_channels      <= store_b_data[29:22];
-                    end_pipes         <= store_b_data[37:30];
+                    end_engines       <= second_pass ? 22'd1 << (5'd10 + {3'd0, store_b_data[51:50]})
+                                                     : store_b_data[21:0];
+                    end_channels      <= second_pass ? 8'd0 : store_b_data[29:22];
+                    end_pipes         <= second_pass ? 8'd0 : store_b_data[37:30];
                     end_queue         <= store_b_data[40:38];
                     end_error         <= store_b_data[48:41];
                     end_aggregate     <= store_b_data[49];
@@ -1732,20 +1760,23 @@ module sb_dispatcher #(
                     end_grouped       <= store_b_data[59];
                 end
                 if (end_step == 3'd3) begin
-                    end_area         <= store_b_data[25:5];
-                    end_burst        <= 9'd0;
-                    end_position     <= 2'd0;
                     end_rows         <= 32'd0;
                     end_step         <= 3'd0;
                     if (setup_slot)
                         end_state <= E_STATUS;
-                    else if (failed_held[end_slot[2:0]]) begin
+                    else if (second_pass) begin
+                        end_error <= 8'd0;
+                        end_state <= E_STATUS;
+                    end else if (failed_held[end_slot[2:0]]) begin
                         unit_abort   <= {end_channels, end_engines};
                         drain_count  <= DRAIN_CYCLES;
                         end_state    <= E_DRAIN;
                     end else if (end_aggregate) begin
-                        end_error <= 8'd0;
-                        end_state <= E_RESULTS;
+                        unit_free     <= {end_channels, end_engines & ~sum_engine};
+                        flush_sources <= {end_pipes, end_channels};
+                        flush_engines <= end_engines;
+                        flush_pipes   <= end_pipes;
+                        end_state     <= E_IDLE;
                     end else begin
                         end_error <= 8'd0;
                         end_state <= E_STATUS;
@@ -1773,57 +1804,31 @@ module sb_dispatcher #(
             end
 
             // -----------------------------------------------------------------
-            // Aggregation results, a burst at a time
-            // -----------------------------------------------------------------
-            E_RESULTS: begin
-                result_ready <= 4'd1 << end_sum;
-                if (sum_take) begin
-                    write_words[end_position] <= 1'b1;
-                    end_position <= end_position + 2'd1;
-                    if (end_grouped ? !end_position[0] : (end_burst == 9'd0 && end_position == 2'd0))
-                        end_rows <= end_rows + sum_word[31:0];
-                    if (end_position == 2'd3 || sum_last) begin
-                        result_ready    <= 4'd0;
-                        end_final_burst <= sum_last;
-                        end_request     <= 1'b1;
-                        end_state       <= E_BURST;
-                    end
-                end
-            end
-
-            E_BURST: begin
-                if (write_done) begin
-                    write_words  <= 4'd0;
-                    end_position <= 2'd0;
-                    end_burst    <= end_burst + 9'd1;
-                    end_step     <= 3'd0;
-                    end_state    <= end_final_burst ? E_STATUS : E_RESULTS;
-                end
-            end
-
-            // -----------------------------------------------------------------
             // Status word: beats into the buffer, then one write
             // -----------------------------------------------------------------
+            // Rows are 0 in the status of a failed job. The writer left the
+            // rows of an aggregation job in the record.
             E_STATUS: begin
                 end_step <= end_step + 3'd1;
-                // Rows are 0 in the status of a failed job
                 if (end_step == 3'd1) begin
                     end_tag <= store_b_data[63:48];
                     if (!end_aggregate)
                         end_rows <= (end_error != 8'd0) ? 32'd0 : {5'd0, written_rows};
                 end
-                if (end_step == 3'd2)
+                if (end_step == 3'd2) begin
+                    if (end_aggregate && end_error == 8'd0)
+                        end_rows <= store_b_data[31:0];
                     end_rows_in <= (end_error != 8'd0) ? 32'd0 :
-                                   end_regex_first ? {5'd0, matched_rows} : store_b_data[63:32];
+                                   (end_regex_first && !end_aggregate) ? {5'd0, matched_rows}
+                                                                       : store_b_data[63:32];
+                end
                 if (end_step == 3'd3) begin
                     end_cycles <= setup_slot ? 32'd0 : tile_cycles;
                     end_area   <= store_b_data[57:37];
-                    end_burst  <= 9'd0;
                 end
                 if (end_step == 3'd6) begin
-                    write_words         <= 4'b1111;
-                    end_request         <= 1'b1;
-                    end_state           <= E_WRITE;
+                    end_request <= 1'b1;
+                    end_state   <= E_WRITE;
                 end
             end
 
@@ -1832,10 +1837,8 @@ module sb_dispatcher #(
                     status_ok     <= end_error == 8'd0;
                     status_failed <= end_error != 8'd0;
                 end
-                if (write_done) begin
-                    write_words <= 4'd0;
-                    end_state   <= E_FREE;
-                end
+                if (end_write_done)
+                    end_state <= E_FREE;
             end
 
             // Units and slot back to idle; a failed job's links were flushed
@@ -1857,19 +1860,163 @@ module sb_dispatcher #(
     end
 
     // -------------------------------------------------------------------------
+    // Result writer
+    // -------------------------------------------------------------------------
+    // Queue of slots handed off and not yet written, in hand-off order: slot,
+    // engine, grouped bit, result area and rows in. A slot keeps its engine
+    // until it is freed, so four entries always suffice.
+    reg  [1:0]   writer_head;
+    reg  [1:0]   writer_tail;
+    reg  [2:0]   writer_count;
+    wire [58:0]  writer_entry;
+
+    sb_register_file #(.WIDTH(59), .DEPTH(4)) u_writer_queue (
+        .clock         (clock),
+        .write_enable  (handoff_now),
+        .write_address (writer_tail),
+        .write_data    ({end_slot[2:0], end_sum, end_grouped, store_b_data[25:5], handoff_rows}),
+        .read_address  (writer_head),
+        .read_data     (writer_entry)
+    );
+
+    reg  [2:0]   writer_job_slot;
+    reg  [1:0]   writer_sum;
+    reg          writer_grouped;
+    reg  [20:0]  writer_area;
+    reg  [31:0]  writer_rows_in;
+    reg  [31:0]  writer_rows;
+    reg  [8:0]   writer_burst;
+    reg  [1:0]   writer_position;
+    reg  [3:0]   writer_taken;
+    reg          writer_final;
+    reg          writer_request;
+    reg          count_pending;
+
+    wire         writer_take = writer_state == W_RESULTS && result_valid[writer_sum]
+                               && result_ready[writer_sum];
+    wire         writer_last = result_last[writer_sum];
+    wire [63:0]  result_word = result_data[64*writer_sum +: 64];
+    wire         writer_start = writer_state == W_IDLE && writer_count != 3'd0 && !count_pending;
+
+    assign writer_slot      = writer_job_slot;
+    assign writer_wants     = writer_request;
+    assign writer_base      = writer_area;
+    assign writer_offset    = writer_burst;
+    assign writer_words     = writer_taken;
+    assign writer_rows_word = {writer_rows_in, writer_rows};
+    assign write_count      = count_pending && !end_store_write;
+
+    sb_register_file #(.WIDTH(64), .DEPTH(4)) u_writer_buffer (
+        .clock         (clock),
+        .write_enable  (writer_take),
+        .write_address (writer_position),
+        .write_data    (result_word),
+        .read_address  (write_beat),
+        .read_data     (writer_word)
+    );
+
+    always @(posedge clock or posedge reset) begin
+        if (reset) begin
+            writer_head      <= 2'd0;
+            writer_tail      <= 2'd0;
+            writer_count     <= 3'd0;
+            writer_state    <= W_IDLE;
+            writer_job_slot <= 3'd0;
+            writer_sum      <= 2'd0;
+            writer_grouped  <= 1'b0;
+            writer_area     <= 21'd0;
+            writer_rows_in  <= 32'd0;
+            writer_rows     <= 32'd0;
+            writer_burst    <= 9'd0;
+            writer_position <= 2'd0;
+            writer_taken    <= 4'd0;
+            writer_final    <= 1'b0;
+            writer_request  <= 1'b0;
+            count_pending   <= 1'b0;
+            result_ready    <= 4'd0;
+        end else begin
+            if (handoff_now)
+                writer_tail <= writer_tail + 2'd1;
+            if (writer_start)
+                writer_head <= writer_head + 2'd1;
+            writer_count <= writer_count + {2'd0, handoff_now} - {2'd0, writer_start};
+            if (writer_granted)
+                writer_request <= 1'b0;
+            if (write_count)
+                count_pending <= 1'b0;
+
+            case (writer_state)
+
+            // Next slot of the queue, once the last one's rows are written
+            W_IDLE: begin
+                if (writer_start) begin
+                    {writer_job_slot, writer_sum, writer_grouped, writer_area, writer_rows_in}
+                                    <= writer_entry;
+                    writer_rows     <= 32'd0;
+                    writer_burst    <= 9'd0;
+                    writer_position <= 2'd0;
+                    result_ready    <= 4'd1 << writer_entry[55:54];
+                    writer_state    <= W_RESULTS;
+                end
+            end
+
+            // Result words, a burst at a time; the rows are the count word
+            // of an ungrouped result or of each group
+            W_RESULTS: begin
+                result_ready <= 4'd1 << writer_sum;
+                if (writer_take) begin
+                    writer_taken[writer_position] <= 1'b1;
+                    writer_position <= writer_position + 2'd1;
+                    if (writer_grouped ? !writer_position[0]
+                                       : (writer_burst == 9'd0 && writer_position == 2'd0))
+                        writer_rows <= writer_rows + result_word[31:0];
+                    if (writer_position == 2'd3 || writer_last) begin
+                        result_ready   <= 4'd0;
+                        writer_final   <= writer_last;
+                        writer_request <= 1'b1;
+                        writer_state   <= W_BURST;
+                    end
+                    if (writer_last)
+                        count_pending <= 1'b1;
+                end
+            end
+
+            W_BURST: begin
+                if (writer_write_done) begin
+                    writer_taken    <= 4'd0;
+                    writer_position <= 2'd0;
+                    writer_burst    <= writer_burst + 9'd1;
+                    writer_state    <= writer_final ? W_IDLE : W_RESULTS;
+                end
+            end
+
+            default: writer_state <= W_IDLE;
+            endcase
+        end
+    end
+
+    // -------------------------------------------------------------------------
     // Slot tables and unit allocation
     // -------------------------------------------------------------------------
     wire commit_now = start_state == S_COMMIT && step == 3'd4 && record_write_ok;
     assign fetch_pop = (start_state == S_START && !copy_emit) || setup_now;
     wire free_now   = end_state == E_FREE && !setup_slot;
-    assign slot_clear = free_now ? 8'd1 << end_slot[2:0] : 8'd0;
+    assign flag_clear = (free_now || handoff_now) ? 8'd1 << end_slot[2:0] : 8'd0;
     integer r;
     assign setup_now = start_state == S_FAIL && step == 3'd4 && !setup_pending && record_write_ok;
+
+    // Units that leave the allocation: every unit of a freed slot, or every
+    // unit but the aggregation engine at a hand-off
+    wire [21:0] engines_freed  = free_now ? end_engines : handoff_now ? end_engines & ~sum_engine : 22'd0;
+    wire [7:0]  channels_freed = (free_now || handoff_now) ? end_channels : 8'd0;
+    wire [7:0]  pipes_freed    = (free_now || handoff_now) ? end_pipes : 8'd0;
 
     always @(posedge clock or posedge reset) begin
         if (reset) begin
             slot_active       <= 8'd0;
             slot_running      <= 8'd0;
+            slot_writer       <= 8'd0;
+            slot_written      <= 8'd0;
             slot_engines      <= 112'd0;
             slot_final        <= 32'd0;
             setup_pending     <= 1'b0;
@@ -1885,22 +2032,30 @@ module sb_dispatcher #(
             if (free_now) begin
                 slot_active[end_slot[2:0]]  <= 1'b0;
                 slot_running[end_slot[2:0]] <= 1'b0;
+                slot_writer[end_slot[2:0]]  <= 1'b0;
+                slot_written[end_slot[2:0]] <= 1'b0;
                 unit_freed <= 1'b1;
             end
+            if (handoff_now) begin
+                slot_writer[end_slot[2:0]] <= 1'b1;
+                unit_freed <= 1'b1;
+            end
+            if (write_count)
+                slot_written[writer_job_slot] <= 1'b1;
             if (commit_now)
                 slot_active[job_slot] <= 1'b1;
-            for (r = 0; r < 8; r = r + 1)
+            for (r = 0; r < 8; r = r + 1) begin
+                if (handoff_now && end_slot[2:0] == r[2:0])
+                    slot_engines[14*r +: 14] <= sum_engine[13:0];
                 if (start_state == S_START && !copy_emit && job_slot == r[2:0]) begin
                     slot_running[r]          <= 1'b1;
                     slot_engines[14*r +: 14] <= job_engines[13:0];
                     slot_final[4*r +: 4]     <= final_unit;
                 end
-            engine_allocated  <= (engine_allocated  & ~(free_now ? end_engines  : 22'd0))
-                                 | (commit_now ? job_engines : 22'd0);
-            channel_allocated <= (channel_allocated & ~(free_now ? end_channels : 8'd0))
-                                 | (commit_now ? job_channels : 8'd0);
-            pipe_allocated    <= (pipe_allocated    & ~(free_now ? end_pipes    : 8'd0))
-                                 | (commit_now ? job_pipes : 8'd0);
+            end
+            engine_allocated  <= (engine_allocated  & ~engines_freed)  | (commit_now ? job_engines  : 22'd0);
+            channel_allocated <= (channel_allocated & ~channels_freed) | (commit_now ? job_channels : 8'd0);
+            pipe_allocated    <= (pipe_allocated    & ~pipes_freed)    | (commit_now ? job_pipes    : 8'd0);
             if (setup_now)
                 setup_pending <= 1'b1;
             else if (end_state == E_FREE && setup_slot)

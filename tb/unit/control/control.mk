@@ -45,7 +45,7 @@ $(CONTROL_DIR)/lint.stamp: control-force
 
 $(CONTROL_DIR)/lint.pass: $(CONTROL_DIR)/lint.stamp
 	$(CONTROL_LINT) rtl/tile/control/sb_dispatcher.v rtl/tile/control/sb_dispatch_placer.v \
-	    rtl/asic/sb_sram_1r1w.v --top-module sb_dispatcher
+	    rtl/asic/sb_sram_1r1w.v rtl/asic/sb_register_file.v --top-module sb_dispatcher
 	$(CONTROL_LINT) rtl/tile/control/sb_trace.v rtl/asic/sb_sram_2c.v --top-module sb_trace
 	$(CONTROL_LINT) rtl/tile/control/sb_tile_registers.v --top-module sb_tile_registers
 	$(CONTROL_LINT) $(filter %.v,$(CONTROL_TILE)) --top-module sb_tile

@@ -2053,9 +2053,12 @@ module sb_dispatcher #(
                     slot_final[4*r +: 4]     <= final_unit;
                 end
             end
-            engine_allocated  <= (engine_allocated  & ~engines_freed)  | (commit_now ? job_engines  : 22'd0);
-            channel_allocated <= (channel_allocated & ~channels_freed) | (commit_now ? job_channels : 8'd0);
-            pipe_allocated    <= (pipe_allocated    & ~pipes_freed)    | (commit_now ? job_pipes    : 8'd0);
+            engine_allocated  <= (engine_allocated  & ~engines_freed)
+                                 | (commit_now ? job_engines : 22'd0);
+            channel_allocated <= (channel_allocated & ~channels_freed)
+                                 | (commit_now ? job_channels : 8'd0);
+            pipe_allocated    <= (pipe_allocated    & ~pipes_freed)
+                                 | (commit_now ? job_pipes : 8'd0);
             if (setup_now)
                 setup_pending <= 1'b1;
             else if (end_state == E_FREE && setup_slot)

@@ -176,6 +176,8 @@ rate run's host link keeps the line for about 17 ms
 75% of an ungrouped job's reads and 37.5% of a grouped job's. Every row counts,
 so an ungrouped job with rows that do not count, which issues only the
 counted rows, was not measured. Unsigned order, more than 16 groups, and
-errors were not run at this size. The result writer of section 7.7 adds two
-tile cycles to each aggregation job and is not in the RTL of 2c2b1c0. The
-test's 3% bound absorbs it.
+errors were not run at this size.
+
+A clean export of 03eb969, whose dispatcher has the result writer of section
+7.7 (bb70392), also passed in 3 min 27 s. Every job took exactly two tile
+cycles more, and every rate and counter figure above was unchanged.

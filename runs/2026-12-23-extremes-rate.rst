@@ -180,4 +180,5 @@ errors were not run at this size.
 
 A clean export of 03eb969, whose dispatcher has the result writer of section
 7.7 (bb70392), also passed in 3 min 27 s. Every job took exactly two tile
-cycles more, and every rate and counter figure above was unchanged.
+cycles more, the rows per tile cycle moved by 0.0001 at most, and every trace
+and counter figure above was unchanged.

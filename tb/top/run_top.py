@@ -88,7 +88,8 @@ def main():
     parser.add_argument("--tests", nargs="*", help="tests to run in place of the set")
     parser.add_argument("--coverage", action="store_true", help="line coverage build")
     parser.add_argument("--netlist", help="synthesized netlist in place of the RTL")
-    parser.add_argument("--module", default="test_top", help="test module")
+    parser.add_argument("--module", nargs="+", default=["test_top", "test_writer"],
+                        help="test modules")
     parser.add_argument("--waves", action="store_true")
     parser.add_argument("--public", nargs="*", default=[],
                         help="modules whose signals the tests may also reach")
@@ -170,7 +171,7 @@ def main():
             hdl_toplevel="tb_top",
             hdl_toplevel_lang="verilog",
             test_module=arguments.module,
-            test_filter="^" + arguments.module + "\\.(" + "|".join(tests) + ")($|/)",
+            test_filter="^(%s)\\.(%s)($|/)" % ("|".join(arguments.module), "|".join(tests)),
             build_dir=build,
             test_dir=build,
             extra_env={"TOP_SIZE": arguments.size, "TOP_POWER_UP_US": str(power_up_us)},

@@ -487,3 +487,120 @@ def grouped_runs(space, rows, groups, name, empty=(), extremes=True, unsigned=Fa
     ]
     return _plan(space, name, PIPELINE_QUEUE, Opcode.PIPELINE, stages, rows,
                  [Column(0, values), Column(0, ids), Column(0, flags)], groups=groups)
+
+
+# =============================================================================
+# Result writer
+# =============================================================================
+
+def write_chain(space, rows, name, seed=100):
+    """Selection on a key, then a x kept value + b x y into an output column.
+
+    It places on selection 2 and multiply-add 0 on an idle tile, so it waits
+    for the units of grouped_after_selection and selected_grouped.
+    """
+    generator = random.Random(seed)
+    keys = [generator.randint(-70, 70) for _ in range(rows)]
+    x = [generator.choice([INT32_MIN, INT32_MAX, generator.randint(-(1 << 24), 1 << 24)])
+         for _ in range(rows)]
+    y = [generator.randint(-(1 << 20), 1 << 20) for _ in range(rows)]
+    columns = [Column(0, keys), Column(0, x), Column(0, y)]
+    stages = [
+        Stage(Kind.SELECTION, (column_source(0), column_source(1)),
+              select_config(RANGE, OPERAND_A, KEY_LOW, KEY_HIGH, output=OUTPUT_B)),
+        Stage(Kind.MULTIPLY_ADD, (stage_source(0), column_source(2)),
+              multiply_add_config(3, -2, 7, 1)),
+    ]
+    return _plan(space, name, PIPELINE_QUEUE, Opcode.PIPELINE, stages, rows, columns,
+                 output_rows=rows)
+
+
+def grouped_after_selection(space, rows, groups, name, seed=101):
+    """Grouped sum of the rows that a flag selection keeps, without minimum and maximum."""
+    masked = set(random.Random(seed).sample(range(groups), max(1, groups // 8)))
+    return grouped_runs(space, rows, groups, name, extremes=False, masked_groups=masked,
+                        seed=seed)
+
+
+def _grouped_columns(generator, rows, groups):
+    values = [generator.randint(-(1 << 16), 1 << 16) for _ in range(rows)]
+    ids = _group_ids(generator, rows, groups, set())
+    y = [generator.randint(-(1 << 16), 1 << 16) for _ in range(rows)]
+    return values, ids, y
+
+
+def selected_grouped(space, rows, groups, name, seed=102):
+    """Selection, multiply-add and grouped sum on selection 2, multiply-add 0 and aggregation 1.
+
+    The selection drops the rows of one group, and the grouped stage reads
+    the id column again.
+    """
+    generator = random.Random(seed)
+    values, ids, y = _grouped_columns(generator, rows, groups)
+    columns = [Column(0, values), Column(0, ids), Column(0, y)]
+    stages = [
+        Stage(Kind.SELECTION, (column_source(0), column_source(1)),
+              select_config(NE, OPERAND_B, groups // 3, output=OUTPUT_A)),
+        Stage(Kind.MULTIPLY_ADD, (stage_source(0), column_source(2)),
+              multiply_add_config(3, -2, 5, 1)),
+        Stage(Kind.AGGREGATION, (stage_source(1), column_source(1)), aggregate_config(groups)),
+    ]
+    return _plan(space, name, PIPELINE_QUEUE, Opcode.PIPELINE, stages, rows, columns,
+                 groups=groups)
+
+
+def four_stage_grouped(space, rows, groups, name, seed=103):
+    """Selection, two multiply-adds and a grouped sum.
+
+    On an idle tile it places on selection 2, multiply-adds 1 and 2 and
+    aggregation 1, so write_chain waits for its selection.
+    """
+    generator = random.Random(seed)
+    values, ids, y = _grouped_columns(generator, rows, groups)
+    columns = [Column(0, values), Column(0, ids), Column(0, y)]
+    stages = [
+        Stage(Kind.SELECTION, (column_source(0), column_source(1)),
+              select_config(NE, OPERAND_B, groups - 1, output=OUTPUT_A)),
+        Stage(Kind.MULTIPLY_ADD, (stage_source(0), column_source(2)),
+              multiply_add_config(3, -2, 5, 1)),
+        Stage(Kind.MULTIPLY_ADD, (stage_source(1),), multiply_add_config(5, 0, -11, 2)),
+        Stage(Kind.AGGREGATION, (stage_source(2), column_source(1)), aggregate_config(groups)),
+    ]
+    return _plan(space, name, PIPELINE_QUEUE, Opcode.PIPELINE, stages, rows, columns,
+                 groups=groups)
+
+
+def selected_sum(space, rows, name, seed=104):
+    """Ungrouped sum of a x kept value + c.
+
+    Beside a grouped job on aggregation 0 it places on selection 2,
+    multiply-add 0 and aggregation 1, the engines of write_chain.
+    """
+    generator = random.Random(seed)
+    keys = [generator.randint(-120, 120) for _ in range(rows)]
+    x = [generator.randint(-(1 << 24), 1 << 24) for _ in range(rows)]
+    columns = [Column(0, keys), Column(0, x)]
+    stages = [
+        Stage(Kind.SELECTION, (column_source(0), column_source(1)),
+              select_config(RANGE, OPERAND_A, KEY_LOW, KEY_HIGH, output=OUTPUT_B)),
+        Stage(Kind.MULTIPLY_ADD, (stage_source(0),), multiply_add_config(-3, 0, 9, 0)),
+        Stage(Kind.AGGREGATION, (stage_source(1),), aggregate_config(0)),
+    ]
+    return _plan(space, name, PIPELINE_QUEUE, Opcode.PIPELINE, stages, rows, columns, groups=0)
+
+
+def mismatched_join(space, strings, rows, name, seed=105):
+    """Matcher output joined with a column at a multiply-add; the streams end on different
+    words, so the multiply-add ends the job with STREAM_MISMATCH."""
+    column = StringColumn(0, _strings(strings, seed))
+    other = Column(0, [random.Random(seed).randint(-999, 999) for _ in range(rows)])
+    pattern_address = space.take(regex.BLOCK_BYTES)
+    stages = [
+        Stage(Kind.REGULAR_EXPRESSION, (column_source(0),),
+              regex_config(pattern_address, column.length)),
+        Stage(Kind.MULTIPLY_ADD, (stage_source(0), column_source(1)),
+              multiply_add_config(1, 1, 0, 0)),
+    ]
+    return _plan(space, name, PIPELINE_QUEUE, Opcode.PIPELINE, stages, rows, [column, other],
+                 output_rows=max(rows, strings),
+                 patterns=[(pattern_address, regex.compile(r"(ki|f)[a-z]*|I."))])

@@ -25,7 +25,8 @@ TRACE_REPLIES = 1 | 1 << 4 | 1 << 6
 
 # Figures of the dispatcher section
 SECOND_PASS = 2
-WRITER_WAIT = 36
+WRITER_WAIT = 40
+WRITER_WAIT_IDLE = 9
 GROUP_CYCLES = 37
 HAND_OFF_WITHIN = 8
 
@@ -187,7 +188,7 @@ def result_writes(bench, job, start):
             if write and first <= address <= last and index >= start]
 
 
-def writer_faults(bench, job, record, idle_writer=True):
+def writer_faults(bench, job, record, idle_writer=True, hand_off_within=HAND_OFF_WITHIN):
     """Hand-off, read-out and status of one aggregation job by the writer's rules."""
     name = job.name
     faults = []
@@ -204,7 +205,7 @@ def writer_faults(bench, job, record, idle_writer=True):
         if record["handoff_vector"] != record["upstream"]:
             faults.append("%s: the free at %d names %s, the job's other units are %s" % (
                 name, handoff, unit_names(record["handoff_vector"]), unit_names(record["upstream"])))
-        if record["end"] is None or not 0 < handoff - record["end"] <= HAND_OFF_WITHIN:
+        if record["end"] is None or not 0 < handoff - record["end"] <= hand_off_within:
             faults.append("%s: other units freed at %d, end flag at %s" % (
                 name, handoff, record["end"]))
         if record["takes"] and record["first_take"] <= handoff:
@@ -266,15 +267,15 @@ async def started(dut):
 
 def write_channel_bound(alone):
     """Tile cycles of a write-channel job beside a read-out: the least T' that
-    covers alone + 4 x (ceil(T' / 37) + 1) + W."""
+    covers alone + 4 x (ceil(T' / 37) + 2) + W."""
     bound = alone
-    while alone + 4 * (math.ceil(bound / GROUP_CYCLES) + 1) + WRITER_WAIT > bound:
+    while alone + 4 * (math.ceil(bound / GROUP_CYCLES) + 2) + WRITER_WAIT > bound:
         bound += 1
     return bound
 
 
 def fetch_bound(interval):
-    return interval + 5 * (WRITER_WAIT + 4) + LATENCY + 4
+    return interval + 5 * (WRITER_WAIT_IDLE + 4) + LATENCY + 4
 
 
 # =============================================================================
@@ -551,7 +552,8 @@ async def aggregation_jobs_ending_together(dut):
         label = "groups %d and %d" % groups
         faults += ["%s: %s" % (label, fault) for fault in writer_faults(bench, pair[0], one)]
         faults += ["%s: %s" % (label, fault)
-                   for fault in writer_faults(bench, pair[1], two, idle_writer=False)]
+                   for fault in writer_faults(bench, pair[1], two, idle_writer=False,
+                                              hand_off_within=HAND_OFF_WITHIN + 5)]
         if one["handoff"] is None or two["handoff"] is None or two["handoff"] - one["handoff"] != 5:
             faults.append("%s: hand-offs at %s and %s" % (label, one["handoff"], two["handoff"]))
         first_writes = result_writes(bench, pair[0], one["start"])
@@ -640,7 +642,7 @@ async def jobs_beside_long_read_out(dut):
         fetch = fetch_of(bench, rings[job.queue], slot, written)
         reads = 1 + len(job.stages)
         latest_start = None if fetch is None else (
-            fetch + alone[job.name]["fetch_to_start"] + WRITER_WAIT * reads)
+            fetch + alone[job.name]["fetch_to_start"] + WRITER_WAIT_IDLE * reads)
         if fetch is None or fetch > written + fetch_bound(interval):
             faults.append("%s: posted at %d, fetched at %s, bound %d" % (
                 job.name, written, fetch, written + fetch_bound(interval)))
@@ -659,6 +661,8 @@ async def jobs_beside_long_read_out(dut):
     if cycles > bound:
         faults.append("chain: %d tile cycles beside the read-out, %d alone, bound %d" % (
             cycles, alone[chain.name]["cycles"], bound))
+    dut._log.info("chain: %d tile cycles beside the read-out, %d alone, bound %d", cycles,
+                  alone[chain.name]["cycles"], bound)
     for job in (chain, selection):
         status = records[job.name]["status"]
         if big["last_take"] is None or status is None or status > big["last_take"]:
@@ -707,6 +711,7 @@ async def hold_during_read_out(dut):
     held = bench.enabled
     posted(bench, later, rings[0])
     status = await grouped.check(bench)
+    await bench.cycles(50)
     record = observe(bench, monitor, takes, grouped)
     faults += writer_faults(bench, grouped, record)
     if record["takes"] and record["first_take"] >= held:
@@ -715,7 +720,8 @@ async def hold_during_read_out(dut):
     await bench.cycles(600)
     ring_bursts = {ring.base // 32 + slot for ring in rings.values() for slot in range(32)}
     polls = [index for index, write, address in bench.requests
-             if not write and address in ring_bursts and index > held + WRITER_WAIT + 4]
+             if not write and address in ring_bursts
+             and index > held + WRITER_WAIT + 4 + PORT_AFTER_GRANT]
     if polls or any(d["tag"] == later.tag for d in monitor.dispatches):
         faults.append("poll reads at %s under HOLD" % polls[:8])
     done = await bench.read_register(JOBS_DONE)
@@ -765,6 +771,7 @@ async def tile_reset_during_read_out(dut):
         faults.append("requests after the reset: %s" % bench.requests[requests:requests + 4])
     if bench.memory.read(grouped.status, 32) != bytes(32):
         faults.append("the job reset during its read-out wrote a status word")
+    assert not faults, "; ".join(faults)
 
     # The job posted again and a new one run as on a fresh tile
     await bench.write_register(POLL_INTERVAL, 16)

@@ -12,8 +12,8 @@ import cocotb
 from starboard import jobs
 from starboard.jobs import Stage, column_source, stage_source
 from tile_bench import (FixedJob, ReleasedRun, ResultTakes, CheckFailure, LATENCY, CHANNEL_UNIT,
-                        CHANNEL_MASK, ENGINE_MASK, bits, read_trace_entries, status_requests, wait_units_idle,
-                        queue_register, POLL_INTERVAL, TILE_CONTROL, TILE_STATUS, UNITS_BUSY,
+                        CHANNEL_MASK, ENGINE_MASK, bits, read_trace_entries, status_requests,
+                        wait_units_idle, queue_register, POLL_INTERVAL, TILE_CONTROL, TILE_STATUS, UNITS_BUSY,
                         JOBS_DONE, JOBS_FAILED, QUEUE_ENABLE)
 from test_end_service import start, area, select_job, q6_job, compare_runs, PATTERN, SEED, SHIFT
 
@@ -21,17 +21,16 @@ SEL, MAD, AGG, REX = (jobs.KIND_SELECTION, jobs.KIND_MULTIPLY_ADD, jobs.KIND_AGG
                       jobs.KIND_REGULAR_EXPRESSION)
 
 TRACE_ALL = 1 | 1 << 4 | 1 << 5 | 1 << 6
-TRACE_REPLIES = 1 | 1 << 4 | 1 << 6
 
-# Figures of the dispatcher section
+# Dispatcher figures
 SECOND_PASS = 2
 WRITER_WAIT = 40
 WRITER_WAIT_IDLE = 9
 GROUP_CYCLES = 37
 HAND_OFF_WITHIN = 8
 
-# End flag to status request on an idle tile, from the dispatcher's table. The
-# bench sees a request at the memory port, two cycles after its grant.
+# End flag to status request on an idle tile. The bench sees a request at the
+# memory port, two cycles after its grant.
 IDLE_END_TO_STATUS = {"selection": 15, "q6": 28}
 PORT_AFTER_GRANT = 2
 

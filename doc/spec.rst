@@ -710,19 +710,23 @@ four things:
   writer, in the fourth cycle of the record read. The end sequencer clears the
   aggregation engine's input routes, so that its ports read no source, and
   flushes its ports. It frees and flushes every other engine, channel and pipe
-  of the job, cuts the slot's engine mask to the aggregation engine, sets the
-  slot's writer bit and appends the slot to the writer's queue. The slot's flag
+  of the job, sets the slot's writer bit, which cuts its engine mask and unit
+  lists to the aggregation engine, and appends the slot to the writer's queue. The slot's flag
   is cleared in both delay registers and in the cycle's own flag. The end
   sequencer is idle again in the next cycle.
 * A slot whose writer bit is set comes back when its results are written, and
   goes straight to its status word, after which the aggregation engine and the
   slot are freed.
 
-The writer bit masks the slot's ordinary end flag from the hand-off until the
-slot is freed, when the bit and the results-written flag are both cleared, so the aggregation engine's held flags cannot make the slot
-pending again, and an error of a unit that is now placed in another job is not
-counted against the slot. While the bit is set, the end sequencer reads the
-record's unit lists as holding the aggregation engine alone. The hand-off is
+The writer bit masks the slot's ordinary end flag, finished or failed, from
+the hand-off until the slot is freed, when the bit and the results-written
+flag are both cleared. The aggregation engine's held flags therefore cannot
+make the slot pending again, and an error of a unit that is now placed in
+another job is not counted against the slot. Masking the failed term has the
+effect of cutting the engine mask to the aggregation engine, because that
+engine has finished and holds no error, and it saves the 98 LUT4 that
+rewriting eight 14-bit masks costs. While the bit is set, the end sequencer
+reads the record's unit lists as holding the aggregation engine alone. The hand-off is
 done at once whether the writer is busy or not, so a slot waiting for the
 writer holds no channel, pipe or other engine, takes no place in the end
 sequencer's pick and does not hold back poll reads. Freeing the upstream units

@@ -1552,7 +1552,9 @@ module sb_dispatcher #(
     endgenerate
 
     // A slot handed to the writer ends again only when its results are
-    // written: the writer bit masks the flags that its units still hold.
+    // written. The writer bit masks the flags that its units still hold, and
+    // the failed term with them, which stands for cutting the engine mask to
+    // the aggregation engine: that engine has finished and holds no error.
     reg  [7:0]   slot_writer;
     reg  [7:0]   slot_written;
     reg  [7:0]   slot_flag;
@@ -2044,15 +2046,12 @@ module sb_dispatcher #(
                 slot_written[writer_job_slot] <= 1'b1;
             if (commit_now)
                 slot_active[job_slot] <= 1'b1;
-            for (r = 0; r < 8; r = r + 1) begin
-                if (handoff_now && end_slot[2:0] == r[2:0])
-                    slot_engines[14*r +: 14] <= sum_engine[13:0];
+            for (r = 0; r < 8; r = r + 1)
                 if (start_state == S_START && !copy_emit && job_slot == r[2:0]) begin
                     slot_running[r]          <= 1'b1;
                     slot_engines[14*r +: 14] <= job_engines[13:0];
                     slot_final[4*r +: 4]     <= final_unit;
                 end
-            end
             engine_allocated  <= (engine_allocated  & ~engines_freed)
                                  | (commit_now ? job_engines : 22'd0);
             channel_allocated <= (channel_allocated & ~channels_freed)

@@ -852,6 +852,31 @@ stall enable always high.
    Q6, ending in aggregation                     184             28
    ============================================  ==============  ============================
 
+The writer's size follows from its parts. Its queue (4 x 59) and burst buffer
+(4 x 64) are 31 TRELLIS_DPR16X4 cells, and its registers, the writer and
+results-written bits of the eight slots and the wider requester add 119
+flip-flops net of the end sequencer's burst registers that moved into it. Its
+logic is the end sequencer's read-out moved across, plus the result and status
+sources of the memory write data (64 LUT4), the fourth requester (about 30),
+the rows in taken at the hand-off and the rows read back for the status (about
+64), the cut unit lists and the units freed at the hand-off (about 70) and the
+writer's control. The table below compares the dispatcher alone with release
+1.1 (make control-ooc at 50 MHz constrained a third higher).
+
+.. table:: Dispatcher alone, release 1.1 and with the result writer
+
+   ==================  =====  =====  ===  ===============  =========
+   Commit              LUT4   FF     EBR  TRELLIS_DPR16X4  Fmax
+   ==================  =====  =====  ===  ===============  =========
+   f55b230 (1.1)       3,763  1,332  4    0                93.92 MHz
+   1ff2d8a (writer)    4,028  1,451  4    31               95.68 MHz
+   ==================  =====  =====  ===  ===============  =========
+
+Placed and routed, a DPR16X4 cell takes about eight logic cells with its write
+port, so the dispatcher's row of the whole design is expected to grow by about
+265 + 31 x 8, some 510 logic cells, 119 flip-flops and no EBR, against the
+5,036 logic cells, 1,950 FF and 4 EBR of release 1.1 (f55b230 seed 1).
+
 7.8 Trace capture
 -----------------
 

@@ -37,6 +37,12 @@ module rgmii_phy_model #(
     reg        send_bad_fcs = 1'b0;
     reg        send_request = 1'b0;
 
+    // Frames that carry their own FCS, as on a bridge to a network card:
+    // send_with_fcs sends the last four bytes of send_buffer as the FCS, and
+    // take_with_fcs hands the received FCS over after the frame.
+    reg        send_with_fcs = 1'b0;
+    reg        take_with_fcs = 1'b0;
+
     // =========================================================================
     // CRC
     // =========================================================================
@@ -95,8 +101,9 @@ module rgmii_phy_model #(
             crc = ~crc;
             if (bad_fcs)
                 crc = crc ^ 32'h00010000;
-            for (i = 0; i < 4; i = i + 1)
-                queue_entry(1'b1, 1'b0, crc[8 * i +: 8]);
+            if (!send_with_fcs)
+                for (i = 0; i < 4; i = i + 1)
+                    queue_entry(1'b1, 1'b0, crc[8 * i +: 8]);
             for (i = 0; i < 12; i = i + 1)
                 queue_entry(1'b0, 1'b0, 8'h00);
             frames_sent = frames_sent + 1;
@@ -314,6 +321,8 @@ module rgmii_phy_model #(
             end else begin
                 length = received_length[received_taken % RECEIVED_MAX];
                 good   = received_good[received_taken % RECEIVED_MAX];
+                if (take_with_fcs && length > 0)
+                    length = length + 4;
                 for (i = 0; i < length && i < 2048; i = i + 1)
                     frame_out[i] = received_memory[(received_start[received_taken % RECEIVED_MAX] + i) % RECEIVED_BYTES];
                 received_taken = received_taken + 1;

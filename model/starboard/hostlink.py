@@ -3,8 +3,11 @@
 # =============================================================================
 
 import dataclasses
+import errno
 import select
+import socket
 import struct
+import time
 import zlib
 
 BOARD_ADDRESS = bytes.fromhex("025342000001")
@@ -509,19 +512,42 @@ class RawSocketTransport:
     """
 
     def __init__(self, interface):
-        import socket
         self.socket = socket.socket(socket.AF_PACKET, socket.SOCK_RAW, socket.htons(ETHERTYPE))
         self.socket.bind((interface, 0))
         self.address = self.socket.getsockname()[4]
+        self.network_down = 0
 
+    # An interface that goes down fails every send with ENETDOWN and leaves
+    # the error pending on the socket, where the next receive or send reports
+    # it once, also after the interface is up again. A failed send is tried
+    # once more, because its error may be that stale one, and is then taken
+    # as a lost frame, so the client retries as it does for any loss.
     def send(self, frame):
-        self.socket.send(frame[:-FCS_BYTES])
+        for _ in range(2):
+            try:
+                self.socket.send(frame[:-FCS_BYTES])
+                return
+            except OSError as error:
+                if error.errno != errno.ENETDOWN:
+                    raise
+                self.network_down += 1
 
     def receive(self, timeout):
-        readable, _, _ = select.select([self.socket], [], [], timeout)
-        if not readable:
-            return None
-        data = self.socket.recv(2048)
+        deadline = time.monotonic() + timeout
+        while True:
+            readable, _, _ = select.select([self.socket], [], [],
+                                           max(0.0, deadline - time.monotonic()))
+            if not readable:
+                return None
+            try:
+                data = self.socket.recv(2048, socket.MSG_DONTWAIT)
+                break
+            except BlockingIOError:
+                continue
+            except OSError as error:
+                if error.errno != errno.ENETDOWN:
+                    raise
+                self.network_down += 1
         if len(data) < MIN_FRAME:
             data += bytes(MIN_FRAME - len(data))
         return data + fcs(data)

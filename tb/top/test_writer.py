@@ -32,7 +32,10 @@ LATENCY = 16
 GROUP_CYCLES = 37
 MATCHER_READS = 37
 
-# Fetch to start on an idle tile, from the specification's table
+# Fetch to start on an idle tile in the specification's table, which was
+# measured on the tile-level bench. The start bounds use each job's own idle
+# figure, measured here from the trace in the same way as beside a read-out,
+# and this one is only logged beside it.
 IDLE_FETCH_TO_START = {"one-stage selection": 100}
 
 JOB_LIMIT_US = rows(2000, 8000)

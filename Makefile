@@ -41,7 +41,7 @@ top-lint:
 # -----------------------------------------------------------------------------
 
 TEST_STAGES := model-tests top-lint fpga-lint engines-test fabric-test mem-test net-test control-test \
-               fpga-flow-test fpga-pack top faults
+               fpga-flow-test fpga-pack top faults vboard-short
 
 test: $(TEST_STAGES)
 	@echo "$(words $(TEST_STAGES)) passed, 0 failed"
@@ -50,7 +50,7 @@ test: $(TEST_STAGES)
 # Full-size runs, outside CI
 # -----------------------------------------------------------------------------
 
-full: fpga-full top-full top-icarus top-netlist top-coverage top-rate mem-full
+full: fpga-full top-full top-icarus top-netlist top-coverage top-rate mem-full vboard
 
 ooc: engines-ooc fabric-ooc mem-ooc net-ooc control-ooc
 
@@ -63,3 +63,4 @@ ooc: engines-ooc fabric-ooc mem-ooc net-ooc control-ooc
 -include tb/top/top.mk
 -include proto/model.mk
 -include tests/faults/faults.mk
+-include tb/vboard/vboard.mk

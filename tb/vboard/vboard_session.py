@@ -272,7 +272,7 @@ class Session:
         say(f"{name}: ok, {seconds:.1f} s, {simulated:.0f} us simulated")
 
     def network_down(self):
-        return self.client.transport.network_down
+        return getattr(self.client.transport, "network_down", 0)
 
     def load(self, job):
         self.guide.load_job(self.client, self.mirror, job.argument, job.stages, job.columns,

@@ -141,8 +141,13 @@ needs strings of 16 MB.
 W9. The model does not predict the tile-cycles field of the status word. It is
 checked for equality between runs of one job, not against a cycle model.
 
-W10. RawSocketTransport of the host library has never been run; there is no
-board or network here.
+W10. The host library's raw-socket transport has run only on a veth pair
+against the virtual board (make vboard, runs/2026-12-23-virtual-board.rst).
+No network card, PHY or cable has taken part, so their timing, their own frame
+losses and a real cable pull are not covered. The error that Linux reports
+again on a packet socket after its interface comes back up does not occur in
+the session, because the client's receive takes it while the end is still
+down, and only tests/model/test_hostlink_socket.py covers it.
 
 W11. The aggregation and multiply-add units are over their per-unit estimates
 out of context. In release 1.1 one aggregation unit, with minimum and maximum,
@@ -191,15 +196,18 @@ one, repeated after each free while the oldest job waits. The bounds are those
 of doc/crossbar_table.rst, which make fabric-table-check regenerates and
 compares in CI and which passed at 276757b (runs/2026-12-23-release-checks.rst).
 
-W20. Poll reads wait while an end is pending or served, so a poll round can
-start late by one end service, at most the read-out of a grouped result. The
-end sequencer serves one job at a time, so a job that ends while another
-job's grouped results are read out waits for them. Each group takes at least
-37 cycles (read, load, sign, 32 division steps and two result words), and 39
-with minimum and maximum, which send four words, so the wait behind 512 groups
-is about 19,000 to 20,000 tile cycles. The top-level case trace_extremes shows
-it: a chain of 90 rows beside a grouped job took 2,588 tile cycles against 298
-alone.
+W20. Aggregation jobs wait for one another in the result writer, which reads
+out one job at a time in hand-off order (Specification, section 7.7). Each
+group takes at least 37 cycles (read, load, sign, 32 division steps and two
+result words), and 39 with minimum and maximum, so an aggregation job that
+ends during a 512-group read-out waits about 19,000 to 20,000 tile cycles for
+its own. The top-level case chain_beside_readout shows it: a 90-row chain
+ending in an ungrouped aggregation with minimum and maximum took 565 tile
+cycles beside a 16-group read-out and 18,917 beside a 512-group one, against
+303 alone (small size, 3c61f14). A chain ending in a write channel is not
+held: it took 262 tile cycles beside both, against 254 alone and the bound
+of 342 (release 1.1 gave 2,588 against 298 for the aggregation chain of
+trace_extremes, which now takes 2,581).
 
 W21. The matchers' pattern copy takes 296 cycles per matcher inside the start
 sequencer (Specification, section 7.7), so a job with matchers starts about
@@ -238,6 +246,22 @@ response before it drops it, so a long loss under heavy host traffic fills the
 receive buffer and frames are dropped, to be retransmitted after the session
 recovers. The PLL model stops its outputs while unlocked, and a PLL that keeps
 running at a wrong frequency is not modelled.
+
+W27. An ungrouped aggregation with minimum and maximum takes two tile cycles
+per counted row, a quarter of the rate without them. Over 65,536 rows it took
+131,170 tile cycles against 32,896, and read 93.4 MB/s of column data alone
+and 82.6 MB/s with host writes at line rate, against 369.2 and 166.1 MB/s
+without minimum and maximum (make top-extremes-rate at 2c2b1c0, with the
+RTL of release 1.1, runs/2026-12-23-extremes-rate.rst). Both are below what
+the memory gives one 32-bit column at the met rate. A grouped job over runs of
+equal group ids runs at half rate (130,718 against 66,259 tile cycles), and
+one whose consecutive rows fall in different groups loses nothing. The cause
+is that the minimum and maximum are not forwarded (Specification, section
+7.10): a row behind a counted row of its own group, which in an ungrouped job
+is every row, waits a cycle for the written entry. Forwarding them would take
+about 64 logic cells and a two-value path more, against the 28 left under the
+limit of a tenth on the unit's growth (1,727 against 1,755), so neither was
+built.
 
 4 Parts not built
 =================

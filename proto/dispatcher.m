@@ -1,5 +1,5 @@
 -- =============================================================================
--- dispatcher.m  Job queues, start and end sequencers per cycle
+-- dispatcher.m  Job queues, sequencers and result writer per cycle
 -- =============================================================================
 
 -- -----------------------------------------------------------------------------
@@ -7,38 +7,56 @@
 -- -----------------------------------------------------------------------------
 
 const
-  QUEUES        : 2;     -- queue 0 takes one engine per job, queue 1 takes two
-  RING          : 2;     -- slots in each queue ring
-  ENGINES       : 2;     -- engines, each with its own channel
-  JOB_SLOTS     : 2;     -- one per job that can run at once
-  LATENCY       : 2;     -- enabled cycles from a read request to its data
-  DRAIN_WAIT    : 3;     -- enabled cycles from an abort to the error status
-  END_DELAY     : 2;     -- enabled cycles from an end flag to the pending set
-  PORT_DEPTH    : 3;     -- accesses accepted by the bridge and not yet finished
-  SINGLE_JOBS   : 3;
-  PAIR_JOBS     : 1;
-  JOBS          : SINGLE_JOBS + PAIR_JOBS;
-  AGGREGATE_JOB : 1;     -- single job whose result the END sequencer writes
-  SEQ_LIMIT     : 6;     -- enough for every job to be posted and posted again
-  RESETS        : 1;
+  QUEUES          : 2;     -- queue 0 takes aggregation jobs, queue 1 the pipeline
+  RING            : 2;     -- slots in each queue ring
+  ENGINES         : 2;     -- engines, each with its own channel
+  AGGREGATORS     : 2;     -- aggregation engines, fed by an engine's channel
+  JOB_SLOTS       : 3;     -- two read-outs and one write-channel job at once
+  LATENCY         : 2;     -- enabled cycles from a read request to its data
+  DRAIN_WAIT      : 3;     -- enabled cycles from an abort to the error status
+  END_DELAY       : 2;     -- delay registers from an end flag to the pending set
+  PORT_DEPTH      : 3;     -- accesses accepted by the bridge and not yet finished
+  BEATS           : 2;     -- enabled cycles of status beats after the grant
+  AGGREGATE_JOBS  : 2;
+  PIPELINE_JOBS   : 1;
+  JOBS            : AGGREGATE_JOBS + PIPELINE_JOBS;
+  SEQ_LIMIT       : 5;     -- enough for every job to be posted and posted again
+  RESETS          : 1;
 
 -- Left out: argument checks and their errors, the placement search and the
 -- configuration bus (a job is placed and started in one cycle), crossbar links
--- and their flush, the four-cycle request rule, POLL_INTERVAL, trace capture,
--- more than two job slots and a second tile reset. To keep the run well inside
--- five minutes, a cycle passes without a grant only while the dispatcher does
--- not request.
+-- and their flush, matchers and their rows in, POLL_INTERVAL, trace capture,
+-- more than three job slots, two aggregation engines and two writer entries,
+-- and a second tile reset. The end sequencer's four-cycle record read is
+-- folded into the cycle of its pick, so a hand-off falls in that cycle. The
+-- writer reads out one burst per job and takes its words in one cycle, so the
+-- bursts of a grouped result are left out, and its beats take one cycle. The
+-- model counts no cycles, so the cycle figures and bounds beside a read-out
+-- are not checked.
+--
+-- The arbiter may grant any requester in any cycle, in place of the round
+-- robin and the four-cycle rule. To keep the run inside five minutes, a cycle
+-- passes without a grant only while the dispatcher does not request or has an
+-- argument read presented. A presented poll read is therefore never kept
+-- waiting long, and the model never shows a status request behind one.
+--
+-- A status burst takes the store's write port in its BEATS cycles after the
+-- grant, and a commit in its own cycle. The count and the flag wait for as
+-- long as the port is taken. The status request of a slot in the writer is
+-- held until its burst is granted, not until the last beat.
 
 type
-  queue_t     : 0..QUEUES-1;
-  slot_t      : 0..RING-1;
-  engine_t    : 0..ENGINES-1;
-  job_slot_t  : 0..JOB_SLOTS-1;
-  requester_t : 0..ENGINES;        -- ENGINES is the dispatcher's own requester
-  grant_t     : 0..ENGINES+1;      -- ENGINES+1 is a cycle without a grant
-  job_t       : 0..JOBS-1;
-  seq_t       : 0..SEQ_LIMIT-1;
-  stage_t     : 0..END_DELAY-1;
+  queue_t      : 0..QUEUES-1;
+  slot_t       : 0..RING-1;
+  engine_t     : 0..ENGINES-1;
+  aggregator_t : 0..AGGREGATORS-1;
+  job_slot_t   : 0..JOB_SLOTS-1;
+  requester_t  : 0..ENGINES;       -- ENGINES is the dispatcher's own requester
+  grant_t      : 0..ENGINES+1;     -- ENGINES+1 is a cycle without a grant
+  job_t        : 0..JOBS-1;
+  seq_t        : 0..SEQ_LIMIT-1;
+  stage_t      : 0..END_DELAY-1;
+  entry_t      : 0..AGGREGATORS-1;
 
   descriptor_t : record
     seq : seq_t;
@@ -54,19 +72,27 @@ type
     engine    : engine_t;          -- column read
     job       : job_t;             -- column read and writes
     failed    : boolean;           -- status write
+    rows      : job_t;             -- status write, the job whose count it carries
     due       : 0..LATENCY;        -- reads, enabled cycles until the data
     performed : boolean;
     data      : descriptor_t;      -- poll read once performed, undefined for an empty slot
     discard   : boolean;           -- poll read issued before HOLD was set
   end;
 
-  unit_state_t  : enum { IDLE, READ_REQUEST, READ_WAIT, STREAM_WAIT, WRITE_REQUEST, DONE, ABORTED };
-  start_state_t : enum { START_IDLE, LOAD, LOAD_WAIT, PLACE };
-  end_state_t   : enum { END_IDLE, RESULTS, STATUS, DRAIN };
-  end_t         : enum { NO_END, JOB_FINISHED, JOB_FAILED };
-  run_t         : enum { NOT_RUN, RUNNING, ENDED };
+  writer_entry_t : record
+    slot       : job_slot_t;
+    aggregator : aggregator_t;
+  end;
 
-  engine_flags_t : array [engine_t] of boolean;
+  unit_state_t   : enum { IDLE, READ_REQUEST, READ_WAIT, STREAM_WAIT, WRITE_REQUEST, DONE, ABORTED };
+  start_state_t  : enum { START_IDLE, LOAD, LOAD_WAIT, PLACE };
+  end_state_t    : enum { END_IDLE, STATUS, DRAIN, END_BEATS };
+  writer_state_t : enum { WRITER_TAKE, WRITER_PRESENT, WRITER_BEATS };
+  end_t          : enum { NO_END, JOB_FINISHED, JOB_FAILED, RESULTS_WRITTEN };
+  run_t          : enum { NOT_RUN, RUNNING, ENDED };
+
+  engine_flags_t     : array [engine_t] of boolean;
+  aggregator_flags_t : array [aggregator_t] of boolean;
 
 -- -----------------------------------------------------------------------------
 -- State
@@ -74,68 +100,93 @@ type
 
 var
   -- SDRAM
-  ring              : array [queue_t] of array [slot_t] of descriptor_t;
+  ring               : array [queue_t] of array [slot_t] of descriptor_t;
 
   -- bridge and SDRAM, in issue order
-  port              : array [0..PORT_DEPTH-1] of access_t;
-  port_count        : 0..PORT_DEPTH;
+  port               : array [0..PORT_DEPTH-1] of access_t;
+  port_count         : 0..PORT_DEPTH;
 
   -- queue registers
-  queue_head        : array [queue_t] of slot_t;
-  queue_seq         : array [queue_t] of seq_t;
-  queue_enable      : array [queue_t] of boolean;
-  hold              : boolean;
+  queue_head         : array [queue_t] of slot_t;
+  queue_seq          : array [queue_t] of seq_t;
+  queue_enable       : array [queue_t] of boolean;
+  hold               : boolean;
 
   -- fetched jobs
-  waiting           : array [0..QUEUES-1] of job_t;
-  waiting_count     : 0..QUEUES;
-  poll_pending      : array [queue_t] of boolean;
+  waiting            : array [0..QUEUES-1] of job_t;
+  waiting_count      : 0..QUEUES;
+  poll_pending       : array [queue_t] of boolean;
 
   -- dispatcher requester, a presented request until its grant
-  request           : access_kind_t;
-  request_queue     : queue_t;
-  request_discard   : boolean;
+  request            : access_kind_t;
+  request_queue      : queue_t;
+  request_discard    : boolean;
 
   -- START sequencer
-  start_state       : start_state_t;
+  start_state        : start_state_t;
 
-  -- job slots and their end flags
-  slot_job          : array [job_slot_t] of job_t;
-  end_delay         : array [job_slot_t] of array [stage_t] of end_t;
+  -- job slots: unit lists, writer bit, rows out and flags
+  slot_job           : array [job_slot_t] of job_t;
+  slot_engines       : array [job_slot_t] of engine_flags_t;
+  slot_aggregator    : array [job_slot_t] of aggregator_t;
+  slot_writer        : array [job_slot_t] of boolean;
+  slot_rows          : array [job_slot_t] of job_t;
+  results_written    : array [job_slot_t] of boolean;
+  end_delay          : array [job_slot_t] of array [stage_t] of end_t;
 
   -- END sequencer
-  end_state         : end_state_t;
-  end_slot          : job_slot_t;
-  end_failed        : boolean;
-  drain_timer       : 0..DRAIN_WAIT;
+  end_state          : end_state_t;
+  end_slot           : job_slot_t;
+  end_failed         : boolean;
+  drain_timer        : 0..DRAIN_WAIT;
+  end_beat           : 0..BEATS;
+
+  -- result writer
+  writer_queue       : array [entry_t] of writer_entry_t;
+  writer_count       : 0..AGGREGATORS;
+  writer_state       : writer_state_t;
+  writer_flag_slot   : job_slot_t;     -- count and flag not yet written
+  writer_flag_rows   : job_t;
 
   -- engines with their channels
-  unit_state        : array [engine_t] of unit_state_t;
-  unit_slot         : array [engine_t] of job_slot_t;
-  unit_finished     : engine_flags_t;
-  unit_error        : engine_flags_t;
+  unit_state         : array [engine_t] of unit_state_t;
+  unit_slot          : array [engine_t] of job_slot_t;
+  unit_finished      : engine_flags_t;
+  unit_error         : engine_flags_t;
+
+  -- aggregation engines, busy while they have a slot
+  aggregator_slot     : array [aggregator_t] of job_slot_t;
+  aggregator_late     : aggregator_flags_t;
+  aggregator_finished : aggregator_flags_t;
+  aggregator_error    : aggregator_flags_t;
 
   -- host
-  host_posted       : array [queue_t] of 0..SINGLE_JOBS;
-  host_seq          : array [queue_t] of seq_t;
-  host_slot         : array [queue_t] of slot_t;
-  host_ring         : array [queue_t] of array [slot_t] of job_t;
-  resets            : 0..RESETS;
+  host_posted        : array [queue_t] of 0..AGGREGATE_JOBS;
+  host_seq           : array [queue_t] of seq_t;
+  host_slot          : array [queue_t] of slot_t;
+  host_ring          : array [queue_t] of array [slot_t] of job_t;
+  resets             : 0..RESETS;
 
   -- observers
-  run               : array [job_t] of run_t;
-  status_written    : array [job_t] of boolean;
-  results_issued    : array [job_t] of 0..1;
-  results_performed : array [job_t] of 0..1;
-  ahead             : array [job_t] of 0..QUEUES-1;
+  run                : array [job_t] of run_t;
+  status_written     : array [job_t] of boolean;
+  end_served         : array [job_t] of boolean;
+  results_issued     : array [job_t] of 0..1;
+  results_performed  : array [job_t] of 0..1;
+  ahead              : array [job_t] of 0..QUEUES-1;
 
 -- -----------------------------------------------------------------------------
 -- Jobs
 -- -----------------------------------------------------------------------------
 
+function job_aggregates(job : job_t) : boolean;
+begin
+  return job < AGGREGATE_JOBS;
+end;
+
 function job_queue(job : job_t) : queue_t;
 begin
-  if job < SINGLE_JOBS then
+  if job_aggregates(job) then
     return 0;
   end;
   return 1;
@@ -143,26 +194,26 @@ end;
 
 function job_engines(job : job_t) : 1..ENGINES;
 begin
-  if job < SINGLE_JOBS then
+  if job_aggregates(job) then
     return 1;
   end;
   return ENGINES;
 end;
 
-function queue_jobs(queue : queue_t) : 0..SINGLE_JOBS;
+function queue_jobs(queue : queue_t) : 0..AGGREGATE_JOBS;
 begin
   if queue = 0 then
-    return SINGLE_JOBS;
+    return AGGREGATE_JOBS;
   end;
-  return PAIR_JOBS;
+  return PIPELINE_JOBS;
 end;
 
-function queue_job(queue : queue_t; index : 0..SINGLE_JOBS-1) : job_t;
+function queue_job(queue : queue_t; index : 0..AGGREGATE_JOBS-1) : job_t;
 begin
   if queue = 0 then
     return index;
   end;
-  return SINGLE_JOBS + index;
+  return AGGREGATE_JOBS + index;
 end;
 
 function free_engines() : 0..ENGINES;
@@ -178,6 +229,24 @@ begin
   return count;
 end;
 
+function free_aggregators() : 0..AGGREGATORS;
+var
+  count : 0..AGGREGATORS;
+begin
+  count := 0;
+  for aggregator : aggregator_t do
+    if isundefined(aggregator_slot[aggregator]) then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function fits(job : job_t) : boolean;
+begin
+  return free_engines() >= job_engines(job) & (!job_aggregates(job) | free_aggregators() > 0);
+end;
+
 function queue_waiting(queue : queue_t) : boolean;
 begin
   return exists i : 0..QUEUES-1 do i < waiting_count & job_queue(waiting[i]) = queue end;
@@ -187,9 +256,10 @@ end;
 -- Units of a job
 -- -----------------------------------------------------------------------------
 
--- A pair job is a pipeline of two stages. Stage 0 reads a column into a pipe.
--- Stage 1 reads its own column, joins it with the pipe and writes the result
--- through its channel. Placement gives stage 0 the lower engine.
+-- An aggregation job reads one column through an engine's channel into its
+-- aggregation engine. The pipeline job runs stage 0 on the lower engine, which
+-- reads a column into a pipe, and stage 1 on the other, which reads its own
+-- column, joins it with the pipe and writes the result through its channel.
 
 function unit_job(engine : engine_t) : job_t;
 begin
@@ -213,31 +283,51 @@ begin
            | (unit_state[other] = DONE & !unit_error[other]) end;
 end;
 
-function job_aggregates(job : job_t) : boolean;
+function unit_aggregator(engine : engine_t) : aggregator_t;
 begin
-  return job = AGGREGATE_JOB;
+  return slot_aggregator[unit_slot[engine]];
 end;
 
--- Failed wins over finished, so a job with an error in any unit is drained.
+-- Flags are read through the slot's unit lists. The final unit is the
+-- aggregation engine when the slot has one, or else its highest engine.
 function slot_end(slot : job_slot_t) : end_t;
 var
   finished : boolean;
   failed   : boolean;
+  highest  : boolean;
 begin
   finished := false;
   failed   := false;
   for engine : engine_t do
-    if !isundefined(unit_slot[engine]) then
-      if unit_slot[engine] = slot then
-        failed   := failed | unit_error[engine];
-        finished := finished | (final_unit(engine) & unit_finished[engine]);
+    if slot_engines[slot][engine] then
+      failed  := failed | unit_error[engine];
+      highest := !exists other : engine_t do other > engine & slot_engines[slot][other] end;
+      if isundefined(slot_aggregator[slot]) & highest then
+        finished := finished | unit_finished[engine];
       end;
     end;
+  end;
+  if !isundefined(slot_aggregator[slot]) then
+    failed   := failed | aggregator_error[slot_aggregator[slot]];
+    finished := finished | aggregator_finished[slot_aggregator[slot]];
   end;
   if failed then
     return JOB_FAILED;
   elsif finished then
     return JOB_FINISHED;
+  end;
+  return NO_END;
+end;
+
+-- The writer bit masks the ordinary end flag until the slot is freed.
+function slot_flag(slot : job_slot_t) : end_t;
+begin
+  if isundefined(slot_job[slot]) then
+    return NO_END;
+  elsif !slot_writer[slot] then
+    return slot_end(slot);
+  elsif results_written[slot] then
+    return RESULTS_WRITTEN;
   end;
   return NO_END;
 end;
@@ -291,9 +381,12 @@ begin
       assert results_performed[job] = results_issued[job] "status word performed before a result write of its job";
       if !access.failed then
         assert results_issued[job] = 1 "job reported done without all its results";
+        assert !isundefined(access.rows) "status word without its rows out";
+        assert access.rows = job "rows out of another job in the status word";
       end;
       status_written[job] := true;
       run[job] := ENDED;
+      undefine end_served[job];
       undefine results_issued[job];
       undefine results_performed[job];
     end;
@@ -330,13 +423,38 @@ begin
 end;
 
 -- -----------------------------------------------------------------------------
--- Tile cycle
+-- Requester
 -- -----------------------------------------------------------------------------
+
+-- The writer still has a burst of the slot that has not been granted.
+function writer_holds(slot : job_slot_t) : boolean;
+begin
+  return exists i : entry_t do
+           i < writer_count & writer_queue[i].slot = slot
+           & (i > 0 | writer_state != WRITER_BEATS) end;
+end;
+
+function status_presenting() : boolean;
+begin
+  return end_state = STATUS & !writer_holds(end_slot);
+end;
+
+function writer_presenting() : boolean;
+begin
+  return writer_count > 0 & writer_state = WRITER_PRESENT;
+end;
+
+function poll_held() : boolean;
+begin
+  return end_state != END_IDLE
+       | exists slot : job_slot_t do exists stage : stage_t do
+           end_delay[slot][stage] != NO_END end end;
+end;
 
 function dispatcher_requesting() : boolean;
 begin
-  return !isundefined(request) | end_state = RESULTS | end_state = STATUS | start_state = LOAD
-       | exists queue : queue_t do poll_pending[queue] end;
+  return !isundefined(request) | status_presenting() | writer_presenting() | start_state = LOAD
+       | (!poll_held() & exists queue : queue_t do poll_pending[queue] end);
 end;
 
 function requesting(requester : requester_t) : boolean;
@@ -346,6 +464,10 @@ begin
   end;
   return dispatcher_requesting();
 end;
+
+-- -----------------------------------------------------------------------------
+-- Tile cycle
+-- -----------------------------------------------------------------------------
 
 -- The bridge raises the enable only when every read due in the cycle has its
 -- data and the port can take one more request. Reads stay in the port until
@@ -376,7 +498,10 @@ begin
   end;
 end;
 
-procedure column_data(access : access_t; fail : boolean; var finishing : engine_flags_t);
+-- An error raised by an aggregation job's column is held by its aggregation
+-- engine, which also sets finished when its results are ready.
+procedure column_data(access : access_t; fail : boolean; late : boolean;
+                      var finishing : engine_flags_t);
 begin
   alias engine : access.engine do
     if isundefined(unit_slot[engine]) then
@@ -384,10 +509,20 @@ begin
     end;
     assert unit_job(engine) = access.job "column read returned to a unit running another job";
     if unit_state[engine] = READ_WAIT then
-      if fail then
+      if job_aggregates(access.job) then
+        unit_state[engine] := DONE;
+        finishing[engine]  := true;
+        if fail then
+          aggregator_error[unit_aggregator(engine)] := true;
+        elsif late then
+          aggregator_late[unit_aggregator(engine)] := true;
+        else
+          aggregator_finished[unit_aggregator(engine)] := true;
+        end;
+      elsif fail then
         unit_state[engine] := DONE;
         unit_error[engine] := true;
-      elsif job_aggregates(access.job) | !final_unit(engine) then
+      elsif !final_unit(engine) then
         unit_state[engine] := DONE;
         finishing[engine]  := true;
       elsif stage_input_ready(engine) then
@@ -412,8 +547,14 @@ begin
   assert run[job] = NOT_RUN "job started again";
   assert ahead[job] = 0 "job placed ahead of an older fetched job";
   run[job] := RUNNING;
+  end_served[job]        := false;
   results_issued[job]    := 0;
   results_performed[job] := 0;
+  -- The pipeline takes both engines, so beside a slot in the writer it runs on
+  -- units freed by the hand-off.
+  cover "pipeline placed on units freed by a hand-off"
+    !job_aggregates(job) & exists other : job_slot_t do slot_writer[other] end;
+  cover "third job placed beside two in the writer" writer_count = 2;
 
   -- lowest free job slot
   found := false;
@@ -433,7 +574,20 @@ begin
       assert !unit_finished[engine] & !unit_error[engine] "unit started while it holds an end flag";
       unit_state[engine] := READ_REQUEST;
       unit_slot[engine]  := slot;
+      slot_engines[slot][engine] := true;
       needed := needed - 1;
+    end;
+  end;
+  if job_aggregates(job) then
+    found := false;
+    for aggregator : aggregator_t do
+      if !found & isundefined(aggregator_slot[aggregator]) then
+        assert !aggregator_finished[aggregator] & !aggregator_error[aggregator]
+               "unit started while it holds an end flag";
+        aggregator_slot[aggregator] := slot;
+        slot_aggregator[slot] := aggregator;
+        found := true;
+      end;
     end;
   end;
 
@@ -457,7 +611,8 @@ begin
   undefine ahead[job];
 end;
 
-procedure start_step();
+-- The commit writes the slot record, so the store's write port is taken.
+procedure start_step(var store_taken : boolean);
 begin
   switch start_state
     case START_IDLE:
@@ -467,10 +622,11 @@ begin
 
     case PLACE:
       if !hold then
-        if free_engines() >= job_engines(waiting[0]) then
+        if fits(waiting[0]) then
           place(waiting[0]);
+          store_taken := true;
           start_state := START_IDLE;
-        elsif waiting_count > 1 & free_engines() > 0 then
+        elsif waiting_count > 1 & fits(waiting[1]) then
           cover "later job kept waiting behind a held engine" true;
         end;
       end;
@@ -479,7 +635,87 @@ begin
   end;
 end;
 
-procedure take(slot : job_slot_t);
+procedure free_engine(slot : job_slot_t; engine : engine_t);
+begin
+  if isundefined(unit_slot[engine]) then
+    error "idle unit freed";
+  end;
+  assert unit_slot[engine] = slot "unit freed while another job holds it";
+  assert !exists i : 0..PORT_DEPTH-1 do
+           i < port_count & port[i].kind = COLUMN_READ & port[i].engine = engine end
+         "unit freed with a column read outstanding";
+  unit_state[engine]    := IDLE;
+  unit_finished[engine] := false;
+  unit_error[engine]    := false;
+  undefine unit_slot[engine];
+end;
+
+-- The end sequencer frees the units in the slot's lists, not the units that
+-- name the slot.
+procedure free_job(slot : job_slot_t);
+begin
+  if isundefined(slot_job[slot]) then
+    error "job slot freed twice";
+  end;
+  for engine : engine_t do
+    if slot_engines[slot][engine] then
+      free_engine(slot, engine);
+    end;
+  end;
+  if !isundefined(slot_aggregator[slot]) then
+    alias aggregator : slot_aggregator[slot] do
+      if isundefined(aggregator_slot[aggregator]) then
+        error "idle unit freed";
+      end;
+      assert aggregator_slot[aggregator] = slot "unit freed while another job holds it";
+      aggregator_finished[aggregator] := false;
+      aggregator_error[aggregator]    := false;
+      undefine aggregator_slot[aggregator];
+    end;
+  end;
+  undefine slot_job[slot];
+  for engine : engine_t do
+    slot_engines[slot][engine] := false;
+  end;
+  undefine slot_aggregator[slot];
+  slot_writer[slot]     := false;
+  results_written[slot] := false;
+  undefine slot_rows[slot];
+
+  -- The delay still carries the ending just served. It is cleared with the
+  -- slot, or the slot would be served again, or its next job ended at once.
+  for stage : stage_t do
+    end_delay[slot][stage] := NO_END;
+  end;
+end;
+
+-- The writer starts in the cycle after the hand-off. The delay is cleared
+-- after the new flag has entered it, so the flag formed in this cycle from the
+-- aggregation engine's held finished flag is cleared too.
+procedure hand_off(slot : job_slot_t);
+begin
+  cover "hand-off while the writer reads out another job" writer_count > 0;
+  for engine : engine_t do
+    if slot_engines[slot][engine] then
+      free_engine(slot, engine);
+      slot_engines[slot][engine] := false;
+    end;
+  end;
+  assert writer_count < AGGREGATORS "hand-off to a full writer queue";
+  writer_queue[writer_count].slot       := slot;
+  writer_queue[writer_count].aggregator := slot_aggregator[slot];
+  if writer_count = 0 then
+    writer_state := WRITER_TAKE;
+  end;
+  writer_count := writer_count + 1;
+  slot_writer[slot] := true;
+  for stage : stage_t do
+    end_delay[slot][stage] := NO_END;
+  end;
+end;
+
+-- The pick and the record read, folded into one cycle.
+procedure take(slot : job_slot_t; var handing : boolean);
 begin
   if isundefined(slot_job[slot]) then
     error "ending served for a free job slot";
@@ -489,57 +725,93 @@ begin
   cover "lower slot served while a higher one is pending"
     exists higher : job_slot_t do higher > slot & pending(higher) != NO_END end;
 
+  alias job : slot_job[slot] do
+    if pending(slot) = RESULTS_WRITTEN then
+      assert slot_writer[slot] & end_served[job] "results-written flag of a slot not in the writer";
+    else
+      assert !end_served[job] "job end served twice";
+      end_served[job] := true;
+    end;
+  end;
+
   -- The abort withdraws a channel's request. A channel that held it until its
   -- grant could issue a read after the drain wait, to a unit already freed.
   end_slot := slot;
-  if pending(slot) = JOB_FAILED then
+  if slot_writer[slot] then
+    end_state  := STATUS;
+    end_failed := false;
+  elsif pending(slot) = JOB_FAILED then
+    cover "job failing during a read-out" writer_count > 0;
     for engine : engine_t do
-      if !isundefined(unit_slot[engine]) then
-        if unit_slot[engine] = slot then
-          unit_state[engine] := ABORTED;
-        end;
+      if slot_engines[slot][engine] then
+        unit_state[engine] := ABORTED;
       end;
     end;
     end_state   := DRAIN;
     end_failed  := true;
     drain_timer := DRAIN_WAIT;
+  elsif !isundefined(slot_aggregator[slot]) then
+    handing := true;
   else
+    end_state  := STATUS;
     end_failed := false;
-    if job_aggregates(slot_job[slot]) then
-      end_state := RESULTS;
-    else
-      end_state := STATUS;
-    end;
   end;
 end;
 
-procedure free_job(slot : job_slot_t);
+-- The count and the flag wait while the store's write port is taken.
+procedure writer_step(store_taken : boolean);
 begin
-  for engine : engine_t do
-    if !isundefined(unit_slot[engine]) then
-      if unit_slot[engine] = slot then
-        assert !exists i : 0..PORT_DEPTH-1 do
-                 i < port_count & port[i].kind = COLUMN_READ & port[i].engine = engine end
-               "unit freed with a column read outstanding";
-        unit_state[engine]    := IDLE;
-        unit_finished[engine] := false;
-        unit_error[engine]    := false;
-        undefine unit_slot[engine];
-      end;
+  if !isundefined(writer_flag_slot) then
+    if store_taken then
+      cover "count and flag wait for the store" true;
+    else
+      slot_rows[writer_flag_slot]       := writer_flag_rows;
+      results_written[writer_flag_slot] := true;
+      undefine writer_flag_slot;
+      undefine writer_flag_rows;
     end;
   end;
-  undefine slot_job[slot];
 
-  -- The delay still carries the ending just served. It is cleared with the
-  -- slot, or the slot would be served again, or its next job ended at once.
-  for stage : stage_t do
-    end_delay[slot][stage] := NO_END;
+  if writer_count > 0 then
+    switch writer_state
+      case WRITER_TAKE:
+        assert isundefined(writer_flag_slot) "count and flag of two jobs waiting at once";
+        alias entry : writer_queue[0] do
+          writer_flag_slot := entry.slot;
+          writer_flag_rows := slot_job[aggregator_slot[entry.aggregator]];
+        end;
+        writer_state := WRITER_PRESENT;
+
+      case WRITER_BEATS:
+        for i := 0 to AGGREGATORS - 2 do
+          writer_queue[i] := writer_queue[i + 1];
+        end;
+        undefine writer_queue[AGGREGATORS - 1];
+        writer_count := writer_count - 1;
+        if writer_count > 0 then
+          writer_state := WRITER_TAKE;
+        else
+          undefine writer_state;
+        end;
+
+      else
+    end;
   end;
 end;
 
 function column_data_due() : boolean;
 begin
   return port_count > 0 & port[0].kind = COLUMN_READ & port[0].due = 1;
+end;
+
+function aggregate_data_due() : boolean;
+begin
+  return column_data_due() & job_aggregates(port[0].job) & unit_state[port[0].engine] = READ_WAIT;
+end;
+
+function argument_presented() : boolean;
+begin
+  return !isundefined(request) & request = ARGUMENT_READ;
 end;
 
 function round_can_start() : boolean;
@@ -550,15 +822,18 @@ end;
 
 -- Requests are taken from the state at the start of the cycle, so a unit
 -- aborted in this cycle can still be granted the request it presented. A
--- cycle may pass without a grant while only channels request, which stands
--- for the arbiter's spacing and round robin. The error and poll round choices
--- are only made where they change something.
-ruleset grant : grant_t; fail : boolean; round : boolean do
+-- cycle may pass without a grant while only channels request or an argument
+-- read is presented, which stands for grants to channels outside the model.
+-- An aggregation engine has its results ready in the cycle of its last column
+-- data or, for a longer read-out of its groups, in the next. The choices are
+-- only made where they change something.
+ruleset grant : grant_t; fail : boolean; late : boolean; round : boolean do
   rule "tile cycle"
     cycle_enabled()
     & (grant > ENGINES | requesting(grant))
-    & (grant <= ENGINES | !requesting(ENGINES))
-    & (!fail | column_data_due()) & (!round | round_can_start())
+    & (grant <= ENGINES | !requesting(ENGINES) | argument_presented())
+    & (!fail | column_data_due()) & (!late | (!fail & aggregate_data_due()))
+    & (!round | round_can_start())
   ==>
   var
     granted       : boolean;
@@ -570,6 +845,8 @@ ruleset grant : grant_t; fail : boolean; round : boolean do
     chosen        : job_slot_t;
     ends          : array [job_slot_t] of end_t;
     finishing     : engine_flags_t;
+    store_taken   : boolean;
+    handing       : boolean;
   begin
     -- requests presented in this cycle
     granted := grant <= ENGINES;
@@ -582,10 +859,10 @@ ruleset grant : grant_t; fail : boolean; round : boolean do
       if request = POLL_READ then
         poll_queue := request_queue;
       end;
-    elsif end_state = RESULTS then
-      presented := RESULT_WRITE;
-    elsif end_state = STATUS then
+    elsif status_presenting() then
       presented := STATUS_WRITE;
+    elsif writer_presenting() then
+      presented := RESULT_WRITE;
     elsif start_state = LOAD then
       presented := ARGUMENT_READ;
     elsif presenting then
@@ -599,30 +876,44 @@ ruleset grant : grant_t; fail : boolean; round : boolean do
       end;
       poll_pending[poll_queue] := false;
     end;
-    if end_state = STATUS & !isundefined(request) then
-      cover "status request held behind a poll read" request = POLL_READ;
-      cover "status request held behind an argument read" request = ARGUMENT_READ;
+    if end_state = STATUS then
+      cover "status request held while the writer's burst of its job is not presented"
+        writer_holds(end_slot) & (isundefined(request) | request != RESULT_WRITE);
+      if !isundefined(request) then
+        cover "status request held behind a result write" request = RESULT_WRITE;
+        cover "status request held behind an argument read" request = ARGUMENT_READ;
+      end;
     end;
     if presenting & isundefined(request) then
-      cover "END request presented ahead of an argument read"
-        (presented = RESULT_WRITE | presented = STATUS_WRITE) & start_state = LOAD;
+      cover "END request presented ahead of the writer's burst"
+        presented = STATUS_WRITE & writer_presenting();
     end;
     for engine : engine_t do
       finishing[engine] := false;
     end;
+    store_taken := end_state = END_BEATS;
+    handing     := false;
 
     -- end flags of this cycle
     for slot : job_slot_t do
-      ends[slot] := slot_end(slot);
+      ends[slot] := slot_flag(slot);
     end;
     cover "jobs end in the same cycle"
-      forall slot : job_slot_t do ends[slot] != NO_END & end_delay[slot][0] = NO_END end;
-    cover "two jobs finish in the same cycle"
-      forall slot : job_slot_t do ends[slot] = JOB_FINISHED & end_delay[slot][0] = NO_END end;
-    cover "jobs end in adjacent cycles"
       exists slot : job_slot_t do exists other : job_slot_t do
-        ends[slot] != NO_END & end_delay[slot][0] = NO_END
-        & end_delay[other][0] != NO_END & end_delay[other][1] = NO_END end end;
+        slot != other & ends[slot] != NO_END & end_delay[slot][0] = NO_END
+        & ends[other] != NO_END & end_delay[other][0] = NO_END end end;
+    cover "two aggregation jobs finish in the same cycle"
+      exists slot : job_slot_t do exists other : job_slot_t do
+        slot < other & !isundefined(slot_aggregator[slot]) & !isundefined(slot_aggregator[other])
+        & ends[slot] = JOB_FINISHED & end_delay[slot][0] = NO_END
+        & ends[other] = JOB_FINISHED & end_delay[other][0] = NO_END end end;
+    cover "error of a pipeline on units freed by a hand-off beside the slot in the writer"
+      (exists engine : engine_t do unit_error[engine] end)
+      & exists slot : job_slot_t do slot_writer[slot] end;
+    cover "results written and a job ending in the same cycle"
+      exists slot : job_slot_t do exists other : job_slot_t do
+        ends[slot] = RESULTS_WRITTEN & end_delay[slot][0] = NO_END
+        & ends[other] != NO_END & ends[other] != RESULTS_WRITTEN & end_delay[other][0] = NO_END end end;
 
     -- END sequencer
     switch end_state
@@ -635,7 +926,7 @@ ruleset grant : grant_t; fail : boolean; round : boolean do
           end;
         end;
         if found then
-          take(chosen);
+          take(chosen, handing);
         end;
 
       case DRAIN:
@@ -643,6 +934,13 @@ ruleset grant : grant_t; fail : boolean; round : boolean do
         if drain_timer = 0 then
           end_state := STATUS;
           undefine drain_timer;
+        end;
+
+      case END_BEATS:
+        end_beat := end_beat - 1;
+        if end_beat = 0 then
+          end_state := END_IDLE;
+          undefine end_beat;
         end;
 
       else
@@ -654,6 +952,14 @@ ruleset grant : grant_t; fail : boolean; round : boolean do
         end_delay[slot][END_DELAY - step] := end_delay[slot][END_DELAY - step - 1];
       end;
       end_delay[slot][0] := ends[slot];
+    end;
+
+    -- aggregation results
+    for aggregator : aggregator_t do
+      if aggregator_late[aggregator] then
+        aggregator_finished[aggregator] := true;
+        aggregator_late[aggregator]  := false;
+      end;
     end;
 
     -- stage inputs
@@ -677,15 +983,16 @@ ruleset grant : grant_t; fail : boolean; round : boolean do
           assert start_state = LOAD_WAIT "argument data with no load waiting";
           start_state := PLACE;
         else
-          column_data(port[0], fail, finishing);
+          column_data(port[0], fail, late, finishing);
       end;
       remove_access(0);
     end;
     assert !exists i : 0..PORT_DEPTH-1 do i < port_count & is_read(port[i]) & port[i].due = 0 end
            "read data due behind another access";
 
-    -- START sequencer
-    start_step();
+    -- START sequencer and result writer
+    start_step(store_taken);
+    writer_step(store_taken);
 
     -- tile memory arbiter
     if granted & grant < ENGINES then
@@ -714,17 +1021,27 @@ ruleset grant : grant_t; fail : boolean; round : boolean do
         case ARGUMENT_READ:
           start_state := LOAD_WAIT;
         case RESULT_WRITE:
-          port[port_count - 1].job := slot_job[end_slot];
-          results_issued[slot_job[end_slot]] := results_issued[slot_job[end_slot]] + 1;
-          end_state := STATUS;
+          alias job : slot_job[writer_queue[0].slot] do
+            port[port_count - 1].job := job;
+            results_issued[job] := results_issued[job] + 1;
+          end;
+          writer_state := WRITER_BEATS;
         case STATUS_WRITE:
           cover "status write queued behind a result write of its job"
             exists i : 0..PORT_DEPTH-1 do
               i < port_count & port[i].kind = RESULT_WRITE & port[i].job = slot_job[end_slot] end;
           port[port_count - 1].job    := slot_job[end_slot];
           port[port_count - 1].failed := end_failed;
+          if !end_failed then
+            if slot_writer[end_slot] then
+              port[port_count - 1].rows := slot_rows[end_slot];
+            else
+              port[port_count - 1].rows := slot_job[end_slot];
+            end;
+          end;
           free_job(end_slot);
-          end_state := END_IDLE;
+          end_state := END_BEATS;
+          end_beat  := BEATS;
           undefine end_slot;
           undefine end_failed;
       end;
@@ -738,6 +1055,13 @@ ruleset grant : grant_t; fail : boolean; round : boolean do
         request_queue   := poll_queue;
         request_discard := false;
       end;
+    end;
+
+    -- The hand-off is applied after the START sequencer, so the units it frees
+    -- are placed in the next cycle at the earliest.
+    if handing then
+      hand_off(end_slot);
+      undefine end_slot;
     end;
 
     -- held end flags
@@ -789,6 +1113,7 @@ rule "host sets HOLD"
 ==>
 begin
   hold := true;
+  cover "HOLD set during a read-out" writer_count > 0;
   for queue : queue_t do
     poll_pending[queue] := false;
   end;
@@ -811,30 +1136,10 @@ begin
   hold := false;
 end;
 
--- The reset sequence as the tile sees it: every accepted write is performed,
--- every accepted read is dropped, then the tile starts from its reset values.
-rule "tile reset"
-  resets < RESETS
-==>
+procedure clear_tile();
 begin
-  cover "tile reset with a later job of the queue ended and an earlier one not"
-    exists job : job_t do
-      job > 0 & job < SINGLE_JOBS & run[job] = ENDED & run[job - 1] != ENDED end;
-  for i : 0..PORT_DEPTH-1 do
-    if i < port_count & !is_read(port[i]) & !port[i].performed then
-      perform_write(port[i]);
-    end;
-  end;
   undefine port;
   port_count := 0;
-
-  for queue : queue_t do
-    queue_head[queue]   := 0;
-    queue_seq[queue]    := 0;
-    queue_enable[queue] := false;
-    poll_pending[queue] := false;
-  end;
-  hold := true;
   undefine waiting;
   undefine ahead;
   waiting_count := 0;
@@ -844,7 +1149,14 @@ begin
 
   start_state := START_IDLE;
   undefine slot_job;
+  undefine slot_aggregator;
+  undefine slot_rows;
   for slot : job_slot_t do
+    for engine : engine_t do
+      slot_engines[slot][engine] := false;
+    end;
+    slot_writer[slot]     := false;
+    results_written[slot] := false;
     for stage : stage_t do
       end_delay[slot][stage] := NO_END;
     end;
@@ -853,6 +1165,13 @@ begin
   undefine end_slot;
   undefine end_failed;
   undefine drain_timer;
+  undefine end_beat;
+
+  undefine writer_queue;
+  writer_count := 0;
+  undefine writer_state;
+  undefine writer_flag_slot;
+  undefine writer_flag_rows;
 
   for engine : engine_t do
     unit_state[engine]    := IDLE;
@@ -860,10 +1179,43 @@ begin
     unit_error[engine]    := false;
   end;
   undefine unit_slot;
+  for aggregator : aggregator_t do
+    aggregator_finished[aggregator] := false;
+    aggregator_error[aggregator]    := false;
+    aggregator_late[aggregator]  := false;
+  end;
+  undefine aggregator_slot;
+end;
+
+-- The reset sequence as the tile sees it: every accepted write is performed,
+-- every accepted read is dropped, then the tile starts from its reset values.
+rule "tile reset"
+  resets < RESETS
+==>
+begin
+  cover "tile reset with a later job of the queue ended and an earlier one not"
+    exists job : job_t do
+      job > 0 & job < AGGREGATE_JOBS & run[job] = ENDED & run[job - 1] != ENDED end;
+  cover "tile reset during a read-out" writer_count > 0;
+  for i : 0..PORT_DEPTH-1 do
+    if i < port_count & !is_read(port[i]) & !port[i].performed then
+      perform_write(port[i]);
+    end;
+  end;
+  clear_tile();
+
+  for queue : queue_t do
+    queue_head[queue]   := 0;
+    queue_seq[queue]    := 0;
+    queue_enable[queue] := false;
+    poll_pending[queue] := false;
+  end;
+  hold := true;
 
   for job : job_t do
     if run[job] = RUNNING then
       run[job] := NOT_RUN;
+      undefine end_served[job];
       undefine results_issued[job];
       undefine results_performed[job];
     end;
@@ -882,7 +1234,7 @@ ruleset queue : queue_t do
   begin
     queue_head[queue] := host_slot[queue];
     queue_seq[queue]  := host_seq[queue];
-    for index : 0..SINGLE_JOBS-1 do
+    for index : 0..AGGREGATE_JOBS-1 do
       if index < host_posted[queue] then
         job := queue_job(queue, index);
         if !status_written[job] then
@@ -902,8 +1254,7 @@ end;
 startstate "queues enabled"
 begin
   undefine ring;
-  undefine port;
-  port_count := 0;
+  clear_tile();
 
   for queue : queue_t do
     queue_head[queue]   := 0;
@@ -916,32 +1267,6 @@ begin
   end;
   hold := false;
 
-  undefine waiting;
-  undefine ahead;
-  waiting_count := 0;
-  undefine request;
-  undefine request_queue;
-  undefine request_discard;
-
-  start_state := START_IDLE;
-  undefine slot_job;
-  for slot : job_slot_t do
-    for stage : stage_t do
-      end_delay[slot][stage] := NO_END;
-    end;
-  end;
-  end_state := END_IDLE;
-  undefine end_slot;
-  undefine end_failed;
-  undefine drain_timer;
-
-  for engine : engine_t do
-    unit_state[engine]    := IDLE;
-    unit_finished[engine] := false;
-    unit_error[engine]    := false;
-  end;
-  undefine unit_slot;
-
   undefine host_ring;
   resets := 0;
 
@@ -949,15 +1274,21 @@ begin
     run[job]            := NOT_RUN;
     status_written[job] := false;
   end;
+  undefine end_served;
   undefine results_issued;
   undefine results_performed;
 end;
 
 function job_ended(slot : job_slot_t) : boolean;
 begin
-  return exists engine : engine_t do
-           !isundefined(unit_slot[engine]) & unit_slot[engine] = slot & unit_state[engine] = DONE
-           & (unit_error[engine] | final_unit(engine)) end;
+  return !slot_writer[slot]
+       & ((exists engine : engine_t do
+             slot_engines[slot][engine] & unit_state[engine] = DONE & unit_error[engine] end)
+          | (isundefined(slot_aggregator[slot])
+             & exists engine : engine_t do
+                 slot_engines[slot][engine] & unit_state[engine] = DONE & final_unit(engine) end)
+          | (!isundefined(slot_aggregator[slot])
+             & (aggregator_finished[slot_aggregator[slot]] | aggregator_error[slot_aggregator[slot]])));
 end;
 
 -- An ending must stay visible somewhere between the unit and the END
@@ -965,9 +1296,18 @@ end;
 invariant "job ending lost"
   forall slot : job_slot_t do
     job_ended(slot)
-    -> (slot_end(slot) != NO_END
+    -> (slot_flag(slot) != NO_END
         | (exists stage : stage_t do end_delay[slot][stage] != NO_END end)
-        | (end_state != END_IDLE & end_slot = slot))
+        | (end_state != END_IDLE & end_state != END_BEATS & end_slot = slot))
+  end;
+
+-- A slot in the writer is queued, has its count on the way, or is flagged.
+invariant "slot in the writer lost"
+  forall slot : job_slot_t do
+    slot_writer[slot]
+    -> ((exists i : entry_t do i < writer_count & writer_queue[i].slot = slot end)
+        | (!isundefined(writer_flag_slot) & writer_flag_slot = slot)
+        | results_written[slot])
   end;
 
 cover "job ended by a run-time error"
@@ -976,10 +1316,12 @@ cover "job ended by a run-time error"
 cover "pipeline stage waits for its stage input"
   exists engine : engine_t do unit_state[engine] = STREAM_WAIT end;
 
-cover "two jobs running at once"
-  !isundefined(slot_job[0]) & !isundefined(slot_job[1]);
+cover "two jobs in the writer"
+  writer_count = 2;
 
 liveness "every job ends and frees its units"
   (forall job : job_t do run[job] = ENDED end)
   & (forall engine : engine_t do unit_state[engine] = IDLE end)
-  & (forall slot : job_slot_t do isundefined(slot_job[slot]) end);
+  & (forall aggregator : aggregator_t do isundefined(aggregator_slot[aggregator]) end)
+  & (forall slot : job_slot_t do isundefined(slot_job[slot]) end)
+  & writer_count = 0;

@@ -20,7 +20,8 @@ MODEL_CFLAGS      := -O2 -mcx16
 # ------------------------------------------------------------------------------
 
 MODEL_FAULTS := host_link_replay host_link_commit dispatcher_status dispatcher_overtake \
-                dispatcher_drain dispatcher_pulse dispatcher_turn
+                dispatcher_drain dispatcher_pulse dispatcher_turn dispatcher_mask \
+                dispatcher_hold dispatcher_cut dispatcher_count
 
 host_link_replay_model    := host_link
 host_link_replay_edit     := s/^      replay(frame);$$/      perform(frame);/
@@ -31,7 +32,7 @@ host_link_commit_edit     := s/^  rx_write := rx_commit;$$/  rx_write := 0; rx_c
 host_link_commit_error    := half frame that was never written|partial frame
 
 dispatcher_status_model   := dispatcher
-dispatcher_status_edit    := s/^        finished := finished | (final_unit(engine) & unit_finished\[engine\]);$$/        finished := finished | (final_unit(engine) \& (unit_finished[engine] | unit_state[engine] = WRITE_REQUEST));/
+dispatcher_status_edit    := s/^        finished := finished | unit_finished\[engine\];$$/        finished := finished | unit_finished[engine] | unit_state[engine] = WRITE_REQUEST;/
 dispatcher_status_error   := without all its results|before a result write
 
 dispatcher_overtake_model := dispatcher
@@ -53,6 +54,28 @@ dispatcher_pulse_error    := job ending lost
 dispatcher_turn_model     := dispatcher
 dispatcher_turn_edit      := s/^          if !found & pending(slot) != NO_END then$$/          if !found \& pending(slot) != NO_END \& slot = (round ? 1 : 0) then/
 dispatcher_turn_error     := served ahead of a pending job in a lower slot
+
+# The writer bit masks only a slot whose results are written, so the
+# aggregation engine's held flag makes the slot pending again.
+dispatcher_mask_model     := dispatcher
+dispatcher_mask_edit      := s/^  elsif !slot_writer\[slot\] then$$/  elsif !slot_writer[slot] | !results_written[slot] then/
+dispatcher_mask_error     := job end served twice
+
+# The status request of a slot in the writer is not held behind its burst.
+dispatcher_hold_model     := dispatcher
+dispatcher_hold_edit      := s/^  return end_state = STATUS \& !writer_holds(end_slot);$$/  return end_state = STATUS;/
+dispatcher_hold_error     := without all its results|status word performed before a result write|result write performed after the status word
+
+# The hand-off frees the upstream engines but leaves them in the slot's list.
+dispatcher_cut_model      := dispatcher
+dispatcher_cut_edit       := /^procedure hand_off/,/^end;$$/s/^      slot_engines\[slot\]\[engine\] := false;$$/      slot_engines[slot][engine] := true;/
+dispatcher_cut_error      := unit freed while another job holds it|idle unit freed
+
+# The count is written from the newest entry's engine instead of the engine the
+# writer took the words from.
+dispatcher_count_model    := dispatcher
+dispatcher_count_edit     := s/^      slot_rows\[writer_flag_slot\]       := writer_flag_rows;$$/      slot_rows[writer_flag_slot]       := slot_job[aggregator_slot[writer_queue[writer_count - 1].aggregator]];/
+dispatcher_count_error    := rows out of another job
 
 MODEL_PASS   := $(MODEL_NAMES:%=$(MODEL_BUILD)/%.pass)
 MODEL_CAUGHT := $(MODEL_FAULTS:%=$(MODEL_BUILD)/%.caught)

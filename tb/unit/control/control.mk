@@ -32,7 +32,8 @@ control_modules = python3 $(CONTROL_TB)/run.py tile --module $(2) --build $(CONT
                   tail -3 $(CONTROL_DIR)/$(1).log; echo "$(CONTROL_DIR)/$(1).log: failed"; exit 1; }
 
 .PHONY: control-force control-lint control-icarus control-placer control-trace control-tile \
-        control-no-matchers control-contract control-writer control-long control-test control-ooc
+        control-no-matchers control-contract control-writer control-writer-cx control-long control-test \
+        control-ooc
 
 control-force:
 
@@ -173,8 +174,23 @@ $(WRITER_DIR)/writer.pass: $(WRITER_DIR)/release_1_1.json
 
 control-writer: $(WRITER_DIR)/writer.pass
 
+# Cases from the writer model's counterexamples
+WRITER_CX_DIR := build/control-cx
+
+$(WRITER_CX_DIR)/writer_cx.stamp: control-force
+	@$(CONTROL_STAMP) $@ $(CONTROL_TILE) $(CONTROL_BENCH)
+
+$(WRITER_CX_DIR)/writer_cx.pass: $(WRITER_CX_DIR)/writer_cx.stamp
+	python3 $(CONTROL_TB)/run.py tile --module test_writer_counterexamples --build $(WRITER_CX_DIR)/tile \
+	    > $(WRITER_CX_DIR)/writer_cx.log 2>&1 || \
+	    { grep -E "FAIL|Error|assert|ERROR" $(WRITER_CX_DIR)/tile/simulation.log | head -20; \
+	      tail -3 $(WRITER_CX_DIR)/writer_cx.log; echo "$(WRITER_CX_DIR)/writer_cx.log: failed"; exit 1; }
+	touch $@
+
+control-writer-cx: $(WRITER_CX_DIR)/writer_cx.pass
+
 control-test: control-lint control-icarus control-placer control-trace control-tile control-no-matchers \
-              control-contract control-writer
+              control-contract control-writer control-writer-cx
 
 # ------------------------------------------------------------------------------
 # Out-of-context timing at 50 MHz with a third of margin (outside CI)

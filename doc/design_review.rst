@@ -22,7 +22,11 @@ response left as a good frame, and no write beat was taken from an empty
 prefetch buffer. The minimum and maximum of the aggregation engines (spec 7.10,
 interface 3.4) were reviewed from the changed sections alone before their RTL
 was written, with a cycle model of the one-value path that is not kept
-(R26 to R32). Each finding below gives
+(R26 to R32). The result writer and the virtual board were reviewed from the
+plan (R33 to R37), and the changed sections of the specification and interface
+from those sections alone before the writer's RTL was written (R38 to R46).
+The findings of the dispatcher's Murphi model with the writer went into the
+same sections and are recorded with their cases in the model's run record. Each finding below gives
 the failing case, its severity, the fix now in the specification and the test or
 run that covers it. The last column gives the state of that test in the commit
 that carries this table: pass, or open with the reason in known_issues.rst.
@@ -92,15 +96,15 @@ that carries this table: pass, or open with the reason in known_issues.rst.
    R25  high      ENABLE written to 0 in the cycle of a fetch, then a stall: a     The advance is never delayed, and a host access to a HEAD or SEQ  control test_ordering fetch_beside_queue_disable   pass
                   HEAD write in the next enabled cycle went first, and the         in its cycle is served one cycle later (interface 5, spec 7.7).
                   advance that waited behind it overwrote it.
-   R26  high      A grouped job leaves {7, 7} in the table's read register; the    Word 3 is taken from the register only in a job with minimum      tb_aggregate_extremes r26_* (6 cases)             pass
+   R26  high      A grouped job leaves {7, 7} in the table's read register; the    Word 3 is taken from the register only in a job with minimum      tb_aggregate_extremes r26_* (6 cases)              pass
                   next ungrouped job without minimum and maximum sends them as     and maximum, otherwise it is 0 (spec 7.10).
                   result words 6 and 7 in place of 0.
-   R27  medium    Port 1 ids 0, 9, 0, 0, 0, 0 against four rows on port 0: the     The mismatch ends the job only when every row of earlier words    tb_aggregate_extremes r27_* (6 cases)             pass
+   R27  medium    Port 1 ids 0, 9, 0, 0, 0, 0 against four rows on port 0: the     The mismatch ends the job only when every row of earlier words    tb_aggregate_extremes r27_* (6 cases)              pass
                   mismatch on word 1 could end the job before row 1 (id 9)         has issued and been written, so the earlier error wins (spec
                   raised GROUP_RANGE.                                              7.10).
-   R28  low       An overflow in one row's write cycle and a group id error of     The older row's error wins (spec 7.10).                           tb_aggregate_extremes r28_* (4 cases)             pass
+   R28  low       An overflow in one row's write cycle and a group id error of     The older row's error wins (spec 7.10).                           tb_aggregate_extremes r28_* (4 cases)              pass
                   the next row's issue fall in one cycle; the order was unstated.
-   R29  low       Ids 5 and 517 alias one entry; a read of 517 beside the write    A row with an id not below G reads and writes nothing; the hold   tb_aggregate_extremes r29_* (16 cases)            pass
+   R29  low       Ids 5 and 517 alias one entry; a read of 517 beside the write    A row with an id not below G reads and writes nothing; the hold   tb_aggregate_extremes r29_* (16 cases)             pass
                   of 5 would meet the rule of spec 7.9.                            compares the nine address bits (spec 7.9, 7.10).
    R30  low       An ungrouped job with minimum and maximum runs its rows through  Entry 0's sum is neither checked nor used in an ungrouped job      tb_aggregate_extremes r30_* (3 cases);            pass
                   entry 0's 48-bit add, so 65,537 rows of 2^31 - 1 could end       (spec 7.10).                                                      tests/model test_aggregation_extremes
@@ -111,6 +115,63 @@ that carries this table: pass, or open with the reason in known_issues.rst.
    R32  medium    The four tables grow from 12 to 16 EBR, a third more.            The limit of a tenth applies to logic cells; 16 EBR is the        runs/2026-12-23-aggregation-baseline.rst           pass
                                                                                    specification's estimate, and 144-bit entries take exactly four
                                                                                    blocks at 512 groups (spec 7.10).
+   R33  high      A four-stage job ending in a grouped sum (G = 4) is handed to    A writer bit per slot, set at the hand-off and cleared at the     control-writer hand_off_frees_upstream_units,      pass
+                  the writer and its units go to job C. The slot's end flag is     free, masks the slot's ordinary end flag. Only the results-       jobs_on_freed_units; tb/top handoff_units_reused;
+                  rebuilt every cycle from the held unit flags, so the slot        written flag brings the slot back, and that pass goes straight    Murphi fault dispatcher_mask
+                  becomes pending again while the aggregation engine shows its     to the status word (spec 7.7).
+                  results, is handed over a second time and frees C's units mid-
+                  run.
+   R34  high      Slot 0 with 512 groups is in the writer for about 18,900         The hand-off, freeing included, is done at once whether the       tb/top aggregations_ending_close (fetch and end    pass
+                  cycles. An ungrouped sum in slot 1 ends 500 cycles later, keeps  writer is busy or not. A slot waiting for the writer takes no     of the posted chain bounded); control-writer
+                  its flag in the delay registers while it waits for the writer,   place in the pick and holds back no poll read. The writer takes   aggregation_jobs_ending_together
+                  holds back poll reads and its channels, so a chain posted        slots in hand-off order.
+                  meanwhile is not fetched.
+   R35  high      Job A (two selections, a multiply-add, an aggregation engine,    At the hand-off the slot's engine mask and unit lists are cut to  tb/top failing_beside_readout (both status words   pass
+                  512 groups) is handed off, and job C is placed on a freed        the aggregation engine. The writer bit masks the failed term to   against the model); Murphi fault dispatcher_cut
+                  selection, which raises STREAM_MISMATCH. A's engine mask still   the same effect (spec 7.7).
+                  lists that selection, so A is drained as failed mid read-out
+                  and the writer hangs.
+   R36  medium    The writer ends slot 2's read-out at cycle g and takes slot 0    The writer writes the job's count and rows in into the slot       tb/top back_to_back_readouts (status words         pass
+                  at g + 1, before slot 2's results-written flag is pending at g   record before it raises the results-written flag, and the status  against the model); Murphi fault dispatcher_count
+                  + 2. Rows out, counted from result words that only the writer    step reads them from there.
+                  sees, would give slot 2 the partial count of slot 0.
+   R37  medium    The host's veth end taken down mid-job sets ENETDOWN on the      The cable pull is made on the bridge's side. The host's end is    make vboard-short and make vboard (cable pull and  pass
+                  bound packet socket. Sends fail while it is down and the error   also taken down and up once, and RawSocketTransport takes         host-end down and up, each with a new session);
+                  is reported again after it is up, so the client's receive        ENETDOWN as a lost frame, so the client retries or reconnects.    tests/model/test_hostlink_socket.py
+                  raises and the reconnect fails. A cable pull leaves the host's
+                  card up with its carrier off.
+   R38  high      A job posted during a read-out while other jobs' channels        The bounds hold while no channel of another job requests, and     tb/top posted_during_readout (fetch and start      pass
+                  request: its poll reads and argument reads wait for the          use W0 = 9, the wait of a dispatcher request behind one burst     against the bounds, from the column reads)
+                  arbiter's round robin as well as for the writer, so the fetch    with no channel requesting (spec 7.7).
+                  and start bounds built on the writer's wait alone do not hold.
+   R39  medium    W = 36 was too short. A burst presented just after a grant to    W = 40 behind one burst (spec 7.7).                               tb/top chain_beside_readout and                    pass
+                  the dispatcher waits 35 cycles for its own, holds the requester                                                                    posted_during_readout use W = 40; no case forces
+                  for four beats, and a dispatcher request is presented only in                                                                      the 35-cycle wait
+                  the cycle after the last beat.
+   R40  medium    The bound for a chain beside a read-out left out the read-out's  T' = T + 4 x (ceil(T' / 37) + 2) + W (spec 7.7).                  tb/top chain_beside_readout (262 against the       pass
+                  own status write, which can delay one of the chain's grants by                                                                     bound of 342)
+                  four cycles more.
+   R41  medium    A status beat, the writer's count and a start sequencer record   Status beats first, then the count, then record writes. A loser   Murphi dispatcher model (store port and count      pass
+                  write fall in one cycle on the single write port of the slot-    waits for the first free cycle, so the count and its flag can     wait); control-writer-cx
+                  record store, and the order and wait were unstated (the count    wait up to three cycles (spec 7.7).                               count_behind_status_beats,
+                  was said to wait one cycle).                                                                                                       commit_and_count_same_cycle
+   R42  low       The list of what a job's end-to-status delay depends on left     Added to the list (spec 7.7). The end sequencer takes the lowest  control-writer-cx status_order_two_readouts        pass
+                  out the ends served or pending in a lower slot when an           pending slot, so two status words can come out of hand-off
+                  aggregation job's results-written flag becomes pending.          order.
+   R43  medium    A poll read presented before an end flag forms is held until     No poll read is presented after an end flag forms, so a status    control-writer-cx status_behind_poll_before_flag;  pass
+                  its grant, so the claim that a status request never waits        request waits behind at most one poll read, presented before its  section 3.3 of the dispatcher model record
+                  behind a poll read was false.                                    flag (spec 7.7).
+   R44  low       An aggregation job takes two end services, the hand-off and the  Two end services per aggregation job and one per other job (spec  tb/top aggregations_ending_close (posted chain     pass
+                  status, so a poll round can be held by two for it, not one.      7.7).                                                             fetched within its bound); the count of services
+                                                                                                                                                     is not measured
+   R45  high      A status request of a slot in the writer, presented and held     The status request is not presented while the writer has a burst  Murphi dispatcher model (liveness, fault           pass
+                  while the writer still has a burst of that slot, holds the       of that slot not sent (spec 7.7).                                 dispatcher_hold); every control-writer and tb/top
+                  requester against the writer, which comes after the end                                                                            writer case ends
+                  sequencer, so neither is granted.
+   R46  low       Left open: a poll read presented when HOLD is set, the writer    Held until its grant and discarded; both cleared at the free;     control-writer hold_during_read_out; control-      pass
+                  bit and flag at the free, a flag formed in the hand-off cycle,   the hand-off clears its own cycle's flag and the routes; other    writer-cx flag_in_handoff_cycle; tb/top
+                  the aggregation engine's routes after the hand-off, a last       beats masked; rows counted from 0 per slot (spec 7.7).            back_to_back_readouts; Murphi dispatcher model
+                  burst of fewer than four words, and where the row count starts.
    ===  ========  ===============================================================  ================================================================  =================================================  =============
 
 A count in the plan's pin table was also wrong: the SDRAM uses 57 pins, not 58.

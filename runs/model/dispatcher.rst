@@ -9,6 +9,10 @@ Dispatcher Model: Run Record
 1 Model
 =======
 
+Sections 1 to 6 record the model of release 1.1, which had two job slots and
+no result writer. Section 7 records the model as changed for the result writer
+of specification section 7.7, which is the one make model now runs.
+
 proto/dispatcher.m models the job queues, the rebuilt dispatcher and the tile
 memory port one enabled tile cycle per rule firing. Queue 0 takes jobs that
 need one engine and queue 1 takes a pipeline job that needs both. Each queue is
@@ -323,3 +327,182 @@ Each counterexample becomes a testbench case, listed below.
                                read data reaches it after the free, and the next job on it
                                reads its own column.
    ==========================  ================================================================
+
+7 Result writer
+===============
+
+7.1 Model
+---------
+
+The model was rewritten for the result writer from specification section 7.7
+as revised after its review. It landed at c9a8268, after the writer's RTL
+(bb70392), and the RTL was not changed by it. Queue 0 now
+takes two aggregation jobs and queue 1 the pipeline job, and three job slots
+let two read-outs and one write-channel job run at once. Each of the two
+engines feeds an aggregation engine of its own.
+
+A finished aggregation job is handed to the writer in the cycle of the end
+sequencer's pick, because the four-cycle record read is folded into it. The
+hand-off frees the upstream engine and channel, cuts the slot's unit lists to
+the aggregation engine, sets the writer bit and appends the slot to the
+writer's queue. The writer bit masks the slot's ordinary flag, finished or
+failed. The writer takes each queued slot in hand-off order, presents one
+result burst, and in the next cycle writes the count and sets the
+results-written flag, which passes through the delay registers like an end
+flag. The count and the flag wait while the status beats take the store's
+write port. The status request of a slot in the writer is not presented until
+its burst is granted. The requester takes the end sequencer first, then the
+writer, the start sequencer and the poll, and a poll read presented under
+HOLD is held until its grant and discarded.
+
+The sizes that changed are listed below. The others are those of section 1.
+
+.. table:: Model sizes of the writer model
+
+   ==============  =====  =================================================
+   Constant        Value  Stands for
+   ==============  =====  =================================================
+   JOB_SLOTS       3      the 8 job slots
+   AGGREGATORS     2      the 4 aggregation engines and writer queue entries
+   BEATS           2      the four status beats after the grant
+   AGGREGATE_JOBS  2      aggregation jobs posted on queue 0
+   PIPELINE_JOBS   1      pipeline jobs posted on queue 1
+   SEQ_LIMIT       5      sequence numbers, enough to post every job twice
+   ==============  =====  =================================================
+
+The checks of section 1 are kept. Those added are listed below.
+
+.. table:: Checks added for the writer
+
+   ===============================================================  =========
+   Check                                                            Kind
+   ===============================================================  =========
+   job end served twice                                             assertion
+   results-written flag of a slot not in the writer                 assertion
+   status word without its rows out                                 assertion
+   rows out of another job in the status word                       assertion
+   unit freed while another job holds it                            assertion
+   idle unit freed                                                  error
+   job slot freed twice                                             error
+   hand-off to a full writer queue                                  assertion
+   count and flag of two jobs waiting at once                       assertion
+   slot in the writer lost                                          invariant
+   ===============================================================  =========
+
+7.2 Run
+-------
+
+make model ran on this machine with rumur v2025.02.02-1, two threads, deadlock
+detection off and the verifier built with cc -O2 -mcx16, at c9a8268. The
+dispatcher model explored 1,081,706 states and fired 3,677,274 rules in 78 s
+with no error, and the whole of make model, the host link model and the
+eleven seeded faults included, took 2 min 45 s. Every one of its 27 cover
+statements was hit, among them two aggregation jobs finishing in the same
+cycle (1,146 times), a hand-off while the writer reads out another job
+(1,708), results written and a job ending in the same cycle (10,744), the
+count and flag waiting for the store (5,681), a job failing during a read-out
+(3,950), an error of a pipeline on units freed by a hand-off (108,432), HOLD
+set during a read-out (108,803) and a tile reset during a read-out (26,230).
+The runs made while the model was being written were not recorded.
+
+7.3 Findings
+------------
+
+What the model found while it was being written was put into specification
+section 7.7 before the model landed. The traces of those runs were not kept.
+
+* A status request waited behind a poll read presented in the cycle before
+  its job's end flag formed, which the text then excluded. The specification
+  now holds back poll reads only from the cycle the flag forms, so a status
+  request waits behind at most one poll read. The final model passes a cycle
+  without a grant only while the dispatcher does not request or has an
+  argument read presented, so it does not reach this case again.
+* The count and the results-written flag waited more than the one cycle
+  stated, for as long as a status burst held the store's write port. The
+  specification now gives the port's order and a wait of up to three cycles.
+* The start sequencer's record write and the writer's count fell in one cycle
+  on the same port, with no order stated. The count now goes first.
+* The aggregation engine's finished flag, formed again in the cycle of the
+  hand-off, passed into the delay registers and made the slot pending a second
+  time (job end served twice). The hand-off now also clears the flag of its
+  own cycle.
+* Two aggregation status words came out of hand-off order when the higher slot
+  was handed off first and both results-written flags were pending while the
+  end sequencer served a third job. This is not an error, because the end
+  sequencer takes the lowest pending slot, and the specification now lists
+  ends pending in a lower slot among what an aggregation job's status waits
+  for.
+
+7.4 Seeded faults
+-----------------
+
+The five faults of section 4 are kept and four are added on the writer's
+rules. All eleven faults of make model, those of the host link model
+included, were caught in the run above.
+
+.. table:: Seeded faults of the writer model
+
+   ===================  ==========================================  =======  ===============================
+   Fault                Change                                      States   Caught by
+   ===================  ==========================================  =======  ===============================
+   dispatcher_mask      the writer bit masks only a slot whose      12,701   job end served twice
+                        results are written
+   dispatcher_hold      the status request of a slot in the         70,455   job reported done without all
+                        writer is not held behind its burst                  its results
+   dispatcher_cut       the hand-off frees the upstream engines     39,598   idle unit freed
+                        but leaves them in the slot's list
+   dispatcher_count     the count is taken from the newest          136,625  rows out of another job in the
+                        entry's engine                                       status word
+   ===================  ==========================================  =======  ===============================
+
+7.5 Not checked
+---------------
+
+Beyond section 5, the writer model leaves out the bursts of a grouped result
+(one burst per job, its words taken in one cycle), the four beats of a burst
+(taken in one cycle), the rows in taken from a matcher, more than two writer
+entries and three job slots. It counts no cycles, so neither the two-cycle
+increment of an aggregation job alone nor the bounds beside a read-out are
+checked. The model holds a status request until its slot's burst is granted,
+and the specification until the burst is sent. The two differ only while
+the burst's beats are sent, during which the requester is taken.
+
+7.6 Directed testbench cases
+----------------------------
+
+Each finding of section 7.3 becomes a tile-level case in
+tb/unit/control/test_writer_counterexamples.py, run by make control-writer-cx
+as part of make control-test, where all five pass in 8 s at f9944e1. The cases are listed below. Each asserts that its meeting was reached, and
+each failed once on a copy of the dispatcher with the rule it checks changed
+(the poll hold, the count's and the record's port, the hand-off clear and the
+pick order).
+
+.. table:: Directed cases of the writer model
+
+   ==============================  ==================================================================
+   Case                            Steps and expected outcome
+   ==============================  ==================================================================
+   status_behind_poll_before_flag  Run a chain and a selection beside a short job so that a poll read
+                                   is presented a few cycles before the short job's end flag and
+                                   waits for a channel's grant. The status request is granted right
+                                   after that poll read, and no poll read is presented while any
+                                   job's end flag is delayed or served.
+   count_behind_status_beats       End a grouped aggregation job's read-out while another slot's
+                                   status beats hold the store's write port. The count and the
+                                   results-written flag wait for the first free cycle (one and three
+                                   cycles were reached), and the rows in and rows out of the status
+                                   word match the model.
+   commit_and_count_same_cycle     Release a job held by HOLD so that one of its record writes falls
+                                   in the cycle of the writer's count. The count is written first,
+                                   the record write a cycle later, each record write is done once and
+                                   both status words match the model.
+   flag_in_handoff_cycle           Hand off a grouped sum and a grouped chain whose aggregation
+                                   engine forms its finished flag again in the hand-off cycle. The
+                                   slot is neither delayed nor pending again before its count, with
+                                   one hand-off, one status word and one job-end trace event, and the
+                                   status step comes nine cycles after the last word.
+   status_order_two_readouts       Hand off a job in slot 1 and then one in slot 0, and drain a
+                                   failing job in slot 2 while both results-written flags are
+                                   pending. Slot 0 is served first, and each status word is written
+                                   once, after its own result writes.
+   ==============================  ==================================================================

@@ -16,9 +16,10 @@ last checked against.
 K2 Crossbar and FIFOs
 ---------------------
 
-The crossbar with its pipes takes 7,469 logic cells in the routed netlist of
-the whole design of release 1.1 (f55b230 seed 1, attributed by source file and
-connectivity, runs/2026-12-23-release-1.1-checks.rst), above the design goal
+The crossbar with its pipes takes 7,462 logic cells in the routed netlist of
+the whole design of release 1.2 (c928855 seed 1, attributed by source file and
+connectivity, runs/2026-12-23-release-1.2-checks.rst) and 7,469 in release 1.1
+(f55b230 seed 1, runs/2026-12-23-release-1.1-checks.rst), above the design goal
 of about 7,000 and well above the specification's estimate of 3,000. Release
 1.0 gave 7,414 (276757b seed 1, runs/2026-12-23-release-checks.rst), with the
 same crossbar RTL. The
@@ -39,23 +40,29 @@ run of 944b9ec and is not given in its record.
 K3 Job queues, dispatcher and registers
 ---------------------------------------
 
-The dispatcher, queues, tile registers and tile memory arbiter take 5,036
-logic cells in the routed whole design of release 1.1 (f55b230 seed 1,
-runs/2026-12-23-release-1.1-checks.rst), against the design goal of about
-4,000 and the specification's estimate of 2,000. Release 1.0 gave 4,880
-(276757b seed 1, runs/2026-12-23-release-checks.rst). The dispatcher of
-release 1.1 reads one more stage word for aggregation and maps to 3,763 LUT4
-out of context against 3,709. b906178 gave 5,021 by the same
-method (runs/2026-12-23-whole-design-routed.rst). Three attempts have missed
-the goal. The rebuild into a sequential dispatcher (4977cf8) took the row
-from 10,464 logic cells in the routed design without matchers of 86d4af6
-(runs/2026-12-22-full-size-closure.rst) to 5,487 LUT4 out of context
-(runs/2026-12-22-rebuild.rst). The dispatcher's logic was then shared out
-among the registers it feeds, and two changes kept (e9ace9c, e2ebaea) took
-it from 3,801 to 3,709 LUT4 out of context. Nine other restructurings
-measured no smaller and were not kept (runs/2026-12-23-dispatcher-area.rst).
-The dispatcher of 276757b is that of e2ebaea, and make control-ooc gives
-3,709 LUT4 for it.
+The dispatcher, queues, tile registers and tile memory arbiter take 5,573
+logic cells, 2,069 FF, 80 LUT RAM cells and 4 EBR in the routed whole design
+of release 1.2 (c928855 seed 1, runs/2026-12-23-release-1.2-checks.rst),
+against the design goal of about 4,000 and the specification's estimate of
+2,000. Release 1.1 gave 5,036 logic cells, 1,950 FF and 4 EBR (f55b230 seed 1,
+runs/2026-12-23-release-1.1-checks.rst) and release 1.0 gave 4,880 (276757b
+seed 1, runs/2026-12-23-release-checks.rst). The growth of 537 logic cells and
+119 FF is the result writer, for which specification section 7.7 derives
+about 510 logic cells, 119 FF and no EBR. Out of context the dispatcher maps
+to 4,028 LUT4, 1,451 FF and 31 TRELLIS_DPR16X4 at 95.68 MHz (make control-ooc
+at 1ff2d8a, whose dispatcher is that of the release) against 3,763 LUT4 in
+release 1.1 and 3,709 in release 1.0.
+
+Three attempts have missed the goal. The rebuild into a sequential dispatcher
+(4977cf8) took the row from 10,464 logic cells in the routed design without
+matchers of 86d4af6 (runs/2026-12-22-full-size-closure.rst) to 5,487 LUT4 out
+of context (runs/2026-12-22-rebuild.rst). The dispatcher's logic was then
+shared out among the registers it feeds, and two changes kept (e9ace9c,
+e2ebaea) took it from 3,801 to 3,709 LUT4 out of context. Nine other
+restructurings measured no smaller and were not kept
+(runs/2026-12-23-dispatcher-area.rst). For the writer, masking the failed
+term with the writer bit in place of rewriting the slot's engine mask saved
+98 LUT4 (1ff2d8a).
 
 What remains is spread thin. A synthesis of 6ef4127, before the two changes,
 shared it out as follows: the placer (about 556 LUT4), the status row fields
@@ -74,11 +81,11 @@ tried.
 2 Tests and checks not run or not passing
 =========================================
 
-None at f55b230, release 1.1 (runs/2026-12-23-release-1.1-checks.rst), as at
-276757b, release 1.0 (runs/2026-12-23-release-checks.rst). make ooc and the
-design without the matchers were not run on release 1.1. The aggregation
-engine and the dispatcher, the two units that changed, were run alone
-(runs/2026-12-23-aggregation-extremes.rst).
+None at c928855, release 1.2 (runs/2026-12-23-release-1.2-checks.rst), as at
+f55b230, release 1.1, and 276757b, release 1.0. make ooc and the design
+without the matchers were not run on release 1.2. The dispatcher, the one unit
+that changed, was run alone (make control-ooc). bash .ci/run took 20 min 18 s
+at c928855, over the twenty-minute aim by 18 s.
 
 3 Weaknesses and limits
 =======================
@@ -96,7 +103,9 @@ the committed seed is the SDRAM read data's way from a DQ input register on
 the left edge to the host link on the right, 7.85 ns with 6.86 ns of routing
 (runs/2026-12-23-release-checks.rst). In release 1.1 (f55b230) mem_clk is met
 at 117.74 to 125.39 MHz, and the committed seed's worst path is the same one,
-7.97 ns with 6.99 ns of routing (runs/2026-12-23-release-1.1-checks.rst).
+7.97 ns with 6.99 ns of routing (runs/2026-12-23-release-1.1-checks.rst). In release 1.2 (c928855) mem_clk is
+met at 117.19 to 125.30 MHz, and the committed seed's worst path is the DQ
+output enable of W3 (runs/2026-12-23-release-1.2-checks.rst).
 
 W2. The held-data buses are bounded (Specification, section 4) in the routed
 whole design, 1,427 held-bus endpoints per seed at 276757b with a worst slack
@@ -116,7 +125,9 @@ bits, one per byte lane, but synthesis folds them into one flip-flop, which
 drives all 32 tristate registers. The placer puts it between the controller,
 which sits at the right edge beside the host link and the memory arbiter, and
 the DQ pins at the left edge. The enable input takes 6.184 to 7.438 ns at
-276757b and 6.677 to 7.627 ns at f55b230 against 9.54 ns, where the design
+276757b, 6.677 to 7.627 ns at f55b230 and 7.727 to 8.433 ns at c928855
+against 9.54 ns, and at c928855 it is the worst mem_clk path of the committed
+seed (8.42 ns with 7.92 ns of routing). The design
 without matchers, whose controller sits by its pins, gives about 3.3 ns
 (runs/2026-12-23-dq-enable-placement.rst, runs/2026-12-23-release-1.1-checks.rst).
 Held beside the pins the flip-flop's own input took 11.35 ns and mem_clk
@@ -158,7 +169,20 @@ whole design of release 1.1 the four aggregation units take 7,274 logic cells
 against 4,800 and the six multiply-add units 8,152 against 8,400 (f55b230
 seed 1, runs/2026-12-23-release-1.1-checks.rst). Estimates are reported, not
 targets. The limit of a tenth on the growth of the aggregation units is met
-(8.2% out of context, 6.6% routed).
+(8.2% out of context, 6.6% routed in release 1.1).
+
+In release 1.2 the aggregation RTL is that of release 1.1, but the routed
+whole design attributes 7,506 logic cells to the four units (c928855 seed 1),
+9.96% over release 1.0 and 2 cells under the limit. The synthesis with one
+module per unit (make fpga-unit-stat) moves the same way, 7,472 at f55b230
+and 7,839 at c928855, with 268 more PFUMX and 63 more L6MUX21, while the
+selection units, also unchanged, go from 4,298 to 4,098. The design is
+flattened and optimized before it is split into units, so logic at the
+units' boundaries is shared out anew when a neighbour changes. The writer now
+selects the engines' 64-bit result words for its burst buffer, and the
+growth in wide multiplexers suggests that part of that selection is counted
+in the aggregation units, but which cells moved was not traced. The limit is
+therefore judged on the unit alone, out of context, which has not changed.
 
 W12. Every SRAM instance is shown free of collided reads by a reason in spec
 section 7.9 and by simulation, not by a proof. Every testbench now fails on a
@@ -207,7 +231,10 @@ cycles beside a 16-group read-out and 18,917 beside a 512-group one, against
 303 alone (small size, 3c61f14). A chain ending in a write channel is not
 held: it took 262 tile cycles beside both, against 254 alone and the bound
 of 342 (release 1.1 gave 2,588 against 298 for the aggregation chain of
-trace_extremes, which now takes 2,581).
+trace_extremes, which now takes 2,581). At the full size in the release run
+(c928855, runs/2026-12-23-release-1.2-checks.rst) the aggregation chain took
+565 and 18,917 against 349 alone, and the write-channel chain 312 beside both
+against 300 alone and the bound of 392.
 
 W21. The matchers' pattern copy takes 296 cycles per matcher inside the start
 sequencer (Specification, section 7.7), so a job with matchers starts about
@@ -227,8 +254,9 @@ climbed. Two seeds of d378a0e without timing weights did the same
 (runs/2026-12-23-whole-design-routed.rst). router2 was not run on 276757b. The
 flow uses router1 (Specification, section 10), which took 1,144 to 1,255 s
 (19 to 21 minutes) per seed on release 1.0
-(runs/2026-12-23-release-checks.rst) and 1,551 to 1,650 s on release 1.1,
-beside other runs (runs/2026-12-23-release-1.1-checks.rst).
+(runs/2026-12-23-release-checks.rst), 1,551 to 1,650 s on release 1.1,
+beside other runs (runs/2026-12-23-release-1.1-checks.rst), and 1,142 to
+1,217 s on release 1.2 (runs/2026-12-23-release-1.2-checks.rst).
 
 W25. Two columns read in step whose burst addresses fold to one bank in the
 controller's bank hash cost a PRECHARGE and an ACTIVE per burst. In the rate

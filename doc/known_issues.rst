@@ -291,6 +291,15 @@ about 64 logic cells and a two-value path more, against the 28 left under the
 limit of a tenth on the unit's growth (1,727 against 1,755), so neither was
 built.
 
+W28. A record write of a job being placed can wait up to three cycles for the
+writer's count on the slot-record store's one write port (Specification,
+section 7.7). When the wait falls on the third or fourth record write, the
+job starts later while its placement cycle, written by the second, is kept,
+so its tile-cycles field includes the wait. The wait depends only on
+tile-cycle events, so two runs of one mix still agree, but no test checks the
+field in this case. In the tile case commit_and_count_same_cycle the wait fell
+on the second record write.
+
 4 Parts not built
 =================
 

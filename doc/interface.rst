@@ -342,10 +342,11 @@ words, 0 in words 4 and 5, and the minimum and maximum in words 6 and 7.
 Exactly 32 x G bytes are written, and the result area checked for
 ADDRESS_RANGE is 32 x G bytes.
 
-The minimum and maximum take the engine's one-value path, which lowers the
-rate of a job that requests them (specification section 7.10). A job that does
-not request them has the result block and tile cycles that it has on a tile
-without them.
+The minimum and maximum take the engine's one-value path at one row per cycle
+(specification section 7.10). An ungrouped job that requests them runs at half
+the row rate of one that does not, and a grouped job at the same row rate,
+whatever the order of its group ids. A job that does not request them has the
+result block and tile cycles that it has on a tile without them.
 
 3.5 Regular expression
 ----------------------

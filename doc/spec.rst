@@ -948,65 +948,78 @@ A row reads its entry in its issue cycle. In the next cycle the adder forms
 the new sum, an incrementer the new count and two comparators the new minimum
 and maximum, and the entry is written. A row whose entry is written in its own
 issue cycle, because the row issued just before it counted in the same group,
-drops its read (section 7.9) and takes the count and sum just written from
-registers. In a job with minimum and maximum such a row is instead held for one
-cycle and then reads the written entry, so the minimum and maximum are never
-forwarded. A row whose entry holds a count of 0 takes its value as both
-minimum and maximum. Signed order is compared as unsigned order with the sign
-bits inverted. A row that does not count, or whose group id is not below G,
-reads and writes nothing. The hold compares the nine address bits of the group
-id, so a row with an id of 512 or more can be held for a cycle before it ends
-the job with GROUP_RANGE.
+drops its read (section 7.9) and takes count, sum, minimum and maximum from the
+registers of that write. No row is ever held, with or without minimum and
+maximum. A row whose entry holds a count of 0 takes its value as both minimum
+and maximum. Signed order is compared as unsigned order with the sign bits
+inverted. A row that does not count, or whose group id is not below G, reads
+and writes nothing. The forwarding test compares the nine address bits of the
+group id, so a row with an id of 512 or more can match the row before it, and
+it still ends the job with GROUP_RANGE in its issue cycle.
+
+The table is cleared through the same write. In each clear cycle the four
+fields of the entry are taken as a count of all ones, a sum, minimum and
+maximum of 0 and a value of 0, so the incrementer, the adder and the
+comparators form an entry of zeros. This replaces a 144-bit select in front
+of the write data.
 
 A grouped job issues every row whose group slot is valid, so that its group id
 is checked, and writes only rows that count. An ungrouped job with minimum and
 maximum uses entry 0 for every row, issues only the rows that count and keeps
 its count and sum on the two-value path, in 64 bits. A word is taken in a
-cycle in which no row of the word before it waits, or its one remaining row
-issues, so a held row is never overwritten. The rows of a job are done in the
-first cycle that comes after the issue of its last row and at least three
-cycles after the issue of its last counted row, and the two-value path in the
-third cycle after the take of its last word. No job's rows are done before
-the cycle after the take of its last word, and an ungrouped job with minimum
-and maximum reads entry 0 back only when both its paths are done. A row is
-thus kept in flight for one cycle after its table write, and a job without
-minimum and maximum ends in the same cycle as in release 1.0, when the write
-came a cycle later.
-A hold of the last row costs no cycle when that row does not count. An
-overflow is found in the cycle of the row's table write, also as in release
-1.0. In an ungrouped job the sum of entry 0 is neither checked nor used.
+cycle in which at most one row of the word before it is waiting, because that
+row then issues. The rows of a job are done in the first cycle that comes
+after the issue of its last row and at least three cycles after the issue of
+its last counted row, and the two-value path in the third cycle after the take
+of its last word. No job's rows are done before the cycle after the take of
+its last word, and an ungrouped job with minimum and maximum reads entry 0
+back only when both its paths are done. A row is thus kept in flight for one
+cycle after its table write, and a job without minimum and maximum ends in
+the same cycle as in release 1.0, when the write came a cycle later. An
+overflow is found in the cycle of the row's table write, forwarded or not,
+also as in release 1.0. In an ungrouped job the sum of entry 0 is neither
+checked nor used.
 
 Errors of older rows win. An overflow found in a row's write cycle wins over a
-group id error of the row issued in the same cycle. A word whose last flags
-disagree is not taken, and the mismatch ends the job only when every row of the
-earlier words has issued and been written, so an error of an earlier row wins
-over it.
+group id error of the row issued in the same cycle, which is the row just
+behind it and may be a row forwarded from it. A word whose last flags disagree
+is not taken, and the mismatch ends the job only when every row of the earlier
+words has issued and been written, so an error of an earlier row wins over it.
 
-The rates are listed below for a stream that is never stalled. A hold is one
-cycle in which a row waits because the row issued in the cycle before it
-counted in the same group.
+The rates are listed below for a stream that is never stalled and never late.
+On the one-value path a word takes one cycle for each row that issues, and at
+least one.
 
 .. table:: Aggregation rates
 
-   ===================================  ===================================================================
+   ===================================  ===================================================
    Job                                  Rows per cycle
-   ===================================  ===================================================================
+   ===================================  ===================================================
    ungrouped                            2
-   ungrouped with minimum and maximum   1 less the holds, and only rows that count issue
+   ungrouped with minimum and maximum   1, and only rows that count issue
    grouped                              1
-   grouped with minimum and maximum     1 less the holds
-   ===================================  ===================================================================
+   grouped with minimum and maximum     1
+   ===================================  ===================================================
+
+A grouped job reads two columns, so at one row per cycle it takes every slot
+of the tile port (section 5.4), like a grouped job without minimum and
+maximum, and a poll read or another job's port traffic then costs it cycles.
+The order of the group ids changes no cycle. A grouped job with minimum and
+maximum takes the tile cycles of the same job with any other group ids that
+are all below G, and over runs of one group it takes those of the same job
+with alternating ids.
 
 A job with minimum and maximum also takes more cycles around its rows. An
-ungrouped one clears entry 0 in one cycle at its start and reads it back in
-two at its end. A grouped one reads out four result words per group in place of
-two, and its results are written as one burst per group in place of one per
-two groups.
-
-An ungrouped job with minimum and maximum over a column whose rows all count
-therefore takes two cycles per row, a quarter of the rate without them, and a
-grouped one takes two cycles per row only where a group's rows follow each
-other in the stream.
+ungrouped one clears entry 0 in one cycle at its start, which falls before its
+first word arrives, and reads it back in two at its end. Its last counted row
+issues n cycles after the take of its first word for n counted rows, two to
+a word, and its rows are done three cycles later, where the same job without
+minimum and maximum is done n/2 + 2 cycles after its first take. With the two
+cycles that read entry 0 back it therefore takes n/2 + 3 tile cycles more than
+that job, less every cycle in which that job waited for a word after its
+first. A grouped one reads out four result words per group in
+place of two, and its results are written as one burst per group in place of
+one per two groups.
 
 The results are read back entry by entry into the count and sum registers,
 the average is formed by a 32-step restoring division of the magnitude, and
@@ -1016,13 +1029,38 @@ of a group or of the ungrouped result is taken straight from the table's read
 register, which holds until the next read. In any other job word 3 is 0,
 because the register can still hold an entry of an earlier job.
 
-One engine takes 1,727 logic cells, 628 FF and 4 EBR out of context, against
-1,596, 716 and 3 in release 1.0, which is 8.2% more logic, and the four
-engines take 7,274 logic cells in the routed whole design against 6,826, 6.6%
-more (runs/2026-12-23-aggregation-extremes.rst,
-runs/2026-12-23-release-1.1-checks.rst). The block RAM count grows from 12
-to 16 for the four engines because the 144-bit entry that release 1.0 reserved
-is now written. The limit of a tenth applies to logic cells.
+The cells of the forwarding were found inside the engine before the RTL was
+changed, on the engine alone with synth_ecp5 -nowidelut and stat, as in the
+baseline. The table below gives the steps. The limit of a tenth applies to
+logic cells and is 1,755 for one engine out of context.
+
+.. table:: Logic cells of one engine by design step, release 1.3
+
+   ============================================================  ===========  ===
+   Step                                                          Logic cells  FF
+   ============================================================  ===========  ===
+   release 1.0 (276757b)                                         1,596        716
+   release 1.2 (c928855), minimum and maximum held               1,727        628
+   minimum and maximum forwarded, no hold                        1,857        692
+   table cleared through the add stage, no write data select     1,700        692
+   ============================================================  ===========  ===
+
+Forwarding costs 130 cells, of which 64 are the two 32-bit selects in front of
+the comparators and the rest the comparators' and selects' inputs that no
+longer merge with the read data. The clear select cost 157 cells because the
+adder and incrementer outputs are carry-chain outputs, which cannot absorb a
+select, so every bit took a cell of its own. In the add stage's base selects
+the clear is one more input of a LUT that already selects between the read
+data and the forwarding registers, and it costs about one cell. The engine
+then takes 1,700 logic cells, 6.5% over release 1.0, with 55 cells of the
+limit left.
+
+The block RAM count grows from 12 to 16 for the four engines because the
+144-bit entry that release 1.0 reserved is written from release 1.1 on.
+Release 1.1 took 1,727 logic cells for one engine out of context and 7,274 for
+the four engines in the routed whole design against 6,826
+(runs/2026-12-23-aggregation-extremes.rst), and release 1.2 7,506
+(runs/2026-12-23-release-1.2-checks.rst).
 
 8 Sizes and margins
 ===================

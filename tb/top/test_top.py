@@ -1988,10 +1988,13 @@ async def release_1_0_jobs(dut):
 
 # Tile cycles at small and full size of each job run alone from a tile reset,
 # measured by this test on release 1.1 (commit f55b230). The two jobs ending in
-# aggregation take the writer's second pass more.
+# aggregation take the writer's second pass more. Both have minimum and
+# maximum, which are forwarded from release 1.3 on, so their figures are those
+# of the forwarding engine, measured by this test on it (release 1.1: 636 and
+# 4960, 3331 and 9852).
 RELEASE_1_1_CYCLES = {
-    "release_chain_extremes":    (636 + SECOND_PASS,   4960 + SECOND_PASS),
-    "release_grouped_extremes":  (3331 + SECOND_PASS,  9852 + SECOND_PASS),
+    "release_chain_extremes":    (633,                 4948),
+    "release_grouped_extremes":  (3205,                8965),
     "release_selection":         (494,                 4350),
     "release_multiply_add":      (536,                 4858),
 }

@@ -343,9 +343,10 @@ Exactly 32 x G bytes are written, and the result area checked for
 ADDRESS_RANGE is 32 x G bytes.
 
 The minimum and maximum take the engine's one-value path at one row per cycle
-(specification section 7.10). An ungrouped job that requests them runs at half
-the row rate of one that does not, and a grouped job at the same row rate,
-whatever the order of its group ids. A job that does not request them has the
+(specification section 7.10). An ungrouped job over one column that requests
+them runs at half the row rate of one that does not. A grouped job, and an
+ungrouped one with a row mask, which both read two columns, run at the same
+row rate with or without them, whatever the order of the group ids. A job that does not request them has the
 result block and tile cycles that it has on a tile without them.
 
 3.5 Regular expression

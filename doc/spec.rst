@@ -910,8 +910,8 @@ RAM. Their reads are used only while a job runs, after the build has ended.
    ===============================  =====  ========================================================================================
    channel buffer 512 x 72          8      a read needs a stored word and a write a free one; read mode keeps at most 508 stored
    pipe 512 x 72                    8      the almost-full flag keeps the occupancy at most 512; at 512 no word waits to be written
-   group table 512 x 144            4      a row whose group is being written reads nothing and takes the forwarded count and sum,
-                                           or with minimum and maximum waits a cycle (section 7.10)
+   group table 512 x 144            4      a row whose group is being written reads nothing and takes the forwarded entry; no row
+                                           issues during the clear (section 7.10)
    matcher class table 512 x 32     8      loaded only while idle; a row write stops that cycle's build read
    dispatcher start store 512 x 64  1      regions are written by read beats and read in later steps of the start sequencer
    dispatcher record store 64 x 64  1      a record is written at commit and read only after its slot's end flag
@@ -955,13 +955,17 @@ and maximum. Signed order is compared as unsigned order with the sign bits
 inverted. A row that does not count, or whose group id is not below G, reads
 and writes nothing. The forwarding test compares the nine address bits of the
 group id, so a row with an id of 512 or more can match the row before it, and
-it still ends the job with GROUP_RANGE in its issue cycle.
+it still ends the job with GROUP_RANGE in its issue cycle. In an ungrouped job
+the group id of every row is taken as 0 and never checked, so with port 1
+connected as a row mask its values play no part.
 
 The table is cleared through the same write. In each clear cycle the four
 fields of the entry are taken as a count of all ones, a sum, minimum and
 maximum of 0 and a value of 0, so the incrementer, the adder and the
 comparators form an entry of zeros. This replaces a 144-bit select in front
-of the write data.
+of the write data. No word is taken and no row issues until the clear has
+ended, so no read meets a clear write. A job of G groups clears for G cycles,
+and an ungrouped one with minimum and maximum for one.
 
 A grouped job issues every row whose group slot is valid, so that its group id
 is checked, and writes only rows that count. An ungrouped job with minimum and
@@ -976,15 +980,18 @@ its last word, and an ungrouped job with minimum and maximum reads entry 0
 back only when both its paths are done. A row is thus kept in flight for one
 cycle after its table write, and a job without minimum and maximum ends in
 the same cycle as in release 1.0, when the write came a cycle later. An
-overflow is found in the cycle of the row's table write, forwarded or not,
-also as in release 1.0. In an ungrouped job the sum of entry 0 is neither
-checked nor used.
+overflow is found in the cycle after the row's issue, in which its entry is
+written, forwarded or not. Release 1.0 found it in the same cycle, its add
+cycle, with the write a cycle later. In an ungrouped job the sum of entry 0
+is neither checked nor used, so it can pass the 48-bit range without an
+error.
 
 Errors of older rows win. An overflow found in a row's write cycle wins over a
 group id error of the row issued in the same cycle, which is the row just
 behind it and may be a row forwarded from it. A word whose last flags disagree
-is not taken, and the mismatch ends the job only when every row of the earlier
-words has issued and been written, so an error of an earlier row wins over it.
+is not taken, and the mismatch ends the job in the cycle in which the rows of
+the earlier words are done by the rules above, so an error of an earlier row
+wins over it.
 
 The rates are listed below for a stream that is never stalled and never late.
 On the one-value path a word takes one cycle for each row that issues, and at
@@ -1031,7 +1038,8 @@ because the register can still hold an entry of an earlier job.
 
 The cells of the forwarding were found inside the engine before the RTL was
 changed, on the engine alone with synth_ecp5 -nowidelut and stat, as in the
-baseline. The table below gives the steps. The limit of a tenth applies to
+baseline. Each step was a trial copy of the engine. The table below gives
+the steps. The limit of a tenth applies to
 logic cells and is 1,755 for one engine out of context.
 
 .. table:: Logic cells of one engine by design step, release 1.3
@@ -1045,15 +1053,16 @@ logic cells and is 1,755 for one engine out of context.
    table cleared through the add stage, no write data select     1,700        692
    ============================================================  ===========  ===
 
-Forwarding costs 130 cells, of which 64 are the two 32-bit selects in front of
-the comparators and the rest the comparators' and selects' inputs that no
-longer merge with the read data. The clear select cost 157 cells because the
-adder and incrementer outputs are carry-chain outputs, which cannot absorb a
-select, so every bit took a cell of its own. In the add stage's base selects
-the clear is one more input of a LUT that already selects between the read
-data and the forwarding registers, and it costs about one cell. The engine
-then takes 1,700 logic cells, 6.5% over release 1.0, with 55 cells of the
-limit left.
+Forwarding costs 130 cells, 64 of them for the two 32-bit selects in front of
+the comparators. Taking the clear out of the write data saved 157. The count
+and sum, 80 bits, leave carry chains, which cannot absorb a select, so each of
+their bits took a cell of its own. The other 77 cells come from the minimum
+and maximum bits and from the mapper's different cover of the logic around
+them, which was not traced further. In the add stage's base selects the clear
+is one more input of a LUT that already selects between the read data and the
+forwarding registers. Differences of about 10 cells between runs of equal
+logic are within the mapper's scatter. The committed RTL and the routed figure
+of the four engines are given in the release record.
 
 The block RAM count grows from 12 to 16 for the four engines because the
 144-bit entry that release 1.0 reserved is written from release 1.1 on.

@@ -102,12 +102,10 @@ module sb_aggregate_engine (
     // -------------------------------------------------------------------------
     // Input join
     // -------------------------------------------------------------------------
-    // A word is taken when no row of the last one waits, or the last row
-    // issues in this cycle, so that a held row is never overwritten
+    // A word is taken when at most one row of the last one waits, because
+    // that row issues in this cycle
     reg  [1:0]  pending;
-    wire        hold_issue;
-    wire        accept = (state == STATE_RUN) && !input_done &&
-                         (!single || pending == 2'b00 || (pending != 2'b11 && !hold_issue));
+    wire        accept = (state == STATE_RUN) && !input_done && (!single || pending != 2'b11);
     wire        take;
     wire        mismatch;
     wire [63:0] join_data;
@@ -203,11 +201,8 @@ module sb_aggregate_engine (
     wire [31:0] issue_value = issue_slot ? held_values[63:32] : held_values[31:0];
     wire        issue_range = held_out_of_range[issue_slot];
 
-    // Minimum and maximum are not forwarded: a row of the group being written
-    // waits a cycle and reads the written entry
     wire        same_group  = add_valid && (add_group == issue_group);
-    assign      hold_issue  = extremes && same_group;
-    wire        issue       = (state == STATE_RUN) && single && (pending != 2'b00) && !hold_issue;
+    wire        issue       = (state == STATE_RUN) && single && (pending != 2'b00);
     wire        issue_row   = issue && held_counts[issue_slot] && !issue_range;
     wire        range_error = issue && issue_range;
 
@@ -243,23 +238,29 @@ module sb_aggregate_engine (
     // -------------------------------------------------------------------------
     // A row reads its entry in the issue cycle and writes it in the next. A
     // row of the group written in its issue cycle drops its read and takes the
-    // count and sum just written, because the block RAM returns undefined data
-    // for a read of the address being written.
+    // entry just written from registers, because the block RAM returns
+    // undefined data for a read of the address being written.
     reg  [31:0] add_value;
     reg         add_forward;
     reg         write_valid;
     reg  [31:0] written_count;
     reg  [47:0] written_sum;
+    reg  [31:0] written_min;
+    reg  [31:0] written_max;
 
     reg  [9:0]  clear_index;
     reg  [9:0]  group_index;
 
     wire [ENTRY_WIDTH-1:0] table_read_data;
 
-    wire [31:0] base_count = add_forward ? written_count : table_read_data[31:0];
-    wire [47:0] base_sum   = add_forward ? written_sum   : table_read_data[79:32];
-    wire [31:0] base_min   = table_read_data[111:80];
-    wire [31:0] base_max   = table_read_data[143:112];
+    // The clear writes zeros through the adder, incrementer and comparators:
+    // count all ones plus one, the rest 0 with a value of 0. A select on the
+    // write data would cost a cell per bit behind the carry chains.
+    wire        clearing   = state == STATE_CLEAR;
+    wire [31:0] base_count = clearing ? 32'hffffffff : add_forward ? written_count : table_read_data[31:0];
+    wire [47:0] base_sum   = clearing ? 48'd0        : add_forward ? written_sum   : table_read_data[79:32];
+    wire [31:0] base_min   = clearing ? 32'd0        : add_forward ? written_min   : table_read_data[111:80];
+    wire [31:0] base_max   = clearing ? 32'd0        : add_forward ? written_max   : table_read_data[143:112];
     wire [31:0] new_count  = base_count + 1'b1;
     wire [48:0] new_sum    = {base_sum[47], base_sum} + {{17{add_value[31]}}, add_value};
     wire        overflow   = add_valid && grouped && (new_sum[48] != new_sum[47]);
@@ -281,25 +282,29 @@ module sb_aggregate_engine (
             write_valid   <= 1'b0;
             written_count <= 32'd0;
             written_sum   <= 48'd0;
+            written_min   <= 32'd0;
+            written_max   <= 32'd0;
         end else if (abort || free || start) begin
             add_valid   <= 1'b0;
             write_valid <= 1'b0;
+            add_value   <= 32'd0;
         end else begin
             add_valid     <= issue_row;
             add_group     <= issue_group;
-            add_value     <= issue_value;
+            add_value     <= clearing ? 32'd0 : issue_value;
             add_forward   <= same_group;
             write_valid   <= add_valid;
             written_count <= new_count;
             written_sum   <= new_sum[47:0];
+            written_min   <= new_min;
+            written_max   <= new_max;
         end
     end
 
-    wire       clearing      = state == STATE_CLEAR;
     wire       table_write   = clearing || add_valid;
     wire [8:0] write_address = clearing ? clear_index[8:0] : add_group;
     wire [ENTRY_WIDTH-1:0] table_write_data =
-        clearing ? {ENTRY_WIDTH{1'b0}} : {new_max, new_min, new_sum[47:0], new_count};
+        {new_max, new_min, new_sum[47:0], new_count};
     wire       table_read    = (issue_row && !same_group) || (state == STATE_READ);
     wire [8:0] read_address  = (state == STATE_READ) ? group_index[8:0] : issue_group;
 

@@ -30,7 +30,8 @@ MEM_VERILATOR := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-styl
 mem_check = python3 tb/top/simulation_log.py $(1) --require "$(2)" $(3) || { tail -30 $(1); exit 1; }
 
 .PHONY: mem-force mem-lint mem-cdc mem-model-checks mem-sdram mem-sdram-verilator \
-        mem-bridge mem-determinism mem-reset mem-rate mem-ooc mem-capture mem-test mem-full
+        mem-turnaround mem-bridge mem-determinism mem-reset mem-rate mem-ooc mem-capture \
+        mem-test mem-full
 
 mem-force:
 
@@ -115,6 +116,35 @@ mem-sdram: $(MEM_DIR)/sdram.pass
 mem-sdram-verilator: $(MEM_DIR)/sdram_verilator.pass
 
 # ------------------------------------------------------------------------------
+# DQ drive at the pins around bus turnarounds
+# ------------------------------------------------------------------------------
+# The second run spaces a WRITE 12 cycles after a READ, one less than the
+# budget allows, and must fail on contention at the SDRAM pins.
+
+MEM_TURNAROUND_SIM := $(MEM_TB)/tb_sdram_turnaround.v tb/models/sdram_model.v \
+                      rtl/shell/sdram/sb_sdram_controller.v rtl/shell/sdram/sb_sdram_phy.v \
+                      $(MEM_IO) $(MEM_IO_MODELS)
+
+$(MEM_DIR)/turnaround.stamp: mem-force
+	@$(MEM_STAMP) $@ $(MEM_TURNAROUND_SIM)
+
+$(MEM_DIR)/turnaround.pass: $(MEM_DIR)/turnaround.stamp
+	$(MEM_IVERILOG) -s tb_sdram_turnaround -o $(MEM_DIR)/tb_turnaround.vvp $(MEM_TURNAROUND_SIM)
+	$(MEM_IVERILOG) -s tb_sdram_turnaround -Ptb_sdram_turnaround.READ_TO_WRITE=12 \
+	    -o $(MEM_DIR)/tb_turnaround_short.vvp $(MEM_TURNAROUND_SIM)
+	vvp -n $(MEM_DIR)/tb_turnaround.vvp > $(MEM_DIR)/turnaround.log
+	@$(call mem_check,$(MEM_DIR)/turnaround.log,PASS tb_sdram_turnaround)
+	@grep -E "^(turnarounds|drive|contention):" $(MEM_DIR)/turnaround.log
+	vvp -n $(MEM_DIR)/tb_turnaround_short.vvp > $(MEM_DIR)/turnaround_short.log
+	@grep -q "^FAIL tb_sdram_turnaround: [0-9]* errors" $(MEM_DIR)/turnaround_short.log && \
+	    grep -q "driven from both ends at the SDRAM pins" $(MEM_DIR)/turnaround_short.log || \
+	    { tail -12 $(MEM_DIR)/turnaround_short.log; echo "mem: 12-cycle turnaround not caught"; exit 1; }
+	@grep "^contention:" $(MEM_DIR)/turnaround_short.log
+	touch $@
+
+mem-turnaround: $(MEM_DIR)/turnaround.pass
+
+# ------------------------------------------------------------------------------
 # Bridge: tile script, determinism, tile reset
 # ------------------------------------------------------------------------------
 
@@ -196,7 +226,7 @@ mem-ooc: $(MEM_DIR)/ooc.pass
 # Groups
 # ------------------------------------------------------------------------------
 
-mem-test: mem-lint mem-cdc mem-model-checks mem-sdram mem-bridge mem-reset
+mem-test: mem-lint mem-cdc mem-model-checks mem-sdram mem-turnaround mem-bridge mem-reset
 mem-full: mem-test mem-capture mem-sdram-verilator mem-rate mem-ooc
 
 # ------------------------------------------------------------------------------

@@ -800,3 +800,14 @@ and line feed. Numbers are hexadecimal.
    ``w AAAA DDDDDDDD``  ``ok``
    anything else        ``?``
    ===================  =======================================
+
+The console is reset by a mem reset (the reset pin, power-on or a loss of
+PLL_SYS lock) and leaves reset in the third mem_clk cycle after mem_reset is
+released (Specification, section 3). The receive line reaches the receiver
+three mem_clk cycles after the pin, through the input register of the pin's I/O
+cell and a two-flop synchronizer. A reset never shows the receiver a start bit
+that the line did not carry. Every character whose start bit reaches uart_rx
+once the console has left reset is received, one that starts in the first
+cycle after the reset included. A character or an answer under way when the
+reset begins is cut, and a character whose start bit began during the reset
+may be lost or misread.

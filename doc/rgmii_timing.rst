@@ -196,12 +196,15 @@ Every nanosecond more of it takes a nanosecond from that margin.
 ----------------
 
 The console runs at 115,200 baud from mem_clk (868 cycles a bit, +0.006 %).
-The receive line passes a two-flop synchronizer and each bit is taken 434
-cycles after the start edge is seen, in the middle of the bit. A bit lasts
-8.68 us, against pad and routing delays of a few ns and a synchronizer
-uncertainty of 20 ns, so the only limit is the baud rate difference. The stop
-bit is sampled 9.5 bits after the start edge, so the two ends may differ by up
-to 5.2 % in rate.
+The receive line is sampled by the input register of its I/O cell and then
+passes a two-flop synchronizer, and each bit is taken 434 cycles after the
+start edge is seen, in the middle of the bit. A bit lasts 8.68 us, against pad
+and routing delays of a few ns and 30 ns through the register and the
+synchronizer, so the only limit is the baud rate difference. The stop bit is
+sampled 9.5 bits after the start edge, so the two ends may differ by up to
+5.2 % in rate. The routed check of section 5 requires the register in the I/O
+cell of uart_rx on mem_clk, and the crossing check bounds the route from it to
+the synchronizer by one mem_clk period.
 
 5 Routed check
 ==============
@@ -237,3 +240,6 @@ put no delay on the global network. They show that the clocks use the global
 network and no fabric routing, but they do not measure its insertion delay,
 which sets the receive hold margin of section 3.2.
 
+From release 1.3 the check also fails unless uart_rx is taken in by an input
+register in its I/O cell on mem_clk, which its report gives as the console
+pin class.

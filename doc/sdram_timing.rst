@@ -15,7 +15,9 @@ through DDR output cells with both halves equal, which act as output registers
 and let nextpnr place the capture register of the same pin in the I/O cell as
 well. The output enable of each DQ pin comes from a tristate register in the
 same I/O cell. It holds the inverted enable (1 releases the pin), so it drives
-the pad's T input with no inverter in between. The tristate registers clear to
+the pad's T input with no inverter in between. It is loaded from a release
+register in the fabric beside the pins, which the controller loads one cycle
+ahead (section 5.4). The tristate registers clear to
 0 at configuration, so DQ is driven low until the first edge of mem_clk. This
 causes no contention, because the SDRAM drives DQ only after a READ. The SDRAM
 clock leaves through a DDR output with D0 = 0 and D1 = 1, so it rises at the
@@ -98,12 +100,18 @@ the same delay after the next edge.
 Write data takes the same path as the clock apart from the half cycle, so it
 reaches the part between E + 3.06 ns and E + 3.44 ns. The output enable leaves
 its tristate register 0.76 ns after the clock edge and takes 2.11 to 2.54 ns
-more to the pad. The controller raises the enable one cycle before the first
-beat of a burst, so the pad starts to drive DQ between E - 7.13 ns and
-E - 6.69 ns. The tristate register no longer needs the early cycle. An enable
-raised with the first beat would reach the part by E + 3.81 ns, which is
-2.75 ns before the setup point of that beat (S - tIS). The early cycle still
-sets the read-to-write spacing of section 3.6.
+more to the pad. It passes two registers in the fabric before it. The
+controller forms the enable from its issue decision and loads it at
+E - 20 ns, the release register by the pins takes it at E - 10 ns, and the
+tristate registers take it at E, together with the first beat. DQ is therefore
+driven at the part from E + 3.37 ns to E + 3.81 ns on, which is 2.75 ns before
+the setup point of the first beat (S - tIS).
+
+The end of a burst is known in advance, so the controller forms the release
+one cycle earlier than the enable, at E + 60 ns. The release register takes it
+at E + 70 ns, with the last beat entering its DDR cell, and the tristate
+registers at E + 80 ns, the edge after the last beat. This is the same edge as
+with a single release register.
 
 3.4 Read capture
 ----------------
@@ -129,6 +137,7 @@ setup and hold time and the assumed clock skew.
    ====================  ===========  =======  =======
    Commands at the part  tIS, tIH     2.55 ns  3.80 ns
    Write data            tIS, tIH     2.82 ns  3.52 ns
+   Write enable          tIS          2.45 ns  -
    Read capture          0.32, 0.26   4.07 ns  1.62 ns
    ====================  ===========  =======  =======
 
@@ -141,13 +150,15 @@ the same from the read setup margin.
 
 After a read the part releases DQ by S + (CL + 7) T + tHZ, which is at most
 E + 113.84 ns for a read at E. A write may follow a read 13 cycles later (the
-controller's READ_TO_WRITE). Its enable enters the tristate registers one cycle
-before the write, at E + 120 ns, and drives DQ at the part no sooner than
-E + 123.37 ns (0.76 ns, 2.11 ns and the 0.5 ns trace). The gap is 9.54 ns, or
-9.24 ns after the assumed clock skew. With 12 cycles the FPGA would drive DQ
-from E + 113.37 ns, up to 0.46 ns (0.76 ns with the skew) before the part
-releases it. Thirteen cycles is therefore the shortest spacing while the
-enable is raised one cycle early.
+controller's READ_TO_WRITE). Its enable enters the tristate registers with the
+write, at E + 130 ns, and drives DQ at the part no sooner than E + 133.37 ns
+(0.76 ns, 2.11 ns and the 0.5 ns trace). The gap is 19.54 ns, or 19.24 ns after
+the assumed clock skew. Twelve cycles would leave 9.24 ns, and with eleven the
+FPGA could drive DQ up to 0.46 ns (0.76 ns with the skew) before the part
+releases it, so twelve is the shortest spacing. READ_TO_WRITE stays 13, as in
+the releases whose enable was raised one cycle before the write. The command
+spacing on the SDRAM pins, and with it every memory rate, is then unchanged,
+and the cycle is kept as margin.
 
 After a write the enable falls at the edge that enters the next READ, so the
 FPGA releases DQ at the part by E + 3.81 ns for that READ at E. The part starts
@@ -196,17 +207,13 @@ register and the assumed clock skew, which gives the limits below.
    Tristate            0.155 ns     9.545 ns
    ==================  ===========  ========
 
-The tristate registers are fed straight from the release register in the
-controller, with no LUT on the path, and nextpnr times this path within
-mem_clk. The controller declares one kept release register per byte lane, but
-synthesis folds the four bits into one flip-flop, because wreduce merges
-identical bits of a register whatever its keep attribute. One flip-flop
-therefore drives all 32 tristate registers over both banks. Before the
-inverter was removed, one inverter LUT after a single enable register drove
-them, and one routed seed left only 0.30 ns. Note that the earlier enable
-path, a fabric register and the same kind of inverter driving all 32 pads,
-took up to 10.08 ns at 7d4e462 (section 5.3), when it ended at the pads and
-nextpnr did not time it.
+The tristate registers are fed straight from the release register by the
+pins, with no LUT on the path, and nextpnr times this path within mem_clk
+(section 5.4). Before the inverter was removed, one inverter LUT after a
+single enable register drove them, and one routed seed left only 0.30 ns.
+Note that the earlier enable path, a fabric register and the same kind of
+inverter driving all 32 pads, took up to 10.08 ns at 7d4e462 (section 5.3),
+when it ended at the pads and nextpnr did not time it.
 
 5.1 Routed figures at 276757b
 -----------------------------
@@ -251,8 +258,9 @@ right edge. Held in row 60 by the DQ pins, it gave an enable input of 2.590 ns
 on seed 2, but its own input took 11.35 ns and mem_clk failed at 88.14 MHz
 (runs/2026-12-23-dq-enable-placement.rst). The enable input can come down only
 with the controller by its pins, or with a second register stage that gives the
-crossing a cycle of its own. That stage would raise the enable with the first
-beat, which section 3.3 allows.
+crossing a cycle of its own. Release 1.3 adds that stage (section 5.4).
+Sections 5.1 and 5.2 describe the single release register of releases 1.0 to
+1.2.
 
 5.3 Earlier structure at 7d4e462
 --------------------------------
@@ -286,3 +294,37 @@ to the pads, which span rows 11 to 89 of the left edge, took 4.1 to 8.2 ns
 alone. No margin of the interface was negative with the routed figures, but
 the path lay outside the assumed range. The tristate registers of section 1
 replace this path.
+
+5.4 Release register by the pins
+--------------------------------
+
+From release 1.3 the enable passes two registers in the fabric. The
+controller's release register is loaded from its issue registers through
+logic, and it feeds the release register in the PHY over a plain route with no
+LUT. The PHY's register feeds the 32 tristate registers. Each leg starts at a
+register and has a whole mem_clk cycle, so the route across the device from the
+controller at the right edge to the DQ pins at the left edge no longer shares
+a cycle with the controller's logic.
+
+Both registers are declared one bit per byte lane, but synthesis folds the four
+bits of each into one flip-flop, because wreduce merges identical bits of a
+register whatever its keep attribute. One flip-flop by the pins therefore
+drives all 32 tristate registers over both banks, as the single register did
+in the design without matchers, where the enable input took 3.082 to 3.498 ns.
+The legs and their limits are listed below. A slice flip-flop has no setup
+time in the Trellis database, so a fabric leg has the whole period.
+
+.. table:: Enable legs at 100 MHz
+
+   =============================================  ========  =====================
+   Leg                                            Limit     Checked by
+   =============================================  ========  =====================
+   Issue registers to the controller's release    10 ns     nextpnr, mem_clk
+   Controller's release to the release register   10 ns     nextpnr, mem_clk
+   Release register to the tristate registers     9.545 ns  io_timing.py
+   =============================================  ========  =====================
+
+The placer may put the PHY's register anywhere between the controller and
+the pins, because wire length does not change as it moves along the route.
+Wherever it goes, the route that the single register of section 5.2 split
+over two cycles with the controller's logic now has two cycles of its own.

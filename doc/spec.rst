@@ -173,9 +173,10 @@ is bounded on the routed design by scripts/flow/check_crossings.py, which reads
 nextpnr's detailed timing report and the routed netlist. The routed delay of
 every synchronizer input, gray pointer bits included, is bounded by one period
 of the faster clock. Held-data buses are bounded as given at the end of this
-section. Every other path from a register into a register on another clock
-fails the check, except reset inputs, which the reset synchronizers release,
-and pins, which the interface timing budgets cover.
+section, and synchronized input pins as given after them. Every other path
+from a register into a register on another clock fails the check, except reset
+inputs, which the reset synchronizers release, and pins, which the interface
+timing budgets cover.
 
 .. table:: Clock crossings
 
@@ -189,7 +190,9 @@ and pins, which the interface timing budgets cover.
    tile reset request and done          mem, tile, mem  sb_handshake_cdc
    receive frames                       rx, mem         sb_net_rx_buffer, Gray read pointer, frame-length FIFO (6.1)
    transmit frames                      mem, tx         sb_async_fifo with a frame-length FIFO
-   link state, UART receive, reset pin  any, mem        sb_sync two-flop synchronizer
+   link state                           rx, mem         sb_sync two-flop synchronizer
+   UART receive pin                     pin, mem        I/O cell input register, then sb_sync (below)
+   reset pin                            pin, mem        asynchronous clear of every sb_reset_sync (3)
    transmit reset                       tx, mem         reset input of the transmit FIFOs' own sb_reset_sync
    tile reset state for SHELL_STATUS    tile, mem       sb_sync two-flop synchronizer
    bridge FIFO reset status             tile, mem       sb_sync two-flop synchronizer
@@ -224,6 +227,43 @@ in the next, hence three stages. The FIFO storage and the trace buffer are
 LUT RAM or block RAM written on one clock and read on the other, so no routed
 path crosses. The trace read data is registered (trace_read_held) on mem_clk,
 the clock of the buffer's read port.
+
+An input pin that is synchronized, not timed against a clock, is sampled first
+by the input register of its I/O cell (sb_input_register) on mem_clk, and the
+two-flop synchronizer follows it in the fabric. The delay from the pad to that
+register is fixed by the I/O cell, and the route to the synchronizer, which can
+cross the device, lies between two mem_clk registers. The check bounds it as a
+synchronizer input, by one mem_clk period, and fails if the first stage is not
+fed from a register in an I/O cell. The register samples the pin uninverted,
+because nextpnr packs an input register only when it is the one load of the
+pad's net, so an inversion follows the register. The register has no reset and
+follows the pin while the logic behind it is in reset. The synchronizer, which
+resets to the idle level, then takes the pin's level from the first edge after
+the reset ends, and no reset makes a start bit that the pin did not carry. The
+pin gains one mem_clk cycle of latency, three cycles in all to the
+synchronizer's output.
+
+The input pins other than the clocks (clk25, rgmii_rxc) and SDRAM DQ are
+listed below with the way each is taken in. Only uart_rx is synchronized.
+
+.. table:: Input pins
+
+   =======================  =======================================  ===========================================
+   Pin                      Taken in by                              Reason
+   =======================  =======================================  ===========================================
+   uart_rx                  I/O cell input register, then sb_sync    an asynchronous line with no clock to time
+                                                                     it against
+   reset_n                  asynchronous clear of the reset          An input register would make the assertion
+                            synchronizers (section 3), no register   wait for a mem_clk edge, and one cleared by
+                                                                     mem_reset would read a pressed button after
+                                                                     power-on and hold mem_reset for good.
+   flash_miso               fabric register at a fixed mem_clk edge  timed against the flash clock that the
+                                                                     flash master sends (RGMII Interface Timing
+                                                                     Budget, section 4.1)
+   rgmii_rx_ctl, rgmii_rxd  IDDR cells on RXC                        timed against RXC (RGMII Interface Timing
+                                                                     Budget, section 3)
+   phy_int_n, phy_mdio      not read                                 no logic uses them
+   =======================  =======================================  ===========================================
 
 5 Memory
 ========

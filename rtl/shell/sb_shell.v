@@ -442,10 +442,25 @@ module sb_shell #(
     wire [31:0] console_write_data;
     wire        console_ack;
 
+    // The receive pin is sampled in its I/O cell before the console's
+    // synchronizer, so the route across the device ends at a synchronizer
+    // stage with a whole cycle to settle. nextpnr packs the register only as
+    // the pad's one load, so it samples the pin uninverted. It has no reset,
+    // which would have to reach the pin from the console.
+    wire uart_rx_sampled;
+
+    sb_input_register u_uart_rx_register (
+        .clock  (mem_clk),
+        .reset  (1'b0),
+        .enable (1'b1),
+        .d      (uart_rx),
+        .q      (uart_rx_sampled)
+    );
+
     sb_uart_console u_console (
         .clock          (mem_clk),
         .reset          (bus_reset),
-        .uart_rx        (uart_rx),
+        .uart_rx        (uart_rx_sampled),
         .uart_tx        (uart_tx),
         .bus_request    (console_request),
         .bus_write      (console_write),

@@ -629,8 +629,11 @@ module sb_sdram_controller #(
     // meets its command at the PHY registers.
     reg  [3:0]  write_beats_left;
 
-    // One DQ release bit per byte lane. Synthesis still folds the four
-    // equal bits into one flip-flop, which drives all 32 tristate registers.
+    // One DQ release bit per byte lane, formed a cycle ahead of the PHY's
+    // release register, which holds it for the tristate registers. The drive
+    // therefore starts with the first beat, and the release still comes at
+    // the edge after the last one. Synthesis folds the four bits into one
+    // flip-flop.
     (* keep *) reg [3:0] dq_release;
     assign phy_dq_release = dq_release;
 
@@ -685,7 +688,7 @@ module sb_sdram_controller #(
                 phy_address <= 13'd0;
             end
 
-            dq_release  <= {4{!(wdata_ready || (issue_column && entry_write[0]))}};
+            dq_release  <= {4{!((issue_column && entry_write[0]) || write_beats_left > 4'd1)}};
             phy_dq_out  <= wdata;
             phy_dqm     <= wdata_ready ? ~wmask : 4'd0;
         end

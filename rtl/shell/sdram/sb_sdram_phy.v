@@ -79,16 +79,26 @@ module sb_sdram_phy (
         end
     endgenerate
 
+    // The controller sits far from the DQ pins, so its release passes one
+    // fabric register that the placer can put by them, and the route across
+    // the device gets a cycle of its own. The controller forms the release
+    // a cycle early to make up for it.
+    reg [3:0] dq_release_pins;
+
+    always @(posedge clock)
+        dq_release_pins <= dq_release;
+
     // Each pin has its own register holding the release (1 for high
-    // impedance), loaded from its byte lane's bit of the controller's
-    // release, so it drives T with no inverter and is placed in the I/O cell. The registers clear to 0 at configuration, so DQ is driven low
-    // until the first mem_clk edge. The SDRAM drives DQ only after a READ, so
-    // the two never contend.
+    // impedance), loaded from its byte lane's bit, so it drives T with no
+    // inverter and is placed in the I/O cell. Both stages clear to 0 at
+    // configuration, so DQ is driven low until the second mem_clk edge. The
+    // SDRAM drives DQ only after a READ, so the two never contend.
     sb_output_register #(.WIDTH(32)) u_dq_release (
         .clock  (clock),
         .reset  (1'b0),
         .enable (1'b1),
-        .d      ({{8{dq_release[3]}}, {8{dq_release[2]}}, {8{dq_release[1]}}, {8{dq_release[0]}}}),
+        .d      ({{8{dq_release_pins[3]}}, {8{dq_release_pins[2]}},
+                  {8{dq_release_pins[1]}}, {8{dq_release_pins[0]}}}),
         .q      (dq_release_register)
     );
 

@@ -67,9 +67,13 @@ FAULTS_PROOF_F17 := --history control_written 'config_write && config_index == 0
                     --when extremes control_written --assume '!start || control_written' \
                     --invariant 'control_written || (state == STATE_IDLE && word_index == 0)'
 
+# Only the add stage sets add_forward, and it loads written_max in the same edge
+FAULTS_PROOF_F26 := --when written_max add_forward
+
 faults-proofs:
 	$(FAULTS_PLANT) --work $(FAULTS_BUILD) equivalence F1 --miter $(FAULTS_PROOF_F1)
 	$(FAULTS_PLANT) --work $(FAULTS_BUILD) equivalence F6 --miter $(FAULTS_PROOF_F6)
 	$(FAULTS_PLANT) --work $(FAULTS_BUILD) equivalence F7 --miter $(FAULTS_PROOF_F7)
 	$(FAULTS_PLANT) --work $(FAULTS_BUILD) equivalence F11 --miter $(FAULTS_PROOF_F11)
 	$(FAULTS_PLANT) --work $(FAULTS_BUILD) equivalence F17 --miter $(FAULTS_PROOF_F17)
+	$(FAULTS_PLANT) --work $(FAULTS_BUILD) equivalence F26 --miter $(FAULTS_PROOF_F26)

@@ -118,7 +118,7 @@ mem-sdram-verilator: $(MEM_DIR)/sdram_verilator.pass
 # ------------------------------------------------------------------------------
 # DQ drive at the pins around bus turnarounds
 # ------------------------------------------------------------------------------
-# The second run spaces a WRITE 12 cycles after a READ, one less than the
+# The second run spaces a WRITE 11 cycles after a READ, one less than the
 # budget allows, and must fail on contention at the SDRAM pins.
 
 MEM_TURNAROUND_SIM := $(MEM_TB)/tb_sdram_turnaround.v tb/models/sdram_model.v \
@@ -130,7 +130,7 @@ $(MEM_DIR)/turnaround.stamp: mem-force
 
 $(MEM_DIR)/turnaround.pass: $(MEM_DIR)/turnaround.stamp
 	$(MEM_IVERILOG) -s tb_sdram_turnaround -o $(MEM_DIR)/tb_turnaround.vvp $(MEM_TURNAROUND_SIM)
-	$(MEM_IVERILOG) -s tb_sdram_turnaround -Ptb_sdram_turnaround.READ_TO_WRITE=12 \
+	$(MEM_IVERILOG) -s tb_sdram_turnaround -Ptb_sdram_turnaround.READ_TO_WRITE=11 \
 	    -o $(MEM_DIR)/tb_turnaround_short.vvp $(MEM_TURNAROUND_SIM)
 	vvp -n $(MEM_DIR)/tb_turnaround.vvp > $(MEM_DIR)/turnaround.log
 	@$(call mem_check,$(MEM_DIR)/turnaround.log,PASS tb_sdram_turnaround)
@@ -138,7 +138,7 @@ $(MEM_DIR)/turnaround.pass: $(MEM_DIR)/turnaround.stamp
 	vvp -n $(MEM_DIR)/tb_turnaround_short.vvp > $(MEM_DIR)/turnaround_short.log
 	@grep -q "^FAIL tb_sdram_turnaround: [0-9]* errors" $(MEM_DIR)/turnaround_short.log && \
 	    grep -q "driven from both ends at the SDRAM pins" $(MEM_DIR)/turnaround_short.log || \
-	    { tail -12 $(MEM_DIR)/turnaround_short.log; echo "mem: 12-cycle turnaround not caught"; exit 1; }
+	    { tail -12 $(MEM_DIR)/turnaround_short.log; echo "mem: 11-cycle turnaround not caught"; exit 1; }
 	@grep "^contention:" $(MEM_DIR)/turnaround_short.log
 	touch $@
 

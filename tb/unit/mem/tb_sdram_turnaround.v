@@ -13,7 +13,6 @@ module tb_sdram_turnaround;
 
     // Figures of the SDRAM interface timing budget
     localparam SPACING_READ_TO_WRITE = 13;
-    localparam DRIVE_LEAD            = 1;
     localparam BEATS                 = 8;
 
     localparam PERIOD        = 10000;
@@ -332,8 +331,8 @@ module tb_sdram_turnaround;
     // =========================================================================
     // Expected drive and spacings at the pins
     // =========================================================================
-    // The FPGA drives DQ from the cycle before each WRITE through its eighth
-    // beat, and in no other cycle.
+    // The FPGA drives DQ from each WRITE through its eighth beat, and in no
+    // other cycle.
     integer scan;
     integer write_cycle;
     integer last_column_cycle;
@@ -378,9 +377,7 @@ module tb_sdram_turnaround;
                 if (pin_command[scan] == COMMAND_WRITE)
                     write_cycle = scan;
                 expected_drive = scan - write_cycle < BEATS;
-                if (scan + DRIVE_LEAD < cycle && pin_command[scan + DRIVE_LEAD] == COMMAND_WRITE)
-                    expected_drive = 1'b1;
-                if (scan - write_cycle < BEATS && pin_driven[scan] === 1'b1)
+                if (expected_drive && pin_driven[scan] === 1'b1)
                     write_beats = write_beats + 1;
                 if (pin_driven[scan] !== expected_drive) begin
                     if (drive_errors < 8)

@@ -11,8 +11,8 @@ NET_TB     := tb/unit/net
 NET_STAMP  := scripts/content_stamp.sh
 NET_VVP    := vvp -n
 
-.PHONY: net-force net-lint net-mac net-link net-link-rate net-console net-request-slice \
-        net-test net-ooc net-mutants net-all
+.PHONY: net-force net-lint net-mac net-link net-link-rate net-console net-console-reset \
+        net-request-slice net-test net-ooc net-mutants net-all
 
 net-force:
 
@@ -37,6 +37,8 @@ NET_MAC_SIM  := $(NET_MAC_RTL) $(NET_IO_RTL) rtl/asic/sb_sram_2c.v $(NET_MODELS)
 NET_LINK_SIM := $(NET_FULL_RTL) rtl/asic/sb_sram_2c.v $(NET_MODELS) \
                 $(NET_TB)/net_memory_stub.v $(NET_TB)/tb_net_link.v
 NET_CONSOLE_SIM := $(NET_CONSOLE_RTL) tb/models/usrmclk_model.v $(NET_TB)/tb_uart_console.v
+NET_CONSOLE_RESET_SIM := rtl/shell/sb_uart_console.v rtl/common/sb_sync.v fpga/io/sb_input_register.v \
+                         tb/models/ifs1p3dx_model.v $(NET_TB)/tb_console_reset.v
 NET_SLICE_SIM := rtl/common/sb_request_slice.v $(NET_TB)/tb_request_slice.v
 
 # ------------------------------------------------------------------------------
@@ -111,6 +113,20 @@ $(NET_DIR)/console.pass: $(NET_DIR)/console.stamp
 	$(call net_run,$(NET_DIR)/tb_uart_console_baud.vvp,,$(NET_DIR)/console_baud)
 	touch $@
 
+# Commands in the first cycles after a console reset, through the pin's input
+# register. The fast run starts them up to two bits after the release, the
+# run at the board's baud rate in the first four cycles.
+$(NET_DIR)/console_reset.stamp: net-force
+	@$(NET_STAMP) $@ $(NET_TB)/net.mk $(NET_CONSOLE_RESET_SIM)
+
+$(NET_DIR)/console_reset.pass: $(NET_DIR)/console_reset.stamp
+	iverilog -g2012 -o $(NET_DIR)/tb_console_reset.vvp -s tb_console_reset $(NET_CONSOLE_RESET_SIM)
+	iverilog -g2012 -P tb_console_reset.CLOCKS_PER_BIT=868 -P tb_console_reset.LAST_DELAY=3 \
+	    -o $(NET_DIR)/tb_console_reset_baud.vvp -s tb_console_reset $(NET_CONSOLE_RESET_SIM)
+	$(call net_run,$(NET_DIR)/tb_console_reset.vvp,,$(NET_DIR)/console_reset_fast)
+	$(call net_run,$(NET_DIR)/tb_console_reset_baud.vvp,,$(NET_DIR)/console_reset_baud)
+	touch $@
+
 # Slice runs, as width:seed
 NET_SLICE_WIDTHS := 22 7 64
 NET_SLICE_RUNS   := 22:1 22:2 22:3 7:4 7:5 64:6
@@ -140,8 +156,9 @@ net-mac: $(NET_DIR)/mac.pass
 net-link: $(NET_DIR)/link.pass
 net-link-rate: $(NET_DIR)/link_rate.pass
 net-console: $(NET_DIR)/console.pass
+net-console-reset: $(NET_DIR)/console_reset.pass
 net-request-slice: $(NET_DIR)/request_slice.pass
-net-test: net-lint net-mac net-link net-link-rate net-console net-request-slice
+net-test: net-lint net-mac net-link net-link-rate net-console net-console-reset net-request-slice
 
 # ------------------------------------------------------------------------------
 # Out-of-context timing, each clock a third above its target

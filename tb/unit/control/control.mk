@@ -141,8 +141,13 @@ control-long:
 WRITER_DIR     := build/control-writer
 WRITER_RELEASE := f55b230
 WRITER_OLD     := $(WRITER_DIR)/release_1_1
-WRITER_SOURCES := $(sort $(wildcard rtl/tile/*.v rtl/tile/control/*.v rtl/tile/fabric/*.v \
-                    rtl/tile/engines/*.v rtl/asic/*.v))
+
+# The aggregation engine forwards minimum and maximum from release 1.3 on, which
+# changes the tile cycles of such jobs alone, so both tiles take it from the
+# working tree and the comparison stays one of the dispatcher.
+WRITER_OWN     := rtl/tile/engines/sb_aggregate_engine.v
+WRITER_SOURCES := $(filter-out $(WRITER_OWN),$(sort $(wildcard rtl/tile/*.v rtl/tile/control/*.v \
+                    rtl/tile/fabric/*.v rtl/tile/engines/*.v rtl/asic/*.v)))
 
 $(WRITER_DIR)/writer.stamp: control-force
 	@$(CONTROL_STAMP) $@ $(CONTROL_TILE) $(CONTROL_BENCH)

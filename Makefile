@@ -50,7 +50,7 @@ test: $(TEST_STAGES)
 # Full-size runs, outside CI
 # -----------------------------------------------------------------------------
 
-full: fpga-full top-full top-icarus top-netlist top-coverage top-rate mem-full vboard
+full: fpga-full top-full top-icarus top-netlist top-coverage top-rate top-extremes-rate mem-full vboard
 
 ooc: engines-ooc fabric-ooc mem-ooc net-ooc control-ooc
 

@@ -37,7 +37,7 @@ TEST_SETS = {
            "release_1_0_jobs", "release_1_1_jobs", "trace_extremes", "chain_beside_readout",
            "posted_during_readout", "handoff_units_reused", "aggregations_ending_close",
            "failing_beside_readout", "back_to_back_readouts", "tile_reset_mid_readout",
-           "readout_determinism"],
+           "readout_determinism", "extremes_group_order"],
     "full": ["q6", "engines", "errors", "tile_reset_mid_traffic", "reset_no_rerun",
              "link_drop_reconnect", "lost_response", "trace_determinism",
              "board_reset_mid_traffic", "link_rules", "console_and_flash", "starvation",
@@ -47,7 +47,8 @@ TEST_SETS = {
              "release_1_0_jobs", "release_1_1_jobs", "trace_extremes", "chain_beside_readout",
              "posted_during_readout", "handoff_units_reused", "aggregations_ending_close",
              "failing_beside_readout", "back_to_back_readouts", "tile_reset_mid_readout",
-             "readout_determinism"],
+             "readout_determinism", "extremes_every_row_counts", "extremes_group_order",
+             "extremes_group_range"],
     "smoke": ["q6"],
 }
 

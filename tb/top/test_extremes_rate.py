@@ -46,6 +46,25 @@ STREAM_FRAMES = round((WARM_UP_US + WINDOW_US + STREAM_MARGIN_US) * LINE_BYTES_P
                       / FRAME_WIRE_BYTES)
 HOST_JOBS = ("ungrouped", "ungrouped_extremes", "grouped_runs", "grouped_runs_extremes")
 
+# Column reads in MB/s alone and with host writes, release 1.1 (2c2b1c0)
+RELEASE_1_1_COLUMN_MBPS = {"ungrouped_extremes": (93.39, 82.64),
+                           "grouped_runs_extremes": (188.68, 139.92)}
+
+# Tile cycles of the jobs without minimum and maximum, measured by this test
+# on release 1.2 (a6c26c2, whose RTL is that of c928855)
+RELEASE_1_2_CYCLES = {"ungrouped": 32898, "grouped_runs": 66261, "filter_ungrouped": 32915}
+
+# Jobs with minimum and maximum against the same jobs without them
+EXTREMES_PAIRS = (("ungrouped", "ungrouped_extremes"),
+                  ("filter_ungrouped", "filter_ungrouped_extremes"))
+START_AND_END_CYCLES = 3
+EQUAL_CYCLES = ("grouped_runs_extremes", "grouped_alternating_extremes")
+
+# Two runs of one mix, the second beside host writes at line rate
+MIX_JOBS = ("grouped_runs_extremes", "filter_ungrouped_extremes")
+MIX_TRACE_CONTROL = 1 | 1 << 4 | 1 << 6
+MIX_LIMIT_US = 20000
+
 # Trace of the job's own read replies, stamped in enabled tile cycles
 TRACE_CONTROL = 1 | 1 << 4 | 1 << 6 | 1 << 7
 
@@ -59,7 +78,8 @@ ACTIVE_BURSTS = 8
 STEADY_INTERVALS = 8
 
 # One tile memory request per four enabled cycles, 32 bytes
-PORT_BYTES_PER_CYCLE = BURST / 4
+PORT_SLOT_CYCLES = 4
+PORT_BYTES_PER_CYCLE = BURST / PORT_SLOT_CYCLES
 
 # Rows per cycle may differ from the specification's by this much
 TOLERANCE = 0.03
@@ -108,23 +128,18 @@ def run_ids(generator, rows):
     return ids[:rows]
 
 
-def holds(ids):
-    """Rows that wait a cycle behind a counted row of their own group."""
-    return sum(1 for k in range(1, len(ids)) if ids[k] == ids[k - 1])
+def run_count(ids):
+    return 1 + sum(1 for k in range(1, len(ids)) if ids[k] != ids[k - 1])
 
 
-def expected_rate(columns, extremes, ids=None):
-    """Rows per enabled cycle of spec 7.10, or the port's where that is lower.
+def expected_rate(columns, extremes, grouped):
+    """Rows per enabled cycle of the engine, or of the port where that is lower.
 
-    An ungrouped job (ids None) with minimum and maximum keeps every row in
-    entry 0, as if all rows were in one group.
+    Only the two-value path of an ungrouped job without minimum and maximum
+    takes two rows per cycle. Every row of these columns counts.
     """
     port = PORT_BYTES_PER_CYCLE / (4 * columns)
-    if extremes:
-        issued = [0] * ROWS if ids is None else ids
-        engine = len(issued) / (len(issued) + holds(issued))
-    else:
-        engine = 2.0 if ids is None else 1.0
+    engine = 1.0 if extremes or grouped else 2.0
     return min(engine, port)
 
 
@@ -150,7 +165,7 @@ def jobs_of(space, values, runs, alternating):
         jobs.append(Job(job_plan(space, "ungrouped" + suffix,
                                  [Stage(Kind.AGGREGATION, (column_source(0),), config)],
                                  [values], 0),
-                        1, extremes, expected_rate(1, extremes)))
+                        1, extremes, expected_rate(1, extremes, False)))
     for extremes in (False, True):
         suffix = "_extremes" if extremes else ""
         config = aggregate_config(GROUPS, extremes=extremes)
@@ -158,12 +173,12 @@ def jobs_of(space, values, runs, alternating):
                                  [Stage(Kind.AGGREGATION, (column_source(0), column_source(1)),
                                         config)],
                                  [values, runs], GROUPS),
-                        2, extremes, expected_rate(2, extremes, runs.values)))
+                        2, extremes, expected_rate(2, extremes, True)))
     jobs.append(Job(job_plan(space, "grouped_alternating_extremes",
                              [Stage(Kind.AGGREGATION, (column_source(0), column_source(1)),
                                     aggregate_config(GROUPS, extremes=True))],
                              [values, alternating], GROUPS),
-                    2, True, expected_rate(2, True, alternating.values)))
+                    2, True, expected_rate(2, True, True)))
 
     # A selection that every row passes, in front of the ungrouped sum
     every = select_config(GE, OPERAND_A, INT32_MIN, signed=True)
@@ -174,7 +189,7 @@ def jobs_of(space, values, runs, alternating):
                                   Stage(Kind.AGGREGATION, (stage_source(0),),
                                         aggregate_config(0, extremes=extremes))],
                                  [values], 0),
-                        1, extremes, expected_rate(1, extremes)))
+                        1, extremes, expected_rate(1, extremes, False)))
     return jobs
 
 
@@ -182,15 +197,19 @@ def jobs_of(space, values, runs, alternating):
 # One job from a tile reset
 # =============================================================================
 
-async def start(bench, ring, job, tag):
-    """Tile reset, job loaded, trace armed, HOLD released; returns the ring slot."""
-    plan = job.plan
-    await bench.tile_reset(POLL_INTERVAL)
+async def load(bench, plan):
     for address, data in plan.loads:
         await bench.write_memory(address, data + bytes(-len(data) % BURST))
     for address, length in plan.clears:
         await bench.write_memory(address, bytes([0xEE]) * length)
     await bench.write_memory(plan.status, bytes(STATUS_BYTES))
+
+
+async def start(bench, ring, job, tag):
+    """Tile reset, job loaded, trace armed, HOLD released; returns the ring slot."""
+    plan = job.plan
+    await bench.tile_reset(POLL_INTERVAL)
+    await load(bench, plan)
     ring.head, ring.sequence = 0, 0x7E00
     await bench.write_memory(ring.slot(), bytes(BURST))
     await bench.enable_ring(ring)
@@ -277,6 +296,70 @@ async def run_with_host(bench, dut, ring, job, tag, stream_data):
 
 
 # =============================================================================
+# Two runs of one mix
+# =============================================================================
+
+async def run_mix(bench, rings, jobs, tag, stream_data=None):
+    """Jobs posted under HOLD on their own queues and released together.
+
+    Returns the tile cycles, the trace entries and the faults. With stream_data
+    the host writes it at line rate from the release on.
+    """
+    await bench.tile_reset(POLL_INTERVAL)
+    for job in jobs:
+        await load(bench, job.plan)
+    for number, job in enumerate(jobs):
+        ring = rings[job.plan.queue]
+        ring.head, ring.sequence = 0, 0x7E40 + number
+        slot = descriptor_of(bench, ring, job.plan, tag + number)
+        await bench.write_memory(slot, job.plan.descriptor)
+        await bench.enable_ring(ring)
+    await bench.write_register(reg.TRACE_CONTROL, MIX_TRACE_CONTROL)
+    await bench.hold(False)
+
+    stream = None
+    if stream_data is not None:
+        messages = [hostlink.Message(hostlink.WRITE_MEMORY, address=STREAM_BASE + offset,
+                                     length=hostlink.MAX_MEMORY_BYTES,
+                                     data=stream_data[offset:offset + hostlink.MAX_MEMORY_BYTES])
+                    for offset in range(0, len(stream_data), hostlink.MAX_MEMORY_BYTES)]
+        stream = cocotb.start_soon(bench.call(bench.client._transact, messages))
+    started = now_ns()
+    faults = []
+    if stream is not None:
+        await stream
+        if all([await status_done(bench, job.plan) for job in jobs]):
+            faults.append("mix: the jobs ended before the host stream")
+    for job in jobs:
+        while not await status_done(bench, job.plan):
+            if now_ns() - started > MIX_LIMIT_US * 1000:
+                raise AssertionError(f"mix: no status word of {job.plan.name} after "
+                                     f"{MIX_LIMIT_US} us")
+            await Timer(SAMPLE_US, "us")
+
+    cycles = []
+    for job in jobs:
+        status, fault = await check_result(bench, job.plan)
+        cycles.append(status.tile_cycles)
+        if fault:
+            faults.append(f"mix: {fault}")
+    trace_status, entries, records = await bench.read_all_trace()
+    dispatches = [record for record in records if isinstance(record, trace.Dispatch)]
+    if len(dispatches) != len(jobs) or dispatches[0] is not records[0] or records[0].cycle:
+        faults.append(f"mix: {len(dispatches)} dispatches in the trace, TRACE_STATUS "
+                      f"{trace_status:#x}")
+    return cycles, entries, faults
+
+
+def trace_difference(first, second):
+    if first == second:
+        return None
+    index = next((k for k, (one, two) in enumerate(zip(first, second)) if one != two),
+                 min(len(first), len(second)))
+    return f"traces of {len(first)} and {len(second)} entries differ from entry {index}"
+
+
+# =============================================================================
 # Figures
 # =============================================================================
 
@@ -334,8 +417,39 @@ def window_figures(job, first, last):
 
 
 # =============================================================================
-# Rate run
+# Checks
 # =============================================================================
+
+def rate_faults(job):
+    """Steady and whole-job rows per cycle against the engine's or the port's rate."""
+    name, figures = job.plan.name, job.alone
+    faults = []
+    steady = figures["trace_rows_per_cycle"]
+    if abs(steady - job.expected) > TOLERANCE * job.expected:
+        faults.append(f"{name}: {steady:.4f} rows per cycle in the trace, expected "
+                      f"{job.expected:.4f}")
+    whole = figures["rows_per_cycle"]
+    if not (1 - TOLERANCE) * job.expected <= whole <= job.expected * 1.001:
+        faults.append(f"{name}: {whole:.4f} rows per cycle over the job, expected "
+                      f"{job.expected:.4f}")
+    return faults
+
+
+def extra_cycles(plain, extremes):
+    """Tile cycles that minimum and maximum add, and the bounds of spec 7.10.
+
+    The job with them takes n/2 + 3 cycles more than the one without, less
+    every cycle in which the one without waited for a word after its first.
+    That job takes every slot of the tile port, so it waits only while a poll
+    read has a slot, four cycles for each poll read. At most one poll read is
+    issued per POLL_INTERVAL of its tile cycles, and one more at its start.
+    """
+    plain_cycles = plain.alone["tile_cycles"]
+    excess = extremes.alone["tile_cycles"] - plain_cycles
+    most = ROWS // 2 + START_AND_END_CYCLES
+    waits = PORT_SLOT_CYCLES * (plain_cycles // POLL_INTERVAL + 1)
+    return excess, most - waits, most
+
 
 @cocotb.test(timeout_time=200, timeout_unit="ms")
 async def extremes_rate(dut):
@@ -350,18 +464,21 @@ async def extremes_rate(dut):
     for column in (values, runs, alternating):
         await bench.write_memory(column.address, column.to_bytes())
     log.info("extremes: %d rows, %d runs of %d to %d rows over %d groups", ROWS,
-             ROWS - holds(runs.values), *RUN_LENGTHS, GROUPS)
+             run_count(runs.values), *RUN_LENGTHS, GROUPS)
 
     space = Space(JOB_BASE, JOB_SPACE)
     rings = {queue: Ring(queue, space.take(BURST * 8), 3) for queue in (2, 4)}
     jobs = jobs_of(space, values, runs, alternating)
+    by_name = {job.plan.name: job for job in jobs}
     stream_data = generator.randbytes(STREAM_FRAMES * hostlink.MAX_MEMORY_BYTES)
+
+    # Each job alone, and four of them beside host writes
     faults = []
     for tag, job in enumerate(jobs, 0x710):
         faults += await run_alone(bench, dut, rings[job.plan.queue], job, tag)
         figures = job.alone
         log.info("extremes: %-28s alone, %6d tile cycles, %.4f rows per cycle (trace %.4f, "
-                 "specification %.4f), %.2f MB/s in tile time, %.2f MB/s of column reads "
+                 "expected %.4f), %.2f MB/s in tile time, %.2f MB/s of column reads "
                  "at %.4f enabled, %.4f rows per clock cycle", job.plan.name,
                  figures["tile_cycles"], figures["rows_per_cycle"],
                  figures["trace_rows_per_cycle"], job.expected, figures["tile_time_MBps"],
@@ -377,24 +494,67 @@ async def extremes_rate(dut):
                  figures["window_us"], figures["enabled_fraction"],
                  figures["rows_per_clock_cycle"])
 
+    # One mix twice, the second time beside host writes
+    mix = [by_name[name] for name in MIX_JOBS]
+    first_cycles, first_entries, mix_faults = await run_mix(bench, rings, mix, 0x740)
+    second_cycles, second_entries, more_faults = await run_mix(bench, rings, mix, 0x740,
+                                                               stream_data)
+    faults += mix_faults + more_faults
+    log.info("extremes: mix of %s, %s tile cycles alone and %s beside host writes, traces of "
+             "%d and %d entries", " and ".join(MIX_JOBS), first_cycles, second_cycles,
+             len(first_entries), len(second_entries))
+    if first_cycles != second_cycles:
+        faults.append(f"mix: tile cycles {first_cycles} alone, {second_cycles} beside host "
+                      f"writes")
+    difference = trace_difference(first_entries, second_entries)
+    if difference:
+        faults.append(f"mix: {difference}")
+
+    # Tile cycles against release 1.2 and spec 7.10
+    for name, wanted in RELEASE_1_2_CYCLES.items():
+        measured = by_name[name].alone["tile_cycles"]
+        if measured != wanted:
+            faults.append(f"{name}: {measured} tile cycles, {wanted} in release 1.2")
+    bounds = {}
+    for plain_name, extremes_name in EXTREMES_PAIRS:
+        excess, least, most = extra_cycles(by_name[plain_name], by_name[extremes_name])
+        bounds[extremes_name] = {"cycles_over_" + plain_name: excess, "least": least,
+                                 "most": most}
+        log.info("extremes: %s takes %d tile cycles more than %s, %d to %d by spec 7.10",
+                 extremes_name, excess, plain_name, least, most)
+        if not least <= excess <= most:
+            faults.append(f"{extremes_name}: {excess} tile cycles more than {plain_name}, "
+                          f"spec 7.10 gives {least} to {most}")
+    equal = [by_name[name].alone["tile_cycles"] for name in EQUAL_CYCLES]
+    if len(set(equal)) != 1:
+        faults.append(f"{' and '.join(EQUAL_CYCLES)}: {' and '.join(map(str, equal))} tile "
+                      f"cycles, not equal")
+    for job in jobs:
+        faults += rate_faults(job)
+
+    # Column reads against release 1.1, reported only
+    for name, (alone, host) in RELEASE_1_1_COLUMN_MBPS.items():
+        job = by_name[name]
+        log.info("extremes: %-28s %.2f MB/s of column reads alone and %.2f beside host "
+                 "writes, release 1.1 %.2f and %.2f", name, job.alone["column_MBps"],
+                 job.host["column_MBps"], alone, host)
+
     results = {job.plan.name: {"columns": job.columns, "extremes": job.extremes,
-                               "specification_rows_per_cycle": round(job.expected, 4),
-                               "alone": job.alone, "host_at_line_rate": job.host}
+                               "expected_rows_per_cycle": round(job.expected, 4),
+                               "alone": job.alone, "host_at_line_rate": job.host,
+                               **({"spec_7_10_cycles": bounds[job.plan.name]}
+                                  if job.plan.name in bounds else {}),
+                               **({"release_1_1_column_MBps": RELEASE_1_1_COLUMN_MBPS[
+                                   job.plan.name]}
+                                  if job.plan.name in RELEASE_1_1_COLUMN_MBPS else {})}
                for job in jobs}
     with open("extremes_rate_figures.json", "w") as output:
         json.dump({"rows": ROWS, "groups": GROUPS, "stream_frames": STREAM_FRAMES,
-                   "jobs": results}, output, indent=1)
+                   "jobs": results,
+                   "mix": {"jobs": list(MIX_JOBS), "tile_cycles_alone": first_cycles,
+                           "tile_cycles_with_host": second_cycles,
+                           "trace_entries": [len(first_entries), len(second_entries)]}},
+                  output, indent=1)
 
-    # Steady and whole-job rates against the specification
-    for job in jobs:
-        name, figures = job.plan.name, job.alone
-        steady = figures["trace_rows_per_cycle"]
-        if abs(steady - job.expected) > TOLERANCE * job.expected:
-            faults.append(f"{name}: {steady:.4f} rows per cycle in the trace, "
-                          f"specification {job.expected:.4f}")
-        whole = figures["rows_per_cycle"]
-        if not (1 - TOLERANCE) * job.expected <= whole <= job.expected * 1.001:
-            faults.append(f"{name}: {whole:.4f} rows per cycle over the job, "
-                          f"specification {job.expected:.4f}")
     assert not faults, "; ".join(faults)
     bench.check_board()

@@ -12,7 +12,7 @@ from cocotb.triggers import FallingEdge, First, ReadOnly, RisingEdge, Timer
 
 import top_jobs
 from starboard import hostlink, placement, registers as reg, trace
-from starboard.jobs import Opcode
+from starboard.jobs import GROUP_RANGE, Opcode
 from top_bench import POWER_UP_US, SIZE, Ring, Space, align_down, align_up, bench_for, now_ns
 
 SMALL = SIZE == "small"
@@ -2066,5 +2066,168 @@ async def trace_extremes(dut):
             break
     if len(entries_first) != len(entries_second):
         faults.append(f"{len(entries_first)} and {len(entries_second)} trace entries")
+    assert not faults, "; ".join(faults)
+    bench.check_board()
+
+
+# =============================================================================
+# 16 Minimum and maximum forwarded
+# =============================================================================
+
+# The chain without minimum and maximum takes every slot of the tile port, so
+# each poll read makes it wait four cycles. A long poll interval keeps those
+# waits to one or two poll reads.
+COUNTED_POLL_INTERVAL = 4096
+PORT_SLOT_CYCLES = 4
+START_AND_END_CYCLES = 3
+
+
+def grouped_values(generator, count):
+    return [generator.choice(top_jobs.VALUE_ENDS) if generator.random() < 0.05
+            else generator.randint(-(1 << 30), 1 << 30) for _ in range(count)]
+
+
+def run_ids(generator, count, groups, shortest, longest):
+    """Runs of one group id, each in a group other than the run before it."""
+    ids = []
+    group = 0
+    while len(ids) < count:
+        group = (group + generator.randrange(1, groups)) % groups
+        ids += [group] * generator.randint(shortest, longest)
+    return ids[:count]
+
+
+async def write_columns(bench, columns):
+    for column in columns:
+        data = column.to_bytes()
+        await bench.write_memory(column.address, data + bytes(-len(data) % 32))
+
+
+async def each_from_reset(bench, rings, plans, faults, poll_interval=64):
+    """Each plan alone from a tile reset; returns the tile cycles."""
+    cycles = []
+    for plan in plans:
+        await bench.tile_reset(poll_interval)
+        rings[plan.queue].head = 0
+        status, = await run_alone(bench, {plan.queue: rings[plan.queue]}, [plan], faults)
+        cycles.append(status.tile_cycles)
+    return cycles
+
+
+@cocotb.test(timeout_time=4 * SCALE, timeout_unit="ms")
+async def extremes_every_row_counts(dut):
+    bench = await bench_for(dut)
+    space = region_part(0, 5, 8)
+    generator = random.Random(110)
+    count = rows(600, 12000)
+    values = top_jobs.shared_column(space, grouped_values(generator, count))
+    await write_columns(bench, [values])
+    plans = [top_jobs.counted_chain(space, values, "counted_chain", extremes=False),
+             top_jobs.counted_chain(space, values, "counted_chain_extremes")]
+    rings = rings_for(space, plans, 0x5500)
+
+    faults = []
+    plain, extremes = await each_from_reset(bench, rings, plans, faults, COUNTED_POLL_INTERVAL)
+
+    # n/2 + 3 more, less the waits of the chain without minimum and maximum
+    excess = extremes - plain
+    most = count // 2 + START_AND_END_CYCLES
+    least = most - PORT_SLOT_CYCLES * (plain // COUNTED_POLL_INTERVAL + 1)
+    dut._log.info("counted chain of %d rows: %d and %d tile cycles, %d more with minimum and "
+                  "maximum, %d to %d by spec 7.10", count, plain, extremes, excess, least, most)
+    if not least <= excess <= most:
+        faults.append(f"counted_chain_extremes: {excess} tile cycles more than counted_chain, "
+                      f"spec 7.10 gives {least} to {most}")
+    assert not faults, "; ".join(faults)
+    bench.check_board()
+
+
+@cocotb.test(timeout_time=4 * SCALE, timeout_unit="ms")
+async def extremes_group_order(dut):
+    bench = await bench_for(dut)
+    space = region_part(0, 6, 8)
+    generator = random.Random(120)
+    count = rows(1200, 16000)
+    groups = 16
+    values = top_jobs.shared_column(space, grouped_values(generator, count))
+    orders = {
+        "runs": run_ids(generator, count, groups, 8, 60),
+        "alternating": [row % groups for row in range(count)],
+        "scattered": [generator.randrange(groups) for _ in range(count)],
+    }
+    ids = {name: top_jobs.shared_column(space, order) for name, order in orders.items()}
+    await write_columns(bench, [values, *ids.values()])
+    plans = [top_jobs.ending_grouped(space, count, values, column, groups,
+                                     f"grouped_{name}_extremes", extremes=True)
+             for name, column in ids.items()]
+    rings = rings_for(space, plans, 0x5600)
+
+    faults = []
+    cycles = await each_from_reset(bench, rings, plans, faults)
+    dut._log.info("grouped jobs of %d rows with minimum and maximum, tile cycles: %s", count,
+                  dict(zip(orders, cycles)))
+    if len(set(cycles)) != 1:
+        faults.append("group order changes the tile cycles: " + ", ".join(
+            f"{name} {number}" for name, number in zip(orders, cycles)))
+    assert not faults, "; ".join(faults)
+    bench.check_board()
+
+
+@cocotb.test(timeout_time=4 * SCALE, timeout_unit="ms")
+async def extremes_group_range(dut):
+    bench = await bench_for(dut)
+    space = region_part(0, 7, 8)
+    generator = random.Random(130)
+    count = rows(400, 4000)
+    groups = 16
+    values = top_jobs.shared_column(space, grouped_values(generator, count))
+    runs = run_ids(generator, count, groups, 4, 12)
+
+    # Bad ids behind runs, so the rows before them are forwarded. An id of
+    # 512 + g has the nine address bits of group g, the group of the row before.
+    def bad_ids(row, bad):
+        while runs[row - 1] != runs[row - 2] or runs[row - 2] != runs[row - 3]:
+            row += 2
+        return runs[:row] + [bad(runs[row - 1])] + runs[row + 1:]
+
+    middle = count * 7 // 12
+    last = runs[count - 5]
+    ids = {
+        "range_behind_run": bad_ids(middle, lambda group: groups),
+        "range_aliased_even": bad_ids(middle & ~1, lambda group: 512 + group),
+        "range_aliased_odd": bad_ids(middle | 1, lambda group: 512 + group),
+        "range_last_row": runs[:count - 4] + [last] * 3 + [512 + last],
+        "grouped_after_range": runs,
+    }
+    columns = {name: top_jobs.shared_column(space, order) for name, order in ids.items()}
+    await write_columns(bench, [values, *columns.values()])
+    plans = [top_jobs.ending_grouped(space, count, values, column, groups, name, extremes=True)
+             for name, column in columns.items()]
+    rings = rings_for(space, plans, 0x5700)
+
+    # One job after another on one engine, the last without an error
+    faults = []
+    statuses = []
+    await bench.tile_reset()
+    for ring in rings.values():
+        await bench.enable_ring(ring)
+    for plan in plans:
+        await bench.load(plan)
+        await bench.post(rings[plan.queue], plan)
+        wanted = 0 if plan.name == "grouped_after_range" else GROUP_RANGE
+        if plan.outcome.status.error != wanted:
+            faults.append(f"{plan.name}: the model ends it with error "
+                          f"{plan.outcome.status.error}, not {wanted}")
+        await bench.hold(False)
+        status = await bench.wait_done(plan)
+        statuses.append(status)
+        try:
+            await bench.check(plan, status)
+            await check_fill(bench, plan)
+        except AssertionError as failure:
+            faults.append(str(failure))
+    dut._log.info("GROUP_RANGE behind forwarded rows, error and tile cycles: %s",
+                  {plan.name: (status.error, status.tile_cycles)
+                   for plan, status in zip(plans, statuses)})
     assert not faults, "; ".join(faults)
     bench.check_board()

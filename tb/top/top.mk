@@ -128,7 +128,6 @@ $(TOP_DIR)/rate.pass: $(TOP_DIR)/rate.stamp
 # ------------------------------------------------------------------------------
 # Aggregation rates with minimum and maximum
 # ------------------------------------------------------------------------------
-# Not part of make full, because the run takes longer than two minutes.
 
 .PHONY: top-extremes-rate
 

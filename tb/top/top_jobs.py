@@ -355,10 +355,10 @@ def ending_count(space, length, name, pattern=r"(ki|f)[a-z]*g", seed=40):
                  patterns=[(pattern_address, regex.compile(pattern))])
 
 
-def ending_grouped(space, rows, values, ids, groups, name):
+def ending_grouped(space, rows, values, ids, groups, name, extremes=False):
     """Grouped sum of loaded columns; an id past the groups ends it with GROUP_RANGE."""
     stages = [Stage(Kind.AGGREGATION, (column_source(0), column_source(1)),
-                    aggregate_config(groups))]
+                    aggregate_config(groups, extremes=extremes))]
     size = result_size(stages[0])
     result = space.take(size + 32)
     argument = space.take(64)
@@ -435,8 +435,8 @@ def extremes_chain(space, rows, name, unsigned=False, ends_kept=True, keep_none=
 def _group_ids(generator, rows, groups, empty):
     """Every group outside empty once in order, then runs and alternations of groups.
 
-    A row that follows a counted row of its own group waits a cycle in a job
-    with minimum and maximum, and a row two behind reads the entry just written.
+    A row that follows a counted row of its own group takes its entry from the
+    registers of that write, and a row two behind reads the entry just written.
     """
     used = [group for group in range(groups) if group not in empty]
     ids = list(used)
@@ -487,6 +487,22 @@ def grouped_runs(space, rows, groups, name, empty=(), extremes=True, unsigned=Fa
     ]
     return _plan(space, name, PIPELINE_QUEUE, Opcode.PIPELINE, stages, rows,
                  [Column(0, values), Column(0, ids), Column(0, flags)], groups=groups)
+
+
+def counted_chain(space, values, name, extremes=True):
+    """Selection that keeps every row, multiply-add and ungrouped sum of a loaded column."""
+    stages = [
+        Stage(Kind.SELECTION, (column_source(0),), select_config(output=OUTPUT_A)),
+        Stage(Kind.MULTIPLY_ADD, (stage_source(0),), multiply_add_config(3, 0, -7, 1)),
+        Stage(Kind.AGGREGATION, (stage_source(1),), aggregate_config(0, extremes=extremes)),
+    ]
+    size = result_size(stages[-1])
+    result = space.take(size + 32)
+    argument = space.take(32 * (1 + len(stages)))
+    block = build_argument_block(stages, row_count=len(values.values), columns=[values],
+                                 result_address=result)
+    return Plan(name, PIPELINE_QUEUE, Opcode.PIPELINE, argument, space.take(STATUS_BYTES),
+                [(argument, block)], [(result, align_up(size + 32))])
 
 
 # =============================================================================

@@ -410,6 +410,17 @@ $(TEST_DIR)/negative.ok: $(TEST_DIR)/test.stamp $(TEST_DIR)/gate.ok $(TEST_DIR)/
 	    --routed $(TEST_DIR)/board/routed.json --list $(TEST_DIR)/negative/crossings.list \
 	    > $(TEST_DIR)/negative/crossings.txt
 	grep -q "matches no crossing" $(TEST_DIR)/negative/crossings.txt
+	printf 'stage *u_count_sync.sync_stage0_TRELLIS_FF*\n' > $(TEST_DIR)/negative/stage.list
+	! python3 $(FLOW)/check_crossings.py --report $(TEST_DIR)/board/report.json \
+	    --routed $(TEST_DIR)/board/routed.json --list $(TEST_DIR)/negative/stage.list \
+	    > $(TEST_DIR)/negative/stage.txt
+	grep -q "u_count_sync.sync_stage0.* not by a register in an I/O cell" $(TEST_DIR)/negative/stage.txt
+	sed '/glbnet\$$mem_clk/s/"constraint": 100}/"constraint": 10000}/' $(TEST_DIR)/board/report.json \
+	    > $(TEST_DIR)/negative/stage_slow.json
+	! python3 $(FLOW)/check_crossings.py --report $(TEST_DIR)/negative/stage_slow.json \
+	    --routed $(TEST_DIR)/board/routed.json --list $(TEST_CASES)/flow_crossings.list \
+	    > $(TEST_DIR)/negative/stage_slow.txt
+	grep -q "FAIL stage .*u_uart_sync.sync_stage0.* exceeds 0.100 ns" $(TEST_DIR)/negative/stage_slow.txt
 	sed 's/: 9 groups,/: 10 groups,/' $(TEST_DIR)/replicate/synth.log > $(TEST_DIR)/negative/merged.log
 	! python3 $(FLOW)/check_enable_fanout.py --netlist $(TEST_DIR)/replicate/replicate.json \
 	    --log $(TEST_DIR)/negative/merged.log > $(TEST_DIR)/negative/merged.txt

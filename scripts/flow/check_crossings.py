@@ -7,12 +7,18 @@
 #   net  <glob>            a net whose name matches
 #   sink <glob>            a net that drives the data input (DI or M) of a matching cell
 #   held <stages> <glob>   a bus held in flip-flops whose RTL source (file:line) matches
+#   stage <glob>           the data input of a matching cell, driven by an input
+#                          register in an I/O cell
 # Only paths that start on another clock are crossings, and every entry must
 # match at least one. A net or sink crossing must arrive within one period of
 # the faster of the two clocks. A held bus is followed through logic to every
 # register that samples it, and must arrive there within <stages> periods of
 # that register's clock. <stages> counts the edges of that clock from the
 # first synchronizer stage of the bus's toggle to the edge that samples the bus.
+# A stage entry names the first synchronizer stage behind a pin that is
+# sampled in its I/O cell. The net into it does not cross clocks, but it is the
+# route that the stage must settle after, so it must come from that register,
+# on the stage's own clock, within one period.
 #
 # Every path from a register into a register on another clock must be covered
 # by an entry. Reset inputs and output pins are left to the reset
@@ -26,6 +32,7 @@ import sys
 
 DATA_PORTS = ("DI", "M")
 RESET_PORTS = ("LSR", "RSTA", "RSTB")
+IO_REGISTERS = ("IOLOGIC", "SIOLOGIC")
 
 # Inputs through which a path goes on within the cycle, and the outputs it
 # reaches, None for every input or output. The LUT RAM write slice is followed
@@ -55,7 +62,7 @@ def read_list(path):
             if not line:
                 continue
             fields = line.split()
-            if len(fields) == 2 and fields[0] in ("net", "sink"):
+            if len(fields) == 2 and fields[0] in ("net", "sink", "stage"):
                 entries.append((fields[0], fields[1], None))
             elif len(fields) == 3 and fields[0] == "held" and fields[1].isdigit() and int(fields[1]) > 0:
                 entries.append((fields[0], fields[2], int(fields[1])))
@@ -86,7 +93,8 @@ def report_endpoints(report):
     for net in report["detailed_net_timings"]:
         for endpoint in net["endpoints"]:
             key = (endpoint["cell"], endpoint["port"])
-            item = endpoints.setdefault(key, {"net": net["net"], "source": clock_of(net["event"]),
+            item = endpoints.setdefault(key, {"net": net["net"], "driver": net.get("driver"),
+                                              "source": clock_of(net["event"]),
                                               "target": clock_of(endpoint["event"]), "delays": []})
             item["delays"].append(endpoint["delay"][1])
     return endpoints
@@ -188,7 +196,7 @@ def main():
 
     # Synchronizer inputs and listed nets
     for kind, pattern, _ in entries:
-        if kind == "held":
+        if kind not in ("net", "sink"):
             continue
         matched = 0
         for (cell, port), item in timed.items():
@@ -216,6 +224,40 @@ def main():
                                 % (kind, pattern, item["net"], name, delay, bound))
         if not matched:
             failures.append("%s %s matches no crossing in the routed design" % (kind, pattern))
+
+    # First synchronizer stages behind I/O cell input registers
+    for kind, pattern, _ in entries:
+        if kind != "stage":
+            continue
+        matched = 0
+        for (cell, port), item in timed.items():
+            if port not in DATA_PORTS or not fnmatch.fnmatchcase(cell, pattern):
+                continue
+            matched += 1
+            covered.add((cell, port))
+            name = "%s.%s" % (cell, port)
+            driver = item["driver"]
+            driver_type = cells.get(driver, {}).get("type", "no cell")
+            if driver_type not in IO_REGISTERS:
+                failures.append("stage %s: %s is driven by %s (%s), not by a register in an I/O cell"
+                                % (pattern, name, driver, driver_type))
+                continue
+            source, target = item["source"], item["target"]
+            if source != target or len(item["delays"]) != 1:
+                failures.append("stage %s: %s is on %s, its I/O register %s on %s"
+                                % (pattern, name, clock_label(target), driver, clock_label(source)))
+                continue
+            if target not in frequency:
+                failures.append("stage %s: %s is on an unconstrained clock" % (pattern, name))
+                continue
+            bound = 1000.0 / frequency[target]
+            delay = item["delays"][0]
+            rows[name] = (kind, item["net"], clock_label(source), clock_label(target), delay, bound)
+            if delay > bound:
+                failures.append("stage %s: %s -> %s %.3f ns exceeds %.3f ns"
+                                % (pattern, item["net"], name, delay, bound))
+        if not matched:
+            failures.append("stage %s matches no cell input in the routed design" % pattern)
 
     # Held buses, from their flip-flops to every register that samples them
     held = []
@@ -273,10 +315,10 @@ def main():
                         % (source or "?", clock_label(clock), clock_label(target), len(keys), sorted(keys)[0]))
 
     # Synchronizer and net table
-    print("%-4s %-40s %-56s %-8s %-8s %8s %8s %8s"
+    print("%-5s %-40s %-56s %-8s %-8s %8s %8s %8s"
           % ("Kind", "Net", "Sink", "From", "To", "Delay", "Bound", "Slack"))
     for name, (kind, net, source, target, delay, bound) in sorted(rows.items(), key=lambda row: row[1][1]):
-        print("%-4s %-40s %-56s %-8s %-8s %8.3f %8.3f %8.3f"
+        print("%-5s %-40s %-56s %-8s %-8s %8.3f %8.3f %8.3f"
               % (kind, net[-40:], name[-56:], source[:8], target[:8], delay, bound, bound - delay))
 
     # Held bus table and the worst endpoints of each bus

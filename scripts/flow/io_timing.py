@@ -30,7 +30,9 @@ PINS = {
     "rgmii_txd":    ("rgmii transmit", "eth_tx_clk", "ddr", None, None),
     "rgmii_rx_ctl": ("rgmii receive", "rgmii_rxc", None, "ddr", None),
     "rgmii_rxd":    ("rgmii receive", "rgmii_rxc", None, "ddr", None),
+    "uart_rx":      ("console", "mem_clk", None, "register", None),
 }
+INTERFACES = ("sdram", "rgmii transmit", "rgmii receive", "console")
 RECEIVE_CLOCK_PORT = "rgmii_rxc"
 
 # Budget rows by interface: document, row label
@@ -513,11 +515,15 @@ def check(args):
     def judge(name, routed_text, budget_text, good):
         results.append((name, routed_text, budget_text, "info" if good is None else "pass" if good else "FAIL"))
 
-    for interface in ("sdram", "rgmii transmit", "rgmii receive"):
+    for interface in INTERFACES:
         group = [pin for pin in pins if pin.interface == interface]
         wrong = [pin for pin in group if pin.problems]
         judge("%s pin cells and clocks" % interface, "%d of %d as assumed" % (len(group) - len(wrong), len(group)),
               "all", not wrong)
+
+        # The console pin is synchronized, so its clock has no budget
+        if interface not in SKEW_FIGURES:
+            continue
 
         clocked = [pin.clock_delay for pin in group if pin.clock_delay is not None]
         if len(clocked) != len(group):

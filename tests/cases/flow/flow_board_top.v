@@ -103,12 +103,22 @@ module flow_board_top (
     // Memory domain
     // -------------------------------------------------------------------------
 
+    // UART receive pin sampled in its I/O cell ahead of the synchronizer
+    wire uart_rx_sampled;
     wire uart_rx_mem;
+
+    sb_input_register u_uart_rx_register (
+        .clock  (mem_clk),
+        .reset  (1'b0),
+        .enable (1'b1),
+        .d      (uart_rx),
+        .q      (uart_rx_sampled)
+    );
 
     sb_sync u_uart_sync (
         .clock    (mem_clk),
         .reset    (mem_reset),
-        .data_in  (uart_rx),
+        .data_in  (uart_rx_sampled),
         .data_out (uart_rx_mem)
     );
 

@@ -11,10 +11,10 @@ WIDTHS = {
     "sdram_clk": 1, "sdram_cke": 1, "sdram_cs_n": 1, "sdram_ras_n": 1, "sdram_cas_n": 1,
     "sdram_we_n": 1, "sdram_ba": 2, "sdram_a": 13, "sdram_dqm": 4, "sdram_dq": 32,
     "rgmii_txc": 1, "rgmii_tx_ctl": 1, "rgmii_txd": 4,
-    "rgmii_rxc": 1, "rgmii_rx_ctl": 1, "rgmii_rxd": 4,
+    "rgmii_rxc": 1, "rgmii_rx_ctl": 1, "rgmii_rxd": 4, "uart_rx": 1,
 }
 VARIANTS = ("good", "slow_enable", "fabric_enable", "fabric_register", "skew", "receive_skew",
-            "wrong_clock", "missing_arc", "bad_line", "unrouted")
+            "wrong_clock", "missing_arc", "bad_line", "unrouted", "fabric_input")
 
 
 class Case:
@@ -113,7 +113,14 @@ def build():
             logic = "%s_TRELLIS_IO_B_%d$IOL" % (port, index)
             pad_name = "%s_TRELLIS_IO_B_%d" % (port, index)
             place = "X0/Y%d/IOLOGICA" % (10 + index)
-            if "rgmii_r" in port:
+            if port == "uart_rx":
+                pad_out = case.net(pad_name + "_o")
+                pad(port, index, O=pad_out)
+                case.cell(logic, "IOLOGIC", {"CLK": clock_nets[clock], "PADDI": pad_out},
+                          {"INFF": case.net(logic + "_inff")},
+                          {"MODE": "IREG_OREG", "FF.INREGMODE": "FF"}, place)
+                case.wire((pad_name, "O"), (logic, "PADDI"), 0.05)
+            elif "rgmii_r" in port:
                 pad_out = case.net(pad_name + "_o")
                 pad(port, index, O=pad_out)
                 case.cell(logic, "IOLOGIC", {"CLK": clock_nets[clock], "PADDI": pad_out},
@@ -197,6 +204,13 @@ def mutate(case, variant):
         del case.arcs[(("sdram_we_n_launch_0", "Q"), ("sdram_we_n_TRELLIS_IO_B_0$IOL", "TXDATA0"))]
     elif variant == "unrouted":
         case.settings["route"] = "00000000000000000000000000000000"
+    elif variant == "fabric_input":
+        # The receive register left in a slice, behind the pad's net
+        logic = case.cells.pop("uart_rx_TRELLIS_IO_B_0$IOL")
+        pad_out = logic["connections"]["PADDI"]
+        case.cell("uart_rx_register", "TRELLIS_FF", {"CLK": logic["connections"]["CLK"][0], "DI": pad_out[0]},
+                  {"Q": logic["connections"]["INFF"][0]})
+        case.arcs = {key: value for key, value in case.arcs.items() if key[1][0] != "uart_rx_TRELLIS_IO_B_0$IOL"}
 
 
 def escape(name):

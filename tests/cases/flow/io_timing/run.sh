@@ -21,7 +21,8 @@ check() {
 python3 "$case_dir/make_case.py" "$out/good"
 check "$out/good" > "$out/good.txt" 2>&1 || { cat "$out/good.txt"; echo "run.sh: good case failed" >&2; exit 1; }
 grep -q "io_timing good: pass" "$out/good.txt"
-test "$(grep -c '^sdram_\|^rgmii_' "$out/good.txt")" -eq 68
+test "$(grep -c '^sdram_\|^rgmii_\|^uart_' "$out/good.txt")" -eq 69
+grep -q "console pin cells and clocks .* pass" "$out/good.txt"
 
 # Each bad input must fail for its own reason
 expect() {
@@ -53,6 +54,7 @@ expect wrong_clock     wrong_clock     "clocked by eth_tx_clk90, budget assumes 
 expect missing_arc     missing_arc     "the SDF has no arc sdram_we_n_launch_0/Q"
 expect bad_line        bad_line        "unreadable INTERCONNECT line"
 expect unrouted        unrouted        "is not routed"
+expect fabric_input    fabric_input    "uart_rx .* cells -/-/-, budget assumes -/register/-"
 
 grep -v "Clock skew between left-edge I/O cells" "$root/doc/sdram_timing.rst" > "$out/no_row.rst"
 expect no_row          good            "has no row 'Clock skew between left-edge I/O cells'" "$out/no_row.rst"

@@ -241,7 +241,9 @@ follows the pin while the logic behind it is in reset. The synchronizer, which
 resets to the idle level, then takes the pin's level from the first edge after
 the reset ends, and no reset makes a start bit that the pin did not carry. The
 pin gains one mem_clk cycle of latency, three cycles in all to the
-synchronizer's output.
+synchronizer's output. For uart_rx the register is instantiated in the shell
+(sb_shell) and feeds the console's uart_rx port. sb_uart_console is unchanged,
+and from its own uart_rx port the line reaches its receiver two cycles later.
 
 The input pins other than the clocks (clk25, rgmii_rxc) and SDRAM DQ are
 listed below with the way each is taken in. Only uart_rx is synchronized.

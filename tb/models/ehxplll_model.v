@@ -10,8 +10,9 @@
 // Outputs follow the divider and phase parameters from the measured CLKI
 // period. LOCK rises after LOCK_CYCLES stable input periods and falls when
 // the input period moves by more than 1% or RST is asserted, or for a time
-// given to lose_lock. The outputs stop low while LOCK is low. Dynamic phase
-// adjustment and the ENCLK gates are not modelled.
+// given to lose_lock. The outputs stop low while the model is out of lock,
+// and hold_lock keeps LOCK low for a while with the outputs running. Dynamic
+// phase adjustment and the ENCLK gates are not modelled.
 /* verilator lint_off DECLFILENAME */
 /* verilator lint_off BLKSEQ */
 /* verilator lint_off WIDTHEXPAND */
@@ -88,9 +89,10 @@ module EHXPLLL (
         (FEEDBK_PATH == "CLKOS3" || FEEDBK_PATH == "INT_OS3") ? CLKOS3_DIV : CLKOP_DIV;
 
     reg locked;
+    reg lock_held;
 
-    assign LOCK     = locked;
-    assign INTLOCK  = locked;
+    assign LOCK     = locked && !lock_held;
+    assign INTLOCK  = locked && !lock_held;
     assign REFCLK   = CLKI;
     assign CLKINTFB = 1'b0;
 
@@ -104,6 +106,7 @@ module EHXPLLL (
     realtime vco_period;
     realtime start_time;
     realtime hold_until;
+    realtime lock_held_until;
     integer  stable;
     integer  generation;
 
@@ -114,9 +117,11 @@ module EHXPLLL (
         vco_period    = 0.0;
         start_time    = 0.0;
         hold_until    = 0.0;
+        lock_held_until = 0.0;
         stable        = 0;
         generation    = 0;
-        locked = 1'b0;
+        locked    = 1'b0;
+        lock_held = 1'b0;
         CLKOP  = 1'b0;
         CLKOS  = 1'b0;
         CLKOS2 = 1'b0;
@@ -167,6 +172,21 @@ module EHXPLLL (
             end
         end
     endtask
+
+    // LOCK held low for hold_ns while the outputs run, as a PLL that reports
+    // lock late. It rises at the first CLKI edge after both the hold and the
+    // model's own lock.
+    task hold_lock;
+        input integer hold_ns;
+        begin
+            lock_held_until = $realtime + hold_ns * 1000.0;
+            lock_held       = 1'b1;
+        end
+    endtask
+
+    always @(posedge CLKI)
+        if (lock_held && $realtime >= lock_held_until)
+            lock_held = 1'b0;
 
     // -------------------------------------------------------------------------
     // Outputs, all aligned to the CLKI edge that set LOCK

@@ -10,6 +10,7 @@ public_flat_rd -module "starboard_top" -var "mem_reset"
 public_flat_rd -module "starboard_top" -var "eth_tx_reset"
 public_flat_rd -module "starboard_top" -var "eth_tx_clk"
 public_flat_rd -module "starboard_top" -var "eth_locked"
+public_flat_rd -module "starboard_top" -var "sys_locked"
 public_flat_rd -module "starboard_top" -var "tile_power_reset"
 public_flat_rd -module "starboard_top" -var "tile_reset_global"
 public_flat_rd -module "starboard_top" -var "sdram_ready"
@@ -34,6 +35,7 @@ public_flat_rd -module "sb_net_rx_buffer" -var "commit"
 public_flat_rd -module "sb_net_rx_buffer" -var "frame_pop"
 public_flat_rd -module "sb_register_bus"  -var "link_ack"
 public_flat_rd -module "sb_register_bus"  -var "console_ack"
+public_flat_rd -module "sb_register_bus"  -var "console_request"
 
 // Transmit FIFOs and the host link engine's wait for room
 public_flat_rd -module "sb_net_mac"    -var "transmit_closed"

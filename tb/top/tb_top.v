@@ -231,6 +231,21 @@ module tb_top #(
         dut.u_clock_reset.u_pll_eth.lose_lock(eth_unlock_ns);
 `endif
 
+    // Loss of PLL_SYS lock, which stops mem_clk and tile_clk, and its LOCK
+    // held low while the outputs run again
+    integer sys_unlock_ns        = 1000;
+    reg     sys_unlock_toggle    = 1'b0;
+    integer sys_lock_late_ns     = 0;
+    reg     sys_lock_late_toggle = 1'b0;
+
+`ifndef NETLIST
+    always @(sys_unlock_toggle)
+        dut.u_clock_reset.u_pll_sys.lose_lock(sys_unlock_ns);
+
+    always @(sys_lock_late_toggle)
+        dut.u_clock_reset.u_pll_sys.hold_lock(sys_lock_late_ns);
+`endif
+
     // -------------------------------------------------------------------------
     // SDRAM backdoor read, for the unknown-value check of status words
     // -------------------------------------------------------------------------

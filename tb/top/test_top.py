@@ -1841,6 +1841,224 @@ async def transmit_reset_first_response(dut):
     bench.check_board()
 
 
+# -----------------------------------------------------------------------------
+# Power-up with PLL_SYS lock reported late
+# -----------------------------------------------------------------------------
+
+SYS_UNLOCK_NS = 1000
+SYS_LOCK_LATE_NS = 4000
+PLL_RELOCK_NS = 16 * 40
+
+
+@cocotb.test(timeout_time=6 * SCALE, timeout_unit="ms")
+async def power_up_late_lock(dut):
+    bench = await bench_for(dut)
+    top = dut.dut
+    shell = top.u_shell
+    space = region_part(15, 1, 2)
+    await bench.tile_reset()
+    faults = []
+
+    # The pin goes low in the middle of a mem_clk cycle, and every domain
+    # reset must follow it before the next edge.
+    await RisingEdge(top.mem_clk)
+    await Timer(3, "ns")
+    pin_low = now_ps()
+    dut.reset_n.value = 0
+    await Timer(500, "ps")
+    resets = {name: level(signal) for name, signal in
+              (("mem", top.mem_reset), ("tile", top.tile_power_reset),
+               ("eth", top.eth_tx_reset))}
+    assert resets == {"mem": 1, "tile": 1, "eth": 1}, \
+        f"resets {(now_ps() - pin_low) / 1000:.1f} ns after the pin went low: {resets}"
+
+    # PLL_SYS drops out of lock, so its outputs stop as at power-up. The pin
+    # is released while it is out of lock, and LOCK comes late, with mem_clk
+    # and tile_clk running for SYS_LOCK_LATE_NS before it.
+    watch = Watch(top.mem_clk, locked=top.sys_locked, mem=top.mem_reset, bus=shell.bus_reset,
+                  net=shell.net_reset, tile=top.tile_power_reset, eth=top.eth_tx_reset)
+    dut.sys_unlock_ns.value = SYS_UNLOCK_NS
+    dut.sys_unlock_toggle.value = 1 - int(dut.sys_unlock_toggle.value)
+    dut.sys_lock_late_ns.value = SYS_UNLOCK_NS + PLL_RELOCK_NS + SYS_LOCK_LATE_NS
+    dut.sys_lock_late_toggle.value = 1 - int(dut.sys_lock_late_toggle.value)
+    await Timer(SYS_UNLOCK_NS // 2, "ns")
+    assert level(top.sys_locked) == 0, "PLL_SYS still locked"
+    dut.reset_n.value = 1
+    pin_high = now_ps()
+
+    await RisingEdge(top.sys_locked)
+    locked_at = now_ps()
+    await Timer(200, "ns")
+    watch.stop()
+    samples = watch.rows()
+    late = [row for row in samples if row["time"] > pin_high and row["locked"] == 0]
+    assert len(late) >= SYS_LOCK_LATE_NS * 1000 // MEM_PERIOD_PS - 2, \
+        f"only {len(late)} mem_clk edges between the pin's release and LOCK"
+    released_early = [row for row in late if row["mem"] != 1 or row["bus"] != 1]
+    assert not released_early, \
+        f"{len(released_early)} edges out of reset before LOCK, first {released_early[0]}"
+
+    # mem_reset leaves reset through its two synchronizer stages, so at the
+    # first or second edge after the one that sees LOCK
+    first_locked = next(k for k, row in enumerate(samples) if row["locked"] == 1)
+    mem_out = next((k for k in range(first_locked, len(samples)) if samples[k]["mem"] == 0), None)
+    assert mem_out is not None, f"mem_reset still asserted {len(samples) - first_locked} " \
+                                f"mem_clk cycles after LOCK"
+    assert mem_out - first_locked in (1, 2), \
+        f"mem_reset released {mem_out - first_locked} edges after LOCK was seen"
+    copies = {name: next((samples[k]["time"] for k in range(mem_out, len(samples))
+                          if samples[k][name] == 0), None) for name in ("bus", "net")}
+    if set(copies.values()) != {samples[mem_out]["time"] + 3 * MEM_PERIOD_PS}:
+        faults.append(f"the shell's reset copies left reset at {copies} ps, not in the third "
+                      f"mem_clk cycle after mem_reset at {samples[mem_out]['time']} ps")
+    for name in ("tile", "eth"):
+        if samples[mem_out][name] != 1:
+            faults.append(f"{name} reset released with or before mem_reset")
+    dut._log.info("pin released %.2f us before LOCK, mem_reset released %.0f ns after it, "
+                  "%d edges with LOCK low", (locked_at - pin_high) / 1e6,
+                  (samples[mem_out]["time"] - locked_at) / 1000, len(late))
+
+    # first job after the power-up
+    bench.started = False
+    await bench.start()
+    assert await bench.read_register(reg.TILE_CONTROL) == reg.HOLD
+    await bench.write_register(reg.POLL_INTERVAL, 64)
+    ring = Ring(0, space.take(32 * 8), 3, sequence=0x4C0)
+    await bench.enable_ring(ring)
+    first = top_jobs.selection(space, rows(300, 3000), seed=47, name="after_late_lock")
+    await bench.load(first)
+    await bench.post(ring, first)
+    await bench.hold(False)
+    await bench.check(first)
+
+    # reset pin in mid-traffic, then a job again
+    long_job = top_jobs.pass_through(space, rows(6000, 20000), name="cut_after_late_lock")
+    long_job.clears = []
+    await bench.load(long_job)
+    await bench.post(ring, long_job)
+    for _ in range(200):
+        if await bench.read_register(reg.UNITS_BUSY):
+            break
+        await Timer(1, "us")
+    else:
+        raise AssertionError("the long job did not start")
+    await bench.board_reset()
+    assert await bench.read_register(reg.TILE_CONTROL) == reg.HOLD
+    await bench.write_register(reg.POLL_INTERVAL, 64)
+    ring = Ring(0, space.take(32 * 8), 3, sequence=0x4D0)
+    await bench.enable_ring(ring)
+    follow = top_jobs.selection(space, rows(300, 3000), seed=48, name="after_pin")
+    await bench.load(follow)
+    await bench.post(ring, follow)
+    await bench.hold(False)
+    await bench.check(follow)
+    bench.check_board()
+    assert not faults, "; ".join(faults)
+
+
+# -----------------------------------------------------------------------------
+# Console in the first cycles after its reset
+# -----------------------------------------------------------------------------
+
+CONSOLE_BIT_CYCLES = 868
+
+# mem_clk cycles from the start edge of a CR at the pin to the console's bus
+# request: three to the synchronizer's output, start detection, half a bit and
+# nine bits, then the character classes, the parser and the request register
+CONSOLE_LATENCY = 3 + 1 + (CONSOLE_BIT_CYCLES // 2 + 1) + 9 * CONSOLE_BIT_CYCLES + 3
+
+
+async def uart_send_middle(dut, text, edges):
+    """Characters whose data bits hold their value only in the middle half of the bit.
+
+    The start edge time of every character is appended to edges.
+    """
+    bit_ps = CONSOLE_BIT_CYCLES * MEM_PERIOD_PS
+    for byte in text.encode():
+        edges.append(now_ps())
+        dut.uart_rx_line.value = 0
+        await Timer(bit_ps, "ps")
+        for k in range(8):
+            value = byte >> k & 1
+            dut.uart_rx_line.value = 1 - value
+            await Timer(bit_ps // 4, "ps")
+            dut.uart_rx_line.value = value
+            await Timer(bit_ps // 2, "ps")
+            dut.uart_rx_line.value = 1 - value
+            await Timer(bit_ps - bit_ps // 4 - bit_ps // 2, "ps")
+        dut.uart_rx_line.value = 1
+        await Timer(bit_ps, "ps")
+
+
+async def console_after_pin(dut, idle_bits, command):
+    """Reset pin, then a command once the console leaves reset.
+
+    The command's start edge falls in the middle of the mem_clk cycle that
+    lies idle_bits bit times after the release. Returns the answer, the
+    release time and the cycles from the CR's start edge to the bus request.
+    """
+    top = dut.dut
+    shell = top.u_shell
+    dut.uart_rx_line.value = 1
+    dut.reset_n.value = 0
+    await Timer(2, "us")
+    dut.reset_n.value = 1
+    if level(shell.bus_reset) != 1:
+        await RisingEdge(shell.bus_reset)
+    await FallingEdge(shell.bus_reset)
+    released = now_ps()
+
+    requests = []
+
+    async def watch_requests():
+        while True:
+            await RisingEdge(shell.u_register_bus.console_request)
+            requests.append(now_ps())
+
+    watcher = cocotb.start_soon(watch_requests())
+    reader = cocotb.start_soon(uart_line(dut))
+    await Timer(idle_bits * CONSOLE_BIT_CYCLES * MEM_PERIOD_PS + MEM_PERIOD_PS // 2, "ps")
+    quiet = not requests and level(dut.uart_tx) == 1
+    edges = []
+    await uart_send_middle(dut, command + "\r", edges)
+    answer = (await reader).strip().lower()
+    watcher.cancel()
+    assert quiet, "the console answered or made a request before the command"
+    assert len(requests) == 1, f"{len(requests)} console requests for one command"
+    latency = (requests[0] - edges[-1] + MEM_PERIOD_PS // 2) / MEM_PERIOD_PS
+    return answer, released, latency
+
+
+@cocotb.test(timeout_time=8 * SCALE, timeout_unit="ms")
+async def console_first_cycle(dut):
+    bench = await bench_for(dut)
+    await bench.tile_reset()
+    faults = []
+
+    # line idle through the release: no character is taken from the reset
+    answer, released, latency = await console_after_pin(dut, 3, "w 10 5")
+    if answer != "ok":
+        faults.append(f"after an idle release the console answered {answer!r}")
+    if latency != CONSOLE_LATENCY:
+        faults.append(f"bus request {latency:g} cycles after the CR's start edge after an idle "
+                      f"release, not {CONSOLE_LATENCY}")
+
+    # start bit in the first mem_clk cycle after the release
+    answer, released, latency = await console_after_pin(dut, 0, "r 0")
+    if answer != f"0000 {reg.ID_VALUE:08x}":
+        faults.append(f"a command from the first cycle was answered {answer!r}")
+    if latency != CONSOLE_LATENCY:
+        faults.append(f"bus request {latency:g} cycles after the CR's start edge, "
+                      f"not {CONSOLE_LATENCY}")
+    dut._log.info("console answered a read begun in the first cycle after its reset, bus "
+                  "request %g cycles after the CR's start edge", latency)
+
+    bench.started = False
+    await bench.start()
+    bench.check_board()
+    assert not faults, "; ".join(faults)
+
+
 # =============================================================================
 # 15 Minimum and maximum
 # =============================================================================

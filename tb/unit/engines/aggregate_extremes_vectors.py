@@ -17,14 +17,17 @@ from starboard.model import Stream, _aggregation           # noqa: E402
 
 JOB_WORDS     = 32
 NAME_BYTES    = 32
-STREAM_DEPTH  = 524288
-RESULT_DEPTH  = 65536
+STREAM_DEPTH  = 1048576
+RESULT_DEPTH  = 131072
 SOURCE_DEPTH  = 70000
 TIMING_DEPTH  = 256
 NO_REFERENCE  = 0xFFFF_FFFF
 
 MODE_NORMAL, MODE_ABORT, MODE_RESET = 0, 1, 2
 RESET_AFTER_END = 0xFFFF_FFFF
+
+STALL_NONE, STALL_AFTER_TAKE, STALL_RANDOM = 0, 1, 2
+BASE_START, BASE_FIRST_TAKE, FIRST_TAKE_ONLY = 0, 1, 2
 
 CORNERS = [0x8000_0000, 0x7FFF_FFFF, 0x0000_0000, 0xFFFF_FFFF]
 
@@ -262,15 +265,7 @@ class Case:
         self.value_words = self.stream_words(value_rows, value_valid, words0)
         self.group_words = self.stream_words(id_rows, group_valid, words1) if self.port1 else []
 
-        if self.duty == "full":
-            self.duties = (100, 100, 100)
-        elif self.duty == "slow":
-            self.duties = (35, 60, 40)
-        elif self.duty == "random":
-            self.duties = tuple(100 if rng.randrange(4) == 0 else rng.randint(10, 100)
-                                for _ in range(3))
-        else:
-            raise CaseError(f"{self.name}: unknown duty {self.duty}")
+        self.duty_rules(rng)
         self.control_noise = rng.getrandbits(28) << 4
 
         self.expect()
@@ -282,6 +277,38 @@ class Case:
             wanted = ErrorCode[wanted_name]
         if wanted is not None and self.code != wanted:
             raise CaseError(f"{self.name}: the model gives code {self.code}, not {int(wanted)}")
+
+    def duty_rules(self, rng):
+        """Stream duties, a late first word, gaps after takes and tile enable stalls."""
+        self.late = self.gap = 0
+        self.stall = (STALL_NONE, 0, 0)
+        kind, _, argument = self.duty.partition(":")
+        self.duties = (100, 100, 100)
+        try:
+            if kind == "slow" and not argument:
+                self.duties = (35, 60, 40)
+            elif kind == "random" and not argument:
+                self.duties = tuple(100 if rng.randrange(4) == 0 else rng.randint(10, 100)
+                                    for _ in range(3))
+            elif kind == "late":
+                self.late = int(argument)
+                if self.late < 3:
+                    raise CaseError(f"{self.name}: a late first word needs 3 cycles or more")
+            elif kind == "gap":
+                self.gap = int(argument)
+                if self.gap < 1:
+                    raise CaseError(f"{self.name}: a gap needs 1 cycle or more")
+            elif kind == "stall" and argument == "random":
+                self.stall = (STALL_RANDOM, 0, 0)
+            elif kind == "stall":
+                offset, length = (int(part) for part in argument.split(":"))
+                if offset < 0 or length < 1:
+                    raise CaseError(f"{self.name}: bad stall {self.duty}")
+                self.stall = (STALL_AFTER_TAKE, offset, length)
+            elif self.duty != "full":
+                raise CaseError(f"{self.name}: unknown duty {self.duty}")
+        except ValueError:
+            raise CaseError(f"{self.name}: unknown duty {self.duty}") from None
 
     @staticmethod
     def stream_words(rows, valid, words):
@@ -329,9 +356,21 @@ class Case:
         group_ok = self.group_valid[word] >> (row % 2) & 1 if self.port1 else 1
         return bool(value_ok and group_ok)
 
+    def full_rate(self):
+        """Streams never stalled and never late after the first word. A tile
+        enable stall stops the whole bench, so the job sees no stalled cycle."""
+        return self.duty == "full" or self.late or self.stall[0] != STALL_NONE
+
     def require_timed(self):
-        if self.duty != "full" or self.mode not in ("normal", "normal/OK") or self.code != 0:
+        if not self.full_rate() or self.mode not in ("normal", "normal/OK") or self.code != 0:
             raise CaseError(f"{self.name}: a timed case needs full duty and a normal end")
+
+    def require_error_timed(self):
+        mode = self.mode.partition("/")[0].partition("@")[0]
+        if not self.full_rate() or mode not in ("normal", "mismatch") or not self.groups or \
+                self.code not in (ErrorCode.GROUP_RANGE, ErrorCode.OVERFLOW, ErrorCode.STREAM_MISMATCH):
+            raise CaseError(f"{self.name}: rule error needs a grouped job at full duty ending on "
+                            f"GROUP_RANGE, OVERFLOW or STREAM_MISMATCH")
 
     def issues(self, row):
         """Whether a row issues on the one-value path."""
@@ -341,25 +380,70 @@ class Case:
 
     def schedule(self):
         """Take cycle of every word and issue cycle of every issued row, counted
-        from the take of word 0 at a stream that is never stalled."""
-        holding = bool(self.word2 & 1)
+        from the take of word 0 at a stream that is never stalled. No row is
+        held, so a word takes one cycle per issued row and at least one."""
         takes, issued = [], {}
-        take, previous = 0, None
+        take = 0
         for word in range(self.words):
             takes.append(take)
-            cycle = take + 1
             rows = [row for row in (2 * word, 2 * word + 1) if self.issues(row)]
-            for row in rows:
-                address = self.id_rows[row] & 0x1FF if self.groups else 0
-                # hold behind a counted row of the same entry issued in the cycle before
-                if holding and previous == (cycle - 1, True, address):
-                    cycle += 1
-                issued[row] = cycle
-                previous = (cycle, self.counted(row), address)
-                cycle += 1
+            for number, row in enumerate(rows):
+                issued[row] = take + 1 + number
             # the next word goes in with the last row of this one, or at once
             take = issued[rows[-1]] if rows else take + 1
         return takes, issued
+
+    def taken_words(self):
+        """Words taken: all of them, or those before a last-flag mismatch."""
+        return self.words - 1 if self.mode.startswith("mismatch") else self.words
+
+    def error_row(self):
+        """First row in stream order that ends a grouped job, with its code."""
+        total = [0] * max(self.groups, 1)
+        for row in range(2 * self.taken_words()):
+            if not self.group_valid[row // 2] >> (row % 2) & 1:
+                continue
+            if self.id_rows[row] >= self.groups:
+                return row, ErrorCode.GROUP_RANGE
+            if self.counted(row):
+                value = self.value_rows[row]
+                total[self.id_rows[row]] += value - (value >> 31 << 32)
+                if not -(1 << 47) <= total[self.id_rows[row]] < 1 << 47:
+                    return row, ErrorCode.OVERFLOW
+        return None, None
+
+    def error_cycle(self):
+        """A bad group id ends the job in its issue cycle, an overflow in the
+        cycle of its row's table write, and a last-flag mismatch in the cycle
+        in which the rows of the words before it are done."""
+        row, code = self.error_row()
+        takes, issued = self.schedule()
+        if code is None and self.code == ErrorCode.STREAM_MISMATCH:
+            # the shorter stream's last word is the one not taken
+            taken = self.taken_words()
+            if taken < 1:
+                raise CaseError(f"{self.name}: no word is taken before the mismatch")
+            return self.rows_done(takes[:taken], {r: c for r, c in issued.items() if r < 2 * taken})
+        if row is None or code != self.code:
+            raise CaseError(f"{self.name}: the error row gives code {code}, the model {self.code}")
+        return issued[row] + (1 if code == ErrorCode.OVERFLOW else 0)
+
+    def rows_done(self, takes, issued):
+        done = takes[-1] + 1
+        if issued:
+            done = max(done, max(issued.values()) + 1)
+        counted = [cycle for row, cycle in issued.items() if self.counted(row)]
+        if counted:
+            done = max(done, max(counted) + ROW_DONE)
+        return done
+
+    def clear_cycles(self):
+        if self.groups:
+            return self.groups
+        return 1 if self.word2 & 1 else 0
+
+    def issued_rows(self):
+        return sum(self.issues(row) for row in range(2 * self.words))
 
     def done(self):
         """Cycle in which the rows and the two-value path of a job are both
@@ -386,10 +470,12 @@ class Case:
 # Timing relations
 # -----------------------------------------------------------------------------
 
-# Ungrouped jobs with minimum and maximum clear entry 0 in one cycle at the
-# start and read it back in two at the end. A grouped one reads out two more
-# words per group.
-CLEAR_CYCLES, READ_BACK_CYCLES, EXTRA_WORDS_PER_GROUP = 1, 2, 2
+# Ungrouped jobs with minimum and maximum read entry 0 back in two cycles at
+# the end. In the tile their clear of entry 0 falls before the first word
+# arrives. Here the first word waits at start and is taken after the clear,
+# so they are timed from that take, or from start where the first word
+# arrives late. A grouped one reads out two more words per group.
+READ_BACK_CYCLES, EXTRA_WORDS_PER_GROUP = 2, 2
 
 # Rows are done at least this many cycles after the issue of the last counted
 # row, and the two-value path this many after the take of the last word
@@ -409,24 +495,74 @@ def done_difference(case, reference):
     return case.done() - reference.done()
 
 
+def same_kind(case, reference, rule):
+    if case.word2 & 1 != reference.word2 & 1 or case.groups != reference.groups:
+        raise CaseError(f"{case.name}: rule {rule} needs the same kind of job")
+
+
 def relation(case, reference, rule):
-    """Expected cycles(case) - cycles(reference)."""
+    """Expected cycles(case) - cycles(reference), and whether both are timed
+    from start, from the take of their first word or only up to that take."""
+    if rule == "error":
+        # both end on a bad id, an overflow or a last-flag mismatch
+        case.require_error_timed()
+        reference.require_error_timed()
+        if case.code != reference.code or case.groups != reference.groups or \
+                case.late != reference.late:
+            raise CaseError(f"{case.name}: rule error needs the same code, G and first word")
+        return case.error_cycle() - reference.error_cycle(), BASE_START
     case.require_timed()
     reference.require_timed()
+    if case.late != reference.late:
+        raise CaseError(f"{case.name}: {reference.name} has another first word arrival")
+    if rule == "clear":
+        # no word is taken during the clear, G cycles or one for entry 0
+        if case.late or reference.late:
+            raise CaseError(f"{case.name}: rule clear needs the first word waiting at start")
+        return case.clear_cycles() - reference.clear_cycles(), FIRST_TAKE_ONLY
+    if rule == "stall":
+        # the same job with the tile enable stalled, in enabled cycles
+        if not same_streams(case, reference) or case.word2 != reference.word2 or \
+                case.stall[0] == STALL_NONE or reference.stall[0] != STALL_NONE:
+            raise CaseError(f"{case.name}: rule stall needs the same job, stalled and not")
+        return 0, BASE_START
+    if rule == "order":
+        # other group ids, all below G, over the same slots
+        same_kind(case, reference, rule)
+        if not case.groups or case.words != reference.words or \
+                case.value_valid != reference.value_valid or case.group_valid != reference.group_valid:
+            raise CaseError(f"{case.name}: rule order needs a grouped job over the same slots")
+        if done_difference(case, reference) != 0:
+            raise CaseError(f"{case.name}: the take and done rules do not give equal cycles")
+        return 0, BASE_START
+    if rule == "rate":
+        # one issued row per cycle on the one-value path
+        same_kind(case, reference, rule)
+        if not case.groups and not case.word2 & 1:
+            raise CaseError(f"{case.name}: rule rate needs the one-value path")
+        expected = case.issued_rows() - reference.issued_rows()
+        if done_difference(case, reference) != expected:
+            raise CaseError(f"{case.name}: the take and done rules give "
+                            f"{done_difference(case, reference)}, not {expected}")
+        return expected, BASE_START
     if rule in ("words", "rows"):
         # the same kind of job over other rows: longer, shorter or other slots
         if case.word2 & 1 != reference.word2 & 1 or case.groups != reference.groups:
             raise CaseError(f"{case.name}: rule {rule} needs the same kind of job")
         if rule == "rows" and case.words != reference.words:
             raise CaseError(f"{case.name}: rule rows needs the same word count")
-        return done_difference(case, reference)
+        return done_difference(case, reference), BASE_START
     if rule == "extremes":
         # the same job with minimum and maximum requested
         if not same_streams(case, reference) or not case.word2 & 1 or reference.word2 & 1:
             raise CaseError(f"{case.name}: rule extremes needs the same streams, with and without")
         if case.groups:
-            return done_difference(case, reference) + EXTRA_WORDS_PER_GROUP * case.groups
-        return CLEAR_CYCLES + READ_BACK_CYCLES + done_difference(case, reference)
+            return done_difference(case, reference) + EXTRA_WORDS_PER_GROUP * case.groups, BASE_START
+        expected = READ_BACK_CYCLES + done_difference(case, reference)
+        rows = 2 * case.words
+        if all(case.counted(row) for row in range(rows)) and expected != rows // 2 + 3:
+            raise CaseError(f"{case.name}: {expected} cycles against n/2 + 3 = {rows // 2 + 3}")
+        return expected, BASE_START if case.late else BASE_FIRST_TAKE
     raise CaseError(f"unknown timing rule {rule}")
 
 
@@ -526,10 +662,13 @@ def write_vectors(cases, timing, release, folder):
             if typed != [result & (1 << 64) - 1 for result in case.results]:
                 raise CaseError(f"{name}: the model differs from the release 1.0 results")
             case.results = [(result >> 64) << 64 | word for result, word in zip(case.results, typed)]
-        relations.append((index[name], NO_REFERENCE, cycles))
+        relations.append((index[name], NO_REFERENCE, cycles, BASE_START))
     for name, reference, rule in timing:
-        difference = relation(cases[index[name]], cases[index[reference]], rule)
-        relations.append((index[name], index[reference], difference))
+        try:
+            difference, base = relation(cases[index[name]], cases[index[reference]], rule)
+        except KeyError as missing:
+            raise CaseError(f"timing {name} {reference}: no case {missing}") from None
+        relations.append((index[name], index[reference], difference, base))
 
     jobs, port0, port1, results = [], [], [], []
     for case in cases:
@@ -539,9 +678,9 @@ def write_vectors(cases, timing, release, folder):
         name = case.name.rjust(NAME_BYTES, "\0").encode()
         record = [case.control(), case.groups, len(words0), len(words1), len(port0), len(port1),
                   len(case.results), len(results), case.code, case.mode_code, case.mode_cycle,
-                  *case.duties]
-        record += [0] * (16 - len(record))
+                  *case.duties, case.late, case.gap]
         record += list(struct.unpack(">8I", name))
+        record += list(case.stall)
         record += [0] * (JOB_WORDS - len(record))
         jobs += record
         port0 += words0

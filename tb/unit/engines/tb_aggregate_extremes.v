@@ -8,14 +8,29 @@ module tb_aggregate_extremes;
     parameter SEED         = 53;
     parameter MAX_JOBS     = 1024;
     parameter JOB_WORDS    = 32;
-    parameter STREAM_DEPTH = 524288;
-    parameter RESULT_DEPTH = 65536;
+    parameter STREAM_DEPTH = 1048576;
+    parameter RESULT_DEPTH = 131072;
     parameter TIMING_DEPTH = 256;
     parameter RESET_CYCLES = 16;
     parameter AFTER_END    = 32'hFFFF_FFFF;
 
-    reg clock = 1'b0;
-    always #5 clock = ~clock;
+    reg oscillator = 1'b0;
+    always #5 oscillator = ~oscillator;
+
+    // -------------------------------------------------------------------------
+    // Tile enable
+    // -------------------------------------------------------------------------
+    // The engine has no enable input. The tile stalls it by gating its clock,
+    // so the whole bench runs on the gated clock and a stall stops the streams
+    // and the checks with the engine.
+    reg  tile_enable = 1'b1;
+    reg  enable_latched = 1'b1;
+    wire clock;
+
+    always @(oscillator or tile_enable)
+        if (!oscillator)
+            enable_latched = tile_enable;
+    assign clock = oscillator & enable_latched;
 
     // -------------------------------------------------------------------------
     // Device and streams
@@ -34,6 +49,9 @@ module tb_aggregate_extremes;
     reg          port1_on   = 1'b0;
     reg  [31:0]  count0 = 0, count1 = 0, expected_count = 0;
     reg  [7:0]   duty0 = 100, duty1 = 100, duty_out = 100;
+    integer      gap_cycles = 0, gap_left0 = 0, gap_left1 = 0;
+    wire         take0, take1;
+    wire [7:0]   duty0_now, duty1_now;
 
     wire         in0_valid, in0_ready, in0_last, in1_valid, in1_ready, in1_last;
     wire [63:0]  in0_data, in1_data, result_data;
@@ -42,12 +60,13 @@ module tb_aggregate_extremes;
     wire [31:0]  taken0, taken1, received, sink_errors;
 
     engines_stream_source #(.SEED(SEED * 3 + 1)) source0 (
-        .clock (clock), .enable (streams_on), .word_count (count0), .duty (duty0),
+        .clock (clock), .enable (streams_on), .word_count (count0), .duty (duty0_now),
         .valid (in0_valid), .ready (in0_ready), .data (in0_data),
         .slot_valid (in0_slot_valid), .last (in0_last), .taken (taken0));
 
     engines_stream_source #(.SEED(SEED * 5 + 2)) source1 (
-        .clock (clock), .enable (streams_on && port1_on), .word_count (count1), .duty (duty1),
+        .clock (clock), .enable (streams_on && port1_on), .word_count (count1),
+        .duty (duty1_now),
         .valid (in1_valid), .ready (in1_ready), .data (in1_data),
         .slot_valid (in1_slot_valid), .last (in1_last), .taken (taken1));
 
@@ -67,6 +86,18 @@ module tb_aggregate_extremes;
     assign #1 in0_late     = {in0_valid, in0_last, in0_slot_valid, in0_data};
     assign #1 in1_late     = {in1_valid, in1_last, in1_slot_valid, in1_data};
     assign #1 control_late = {config_write, config_index, config_data, start, abort, free, result_ready};
+
+    // Gaps after every take. A source offers no word for gap_cycles cycles
+    // after one is taken, so the rows of a word issue while none waits.
+    assign take0     = in0_late[67] && in0_ready && gap_cycles != 0;
+    assign take1     = in1_late[67] && in1_ready && gap_cycles != 0;
+    assign duty0_now = (take0 || gap_left0 != 0) ? 8'd0 : duty0;
+    assign duty1_now = (take1 || gap_left1 != 0) ? 8'd0 : duty1;
+
+    always @(posedge clock) begin
+        gap_left0 <= take0 ? gap_cycles - 1 : (gap_left0 != 0 ? gap_left0 - 1 : 0);
+        gap_left1 <= take1 ? gap_cycles - 1 : (gap_left1 != 0 ? gap_left1 - 1 : 0);
+    end
 
     sb_aggregate_engine dut (
         .clock           (clock),
@@ -97,15 +128,54 @@ module tb_aggregate_extremes;
     );
 
     // -------------------------------------------------------------------------
+    // Tile enable stalls
+    // -------------------------------------------------------------------------
+    // Mode 1 drops the enable for stall_length cycles once stall_offset
+    // enabled cycles have passed after a take at port 0. Offset 1 falls
+    // between the issue and the table write of the word's first row, offset 0
+    // between those of the row issued in the take cycle. Mode 2 drops it at
+    // random. The decision is made while the oscillator is low.
+    integer stall_mode = 0, stall_offset = 0, stall_length = 0;
+    integer since_take = -1, takes = 0, stalled_take = 0, stall_left = 0, stalls = 0;
+    integer stall_seed = SEED * 13 + 5;
+
+    always @(posedge clock)
+        if (in0_late[67] && in0_ready) begin
+            since_take <= 0;
+            takes      <= takes + 1;
+        end else if (since_take >= 0) begin
+            since_take <= since_take + 1;
+        end
+
+    always @(negedge oscillator) begin
+        if (stall_left > 0) begin
+            stall_left  = stall_left - 1;
+            tile_enable = 1'b0;
+        end else if (!tile_enable) begin
+            tile_enable = 1'b1;
+        end else if (stall_mode == 1 && since_take == stall_offset && stalled_take != takes) begin
+            tile_enable  = 1'b0;
+            stall_left   = stall_length - 1;
+            stalled_take = takes;
+            stalls       = stalls + 1;
+        end else if (stall_mode == 2 && {$random(stall_seed)} % 4 == 0) begin
+            tile_enable = 1'b0;
+            stall_left  = {$random(stall_seed)} % 3;
+            stalls      = stalls + 1;
+        end
+    end
+
+    // -------------------------------------------------------------------------
     // Vectors
     // -------------------------------------------------------------------------
     reg [31:0] jobs        [0:MAX_JOBS*JOB_WORDS-1];
     reg [66:0] port0_words [0:STREAM_DEPTH-1];
     reg [66:0] port1_words [0:STREAM_DEPTH-1];
     reg [66:0] result_words[0:RESULT_DEPTH-1];
-    reg [31:0] timing      [0:TIMING_DEPTH*3-1];
+    reg [31:0] timing      [0:TIMING_DEPTH*4-1];
     reg [31:0] counts      [0:4];
     integer    measured    [0:MAX_JOBS-1];
+    integer    first_take  [0:MAX_JOBS-1];
     reg        case_failed [0:MAX_JOBS-1];
     string     folder;
 
@@ -126,7 +196,7 @@ module tb_aggregate_extremes;
             if (counts[1] != 0) $readmemh({folder, "/port0.hex"}, port0_words, 0, counts[1] - 1);
             if (counts[2] != 0) $readmemh({folder, "/port1.hex"}, port1_words, 0, counts[2] - 1);
             if (counts[3] != 0) $readmemh({folder, "/results.hex"}, result_words, 0, counts[3] - 1);
-            if (counts[4] != 0) $readmemh({folder, "/timing.hex"}, timing, 0, counts[4] * 3 - 1);
+            if (counts[4] != 0) $readmemh({folder, "/timing.hex"}, timing, 0, counts[4] * 4 - 1);
         end
     endtask
 
@@ -266,7 +336,7 @@ module tb_aggregate_extremes;
     reg after_reset = 1'b0;
 
     task run_case;
-        integer       base, w, cycles, limit, done_seen, old_errors;
+        integer       base, w, cycles, limit, done_seen, old_errors, late, stalls_before;
         reg  [31:0]   control, word1, offset0, offset1, mode, mode_cycle;
         reg  [7:0]    expected_error;
         reg  [223:0]  stage;
@@ -285,9 +355,12 @@ module tb_aggregate_extremes;
             duty0      = jobs[base + 11];
             duty1      = jobs[base + 12];
             duty_out   = jobs[base + 13];
+            late       = jobs[base + 14];
+            gap_cycles = jobs[base + 15];
             name = name_of(job);
             case_failed[job] = 1'b0;
             measured[job]    = -1;
+            first_take[job]  = -1;
             port1_on = control[0];
 
             for (w = 0; w < count0; w = w + 1)
@@ -297,7 +370,8 @@ module tb_aggregate_extremes;
             for (w = 0; w < expected_count; w = w + 1)
                 sink.expected[w] = result_words[jobs[base + 7] + w];
 
-            // Configuration, then the streams one cycle ahead of start
+            // Configuration, then the streams one cycle ahead of start or late
+            // cycles after it
             if (after_reset) begin
                 release_reset_and_configure(control, word1);
                 after_reset = 1'b0;
@@ -309,11 +383,15 @@ module tb_aggregate_extremes;
             old_errors = sink_errors;
             @(posedge clock);
             bus.quiet;
-            streams_on <= 1'b1;
+            streams_on <= (late == 0);
             @(posedge clock);
             start <= 1'b1;
             @(posedge clock);
             start <= 1'b0;
+            stalls_before = stalls;
+            stall_mode    = jobs[base + 24];
+            stall_offset  = jobs[base + 25];
+            stall_length  = jobs[base + 26];
 
             // Run until finished, or the cycle of an abort or a reset
             limit     = 4000 + 200 * (word1 & 32'h3ff) + 8 * (count0 + count1);
@@ -321,15 +399,26 @@ module tb_aggregate_extremes;
             cycles    = 0;
             while (!done_seen && cycles < limit && !(mode != 0 && cycles == mode_cycle)) begin
                 @(negedge clock);
+                if (first_take[job] < 0 && in0_late[67] && in0_ready)
+                    first_take[job] = cycles;
                 if (finished) begin
                     done_seen = 1;
                     measured[job] = cycles;
                 end else begin
                     check(busy, "busy low before finished");
+                    // The first word is offered in the cycle numbered late
+                    if (late != 0 && cycles == late - 1)
+                        streams_on <= 1'b1;
                     @(posedge clock);
                     cycles = cycles + 1;
                 end
             end
+
+            if (stall_mode != 0) begin
+                check(stalls > stalls_before, "no tile enable stall");
+                $display("     %0d tile enable stalls", stalls - stalls_before);
+            end
+            stall_mode = 0;
 
             // Results and code of a job that ended, then abort, reset or free
             if (done_seen) begin
@@ -370,7 +459,8 @@ module tb_aggregate_extremes;
                 check_idle("not idle between jobs");
             end
             check(sink_errors == old_errors, "result words differ");
-            $display("%0s %0s cycles %0d", case_failed[job] ? "FAIL" : "ok  ", name, measured[job]);
+            $display("%0s %0s cycles %0d, first take %0d", case_failed[job] ? "FAIL" : "ok  ", name,
+                     measured[job], first_take[job]);
         end
     endtask
 
@@ -386,14 +476,17 @@ module tb_aggregate_extremes;
         end
     endfunction
 
+    // Base 1 counts a job from the take of its first word, base 2 compares
+    // only the cycles up to that take
     task check_timing;
-        integer r, which, reference, expected, difference;
+        integer r, which, reference, expected, from_take, ours, theirs;
         reg [8*32-1:0] reference_name;
         begin
             for (r = 0; r < counts[4]; r = r + 1) begin
-                which     = timing[3 * r];
-                reference = timing[3 * r + 1];
-                expected  = $signed(timing[3 * r + 2]);
+                which     = timing[4 * r];
+                reference = timing[4 * r + 1];
+                expected  = $signed(timing[4 * r + 2]);
+                from_take = timing[4 * r + 3];
                 job  = which;
                 name = name_of(which);
                 if (reference == -1) begin
@@ -401,11 +494,22 @@ module tb_aggregate_extremes;
                     $display("timing %0s: %0d cycles, release 1.0 %0d", name, measured[which], expected);
                 end else begin
                     reference_name = name_of(reference);
-                    difference = measured[which] - measured[reference];
-                    check(measured[which] >= 0 && measured[reference] >= 0 && difference == expected,
+                    ours   = measured[which];
+                    theirs = measured[reference];
+                    if (from_take == 1) begin
+                        ours   = ours - first_take[which];
+                        theirs = theirs - first_take[reference];
+                    end else if (from_take == 2) begin
+                        ours   = first_take[which];
+                        theirs = first_take[reference];
+                    end
+                    if (from_take != 0)
+                        check(first_take[which] >= 0 && first_take[reference] >= 0, "no first take");
+                    check(measured[which] >= 0 && measured[reference] >= 0 && ours - theirs == expected,
                           "cycles off the rate rules");
-                    $display("timing %0s - %0s: %0d - %0d = %0d, rules give %0d", name, reference_name,
-                             measured[which], measured[reference], difference, expected);
+                    $display("timing %0s - %0s: %0d - %0d = %0d, rules give %0d%0s", name, reference_name,
+                             ours, theirs, ours - theirs, expected,
+                             from_take == 1 ? " from first take" : from_take == 2 ? " to first take" : "");
                 end
             end
         end

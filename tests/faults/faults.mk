@@ -70,6 +70,8 @@ FAULTS_PROOF_F17 := --history control_written 'config_write && config_index == 0
 # Only the add stage sets add_forward, and it loads written_max in the same edge
 FAULTS_PROOF_F26 := --when written_max add_forward
 
+FAULTS_PROOF_F29 :=
+
 faults-proofs:
 	$(FAULTS_PLANT) --work $(FAULTS_BUILD) equivalence F1 --miter $(FAULTS_PROOF_F1)
 	$(FAULTS_PLANT) --work $(FAULTS_BUILD) equivalence F6 --miter $(FAULTS_PROOF_F6)
@@ -77,3 +79,4 @@ faults-proofs:
 	$(FAULTS_PLANT) --work $(FAULTS_BUILD) equivalence F11 --miter $(FAULTS_PROOF_F11)
 	$(FAULTS_PLANT) --work $(FAULTS_BUILD) equivalence F17 --miter $(FAULTS_PROOF_F17)
 	$(FAULTS_PLANT) --work $(FAULTS_BUILD) equivalence F26 --miter $(FAULTS_PROOF_F26)
+	$(FAULTS_PLANT) --work $(FAULTS_BUILD) equivalence F29 --miter $(FAULTS_PROOF_F29)

@@ -72,6 +72,8 @@ FAULTS_PROOF_F26 := --when written_max add_forward
 
 FAULTS_PROOF_F29 :=
 
+FAULTS_PROOF_F30 :=
+
 faults-proofs:
 	$(FAULTS_PLANT) --work $(FAULTS_BUILD) equivalence F1 --miter $(FAULTS_PROOF_F1)
 	$(FAULTS_PLANT) --work $(FAULTS_BUILD) equivalence F6 --miter $(FAULTS_PROOF_F6)
@@ -80,3 +82,4 @@ faults-proofs:
 	$(FAULTS_PLANT) --work $(FAULTS_BUILD) equivalence F17 --miter $(FAULTS_PROOF_F17)
 	$(FAULTS_PLANT) --work $(FAULTS_BUILD) equivalence F26 --miter $(FAULTS_PROOF_F26)
 	$(FAULTS_PLANT) --work $(FAULTS_BUILD) equivalence F29 --miter $(FAULTS_PROOF_F29)
+	$(FAULTS_PLANT) --work $(FAULTS_BUILD) equivalence F30 --miter $(FAULTS_PROOF_F30)

@@ -233,8 +233,9 @@ by the input register of its I/O cell (sb_input_register) on mem_clk, and the
 two-flop synchronizer follows it in the fabric. The delay from the pad to that
 register is fixed by the I/O cell, and the route to the synchronizer, which can
 cross the device, lies between two mem_clk registers. The check bounds it as a
-synchronizer input, by one mem_clk period, and fails if the first stage is not
-fed from a register in an I/O cell. The register samples the pin uninverted,
+synchronizer input, by one mem_clk period, and fails unless the first stage is
+fed from a register in an I/O cell, directly or through logic such as an
+inverter. The register samples the pin uninverted,
 because nextpnr packs an input register only when it is the one load of the
 pad's net, so an inversion follows the register. The register has no reset and
 follows the pin while the logic behind it is in reset. The synchronizer, which

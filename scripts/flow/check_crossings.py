@@ -8,7 +8,7 @@
 #   sink <glob>            a net that drives the data input (DI or M) of a matching cell
 #   held <stages> <glob>   a bus held in flip-flops whose RTL source (file:line) matches
 #   stage <glob>           the data input of a matching cell, driven by an input
-#                          register in an I/O cell
+#                          register in an I/O cell, directly or through logic
 # Only paths that start on another clock are crossings, and every entry must
 # match at least one. A net or sink crossing must arrive within one period of
 # the faster of the two clocks. A held bus is followed through logic to every
@@ -16,9 +16,10 @@
 # that register's clock. <stages> counts the edges of that clock from the
 # first synchronizer stage of the bus's toggle to the edge that samples the bus.
 # A stage entry names the first synchronizer stage behind a pin that is
-# sampled in its I/O cell. The net into it does not cross clocks, but it is the
-# route that the stage must settle after, so it must come from that register,
-# on the stage's own clock, within one period.
+# sampled in its I/O cell. The path into it does not cross clocks, but it is
+# the route that the stage must settle after. It must be launched by I/O cell
+# registers alone, on the stage's own clock, and arrive within one period.
+# Logic on the way, such as an inverter, is allowed.
 #
 # Every path from a register into a register on another clock must be covered
 # by an entry. Reset inputs and output pins are left to the reset
@@ -108,13 +109,34 @@ def read_netlist(path):
         for bit in net["bits"]:
             names.setdefault(bit, name)
     sinks = collections.defaultdict(list)
+    drivers = {}
     for name, cell in module["cells"].items():
         for port, bits in cell["connections"].items():
-            if cell["port_directions"].get(port) == "input":
-                for bit in bits:
-                    if isinstance(bit, int):
-                        sinks[bit].append((name, port))
-    return module["cells"], names, sinks
+            for bit in bits:
+                if not isinstance(bit, int):
+                    continue
+                if cell["port_directions"].get(port) == "input":
+                    sinks[bit].append((name, port))
+                elif cell["port_directions"].get(port) == "output":
+                    drivers[bit] = name
+    return module["cells"], names, sinks, drivers
+
+
+# Registers and pads whose outputs reach a cell's output through logic within
+# the cycle. A logic cell with no connected input is a constant.
+def launching_cells(cells, drivers, cell, seen=None):
+    seen = set() if seen is None else seen
+    if cell in seen:
+        return set()
+    seen.add(cell)
+    if cells.get(cell, {}).get("type") != "TRELLIS_COMB":
+        return {cell}
+    found = set()
+    for port in COMB_INPUTS:
+        for bit in cells[cell]["connections"].get(port, []):
+            if isinstance(bit, int) and bit in drivers:
+                found |= launching_cells(cells, drivers, drivers[bit], seen)
+    return found
 
 
 def width(cell, parameter):
@@ -187,7 +209,7 @@ def main():
         return 1
     frequency = {name: item["constraint"] for name, item in report.get("fmax", {}).items()}
     timed = report_endpoints(report)
-    cells, names, sinks = read_netlist(args.routed)
+    cells, names, sinks, drivers = read_netlist(args.routed)
     registers = list(launches(cells, names))
 
     failures = []
@@ -236,16 +258,18 @@ def main():
             matched += 1
             covered.add((cell, port))
             name = "%s.%s" % (cell, port)
-            driver = item["driver"]
-            driver_type = cells.get(driver, {}).get("type", "no cell")
-            if driver_type not in IO_REGISTERS:
-                failures.append("stage %s: %s is driven by %s (%s), not by a register in an I/O cell"
-                                % (pattern, name, driver, driver_type))
+            launchers = launching_cells(cells, drivers, item["driver"])
+            others = sorted((launcher, cells.get(launcher, {}).get("type", "no cell")) for launcher in launchers
+                            if cells.get(launcher, {}).get("type") not in IO_REGISTERS)
+            if others or not launchers:
+                launcher, launcher_type = others[0] if others else (item["driver"], "no register")
+                failures.append("stage %s: %s is driven from %s (%s), not by a register in an I/O cell"
+                                % (pattern, name, launcher, launcher_type))
                 continue
             source, target = item["source"], item["target"]
             if source != target or len(item["delays"]) != 1:
                 failures.append("stage %s: %s is on %s, its I/O register %s on %s"
-                                % (pattern, name, clock_label(target), driver, clock_label(source)))
+                                % (pattern, name, clock_label(target), sorted(launchers)[0], clock_label(source)))
                 continue
             if target not in frequency:
                 failures.append("stage %s: %s is on an unconstrained clock" % (pattern, name))

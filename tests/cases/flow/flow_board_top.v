@@ -103,7 +103,8 @@ module flow_board_top (
     // Memory domain
     // -------------------------------------------------------------------------
 
-    // UART receive pin sampled in its I/O cell ahead of the synchronizer
+    // UART receive pin sampled in its I/O cell ahead of the synchronizer,
+    // inverted between the two as in the console
     wire uart_rx_sampled;
     wire uart_rx_mem;
 
@@ -118,7 +119,7 @@ module flow_board_top (
     sb_sync u_uart_sync (
         .clock    (mem_clk),
         .reset    (mem_reset),
-        .data_in  (uart_rx_sampled),
+        .data_in  (!uart_rx_sampled),
         .data_out (uart_rx_mem)
     );
 

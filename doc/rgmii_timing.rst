@@ -242,4 +242,7 @@ which sets the receive hold margin of section 3.2.
 
 From release 1.3 the check also fails unless uart_rx is taken in by an input
 register in its I/O cell on mem_clk, which its report gives as the console
-pin class.
+pin class. On seed 1 of the whole design at 1e1d574 the register sat in the
+I/O cell of T1, and the path from it through the console's inverter to the
+first synchronizer stage arrived at 4.762 ns against one mem_clk period. At
+c928855 the pad itself reached that stage at 8.894 ns.

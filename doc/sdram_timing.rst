@@ -328,3 +328,25 @@ The placer may put the PHY's register anywhere between the controller and
 the pins, because wire length does not change as it moves along the route.
 Wherever it goes, the route that the single register of section 5.2 split
 over two cycles with the controller's logic now has two cycles of its own.
+
+Seed 1 of the whole design was placed and routed at 1e1d574 (one seed, not a
+release run). The placer put the controller's release register at X105/Y24
+and the PHY's at X99/Y33, beside it, so the route across the device fell to
+the second leg. The legs are listed below against seed 1 at c928855, whose
+single release register sat at X115/Y17.
+
+.. table:: Enable legs on seed 1
+
+   ================================  ===========  =========
+   Figure                            c928855      1e1d574
+   ================================  ===========  =========
+   Controller's release input        7.718 ns     6.790 ns
+   Release to the release register   -            1.644 ns
+   Enable input (TSDATA0)            8.318 ns     7.297 ns
+   mem_clk                           118.79 MHz   127.18 MHz
+   ================================  ===========  =========
+
+The enable input keeps 2.24 ns against its limit and is no longer the worst
+mem_clk path, which is again the read data from a DQ input register to the
+host link (7.86 ns). Holding the PHY's register by the pins, which would bring
+the enable input to about 3.3 ns, needs a floorplan entry and was not tried.

@@ -17,9 +17,13 @@ faults-force:
 $(FAULTS_BUILD)/inputs.stamp: faults-force
 	@$(FAULTS_PLANT) stamp $@
 
+# The dispatcher rows each run the top-level CI set (3 to 5 minutes), and the
+# stage ends CI, so four checks run side by side where the machine has the cores.
+FAULTS_JOBS := $(shell n=$$(nproc); if [ $$n -ge 12 ]; then echo 4; else echo 2; fi)
+
 $(FAULTS_BUILD)/faults.pass: $(FAULTS_BUILD)/inputs.stamp
 	rm -f $@
-	$(FAULTS_PLANT) run --timeout 600
+	$(FAULTS_PLANT) run --timeout 600 --jobs $(FAULTS_JOBS)
 	touch $@
 
 # Appends rows, make faults-draw SEED=<n> FILES="<paths>" [COUNT=<n>]

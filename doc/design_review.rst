@@ -26,7 +26,10 @@ was written, with a cycle model of the one-value path that is not kept
 plan (R33 to R37), and the changed sections of the specification and interface
 from those sections alone before the writer's RTL was written (R38 to R46).
 The findings of the dispatcher's Murphi model with the writer went into the
-same sections and are recorded with their cases in the model's run record. Each finding below gives
+same sections and are recorded with their cases in the model's run record.
+The plan's changes for release 1.3 were reviewed from the plan (R47 to R49),
+and the changed aggregation section of the specification and interface from
+those sections alone before the forwarding RTL was written (R50 to R55). Each finding below gives
 the failing case, its severity, the fix now in the specification and the test or
 run that covers it. The last column gives the state of that test in the commit
 that carries this table: pass, or open with the reason in known_issues.rst.
@@ -172,6 +175,50 @@ that carries this table: pass, or open with the reason in known_issues.rst.
                   bit and flag at the free, a flag formed in the hand-off cycle,   the hand-off clears its own cycle's flag and the routes; other    writer-cx flag_in_handoff_cycle; tb/top
                   the aggregation engine's routes after the hand-off, a last       beats masked; rows counted from 0 per slot (spec 7.7).            back_to_back_readouts; Murphi dispatcher model
                   burst of fewer than four words, and where the row count starts.
+   R47  high      The reset pin reaches the synchronizers' asynchronous clears     The reset pin keeps its asynchronous path and is left out of the  tb/top power_up_late_lock (pin released while      pass
+                  through a gate (board reset or PLL unlocked), and no stage       I/O cell registers (spec 4).                                      PLL_SYS is out of lock, LOCK 4 us late),
+                  samples it. nextpnr packs an input register only where the                                                                         board_reset_mid_traffic, board_reset_first_access
+                  pad's net has that register as its one user. Sampling the pin
+                  on mem_clk makes its assertion wait for a clock edge, and a
+                  register cleared by mem_reset reads as a pressed button at
+                  power-on, so mem_reset is never released.
+   R48  medium    With the first synchronizer stage in the UART receive pin's I/O  An I/O cell register without reset samples the pin uninverted in  routed I/O check (console pin class) and the       pass
+                  cell and the second beside the console, the long route lies      front of the unchanged two-flop synchronizer, one more mem_clk    crossing check's stage entry on every seed of
+                  between the two stages and leaves the first about 1.5 ns to      of latency, and the inversion follows it (spec 4, interface 9).   make full; net-console-reset; tb/top
+                  settle, and no crossing check looks at that net. The receive                                                                       console_first_cycle
+                  path also samples the pin inverted, so the register cannot be
+                  packed.
+   R49  medium    A job with minimum and maximum does not lose exactly its holds.  The timing is stated directly: one row per cycle on the           make top-extremes-rate (runs and alternating both  pass
+                  The release 1.1 grouped job over runs took 130,718 tile cycles   one-value path, limited by the tile port like any other job, and  66,293; ungrouped 65,637 by the n/2 + 3 rule);
+                  with 64,491 holds, which gives 66,227, but at one row per cycle  a grouped job over runs takes exactly the cycles of the same job  tb/top extremes_group_order
+                  it reads two columns at the tile port's full rate, and the same  with alternating ids (spec 7.10).
+                  job with alternating ids took 66,291.
+   R50  medium    The overflow was said to be found in the cycle of the row's      The overflow is found in the cycle after the row's issue, in      tb_aggregate_extremes error rule (GROUP_RANGE in   pass
+                  table write, as in release 1.0, whose write came a cycle later.  which its entry is written and in which release 1.0 found it      the issue cycle, OVERFLOW in the write cycle,
+                  Read either way, a grouped job with an overflow followed by a    (its add cycle). A mismatch ends the job in the cycle in which    mismatch when done), r28_overflow_range_*,
+                  group id of G either ends a cycle earlier than in release 1.0    the earlier rows are done (spec 7.10).                            o_overflow_*; release 1.0 bench
+                  or lets the newer GROUP_RANGE win. The mismatch rule had the
+                  same wording.
+   R51  medium    An ungrouped job with minimum and maximum and port 1 connected   In an ungrouped job every row's group id is taken as 0 and never  tb_aggregate_extremes t_ungrouped_mask_*,          pass
+                  as a row mask: read literally, the group range rule and the      checked, so the mask's values play no part (spec 7.10).           c_first_write_u_masked, p_gap1_u_mask_unsigned
+                  nine-bit forwarding test apply to the mask's values (5 and 7),
+                  so the second row reads entry 0 while it is written and takes
+                  20 as both minimum and maximum.
+   R52  low       The mismatch ended the job when every earlier row had issued     The mismatch ends the job when the earlier rows are done by the   tb_aggregate_extremes k_mismatch_*, x_mismatch_*   pass
+                  and been written, which never holds for a row that writes        rules of spec 7.10, which cover rows that write nothing and the
+                  nothing, and said nothing of the two-value path.                 two-value path.
+   R53  low       Spec 7.9 still listed a hold for the group table, and nothing    7.9 names the forwarded entry. No word is taken and no row        tb_aggregate_extremes clear rule (first take G     pass
+                  kept a row from issuing during the clear: with G = 512 a group   issues until the clear has ended (spec 7.9, 7.10).                cycles after the start), a_abort_in_clear_g512,
+                  511 row issued in the last clear cycle reads entry 511 while it                                                                    r_reset_in_clear_g512; every bench fails on an
+                  is cleared.                                                                                                                        SRAM collision report
+   R54  low       The cell derivation gave the clear select's 157 cells to         The derivation keeps to what was measured; the committed RTL and  make engines-ooc (1,689 logic cells at 20ba4e7);   pass
+                  carry-chain outputs, which explains about 80, and left open      the routed figure are given in the release record.                unit_utilization.py on the routed whole design
+                  whether its figure was that of the committed RTL; the routed
+                  figure of the four engines was not given.
+   R55  low       Interface 3.4 said an ungrouped job with minimum and maximum     The sentence names the one-column case and gives the same rate    not measured at the top level; the port's rate is  open, W29
+                  runs at half the row rate of one without them. With a row mask   for masked and grouped jobs (interface 3.4).                      that of spec 5.4
+                  both read two columns and are held to one row per cycle by the
+                  tile port.
    ===  ========  ===============================================================  ================================================================  =================================================  =============
 
 A count in the plan's pin table was also wrong: the SDRAM uses 57 pins, not 58.

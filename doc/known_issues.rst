@@ -16,9 +16,10 @@ last checked against.
 K2 Crossbar and FIFOs
 ---------------------
 
-The crossbar with its pipes takes 7,462 logic cells in the routed netlist of
-the whole design of release 1.2 (c928855 seed 1, attributed by source file and
-connectivity, runs/2026-12-23-release-1.2-checks.rst) and 7,469 in release 1.1
+The crossbar with its pipes takes 7,382 logic cells in the routed netlist of
+the whole design of release 1.3 (38b80ef seed 1, attributed by source file and
+connectivity, runs/2026-12-23-release-1.3-checks.rst), 7,462 in release 1.2
+(c928855 seed 1, runs/2026-12-23-release-1.2-checks.rst) and 7,469 in release 1.1
 (f55b230 seed 1, runs/2026-12-23-release-1.1-checks.rst), above the design goal
 of about 7,000 and well above the specification's estimate of 3,000. Release
 1.0 gave 7,414 (276757b seed 1, runs/2026-12-23-release-checks.rst), with the
@@ -40,10 +41,12 @@ run of 944b9ec and is not given in its record.
 K3 Job queues, dispatcher and registers
 ---------------------------------------
 
-The dispatcher, queues, tile registers and tile memory arbiter take 5,573
-logic cells, 2,069 FF, 80 LUT RAM cells and 4 EBR in the routed whole design
-of release 1.2 (c928855 seed 1, runs/2026-12-23-release-1.2-checks.rst),
-against the design goal of about 4,000 and the specification's estimate of
+The dispatcher, queues, tile registers and tile memory arbiter take 5,697
+logic cells, 2,076 FF, 80 LUT RAM cells and 4 EBR in the routed whole design
+of release 1.3 (38b80ef seed 1, runs/2026-12-23-release-1.3-checks.rst), with
+the RTL of release 1.2, which gave 5,573 logic cells and 2,069 FF (c928855
+seed 1, runs/2026-12-23-release-1.2-checks.rst). The 124 cells are the shift
+of the split among units that W11 describes. The row is against the design goal of about 4,000 and the specification's estimate of
 2,000. Release 1.1 gave 5,036 logic cells, 1,950 FF and 4 EBR (f55b230 seed 1,
 runs/2026-12-23-release-1.1-checks.rst) and release 1.0 gave 4,880 (276757b
 seed 1, runs/2026-12-23-release-checks.rst). The growth of 537 logic cells and
@@ -81,11 +84,11 @@ tried.
 2 Tests and checks not run or not passing
 =========================================
 
-None at c928855, release 1.2 (runs/2026-12-23-release-1.2-checks.rst), as at
-f55b230, release 1.1, and 276757b, release 1.0. make ooc and the design
-without the matchers were not run on release 1.2. The dispatcher, the one unit
-that changed, was run alone (make control-ooc). bash .ci/run took 20 min 18 s
-at c928855, over the twenty-minute aim by 18 s.
+None at 38b80ef, release 1.3 (runs/2026-12-23-release-1.3-checks.rst), as at
+c928855, release 1.2, f55b230, release 1.1, and 276757b, release 1.0. make ooc
+beyond the aggregation engine, make model and the design without the matchers
+were not run on release 1.3, because no dispatcher or protocol RTL changed.
+bash .ci/run took 14 min 52 s at 38b80ef, within the twenty-minute aim.
 
 3 Weaknesses and limits
 =======================
@@ -118,23 +121,23 @@ the LUT RAM inputs fed by unused pins of the write slice, so the check fails
 if a held bus reaches one.
 
 W3. The SDRAM DQ output enable is held inverted in a tristate register in the
-I/O cell of each pin. The controller still raises it one cycle before the first
-write beat, so READ_TO_WRITE stays at 13 cycles (with 12 the FPGA could drive
-DQ up to 0.46 ns before the part releases it). The controller's release is four
-bits, one per byte lane, but synthesis folds them into one flip-flop, which
-drives all 32 tristate registers. The placer puts it between the controller,
-which sits at the right edge beside the host link and the memory arbiter, and
-the DQ pins at the left edge. The enable input takes 6.184 to 7.438 ns at
-276757b, 6.677 to 7.627 ns at f55b230 and 7.727 to 8.433 ns at c928855
-against 9.54 ns, and at c928855 it is the worst mem_clk path of the committed
-seed (8.42 ns with 7.92 ns of routing). The design
-without matchers, whose controller sits by its pins, gives about 3.3 ns
-(runs/2026-12-23-dq-enable-placement.rst, runs/2026-12-23-release-1.1-checks.rst).
-Held beside the pins the flip-flop's own input took 11.35 ns and mem_clk
-failed at 88.14 MHz (seed 2), so the placement is unchanged. A second release
-register by the pins, which the enable budget allows (SDRAM timing, section
-3.3), or a region for the whole controller would shorten the path. Neither was
-tried.
+I/O cell of each pin. From release 1.3 the controller forms its release one
+mem_clk cycle earlier and a second register in the PHY feeds the tristate
+registers (SDRAM timing, section 5.4), so each leg is a whole cycle from a
+register. Synthesis folds the four lane bits into one flip-flop at each
+stage. The placer put the second register beside the controller (X99/Y33 on
+seed 1), not by the pins, because the two legs together cost it the same wire
+wherever the register lies between them. The enable input takes 6.432 to
+7.406 ns against 9.54 ns at 38b80ef, where it took 7.727 to 8.433 ns at
+c928855 and 6.184 to 7.438 ns at 276757b, and it is no longer the worst
+mem_clk path of the committed seed (runs/2026-12-23-release-1.3-checks.rst).
+A register by the pins would give about 3.3 ns, the figure of the design
+without matchers, and move the long route onto the leg from the controller.
+A floorplan entry that holds it there was not tried; an earlier attempt to hold
+the single release flip-flop by the pins failed in legalisation because that
+flip-flop was packed with the LUT in front of it
+(runs/2026-12-23-dq-enable-placement.rst). The second register has no LUT in
+front of it.
 
 W5. The Murphi models check that the end can be reached, not fairness, and do
 not check the size of the drain margin (L + 8); a one-cycle drain also passes.
@@ -183,6 +186,11 @@ selects the engines' 64-bit result words for its burst buffer, and the
 growth in wide multiplexers suggests that part of that selection is counted
 in the aggregation units, but which cells moved was not traced. The limit is
 therefore judged on the unit alone, out of context, which has not changed.
+
+In release 1.3 the engine forwards the minimum and maximum. One unit takes
+1,689 logic cells out of context (5.8% over release 1.0, make engines-ooc at
+20ba4e7) and the four units 7,396 in the routed whole design (8.4%, 38b80ef
+seed 1, runs/2026-12-23-release-1.3-checks.rst), both under the limit.
 
 W12. Every SRAM instance is shown free of collided reads by a reason in spec
 section 7.9 and by simulation, not by a proof. Every testbench now fails on a
@@ -275,21 +283,17 @@ receive buffer and frames are dropped, to be retransmitted after the session
 recovers. The PLL model stops its outputs while unlocked, and a PLL that keeps
 running at a wrong frequency is not modelled.
 
-W27. An ungrouped aggregation with minimum and maximum takes two tile cycles
-per counted row, a quarter of the rate without them. Over 65,536 rows it took
-131,170 tile cycles against 32,896, and read 93.4 MB/s of column data alone
-and 82.6 MB/s with host writes at line rate, against 369.2 and 166.1 MB/s
-without minimum and maximum (make top-extremes-rate at 2c2b1c0, with the
-RTL of release 1.1, runs/2026-12-23-extremes-rate.rst). Both are below what
-the memory gives one 32-bit column at the met rate. A grouped job over runs of
-equal group ids runs at half rate (130,718 against 66,259 tile cycles), and
-one whose consecutive rows fall in different groups loses nothing. The cause
-is that the minimum and maximum are not forwarded (Specification, section
-7.10): a row behind a counted row of its own group, which in an ungrouped job
-is every row, waits a cycle for the written entry. Forwarding them would take
-about 64 logic cells and a two-value path more, against the 28 left under the
-limit of a tenth on the unit's growth (1,727 against 1,755), so neither was
-built.
+W27. Releases 1.1 and 1.2 held a row behind a counted row of its own group
+for a cycle, because the minimum and maximum were not forwarded, so an
+ungrouped aggregation with them took two tile cycles per counted row (131,170
+against 32,896 over 65,536 rows, 93.4 MB/s of column data alone and 82.6 MB/s
+with host writes at line rate, make top-extremes-rate at 2c2b1c0,
+runs/2026-12-23-extremes-rate.rst). Release 1.3 forwards them (Specification,
+section 7.10) and the job takes one counted row per tile cycle. The figures
+of the release are in runs/2026-12-23-release-1.3-checks.rst. An ungrouped
+job with minimum and maximum still runs at half the row rate of one without
+them when both read one column, because the one-value path issues one row per
+cycle where the two-value path takes two.
 
 W28. A record write of a job being placed can wait up to three cycles for the
 writer's count on the slot-record store's one write port (Specification,
@@ -299,6 +303,32 @@ so its tile-cycles field includes the wait. The wait depends only on
 tile-cycle events, so two runs of one mix still agree, but no test checks the
 field in this case. In the tile case commit_and_count_same_cycle the wait fell
 on the second record write.
+
+W29. Interface section 3.4 gives an ungrouped job with a row mask the same
+row rate with and without minimum and maximum, because both read two columns
+and the tile port then allows one row per cycle (Specification, section 5.4).
+This was derived from the port's rate and not measured at the top level.
+
+W30. The aggregation unit bench stalls the engine by gating its clock, as the
+tile does, so a fault-free engine cannot see a stall, and its stall cases
+check determinism more than the RTL. The clock enable conversion of the FPGA
+build is exercised only by the tile and top-level benches and the netlist
+smoke test.
+
+W31. The top-level bench's SDRAM model compares DQ values only at SDRAM clock
+edges, so the FPGA and the part driving the same value at once goes unseen
+there. The turnaround bench of tb/unit/mem sees the FPGA's drive at the pins
+and covers the controller and PHY. The top-level power-up case
+power_up_late_lock cannot start at time zero, because all top-level cases
+share one simulation: it drops PLL_SYS out of lock, releases the pin and holds
+LOCK low for 4 us with the clocks running, and configuration-time register
+values are not applied again.
+
+W32. scripts/faults/plant.py counts a planted row as caught whenever its
+check fails other than by one of its listed crashes, after the check has
+passed on the unchanged tree. A copy made from a working tree with a half-made
+edit can therefore fail for that edit and count as a catch. CI runs from a
+fresh clone, where this cannot happen, and the release run does the same.
 
 4 Parts not built
 =================

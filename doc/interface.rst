@@ -464,9 +464,11 @@ test must accept either outcome.
                                                  lowest-numbered requester comes first. The order depends only on the tile's own state.
    Dispatcher's own memory requests              The dispatcher presents its status writes first, then result writes, then the reads of the
                                                  job being started, then poll reads. A request once presented is held until it is granted, so
-                                                 a status write can wait behind one result write or read presented before it. No poll read is
-                                                 presented while a job's end is pending or being served, but poll reads go on while results
-                                                 are read out.
+                                                 a status write can wait behind one result write or read presented before it. After the last
+                                                 beat of a result burst, a waiting argument or poll read is presented ahead of the next
+                                                 result burst, so every read waits behind at most one result burst. No poll read is presented
+                                                 while a job's end is pending or being served, but poll reads go on while results are read
+                                                 out.
    Two queues competing for one engine or pipe   The job fetched first is placed first. Jobs fetched in one round are fetched in queue order
                                                  0 to 4. While the oldest fetched job cannot be placed, no later job is placed, and every
                                                  unit freed is held for it.
@@ -482,10 +484,14 @@ test must accept either outcome.
                                                  JOBS_DONE and JOBS_FAILED count each status write when the tile memory arbiter grants it,
                                                  and the trace's job end events come in the same order. The tile cycles field of a job that
                                                  waited includes the wait.
-   Two aggregation jobs ending in one cycle      Both are handed to the writer, the lower slot first, five enabled cycles apart. The writer
-                                                 reads out their results in hand-off order, one job after the other, and each job's slot
-                                                 becomes pending again after its last result word is taken, so the status words come in hand-
-                                                 off order. Every other job's end is served while results are read out.
+   Two aggregation jobs ending in one cycle      Both are handed to the writer, the lower slot first, five enabled cycles apart, and their
+                                                 results are read out side by side. The writer takes at most one result word per enabled
+                                                 cycle, from the lowest-numbered engine waiting, and sends full bursts one at a time in the
+                                                 order in which they became full. Each job's count is written and its slot becomes pending
+                                                 again after its own last result word is taken, in the order of the last words, so the status
+                                                 words come in the order in which the read-outs end. The status word of each job follows the
+                                                 last beat of its own result writes. Every other job's end is served while results are read
+                                                 out. The order of the result writes of two jobs on overlapping result areas is free.
    Job placed on units freed by a hand-off       The units freed at a hand-off can be placed in another job in the next enabled cycle, while
                                                  the results are read out. The slot in the writer then holds its aggregation engine alone,
                                                  and an error of a unit of the other job is never counted against it.

@@ -716,8 +716,9 @@ commit, configuration and start. The end sequencer serves jobs that have ended,
 and the result writer reads the results of aggregation jobs out to memory. Poll
 reads are timed by the poll interval alone and their data is taken whatever the
 sequencers are doing. The requester takes the end sequencer's requests first,
-then the writer's, then argument reads, then poll reads, and a request once
-presented is held until it is granted. A poll read presented when HOLD is set
+then the writer's, then argument reads, then poll reads, except just after a
+result burst (below), and a request once presented is held until it is
+granted. A poll read presented when HOLD is set
 is held until its grant and then discarded like one already issued.
 
 The checks use one adder over several cycles and follow the interface's check
@@ -754,7 +755,7 @@ four things:
   aggregation engine's input routes, so that its ports read no source, and
   flushes its ports. It frees and flushes every other engine, channel and pipe
   of the job, sets the slot's writer bit, which cuts its engine mask and unit
-  lists to the aggregation engine, and appends the slot to the writer's queue. The slot's flag
+  lists to the aggregation engine, and loads the writer's entry of that engine. The slot's flag
   is cleared in both delay registers and in the cycle's own flag. The end
   sequencer is idle again in the next cycle.
 * A slot whose writer bit is set comes back when its results are written, and
@@ -775,58 +776,103 @@ writer holds no channel, pipe or other engine, takes no place in the end
 sequencer's pick and does not hold back poll reads. Freeing the upstream units
 at the hand-off lets the oldest fetched job be placed during a read-out.
 
-The writer takes the slots of its queue one at a time, in hand-off order. The
-queue has four entries, one per aggregation engine, because a slot keeps its
-engine until it is freed. For each slot the writer takes the engine's result
-words into a buffer of its own, four words to a burst, presents the burst to
-the requester, waits for the burst's last beat and goes on. A last burst of
-fewer than four words is sent with the other beats masked. The writer counts
-the rows out of each slot from 0: the count word of an ungrouped result, or
-the sum of the count words of the groups. In the enabled cycle after it takes
-the job's last word it writes the count and the rows in into the slot record,
-and in the same cycle it sets the slot's results-written flag. The flag passes
-through the two delay registers into the pending set like an ordinary end
-flag. The writer moves to the next slot of its queue after the last beat of
-the job's last burst and once the count is written.
+The writer keeps one entry for each aggregation engine, and a slot keeps its
+engine until it is freed, so every slot handed off has an entry at once. The
+hand-off loads the entry of the job's aggregation engine with the slot, the
+grouped bit, the result area and the rows in, and clears its rows counted,
+bursts sent and burst words. The entry is busy from the next enabled cycle
+until the job's last result word is taken, and open until the last beat of
+the job's last burst. Entries are served side by side, and nothing of an entry
+is kept once it is closed.
+
+The writer takes at most one result word per enabled cycle, into the part of
+its 16 x 64 burst buffer that belongs to the word's engine. An entry can take a
+word while it is busy and its four words do not form a full burst. The take
+ready of the engines is a register and is high for one engine at a time. In
+each enabled cycle the writer gives it for the next cycle to the lowest
+engine that offers a word in this cycle, has no word taken in it and whose
+entry can still take one in the next. When no engine waits so, the ready stays
+with the engine that holds it while that entry can still take, and otherwise
+goes to the lowest engine whose entry can. A waiting word is therefore taken
+in the next cycle from the lowest waiting engine, and an engine whose entry is
+the only one busy takes every word in the cycle of release 1.3. An entry that
+takes its fourth word or the job's last word holds a full burst and takes no
+more words until that burst's last beat has been sent. It can take again from
+the second enabled cycle after that beat. One word is taken per cycle, so at
+most one burst becomes full in any cycle.
+
+Full bursts are sent in the order in which they became full. The send order is
+a queue of engines, four deep, because an entry holds at most one full burst.
+The writer wants the requester while that queue is not empty, presents the
+burst at its head with the entry's result area as base and its bursts sent as
+offset, and removes it after its last beat, when the entry counts one burst
+more. A burst can thus wait behind at most three others. A last burst of fewer
+than four words is sent with the other beats masked.
+
+The writer counts the rows out of each entry from 0: the count word of an
+ungrouped result, or the sum of the count words of the groups. When an entry
+takes its job's last word, its engine joins the count order, a second queue of
+four. The count and rows in of the entry at the head of that queue are written
+into its slot record in the first enabled cycle after the last word in which
+the store's write port is free, and the slot's results-written flag is set in
+the same cycle. The flag passes through the two delay registers into the
+pending set like an ordinary end flag, so the slots come back to the end
+sequencer in the order in which their last words were taken.
+
+The requester keeps its order, the end sequencer's status writes, then the
+writer's bursts, then argument reads, then poll reads, with one exception
+after a result burst. The last beat of a result burst sets the writer's yield.
+While the yield is set and an argument or poll read wants the requester, the
+writer's next burst is not presented. The yield is cleared in the first cycle
+in which the requester presents a burst or a read, or is free with no argument
+or poll read wanting it. A status write presented in that time leaves it set.
+Every argument or poll read therefore waits behind at most one result burst.
+Without the exception several entries hold a full burst whenever the requester
+frees, and no job would be fetched or loaded for the whole of their read-outs.
 
 The store of the slot records has one write port, which goes first to the end
-sequencer's status beats (steps 1, 3, 4 and 5 of a status), then to the
-writer's count, then to the start sequencer's record writes. A write that
-loses waits for the first cycle in which the port is free, so the count and
-its flag can wait up to three cycles and a record write of a job being placed
-can wait for the count.
+sequencer's status beats (steps 1, 3, 4 and 5 of a status), then to the count
+at the head of the count order, then to the start sequencer's record writes.
+Statuses begin at least 19 enabled cycles apart, and four counts can be wanted
+in four consecutive cycles, so a count waits at most four cycles for the port
+(last words in c - 1 to c + 2 beside a status with beat 0 in c are written in
+c + 1, c + 5, c + 6 and c + 7), and the four record writes of a job being
+placed wait at most eight cycles in all. The tile-cycles field of a job counts
+from the cycle of its second record write, which holds the placement cycle.
+A wait of its third or fourth record write therefore adds to the field, and a
+wait of its first or second does not.
 
 The status request of a slot whose writer bit is set is not presented while
-the writer still has a burst of that slot not sent, so it never holds the
-requester against the writer, so the status word is requested only
-after every result write of the job has been granted, and memory performs the
-tile's writes in order. A job whose first stage is a regular expression has its
-rows in taken from its matcher at the hand-off, because the matcher is freed
-then.
+that slot's entry is open, so the status word is requested only after the last
+beat of every result burst of the job, and memory performs the tile's writes
+in order. A job whose first stage is a regular expression has its rows in
+taken from its matcher at the hand-off, because the matcher is freed then.
 
 The delays above depend only on tile-cycle events. A job whose final unit is a
 write channel takes the tile cycles of release 1.1 when it runs alone. An
-aggregation job run alone takes exactly two enabled cycles more. Its first
-result word is taken in the same cycle as in release 1.1, because the hand-off
-falls in the cycle in which the end sequencer used to begin the read-out and
-the writer starts in the next. Its last word is then taken in the same cycle
-too, because every result burst is sent within ten cycles and the engine
-spends at least 37 cycles on each group, and an ungrouped result is one burst.
-From the last word to the status step, release 1.1 took seven cycles (the
-burst presented, granted and its four beats sent). The second pass takes nine:
-the count written and the flag set, the flag in the two delay registers, the
-end sequencer's pick and its four-cycle record read.
+aggregation job run alone takes exactly two enabled cycles more, and the
+cycles of release 1.3. Its first result word is taken in the same cycle as in
+release 1.1, because the hand-off falls in the cycle in which the end
+sequencer used to begin the read-out and its entry is busy from the next.
+Its last word is then taken in the same cycle too, because every result burst
+is sent within ten cycles and the engine spends at least 37 cycles on each
+group, and an ungrouped result is one burst. From the last word to the status
+step, release 1.1 took seven cycles (the burst presented, granted and its four
+beats sent). The second pass takes nine: the count written and the flag set,
+the flag in the two delay registers, the end sequencer's pick and its
+four-cycle record read.
 
 The delay from a job's end to its status request therefore depends only on
 jobs that ended earlier or in the same cycle in a lower slot, on a request the
 requester has already presented, on memory grants and, for an aggregation job,
-on the read-outs queued before its own and on every end served or pending in a
-lower slot when its results-written flag becomes pending. Poll rounds keep a fixed phase to the
-dispatch of every job they fetch, because a job is fetched by a round and
-placed a fixed number of cycles after it, so a presented poll read delays a
-job's status by the same amount on every run. Nothing depends on a
-free-running counter, and two runs of one job mix give the same tile-cycles
-fields and trace.
+on the words and bursts of the other entries and on every end served or
+pending in a lower slot when its results-written flag becomes pending. Poll
+rounds keep a fixed phase to the dispatch of every job they fetch, because a
+job is fetched by a round and placed a fixed number of cycles after it, so a
+presented poll read delays a job's status by the same amount on every run.
+Neither the word nor the burst order keeps state once the writer is empty.
+Nothing depends on a free-running counter, and two runs of one job mix give
+the same tile-cycles fields and trace.
 
 Poll reads are held back while an ordinary or results-written end flag is in
 the delay registers or the end sequencer is at work. No poll read is presented
@@ -834,36 +880,51 @@ after an end flag forms, so a status request waits behind at most one poll
 read, presented before its flag. An end service never includes a read-out, so
 a poll round is held by at most two end services for each aggregation job
 (the hand-off and the status) and one for each other job that ends in it,
-whatever the group count of a job in the writer.
+whatever the group counts of the jobs in the writer.
 
 A read-out reaches other jobs only through the requester and the tile memory
-arbiter. Within one job's read-out the writer presents at most one burst per
-37 enabled cycles (one per two groups, or per group with minimum and maximum,
-and the engine reads a group only after the last word of the one before is
-taken). A burst takes one grant, after which the arbiter grants nobody for
-three cycles, and it holds the requester until it is granted and then for its
-four beats. With other requesters waiting, a burst presented just after a
-grant to the dispatcher waits 35 cycles for its own. A request of the
-dispatcher is presented in the cycle after the burst's last beat, so it waits
-at most W = 40 cycles behind one burst, or W0 = 9 with no channel requesting.
-The bounds below follow for the read-out of one job, and none depends on its
-group count.
+arbiter. The arbiter grants at most once in four cycles, round robin, so with
+k channels requesting a presented request of the dispatcher is granted at
+most 4k + 3 cycles after the cycle in which it is presented, and the
+requester presents its next request five cycles after the grant of a write.
+A request therefore waits at most W_k = 4k + 8 cycles behind one request of
+the dispatcher for 1 <= k <= 8 (W = 40 with eight channels requesting), and
+W_0 = 9 with none. The bounds below follow for a job X beside up to three
+other read-outs, and none depends on another job's group count.
 
-* A job whose final unit is a write channel and which runs for T enabled cycles
-  alone takes at most T' = T + 4 x (ceil(T' / 37) + 2) + W cycles beside the
-  read-out. Each writer grant within its run, and the read-out's own status
-  write, delays one of its own grants by at most four cycles, and its status
-  request can wait behind one burst.
-* A job posted during the read-out, while no channel of another job requests,
-  is fetched by the first poll round that starts after its sequence word is
-  written, at most POLL_INTERVAL + 5 x (W0 + 4) + L + 4 enabled cycles after
-  that write. It is started at most its fetch-to-start figure on an idle tile
-  (table below) plus W0 for each of its argument reads (the header burst, one
-  burst per stage and 37 per matcher) after its fetch, when its units are free
-  and no other job ends meanwhile.
+* A word of X offered while X's entry can take it is taken at most 13 cycles
+  later. Each lower engine offers at most four words per group of at least 37
+  cycles, and the engine reads a group only after the last word of the one
+  before is taken.
+* A burst of X is sent, up to its last beat, at most (9 + s) W_k + 1 cycles
+  after it becomes full, where s is the number of status writes presented
+  meanwhile. Ahead of it are the request already presented, at most three
+  bursts of other entries, a read after each result burst and the status
+  writes.
+* The end-to-status delay of X is at most its figure alone plus 13 cycles for
+  each group (one for an ungrouped result), (9 W_k + 1) for each burst, W_k for
+  each status write presented during its read-out, and the end services that
+  its hand-off and its status wait for. An end service takes at most 2 W_k + 13
+  cycles, L + 8 more for a drain, and 12 W_k + 13 for a status held until its
+  slot's last burst is sent.
+* A job whose final unit is a write channel and which runs for T enabled
+  cycles alone takes at most T' = T + 4 x r x (ceil(T' / 37) + 2) + W_k cycles
+  beside r read-outs, plus the end services its status waits for. Each grant
+  of a result burst within its run, and each read-out's own status write,
+  delays one of its own grants by at most four cycles, an entry fills at most
+  one burst per 37 cycles, and its status request can wait behind one
+  request.
+* A job posted during read-outs, while no channel of another job requests, is
+  fetched by the first poll round that starts after its sequence word is
+  written, at most POLL_INTERVAL + 5 x (W_0 + 4) + L + 4 enabled cycles after
+  that write, because each poll read waits behind at most one result burst.
+  It is started at most its fetch-to-start figure on an idle tile (table
+  below) plus W_0 for each of its argument reads (the header burst, one burst
+  per stage and 37 per matcher) after its fetch, when its units are free and
+  no other job ends meanwhile.
 
-An aggregation job that ends during another job's read-out waits in the queue
-for that read-out to finish before its own begins.
+Four grouped read-outs beside no channel give W_0 = 9, so a burst of X is sent
+within 82 cycles of becoming full, plus 9 for each status write in that time.
 
 A fetch is decided on the second beat of its poll reply, and the new HEAD and
 SEQ are written to the tile registers in the next enabled cycle, which can be
@@ -878,8 +939,9 @@ the end sequencer still holds its fields for the write beats.
 The start and end sequencers keep their words in two stores, 512 x 64 for the
 argument, descriptor and pattern words of the job being started and 64 x 64
 for the slot records and the status burst being written. The writer keeps its
-burst in a 4 x 64 register file and its queue in a 4 x 59 register file (slot,
-engine, grouped bit, result area and rows in of each entry). A matcher's
+four bursts in a 16 x 64 register file, the result areas in a 4 x 21 one read
+by the send order and the rows in in a 4 x 32 one read by the count order.
+A matcher's
 pattern is copied into the first store one word per cycle, 296 cycles per
 matcher. The table below
 gives the cycles measured on the tile-level bench on an idle tile with the
@@ -919,6 +981,24 @@ Placed and routed, a DPR16X4 cell takes about eight logic cells with its write
 port, so the dispatcher's row of the whole design is expected to grow by about
 265 + 31 x 8, some 510 logic cells, 119 flip-flops and no EBR, against the
 5,036 logic cells, 1,950 FF and 4 EBR of release 1.1 (f55b230 seed 1).
+
+The entries of release 1.4 are derived the same way, against the single entry
+they replace. Each entry keeps in flip-flops its slot (3), grouped, busy and
+full bits, the position in its burst (2), the rows counted (32) and the bursts
+sent (9), 49 bits, and the two queues of engines with their pointers take 30
+more with the yield and the presented bit, about 228 flip-flops against the
+118 of the single entry, the queue pointers and the writer's state, so 110
+more. The burst buffer stays 16 cells, and the result areas and rows in take
+6 and 8 cells in place of the queue's 15, one DPR16X4 fewer. The logic adds
+the select of the taking engine's rows in front of the one rows adder (about
+64 LUT4), the count word's select by the count order (about 64), the bursts
+sent selected by the send order (about 18), the take ready's priority and each
+entry's take and fill control (about 50), the two queues (about 30) and the
+yield and the slot of the count (about 10), less the single entry's control
+(about 40). That is about 200 LUT4, so the dispatcher alone is expected at
+about 200 LUT4 and 110 flip-flops above release 1.3, and its row of the whole
+design at about 200 logic cells more, and up to 310 where the new flip-flops
+find no free place beside a LUT, against 5,697 logic cells at 38b80ef (seed 1).
 
 7.8 Trace capture
 -----------------

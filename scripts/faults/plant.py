@@ -37,6 +37,19 @@ A check that exits 0 is MISSED. A line that cannot be found or changed is not
 applied. A time-out, a missing tool or file, a Python traceback, a missing make
 target, a signal, a mutant that does not build, or a check that fails on the
 unchanged tree is an error. Every outcome other than caught fails the run.
+
+The copies are made from the working tree, so a half-made edit in it could
+fail a check and be counted as a catch. The run is therefore refused before any
+copy is made when a file it would copy is modified, staged, deleted or untracked
+against HEAD, or when the tree is not a git checkout. A copy that no longer
+matches the commit found at the start (the tree changed during the run) makes
+its row an error.
+
+exit status:
+  0  every active row caught
+  1  a row not caught, an error or a table problem
+  2  bad command line
+  3  refused, the tree differs from HEAD or is not a git checkout
 """
 
 import argparse
@@ -58,6 +71,7 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 TABLE = "tests/faults/faults.csv"
 WORK = "build/faults"
+REFUSED = 3
 IODB = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
 PACKAGE = "CABGA554"
 FIELDS = ["id", "file", "line", "original", "operator", "site", "mutated", "check",
@@ -571,6 +585,97 @@ def copy_tree(root, files, destination):
         shutil.copy2(os.path.join(root, name), target, follow_symlinks=False)
 
 
+# Status never takes the index lock, so a run beside a commit in the same checkout
+# cannot make that commit fail
+def git_output(root, *arguments):
+    result = subprocess.run(["git", "--no-optional-locks", "-C", root] + list(arguments),
+                            capture_output=True)
+    return result.returncode, result.stdout.decode(errors="surrogateescape"), \
+        result.stderr.decode(errors="replace").strip()
+
+
+def refuse(message):
+    print("plant: refused, %s" % message, file=sys.stderr)
+    raise SystemExit(REFUSED)
+
+
+def committed_tree(root):
+    """HEAD and the blob id of each of its files, refusing a tree that differs from it."""
+    status, top, error = git_output(root, "rev-parse", "--show-toplevel")
+    if status != 0:
+        refuse("%s is not a git checkout (%s)" % (root, error))
+    if os.path.realpath(top.strip()) != os.path.realpath(root):
+        refuse("%s is not the top of a git checkout (that is %s)" % (root, top.strip()))
+    status, commit, error = git_output(root, "rev-parse", "--verify", "HEAD^{commit}")
+    if status != 0:
+        refuse("%s has no commit to compare with (%s)" % (root, error))
+    commit = commit.strip()
+
+    # Modified, staged, deleted and untracked files that a copy would take
+    status, text, error = git_output(root, "status", "--porcelain=v1", "-z", "--no-renames",
+                                     "--untracked-files=all")
+    if status != 0:
+        refuse("git status failed in %s (%s)" % (root, error))
+    changes = []
+    for entry in text.split("\0"):
+        code, name = entry[:2], entry[3:]
+        if not name or name == "build" or name.startswith("build/"):
+            continue
+        if code == "??":
+            kind = "untracked"
+        elif "D" in code:
+            kind = "deleted"
+        elif code[1] != " ":
+            kind = "modified"
+        else:
+            kind = "staged"
+        changes.append("%s (%s)" % (name, kind))
+    if changes:
+        shown = ", ".join(changes[:5])
+        if len(changes) > 5:
+            shown += " and %d more" % (len(changes) - 5)
+        refuse("%d file%s of the copies differ%s from HEAD %s: %s. Commit the change or run "
+               "from a clean clone." % (len(changes), "" if len(changes) == 1 else "s",
+                                        "" if len(changes) != 1 else "s", commit[:12], shown))
+
+    status, text, error = git_output(root, "ls-tree", "-r", "-z", "--full-tree", commit)
+    if status != 0:
+        raise SystemExit("plant: git ls-tree %s failed (%s)" % (commit, error))
+    blobs = {}
+    for entry in text.split("\0"):
+        if "\t" in entry:
+            fields, name = entry.split("\t", 1)
+            blobs[name] = fields.split()[2]
+    status, form, error = git_output(root, "rev-parse", "--show-object-format")
+    return {"commit": commit, "blobs": blobs, "hash": form.strip() if status == 0 else "sha1"}
+
+
+def copy_committed(tree, files, destination):
+    """Copy the tree, and name the copied files that are not as committed."""
+    try:
+        copy_tree(ROOT, files, destination)
+    except OSError as error:
+        return ["%s (%s)" % (os.path.relpath(error.filename or "?", ROOT), error.strerror)]
+    changed = []
+    for name in files:
+        path = os.path.join(destination, name)
+        if os.path.islink(path):
+            data = os.readlink(path).encode(errors="surrogateescape")
+        else:
+            with open(path, "rb") as handle:
+                data = handle.read()
+        digest = hashlib.new(tree["hash"], b"blob %d\0" % len(data) + data).hexdigest()
+        if tree["blobs"].get(name) != digest:
+            changed.append(name)
+    return changed
+
+
+def changed_text(tree, changed):
+    shown = ", ".join(changed[:5]) + (" and %d more" % (len(changed) - 5)
+                                      if len(changed) > 5 else "")
+    return "the tree changed during the run, %s not as in %s" % (shown, tree["commit"][:12])
+
+
 def locate_line(row, lines):
     """Current 1-based line number of the row's original text, and a note."""
     wanted = normalize(row["original"])
@@ -697,20 +802,26 @@ def failed_targets(output):
                         re.MULTILINE)]
 
 
-def run_baseline(command, index, files, work, timeout):
+def run_baseline(command, index, tree, files, work, timeout):
     directory = os.path.join(work, "baseline%d" % index)
-    copy_tree(ROOT, files, directory)
+    changed = copy_committed(tree, files, directory)
+    if changed:
+        return {"command": command, "directory": directory, "status": None, "output": "",
+                "seconds": 0.0, "changed": changed_text(tree, changed)}
     status, output, seconds = run_check(command, directory, directory + ".log", timeout)
     return {"command": command, "directory": directory, "status": status, "output": output,
-            "seconds": seconds}
+            "seconds": seconds, "changed": ""}
 
 
-def run_row(row, files, work, timeout, baseline):
+def run_row(row, tree, files, work, timeout, baseline):
     ident = row["id"]
     result = {"id": ident, "file": row["file"], "line": row["line"], "operator": row["operator"],
               "notes": [], "seconds": 0.0}
     directory = os.path.join(work, ident)
-    copy_tree(ROOT, files, directory)
+    changed = copy_committed(tree, files, directory)
+    if changed:
+        result.update(outcome="error", reason=changed_text(tree, changed))
+        return result
     path = os.path.join(directory, row["file"])
 
     # Find the line
@@ -748,9 +859,14 @@ def run_row(row, files, work, timeout, baseline):
 
     # Check
     if baseline is None or baseline["status"] != 0:
-        result.update(outcome="error", reason="the check fails on the unchanged tree (%s.log)"
-                      % os.path.relpath(baseline["directory"], ROOT) if baseline else
-                      "the check has no baseline run")
+        if baseline is None:
+            reason = "the check has no baseline run"
+        elif baseline["changed"]:
+            reason = "the baseline was not run, " + baseline["changed"]
+        else:
+            reason = "the check fails on the unchanged tree (%s.log)" \
+                % os.path.relpath(baseline["directory"], ROOT)
+        result.update(outcome="error", reason=reason)
         return result
     log_path = directory + ".log"
     status, output, seconds = run_check(row["check"], directory, log_path, timeout)
@@ -772,6 +888,7 @@ def run_row(row, files, work, timeout, baseline):
 
 
 def command_run(args):
+    tree = committed_tree(ROOT)
     rows = read_table(table_path(args))
     if args.only:
         unknown = set(args.only) - {row["id"] for row in rows}
@@ -804,17 +921,20 @@ def command_run(args):
     # Each check once on the unchanged tree
     commands = sorted({row["check"] for row in active})
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(run_baseline, command, index, files, work, args.timeout)
+        futures = [pool.submit(run_baseline, command, index, tree, files, work, args.timeout)
                    for index, command in enumerate(commands)]
         baselines = {future.result()["command"]: future.result() for future in futures}
     for command, baseline in sorted(baselines.items()):
-        state = ("pass" if baseline["status"] == 0 else "time-out" if baseline["status"] is None
+        state = ("pass" if baseline["status"] == 0 else "not run" if baseline["changed"]
+                 else "time-out" if baseline["status"] is None
                  else "FAIL (exit %d)" % baseline["status"])
         print("baseline %-72s %s in %.0f s" % (command, state, baseline["seconds"]))
+        if baseline["changed"]:
+            print("  " + baseline["changed"])
 
     # Rows
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = {row["id"]: pool.submit(run_row, row, files, work, args.timeout,
+        futures = {row["id"]: pool.submit(run_row, row, tree, files, work, args.timeout,
                                           baselines.get(row["check"]))
                    for row in active}
         passed = failed = 0

@@ -8,9 +8,13 @@
 FAULTS_BUILD := build/faults
 FAULTS_PLANT := python3 scripts/faults/plant.py
 
-.PHONY: faults faults-draw faults-force faults-proofs
+.PHONY: faults faults-draw faults-force faults-proofs faults-script
 
-faults: $(FAULTS_BUILD)/faults.pass
+faults: faults-script $(FAULTS_BUILD)/faults.pass
+
+# plant.py on scratch trees of its own, a few seconds
+faults-script:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/faults
 
 faults-force:
 
@@ -21,7 +25,7 @@ $(FAULTS_BUILD)/inputs.stamp: faults-force
 # stage ends CI, so four checks run side by side where the machine has the cores.
 FAULTS_JOBS := $(shell n=$$(nproc); if [ $$n -ge 12 ]; then echo 4; else echo 2; fi)
 
-$(FAULTS_BUILD)/faults.pass: $(FAULTS_BUILD)/inputs.stamp
+$(FAULTS_BUILD)/faults.pass: $(FAULTS_BUILD)/inputs.stamp | faults-script
 	rm -f $@
 	$(FAULTS_PLANT) run --timeout 600 --jobs $(FAULTS_JOBS)
 	touch $@

@@ -44,7 +44,8 @@ WINDOW_US = 800
 STREAM_MARGIN_US = 200
 STREAM_FRAMES = round((WARM_UP_US + WINDOW_US + STREAM_MARGIN_US) * LINE_BYTES_PER_US
                       / FRAME_WIRE_BYTES)
-HOST_JOBS = ("ungrouped", "ungrouped_extremes", "grouped_runs", "grouped_runs_extremes")
+HOST_JOBS = ("ungrouped", "ungrouped_extremes", "grouped_runs", "grouped_runs_extremes",
+             "masked_ungrouped", "masked_ungrouped_extremes")
 
 # Column reads in MB/s alone and with host writes, release 1.1 (2c2b1c0)
 RELEASE_1_1_COLUMN_MBPS = {"ungrouped_extremes": (93.39, 82.64),
@@ -83,6 +84,25 @@ PORT_BYTES_PER_CYCLE = BURST / PORT_SLOT_CYCLES
 
 # Rows per cycle may differ from the specification's by this much
 TOLERANCE = 0.03
+
+# Ungrouped jobs with a row mask on port 1. Interface section 3.4
+# (Aggregation) runs them at the same row rate with or without minimum and
+# maximum, because both read two columns. The tile memory port (specification
+# section 5.4, Tile memory port) gives 32 bytes per four enabled cycles and a
+# row takes 4 bytes of each column, so 32 / 4 / (2 x 4) = 1 row per cycle.
+# Every slot of the mask column is valid, so every row counts.
+MASKED_PAIR = ("masked_ungrouped", "masked_ungrouped_extremes")
+MASKED_COLUMNS = 2
+MASKED_ROWS_PER_CYCLE = 1.0
+
+# Tail of the masked job with minimum and maximum after the take of its last
+# word, against the third cycle of the job without them (specification
+# section 7.10, Aggregation engine): the last row issues two cycles after the
+# take, the rows are done three cycles later and entry 0 is read back in two
+MASKED_TAIL_CYCLES = 2 + 3 + 2 - 3
+
+# Four stream words per pair of bursts, one burst of each column
+WORDS_PER_BURST = BURST // 8
 
 
 @dataclasses.dataclass
@@ -190,6 +210,14 @@ def jobs_of(space, values, runs, alternating):
                                         aggregate_config(0, extremes=extremes))],
                                  [values], 0),
                         1, extremes, expected_rate(1, extremes, False)))
+
+    # The run ids as a row mask, every slot valid and its values unused
+    for name, extremes in zip(MASKED_PAIR, (False, True)):
+        jobs.append(Job(job_plan(space, name,
+                                 [Stage(Kind.AGGREGATION, (column_source(0), column_source(1)),
+                                        aggregate_config(0, extremes=extremes))],
+                                 [values, runs], 0),
+                        MASKED_COLUMNS, extremes, MASKED_ROWS_PER_CYCLE))
     return jobs
 
 
@@ -451,6 +479,40 @@ def extra_cycles(plain, extremes):
     return excess, most - waits, most
 
 
+def masked_faults(plain, extremes):
+    """The masked pair against the rate of interface section 3.4.
+
+    Each job's rows per cycle go through rate_faults against one row per
+    cycle. Both jobs take words as the port delivers them, one pair of bursts
+    per eight enabled cycles, so the job with minimum and maximum, at two
+    cycles a word, keeps up and takes only MASKED_TAIL_CYCLES more. The four
+    words of the last pair arrive in consecutive cycles and it takes them two
+    cycles apart, so its last take comes at most WORDS_PER_BURST cycles after
+    that of the job without. One more poll read inside its tile cycles costs
+    one port slot.
+    """
+    faults = []
+    port = PORT_BYTES_PER_CYCLE / (4 * MASKED_COLUMNS)
+    if port != MASKED_ROWS_PER_CYCLE:
+        faults.append(f"masked: the port gives {port:.4f} rows per cycle over "
+                      f"{MASKED_COLUMNS} columns, interface 3.4 {MASKED_ROWS_PER_CYCLE:.4f}")
+    for job in (plain, extremes):
+        if job.plan.outcome.status.rows_out != ROWS:
+            faults.append(f"{job.plan.name}: the model counts "
+                          f"{job.plan.outcome.status.rows_out} rows of {ROWS}")
+
+    plain_cycles = plain.alone["tile_cycles"]
+    extremes_cycles = extremes.alone["tile_cycles"]
+    excess = extremes_cycles - plain_cycles
+    least = MASKED_TAIL_CYCLES
+    polls = extremes_cycles // POLL_INTERVAL - plain_cycles // POLL_INTERVAL
+    most = MASKED_TAIL_CYCLES + WORDS_PER_BURST + PORT_SLOT_CYCLES * polls
+    if not least <= excess <= most:
+        faults.append(f"{extremes.plan.name}: {excess} tile cycles more than "
+                      f"{plain.plan.name}, interface 3.4 and spec 7.10 give {least} to {most}")
+    return faults, excess, least, most
+
+
 @cocotb.test(timeout_time=200, timeout_unit="ms")
 async def extremes_rate(dut):
     bench = await bench_for(dut)
@@ -532,6 +594,17 @@ async def extremes_rate(dut):
     for job in jobs:
         faults += rate_faults(job)
 
+    # Masked pair against interface 3.4
+    plain, extremes = (by_name[name] for name in MASKED_PAIR)
+    masked, excess, least, most = masked_faults(plain, extremes)
+    faults += masked
+    masked_bounds = {"cycles_over_" + plain.plan.name: excess, "least": least, "most": most}
+    log.info("extremes: %s and %s at %.4f and %.4f rows per cycle, interface 3.4 gives %.4f "
+             "(%.0f tile cycles at most), %d tile cycles more with minimum and maximum, "
+             "%d to %d", *MASKED_PAIR, plain.alone["rows_per_cycle"],
+             extremes.alone["rows_per_cycle"], MASKED_ROWS_PER_CYCLE,
+             ROWS / ((1 - TOLERANCE) * MASKED_ROWS_PER_CYCLE), excess, least, most)
+
     # Column reads against release 1.1, reported only
     for name, (alone, host) in RELEASE_1_1_COLUMN_MBPS.items():
         job = by_name[name]
@@ -544,6 +617,8 @@ async def extremes_rate(dut):
                                "alone": job.alone, "host_at_line_rate": job.host,
                                **({"spec_7_10_cycles": bounds[job.plan.name]}
                                   if job.plan.name in bounds else {}),
+                               **({"interface_3_4_cycles": masked_bounds}
+                                  if job.plan.name == MASKED_PAIR[1] else {}),
                                **({"release_1_1_column_MBps": RELEASE_1_1_COLUMN_MBPS[
                                    job.plan.name]}
                                   if job.plan.name in RELEASE_1_1_COLUMN_MBPS else {})}

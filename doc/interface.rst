@@ -488,10 +488,11 @@ test must accept either outcome.
                                                  results are read out side by side. The writer takes at most one result word per enabled
                                                  cycle, from the lowest-numbered engine waiting, and sends full bursts one at a time in the
                                                  order in which they became full. Each job's count is written and its slot becomes pending
-                                                 again after its own last result word is taken, in the order of the last words, so the status
-                                                 words come in the order in which the read-outs end. The status word of each job follows the
-                                                 last beat of its own result writes. Every other job's end is served while results are read
-                                                 out. The order of the result writes of two jobs on overlapping result areas is free.
+                                                 again after its own last result word is taken, in the order of the last words. The end
+                                                 sequencer serves pending slots lowest first, so two slots pending together get their status
+                                                 words in slot order. The status word of each job follows the last beat of its own result
+                                                 writes. Every other job's end is served while results are read out. The order of the result
+                                                 writes of two jobs on overlapping result areas is free.
    Job placed on units freed by a hand-off       The units freed at a hand-off can be placed in another job in the next enabled cycle, while
                                                  the results are read out. The slot in the writer then holds its aggregation engine alone,
                                                  and an error of a unit of the other job is never counted against it.

@@ -733,11 +733,12 @@ unit freed is held for it, and its placement is tried again after each free.
 Every cycle each job slot's end flag is formed from the held unit flags: failed
 when an engine of the job holds an error code, finished when the job's final
 unit holds finished (the last stage's write channel, or its aggregation engine
-with the results ready). Failed wins over finished. The flags pass through
-two registered cycles into a pending set, and the end sequencer, when idle,
-takes the lowest pending slot. Freeing a slot, or handing it to the writer,
-also clears its flag in every delay register, so a slot is never served twice
-for one flag.
+with the results ready). Failed wins over finished. The flags are levels and
+pass through two delay registers, the second of which is the pending set, and
+the end sequencer, when idle, takes the lowest pending slot. In the cycle in
+which a slot is freed or handed to the writer, both delay registers load 0 for
+that slot, and from the next cycle its flag is masked by its cleared running
+bit or its set writer bit, so a slot is never served twice for one flag.
 
 The end sequencer reads the slot record in four cycles and then does one of
 four things:
@@ -783,7 +784,10 @@ grouped bit, the result area and the rows in, and clears its rows counted,
 bursts sent and burst words. The entry is busy from the next enabled cycle
 until the job's last result word is taken, and open until the last beat of
 the job's last burst. Entries are served side by side, and nothing of an entry
-is kept once it is closed.
+is kept once it is closed. A tile reset clears the entries, both orders
+below, the yield and the take ready with the rest of the tile. A result burst
+whose beats were partly sent is completed by the bridge with masked beats
+(section 5.6), and no slot in the writer gets its status word.
 
 The writer takes at most one result word per enabled cycle, into the part of
 its 16 x 64 burst buffer that belongs to the word's engine. An entry can take a
@@ -793,7 +797,9 @@ each enabled cycle the writer gives it for the next cycle to the lowest
 engine that offers a word in this cycle, has no word taken in it and whose
 entry can still take one in the next. When no engine waits so, the ready stays
 with the engine that holds it while that entry can still take, and otherwise
-goes to the lowest engine whose entry can. A waiting word is therefore taken
+goes to the lowest engine whose entry can. When no entry can take in the next
+cycle, the ready is low for every engine, as it is after a reset, so a word
+offered before its hand-off waits for its entry. A waiting word is therefore taken
 in the next cycle from the lowest waiting engine, and an engine whose entry is
 the only one busy takes every word in the cycle of release 1.3. An entry that
 takes its fourth word or the job's last word holds a full burst and takes no
@@ -816,14 +822,19 @@ four. The count and rows in of the entry at the head of that queue are written
 into its slot record in the first enabled cycle after the last word in which
 the store's write port is free, and the slot's results-written flag is set in
 the same cycle. The flag passes through the two delay registers into the
-pending set like an ordinary end flag, so the slots come back to the end
-sequencer in the order in which their last words were taken.
+pending set like an ordinary end flag, so the slots become pending in the order
+in which their last words were taken. The end sequencer still takes the lowest
+pending slot, so slots that are pending together are served in slot order, and
+the status words follow the order of the last words only where each slot is
+taken before the next becomes pending.
 
 The requester keeps its order, the end sequencer's status writes, then the
 writer's bursts, then argument reads, then poll reads, with one exception
 after a result burst. The last beat of a result burst sets the writer's yield.
 While the yield is set and an argument or poll read wants the requester, the
-writer's next burst is not presented. The yield is cleared in the first cycle
+writer's next burst is not presented. An argument read wants it while the start
+sequencer has a read to present, and a poll read while its round is due and it
+is neither held back (below) nor stopped by HOLD. The yield is cleared in the first cycle
 in which the requester presents a burst or a read, or is free with no argument
 or poll read wanting it. A status write presented in that time leaves it set.
 Every argument or poll read therefore waits behind at most one result burst.
@@ -855,18 +866,19 @@ cycles of release 1.3. Its first result word is taken in the same cycle as in
 release 1.1, because the hand-off falls in the cycle in which the end
 sequencer used to begin the read-out and its entry is busy from the next.
 Its last word is then taken in the same cycle too, because every result burst
-is sent within ten cycles and the engine spends at least 37 cycles on each
+is sent within W_0 + 4 = 13 cycles, a poll read presented before it included,
+and the engine spends at least 37 cycles on each
 group, and an ungrouped result is one burst. From the last word to the status
-step, release 1.1 took seven cycles (the burst presented, granted and its four
-beats sent). The second pass takes nine: the count written and the flag set,
-the flag in the two delay registers, the end sequencer's pick and its
-four-cycle record read.
+step, release 1.1 took seven cycles: the burst presented, granted, its four
+beats sent and the end sequencer's next step. The second pass takes nine: the
+count written, the flag registered, the flag in the two delay registers, the
+end sequencer's pick and its four-cycle record read.
 
-The delay from a job's end to its status request therefore depends only on
-jobs that ended earlier or in the same cycle in a lower slot, on a request the
-requester has already presented, on memory grants and, for an aggregation job,
-on the words and bursts of the other entries and on every end served or
-pending in a lower slot when its results-written flag becomes pending. Poll
+The delay from a job's end to its status request therefore depends only on the
+end service under way when its flag becomes pending, on the slots pending in a
+lower slot whenever the end sequencer picks, on a request the requester has
+already presented, on memory grants and, for an aggregation job, on the words
+and bursts of the other entries. Poll
 rounds keep a fixed phase to the dispatch of every job they fetch, because a
 job is fetched by a round and placed a fixed number of cycles after it, so a
 presented poll read delays a job's status by the same amount on every run.
@@ -882,14 +894,17 @@ a poll round is held by at most two end services for each aggregation job
 (the hand-off and the status) and one for each other job that ends in it,
 whatever the group counts of the jobs in the writer.
 
-A read-out reaches other jobs only through the requester and the tile memory
-arbiter. The arbiter grants at most once in four cycles, round robin, so with
+A read-out reaches other jobs through the requester and the tile memory
+arbiter, through the store's write port, where its count goes ahead of record
+writes, and through the end sequencer, which serves its hand-off and its
+status. The arbiter grants at most once in four cycles, round robin, so with
 k channels requesting a presented request of the dispatcher is granted at
 most 4k + 3 cycles after the cycle in which it is presented, and the
 requester presents its next request five cycles after the grant of a write.
 A request therefore waits at most W_k = 4k + 8 cycles behind one request of
 the dispatcher for 1 <= k <= 8 (W = 40 with eight channels requesting), and
-W_0 = 9 with none. The bounds below follow for a job X beside up to three
+W_0 = 9 with none, which allows for a single grant to a channel in the cycle in
+which the request is presented. The bounds below follow for a job X beside up to three
 other read-outs, and none depends on another job's group count.
 
 * A word of X offered while X's entry can take it is taken at most 13 cycles
@@ -903,13 +918,14 @@ other read-outs, and none depends on another job's group count.
   writes.
 * The end-to-status delay of X is at most its figure alone plus 13 cycles for
   each group (one for an ungrouped result), (9 W_k + 1) for each burst, W_k for
-  each status write presented during its read-out, and the end services that
-  its hand-off and its status wait for. An end service takes at most 2 W_k + 13
+  each status write presented during its read-out, four for its count, and the
+  end services that its hand-off and its status wait for. An end service takes at most 2 W_k + 13
   cycles, L + 8 more for a drain, and 12 W_k + 13 for a status held until its
   slot's last burst is sent.
 * A job whose final unit is a write channel and which runs for T enabled
   cycles alone takes at most T' = T + 4 x r x (ceil(T' / 37) + 2) + W_k cycles
-  beside r read-outs, plus the end services its status waits for. Each grant
+  beside r read-outs, plus the end services its status waits for and up to
+  eight cycles of its record writes behind counts and status beats. Each grant
   of a result burst within its run, and each read-out's own status write,
   delays one of its own grants by at most four cycles, an entry fills at most
   one burst per 37 cycles, and its status request can wait behind one
@@ -917,11 +933,14 @@ other read-outs, and none depends on another job's group count.
 * A job posted during read-outs, while no channel of another job requests, is
   fetched by the first poll round that starts after its sequence word is
   written, at most POLL_INTERVAL + 5 x (W_0 + 4) + L + 4 enabled cycles after
-  that write, because each poll read waits behind at most one result burst.
+  that write, because each poll read waits behind at most one result burst,
+  plus W_0 for each status write and each argument read of another job in
+  that time, and the end services that hold the round back (at most two for
+  each read-out and one for each other job that ends).
   It is started at most its fetch-to-start figure on an idle tile (table
   below) plus W_0 for each of its argument reads (the header burst, one burst
-  per stage and 37 per matcher) after its fetch, when its units are free and
-  no other job ends meanwhile.
+  per stage and 37 per matcher) and up to eight cycles of its record writes
+  after its fetch, when its units are free and no other job ends meanwhile.
 
 Four grouped read-outs beside no channel give W_0 = 9, so a burst of X is sent
 within 82 cycles of becoming full, plus 9 for each status write in that time.
@@ -942,8 +961,8 @@ for the slot records and the status burst being written. The writer keeps its
 four bursts in a 16 x 64 register file, the result areas in a 4 x 21 one read
 by the send order and the rows in in a 4 x 32 one read by the count order.
 A matcher's
-pattern is copied into the first store one word per cycle, 296 cycles per
-matcher. The table below
+pattern, 37 bursts, is copied from the first store into the matcher 32 bits
+per cycle, 296 cycles per matcher. The table below
 gives the cycles measured on the tile-level bench on an idle tile with the
 stall enable always high.
 

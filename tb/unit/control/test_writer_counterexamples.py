@@ -33,7 +33,7 @@ PROBE_NAMES = ("mreq_valid", "request_owner", "granted", "slot_flag", "flag_dela
                "flag_pending", "end_state", "end_step", "end_slot", "end_request", "handoff_now",
                "slot_writer", "slot_written", "count_pending", "write_count", "end_store_write",
                "record_step", "start_state", "step", "job_slot", "writer_state",
-               "writer_job_slot", "store_b_write_address", "hold")
+               "writer_job_slot", "store_b_write_address", "hold", "poll_issue", "idle_port")
 
 Cycle = collections.namedtuple("Cycle", ("index",) + PROBE_NAMES)
 
@@ -67,9 +67,16 @@ class DispatcherProbe:
         return self.rows[max(first - base, 0): max(last - base + 1, 0)]
 
     def presented(self):
-        """(cycle presented, owner) of every request; it is visible in the cycle after."""
-        return [(previous.index, row.request_owner) for previous, row in zip(self.rows, self.rows[1:])
-                if row.mreq_valid and not previous.mreq_valid]
+        """(cycle presented, owner) of every request: the first cycle in which
+        the registered outputs hold it, taken in the cycle before."""
+        return [(row.index, row.request_owner) for previous, row in zip(self.rows, self.rows[1:])
+                if row.mreq_valid and (not previous.mreq_valid or previous.granted)]
+
+    def flag_forms(self, first, last):
+        """(cycle, slot) of every end flag formed in first <= cycle <= last."""
+        return [(row.index, slot) for previous, row in zip(self.rows, self.rows[1:])
+                if first <= row.index <= last for slot in range(8)
+                if (row.slot_flag & ~previous.slot_flag) >> slot & 1]
 
     def grants(self):
         return [(row.index, row.request_owner) for row in self.rows if row.granted]
@@ -123,16 +130,28 @@ async def counted_done(bench):
 # 1: a poll read presented just before a job's end flag forms
 # =============================================================================
 
-def poll_windows(run):
-    """Per job: cycles after its end flag forms until its service ends."""
-    windows = {}
-    for job in run.jobs:
-        record = run.records[job.name]
-        windows[job.name] = (record["end"] + 1, record["free"] - 1)
-    return windows
+# A read granted in cycle g frees the requester in g + 1, and the request it
+# takes then is at the outputs in g + 2
+GRANT_TO_NEXT_REQUEST = 2
 
 
-@cocotb.test(timeout_time=6000, timeout_unit="us")
+def poll_faults(probe, label):
+    """Poll reads presented while an end flag that formed earlier is delayed,
+    pending or served."""
+    faults = []
+    for cycle, owner in probe.presented():
+        row = probe.at(cycle)
+        if owner != OWNER_POLL:
+            continue
+        if row.flag_delayed or row.flag_pending or row.end_state != E_IDLE:
+            faults.append("%s: poll read presented at %d, last end flag formed at %s, delayed "
+                          "0x%02x, pending 0x%02x, end state %d" % (
+                              label, cycle, probe.flag_forms(cycle - 64, cycle - 1)[-1:],
+                              row.flag_delayed, row.flag_pending, row.end_state))
+    return faults
+
+
+@cocotb.test(timeout_time=8000, timeout_unit="us")
 async def status_behind_poll_before_flag(dut):
     bench, monitor, rings, takes = await started(dut)
     probe = DispatcherProbe(bench)
@@ -160,7 +179,9 @@ async def status_behind_poll_before_flag(dut):
         await run.release()
         await run.finish()
         await wait_units_idle(bench)
-        faults_now = ["rows %d: %s" % (rows, fault) for fault in run.status_faults()]
+        label = "rows %d" % rows
+        faults += ["%s: %s" % (label, fault) for fault in run.status_faults()]
+        faults += poll_faults(probe, label)
         record = run.records["short"]
         end = record["end"]
         slot = probe.slot_of(record)
@@ -170,14 +191,13 @@ async def status_behind_poll_before_flag(dut):
         ask = asks[0]
         at_ask = probe.at(ask)
         held = at_ask.mreq_valid and at_ask.request_owner == OWNER_POLL and not at_ask.granted
-        poll = max((cycle for cycle, owner in probe.presented() if cycle < ask), default=None)
+        poll = max((cycle for cycle, owner in probe.presented() if cycle <= ask), default=None)
         notes.append("rows %d: end flag %d, status wanted %d, requester %s owner %d, last request "
                      "presented %s" % (rows, end, ask, at_ask.mreq_valid, at_ask.request_owner,
                                        poll))
         dut._log.info(notes[-1])
         if held and poll is not None and poll <= end:
             reached = (run, record, slot, end, ask, poll)
-            faults += faults_now
             break
         rows += 3
     if reached is None:
@@ -187,7 +207,7 @@ async def status_behind_poll_before_flag(dut):
 
     # The poll presented before the flag waits for a channel's grant
     if not all(row.mreq_valid and row.request_owner == OWNER_POLL and not row.granted
-               for row in probe.span(poll + 1, end)):
+               for row in probe.span(poll, end)):
         faults.append("poll read presented at %d was not waiting at the end flag %d" % (poll, end))
 
     # The status request waits behind that poll read alone
@@ -199,22 +219,52 @@ async def status_behind_poll_before_flag(dut):
     if len(between) != 1 or between[0][1] != OWNER_POLL:
         faults.append("grants to the dispatcher between the end flag %d and the status grant %d: "
                       "%s" % (end, status_grant, between))
-    elif presented.get(poll_grant + 1) != OWNER_END:
+    elif presented.get(poll_grant + GRANT_TO_NEXT_REQUEST) != OWNER_END:
         faults.append("poll read granted at %d, the status request presented at %s" % (
             poll_grant, [cycle for cycle in presented if cycle > poll_grant][:1]))
-
-    # No poll read is presented while any job's end flag is delayed or served
-    windows = poll_windows(run)
-    for cycle, owner in probe.presented():
-        if owner != OWNER_POLL:
-            continue
-        inside = [name for name, (first, last) in windows.items() if first <= cycle <= last]
-        if inside:
-            faults.append("poll read presented at %d while the ends of %s were delayed or served "
-                          "(windows %s)" % (cycle, inside, {n: windows[n] for n in inside}))
     dut._log.info("short job in slot %d: poll presented %d, end flag %d, status wanted %d, poll "
                   "granted %s, status granted %d, tile cycles %d", slot, poll, end, ask,
                   poll_grant, status_grant, run.statuses["short"].tile_cycles)
+
+    # A poll read due in the flag's own cycle. The job runs alone and its
+    # rows are moved until its flag forms while a round still has a queue to
+    # poll and the requester is free, so that only the end can hold the poll.
+    meeting = None
+    notes = []
+    for rows in range(60, 200):
+        alone = select_job("alone", 14, 0, values(random.Random(SEED + 77), rows))
+        alone.load(bench.memory)
+        probe.clear()
+        run = ReleasedRun(bench, monitor, rings)
+        await run.prepare([alone], sequence)
+        sequence += 1000
+        await run.release()
+        await run.finish()
+        await wait_units_idle(bench)
+        label = "alone, rows %d" % rows
+        faults += ["%s: %s" % (label, fault) for fault in run.status_faults()]
+        faults += poll_faults(probe, label)
+        record = run.records["alone"]
+        slot = probe.slot_of(record)
+        forms = [cycle for cycle, formed in probe.flag_forms(record["start"], record["status"])
+                 if formed == slot]
+        if not forms:
+            raise CheckFailure("%s: no end flag of slot %d before its status request at %d" % (
+                label, slot, record["status"]))
+        flag = probe.at(forms[0])
+        notes.append("rows %d: end flag %d, queues left 0x%x, requester free %d" % (
+            rows, flag.index, flag.poll_issue, flag.idle_port))
+        if flag.poll_issue and flag.idle_port and not flag.hold:
+            meeting = (rows, flag.index, record)
+            break
+    if meeting is None:
+        raise CheckFailure("no end flag formed with a poll read due: %s" % notes[-8:])
+    rows, end, record = meeting
+    polls = [cycle for cycle, owner in probe.presented() if owner == OWNER_POLL
+             and end - 8 <= cycle <= record["status"] + 8]
+    dut._log.info("job alone with %d rows in slot %d: end flag %d with a poll read due, poll reads "
+                  "presented at %s, status requested %d, %d attempts", rows, probe.slot_of(record),
+                  end, polls, record["status"], len(notes))
     assert not faults, "; ".join(faults[:12])
 
 

@@ -887,8 +887,11 @@ Nothing depends on a free-running counter, and two runs of one job mix give
 the same tile-cycles fields and trace.
 
 Poll reads are held back while an ordinary or results-written end flag is in
-the delay registers or the end sequencer is at work. No poll read is presented
-after an end flag forms, so a status request waits behind at most one poll
+the delay registers or the end sequencer is at work. No poll read is decided
+after an end flag forms, and one decided in the cycle in which the flag forms
+is presented in the next, because the block is taken from the first delay
+register and not from the forming flag, whose unit flags come from across the
+tile. A status request therefore waits behind at most one poll
 read, presented before its flag. An end service never includes a read-out, so
 a poll round is held by at most two end services for each aggregation job
 (the hand-off and the status) and one for each other job that ends in it,
@@ -897,15 +900,18 @@ whatever the group counts of the jobs in the writer.
 A read-out reaches other jobs through the requester and the tile memory
 arbiter, through the store's write port, where its count goes ahead of record
 writes, and through the end sequencer, which serves its hand-off and its
-status. The arbiter grants at most once in four cycles, round robin, so with
-k channels requesting a presented request of the dispatcher is granted at
-most 4k + 3 cycles after the cycle in which it is presented, and the
-requester presents its next request five cycles after the grant of a write.
-A request therefore waits at most W_k = 4k + 8 cycles behind one request of
-the dispatcher for 1 <= k <= 8 (W = 40 with eight channels requesting), and
-W_0 = 9 with none, which allows for a single grant to a channel in the cycle in
-which the request is presented. The bounds below follow for a job X beside up to three
-other read-outs, and none depends on another job's group count.
+status. The requester decides a request in a cycle in which it is free, and
+the request is presented on the registered outputs from the next cycle until
+its grant. The arbiter grants at most once in four cycles, round robin, so
+with k channels requesting a request of the dispatcher is granted at most
+4k + 3 cycles after the cycle in which it is decided, and the requester
+decides its next request five cycles after the grant of a write. A request
+therefore waits at most W_k = 4k + 8 cycles behind one request of the
+dispatcher, counted between the cycles in which the two are decided, for
+1 <= k <= 8 (W = 40 with eight channels requesting), and W_0 = 9 with none,
+which allows for a single grant to a channel in the cycle in which the request
+is decided. The bounds below follow for a job X beside up to three other
+read-outs, and none depends on another job's group count.
 
 * A word of X offered while X's entry can take it is taken at most 13 cycles
   later. Each lower engine offers at most four words per group of at least 37
@@ -963,18 +969,31 @@ by the send order and the rows in in a 4 x 32 one read by the count order.
 A matcher's
 pattern, 37 bursts, is copied from the first store into the matcher 32 bits
 per cycle, 296 cycles per matcher. The table below
-gives the cycles measured on the tile-level bench on an idle tile with the
-stall enable always high.
+gives the cycles measured on an idle tile with the stall enable always high
+and only the job's own queue enabled. Fetch to start counts from the second
+beat of the poll reply at the tile memory port to the cycle in which the job's
+units see their start. The top-level testbench takes the fetch from the
+trace's memory reply event, which the tile memory arbiter registers one cycle
+after that beat, so it gives one cycle less for the same job. A stage whose
+port 1 reads a column takes three cycles more than one without, because the
+channel's four configuration words replace one skipped cycle, so the
+two-column selection of the top-level testbench measures 104.
 
 .. table:: Dispatcher cycles on an idle tile
 
-   ============================================  ==============  ============================
-   Job                                           Fetch to start  End flag to status request
-   ============================================  ==============  ============================
-   one-stage selection                           100             15
-   four stages, ending in a write channel        186             15
-   Q6, ending in aggregation                     184             28
-   ============================================  ==============  ============================
+   ==================================================  ==============  =========  ============================
+   Job                                                 Fetch to start  Top level  End flag to status request
+   ==================================================  ==============  =========  ============================
+   one-stage selection, one column                     102             101        15
+   two selections and two multiply-adds, four columns  210             209        15
+   ending in a write channel
+   Q6, ending in aggregation                           177             176        28
+   ==================================================  ==============  =========  ============================
+
+Each figure is one or two cycles higher when other queues are enabled, because
+their poll reads can be presented ahead of the job's argument reads (five
+queues at a poll interval of 16 give 103, 212 and 179). The figures were
+measured at 53ae31e, whose dispatcher is that of release 1.3.
 
 The writer's size follows from its parts. Its queue (4 x 59) and burst buffer
 (4 x 64) are 31 TRELLIS_DPR16X4 cells, and its registers, the writer and

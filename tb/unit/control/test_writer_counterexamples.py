@@ -21,7 +21,7 @@ OWNER_POLL, OWNER_START, OWNER_END, OWNER_WRITER = range(4)
 # Last result word to the status step of its second pass, end sequencer idle
 LAST_WORD_TO_STATUS = 9
 
-# Longest wait of the count for the store's write port
+# Longest wait of a single count behind another slot's status beats
 COUNT_WAIT = 3
 
 
@@ -31,9 +31,9 @@ COUNT_WAIT = 3
 
 PROBE_NAMES = ("mreq_valid", "request_owner", "granted", "slot_flag", "flag_delayed",
                "flag_pending", "end_state", "end_step", "end_slot", "end_request", "handoff_now",
-               "slot_writer", "slot_written", "count_pending", "write_count", "end_store_write",
-               "record_step", "start_state", "step", "job_slot", "writer_state",
-               "writer_job_slot", "store_b_write_address", "hold", "poll_issue", "idle_port")
+               "slot_writer", "slot_written", "count_count", "write_count", "end_store_write",
+               "record_step", "start_state", "step", "job_slot", "writer_slot",
+               "store_b_write_address", "hold", "poll_issue", "idle_port")
 
 Cycle = collections.namedtuple("Cycle", ("index",) + PROBE_NAMES)
 
@@ -85,7 +85,12 @@ class DispatcherProbe:
         return [row.index for row in self.rows if row.handoff_now and row.end_slot & 7 == slot]
 
     def count_writes(self, slot):
-        return [row.index for row in self.rows if row.write_count and row.writer_job_slot == slot]
+        return [row.index for row in self.rows if row.write_count and row.writer_slot == slot]
+
+    @staticmethod
+    def count_wanted(row, slot):
+        """The slot's count heads the count order and waits for the store's port."""
+        return row.count_count != 0 and row.writer_slot == slot
 
     def services(self, slot):
         """First cycle of each record read of the slot by the end sequencer."""
@@ -301,7 +306,7 @@ async def count_behind_status_beats(dut):
         elif probe.at(free).store_b_write_address != (slot << 2 | 2):
             faults.append("store write at %d to 0x%x, the count of slot %d goes to 0x%x" % (
                 free, probe.at(free).store_b_write_address, slot, slot << 2 | 2))
-        if not all(row.count_pending for row in probe.span(pending, free)):
+        if not all(probe.count_wanted(row, slot) for row in probe.span(pending, free)):
             faults.append("the count pending at %d was dropped before its write at %d" % (
                 pending, free))
         flag_set = [row.index for row in probe.rows if row.slot_written >> slot & 1]
@@ -356,7 +361,8 @@ async def count_behind_status_beats(dut):
         slot = probe.slot_of(records["grouped"])
         other_slot = probe.slot_of(records["selection"])
         pending = next(row.index for previous_row, row in zip(probe.rows, probe.rows[1:])
-                       if row.count_pending and not previous_row.count_pending)
+                       if probe.count_wanted(row, slot)
+                       and not probe.count_wanted(previous_row, slot))
         beats = probe.status_beats(other_slot)
         notes.append("rows %d and %d: count pending at %d, status beats of slot %d at %s" % (
             grouped_rows, rows, pending, other_slot, beats))

@@ -141,18 +141,57 @@ GRANT_TO_NEXT_REQUEST = 2
 
 
 def poll_faults(probe, label):
-    """Poll reads presented while an end flag that formed earlier is delayed,
-    pending or served."""
+    """Poll reads decided after an end flag formed that is still delayed,
+    pending or served when they are presented, and status requests that wait
+    behind more than one poll read."""
     faults = []
-    for cycle, owner in probe.presented():
-        row = probe.at(cycle)
+    forms = probe.flag_forms(probe.rows[0].index, probe.rows[-1].index)
+
+    def formed(slot, before):
+        return max((cycle for cycle, formed_slot in forms
+                    if formed_slot == slot and cycle < before), default=None)
+
+    # Decided in the cycle before the outputs hold it, and no later than the
+    # cycle in which the flag forms
+    presented = probe.presented()
+    for cycle, owner in presented:
         if owner != OWNER_POLL:
             continue
-        if row.flag_delayed or row.flag_pending or row.end_state != E_IDLE:
-            faults.append("%s: poll read presented at %d, last end flag formed at %s, delayed "
-                          "0x%02x, pending 0x%02x, end state %d" % (
-                              label, cycle, probe.flag_forms(cycle - 64, cycle - 1)[-1:],
-                              row.flag_delayed, row.flag_pending, row.end_state))
+        row, decided = probe.at(cycle), probe.at(cycle - 1)
+        if not decided.idle_port or decided.end_state != E_IDLE:
+            faults.append("%s: poll read presented at %d, requester free %d and end state %d at "
+                          "%d" % (label, cycle, decided.idle_port, decided.end_state, cycle - 1))
+        serving = row.flag_delayed | row.flag_pending
+        if row.end_state != E_IDLE and row.end_slot < 8:
+            serving |= 1 << row.end_slot
+        for slot in range(8):
+            if not serving >> slot & 1:
+                continue
+            flag = formed(slot, cycle)
+            if flag is None or cycle - flag > 1:
+                faults.append("%s: poll read presented at %d, end flag of slot %d formed at %s, "
+                              "delayed 0x%02x, pending 0x%02x, end state %d" % (
+                                  label, cycle, slot, flag, row.flag_delayed, row.flag_pending,
+                                  row.end_state))
+
+    # At most one poll read granted between a flag and its status grant
+    grants = probe.grants()
+    for cycle, owner in presented:
+        if owner != OWNER_END:
+            continue
+        slot = probe.at(cycle).end_slot
+        flag = formed(slot, cycle)
+        grant = next((index for index, granted in grants
+                      if granted == OWNER_END and index >= cycle), None)
+        if flag is None or grant is None:
+            faults.append("%s: status request of slot %d presented at %d, end flag formed at %s, "
+                          "granted at %s" % (label, slot, cycle, flag, grant))
+            continue
+        polls = [index for index, granted in grants
+                 if granted == OWNER_POLL and flag < index < grant]
+        if len(polls) > 1:
+            faults.append("%s: status request of slot %d granted at %d behind poll reads granted "
+                          "at %s, end flag formed at %d" % (label, slot, grant, polls, flag))
     return faults
 
 
@@ -231,12 +270,14 @@ async def status_behind_poll_before_flag(dut):
                   "granted %s, status granted %d, tile cycles %d", slot, poll, end, ask,
                   poll_grant, status_grant, run.statuses["short"].tile_cycles)
 
-    # A poll read due in the flag's own cycle. The job runs alone and its
-    # rows are moved until its flag forms while a round still has a queue to
-    # poll and the requester is free, so that only the end can hold the poll.
-    meeting = None
+    # Poll reads due in the flag's own cycle and in the cycle after. The job
+    # runs alone and its rows are moved until its flag forms once while a
+    # read is decided, and once while the requester frees in the next cycle
+    # with a queue left to poll, where only the first delay register can
+    # hold the read back.
+    meetings = {}
     notes = []
-    for rows in range(60, 200):
+    for rows in range(60, 260):
         alone = select_job("alone", 14, 0, values(random.Random(SEED + 77), rows))
         alone.load(bench.memory)
         probe.clear()
@@ -256,20 +297,26 @@ async def status_behind_poll_before_flag(dut):
         if not forms:
             raise CheckFailure("%s: no end flag of slot %d before its status request at %d" % (
                 label, slot, record["status"]))
-        flag = probe.at(forms[0])
-        notes.append("rows %d: end flag %d, queues left 0x%x, requester free %d" % (
-            rows, flag.index, flag.poll_issue, flag.idle_port))
-        if flag.poll_issue and flag.idle_port and not flag.hold:
-            meeting = (rows, flag.index, record)
+        flag, after = probe.at(forms[0]), probe.at(forms[0] + 1)
+        polls = [cycle for cycle, owner in probe.presented() if owner == OWNER_POLL
+                 and flag.index - 8 <= cycle <= record["status"] + 8]
+        notes.append("rows %d: end flag %d, queues left 0x%x and 0x%x, requester free %d and %d, "
+                     "poll reads presented at %s" % (rows, flag.index, flag.poll_issue,
+                                                     after.poll_issue, flag.idle_port,
+                                                     after.idle_port, polls))
+        if flag.index + 1 in polls:
+            meetings.setdefault("decided with the flag", (rows, flag.index, record, polls))
+        if after.poll_issue and after.idle_port and not after.hold:
+            meetings.setdefault("due after the flag", (rows, flag.index, record, polls))
+        if len(meetings) == 2:
             break
-    if meeting is None:
-        raise CheckFailure("no end flag formed with a poll read due: %s" % notes[-8:])
-    rows, end, record = meeting
-    polls = [cycle for cycle, owner in probe.presented() if owner == OWNER_POLL
-             and end - 8 <= cycle <= record["status"] + 8]
-    dut._log.info("job alone with %d rows in slot %d: end flag %d with a poll read due, poll reads "
-                  "presented at %s, status requested %d, %d attempts", rows, probe.slot_of(record),
-                  end, polls, record["status"], len(notes))
+    for name in ("decided with the flag", "due after the flag"):
+        if name not in meetings:
+            raise CheckFailure("no end flag formed with a poll read %s: %s" % (name, notes[-8:]))
+        rows, end, record, polls = meetings[name]
+        dut._log.info("poll read %s: job alone with %d rows, end flag %d, poll reads presented at "
+                      "%s, status requested %d", name, rows, end, polls, record["status"])
+    dut._log.info("%d attempts alone", len(notes))
     assert not faults, "; ".join(faults[:12])
 
 

@@ -620,3 +620,35 @@ def mismatched_join(space, strings, rows, name, seed=105):
     return _plan(space, name, PIPELINE_QUEUE, Opcode.PIPELINE, stages, rows, [column, other],
                  output_rows=max(rows, strings),
                  patterns=[(pattern_address, regex.compile(r"(ki|f)[a-z]*|I."))])
+
+
+# =============================================================================
+# Read-outs side by side
+# =============================================================================
+
+def on_pipeline_queue(plan):
+    """The same job posted on the pipeline queue, as a one-stage pipeline."""
+    plan.queue, plan.opcode = PIPELINE_QUEUE, Opcode.PIPELINE
+    return plan
+
+
+def readout_grouped(space, rows, groups, name, extremes, pipeline=False, seed=200):
+    """Grouped aggregation of two columns on the aggregation or the pipeline queue.
+
+    Both ports read channels, so the job ends at a fixed number of cycles
+    after its last column reply whichever column comes last.
+    """
+    plan = grouped_runs(space, rows, groups, name, extremes=extremes, seed=seed)
+    return on_pipeline_queue(plan) if pipeline else plan
+
+
+def failing_grouped(space, rows, groups, bad_row, name, seed=201):
+    """Grouped sum whose row bad_row has a group id of groups, so GROUP_RANGE."""
+    generator = random.Random(seed)
+    values = [generator.randint(-(1 << 20), 1 << 20) for _ in range(rows)]
+    ids = _group_ids(generator, rows, groups, set())
+    ids[bad_row] = groups
+    stages = [Stage(Kind.AGGREGATION, (column_source(0), column_source(1)),
+                    aggregate_config(groups))]
+    return _plan(space, name, PIPELINE_QUEUE, Opcode.PIPELINE, stages, rows,
+                 [Column(0, values), Column(0, ids)], groups=groups)

@@ -33,7 +33,7 @@ control_modules = python3 $(CONTROL_TB)/run.py tile --module $(2) --build $(CONT
 
 .PHONY: control-force control-lint control-icarus control-placer control-trace control-tile \
         control-no-matchers control-contract control-writer control-writer-cx control-long control-test \
-        control-ooc
+        control-ooc control-side-by-side control-side-by-side-long
 
 control-force:
 
@@ -193,6 +193,38 @@ $(WRITER_CX_DIR)/writer_cx.pass: $(WRITER_CX_DIR)/writer_cx.stamp
 	touch $@
 
 control-writer-cx: $(WRITER_CX_DIR)/writer_cx.pass
+
+# ------------------------------------------------------------------------------
+# Read-outs side by side: tile cases, and the dispatcher with scripted units
+# ------------------------------------------------------------------------------
+
+SIDE_SOURCES := $(CONTROL_TILE) $(CONTROL_BENCH) $(CONTROL_TB)/tb_dispatcher.v
+
+# run one side-by-side bench: $(call side_bench,name,command)
+side_bench = $(2) --build $(CONTROL_DIR)/$(1) > $(CONTROL_DIR)/$(1).log 2>&1 || \
+                { grep -E "FAIL|Failure|Error|assert" $(CONTROL_DIR)/$(1)/simulation.log | head -20; \
+                  tail -3 $(CONTROL_DIR)/$(1).log; echo "$(CONTROL_DIR)/$(1).log: failed"; exit 1; }
+
+$(CONTROL_DIR)/side_by_side.stamp: control-force
+	@$(CONTROL_STAMP) $@ $(SIDE_SOURCES)
+
+$(CONTROL_DIR)/side_by_side.pass: $(CONTROL_DIR)/side_by_side.stamp
+	@mkdir -p $(CONTROL_DIR)
+	$(call side_bench,side_by_side,python3 $(CONTROL_TB)/run.py tile --module test_side_by_side)
+	touch $@
+
+$(CONTROL_DIR)/store_port.pass: $(CONTROL_DIR)/side_by_side.stamp
+	@mkdir -p $(CONTROL_DIR)
+	$(call side_bench,store_port,python3 $(CONTROL_TB)/run_dispatcher.py dispatcher)
+	touch $@
+
+control-side-by-side: $(CONTROL_DIR)/side_by_side.pass $(CONTROL_DIR)/store_port.pass
+
+# Four 512-group read-outs beside a longer streaming job (outside CI)
+control-side-by-side-long:
+	@mkdir -p $(CONTROL_DIR)
+	$(call side_bench,side_by_side_long,SIDE_BY_SIDE_GROUPS=512 SIDE_BY_SIDE_ROWS=12000 \
+	    python3 $(CONTROL_TB)/run.py tile --module test_side_by_side)
 
 control-test: control-lint control-icarus control-placer control-trace control-tile control-no-matchers \
               control-contract control-writer control-writer-cx

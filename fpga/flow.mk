@@ -158,7 +158,8 @@ $(FULL_DIR)/enable.ok: $(FULL_JSON) $(FULL_DIR)/checks.stamp
 	touch $@
 
 # Every multiplier and block RAM has its floorplan line; a table without the
-# trace line must be refused
+# trace line must be refused, and so must one that holds a register loaded
+# through a LUT
 $(FULL_FLOORPLAN): $(FULL_DIR)/checks.stamp
 	$(FPGA_FLOORPLAN_FILTER_$(FPGA_VARIANT)) $(FPGA_FLOORPLAN) > $@
 
@@ -169,6 +170,12 @@ $(FULL_DIR)/floorplan.ok: $(FULL_JSON) $(FULL_FLOORPLAN) $(FULL_DIR)/checks.stam
 	! python3 $(FLOW)/floorplan.py --netlist $< --floorplan $(FULL_DIR)/floorplan_no_trace.txt \
 	    2> $(FULL_DIR)/floorplan_negative.txt
 	grep -q 'u_tile.u_trace.* matches no line' $(FULL_DIR)/floorplan_negative.txt
+	sed 's/u_sdram_phy..dq_release_pins_/u_sdram_controller.dq_release_TRELLIS_FF_Q/' \
+	    $(FULL_FLOORPLAN) > $(FULL_DIR)/floorplan_lut_fed.txt
+	! python3 $(FLOW)/floorplan.py --netlist $< --floorplan $(FULL_DIR)/floorplan_lut_fed.txt \
+	    2> $(FULL_DIR)/floorplan_negative_register.txt
+	grep -q 'dq_release_TRELLIS_FF_Q is loaded from .*(LUT4), not from a register' \
+	    $(FULL_DIR)/floorplan_negative_register.txt
 	cat $(FULL_DIR)/floorplan_check.txt
 	touch $@
 

@@ -1,5 +1,5 @@
 # ==============================================================================
-# floorplan.py             Hard block placement from the floorplan table
+# floorplan.py             Hard block and register placement from the floorplan
 # ==============================================================================
 #
 # Run by nextpnr-ecp5 --pre-place, with SB_FLOORPLAN naming the table, or from
@@ -12,6 +12,8 @@ import re
 import sys
 
 HARD_TYPES = ("MULT18X18D", "DP16KD")
+REGISTER_TYPES = ("TRELLIS_FF",)
+TABLE_TYPES = HARD_TYPES + REGISTER_TYPES
 
 
 class FloorplanError(Exception):
@@ -26,7 +28,7 @@ def read_table(path):
             if not text:
                 continue
             fields = text.split()
-            if len(fields) != 5 or fields[1] not in HARD_TYPES:
+            if len(fields) != 5 or fields[1] not in TABLE_TYPES:
                 raise FloorplanError(f"{path}:{number}: cannot parse '{text}'")
             pattern, cell_type, row, first, last = fields
             try:
@@ -45,14 +47,17 @@ def read_table(path):
     return lines
 
 
-# Every hard block must match exactly one line, and every line some block
+# Every hard block must match exactly one line, a register at most one, and
+# every line some cell
 def match_cells(lines, cells):
     matched = {index: [] for index in range(len(lines))}
     for name, cell_type in sorted(cells):
-        if cell_type not in HARD_TYPES:
+        if cell_type not in TABLE_TYPES:
             continue
         owners = [index for index, line in enumerate(lines)
                   if line["type"] == cell_type and line["pattern"].search(name)]
+        if cell_type in REGISTER_TYPES and not owners:
+            continue
         if len(owners) != 1:
             where = ", ".join(lines[index]["where"] for index in owners) or "no line"
             raise FloorplanError(f"{cell_type} {name} matches {where}")
@@ -74,7 +79,7 @@ def place(ctx, table_path):
     sites = {}
     for bel in ctx.getBels():
         bel_type = ctx.getBelType(bel)
-        if bel_type in HARD_TYPES:
+        if bel_type in TABLE_TYPES:
             location = ctx.getBelLocation(bel)
             sites.setdefault((bel_type, location.y), []).append((location.x, location.z, bel))
     taken = set()
@@ -91,6 +96,28 @@ def place(ctx, table_path):
         print(f"floorplan: {line['where']}: {len(names)} {line['type']} in row {line['row']}")
 
 
+# nextpnr packs a register with the LUT or carry in front of it, and cannot
+# place the pair from a site given to the register alone, so a held register
+# must be loaded straight from another register.
+def check_registers(lines, matched, top):
+    drivers = {}
+    for name, cell in top["cells"].items():
+        for port, bits in cell["connections"].items():
+            if cell.get("port_directions", {}).get(port) == "output":
+                for bit in bits:
+                    drivers[bit] = (name, cell["type"])
+    for index, line in enumerate(lines):
+        if line["type"] not in REGISTER_TYPES:
+            continue
+        for name in matched[index]:
+            data = top["cells"][name]["connections"].get("DI", [])
+            sources = [drivers.get(bit, ("a port or constant", None)) for bit in data]
+            if len(sources) != 1 or sources[0][1] not in REGISTER_TYPES:
+                found = ", ".join(f"{source} ({source_type})" for source, source_type in sources) or "nothing"
+                raise FloorplanError(f"{line['where']}: {name} is loaded from {found}, "
+                                     "not from a register")
+
+
 def check(netlist_path, table_path):
     lines = read_table(table_path)
     with open(netlist_path) as netlist:
@@ -101,6 +128,7 @@ def check(netlist_path, table_path):
         raise FloorplanError(f"{netlist_path}: no single top module")
     cells = [(name, cell["type"]) for name, cell in top[0]["cells"].items()]
     matched = match_cells(lines, cells)
+    check_registers(lines, matched, top[0])
     for index, line in enumerate(lines):
         print(f"{line['where']}: {len(matched[index])} {line['type']}")
 

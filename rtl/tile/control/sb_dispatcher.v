@@ -146,6 +146,51 @@ module sb_dispatcher #(
         end
     endfunction
 
+    // Field of one of four writer entries
+    function [31:0] entry_word;
+        input [127:0] fields;
+        input [1:0]   engine;
+        case (engine)
+            2'd0:    entry_word = fields[31:0];
+            2'd1:    entry_word = fields[63:32];
+            2'd2:    entry_word = fields[95:64];
+            default: entry_word = fields[127:96];
+        endcase
+    endfunction
+
+    function [8:0] entry_bursts_of;
+        input [35:0] fields;
+        input [1:0]  engine;
+        case (engine)
+            2'd0:    entry_bursts_of = fields[8:0];
+            2'd1:    entry_bursts_of = fields[17:9];
+            2'd2:    entry_bursts_of = fields[26:18];
+            default: entry_bursts_of = fields[35:27];
+        endcase
+    endfunction
+
+    function [2:0] entry_slot_of;
+        input [11:0] fields;
+        input [1:0]  engine;
+        case (engine)
+            2'd0:    entry_slot_of = fields[2:0];
+            2'd1:    entry_slot_of = fields[5:3];
+            2'd2:    entry_slot_of = fields[8:6];
+            default: entry_slot_of = fields[11:9];
+        endcase
+    endfunction
+
+    function [1:0] entry_position_of;
+        input [7:0] fields;
+        input [1:0] engine;
+        case (engine)
+            2'd0:    entry_position_of = fields[1:0];
+            2'd1:    entry_position_of = fields[3:2];
+            2'd2:    entry_position_of = fields[5:4];
+            default: entry_position_of = fields[7:6];
+        endcase
+    endfunction
+
     function [2:0] lowest_of_eight;
         input [7:0] mask;
         integer j;
@@ -343,13 +388,17 @@ module sb_dispatcher #(
 
     wire         idle_port      = !mreq_valid && !write_sending;
     wire         present_end    = idle_port && end_wants;
-    wire         present_writer = idle_port && !end_wants && writer_wants;
-    wire         present_start  = idle_port && !end_wants && !writer_wants && start_wants;
-    wire         present_poll   = idle_port && !end_wants && !writer_wants && !start_wants
+    wire         writer_yields;
+
+    // After a result burst a waiting argument or poll read goes first, so
+    // that read-outs side by side cannot hold every read back
+    wire         writer_ahead   = writer_wants && !(writer_yields && (start_wants || poll_wants));
+    wire         present_writer = idle_port && !end_wants && writer_ahead;
+    wire         present_start  = idle_port && !end_wants && !writer_ahead && start_wants;
+    wire         present_poll   = idle_port && !end_wants && !writer_ahead && !start_wants
                                   && poll_wants;
     wire         granted        = mreq_valid && mreq_grant;
     wire         end_granted    = granted && request_owner == OWNER_END;
-    wire         writer_granted = granted && request_owner == OWNER_WRITER;
     wire         write_done     = write_sending && write_beat == 2'd3;
     wire         end_write_done    = write_done && request_owner == OWNER_END;
     wire         writer_write_done = write_done && request_owner == OWNER_WRITER;
@@ -1608,12 +1657,8 @@ module sb_dispatcher #(
     reg  [31:0]  end_rows_in;
     reg  [31:0]  end_cycles;
     reg  [5:0]   drain_count;
-    reg  [1:0]   writer_state;
     reg          end_request;
-
-    localparam [1:0] W_IDLE    = 2'd0,
-                     W_RESULTS = 2'd1,
-                     W_BURST   = 2'd2;
+    wire [3:0]   writer_open;
 
     wire         slot_ready     = flag_pending != 8'd0;
     wire [2:0]   pending_slot   = lowest_of_eight(flag_pending);
@@ -1629,8 +1674,7 @@ module sb_dispatcher #(
 
     // The status of a slot in the writer waits until the writer has sent
     // every burst of that slot
-    wire         status_held    = second_pass && writer_state != W_IDLE
-                                  && writer_slot == end_slot[2:0];
+    wire         status_held    = second_pass && writer_open[end_sum];
 
     assign end_wants = end_request && !status_held;
     assign end_base  = end_area;
@@ -1864,136 +1908,183 @@ module sb_dispatcher #(
     // -------------------------------------------------------------------------
     // Result writer
     // -------------------------------------------------------------------------
-    // Queue of slots handed off and not yet written, in hand-off order: slot,
-    // engine, grouped bit, result area and rows in. A slot keeps its engine
-    // until it is freed, so four entries always suffice.
-    reg  [1:0]   writer_head;
-    reg  [1:0]   writer_tail;
-    reg  [2:0]   writer_count;
-    wire [58:0]  writer_entry;
+    // One entry per aggregation engine. A slot keeps its engine until it is
+    // freed, so every slot handed off has its entry at once.
+    reg  [3:0]   entry_busy;
+    reg  [3:0]   entry_full;
+    reg  [3:0]   entry_grouped;
+    reg  [3:0]   entry_first;
+    reg  [11:0]  entry_slot;
+    reg  [7:0]   entry_position;
+    reg  [127:0] entry_rows;
+    reg  [35:0]  entry_bursts;
 
-    sb_register_file #(.WIDTH(59), .DEPTH(4)) u_writer_queue (
-        .clock         (clock),
-        .write_enable  (handoff_now),
-        .write_address (writer_tail),
-        .write_data    ({end_slot[2:0], end_sum, end_grouped, store_b_data[25:5], handoff_rows}),
-        .read_address  (writer_head),
-        .read_data     (writer_entry)
-    );
+    // Send order and count order: engines, oldest first
+    reg  [7:0]   send_order;
+    reg  [1:0]   send_head;
+    reg  [1:0]   send_tail;
+    reg  [2:0]   send_count;
+    reg  [7:0]   count_order;
+    reg  [1:0]   count_head;
+    reg  [1:0]   count_tail;
+    reg  [2:0]   count_count;
+    reg          writer_yield;
 
-    reg  [2:0]   writer_job_slot;
-    reg  [1:0]   writer_sum;
-    reg          writer_grouped;
-    reg  [20:0]  writer_area;
-    reg  [31:0]  writer_rows_in;
-    reg  [31:0]  writer_rows;
-    reg  [8:0]   writer_burst;
-    reg  [1:0]   writer_position;
-    reg  [3:0]   writer_taken;
-    reg          writer_final;
-    reg          writer_request;
-    reg          count_pending;
+    wire [1:0]   send_engine  = send_order[2*send_head +: 2];
+    wire [1:0]   count_engine = count_order[2*count_head +: 2];
 
-    wire         writer_take = writer_state == W_RESULTS && result_valid[writer_sum]
-                               && result_ready[writer_sum];
-    wire         writer_last = result_last[writer_sum];
-    wire [63:0]  result_word = result_data[64*writer_sum +: 64];
-    wire         writer_start = writer_state == W_IDLE && writer_count != 3'd0 && !count_pending;
+    // Words: the ready register is one-hot, so the word is selected by it
+    wire [1:0]   ready_engine  = {result_ready[3] | result_ready[2], result_ready[3] | result_ready[1]};
+    wire         writer_take   = (result_valid & result_ready) != 4'd0;
+    wire         writer_last   = result_last[ready_engine];
+    wire [63:0]  result_word   = result_data[64*ready_engine +: 64];
+    wire [1:0]   take_position = entry_position_of(entry_position, ready_engine);
+    wire         take_fills    = writer_take && (take_position == 2'd3 || writer_last);
+    wire         take_opens    = entry_first[ready_engine] && take_position == 2'd0;
+    wire         take_counted  = entry_grouped[ready_engine] ? !take_position[0] : take_opens;
 
-    assign writer_slot      = writer_job_slot;
-    assign writer_wants     = writer_request;
-    assign writer_base      = writer_area;
-    assign writer_offset    = writer_burst;
-    assign writer_words     = writer_taken;
-    assign writer_rows_word = {writer_rows_in, writer_rows};
-    assign write_count      = count_pending && !end_store_write;
+    // The first word of a job is a count word, so its take starts the rows
+    // from 0 and the hand-off need not clear them
+    wire [31:0]  rows_taken    = (take_opens ? 32'd0 : entry_word(entry_rows, ready_engine))
+                                 + result_word[31:0];
 
-    sb_register_file #(.WIDTH(64), .DEPTH(4)) u_writer_buffer (
+    // Ready for the next cycle: the lowest engine left waiting, else the
+    // engine that holds it, else the lowest entry that can take
+    wire [3:0]   take_next  = entry_busy & ~entry_full & ~(result_ready & {4{take_fills}});
+    wire [3:0]   words_waiting  = result_valid & ~result_ready & take_next;
+    wire [3:0]   lowest_waiting = words_waiting & (~words_waiting + 4'd1);
+    wire [3:0]   lowest_free    = take_next & (~take_next + 4'd1);
+    wire [3:0]   ready_next = (words_waiting != 4'd0)              ? lowest_waiting :
+                              ((result_ready & take_next) != 4'd0) ? result_ready : lowest_free;
+
+    // Bursts: the head of the send order, with its area and bursts sent
+    wire [1:0]   send_position = entry_position_of(entry_position, send_engine);
+    wire [20:0]  send_area;
+
+    assign writer_wants  = send_count != 3'd0;
+    assign writer_yields = writer_yield;
+    assign writer_base   = send_area;
+    assign writer_offset = entry_bursts_of(entry_bursts, send_engine);
+    wire [8:0]   bursts_sent   = writer_offset + 9'd1;
+    assign writer_words  = (send_position == 2'd0) ? 4'hf : ~(4'hf << send_position);
+
+    // Counts: the head of the count order
+    wire [31:0]  count_rows_in;
+
+    assign writer_slot      = entry_slot_of(entry_slot, count_engine);
+    assign writer_rows_word = {count_rows_in, entry_word(entry_rows, count_engine)};
+    assign write_count      = count_count != 3'd0 && !end_store_write;
+
+    // The status of a slot in the writer waits while its entry is open
+    assign writer_open = entry_busy | entry_full;
+
+    sb_register_file #(.WIDTH(64), .DEPTH(16)) u_writer_buffer (
         .clock         (clock),
         .write_enable  (writer_take),
-        .write_address (writer_position),
+        .write_address ({ready_engine, take_position}),
         .write_data    (result_word),
-        .read_address  (write_beat),
+        .read_address  ({send_engine, write_beat}),
         .read_data     (writer_word)
     );
 
+    sb_register_file #(.WIDTH(21), .DEPTH(4)) u_writer_areas (
+        .clock         (clock),
+        .write_enable  (handoff_now),
+        .write_address (end_sum),
+        .write_data    (store_b_data[25:5]),
+        .read_address  (send_engine),
+        .read_data     (send_area)
+    );
+
+    sb_register_file #(.WIDTH(32), .DEPTH(4)) u_writer_rows_in (
+        .clock         (clock),
+        .write_enable  (handoff_now),
+        .write_address (end_sum),
+        .write_data    (handoff_rows),
+        .read_address  (count_engine),
+        .read_data     (count_rows_in)
+    );
+
+    integer e;
     always @(posedge clock or posedge reset) begin
         if (reset) begin
-            writer_head      <= 2'd0;
-            writer_tail      <= 2'd0;
-            writer_count     <= 3'd0;
-            writer_state    <= W_IDLE;
-            writer_job_slot <= 3'd0;
-            writer_sum      <= 2'd0;
-            writer_grouped  <= 1'b0;
-            writer_area     <= 21'd0;
-            writer_rows_in  <= 32'd0;
-            writer_rows     <= 32'd0;
-            writer_burst    <= 9'd0;
-            writer_position <= 2'd0;
-            writer_taken    <= 4'd0;
-            writer_final    <= 1'b0;
-            writer_request  <= 1'b0;
-            count_pending   <= 1'b0;
-            result_ready    <= 4'd0;
+            entry_busy     <= 4'd0;
+            entry_full     <= 4'd0;
+            entry_grouped  <= 4'd0;
+            entry_first    <= 4'd0;
+            entry_slot     <= 12'd0;
+            entry_position <= 8'd0;
+            entry_rows     <= 128'd0;
+            entry_bursts   <= 36'd0;
+            send_order     <= 8'd0;
+            send_head      <= 2'd0;
+            send_tail      <= 2'd0;
+            send_count     <= 3'd0;
+            count_order    <= 8'd0;
+            count_head     <= 2'd0;
+            count_tail     <= 2'd0;
+            count_count    <= 3'd0;
+            writer_yield   <= 1'b0;
+            result_ready   <= 4'd0;
         end else begin
-            if (handoff_now)
-                writer_tail <= writer_tail + 2'd1;
-            if (writer_start)
-                writer_head <= writer_head + 2'd1;
-            writer_count <= writer_count + {2'd0, handoff_now} - {2'd0, writer_start};
-            if (writer_granted)
-                writer_request <= 1'b0;
-            if (write_count)
-                count_pending <= 1'b0;
+            result_ready <= ready_next;
 
-            case (writer_state)
-
-            // Next slot of the queue, once the last one's rows are written
-            W_IDLE: begin
-                if (writer_start) begin
-                    {writer_job_slot, writer_sum, writer_grouped, writer_area, writer_rows_in}
-                                    <= writer_entry;
-                    writer_rows     <= 32'd0;
-                    writer_burst    <= 9'd0;
-                    writer_position <= 2'd0;
-                    result_ready    <= 4'd1 << writer_entry[55:54];
-                    writer_state    <= W_RESULTS;
+            // Entry of the aggregation engine handed off, word taken, burst
+            // sent. The rows are the count word of an ungrouped result or of
+            // each group.
+            for (e = 0; e < 4; e = e + 1) begin
+                if (handoff_now && end_sum == e[1:0]) begin
+                    entry_busy[e]            <= 1'b1;
+                    entry_full[e]            <= 1'b0;
+                    entry_grouped[e]         <= end_grouped;
+                    entry_first[e]           <= 1'b1;
+                    entry_slot[3*e +: 3]     <= end_slot[2:0];
+                    entry_position[2*e +: 2] <= 2'd0;
+                    entry_bursts[9*e +: 9]   <= 9'd0;
                 end
-            end
 
-            // Result words, a burst at a time; the rows are the count word
-            // of an ungrouped result or of each group
-            W_RESULTS: begin
-                result_ready <= 4'd1 << writer_sum;
-                if (writer_take) begin
-                    writer_taken[writer_position] <= 1'b1;
-                    writer_position <= writer_position + 2'd1;
-                    if (writer_grouped ? !writer_position[0]
-                                       : (writer_burst == 9'd0 && writer_position == 2'd0))
-                        writer_rows <= writer_rows + result_word[31:0];
-                    if (writer_position == 2'd3 || writer_last) begin
-                        result_ready   <= 4'd0;
-                        writer_final   <= writer_last;
-                        writer_request <= 1'b1;
-                        writer_state   <= W_BURST;
-                    end
+                if (writer_take && ready_engine == e[1:0]) begin
+                    entry_position[2*e +: 2] <= take_position + 2'd1;
+                    if (take_counted)
+                        entry_rows[32*e +: 32] <= rows_taken;
+                    if (take_fills)
+                        entry_full[e] <= 1'b1;
                     if (writer_last)
-                        count_pending <= 1'b1;
+                        entry_busy[e] <= 1'b0;
+                end
+
+                if (writer_write_done && send_engine == e[1:0]) begin
+                    entry_full[e]            <= 1'b0;
+                    entry_first[e]           <= 1'b0;
+                    entry_position[2*e +: 2] <= 2'd0;
+                    entry_bursts[9*e +: 9]   <= bursts_sent;
                 end
             end
 
-            W_BURST: begin
-                if (writer_write_done) begin
-                    writer_taken    <= 4'd0;
-                    writer_position <= 2'd0;
-                    writer_burst    <= writer_burst + 9'd1;
-                    writer_state    <= writer_final ? W_IDLE : W_RESULTS;
-                end
+            // Send order
+            if (take_fills) begin
+                send_order[2*send_tail +: 2] <= ready_engine;
+                send_tail <= send_tail + 2'd1;
             end
+            if (writer_write_done)
+                send_head <= send_head + 2'd1;
+            send_count <= send_count + {2'd0, take_fills} - {2'd0, writer_write_done};
 
-            default: writer_state <= W_IDLE;
-            endcase
+            // Count order
+            if (writer_take && writer_last) begin
+                count_order[2*count_tail +: 2] <= ready_engine;
+                count_tail <= count_tail + 2'd1;
+            end
+            if (write_count)
+                count_head <= count_head + 2'd1;
+            count_count <= count_count + {2'd0, writer_take && writer_last} - {2'd0, write_count};
+
+            // Yield: set by a burst's last beat, cleared once the requester
+            // is free of status writes
+            if (writer_write_done)
+                writer_yield <= 1'b1;
+            else if (idle_port && !end_wants)
+                writer_yield <= 1'b0;
         end
     end
 
@@ -2043,7 +2134,7 @@ module sb_dispatcher #(
                 unit_freed <= 1'b1;
             end
             if (write_count)
-                slot_written[writer_job_slot] <= 1'b1;
+                slot_written[writer_slot] <= 1'b1;
             if (commit_now)
                 slot_active[job_slot] <= 1'b1;
             for (r = 0; r < 8; r = r + 1)

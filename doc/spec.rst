@@ -834,7 +834,9 @@ after a result burst. The last beat of a result burst sets the writer's yield.
 While the yield is set and an argument or poll read wants the requester, the
 writer's next burst is not presented. An argument read wants it while the start
 sequencer has a read to present, and a poll read while its round is due and it
-is neither held back (below) nor stopped by HOLD. The yield is cleared in the first cycle
+is neither held back (below) nor stopped by HOLD. A poll read that waits only
+for the two cycles in which a poll reply's ring fields are read still wants
+it, so the yield holds the burst for those cycles. The yield is cleared in the first cycle
 in which the requester presents a burst or a read, or is free with no argument
 or poll read wanting it. A status write presented in that time leaves it set.
 Every argument or poll read therefore waits behind at most one result burst.
@@ -892,7 +894,7 @@ after an end flag forms, and one decided in the cycle in which the flag forms
 is presented in the next, because the block is taken from the first delay
 register and not from the forming flag, whose unit flags come from across the
 tile. A status request therefore waits behind at most one poll
-read, presented before its flag. An end service never includes a read-out, so
+read. An end service never includes a read-out, so
 a poll round is held by at most two end services for each aggregation job
 (the hand-off and the status) and one for each other job that ends in it,
 whatever the group counts of the jobs in the writer.

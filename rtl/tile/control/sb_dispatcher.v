@@ -392,7 +392,9 @@ module sb_dispatcher #(
 
     // After a result burst a waiting argument or poll read goes first, so
     // that read-outs side by side cannot hold every read back
-    wire         writer_ahead   = writer_wants && !(writer_yields && (start_wants || poll_wants));
+    wire         poll_due;
+    wire         read_wanting   = start_wants || poll_due;
+    wire         writer_ahead   = writer_wants && !(writer_yields && read_wanting);
     wire         present_writer = idle_port && !end_wants && writer_ahead;
     wire         present_start  = idle_port && !end_wants && !writer_ahead && start_wants;
     wire         present_poll   = idle_port && !end_wants && !writer_ahead && !start_wants
@@ -486,7 +488,8 @@ module sb_dispatcher #(
     wire [11:0]  ring_mask    = ~(12'hfff << queue_size);
     assign poll_base    = queue_base;
     assign poll_offset  = queue_head & ring_mask;
-    assign poll_wants   = (poll_issue != 5'd0) && !hold && !poll_blocked && !reply_fields;
+    assign poll_due     = (poll_issue != 5'd0) && !hold && !poll_blocked;
+    assign poll_wants   = poll_due && !reply_fields;
     assign round_start  = round_pending && !hold && poll_issue == 5'd0 && poll_return == 5'd0;
 
     wire         poll_fetched = poll_beat && return_beat == 2'd1 && poll_match && !poll_discard
@@ -2079,11 +2082,13 @@ module sb_dispatcher #(
                 count_head <= count_head + 2'd1;
             count_count <= count_count + {2'd0, writer_take && writer_last} - {2'd0, write_count};
 
-            // Yield: set by a burst's last beat, cleared once the requester
-            // is free of status writes
+            // Yield: set by a burst's last beat, cleared by the next burst or
+            // read, or in a free cycle with no read wanting. A poll read that
+            // waits for the ring fields of a reply still holds it.
             if (writer_write_done)
                 writer_yield <= 1'b1;
-            else if (idle_port && !end_wants)
+            else if (present_writer || present_start || present_poll
+                     || (idle_port && !end_wants && !read_wanting))
                 writer_yield <= 1'b0;
         end
     end

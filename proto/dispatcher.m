@@ -10,13 +10,15 @@ const
   QUEUES          : 2;     -- queue 0 takes aggregation jobs, queue 1 the pipeline
   RING            : 2;     -- slots in each queue ring
   ENGINES         : 2;     -- engines, each with its own channel
-  AGGREGATORS     : 2;     -- aggregation engines, fed by an engine's channel
+  AGGREGATORS     : 2;     -- aggregation engines, each with its writer entry
+  GROUP_RESULTS   : 2;     -- result bursts of the grouped job
   JOB_SLOTS       : 3;     -- two read-outs and one write-channel job at once
   LATENCY         : 2;     -- enabled cycles from a read request to its data
   DRAIN_WAIT      : 3;     -- enabled cycles from an abort to the error status
   END_DELAY       : 2;     -- delay registers from an end flag to the pending set
   PORT_DEPTH      : 3;     -- accesses accepted by the bridge and not yet finished
   BEATS           : 2;     -- enabled cycles of status beats after the grant
+  RESULT_BEATS    : 1;     -- enabled cycles of result beats after the grant
   AGGREGATE_JOBS  : 2;
   PIPELINE_JOBS   : 1;
   JOBS            : AGGREGATE_JOBS + PIPELINE_JOBS;
@@ -28,11 +30,11 @@ const
 -- and their flush, matchers and their rows in, POLL_INTERVAL, trace capture,
 -- more than three job slots, two aggregation engines and two writer entries,
 -- and a second tile reset. The end sequencer's four-cycle record read is
--- folded into the cycle of its pick, so a hand-off falls in that cycle. The
--- writer reads out one burst per job and takes its words in one cycle, so the
--- bursts of a grouped result are left out, and its beats take one cycle. The
--- model counts no cycles, so the cycle figures and bounds beside a read-out
--- are not checked.
+-- folded into the cycle of its pick, so a hand-off falls in that cycle. A
+-- result burst holds one word, so an entry's burst fills with each word it
+-- takes. Job 0 writes one burst and job 1, the grouped job, two. The model
+-- counts no cycles, so the cycle figures and bounds beside a read-out are not
+-- checked.
 --
 -- The arbiter may grant any requester in any cycle, in place of the round
 -- robin and the four-cycle rule. To keep the run inside five minutes, a cycle
@@ -41,9 +43,9 @@ const
 -- waiting long, and the model never shows a status request behind one.
 --
 -- A status burst takes the store's write port in its BEATS cycles after the
--- grant, and a commit in its own cycle. The count and the flag wait for as
--- long as the port is taken. The status request of a slot in the writer is
--- held until its burst is granted, not until the last beat.
+-- grant, where the tile writes it before its request. Every write holds the
+-- requester for its beats after the grant, BEATS cycles for a status and
+-- RESULT_BEATS for a result burst.
 
 type
   queue_t      : 0..QUEUES-1;
@@ -56,7 +58,8 @@ type
   job_t        : 0..JOBS-1;
   seq_t        : 0..SEQ_LIMIT-1;
   stage_t      : 0..END_DELAY-1;
-  entry_t      : 0..AGGREGATORS-1;
+  position_t   : 0..AGGREGATORS-1;
+  results_t    : 0..GROUP_RESULTS;
 
   descriptor_t : record
     seq : seq_t;
@@ -79,15 +82,9 @@ type
     discard   : boolean;           -- poll read issued before HOLD was set
   end;
 
-  writer_entry_t : record
-    slot       : job_slot_t;
-    aggregator : aggregator_t;
-  end;
-
   unit_state_t   : enum { IDLE, READ_REQUEST, READ_WAIT, STREAM_WAIT, WRITE_REQUEST, DONE, ABORTED };
   start_state_t  : enum { START_IDLE, LOAD, LOAD_WAIT, PLACE };
   end_state_t    : enum { END_IDLE, STATUS, DRAIN, END_BEATS };
-  writer_state_t : enum { WRITER_TAKE, WRITER_PRESENT, WRITER_BEATS };
   end_t          : enum { NO_END, JOB_FINISHED, JOB_FAILED, RESULTS_WRITTEN };
   run_t          : enum { NOT_RUN, RUNNING, ENDED };
 
@@ -141,12 +138,18 @@ var
   drain_timer        : 0..DRAIN_WAIT;
   end_beat           : 0..BEATS;
 
-  -- result writer
-  writer_queue       : array [entry_t] of writer_entry_t;
-  writer_count       : 0..AGGREGATORS;
-  writer_state       : writer_state_t;
-  writer_flag_slot   : job_slot_t;     -- count and flag not yet written
-  writer_flag_rows   : job_t;
+  -- result writer, one entry per aggregation engine
+  entry_slot         : array [aggregator_t] of job_slot_t;
+  entry_words        : array [aggregator_t] of results_t;
+  result_valid       : aggregator_flags_t;
+  burst_order        : array [position_t] of aggregator_t;   -- full bursts, oldest first
+  bursts_waiting     : 0..AGGREGATORS;
+  burst_sending      : aggregator_t;
+  burst_beat         : 0..RESULT_BEATS;
+  request_entry      : aggregator_t;                         -- presented burst
+  count_order        : array [position_t] of aggregator_t;   -- counts, oldest last word first
+  counts_waiting     : 0..AGGREGATORS;
+  read_turn          : boolean;
 
   -- engines with their channels
   unit_state         : array [engine_t] of unit_state_t;
@@ -171,9 +174,13 @@ var
   run                : array [job_t] of run_t;
   status_written     : array [job_t] of boolean;
   end_served         : array [job_t] of boolean;
-  results_issued     : array [job_t] of 0..1;
-  results_performed  : array [job_t] of 0..1;
+  results_served     : array [job_t] of boolean;
+  results_issued     : array [job_t] of results_t;
+  results_performed  : array [job_t] of results_t;
   ahead              : array [job_t] of 0..QUEUES-1;
+  filled_before      : array [aggregator_t] of aggregator_flags_t;
+  counted_before     : array [aggregator_t] of aggregator_flags_t;
+  read_behind_burst  : boolean;
 
 -- -----------------------------------------------------------------------------
 -- Jobs
@@ -198,6 +205,15 @@ begin
     return 1;
   end;
   return ENGINES;
+end;
+
+-- The last aggregation job is grouped and writes two bursts.
+function job_results(job : job_t) : 1..GROUP_RESULTS;
+begin
+  if job = AGGREGATE_JOBS - 1 then
+    return GROUP_RESULTS;
+  end;
+  return 1;
 end;
 
 function queue_jobs(queue : queue_t) : 0..AGGREGATE_JOBS;
@@ -380,13 +396,14 @@ begin
       assert !status_written[job] "status word written twice";
       assert results_performed[job] = results_issued[job] "status word performed before a result write of its job";
       if !access.failed then
-        assert results_issued[job] = 1 "job reported done without all its results";
+        assert results_issued[job] = job_results(job) "job reported done without all its results";
         assert !isundefined(access.rows) "status word without its rows out";
         assert access.rows = job "rows out of another job in the status word";
       end;
       status_written[job] := true;
       run[job] := ENDED;
       undefine end_served[job];
+      undefine results_served[job];
       undefine results_issued[job];
       undefine results_performed[job];
     end;
@@ -426,12 +443,54 @@ end;
 -- Requester
 -- -----------------------------------------------------------------------------
 
--- The writer still has a burst of the slot that has not been granted.
+function entry_busy(entry : aggregator_t) : boolean;
+begin
+  return !isundefined(entry_slot[entry]);
+end;
+
+function writer_busy() : boolean;
+begin
+  return exists entry : aggregator_t do entry_busy(entry) end;
+end;
+
+function burst_waiting(entry : aggregator_t) : boolean;
+begin
+  return exists i : position_t do i < bursts_waiting & burst_order[i] = entry end;
+end;
+
+-- A burst is full from the take of its word until its last beat.
+function burst_full(entry : aggregator_t) : boolean;
+begin
+  return burst_waiting(entry) | (!isundefined(burst_sending) & burst_sending = entry);
+end;
+
+function count_waiting(entry : aggregator_t) : boolean;
+begin
+  return exists i : position_t do i < counts_waiting & count_order[i] = entry end;
+end;
+
+function offers(entry : aggregator_t) : boolean;
+begin
+  return result_valid[entry] & !burst_full(entry);
+end;
+
+function can_offer(entry : aggregator_t) : boolean;
+begin
+  return entry_busy(entry) & !result_valid[entry]
+       & entry_words[entry] < job_results(slot_job[entry_slot[entry]]);
+end;
+
+function next_burst() : aggregator_t;
+begin
+  return burst_order[0];
+end;
+
+-- An entry stays in use until the last beat of its job's last burst and its
+-- count are written.
 function writer_holds(slot : job_slot_t) : boolean;
 begin
-  return exists i : entry_t do
-           i < writer_count & writer_queue[i].slot = slot
-           & (i > 0 | writer_state != WRITER_BEATS) end;
+  return exists entry : aggregator_t do
+           entry_busy(entry) & entry_slot[entry] = slot end;
 end;
 
 function status_presenting() : boolean;
@@ -441,7 +500,7 @@ end;
 
 function writer_presenting() : boolean;
 begin
-  return writer_count > 0 & writer_state = WRITER_PRESENT;
+  return bursts_waiting > 0;
 end;
 
 function poll_held() : boolean;
@@ -451,10 +510,27 @@ begin
            end_delay[slot][stage] != NO_END end end;
 end;
 
+function poll_wanted() : boolean;
+begin
+  return !poll_held() & exists queue : queue_t do poll_pending[queue] end;
+end;
+
+-- The beats of a status or result burst follow its grant.
+function requester_busy() : boolean;
+begin
+  return end_state = END_BEATS | burst_beat > 0;
+end;
+
+function read_waiting() : boolean;
+begin
+  return (start_state = LOAD & (isundefined(request) | request != ARGUMENT_READ)) | poll_wanted();
+end;
+
 function dispatcher_requesting() : boolean;
 begin
-  return !isundefined(request) | status_presenting() | writer_presenting() | start_state = LOAD
-       | (!poll_held() & exists queue : queue_t do poll_pending[queue] end);
+  return !isundefined(request)
+       | (!requester_busy()
+          & (status_presenting() | writer_presenting() | start_state = LOAD | poll_wanted()));
 end;
 
 function requesting(requester : requester_t) : boolean;
@@ -548,13 +624,15 @@ begin
   assert ahead[job] = 0 "job placed ahead of an older fetched job";
   run[job] := RUNNING;
   end_served[job]        := false;
+  results_served[job]    := false;
   results_issued[job]    := 0;
   results_performed[job] := 0;
   -- The pipeline takes both engines, so beside a slot in the writer it runs on
   -- units freed by the hand-off.
   cover "pipeline placed on units freed by a hand-off"
     !job_aggregates(job) & exists other : job_slot_t do slot_writer[other] end;
-  cover "third job placed beside two in the writer" writer_count = 2;
+  cover "third job placed beside two in the writer"
+    forall entry : aggregator_t do entry_busy(entry) end;
 
   -- lowest free job slot
   found := false;
@@ -611,7 +689,8 @@ begin
   undefine ahead[job];
 end;
 
--- The commit writes the slot record, so the store's write port is taken.
+-- The commit writes the slot record after any status beat or count of the
+-- cycle.
 procedure start_step(var store_taken : boolean);
 begin
   switch start_state
@@ -622,7 +701,9 @@ begin
 
     case PLACE:
       if !hold then
-        if fits(waiting[0]) then
+        if fits(waiting[0]) & store_taken then
+          cover "record write waits for a count" end_state != END_BEATS;
+        elsif fits(waiting[0]) then
           place(waiting[0]);
           store_taken := true;
           start_state := START_IDLE;
@@ -668,6 +749,7 @@ begin
         error "idle unit freed";
       end;
       assert aggregator_slot[aggregator] = slot "unit freed while another job holds it";
+      assert !entry_busy(aggregator) "aggregation engine freed while its writer entry is in use";
       aggregator_finished[aggregator] := false;
       aggregator_error[aggregator]    := false;
       undefine aggregator_slot[aggregator];
@@ -694,20 +776,18 @@ end;
 -- aggregation engine's held finished flag is cleared too.
 procedure hand_off(slot : job_slot_t);
 begin
-  cover "hand-off while the writer reads out another job" writer_count > 0;
+  cover "hand-off while the writer reads out another job" writer_busy();
   for engine : engine_t do
     if slot_engines[slot][engine] then
       free_engine(slot, engine);
       slot_engines[slot][engine] := false;
     end;
   end;
-  assert writer_count < AGGREGATORS "hand-off to a full writer queue";
-  writer_queue[writer_count].slot       := slot;
-  writer_queue[writer_count].aggregator := slot_aggregator[slot];
-  if writer_count = 0 then
-    writer_state := WRITER_TAKE;
+  alias entry : slot_aggregator[slot] do
+    assert !entry_busy(entry) "hand-off to a writer entry still in use";
+    entry_slot[entry]  := slot;
+    entry_words[entry] := 0;
   end;
-  writer_count := writer_count + 1;
   slot_writer[slot] := true;
   for stage : stage_t do
     end_delay[slot][stage] := NO_END;
@@ -728,6 +808,8 @@ begin
   alias job : slot_job[slot] do
     if pending(slot) = RESULTS_WRITTEN then
       assert slot_writer[slot] & end_served[job] "results-written flag of a slot not in the writer";
+      assert !results_served[job] "results-written flag served twice";
+      results_served[job] := true;
     else
       assert !end_served[job] "job end served twice";
       end_served[job] := true;
@@ -741,7 +823,7 @@ begin
     end_state  := STATUS;
     end_failed := false;
   elsif pending(slot) = JOB_FAILED then
-    cover "job failing during a read-out" writer_count > 0;
+    cover "job failing during a read-out" writer_busy();
     for engine : engine_t do
       if slot_engines[slot][engine] then
         unit_state[engine] := ABORTED;
@@ -758,44 +840,142 @@ begin
   end;
 end;
 
--- The count and the flag wait while the store's write port is taken.
-procedure writer_step(store_taken : boolean);
+-- An entry is idle again once its last burst is sent and its count written.
+procedure retire(entry : aggregator_t);
 begin
-  if !isundefined(writer_flag_slot) then
+  if entry_words[entry] = job_results(slot_job[entry_slot[entry]])
+   & !burst_full(entry) & !count_waiting(entry) then
+    undefine entry_slot[entry];
+    undefine entry_words[entry];
+  end;
+end;
+
+procedure take_word(entry : aggregator_t);
+begin
+  assert !burst_full(entry) "result word taken into a burst not yet sent";
+  assert !exists lower : aggregator_t do lower < entry & offers(lower) end
+         "result word taken ahead of a lower engine";
+  cover "two engines offer a word in one cycle"
+    exists other : aggregator_t do other != entry & offers(other) end;
+  cover "higher engine takes a word while the lower holds a full burst"
+    exists lower : aggregator_t do lower < entry & burst_full(lower) end;
+
+  result_valid[entry] := false;
+  entry_words[entry]  := entry_words[entry] + 1;
+  for other : aggregator_t do
+    filled_before[entry][other] := burst_waiting(other);
+  end;
+  burst_order[bursts_waiting] := entry;
+  bursts_waiting := bursts_waiting + 1;
+
+  if entry_words[entry] = job_results(slot_job[entry_slot[entry]]) then
+    for other : aggregator_t do
+      counted_before[entry][other] := count_waiting(other);
+    end;
+    count_order[counts_waiting] := entry;
+    counts_waiting := counts_waiting + 1;
+  end;
+end;
+
+-- The count goes into the slot record with the results-written flag.
+procedure write_count(entry : aggregator_t);
+var
+  position : position_t;
+begin
+  assert !exists other : aggregator_t do counted_before[entry][other] & count_waiting(other) end
+         "count written ahead of one whose last word came first";
+  alias slot : entry_slot[entry] do
+    slot_rows[slot]       := slot_job[aggregator_slot[entry]];
+    results_written[slot] := true;
+  end;
+
+  for i : position_t do
+    if i < counts_waiting & count_order[i] = entry then
+      position := i;
+    end;
+  end;
+  for i := 0 to AGGREGATORS - 2 do
+    if i >= position & i + 1 < counts_waiting then
+      count_order[i] := count_order[i + 1];
+    end;
+  end;
+  undefine count_order[counts_waiting - 1];
+  counts_waiting := counts_waiting - 1;
+  for other : aggregator_t do
+    counted_before[entry][other] := false;
+    counted_before[other][entry] := false;
+  end;
+  retire(entry);
+end;
+
+procedure send_burst(entry : aggregator_t);
+var
+  position : position_t;
+begin
+  for i : position_t do
+    if i < bursts_waiting & burst_order[i] = entry then
+      position := i;
+    end;
+  end;
+  for i := 0 to AGGREGATORS - 2 do
+    if i >= position & i + 1 < bursts_waiting then
+      burst_order[i] := burst_order[i + 1];
+    end;
+  end;
+  undefine burst_order[bursts_waiting - 1];
+  bursts_waiting := bursts_waiting - 1;
+  for other : aggregator_t do
+    filled_before[entry][other] := false;
+    filled_before[other][entry] := false;
+  end;
+  burst_sending := entry;
+  burst_beat    := RESULT_BEATS;
+end;
+
+-- The store's write port takes status beats, then one count, then the
+-- start sequencer's record write.
+procedure writer_step(offer : 0..AGGREGATORS; var store_taken : boolean);
+var
+  found  : boolean;
+  chosen : aggregator_t;
+begin
+  -- count and flag
+  if counts_waiting > 0 then
     if store_taken then
       cover "count and flag wait for the store" true;
+      cover "two counts wait for the store" counts_waiting = AGGREGATORS;
     else
-      slot_rows[writer_flag_slot]       := writer_flag_rows;
-      results_written[writer_flag_slot] := true;
-      undefine writer_flag_slot;
-      undefine writer_flag_rows;
+      write_count(count_order[0]);
+      store_taken := true;
     end;
   end;
 
-  if writer_count > 0 then
-    switch writer_state
-      case WRITER_TAKE:
-        assert isundefined(writer_flag_slot) "count and flag of two jobs waiting at once";
-        alias entry : writer_queue[0] do
-          writer_flag_slot := entry.slot;
-          writer_flag_rows := slot_job[aggregator_slot[entry.aggregator]];
-        end;
-        writer_state := WRITER_PRESENT;
-
-      case WRITER_BEATS:
-        for i := 0 to AGGREGATORS - 2 do
-          writer_queue[i] := writer_queue[i + 1];
-        end;
-        undefine writer_queue[AGGREGATORS - 1];
-        writer_count := writer_count - 1;
-        if writer_count > 0 then
-          writer_state := WRITER_TAKE;
-        else
-          undefine writer_state;
-        end;
-
-      else
+  -- one word, lowest engine first
+  found := false;
+  for entry : aggregator_t do
+    if !found & offers(entry) then
+      chosen := entry;
+      found  := true;
     end;
+  end;
+  if found then
+    take_word(chosen);
+  end;
+
+  -- beats of the burst being sent
+  if burst_beat > 0 then
+    burst_beat := burst_beat - 1;
+    if burst_beat = 0 then
+      read_turn := true;
+      chosen    := burst_sending;
+      undefine burst_sending;
+      retire(chosen);
+    end;
+  end;
+
+  -- next result word of an engine
+  if offer < AGGREGATORS then
+    result_valid[offer] := true;
   end;
 end;
 
@@ -814,6 +994,11 @@ begin
   return !isundefined(request) & request = ARGUMENT_READ;
 end;
 
+function channel_requesting() : boolean;
+begin
+  return exists engine : engine_t do requesting(engine) end;
+end;
+
 function round_can_start() : boolean;
 begin
   return !hold & !(exists queue : queue_t do poll_pending[queue] end)
@@ -822,25 +1007,35 @@ end;
 
 -- Requests are taken from the state at the start of the cycle, so a unit
 -- aborted in this cycle can still be granted the request it presented. A
--- cycle may pass without a grant while only channels request or an argument
--- read is presented, which stands for grants to channels outside the model.
+-- cycle may pass without a grant while only channels request and the
+-- dispatcher sends no beats, or while an argument read is presented, which
+-- stands for grants to channels outside the model. A run-time error is
+-- raised only before the tile reset, which keeps the run inside five minutes.
 -- An aggregation engine has its results ready in the cycle of its last column
--- data or, for a longer read-out of its groups, in the next. The choices are
--- only made where they change something.
-ruleset grant : grant_t; fail : boolean; late : boolean; round : boolean do
+-- data or, for a longer read-out of its groups, in the next. An engine in the
+-- writer offers its next result word in any cycle after the last was taken.
+-- The choices are only made where they change something.
+ruleset grant : grant_t; fail : boolean; late : boolean; round : boolean;
+        offer : 0..AGGREGATORS do
   rule "tile cycle"
     cycle_enabled()
     & (grant > ENGINES | requesting(grant))
-    & (grant <= ENGINES | !requesting(ENGINES) | argument_presented())
-    & (!fail | column_data_due()) & (!late | (!fail & aggregate_data_due()))
+    & (grant <= ENGINES | (!requesting(ENGINES) & !(requester_busy() & channel_requesting()))
+       | argument_presented())
+    & (!fail | (column_data_due() & resets = 0)) & (!late | (!fail & aggregate_data_due()))
     & (!round | round_can_start())
+    & (offer = AGGREGATORS | can_offer(offer))
   ==>
   var
     granted       : boolean;
     granted_state : unit_state_t;
     presenting    : boolean;
+    newly         : boolean;
     presented     : access_kind_t;
     poll_queue    : queue_t;
+    burst_entry   : aggregator_t;
+    reading       : boolean;
+    read_waited   : boolean;
     found         : boolean;
     chosen        : job_slot_t;
     ends          : array [job_slot_t] of end_t;
@@ -853,40 +1048,70 @@ ruleset grant : grant_t; fail : boolean; late : boolean; round : boolean do
     if grant < ENGINES then
       granted_state := unit_state[grant];
     end;
-    presenting := dispatcher_requesting();
+    presenting  := dispatcher_requesting();
+    newly       := presenting & isundefined(request);
+    read_waited := read_waiting();
+    reading     := start_state = LOAD | poll_wanted();
     if !isundefined(request) then
       presented := request;
       if request = POLL_READ then
         poll_queue := request_queue;
+      elsif request = RESULT_WRITE then
+        burst_entry := request_entry;
       end;
-    elsif status_presenting() then
-      presented := STATUS_WRITE;
-    elsif writer_presenting() then
-      presented := RESULT_WRITE;
-    elsif start_state = LOAD then
-      presented := ARGUMENT_READ;
     elsif presenting then
-      presented := POLL_READ;
-      found := false;
-      for queue : queue_t do
-        if !found & poll_pending[queue] then
-          poll_queue := queue;
-          found      := true;
+      if status_presenting() then
+        presented := STATUS_WRITE;
+      elsif writer_presenting() & !(read_turn & reading) then
+        presented   := RESULT_WRITE;
+        burst_entry := next_burst();
+      elsif start_state = LOAD then
+        presented := ARGUMENT_READ;
+      else
+        presented := POLL_READ;
+        found := false;
+        for queue : queue_t do
+          if !found & poll_pending[queue] then
+            poll_queue := queue;
+            found      := true;
+          end;
         end;
+        poll_pending[poll_queue] := false;
       end;
-      poll_pending[poll_queue] := false;
     end;
     if end_state = STATUS then
       cover "status request held while the writer's burst of its job is not presented"
         writer_holds(end_slot) & (isundefined(request) | request != RESULT_WRITE);
+      cover "status request held through the beats of its job's last burst"
+        writer_holds(end_slot) & burst_beat > 0 & entry_slot[burst_sending] = end_slot;
       if !isundefined(request) then
         cover "status request held behind a result write" request = RESULT_WRITE;
         cover "status request held behind an argument read" request = ARGUMENT_READ;
       end;
     end;
-    if presenting & isundefined(request) then
+
+    -- a waiting read goes ahead of the writer's next burst after a result
+    -- burst, even when a status write comes between
+    if newly then
       cover "END request presented ahead of the writer's burst"
         presented = STATUS_WRITE & writer_presenting();
+      cover "status presented after a result burst while a read waits for its turn"
+        presented = STATUS_WRITE & read_turn & read_waited & writer_presenting();
+      cover "read presented after a result burst ahead of a full burst"
+        presented != STATUS_WRITE & presented != RESULT_WRITE & read_turn & writer_presenting();
+      if presented = RESULT_WRITE then
+        assert !exists other : aggregator_t do filled_before[burst_entry][other] end
+               "result burst presented ahead of one that filled earlier";
+      end;
+      if presented != STATUS_WRITE then
+        read_turn := false;
+      end;
+    end;
+    if !read_waited | (newly & presented != STATUS_WRITE & presented != RESULT_WRITE) then
+      read_behind_burst := false;
+    elsif newly & presented = RESULT_WRITE then
+      assert !read_behind_burst "argument or poll read waited behind two result bursts";
+      read_behind_burst := true;
     end;
     for engine : engine_t do
       finishing[engine] := false;
@@ -990,9 +1215,9 @@ ruleset grant : grant_t; fail : boolean; late : boolean; round : boolean do
     assert !exists i : 0..PORT_DEPTH-1 do i < port_count & is_read(port[i]) & port[i].due = 0 end
            "read data due behind another access";
 
-    -- START sequencer and result writer
+    -- result writer, then the START sequencer's record write
+    writer_step(offer, store_taken);
     start_step(store_taken);
-    writer_step(store_taken);
 
     -- tile memory arbiter
     if granted & grant < ENGINES then
@@ -1021,11 +1246,11 @@ ruleset grant : grant_t; fail : boolean; late : boolean; round : boolean do
         case ARGUMENT_READ:
           start_state := LOAD_WAIT;
         case RESULT_WRITE:
-          alias job : slot_job[writer_queue[0].slot] do
+          alias job : slot_job[entry_slot[burst_entry]] do
             port[port_count - 1].job := job;
             results_issued[job] := results_issued[job] + 1;
           end;
-          writer_state := WRITER_BEATS;
+          send_burst(burst_entry);
         case STATUS_WRITE:
           cover "status write queued behind a result write of its job"
             exists i : 0..PORT_DEPTH-1 do
@@ -1048,12 +1273,15 @@ ruleset grant : grant_t; fail : boolean; late : boolean; round : boolean do
       undefine request;
       undefine request_queue;
       undefine request_discard;
+      undefine request_entry;
     end;
-    if presenting & grant != ENGINES & isundefined(request) then
+    if newly & grant != ENGINES then
       request := presented;
       if presented = POLL_READ then
         request_queue   := poll_queue;
         request_discard := false;
+      elsif presented = RESULT_WRITE then
+        request_entry := burst_entry;
       end;
     end;
 
@@ -1107,13 +1335,14 @@ ruleset queue : queue_t do
 end;
 
 -- A poll read already presented stays presented until its grant and is then
--- discarded like one already issued.
+-- discarded like one already issued. HOLD is set only before the tile reset,
+-- which keeps the run inside five minutes.
 rule "host sets HOLD"
-  !hold
+  !hold & resets = 0
 ==>
 begin
   hold := true;
-  cover "HOLD set during a read-out" writer_count > 0;
+  cover "HOLD set during a read-out" writer_busy();
   for queue : queue_t do
     poll_pending[queue] := false;
   end;
@@ -1167,11 +1396,24 @@ begin
   undefine drain_timer;
   undefine end_beat;
 
-  undefine writer_queue;
-  writer_count := 0;
-  undefine writer_state;
-  undefine writer_flag_slot;
-  undefine writer_flag_rows;
+  undefine entry_slot;
+  undefine entry_words;
+  undefine burst_order;
+  bursts_waiting := 0;
+  undefine burst_sending;
+  burst_beat := 0;
+  undefine request_entry;
+  undefine count_order;
+  counts_waiting := 0;
+  read_turn      := false;
+  for aggregator : aggregator_t do
+    result_valid[aggregator] := false;
+    for other : aggregator_t do
+      filled_before[aggregator][other]  := false;
+      counted_before[aggregator][other] := false;
+    end;
+  end;
+  read_behind_burst := false;
 
   for engine : engine_t do
     unit_state[engine]    := IDLE;
@@ -1196,7 +1438,7 @@ begin
   cover "tile reset with a later job of the queue ended and an earlier one not"
     exists job : job_t do
       job > 0 & job < AGGREGATE_JOBS & run[job] = ENDED & run[job - 1] != ENDED end;
-  cover "tile reset during a read-out" writer_count > 0;
+  cover "tile reset during a read-out" writer_busy();
   for i : 0..PORT_DEPTH-1 do
     if i < port_count & !is_read(port[i]) & !port[i].performed then
       perform_write(port[i]);
@@ -1216,6 +1458,7 @@ begin
     if run[job] = RUNNING then
       run[job] := NOT_RUN;
       undefine end_served[job];
+      undefine results_served[job];
       undefine results_issued[job];
       undefine results_performed[job];
     end;
@@ -1275,6 +1518,7 @@ begin
     status_written[job] := false;
   end;
   undefine end_served;
+  undefine results_served;
   undefine results_issued;
   undefine results_performed;
 end;
@@ -1301,13 +1545,15 @@ invariant "job ending lost"
         | (end_state != END_IDLE & end_state != END_BEATS & end_slot = slot))
   end;
 
--- A slot in the writer is queued, has its count on the way, or is flagged.
+-- A slot in the writer holds its entry, or its results-written flag is set,
+-- delayed or being served.
 invariant "slot in the writer lost"
   forall slot : job_slot_t do
     slot_writer[slot]
-    -> ((exists i : entry_t do i < writer_count & writer_queue[i].slot = slot end)
-        | (!isundefined(writer_flag_slot) & writer_flag_slot = slot)
-        | results_written[slot])
+    -> ((exists entry : aggregator_t do entry_busy(entry) & entry_slot[entry] = slot end)
+        | results_written[slot]
+        | (exists stage : stage_t do end_delay[slot][stage] = RESULTS_WRITTEN end)
+        | (end_state = STATUS & end_slot = slot))
   end;
 
 cover "job ended by a run-time error"
@@ -1317,11 +1563,24 @@ cover "pipeline stage waits for its stage input"
   exists engine : engine_t do unit_state[engine] = STREAM_WAIT end;
 
 cover "two jobs in the writer"
-  writer_count = 2;
+  forall entry : aggregator_t do entry_busy(entry) end;
+
+cover "both entries hold a full burst"
+  forall entry : aggregator_t do burst_full(entry) end;
+
+cover "both entries hold a full burst, one the grouped job's second"
+  (forall entry : aggregator_t do burst_full(entry) end)
+  & exists entry : aggregator_t do entry_words[entry] = GROUP_RESULTS end;
+
+cover "two results-written flags in the delay registers"
+  exists slot : job_slot_t do exists other : job_slot_t do
+    slot < other
+    & (exists stage : stage_t do end_delay[slot][stage] = RESULTS_WRITTEN end)
+    & (exists stage : stage_t do end_delay[other][stage] = RESULTS_WRITTEN end) end end;
 
 liveness "every job ends and frees its units"
   (forall job : job_t do run[job] = ENDED end)
   & (forall engine : engine_t do unit_state[engine] = IDLE end)
   & (forall aggregator : aggregator_t do isundefined(aggregator_slot[aggregator]) end)
   & (forall slot : job_slot_t do isundefined(slot_job[slot]) end)
-  & writer_count = 0;
+  & !writer_busy();

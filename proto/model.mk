@@ -21,7 +21,9 @@ MODEL_CFLAGS      := -O2 -mcx16
 
 MODEL_FAULTS := host_link_replay host_link_commit dispatcher_status dispatcher_overtake \
                 dispatcher_drain dispatcher_pulse dispatcher_turn dispatcher_mask \
-                dispatcher_hold dispatcher_cut dispatcher_count
+                dispatcher_hold dispatcher_cut dispatcher_count dispatcher_word \
+                dispatcher_full dispatcher_fill dispatcher_read dispatcher_order \
+                dispatcher_flag dispatcher_release
 
 host_link_replay_model    := host_link
 host_link_replay_edit     := s/^      replay(frame);$$/      perform(frame);/
@@ -61,21 +63,58 @@ dispatcher_mask_model     := dispatcher
 dispatcher_mask_edit      := s/^  elsif !slot_writer\[slot\] then$$/  elsif !slot_writer[slot] | !results_written[slot] then/
 dispatcher_mask_error     := job end served twice
 
-# The status request of a slot in the writer is not held behind its burst.
+# The status request of a slot in the writer is not held behind its bursts.
 dispatcher_hold_model     := dispatcher
 dispatcher_hold_edit      := s/^  return end_state = STATUS \& !writer_holds(end_slot);$$/  return end_state = STATUS;/
-dispatcher_hold_error     := without all its results|status word performed before a result write|result write performed after the status word
+dispatcher_hold_error     := without all its results|status word performed before a result write|result write performed after the status word|writer entry is in use
 
 # The hand-off frees the upstream engines but leaves them in the slot's list.
 dispatcher_cut_model      := dispatcher
 dispatcher_cut_edit       := /^procedure hand_off/,/^end;$$/s/^      slot_engines\[slot\]\[engine\] := false;$$/      slot_engines[slot][engine] := true;/
 dispatcher_cut_error      := unit freed while another job holds it|idle unit freed
 
-# The count is written from the newest entry's engine instead of the engine the
-# writer took the words from.
+# The count is written from the engine of the newest waiting count instead of
+# the engine the entry took the words from.
 dispatcher_count_model    := dispatcher
-dispatcher_count_edit     := s/^      slot_rows\[writer_flag_slot\]       := writer_flag_rows;$$/      slot_rows[writer_flag_slot]       := slot_job[aggregator_slot[writer_queue[writer_count - 1].aggregator]];/
+dispatcher_count_edit     := s/^    slot_rows\[slot\]       := slot_job\[aggregator_slot\[entry\]\];$$/    slot_rows[slot]       := slot_job[aggregator_slot[count_order[counts_waiting - 1]]];/
 dispatcher_count_error    := rows out of another job
+
+# Words are taken from the highest engine offering one.
+dispatcher_word_model     := dispatcher
+dispatcher_word_edit      := s/^    if !found \& offers(entry) then$$/    if offers(entry) then/
+dispatcher_word_error     := result word taken ahead of a lower engine
+
+# An engine offers while its entry holds a full burst not yet sent.
+dispatcher_full_model     := dispatcher
+dispatcher_full_edit      := s/^  return result_valid\[entry\] \& !burst_full(entry);$$/  return result_valid[entry];/
+dispatcher_full_error     := result word taken into a burst not yet sent
+
+# Full bursts are sent lower engine first instead of in fill order.
+dispatcher_fill_model     := dispatcher
+dispatcher_fill_edit      := s/^  return burst_order\[0\];$$/  return (burst_order[0] < burst_order[bursts_waiting - 1] ? burst_order[0] : burst_order[bursts_waiting - 1]);/
+dispatcher_fill_error     := result burst presented ahead of one that filled earlier
+
+# No read goes ahead of the writer's next burst after a result burst.
+dispatcher_read_model     := dispatcher
+dispatcher_read_edit      := s/^      elsif writer_presenting() \& !(read_turn \& reading) then$$/      elsif writer_presenting() then/
+dispatcher_read_error     := read waited behind two result bursts
+
+# The newest waiting count is written first.
+dispatcher_order_model    := dispatcher
+dispatcher_order_edit     := s/^      write_count(count_order\[0\]);$$/      write_count(count_order[counts_waiting - 1]);/
+dispatcher_order_error    := count written ahead of one whose last word came first
+
+# One register holds the results-written flag of the latest count, so an
+# earlier slot's flag is dropped before the end sequencer takes it.
+dispatcher_flag_model     := dispatcher
+dispatcher_flag_edit      := s/^    results_written\[slot\] := true;$$/    for other : job_slot_t do results_written[other] := other = slot; end;/
+dispatcher_flag_error     := slot in the writer lost|job ending lost|liveness
+
+# The status request is held only until its job's last word is taken, not
+# until the last beat of its last burst.
+dispatcher_release_model  := dispatcher
+dispatcher_release_edit   := s/^           entry_busy(entry) \& entry_slot\[entry\] = slot end;$$/           entry_busy(entry) \& entry_slot[entry] = slot \& entry_words[entry] < job_results(slot_job[slot]) end;/
+dispatcher_release_error  := without all its results|status word performed before a result write|result write performed after the status word|writer entry is in use
 
 MODEL_PASS   := $(MODEL_NAMES:%=$(MODEL_BUILD)/%.pass)
 MODEL_CAUGHT := $(MODEL_FAULTS:%=$(MODEL_BUILD)/%.caught)

@@ -227,7 +227,7 @@ control-side-by-side-long:
 	    python3 $(CONTROL_TB)/run.py tile --module test_side_by_side)
 
 control-test: control-lint control-icarus control-placer control-trace control-tile control-no-matchers \
-              control-contract control-writer control-writer-cx
+              control-contract control-writer control-writer-cx control-side-by-side
 
 # ------------------------------------------------------------------------------
 # Out-of-context timing at 50 MHz with a third of margin (outside CI)

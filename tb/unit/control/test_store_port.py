@@ -250,7 +250,7 @@ class Calibration:
 async def calibrate(bench, aligned, status, label):
     """Offsets that put the aligned last words from c - 1, the status beat 0
     in c, and the placed job's record writes on a free port."""
-    guess = Plan(last=-1, finish=-8, release=60, aligned=aligned, status=status)
+    guess = Plan(last=-1, finish=-8, release=-40, aligned=aligned, status=status)
     first = await scenario(bench, guess, label + " calibration")
     lasts = [index - first.c for index in first.last_words][:aligned]
     beat = next((index for index in first.beats if index >= first.selection.unit.finish), None)

@@ -38,7 +38,7 @@ TEST_SETS = {
            "trace_extremes", "chain_beside_readout", "posted_during_readout",
            "handoff_units_reused", "aggregations_ending_close", "failing_beside_readout",
            "back_to_back_readouts", "tile_reset_mid_readout", "readout_determinism",
-           "extremes_group_order"],
+           "extremes_group_order", "mix_m_twice"],
     "full": ["q6", "engines", "errors", "tile_reset_mid_traffic", "reset_no_rerun",
              "link_drop_reconnect", "lost_response", "trace_determinism",
              "board_reset_mid_traffic", "link_rules", "console_and_flash", "starvation",
@@ -49,7 +49,9 @@ TEST_SETS = {
              "trace_extremes", "chain_beside_readout", "posted_during_readout",
              "handoff_units_reused", "aggregations_ending_close", "failing_beside_readout",
              "back_to_back_readouts", "tile_reset_mid_readout", "readout_determinism",
-             "extremes_every_row_counts", "extremes_group_order", "extremes_group_range"],
+             "extremes_every_row_counts", "extremes_group_order", "extremes_group_range",
+             "four_readouts", "beside_four_readouts", "mix_m_twice", "overlapped_with_host",
+             "failing_during_readouts", "hold_during_readouts", "tile_reset_during_readouts"],
     "smoke": ["q6"],
 }
 
@@ -96,7 +98,8 @@ def main():
     parser.add_argument("--tests", nargs="*", help="tests to run in place of the set")
     parser.add_argument("--coverage", action="store_true", help="line coverage build")
     parser.add_argument("--netlist", help="synthesized netlist in place of the RTL")
-    parser.add_argument("--module", nargs="+", default=["test_top", "test_writer"],
+    parser.add_argument("--module", nargs="+",
+                        default=["test_top", "test_writer", "test_side_by_side"],
                         help="test modules")
     parser.add_argument("--waves", action="store_true")
     parser.add_argument("--public", nargs="*", default=[],
@@ -105,6 +108,8 @@ def main():
     parser.add_argument("--plant", help="testbench module of a planted fault (Verilog file)")
     parser.add_argument("--expect-failure", metavar="REGEX",
                         help="pass only when every test passes and the log fails on REGEX alone")
+    parser.add_argument("--replace", action="append", default=[], metavar="SOURCE=COPY",
+                        help="build with COPY in place of the repository file SOURCE")
     arguments = parser.parse_args()
 
     build = pathlib.Path(arguments.build).resolve()
@@ -125,6 +130,9 @@ def main():
         power_up_us = FULL_POWER_UP_US
     else:
         design = rtl_sources() + models(PRIMITIVE_MODELS)
+        for item in arguments.replace:
+            original, copy = item.split("=", 1)
+            design[design.index(ROOT / original)] = pathlib.Path(copy).resolve()
     sources = design + models(BOARD_MODELS) + [HERE / "tb_top.v"]
     if arguments.plant:
         plant = pathlib.Path(arguments.plant).resolve()

@@ -23,14 +23,10 @@ REPLY_EVENTS = 1 << 6
 TRACE_ENTRIES = 6144
 TRACE_OVERFLOW = 1 << 3
 
-# Specification figures of the dispatcher beside a read-out (section 7.7): the
-# longest wait of a dispatcher request behind one writer burst, and the same
-# with no channel requesting
-WRITER_WAIT = 40
-QUIET_WRITER_WAIT = 9
 LATENCY = 16
 GROUP_CYCLES = 37
 MATCHER_READS = 37
+WORD_WAIT = 13
 
 # Fetch to start on an idle tile in the specification's table, which was
 # measured on the tile-level bench. The start bounds use each job's own idle
@@ -41,18 +37,49 @@ IDLE_FETCH_TO_START = {"one-stage selection": 100}
 JOB_LIMIT_US = rows(2000, 8000)
 
 
-def beside_bound(alone):
-    """Least T' with T' = T + 4 x (ceil(T' / 37) + 2) + W."""
-    bound = alone + WRITER_WAIT
+# =============================================================================
+# Bounds of the dispatcher beside read-outs (specification section 7.7)
+# =============================================================================
+
+CHANNELS = 8
+
+
+def request_wait(channels):
+    """W_k, the longest wait of a dispatcher request behind one request.
+
+    Channels of jobs that follow one another in a window are counted once
+    each, so the count is cut to the eight the arbiter has.
+    """
+    channels = min(channels, CHANNELS)
+    return 4 * channels + 8 if channels else 9
+
+
+def grant_wait(channels):
+    """Longest wait of a presented dispatcher request for its grant."""
+    return 4 * min(channels, CHANNELS) + 3
+
+
+def service_cycles(channels, held=False, drained=False):
+    """Longest end service: a hand-off or a status, a held status, a drain."""
+    wait = request_wait(channels)
+    if held:
+        return 12 * wait + 13
+    return 2 * wait + 13 + (LATENCY + 8 if drained else 0)
+
+
+def chain_bound(alone, readouts, channels):
+    """Least T' with T' = T + 4 x r x (ceil(T' / 37) + 2) + W_k."""
+    wait = request_wait(channels)
+    bound = alone + wait
     while True:
-        following = alone + 4 * (math.ceil(bound / GROUP_CYCLES) + 2) + WRITER_WAIT
+        following = alone + 4 * readouts * (math.ceil(bound / GROUP_CYCLES) + 2) + wait
         if following == bound:
             return bound
         bound = following
 
 
 def fetch_bound(poll_interval):
-    return poll_interval + 5 * (QUIET_WRITER_WAIT + 4) + LATENCY + 4
+    return poll_interval + 5 * (request_wait(0) + 4) + LATENCY + 4
 
 
 def argument_block(plan):
@@ -122,6 +149,100 @@ class Port:
 
 def read_areas(plan):
     return {burst for address, length in columns_of(plan) for burst in bursts(address, length)}
+
+
+
+def is_aggregation(plan):
+    return plan.outcome.placement.output_channel is None
+
+
+def channels_of(plan):
+    return len(plan.outcome.placement.units()[1])
+
+
+def groups_of(plan):
+    """Group count of the final stage, from word 1 of its stage burst."""
+    _, stages = argument_block(plan)
+    return stages[-1][1] & 0x3FF if is_aggregation(plan) else 0
+
+
+def output_area(plan):
+    """Burst addresses of the result block or output column, without the guard burst."""
+    address, length = plan.clears[0]
+    return set(bursts(address, length - BURST))
+
+
+class Seen:
+    """Requests of one plan on the tile memory port, in enabled cycles of the watch.
+
+    The port shows a request two cycles after its grant, so every difference
+    of two figures here is one of grants.
+    """
+
+    def __init__(self, port, plan, status=True):
+        self.plan = plan
+        self.reads = port.cycles(0, read_areas(plan))
+        self.writes = port.cycles(1, output_area(plan))
+        statuses = port.cycles(1, [plan.status // BURST])
+        assert self.reads, f"{plan.name}: no column read on the tile memory port"
+        if status:
+            assert len(statuses) == 1, f"{plan.name}: {len(statuses)} status writes"
+        self.status = statuses[0] if statuses else None
+
+    @property
+    def first_read(self):
+        return self.reads[0]
+
+    @property
+    def last_read(self):
+        return self.reads[-1]
+
+    @property
+    def end_to_status(self):
+        return self.status - self.last_read
+
+    def active(self, first, last):
+        """Whether a channel of the plan requests between two cycles."""
+        requests = self.reads if is_aggregation(self.plan) else self.reads + self.writes
+        return any(first <= cycle <= last for cycle in requests)
+
+
+def readout_bound(seen, alone, others):
+    """End-to-status bound of an aggregation job beside other jobs (spec 7.7).
+
+    Its end is taken at its last column read, which comes a fixed number of
+    cycles before its end flag when both its ports read channels, and its
+    figure alone is measured the same way. The grant of its status request is
+    added once, because the port shows grants. A burst becomes full only
+    after the one before it was sent, so each burst's wait takes W_k from the
+    channels requesting since the previous result write. The end services
+    counted are the hand-off of every other aggregation job whose last read
+    falls from one service before this job's last read to its status, and
+    every other status in that time.
+    """
+    first, last = seen.last_read, seen.status
+
+    def requesting(low, high):
+        return min(CHANNELS, sum(channels_of(other.plan) for other in others
+                                 if other.active(low, high)))
+
+    channels = requesting(first, last)
+    service = service_cycles(channels)
+    statuses = [other for other in others if first <= other.status <= last]
+    handoffs = [other for other in others if is_aggregation(other.plan)
+                and first - service <= other.last_read <= last]
+    sent = [first] + seen.writes
+    burst_waits = sum(9 * request_wait(requesting(low, high)) + 1
+                      for low, high in zip(sent, sent[1:]))
+    terms = (WORD_WAIT * max(1, groups_of(seen.plan))
+             + burst_waits
+             + request_wait(channels) * len(statuses)
+             + service * len(handoffs)
+             + sum(service_cycles(channels, held=is_aggregation(other.plan),
+                                  drained=bool(other.plan.outcome.status.error))
+                   for other in statuses)
+             + grant_wait(channels))
+    return alone + terms, channels
 
 
 async def written_at(bench, address, value, limit_us=200):
@@ -287,14 +408,19 @@ def during_readout(records, grouped, plan, faults, replies=True):
 # =============================================================================
 
 async def run_beside(bench, space, plans, poll_interval, faults):
-    """Plans posted under hold from a tile reset; queues disabled once they have fetched."""
+    """Plans posted under hold from a tile reset; queues disabled once they have fetched.
+
+    Returns the status words, the trace and the tile memory port.
+    """
     await bench.tile_reset(poll_interval)
     rings = rings_for(space, plans, 0x6100)
     await post_all(bench, rings, plans)
+    watch = port_watch(bench.dut)
     await bench.hold(False)
     await disable_when_fetched(bench, rings, rings)
     statuses = await finish(bench, plans, faults)
-    return statuses, await read_trace(bench)
+    watch.stop()
+    return statuses, await read_trace(bench), Port(watch.rows())
 
 
 def quiet_run(records, plan, faults):
@@ -319,46 +445,55 @@ async def chain_beside_readout(dut):
     faults = []
     figures = {}
 
+    # The write chain is held to T' beside one read-out, and the chain ending
+    # in aggregation to the end-to-status bound from its own figure alone.
     for kind, build in (("chain", top_jobs.write_chain), ("extremes", top_jobs.extremes_chain)):
         alone = build(space, chain_rows, f"{kind}_alone", seed=110)
-        (status,), records = await run_beside(bench, space, [alone], poll_interval, faults)
+        (status,), records, port = await run_beside(bench, space, [alone], poll_interval,
+                                                    faults)
         quiet_run(records, alone, faults)
         engines = dispatch_of(records, alone).engines
-        figures[kind] = {"alone": status.tile_cycles}
+        alone_end = Seen(port, alone).end_to_status
+        figures[kind] = {"alone": status.tile_cycles, "end to status alone": alone_end}
 
         for groups in (16, 512):
             grouped = top_jobs.grouped_after_selection(space, grouped_rows, groups,
                                                        f"grouped_{groups}_beside_{kind}")
             chain = build(space, chain_rows, f"{kind}_beside_{groups}", seed=110)
-            statuses, records = await run_beside(bench, space, [grouped, chain],
-                                                 poll_interval, faults)
+            statuses, records, port = await run_beside(bench, space, [grouped, chain],
+                                                       poll_interval, faults)
             if not waits_for(chain, grouped):
                 faults.append(f"{chain.name} does not wait for the units of {grouped.name}")
             if dispatch_of(records, chain).engines != engines:
                 faults.append(f"{chain.name} ran on {dispatch_of(records, chain).engines}, "
                               f"alone on {engines}")
-            if kind == "chain":
-                during_readout(records, grouped, chain, faults)
-                quiet_run(records, chain, faults)
+            during_readout(records, grouped, chain, faults)
+            quiet_run(records, chain, faults)
             figures[kind][groups] = statuses[1].tile_cycles
             figures[kind][f"grouped_{groups}"] = statuses[0].tile_cycles
 
-    alone = figures["chain"]["alone"]
-    bound = beside_bound(alone)
-    dut._log.info("writer: chain T %d alone, bound %d, beside 16 groups %d, beside 512 "
-                  "groups %d; extremes chain %d alone, %d and %d beside; grouped jobs %s",
-                  alone, bound, figures["chain"][16], figures["chain"][512],
-                  figures["extremes"]["alone"], figures["extremes"][16],
-                  figures["extremes"][512],
-                  {key: value for kind in figures.values() for key, value in kind.items()
-                   if str(key).startswith("grouped")})
+            beside, other = Seen(port, chain), Seen(port, grouped)
+            channels = channels_of(grouped) if other.active(beside.first_read, beside.status) \
+                else 0
+            if kind == "chain":
+                held = other.status < beside.status
+                bound = chain_bound(status.tile_cycles, 1, channels) \
+                    + (service_cycles(channels, held=True) if held else 0)
+                measured = statuses[1].tile_cycles
+            else:
+                bound, channels = readout_bound(beside, alone_end, [other])
+                measured = beside.end_to_status
+                figures[kind][f"end to status {groups}"] = measured
+            figures[kind][f"bound {groups}"] = bound
+            if measured > bound:
+                faults.append(f"{chain.name}: {measured} cycles, bound {bound} from "
+                              f"{figures[kind]['alone']} tile cycles and {alone_end} from the "
+                              f"last read to the status alone, {channels} channels requesting")
+
+    dut._log.info("writer: chain %s; extremes chain %s", figures["chain"], figures["extremes"])
     if figures["chain"][16] != figures["chain"][512]:
         faults.append(f"chain: {figures['chain'][16]} tile cycles beside 16 groups, "
                       f"{figures['chain'][512]} beside 512")
-    for groups in (16, 512):
-        if figures["chain"][groups] > bound:
-            faults.append(f"chain beside {groups} groups: {figures['chain'][groups]} tile "
-                          f"cycles, bound {bound} from {alone} alone")
     assert not faults, "; ".join(faults)
     bench.check_board()
 
@@ -436,7 +571,7 @@ def check_posted(port, records, plan, slot, written, poll_interval, idle, others
     started = fetch_to_start(records, plan, slot)
     reads = argument_reads(plan)
     figures = {"write to fetch": fetched - write_cycle, "fetch bound": fetch_bound(poll_interval),
-               "fetch to start": started, "start bound": idle + QUIET_WRITER_WAIT * reads,
+               "fetch to start": started, "start bound": idle + request_wait(0) * reads,
                "idle fetch to start": idle}
     for other in others:
         late = [cycle for cycle in port.cycles(0, read_areas(other)) if cycle >= write_cycle]
@@ -596,8 +731,8 @@ async def aggregations_ending_close(dut):
             place_beside(chain, in_writer=[grouped_placed, total_placed]) is None:
         faults.append(f"{chain.name} does not wait for the units of {total.name}")
 
-    # The chain runs on the sum's units during the read-out, and the sum's
-    # status follows the grouped job's.
+    # The chain runs on the sum's units during the grouped read-out. The sum's
+    # read-out is one burst, so its status comes before the grouped job's.
     figures, write_cycle = check_posted(port, records, chain, slot, written, poll_interval,
                                         idle, [grouped, total], faults)
     if not write_cycle > sum_last:
@@ -606,10 +741,18 @@ async def aggregations_ending_close(dut):
     if not chain_engines <= set(dispatch_of(records, total).engines):
         faults.append(f"{chain.name} ran on {sorted(chain_engines)}, not on the sum's engines")
     grouped_end, sum_end = end_of(records, grouped).cycle, end_of(records, total).cycle
-    if not end_of(records, chain).cycle < grouped_end < sum_end:
+    if not (end_of(records, chain).cycle < grouped_end and sum_end < grouped_end):
         faults.append(f"job ends at {end_of(records, chain).cycle} (chain), {grouped_end} "
                       f"(grouped) and {sum_end} (sum)")
-    bound = beside_bound(alone_cycles_figure)
+    running = Seen(port, chain)
+    others = [Seen(port, plan) for plan in (grouped, total)]
+    readouts = [other for other in others
+                if other.last_read < running.status and other.status > running.first_read]
+    channels = sum(channels_of(other.plan) for other in others
+                   if other.active(running.first_read, running.status))
+    bound = chain_bound(alone_cycles_figure, len(readouts), channels) + sum(
+        service_cycles(channels, held=True) for other in others
+        if running.first_read <= other.status <= running.status)
     if statuses[0].tile_cycles > bound:
         faults.append(f"{chain.name}: {statuses[0].tile_cycles} tile cycles, bound {bound} "
                       f"from {alone_cycles_figure} alone")
@@ -663,7 +806,7 @@ async def failing_beside_readout(dut):
 
 
 # =============================================================================
-# 6 Back-to-back read-outs
+# 6 Read-outs of both slots under way at once
 # =============================================================================
 
 @cocotb.test(timeout_time=8 * SCALE, timeout_unit="ms")
@@ -674,8 +817,9 @@ async def back_to_back_readouts(dut):
     faults = []
 
     # The longer job takes slot 0. The shorter one is fetched once it is
-    # placed, takes slot 1, ends first and is read out while the longer one
-    # ends, so the writer goes from slot 1 to slot 0.
+    # placed, takes slot 1 and ends first. The longer one ends during that
+    # read-out and its 16 groups are read out beside it, so its status comes
+    # first.
     longer = top_jobs.grouped_runs(space, rows(600, 6000), 16, "longer_16", extremes=False,
                                    seed=160)
     shorter = top_jobs.grouped_runs(space, rows(200, 2000), rows(64, 256), "shorter_first",
@@ -691,13 +835,13 @@ async def back_to_back_readouts(dut):
         faults.append(f"both jobs count {counts[0]} rows")
     shorter_end, longer_end = end_of(records, shorter).cycle, end_of(records, longer).cycle
     longer_rows = last_channel_reply(records, longer)
-    if not last_channel_reply(records, shorter) < longer_rows < shorter_end < longer_end:
+    if not last_channel_reply(records, shorter) < longer_rows < longer_end < shorter_end:
         faults.append(f"rows read by {last_channel_reply(records, shorter)} and {longer_rows}, "
-                      f"status words at {shorter_end} and {longer_end}: the read-outs were "
-                      f"not back to back")
+                      f"status words at {shorter_end} and {longer_end}: the longer job was not "
+                      f"read out within the shorter one's read-out")
     dut._log.info("writer: rows out %s, longer job's rows read %d cycles before the shorter "
-                  "one's status, its status %d cycles after", counts, shorter_end - longer_rows,
-                  longer_end - shorter_end)
+                  "one's status, its status %d cycles before it", counts,
+                  shorter_end - longer_rows, shorter_end - longer_end)
     assert not faults, "; ".join(faults)
     bench.check_board()
 

@@ -77,7 +77,7 @@ $(TOP_DIR)/plants.stamp: $(TOP_DIR)/plants.settings top-force
 
 define top_run
 	@mkdir -p $(TOP_DIR)
-	$(TOP_RUN) --build $(TOP_DIR)/$(1) $(TOP_SETTINGS_$(1)) $(2) \
+	$(TOP_ENV_$(1)) $(TOP_RUN) --build $(TOP_DIR)/$(1) $(TOP_SETTINGS_$(1)) $(2) \
 	    --summary $(TOP_DIR)/$(1).json > $(TOP_DIR)/$(1).log 2>&1 || \
 	    { grep -E "failed|Error|error|ERROR|COLLISION|no line starting" $(TOP_DIR)/$(1).log | tail -40; \
 	      echo "top: $(1) failed, log in $(TOP_DIR)/$(1).log"; exit 1; }
@@ -88,7 +88,7 @@ endef
 $(TOP_DIR)/ci.pass: $(TOP_DIR)/ci.stamp
 	$(call top_run,ci)
 
-$(TOP_DIR)/full.pass: $(TOP_DIR)/full.stamp
+$(TOP_DIR)/full.pass: $(TOP_DIR)/full.stamp $(TOP_DIR)/writer_1_3_full.json
 	$(call top_run,full)
 
 $(TOP_DIR)/icarus.pass: $(TOP_DIR)/icarus.stamp
@@ -181,10 +181,10 @@ $(TOP_DIR)/plants.pass: $(foreach name,$(TOP_PLANT_NAMES),$(TOP_DIR)/plant_$(nam
 # ------------------------------------------------------------------------------
 
 # The figure is written even when a test fails, and the target then fails too.
-$(TOP_DIR)/coverage.pass: $(TOP_DIR)/coverage.stamp
+$(TOP_DIR)/coverage.pass: $(TOP_DIR)/coverage.stamp $(TOP_DIR)/writer_1_3_small.json
 	@mkdir -p $(TOP_DIR)
 	rm -f $(TOP_DIR)/coverage/coverage.dat
-	$(TOP_RUN) --build $(TOP_DIR)/coverage $(TOP_SETTINGS_coverage) \
+	$(TOP_ENV_coverage) $(TOP_RUN) --build $(TOP_DIR)/coverage $(TOP_SETTINGS_coverage) \
 	    --summary $(TOP_DIR)/coverage.json > $(TOP_DIR)/coverage.log 2>&1; \
 	    echo $$? > $(TOP_DIR)/coverage.status
 	verilator_coverage --write-info $(TOP_DIR)/coverage/coverage.info \
@@ -197,3 +197,30 @@ $(TOP_DIR)/coverage.pass: $(TOP_DIR)/coverage.stamp
 	    { echo "top: tests failed in the coverage run, log in $(TOP_DIR)/coverage.log"; exit 1; }
 	@test "$$(cat $(TOP_DIR)/coverage.figure)" = 0
 	touch $@
+
+# ------------------------------------------------------------------------------
+# Four read-outs on the result writer of release 1.3
+# ------------------------------------------------------------------------------
+# four_readouts compares its last status with the same case on a top level
+# whose dispatcher is taken from the release, which records its figures first.
+
+TOP_WRITER_RELEASE := 38b80ef
+TOP_WRITER_SOURCE  := rtl/tile/control/sb_dispatcher.v
+TOP_WRITER_OLD     := $(TOP_DIR)/writer_1_3
+
+TOP_SETTINGS_writer_1_3_small = --tests four_readouts --size small
+TOP_SETTINGS_writer_1_3_full  = --tests four_readouts --size full
+
+TOP_ENV_full     = SIDE_BY_SIDE_RELEASE_1_3=$(abspath $(TOP_DIR)/writer_1_3_full.json)
+TOP_ENV_coverage = SIDE_BY_SIDE_RELEASE_1_3=$(abspath $(TOP_DIR)/writer_1_3_small.json)
+
+$(TOP_DIR)/writer_1_3_%.json: $(TOP_DIR)/writer_1_3_%.stamp
+	@mkdir -p $(TOP_WRITER_OLD)
+	git show $(TOP_WRITER_RELEASE):$(TOP_WRITER_SOURCE) > $(TOP_WRITER_OLD)/sb_dispatcher.v
+	SIDE_BY_SIDE_RECORD=$(abspath $@).new $(TOP_RUN) --build $(TOP_WRITER_OLD)/$* \
+	    $(TOP_SETTINGS_writer_1_3_$*) \
+	    --replace $(TOP_WRITER_SOURCE)=$(TOP_WRITER_OLD)/sb_dispatcher.v \
+	    > $(TOP_DIR)/writer_1_3_$*.log 2>&1 || \
+	    { grep -E "failed|Error|error|ERROR" $(TOP_DIR)/writer_1_3_$*.log | tail -20; \
+	      echo "top: release 1.3 writer run failed, log in $(TOP_DIR)/writer_1_3_$*.log"; exit 1; }
+	mv $@.new $@

@@ -620,10 +620,9 @@ async def status_order_two_readouts(dut):
     bench, monitor, rings, takes = await started(dut)
     probe = DispatcherProbe(bench)
     rng = random.Random(SEED + 76)
-    late = sum_job("lower slot", 0, rng, 700)
+    late_values = values(rng, 2000)
     early = sum_job("higher slot", 1, rng, 300, groups=16)
-    for job in (late, early):
-        job.load(bench.memory)
+    early.load(bench.memory)
     failing_values = values(rng, 6000)
     failing_ids = [rng.randrange(8) for _ in range(6000)]
     faults, notes = [], []
@@ -631,8 +630,14 @@ async def status_order_two_readouts(dut):
     bad_row = 800
     slope = 1.5
     previous = None
+    late_rows = 930
+    late_slope = 1.0
+    late_previous = None
     reached = None
-    for attempt in range(12):
+    for attempt in range(20):
+        late = sum_job("lower slot", 0, rng, late_rows)
+        late.columns = [late_values[:late_rows]]
+        late.load(bench.memory)
         failing = sum_job("failing", 2, rng, 6000, groups=8)
         ids = list(failing_ids)
         ids[bad_row] = 8 + 5
@@ -653,25 +658,37 @@ async def status_order_two_readouts(dut):
         counts = {name: probe.count_writes(slots[name]) for name in ("lower slot", "higher slot")}
         drain = probe.services(drained)
         both = [row.index for row in probe.rows if row.flag_pending >> low & row.flag_pending >> high
-                & 1 and row.end_state != E_IDLE and row.end_slot == drained]
-        notes.append("bad row %d: slots %s, hand-offs %s, counts %s, drain from %s, free %s, both "
-                     "pending %s" % (bad_row, slots, handoff, counts, drain,
-                                     records["failing"]["free"], both[:1]))
+                & row.slot_writer >> low & row.slot_writer >> high & 1
+                and row.end_state != E_IDLE and row.end_slot == drained]
+        notes.append("bad row %d, lower slot rows %d: slots %s, hand-offs %s, counts %s, drain "
+                     "from %s, free %s, both pending %s" % (
+                         bad_row, late_rows, slots, handoff, counts, drain,
+                         records["failing"]["free"], both[:1]))
         dut._log.info(notes[-1])
         if both:
             reached = (run, records, slots, handoff, counts, both)
             break
 
-        # Aim the drain's start ten cycles before the first results-written flag
+        # Aim the drain's start ten cycles before the higher slot's count, and
+        # the lower slot's end flag a few cycles before the failing job's.
+        # Its read-out runs beside the other, so it is handed off just before
+        # the drain, its count follows at once and its flag becomes pending
+        # during the drain.
         target = counts["higher slot"][0] - 10 - drain[0]
         if previous is not None and bad_row != previous[0]:
             slope = max(0.3, min(3.0, (previous[1] - target) / (bad_row - previous[0])))
         previous = (bad_row, target)
         step = round(target / slope)
         moved = min(5900, max(16, bad_row + (step if step else (1 if target > 0 else -1))))
-        if moved == bad_row:
+        late_target = records["failing"]["end"] + target - 3 - records["lower slot"]["end"]
+        if late_previous is not None and late_rows != late_previous[0]:
+            late_slope = max(0.3, min(3.0, (late_previous[1] - late_target)
+                                      / (late_rows - late_previous[0])))
+        late_previous = (late_rows, late_target)
+        late_moved = min(len(late_values), max(16, late_rows + round(late_target / late_slope)))
+        if moved == bad_row and late_moved == late_rows:
             raise CheckFailure("the drain cannot reach the read-outs: %s" % notes)
-        bad_row = moved
+        bad_row, late_rows = moved, late_moved
     if reached is None:
         raise CheckFailure("the two results-written flags were never pending together: %s" % notes)
     run, records, slots, handoff, counts, both = reached

@@ -17,8 +17,7 @@ const
   DRAIN_WAIT      : 3;     -- enabled cycles from an abort to the error status
   END_DELAY       : 2;     -- delay registers from an end flag to the pending set
   PORT_DEPTH      : 3;     -- accesses accepted by the bridge and not yet finished
-  BEATS           : 2;     -- enabled cycles of status beats after the grant
-  RESULT_BEATS    : 1;     -- enabled cycles of result beats after the grant
+  BEATS           : 2;     -- enabled cycles of write beats after the grant
   AGGREGATE_JOBS  : 2;
   PIPELINE_JOBS   : 1;
   JOBS            : AGGREGATE_JOBS + PIPELINE_JOBS;
@@ -44,8 +43,7 @@ const
 --
 -- A status burst takes the store's write port in its BEATS cycles after the
 -- grant, where the tile writes it before its request. Every write holds the
--- requester for its beats after the grant, BEATS cycles for a status and
--- RESULT_BEATS for a result burst.
+-- requester for its BEATS cycles after the grant.
 
 type
   queue_t      : 0..QUEUES-1;
@@ -145,7 +143,7 @@ var
   burst_order        : array [position_t] of aggregator_t;   -- full bursts, oldest first
   bursts_waiting     : 0..AGGREGATORS;
   burst_sending      : aggregator_t;
-  burst_beat         : 0..RESULT_BEATS;
+  burst_beat         : 0..BEATS;
   request_entry      : aggregator_t;                         -- presented burst
   count_order        : array [position_t] of aggregator_t;   -- counts, oldest last word first
   counts_waiting     : 0..AGGREGATORS;
@@ -929,7 +927,7 @@ begin
     filled_before[other][entry] := false;
   end;
   burst_sending := entry;
-  burst_beat    := RESULT_BEATS;
+  burst_beat    := BEATS;
 end;
 
 -- The store's write port takes status beats, then one count, then the
@@ -1090,8 +1088,9 @@ ruleset grant : grant_t; fail : boolean; late : boolean; round : boolean;
       end;
     end;
 
-    -- a waiting read goes ahead of the writer's next burst after a result
-    -- burst, even when a status write comes between
+    -- A waiting read goes ahead of the writer's next burst after a result
+    -- burst, also when a status write comes between. The turn ends with the
+    -- next burst or read, or in a free cycle with no read wanting it.
     if newly then
       cover "END request presented ahead of the writer's burst"
         presented = STATUS_WRITE & writer_presenting();
@@ -1106,6 +1105,9 @@ ruleset grant : grant_t; fail : boolean; late : boolean; round : boolean;
       if presented != STATUS_WRITE then
         read_turn := false;
       end;
+    end;
+    if isundefined(request) & !requester_busy() & !reading then
+      read_turn := false;
     end;
     if !read_waited | (newly & presented != STATUS_WRITE & presented != RESULT_WRITE) then
       read_behind_burst := false;

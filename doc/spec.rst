@@ -858,7 +858,9 @@ wait of its first or second does not.
 The status request of a slot whose writer bit is set is not presented while
 that slot's entry is open, so the status word is requested only after the last
 beat of every result burst of the job, and memory performs the tile's writes
-in order. A job whose first stage is a regular expression has its rows in
+in order. Every write holds the requester through its beats, so holding the
+status only until its job's last burst is granted would give the same order,
+but the rule is kept at the last beat. A job whose first stage is a regular expression has its rows in
 taken from its matcher at the hand-off, because the matcher is freed then.
 
 The delays above depend only on tile-cycle events. A job whose final unit is a

@@ -28,6 +28,18 @@ WRITER_WAIT = 40
 WRITER_WAIT_IDLE = 9
 GROUP_CYCLES = 37
 HAND_OFF_WITHIN = 8
+WORD_WAIT = 13
+COUNT_WAIT = 4
+RECORD_WAIT = 8
+SERVICE_CYCLES = 13
+HELD_STATUS_WAITS = 12
+DRAIN_EXTRA = 8
+BURST_WAITS = 9
+
+# The dispatcher gives beat k of a write in grant + 1 + k and the port sees
+# the request in grant + 2, so the last beat leaves the writer two cycles
+# after the request reaches the bench
+LAST_BEAT_AFTER_REQUEST = 2
 
 # End flag to status request on an idle tile. The bench sees a request at the
 # memory port, two cycles after its grant.
@@ -264,17 +276,283 @@ async def started(dut):
     return bench, monitor, rings, ResultTakes(bench)
 
 
-def write_channel_bound(alone):
-    """Tile cycles of a write-channel job beside a read-out: the least T' that
-    covers alone + 4 x (ceil(T' / 37) + 2) + W."""
+def write_channel_bound(alone, read_outs, wait, extra=0):
+    """Tile cycles of a write-channel job beside read-outs: the least T' that
+    covers alone + 4 x r x (ceil(T' / 37) + 2) + W_k, plus extra."""
     bound = alone
-    while alone + 4 * (math.ceil(bound / GROUP_CYCLES) + 2) + WRITER_WAIT > bound:
+    while alone + 4 * read_outs * (math.ceil(bound / GROUP_CYCLES) + 2) + wait + extra > bound:
         bound += 1
     return bound
 
 
 def fetch_bound(interval):
     return interval + 5 * (WRITER_WAIT_IDLE + 4) + LATENCY + 4
+
+
+def request_wait(channels):
+    """W_k, the wait behind one request of the dispatcher with k channels requesting."""
+    return 4 * channels + 8 if channels else WRITER_WAIT_IDLE
+
+
+# =============================================================================
+# Read-outs side by side
+# =============================================================================
+
+class WriterLines:
+    """Result valid and take ready of the four aggregation engines, per enabled cycle."""
+
+    def __init__(self, bench):
+        self.valid, self.ready = bench.dut.result_valid, bench.dut.result_ready
+        self.rows = {}
+        bench.observers.append(self.sample)
+
+    def sample(self, index):
+        self.rows[index] = (int(self.valid.value), int(self.ready.value))
+
+
+def released_at(record):
+    """Last cycle in which a job's channels can request: its end flag, which
+    follows the last grant of each of its channels."""
+    for field in ("end", "handoff", "free", "status"):
+        if record.get(field) is not None:
+            return record[field]
+    return None
+
+
+def channels_between(records, first, last):
+    """Channels that can request in first < cycle <= last, an upper bound of k."""
+    used = set()
+    for record in records.values():
+        release = released_at(record)
+        if record.get("start") is None or record["start"] > last:
+            continue
+        if release is not None and release <= first:
+            continue
+        used |= set(record["channels"])
+        if record["write_channel"] is not None:
+            used.add(record["write_channel"])
+    return len(used)
+
+
+def services_between(records, first, last, wait, name):
+    """Cycles of the end services of other jobs that end in first < cycle < last:
+    hand-offs, status words (held ones for a slot in the writer) and drains."""
+    total = 0
+    for other, record in records.items():
+        if other == name:
+            continue
+        if record.get("handoff") is not None and first < record["handoff"] < last:
+            total += 2 * wait + SERVICE_CYCLES
+        status = record.get("status")
+        if status is not None and first < status < last:
+            total += (HELD_STATUS_WAITS if "engine" in record else 2) * wait + SERVICE_CYCLES
+            if record.get("abort") is not None:
+                total += LATENCY + DRAIN_EXTRA
+    return total
+
+
+def status_writes_between(bench, run_jobs, first, last, name):
+    """Status write requests of the other jobs in first < cycle < last."""
+    addresses = {job.status // 32 for job in run_jobs if job.name != name}
+    return sum(1 for index, write, address in bench.requests
+               if write and address in addresses and first < index < last)
+
+
+def argument_reads_between(bench, run_jobs, first, last, name):
+    """Argument reads of the other jobs in first < cycle < last."""
+    spans = [(job.area // 32, (job.area + len(job.block) + 31) // 32) for job in run_jobs
+             if job.name != name]
+    return sum(1 for index, write, address in bench.requests
+               if not write and first < index < last
+               and any(low <= address < high for low, high in spans))
+
+
+def read_out(bench, job, record):
+    """Fills and sends of a job's result bursts: (cycle, name, burst)."""
+    takes = record["takes"]
+    fills = [(takes[min(number + 3, len(takes) - 1)], job.name, number // 4)
+             for number in range(0, len(takes), 4)]
+    base = job.output // 32
+    sends = [(index, job.name, address - base) for index, address
+             in sorted(result_writes(bench, job, record["start"]))]
+    return {"job": job, "record": record, "fills": fills, "sends": sends}
+
+
+def record_end(items):
+    """Last beat of the last result burst of the items."""
+    return max([index + LAST_BEAT_AFTER_REQUEST for item in items for index, _, _ in item["sends"]]
+               + [item["record"]["last_take"] or 0 for item in items])
+
+
+def entry_of(item):
+    """Busy span, full spans and fill cycles of a job's writer entry."""
+    record = item["record"]
+    beats = {(name, burst): index + LAST_BEAT_AFTER_REQUEST for index, name, burst in item["sends"]}
+    full = [(cycle, beats.get((name, burst), math.inf)) for cycle, name, burst in item["fills"]]
+    return {"engine": record["engine"] - 10, "busy": (record["handoff"], record["last_take"]),
+            "full": full, "fills": {cycle for cycle, _, _ in item["fills"]}}
+
+
+def take_ready_faults(lines, items, first, last):
+    """Take ready against the rule of the writer, cycle by cycle: for the next
+    cycle the lowest engine left waiting, else the engine that holds it while
+    its entry can still take, else the lowest entry that can."""
+    entries = [entry_of(item) for item in items]
+    faults, count = [], 0
+    for cycle in range(first, last):
+        if cycle not in lines.rows or cycle + 1 not in lines.rows:
+            faults.append("no sample of the result lines at %d" % cycle)
+            break
+        valid, ready = lines.rows[cycle]
+        taken = valid & ready
+        can_take = 0
+        for entry in entries:
+            bit = 1 << entry["engine"]
+            busy = entry["busy"][0] <= cycle <= entry["busy"][1]
+            full = any(fill < cycle <= beat for fill, beat in entry["full"])
+            closes = taken & bit and cycle in entry["fills"]
+            if busy and not full and not closes:
+                can_take |= bit
+        waiting = valid & ~ready & can_take
+        if waiting:
+            expected = waiting & -waiting
+        elif ready & can_take:
+            expected = ready
+        else:
+            expected = can_take & -can_take
+        following = lines.rows[cycle + 1][1]
+        if following != expected:
+            count += 1
+            if count <= 4:
+                faults.append("take ready 0x%x at %d, by the rule 0x%x (valid 0x%x, ready 0x%x, "
+                              "entries that can take 0x%x at %d)" % (
+                                  following, cycle + 1, expected, valid, ready, can_take, cycle))
+    if count > 4:
+        faults.append("take ready against the rule in %d cycles" % count)
+    return faults
+
+
+def word_wait_faults(lines, items):
+    """Every word offered while its entry can take it is taken within 13 cycles."""
+    faults = []
+    for item in items:
+        entry = entry_of(item)
+        bit = 1 << entry["engine"]
+        since = None
+        first, last = entry["busy"]
+        for cycle in range(first, last + 1):
+            valid, ready = lines.rows.get(cycle, (0, 0))
+            full = any(fill < cycle <= beat for fill, beat in entry["full"])
+            if valid & bit and not full and since is None:
+                since = cycle
+            if valid & ready & bit:
+                if since is not None and cycle - since > WORD_WAIT:
+                    faults.append("%s: word offered at %d taken at %d" % (
+                        item["job"].name, since, cycle))
+                since = None
+    return faults
+
+
+def burst_faults(bench, items, records):
+    """Full bursts sent one at a time in the order they became full, each
+    within (9 + s) W_k + 1 cycles up to its last beat."""
+    faults = []
+    fills = sorted(fill for item in items for fill in item["fills"])
+    sends = sorted(send for item in items for send in item["sends"])
+    filled = [(name, burst) for _, name, burst in fills]
+    sent = [(name, burst) for _, name, burst in sends]
+    if filled != sent:
+        position = next((n for n, (a, b) in enumerate(zip(filled, sent)) if a != b),
+                        min(len(filled), len(sent)))
+        faults.append("bursts filled in the order %s, sent %s (from burst %d)" % (
+            filled[position:position + 4], sent[position:position + 4], position))
+    run_jobs = [item["job"] for item in items]
+    statuses = {job.status // 32 for job in run_jobs}
+    sent_at = {(name, burst): index for index, name, burst in sends}
+    for cycle, name, burst in fills:
+        index = sent_at.get((name, burst))
+        if index is None:
+            continue
+        beat = index + LAST_BEAT_AFTER_REQUEST
+        wait = request_wait(channels_between(records, cycle, beat))
+        presented = sum(1 for other, write, address in bench.requests
+                        if write and address in statuses and cycle < other <= beat)
+        bound = cycle + (BURST_WAITS + presented) * wait + 1
+        if beat > bound:
+            faults.append("%s: burst %d full at %d, last beat at %d, bound %d" % (
+                name, burst, cycle, beat, bound))
+    return faults
+
+
+def end_to_status_bound(bench, job, record, alone, records, run_jobs):
+    """Spec bound of an aggregation job's end-to-status delay beside other read-outs."""
+    end, status = record["end"], record["status"]
+    wait = request_wait(channels_between(records, end, status))
+    _, bursts = result_shape(job)
+    groups = job.stages[-1].config[0] or 1
+    statuses = status_writes_between(bench, run_jobs, record["handoff"], status, job.name)
+    return (alone + WORD_WAIT * groups + (BURST_WAITS * wait + 1) * bursts + wait * statuses
+            + COUNT_WAIT + services_between(records, end, status, wait, job.name))
+
+
+def count_faults(bench, items, alone, records):
+    """Each count written after its own last word: the status follows the last
+    word by the figure alone, the count's wait, one presented request and the
+    other jobs' end services. Slots taken one after the other give their status
+    words in the order of the last words. Jobs without a figure alone are only
+    ordered."""
+    faults = []
+    for item in items:
+        job, record = item["job"], item["record"]
+        if job.name not in alone:
+            continue
+        wait = request_wait(channels_between(records, record["last_take"], record["status"]))
+        bound = (record["last_take"] + alone[job.name]["tail"] + COUNT_WAIT + wait
+                 + services_between(records, record["last_take"], record["status"], wait, job.name))
+        if record["status"] > bound:
+            faults.append("%s: last word at %d, status requested at %d, bound %d" % (
+                job.name, record["last_take"], record["status"], bound))
+    ordered = sorted(items, key=lambda item: item["record"]["last_take"])
+    for earlier, later in zip(ordered, ordered[1:]):
+        one, two = earlier["record"], later["record"]
+        if earlier["job"].name not in alone:
+            continue
+        wait = request_wait(channels_between(records, one["last_take"], two["last_take"]))
+        taken_first = (two["last_take"] - one["last_take"]
+                       > alone[earlier["job"].name]["tail"] + COUNT_WAIT + wait
+                       and not services_between(records, one["last_take"], two["last_take"], wait,
+                                                earlier["job"].name))
+        if taken_first and not one["status"] < two["status"]:
+            faults.append("last words of %s at %d and %s at %d, status requests at %d and %d" % (
+                earlier["job"].name, one["last_take"], later["job"].name, two["last_take"],
+                one["status"], two["status"]))
+    return faults
+
+
+def side_by_side_faults(items):
+    """A read-out handed off before another one's last word shares the writer
+    with it: words and bursts of each fall between the other's."""
+    faults = []
+    ordered = sorted(items, key=lambda item: item["record"]["handoff"])
+    for number, first in enumerate(ordered):
+        for second in ordered[number + 1:]:
+            one, two = first["record"], second["record"]
+            names = (first["job"].name, second["job"].name)
+            if not (one["takes"] and two["takes"] and first["sends"] and second["sends"]):
+                faults.append("%s and %s: no result words or bursts" % names)
+                continue
+            if two["handoff"] + WORD_WAIT >= one["last_take"]:
+                continue
+            if two["first_take"] > one["last_take"] or one["first_take"] > two["last_take"]:
+                faults.append("read-outs %d-%d of %s and %d-%d of %s one after the other" % (
+                    one["first_take"], one["last_take"], names[0], two["first_take"],
+                    two["last_take"], names[1]))
+            bursts = [[index for index, _, _ in item["sends"]] for item in (first, second)]
+            if min(bursts[1]) > max(bursts[0]) or min(bursts[0]) > max(bursts[1]):
+                faults.append("result bursts of %s at %d-%d and of %s at %d-%d not interleaved" % (
+                    names[0], min(bursts[0]), max(bursts[0]), names[1], min(bursts[1]),
+                    max(bursts[1])))
+    return faults
 
 
 # =============================================================================
@@ -505,6 +783,7 @@ async def jobs_on_freed_units(dut):
 @cocotb.test(timeout_time=3000, timeout_unit="us")
 async def aggregation_jobs_ending_together(dut):
     bench, monitor, rings, takes = await started(dut)
+    lines = WriterLines(bench)
     rng = random.Random(SEED + 53)
     strings = (160, 140)
     texts = [text_of(rng, count, 0) for count in strings]
@@ -547,32 +826,50 @@ async def aggregation_jobs_ending_together(dut):
                 raise CheckFailure("the second job's end cannot reach the first: tails %s" % tails)
         else:
             raise CheckFailure("the two ends never met in one cycle, tails %s" % tails)
+        records = {job.name: record for job, record in zip(pair, (one, two))}
+        items = [read_out(bench, job, record) for job, record in zip(pair, (one, two))]
 
+        # Writes of the pair are taken before the jobs run again alone
+        found = writer_faults(bench, pair[0], one)
+        found += writer_faults(bench, pair[1], two, idle_writer=False,
+                               hand_off_within=HAND_OFF_WITHIN + 5)
+        together = one["handoff"] is not None and two["handoff"] is not None
+        if not together or two["handoff"] - one["handoff"] != 5:
+            found.append("hand-offs at %s and %s" % (one["handoff"], two["handoff"]))
+        if together:
+            window = (one["handoff"] - 4, record_end(items) + 4)
+            found += side_by_side_faults(items)
+            found += take_ready_faults(lines, items, *window)
+            found += word_wait_faults(lines, items)
+            found += burst_faults(bench, items, records)
+
+        # Each job alone, for its end-to-status figure
+        alone = {}
+        for job in pair:
+            _, (record,) = await run_pair([job])
+            alone[job.name] = {"delay": record["status"] - record["end"],
+                               "tail": record["status"] - record["last_take"]}
+        bounds = {}
+        if together:
+            found += count_faults(bench, items, alone, records)
+            for job, record in zip(pair, (one, two)):
+                bound = end_to_status_bound(bench, job, record, alone[job.name]["delay"], records,
+                                            pair)
+                bounds[job.name] = bound
+                if record["status"] - record["end"] > bound:
+                    found.append("%s: end flag to status request %d cycles, %d alone, bound %d" % (
+                        job.name, record["status"] - record["end"], alone[job.name]["delay"],
+                        bound))
         label = "groups %d and %d" % groups
-        faults += ["%s: %s" % (label, fault) for fault in writer_faults(bench, pair[0], one)]
-        faults += ["%s: %s" % (label, fault)
-                   for fault in writer_faults(bench, pair[1], two, idle_writer=False,
-                                              hand_off_within=HAND_OFF_WITHIN + 5)]
-        if one["handoff"] is None or two["handoff"] is None or two["handoff"] - one["handoff"] != 5:
-            faults.append("%s: hand-offs at %s and %s" % (label, one["handoff"], two["handoff"]))
-        first_writes = result_writes(bench, pair[0], one["start"])
-        second_writes = result_writes(bench, pair[1], two["start"])
-        if one["takes"] and two["takes"] and first_writes and second_writes:
-            if two["first_take"] <= max(index for index, _ in first_writes):
-                faults.append("%s: second read-out from %d, the first one's last burst at %d" % (
-                    label, two["first_take"], max(index for index, _ in first_writes)))
-            if min(index for index, _ in second_writes) < max(index for index, _ in first_writes):
-                faults.append("%s: result bursts of the two jobs interleaved" % label)
-        if not (one["status"] is not None and two["status"] is not None
-                and one["status"] < two["status"]):
-            faults.append("%s: status requests at %s and %s" % (label, one["status"], two["status"]))
         rows = [run.statuses[job.name].rows_out for job in pair]
         if rows[0] == rows[1]:
-            faults.append("%s: both jobs counted %d rows" % (label, rows[0]))
+            found.append("both jobs counted %d rows" % rows[0])
+        faults += ["%s: %s" % (label, fault) for fault in found]
         notes.append("%s: end %d, hand-offs %s and %s, read-outs %s-%s and %s-%s, status %s and "
-                     "%s, rows out %s" % (label, one["end"], one["handoff"], two["handoff"],
-                                          one["first_take"], one["last_take"], two["first_take"],
-                                          two["last_take"], one["status"], two["status"], rows))
+                     "%s, alone %s, end-to-status bounds %s, rows out %s" % (
+                         label, one["end"], one["handoff"], two["handoff"], one["first_take"],
+                         one["last_take"], two["first_take"], two["last_take"], one["status"],
+                         two["status"], alone, bounds, rows))
         dut._log.info(notes[-1])
     assert not faults, "; ".join(faults)
 
@@ -584,6 +881,7 @@ async def aggregation_jobs_ending_together(dut):
 @cocotb.test(timeout_time=3000, timeout_unit="us")
 async def jobs_beside_long_read_out(dut):
     bench, monitor, rings, takes = await started(dut)
+    lines = WriterLines(bench)
     interval = 16
     rng = random.Random(SEED + 54)
     faults = []
@@ -609,7 +907,9 @@ async def jobs_beside_long_read_out(dut):
         alone[job.name] = {"cycles": run.statuses[job.name].tile_cycles,
                            "fetch_to_start": record["start"] - fetch}
         if job.result:
-            alone[job.name]["handoff"] = record["handoff"] - record["end"]
+            alone[job.name].update(handoff=record["handoff"] - record["end"],
+                                   delay=record["status"] - record["end"],
+                                   tail=record["status"] - record["last_take"])
     dut._log.info("alone: %s", alone)
 
     # The long job, then each short job posted during its read-out
@@ -635,51 +935,76 @@ async def jobs_beside_long_read_out(dut):
     faults += writer_faults(bench, long, big)
     faults += writer_faults(bench, ungrouped, records[ungrouped.name], idle_writer=False)
 
+    # Fetch and start of each posted job, with the reads and services of the others
     for job in (chain, ungrouped, selection):
         record = records[job.name]
         slot, written = timing[job.name]
         fetch = fetch_of(bench, rings[job.queue], slot, written)
         reads = 1 + len(job.stages)
-        latest_start = None if fetch is None else (
-            fetch + alone[job.name]["fetch_to_start"] + WRITER_WAIT_IDLE * reads)
-        if fetch is None or fetch > written + fetch_bound(interval):
+        if fetch is None:
+            faults.append("%s: posted at %d, never fetched" % (job.name, written))
+            continue
+        others = (status_writes_between(bench, run.jobs, written, fetch, job.name)
+                  + argument_reads_between(bench, run.jobs, written, fetch, job.name))
+        latest_fetch = (written + fetch_bound(interval) + WRITER_WAIT_IDLE * others
+                        + services_between(records, written, fetch, WRITER_WAIT_IDLE, job.name))
+        latest_start = (fetch + alone[job.name]["fetch_to_start"] + WRITER_WAIT_IDLE * reads
+                        + RECORD_WAIT)
+        if fetch > latest_fetch:
             faults.append("%s: posted at %d, fetched at %s, bound %d" % (
-                job.name, written, fetch, written + fetch_bound(interval)))
+                job.name, written, fetch, latest_fetch))
         elif record["start"] > latest_start:
             faults.append("%s: fetched at %d, started at %d, bound %d" % (
                 job.name, fetch, record["start"], latest_start))
         if big["last_take"] is not None and record["start"] > big["last_take"]:
             faults.append("%s: started at %d, after the read-out ended at %d" % (
                 job.name, record["start"], big["last_take"]))
-        dut._log.info("%s: posted %d, fetched %s, started %d, status %s", job.name, written,
-                      fetch, record["start"], record["status"])
+        dut._log.info("%s: posted %d, fetched %s (bound %d), started %d (bound %d), status %s",
+                      job.name, written, fetch, latest_fetch, record["start"], latest_start,
+                      record["status"])
 
-    # A write-channel job's status during the read-out, within the bound
+    # A write-channel job's status during the read-out, within T'
     cycles = run.statuses[chain.name].tile_cycles
-    bound = write_channel_bound(alone[chain.name]["cycles"])
+    mine = records[chain.name]
+    read_outs = sum(1 for name, record in records.items() if "engine" in record
+                    and record["handoff"] is not None and record["handoff"] <= mine["status"]
+                    and record["status"] >= mine["start"])
+    wait = request_wait(channels_between({name: record for name, record in records.items()
+                                          if name != chain.name}, mine["start"], mine["status"]))
+    services = services_between(records, mine["end"], mine["status"], wait, chain.name)
+    bound = write_channel_bound(alone[chain.name]["cycles"], read_outs, wait,
+                                services + RECORD_WAIT)
     if cycles > bound:
-        faults.append("chain: %d tile cycles beside the read-out, %d alone, bound %d" % (
-            cycles, alone[chain.name]["cycles"], bound))
-    dut._log.info("chain: %d tile cycles beside the read-out, %d alone, bound %d", cycles,
-                  alone[chain.name]["cycles"], bound)
+        faults.append("chain: %d tile cycles beside %d read-outs, %d alone, bound %d" % (
+            cycles, read_outs, alone[chain.name]["cycles"], bound))
+    dut._log.info("chain: %d tile cycles beside %d read-outs, %d alone, bound %d (W %d)", cycles,
+                  read_outs, alone[chain.name]["cycles"], bound, wait)
     for job in (chain, selection):
         status = records[job.name]["status"]
         if big["last_take"] is None or status is None or status > big["last_take"]:
             faults.append("%s: status requested at %s, read-out ended at %s" % (
                 job.name, status, big["last_take"]))
 
-    # The ungrouped job is handed off at once and read out after the long one
+    # The ungrouped job is handed off at once and read out beside the long one
     small = records[ungrouped.name]
     if small["handoff"] is None or small["handoff"] - small["end"] != alone[ungrouped.name]["handoff"]:
         faults.append("ungrouped: end flag %s, hand-off %s, %d cycles apart alone" % (
             small["end"], small["handoff"], alone[ungrouped.name]["handoff"]))
-    if small["first_take"] is None or big["last_take"] is None or small["first_take"] <= big["last_take"]:
-        faults.append("ungrouped: read out from %s, the 512-group job until %s" % (
-            small["first_take"], big["last_take"]))
-    if not (big["status"] is not None and small["status"] is not None
-            and big["status"] < small["status"]):
-        faults.append("status requests of the 512-group job at %s, the ungrouped one at %s" % (
-            big["status"], small["status"]))
+    elif big["handoff"] is not None and big["takes"] and small["takes"]:
+        items = [read_out(bench, long, big), read_out(bench, ungrouped, small)]
+        window = (big["handoff"] - 4, record_end(items) + 4)
+        faults += side_by_side_faults(items)
+        faults += take_ready_faults(lines, items, *window)
+        faults += word_wait_faults(lines, items)
+        faults += burst_faults(bench, items, records)
+        faults += count_faults(bench, items, alone, records)
+        bound = end_to_status_bound(bench, ungrouped, small, alone[ungrouped.name]["delay"],
+                                    records, run.jobs)
+        if small["status"] - small["end"] > bound:
+            faults.append("ungrouped: end flag to status request %d cycles, %d alone, bound %d" % (
+                small["status"] - small["end"], alone[ungrouped.name]["delay"], bound))
+        dut._log.info("ungrouped: end flag to status request %d cycles, %d alone, bound %d",
+                      small["status"] - small["end"], alone[ungrouped.name]["delay"], bound)
     dut._log.info("512 groups: end %s, hand-off %s, read out %s to %s, status %s; ungrouped: "
                   "end %s, hand-off %s, read out %s to %s, status %s", big["end"], big["handoff"],
                   big["first_take"], big["last_take"], big["status"], small["end"],

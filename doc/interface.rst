@@ -162,7 +162,7 @@ also sees every result.
    1     31:0  sequence number of the descriptor
    2     31:0  rows in
    3     31:0  rows out
-   4     31:0  tile cycles, enabled cycles from placement to the status write
+   4     31:0  tile cycles, enabled cycles from placement to the status word
    5     15:0  job tag
    6-7         0
    ====  ====  ==============================================================
@@ -170,8 +170,10 @@ also sees every result.
 Rows in is R, or for a job whose first stage is a regular expression, the number
 of strings in its string column. Rows out is the number of rows written to the
 output column, or the count of an aggregation. Both are 0 when the error code is
-not 0. Tile cycles depends only on the job and the tile's state when it is
-placed, never on refresh or host traffic.
+not 0. Tile cycles counts from the enabled cycle in which the placement is
+recorded to the one in which the dispatcher forms the status word, so the wait
+of the status write for the memory port is not in it. It depends only on the
+job and the tile's state when it is placed, never on refresh or host traffic.
 
 2.6 Error codes
 ---------------

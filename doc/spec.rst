@@ -793,11 +793,13 @@ The writer takes at most one result word per enabled cycle, into the part of
 its 16 x 64 burst buffer that belongs to the word's engine. An entry can take a
 word while it is busy and its four words do not form a full burst. The take
 ready of the engines is a register and is high for one engine at a time. In
-each enabled cycle the writer gives it for the next cycle to the lowest
-engine that offers a word in this cycle, has no word taken in it and whose
-entry can still take one in the next. When no engine waits so, the ready stays
-with the engine that holds it while that entry can still take, and otherwise
-goes to the lowest engine whose entry can. When no entry can take in the next
+each enabled cycle the entries that can take in the next are those that are
+busy and hold no full burst in this cycle, less one whose word taken in this
+cycle fills its burst. The writer gives the ready for the next cycle to the
+lowest engine that offers a word in this cycle, has no word taken in it and
+whose entry can take in the next. When no engine waits so, the ready stays
+with the engine that holds it while that entry can take in the next, and
+otherwise goes to the lowest engine whose entry can. When no entry can take in the next
 cycle, the ready is low for every engine, as it is after a reset, so a word
 offered before its hand-off waits for its entry. A waiting word is therefore taken
 in the next cycle from the lowest waiting engine, and an engine whose entry is

@@ -75,6 +75,22 @@ def selection_job(name, number, rng, rows):
 # Bench helpers
 # =============================================================================
 
+def reporting(test):
+    """A case whose time-out or failure also reports the writer faults seen."""
+    async def case(dut):
+        writers = []
+        try:
+            await test(dut, writers)
+        except CheckFailure as failure:
+            faults = [fault for writer in writers for fault in writer.faults]
+            if not faults:
+                raise
+            raise CheckFailure("%s; writer faults before it: %s" % (failure, "; ".join(faults[:4])))
+    case.__name__ = test.__name__
+    case.__qualname__ = test.__qualname__
+    return case
+
+
 async def started(dut, areas):
     bench, monitor, rings = await start(dut)
     await bench.write_register(POLL_INTERVAL, INTERVAL)
@@ -184,7 +200,8 @@ async def alone_figures(bench, monitor, rings, job, sequence):
 # =============================================================================
 
 @cocotb.test(timeout_time=60000, timeout_unit="us")
-async def four_readouts_beside_streaming_job(dut):
+@reporting
+async def four_readouts_beside_streaming_job(dut, writers):
     rng = random.Random(SEED + 90)
     readouts = [grouped_job("grouped %d" % number, number, rng, 300, GROUPS, extremes=True)
                 for number in range(4)]
@@ -193,6 +210,7 @@ async def four_readouts_beside_streaming_job(dut):
     after = selection_job("posted after the channels", 6, rng, 60)
     areas = {job.tag: job.output for job in readouts}
     bench, monitor, rings, writer = await started(dut, areas)
+    writers.append(writer)
     load = ChannelLoad(bench)
     faults = []
     for job in readouts + [streaming, during, after]:
@@ -309,10 +327,15 @@ def group_offer(writer, engine, word):
     return offers[word] if len(offers) > word else None
 
 
+def takeable_offer(writer, engine, word):
+    """First enabled cycle in which the word was offered and its entry could take it."""
+    offers = [first for first, _, number in writer.offers if number == engine]
+    return offers[word] if len(offers) > word else None
+
+
 @cocotb.test(timeout_time=30000, timeout_unit="us")
-async def mix_m_twice_without_reset(dut):
-    rng = random.Random(SEED + 91)
-    columns = {}
+@reporting
+async def mix_m_twice_without_reset(dut, writers):
     faults = []
 
     def mix(rows_two):
@@ -323,6 +346,7 @@ async def mix_m_twice_without_reset(dut):
     one, two = mix(300)
     areas = {one.tag: one.output, two.tag: two.output}
     bench, monitor, rings, writer = await started(dut, areas)
+    writers.append(writer)
     sequence = 1000
 
     async def run_mix(pair, phase=None, trace=TRACE_REPLIES):
@@ -352,11 +376,14 @@ async def mix_m_twice_without_reset(dut):
         engines = [run.records[job.name]["engines"][-1] for job in (one, two)]
         if engines != [10, 11]:
             raise CheckFailure("mix M on engines %s, it needs 10 and 11" % engines)
+        # J2's first word waits from its end flag for the hand-off, so the
+        # two meet at the take ready when its entry can first take it
         group_one = group_offer(writer, 10, 2)
-        first = group_offer(writer, 11, 0)
+        first = takeable_offer(writer, 11, 0)
         gap = first - group_one
         tried[rows_two] = gap
-        dut._log.info("J2 with %d rows: first word offered %d cycles from J1's group 1", rows_two, gap)
+        dut._log.info("J2 with %d rows: first word offered %d and takeable %d cycles from J1's "
+                      "group 1", rows_two, group_offer(writer, 11, 0) - group_one, gap)
         if best is None or abs(gap) < abs(best[1]):
             best = (rows_two, gap)
         if gap == 0:
@@ -368,8 +395,8 @@ async def mix_m_twice_without_reset(dut):
             if rows_two in tried:
                 break
     rows_two, gap = best
-    dut._log.info("closest meeting: J2 with %d rows, first word %d cycles from J1's group 1",
-                  rows_two, gap)
+    dut._log.info("closest meeting: J2 with %d rows, first word takeable %d cycles from J1's "
+                  "group 1", rows_two, gap)
     writer.check("alignment runs")
 
     # After a tile reset, then again without one
@@ -380,7 +407,9 @@ async def mix_m_twice_without_reset(dut):
     for ring in rings.values():
         ring.slot = 0
     first = await run_mix((one, two))
-    meeting = group_offer(writer, 11, 0) - group_offer(writer, 10, 2)
+    meeting = takeable_offer(writer, 11, 0) - group_offer(writer, 10, 2)
+    order = [(index - first.anchor, engine) for index, engine, _ in writer.takes
+             if index >= group_offer(writer, 10, 2)][:2]
     takes_first = [(index - first.anchor, engine) for index, engine, _ in writer.takes]
     latency = first.anchor - first.written
     second = await run_mix((one, two), (first.anchor, latency, SHIFT))
@@ -393,8 +422,8 @@ async def mix_m_twice_without_reset(dut):
             index, takes_first[index:index + 3], takes_second[index:index + 3]))
     for run in (first, second):
         faults += run.status_faults()
-    dut._log.info("mix M after a reset and again: J2's first word %d cycles from J1's group 1, "
-                  "tile cycles %s and %s", meeting,
+    dut._log.info("mix M after a reset and again: J2's first word takeable %d cycles from J1's "
+                  "group 1, taken at %s from the release, tile cycles %s and %s", meeting, order,
                   {n: s.tile_cycles for n, s in first.statuses.items()},
                   {n: s.tile_cycles for n, s in second.statuses.items()})
     assert not faults, "; ".join(faults[:12])

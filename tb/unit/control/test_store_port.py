@@ -1,5 +1,5 @@
 # =============================================================================
-# test_store_port.py       Counts, status beats and record writes on store B
+# test_store_port.py       Store port meetings and writer model cases
 # =============================================================================
 
 import random
@@ -7,10 +7,10 @@ import random
 import cocotb
 
 from starboard import jobs
-from starboard.jobs import Stage, column_source
+from starboard.jobs import Stage, column_source, stage_source
 from dispatcher_bench import DispatcherBench, BenchJob
 from tile_bench import CheckFailure, Ring
-from writer_monitor import WriterMonitor
+from writer_monitor import WriterMonitor, OWNER_START, OWNER_END, OWNER_WRITER
 
 SEL, MAD, AGG = jobs.KIND_SELECTION, jobs.KIND_MULTIPLY_ADD, jobs.KIND_AGGREGATION
 
@@ -65,15 +65,17 @@ class Plan:
     write channel finished; release: HOLD cleared for the placed job;
     aligned: the read-outs whose last words are aimed at c, the others
     coming 150 cycles later; status: whether the status job's beats are
-    aimed at c or come 300 cycles later.
+    aimed at c or come 300 cycles later; load: every channel requesting from
+    c - 20 to c + 400, so that result bursts and status writes wait W_8.
     """
 
-    def __init__(self, last, finish, release, aligned=4, status=True):
+    def __init__(self, last, finish, release, aligned=4, status=True, load=False):
         self.last = last
         self.finish = finish
         self.release = release
         self.aligned = aligned
         self.status = status
+        self.load = load
 
 
 class Run:
@@ -81,6 +83,21 @@ class Run:
 
 
 async def scenario(bench, plan, label):
+    """One run; a time-out reports the writer faults seen before it."""
+    monitor = None
+
+    def watch(made):
+        nonlocal monitor
+        monitor = made
+    try:
+        return await meeting(bench, plan, label, watch)
+    except CheckFailure as failure:
+        if monitor is None or not monitor.faults:
+            raise
+        raise CheckFailure("%s; writer faults before it: %s" % (failure, "; ".join(monitor.faults[:4])))
+
+
+async def meeting(bench, plan, label, watch):
     await bench.restart()
     dut = bench.dut
     dispatcher = bench.dispatcher
@@ -90,6 +107,7 @@ async def scenario(bench, plan, label):
     placed = placed_job(rng)
     areas = {job.tag: job.output for job in readouts}
     monitor = WriterMonitor(dispatcher, dut.request_valid, areas)
+    watch(monitor)
     bench.observers.append(monitor.sample)
     rings = {queue: Ring(queue, RINGS + 0x1000 * queue) for queue in range(3)}
     for ring in rings.values():
@@ -129,6 +147,13 @@ async def scenario(bench, plan, label):
     def clear_hold():
         dut.hold.value = 0
     bench.at(release, clear_hold)
+    if plan.load:
+        def channels(vector):
+            def drive():
+                dut.channel_request.value = vector
+            return drive
+        bench.at(c - 20, channels(0xFF))
+        bench.at(c + 400, channels(0))
 
     # Every job to its status
     everyone = readouts + [selection, placed]
@@ -247,14 +272,15 @@ class Calibration:
     pass
 
 
-async def calibrate(bench, aligned, status, label):
+async def calibrate(bench, aligned, status, label, load=False):
     """Offsets that put the aligned last words from c - 1, the status beat 0
     in c, and the placed job's record writes on a free port."""
-    guess = Plan(last=-1, finish=-8, release=-40, aligned=aligned, status=status)
+    guess = Plan(last=-1, finish=-8, release=-40, aligned=aligned, status=status, load=load)
     first = await scenario(bench, guess, label + " calibration")
     lasts = [index - first.c for index in first.last_words][:aligned]
     beat = next((index for index in first.beats if index >= first.selection.unit.finish), None)
     base = Calibration()
+    base.load = load
     base.last = guess.last + (-1 - lasts[0])
     base.finish = guess.finish + (first.c - beat) if status else guess.finish
     base.delta = first.records[0] - first.release
@@ -284,13 +310,13 @@ def arrangement(run, aligned, status):
 async def four_counts_beside_status_and_record(dut):
     bench = DispatcherBench(dut)
     await bench.start()
-    base = await calibrate(bench, 4, True, "four counts")
+    base = await calibrate(bench, 4, True, "four counts", load=True)
     dut._log.info("calibration: last word offer at c%+d, finish at c%+d, hold to record write %d, "
                   "tile cycles %d", base.last, base.finish, base.delta, base.cycles)
     faults, notes = [], []
     for shift in range(-4, 9):
         label = "record write wanted at c%+d" % shift
-        plan = Plan(base.last, base.finish, shift - base.delta)
+        plan = Plan(base.last, base.finish, shift - base.delta, load=True)
         run = await scenario(bench, plan, label)
         met, text = arrangement(run, 4, True)
         if not met:
@@ -357,4 +383,196 @@ async def record_step_waits_for_count(dut):
                       [index - run.c for index in run.records], run.cycles, extra)
     if covered != {1, 2, 3, 4}:
         faults.append("record steps that waited for a count alone: %s" % sorted(covered))
+    assert not faults, "; ".join(faults[:12])
+
+
+# =============================================================================
+# Cases from the side-by-side writer model
+# =============================================================================
+
+def ungrouped_job(number, rng, rows=30):
+    stages = [Stage(AGG, column_source(0), jobs.aggregate_config(0))]
+    values = [rng.randint(-500, 500) for _ in range(rows)]
+    return BenchJob("ungrouped %d" % number, 2, stages, AREAS + AREA_SIZE * number, [values], rows,
+                    0x320 + number)
+
+
+def extremes_job(number, rng, groups=6, rows=40):
+    values = [rng.randint(-500, 500) for _ in range(rows)]
+    ids = [rng.randrange(groups) for _ in range(rows)]
+    stages = [Stage(AGG, (column_source(0), column_source(1)), jobs.aggregate_config(groups, True))]
+    return BenchJob("grouped extremes %d" % number, 2, stages, AREAS + AREA_SIZE * number,
+                    [values, ids], rows, 0x330 + number)
+
+
+def four_stage_job(number, rng, rows=40):
+    stages = [Stage(SEL, column_source(0), jobs.select_config(jobs.GT, constant1=-400)),
+              Stage(MAD, (stage_source(0), column_source(1)), jobs.multiply_add_config(1, 1, 0, 0)),
+              Stage(MAD, stage_source(1), jobs.multiply_add_config(2, 0, 5, 1)),
+              Stage(SEL, stage_source(2), jobs.select_config(jobs.LT, constant1=300))]
+    columns = [[rng.randint(-500, 500) for _ in range(rows)] for _ in range(2)]
+    return BenchJob("four stages", 4, stages, AREAS + AREA_SIZE * number, columns, rows,
+                    0x340 + number)
+
+
+class Levels:
+    """Per cycle: the end sequencer's request, a waiting argument read and
+    the full bursts in the send order."""
+
+    def __init__(self, bench, monitor):
+        self.dispatcher = bench.dispatcher
+        self.monitor = monitor
+        self.rows = {}
+        bench.observers.append(self.sample)
+
+    def sample(self, index):
+        self.rows[index] = (int(self.dispatcher.end_request.value),
+                            int(self.dispatcher.start_wants.value), len(self.monitor.send_order))
+
+    def rises(self, field):
+        return [index for index in sorted(self.rows)
+                if self.rows[index][field] and not self.rows.get(index - 1, (0, 0, 0))[field]]
+
+
+async def open_queues(bench, queues):
+    dut = bench.dut
+    rings = {queue: Ring(queue, RINGS + 0x1000 * queue) for queue in queues}
+    for ring in rings.values():
+        bench.setup_queue(ring.queue, ring.base, ring.size, ring.slot, ring.sequence)
+    await bench.cycles(16)
+    dut.queue_enable.value = sum(1 << queue for queue in queues)
+    dut.hold.value = 0
+    return rings
+
+
+def load_channels(bench, first, last):
+    def drive(vector):
+        def action():
+            bench.dut.channel_request.value = vector
+        return action
+    bench.at(first, drive(0xFF))
+    bench.at(last, drive(0))
+
+
+async def all_done(bench, job_list, limit, label, monitor):
+    try:
+        await bench.until(lambda: all(bench.memory.read(job.status, 1)[0] & 1 for job in job_list),
+                          limit, "%s: every status word" % label)
+    except CheckFailure as failure:
+        raise CheckFailure("%s; writer faults before it: %s" % (failure, monitor.faults[:4]))
+    await bench.cycles(40)
+    monitor.finish(label)
+    faults = []
+    for job in job_list:
+        faults += ["%s: %s" % (label, fault) for fault in job.check(bench.memory)[1]]
+    return faults
+
+
+@cocotb.test(timeout_time=20000, timeout_unit="us")
+async def status_held_to_last_beat(dut):
+    """A one-burst read-out whose status step is reached while its burst is
+    granted and sent: the status is decided in the first cycle after the last
+    beat and performed after the burst."""
+    bench = DispatcherBench(dut)
+    await bench.start()
+    faults, reached = [], []
+    for shift in range(48):
+        label = "words offered at +%d" % shift
+        await bench.restart()
+        monitor = WriterMonitor(bench.dispatcher, dut.request_valid, {})
+        bench.observers.append(monitor.sample)
+        levels = Levels(bench, monitor)
+        rings = await open_queues(bench, [2])
+        job = ungrouped_job(0, random.Random(SEED + 1))
+
+        def plan(job, cycle):
+            job.unit.plan(cycle + 40 + shift)
+            load_channels(bench, cycle + 20, cycle + 400)
+        bench.post(job, rings[2], plan)
+        faults += await all_done(bench, [job], 3000, label, monitor)
+        burst = monitor.bursts[0]
+        asked = next(index for index in levels.rises(0) if index > burst["filled"])
+        status = next(index for index, owner, _, _ in monitor.requests if owner == OWNER_END)
+        if status < burst["last_beat"] + 2:
+            faults.append("%s: status presented at %d, its burst's last beat at %d" % (
+                label, status, burst["last_beat"]))
+        order = [address for cycle, address in sorted(bench.write_requests(0, 1 << 21))]
+        if order != [job.output // 32, job.status // 32]:
+            faults.append("%s: writes performed to %s" % (label, [hex(32 * a) for a in order]))
+        if burst["grant"] <= asked <= burst["last_beat"]:
+            reached.append(shift)
+            if status != burst["last_beat"] + 2:
+                faults.append("%s: status step at %d beside the beats %d to %d, status presented "
+                              "at %d" % (label, asked, burst["grant"] + 1, burst["last_beat"],
+                                         status))
+            dut._log.info("%s: burst granted %d, last beat %d, status step %d, status presented %d",
+                          label, burst["grant"], burst["last_beat"], asked, status)
+            if len(reached) >= 3:
+                break
+    if not reached:
+        faults.append("no run reached the status step during its burst's beats")
+    assert not faults, "; ".join(faults[:12])
+
+
+@cocotb.test(timeout_time=40000, timeout_unit="us")
+async def read_after_burst_and_status(dut):
+    """A status write waiting behind a result burst while an argument read
+    and a full burst wait: the status first, then the read, then the burst."""
+    bench = DispatcherBench(dut)
+    await bench.start()
+    faults, reached = [], None
+    for shift in range(50, 150):
+        label = "status job finished at +%d" % (150 + shift)
+        await bench.restart()
+        monitor = WriterMonitor(bench.dispatcher, dut.request_valid, {})
+        bench.observers.append(monitor.sample)
+        levels = Levels(bench, monitor)
+        rings = await open_queues(bench, [0, 2, 4])
+        rng = random.Random(SEED + 2)
+        grouped = extremes_job(0, rng)
+        second = extremes_job(1, rng)
+        selection = status_job(rng)
+        staged = four_stage_job(6, rng)
+        times = {}
+
+        def plan_grouped(job, cycle):
+            job.unit.plan(cycle + 30)
+            times["grouped"] = cycle
+            load_channels(bench, cycle + 30, cycle + 900)
+
+        def plan_second(job, cycle):
+            job.unit.plan(cycle + 20)
+
+        def plan_staged(job, cycle):
+            job.unit.finish = cycle + 200
+
+        bench.post(selection, rings[0])
+        bench.post(grouped, rings[2], plan_grouped)
+        bench.post(second, rings[2], plan_second)
+        await bench.until(lambda: "grouped" in times and selection.start is not None, 3000,
+                          "%s: both started" % label)
+        selection.unit.finish = times["grouped"] + 150 + shift
+        bench.post(staged, rings[4], plan_staged)
+        faults += await all_done(bench, [grouped, second, selection, staged], 12000, label, monitor)
+
+        # The selection's status presented two cycles after a result burst's
+        # last beat, decided in the first cycle after it
+        status = next(index for index, owner, _, _ in monitor.requests
+                      if owner == OWNER_END and index > selection.start)
+        beats = [burst["last_beat"] for burst in monitor.bursts]
+        if status - 2 not in beats:
+            continue
+        level = levels.rows[status - 1]
+        if not (level[1] and level[2]):
+            continue
+        reached = shift
+        after = [(index, owner) for index, owner, _, _ in monitor.requests if index > status]
+        owners = [owner for _, owner in after[:2]]
+        if owners != [OWNER_START, OWNER_WRITER]:
+            faults.append("%s: after the status write at %d come %s" % (label, status, after[:3]))
+        dut._log.info("%s: burst's last beat %d, status presented %d, then %s", label, status - 2,
+                      status, after[:2])
+        break
+    if reached is None:
+        faults.append("no run put the status write after a burst with a read and a burst waiting")
     assert not faults, "; ".join(faults[:12])

@@ -14,10 +14,9 @@ from tile_bench import (FixedJob, ReleasedRun, CheckFailure, LATENCY, POLL_INTER
                         read_trace_entries, wait_units_idle, model_shape)
 from test_end_service import start, compare_runs, SEED, SHIFT
 from test_writer import fetch_of, until, values
-from writer_monitor import WriterMonitor, request_wait
+from writer_monitor import WriterMonitor, request_wait, OWNER_START, OWNER_END
 
 SEL, MAD, AGG = jobs.KIND_SELECTION, jobs.KIND_MULTIPLY_ADD, jobs.KIND_AGGREGATION
-TRACE_ALL = 1 | 1 << 4 | 1 << 5 | 1 << 6
 TRACE_REPLIES = 1 | 1 << 4 | 1 << 6
 
 # Group count of the four read-outs; make control-side-by-side-long takes 512
@@ -135,7 +134,6 @@ def argument_reads(job):
 
 RECORD_WAIT = 8
 SELECTION_FETCH_TO_START = 103
-OWNER_START, OWNER_END = 1, 2
 
 
 def end_service(channels):

@@ -14,12 +14,13 @@ from starboard import hostlink, registers as reg, trace
 from test_rate import FRAME_WIRE_BYTES, LINE_BYTES_PER_US
 from test_top import (ARM, DISPATCH_EVENTS, FILL, HANDSHAKE_EVENTS, SCALE, SMALL,
                       TRACED_JOB_ONLY, region_part, rows)
-from test_writer import (GROUP_CYCLES, JOB_LIMIT_US, LATENCY, REPLY_EVENTS, TRACE_ENTRIES,
-                         Port, Seen, argument_reads, bursts, chain_bound, channels_of,
-                         disable_when_fetched, dispatch_of, end_of, fetch_bound, fetch_cycle,
-                         finish, grant_wait, idle_fetch_to_start, is_aggregation, output_area,
-                         place_beside, port_watch, post_timed, read_areas, read_trace,
-                         readout_bound, request_wait, service_cycles, wait_for_requests)
+from test_writer import (GROUP_CYCLES, JOB_LIMIT_US, LATENCY, RECORD_WAIT, REPLY_EVENTS,
+                         TRACE_ENTRIES, Port, Seen, argument_reads, bursts, chain_bound,
+                         channels_of, disable_when_fetched, dispatch_of, end_of, fetch_bound,
+                         fetch_cycle, finish, grant_wait, idle_fetch_to_start, is_aggregation,
+                         output_area, place_beside, port_watch, post_timed, read_areas,
+                         read_trace, readout_bound, request_wait, round_delays, service_cycles,
+                         wait_for_requests)
 from top_bench import BURST, STATUS_BYTES, Ring, bench_for, now_ns
 
 POLL_INTERVAL = 64
@@ -46,17 +47,26 @@ def check_readouts(seen, alone, faults):
 
 
 def check_status_order(seen, faults):
-    """Each status after its own last result write, and in the order the read-outs end."""
-    readouts = [job for job in seen if is_aggregation(job.plan)]
+    """Each status after its own last result write, and in the order the read-outs end.
+
+    Slots pending together are served lowest first, which the port does not
+    show, so two read-outs that end within one held status service of each
+    other may come in either order.
+    """
+    readouts = sorted((job for job in seen if is_aggregation(job.plan)),
+                      key=lambda job: job.writes[-1] if job.writes else -1)
     for job in readouts:
         if not job.writes or job.status <= job.writes[-1]:
             faults.append(f"{job.plan.name}: status write in cycle {job.status}, last result "
                           f"write in {job.writes[-1] if job.writes else None}")
-    by_end = [job.plan.name for job in sorted(readouts, key=lambda job: job.writes[-1])]
-    by_status = [job.plan.name for job in sorted(readouts, key=lambda job: job.status)]
-    if by_end != by_status:
-        faults.append(f"read-outs end in the order {by_end}, their status words come in the "
-                      f"order {by_status}")
+    service = service_cycles(0, held=True)
+    for number, earlier in enumerate(readouts):
+        for later in readouts[number + 1:]:
+            if later.status < earlier.status and \
+                    later.writes[-1] - earlier.writes[-1] > service:
+                faults.append(f"{later.plan.name} ended its read-out "
+                              f"{later.writes[-1] - earlier.writes[-1]} cycles after "
+                              f"{earlier.plan.name} and got its status first")
 
 
 def overlapping(seen):
@@ -239,8 +249,11 @@ def check_posted(port, seen, plan, slot, written, idle, faults):
     ended = [job.plan.name for job in seen if fetched <= job.status <= posted.first_read]
     if ended:
         faults.append(f"{ended} ended between the fetch and the start of {plan.name}")
-    figures = {"write to fetch": fetched - write_cycle, "fetch bound": fetch_bound(POLL_INTERVAL),
-               "start bound": idle + request_wait(0) * argument_reads(plan), "idle": idle}
+    figures = {"write to fetch": fetched - write_cycle,
+               "fetch bound": fetch_bound(POLL_INTERVAL)
+               + round_delays(port, [job.plan for job in seen], write_cycle, fetched),
+               "start bound": idle + request_wait(0) * argument_reads(plan) + RECORD_WAIT,
+               "idle": idle}
     if figures["write to fetch"] > figures["fetch bound"]:
         faults.append(f"{plan.name} fetched {figures['write to fetch']} cycles after its "
                       f"sequence word, bound {figures['fetch bound']}")

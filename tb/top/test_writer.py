@@ -27,6 +27,8 @@ LATENCY = 16
 GROUP_CYCLES = 37
 MATCHER_READS = 37
 WORD_WAIT = 13
+COUNT_WAIT = 4
+RECORD_WAIT = 8
 
 # Fetch to start on an idle tile in the specification's table, which was
 # measured on the tile-level bench. The start bounds use each job's own idle
@@ -68,18 +70,40 @@ def service_cycles(channels, held=False, drained=False):
 
 
 def chain_bound(alone, readouts, channels):
-    """Least T' with T' = T + 4 x r x (ceil(T' / 37) + 2) + W_k."""
+    """Least T' with T' = T + 4 x r x (ceil(T' / 37) + 2) + W_k, and the wait of the
+    job's record writes behind counts and status beats."""
     wait = request_wait(channels)
     bound = alone + wait
     while True:
         following = alone + 4 * readouts * (math.ceil(bound / GROUP_CYCLES) + 2) + wait
         if following == bound:
-            return bound
+            return bound + RECORD_WAIT
         bound = following
 
 
 def fetch_bound(poll_interval):
     return poll_interval + 5 * (request_wait(0) + 4) + LATENCY + 4
+
+
+def argument_area(plan):
+    _, stages = argument_block(plan)
+    return set(bursts(plan.argument, BURST * (1 + len(stages))))
+
+
+def round_delays(port, others, first, last):
+    """What other jobs add to the fetch bound between two cycles: W_0 for each status
+    write and argument read, and the end services that hold a poll round back (one
+    for each status and one for each hand-off)."""
+    statuses = [other for other in others
+                if any(first <= cycle <= last for cycle in port.cycles(1, [other.status // BURST]))]
+    reads = sum(1 for other in others for cycle in port.cycles(0, argument_area(other))
+                if first <= cycle <= last)
+    handoffs = [other for other in others if is_aggregation(other)
+                and any(first - service_cycles(0) <= cycle <= last
+                        for cycle in port.cycles(0, read_areas(other))[-1:])]
+    return (request_wait(0) * (len(statuses) + reads)
+            + sum(service_cycles(0, held=is_aggregation(other)) for other in statuses)
+            + service_cycles(0) * len(handoffs))
 
 
 def argument_block(plan):
@@ -212,7 +236,8 @@ def readout_bound(seen, alone, others):
 
     Its end is taken at its last column read, which comes a fixed number of
     cycles before its end flag when both its ports read channels, and its
-    figure alone is measured the same way. The grant of its status request is
+    figure alone is measured the same way. Four cycles are allowed for the
+    wait of its count for the store's write port. The grant of its status request is
     added once, because the port shows grants. A burst becomes full only
     after the one before it was sent, so each burst's wait takes W_k from the
     channels requesting since the previous result write. The end services
@@ -234,7 +259,7 @@ def readout_bound(seen, alone, others):
     sent = [first] + seen.writes
     burst_waits = sum(9 * request_wait(requesting(low, high)) + 1
                       for low, high in zip(sent, sent[1:]))
-    terms = (WORD_WAIT * max(1, groups_of(seen.plan))
+    terms = (WORD_WAIT * max(1, groups_of(seen.plan)) + COUNT_WAIT
              + burst_waits
              + request_wait(channels) * len(statuses)
              + service * len(handoffs)
@@ -570,8 +595,11 @@ def check_posted(port, records, plan, slot, written, poll_interval, idle, others
     fetched = fetch_cycle(port, slot)
     started = fetch_to_start(records, plan, slot)
     reads = argument_reads(plan)
-    figures = {"write to fetch": fetched - write_cycle, "fetch bound": fetch_bound(poll_interval),
-               "fetch to start": started, "start bound": idle + request_wait(0) * reads,
+    figures = {"write to fetch": fetched - write_cycle,
+               "fetch bound": fetch_bound(poll_interval)
+               + round_delays(port, others, write_cycle, fetched),
+               "fetch to start": started,
+               "start bound": idle + request_wait(0) * reads + RECORD_WAIT,
                "idle fetch to start": idle}
     for other in others:
         late = [cycle for cycle in port.cycles(0, read_areas(other)) if cycle >= write_cycle]

@@ -29,7 +29,11 @@ The findings of the dispatcher's Murphi model with the writer went into the
 same sections and are recorded with their cases in the model's run record.
 The plan's changes for release 1.3 were reviewed from the plan (R47 to R49),
 and the changed aggregation section of the specification and interface from
-those sections alone before the forwarding RTL was written (R50 to R55). Each finding below gives
+those sections alone before the forwarding RTL was written (R50 to R55). The
+changes for release 1.4 were reviewed from the plan (R56 to R58), and the
+changed dispatcher sections from those sections alone before the side-by-side
+writer's RTL was committed (R59 to R69). The writer's tile monitor found one
+more fault in that RTL (R70). Each finding below gives
 the failing case, its severity, the fix now in the specification and the test or
 run that covers it. The last column gives the state of that test in the commit
 that carries this table: pass, or open with the reason in known_issues.rst.
@@ -219,6 +223,71 @@ that carries this table: pass, or open with the reason in known_issues.rst.
                   runs at half the row rate of one without them. With a row mask   for masked and grouped jobs (interface 3.4).                      that of spec 5.4
                   both read two columns and are held to one row per cycle by the
                   tile port.
+   R56  high      Four grouped jobs with minimum and maximum (G = 512) are in the  After the last beat of a result burst, a waiting argument or      tile four_readouts_beside_streaming_job (posted    pass
+                  writer beside a job with three channels requesting, so the       poll read is presented ahead of the writer's next burst, so each  job fetched 57 and 182 cycles after posting,
+                  dispatcher's turn comes every 16 cycles. When a result burst's   read waits behind at most one result burst (spec 7.7, interface   bounds 101 and 216) with writer_monitor's rule of
+                  beats end, another entry always holds a full burst, and the      5). A poll read that waits only for a reply's ring fields still   one result burst per read; top-level
+                  writer ranks above argument and poll reads, so no argument or    holds the yield.                                                  beside_four_readouts (fetched 15 to 39 cycles,
+                  poll read is presented for 2,048 x 16 = 32,768 cycles and a job                                                                    bound 149, started 104 to 105, bound 130); model
+                  posted meanwhile is not fetched.                                                                                                   fault dispatcher_read
+   R57  medium    A rotation over engines keeps its position after the writer      Words are taken from the lowest waiting engine and full bursts    tile mix_m_twice_without_reset (3,247 and 1,010    pass
+                  empties. Mix M (J1 with G = 64 on engine 10, J2 with G = 8 on    are sent in the order in which they filled. Neither rule keeps    tile cycles in both runs, equal traces);
+                  engine 11, J2's first word offered in the cycle of J1's group    state once the writer is empty (spec 7.7).                        top-level mix_m_twice (CI and full) and
+                  1) run again without a tile reset takes J2's word first, so the                                                                    overlapped_with_host
+                  tile-cycles fields and job end trace entries of the two runs
+                  differ.
+   R58  low       Four grouped read-outs take their last words in c - 1 to c + 2   Counts are written in the order of their last words. Spec 7.7     dispatcher bench test_store_port, R58 case         pass
+                  while a status sends beat 0 in c and beats 1 to 3 in c + 2 to c  states the longest wait of a count (four cycles) and of the       (counts in c + 1, c + 5, c + 6, c + 7, record
+                  + 4. The counts are written in c + 1, c + 5, c + 6 and c + 7, a  record writes (eight in all), and the tile-cycles rule for a      writes from c + 8) and W28 case
+                  wait of four cycles, and a record write wanted in c in c + 8,    waiting record write.
+                  where the released specification gave three cycles.
+   R59  medium    The bound on the fetch of a job posted during read-outs left     The bound adds W_0 for each status write and argument read of     top-level beside_four_readouts; tile               pass
+                  out the end services that hold a poll round back. Four           another job and the end services that hold the round (at most     four_readouts_beside_streaming_job
+                  results-written flags and a job failing its checks hold the      two per read-out and one for each other job that ends), spec
+                  round from cycle r to r + 82 + 4s, and the fetch comes 13        7.7.
+                  cycles after the bound.
+   R60  medium    The specification said that read-out statuses come in the order  Slots become pending in the order of their last words and are     control-writer-cx status_order_two_readouts;       pass
+                  of the last words. A drain of slot 6 spans the last words of     served lowest pending first, so two slots pending together get    top-level aggregations_ending_close and
+                  slots 5 and 1 (c and c + 1), and the end sequencer then takes    their status words in slot order (spec 7.7, interface 5).         back_to_back_readouts; model fault
+                  slot 1 first.                                                                                                                      dispatcher_turn
+   R61  low       A read-out also reaches other jobs through the store's write     Spec 7.7 names both paths and adds up to eight cycles of record   test_store_port W28 case (a count beside record    pass
+                  port, where its count goes ahead of record writes, and through   writes to the start bound and to the write-channel chain bound    steps 1 to 4 adds 0, 0, 1, 1 tile cycles) and R58
+                  the end sequencer. A count in cycle p delays the third record    T'.                                                               sweep
+                  write of a job being placed, whose tile-cycles field grows by
+                  one.
+   R62  low       The interface row for units freed at a hand-off was read as      None. The row in interface section 5 is whole. The extract of     interface section 5 as committed                   no change
+                  ending mid-sentence.                                             the changed rows that the review worked from had cut it.
+   R63  low       A result burst of a job alone can wait behind a poll read, so    A burst alone is sent within W_0 + 4 = 13 cycles, which still     control-writer jobs_alone against the release 1.1  pass
+                  its last beat comes up to 13 cycles after it fills, not ten,     keeps an aggregation job alone at two cycles more than release    tile; top-level release 1.0 to 1.3 tables
+                  and the itemized cycles of the second pass gave eight, not       1.1, and the seven and nine cycles are itemized (spec 7.7).
+                  nine.
+   R64  high      If a poll read held back by an end flag counts as wanting the    A poll read wants the requester only while its round is due and   dispatcher model (make model) with poll reads      pass
+                  requester, the yield never clears: the last burst of a slot in   it is neither held back nor stopped by HOLD (spec 7.7).           held back by end flags; writer_monitor; top-level
+                  the writer is not presented, its status is held while its entry                                                                    hold_during_readouts
+                  is open, and the end sequencer stays at work, so the poll read
+                  stays held back.
+   R65  high      If the take ready stays with its last holder when no entry can   The take ready is low for every engine when no entry can take in  tile mix_m_twice_without_reset (a mutant that      pass
+                  take, a job run again on the same aggregation engine without a   the next cycle, and after a reset (spec 7.7).                     keeps the ready after a reset gives 396 rows out
+                  tile reset has its first result word taken before its hand-off                                                                     against 400)
+                  and lost, and its result block and status differ.
+   R66  high      The flag path was not given in register terms. If the pending    The second delay register is the pending set. Both delay          model faults dispatcher_mask and dispatcher_flag;  pass
+                  set were a register of its own, a slot freed in cycle f would    registers load 0 for the slot in the cycle of its free or         control-writer-cx flag_in_handoff_cycle
+                  be pending again in f + 2 and a job placed in it would be        hand-off, and from the next cycle its flag is masked by its
+                  served, and a slot handed off would be taken again in h + 1.     running or writer bit (spec 7.7).
+   R67  medium    The specification did not say what a tile reset does to the      A tile reset clears the entries, both orders, the yield and the   top-level tile_reset_during_readouts;              pass
+                  writer, or to a result burst whose beats were partly sent.       take ready. The bridge completes a partly sent burst with masked  control-writer tile_reset_during_read_out
+                                                                                   beats, and no slot in the writer gets its status word (spec 7.7,
+                                                                                   5.6).
+   R68  low       W_0 = 9 did not follow from W_k = 4k + 8, which gives 8 with no  W_0 = 9 allows for a single grant to a channel in the cycle in    specification text                                 no test
+                  channel requesting.                                              which the request is decided, and requests decided and presented
+                                                                                   are told apart (spec 7.7).
+   R69  low       The pattern copy was given as 296 words into the first store,    A pattern of 37 bursts is copied from the first store into the    specification text                                 no test
+                  which does not match its 37 argument bursts.                     matcher 32 bits per cycle, 296 cycles (spec 7.7).
+   R70  medium    The yield of the first side-by-side RTL was cleared in a free    The yield holds the next burst while a poll read is due and       tile four_readouts_beside_streaming_job with       pass
+                  cycle in which a poll read was due but waited for the two        waits only for the ring fields (spec 7.7, 9f4c787).               writer_monitor (40 faults at a61215d, none since)
+                  cycles in which a poll reply's ring fields are read, and the
+                  next burst went first. In four_readouts_beside_streaming_job 40
+                  reads waited behind two result bursts.
    ===  ========  ===============================================================  ================================================================  =================================================  =============
 
 A count in the plan's pin table was also wrong: the SDRAM uses 57 pins, not 58.

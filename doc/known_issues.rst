@@ -141,6 +141,13 @@ front of it.
 
 W5. The Murphi models check that the end can be reached, not fairness, and do
 not check the size of the drain margin (L + 8); a one-cycle drain also passes.
+The dispatcher model of release 1.4 has two writer entries and one result word
+per burst, leaves out the take ready's one-cycle choice, HOLD and run-time
+errors after the tile reset, and one of the four record writes, so the waits
+of four counts and of the record writes are not reached there and no cycle
+bound is checked (runs/model/dispatcher.rst, section 8). The tile cases and
+the dispatcher bench check those (tb/unit/control/test_side_by_side.py,
+test_store_port.py).
 
 W6. The IDDRX1F simulation model pairs the rising-edge sample with the
 following falling-edge sample. That pairing is assumed, not checked against the
@@ -228,21 +235,19 @@ one, repeated after each free while the oldest job waits. The bounds are those
 of doc/crossbar_table.rst, which make fabric-table-check regenerates and
 compares in CI and which passed at 276757b (runs/2026-12-23-release-checks.rst).
 
-W20. Aggregation jobs wait for one another in the result writer, which reads
-out one job at a time in hand-off order (Specification, section 7.7). Each
-group takes at least 37 cycles (read, load, sign, 32 division steps and two
-result words), and 39 with minimum and maximum, so an aggregation job that
-ends during a 512-group read-out waits about 19,000 to 20,000 tile cycles for
-its own. The top-level case chain_beside_readout shows it: a 90-row chain
-ending in an ungrouped aggregation with minimum and maximum took 565 tile
-cycles beside a 16-group read-out and 18,917 beside a 512-group one, against
-303 alone (small size, 3c61f14). A chain ending in a write channel is not
-held: it took 262 tile cycles beside both, against 254 alone and the bound
-of 342 (release 1.1 gave 2,588 against 298 for the aggregation chain of
-trace_extremes, which now takes 2,581). At the full size in the release run
-(c928855, runs/2026-12-23-release-1.2-checks.rst) the aggregation chain took
-565 and 18,917 against 349 alone, and the write-channel chain 312 beside both
-against 300 alone and the bound of 392.
+W20. Resolved in release 1.4. Releases 1.2 and 1.3 read out one aggregation
+job at a time in hand-off order, so an aggregation job that ended during a
+512-group read-out waited about 19,000 tile cycles for its own (18,917 against
+349 alone for the aggregation chain of chain_beside_readout, c928855). The
+writer now serves every slot at once (Specification, section 7.7). At the full
+size the chain takes 335 tile cycles beside a 16-group and a 512-group
+read-out, with its end-to-status delay equal to its figure alone, and four
+512-group jobs ending together give their last status 20,558 tile cycles after
+the last end against 77,766 on the release 1.3 writer built in the same run
+(make top-full, four_readouts and chain_beside_readout at 9f4c787). A
+read-out still waits for the dispatcher's turn at the tile memory arbiter, so
+beside busy channels it is paced by that turn (one burst per 4(k + 1) cycles
+with k channels requesting) rather than by the division.
 
 W21. The matchers' pattern copy takes 296 cycles per matcher inside the start
 sequencer (Specification, section 7.7), so a job with matchers starts about
@@ -295,19 +300,21 @@ job with minimum and maximum still runs at half the row rate of one without
 them when both read one column, because the one-value path issues one row per
 cycle where the two-value path takes two.
 
-W28. A record write of a job being placed can wait up to three cycles for the
-writer's count on the slot-record store's one write port (Specification,
-section 7.7). When the wait falls on the third or fourth record write, the
-job starts later while its placement cycle, written by the second, is kept,
-so its tile-cycles field includes the wait. The wait depends only on
-tile-cycle events, so two runs of one mix still agree, but no test checks the
-field in this case. In the tile case commit_and_count_same_cycle the wait fell
-on the second record write.
+W28. Resolved in release 1.4. A record write of a job being placed can wait
+for counts and status beats on the slot-record store's write port, up to eight
+cycles in all (Specification, section 7.7). The tile-cycles field counts from
+the second record write, so a wait of the third or fourth adds to it. The
+dispatcher bench checks this (test_store_port): one count beside record steps
+1 to 4 adds 0, 0, 1 and 1 tile cycles, and a wait of eight on step 3 or 4 adds
+eight beside four counts and a status.
 
-W29. Interface section 3.4 gives an ungrouped job with a row mask the same
-row rate with and without minimum and maximum, because both read two columns
-and the tile port then allows one row per cycle (Specification, section 5.4).
-This was derived from the port's rate and not measured at the top level.
+W29. Resolved in release 1.4. Interface section 3.4 gives an ungrouped job
+with a row mask the same row rate with and without minimum and maximum, one
+row per cycle at the tile port (Specification, section 5.4). make
+top-extremes-rate measures it over 65,536 rows with every row counting: 65,701
+tile cycles without them and 65,708 with them (0.9975 and 0.9974 rows per
+cycle, 0.9989 in the steady trace), 7 cycles apart against 4 to 8 by section
+7.10, at 04aba52. A mask that keeps fewer rows was not run.
 
 W30. The aggregation unit bench stalls the engine by gating its clock, as the
 tile does, so a fault-free engine cannot see a stall, and its stall cases
@@ -324,11 +331,41 @@ share one simulation: it drops PLL_SYS out of lock, releases the pin and holds
 LOCK low for 4 us with the clocks running, and configuration-time register
 values are not applied again.
 
-W32. scripts/faults/plant.py counts a planted row as caught whenever its
-check fails other than by one of its listed crashes, after the check has
-passed on the unchanged tree. A copy made from a working tree with a half-made
-edit can therefore fail for that edit and count as a catch. CI runs from a
-fresh clone, where this cannot happen, and the release run does the same.
+W32. Resolved in release 1.4. scripts/faults/plant.py copies the working tree
+for each row, so a half-made edit could fail a check and be counted as a
+catch. plant.py run now refuses with exit status 3, before any copy is made,
+when a file it would copy is modified, staged, deleted or untracked against
+HEAD, or when the tree is not a git checkout, and a copy that differs from the
+commit found at the start makes its row an error (53ae31e). make faults-script
+tests both on scratch trees ahead of the fault rows.
+
+W33. Specification section 7.7 bounds the fetch and start of a job posted
+during read-outs only while no channel of another job requests. The tile case
+four_readouts_beside_streaming_job also posts a job while three channels
+request and holds it to a bound derived in the test from W_k and the 4k + 3
+grant rule (fetched 182 cycles after posting against 216), which the
+specification does not give.
+
+W34. The end-to-status bound of section 7.7 is loose for long read-outs,
+because its per-burst term assumes the worst wait for every burst: about
+47,600 to 70,100 tile cycles against about 20,500 measured for the 512-group
+jobs of four_readouts. The comparison with the release 1.3 writer in the same
+run is the sharper check there.
+
+W35. Some outcomes are not checked at the top level. The port shows grants
+only, so a status write waiting behind one result write presented before it
+is checked at the tile level alone. The HOLD outcomes that concern the start
+sequencer (a placement already begun, a job in argument load) are not covered
+by hold_during_readouts. Mix M of R57 cannot be set to the exact cycle there,
+because the second job's end moves by a whole arbiter turn between sweep
+points. The tile case mix_m_twice_without_reset sets it to the cycle.
+
+W36. Two mutants of the writer pass every case: a take ready that rotates
+over the engines, because in every tie that the cases reach the registered
+holder takes first, and a yield kept after the writer empties, because a
+free cycle with no read wanting clears it anyway. A mutant that releases the
+status at the job's last word, not its last beat, is caught by R58's case with
+all channels loaded and by the model, not by status_held_to_last_beat.
 
 4 Parts not built
 =================

@@ -1044,6 +1044,36 @@ about 200 LUT4 and 110 flip-flops above release 1.3, and its row of the whole
 design at about 200 logic cells more, and up to 310 where the new flip-flops
 find no free place beside a LUT, against 5,697 logic cells at 38b80ef (seed 1).
 
+Out of context the dispatcher of 9f4c787 maps to 4,481 LUT4, 1,564 FF, 4 EBR
+and 30 TRELLIS_DPR16X4 at 93.15 MHz, 453 LUT4 and 113 FF above 38b80ef, so the
+flip-flops and cells match the derivation and the LUT4 exceed it by more than
+double. The difference was traced on trial copies of the writer of a61215d
+(4,453 LUT4), each with one part taken out, as the table below gives. The
+parts share logic, so their figures do not add to the total.
+
+.. table:: Parts of the writer taken out of trial copies, a61215d
+
+   =========================================================  ==========  =======
+   Part taken out                                             LUT4 saved  Derived
+   =========================================================  ==========  =======
+   rows counted: four counters, their two selects, the adder  362         128
+   the count word's select alone                              142         64
+   send and count orders (head selects)                       106         30
+   bursts sent: four counters and their select                90          18
+   take ready's priority                                      66          50
+   yield                                                      60          10
+   =========================================================  ==========  =======
+
+A select of four 32-bit words takes about three LUT4 per bit without wide
+function cells, not two, and each entry's registers need their own load logic,
+which the single entry of release 1.3 had once and the four entries have four
+times. The derivation left that logic out. The yield sits in front of the
+requester's request select, where it touches every presented address. A first
+version that selected the entries' fields by part-selects indexed by engine
+took 4,587 LUT4, because a 9-bit field at an index times nine mapped to a
+shifter. Case selects, a shared incrementer of the bursts sent and a first-word
+bit in place of clearing the rows at the hand-off took it to 4,453.
+
 7.8 Trace capture
 -----------------
 

@@ -324,29 +324,34 @@ time in the Trellis database, so a fabric leg has the whole period.
    Release register to the tristate registers     9.545 ns  io_timing.py
    =============================================  ========  =====================
 
-The placer may put the PHY's register anywhere between the controller and
-the pins, because wire length does not change as it moves along the route.
-Wherever it goes, the route that the single register of section 5.2 split
-over two cycles with the controller's logic now has two cycles of its own.
+Left to itself the placer put the PHY's register beside the controller,
+because wire length does not change as it moves along the route. From release
+1.4 the PHY's register is held by a register line of the floorplan table at
+X2/Y60, in the first slice column beside the pins and 25 and 26 rows from the
+top and bottom DQ pins. The floorplan check refuses a held register that is
+not loaded straight from another register, because nextpnr packs a register
+with the LUT in front of it and cannot place the pair from a site given to the
+register alone.
 
 Seed 1 of the whole design was placed and routed at 1e1d574 (one seed, not a
 release run). The placer put the controller's release register at X105/Y24
-and the PHY's at X99/Y33, beside it, so the route across the device fell to
-the second leg. The legs are listed below against seed 1 at c928855, whose
-single release register sat at X115/Y17.
+and the PHY's at X99/Y33, beside it. The legs are listed below against seed 1
+at c928855, whose single release register sat at X115/Y17, and at 331288e,
+with the PHY's register held at X2/Y60.
 
 .. table:: Enable legs on seed 1
 
-   ================================  ===========  =========
-   Figure                            c928855      1e1d574
-   ================================  ===========  =========
-   Controller's release input        7.718 ns     6.790 ns
-   Release to the release register   -            1.644 ns
-   Enable input (TSDATA0)            8.318 ns     7.297 ns
-   mem_clk                           118.79 MHz   127.18 MHz
-   ================================  ===========  =========
+   ================================  ===========  ==========  ==========
+   Figure                            c928855      1e1d574     331288e
+   ================================  ===========  ==========  ==========
+   Controller's release input        7.718 ns     6.790 ns    7.216 ns
+   Release to the release register   -            1.644 ns    5.930 ns
+   Enable input (TSDATA0)            8.318 ns     7.297 ns    2.656 ns
+   mem_clk                           118.79 MHz   127.18 MHz  123.96 MHz
+   ================================  ===========  ==========  ==========
 
-The enable input keeps 2.24 ns against its limit and is no longer the worst
-mem_clk path, which is again the read data from a DQ input register to the
-host link (7.86 ns). Holding the PHY's register by the pins, which would bring
-the enable input to about 3.3 ns, needs a floorplan entry and was not tried.
+With the register held by the pins (331288e, runs/2026-12-23-dq-enable-by-the-pins.rst)
+the enable input keeps 6.88 ns against its limit on seed 1 and the leg from
+the controller 4.07 ns. The worst mem_clk path is the read data from a DQ
+input register to the host link. On the four seeds of release 1.4 the enable
+input takes 2.354 to 2.733 ns (runs/2026-12-23-release-1.4-checks.rst).

@@ -50,6 +50,12 @@ FAULTS_PROOF_F6  := --assume '!config_data[3] && !config_data[11]' \
 
 FAULTS_PROOF_F7  :=
 
+# write_beat addresses the writer's burst buffer, so the miter leaves it out of
+# the comparison. The tile memory arbiter takes mwdata only in write beats, so
+# the buffer's data and mwdata are compared only then.
+FAULTS_WRITER_BEATS := --when u_writer_buffer.read_data 'write_sending && request_owner == OWNER_WRITER' \
+                       --when mwdata write_sending
+
 FAULTS_PROOF_F11 := \
     --when 'bound_stage[1:0]' 'bound_length[0] && !bad_argument && ((start_state == S_CHECK \
         && (check_stage > 0 || (check_stage == 0 && step >= 2))) || (start_state == S_FINAL \
@@ -68,7 +74,8 @@ FAULTS_PROOF_F11 := \
     --when area_size '!(bad_argument && (start_state <= S_HEADER || start_state == S_FINAL \
         || start_state == S_FAIL || (start_state == S_COUNT && step <= 1)))' \
     --when address_range '!(bad_argument && (start_state <= S_HEADER || start_state == S_FINAL \
-        || start_state == S_FAIL || (start_state == S_COUNT && step == 0)))'
+        || start_state == S_FAIL || (start_state == S_COUNT && step == 0)))' \
+    $(FAULTS_WRITER_BEATS)
 
 # A start comes only after word 0 has been written since reset
 FAULTS_PROOF_F17 := --history control_written 'config_write && config_index == 0' \
@@ -82,6 +89,17 @@ FAULTS_PROOF_F29 :=
 
 FAULTS_PROOF_F30 :=
 
+# Entry 0 of the send order is written by the first full burst after reset,
+# before any writer request
+FAULTS_PROOF_F33 := --history send_written 'take_fills && send_tail == 0' \
+                    --when 'send_order[1:0]' send_written \
+                    --when u_writer_areas.read_data send_written \
+                    --invariant 'send_written || (send_count == 0 && send_head == 0 \
+                        && send_tail == 0 && request_owner != OWNER_WRITER)' \
+                    $(FAULTS_WRITER_BEATS)
+
+FAULTS_PROOF_F34 := $(FAULTS_WRITER_BEATS)
+
 faults-proofs:
 	$(FAULTS_PLANT) --work $(FAULTS_BUILD) equivalence F1 --miter $(FAULTS_PROOF_F1)
 	$(FAULTS_PLANT) --work $(FAULTS_BUILD) equivalence F6 --miter $(FAULTS_PROOF_F6)
@@ -91,3 +109,5 @@ faults-proofs:
 	$(FAULTS_PLANT) --work $(FAULTS_BUILD) equivalence F26 --miter $(FAULTS_PROOF_F26)
 	$(FAULTS_PLANT) --work $(FAULTS_BUILD) equivalence F29 --miter $(FAULTS_PROOF_F29)
 	$(FAULTS_PLANT) --work $(FAULTS_BUILD) equivalence F30 --miter $(FAULTS_PROOF_F30)
+	$(FAULTS_PLANT) --work $(FAULTS_BUILD) equivalence F33 --miter $(FAULTS_PROOF_F33)
+	$(FAULTS_PLANT) --work $(FAULTS_BUILD) equivalence F34 --miter $(FAULTS_PROOF_F34)

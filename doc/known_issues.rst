@@ -16,9 +16,10 @@ last checked against.
 K2 Crossbar and FIFOs
 ---------------------
 
-The crossbar with its pipes takes 7,382 logic cells in the routed netlist of
-the whole design of release 1.3 (38b80ef seed 1, attributed by source file and
-connectivity, runs/2026-12-23-release-1.3-checks.rst), 7,462 in release 1.2
+The crossbar with its pipes takes 7,391 logic cells in the routed netlist of
+the whole design of release 1.4 (265ce01 seed 1, attributed by source file and
+connectivity, runs/2026-12-23-release-1.4-checks.rst) with unchanged RTL,
+7,382 in release 1.3 (38b80ef seed 1), 7,462 in release 1.2
 (c928855 seed 1, runs/2026-12-23-release-1.2-checks.rst) and 7,469 in release 1.1
 (f55b230 seed 1, runs/2026-12-23-release-1.1-checks.rst), above the design goal
 of about 7,000 and well above the specification's estimate of 3,000. Release
@@ -41,9 +42,17 @@ run of 944b9ec and is not given in its record.
 K3 Job queues, dispatcher and registers
 ---------------------------------------
 
-The dispatcher, queues, tile registers and tile memory arbiter take 5,697
-logic cells, 2,076 FF, 80 LUT RAM cells and 4 EBR in the routed whole design
-of release 1.3 (38b80ef seed 1, runs/2026-12-23-release-1.3-checks.rst), with
+The dispatcher, queues, tile registers and tile memory arbiter take 5,803
+logic cells, 2,183 FF, 79 LUT RAM cells and 4 EBR in the routed whole design
+of release 1.4 (265ce01 seed 1, runs/2026-12-23-release-1.4-checks.rst), with
+the side-by-side result writer. Specification section 7.7 derives its growth
+as about 200 to 310 logic cells and 110 FF. Out of context the dispatcher
+grew by 453 LUT4 against the derived 200 (4,481 LUT4, 1,564 FF and 30
+TRELLIS_DPR16X4 at 93.15 MHz, make control-ooc at 9f4c787), which section 7.7
+traces to the four entries' load logic and selects, and the routed row grew by
+106 logic cells and 107 FF while the aggregation row fell by 177 with
+unchanged RTL (W11). Release 1.3 gave 5,697 logic cells, 2,076 FF, 80 LUT RAM
+cells and 4 EBR (38b80ef seed 1, runs/2026-12-23-release-1.3-checks.rst), with
 the RTL of release 1.2, which gave 5,573 logic cells and 2,069 FF (c928855
 seed 1, runs/2026-12-23-release-1.2-checks.rst). The 124 cells are the shift
 of the split among units that W11 describes. The row is against the design goal of about 4,000 and the specification's estimate of
@@ -84,11 +93,12 @@ tried.
 2 Tests and checks not run or not passing
 =========================================
 
-None at 38b80ef, release 1.3 (runs/2026-12-23-release-1.3-checks.rst), as at
-c928855, release 1.2, f55b230, release 1.1, and 276757b, release 1.0. make ooc
-beyond the aggregation engine, make model and the design without the matchers
-were not run on release 1.3, because no dispatcher or protocol RTL changed.
-bash .ci/run took 14 min 52 s at 38b80ef, within the twenty-minute aim.
+None at 265ce01, release 1.4 (runs/2026-12-23-release-1.4-checks.rst). make
+ooc, make model and the design without the matchers ran on it. bash .ci/run
+passed all 13 stages at 9b22532 (265ce01 with the fault rows F32 to F37 and the
+release record) in 22 min 32 s, over the twenty-minute aim, with the fault
+rows F36 and F37 still on the top-level CI set. 51dad7b moved them to cheaper
+checks.
 
 3 Weaknesses and limits
 =======================
@@ -120,24 +130,17 @@ its worst arrival from either, which can only be pessimistic. It does not time
 the LUT RAM inputs fed by unused pins of the write slice, so the check fails
 if a held bus reaches one.
 
-W3. The SDRAM DQ output enable is held inverted in a tristate register in the
-I/O cell of each pin. From release 1.3 the controller forms its release one
-mem_clk cycle earlier and a second register in the PHY feeds the tristate
-registers (SDRAM timing, section 5.4), so each leg is a whole cycle from a
-register. Synthesis folds the four lane bits into one flip-flop at each
-stage. The placer put the second register beside the controller (X99/Y33 on
-seed 1), not by the pins, because the two legs together cost it the same wire
-wherever the register lies between them. The enable input takes 6.432 to
-7.406 ns against 9.54 ns at 38b80ef, where it took 7.727 to 8.433 ns at
-c928855 and 6.184 to 7.438 ns at 276757b, and it is no longer the worst
-mem_clk path of the committed seed (runs/2026-12-23-release-1.3-checks.rst).
-A register by the pins would give about 3.3 ns, the figure of the design
-without matchers, and move the long route onto the leg from the controller.
-A floorplan entry that holds it there was not tried; an earlier attempt to hold
-the single release flip-flop by the pins failed in legalisation because that
-flip-flop was packed with the LUT in front of it
-(runs/2026-12-23-dq-enable-placement.rst). The second register has no LUT in
-front of it.
+W3. Resolved in release 1.4. The SDRAM DQ output enable is held inverted in a
+tristate register in the I/O cell of each pin, fed by a second register in the
+PHY that a register line of the floorplan table holds at X2/Y60, midway along
+the DQ pins (SDRAM timing, section 5.4). The floorplan check refuses a held
+register that is not loaded straight from another register. The enable input
+takes 2.354 to 2.733 ns on the four seeds of 265ce01 against 9.54 ns and the
+bar of 6 ns, where it took 6.432 to 7.406 ns with the register beside the
+controller at 38b80ef (runs/2026-12-23-release-1.4-checks.rst,
+runs/2026-12-23-dq-enable-by-the-pins.rst). The route across the device now
+lies on the leg from the controller's release register, 5.930 ns against 10
+ns on seed 1 of the run that placed it.
 
 W5. The Murphi models check that the end can be reached, not fairness, and do
 not check the size of the drain margin (L + 8); a one-cycle drain also passes.

@@ -185,7 +185,13 @@ MHz, mem_clk 117.74 to 121.52, eth_tx_clk 168.98 to 178.99, rxc 177.15 to
 276757b, its last run before this release, it gave tile_clk 79.84 to 82.21
 MHz and mem_clk 109.03 to 123.43.
 
-CI_PARAGRAPH
+bash .ci/run in a fresh clone of 9b22532, which adds the fault rows F32 to F37
+and this record's first version to 265ce01, passed all 13 stages in 22 min 32 s
+with an empty HOME: the top-level CI set 33 of 33, 504 model tests and all 26
+active fault rows caught. That is over the twenty-minute aim (14 min 52 s at
+release 1.3), because F36 and F37 still ran the top-level CI set as their
+check and the new tile and top-level cases run in CI. 51dad7b gave F36 and F37
+the cheaper checks that catch them.
 
 8 Not run or not checked
 ========================

@@ -58,59 +58,57 @@ redoes itself when its inputs' content changes.
 
 ## Status
 
-This is release 1.3. The aggregation engines forward the minimum and maximum,
-so a job with them issues one row per tile cycle on the one-value path
-(doc/spec.rst section 7.10). The SDRAM DQ release passes through a second
-register in the PHY (doc/sdram_timing.rst section 5.4), and the UART receive
-pin is sampled in its I/O cell in front of its synchronizer (doc/spec.rst
-section 4). Its commit is 38b80ef, and every figure below comes from
+This is release 1.4. The result writer serves every aggregation job handed to
+it at once, one entry per aggregation engine, so aggregation read-outs run side
+by side (doc/spec.rst section 7.7), and the SDRAM PHY's release register is
+held by the DQ pins by a register line of the floorplan (doc/sdram_timing.rst
+section 5.4). Its commit is 265ce01, and every figure below comes from
 `make -k -j4 full` run on it from a clean clone with an empty HOME
-(runs/2026-12-23-release-1.3-checks.rst), unless a row names another commit.
-`bash .ci/run` in a fresh clone of 38b80ef with an empty HOME passed all 13
-stages in 14 min 52 s. Later commits change documents only, unless the git log
-says otherwise. Release 1.2 is c928855 (runs/2026-12-23-release-1.2-checks.rst),
-release 1.1 is f55b230 (runs/2026-12-23-release-1.1-checks.rst) and release
-1.0 is 276757b (runs/2026-12-23-release-checks.rst).
+(runs/2026-12-23-release-1.4-checks.rst), unless a row names another commit.
+make ooc, make model and the design without the matchers ran on the same
+commit. `bash .ci/run` in a fresh clone of 9b22532, which adds the fault rows F32 to F37 and the release record to 265ce01, passed all 13 stages in 22 min 32 s with every active fault row caught, over the twenty-minute aim. Later commits change documents and the fault table only,
+unless the git log says otherwise. Release 1.3 is 38b80ef
+(runs/2026-12-23-release-1.3-checks.rst), release 1.2 c928855, release 1.1
+f55b230 and release 1.0 276757b.
 
-A job without minimum and maximum keeps its tile cycles of release 1.2
-exactly. The two jobs with them in the release 1.1 table of the top-level
-cases changed in the commit that specifies the new timing (a6c26c2).
+Every job run alone keeps its release 1.3 tile cycles exactly: the release 1.0
+to 1.3 tables of the top-level cases, the rate run and the netlist smoke test
+are unchanged.
 
 Met:
 
 | Item | Figure |
 |---|---|
-| Specification, interface with the outcome of every meeting of requests, review table (R1 to R55; the release 1.2 and 1.3 changes reviewed from the plan, and the changed sections of the specification and interface from those sections alone before their RTL) | doc/ |
+| Specification, interface with the outcome of every meeting of requests, review table (R1 to R70; each release's changes reviewed from the plan, and the changed sections of the specification and interface from those sections alone before their RTL was committed) | doc/ |
 | Python model, regex compiler, host library | 504 tests pass (`make model-tests`) |
 | Crossbar table | 110 connections, 4 between the halves; all 5,692 legal job graphs of one to four stages (joins included) place on an idle tile (doc/crossbar_table.rst) |
-| Murphi models | both proved: dispatcher with the writer 1,081,706 states (three job slots, two aggregation jobs and a pipeline), host link 2,689,304 states; eleven seeded faults caught; five findings of the writer model, each a tile-level case (`make model`, runs/model/dispatcher.rst) |
+| Murphi models | both proved: dispatcher with the side-by-side writer 939,104 states in 148 s (two writer entries, a grouped job of two bursts), host link 2,689,304 states; 18 seeded faults caught, seven of them on the writer's new rules (`make model`, runs/model/dispatcher.rst section 8) |
 | RTL, every unit at full count and width | whole design lints clean (`make top-lint`) |
-| Unit and tile-level testbenches | pass, failing on any RTL ERROR line or SRAM collision (`make engines-test fabric-test mem-test net-test control-test`, in CI); the aggregation bench with minimum and maximum checks 435 cases and 91 cycle relations of spec 7.10 against the model; the SDRAM turnaround bench sees the FPGA's drive at the DQ pins and the console bench a start bit in each of the first cycles after a reset; the writer's tile cases compare jobs alone with the tile of f55b230 built in the same run, both with the release's aggregation engine (`make control-writer`, `make control-writer-cx`) |
-| Result writer bars | at the full size a 120-row chain ending in a write channel took 312 tile cycles beside both a 16- and a 512-group read-out, against 300 alone and the bound of 392 (release 1.1: a 90-row aggregation chain took 2,588 beside 512 groups against 298); a job posted during a 512-group read-out was fetched 34 cycles after its sequence write (bound 149) and started 104 after its fetch (bound 122, idle figure 104); two runs of the overlapped mix give identical traces with and without host traffic (tb/top/test_writer.py in top-full) |
-| Dispatcher size against the derived growth | dispatcher, queues, registers and arbiter 5,573 logic cells, 2,069 FF, 4 EBR in the routed whole design of release 1.2 against 5,036, 1,950 and 4 at f55b230 seed 1; +537 logic cells and +119 FF against the derived 510 and 119 (spec 7.7); 5,697 at 38b80ef with the same RTL (W11); the dispatcher alone 95.68 MHz out of context against 66.7 (`make control-ooc` at 1ff2d8a) |
-| Virtual board | the whole top level in Verilator on a veth pair in a user and network namespace, RawSocketTransport unchanged in a second process: three jobs against the model, the trace, a cable pull and a host-end down and up each followed by a new session without a tile reset, three dropped frames performed once (`make vboard`, 53 s; `make vboard-short` in CI, 17 s); a plain failure when the namespace, veth or socket cannot be made (`make vboard-failures`) |
-| Minimum and maximum forwarded, within a tenth | one unit 1,689 logic cells, 692 FF, 4 EBR, 90.02 MHz out of context against 1,596 in release 1.0 (5.8%, limit 1,755; `make engines-ooc` at 20ba4e7, the engine of the release); the four units 7,396 in the routed whole design against 6,826 in release 1.0 (8.4%, limit 7,508) and 7,506 in release 1.2; the cells came from taking the table clear out of the write data (spec 7.10) |
-| Top-level testbench against the model | CI set 32 of 32, full set 39 of 39, with the four reset cases (each reset alone in mid-traffic, then an access at the first edge after its release, a loss of PLL_ETH lock included), power-up with PLL_SYS lock released late, a console command in the first cycle after a reset, the eight writer cases, the forwarding cases (every row counted, group order, GROUP_RANGE behind forwarded rows) and the release 1.0 and 1.1 jobs against their tables; planted credit overflow and SRAM collision fail the run (`make top top-full`) |
-| Line coverage, four-state run | 96.7% of RTL lines, 4,055 of 4,192 (`make top-coverage`); no unknown control output after reset in Icarus (`make top-icarus`) |
+| Unit and tile-level testbenches | pass, failing on any RTL ERROR line or SRAM collision (`make engines-test fabric-test mem-test net-test control-test`, in CI); a monitor checks the writer's rules in every enabled cycle of the side-by-side tile cases, and a dispatcher bench with scripted units puts four last words, a status and record writes on the store port (`make control-side-by-side`); the writer's tile cases compare jobs alone with the tile of f55b230 built in the same run (`make control-writer`, `make control-writer-cx`) |
+| Read-outs side by side | four 512-group jobs ending together: last status 20,558 tile cycles after the last end against 77,766 on the release 1.3 writer built in the same run; an aggregation chain took 335 tile cycles beside a 512-group read-out (18,917 on release 1.3) with its end to status as alone; a write chain 363 beside the four (bound 623); a job posted during them fetched in 39 cycles (bound 149) and started 104 after its fetch (bound 130); mix M and the overlapped mix give equal tile cycles and traces run twice (tb/top/test_side_by_side.py and test_writer.py in top-full, mix_m_twice in CI) |
+| Dispatcher size against the derived growth | dispatcher, queues, registers and arbiter 5,803 logic cells, 2,183 FF, 4 EBR routed, against 5,697 and 2,076 at 38b80ef and the derived 200 to 310 logic cells and 110 FF; the dispatcher alone 4,481 LUT4, 1,564 FF at 93.15 MHz against 66.7, 453 LUT4 above 38b80ef against the derived 200, traced in spec 7.7 |
+| SDRAM DQ enable | 2.354 to 2.733 ns on every seed against 9.54 ns and the bar of 6 ns (6.432 to 7.406 in release 1.3), with the PHY's release register held at X2/Y60 |
+| Virtual board | the whole top level in Verilator on a veth pair in a user and network namespace, RawSocketTransport unchanged in a second process: three jobs against the model, the trace, a cable pull and a host-end down and up each followed by a new session without a tile reset, three dropped frames performed once (`make vboard`, 55 s; `make vboard-short` in CI); a plain failure when the namespace, veth or socket cannot be made (`make vboard-failures`) |
+| Minimum and maximum forwarded, within a tenth | one unit 1,689 logic cells, 692 FF, 4 EBR, 90.02 MHz out of context against 1,596 in release 1.0 (5.8%, limit 1,755; `make engines-ooc`); the four units 7,219 in the routed whole design against 6,826 in release 1.0 (limit 7,508) |
+| Top-level testbench against the model | CI set 33 of 33, full set 46 of 46, with the four reset cases (each reset alone in mid-traffic, then an access at the first edge after its release, a loss of PLL_ETH lock included), power-up with PLL_SYS lock released late, a console command in the first cycle after a reset, the writer and side-by-side cases (failing job, HOLD and tile reset during read-outs), the forwarding cases and the release 1.0 and 1.1 jobs against their tables; planted credit overflow and SRAM collision fail the run (`make top top-full`) |
+| Line coverage, four-state run | 96.8% of RTL lines, 4,086 of 4,220 (`make top-coverage`); no unknown control output after reset in Icarus (`make top-icarus`) |
 | Smoke test on the synthesized netlist | Q6 in Icarus on the whole design's netlist, 797 tile cycles as in RTL (`make top-netlist`) |
-| Full-size place and route of the whole design | every clock and hold met on all four seeds: tile_clk 68.56 to 70.71 MHz, mem_clk 123.70 to 127.18, eth_tx_clk 168.12 to 185.12, receive clock 190.88 to 202.43; 99 synchronizer and 1,427 held-data crossing endpoints bounded (worst slack 4.883 ns, the uart_rx I/O cell register into its synchronizer, 1.106 ns in release 1.2) and the routed I/O check passed on every seed with the uart_rx register in its I/O cell; DQ enable 6.432 to 7.406 ns against 9.54 ns (7.727 to 8.433 in release 1.2); bitstream packed (router1, `make fpga-full`) |
-| Every changed unit alone, a third above its clock | aggregation 90.02 MHz (`make engines-ooc` at 20ba4e7); dispatcher 95.68 MHz (`make control-ooc` at 1ff2d8a); the other units as in release 1.0: matcher 110.14, crossbar 166.92, channel 120.55, trace 114.04, other engines 102.51 to 157.95, memory core 177.71 |
+| Full-size place and route of the whole design | every clock and hold met on all four seeds: tile_clk 64.37 to 66.71 MHz, mem_clk 123.52 to 127.36, eth_tx_clk 167.50 to 186.22, receive clock 192.09 to 202.43; 99 synchronizer and 1,427 held-data crossing endpoints bounded (worst slack 4.617 ns); the routed I/O check passed on every seed; bitstream packed (router1, `make fpga-full`) |
+| Every unit alone, a third above its clock | all pass (`make ooc`): dispatcher 93.15 MHz, aggregation 90.02, matcher 110.14, selection 131.41, multiply-add 153.00, crossbar 166.92, channel 120.55, trace 114.04, memory core 168.32, speed bridge 121.42 and 210.61 |
 | Rates and determinism at the top level | tile 180.47 MB/s of column reads and result writes (bar 150) with host write data at 120.57 MB/s (bar 118), no frame dropped, refresh on; 688,848 tile cycles and 6,144 trace entries equal with and without host traffic (`make top-rate`) |
-| Minimum and maximum at one row per cycle | over 65,536 rows an ungrouped job with them took 65,637 tile cycles, 0.9985 counted rows per cycle (release 1.1: 131,170, 0.4996), 32,739 more than the job without them against 32,735 to 32,771 by the n/2 + 3 rule of spec 7.10; a grouped job over runs took exactly the 66,293 tile cycles of the same job with alternating ids (release 1.1: 130,718 against 66,291); column reads 186.56 MB/s alone and 135.04 MB/s with host writes at line rate for the ungrouped job (release 1.1: 93.4 and 82.6), 370.18 and 175.16 for the grouped one; results against the model, jobs without them at their release 1.2 tile cycles, and a mix with equal traces with and without host writes (`make top-extremes-rate`, in make full) |
+| Aggregation rates | over 65,536 rows an ungrouped job with minimum and maximum takes 65,637 tile cycles, 0.9985 counted rows per cycle, and a grouped one over runs 66,293, as with alternating ids; an ungrouped job with a row mask 65,701 and 65,708 tile cycles without and with them (0.9975 and 0.9974 rows per cycle, interface 3.4 gives 1); column reads 186.56 MB/s alone and 135.04 with host writes at line rate for the ungrouped job with them, 370.18 and 175.16 for the grouped one (`make top-extremes-rate`, in make full) |
 | Memory-level rates | 272.1 MB/s carried (152.5 tile + 119.5 host) at 150 MB/s tile demand, 347.3 MB/s with the tile unlimited (`make mem-rate`) |
-| Planted faults | 31 rows: active rows F2 to F5, F8, F10, F12 to F16, F18 to F25, F27, F28 and F31 caught, F1, F6, F7, F9, F11, F17, F26, F29 and F30 equivalent, each proved by a miter (`make faults`, in CI; `make faults-proofs`) |
+| Planted faults | 37 rows: active rows F2 to F5, F8, F10, F12 to F16, F18 to F25, F27, F28, F31, F32 and F35 to F37 caught, F1, F6, F7, F9, F11, F17, F26, F29, F30, F33 and F34 equivalent, each proved by a miter (`make faults`, in CI; `make faults-proofs`); F32 to F37 drawn on the dispatcher lines changed since 38b80ef |
 | Hand-off | pin and bank plan (doc/pinout.rst, generated), clock and reset plan (spec sections 2 and 3), floorplan with the placement picture of the whole design (spec section 10), host guide (doc/host_guide.rst) |
-| Design without the matchers | every clock and hold met on all four seeds at 276757b with router1: tile_clk 79.84 to 82.21 MHz, mem_clk 109.03 to 123.43, eth_tx_clk 172.77 to 180.31, receive clock 154.97 to 204.16; crossings and I/O pass (`make fpga-full FPGA_VARIANT=no_matchers`); not run on release 1.1 or 1.2 |
+| Design without the matchers | every clock and hold met on all four seeds at 265ce01: tile_clk 78.68 to 80.90 MHz, mem_clk 117.74 to 121.52, eth_tx_clk 168.98 to 178.99, receive clock 177.15 to 206.87; crossings (worst slack 5.016 ns) and I/O pass (`make fpga-full FPGA_VARIANT=no_matchers`) |
 
 Open (doc/known_issues.rst):
 
 | Item | State |
 |---|---|
-| Crossbar size | 7,382 logic cells in the routed whole design against the goal of about 7,000 (K2) |
-| Dispatcher size | dispatcher, queues, tile registers and tile memory arbiter 5,697 logic cells against the goal of about 4,000, missed by three attempts before the writer added its derived 510; a microcoded sequencer was not tried (K3) |
-| Aggregation jobs in the writer | read out one at a time, so one that ends during a 512-group read-out waits about 19,000 tile cycles (W20) |
-| Masked ungrouped rate | the equal rate with and without minimum and maximum of an ungrouped job with a row mask is derived from the port's rate, not measured (W29) |
+| Crossbar size | 7,391 logic cells in the routed whole design against the goal of about 7,000 (K2) |
+| Dispatcher size | dispatcher, queues, tile registers and tile memory arbiter 5,803 logic cells against the goal of about 4,000, missed by three attempts before the writer added its growth; a microcoded sequencer was not tried (K3) |
+| Writer bounds | the fetch and start bounds of a job posted during read-outs hold only while no channel of another job requests (W33); the end-to-status bound of long read-outs is loose (W34) |
 | Host link on hardware | RawSocketTransport has run only on a veth pair; no network card, PHY or cable (W10) |
 | router2 | does not route the whole design; the flow uses router1 (W24) |
 | Column placement | columns read in step that fold to one SDRAM bank lower the memory's rate, not the tile's cycle count (W25) |
-| SDRAM DQ enable | 6.432 to 7.406 ns against 9.54 ns; the PHY's second release register is placed beside the controller, not by the pins, and a floorplan entry for it was not tried (W3) |

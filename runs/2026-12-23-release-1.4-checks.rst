@@ -62,7 +62,7 @@ Every result, result block and status word matched the model.
    aggregation chain beside a 512-group read-out    18,917 tile cycles   335 (327 alone)      -
    its end to status beside 16 and 512 groups       -                    112 (112 alone)      214
    write chain beside a 512-group read-out          312 (300 alone)      312                  365
-   four 512-group jobs: last status after last end  77,766              20,558               -
+   four 512-group jobs: last status after last end  77,766               20,558               -
    four 512-group jobs: largest tile-cycles field   100,969              43,761               -
    write chain beside the four read-outs            -                    363 (302 alone)      623
    job posted during the four: write to fetch       -                    39                   149

@@ -95,10 +95,10 @@ tried.
 
 None at 265ce01, release 1.4 (runs/2026-12-23-release-1.4-checks.rst). make
 ooc, make model and the design without the matchers ran on it. bash .ci/run
-passed all 13 stages at 9b22532 (265ce01 with the fault rows F32 to F37 and the
-release record) in 22 min 32 s, over the twenty-minute aim, with the fault
-rows F36 and F37 still on the top-level CI set. 51dad7b moved them to cheaper
-checks.
+passed all 13 stages at c2840eb (265ce01 with the fault rows F32 to F37 and
+the release documents) in 18 min 2 s, within the twenty-minute aim. An earlier
+run at 9b22532 took 22 min 32 s, while F36 and F37 still ran the top-level CI
+set as their check.
 
 3 Weaknesses and limits
 =======================

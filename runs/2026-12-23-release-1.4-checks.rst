@@ -191,7 +191,9 @@ with an empty HOME: the top-level CI set 33 of 33, 504 model tests and all 26
 active fault rows caught. That is over the twenty-minute aim (14 min 52 s at
 release 1.3), because F36 and F37 still ran the top-level CI set as their
 check and the new tile and top-level cases run in CI. 51dad7b gave F36 and F37
-the cheaper checks that catch them.
+the cheaper checks that catch them, and bash .ci/run in a fresh clone of
+c2840eb then passed all 13 stages in 18 min 2 s, the top-level CI set 33 of
+33 and all 26 active fault rows caught, within the aim.
 
 8 Not run or not checked
 ========================

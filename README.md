@@ -66,7 +66,7 @@ section 5.4). Its commit is 265ce01, and every figure below comes from
 `make -k -j4 full` run on it from a clean clone with an empty HOME
 (runs/2026-12-23-release-1.4-checks.rst), unless a row names another commit.
 make ooc, make model and the design without the matchers ran on the same
-commit. `bash .ci/run` in a fresh clone of 9b22532, which adds the fault rows F32 to F37 and the release record to 265ce01, passed all 13 stages in 22 min 32 s with every active fault row caught, over the twenty-minute aim. Later commits change documents and the fault table only,
+commit. `bash .ci/run` in a fresh clone of c2840eb, which adds the fault rows F32 to F37 with their checks and the release documents to 265ce01, passed all 13 stages in 18 min 2 s with an empty HOME, every active fault row caught. Later commits change documents, the fault table and its proofs only,
 unless the git log says otherwise. Release 1.3 is 38b80ef
 (runs/2026-12-23-release-1.3-checks.rst), release 1.2 c928855, release 1.1
 f55b230 and release 1.0 276757b.

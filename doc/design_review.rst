@@ -49,8 +49,8 @@ that carries this table: pass, or open with the reason in known_issues.rst.
                   of regex jobs never finds 7 free lanes.                          the oldest waiting job (interface 2.3).
    R3   high      The dispatch stamp moved by 512 cycles with one extra host       Capture starts at the triggering dispatch, stamps count from it;  testbench case trace_determinism                   pass
                   frame, and idle polls filled the buffer in 1.6 ms.               hold bit; traced-job filter on memory replies.
-   R4   high      Tile reset with a half-sent write burst and two reads            Reset sequence: hold enable, pad the burst, drain reads and       tb/unit/mem bridge reset test; testbench case      pass
-                  outstanding shifted later writes by two beats and fed stale      writes, clear FIFOs whole, then reset (spec 5.6).                 tile_reset_mid_traffic, tile_reset_first_cycle
+   R4   high      Tile reset with a half-sent write burst and two reads            Reset sequence: hold enable, drop a partly sent burst, drain      tb/unit/mem bridge reset test; testbench case      pass
+                  outstanding shifted later writes by two beats and fed stale      reads and writes, clear FIFOs whole, then reset (spec 5.6).       tile_reset_mid_traffic, tile_reset_first_cycle
                   beats to the first poll.
    R5   high      Link drop mid-frame reset the committed pointer alone, so        Committed state never reset alone; the partial frame is dropped   tb/unit/net link drop test; testbench case         pass
                   garbage was parsed as frames.                                    by reloading the write pointer (spec 6.1).                        link_drop_reconnect, link_loss_first_frame
@@ -275,9 +275,8 @@ that carries this table: pass, or open with the reason in known_issues.rst.
                   be pending again in f + 2 and a job placed in it would be        hand-off, and from the next cycle its flag is masked by its
                   served, and a slot handed off would be taken again in h + 1.     running or writer bit (spec 7.7).
    R67  medium    The specification did not say what a tile reset does to the      A tile reset clears the entries, both orders, the yield and the   top-level tile_reset_during_readouts;              pass
-                  writer, or to a result burst whose beats were partly sent.       take ready. The bridge completes a partly sent burst with masked  control-writer tile_reset_during_read_out
-                                                                                   beats, and no slot in the writer gets its status word (spec 7.7,
-                                                                                   5.6).
+                  writer, or to a result burst whose beats were partly sent.       take ready. The bridge drops a partly sent burst, and no slot in  control-writer tile_reset_during_read_out
+                                                                                   the writer gets its status word (spec 7.7, 5.6).
    R68  low       W_0 = 9 did not follow from W_k = 4k + 8, which gives 8 with no  W_0 = 9 allows for a single grant to a channel in the cycle in    specification text                                 no test
                   channel requesting.                                              which the request is decided, and requests decided and presented
                                                                                    are told apart (spec 7.7).

@@ -404,7 +404,7 @@ For byte k (from 0) of the string it computes
 D = (union of follow sets of D, plus the first set unless anchored at start and
 k > 0) AND class table[byte]. A match ends at e = k + 1 when D meets the final
 set. A nullable pattern matches the empty string everywhere, so it matches at
-e = 0, or with the end anchor at e = string length. With the end anchor only a
+e = 0, or with the end anchor alone at e = string length. With the end anchor only a
 match at e = string length counts. The end position is kept modulo 2^24. The
 matcher takes one byte per enabled cycle.
 
@@ -545,18 +545,18 @@ test must accept either outcome.
                                                  after the arm returns unspecified data until it is below the new TRACE_COUNT. A READ_TRACE
                                                  response can hold entries read before and after an arm by the console. A stop keeps every
                                                  entry below TRACE_COUNT.
-   Trace events in one enabled cycle             The items of one cycle enter the trace queue in the order overflow mark, dispatcher event,
-                                                 handshakes, memory reply, and items that find the queue full are counted as dropped. A
-                                                 dispatch and the grant of a status write in one enabled cycle give the dispatch event in
-                                                 that cycle and the job end event in the next, which never has another dispatcher event. The
-                                                 job end is then stamped one cycle after the dispatch.
-   Tile reset while jobs run                     Running and ending jobs get no status word, except one whose status write the tile issued
-                                                 before the enable stopped. A job whose results are being read out gets no status word, and
-                                                 part of its result area may be written. Every write the tile issued is performed, and a
-                                                 write burst whose beats were partly sent is completed with masked beats. Fetched jobs not
-                                                 yet started are dropped, and their slots were advanced, so the host posts them again (2.3).
-                                                 Queues come out disabled, HOLD is set, and TRACE_COUNT reads 0. The trace buffer keeps its
-                                                 content.
+   Trace events in one enabled cycle             The items of one cycle enter the trace queue in the order dispatcher event, handshakes,
+                                                 memory reply, overflow mark, and an event that finds the queue full is dropped and counted
+                                                 (section 6). A dispatch and the grant of a status write in one enabled cycle give the
+                                                 dispatch event in that cycle and the job end event in the next, which never has another
+                                                 dispatcher event. The job end is then stamped one cycle after the dispatch.
+   Tile reset while jobs run                     Running and ending jobs get no status word, except one whose status write burst the tile
+                                                 sent whole before the enable stopped. A job whose results are being read out gets no status
+                                                 word, and part of its result area may be written. Every write burst the tile sent whole is
+                                                 performed, and one whose beats were partly sent is dropped, so a status word reaches memory
+                                                 whole or not at all. Fetched jobs not yet started are dropped, and their slots were
+                                                 advanced, so the host posts them again (2.3). Queues come out disabled, HOLD is set, and
+                                                 TRACE_COUNT reads 0. The trace buffer keeps its content.
    Tile register access during a tile reset      From the TILE_RESET write until SHELL_STATUS bits 3:2 read 0, a tile register access ends at
                                                  once: a read returns 0 and a write is dropped. An access already passed to the tile ends the
                                                  same way, and a write among them that reaches the tile is undone by the reset. Shell
@@ -586,9 +586,15 @@ dispatch after the trace is armed that matches the trigger (any job, a named
 queue, or a named job tag). Every entry is stamped with the number of enabled
 tile cycles since that dispatch, so the host link's timing cannot move an entry.
 At most one entry is written per enabled cycle. Events that cannot be written
-at once wait in a 16-entry queue. When that queue is full an event is dropped,
-and the next entry written is an overflow mark carrying the number of dropped
-events. Capture stops when the buffer is full or the host writes STOP.
+at once wait in a 16-entry queue. An event that finds the queue full is
+dropped and counted. The count enters the queue as an overflow mark behind the
+events of a later cycle, in the first cycle in which a place is left after
+that cycle's own events and an event has entered the queue since the last
+mark. A mark therefore never takes the place of an event of its cycle, and two
+marks always have an event between them. The count saturates at 65,535. A
+count still waiting when capture ends is not written, and TRACE_STATUS bit 3
+shows that events were dropped. Capture stops when the buffer is full or the
+host writes STOP.
 
 Events pass two registers on their way into the trace and are taken two
 enabled cycles after they occur, while arm and stop act in the cycle they are
@@ -763,8 +769,11 @@ A request's data starts at offset 16; a response's data starts at offset 20.
 The board keeps a session number and an expected sequence number. A CONNECT
 request with a session number other than the current one makes it current, sets
 the expected sequence number to the request's number plus one, and is answered
-with a CONNECT response. A CONNECT of the current session is a retransmission:
-it is answered with the current acknowledgement and changes nothing. A request
+with a CONNECT response. A CONNECT of the current session is a retransmission,
+whatever its sequence number: it is answered with the current acknowledgement
+and changes nothing. A CONNECT of another version is a bad form (below): it is
+answered with status 1 and the current acknowledgement and changes nothing,
+whatever its session number. A request
 of another session is answered with status 2 and not performed. The
 acknowledgement field of a status 2 response carries no meaning for the host.
 

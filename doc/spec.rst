@@ -397,17 +397,18 @@ A write of 1 to TILE_RESET starts the sequence below in the bridge. TILE_RESET
 bit 3 of SHELL_STATUS reads 1 until it ends.
 
 1. The enable is held low from the next cycle that can still be decided. A
-   write burst whose beats are partly sent is completed with masked beats.
+   write request enters the request FIFO with its last beat, so a burst whose
+   beats were partly sent has no request. Its beats are dropped in step 3.
 2. The bridge waits until every accepted read has returned, and is discarded,
-   and every accepted write, the padded one too, has been performed
-   (write_done).
-3. Both bridge FIFOs are cleared as a whole.
+   and every accepted write has been performed (write_done).
+3. The bridge FIFOs are cleared as a whole.
 4. The tile reset is asserted for 16 tile cycles and released.
 5. The bridge accepts a request in the first enabled cycle after the release.
 
-Running jobs end without a status word. Every write the tile issued before the
-reset is performed, so a status word already issued reaches memory. The queues
-come out of reset disabled (interface.rst 2.3).
+Running jobs end without a status word. Every write burst the tile sent whole
+before the reset is performed and a partly sent one is not, so a status word
+reaches memory whole or not at all. The queues come out of reset disabled
+(Interface, section 2.3).
 
 6 Host link engine
 ==================
@@ -785,9 +786,9 @@ bursts sent and burst words. The entry is busy from the next enabled cycle
 until the job's last result word is taken, and open until the last beat of
 the job's last burst. Entries are served side by side, and nothing of an entry
 is kept once it is closed. A tile reset clears the entries, both orders
-below, the yield and the take ready with the rest of the tile. A result burst
-whose beats were partly sent is completed by the bridge with masked beats
-(section 5.6), and no slot in the writer gets its status word.
+below, the yield and the take ready with the rest of the tile. A result or
+status burst whose beats were partly sent is dropped by the bridge (section
+5.6), and no slot in the writer gets its status word.
 
 The writer takes at most one result word per enabled cycle, into the part of
 its 16 x 64 burst buffer that belongs to the word's engine. An entry can take a

@@ -435,9 +435,11 @@ class Board:
                         request.length, response=True)
 
         if request.opcode == CONNECT:
+            if request.version != VERSION:
+                reply.status = BAD_REQUEST
             # A CONNECT of the current session is a retransmission: opening the
             # session again would roll the expected number back and repeat writes.
-            if request.session != self.session:
+            elif request.session != self.session:
                 self.session = request.session
                 self.expected = (request.sequence + 1) & SEQUENCE_MASK
             reply.acknowledgement = self.expected

@@ -100,7 +100,10 @@ module sb_speed_bridge #(
     // write beats {wmask, wdata}
     wire        data_push;
     wire [71:0] data_push_data;
+    // room keeps a place for every beat the tile can send, so ready is not used
+    /* verilator lint_off UNUSEDSIGNAL */
     wire        data_write_ready;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire [DATA_DEPTH_LOG2:0] data_write_level;
     wire        data_tile_in_reset;
     wire        data_valid;
@@ -220,7 +223,6 @@ module sb_speed_bridge #(
     // =========================================================================
     localparam TILE_RUN   = 3'd0;
     localparam TILE_HOLD  = 3'd1;
-    localparam TILE_PAD   = 3'd2;
     localparam TILE_MARK  = 3'd3;
     localparam TILE_WAIT  = 3'd4;
     localparam TILE_RESET = 3'd5;
@@ -257,7 +259,6 @@ module sb_speed_bridge #(
     reg  [71:0] captured_data;
     reg  [1:0]  beats_left;
     reg  [20:0] write_address;
-    reg         write_open;
 
     // -------------------------------------------------------------------------
     // Enable decision
@@ -288,14 +289,12 @@ module sb_speed_bridge #(
     // -------------------------------------------------------------------------
     // Pushes into the crossing FIFOs
     // -------------------------------------------------------------------------
-    wire pad_beat      = tile_state == TILE_PAD && beats_left != 2'd0;
-    wire pad_request   = tile_state == TILE_PAD && beats_left == 2'd0 && write_open;
     wire mark_request  = tile_state == TILE_MARK;
 
-    assign data_push         = captured_beat || (pad_beat && data_write_ready);
-    assign data_push_data    = pad_beat ? {8'h00, 64'd0} : captured_data;
+    assign data_push         = captured_beat;
+    assign data_push_data    = captured_data;
     assign request_push      = captured_read || captured_last_beat ||
-                               ((pad_request || mark_request) && request_write_ready);
+                               (mark_request && request_write_ready);
     assign request_push_data = mark_request ? {2'b10, 21'd0} :
                                captured_read ? {2'b00, captured_address} :
                                {2'b01, write_address};
@@ -327,7 +326,6 @@ module sb_speed_bridge #(
             captured_data       <= 72'd0;
             beats_left          <= 2'd0;
             write_address       <= 21'd0;
-            write_open          <= 1'b0;
             mem_rdata           <= 64'd0;
             mem_rvalid          <= 1'b0;
             for (due_slot = 0; due_slot < 8; due_slot = due_slot + 1)
@@ -361,7 +359,6 @@ module sb_speed_bridge #(
                         captured_data <= {mem_wmask, mem_wdata};
                         beats_left    <= 2'd3;
                         write_address <= mem_req_address;
-                        write_open    <= 1'b1;
                     end else begin
                         captured_read <= 1'b1;
                     end
@@ -370,8 +367,6 @@ module sb_speed_bridge #(
                     captured_data      <= {mem_wmask, mem_wdata};
                     captured_last_beat <= beats_left == 2'd1;
                     beats_left         <= beats_left - 2'd1;
-                    if (beats_left == 2'd1)
-                        write_open <= 1'b0;
                 end
             end
 
@@ -402,18 +397,14 @@ module sb_speed_bridge #(
                         tile_acknowledge <= PHASE_IDLE;
                 end
 
+                // A write request is pushed with its last beat, so the beats of a
+                // burst cut by the hold have no request. They are dropped with the
+                // data FIFO, and a status word reaches memory whole or not at all.
                 TILE_HOLD:
-                    if (drained)
-                        tile_state <= TILE_PAD;
-
-                TILE_PAD: begin
-                    if (pad_beat && data_write_ready)
-                        beats_left <= beats_left - 2'd1;
-                    if (pad_request && request_write_ready)
-                        write_open <= 1'b0;
-                    if (beats_left == 2'd0 && !write_open)
+                    if (drained) begin
                         tile_state <= TILE_MARK;
-                end
+                        beats_left <= 2'd0;
+                    end
 
                 TILE_MARK:
                     if (request_write_ready) begin

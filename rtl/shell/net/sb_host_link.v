@@ -436,8 +436,12 @@ module sb_host_link #(
                     beats_to_receive  <= length[10:2];
                     state             <= S_TX_WAIT;
 
+                    // A CONNECT of the current session is a retransmission, whatever
+                    // its number, so a late duplicate never rolls the session back.
                     if (opcode == OP_CONNECT) begin
-                        if (!(same_session && is_repeat)) begin
+                        if (!version_ok) begin
+                            response_status <= STATUS_BAD_REQUEST;
+                        end else if (!same_session) begin
                             session  <= request_session;
                             expected <= request_sequence + 1'b1;
                         end

@@ -170,6 +170,7 @@ module sb_trace (
     reg  [31:0] last_pattern;
     reg  [15:0] dropped;
     reg         dropped_pending;
+    reg         mark_ready;
 
     // An entry reaches the buffer a cycle after it leaves the queue. The
     // status counts only entries already there, and shows a stop at a full
@@ -186,26 +187,29 @@ module sb_trace (
     wire [27:0] current_stamp = trigger ? 28'd0 : stamp;
 
     // -------------------------------------------------------------------------
-    // Events of this cycle, the pending overflow mark first
+    // Events of this cycle, then the pending overflow mark
     // -------------------------------------------------------------------------
     // Items are offered without the trigger, which only gates the queue
     // write. A pending mark implies capture is on, because arm, stop and a
-    // full buffer all clear the dropped count.
+    // full buffer all clear the dropped count. The mark goes behind the
+    // cycle's events, into a place they leave free, and only once an event
+    // has entered since the last mark, so it never takes an event's place
+    // and two marks always have an event between them.
     wire [31:0] pattern = {handshake_stalled_q, handshake_moved_q};
     wire        reply_traced = (reply_requester_q < 4'd8)
                                ? traced_channels[reply_requester_q[2:0]]
                                : (traced_valid && memory_job_valid_q && memory_job_q == traced_job);
 
     wire [3:0]  item_valid;
-    wire [43:0] item0 = {EVENT_OVERFLOW, 24'd0, dropped};
-    wire [43:0] item1 = {event_code_q, event_payload_q};
-    wire [43:0] item2 = {EVENT_HANDSHAKE, 8'd0, pattern};
-    wire [43:0] item3 = {EVENT_MEMORY, 14'd0, reply_write_q, reply_requester_q, reply_address_q};
+    wire [43:0] item0 = {event_code_q, event_payload_q};
+    wire [43:0] item1 = {EVENT_HANDSHAKE, 8'd0, pattern};
+    wire [43:0] item2 = {EVENT_MEMORY, 14'd0, reply_write_q, reply_requester_q, reply_address_q};
+    wire [43:0] item3 = {EVENT_OVERFLOW, 24'd0, dropped};
 
-    assign item_valid[0] = dropped_pending;
-    assign item_valid[1] = record_dispatch && event_valid_q;
-    assign item_valid[2] = record_handshake && (pattern != last_pattern);
-    assign item_valid[3] = record_memory && reply_valid_q && (!traced_only || reply_traced);
+    assign item_valid[0] = record_dispatch && event_valid_q;
+    assign item_valid[1] = record_handshake && (pattern != last_pattern);
+    assign item_valid[2] = record_memory && reply_valid_q && (!traced_only || reply_traced);
+    assign item_valid[3] = dropped_pending && (mark_ready || item_valid[2:0] != 3'd0);
 
     // Slot of every item, and which slots are offered
     wire [1:0]  slot1 = {1'b0, item_valid[0]};
@@ -238,11 +242,12 @@ module sb_trace (
     wire        queue_ready    = filled[0];
     wire [3:0]  slot_full      = {filled[12], filled[13], filled[14], filled[15]};
 
-    wire        mark_taken = active && item_valid[0] && !slot_full[0];
-    wire        pattern_taken = active && item_valid[2] && !slot_full[slot2];
-    wire [2:0]  rejected = {item_valid[3] && slot_full[slot3],
-                            item_valid[2] && slot_full[slot2],
-                            item_valid[1] && slot_full[slot1]} & {3{active}};
+    wire        mark_taken    = active && item_valid[3] && !slot_full[slot3];
+    wire        pattern_taken = active && item_valid[1] && !slot_full[slot1];
+    wire        event_taken   = active && item_valid[2:0] != 3'd0 && !slot_full[0];
+    wire [2:0]  rejected = {item_valid[2] && slot_full[slot2],
+                            item_valid[1] && slot_full[slot1],
+                            item_valid[0] && slot_full[0]} & {3{active}};
     wire [1:0]  dropped_now = {1'b0, rejected[0]} + {1'b0, rejected[1]} + {1'b0, rejected[2]};
     wire [3:0]  slot_taken = offered_above & ~slot_full & {4{active}};
     wire [2:0]  accepted = {2'd0, slot_taken[0]} + {2'd0, slot_taken[1]}
@@ -316,6 +321,7 @@ module sb_trace (
             last_pattern    <= 32'd0;
             dropped         <= 16'd0;
             dropped_pending <= 1'b0;
+            mark_ready      <= 1'b0;
             filled          <= 16'd0;
             write_pointer   <= 4'd0;
             read_pointer    <= 4'd0;
@@ -333,6 +339,7 @@ module sb_trace (
             last_pattern    <= 32'd0;
             dropped         <= 16'd0;
             dropped_pending <= 1'b0;
+            mark_ready      <= 1'b0;
             filled          <= 16'd0;
             write_pointer   <= 4'd0;
             read_pointer    <= 4'd0;
@@ -378,6 +385,10 @@ module sb_trace (
                 last_pattern <= pattern;
             dropped         <= dropped_sum[16] ? 16'hffff : dropped_sum[15:0];
             dropped_pending <= (dropped_pending && !mark_taken) || (rejected != 3'd0);
+            if (mark_taken)
+                mark_ready <= 1'b0;
+            else if (event_taken)
+                mark_ready <= 1'b1;
             if (rejected != 3'd0)
                 overflow_seen <= 1'b1;
 

@@ -293,7 +293,8 @@ module sb_regex_engine (
                 live            <= next_live;
                 at_string_start <= 1'b0;
                 string_length   <= string_length + 1'b1;
-                final_hit       <= hit;
+                // without the start anchor a nullable pattern matches empty here too
+                final_hit       <= hit || (nullable && !anchor_start);
                 if (!matched && hit) begin
                     matched   <= 1'b1;
                     match_end <= string_length + 1'b1;

@@ -355,6 +355,89 @@ def test_reconnect_makes_old_session_wrong():
 
 
 # -----------------------------------------------------------------------------
+# CONNECT rules
+# -----------------------------------------------------------------------------
+
+SESSION = 0x1234
+SCRATCH = 0x0010
+
+
+def open_with_four_requests():
+    """Session 0x1234 from 100, requests 101 to 104 performed, 105 expected."""
+    target, memory, registers = board()
+    link = Link(target, session=SESSION, first=100)
+    assert link.next(WRITE_MEMORY, 0x500, 32, bytes([1]) * 32).acknowledgement == 102
+    assert link.next(READ_MEMORY, 0x500, 32).data(32) == bytes([1]) * 32
+    assert link.next(WRITE_REGS, 0x1100, 4, struct.pack("<I", 0x11)).acknowledgement == 104
+    assert link.next(READ_REGS, 0x1100, 4).data(4) == struct.pack("<I", 0x11)
+    assert (target.session, target.expected, link.sequence) == (SESSION, 105, 105)
+    return target, memory, registers, link
+
+
+@pytest.mark.parametrize("sequence", [5, 72, 100, 104, 105, 106, 0x8000_0069, 0xFFFF_FFFF])
+def test_connect_of_the_session_is_a_retransmission(sequence):
+    target, memory, registers, link = open_with_four_requests()
+    writes = list(registers.writes)
+
+    reply = link.send(CONNECT, sequence=sequence)
+    assert (reply.opcode, reply.status, reply.session, reply.sequence) == \
+        (CONNECT, DONE, SESSION, sequence)
+    assert reply.acknowledgement == 105
+    assert (target.session, target.expected) == (SESSION, 105)
+    assert registers.writes == writes and len(memory.log) == 1
+
+    reply = link.next(WRITE_REGS, SCRATCH, 4, struct.pack("<I", 0xCAFE_F00D))
+    assert (reply.status, reply.sequence, reply.acknowledgement) == (DONE, 105, 106)
+    assert registers.writes == writes + [(SCRATCH, 0xCAFE_F00D)]
+
+    # the write at 101 behind the CONNECT is not performed again
+    reply = link.send(WRITE_MEMORY, 0x500, 32, bytes([9]) * 32, sequence=101)
+    assert (reply.status, reply.acknowledgement) == (DONE, 106)
+    assert memory.read(0x500, 32) == bytes([1]) * 32 and len(memory.log) == 1
+
+
+def test_first_connect_repeated_after_a_late_one():
+    target, _, registers, link = open_with_four_requests()
+    assert link.send(CONNECT, sequence=5).acknowledgement == 105
+    assert link.next(WRITE_REGS, SCRATCH, 4, struct.pack("<I", 1)).acknowledgement == 106
+    assert link.send(CONNECT, sequence=100).acknowledgement == 106
+    assert link.next(READ_REGS, SCRATCH, 4).data(4) == struct.pack("<I", 1)
+    assert target.expected == 107
+
+
+@pytest.mark.parametrize("version", [0, 2, 0xFF])
+@pytest.mark.parametrize("offset", [9, 0])
+def test_connect_of_another_version_is_a_bad_form(version, offset):
+    target, memory, registers, link = open_with_four_requests()
+    writes = list(registers.writes)
+    other = (SESSION + offset) & 0xFFFF
+
+    reply = link.send(CONNECT, session=other, sequence=7, version=version)
+    assert (reply.opcode, reply.status, reply.sequence) == (CONNECT, BAD_REQUEST, 7)
+    assert reply.acknowledgement == 105
+    assert reply.payload == bytes(len(reply.payload))
+    assert (target.session, target.expected) == (SESSION, 105)
+
+    if offset:
+        reply = link.send(READ_REGS, SCRATCH, 4, session=other, sequence=8)
+        assert reply.status == WRONG_SESSION
+    reply = link.next(WRITE_REGS, SCRATCH, 4, struct.pack("<I", 0x5A5A))
+    assert (reply.status, reply.acknowledgement) == (DONE, 106)
+    assert registers.writes == writes + [(SCRATCH, 0x5A5A)] and len(memory.log) == 1
+
+
+def test_connect_of_another_version_opens_no_session():
+    target, _, registers = board()
+    connect = frame(request(CONNECT, SESSION, 100, version=2))
+    reply = Response(target.handle(connect))
+    assert (reply.status, reply.acknowledgement) == (BAD_REQUEST, 0)
+    assert target.session is None
+    write = frame(request(WRITE_REGS, SESSION, 101, SCRATCH, 4, struct.pack("<I", 3)))
+    assert Response(target.handle(write)).status == WRONG_SESSION
+    assert registers.writes == []
+
+
+# -----------------------------------------------------------------------------
 # Client against the board
 # -----------------------------------------------------------------------------
 

@@ -68,7 +68,8 @@ must write the sequence word last, in a later request.
 ------------------------
 
 The dispatcher starts a poll round every POLL_INTERVAL enabled tile cycles. A
-round reads the head slot of each enabled queue that has no fetched job waiting,
+round that falls due before the last reply of the round before has arrived
+starts in the enabled cycle after that reply. A round reads the head slot of each enabled queue that has no fetched job waiting,
 in queue order 0 to 4. When the slot's sequence word equals the expected number,
 the job is fetched, HEAD advances by one modulo the ring size and SEQ by one
 modulo 2^32. Otherwise the slot is left alone and polled again in the next
@@ -229,7 +230,8 @@ slot is invalid.
 Every stream word holds two 32-bit rows (slot 0 is the lower row), a valid bit
 per slot and a last flag on the final word. A column of R rows becomes ceil(R/2)
 words, with slot 1 of the last word invalid when R is odd, and one word with both
-slots invalid when R is 0. Selection, multiply-add and aggregation consume and
+slots invalid when R is 0. A column of R = 0 rows, and a string area of
+length 0, is read as one burst at its address. Selection, multiply-add and aggregation consume and
 emit one word per input word, so streams joined at an engine stay aligned by row.
 An invalid slot is skipped by every later engine. Its data is unspecified.
 
@@ -568,8 +570,11 @@ test must accept either outcome.
                                                  never cuts a request, and requests of the old session taken after it are answered with
                                                  status 2.
    Link loss during a request                    The request and every frame already whole in the receive buffer are performed. Their
-                                                 responses are sent and lost, and the partial frame is dropped. The tile does not see the
-                                                 link, so running jobs and read-outs finish and their status words are written.
+                                                 responses are sent and lost, and the partial frame is dropped. A frame is whole in the
+                                                 receive buffer once RXC has run six cycles after its last byte. A frame cut sooner is
+                                                 dropped and counted. A frame that begins before link up reads 1 again is lost and not
+                                                 counted. The tile does not see the link, so running jobs and read-outs finish and their
+                                                 status words are written.
    Loss of PLL_ETH lock during a response        The response on the wire is cut, and the responses queued behind it are lost. Requests
                                                  go on being performed in order. Each response waits for the transmit side to return and is
                                                  dropped if it has not within 0.66 ms, and the next request is taken after it. The session,
@@ -642,7 +647,7 @@ is recorded with this option.
 
 Registers are 32 bits wide at word-aligned addresses. No register has a read
 side effect, so a read may be repeated. Bits not listed read 0 and are ignored on
-write.
+write. An address that no table lists reads 0 and ignores writes.
 
 7.1 Shell registers
 -------------------
@@ -660,19 +665,26 @@ master's tile register access is on the bus (section 5).
    0x0008   TILE_RESET     WO    write 1 to bit 0 to start the tile reset sequence
    0x000C   SESSION        RO    current host link session number
    0x0010   SCRATCH        RW    free for the host
-   0x0014   RX_FRAMES      RO    frames accepted (good FCS, our EtherType and address)
-   0x0018   RX_DROPPED     RO    frames dropped (bad FCS, buffer full, link loss mid-frame)
+   0x0014   RX_FRAMES      RO    frames to the board accepted into the receive buffer
+   0x0018   RX_DROPPED     RO    frames to the board dropped (below)
    0x001C   TX_FRAMES      RO    frames sent
    0x0020   TILE_BURSTS    RO    bursts performed for the tile
    0x0024   HOST_BURSTS    RO    bursts performed for the host link
    0x0028   REFRESHES      RO    SDRAM refreshes performed
    0x0040   FLASH_CONTROL  RW    [0] flash chip select asserted
    0x0044   FLASH_DATA     RW    write: start a one-byte transfer of [7:0]; read: [7:0] last byte received, [8] busy
-   0x0100   TRACE_INDEX    RW    entry to read, 0 to 6,143
+   0x0100   TRACE_INDEX    RW    [12:0] entry to read, 0 to 6,143 (6,144 and above read unspecified data)
    0x0104   TRACE_DATA0    RO    entry bits 31:0
    0x0108   TRACE_DATA1    RO    entry bits 63:32
    0x010C   TRACE_DATA2    RO    entry bits 71:64
    =======  =============  ====  ===================================================================================
+
+RX_FRAMES counts the frames to the board's address and EtherType that are
+accepted into the receive buffer. RX_DROPPED counts those that are dropped for
+a bad FCS, a bad length or a receive error, a full buffer, or a link loss after
+the destination address has arrived. A frame dropped for a full buffer is not
+counted in RX_FRAMES. Frames to another address or of another EtherType count
+in neither.
 
 7.2 Tile registers
 ------------------
@@ -687,7 +699,7 @@ A tile reset returns them to the values shown.
    =======  =============  ====  =====  ====================================================================================================================================================================================================
    0x1000   TILE_CONTROL   RW    1      [0] HOLD
    0x1004   TILE_STATUS    RO    0      [3:0] selection busy, [9:4] multiply-add busy, [13:10] aggregation busy, [21:14] regular expression busy
-   0x1008   POLL_INTERVAL  RW    256    enabled cycles between poll rounds, 16 to 65,535 (smaller values read back as 16)
+   0x1008   POLL_INTERVAL  RW    256    [15:0] enabled cycles between poll rounds, 16 to 65,535 (smaller values read back as 16)
    0x100C   CYCLE_COUNT    RO    0      enabled tile cycles since the tile reset, bits 31:0
    0x1010   JOBS_DONE      RO    0      status words written with code 0
    0x1014   JOBS_FAILED    RO    0      status words written with a code other than 0
@@ -698,7 +710,8 @@ A tile reset returns them to the values shown.
    =======  =============  ====  =====  ====================================================================================================================================================================================================
 
 Writing 1 to TRACE_CONTROL bit 0 clears TRACE_COUNT and arms the trace. The
-armed bit clears when capture starts.
+armed bit clears when capture starts. With bits 8 and 12 both set, capture
+starts at a dispatch that matches both the queue and the job tag.
 
 7.3 Queue registers
 -------------------
@@ -757,7 +770,7 @@ A request's data starts at offset 16; a response's data starts at offset 20.
    ======  ============  ===============================================================================
    1       CONNECT       open a session; the sequence number is the session's first
    2       WRITE_MEMORY  write length bytes (a multiple of 32, 32 to 1,472) at a 32-byte aligned address
-   3       READ_MEMORY   read length bytes (a multiple of 32, 32 to 1,472)
+   3       READ_MEMORY   read length bytes (a multiple of 32, 32 to 1,472) at a 32-byte aligned address
    4       WRITE_REGS    write length/4 registers (1 to 64) from address up
    5       READ_REGS     read length/4 registers (1 to 64)
    6       READ_TRACE    read length trace entries (1 to 92), 16 bytes each, bits 71:0 in the low bytes
@@ -790,9 +803,14 @@ The host keeps at most 32 requests unacknowledged, which keeps the link at line
 rate. Acknowledgements are cumulative. A memory write is acknowledged once every
 burst of it has been performed at the SDRAM. A register write is performed only
 after every earlier memory write has been performed. Every read is answered with
-its data. A request of a bad form (version, length, alignment, or a trace entry past
-6,143) is answered with status 1, without data, and counts as performed. A
-response echoes the request's address and length.
+its data. A request of a bad form (version, an opcode that the table does not list,
+length, alignment, a memory area that reaches past 2^26, a register area that
+reaches past 0xFFFF, or a trace entry past 6,143) is answered with status 1,
+without data, and counts as performed. A response echoes the request's address
+and length.
+
+After a mem reset the current session is 0 with expected number 0, so a host
+opens its session with another number.
 
 When the link drops, the tile and memory keep running, frames in flight are
 lost, and nothing in the host link holds up the memory or the tile. A loss of
@@ -807,7 +825,12 @@ performed; the host reads back what it needs to know.
 
 The console runs at 115,200 baud, 8 data bits, no parity, one stop bit. It takes
 lines ending in carriage return and answers with a line ending in carriage return
-and line feed. Numbers are hexadecimal.
+and line feed. Numbers are hexadecimal. In a command, AAAA is one to four digits
+and DDDDDDDD one to eight, and digits and command letters are taken in either
+case. Answers use upper-case digits, and nothing is echoed. An address that is
+not word aligned is answered with ``?``. Characters that arrive while a command
+is performed or answered are dropped, so a line is sent only after the answer
+to the one before.
 
 .. table:: Console commands
 

@@ -715,8 +715,9 @@ The start sequencer takes one job at a time through fetch, argument load (the
 header and stage bursts, and the pattern blocks of matchers), check, placement,
 commit, configuration and start. The end sequencer serves jobs that have ended,
 and the result writer reads the results of aggregation jobs out to memory. Poll
-reads are timed by the poll interval alone and their data is taken whatever the
-sequencers are doing. The requester takes the end sequencer's requests first,
+rounds are timed by the poll interval, and a round that falls due before the
+last reply of the round before has arrived starts in the enabled cycle after
+that reply. Poll data is taken whatever the sequencers are doing. The requester takes the end sequencer's requests first,
 then the writer's, then argument reads, then poll reads, except just after a
 result burst (below), and a request once presented is held until it is
 granted. A poll read presented when HOLD is set
@@ -979,9 +980,10 @@ per cycle, 296 cycles per matcher. The table below
 gives the cycles measured on an idle tile with the stall enable always high
 and only the job's own queue enabled. Fetch to start counts from the second
 beat of the poll reply at the tile memory port to the cycle in which the job's
-units see their start. The top-level testbench takes the fetch from the
-trace's memory reply event, which the tile memory arbiter registers one cycle
-after that beat, so it gives one cycle less for the same job. A stage whose
+units see their start. At the top level the figure is the stamp of the job's
+dispatch event, less the stamp of its poll reply's memory reply event, less
+one. The tile memory arbiter registers that event one cycle after the beat, so
+the top level gives one cycle less for the same job. A stage whose
 port 1 reads a column takes three cycles more than one without, because the
 channel's four configuration words replace one skipped cycle, so the
 two-column selection of the top-level testbench measures 104.
@@ -1293,7 +1295,9 @@ most one request (the four-cycle rule) that the decision could not see, and the
 FIFOs leave room for two. The return FIFO holds 64 tile beats, which covers 16
 outstanding reads at the four-cycle rule.
 
-The receive buffer holds 16 KB, ten full frames. The host's window of 32 requests
+The receive buffer holds 16 KB, ten full frames. At most 36 frames of any size
+wait in it, the 4 lengths of its frame-length FIFO and the 32 of its queue, and
+a frame that ends while both are full is dropped. The host's window of 32 requests
 can overrun it only when the host link engine falls behind, and such frames are
 dropped and retransmitted. The watermark is one full frame.
 

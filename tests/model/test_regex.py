@@ -2,6 +2,7 @@
 # test_regex.py  Pattern compiler, block layout and matcher semantics
 # =============================================================================
 
+import itertools
 import random
 import string
 
@@ -234,6 +235,60 @@ def test_hand_match(pattern, text, flag, end):
     assert model_regex.match(compiled_block, text) == (flag, end)
     assert Block(compiled_block).match(text) == (flag, end)
     assert EarliestEnd(pattern)(text) == (flag, end)
+
+
+# -----------------------------------------------------------------------------
+# Nullable patterns with the end anchor
+# -----------------------------------------------------------------------------
+
+END_TEXTS = [b"", b"b", b"ab", b"ba", b"aa", b"xyz", b"a", b"bb", b"bab"]
+STAR_A_END = [0x8000_0000, 0x8000_0001, 0x8000_0002, 0x8000_0002, 0x8000_0002, 0x8000_0003,
+              0x8000_0001, 0x8000_0002, 0x8000_0003]
+
+
+def test_star_class_at_end():
+    block_bytes = model_regex.compile("[a]*$")
+    block = Block(block_bytes)
+    assert (block.positions, block.anchored_start, block.anchored_end, block.nullable) == (1, 0, 1, 1)
+    assert (block.first, block.final, block.follow[0]) == (bits(0), bits(0), bits(0))
+    check_classes(block, [byte_set(b"a")])
+    reference = EarliestEnd("[a]*$")
+    for text, result in zip(END_TEXTS, STAR_A_END):
+        assert regex_result(*reference(text)) == result, text
+        assert model_regex.Block(block_bytes).result(text) == result, text
+        assert regex_result(*block.match(text)) == result, text
+
+
+# Without the start anchor each of these matches every string at its length,
+# and the two-anchor controls only where the whole string matches.
+END_PATTERNS = [
+    "[a]*$", "(a+.d)?$", "$", "(ab)*$", "a?$", "[^a]*$", "a*b*$", "(a|bc)*$", "(a?)+$",
+    "^[a]*$", "^(a+.d)?$", "^(ab)*$", "^$", "^(a+.d)?", "(a+.d)?", "a+.d$",
+]
+END_ALPHABET = b"abdx"
+
+
+def all_texts(longest):
+    texts = [b""]
+    for length in range(1, longest + 1):
+        texts += [bytes(letters) for letters in itertools.product(END_ALPHABET, repeat=length)]
+    return texts
+
+
+@pytest.mark.parametrize("pattern", END_PATTERNS)
+def test_end_anchored_nullable_against_reference(pattern):
+    block_bytes = model_regex.compile(pattern)
+    block = Block(block_bytes)
+    reference = EarliestEnd(pattern)
+    matched = 0
+    for text in all_texts(5) + END_TEXTS:
+        want = reference(text)
+        assert model_regex.match(block_bytes, text) == want, text
+        assert block.match(text) == want, text
+        matched += want[0]
+        if block.nullable and block.anchored_end and not block.anchored_start:
+            assert want == (1, len(text))
+    assert 0 < matched
 
 
 # -----------------------------------------------------------------------------

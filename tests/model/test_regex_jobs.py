@@ -46,6 +46,22 @@ def test_empty_strings():
     assert (outcome.status.rows_in, outcome.status.rows_out) == (3, 0)
 
 
+def test_nullable_pattern_at_end_matches_every_string():
+    strings = [b"", b"b", b"ab", b"ba", b"aa", b"xyz", b"a", b"bb", b"bab"]
+    area = string_area(strings)
+    expected = [MATCH | len(text) for text in strings]
+    outcome = check_job([matcher(area)], area=area, pattern="[a]*$")
+    assert outcome.output(9) == expected
+    outcome = check_job([matcher(area, clear=1)], area=area, pattern="[a]*$")
+    assert outcome.output(9) == expected
+    assert (outcome.status.rows_in, outcome.status.rows_out) == (9, 9)
+
+    # with both anchors only "", "aa" and "a" match
+    outcome = check_job([matcher(area, clear=1)], area=area, pattern="^[a]*$")
+    assert outcome.output(3) == [MATCH | 0, MATCH | 2, MATCH | 1]
+    assert (outcome.status.rows_in, outcome.status.rows_out) == (9, 3)
+
+
 def test_bytes_after_last_nul_ignored():
     area = b"ab\0cd\0efg"
     outcome = check_job([matcher(area)], area=area, pattern="g|b")

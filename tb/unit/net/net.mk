@@ -96,6 +96,7 @@ $(NET_DIR)/link.pass: $(NET_DIR)/tb_net_link.vvp
 	$(call net_run,$<,+test=rules,$(NET_DIR)/link_rules)
 	$(call net_run,$<,+test=window,$(NET_DIR)/link_window)
 	$(call net_run,$<,+test=link,$(NET_DIR)/link_drop)
+	$(call net_run,$<,+test=connect,$(NET_DIR)/link_connect)
 	touch $@
 
 $(NET_DIR)/link_rate.pass: $(NET_DIR)/tb_net_link.vvp

@@ -608,6 +608,98 @@ module tb_net_link;
     endtask
 
     // =========================================================================
+    // CONNECT of the current session and of another version
+    // =========================================================================
+    task expect_wrong_session;
+        input [7:0]  opcode;
+        input [31:0] sequence_number;
+        begin
+            take_response(100000);
+            if (response_bytes < 0 || response_opcode !== {1'b1, opcode[6:0]} ||
+                response_sequence !== sequence_number || response_status !== 8'd2) begin
+                $display("LINK ERROR %0t: no status 2 to opcode %0d sequence %0d (%0d bytes, status %0d)",
+                         $time, opcode, sequence_number, response_bytes, response_status);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    task check_session;
+        input [15:0] expected_session;
+        begin
+            if (session !== expected_session) begin
+                $display("LINK ERROR %0t: session %h, expected %h", $time, session, expected_session);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    task test_connect;
+        begin
+            request(OP_CONNECT, 16'h1234, 32'd100, 32'd0, 16'd0, 0);
+            expect_response(OP_CONNECT, 100, 0, 101);
+
+            // four requests, 105 expected
+            fill_host_data(32, 32'h21);
+            request(OP_WRITE_MEMORY, 16'h1234, 32'd101, 32'h5000, 16'd32, 32);
+            expect_response(OP_WRITE_MEMORY, 101, 0, 102);
+            request(OP_READ_MEMORY, 16'h1234, 32'd102, 32'h5000, 16'd32, 0);
+            expect_response(OP_READ_MEMORY, 102, 0, 103);
+            check_response_memory(32'h5000, 32);
+            host_data[0] = 8'h11; host_data[1] = 8'h22; host_data[2] = 8'h33; host_data[3] = 8'h44;
+            request(OP_WRITE_REGS, 16'h1234, 32'd103, 32'h1100, 16'd4, 4);
+            expect_response(OP_WRITE_REGS, 103, 0, 104);
+            request(OP_READ_REGS, 16'h1234, 32'd104, 32'h1100, 16'd4, 0);
+            expect_response(OP_READ_REGS, 104, 0, 105);
+            check_word(0, 32'h44332211);
+
+            // a late CONNECT of the session changes nothing
+            request(OP_CONNECT, 16'h1234, 32'd5, 32'd0, 16'd0, 0);
+            expect_response(OP_CONNECT, 5, 0, 105);
+            check_session(16'h1234);
+            host_data[0] = 8'h0D; host_data[1] = 8'hF0; host_data[2] = 8'h0D; host_data[3] = 8'h60;
+            request(OP_WRITE_REGS, 16'h1234, 32'd105, 32'h0010, 16'd4, 4);
+            expect_response(OP_WRITE_REGS, 105, 0, 106);
+            request(OP_READ_REGS, 16'h1234, 32'd106, 32'h0010, 16'd4, 0);
+            expect_response(OP_READ_REGS, 106, 0, 107);
+            check_word(0, 32'h600DF00D);
+
+            // the write at 101 is not performed again
+            fill_host_data(32, 32'h99);
+            request(OP_WRITE_MEMORY, 16'h1234, 32'd101, 32'h5000, 16'd32, 32);
+            expect_response(OP_WRITE_MEMORY, 101, 0, 107);
+            fill_host_data(32, 32'h21);
+            check_memory(32'h5000, 32);
+
+            // the first number again, the expected one and one far ahead
+            request(OP_CONNECT, 16'h1234, 32'd100, 32'd0, 16'd0, 0);
+            expect_response(OP_CONNECT, 100, 0, 107);
+            request(OP_CONNECT, 16'h1234, 32'd107, 32'd0, 16'd0, 0);
+            expect_response(OP_CONNECT, 107, 0, 107);
+            request(OP_CONNECT, 16'h1234, 32'h8000006B, 32'd0, 16'd0, 0);
+            expect_response(OP_CONNECT, 32'h8000006B, 0, 107);
+            request(OP_READ_REGS, 16'h1234, 32'd107, 32'h000C, 16'd4, 0);
+            expect_response(OP_READ_REGS, 107, 0, 108);
+            check_word(0, 32'h00001234);
+
+            // another version is a bad form, whatever its session
+            send_request(OP_CONNECT, 16'h123D, 32'd7, 32'd0, 16'd0, 0, 1'b0, 8'd2);
+            expect_response(OP_CONNECT, 7, 1, 108);
+            check_session(16'h1234);
+            request(OP_READ_REGS, 16'h123D, 32'd8, 32'h000C, 16'd4, 0);
+            expect_wrong_session(OP_READ_REGS, 8);
+            send_request(OP_CONNECT, 16'h1234, 32'd300, 32'd0, 16'd0, 0, 1'b0, 8'd0);
+            expect_response(OP_CONNECT, 300, 1, 108);
+            send_request(OP_CONNECT, 16'h4321, 32'd400, 32'd0, 16'd0, 0, 1'b0, 8'hFF);
+            expect_response(OP_CONNECT, 400, 1, 108);
+            check_session(16'h1234);
+            request(OP_READ_REGS, 16'h1234, 32'd108, 32'h000C, 16'd4, 0);
+            expect_response(OP_READ_REGS, 108, 0, 109);
+            check_word(0, 32'h00001234);
+        end
+    endtask
+
+    // =========================================================================
     // Memory slow and random, a window of requests in flight
     // =========================================================================
     integer window_base;
@@ -816,6 +908,10 @@ module tb_net_link;
         if (test_name == "all" || test_name == "link") begin
             test_link_drop;
             $display("link done at %0t ps, %0d errors", $time, errors);
+        end
+        if (test_name == "all" || test_name == "connect") begin
+            test_connect;
+            $display("connect done at %0t ps, %0d errors", $time, errors);
         end
         if (test_name == "rate") begin
             test_rate;

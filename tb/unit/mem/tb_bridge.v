@@ -375,6 +375,9 @@ module tb_bridge;
     integer reset_entry     = 0;
     integer stalled_cycles  = 0;
     integer forced_kind     = -1;
+    integer tile_done_total = 0;
+    integer whole_at_enable = 0;
+    integer done_at_enable  = 0;
 
     // read beats the tile expects, by enabled index
     reg [31:0] due_cycle [0:63];
@@ -414,6 +417,11 @@ module tb_bridge;
         end
     endtask
 
+    // A burst reaches the reference with its last beat, because the bridge
+    // drops one whose beats a tile reset cut.
+    reg [31:0] burst_words [0:7];
+    integer    whole_writes = 0;
+
     task apply_beat;
         input integer entry;
         input integer beat;
@@ -421,14 +429,23 @@ module tb_bridge;
         input [7:0]   mask;
         integer half;
         integer lane;
+        integer word_index;
         reg [31:0] word;
         begin
+            if (beat == 0)
+                for (word_index = 0; word_index < 8; word_index = word_index + 1)
+                    burst_words[word_index] = reference[entry * 8 + word_index];
             for (half = 0; half < 2; half = half + 1) begin
-                word = reference[entry * 8 + beat * 2 + half];
+                word = burst_words[beat * 2 + half];
                 for (lane = 0; lane < 4; lane = lane + 1)
                     if (mask[half * 4 + lane])
                         word[lane * 8 +: 8] = data[half * 32 + lane * 8 +: 8];
-                reference[entry * 8 + beat * 2 + half] = word;
+                burst_words[beat * 2 + half] = word;
+            end
+            if (beat == 3) begin
+                for (word_index = 0; word_index < 8; word_index = word_index + 1)
+                    reference[entry * 8 + word_index] = burst_words[word_index];
+                whole_writes = whole_writes + 1;
             end
         end
     endtask
@@ -552,6 +569,10 @@ module tb_bridge;
             end
             tile_wdata <= next_data;
             tile_wmask <= next_mask;
+
+            // counts as the enable stops
+            whole_at_enable = whole_writes;
+            done_at_enable  = tile_done_total;
         end
     end
 
@@ -625,10 +646,48 @@ module tb_bridge;
         end
 
     // =========================================================================
+    // SDRAM against the reference at a tile reset
+    // =========================================================================
+    task check_pool;
+        input integer cut;
+        integer entry;
+        integer word_index;
+        integer wrong;
+        reg [31:0] word;
+        begin
+            for (entry = 0; entry < POOL; entry = entry + 1) begin
+                wrong = -1;
+                for (word_index = 7; word_index >= 0; word_index = word_index - 1) begin
+                    u_board.u_part.backdoor_read(byte_address(pool[entry], word_index), word);
+                    if (word !== reference[entry * 8 + word_index])
+                        wrong = word_index;
+                end
+                // A wrong entry is reported once, then taken from the SDRAM
+                if (wrong >= 0) begin
+                    u_board.u_part.backdoor_read(byte_address(pool[entry], wrong), word);
+                    if (entry == cut)
+                        $display("ERROR %0t: burst %h cut by the tile reset was written, word %0d %h, old %h",
+                                 $time, pool[entry], wrong, word, reference[entry * 8 + wrong]);
+                    else
+                        $display("ERROR %0t: burst %h word %0d holds %h, the whole bursts sent give %h",
+                                 $time, pool[entry], wrong, word, reference[entry * 8 + wrong]);
+                    errors = errors + 1;
+                    for (word_index = 0; word_index < 8; word_index = word_index + 1)
+                        u_board.u_part.backdoor_read(byte_address(pool[entry], word_index),
+                                                     reference[entry * 8 + word_index]);
+                end
+            end
+        end
+    endtask
+
+    // =========================================================================
     // Run
     // =========================================================================
     integer round;
-    integer pads_seen;
+    integer whole_before = 0;
+    integer done_before  = 0;
+    integer beats_cut;
+    integer cut_entry;
     integer reads_at_hold;
     integer writes_at_hold;
     integer full_scenarios = 0;
@@ -637,7 +696,6 @@ module tb_bridge;
     integer writes_caught  = 0;
     integer target;
     integer host_done_before;
-    integer tile_done_total = 0;
     real    elapsed_us;
     real    tile_rate_mb;
     real    host_rate_mb;
@@ -713,23 +771,34 @@ module tb_bridge;
                 wait (trigger_at < 0);
                 reset_seen = 1'b1;
 
-                // what the reset caught
-                wait (u_bridge.tile_state == 3'd2);
-                pads_seen      = u_bridge.beats_left;
+                // What the reset caught, seen in its first cycle, before the
+                // tile model clears its state. The enable stopped earlier,
+                // so the counts are those of the last enabled cycle.
+                wait (tile_reset);
+                beats_cut      = write_beat;
+                cut_entry      = write_beat != 0 ? write_entry : -1;
                 reads_at_hold  = (due_tail - due_head) / 4;
-                writes_at_hold = tile_writes - tile_done_total;
-                if (pads_seen == 1 || pads_seen == 2) partial_bursts = partial_bursts + 1;
+                writes_at_hold = (whole_at_enable - whole_before) - (done_at_enable - done_before);
+                if (beats_cut != 0) partial_bursts = partial_bursts + 1;
                 if (reads_at_hold >= 2) reads_caught = reads_caught + 1;
-                if (writes_at_hold - (u_bridge.write_open ? 1 : 0) >= 1) writes_caught = writes_caught + 1;
-                if ((pads_seen == 1 || pads_seen == 2) && reads_at_hold >= 2 &&
-                    writes_at_hold - (u_bridge.write_open ? 1 : 0) >= 1)
+                if (writes_at_hold >= 1) writes_caught = writes_caught + 1;
+                if (beats_cut != 0 && reads_at_hold >= 2 && writes_at_hold >= 1)
                     full_scenarios = full_scenarios + 1;
+
+                // every whole burst performed, the cut one not
+                if (tile_done_total - done_before != whole_writes - whole_before) begin
+                    $display("ERROR %0t: round %0d, %0d writes performed for %0d whole bursts sent",
+                             $time, round, tile_done_total - done_before, whole_writes - whole_before);
+                    errors = errors + 1;
+                end
+                whole_before = whole_writes;
+                done_before  = tile_done_total;
+                check_pool(cut_entry);
 
                 // first enabled cycle after the reset: a read or a write
                 reset_entry        = round % POOL;
                 script_reset_read  = round % 2 == 0;
                 script_reset_write = round % 2 == 1;
-                wait (tile_reset);
                 wait (!tile_reset);
                 script_reset_read  = 1'b0;
                 script_reset_write = 1'b0;
@@ -739,8 +808,8 @@ module tb_bridge;
                 wait (tile_reset_done);
                 wait (!tile_reset_busy);
                 #(60 * TILE_PERIOD);
-                $display("round %0d: reset caught %0d padded beats, %0d reads due, %0d writes unperformed",
-                         round, pads_seen, reads_at_hold, writes_at_hold);
+                $display("round %0d: reset caught %0d beats of a burst, %0d reads due, %0d whole writes unperformed",
+                         round, beats_cut, reads_at_hold, writes_at_hold);
             end
             tile_running = 1'b1;
             #(100 * TILE_PERIOD);

@@ -754,7 +754,7 @@ async def tile_reset_mid_job(dut):
     if not bench.discarded:
         raise CheckFailure("no read was in flight when the reset began")
     dut._log.info("reset %d cycles after the start, %d read beats discarded, bursts cut short %s",
-                  RESET_AFTER, bench.discarded, bench.padded)
+                  RESET_AFTER, bench.discarded, bench.dropped_bursts)
 
     # Registers after the reset, the first read in the first cycle after it
     assert busy, "UNITS_BUSY read 0 while the job ran"

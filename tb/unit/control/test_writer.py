@@ -1106,7 +1106,7 @@ async def tile_reset_during_read_out(dut):
     record = observe(bench, monitor, takes, grouped, run.anchor - 64)
     faults += writer_faults(bench, grouped, record)
     dut._log.info("reset after %d write requests, bursts cut short %s; again: read out %s to %s, "
-                  "status %s", written, bench.padded, record["first_take"], record["last_take"],
+                  "status %s", written, bench.dropped_bursts, record["first_take"], record["last_take"],
                   record["status"])
     assert not faults, "; ".join(faults)
 

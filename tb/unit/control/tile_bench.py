@@ -65,7 +65,7 @@ class TileBench:
         self.observers = []
         self.reset_pending = False
         self.discarded = 0
-        self.padded = []
+        self.dropped_bursts = []
 
     # ------------------------------------------------------------------
     # Start and reset
@@ -94,9 +94,10 @@ class TileBench:
         """Reset the tile alone as the shell sequences it, jobs running or not.
 
         The enable is held low after the cycles already decided, reads still
-        due are discarded and a write burst cut short is completed with masked
-        beats. With first_read, that register is read by a request raised in
-        the first cycle after the release, and its value is returned.
+        due are discarded and a write burst cut short is dropped, as the
+        bridge keeps a write request until its last beat. With first_read,
+        that register is read by a request raised in the first cycle after
+        the release, and its value is returned.
         """
         self.reset_pending = True
         await self.cycles(ENABLE_LEAD + 2)
@@ -161,11 +162,8 @@ class TileBench:
         self.discarded += len(self.returns)
         self.returns.clear()
         if self.write_beats is not None:
-            address, beats, masks, first = self.write_beats
-            self.padded.append((first, address, len(beats)))
-            beats += [0] * (4 - len(beats))
-            masks += [0] * (4 - len(masks))
-            self._perform_write(address, beats, masks, first)
+            address, beats, _, first = self.write_beats
+            self.dropped_bursts.append((first, address, len(beats)))
             self.write_beats = None
         dut.mem_rvalid.value = 0
 

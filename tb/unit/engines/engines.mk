@@ -30,6 +30,15 @@ ENGINES_SHELL_regex              := engines_timing_shell_regex
 ENGINES_SHELL_SETUP_select       := -p "chparam -set KIND 0 engines_timing_shell_stream"
 ENGINES_SHELL_SETUP_multiply_add := -p "chparam -set KIND 1 engines_timing_shell_stream"
 
+# Matcher cases from the Python model, run after the bench's own jobs
+ENGINES_REGEX_CASES       := tests/cases/engines/regex_vectors.txt
+ENGINES_REGEX_VECTORS     := $(ENGINES_BUILD)/sim/regex_vectors
+ENGINES_SIM_INPUTS_regex  := $(ENGINES_TB)/regex_vectors.py $(ENGINES_REGEX_CASES) \
+                             $(wildcard model/starboard/*.py)
+ENGINES_SIM_PREPARE_regex := python3 $(ENGINES_TB)/regex_vectors.py $(ENGINES_REGEX_CASES) \
+                             $(ENGINES_REGEX_VECTORS)
+ENGINES_SIM_ARGS_regex    := +vectors=$(ENGINES_REGEX_VECTORS)
+
 # Exact counts checked after place and route
 ENGINES_MULT18_select       := 0
 ENGINES_MULT18_multiply_add := 16
@@ -85,13 +94,14 @@ $(ENGINES_BUILD)/lint/$(1).pass: $(ENGINES_BUILD)/lint/$(1).stamp
 
 # unit test
 $(ENGINES_BUILD)/sim/$(1).stamp: engines-force
-	$$(call engines_stamp,$(ENGINES_SOURCES_$(1)) $(ENGINES_ASIC) $(ENGINES_TB)/engines_streams.v $(ENGINES_TB)/tb_$(1)_engine.v $(ENGINES_TB)/engines_check.py,iverilog -V 2>&1 | head -1; echo $(ENGINES_SIM_FLAGS))
+	$$(call engines_stamp,$(ENGINES_SOURCES_$(1)) $(ENGINES_ASIC) $(ENGINES_TB)/engines_streams.v $(ENGINES_TB)/tb_$(1)_engine.v $(ENGINES_TB)/engines_check.py $(ENGINES_SIM_INPUTS_$(1)),iverilog -V 2>&1 | head -1; python3 --version; echo $(ENGINES_SIM_FLAGS))
 
 $(ENGINES_BUILD)/sim/$(1).pass: $(ENGINES_BUILD)/sim/$(1).stamp
+	$(ENGINES_SIM_PREPARE_$(1))
 	iverilog $(ENGINES_SIM_FLAGS) -s tb_$(1)_engine -o $(ENGINES_BUILD)/sim/$(1).vvp \
 	    $(ENGINES_SOURCES_$(1)) $(ENGINES_ASIC) $(ENGINES_TB)/engines_streams.v \
 	    $(ENGINES_TB)/tb_$(1)_engine.v
-	{ vvp -n $(ENGINES_BUILD)/sim/$(1).vvp; echo "exit $$$$?"; } > $(ENGINES_BUILD)/sim/$(1).log 2>&1
+	{ vvp -n $(ENGINES_BUILD)/sim/$(1).vvp $(ENGINES_SIM_ARGS_$(1)); echo "exit $$$$?"; } > $(ENGINES_BUILD)/sim/$(1).log 2>&1
 	$(ENGINES_CHECK) simulation tb_$(1)_engine $(ENGINES_BUILD)/sim/$(1).log
 	touch $$@
 

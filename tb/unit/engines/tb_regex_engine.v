@@ -143,9 +143,11 @@ module tb_regex_engine;
             match_end = 24'd0;
             for (k = 0; k < area_length; k = k + 1) begin
                 if (area[k] == 8'd0) begin
-                    if (anchor_end)
+                    // without the start anchor a nullable pattern also matches empty at the end
+                    if (anchor_end) begin
+                        hit = hit || (nullable && !anchor_start);
                         golden_results[strings] = {hit, 7'd0, hit ? length[23:0] : 24'd0};
-                    else
+                    end else
                         golden_results[strings] = {matched, 7'd0, match_end};
                     strings   = strings + 1;
                     live      = 32'd0;
@@ -167,6 +169,75 @@ module tb_regex_engine;
                     end
                 end
             end
+        end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Vectors from the Python model
+    // -------------------------------------------------------------------------
+    localparam integer VECTOR_JOBS  = 64;
+    localparam integer JOB_WORDS    = 12;
+    localparam integer BLOCK_WORDS  = 296;
+    localparam integer AREA_DEPTH   = 65536;
+    localparam integer RESULT_DEPTH = 16384;
+
+    reg [31:0]     vector_counts [0:2];
+    reg [31:0]     vector_jobs   [0:VECTOR_JOBS*JOB_WORDS-1];
+    reg [31:0]     vector_blocks [0:VECTOR_JOBS*BLOCK_WORDS-1];
+    reg [7:0]      vector_area   [0:AREA_DEPTH-1];
+    reg [31:0]     model_results [0:RESULT_DEPTH-1];
+    string         folder;
+    reg [8*32-1:0] name;
+    integer        model_first   = -1;
+    integer        model_strings = 0;
+    integer        clear_choice  = -1;
+
+    task load_vectors;
+        begin
+            vector_counts[0] = 0;
+            if (!$value$plusargs("vectors=%s", folder)) begin
+                $display("FAIL tb_regex_engine: no +vectors= folder");
+                $finish;
+            end
+            $readmemh({folder, "/counts.hex"}, vector_counts);
+            if (vector_counts[0] == 0 || vector_counts[0] > VECTOR_JOBS ||
+                vector_counts[1] > AREA_DEPTH || vector_counts[2] > RESULT_DEPTH) begin
+                $display("FAIL tb_regex_engine: vector counts %0d %0d %0d out of range",
+                         vector_counts[0], vector_counts[1], vector_counts[2]);
+                $finish;
+            end
+            $readmemh({folder, "/jobs.hex"}, vector_jobs, 0, vector_counts[0] * JOB_WORDS - 1);
+            $readmemh({folder, "/blocks.hex"}, vector_blocks, 0, vector_counts[0] * BLOCK_WORDS - 1);
+            if (vector_counts[1] != 0)
+                $readmemh({folder, "/area.hex"}, vector_area, 0, vector_counts[1] - 1);
+            if (vector_counts[2] != 0)
+                $readmemh({folder, "/results.hex"}, model_results, 0, vector_counts[2] - 1);
+        end
+    endtask
+
+    task load_vector_job;
+        input integer index;
+        integer base, block, k;
+        begin
+            base  = index * JOB_WORDS;
+            block = index * BLOCK_WORDS;
+            for (k = 0; k < 8; k = k + 1)
+                name[8*32-1 - 32*k -: 32] = vector_jobs[base + 4 + k];
+            positions    = vector_blocks[block][7:0];
+            anchor_start = vector_blocks[block][8];
+            anchor_end   = vector_blocks[block][9];
+            nullable     = vector_blocks[block][10];
+            first_set    = vector_blocks[block + 1];
+            final_set    = vector_blocks[block + 2];
+            for (k = 0; k < 32; k = k + 1)
+                follow_set[k] = vector_blocks[block + 8 + k];
+            for (k = 0; k < 256; k = k + 1)
+                class_set[k] = vector_blocks[block + 40 + k];
+            area_length = vector_jobs[base + 1];
+            for (k = 0; k < area_length; k = k + 1)
+                area[k] = vector_area[vector_jobs[base] + k];
+            model_first   = vector_jobs[base + 2];
+            model_strings = vector_jobs[base + 3];
         end
     endtask
 
@@ -202,6 +273,22 @@ module tb_regex_engine;
             endcase
         end
     endfunction
+
+    task take_model_results;
+        integer s;
+        begin
+            check(strings == model_strings, "string count differs from the model");
+            for (s = 0; s < strings && s < model_strings; s = s + 1) begin
+                checks = checks + 1;
+                if (golden_results[s] !== model_results[model_first + s]) begin
+                    failures = failures + 1;
+                    $display("%0t FAIL %0s string %0d: bench golden %h, model %h", $time, name, s,
+                             golden_results[s], model_results[model_first + s]);
+                end
+                golden_results[s] = model_results[model_first + s];
+            end
+        end
+    endtask
 
     task random_pattern;
         integer p, b, density;
@@ -366,10 +453,14 @@ module tb_regex_engine;
         begin
             load_pattern;
             golden_run;
+            if (model_first >= 0)
+                take_model_results;
             if ($random(seed) & 1)
                 repeat (BUILD_CYCLES + 2) @(posedge clock);
 
             clear_misses = $random(seed) & 1;
+            if (clear_choice >= 0)
+                clear_misses = clear_choice;
             configuration = {$random(seed), $random(seed), $random(seed), $random(seed),
                              $random(seed), $random(seed), $random(seed)};
             configuration[63:32] = area_length;
@@ -468,9 +559,10 @@ module tb_regex_engine;
         end
     endtask
 
-    integer job, b;
+    integer job, b, model_errors;
 
     initial begin
+        load_vectors;
         repeat (3) @(posedge clock);
         reset <= 1'b0;
         repeat (2) @(posedge clock);
@@ -510,13 +602,14 @@ module tb_regex_engine;
         check(golden_results[0] == 32'h8000_0000 && golden_results[1] == 32'h8000_0000 &&
               golden_results[2] == 32'h8000_0000, "golden of (ab)*");
 
-        // (ab)*$, nullable with the end anchor
+        // (ab)*$, nullable with the end anchor alone, so every string matches at its length
         anchor_end = 1;
         set_area("\0ab\0aba\0xab\0abab\0x\0", 19);
         run_job(0);
         check(golden_results[0] == 32'h8000_0000 && golden_results[1] == 32'h8000_0002 &&
-              golden_results[2] == 0 && golden_results[3] == 32'h8000_0003 &&
-              golden_results[4] == 32'h8000_0004 && golden_results[5] == 0, "golden of (ab)*$");
+              golden_results[2] == 32'h8000_0003 && golden_results[3] == 32'h8000_0003 &&
+              golden_results[4] == 32'h8000_0004 && golden_results[5] == 32'h8000_0001,
+              "golden of (ab)*$");
 
         // ^$, an empty pattern
         clear_pattern;
@@ -538,9 +631,22 @@ module tb_regex_engine;
             run_job({$random(seed)} % 8 == 0 ? 2 : 0);
         end
 
+        // model cases, each with and without the clear option
+        for (job = 0; job < vector_counts[0]; job = job + 1)
+            for (clear_choice = 0; clear_choice < 2; clear_choice = clear_choice + 1) begin
+                load_vector_job(job);
+                model_errors = failures + sink_errors;
+                run_job(0);
+                if (failures + sink_errors != model_errors)
+                    $display("FAIL case %0s, clear %0d", name, clear_choice);
+            end
+        model_first  = -1;
+        clear_choice = -1;
+
         $display("configuration words written %0d, left standing %0d", bus.writes, bus.kept);
         if (failures == 0 && sink_errors == 0 && register_errors == 0)
-            $display("PASS tb_regex_engine: %0d jobs, %0d checks", JOBS + 7, checks);
+            $display("PASS tb_regex_engine: %0d jobs, %0d of them model cases, %0d checks",
+                     JOBS + 7 + 2 * vector_counts[0], 2 * vector_counts[0], checks);
         else
             $display("FAIL tb_regex_engine: %0d failures, %0d sink errors, %0d register errors",
                      failures, sink_errors, register_errors);

@@ -590,16 +590,16 @@ The trace buffer holds 6,144 entries of 72 bits. Capture starts at the first
 dispatch after the trace is armed that matches the trigger (any job, a named
 queue, or a named job tag). Every entry is stamped with the number of enabled
 tile cycles since that dispatch, so the host link's timing cannot move an entry.
-At most one entry is written per enabled cycle. Events that cannot be written
-at once wait in a 16-entry queue. An event that finds the queue full is
-dropped and counted. The count enters the queue as an overflow mark behind the
-events of a later cycle, in the first cycle in which a place is left after
-that cycle's own events and an event has entered the queue since the last
-mark. A mark therefore never takes the place of an event of its cycle, and two
-marks always have an event between them. The count saturates at 65,535. A
-count still waiting when capture ends is not written, and TRACE_STATUS bit 3
-shows that events were dropped. Capture stops when the buffer is full or the
-host writes STOP.
+At most one entry is written per enabled cycle. Events that cannot be written at
+once wait in a 16-entry queue. An event that finds the queue full is dropped and
+counted. The count enters the queue as an overflow mark behind the events of a
+later cycle, the first in which a place is left after that cycle's own events. A
+mark therefore never takes the place of an event of its cycle. One entry leaves
+the queue in every enabled cycle of capture, so the first event of a cycle
+always finds a place, and two marks always have an event between them. The count
+saturates at 65,535. A count still waiting when capture ends is not written, and
+TRACE_STATUS bit 3 shows that events were dropped. Capture stops when the buffer
+is full or the host writes STOP.
 
 Events pass two registers on their way into the trace and are taken two
 enabled cycles after they occur, while arm and stop act in the cycle they are

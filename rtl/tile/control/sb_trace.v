@@ -170,7 +170,6 @@ module sb_trace (
     reg  [31:0] last_pattern;
     reg  [15:0] dropped;
     reg         dropped_pending;
-    reg         mark_ready;
 
     // An entry reaches the buffer a cycle after it leaves the queue. The
     // status counts only entries already there, and shows a stop at a full
@@ -192,9 +191,9 @@ module sb_trace (
     // Items are offered without the trigger, which only gates the queue
     // write. A pending mark implies capture is on, because arm, stop and a
     // full buffer all clear the dropped count. The mark goes behind the
-    // cycle's events, into a place they leave free, and only once an event
-    // has entered since the last mark, so it never takes an event's place
-    // and two marks always have an event between them.
+    // cycle's events, into a place they leave free. One entry leaves in every
+    // cycle of capture, so a cycle's first item always finds a place and a
+    // drop always has an event ahead of it, and two marks are never adjacent.
     wire [31:0] pattern = {handshake_stalled_q, handshake_moved_q};
     wire        reply_traced = (reply_requester_q < 4'd8)
                                ? traced_channels[reply_requester_q[2:0]]
@@ -209,7 +208,7 @@ module sb_trace (
     assign item_valid[0] = record_dispatch && event_valid_q;
     assign item_valid[1] = record_handshake && (pattern != last_pattern);
     assign item_valid[2] = record_memory && reply_valid_q && (!traced_only || reply_traced);
-    assign item_valid[3] = dropped_pending && (mark_ready || item_valid[2:0] != 3'd0);
+    assign item_valid[3] = dropped_pending;
 
     // Slot of every item, and which slots are offered
     wire [1:0]  slot1 = {1'b0, item_valid[0]};
@@ -244,7 +243,6 @@ module sb_trace (
 
     wire        mark_taken    = active && item_valid[3] && !slot_full[slot3];
     wire        pattern_taken = active && item_valid[1] && !slot_full[slot1];
-    wire        event_taken   = active && item_valid[2:0] != 3'd0 && !slot_full[0];
     wire [2:0]  rejected = {item_valid[2] && slot_full[slot2],
                             item_valid[1] && slot_full[slot1],
                             item_valid[0] && slot_full[0]} & {3{active}};
@@ -321,7 +319,6 @@ module sb_trace (
             last_pattern    <= 32'd0;
             dropped         <= 16'd0;
             dropped_pending <= 1'b0;
-            mark_ready      <= 1'b0;
             filled          <= 16'd0;
             write_pointer   <= 4'd0;
             read_pointer    <= 4'd0;
@@ -339,7 +336,6 @@ module sb_trace (
             last_pattern    <= 32'd0;
             dropped         <= 16'd0;
             dropped_pending <= 1'b0;
-            mark_ready      <= 1'b0;
             filled          <= 16'd0;
             write_pointer   <= 4'd0;
             read_pointer    <= 4'd0;
@@ -385,10 +381,6 @@ module sb_trace (
                 last_pattern <= pattern;
             dropped         <= dropped_sum[16] ? 16'hffff : dropped_sum[15:0];
             dropped_pending <= (dropped_pending && !mark_taken) || (rejected != 3'd0);
-            if (mark_taken)
-                mark_ready <= 1'b0;
-            else if (event_taken)
-                mark_ready <= 1'b1;
             if (rejected != 3'd0)
                 overflow_seen <= 1'b1;
 

@@ -276,9 +276,10 @@ module tb_regex_build;
             match_end = 24'd0;
             for (k = 0; k < area_length; k = k + 1) begin
                 if (area[k] == 8'd0) begin
-                    if (anchor_end)
+                    if (anchor_end) begin
+                        hit = hit || (nullable && !anchor_start);
                         golden_results[strings] = {hit, 7'd0, hit ? length[23:0] : 24'd0};
-                    else
+                    end else
                         golden_results[strings] = {matched, 7'd0, match_end};
                     strings   = strings + 1;
                     live      = 32'd0;

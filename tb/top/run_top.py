@@ -38,7 +38,9 @@ TEST_SETS = {
            "trace_extremes", "chain_beside_readout", "posted_during_readout",
            "handoff_units_reused", "aggregations_ending_close", "failing_beside_readout",
            "back_to_back_readouts", "tile_reset_mid_readout", "readout_determinism",
-           "extremes_group_order", "mix_m_twice"],
+           "extremes_group_order", "mix_m_twice", "connect_current_session",
+           "connect_bad_version", "nullable_end_anchor", "status_whole_at_tile_reset",
+           "trace_marks_under_load"],
     "full": ["q6", "engines", "errors", "tile_reset_mid_traffic", "reset_no_rerun",
              "link_drop_reconnect", "lost_response", "trace_determinism",
              "board_reset_mid_traffic", "link_rules", "console_and_flash", "starvation",
@@ -51,7 +53,9 @@ TEST_SETS = {
              "back_to_back_readouts", "tile_reset_mid_readout", "readout_determinism",
              "extremes_every_row_counts", "extremes_group_order", "extremes_group_range",
              "four_readouts", "beside_four_readouts", "mix_m_twice", "overlapped_with_host",
-             "failing_during_readouts", "hold_during_readouts", "tile_reset_during_readouts"],
+             "failing_during_readouts", "hold_during_readouts", "tile_reset_during_readouts",
+             "connect_current_session", "connect_bad_version", "nullable_end_anchor",
+             "status_whole_at_tile_reset", "trace_marks_under_load"],
     "smoke": ["q6"],
 }
 
@@ -99,7 +103,8 @@ def main():
     parser.add_argument("--coverage", action="store_true", help="line coverage build")
     parser.add_argument("--netlist", help="synthesized netlist in place of the RTL")
     parser.add_argument("--module", nargs="+",
-                        default=["test_top", "test_writer", "test_side_by_side"],
+                        default=["test_top", "test_writer", "test_side_by_side", "test_connect_rules",
+                                 "test_matcher_end", "test_reset_status", "test_trace_load"],
                         help="test modules")
     parser.add_argument("--waves", action="store_true")
     parser.add_argument("--public", nargs="*", default=[],

@@ -636,8 +636,9 @@ a stop.
    overflow      [15:0] dropped events, saturating
    ============  ========================================================================================================================================================================================
 
-The memory reply class records the first beat of every read return, so bit 25
-of its payload is always 0. With the traced-job option only replies to the
+The handshake pattern last written is taken as 0 after an arm. The memory
+reply class records the first beat of every read return, so bit 25 of its
+payload is always 0. With the traced-job option only replies to the
 traced job's channels are recorded, so idle polls do not fill the buffer. The
 dispatcher reads a job's arguments before its dispatch, so none of its replies
 is recorded with this option.

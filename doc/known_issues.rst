@@ -16,10 +16,10 @@ last checked against.
 K2 Crossbar and FIFOs
 ---------------------
 
-The crossbar with its pipes takes 7,391 logic cells in the routed netlist of
-the whole design of release 1.4 (265ce01 seed 1, attributed by source file and
-connectivity, runs/2026-12-23-release-1.4-checks.rst) with unchanged RTL,
-7,382 in release 1.3 (38b80ef seed 1), 7,462 in release 1.2
+The crossbar with its pipes takes 7,397 logic cells in the routed netlist of
+the whole design of release 1.5 (ed4b733 seed 1, attributed by source file and
+connectivity, runs/2026-12-24-release-1.5-checks.rst) with unchanged RTL,
+7,391 in release 1.4 (265ce01 seed 1), 7,382 in release 1.3 (38b80ef seed 1), 7,462 in release 1.2
 (c928855 seed 1, runs/2026-12-23-release-1.2-checks.rst) and 7,469 in release 1.1
 (f55b230 seed 1, runs/2026-12-23-release-1.1-checks.rst), above the design goal
 of about 7,000 and well above the specification's estimate of 3,000. Release
@@ -42,10 +42,12 @@ run of 944b9ec and is not given in its record.
 K3 Job queues, dispatcher and registers
 ---------------------------------------
 
-The dispatcher, queues, tile registers and tile memory arbiter take 5,803
-logic cells, 2,183 FF, 79 LUT RAM cells and 4 EBR in the routed whole design
-of release 1.4 (265ce01 seed 1, runs/2026-12-23-release-1.4-checks.rst), with
-the side-by-side result writer. Specification section 7.7 derives its growth
+The dispatcher, queues, tile registers and tile memory arbiter take 5,814
+logic cells, 2,180 FF, 79 LUT RAM cells and 4 EBR in the routed whole design
+of release 1.5 (ed4b733 seed 1, runs/2026-12-24-release-1.5-checks.rst), with
+unchanged RTL, and 5,803 logic cells and 2,183 FF in release 1.4 (265ce01 seed
+1, runs/2026-12-23-release-1.4-checks.rst), with the side-by-side result
+writer. Specification section 7.7 derives its growth
 as about 200 to 310 logic cells and 110 FF. Out of context the dispatcher
 grew by 453 LUT4 against the derived 200 (4,481 LUT4, 1,564 FF and 30
 TRELLIS_DPR16X4 at 93.15 MHz, make control-ooc at 9f4c787), which section 7.7
@@ -93,12 +95,12 @@ tried.
 2 Tests and checks not run or not passing
 =========================================
 
-None at 265ce01, release 1.4 (runs/2026-12-23-release-1.4-checks.rst). make
-ooc, make model and the design without the matchers ran on it. bash .ci/run
-passed all 13 stages at c2840eb (265ce01 with the fault rows F32 to F37 and
-the release documents) in 18 min 2 s, within the twenty-minute aim. An earlier
-run at 9b22532 took 22 min 32 s, while F36 and F37 still ran the top-level CI
-set as their check.
+None at ed4b733, release 1.5 (runs/2026-12-24-release-1.5-checks.rst). make
+ooc and the design without the matchers ran on it, and make model on 43ab599,
+whose models are the same. bash .ci/run passed all 13 stages at ed4b733 in 20
+min 26 s beside make full, just over the twenty-minute aim. At c2840eb
+(release 1.4) it took 18 min 2 s, and the top-level CI set has five more cases
+since.
 
 3 Weaknesses and limits
 =======================
@@ -369,6 +371,28 @@ holder takes first, and a yield kept after the writer empties, because a
 free cycle with no read wanting clears it anyway. A mutant that releases the
 status at the job's last word, not its last beat, is caught by R58's case with
 all channels loaded and by the model, not by status_held_to_last_beat.
+
+W37. A count of dropped trace events waits for a cycle whose events leave a
+place in the queue (interface section 6). Under a load of one event or more in
+every enabled cycle no such cycle comes, and a count still waiting when
+capture ends is not written. TRACE_STATUS bit 3 then shows only that events
+were dropped. trace_marks_under_load left 5 dropped events uncounted at the
+end of its capture (small size), 12 at the full size.
+
+W38. No committed tile-level case cuts a result or status burst at a tile
+reset, so the tile bench's path that drops a partly sent burst is reached only
+by a sweep of tile_reset_mid_job over reset points 496 to 507, run outside the
+tree (points 498 and 499 cut a burst after one and two beats, and all pass).
+tile_reset_mid_job counts requests before the reset's lead cycles, so a reset
+point with a request in those cycles fails its check whether or not a burst
+is cut. The committed point, 500, passes. The cut burst is checked at the
+top level by status_whole_at_tile_reset and at the bridge by tb_bridge.
+
+W39. The model's board reference (hostlink.Board) starts with no session,
+where the board starts with session 0 and expected number 0 after a mem reset
+(interface section 8.2). A CONNECT of session 0 opens a session on the
+reference and is a retransmission on the board. The host library numbers its
+sessions from 1 and reaches 0 only after 65,535 sessions.
 
 4 Parts not built
 =================

@@ -95,12 +95,14 @@ tried.
 2 Tests and checks not run or not passing
 =========================================
 
-None at ed4b733, release 1.5 (runs/2026-12-24-release-1.5-checks.rst). make
-ooc and the design without the matchers ran on it, and make model on 43ab599,
-whose models are the same. bash .ci/run passed all 13 stages at ed4b733 in 20
-min 26 s beside make full, just over the twenty-minute aim. At c2840eb
-(release 1.4) it took 18 min 2 s, and the top-level CI set has five more cases
-since.
+None fail at ed4b733, release 1.5 (runs/2026-12-24-release-1.5-checks.rst).
+make ooc and the design without the matchers ran on it, and make model on
+43ab599, whose models are the same. bash .ci/run passed all 13 stages at
+ed4b733 in 20 min 26 s beside make full, and at dc432fd (ed4b733 with the
+release documents) in 20 min 5 s run alone, 5 s over the twenty-minute aim.
+At c2840eb (release 1.4) it took 18 min 2 s. The top-level CI set has five
+more cases since (38 cases, 253 s of tests), and it runs twice, in make test
+and as the baseline of fault row F20 in the planted-fault stage (285 s).
 
 3 Weaknesses and limits
 =======================

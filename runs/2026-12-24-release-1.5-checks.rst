@@ -175,6 +175,11 @@ eth_tx_clk 173.46 to 186.85, rxc 181.75 to 192.98, worst crossing slack
 bash .ci/run in a fresh clone of ed4b733 passed all 13 stages in 20 min 26 s
 with an empty HOME, the top-level CI set 38 of 38, 538 model tests and all
 26 active fault rows caught. It ran beside the last 26 minutes of make full.
+In a fresh clone of dc432fd, which adds this record and the release documents
+to ed4b733, it passed all 13 stages in 20 min 5 s run alone, 5 s over the
+twenty-minute aim. The top-level CI set (38 cases, 32 s of build and 253 s of
+tests) runs twice, in make test and as the planted-fault stage's baseline of
+F20 (285 s).
 
 7 Not run or not checked
 ========================

@@ -72,7 +72,9 @@ unless a row names another commit. make ooc and the design without the
 matchers ran on the same commit, and make model on 43ab599, whose models are
 those of ed4b733. `bash .ci/run` in a fresh clone of ed4b733 passed all 13
 stages in 20 min 26 s with an empty HOME, every active fault row caught, while
-make full ran beside it. Later commits change documents only, unless the git
+make full ran beside it, and in a fresh clone of dc432fd (ed4b733 with the
+release documents) it passed all 13 in 20 min 5 s run alone, 5 s over the
+twenty-minute aim (known issues, section 2). Later commits change documents only, unless the git
 log says otherwise. Release 1.4 is 265ce01
 (runs/2026-12-23-release-1.4-checks.rst), release 1.3 38b80ef, release 1.2
 c928855, release 1.1 f55b230 and release 1.0 276757b.
